@@ -1,0 +1,12 @@
+# top-level flow; each area adds its targets from mk/*.mk
+BUILD ?= build
+PYTHON ?= python3
+export PYTHON BUILD
+
+.PHONY: all test ci lint sim synth pack pnr bit stats model vectors release clean
+all: test
+
+include $(sort $(wildcard mk/*.mk))
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,216 @@
+Fixed-point arithmetic
+======================
+
+The bit-exact model and the RTL compute every value below with the same
+integer operations. Constants named in capitals are listed in the constant
+table at the end of this section, and are emitted by the model's parameter
+generator into ``rtl/generated/plc_params.vh`` and the ROM images in
+``rtl/generated/``.
+
+Operators
+---------
+
+========================  =====================================================
+Notation                  Meaning
+========================  =====================================================
+``RND(v, s)``             ``(v + 2^(s-1)) >> s`` for ``s > 0``, arithmetic
+                          shift (floor), so halves round towards +infinity.
+                          ``RND(v, 0) = v``.
+``SAT(v, b)``             clamp ``v`` to ``[-2^(b-1), 2^(b-1) - 1]``
+``USAT(v, b)``            clamp ``v`` to ``[0, 2^b - 1]``
+``bitrev(t)``             the 10-bit reversal of ``t``
+``>>``                    arithmetic shift right, floor
+========================  =====================================================
+
+A complex product ``(a + jb)(c + jd)`` with rounding shift ``s`` to width
+``b`` is ``SAT(RND(ac - bd, s), b) + j SAT(RND(ad + bc, s), b)``. The two
+partial products are summed exactly before rounding.
+
+Conditioner
+-----------
+
+Each channel keeps a 32-bit signed accumulator ``acc`` (DC estimate times
+2^16, reset to zero). For a valid input sample ``x`` (16-bit signed)::
+
+    y   = SAT(x - (acc >> 16), 16)
+    acc = acc + (((x << 16) - acc) >> HP_SHIFT)
+
+``y`` uses ``acc`` before the update. An invalid sample leaves ``acc``
+unchanged and gives ``y = 0`` with its valid bit clear. ``HP_SHIFT`` is 10,
+which places the corner near 311 Hz at 2 MS/s.
+
+Window
+------
+
+The window is the periodic Hann window ``w[n] = 0.5 - 0.5 cos(2 pi n / 1024)``,
+stored as ``WIN[n] = min(floor(w[n] 2^17 + 0.5), 2^17 - 1)`` (18-bit signed,
+non-negative). The windowed sample is ``xw[n] = SAT(RND(y[n] WIN[n], 17), 16)``,
+where an invalid sample enters as ``y = 0``.
+
+Forward transform
+-----------------
+
+The forward transform is a 1,024-point radix-2^2 decimation-in-frequency
+transform with natural-order input and bit-reversed output. It is defined on
+an array ``a[0..1023]`` of complex values, initially ``a[n] = xw[n] + j0``,
+processed in place by five stage pairs ``p = 0 .. 4`` with block size
+``M = 1024 / 4^p``. Every block of ``M`` consecutive positions is processed
+as follows, with ``i`` the position inside the block.
+
+1. First butterfly (stage ``2p``), for ``i < M/2``:
+   ``a[i], a[i+M/2] = SAT(RND(a[i] + a[i+M/2], S_F[2p]), 18),
+   SAT(RND(a[i] - a[i+M/2], S_F[2p]), 18)``, real and imaginary parts alike.
+2. Trivial rotation: positions ``3M/4 <= i < M`` are multiplied by ``-j``
+   (``re, im = im, -re``, exact, then ``SAT(., 18)`` on the negated part).
+3. Second butterfly (stage ``2p+1``), for each half ``h`` in {0, 1} and
+   ``i < M/4``: the pair ``h M/2 + i`` and ``h M/2 + i + M/4`` is combined as
+   in step 1 with shift ``S_F[2p+1]``.
+4. Twiddle, for ``p < 4``: position ``i = (M/2) k1 + (M/4) k2 + n3`` (with
+   ``n3 < M/4``) is multiplied by ``TW[e (1024/M)]`` where
+   ``e = n3 (k1 + 2 k2)``, as a complex product with shift 16 to 18 bits.
+
+``TW[q] = floor(65536 cos(2 pi q / 1024) + 0.5) - j floor(65536 sin(2 pi q / 1024) + 0.5)``
+for ``0 <= q < 768``, both parts 18-bit signed. After the last stage pair,
+position ``t`` holds bin ``X[bitrev(t)]``, and the transform streams its
+output in position order. With the shift schedule ``S_F`` of the constant
+table, a real sine of amplitude ``A`` at a bin centre gives ``|X| = A``.
+
+Inverse transform
+-----------------
+
+The inverse transform of each correlator is the transpose of the forward one
+with conjugate twiddles: a 1,024-point radix-2^2 decimation-in-time transform
+with bit-reversed input and natural-order output, computing
+``r[n] = sum_k Z[k] exp(+j 2 pi k n / 1024)`` scaled by ``2^-sum(S_I)``.
+Position ``t`` of its input array holds ``Z[bitrev(t)]``, which is exactly the
+order in which the forward transform emits its bins. The stage pairs run
+``p = 4 .. 0`` (``M = 4, 16, 64, 256, 1024``), and each block of ``M`` is
+processed as follows.
+
+1. Twiddle, for ``p < 4``: position ``i = (M/2) k1 + (M/4) k2 + n3`` is
+   multiplied by ``conj(TW[e (1024/M)])``, ``e = n3 (k1 + 2 k2)``, shift 16,
+   18 bits.
+2. Second butterfly for each half, pairs ``h M/2 + i`` and
+   ``h M/2 + i + M/4`` (``i < M/4``), shift ``S_I[2p+1]``.
+3. Trivial rotation: positions ``3M/4 <= i < M`` are multiplied by ``+j``
+   (``re, im = -im, re``, then ``SAT(., 18)``).
+4. First butterfly, pairs ``i`` and ``i + M/2`` (``i < M/2``), shift
+   ``S_I[2p]``.
+
+Position ``n`` then holds ``r[n]``, lag ``n`` of the cross-correlation.
+
+Noise estimator
+---------------
+
+Only bins inside a mode band take part (the band table is in the mode
+section). The noise memory holds, for every channel ``c`` and band bin ``k``,
+three 18-bit values in the noise float format: the live average ``NL`` and
+two snapshots ``NS0`` and ``NS1``.
+
+Noise float format: bits 17..13 exponent ``e`` (0 to 31), bits 12..0
+mantissa ``m``, value ``m 2^e``. A value is normalized when
+``m >= 4096`` or ``e = 0``. ``PACK(v)`` of a non-negative integer ``v`` gives
+``e = max(0, bitlength(v) - 13)``, ``m = v >> e`` (truncating), and
+saturates at ``m = 8191, e = 31``. ``VAL(f) = m 2^e``.
+
+For every bin of a window, in the transform's output order:
+
+1. Power: ``P = X.re^2 + X.im^2`` (37-bit unsigned, exact).
+2. Reference selection. The channel's epoch is ``E = floor(H / EPOCH_HOPS)``,
+   where ``H`` is the window index (start tick divided by 512). The older
+   snapshot is ``NS[(E + 1) mod 2]``. If the bin's (channel, mode) is held,
+   the reference is the held snapshot instead (hold below).
+3. Weight. ``R = VAL(reference)``. The bin is masked when the reference
+   exceeds ``MASK_RATIO`` times the channel's floor ``F[c][mode]``, tested
+   as ``R >= (F * MASK_RATIO) >> 4`` with ``MASK_RATIO`` in 1/16 units.
+   A masked bin and a bin outside every band give ``Y = 0`` and contribute
+   nothing to ``D``. Otherwise, with
+   ``(e, m)`` the reference's fields and ``g`` the channel's gain exponent
+   (below)::
+
+       RECIP = RECIP_ROM[m >> 3]                 (16-bit unsigned)
+       sh    = clamp(e + 27 - Y_GAIN - g, 0, 63)
+       Y     = SAT(RND(X * RECIP, sh), 18)       (real and imaginary parts)
+       V     = USAT(RECIP << (27 + e - 2 sh), 18), a right shift (floor)
+               when the amount is negative
+       D[mode] += V * PQ[k]                      (exact, 48-bit unsigned)
+
+   ``RECIP_ROM[i] = floor(2^27 / (8 i + 4) + 0.5)`` for ``512 <= i < 1024``
+   (entries below 512 serve denormal references and use the same formula with
+   ``i`` clamped to 512). ``PQ[k]`` is ``|PM[mode][k]|^2 >> PQ_SHIFT``, an
+   18-bit unsigned ROM value, for the mode owning bin ``k``. ``V`` is the
+   expected noise power of ``Y`` at bin ``k``, so ``D`` is the expected noise
+   power of the correlation.
+4. Update, only for a window whose samples are all valid. A held bin leaves
+   every memory unchanged. Otherwise
+   ``NL' = PACK(VAL(NL) + ((P - VAL(NL)) >> ALPHA))`` (floor shift of a
+   signed difference, result clamped at zero), and if ``H mod EPOCH_HOPS = 0``
+   the younger snapshot ``NS[E mod 2]`` is overwritten with ``NL`` as read
+   (before this update).
+5. Release. In the first valid window of a (channel, mode) after its hold
+   ends, every bin of that mode is restored: ``NL`` and both snapshots are
+   written with the held snapshot, and the update of step 4 is skipped for
+   that window.
+
+Floor. While a window streams, the estimator keeps, per mode band, the
+minimum of ``VAL(reference)`` over the band's bins. At the end of the window
+it becomes ``F[c][mode]`` for the channel's next window, together with the
+gain exponent ``g = floor((bitlength(F) - 1) / 2)``, which scales the weights
+so that a bin at the floor gives noise near ``2^Y_GAIN`` at ``Y``. After a
+reset, ``F`` is all ones and ``g = 0`` until the first window of the channel
+completes.
+
+Hold. A detection of mode ``m`` on channel ``c`` in window ``H`` starts a
+hold of ``HOLD_HOPS`` windows on bins of band ``m`` of channel ``c``, counted
+from window ``H + 1``, and records which snapshot was the reference in window
+``H``. A further detection during the hold restarts the count and keeps the
+recorded snapshot. ``HOLD_HOPS = 0`` disables holds.
+
+Correlator
+----------
+
+Mode ``m`` multiplies the weighted spectrum by its stored template and
+transforms it back::
+
+    Z[t] = Y[t] * conj(PM[m][bitrev(t)])   complex product, shift Z_SHIFT, 18 bits
+    r    = inverse transform of Z          shifts S_I
+    A[n] = r[n].re^2 + r[n].im^2           (37-bit unsigned, exact)
+
+``PM[m][k]`` is the 1,024-point DFT of the mode's zero-padded symbol,
+restricted to the band, scaled so that the largest part is below 2^17.
+
+Valid lags for a symbol of ``L`` samples are ``0 <= n <= 1024 - L`` for which
+``n + L <= INV_FIRST`` or ``n >= INV_END``, where ``INV_FIRST`` is the first
+invalid position of the window (1,024 if none) and ``INV_END`` is one after
+its last invalid position (0 if none). The peak lag ``n*`` is the valid lag
+with the largest ``A``, the lowest lag on a tie. With ``a = A[n*-1]``,
+``b = A[n*]``, ``c = A[n*+1]`` (indices modulo 1,024)::
+
+    den  = 2b - a - c
+    q    = 0 if den = 0, else floor((50 |a - c| + den) / (2 den))
+    frac = -q if a > c, else q                (1/50 tick, -25 .. 25)
+    M    = floor(b 2^(M_SHIFT) / max(D[m], 1)) saturated to 32 bits
+
+A detection is declared when ``M >= THRESH[m]``. Its time, in 1/50 tick
+units, is ``T = 50 (S + n*) + frac``, where ``S`` is the window start tick.
+
+Constant table
+--------------
+
+==============  ===========================================  ============
+Constant        Meaning                                      Value
+==============  ===========================================  ============
+HP_SHIFT        conditioner high-pass shift                  10
+S_F[0..9]       forward butterfly shifts                     0 0 1 1 1 1 1 1 1 1
+S_I[0..9]       inverse butterfly shifts, by stage index     set in the model
+Z_SHIFT         weighted product shift                       set in the model
+Y_GAIN          weight gain exponent                         set in the model
+PQ_SHIFT        template power shift                         set in the model
+M_SHIFT         metric scale, chosen so that noise alone     set in the model
+                gives a mean ``M`` near 256
+ALPHA           noise average time constant (2^-ALPHA)       4
+EPOCH_HOPS      snapshot epoch, in hops                      8
+MASK_RATIO      mask ratio, 1/16 units                       160 (10 dB)
+HOLD_HOPS       hold after a detection, in hops              100
+THRESH[m]       detection threshold per mode                 set in the model
+==============  ===========================================  ============

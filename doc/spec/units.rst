@@ -1,0 +1,19 @@
+.. include:: unit_adc.rst
+
+.. include:: unit_aligner.rst
+
+.. include:: unit_conditioner.rst
+
+.. include:: unit_transform.rst
+
+.. include:: unit_noise.rst
+
+.. include:: unit_correlator.rst
+
+.. include:: unit_arbiter.rst
+
+.. include:: unit_host.rst
+
+.. include:: unit_ring.rst
+
+.. include:: derivations.rst
