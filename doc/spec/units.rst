@@ -1,3 +1,5 @@
+.. include:: unit_top.rst
+
 .. include:: unit_adc.rst
 
 .. include:: unit_aligner.rst
@@ -11,6 +13,8 @@
 .. include:: unit_correlator.rst
 
 .. include:: unit_arbiter.rst
+
+.. include:: unit_report.rst
 
 .. include:: unit_host.rst
 

@@ -1,0 +1,68 @@
+Sizes and margins
+=================
+
+Rates
+-----
+
+Each lane carries 16 bits at 2 MS/s, which is 32 Mb/s, or two bits per
+cycle of the 16 MHz bit clock. A tick is nominally 50 clk_dsp cycles and a
+hop of 512 ticks is 25,600 cycles (256 µs). The forward transform takes
+twelve windows of 1,024 samples per hop, 12,288 samples in 256 µs, which is
+the 48 MS/s of the requirements. At one sample per cycle it is busy 48% of
+the time, and each correlator likewise. The scheduler waits at most 1,023
+cycles for the transform's frame grid, so a hop's windows leave the overlap
+buffers at most 13,311 cycles after they become ready.
+
+With the ADC clock up to 100 ppm fast, a hop is at least 25,597 cycles, which
+still leaves 12,286 idle cycles.
+
+Overlap buffer
+--------------
+
+The buffer holds 2,048 samples. Window ``H`` becomes ready at tick
+``512 H + 1023`` and its first sample, at address ``512 H mod 2048``, is
+overwritten by tick ``512 H + 2048``, 1,025 ticks (at least 51,245 cycles)
+later. The window has been read completely 13,311 cycles after it became
+ready, so the margin is more than 37,900 cycles.
+
+Noise memory
+------------
+
+Every band bin lies below 256, so each of the three arrays (live average and
+two snapshots) is addressed by channel and bin, 12 x 256 entries of 18 bits.
+
+Report latency
+--------------
+
+==========================================================  ===========
+Step                                                        Worst case
+==========================================================  ===========
+ADC latency (20 samples, assumed) and deframing, alignment  11 µs
+Window holding the last symbol completes, then the next     512 µs
+Grid wait and twelve windows through the scheduler          133 µs
+Forward transform, noise estimator, inverse transform,
+peak search and dividers of the last window                 32 µs
+Event close and report framing                              2 µs
+One capture frame already on the wire, then the report      14 µs
+Total                                                       704 µs
+==========================================================  ===========
+
+The limit is 2 ms after the preamble's last sample reaches the ADC inputs,
+so the margin is about 1.3 ms.
+
+SDRAM ring
+----------
+
+Twelve channels of 16-bit samples at 2 MS/s are 48 MB/s. The 16-bit SDRAM at
+133.33 MHz moves 266.7 MB/s, about 186 MB/s of which is usable at 70%
+efficiency. Ring writes (48 MB/s) and capture reads capped at 48 MB/s use
+96 MB/s, which leaves 90 MB/s for refresh, row changes and bursts that the
+70% figure does not cover.
+
+Host link
+---------
+
+A report frame is 206 bytes (14 of header, 188 of payload, 4 of FCS), 226
+byte times on the wire with preamble and gap, or 1.8 µs at 1 Gb/s. A capture
+frame of at most 1,518 bytes takes 12.3 µs. Capture data at 48 MB/s uses
+under 40% of the link.

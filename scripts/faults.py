@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "tests", "faults.tsv")
+FIELDS = ["id", "file", "anchor", "occurrence", "operator", "check", "status", "note"]
+
+
+# fault operators
+def op_eq_ne(line):
+    if "==" in line:
+        return line.replace("==", "!=", 1)
+    if "!=" in line:
+        return line.replace("!=", "==", 1)
+    return None
+
+
+def op_invert_if(line):
+    m = re.search(r"\bif\s*\((.*)\)", line)
+    if not m:
+        return None
+    return line[: m.start(1)] + "!(" + m.group(1) + ")" + line[m.end(1):]
+
+
+def op_const_plus_one(line):
+    code = line.split("//")[0]
+    m = re.search(r"(?<![\w'.\[])(\d+)(?![\w'.:])", code)
+    if not m:
+        return None
+    value = int(m.group(1))
+    return line[: m.start(1)] + str(value + 1) + line[m.end(1):]
+
+
+def op_plus_minus(line):
+    code = line.split("//")[0]
+    m = re.search(r"(?<![+\[:])\s\+\s(?!:)", code)
+    if m:
+        return line[: m.start()] + " - " + line[m.end():]
+    m = re.search(r"(?<![-\[:])\s-\s(?!:)", code)
+    if m:
+        return line[: m.start()] + " + " + line[m.end():]
+    return None
+
+
+def op_stuck_zero(line):
+    m = re.match(r"(\s*[\w\[\]:]+\s*<=\s*)([^;]+);", line)
+    if not m or m.group(2).strip() in ("0", "1'b0"):
+        return None
+    return m.group(1) + "0;" + line[m.end():]
+
+
+def op_move_pin(line):
+    m = re.match(r'(\s*LOCATE\s+COMP\s+"[^"]+"\s+SITE\s+")([A-Z]+)(\d+)(".*)', line)
+    if not m:
+        return None
+    return m.group(1) + m.group(2) + str(int(m.group(3)) + 1) + m.group(4)
+
+
+def op_drop_frequency(line):
+    if re.match(r"\s*FREQUENCY\s+PORT", line):
+        return ""
+    return None
+
+
+OPERATORS = {
+    "eq_ne": op_eq_ne,
+    "invert_if": op_invert_if,
+    "const_plus_one": op_const_plus_one,
+    "plus_minus": op_plus_minus,
+    "stuck_zero": op_stuck_zero,
+    "move_pin": op_move_pin,
+    "drop_frequency": op_drop_frequency,
+}
+RTL_OPERATORS = ["eq_ne", "invert_if", "const_plus_one", "plus_minus", "stuck_zero"]
+CONSTRAINT_OPERATORS = ["move_pin", "drop_frequency"]
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    with open(TABLE, newline="") as handle:
+        rows = [r for r in csv.DictReader(handle, delimiter="\t")]
+    for row in rows:
+        missing = [f for f in FIELDS if f not in row or row[f] is None]
+        if missing:
+            sys.exit(f"faults: row {row.get('id')} lacks {missing}")
+    return rows
+
+
+def write_table(rows):
+    with open(TABLE, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def find_line(lines, anchor, occurrence):
+    hits = [i for i, text in enumerate(lines) if text.strip() == anchor]
+    if len(hits) <= occurrence:
+        return None
+    return hits[occurrence]
+
+
+def draw(args):
+    rows = read_table()
+    taken = {(r["file"], r["anchor"], r["occurrence"]) for r in rows}
+    checks = dict(pair.split("=", 1) for pair in args.check)
+    rng = random.Random(args.seed)
+    next_id = 1 + max([int(r["id"][1:]) for r in rows] or [0])
+    added = 0
+    for path, count in zip(args.files, args.counts):
+        full = os.path.join(ROOT, path)
+        lines = open(full).read().split("\n")
+        ops = CONSTRAINT_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        candidates = []
+        for index, text in enumerate(lines):
+            anchor = text.strip()
+            if not anchor or anchor.startswith("//") or anchor.startswith("#"):
+                continue
+            occurrence = sum(1 for t in lines[:index] if t.strip() == anchor)
+            for op in ops:
+                mutated = OPERATORS[op](text)
+                if mutated is not None and mutated != text:
+                    candidates.append((anchor, occurrence, op))
+        rng.shuffle(candidates)
+        picked = 0
+        for anchor, occurrence, op in candidates:
+            if picked == count:
+                break
+            if (path, anchor, str(occurrence)) in taken:
+                continue
+            rows.append({
+                "id": f"F{next_id}", "file": path, "anchor": anchor,
+                "occurrence": str(occurrence), "operator": op,
+                "check": checks[path], "status": "active", "note": "",
+            })
+            taken.add((path, anchor, str(occurrence)))
+            next_id += 1
+            picked += 1
+            added += 1
+    write_table(rows)
+    print(f"faults: {added} rows drawn, {len(rows)} in the table")
+
+
+def plant(row, scratch):
+    target = os.path.join(scratch, row["file"])
+    lines = open(target).read().split("\n")
+    index = find_line(lines, row["anchor"], int(row["occurrence"]))
+    if index is None:
+        raise RuntimeError(f"{row['id']}: line not found in {row['file']}: {row['anchor']}")
+    mutated = OPERATORS[row["operator"]](lines[index])
+    if mutated is None or mutated == lines[index]:
+        raise RuntimeError(f"{row['id']}: operator {row['operator']} does not apply")
+    lines[index] = mutated
+    open(target, "w").write("\n".join(lines))
+    return lines[index]
+
+
+def run(args):
+    rows = [r for r in read_table() if r["status"] == "active"]
+    if args.only:
+        rows = [r for r in rows if r["id"] in args.only]
+    if len(rows) < 3:
+        sys.exit(f"faults: {len(rows)} active rows, at least 3 are required")
+    missed = []
+    for row in rows:
+        scratch = os.path.join(args.workdir, row["id"])
+        shutil.rmtree(scratch, ignore_errors=True)
+        ignore = shutil.ignore_patterns("build", ".git", "__pycache__")
+        shutil.copytree(ROOT, scratch, ignore=ignore, symlinks=True)
+        os.makedirs(os.path.join(scratch, "build"), exist_ok=True)
+        planted = plant(row, scratch)
+        start = time.time()
+        try:
+            result = subprocess.run(row["check"], shell=True, cwd=scratch,
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout)
+            code = result.returncode
+            tail = result.stdout.decode(errors="replace").strip().split("\n")[-3:]
+        except subprocess.TimeoutExpired:
+            code, tail = None, ["time-out"]
+        seconds = time.time() - start
+        if code is None:
+            verdict = "ERROR (check timed out)"
+            missed.append(row["id"])
+        elif code == 0:
+            verdict = "MISSED (check passed)"
+            missed.append(row["id"])
+        else:
+            verdict = "caught"
+        print(f"{row['id']} {row['file']} {row['operator']}: {verdict} in {seconds:.0f} s")
+        print(f"    planted: {planted.strip()}")
+        for text in tail:
+            print(f"    | {text}")
+    if missed:
+        sys.exit(f"faults: not caught: {' '.join(missed)}")
+    print(f"faults: all {len(rows)} planted faults caught")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    p_draw = sub.add_parser("draw")
+    p_draw.add_argument("--seed", type=int, required=True)
+    p_draw.add_argument("--files", nargs="+", required=True)
+    p_draw.add_argument("--counts", nargs="+", type=int, required=True)
+    p_draw.add_argument("--check", nargs="+", required=True, help="file=command")
+    p_run = sub.add_parser("run")
+    p_run.add_argument("--workdir", default=os.path.join(ROOT, "build", "faults"))
+    p_run.add_argument("--timeout", type=int, default=900)
+    p_run.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    if args.command == "draw":
+        if len(args.files) != len(args.counts):
+            sys.exit("faults: --files and --counts differ in length")
+        draw(args)
+    else:
+        run(args)
+
+
+if __name__ == "__main__":
+    main()
