@@ -4,14 +4,93 @@ Interface
 This document gives what is seen at the device's ports and in its frames and
 registers. Port pins and I/O standards are in the pin plan.
 
-Report frame
-------------
+Ports
+-----
+
+=====================  =====  =====  ==========================================================
+Port                   Dir    Width  Meaning
+=====================  =====  =====  ==========================================================
+clk_ref                in     1      25 MHz board reference of both PLLs (assumed figure)
+reset_n                in     1      board reset, asserted low
+adc0_dco_p, _n         in     1      ADC 0 bit clock, 16 MHz, LVDS
+adc0_fco_p, _n         in     1      ADC 0 frame lane, LVDS
+adc0_d_p, _n           in     4      ADC 0 data lanes, lane ``i`` carries channel ``i``, 32 Mb/s
+adc1_dco_p, _n         in     1      ADC 1 bit clock
+adc1_fco_p, _n         in     1      ADC 1 frame lane
+adc1_d_p, _n           in     4      ADC 1 data lanes, channels 4 to 7
+adc2_dco_p, _n         in     1      ADC 2 bit clock
+adc2_fco_p, _n         in     1      ADC 2 frame lane
+adc2_d_p, _n           in     4      ADC 2 data lanes, channels 8 to 11
+adc_sclk               out    1      ADC control port clock, 10 MHz while a transfer runs
+adc_sdio               inout  1      ADC control port data
+adc_cs_n               out    3      ADC control port selects, one per ADC, asserted low
+rgmii_txc              out    1      transmit clock, 125 MHz, 2 ns after the data edges
+rgmii_tx_ctl           out    1      TX_EN on the rising edge, TX_EN xor TX_ER on the falling
+rgmii_txd              out    4      transmit data, bits 3:0 rising, 7:4 falling
+rgmii_rxc              in     1      receive clock from the PHY, 125 MHz
+rgmii_rx_ctl           in     1      RX_DV rising, RX_DV xor RX_ER falling
+rgmii_rxd              in     4      receive data, bits 3:0 rising, 7:4 falling
+mdc                    out    1      PHY management clock, 2.5 MHz while a transfer runs
+mdio                   inout  1      PHY management data
+phy_reset_n            out    1      PHY reset, asserted low
+sdram_clk              out    1      SDRAM clock, 133.33 MHz
+sdram_cke              out    1      SDRAM clock enable
+sdram_cs_n             out    1      SDRAM chip select
+sdram_ras_n            out    1      SDRAM command
+sdram_cas_n            out    1      SDRAM command
+sdram_we_n             out    1      SDRAM command
+sdram_ba               out    2      SDRAM bank address
+sdram_a                out    13     SDRAM address
+sdram_dq               inout  16     SDRAM data
+sdram_dqm              out    2      SDRAM byte masks
+zc                     in     3      zero-crossing detectors, a rising edge of ``zc[p]`` is a
+                                     crossing of phase ``p``
+led                    out    4      status, lit when high (below)
+=====================  =====  =====  ==========================================================
+
+``phy_reset_n`` is held low for 10 ms after the device reset ends and after
+every PHY reset request (10 ms is an assumed PHY figure), then released.
+
+===  ==============================================================
+LED  Lit when
+===  ==============================================================
+0    clk_dsp, clk_sdram, clk_tx and clk_rx are all out of reset
+1    a frame was sent or received in the last 50 ms
+2    at least one ADC is lost
+3    at least one phase flags missing mains
+===  ==============================================================
+
+Frame types
+-----------
 
 Every frame to or from the host is an Ethernet II frame with EtherType
-0x88B5. The destination address is ``HOST_MAC`` (reset value
-ff:ff:ff:ff:ff:ff) and the source address is ``DEVICE_MAC`` (reset value
-02:00:00:00:00:01). Multi-byte fields are big-endian. Every payload starts
-with a type byte and a version byte (1).
+0x88B5. Frames from the device carry ``DEVICE_MAC`` (reset value
+02:00:00:00:00:01) as their source address, and reports go to ``HOST_MAC``
+(reset value ff:ff:ff:ff:ff:ff). Multi-byte fields are big-endian. Every
+payload starts with a type byte and a version byte (1).
+
+=====  ==========  =================  ===================================================
+Type   Direction   Destination        Frame
+=====  ==========  =================  ===================================================
+0x01   to host     ``HOST_MAC``       report
+0x10   to device   ``DEVICE_MAC``     register request
+0x11   to host     request's source   register response, also the answer to a capture
+                                      request
+0x12   to device   ``DEVICE_MAC``     capture request
+0x21   to host     request's source   capture data
+=====  ==========  =================  ===================================================
+
+The device also accepts requests sent to the broadcast address, so that a
+host that does not know ``DEVICE_MAC`` can reach it. A received frame is
+discarded and counted in ``RX_DISCARDED`` when its EtherType, version, type
+or destination does not match, or when it is shorter than its own count field
+requires. Bytes after the fields of a request are padding and are ignored. A
+frame with a bad FCS is discarded and counted in ``RX_FCS_ERRORS``. Responses
+and capture data go to the source address of the request, so a host can set
+``HOST_MAC`` from any address.
+
+Report frame
+------------
 
 A report payload is 188 bytes.
 
@@ -39,20 +118,352 @@ Offset  Size  Field
 140     48    metric of each channel 0 to 11, 4 bytes each, zero outside the mask
 ======  ====  ===================================================================
 
-Configuration registers
------------------------
+Register request and response
+-----------------------------
 
-=================  ======  =========  ================================================
-Name               Width   Reset      Meaning
-=================  ======  =========  ================================================
-THRESH0..3         32      model      detection threshold of each mode
-MASK_RATIO         12      160        tone mask ratio, 1/16 units
-ALPHA              3       4          noise average shift
-EPOCH_HOPS         8       8          snapshot epoch, hops
-HOLD_HOPS          12      100        hold after a detection, hops
-MERGE_TOL          12      150        event merge tolerance, 1/50 tick
-ZC_ADC_LATENCY     16      1100       ADC and deframing latency, 1/50 tick
-ZC_GLITCH          8       16         zero-crossing deglitch length, cycles
-HOST_MAC           48      all ones   destination address of frames to the host
-DEVICE_MAC         48      02:00:00:00:00:01
-=================  ======  =========  ================================================
+A register request carries one to sixteen operations, which are executed in
+order as one unit. No other request is executed between them.
+
+======  ====  ==========================================================
+Offset  Size  Field
+======  ====  ==========================================================
+0       1     type, 0x10
+1       1     version, 0x01
+2       4     session number
+6       2     sequence number
+8       1     operation count ``n``, 1 to 16
+9       1     zero
+10      8n    operations
+======  ====  ==========================================================
+
+An operation is 8 bytes: the operation code (0 read, 1 write), a status byte
+that is zero in a request, the 16-bit word address and the 32-bit data (zero
+for a read). A request with ``n`` outside 1 to 16 is discarded and counted.
+
+The response repeats the operations with their status and data filled in.
+
+======  ====  ==========================================================
+Offset  Size  Field
+======  ====  ==========================================================
+0       1     type, 0x11
+1       1     version, 0x01
+2       4     session number of the request
+6       2     sequence number of the request
+8       1     result (table below)
+9       1     flags: bit 0 replayed from the cache, bit 1 this request
+              opened its session
+10      4     the bridge's current session number
+14      1     operation count, ``n`` of the request for result 0x00,
+              otherwise 0
+15      1     zero
+16      8n    operations: code, status, address, and for a read the value
+              read, for a write the register's value after the write
+======  ====  ==========================================================
+
+=======  ================================================================
+Result   Meaning
+=======  ================================================================
+0x00     executed
+0x01     stale sequence number, not executed
+0x02     older session, not executed
+0x10     capture accepted
+0x11     capture refused, the range starts before ``RING_CONT_TICK``
+0x12     capture refused, the range ends after ``RING_END_TICK``
+0x13     capture refused, a capture is running
+0x14     capture refused, a tick count of zero or above 1,398,016, or an
+         empty channel mask
+=======  ================================================================
+
+An operation status is 0 when the operation was done, 1 for an unknown
+address (a read returns zero, a write is ignored), 2 for a write to a
+read-only register (ignored), and 3 for a write to a command register whose
+previous transfer is still running (ignored).
+
+Sessions and sequence numbers
+-----------------------------
+
+The register bridge keeps one session number ``S``, one sequence number
+``Q`` and a copy of its last response. Session numbers are compared in
+32-bit serial-number order and sequence numbers in 16-bit serial-number
+order, so ``a`` is newer than ``b`` when ``(a - b) mod 2^k`` lies in
+1 to ``2^(k-1) - 1``. A request ``(s, q)`` is handled as follows.
+
+============================================  ==================================================
+Request                                       Outcome
+============================================  ==================================================
+no session open, or ``s`` newer than ``S``    the cached response is cleared, ``S = s``, the
+                                              request is executed, ``Q = q``, and its response
+                                              (flag bit 1 set) is sent and cached
+``s = S``, ``q = Q``                          the cached response is sent again with flag bit 0
+                                              set, and ``REQUESTS_REPLAYED`` is incremented.
+                                              Nothing is executed
+``s = S``, ``q`` newer than ``Q``             executed, ``Q = q``, response sent and cached
+``s = S``, ``q`` older than ``Q``             not executed, answered with result 0x01, counted
+                                              in ``REQUESTS_STALE``
+``s`` older than ``S``                        not executed, answered with result 0x02, counted
+                                              in ``REQUESTS_STALE``
+============================================  ==================================================
+
+A host therefore has at most one request outstanding and resends it
+unchanged until its response arrives. It takes a session number that is
+newer than every number it has used before, for example from a clock that
+never runs back, and its first request in a session may use any sequence
+number. A restarted host is then executed even when its first request reuses
+sequence number 0. Session numbers must only ever increase, because a
+delayed copy of a request from an earlier session would otherwise reopen
+that session and be executed a second time. The bridge keeps its session
+only while clk_dsp is out of reset. After a reset of clk_dsp the first
+request of any session is executed, so a request still in the network from
+before that reset can be executed again. A host that sees flag bit 1 in a
+response to a request that did not open a session must assume that the
+device was reset and write its configuration again. A response whose
+session and sequence number match no outstanding request is a late copy and
+must be ignored. The serial-number order requires that no copy of a request
+stays in the network while the host issues 32,767 newer ones.
+
+Capture request and capture data
+--------------------------------
+
+A capture request shares the session and sequence numbers of register
+requests and follows the same rules, so a retried capture request is answered
+from the cache and never starts a second capture.
+
+======  ====  ==========================================================
+Offset  Size  Field
+======  ====  ==========================================================
+0       1     type, 0x12
+1       1     version, 0x01
+2       4     session number
+6       2     sequence number
+8       8     start tick (upper 16 bits zero)
+16      4     tick count
+20      2     channel mask, bit ``c`` for channel ``c``
+======  ====  ==========================================================
+
+The request is answered by a register response with no operations, the
+result of the result table and, after byte 16, the ring's state when the
+request was checked.
+
+======  ====  ==========================================================
+Offset  Size  Field
+======  ====  ==========================================================
+16      8     ``RING_CONT_TICK``, first tick of the continuous part
+24      8     ``RING_END_TICK``, one after the last tick written
+======  ====  ==========================================================
+
+A capture is accepted only when every requested tick lies in
+``RING_CONT_TICK`` to ``RING_END_TICK - 1`` and inside the newest 1,398,016
+ticks. A refused capture sends no capture data. An accepted capture sends
+capture data frames in tick order.
+
+======  ====  ==========================================================
+Offset  Size  Field
+======  ====  ==========================================================
+0       1     type, 0x21
+1       1     version, 0x01
+2       4     session number of the capture request
+6       2     sequence number of the capture request
+8       2     frame index, from 0
+10      1     flags: bit 0 last frame of the capture, bit 1 truncated
+11      1     zero
+12      2     channel mask of the request
+14      2     tick count ``k`` of this frame
+16      8     first tick of this frame
+24      2mk   samples, tick by tick, and in each tick the ``m`` channels of
+              the mask in channel order, 16-bit signed
+======  ====  ==========================================================
+
+Every frame but the last carries ``floor(738 / m)`` ticks, so a frame is at
+most 1,518 bytes with its header and FCS. A sample that was invalid (its ADC
+lost) reads 0x8000. A valid sample of 0x8000 is stored as 0x8001, so the two
+cannot be confused. A capture is truncated when the ring writer overwrites
+a requested tick before it has been read, or when a dropped block moves
+``RING_CONT_TICK`` past it. The capture then stops at the last
+tick read, and its last frame carries flag bits 0 and 1 with the ticks read
+so far, possibly none. Every capture that is not aborted ends with exactly one
+frame that has flag bit 0 set. A reset of clk_sdram or clk_tx aborts a
+running capture. No further capture frame is sent, and ``CAPTURE_STATE``
+reads aborted.
+
+Registers
+---------
+
+Registers are 32-bit words at 16-bit word addresses, in clk_dsp. Bits above
+a register's width read as zero and are ignored on a write. A 48-bit value
+takes two words, bits 31:0 at the lower address and bits 47:32 at the next.
+Reading the lower word of a status value copies the upper word into a hold
+register, and reading the upper word returns that copy, so the two reads of
+one request give one consistent value.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  =================  ======  =================  ========================================
+Address  Name               Width   Reset              Meaning
+=======  =================  ======  =================  ========================================
+0x0000   THRESH0            32      model              detection threshold of mode 0
+0x0001   THRESH1            32      model              detection threshold of mode 1
+0x0002   THRESH2            32      model              detection threshold of mode 2
+0x0003   THRESH3            32      model              detection threshold of mode 3
+0x0004   MASK_RATIO         12      160                tone mask ratio, 1/16 units
+0x0005   ALPHA              3       4                  noise average shift
+0x0006   EPOCH_HOPS         8       8                  snapshot epoch, hops
+0x0007   HOLD_HOPS          12      100                hold after a detection, hops
+0x0008   MERGE_TOL          12      150                event merge tolerance, 1/50 tick
+0x0009   ZC_ADC_LATENCY     16      1100               ADC and deframing latency, 1/50 tick
+0x000A   ZC_GLITCH          8       16                 zero-crossing deglitch length, cycles
+0x000C   HOST_MAC           48      all ones           destination address of reports
+0x000E   DEVICE_MAC         48      02:00:00:00:00:01  source address of every frame
+=======  =================  ======  =================  ========================================
+
+The reset values of THRESH0 to THRESH3 are ``THRESH_0`` to ``THRESH_3`` of
+the model's generated parameter file. A MAC address is stored with its first
+byte in bits 47:40. ``THRESH``, ``MASK_RATIO``, ``ALPHA``, ``EPOCH_HOPS``
+and ``HOLD_HOPS`` are taken with the window header when a window enters the
+transform, so one window is always processed with one set. The other
+registers act from the cycle after the write. Both words of a MAC address must be written in one request, because a frame built between two requests would carry half of each address.
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+=======  =================  ======  =========  ================================================
+Address  Name               Width   Reset      Meaning
+=======  =================  ======  =========  ================================================
+0x0020   SOFT_RESET         7       0          domain resets, below
+0x0024   ADC_SPI_COMMAND    26      0          write starts a 24-bit transfer: bits 23:0 sent
+                                               first bit 23, bits 25:24 the ADC
+0x0025   ADC_SPI_STATUS     32      0          read-only: bit 31 busy, bits 7:0 the last 8
+                                               bits received
+0x0026   MDIO_COMMAND       32      0          write starts a clause 22 frame: bits 31:30 the
+                                               operation (01 write, 10 read), 25:21 PHY
+                                               address, 20:16 register, 15:0 write data
+0x0027   MDIO_STATUS        32      0          read-only: bit 31 busy, bits 15:0 read data
+=======  =================  ======  =========  ================================================
+
+=====  ============  ===============================================================
+Bit    Domain        Action of SOFT_RESET
+=====  ============  ===============================================================
+0      clk_adc0      held in reset while the bit is 1
+1      clk_adc1      held in reset while the bit is 1
+2      clk_adc2      held in reset while the bit is 1
+3      clk_sdram     held in reset while the bit is 1
+4      clk_tx        a reset of 64 clk_dsp cycles, the bit clears itself
+5      clk_rx        a reset of 64 clk_dsp cycles, the bit clears itself
+6      PHY           ``phy_reset_n`` low for 10 ms, the bit clears itself
+=====  ============  ===============================================================
+
+The transmit, receive and PHY bits clear themselves because a host that held
+either side of the link in reset could never send the request that releases
+it. clk_dsp, which holds the register file, has no soft reset.
+
+Status registers and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All are read-only. Counters are 32 bits, count from zero after a reset of
+clk_dsp and wrap, so a host works with differences.
+
+=======  ====================  ===============================================================
+Address  Name                  Meaning
+=======  ====================  ===============================================================
+0x0030   ADC_STATUS            bits 2:0 ADC live, bits 6:4 ADC lost, bit 8 all ADCs lost
+0x0031   MAINS_STATUS          bits 2:0 missing mains per phase
+0x0032   CAPTURE_STATE         bits 2:0 state (0 idle, 1 running, 2 complete, 3 truncated,
+                               4 aborted), bits 31:16 sequence number of the capture
+0x0034   TICK_COUNT            48 bits, the current tick
+0x0036   RING_CONT_TICK        48 bits, first tick of the ring's continuous part
+0x0038   RING_END_TICK         48 bits, one after the last tick written to the ring
+0x003A   SESSION               the bridge's current session number
+0x0040   DETECTIONS_DROPPED    detections dropped because the event table was full
+0x0041   RING_BLOCKS_DROPPED   ring blocks dropped by the writer
+0x0042   FRAMES_SENT           report and register response frames sent
+0x0043   CAPTURE_FRAMES_SENT   capture data frames sent
+0x0044   RX_FCS_ERRORS         received frames with a bad FCS
+0x0045   RX_DISCARDED          received frames discarded for any other reason
+0x0046   REQUESTS_REPLAYED     requests answered from the cache
+0x0047   REQUESTS_STALE        requests refused as stale or of an older session
+0x0048   ADC0_LOSSES           times ADC 0 was declared lost
+0x0049   ADC1_LOSSES           times ADC 1 was declared lost
+0x004A   ADC2_LOSSES           times ADC 2 was declared lost
+0x007F   DEVICE_ID             0x504C4301
+=======  ====================  ===============================================================
+
+``RING_CONT_TICK`` equals ``RING_END_TICK`` while the ring holds nothing
+continuous, for example after a reset of clk_sdram and until the first block
+is written.
+
+Transmit order
+--------------
+
+The transmitter sends whole frames and never interrupts one. When a frame
+and its gap of 12 bytes end, it starts the next frame from the first of these
+queues that holds a complete frame: reports, register responses, capture
+data. A report therefore waits for at most one frame already on the wire,
+which is at most 1,518 bytes, and for the reports queued ahead of it.
+
+=====================================================  ============
+Wait of a report                                       Worst case
+=====================================================  ============
+Frame on the wire, 1,518 bytes with preamble and gap   12.3 µs
+Up to seven earlier reports, 226 byte times each       12.7 µs
+The report itself                                      1.8 µs
+Total                                                  26.8 µs
+=====================================================  ============
+
+Seven earlier reports is the worst case because the event table holds eight
+events, all of which can close in one hop. The report latency budget of the
+specification counts 14 µs for this step, so its total grows by 12.8 µs in
+that case and stays under 720 µs of the 2 ms limit.
+
+Concurrent requests
+-------------------
+
+=============================================  ========================================================
+Case                                           Outcome
+=============================================  ========================================================
+Two operations of one request on one address   executed in order, a read after a write returns the new
+                                               value, the last write stays
+Register write during a capture                the capture keeps the range, mask and addresses it was
+                                               accepted with. A write of SOFT_RESET bit 3 or 4 aborts it
+Capture request while a capture runs           refused with result 0x13, the running capture goes on
+Retried request or capture request             answered from the cache, never executed twice
+Register request while a capture runs          executed at once, its response is sent ahead of the
+                                               remaining capture frames
+Two detections at one time                     one event for one mode, two events for two modes
+Two events closing on one tick                 two reports, in the order the events were opened, with
+                                               consecutive report sequence numbers
+Report ready while a capture frame is sent     sent right after that frame, ahead of further capture
+                                               frames and responses
+Report and response ready together             report first
+Write to ADC_SPI_COMMAND or MDIO_COMMAND       ignored with operation status 3, the running transfer
+while busy                                     goes on
+Capture range being overwritten                the capture is truncated (capture data above)
+Requests from two hosts                        not supported, each new session locks out the older one
+=============================================  ========================================================
+
+Resets
+------
+
+A soft reset acts on one domain. No port of a crossing accepts a transfer while
+the logic on either side is in reset, and every crossing is flushed whole.
+
+=========  ==================================================================
+Domain     What the host sees
+=========  ==================================================================
+clk_adcN   the ADC reads lost in ``ADC_STATUS``, its channels are invalid, and
+           after the release it is readmitted as after a clock loss
+clk_sdram  a running capture is aborted, the ring restarts empty, and the
+           blocks that could not be written meanwhile count in
+           ``RING_BLOCKS_DROPPED``. The first block written after the release
+           sets ``RING_CONT_TICK``
+clk_tx     a frame on the wire is ended with TX_ER, so the host discards it,
+           queued reports, responses and capture frames are lost, and a
+           running capture is aborted. Lost reports show as a gap in the report
+           sequence number. Reports of events closing later are sent normally
+clk_rx     frames arriving during the reset are lost, the host's retry
+           recovers them
+clk_dsp    (board reset or PLL unlock only) every register returns to its
+           reset value, counters restart, and the bridge forgets its session
+=========  ==================================================================
+
+A request that resets clk_tx is answered after the reset ends, because the
+bridge waits until the response queue accepts its response again.
