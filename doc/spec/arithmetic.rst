@@ -13,14 +13,19 @@ Operators
 ========================  =====================================================
 Notation                  Meaning
 ========================  =====================================================
-``RND(v, s)``             ``(v + 2^(s-1)) >> s`` for ``s > 0``, arithmetic
-                          shift (floor), so halves round towards +infinity.
+``RND(v, s)``             ``(v + 2^(s-1) - 1 + b) >> s`` for ``s > 0``, where
+                          ``b`` is bit ``s`` of ``v`` (``(v >> s) & 1``), so
+                          halves round to the even neighbour.
                           ``RND(v, 0) = v``.
 ``SAT(v, b)``             clamp ``v`` to ``[-2^(b-1), 2^(b-1) - 1]``
 ``USAT(v, b)``            clamp ``v`` to ``[0, 2^b - 1]``
 ``bitrev(t)``             the 10-bit reversal of ``t``
 ``>>``                    arithmetic shift right, floor
 ========================  =====================================================
+
+Halves must round to even. Rounding them upwards in the butterflies, where
+half the values are halves, leaves a fixed pattern of about one LSB rms in
+every in-band bin, and the correlators detect that pattern on quiet channels.
 
 A complex product ``(a + jb)(c + jd)`` with rounding shift ``s`` to width
 ``b`` is ``SAT(RND(ac - bd, s), b) + j SAT(RND(ad + bc, s), b)``. The two
@@ -122,11 +127,14 @@ For every bin of a window, in the transform's output order:
    the reference is the held snapshot instead (hold below).
 3. Weight. ``R = VAL(reference)``. The bin is masked when the reference
    exceeds ``MASK_RATIO`` times the channel's floor ``F[c][mode]``, tested
-   as ``R >= (F * MASK_RATIO) >> 4`` with ``MASK_RATIO`` in 1/16 units.
+   as ``R >= (F * MASK_RATIO) >> 4`` with ``MASK_RATIO`` in 1/16 units, and
+   also when ``R = 0``.
    A masked bin and a bin outside every band give ``Y = 0`` and contribute
    nothing to ``D``. Otherwise, with
-   ``(e, m)`` the reference's fields and ``g`` the channel's gain exponent
-   (below)::
+   ``(e, m)`` the reference's fields and ``g`` the gain exponent of the
+   channel and mode (below), a denormal reference is first normalized: when
+   ``m < 4096``, ``z = 13 - bitlength(m)``, ``m`` becomes ``m << z`` and
+   ``e`` becomes ``-z`` (so ``e`` ranges from -12 to 31). Then::
 
        RECIP = RECIP_ROM[m >> 3]                 (16-bit unsigned)
        sh    = clamp(e + 27 - Y_GAIN - g, 0, 63)
@@ -135,16 +143,17 @@ For every bin of a window, in the transform's output order:
                when the amount is negative
        D[mode] += V * PQ[k]                      (exact, 48-bit unsigned)
 
-   ``RECIP_ROM[i] = floor(2^27 / (8 i + 4) + 0.5)`` for ``512 <= i < 1024``
-   (entries below 512 serve denormal references and use the same formula with
-   ``i`` clamped to 512). ``PQ[k]`` is ``|PM[mode][k]|^2 >> PQ_SHIFT``, an
-   18-bit unsigned ROM value, for the mode owning bin ``k``. ``V`` is the
+   ``RECIP_ROM[i] = floor(2^27 / (8 i + 4) + 0.5)`` for ``512 <= i < 1024``.
+   Entries below 512 are never addressed, because the reference is
+   normalized first, and hold the value of entry 512. ``PQ[k]`` is
+   ``|PM[mode][k]|^2 >> PQ_SHIFT``, an 18-bit unsigned ROM value, for the mode
+   owning bin ``k``. ``V`` is the
    expected noise power of ``Y`` at bin ``k``, so ``D`` is the expected noise
    power of the correlation.
 4. Update, only for a window whose samples are all valid. A held bin leaves
    every memory unchanged. Otherwise
-   ``NL' = PACK(VAL(NL) + ((P - VAL(NL)) >> ALPHA))`` (floor shift of a
-   signed difference, result clamped at zero), and if ``H mod EPOCH_HOPS = 0``
+   ``NL' = PACK(VAL(NL) + RND(P - VAL(NL), ALPHA))`` (signed difference,
+   result clamped at zero), and if ``H mod EPOCH_HOPS = 0``
    the younger snapshot ``NS[E mod 2]`` is overwritten with ``NL`` as read
    (before this update).
 5. Release. In the first valid window of a (channel, mode) after its hold
@@ -152,19 +161,30 @@ For every bin of a window, in the transform's output order:
    written with the held snapshot, and the update of step 4 is skipped for
    that window.
 
+Start-up. Every channel counts its windows whose samples are all valid,
+saturating at ``WARMUP_HOPS``, and the count is cleared by a reset. While the
+count is below ``WARMUP_HOPS``, every bin of the channel is masked. The average
+starts from zero, so for the first 60 or so windows the reference is too low
+and every metric is inflated (by 2.5 times at window 16). Detections made then
+would also start holds that freeze the low reference.
+
 Floor. While a window streams, the estimator keeps, per mode band, the
 minimum of ``VAL(reference)`` over the band's bins. At the end of the window
-it becomes ``F[c][mode]`` for the channel's next window, together with the
-gain exponent ``g = floor((bitlength(F) - 1) / 2)``, which scales the weights
-so that a bin at the floor gives noise near ``2^Y_GAIN`` at ``Y``. After a
+it becomes ``F[c][mode]`` (44 bits) for the channel's next window, together
+with the gain exponent ``g = max(0, floor((bitlength(F) - 1) / 2))``, which
+scales the weights so that a bin at the floor gives noise near ``2^Y_GAIN``
+at ``Y``. After a
 reset, ``F`` is all ones and ``g = 0`` until the first window of the channel
 completes.
 
-Hold. A detection of mode ``m`` on channel ``c`` in window ``H`` starts a
-hold of ``HOLD_HOPS`` windows on bins of band ``m`` of channel ``c``, counted
-from window ``H + 1``, and records which snapshot was the reference in window
-``H``. A further detection during the hold restarts the count and keeps the
-recorded snapshot. ``HOLD_HOPS = 0`` disables holds.
+Hold. A detection of mode ``m`` on channel ``c`` in window ``H`` holds
+windows ``H + 1`` to ``H + HOLD_HOPS`` of that channel on the bins of band
+``m``, and records which snapshot was the reference in window ``H``. A further
+detection while the recorded snapshot is the reference (in a held window, or
+after the hold until the release) restarts the count from its own window and
+keeps the recorded snapshot. From the end of the hold up to and including the
+release window, the recorded snapshot stays the reference. ``HOLD_HOPS = 0``
+disables holds and releases.
 
 Correlator
 ----------
@@ -177,22 +197,34 @@ transforms it back::
     A[n] = r[n].re^2 + r[n].im^2           (37-bit unsigned, exact)
 
 ``PM[m][k]`` is the 1,024-point DFT of the mode's zero-padded symbol,
-restricted to the band, scaled so that the largest part is below 2^17.
+restricted to the band, scaled by ``(2^17 - 1) / P`` and rounded with
+``floor(v + 0.5)``, where ``P`` is the largest real or imaginary part in the
+band. The ramp of the symbol is ``ramp(n) = 0.5 - 0.5 cos(pi (n + 0.5) / 16)``
+for ``n < 16``, ``ramp(L - 1 - n)`` for ``n >= L - 16`` and 1 in between.
 
 Valid lags for a symbol of ``L`` samples are ``0 <= n <= 1024 - L`` for which
 ``n + L <= INV_FIRST`` or ``n >= INV_END``, where ``INV_FIRST`` is the first
 invalid position of the window (1,024 if none) and ``INV_END`` is one after
 its last invalid position (0 if none). The peak lag ``n*`` is the valid lag
-with the largest ``A``, the lowest lag on a tie. With ``a = A[n*-1]``,
-``b = A[n*]``, ``c = A[n*+1]`` (indices modulo 1,024)::
+with the largest ``A``, the lowest lag on a tie. With ``d = INTERP_D[m]``,
+``a = A[n*-d]``, ``b = A[n*]``, ``c = A[n*+d]`` (indices modulo 1,024)::
 
     den  = 2b - a - c
-    q    = 0 if den = 0, else floor((50 |a - c| + den) / (2 den))
-    frac = -q if a > c, else q                (1/50 tick, -25 .. 25)
+    q    = 0 if den <= 0, else min(25 d, floor((50 d |a - c| + den) / (2 den)))
+    off  = -q if a > c, else q                (1/50 tick, -25 d .. 25 d)
+    lag  = clamp(n* + floor((off + 25) / 50), 0, 1023)
+    frac = clamp(off - 50 (lag - n*), -25, 25)
     M    = floor(b 2^(M_SHIFT) / max(D[m], 1)) saturated to 32 bits
 
-A detection is declared when ``M >= THRESH[m]``. Its time, in 1/50 tick
-units, is ``T = 50 (S + n*) + frac``, where ``S`` is the window start tick.
+The neighbours are taken ``d`` lags away because the correlation peak of the
+narrow bands is up to 90 lags wide. Over one lag its curvature is so small
+that the rounding of the inverse transform moves the fraction by more than a
+sample. A neighbour can be an invalid lag and exceed ``b`` at the edge of the
+valid range, which is why ``den`` can be negative and ``q`` is clamped. When
+no lag is valid, ``n* = 0``, ``lag = 0``, ``frac = 0`` and ``M = 0``. A
+detection is declared when ``M >= THRESH[m]``. The detection record carries
+``lag``, ``frac`` and ``M`` whether or not it is a hit. Its time, in 1/50 tick
+units, is ``T = 50 (S + lag) + frac``, where ``S`` is the window start tick.
 
 Constant table
 --------------
@@ -202,15 +234,17 @@ Constant        Meaning                                      Value
 ==============  ===========================================  ============
 HP_SHIFT        conditioner high-pass shift                  10
 S_F[0..9]       forward butterfly shifts                     0 0 1 1 1 1 1 1 1 1
-S_I[0..9]       inverse butterfly shifts, by stage index     set in the model
-Z_SHIFT         weighted product shift                       set in the model
-Y_GAIN          weight gain exponent                         set in the model
-PQ_SHIFT        template power shift                         set in the model
-M_SHIFT         metric scale, chosen so that noise alone     set in the model
+S_I[0..9]       inverse butterfly shifts, by stage index     1 1 1 1 0 0 0 0 0 0
+Z_SHIFT         weighted product shift                       17
+Y_GAIN          weight gain exponent                         8
+PQ_SHIFT        template power shift                         17
+M_SHIFT         metric scale, chosen so that noise alone     30
                 gives a mean ``M`` near 256
 ALPHA           noise average time constant (2^-ALPHA)       4
 EPOCH_HOPS      snapshot epoch, in hops                      8
 MASK_RATIO      mask ratio, 1/16 units                       160 (10 dB)
 HOLD_HOPS       hold after a detection, in hops              100
-THRESH[m]       detection threshold per mode                 set in the model
+WARMUP_HOPS     valid windows before a channel is searched   64
+INTERP_D[m]     interpolation neighbour distance per mode    8 8 3 2
+THRESH[m]       detection threshold per mode                 858 877 1000 1084
 ==============  ===========================================  ============

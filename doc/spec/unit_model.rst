@@ -1,0 +1,261 @@
+Bit-exact model and detection statistics
+========================================
+
+The bit-exact model (``model/plcmodel``, Python with NumPy ``int64``) computes
+every value of the fixed-point arithmetic section with the same integer
+operations as the RTL, from the tick stream to the report payload. It is the
+reference of the unit-boundary vectors and of the top-level testbench. A
+floating-point reference of the same algorithm runs beside it, and the
+detection statistics compare the two on generated preambles. The parameter
+generator (``model/gen_params.py``) writes ``rtl/generated/``.
+
+Model
+-----
+
+=================  ==========================================================
+Module             Contents
+=================  ==========================================================
+``consts``         constants, band plan, symbol and ROM contents
+``fixed``          ``RND``, ``SAT``, complex product, forward and inverse
+                   transforms, vectorised over channels
+``bitexact``       conditioner, window, noise estimator, correlators, hop loop
+``events``         registers, event arbiter, zero-crossing stamps, payload
+``floatref``       floating-point reference
+``siggen``         symbol at fractional positions, noise, tones, impulses
+``cases``          case files to tick streams
+``runner``         runs a case and writes its vector files
+``vectors``        vector file writer
+``stats``          detection statistics
+``thresholds``     noise-only metric of the reference, used for ``THRESH``
+=================  ==========================================================
+
+The model runs the conditioner over the whole tick stream, then processes one
+hop at a time. In hop ``H`` the windows of channels 0 to 11 pass the
+transform and the noise estimator in channel order, and the four correlators
+then give one record per channel and mode. The arbiter takes the hits in
+channel order and, for each channel, in mode order. A hit sends its hold to
+the noise estimator, which applies it from window ``H + 1``. Events are closed
+after the hits of window ``H``.
+
+The model fixes the following points, which the event and zero-crossing
+sections leave open.
+
+======================  ======================================================
+Point                   Rule in the model
+======================  ======================================================
+hop tick                the tick that completes the window, ``512 H + 1023``
+crossing copy           a crossing belongs to the copy taken at hop tick ``h``
+                        when its stamp before correction is below ``50 h``
+missing mains           ``h - t >= 50,000``, where ``t`` is the tick of the
+                        phase's latest crossing in the copy, or 0 if it has none
+no crossing before      when neither kept stamp is at or before the event, the
+the event               report carries the missing flag and a relative time of 0
+no ADC live             ``tick_adc_live`` is zero at the hop tick of the close
+several matches         a detection joins the oldest event that it matches
+repeat bounds           ``lo`` and ``hi`` follow every matched detection, kept
+                        or not
+======================  ======================================================
+
+Vector files
+------------
+
+``make vectors`` runs every case in ``tests/cases`` and writes
+``build/vectors/<case>/``. Numbers are zero-padded hexadecimal of the field
+width, negative values in two's complement. Records of one window follow the
+hop and channel order above.
+
+==============  ==============================================================
+File            Line
+==============  ==============================================================
+``tick.txt``    one tick: count (48), twelve samples packed as
+                ``tick_samples`` (192), valid (12), ADC live (3)
+``cond.txt``    one tick: count (48), twelve conditioned samples packed as
+                above (192), valid (12)
+``win.txt``     one position: first, channel, start, inv_first, inv_end,
+                ``xw`` (16)
+``fft.txt``     one position: first, re, im (18 each)
+``y.txt``       one position: first, re, im (18 each), zero outside the bands
+                and in masked bins
+``norm.txt``    one window: ``D`` of modes 0 to 3 (48 each)
+``det.txt``     one window and mode, channel-major: mode, hit, channel, start,
+                lag (10), frac (6), metric (32)
+``report.txt``  one report: the 188 payload bytes
+==============  ==============================================================
+
+Cases
+-----
+
+A case is a JSON file. The tick stream holds ``512 (hops + 1)`` ticks, so the
+last window is ``hops - 1``. Detections start at window ``WARMUP_HOPS``, so a
+case places its preambles after tick 33,792.
+
+===============  =============================================================
+Key              Meaning
+===============  =============================================================
+hops, seed       length and noise seed
+noise            ``sigma`` (total rms in LSB, one value or twelve), ``corner_hz``
+                 of the background shape, ``same`` for one noise record on
+                 every channel
+preambles        ``mode``, ``channel`` or ``channels``, start ``tick``
+                 (fractional allowed), ``repeats`` (``R`` by default),
+                 ``snr_db`` or ``amplitude``
+tones            ``bin`` or ``hz``, ``amplitude``, ``phase``, ``start``, ``stop``
+impulses         ``tick``, ``amplitude``, ``hz``, ``decay`` (ticks)
+bursts           band-limited noise in the band of ``mode`` from ``start`` to
+                 ``stop``, standing in for the data of a frame
+loss             ``adc``, ``start``, ``stop``: samples zero and invalid, ADC not
+                 live
+zero_crossings   per phase, stamps as ``[tick, cycles]`` before correction
+mains            ``period_ticks`` and ``offset``, a crossing train per phase
+registers        register values other than the reset values
+===============  =============================================================
+
+=========================  ===================================================
+Case                       What it shows
+=========================  ===================================================
+``all_channels``           one preamble and one noise record on all twelve
+                           channels, so every channel reports the same time
+``two_modes``              mode 0 and mode 2 transmissions 200 ticks apart, two
+                           events
+``one_symbol_continuous``  a one-symbol preamble, then a continuous same-band
+                           signal on another channel
+``repeats``                channels peak on different repeats, one joins with an
+                           earlier repeat (``lo = -1``)
+``partial_invalid``        ADC 1 lost for 300 ticks inside a window, a preamble
+                           starting 20 ticks after its return
+``zero_crossing``          events 41 ticks before and 38 ticks after a crossing
+``missing_mains``          phase 1 without a crossing for 50,000 ticks
+``jammers``                tones up to 20,000 LSB on band bins and impulses
+``own_frame_hold``         a strong frame, then a preamble of the same mode 5 ms
+                           after the frame ends
+=========================  ===================================================
+
+``make model-test`` runs the tests in ``model/tests``: transforms against
+``numpy.fft``, metric normalization, the own-frame hold, the earlier-repeat
+merge, the zero-crossing sign and the event cases of the first design review
+finding. They take about 45 s.
+
+Floating-point reference
+------------------------
+
+The reference repeats the algorithm in ``float64``. The conditioner has no
+rounding, the window is the exact Hann window and the transform is
+``numpy.fft`` scaled by ``2^-8``. The noise average, snapshots, holds,
+release, floor, warm-up and mask follow the same rules without packing or
+rounding. The weight is exactly ``1/R``, ``D = sum |P|^2 / R`` over the
+unmasked band bins with the unscaled template ``P``, and the metric is
+``2^5 A / D``, which is the fixed-point metric with the scale factors removed
+(``M_SHIFT + PQ_SHIFT - 2 Z_SHIFT - 2 sum(S_I) = 5``). The interpolation uses
+the same neighbours and no rounding, and the time is ``50 (S + n*)`` plus the
+unrounded offset. The ADC samples are shared, so ADC quantization and clipping
+are part of the input and not a difference.
+
+Constants
+---------
+
+The constants are set for a background at the ADC of 500 to 3,000 LSB rms,
+18 to 33 dB below the rms of a full-scale sine. Below about 400 LSB rms the
+bin noise at the transform output falls to a few LSB, and the rounding of the
+noise average and of the transform starts to move the metric.
+
+``Y_GAIN`` 8 places the noise of a bin at the floor between 128 and 256 LSB
+at ``Y``, depending on the rounding of ``g``. ``Z_SHIFT`` 17 and
+``S_I`` of 1 on the last four stages (``S_I[0..3]``) keep a preamble at
++40 dB per-bin SNR in range: the largest value seen in 40 trials per mode was
+29,000 at ``Y`` and ``Z`` and 72,000 inside the inverse transform, against
+131,071. The first six inverse stages combine bins 512 to 16 apart, which are
+mostly zero outside a band, so they need no shift. At that scale the noise at
+the correlator output is 24 to 50 LSB rms. ``PQ_SHIFT`` 17 is the smallest
+that keeps ``PQ`` in 18 bits.
+
+With these shifts, ``M = 32 A / E[A]`` when ``D`` is exact. The mean of the
+noise-only peak over the valid lags is 6.1 to 10.1 times ``E[A]``, so
+``M_SHIFT`` 30 gives a noise-only mean ``M`` of 205 to 345.
+
+``THRESH`` is the 1 - 10^-4 quantile of the noise-only metric of the
+floating-point reference, with white Gaussian noise, holds off and the noise
+average in its steady state, over windows 48 to 559 of 2,000 channels
+(1,024,000 windows per mode). The estimated average makes the tail heavier
+than that of an exactly known noise level, for which the quantiles are 788,
+807, 938 and 1,006. ``make thresholds`` repeats the run with other noise
+(windows 72 to 599, 1,056,000 windows per mode), and the statistics run
+checks both models on 134,784 windows per mode of white noise.
+
+=====  ============  =======  ====================  ======================
+Mode   Mean noise M  THRESH   Rate, ``thresholds``  Rate, fixed point
+=====  ============  =======  ====================  ======================
+0      213           858      0.75e-4               1.5e-4 (20 hits)
+1      206           877      1.16e-4               0.9e-4 (12 hits)
+2      310           1,000    0.88e-4               1.5e-4 (20 hits)
+3      342           1,084    0.98e-4               0.9e-4 (12 hits)
+=====  ============  =======  ====================  ======================
+
+Signal generator
+----------------
+
+Every statistics run has twelve channels, each with its own preamble, noise,
+jammers and impulses, drawn from the distributions below. The run lasts 80
+hops, so the preamble starts after the warm-up and ends before the last
+window.
+
+==================  ==========================================================
+Quantity            Distribution
+==================  ==========================================================
+mode                uniform over the four modes
+start               uniform over ticks 33,792 to 36,864, fractional
+per-bin SNR         preamble power over the background power in the band;
+                    90% uniform within 10 dB of the reference's 50% point
+                    (-1, +1, -3 and -4 dB for modes 0 to 3), 10% uniform from
+                    10 dB above it to +40 dB
+echo                half the channels, one echo 1 to 30 samples late with a
+                    gain uniform in -0.5 to 0.5
+background          Gaussian, total rms log-uniform 500 to 3,000 LSB, first-order
+                    low-pass shape with corner log-uniform 30 to 300 kHz over a
+                    white floor 10 dB down
+jammers             Poisson, mean 1.2 per channel, each a tone on a band bin (of
+                    the preamble's band half of the time), amplitude log-uniform
+                    300 to 25,000 LSB, on from the start, or in 10% of cases
+                    switching on at a random tick
+impulses            Poisson, mean 3 per channel in 41 ms, damped sine at 50 to
+                    500 kHz, peak log-uniform 1,000 to 30,000 LSB, decay 5 to 50
+                    ticks, at a random tick
+==================  ==========================================================
+
+The sum is rounded and clipped to 16 bits.
+
+Statistics method
+-----------------
+
+``make stats`` runs 250 runs (3,000 preambles) and twelve runs of 1,000 hops
+of white noise on four processes, in about six minutes. A model
+detects a preamble when it has a hit of the preamble's mode, on its channel,
+at a time between half a symbol before the first repeat and half a symbol
+after the start of the last one. The fixed-point decision agrees with the
+reference when both detect or both miss, and when both detect, when they hit
+in a common window and, in the common window where the reference metric is
+largest, their times differ by at most 50 (one sample). The timing error
+against the injected start is taken from each model's strongest hit, reduced
+to the nearest repeat. Hits outside the span count as false alarms. The
+target is 99.5% agreement, and ``make stats`` fails below it.
+
+Result
+------
+
+=====================================================  ===========  ==========
+Figure                                                 Fixed point  Reference
+=====================================================  ===========  ==========
+agreement with the reference                           99.93%
+preambles detected                                     57.6%        57.6%
+timing error within one sample                         45.7%        45.8%
+median timing error, modes 0 to 3, no echo (samples)   1.94 2.47    1.89 2.48
+                                                       0.54 0.65    0.54 0.66
+events per detected preamble                           1.44         1.45
+false alarms, white noise, per window and mode         0.9 to       0.8 to
+                                                       1.5e-4       1.6e-4
+=====================================================  ===========  ==========
+
+Modes 0 and 1 span only 29 and 23 bins, so their correlation peak is 70 to 90
+lags wide, and their timing error stays near two samples even at high SNR.
+Modes 2 and 3 reach a few tenths of a sample at high SNR. Impulses, jammers
+that switch on during a run and preambles far above the threshold cause the
+false alarms above the white-noise rate.

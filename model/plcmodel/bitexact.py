@@ -1,0 +1,262 @@
+import numpy as np
+
+from . import consts as C
+from . import fixed as F
+from .events import Arbiter, Detection, ZeroCrossings
+
+FLOOR_RESET = (1 << 44) - 1
+MANT_BITS = 13
+
+
+def bitlength(v):
+    v = np.asarray(v, dtype=np.int64)
+    return np.frexp(v.astype(np.float64))[1].astype(np.int64)
+
+
+def pack(v):
+    v = np.maximum(np.asarray(v, dtype=np.int64), 0)
+    e = np.maximum(bitlength(v) - MANT_BITS, 0)
+    m = v >> e
+    over = e > 31
+    e = np.where(over, 31, e)
+    m = np.where(over, 8191, m)
+    return (e << MANT_BITS) | m
+
+
+def value(word):
+    word = np.asarray(word, dtype=np.int64)
+    return (word & 8191) << (word >> MANT_BITS)
+
+
+def condition(samples, valid, acc=None):
+    samples = np.asarray(samples, dtype=np.int64)
+    valid = np.asarray(valid, dtype=bool)
+    acc = np.zeros(samples.shape[1], dtype=np.int64) if acc is None else acc.copy()
+    out = np.zeros_like(samples)
+    for n in range(samples.shape[0]):
+        x = samples[n]
+        v = valid[n]
+        y = F.sat(x - (acc >> 16), 16)
+        out[n] = np.where(v, y, 0)
+        acc = np.where(v, acc + (((x << 16) - acc) >> C.HP_SHIFT), acc)
+    return out, acc
+
+
+def invalid_span(valid_window):
+    bad = np.flatnonzero(~valid_window)
+    if bad.size == 0:
+        return C.N, 0
+    return int(bad[0]), int(bad[-1]) + 1
+
+
+def window_samples(y):
+    roms = C.roms()
+    return F.sat(F.rnd(y * roms.win, 17), 16)
+
+
+class NoiseEstimator:
+    def __init__(self, regs):
+        roms = C.roms()
+        self.regs = regs
+        self.nl = np.zeros((C.CHANNELS, C.N), dtype=np.int64)
+        self.ns = np.zeros((2, C.CHANNELS, C.N), dtype=np.int64)
+        self.floor = np.full((C.CHANNELS, C.MODES), FLOOR_RESET, dtype=np.int64)
+        self.gain = np.zeros((C.CHANNELS, C.MODES), dtype=np.int64)
+        self.hold_end = np.full((C.CHANNELS, C.MODES), -1, dtype=np.int64)
+        self.holding = np.zeros((C.CHANNELS, C.MODES), dtype=bool)
+        self.held_index = np.zeros((C.CHANNELS, C.MODES), dtype=np.int64)
+        self.ref_index = np.zeros((C.CHANNELS, C.MODES), dtype=np.int64)
+        self.updates = np.zeros(C.CHANNELS, dtype=np.int64)
+        self.in_band = roms.in_band
+        self.bin_mode = roms.bin_mode
+        self.band_bins = [np.flatnonzero(C.band_mask(m)) for m in range(C.MODES)]
+
+    def hold(self, channel, mode, window):
+        if self.regs.hold_hops == 0:
+            return
+        if not self.holding[channel, mode]:
+            self.held_index[channel, mode] = self.ref_index[channel, mode]
+        self.holding[channel, mode] = True
+        self.hold_end[channel, mode] = window + self.regs.hold_hops
+
+    def process(self, channel, window, xre, xim, all_valid):
+        # spectrum and weighted output in bin order
+        roms = C.roms()
+        regs = self.regs
+        c = channel
+        epoch = window // regs.epoch_hops
+        older = (epoch + 1) % 2
+        younger = epoch % 2
+        snapshot_now = window % regs.epoch_hops == 0
+
+        yre = np.zeros(C.N, dtype=np.int64)
+        yim = np.zeros(C.N, dtype=np.int64)
+        norm = [0] * C.MODES
+        new_floor = np.zeros(C.MODES, dtype=np.int64)
+        for m in range(C.MODES):
+            k = self.band_bins[m]
+            held = False
+            releasing = False
+            index = older
+            if self.holding[c, m]:
+                index = self.held_index[c, m]
+                if window <= self.hold_end[c, m]:
+                    held = True
+                else:
+                    releasing = all_valid
+            self.ref_index[c, m] = index
+            ref = self.ns[index, c, k]
+            r = value(ref)
+            new_floor[m] = r.min()
+
+            # weight
+            f = self.floor[c, m]
+            g = self.gain[c, m]
+            masked = (r >= ((f * regs.mask_ratio) >> 4)) | (r == 0) | \
+                (self.updates[c] < C.WARMUP_HOPS)
+            e = ref >> MANT_BITS
+            mant = ref & 8191
+            denormal = mant < 4096
+            z = np.where(denormal, MANT_BITS - bitlength(np.maximum(mant, 1)), 0)
+            mant = mant << z
+            e = e - z
+            recip = roms.recip[mant >> 3]
+            sh = np.clip(e + 27 - C.Y_GAIN - g, 0, 63)
+            ky = F.sat(F.rnd_var(xre[k] * recip, sh), 18)
+            kyi = F.sat(F.rnd_var(xim[k] * recip, sh), 18)
+            amount = 27 + e - 2 * sh
+            v = np.where(amount >= 0, recip << np.clip(amount, 0, 20),
+                         recip >> np.clip(-amount, 0, 63))
+            v = F.usat(v, 18)
+            keep = ~masked
+            yre[k] = np.where(keep, ky, 0)
+            yim[k] = np.where(keep, kyi, 0)
+            norm[m] = int(np.sum(v[keep] * roms.pq[k[keep]]))
+
+            # update
+            if not all_valid or held:
+                continue
+            if releasing:
+                self.nl[c, k] = ref
+                self.ns[0, c, k] = ref
+                self.ns[1, c, k] = ref
+                self.holding[c, m] = False
+                continue
+            nl = self.nl[c, k]
+            level = value(nl)
+            power = xre[k] * xre[k] + xim[k] * xim[k]
+            if snapshot_now:
+                self.ns[younger, c, k] = nl
+            self.nl[c, k] = pack(np.maximum(level + F.rnd(power - level, regs.alpha), 0))
+
+        self.floor[c] = new_floor
+        if all_valid:
+            self.updates[c] = min(self.updates[c] + 1, C.WARMUP_HOPS)
+        self.gain[c] = np.maximum(0, (bitlength(new_floor) - 1) // 2)
+        return yre, yim, norm
+
+
+def correlate(yre_pos, yim_pos, norms, inv_first, inv_end, thresh):
+    roms = C.roms()
+    channels = yre_pos.shape[0]
+    zre = np.zeros((channels, C.MODES, C.N), dtype=np.int64)
+    zim = np.zeros_like(zre)
+    for m in range(C.MODES):
+        pr = roms.pm_re[m][C.BITREV]
+        pi = roms.pm_im[m][C.BITREV]
+        zre[:, m], zim[:, m] = F.cmul(yre_pos, yim_pos, pr, -pi, C.Z_SHIFT, 18)
+    rre, rim = F.fft_inv(zre, zim)
+    power = rre * rre + rim * rim
+    lags = np.arange(C.N)
+    results = []
+    for c in range(channels):
+        row = []
+        for m in range(C.MODES):
+            L = C.MODE_L[m]
+            ok = (lags <= C.N - L) & ((lags + L <= inv_first[c]) | (lags >= inv_end[c]))
+            a_row = power[c, m]
+            if not ok.any():
+                row.append((0, 0, 0, False))
+                continue
+            cand = np.where(ok, a_row, -1)
+            n = int(np.argmax(cand))
+            d = C.INTERP_D[m]
+            a = int(a_row[(n - d) % C.N])
+            b = int(a_row[n])
+            cc = int(a_row[(n + d) % C.N])
+            den = 2 * b - a - cc
+            q = 0 if den <= 0 else min(25 * d, (50 * d * abs(a - cc) + den) // (2 * den))
+            offset = -q if a > cc else q
+            lag = min(max(n + (offset + 25) // 50, 0), C.N - 1)
+            frac = min(max(offset - 50 * (lag - n), -25), 25)
+            metric = min((b << C.M_SHIFT) // max(norms[c][m], 1), (1 << 32) - 1)
+            row.append((lag, frac, metric, metric >= thresh[m]))
+        results.append(row)
+    return results
+
+
+class BitExactModel:
+    def __init__(self, regs, zero_crossings=None, trace=None):
+        self.regs = regs
+        self.noise = NoiseEstimator(regs)
+        self.arbiter = Arbiter(regs)
+        self.zc = ZeroCrossings(zero_crossings or {}, regs)
+        self.trace = trace
+
+    def run(self, samples, valid, adc_live):
+        samples = np.asarray(samples, dtype=np.int64)
+        valid = np.asarray(valid, dtype=bool)
+        cond, _ = condition(samples, valid)
+        if self.trace is not None:
+            self.trace.ticks(samples, valid, adc_live)
+            self.trace.cond(cond, valid)
+        windows = (samples.shape[0] - C.N) // C.HOP + 1
+        detections = []
+        for window in range(max(windows, 0)):
+            detections.append(self.hop(window, cond, valid, adc_live))
+        return detections
+
+    def hop(self, window, cond, valid, adc_live):
+        start = window * C.HOP
+        span = slice(start, start + C.N)
+        y = cond[span].T
+        v = valid[span].T
+        xw = window_samples(y)
+        heads = [invalid_span(v[c]) for c in range(C.CHANNELS)]
+        inv_first = [h[0] for h in heads]
+        inv_end = [h[1] for h in heads]
+        xre, xim = F.fft_fwd(xw, np.zeros_like(xw))
+
+        yre = np.zeros_like(xre)
+        yim = np.zeros_like(xim)
+        norms = []
+        for c in range(C.CHANNELS):
+            bre = np.empty(C.N, dtype=np.int64)
+            bim = np.empty(C.N, dtype=np.int64)
+            bre[C.BITREV] = xre[c]
+            bim[C.BITREV] = xim[c]
+            kre, kim, norm = self.noise.process(c, window, bre, bim, inv_first[c] == C.N)
+            yre[c] = kre[C.BITREV]
+            yim[c] = kim[C.BITREV]
+            norms.append(norm)
+
+        results = correlate(yre, yim, norms, inv_first, inv_end, self.regs.thresh)
+        dets = []
+        for c in range(C.CHANNELS):
+            for m in range(C.MODES):
+                lag, frac, metric, hit = results[c][m]
+                dets.append(Detection(m, hit, c, start, lag, frac, metric))
+        if self.trace is not None:
+            self.trace.window(window, xw, inv_first, inv_end, xre, xim, yre, yim, norms, dets)
+
+        for det in dets:
+            if det.hit:
+                self.noise.hold(det.channel, det.mode, window)
+                self.arbiter.detect(det)
+        hop_tick = start + C.N - 1
+        live = int(adc_live[hop_tick]) if adc_live is not None else 7
+        reports = self.arbiter.close(window, hop_tick, self.zc, live)
+        if self.trace is not None:
+            for report in reports:
+                self.trace.report(report)
+        return dets
