@@ -1,0 +1,145 @@
+Conditioner, overlap buffer and scheduler
+=========================================
+
+Every channel has a ``channel_conditioner`` and an ``overlap_buffer``. The
+conditioner removes DC from the tick stream and the buffer keeps the last
+2,048 conditioned samples. One ``overlap_scheduler`` reads the twelve buffers
+when a hop's windows are ready, multiplies each sample by the window and
+sends the twelve windows to the forward transform one after another.
+
+Conditioner
+-----------
+
+The conditioner computes the conditioner of the fixed-point arithmetic
+section. At a tick it registers ``cond_strobe``, ``cond_count``,
+``cond_valid`` and ``cond_sample`` one cycle later, ``cond_sample`` being
+``y`` for a valid sample and zero otherwise. ``y`` uses the DC estimate from
+before the tick. The estimate is updated in the two cycles after the tick,
+which is safe because ticks are at least 25 cycles apart. An invalid sample
+leaves the estimate unchanged. Reset clears the estimate. ``HP_SHIFT`` comes
+from ``plc_params.vh``.
+
+=============  =====  ====  ==============================================
+Port           Width  Dir   Meaning
+=============  =====  ====  ==============================================
+clk, rst       1      in    clk_dsp and its reset
+tick_strobe    1      in    tick stream
+tick_count     48     in
+tick_sample    16     in    this channel's sample
+tick_valid     1      in    this channel's valid bit
+cond_strobe    1      out   conditioned stream, one cycle after the tick
+cond_count     48     out
+cond_sample    16     out
+cond_valid     1      out
+=============  =====  ====  ==============================================
+
+Overlap buffer
+--------------
+
+The buffer is a 2,048 x 17-bit RAM in two EBRs (2,048 x 9 each). At every
+``cond_strobe`` it writes ``{cond_valid, cond_sample}`` at
+``cond_count[10:0]``. Its read port returns the word at ``rd_addr`` one cycle
+later on ``rd_data``. It has no reset, and its contents are undefined until
+written.
+
+=============  =====  ====  ==============================================
+Port           Width  Dir   Meaning
+=============  =====  ====  ==============================================
+clk            1      in    clk_dsp
+cond_strobe    1      in    write enable
+cond_address   11     in    ``cond_count[10:0]``
+cond_valid     1      in    written as bit 16
+cond_sample    16     in    written as bits 15 to 0
+rd_addr        11     in    read address
+rd_data        17     out   word at ``rd_addr`` of the previous cycle
+=============  =====  ====  ==============================================
+
+Scheduler
+---------
+
+Window ``H`` is ready when the conditioned stream writes tick
+``512 H + 1023``. The scheduler then queues window ``H`` of all twelve
+channels, with start tick ``S = 512 H``. It streams them in channel order on
+a grid of 1,024 cycles that runs freely from reset. A hop starts at the next
+grid boundary after it became ready, and its twelve windows follow each other
+without a gap, so every window starts a multiple of 1,024 cycles after the
+first window after reset.
+
+All twelve buffers get the same read address, ``S[10:0] + n`` for position
+``n``, and the scheduler selects the channel being streamed. A sample whose
+valid bit is clear enters the multiplier as zero. The window ROM (1,024 x 18
+bits, one EBR) is read at ``n`` in step with the buffers, and one MULT18X18D
+forms the product. The windowed sample is ``SAT(RND(y WIN, 17), 16)`` of the
+arithmetic section, with halves rounded to even. ``win_valid`` follows the
+read by six cycles.
+
+The invalid positions are tracked while the samples are written. For every
+channel the scheduler keeps the first and last invalid offset in the current
+half window of 512 ticks and in the previous one. At the ready tick these
+give ``win_inv_first`` (first invalid position, 1,024 if none) and
+``win_inv_end`` (one after the last, 0 if none) for all twelve windows of the
+hop, and they are held until the next hop becomes ready. The header
+(``win_channel``, ``win_start``, ``win_inv_first``, ``win_inv_end``) is
+loaded with ``win_first`` and stays until the next ``win_first``.
+
+A hop that becomes ready while the previous one is still queued or streaming
+is dropped and ``hop_overrun`` is asserted for one cycle. The margins below
+show that this cannot happen with the aligner's tick spacing, so the output
+is only a status.
+
+The ROM image is read with ``$readmemh`` from ``window.hex`` in the
+directory named by the macro ``PLC_GEN_DIR``, which the flow defines for every
+generated file. A macro ``PLC_WINDOW_HEX`` naming a file takes precedence.
+When neither is defined, ``rtl/generated/window.hex`` relative to the
+directory in which the tool runs is used.
+
+Margins
+-------
+
+Let the ready tick be written in cycle ``r``. The hop is accepted in cycle
+``r`` and waits at most 1,023 cycles for the grid, so the address of its
+first read is formed no later than ``r + 1,025``. The twelve windows take 12,288 cycles, and the last
+buffer read is no later than ``r + 13,313``. The last windowed sample leaves
+six cycles after its read, by ``r + 13,318``.
+
+The aligner spaces ticks 48 to 52 cycles apart, and only the tick that spans
+a flywheel re-set is longer. The first sample of window ``H``, at address
+``512 H mod 2048``, is overwritten by tick ``512 H + 2048``, which is 1,025
+ticks after the ready tick.
+
+=============================================  ======================  ======================
+Figure                                         Fastest ticks (48)      Slowest ticks (52)
+=============================================  ======================  ======================
+Last buffer read after ready                   13,313 cycles           13,313 cycles
+First sample overwritten after ready           49,200 cycles           53,300 cycles
+Margin before overwrite                        35,887 cycles           39,987 cycles
+Hop of 512 ticks                               24,576 cycles           26,624 cycles
+Hop left idle after its twelve windows         11,258 cycles           13,306 cycles
+=============================================  ======================  ======================
+
+The read time counts cycles and not ticks, so slower ticks only add to the
+margin before the overwrite. The twelve windows of a hop, with the wait for
+the grid, fit in the shortest hop with more than 11,000 cycles to spare, so a
+hop is always finished before the next one is ready.
+
+Scheduler ports
+---------------
+
+=============  =====  ====  ==============================================
+Port           Width  Dir   Meaning
+=============  =====  ====  ==============================================
+clk, rst       1      in    clk_dsp and its reset
+cond_strobe    1      in    conditioned stream of channel 0
+cond_count     48     in    tick number of the conditioned sample
+cond_valid     12     in    valid bits of all twelve channels
+rd_addr        11     out   read address of every overlap buffer
+rd_data        204    in    read data, channel ``c`` at ``[17 c + 16 : 17 c]``
+win_valid      1      out   window stream (unit boundaries)
+win_first      1      out
+win_sample     16     out
+win_channel    4      out
+win_start      48     out
+win_inv_first  11     out
+win_inv_end    11     out
+hop_overrun    1      out   a ready hop was dropped
+=============  =====  ====  ==============================================

@@ -1,0 +1,221 @@
+`default_nettype none
+
+`ifndef PLC_WINDOW_HEX
+`ifdef PLC_GEN_DIR
+`define PLC_WINDOW_HEX {`PLC_GEN_DIR, "/window.hex"}
+`else
+`define PLC_WINDOW_HEX "rtl/generated/window.hex"
+`endif
+`endif
+
+module overlap_scheduler (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         cond_strobe,
+    input  wire [47:0]  cond_count,
+    input  wire [11:0]  cond_valid,
+    output reg  [10:0]  rd_addr,
+    input  wire [203:0] rd_data,
+    output reg          win_valid,
+    output reg          win_first,
+    output reg  [15:0]  win_sample,
+    output reg  [3:0]   win_channel,
+    output reg  [47:0]  win_start,
+    output reg  [10:0]  win_inv_first,
+    output reg  [10:0]  win_inv_end,
+    output reg          hop_overrun
+);
+
+    // hop ready when tick 512H + 1023 is written
+    wire ready = cond_strobe && cond_count[8:0] == 9'd511 && |cond_count[47:9];
+    wire block_end = cond_strobe && cond_count[8:0] == 9'd511;
+
+    reg        pending;
+    reg        busy;
+    wire       accept = ready && !pending && !busy;
+    reg [47:0] pending_start;
+
+    // invalid positions per channel, tracked in half windows as samples are written
+    wire [131:0] info_first;
+    wire [131:0] info_end;
+
+    genvar c;
+    generate
+        for (c = 0; c < 12; c = c + 1) begin : channel
+
+            reg       seen;
+            reg [8:0] first;
+            reg [8:0] last;
+            reg       seen_before;
+            reg [8:0] first_before;
+            reg [8:0] last_before;
+            reg [10:0] window_first;
+            reg [10:0] window_end;
+
+            wire       invalid   = !cond_valid[c];
+            wire       seen_now  = seen || invalid;
+            wire [8:0] first_now = invalid && !seen ? cond_count[8:0] : first;
+            wire [8:0] last_now  = invalid ? cond_count[8:0] : last;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    seen         <= 1'b0;
+                    first        <= 9'd0;
+                    last         <= 9'd0;
+                    seen_before  <= 1'b0;
+                    first_before <= 9'd0;
+                    last_before  <= 9'd0;
+                    window_first <= 11'd1024;
+                    window_end   <= 11'd0;
+                end else if (cond_strobe) begin
+                    if (block_end) begin
+                        seen         <= 1'b0;
+                        seen_before  <= seen_now;
+                        first_before <= first_now;
+                        last_before  <= last_now;
+                    end else begin
+                        seen  <= seen_now;
+                        first <= first_now;
+                        last  <= last_now;
+                    end
+
+                    if (accept) begin
+                        window_first <= seen_before ? {2'b00, first_before}
+                                      : seen_now    ? {2'b01, first_now}
+                                      : 11'd1024;
+                        window_end   <= seen_now    ? {2'b01, last_now} + 11'd1
+                                      : seen_before ? {2'b00, last_before} + 11'd1
+                                      : 11'd0;
+                    end
+                end
+            end
+
+            assign info_first[11*c +: 11] = window_first;
+            assign info_end[11*c +: 11]   = window_end;
+        end
+    endgenerate
+
+    // queue and grid
+    // Every window starts on a slot boundary of the free-running counter, so windows are a multiple of 1,024 cycles apart.
+    reg [9:0]  slot;
+    reg [3:0]  channel_now;
+    reg [47:0] hop_start;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            slot          <= 10'd0;
+            pending       <= 1'b0;
+            pending_start <= 48'd0;
+            busy          <= 1'b0;
+            channel_now   <= 4'd0;
+            hop_start     <= 48'd0;
+            hop_overrun   <= 1'b0;
+        end else begin
+            slot        <= slot + 10'd1;
+            hop_overrun <= ready && (pending || busy);
+
+            if (accept) begin
+                pending       <= 1'b1;
+                pending_start <= {cond_count[47:9] - 39'd1, 9'd0};
+            end
+
+            if (slot == 10'd1023) begin
+                if (busy && channel_now != 4'd11) begin
+                    channel_now <= channel_now + 4'd1;
+                end else if (pending) begin
+                    busy        <= 1'b1;
+                    channel_now <= 4'd0;
+                    hop_start   <= pending_start;
+                    pending     <= 1'b0;
+                end else begin
+                    busy <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // read stage
+    reg       valid_a, valid_b, valid_c, valid_d, valid_e;
+    reg       first_a, first_b, first_c, first_d, first_e;
+    reg [3:0] channel_a, channel_b, channel_c, channel_d, channel_e;
+    reg [9:0] position_a;
+
+    always @(posedge clk) begin
+        rd_addr    <= hop_start[10:0] + {1'b0, slot};
+        position_a <= slot;
+    end
+
+    // window rom
+    reg [17:0] window_rom [0:1023];
+    reg [17:0] coefficient_b;
+    reg signed [17:0] coefficient_c;
+
+    initial $readmemh(`PLC_WINDOW_HEX, window_rom);
+
+    always @(posedge clk)
+        coefficient_b <= window_rom[position_a];
+
+    // sample select, multiply, round and saturate
+    // The buffer outputs are registered once before the channel select, because the block RAM clock-to-out takes most of a cycle.
+    reg         [203:0] data_c;
+    reg  signed [15:0] sample_d;
+    reg  signed [17:0] coefficient_d;
+    reg  signed [33:0] product_e;
+    // halves round to even, and the low 17 bits of the sum are the rounded-off fraction
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [34:0] rounded = {product_e[33], product_e} + 35'sd65535 + {34'd0, product_e[17]};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [17:0] scaled  = rounded[34:17];
+    wire        [16:0] selected = data_c[17*channel_c +: 17];
+
+    always @(posedge clk) begin
+        data_c        <= rd_data;
+        coefficient_c <= coefficient_b;
+        sample_d      <= selected[16] ? selected[15:0] : 16'd0;
+        coefficient_d <= coefficient_c;
+        product_e     <= sample_d * coefficient_d;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            {valid_a, valid_b, valid_c, valid_d, valid_e} <= 5'd0;
+            {first_a, first_b, first_c, first_d, first_e} <= 5'd0;
+            win_valid     <= 1'b0;
+            win_first     <= 1'b0;
+            win_sample    <= 16'd0;
+            win_channel   <= 4'd0;
+            win_start     <= 48'd0;
+            win_inv_first <= 11'd1024;
+            win_inv_end   <= 11'd0;
+        end else begin
+            valid_a   <= busy;
+            first_a   <= busy && slot == 10'd0;
+            channel_a <= channel_now;
+            valid_b   <= valid_a;
+            first_b   <= first_a;
+            channel_b <= channel_a;
+            valid_c   <= valid_b;
+            first_c   <= first_b;
+            channel_c <= channel_b;
+            valid_d   <= valid_c;
+            first_d   <= first_c;
+            channel_d <= channel_c;
+            valid_e   <= valid_d;
+            first_e   <= first_d;
+            channel_e <= channel_d;
+
+            win_valid  <= valid_e;
+            win_first  <= first_e;
+            win_sample <= scaled > 18'sd32767 ? 16'h7fff : scaled < -18'sd32768 ? 16'h8000 : scaled[15:0];
+            if (first_e) begin
+                win_channel   <= channel_e;
+                win_start     <= hop_start;
+                win_inv_first <= info_first[11*channel_e +: 11];
+                win_inv_end   <= info_end[11*channel_e +: 11];
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
