@@ -1,0 +1,150 @@
+Mode correlator
+===============
+
+``mode_correlator`` computes the correlator of the arithmetic section for one
+band-plan mode. The core has four instances, ``MODE`` 0 to 3, all fed by the
+same weighted stream. Each instance multiplies the stream by its template,
+transforms the product back with its own ``ifft_dit_r22``, searches the lag
+power for the peak and then refines the peak with two sequential dividers
+while the next window streams. Every stage has a fixed length, so every
+window gives exactly one ``det_done`` at a fixed distance from its
+``y_first``, and the four instances stay in lockstep.
+
+Parameters
+----------
+
+============  =================  ================================================
+Parameter     Default            Meaning
+============  =================  ================================================
+MODE          0                  band-plan mode, 0 to 3
+TEMPLATE_DIR  ``rtl/generated``  directory of ``pm<MODE>.hex``, relative to the
+                                 directory in which the tool runs
+============  =================  ================================================
+
+The symbol length ``MODE_L_<MODE>``, the neighbour distance
+``INTERP_D_<MODE>`` (``d`` below), ``Z_SHIFT`` and ``M_SHIFT`` come from
+``plc_params.vh``, which is included inside the module. The threshold is
+taken from the ``thresh`` port, not from ``THRESH_<MODE>``, because the
+register file owns it.
+
+Ports
+-----
+
+==============  =========  =====  ====================================================
+Port            Direction  Width  Meaning
+==============  =========  =====  ====================================================
+clk, rst        in         1      clk_dsp and its reset
+y_valid         in         1      weighted stream, position order
+y_first         in         1      position 0, header valid
+y_re, y_im      in         18     ``Y`` at the position, signed
+y_channel       in         4      header: channel
+y_start         in         48     header: window start tick ``S``
+y_inv_first     in         11     header: first invalid position, 1,024 if none
+y_inv_end       in         11     header: one after the last invalid position, 0 if none
+y_done          in         1      the cycle after position 1,023
+y_norm          in         192    ``D`` of every mode with ``y_done``, mode ``m`` at
+                                  bits ``48 m + 47 : 48 m``
+thresh          in         32     ``THRESH[MODE]``, sampled when the record is issued
+det_done        out        1      the window is finished, once per window
+det_hit         out        1      ``M >= thresh`` and at least one lag is valid
+det_channel     out        4      channel of the window
+det_start       out        48     ``S``
+det_lag         out        10     refined lag ``lag``
+det_frac        out        6      signed fraction in 1/50 tick, -25 to 25
+det_metric      out        32     ``M``
+==============  =========  =====  ====================================================
+
+The record fields hold their values until the next ``det_done``. Reset
+clears them together with ``det_done`` and ``det_hit``.
+
+Pipeline
+--------
+
+=================  ======================  ============================================
+Stage              Module                  Cycles
+=================  ======================  ============================================
+template product   ``correlator_product``  7
+inverse transform  ``ifft_dit_r22``        ``LATENCY`` of that module
+lag power          ``correlator_power``    3
+peak search        ``correlator_peak``     1,027 from lag 0 to the end of the search
+refinement         ``correlator_refine``   ``24 + max(48, 37 + M_SHIFT)``, which is 91
+                                           for ``M_SHIFT`` = 30
+=================  ======================  ============================================
+
+``det_done`` therefore follows ``y_first`` by ``LATENCY + 1061 +
+max(48, 37 + M_SHIFT)`` cycles, which is 2,201 cycles with the present
+inverse transform (``LATENCY`` = 1,073) and constants. The refinement takes
+far less than the 1,024 cycles between windows, so back-to-back windows never
+wait.
+
+The template ROM (``pm<MODE>.hex``, one 36-bit word ``{re, im}`` per bin) is
+indexed by bin, and the product stage reads it at ``bitrev(t)`` for position
+``t``. It occupies two EBRs. Every multiplier has registered operands and a
+registered product. The four products of ``Y conj(PM)`` are summed exactly
+in 38 bits, and the rounding adds ``2^(Z_SHIFT-1) - 1`` plus bit
+``Z_SHIFT`` of the sum before the shift, which rounds halves to even.
+
+Window queue
+------------
+
+The header of a window is written into a four-entry queue at ``y_first`` and
+its ``D`` at the following ``y_done``. The peak search reads the invalid-range
+bounds when lag 0 of the same window reaches it, and the refinement reads
+channel, start and ``D`` when the search ends. A window holds its entry for
+``LATENCY + 1037`` cycles, so four entries suffice while ``LATENCY`` stays
+below 3,060 cycles. A ``y_done`` that does not follow a ``y_first`` (for
+example the tail of a window cut by reset) is ignored, so the header and
+``D`` queues cannot slip against each other.
+
+Peak search
+-----------
+
+Lags arrive in natural order, one a cycle. A lag is searched only if
+``n <= 1024 - L`` and either ``n + L <= INV_FIRST`` or ``n >= INV_END``. A new
+maximum needs a strictly larger ``A``, so the lowest lag wins a tie. The
+search keeps the powers of the last ``d`` lags in a shift register. With a new
+maximum it stores the oldest of them as ``a`` and takes the power of lag
+``n* + d`` as ``c`` when that lag arrives. The register requires ``d >= 2``,
+and because ``d < L``, lag ``n* + d`` is never beyond lag 1,023. For
+``n* < d`` the neighbour ``a`` is ``A[1024 + n* - d]``, which arrives among
+the last ``d`` lags of the window, so it is selected from the shift register
+one cycle after lag 1,023.
+
+When no lag is valid the record carries ``n* = 0``, ``frac = 0``, ``M = 0``
+and no hit, whatever the threshold.
+
+Refinement
+----------
+
+Both dividers are restoring dividers that produce one quotient bit a cycle,
+and both start on the same cycle. The constant product ``50 d |a - c|`` is
+formed first by shift and add over ten cycles, so no multiplier is used.
+
+========  ==========================  =============  ===========================
+Divider   Dividend                    Divisor        Width
+========  ==========================  =============  ===========================
+fraction  ``50 d |a - c| + den``      ``2 den``      48 by 40 bits
+metric    ``b 2^M_SHIFT``             ``max(D, 1)``  ``37 + M_SHIFT`` by 48 bits
+========  ==========================  =============  ===========================
+
+The fraction quotient is used only when ``den > 0`` and is clamped to
+``25 d``. ``den <= 0`` gives ``q = 0``. ``den`` is 40 bits signed because an
+invalid neighbour can exceed ``b``. The offset ``off`` (``q``, negated when
+``a > c``) then moves the lag by ``floor((off + 25) / 50)`` whole lags, found
+by comparing ``off`` with the constants ``50 k - 25``. The moved lag is
+clamped to 0 to 1,023, and ``frac = off - 50 (lag - n*)`` is clamped to
+-25 to 25.
+
+The metric quotient saturates to ``2^32 - 1`` when any bit above bit 31 is
+set. A negative ``M_SHIFT`` is also accepted. The metric is then
+``floor(b / (max(D, 1) 2^-M_SHIFT))``, computed as
+``floor((b >> -M_SHIFT) / max(D, 1))``, which is the same integer. The model
+accepts only a non-negative ``M_SHIFT``, so the negative case has not been
+compared with it.
+
+Resources
+---------
+
+One instance with the present inverse transform uses 22 multipliers (4 in
+the product, 16 in the inverse transform and 2 in the lag power) and 8 EBRs,
+2 of them for the template.

@@ -1,0 +1,102 @@
+`default_nettype none
+
+module correlator_product #(
+    parameter TEMPLATE_FILE = "rtl/generated/pm0.hex",
+    parameter integer SHIFT = 17
+) (
+    input  wire               clk,
+    input  wire               rst,
+    input  wire               in_valid,
+    input  wire               in_first,
+    input  wire signed [17:0] in_re,
+    input  wire signed [17:0] in_im,
+    output reg                out_valid,
+    output reg                out_first,
+    output reg  signed [17:0] out_re,
+    output reg  signed [17:0] out_im
+);
+
+    localparam [37:0] HALF_LESS = (SHIFT > 0) ? (38'd1 << (SHIFT - 1)) - 38'd1 : 38'd0;
+    localparam signed [37:0] MAX18 = 38'sd131071;
+    localparam signed [37:0] MIN18 = -38'sd131072;
+
+    // template in bin order, read through a bit-reversed address
+    reg [35:0] template [0:1023];
+    initial $readmemh(TEMPLATE_FILE, template);
+
+    reg  [9:0] position;
+    wire [9:0] rom_address;
+    reg [35:0] template_word;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : reverse
+            assign rom_address[bit_index] = position[9 - bit_index];
+        end
+    endgenerate
+
+    always @(posedge clk)
+        template_word <= template[rom_address];
+
+    // input, rom and multiplier operand stages
+    reg  [5:0] valid_pipe;
+    reg  [5:0] first_pipe;
+    reg signed [17:0] y_re0, y_im0, y_re1, y_im1, y_re2, y_im2;
+    reg signed [17:0] p_re2, p_im2;
+
+    always @(posedge clk) begin
+        y_re0 <= in_re;
+        y_im0 <= in_im;
+        y_re1 <= y_re0;
+        y_im1 <= y_im0;
+        y_re2 <= y_re1;
+        y_im2 <= y_im1;
+        p_re2 <= template_word[35:18];
+        p_im2 <= template_word[17:0];
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            position <= 10'd0;
+        else if (in_valid)
+            position <= in_first ? 10'd0 : position + 10'd1;
+
+    // products of y and conj(p)
+    reg signed [35:0] re_re, im_im, im_re, re_im;
+
+    always @(posedge clk) begin
+        re_re <= y_re2 * p_re2;
+        im_im <= y_im2 * p_im2;
+        im_re <= y_im2 * p_re2;
+        re_im <= y_re2 * p_im2;
+    end
+
+    // exact sums, then rounding half to even and saturation
+    reg signed [37:0] sum_re, sum_im;
+    reg signed [37:0] round_re, round_im;
+    wire              even_re = (SHIFT > 0) ? sum_re[SHIFT] : 1'b0;
+    wire              even_im = (SHIFT > 0) ? sum_im[SHIFT] : 1'b0;
+
+    always @(posedge clk) begin
+        sum_re <= {{2{re_re[35]}}, re_re} + {{2{im_im[35]}}, im_im};
+        sum_im <= {{2{im_re[35]}}, im_re} - {{2{re_im[35]}}, re_im};
+        round_re <= (sum_re + $signed(HALF_LESS) + $signed({37'd0, even_re})) >>> SHIFT;
+        round_im <= (sum_im + $signed(HALF_LESS) + $signed({37'd0, even_im})) >>> SHIFT;
+        out_re <= (round_re > MAX18) ? MAX18[17:0] : (round_re < MIN18) ? MIN18[17:0] : round_re[17:0];
+        out_im <= (round_im > MAX18) ? MAX18[17:0] : (round_im < MIN18) ? MIN18[17:0] : round_im[17:0];
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            valid_pipe <= 6'd0;
+            first_pipe <= 6'd0;
+            out_valid <= 1'b0;
+            out_first <= 1'b0;
+        end else begin
+            valid_pipe <= {valid_pipe[4:0], in_valid};
+            first_pipe <= {first_pipe[4:0], in_valid & in_first};
+            out_valid <= valid_pipe[5];
+            out_first <= first_pipe[5];
+        end
+
+endmodule
