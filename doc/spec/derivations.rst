@@ -9,21 +9,18 @@ cycle of the 16 MHz bit clock. A tick is nominally 50 clk_dsp cycles and a
 hop of 512 ticks is 25,600 cycles (256 µs). The forward transform takes
 twelve windows of 1,024 samples per hop, 12,288 samples in 256 µs, which is
 the 48 MS/s of the requirements. At one sample per cycle it is busy 48% of
-the time, and each correlator likewise. The scheduler waits at most 1,023
-cycles for the transform's frame grid, so a hop's windows leave the overlap
-buffers at most 13,311 cycles after they become ready.
-
-With the ADC clock up to 100 ppm fast, a hop is at least 25,597 cycles, which
-still leaves 12,286 idle cycles.
+the time, and each correlator likewise. The aligner keeps ticks 48 to 52
+cycles apart, so a hop lasts at least 24,576 cycles, against the 13,318 cycles
+that the scheduler needs at most for the grid wait and twelve windows.
 
 Overlap buffer
 --------------
 
 The buffer holds 2,048 samples. Window ``H`` becomes ready at tick
 ``512 H + 1023`` and its first sample, at address ``512 H mod 2048``, is
-overwritten by tick ``512 H + 2048``, 1,025 ticks (at least 51,245 cycles)
-later. The window has been read completely 13,311 cycles after it became
-ready, so the margin is more than 37,900 cycles.
+overwritten by tick ``512 H + 2048``, 1,025 ticks and so at least 49,200
+cycles later. The last read of the window comes at most 13,313 cycles after
+it became ready, which leaves a margin of about 35,900 cycles.
 
 Noise memory
 ------------
@@ -43,12 +40,12 @@ Grid wait and twelve windows through the scheduler          133 µs
 Forward transform, noise estimator, inverse transform,
 peak search and dividers of the last window                 32 µs
 Event close and report framing                              2 µs
-One capture frame already on the wire, then the report      14 µs
-Total                                                       704 µs
+One capture frame already on the wire, then eight reports   27 µs
+Total                                                       717 µs
 ==========================================================  ===========
 
 The limit is 2 ms after the preamble's last sample reaches the ADC inputs,
-so the margin is about 1.3 ms.
+so the margin is about 1.28 ms.
 
 SDRAM ring
 ----------

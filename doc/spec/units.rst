@@ -20,4 +20,8 @@
 
 .. include:: unit_ring.rst
 
+.. include:: unit_model.rst
+
+.. include:: unit_tests.rst
+
 .. include:: derivations.rst

@@ -1,0 +1,70 @@
+# unit testbenches, bit for bit against the model's vectors
+UNIT_DIR := $(BUILD)/unit
+UNIT_JOBS ?= 2
+UNIT_TIMEOUT ?= 600
+UNIT_SEED ?= 1
+UNIT_CASE_DIR ?= tests/cases
+UNIT_SCRIPT := $(PYTHON) sim/unit/unit_vectors.py
+UNIT_BENCHES := conditioner_scheduler transform noise correlator
+
+UNIT_CASES_conditioner_scheduler := partial_invalid jammers long_loss
+UNIT_CASES_transform := jammers partial_invalid
+UNIT_CASES_noise := own_frame_hold jammers partial_invalid release_short_hold other_registers long_loss
+UNIT_CASES_correlator := two_modes all_channels own_frame_hold partial_invalid release_short_hold other_registers
+
+UNIT_RTL_conditioner_scheduler := rtl/channel_conditioner.v rtl/overlap_buffer.v \
+	rtl/overlap_scheduler.v
+UNIT_RTL_transform := rtl/forward_transform.v $(sort $(wildcard rtl/fft_*.v))
+UNIT_RTL_noise := $(sort $(wildcard rtl/noise_*.v))
+UNIT_RTL_correlator := rtl/mode_correlator.v $(sort $(wildcard rtl/correlator_*.v)) \
+	rtl/ifft_dit_r22.v rtl/fft_butterfly.v rtl/fft_delay.v rtl/fft_twiddle.v rtl/fft_twiddle_rom.v
+
+UNIT_MODEL := $(wildcard model/plcmodel/*.py)
+
+.PHONY: sim-unit $(addprefix sim-unit-,$(UNIT_BENCHES))
+
+ci: sim-unit
+
+.PRECIOUS: $(UNIT_DIR)/vectors/%.done
+
+# vectors of one case from the model, marked done only when the writer finished
+$(UNIT_DIR)/vectors/%.done: $(UNIT_CASE_DIR)/%.json $(UNIT_MODEL)
+	mkdir -p $(@D)
+	cd model && OMP_NUM_THREADS=1 $(PYTHON) -m plcmodel.runner $(CURDIR)/$< --out $(abspath $(UNIT_DIR))/vectors
+	touch $@
+
+define unit_bench
+$(UNIT_DIR)/$(1)/obj_dir/tb_$(1): sim/unit/$(1)/tb_$(1).sv $(UNIT_RTL_$(1)) rtl/generated/plc_params.vh
+	mkdir -p $(UNIT_DIR)/$(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+	    -Irtl/generated --top-module tb_$(1) -Mdir $(UNIT_DIR)/$(1)/obj_dir -j $(UNIT_JOBS) \
+	    -CFLAGS -O1 -o tb_$(1) $(UNIT_RTL_$(1)) sim/unit/$(1)/tb_$(1).sv \
+	    > $(UNIT_DIR)/$(1)/verilator.log 2>&1 || { tail -40 $(UNIT_DIR)/$(1)/verilator.log; exit 1; }
+
+# one case: stimulus, simulation, comparison
+$(UNIT_DIR)/$(1)/%/verdict.txt: $(UNIT_DIR)/vectors/%.done $(UNIT_DIR)/$(1)/obj_dir/tb_$(1) \
+	    sim/unit/unit_vectors.py
+	rm -rf $(UNIT_DIR)/$(1)/$$*
+	$(UNIT_SCRIPT) prepare $(1) --vectors $(UNIT_DIR)/vectors/$$* --out $(UNIT_DIR)/$(1)/$$* \
+	    --case $(UNIT_CASE_DIR)/$$*.json --seed $(UNIT_SEED) $(UNIT_HOPS_$(1))
+	timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/$(1)/obj_dir/tb_$(1) \
+	    $$$$(cat $(UNIT_DIR)/$(1)/$$*/plusargs) > $(UNIT_DIR)/$(1)/$$*/sim.log 2>&1 \
+	    || { tail -20 $(UNIT_DIR)/$(1)/$$*/sim.log; echo "FAIL  $(1) $$*: simulation"; exit 1; }
+	$(UNIT_SCRIPT) check $(1) --vectors $(UNIT_DIR)/vectors/$$* --out $(UNIT_DIR)/$(1)/$$* \
+	    $(UNIT_HOPS_$(1)) > $(UNIT_DIR)/$(1)/$$*/check.log \
+	    || { cat $(UNIT_DIR)/$(1)/$$*/check.log; echo "FAIL  $(1) $$*"; exit 1; }
+	cat $(UNIT_DIR)/$(1)/$$*/check.log
+	cp $(UNIT_DIR)/$(1)/$$*/check.log $$@
+
+sim-unit-$(1):
+	rm -f $(foreach c,$(UNIT_CASES_$(1)),$(UNIT_DIR)/$(1)/$(c)/verdict.txt)
+	$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) \
+	    $(foreach c,$(UNIT_CASES_$(1)),$(UNIT_DIR)/$(1)/$(c)/verdict.txt)
+endef
+
+$(foreach b,$(UNIT_BENCHES),$(eval $(call unit_bench,$(b))))
+
+sim-unit:
+	rm -f $(foreach b,$(UNIT_BENCHES),$(foreach c,$(UNIT_CASES_$(b)),$(UNIT_DIR)/$(b)/$(c)/verdict.txt))
+	$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) \
+	    $(foreach b,$(UNIT_BENCHES),$(foreach c,$(UNIT_CASES_$(b)),$(UNIT_DIR)/$(b)/$(c)/verdict.txt))
