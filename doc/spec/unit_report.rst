@@ -1,0 +1,122 @@
+Report path and register file
+=============================
+
+An event record leaves the arbiter through ``report_framer``, which writes the
+whole Ethernet frame without its FCS into the report FIFO, one byte per
+clk_dsp cycle. The FIFO (``async_fifo``) carries it into clk_tx, and
+``mac_tx`` sends it on the RGMII port with preamble, padding and FCS.
+``register_file`` holds the configuration registers in clk_dsp.
+
+Report framer
+-------------
+
+The framer serializes the record straight from the arbiter's fields, which
+stay stable while ``evt_valid`` is asserted, and asserts ``evt_ready`` with
+the last byte. A record therefore takes 202 accepted bytes: the destination
+``HOST_MAC``, the source ``DEVICE_MAC``, the EtherType 0x88B5 and the 188
+payload bytes of the report frame. The addresses are read from the register
+file while the frame is written. The report sequence number starts at 0 after
+a clk_dsp reset and is incremented with every record taken.
+
+=========  =========  =====  ===============================================
+Port       Direction  Width  Meaning
+=========  =========  =====  ===============================================
+evt_*      in                event record of the arbiter
+out_valid  out        1      a frame byte is offered, never during reset
+out_ready  in         1      the byte is taken
+out_data   out        8      frame byte, destination address first
+out_last   out        1      last byte of the frame
+=========  =========  =====  ===============================================
+
+The byte stream is the point at which other frame sources of clk_dsp can be
+merged. A source must hold its choice from the first byte of a frame to
+``out_last``. In the current design the stream is written straight into the
+report FIFO.
+
+Dual-clock FIFO
+---------------
+
+``async_fifo`` is a FIFO of ``2^ADDR_WIDTH`` words with Gray-coded pointers,
+each passed through two flops into the other clock. Its memory is written in
+the write clock and read with a registered read, so an EBR is inferred, and
+the read side prefetches into ``rd_data`` so that it delivers one word every
+cycle.
+
+===========  =======  ==========================================================
+Parameter    Default  Meaning
+===========  =======  ==========================================================
+WIDTH        9        word width
+ADDR_WIDTH   11       log2 of the depth
+FRAMED       0        when 1, the top bit of a word marks the last word of a frame
+===========  =======  ==========================================================
+
+A reset of either side clears both sides at once and is released on each
+side through two flops of its own clock. Until then ``wr_ready`` and
+``rd_valid`` are low, and the FIFO restarts empty.
+
+In framed mode the write side counts the frames written, and the count crosses
+as a Gray code beside the pointer. ``rd_frame_ready`` is asserted while at
+least one whole frame is in the FIFO and not yet read to its last word. A
+flush that falls inside a frame would leave the rest of that frame to be
+written after the release and sent as a frame of its own. To avoid this, the
+write side accepts and drops the words that follow a mid-frame flush up to
+and including the next marked word, unless its own reset came with the flush.
+
+Transmitter
+-----------
+
+``mac_tx`` runs in clk_tx at 125 MHz and sends one byte per cycle. It leaves
+its idle state only when ``in_frame_ready`` and ``in_valid`` are both
+asserted, so every frame it starts is already whole in the FIFO. A frame
+consists of seven bytes 0x55, the delimiter 0xD5, the FIFO's bytes, zero
+padding up to 60 bytes, and the FCS (IEEE 802.3 CRC-32 of ``crc32``, sent
+low byte first). At least 12 idle byte times follow every frame.
+
+==========  =========  =====  ================================================
+Port        Direction  Width  Meaning
+==========  =========  =====  ================================================
+clk, rst    in         1      clk_tx and its reset
+in_*        in/out            read side of the report FIFO
+txd_rise    out        4      bits 3:0 of the byte, for the rising TXC edge
+txd_fall    out        4      bits 7:4, for the falling edge
+txctl_rise  out        1      TX_EN
+txctl_fall  out        1      TX_EN xor TX_ER
+==========  =========  =====  ================================================
+
+The outputs are registered for the ODDRX1F cells of the top level.
+
+The FIFO can run dry inside a frame only when it is flushed by a reset of
+clk_dsp. The transmitter then sends one byte with TX_ER asserted and ends the
+frame. A reset of clk_tx is taken synchronously by the output register, so a
+frame on the wire at that moment also ends with one TX_ER byte. The outputs
+have a power-up value of zero, so they are never unknown.
+
+The next frame source is chosen in the idle state. Further FIFOs (register
+responses and capture data) are to be served there, after the report FIFO.
+
+Register file
+-------------
+
+``register_file`` holds the configuration registers of the interface
+document at their word addresses 0x0000 to 0x000F. A write with ``wr_en``
+takes effect in the next cycle. A read with ``rd_en`` returns the register in
+``rd_data`` one cycle later, with unused bits as zero. Unknown addresses read
+as zero and ignore writes, and the status of such an access is the bridge's
+to report.
+
+The reset values of THRESH0 to THRESH3, MASK_RATIO, ALPHA, EPOCH_HOPS and
+HOLD_HOPS come from ``plc_params.vh``. MERGE_TOL, ZC_ADC_LATENCY, ZC_GLITCH,
+HOST_MAC and DEVICE_MAC are not in that file yet, so their reset values of the
+interface document are written in the module.
+
+Checks run
+----------
+
+The back end was exercised by a private testbench that drives detection
+records, hop ticks and crossing inputs into the arbiter, zero-crossing unit,
+framer, FIFO and transmitter, decodes the RGMII output, checks preamble, FCS
+and gap, and compares every frame with a Python reading of the Events and
+Zero crossings sections. A second bench checks the transmitter with frames of
+1 to 300 bytes, with stalls, and with resets of either clock in mid-traffic.
+Neither is a unit testbench of the project, and neither compares with the
+bit-exact model, which did not yet write ``det.txt`` and ``report.txt``.

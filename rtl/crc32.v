@@ -1,0 +1,23 @@
+`default_nettype none
+
+module crc32 (
+    input  wire [31:0] crc_in,
+    input  wire  [7:0] data,
+    output wire [31:0] crc_out
+);
+
+    // reflected ieee 802.3 polynomial, data bit 0 first
+    function [31:0] step(input [31:0] crc, input [7:0] byte_in);
+        integer i;
+        reg [31:0] value;
+        begin
+            value = crc;
+            for (i = 0; i < 8; i = i + 1)
+                value = (value >> 1) ^ ((value[0] ^ byte_in[i]) ? 32'hEDB88320 : 32'h0);
+            step = value;
+        end
+    endfunction
+
+    assign crc_out = step(crc_in, data);
+
+endmodule

@@ -1,0 +1,735 @@
+`default_nettype none
+
+module event_arbiter (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire   [3:0] det_done,
+    input  wire   [3:0] det_hit,
+    input  wire  [15:0] det_channel,
+    input  wire [191:0] det_start,
+    input  wire  [39:0] det_lag,
+    input  wire  [23:0] det_frac,
+    input  wire [127:0] det_metric,
+
+    input  wire         tick_strobe,
+    input  wire  [47:0] tick_count,
+
+    input  wire [161:0] zc_latest,
+    input  wire [161:0] zc_previous,
+    input  wire   [2:0] zc_latest_valid,
+    input  wire   [2:0] zc_previous_valid,
+    input  wire   [2:0] zc_missing,
+
+    input  wire         adc_none_live,
+    input  wire  [11:0] merge_tol,
+    input  wire  [15:0] zc_adc_latency,
+    input  wire   [7:0] zc_glitch,
+
+    output reg          hold_strobe,
+    output reg    [3:0] hold_channel,
+    output reg    [1:0] hold_mode,
+    output reg   [31:0] drop_count,
+
+    output reg          evt_valid,
+    input  wire         evt_ready,
+    output reg    [1:0] evt_mode,
+    output reg    [3:0] evt_channel,
+    output reg   [11:0] evt_mask,
+    output reg    [2:0] evt_flags,
+    output reg    [1:0] evt_phase,
+    output reg   [31:0] evt_metric,
+    output reg   [55:0] evt_first,
+    output reg   [55:0] evt_last,
+    output reg   [31:0] evt_relative,
+    output reg   [55:0] evt_time,
+    output reg  [671:0] evt_times,
+    output reg  [383:0] evt_metrics
+);
+
+    `include "plc_params.vh"
+
+    localparam integer STEP_0 = 50 * MODE_L_0;
+    localparam integer STEP_1 = 50 * MODE_L_1;
+    localparam integer STEP_2 = 50 * MODE_L_2;
+    localparam integer STEP_3 = 50 * MODE_L_3;
+    localparam integer SPAN_0 = (MODE_R_0 - 1) * STEP_0;
+    localparam integer SPAN_1 = (MODE_R_1 - 1) * STEP_1;
+    localparam integer SPAN_2 = (MODE_R_2 - 1) * STEP_2;
+    localparam integer SPAN_3 = (MODE_R_3 - 1) * STEP_3;
+
+    // the four correlators finish a window together, so mode 0 carries the window
+    wire        group = det_done[0];
+    wire [38:0] group_window = det_start[47:9];
+
+    // verilator lint_off UNUSEDSIGNAL
+    // channel and start of modes 1 to 3 repeat those of mode 0
+    wire [11:0] unused_channel = det_channel[15:4];
+    wire [143:0] unused_start = det_start[191:48];
+    wire [8:0] unused_offset = det_start[8:0];
+    // verilator lint_on UNUSEDSIGNAL
+
+    // window record, drained into the queue in mode order
+    reg   [3:0] pending_hits;
+    reg         pending_marker;
+    reg   [3:0] pending_channel;
+    reg  [38:0] pending_window;
+    reg  [39:0] pending_lag;
+    reg  [23:0] pending_frac;
+    reg [127:0] pending_metric;
+
+    wire [1:0] next_mode = pending_hits[0] ? 2'd0 : pending_hits[1] ? 2'd1 :
+                           pending_hits[2] ? 2'd2 : 2'd3;
+
+    // detection queue
+    localparam integer ENTRY_WIDTH = 94;
+    reg  [ENTRY_WIDTH-1:0] queue [0:15];
+    reg              [3:0] queue_write, queue_read;
+    reg              [4:0] queue_used;
+    wire                   queue_full = queue_used[4];
+    wire                   queue_empty = (queue_used == 5'd0);
+    reg                    queue_push;
+    reg  [ENTRY_WIDTH-1:0] queue_data;
+    wire                   queue_pop;
+    wire [ENTRY_WIDTH-1:0] queue_head = queue[queue_read];
+
+    reg drop_event;
+
+    reg [47:0] next_hit;
+
+    always @(*)
+        case (next_mode)
+            2'd0: next_hit = {pending_lag[9:0], pending_frac[5:0], pending_metric[31:0]};
+            2'd1: next_hit = {pending_lag[19:10], pending_frac[11:6], pending_metric[63:32]};
+            2'd2: next_hit = {pending_lag[29:20], pending_frac[17:12], pending_metric[95:64]};
+            default: next_hit = {pending_lag[39:30], pending_frac[23:18], pending_metric[127:96]};
+        endcase
+
+    always @(*) begin
+        queue_push = 1'b0;
+        queue_data = {1'b0, next_mode, pending_channel, pending_window, next_hit};
+        if (pending_hits != 4'd0)
+            queue_push = !queue_full;
+        else if (pending_marker) begin
+            queue_push = !queue_full;
+            queue_data = {1'b1, 2'd0, pending_channel, pending_window, 48'd0};
+        end
+    end
+
+    always @(posedge clk)
+        if (queue_push)
+            queue[queue_write] <= queue_data;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pending_hits <= 4'd0;
+            pending_marker <= 1'b0;
+            pending_channel <= 4'd0;
+            pending_window <= 39'd0;
+            pending_lag <= 40'd0;
+            pending_frac <= 24'd0;
+            pending_metric <= 128'd0;
+            queue_write <= 4'd0;
+            queue_read <= 4'd0;
+            queue_used <= 5'd0;
+            hold_strobe <= 1'b0;
+            hold_channel <= 4'd0;
+            hold_mode <= 2'd0;
+        end else begin
+            hold_strobe <= 1'b0;
+            if (group) begin
+                pending_hits <= det_hit & det_done;
+                pending_marker <= (det_channel[3:0] == 4'd11);
+                pending_channel <= det_channel[3:0];
+                pending_window <= group_window;
+                pending_lag <= det_lag;
+                pending_frac <= det_frac;
+                pending_metric <= det_metric;
+            end else if (pending_hits != 4'd0) begin
+                // every hit is held, whether or not the queue takes it
+                pending_hits[next_mode] <= 1'b0;
+                hold_strobe <= 1'b1;
+                hold_channel <= pending_channel;
+                hold_mode <= next_mode;
+            end else if (queue_push)
+                pending_marker <= 1'b0;
+
+            if (queue_push)
+                queue_write <= queue_write + 1'b1;
+            if (queue_pop)
+                queue_read <= queue_read + 1'b1;
+            queue_used <= queue_used + {4'd0, queue_push} - {4'd0, queue_pop};
+        end
+
+    always @(*)
+        drop_event = !group & (pending_hits != 4'd0) & queue_full;
+
+    // zero-crossing copies, indexed by the parity of the window made ready
+    wire hop_tick = tick_strobe & (tick_count[8:0] == 9'h1FF) & (tick_count[47:9] != 39'd0);
+    wire copy_index = ~tick_count[9];
+    reg   [2:0] copy_missing [0:1];
+    reg   [1:0] copy_none_live;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            copy_missing[0] <= 3'd0;
+            copy_missing[1] <= 3'd0;
+            copy_none_live <= 2'd0;
+        end else if (hop_tick) begin
+            copy_none_live[copy_index] <= adc_none_live;
+            copy_missing[copy_index] <= zc_missing;
+        end
+
+    // the stamps are held at the hop tick and then written one per cycle into a memory
+    // addressed by parity, phase and age, so that reading one costs no wide multiplexer
+    reg [161:0] held_latest, held_previous;
+    reg   [2:0] held_latest_valid, held_previous_valid;
+    reg         held_index;
+    reg   [2:0] copy_step;
+    reg  [54:0] stamp_memory [0:15];
+    reg  [54:0] stamp_write_data;
+
+    always @(posedge clk)
+        if (hop_tick) begin
+            held_latest <= zc_latest;
+            held_previous <= zc_previous;
+            held_latest_valid <= zc_latest_valid;
+            held_previous_valid <= zc_previous_valid;
+            held_index <= copy_index;
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            copy_step <= 3'd6;
+        else if (hop_tick)
+            copy_step <= 3'd0;
+        else if (copy_step != 3'd6)
+            copy_step <= copy_step + 1'b1;
+
+    always @(*)
+        case (copy_step)
+            3'd0: stamp_write_data = {held_latest_valid[0], held_latest[53:0]};
+            3'd1: stamp_write_data = {held_previous_valid[0], held_previous[53:0]};
+            3'd2: stamp_write_data = {held_latest_valid[1], held_latest[107:54]};
+            3'd3: stamp_write_data = {held_previous_valid[1], held_previous[107:54]};
+            3'd4: stamp_write_data = {held_latest_valid[2], held_latest[161:108]};
+            default: stamp_write_data = {held_previous_valid[2], held_previous[161:108]};
+        endcase
+
+    always @(posedge clk)
+        if (copy_step != 3'd6)
+            stamp_memory[{held_index, copy_step}] <= stamp_write_data;
+
+    // event slots: valid bits in flops, fields in distributed memory
+    localparam integer SLOT_WIDTH = 56 + 4 + 4 + 39 + 2 + 8 + 12;
+    reg  [SLOT_WIDTH-1:0] slot_memory [0:7];
+    reg             [7:0] slot_valid;
+    reg             [2:0] slot_index;
+    reg                   slot_write;
+    reg  [SLOT_WIDTH-1:0] slot_write_data;
+    reg  [SLOT_WIDTH-1:0] slot_read;
+    wire           [55:0] slot_anchor = slot_read[124:69];
+    wire signed     [3:0] slot_lo = slot_read[68:65];
+    wire signed     [3:0] slot_hi = slot_read[64:61];
+    wire           [38:0] slot_window = slot_read[60:22];
+    wire            [1:0] slot_mode = slot_read[21:20];
+    wire            [7:0] slot_order = slot_read[19:12];
+    wire           [11:0] slot_mask = slot_read[11:0];
+
+    // fields are seen one cycle after slot_index moves
+    always @(posedge clk) begin
+        if (slot_write)
+            slot_memory[slot_index] <= slot_write_data;
+        slot_read <= slot_memory[slot_index];
+    end
+
+    // per slot and channel: metric and offset from the matched repeat
+    reg  [44:0] channel_memory [0:127];
+    reg   [6:0] channel_address;
+    reg         channel_write;
+    reg  [44:0] channel_write_data;
+    reg  [44:0] channel_fetch, channel_read;
+    wire [31:0] channel_metric = channel_read[44:13];
+    wire signed [12:0] channel_offset = channel_read[12:0];
+
+    always @(posedge clk) begin
+        if (channel_write)
+            channel_memory[channel_address] <= channel_write_data;
+        channel_fetch <= channel_memory[channel_address];
+        channel_read <= channel_fetch;
+    end
+
+    // times fifty plus a signed correction, three cycles after its inputs
+    reg  [47:0] fifty_in, fifty_held;
+    reg signed [17:0] fifty_add, fifty_add_held;
+    reg  [55:0] fifty_part, fifty_rest, fifty_out;
+
+    always @(posedge clk) begin
+        fifty_held <= fifty_in;
+        fifty_add_held <= fifty_add;
+        fifty_part <= {3'd0, fifty_held, 5'd0} + {4'd0, fifty_held, 4'd0};
+        fifty_rest <= {7'd0, fifty_held, 1'b0} + {{38{fifty_add_held[17]}}, fifty_add_held};
+        fifty_out <= fifty_part + fifty_rest;
+    end
+
+    // mode constants
+    reg [16:0] step;
+    reg [17:0] span;
+    reg  [3:0] repeats;
+
+    // current entry
+    reg   [1:0] entry_mode;
+    reg   [3:0] entry_channel;
+    reg  [38:0] entry_window;
+    reg   [9:0] entry_lag;
+    reg signed [5:0] entry_frac;
+    reg  [31:0] entry_metric;
+    reg  [55:0] entry_time;
+
+    always @(*)
+        case (entry_mode)
+            2'd0: begin step = STEP_0[16:0]; span = SPAN_0[17:0]; repeats = MODE_R_0[3:0]; end
+            2'd1: begin step = STEP_1[16:0]; span = SPAN_1[17:0]; repeats = MODE_R_1[3:0]; end
+            2'd2: begin step = STEP_2[16:0]; span = SPAN_2[17:0]; repeats = MODE_R_2[3:0]; end
+            default: begin step = STEP_3[16:0]; span = SPAN_3[17:0]; repeats = MODE_R_3[3:0]; end
+        endcase
+
+    wire signed [4:0] last_repeat = {1'b0, repeats} - 5'sd1;
+
+    // shared subtractor
+    reg  [55:0] minuend, subtrahend;
+    reg  [56:0] difference;
+
+    always @(posedge clk)
+        difference <= {1'b0, minuend} - {1'b0, subtrahend};
+
+    wire        near = (difference[56:19] == 38'd0) | (&difference[56:19]);
+
+    // shared offset adder
+    reg  [55:0] offset_base;
+    reg signed [21:0] offset_value;
+    wire [55:0] offset_sum = offset_base + {{34{offset_value[21]}}, offset_value};
+
+    // state
+    localparam [4:0] IDLE = 5'd0, TIME_WAIT = 5'd1, TIME_LOAD = 5'd2, SCAN = 5'd3, TRY = 5'd4,
+                     DECIDE = 5'd5, MERGE_READ = 5'd6, MERGE_WRITE = 5'd7, OPEN = 5'd8,
+                     CLOSE_FIND = 5'd9, CLOSE_REPEATS = 5'd10, CLOSE_FIRST = 5'd11,
+                     CLOSE_LAST = 5'd12, CHANNEL_READ = 5'd13, CHANNEL_WAIT = 5'd14,
+                     CHANNEL_LOAD = 5'd15, REFERENCE = 5'd16, REFERENCE_WAIT = 5'd17,
+                     REFERENCE_TEST = 5'd18, OUTPUT = 5'd19;
+
+    reg   [4:0] state;
+    reg   [2:0] wait_count;
+    reg   [3:0] scan_slot;
+    reg signed [21:0] distance;
+    reg signed [4:0] repeat_index;
+    reg         best_found;
+    reg   [2:0] best_slot;
+    reg   [7:0] best_order;
+    reg signed [4:0] best_repeat;
+    reg signed [12:0] best_offset;
+    reg   [7:0] next_order;
+    reg         dropped;
+
+    reg   [3:0] channel_index;
+    reg   [3:0] lo_count, hi_count;
+    reg signed [21:0] lo_offset, hi_offset;
+    reg   [2:0] close_slot;
+    reg  [38:0] close_window;
+    reg  [11:0] close_mask;
+    reg         winner_found;
+    reg         reference_previous;
+    reg         no_reference;
+    reg         copy_select;
+
+    assign queue_pop = (state == IDLE) & !queue_empty;
+
+    // detections lost to a full queue or a full table
+    wire table_full_drop = (state == DECIDE) & !best_found & (slot_valid == 8'hFF);
+    wire [15:0] drop_now = {15'd0, drop_event} + {15'd0, table_full_drop};
+
+    // matching tests
+    wire signed [21:0] tolerance = {10'd0, merge_tol};
+    wire in_tolerance = (distance <= tolerance) & (distance >= -tolerance);
+    wire signed [4:0] wide_lo = $signed({slot_lo[3], slot_lo});
+    wire signed [4:0] wide_hi = $signed({slot_hi[3], slot_hi});
+    wire signed [3:0] span_low = (repeat_index < wide_lo) ? repeat_index[3:0] : slot_lo;
+    wire signed [3:0] span_high = (repeat_index > wide_hi) ? repeat_index[3:0] : slot_hi;
+    reg signed [4:0] repeat_low, repeat_high;
+    wire span_fits = (repeat_index >= repeat_low) & (repeat_index <= repeat_high);
+    wire older = $signed(slot_order - best_order) < 0;
+
+    wire [6:0] free_slots = ~slot_valid[6:0];
+    wire [2:0] free_slot = free_slots[0] ? 3'd0 : free_slots[1] ? 3'd1 : free_slots[2] ? 3'd2 :
+                           free_slots[3] ? 3'd3 : free_slots[4] ? 3'd4 : free_slots[5] ? 3'd5 :
+                           free_slots[6] ? 3'd6 : 3'd7;
+
+    // phase of the winning channel and its crossing copy
+    wire [1:0] winner_phase = (evt_channel == 4'd0 || evt_channel == 4'd3 || evt_channel == 4'd6 ||
+                               evt_channel == 4'd9) ? 2'd0 :
+                              (evt_channel == 4'd1 || evt_channel == 4'd4 || evt_channel == 4'd7 ||
+                               evt_channel == 4'd10) ? 2'd1 : 2'd2;
+    wire  [54:0] stamp_entry = stamp_memory[{copy_select, winner_phase, reference_previous}];
+    wire         phase_missing = copy_missing[copy_select][winner_phase];
+    wire  [53:0] stamp_raw = stamp_entry[53:0];
+    wire         stamp_valid = stamp_entry[54];
+    wire signed [17:0] stamp_correction = $signed({2'b00, zc_adc_latency}) - $signed({10'd0, zc_glitch})
+                                          - 18'sd3 + $signed({12'd0, stamp_raw[5:0]});
+
+    always @(*) begin
+        minuend = entry_time;
+        subtrahend = slot_anchor;
+        if (state == REFERENCE_WAIT || state == REFERENCE_TEST) begin
+            minuend = evt_time;
+            subtrahend = fifty_out;
+        end
+    end
+
+    always @(*) begin
+        offset_base = slot_anchor;
+        offset_value = lo_offset;
+        case (state)
+            CLOSE_LAST: offset_value = hi_offset;
+            CHANNEL_LOAD: begin
+                offset_base = evt_first;
+                offset_value = {{9{channel_offset[12]}}, channel_offset};
+            end
+            default: ;
+        endcase
+    end
+
+    always @(*) begin
+        fifty_in = {entry_window, 9'd0} + {38'd0, entry_lag};
+        fifty_add = {{12{entry_frac[5]}}, entry_frac};
+        if (state == REFERENCE || state == REFERENCE_WAIT || state == REFERENCE_TEST) begin
+            fifty_in = stamp_raw[53:6];
+            fifty_add = stamp_correction;
+        end
+    end
+
+    always @(*) begin
+        slot_write = 1'b0;
+        slot_write_data = {slot_anchor, slot_lo, slot_hi, entry_window, slot_mode, slot_order,
+                           slot_mask | (12'd1 << entry_channel)};
+        channel_write = 1'b0;
+        channel_write_data = {entry_metric, best_offset};
+        if (state == MERGE_WRITE) begin
+            slot_write = 1'b1;
+            slot_write_data[68:65] = span_low;
+            slot_write_data[64:61] = span_high;
+            channel_write = !slot_mask[entry_channel] | (entry_metric > channel_metric);
+        end else if (state == OPEN) begin
+            slot_write = 1'b1;
+            slot_write_data = {entry_time, 4'd0, 4'd0, entry_window, entry_mode, next_order,
+                               12'd1 << entry_channel};
+            channel_write = 1'b1;
+            channel_write_data = {entry_metric, 13'd0};
+        end
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            state <= IDLE;
+            wait_count <= 3'd0;
+            scan_slot <= 4'd0;
+            slot_index <= 3'd0;
+            slot_valid <= 8'd0;
+            distance <= 22'sd0;
+            repeat_index <= 5'sd0;
+            repeat_low <= 5'sd0;
+            repeat_high <= 5'sd0;
+            best_found <= 1'b0;
+            best_slot <= 3'd0;
+            best_order <= 8'd0;
+            best_repeat <= 5'sd0;
+            best_offset <= 13'sd0;
+            next_order <= 8'd0;
+            dropped <= 1'b0;
+            drop_count <= 32'd0;
+            entry_mode <= 2'd0;
+            entry_channel <= 4'd0;
+            entry_window <= 39'd0;
+            entry_lag <= 10'd0;
+            entry_frac <= 6'sd0;
+            entry_metric <= 32'd0;
+            entry_time <= 56'd0;
+            channel_address <= 7'd0;
+            channel_index <= 4'd0;
+            lo_count <= 4'd0;
+            hi_count <= 4'd0;
+            lo_offset <= 22'sd0;
+            hi_offset <= 22'sd0;
+            close_slot <= 3'd0;
+            close_window <= 39'd0;
+            close_mask <= 12'd0;
+            winner_found <= 1'b0;
+            reference_previous <= 1'b0;
+            no_reference <= 1'b0;
+            copy_select <= 1'b0;
+            evt_valid <= 1'b0;
+            evt_mode <= 2'd0;
+            evt_channel <= 4'd0;
+            evt_mask <= 12'd0;
+            evt_flags <= 3'd0;
+            evt_phase <= 2'd0;
+            evt_metric <= 32'd0;
+            evt_first <= 56'd0;
+            evt_last <= 56'd0;
+            evt_relative <= 32'd0;
+            evt_time <= 56'd0;
+        end else begin
+            if (drop_now != 16'd0) begin
+                dropped <= 1'b1;
+                drop_count <= drop_count + {16'd0, drop_now};
+            end
+
+            case (state)
+                IDLE:
+                    if (!queue_empty) begin
+                        {entry_mode, entry_channel, entry_window, entry_lag, entry_frac,
+                         entry_metric} <= queue_head[92:0];
+                        close_window <= queue_head[86:48];
+                        wait_count <= 3'd0;
+                        scan_slot <= 4'd0;
+                        slot_index <= 3'd0;
+                        best_found <= 1'b0;
+                        state <= queue_head[93] ? CLOSE_FIND : TIME_WAIT;
+                    end
+
+                // detection time 50 (S + lag) + frac
+                TIME_WAIT: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == 3'd3)
+                        state <= TIME_LOAD;
+                end
+
+                TIME_LOAD: begin
+                    entry_time <= fifty_out;
+                    wait_count <= 3'd0;
+                    state <= SCAN;
+                end
+
+                // candidate repeats of every open event of this mode
+                SCAN:
+                    if (scan_slot[3])
+                        state <= DECIDE;
+                    else if (wait_count != 3'd2)
+                        wait_count <= wait_count + 1'b1;
+                    else if (slot_valid[slot_index] && slot_mode == entry_mode && near) begin
+                        distance <= $signed(difference[21:0]) + $signed({4'd0, span});
+                        repeat_index <= -last_repeat;
+                        repeat_low <= wide_hi - last_repeat;
+                        repeat_high <= wide_lo + last_repeat;
+                        state <= TRY;
+                    end else begin
+                        scan_slot <= scan_slot + 1'b1;
+                        slot_index <= slot_index + 1'b1;
+                        wait_count <= 3'd0;
+                    end
+
+                // the tolerance is below half a symbol, so at most one repeat fits
+                TRY:
+                    if (in_tolerance && span_fits) begin
+                        if (!best_found || older) begin
+                            best_found <= 1'b1;
+                            best_slot <= slot_index;
+                            best_order <= slot_order;
+                            best_repeat <= repeat_index;
+                            best_offset <= distance[12:0];
+                        end
+                        scan_slot <= scan_slot + 1'b1;
+                        slot_index <= slot_index + 1'b1;
+                        wait_count <= 3'd0;
+                        state <= SCAN;
+                    end else if (repeat_index == last_repeat) begin
+                        scan_slot <= scan_slot + 1'b1;
+                        slot_index <= slot_index + 1'b1;
+                        wait_count <= 3'd0;
+                        state <= SCAN;
+                    end else begin
+                        distance <= distance - $signed({5'd0, step});
+                        repeat_index <= repeat_index + 5'sd1;
+                    end
+
+                DECIDE:
+                    if (best_found) begin
+                        slot_index <= best_slot;
+                        repeat_index <= best_repeat;
+                        channel_address <= {best_slot, entry_channel};
+                        wait_count <= 3'd0;
+                        state <= MERGE_READ;
+                    end else if (slot_valid != 8'hFF) begin
+                        slot_index <= free_slot;
+                        channel_address <= {free_slot, entry_channel};
+                        state <= OPEN;
+                    end else
+                        state <= IDLE;
+
+                MERGE_READ: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count[0])
+                        state <= MERGE_WRITE;
+                end
+
+                MERGE_WRITE:
+                    state <= IDLE;
+
+                OPEN: begin
+                    slot_valid[slot_index] <= 1'b1;
+                    next_order <= next_order + 1'b1;
+                    state <= IDLE;
+                end
+
+                // oldest event whose next window is finished on every channel
+                CLOSE_FIND:
+                    if (scan_slot[3]) begin
+                        if (best_found) begin
+                            slot_index <= best_slot;
+                            close_slot <= best_slot;
+                            wait_count <= 3'd0;
+                            state <= CLOSE_REPEATS;
+                        end else
+                            state <= IDLE;
+                    end else if (wait_count == 3'd0)
+                        wait_count <= 3'd1;
+                    else begin
+                        if (slot_valid[slot_index] && slot_window < close_window &&
+                            (!best_found || older)) begin
+                            best_found <= 1'b1;
+                            best_slot <= slot_index;
+                            best_order <= slot_order;
+                        end
+                        scan_slot <= scan_slot + 1'b1;
+                        slot_index <= slot_index + 1'b1;
+                        wait_count <= 3'd0;
+                    end
+
+                // first and last symbol offsets, 50 L per repeat
+                CLOSE_REPEATS: if (wait_count == 3'd0)
+                    wait_count <= 3'd1;
+                else begin
+                    entry_mode <= slot_mode;
+                    close_mask <= slot_mask;
+                    lo_count <= -slot_lo;
+                    hi_count <= slot_hi;
+                    lo_offset <= 22'sd0;
+                    hi_offset <= 22'sd0;
+                    wait_count <= 3'd0;
+                    state <= CLOSE_FIRST;
+                end
+
+                CLOSE_FIRST:
+                    if (lo_count != 4'd0 || hi_count != 4'd0) begin
+                        if (lo_count != 4'd0) begin
+                            lo_count <= lo_count - 1'b1;
+                            lo_offset <= lo_offset - $signed({5'd0, step});
+                        end
+                        if (hi_count != 4'd0) begin
+                            hi_count <= hi_count - 1'b1;
+                            hi_offset <= hi_offset + $signed({5'd0, step});
+                        end
+                    end else begin
+                        evt_first <= offset_sum;
+                        state <= CLOSE_LAST;
+                    end
+
+                CLOSE_LAST: begin
+                    evt_last <= offset_sum;
+                    evt_mode <= entry_mode;
+                    evt_mask <= close_mask;
+                    channel_index <= 4'd0;
+                    winner_found <= 1'b0;
+                    state <= CHANNEL_READ;
+                end
+
+                // channel times referred to the first repeat, strongest channel
+                CHANNEL_READ: begin
+                    channel_address <= {close_slot, channel_index};
+                    wait_count <= 3'd0;
+                    state <= CHANNEL_WAIT;
+                end
+
+                CHANNEL_WAIT: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count[0])
+                        state <= CHANNEL_LOAD;
+                end
+
+                CHANNEL_LOAD: begin
+                    if (close_mask[channel_index]) begin
+                        if (!winner_found || channel_metric > evt_metric) begin
+                            winner_found <= 1'b1;
+                            evt_channel <= channel_index;
+                            evt_metric <= channel_metric;
+                            evt_time <= offset_sum;
+                        end
+                    end
+                    channel_index <= channel_index + 1'b1;
+                    state <= (channel_index == 4'd11) ? REFERENCE : CHANNEL_READ;
+                end
+
+                // latest crossing of the winning phase not after the winning time
+                REFERENCE: begin
+                    copy_select <= close_window[0];
+                    reference_previous <= 1'b0;
+                    wait_count <= 3'd0;
+                    evt_phase <= winner_phase;
+                    state <= REFERENCE_WAIT;
+                end
+
+                REFERENCE_WAIT: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == 3'd3)
+                        state <= REFERENCE_TEST;
+                end
+
+                REFERENCE_TEST:
+                    if (phase_missing) begin
+                        evt_relative <= 32'd0;
+                        no_reference <= 1'b1;
+                        state <= OUTPUT;
+                    end else if (stamp_valid && !difference[56]) begin
+                        evt_relative <= difference[31:0];
+                        no_reference <= 1'b0;
+                        state <= OUTPUT;
+                    end else if (!reference_previous) begin
+                        reference_previous <= 1'b1;
+                        wait_count <= 3'd0;
+                        state <= REFERENCE_WAIT;
+                    end else begin
+                        evt_relative <= 32'd0;
+                        no_reference <= 1'b1;
+                        state <= OUTPUT;
+                    end
+
+                default:
+                    if (!evt_valid) begin
+                        evt_valid <= 1'b1;
+                        evt_flags <= {dropped | drop_event, copy_none_live[copy_select], no_reference};
+                        dropped <= 1'b0;
+                    end else if (evt_ready) begin
+                        evt_valid <= 1'b0;
+                        slot_valid[close_slot] <= 1'b0;
+                        scan_slot <= 4'd0;
+                        slot_index <= 3'd0;
+                        best_found <= 1'b0;
+                        wait_count <= 3'd0;
+                        state <= CLOSE_FIND;
+                    end
+            endcase
+        end
+
+    // channel fields of the record, zero outside the mask and left without a reset so that
+    // the zeroing maps onto the flop's own clear
+    genvar channel;
+    generate
+        for (channel = 0; channel < 12; channel = channel + 1) begin : channels
+            always @(posedge clk)
+                if (state == CHANNEL_LOAD && channel_index == channel) begin
+                    evt_times[56*channel +: 56] <= close_mask[channel] ? offset_sum : 56'd0;
+                    evt_metrics[32*channel +: 32] <= close_mask[channel] ? channel_metric : 32'd0;
+                end
+        end
+    endgenerate
+
+endmodule

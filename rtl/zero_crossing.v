@@ -1,0 +1,107 @@
+`default_nettype none
+
+module zero_crossing (
+    input  wire         clk,
+    // sync_bits takes the reset synchronously, the flops here asynchronously
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire         rst,
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire   [2:0] zc_in,
+    input  wire         tick_strobe,
+    input  wire  [47:0] tick_count,
+    input  wire   [7:0] zc_glitch,
+
+    output reg  [161:0] zc_latest,
+    output reg  [161:0] zc_previous,
+    output reg    [2:0] zc_latest_valid,
+    output reg    [2:0] zc_previous_valid,
+    output wire   [2:0] zc_missing
+);
+
+    localparam [15:0] MISSING_TICKS = 16'd50000;
+
+    // tick 0 stands for a crossing at reset
+    wire counted_tick = tick_strobe & (tick_count != 48'd0);
+
+    wire [2:0] zc_sync;
+
+    sync_bits #(
+        .WIDTH(3)
+    ) zc_synchronizer (
+        .clk(clk),
+        .rst(rst),
+        .in(zc_in),
+        .out(zc_sync)
+    );
+
+    // tick and cycles since its strobe, the strobe cycle being cycle 0
+    reg [47:0] tick_held;
+    reg  [5:0] cycles_held;
+    wire [47:0] stamp_tick = tick_strobe ? tick_count : tick_held;
+    wire  [5:0] stamp_cycles = tick_strobe ? 6'd0 : cycles_held;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            tick_held <= 48'd0;
+            cycles_held <= 6'd49;
+        end else if (tick_strobe) begin
+            tick_held <= tick_count;
+            cycles_held <= 6'd1;
+        end else if (cycles_held != 6'd49)
+            cycles_held <= cycles_held + 1'b1;
+
+    genvar phase;
+    generate
+        for (phase = 0; phase < 3; phase = phase + 1) begin : phases
+            reg [7:0] stable;
+            reg       level, level_delayed, rising;
+            reg [15:0] silent;
+
+            // deglitch, a zc_glitch of 0 acts as 1
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    stable <= 8'd0;
+                    level <= 1'b0;
+                    level_delayed <= 1'b0;
+                    rising <= 1'b0;
+                end else begin
+                    if (zc_sync[phase] == level)
+                        stable <= 8'd0;
+                    else if (stable + 1'b1 >= zc_glitch) begin
+                        stable <= 8'd0;
+                        level <= zc_sync[phase];
+                    end else
+                        stable <= stable + 1'b1;
+                    level_delayed <= level;
+                    rising <= level & ~level_delayed;
+                end
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    zc_latest[54*phase +: 54] <= 54'd0;
+                    zc_previous[54*phase +: 54] <= 54'd0;
+                    zc_latest_valid[phase] <= 1'b0;
+                    zc_previous_valid[phase] <= 1'b0;
+                end else if (rising) begin
+                    zc_latest[54*phase +: 54] <= {stamp_tick, stamp_cycles};
+                    zc_previous[54*phase +: 54] <= zc_latest[54*phase +: 54];
+                    zc_latest_valid[phase] <= 1'b1;
+                    zc_previous_valid[phase] <= zc_latest_valid[phase];
+                end
+
+            // ticks since the last crossing, saturating
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    silent <= 16'd0;
+                else if (rising)
+                    silent <= 16'd0;
+                else if (counted_tick && silent != MISSING_TICKS)
+                    silent <= silent + 1'b1;
+
+            // the tick being issued already counts, so a copy taken with it sees it
+            assign zc_missing[phase] = (silent == MISSING_TICKS) |
+                                       (counted_tick & (silent == MISSING_TICKS - 1'b1));
+        end
+    endgenerate
+
+endmodule
