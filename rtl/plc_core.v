@@ -1,0 +1,459 @@
+`default_nettype none
+
+module plc_core (
+`include "plc_core_ports.vh"
+);
+
+    // adc capture, one per bit clock
+    wire [191:0] adc_samples;
+    wire [2:0]   adc_frame_toggle;
+    wire [2:0]   adc_activity_toggle;
+
+    genvar a;
+    generate
+        for (a = 0; a < 3; a = a + 1) begin : adc
+            wire [7:0] lane_pairs;
+            genvar l;
+            for (l = 0; l < 4; l = l + 1) begin : lane
+                assign lane_pairs[2*l+1] = adc_lane_rise[4*a+l];
+                assign lane_pairs[2*l]   = adc_lane_fall[4*a+l];
+            end
+
+            adc_deserializer deserializer (
+                .clk             (clk_adc[a]),
+                .rst             (rst_adc[a]),
+                .lane_pairs      (lane_pairs),
+                .frame_pair      ({adc_fco_rise[a], adc_fco_fall[a]}),
+                .samples         (adc_samples[64*a +: 64]),
+                .frame_toggle    (adc_frame_toggle[a]),
+                .activity_toggle (adc_activity_toggle[a])
+            );
+        end
+    endgenerate
+
+    // configuration
+    wire [31:0] thresh_0, thresh_1, thresh_2, thresh_3;
+    wire [11:0] mask_ratio;
+    wire [2:0]  alpha;
+    wire [7:0]  epoch_hops;
+    wire [11:0] hold_hops;
+    wire [11:0] merge_tol;
+    wire [15:0] zc_adc_latency;
+    wire [7:0]  zc_glitch;
+    wire [47:0] host_mac;
+    wire [47:0] device_mac;
+    wire [31:0] register_rd_data;
+
+    register_file registers (
+        .clk            (clk_dsp),
+        .rst            (rst_dsp),
+        .wr_en          (1'b0),
+        .wr_addr        (16'd0),
+        .wr_data        (32'd0),
+        .rd_en          (1'b0),
+        .rd_addr        (16'd0),
+        .rd_data        (register_rd_data),
+        .thresh_0       (thresh_0),
+        .thresh_1       (thresh_1),
+        .thresh_2       (thresh_2),
+        .thresh_3       (thresh_3),
+        .mask_ratio     (mask_ratio),
+        .alpha          (alpha),
+        .epoch_hops     (epoch_hops),
+        .hold_hops      (hold_hops),
+        .merge_tol      (merge_tol),
+        .zc_adc_latency (zc_adc_latency),
+        .zc_glitch      (zc_glitch),
+        .host_mac       (host_mac),
+        .device_mac     (device_mac)
+    );
+
+    // tick stream
+    wire         tick_strobe;
+    wire [47:0]  tick_count;
+    wire [191:0] tick_samples;
+    wire [11:0]  tick_valid;
+    wire [2:0]   tick_adc_live;
+    wire         all_lost;
+
+    sample_aligner aligner (
+        .clk                 (clk_dsp),
+        .rst                 (rst_dsp),
+        .adc_samples         (adc_samples),
+        .adc_frame_toggle    (adc_frame_toggle),
+        .adc_activity_toggle (adc_activity_toggle),
+        .tick_strobe         (tick_strobe),
+        .tick_count          (tick_count),
+        .tick_samples        (tick_samples),
+        .tick_valid          (tick_valid),
+        .tick_adc_live       (tick_adc_live),
+        .all_lost            (all_lost)
+    );
+
+    // conditioners and overlap buffers
+    wire [11:0]  cond_strobe;
+    wire [47:0]  cond_count [0:11];
+    wire [191:0] cond_sample;
+    wire [11:0]  cond_valid;
+    wire [10:0]  buffer_rd_addr;
+    wire [203:0] buffer_rd_data;
+
+    genvar c;
+    generate
+        for (c = 0; c < 12; c = c + 1) begin : channel
+            channel_conditioner conditioner (
+                .clk         (clk_dsp),
+                .rst         (rst_dsp),
+                .tick_strobe (tick_strobe),
+                .tick_count  (tick_count),
+                .tick_sample (tick_samples[16*c +: 16]),
+                .tick_valid  (tick_valid[c]),
+                .cond_strobe (cond_strobe[c]),
+                .cond_count  (cond_count[c]),
+                .cond_sample (cond_sample[16*c +: 16]),
+                .cond_valid  (cond_valid[c])
+            );
+
+            overlap_buffer buffer (
+                .clk          (clk_dsp),
+                .cond_strobe  (cond_strobe[c]),
+                .cond_address (cond_count[c][10:0]),
+                .cond_valid   (cond_valid[c]),
+                .cond_sample  (cond_sample[16*c +: 16]),
+                .rd_addr      (buffer_rd_addr),
+                .rd_data      (buffer_rd_data[17*c +: 17])
+            );
+        end
+    endgenerate
+
+    // window stream
+    wire        win_valid;
+    wire        win_first;
+    wire [15:0] win_sample;
+    wire [3:0]  win_channel;
+    wire [47:0] win_start;
+    wire [10:0] win_inv_first;
+    wire [10:0] win_inv_end;
+    wire        hop_overrun;
+
+    overlap_scheduler scheduler (
+        .clk           (clk_dsp),
+        .rst           (rst_dsp),
+        .cond_strobe   (cond_strobe[0]),
+        .cond_count    (cond_count[0]),
+        .cond_valid    (cond_valid),
+        .rd_addr       (buffer_rd_addr),
+        .rd_data       (buffer_rd_data),
+        .win_valid     (win_valid),
+        .win_first     (win_first),
+        .win_sample    (win_sample),
+        .win_channel   (win_channel),
+        .win_start     (win_start),
+        .win_inv_first (win_inv_first),
+        .win_inv_end   (win_inv_end),
+        .hop_overrun   (hop_overrun)
+    );
+
+    // forward transform
+    wire        fft_valid;
+    wire        fft_first;
+    wire [17:0] fft_re;
+    wire [17:0] fft_im;
+    wire [3:0]  fft_channel;
+    wire [47:0] fft_start;
+    wire [10:0] fft_inv_first;
+    wire [10:0] fft_inv_end;
+
+    forward_transform transform (
+        .clk           (clk_dsp),
+        .rst           (rst_dsp),
+        .win_valid     (win_valid),
+        .win_first     (win_first),
+        .win_sample    (win_sample),
+        .win_channel   (win_channel),
+        .win_start     (win_start),
+        .win_inv_first (win_inv_first),
+        .win_inv_end   (win_inv_end),
+        .fft_valid     (fft_valid),
+        .fft_first     (fft_first),
+        .fft_re        (fft_re),
+        .fft_im        (fft_im),
+        .fft_channel   (fft_channel),
+        .fft_start     (fft_start),
+        .fft_inv_first (fft_inv_first),
+        .fft_inv_end   (fft_inv_end)
+    );
+
+    // noise estimator
+    wire         hold_strobe;
+    wire [3:0]   hold_channel;
+    wire [1:0]   hold_mode;
+    wire         y_valid;
+    wire         y_first;
+    wire [17:0]  y_re;
+    wire [17:0]  y_im;
+    wire [3:0]   y_channel;
+    wire [47:0]  y_start;
+    wire [10:0]  y_inv_first;
+    wire [10:0]  y_inv_end;
+    wire         y_done;
+    wire [191:0] y_norm;
+
+    noise_estimator noise (
+        .clk           (clk_dsp),
+        .rst           (rst_dsp),
+        .fft_valid     (fft_valid),
+        .fft_first     (fft_first),
+        .fft_re        (fft_re),
+        .fft_im        (fft_im),
+        .fft_channel   (fft_channel),
+        .fft_start     (fft_start),
+        .fft_inv_first (fft_inv_first),
+        .fft_inv_end   (fft_inv_end),
+        .hold_strobe   (hold_strobe),
+        .hold_channel  (hold_channel),
+        .hold_mode     (hold_mode),
+        .alpha         (alpha),
+        .epoch_hops    (epoch_hops),
+        .mask_ratio    (mask_ratio),
+        .hold_hops     (hold_hops),
+        .y_valid       (y_valid),
+        .y_first       (y_first),
+        .y_re          (y_re),
+        .y_im          (y_im),
+        .y_channel     (y_channel),
+        .y_start       (y_start),
+        .y_inv_first   (y_inv_first),
+        .y_inv_end     (y_inv_end),
+        .y_done        (y_done),
+        .y_norm        (y_norm)
+    );
+
+    // mode correlators
+    wire [3:0]   det_done;
+    wire [3:0]   det_hit;
+    wire [15:0]  det_channel;
+    wire [191:0] det_start;
+    wire [39:0]  det_lag;
+    wire [23:0]  det_frac;
+    wire [127:0] det_metric;
+    wire [127:0] thresholds = {thresh_3, thresh_2, thresh_1, thresh_0};
+
+    genvar m;
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : mode
+            mode_correlator #(.MODE(m)) correlator (
+                .clk         (clk_dsp),
+                .rst         (rst_dsp),
+                .y_valid     (y_valid),
+                .y_first     (y_first),
+                .y_re        (y_re),
+                .y_im        (y_im),
+                .y_channel   (y_channel),
+                .y_start     (y_start),
+                .y_inv_first (y_inv_first),
+                .y_inv_end   (y_inv_end),
+                .y_done      (y_done),
+                .y_norm      (y_norm),
+                .thresh      (thresholds[32*m +: 32]),
+                .det_done    (det_done[m]),
+                .det_hit     (det_hit[m]),
+                .det_channel (det_channel[4*m +: 4]),
+                .det_start   (det_start[48*m +: 48]),
+                .det_lag     (det_lag[10*m +: 10]),
+                .det_frac    (det_frac[6*m +: 6]),
+                .det_metric  (det_metric[32*m +: 32])
+            );
+        end
+    endgenerate
+
+    // zero crossings
+    wire [161:0] zc_latest;
+    wire [161:0] zc_previous;
+    wire [2:0]   zc_latest_valid;
+    wire [2:0]   zc_previous_valid;
+    wire [2:0]   zc_missing;
+
+    zero_crossing crossings (
+        .clk               (clk_dsp),
+        .rst               (rst_dsp),
+        .zc_in             (zc),
+        .tick_strobe       (tick_strobe),
+        .tick_count        (tick_count),
+        .zc_glitch         (zc_glitch),
+        .zc_latest         (zc_latest),
+        .zc_previous       (zc_previous),
+        .zc_latest_valid   (zc_latest_valid),
+        .zc_previous_valid (zc_previous_valid),
+        .zc_missing        (zc_missing)
+    );
+
+    // event arbiter
+    wire [31:0]  drop_count;
+    wire         evt_valid;
+    wire         evt_ready;
+    wire [1:0]   evt_mode;
+    wire [3:0]   evt_channel;
+    wire [11:0]  evt_mask;
+    wire [2:0]   evt_flags;
+    wire [1:0]   evt_phase;
+    wire [31:0]  evt_metric;
+    wire [55:0]  evt_first;
+    wire [55:0]  evt_last;
+    wire [31:0]  evt_relative;
+    wire [55:0]  evt_time;
+    wire [671:0] evt_times;
+    wire [383:0] evt_metrics;
+
+    event_arbiter arbiter (
+        .clk               (clk_dsp),
+        .rst               (rst_dsp),
+        .det_done          (det_done),
+        .det_hit           (det_hit),
+        .det_channel       (det_channel),
+        .det_start         (det_start),
+        .det_lag           (det_lag),
+        .det_frac          (det_frac),
+        .det_metric        (det_metric),
+        .tick_strobe       (tick_strobe),
+        .tick_count        (tick_count),
+        .zc_latest         (zc_latest),
+        .zc_previous       (zc_previous),
+        .zc_latest_valid   (zc_latest_valid),
+        .zc_previous_valid (zc_previous_valid),
+        .zc_missing        (zc_missing),
+        .adc_none_live     (tick_adc_live == 3'b000),
+        .merge_tol         (merge_tol),
+        .zc_adc_latency    (zc_adc_latency),
+        .zc_glitch         (zc_glitch),
+        .hold_strobe       (hold_strobe),
+        .hold_channel      (hold_channel),
+        .hold_mode         (hold_mode),
+        .drop_count        (drop_count),
+        .evt_valid         (evt_valid),
+        .evt_ready         (evt_ready),
+        .evt_mode          (evt_mode),
+        .evt_channel       (evt_channel),
+        .evt_mask          (evt_mask),
+        .evt_flags         (evt_flags),
+        .evt_phase         (evt_phase),
+        .evt_metric        (evt_metric),
+        .evt_first         (evt_first),
+        .evt_last          (evt_last),
+        .evt_relative      (evt_relative),
+        .evt_time          (evt_time),
+        .evt_times         (evt_times),
+        .evt_metrics       (evt_metrics)
+    );
+
+    // report framer
+    wire       report_valid;
+    wire       report_ready;
+    wire [7:0] report_data;
+    wire       report_last;
+
+    report_framer framer (
+        .clk          (clk_dsp),
+        .rst          (rst_dsp),
+        .host_mac     (host_mac),
+        .device_mac   (device_mac),
+        .evt_valid    (evt_valid),
+        .evt_ready    (evt_ready),
+        .evt_mode     (evt_mode),
+        .evt_channel  (evt_channel),
+        .evt_mask     (evt_mask),
+        .evt_flags    (evt_flags),
+        .evt_phase    (evt_phase),
+        .evt_metric   (evt_metric),
+        .evt_first    (evt_first),
+        .evt_last     (evt_last),
+        .evt_relative (evt_relative),
+        .evt_time     (evt_time),
+        .evt_times    (evt_times),
+        .evt_metrics  (evt_metrics),
+        .out_valid    (report_valid),
+        .out_ready    (report_ready),
+        .out_data     (report_data),
+        .out_last     (report_last)
+    );
+
+    // report crossing into the transmit clock
+    wire       tx_valid;
+    wire       tx_ready;
+    wire [8:0] tx_data;
+    wire       tx_frame_ready;
+
+    async_fifo #(.WIDTH(9), .ADDR_WIDTH(11), .FRAMED(1)) report_fifo (
+        .wr_clk         (clk_dsp),
+        .wr_rst         (rst_dsp),
+        .wr_valid       (report_valid),
+        .wr_ready       (report_ready),
+        .wr_data        ({report_last, report_data}),
+        .rd_clk         (clk_tx),
+        .rd_rst         (rst_tx),
+        .rd_valid       (tx_valid),
+        .rd_ready       (tx_ready),
+        .rd_data        (tx_data),
+        .rd_frame_ready (tx_frame_ready)
+    );
+
+    mac_tx transmitter (
+        .clk            (clk_tx),
+        .rst            (rst_tx),
+        .in_valid       (tx_valid),
+        .in_ready       (tx_ready),
+        .in_data        (tx_data[7:0]),
+        .in_last        (tx_data[8]),
+        .in_frame_ready (tx_frame_ready),
+        .txd_rise       (rgmii_txd_rise),
+        .txd_fall       (rgmii_txd_fall),
+        .txctl_rise     (rgmii_txctl_rise),
+        .txctl_fall     (rgmii_txctl_fall)
+    );
+
+    // status lamps
+    reg [3:0] status;
+
+    always @(posedge clk_dsp) begin
+        if (rst_dsp)
+            status <= 4'd0;
+        else
+            status <= {hop_overrun | (drop_count != 32'd0), tick_adc_live};
+    end
+
+    assign led = status;
+
+    // idle outputs of the interfaces built later
+    assign soft_reset_sdram = 1'b0;
+    assign soft_reset_tx    = 1'b0;
+    assign soft_reset_rx    = 1'b0;
+    assign soft_reset_adc   = 3'b000;
+    assign adc_sclk    = 1'b0;
+    assign adc_sdio_o  = 1'b0;
+    assign adc_sdio_oe = 1'b0;
+    assign adc_cs_n    = 3'b111;
+    assign mdc         = 1'b0;
+    assign mdio_o      = 1'b0;
+    assign mdio_oe     = 1'b0;
+    assign phy_reset_n = ~rst_dsp;
+    assign sdram_cke   = 1'b0;
+    assign sdram_cs_n  = 1'b1;
+    assign sdram_ras_n = 1'b1;
+    assign sdram_cas_n = 1'b1;
+    assign sdram_we_n  = 1'b1;
+    assign sdram_ba    = 2'b00;
+    assign sdram_a     = 13'd0;
+    assign sdram_dqm   = 2'b11;
+    assign sdram_dq_o  = 16'd0;
+    assign sdram_dq_oe = 16'd0;
+
+    // The receive path, the SDRAM ring and the register bridge are not built yet, so their inputs end here.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, clk_sdram, rst_sdram, clk_rx, rst_rx, rgmii_rxd_rise, rgmii_rxd_fall,
+                    rgmii_rxctl_rise, rgmii_rxctl_fall, mdio_i, adc_sdio_i, sdram_dq_i,
+                    register_rd_data, all_lost};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
+
+`default_nettype wire
