@@ -1,0 +1,191 @@
+Pin plan
+========
+
+The front end uses 104 of the 205 I/O balls of the LFE5U-85F in the CABGA381
+package. The balls, banks, pairs and site functions below were read from the
+Trellis database of the LFE5U-85F for this package, and the pinout is frozen.
+No signal may move to another ball, because the board is already laid out.
+The constraint file ``constraints/plc.lpf`` carries exactly this table, and
+``make pins-check`` compares the two, the ports of ``plc_top`` and the device
+database, and fails on any difference.
+
+Banks
+-----
+
+====  ===============  =====  =====  ====  ==============================================
+Bank  Side             VCCIO  Balls  Used  Signals
+====  ===============  =====  =====  ====  ==============================================
+0     top, left half   2.5 V  27     10    25 MHz reference, RGMII receive, MDC, MDIO,
+                                           PHY reset
+1     top, right half  2.5 V  33     6     RGMII transmit
+7     left, upper      2.5 V  32     24    ADC0 and ADC1, 12 LVDS pairs
+2     right, upper     2.5 V  34     17    ADC2, 6 LVDS pairs, ADC serial control port
+6     left, lower      3.3 V  33     20    SDRAM address, bank address and command
+3     right, lower     3.3 V  33     27    SDRAM clock, data and masks, zero-crossing
+                                           inputs, board reset, status LEDs
+8     bottom           3.3 V  13     0     configuration only
+====  ===============  =====  =====  ====  ==============================================
+
+The requirements estimate about 120 used pins. The signals of the design
+come to 104 balls (18 LVDS pairs, 39 SDRAM pins, 12 RGMII pins and 17 other
+single-ended pins), which leaves 101 balls free.
+
+The SDRAM cannot sit on the bottom edge of the die. In this package that edge
+carries only bank 8, whose 13 balls all have configuration functions (the
+SPI flash data, chip select and control pins), while a 16-bit SDR SDRAM needs
+39 pins (13 address, 2 bank address, 5 command and clock enable, 16 data,
+2 masks and the clock). The SDRAM therefore uses the lower halves of the left
+and right edges, banks 6 and 3, with 33 balls each. Address, bank address and
+command take 20 balls of bank 6. Data, masks and the clock take 19 balls of
+bank 3, which also holds the zero-crossing inputs, the board reset and the
+LEDs (8 balls).
+
+SDRAM clock bank
+----------------
+
+The SDRAM clock is placed in bank 3, beside the data pins. The figures below
+are assumed from a common 133 MHz SDR part (tAC 5.4 ns, tOH 3.0 ns, tIS 1.5 ns,
+tIH 0.8 ns) and must be replaced by the board part's own figures.
+
+The clock leaves inverted (an ODDRX1F with D0 low and D1 high), so the SDRAM
+samples commands and write data half a period (3.75 ns) after the FPGA
+launches them. That leaves 2.25 ns of setup margin and 2.95 ns of hold margin
+for commands, which easily covers the skew between an output in bank 6 and
+the clock in bank 3. Reads are tighter. The data valid window at the FPGA
+balls is 7.5 - 5.4 + 3.0 = 5.1 ns wide before board skew, and its position
+moves with the output delay of the SDRAM clock. With the clock in the data
+bank, that output delay and the input delay of the data pins share one edge
+of the die and one VCCIO, so they track over voltage and temperature.
+
+Differential inputs
+-------------------
+
+Every ADC signal is an LVDS pair with the on-chip 100 ohm termination
+(``DIFFRESISTOR=100``), which requires a 2.5 V bank. Each pair is a true pair,
+the A and B or the C and D pads of one PIO group, and the positive leg is on
+the A or C pad. The design names only the positive leg (``adc_d_p[0]``), both
+in ``plc_top`` and in the constraint file, and nextpnr places the negative leg
+on the pair ball listed in the table. Lane ``l`` of ADC ``a`` is
+``adc_d_p[4a + l]``, which is also the channel number.
+
+Clock inputs
+------------
+
+The bit clock of each ADC is on a PCLK pair of its own bank (PCLKT7_0,
+PCLKT7_1 and PCLKT2_0), the RGMII receive clock on PCLKT0_0, and the 25 MHz
+reference on the ULC_GPLL1T_IN pin, which reaches the PLL at the upper left
+corner on a dedicated path. Each clock input has a frequency
+constraint. The PLL outputs are constrained by nextpnr, which derives them
+from the PLL settings and the reference constraint.
+
+============  ===============
+Port          Frequency (MHz)
+============  ===============
+clk_ref       25
+rgmii_rxc     125
+adc_dco_p[0]  16
+adc_dco_p[1]  16
+adc_dco_p[2]  16
+============  ===============
+
+Output drive
+------------
+
+The 3.3 V SDRAM outputs use 8 mA with the fast slew rate, and the LEDs 4 mA
+with the slow rate. The 2.5 V outputs set only the slew rate and keep the
+default drive, because the bitstream tools can set the drive of 3.3 V pins
+only. MDIO, the ADC SDIO and the board reset have the internal pull-up.
+
+Pin table
+---------
+
+============  ====  ====  ====  =====  ========  =========================  =============
+Port          Ball  Pair  Bank  Dir    IO type   Options                    Site function
+============  ====  ====  ====  =====  ========  =========================  =============
+clk_ref       A6    -     0     in     LVCMOS25  -                          ULC_GPLL1T_IN
+rgmii_rxc     B11   -     0     in     LVCMOS25  -                          PCLKT0_0
+rgmii_rx_ctl  C9    -     0     in     LVCMOS25  -                          -
+rgmii_rxd[0]  D10   -     0     in     LVCMOS25  -                          -
+rgmii_rxd[1]  E10   -     0     in     LVCMOS25  -                          -
+rgmii_rxd[2]  B9    -     0     in     LVCMOS25  -                          -
+rgmii_rxd[3]  C10   -     0     in     LVCMOS25  -                          -
+mdc           E7    -     0     out    LVCMOS25  SLEWRATE=SLOW              -
+mdio          D7    -     0     inout  LVCMOS25  SLEWRATE=SLOW PULLMODE=UP  -
+phy_reset_n   C6    -     0     out    LVCMOS25  SLEWRATE=SLOW              -
+rgmii_txc     A12   -     1     out    LVCMOS25  SLEWRATE=FAST              -
+rgmii_tx_ctl  A13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
+rgmii_txd[0]  B13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
+rgmii_txd[1]  C13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
+rgmii_txd[2]  D13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
+rgmii_txd[3]  E13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
+adc_dco_p[0]  F2    E2    7     in     LVDS      DIFFRESISTOR=100           PCLKT7_0
+adc_fco_p[0]  H5    H3    7     in     LVDS      DIFFRESISTOR=100           GR_PCLK7_0
+adc_d_p[0]    H4    G5    7     in     LVDS      DIFFRESISTOR=100           GR_PCLK7_1
+adc_d_p[1]    D2    E1    7     in     LVDS      DIFFRESISTOR=100           -
+adc_d_p[2]    C1    D1    7     in     LVDS      DIFFRESISTOR=100           -
+adc_d_p[3]    B2    C2    7     in     LVDS      DIFFRESISTOR=100           VREF1_7
+adc_dco_p[1]  G3    F3    7     in     LVDS      DIFFRESISTOR=100           PCLKT7_1
+adc_fco_p[1]  A2    B1    7     in     LVDS      DIFFRESISTOR=100           -
+adc_d_p[4]    E5    F5    7     in     LVDS      DIFFRESISTOR=100           -
+adc_d_p[5]    F4    E3    7     in     LVDS      DIFFRESISTOR=100           -
+adc_d_p[6]    C3    D3    7     in     LVDS      DIFFRESISTOR=100           -
+adc_d_p[7]    E4    D5    7     in     LVDS      DIFFRESISTOR=100           -
+adc_dco_p[2]  J20   K20   2     in     LVDS      DIFFRESISTOR=100           PCLKT2_0
+adc_fco_p[2]  J18   K18   2     in     LVDS      DIFFRESISTOR=100           GR_PCLK2_0
+adc_d_p[8]    G19   H20   2     in     LVDS      DIFFRESISTOR=100           GR_PCLK2_1
+adc_d_p[9]    F20   G20   2     in     LVDS      DIFFRESISTOR=100           -
+adc_d_p[10]   E20   F19   2     in     LVDS      DIFFRESISTOR=100           -
+adc_d_p[11]   D20   E19   2     in     LVDS      DIFFRESISTOR=100           VREF1_2
+adc_sclk      H18   -     2     out    LVCMOS25  SLEWRATE=SLOW              -
+adc_sdio      H17   -     2     inout  LVCMOS25  SLEWRATE=SLOW PULLMODE=UP  -
+adc_cs_n[0]   J17   -     2     out    LVCMOS25  SLEWRATE=SLOW              -
+adc_cs_n[1]   J16   -     2     out    LVCMOS25  SLEWRATE=SLOW              -
+adc_cs_n[2]   G16   -     2     out    LVCMOS25  SLEWRATE=SLOW              -
+sdram_a[0]    M4    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[1]    N5    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[2]    N4    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[3]    P5    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[4]    N3    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[5]    M3    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[6]    L3    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[7]    L2    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[8]    N2    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[9]    M1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[10]   L1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[11]   N1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_a[12]   P1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_ba[0]   P2    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_ba[1]   M5    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_cs_n    K4    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_ras_n   L4    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_cas_n   L5    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_we_n    K2    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_cke     J1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_clk     N16   -     3     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[0]   N19   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[1]   N20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[2]   P19   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[3]   P18   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[4]   P20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[5]   R20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[6]   T20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[7]   U20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[8]   T19   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[9]   R18   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[10]  U19   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[11]  T18   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[12]  U18   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[13]  U17   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[14]  N17   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dq[15]  R16   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dqm[0]  T16   -     3     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+sdram_dqm[1]  R17   -     3     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
+zc[0]         L17   -     3     in     LVCMOS33  -                          -
+zc[1]         M18   -     3     in     LVCMOS33  -                          -
+zc[2]         N18   -     3     in     LVCMOS33  -                          -
+reset_n       L16   -     3     in     LVCMOS33  PULLMODE=UP                GR_PCLK3_0
+led[0]        L20   -     3     out    LVCMOS33  DRIVE=4 SLEWRATE=SLOW      PCLKT3_1
+led[1]        M20   -     3     out    LVCMOS33  DRIVE=4 SLEWRATE=SLOW      PCLKC3_1
+led[2]        L19   -     3     out    LVCMOS33  DRIVE=4 SLEWRATE=SLOW      PCLKT3_0
+led[3]        M19   -     3     out    LVCMOS33  DRIVE=4 SLEWRATE=SLOW      PCLKC3_0
+============  ====  ====  ====  =====  ========  =========================  =============

@@ -1,0 +1,214 @@
+Top level, clocks and resets
+============================
+
+``plc_top`` holds the I/O cells, the two PLLs, the reset logic
+(``clock_reset``) and one instance of ``plc_core``, which contains every unit.
+It has no other logic. Its ports are the pins of the pin plan.
+
+Clocks
+------
+==========  ==========  ====================================  ============================
+Clock       Frequency   Source                                Logic
+==========  ==========  ====================================  ============================
+clk_dsp     100 MHz     PLL A CLKOP                           signal processing, register
+                                                              file, ring writer
+clk_sdram   133.33 MHz  PLL A CLKOS                           SDRAM controller and capture
+                                                              reader, ``sdram_clk``
+clk_tx      125 MHz     PLL B CLKOP                           MAC transmit, RGMII data
+clk_tx90    125 MHz     PLL B CLKOS, 90 degrees after clk_tx  RGMII TXC only
+clk_rx      125 MHz     ``rgmii_rxc`` on PCLKT0_0             MAC receive
+clk_adc[a]  16 MHz      ``adc_dco_p[a]`` on a PCLK pair       lane capture and deframing
+==========  ==========  ====================================  ============================
+
+Both PLLs take the 25 MHz reference ``clk_ref`` from the ULC_GPLL1T_IN pin and
+feed back from CLKOP. The reference frequency is an assumed board figure.
+PLL A is placed at the upper left corner (``EHXPLL_UL``), the only PLL that
+the pin reaches on its dedicated path. PLL B is placed by nextpnr, and its
+reference travels through general routing, which adds jitter to clk_tx.
+
+=====  ========  =========  ==========  ======  ==================  ====  ======  ======
+PLL    CLKI_DIV  CLKFB_DIV  VCO         Output  Clock               DIV   CPHASE  FPHASE
+=====  ========  =========  ==========  ======  ==================  ====  ======  ======
+A      1         4          800 MHz     CLKOP   clk_dsp, 100 MHz    8     7       0
+A                                       CLKOS   clk_sdram, 133.33   6     5       0
+B      1         5          625 MHz     CLKOP   clk_tx, 125 MHz     5     4       0
+B                                       CLKOS   clk_tx90, 125 MHz   5     5       2
+=====  ========  =========  ==========  ======  ==================  ====  ======  ======
+
+The VCO runs at 25 MHz x CLKFB_DIV x CLKOP_DIV / CLKI_DIV, so 800 MHz for PLL A
+(the top of the ECP5 VCO range) and 625 MHz for PLL B. An output has zero phase
+when CPHASE equals DIV - 1. Every CPHASE step above that delays it by one VCO
+period and every FPHASE step by an eighth of one. clk_tx90 is therefore
+delayed by 1.6 ns + 2 x 0.2 ns = 2.0 ns, a quarter of its 8 ns period. nextpnr
+derives the constraints of all four PLL outputs from these settings and the
+25 MHz constraint on ``clk_ref``.
+
+I/O cells
+---------
+===============================  =======  =========  ==================================================
+Pins                             Cell     Clock      Core signals
+===============================  =======  =========  ==================================================
+``adc_d_p[c]``                   IDDRX1F  clk_adc    ``adc_lane_rise[c]``, ``adc_lane_fall[c]``
+``adc_fco_p[a]``                 IDDRX1F  clk_adc    ``adc_fco_rise[a]``, ``adc_fco_fall[a]``
+``rgmii_rxd``, ``rgmii_rx_ctl``  IDDRX1F  clk_rx     ``rgmii_rxd_rise/fall``, ``rgmii_rxctl_rise/fall``
+``rgmii_txd``, ``rgmii_tx_ctl``  ODDRX1F  clk_tx     ``rgmii_txd_rise/fall``, ``rgmii_txctl_rise/fall``
+``rgmii_txc``                    ODDRX1F  clk_tx90   none (high, then low)
+``sdram_clk``                    ODDRX1F  clk_sdram  none (low, then high)
+``mdio``, ``adc_sdio``,          BB       none       ``_o``, ``_oe``, ``_i``
+``sdram_dq``
+===============================  =======  =========  ==================================================
+
+Lane ``c`` is captured on the bit clock of ADC ``c / 4``. An IDDRX1F presents,
+at a rising edge of its clock, the bit taken at the previous rising edge on
+``_rise`` and the bit taken at the falling edge after it on ``_fall``, so
+``_rise`` holds the earlier bit of the pair. An ODDRX1F sends the ``_rise``
+value taken at a rising edge during the high half of that cycle and the
+``_fall`` value during the low half. ``sdram_clk`` is therefore clk_sdram
+inverted, and ``rgmii_txc`` leads into the middle of each data bit. The RGMII
+receive path assumes that the PHY delays ``rgmii_rxc`` by about 2 ns (its
+internal receive delay enabled), because no delay is added in the FPGA. Other
+pins pass straight between their buffers and ``plc_core``, which owns any
+I/O register.
+
+Resets
+------
+
+Every domain has an active-high reset from a two-flop synchronizer
+(``reset_sync``). It is asserted asynchronously and released on the second
+rising edge of the domain's own clock after its cause has gone.
+
+===========  =================================================================
+Reset        Asserted by
+===========  =================================================================
+rst_dsp      board reset
+rst_sdram    board reset, ``soft_reset_sdram``
+rst_tx       board reset, PLL B unlocked, ``soft_reset_tx``
+rst_rx       board reset, ``soft_reset_rx``
+rst_adc[a]   board reset, ``soft_reset_adc[a]``
+===========  =================================================================
+
+The board reset is the filtered ``reset_n`` pin. The pin passes a two-flop
+synchronizer in clk_dsp, and a new level is taken only after it has stayed
+for 64 consecutive cycles (640 ns), so shorter pulses are ignored. The board
+reset is also asserted, asynchronously, while PLL A is unlocked, which holds
+every domain in reset. It is asserted after configuration until PLL A has
+locked and the pin has been high for 64 cycles.
+
+The soft reset requests are register bits of ``plc_core`` in clk_dsp. They
+must be driven straight from a flop, without logic after it, because they
+assert another domain's reset asynchronously and a glitch would reset it.
+A domain whose clock has stopped (a lost ADC) enters reset at once and leaves
+it on the second edge after its clock returns.
+
+Clock-domain crossings
+----------------------
+
+=================================  ===========  =============  ===============================================
+Crossing                           From         To             Method
+=================================  ===========  =============  ===============================================
+Board reset pin                    pin          clk_dsp        two flops, 64-cycle filter
+Board reset, PLL lock, soft reset  clk_dsp      every domain   reset synchronizer
+ADC lanes and frame                pins         clk_adcN       IDDRX1F on the ADC's own bit clock
+RGMII receive                      pins         clk_rx         IDDRX1F on the PHY's own clock
+TXC launch                         clk_tx       clk_tx90       none, the TXC cell has constant data
+ADC samples                        clk_adcN     clk_dsp        holding register stable for one frame, toggle
+                                                               through two flops
+ADC activity                       clk_adcN     clk_dsp        divided-clock toggle through two flops
+Ring writes                        clk_dsp      clk_sdram      asynchronous FIFO, Gray pointers
+Capture commands and status        clk_dsp      clk_sdram      request and acknowledge handshake
+Capture data                       clk_sdram    clk_tx         asynchronous FIFO
+Reports and register responses     clk_dsp      clk_tx         asynchronous FIFO
+Received commands                  clk_rx       clk_dsp        asynchronous FIFO, frame committed after FCS
+Zero-crossing inputs               pins         clk_dsp        two flops and deglitch filter
+=================================  ===========  =============  ===============================================
+
+No other signal may cross between domains, and no multicycle or false path
+is used. The routed delay of every crossing is read from the "Max delay"
+lines of the place-and-route log and must be shorter than the period of the
+faster of its two clocks (7.5 ns for clk_sdram, 8 ns for clk_tx and clk_rx,
+10 ns for clk_dsp with clk_adcN).
+
+Core ports
+----------
+
+``plc_core`` takes its port list from ``rtl/plc_core_ports.vh``. Inputs
+from I/O cells are in the domain of the cell's clock. A port marked both is
+an ``_o``, ``_oe`` and ``_i`` triple of one pin.
+
+========================  =====  ====  =========  ===========================================
+Port                      Width  Dir   Domain     Meaning
+========================  =====  ====  =========  ===========================================
+clk_dsp, rst_dsp          1      in    clk_dsp    clock and reset
+clk_sdram, rst_sdram      1      in    clk_sdram  clock and reset
+clk_tx, rst_tx            1      in    clk_tx     clock and reset
+clk_rx, rst_rx            1      in    clk_rx     clock and reset
+clk_adc, rst_adc          3      in    clk_adcN   bit clock and reset of each ADC
+soft_reset_sdram          1      out   clk_dsp    reset request, straight from a flop
+soft_reset_tx             1      out   clk_dsp    reset request, straight from a flop
+soft_reset_rx             1      out   clk_dsp    reset request, straight from a flop
+soft_reset_adc            3      out   clk_dsp    reset request per ADC, straight from a flop
+adc_fco_rise, _fall       3      in    clk_adcN   frame lane bit pair per ADC
+adc_lane_rise, _fall      12     in    clk_adcN   data lane bit pair per channel
+adc_sclk                  1      out   clk_dsp    ADC control port clock
+adc_sdio_o, _oe, _i       1      both  clk_dsp    ADC control port data, output enable high
+adc_cs_n                  3      out   clk_dsp    ADC chip selects
+zc                        3      in    none       zero-crossing inputs, not synchronized
+rgmii_txd_rise, _fall     4      out   clk_tx     transmit nibble per edge
+rgmii_txctl_rise, _fall   1      out   clk_tx     transmit control per edge
+rgmii_rxd_rise, _fall     4      in    clk_rx     receive nibble per edge
+rgmii_rxctl_rise, _fall   1      in    clk_rx     receive control per edge
+mdc                       1      out   clk_dsp    management clock
+mdio_o, _oe, _i           1      both  clk_dsp    management data, output enable high
+phy_reset_n               1      out   clk_dsp    PHY reset
+sdram_cke, _cs_n, _ras_n  1      out   clk_sdram  clock enable and commands
+sdram_cas_n, _we_n        1      out   clk_sdram  clock enable and commands
+sdram_ba                  2      out   clk_sdram  bank address
+sdram_a                   13     out   clk_sdram  address
+sdram_dqm                 2      out   clk_sdram  byte masks
+sdram_dq_o, _oe           16     out   clk_sdram  write data and per-bit output enable
+sdram_dq_i                16     in    clk_sdram  read data, unregistered
+led                       4      out   clk_dsp    status LEDs
+========================  =====  ====  =========  ===========================================
+
+Simulation models
+-----------------
+
+``sim/primitives/ecp5_sim.v`` holds behavioural models of EHXPLLL, IDDRX1F,
+ODDRX1F and BB for simulation only. Synthesis uses the cells of Yosys.
+
+The PLL model measures the reference period, asserts LOCK after 16 reference
+edges and then runs every enabled output at the period and phase given by
+its settings, all starting from one reference edge. It does not follow a
+later change of the reference, and it never loses lock when the reference
+stops. The I/O cell models follow the bit order above with exactly one
+clock of latency, which the real cells need not match. The models carry
+their own ```timescale`` of 1 ns / 1 ps, so Verilator needs ``--timing`` and
+``--timescale 1ns/1ps`` for the rest of the design.
+
+Implementation flow
+-------------------
+
+===============  ===========================================================
+Target           Action
+===============  ===========================================================
+make lint        Verilator ``--lint-only -Wall`` of ``rtl/`` with the models
+make synth       Yosys ``synth_ecp5 -nowidelut`` of ``plc_top``, with
+                 ``PLC_GEN_DIR`` set to the absolute path of ``rtl/generated``
+make pack        nextpnr ``--pack-only`` with the constraint file
+make pnr         nextpnr place and route, static placer, router2, seed ``SEED``
+                 (default 1), report, routed netlist and placement picture
+make pnr-seeds   seeds 1 to 4, then a summary of every clock per seed
+make bit         ecppack of the seed's routed configuration, if the seed passes
+make pins-check  pin plan against the constraint file, the top level and
+                 the device database
+===============  ===========================================================
+
+Every output lands in ``build/flow/``. nextpnr fails on an unconstrained port
+and on a missed clock constraint, because no option that allows either is
+used. It routes with router2, because router1 stopped converging on the full
+design. ``make pnr-seeds`` fails unless seed 1 and at least one other seed
+meet every clock with no hold violation and every crossing within the bound
+above. The placement picture draws one block per tile in the colour of the
+unit with the most cells there, with I/O in green, clock cells in yellow, EBR
+in blue and multipliers in red, and a text file beside it gives the colour of
+every unit.
