@@ -177,6 +177,13 @@ def run(args):
         ignore = shutil.ignore_patterns("build", ".git", "__pycache__")
         shutil.copytree(ROOT, scratch, ignore=ignore, symlinks=True)
         os.makedirs(os.path.join(scratch, "build"), exist_ok=True)
+        for shared in args.share or []:
+            source = os.path.join(ROOT, shared)
+            if not os.path.exists(source):
+                sys.exit(f"faults: shared path {shared} does not exist")
+            link = os.path.join(scratch, shared)
+            os.makedirs(os.path.dirname(link), exist_ok=True)
+            os.symlink(os.path.realpath(source), link)
         planted = plant(row, scratch)
         start = time.time()
         try:
@@ -217,6 +224,8 @@ def main():
     p_run.add_argument("--workdir", default=os.path.join(ROOT, "build", "faults"))
     p_run.add_argument("--timeout", type=int, default=900)
     p_run.add_argument("--only", nargs="*")
+    p_run.add_argument("--share", nargs="*",
+                       help="build paths that do not depend on the design, linked into every copy")
     args = parser.parse_args()
     if args.command == "draw":
         if len(args.files) != len(args.counts):
