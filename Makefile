@@ -8,5 +8,8 @@ all: test
 
 include $(sort $(wildcard mk/*.mk))
 
+ci:
+	bash scripts/ci.sh
+
 clean:
 	rm -rf $(BUILD)/*

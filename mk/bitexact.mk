@@ -4,8 +4,6 @@ CASE_FILES := $(sort $(wildcard tests/cases/*.json))
 
 .PHONY: params params-check vectors model-test thresholds
 
-ci: params-check model-test
-
 params:
 	$(PYTHON) $(MODEL_DIR)/gen_params.py --out rtl/generated
 

@@ -6,8 +6,6 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/plc
 
 .PHONY: pins-check pnr-seeds
 
-ci: lint pins-check pack
-
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Irtl -Irtl/generated \
 	    --top-module plc_top $(FLOW_RTL) sim/primitives/ecp5_sim.v

@@ -23,8 +23,6 @@ UNIT_MODEL := $(wildcard model/plcmodel/*.py)
 
 .PHONY: sim-unit $(addprefix sim-unit-,$(UNIT_BENCHES))
 
-ci: sim-unit
-
 .PRECIOUS: $(UNIT_DIR)/vectors/%.done
 
 # vectors of one case from the model, marked done only when the writer finished

@@ -164,36 +164,52 @@ def plant(row, scratch):
     return lines[index]
 
 
+def make_copy(args, name):
+    scratch = os.path.join(args.workdir, name)
+    shutil.rmtree(scratch, ignore_errors=True)
+    ignore = shutil.ignore_patterns("build", ".git", "__pycache__")
+    shutil.copytree(ROOT, scratch, ignore=ignore, symlinks=True)
+    os.makedirs(os.path.join(scratch, "build"), exist_ok=True)
+    for shared in args.share or []:
+        source = os.path.join(ROOT, shared)
+        if not os.path.exists(source):
+            sys.exit(f"faults: shared path {shared} does not exist")
+        link = os.path.join(scratch, shared)
+        os.makedirs(os.path.dirname(link), exist_ok=True)
+        os.symlink(os.path.realpath(source), link)
+    return scratch
+
+
+def run_check(check, scratch, timeout):
+    try:
+        result = subprocess.run(check, shell=True, cwd=scratch, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return None, ["time-out"]
+    return result.returncode, result.stdout.decode(errors="replace").strip().split("\n")[-3:]
+
+
 def run(args):
     rows = [r for r in read_table() if r["status"] == "active"]
     if args.only:
         rows = [r for r in rows if r["id"] in args.only]
     if len(rows) < 3:
         sys.exit(f"faults: {len(rows)} active rows, at least 3 are required")
+    # every check must pass on a clean copy, or a catch would mean nothing
+    for check in sorted({r["check"] for r in rows}):
+        scratch = make_copy(args, "clean_" + re.sub(r"\W+", "_", check))
+        code, tail = run_check(check, scratch, args.timeout)
+        if code != 0:
+            print("\n".join(tail))
+            sys.exit(f"faults: '{check}' fails on the design without a fault")
+        print(f"clean copy passes: {check}")
+
     missed = []
     for row in rows:
-        scratch = os.path.join(args.workdir, row["id"])
-        shutil.rmtree(scratch, ignore_errors=True)
-        ignore = shutil.ignore_patterns("build", ".git", "__pycache__")
-        shutil.copytree(ROOT, scratch, ignore=ignore, symlinks=True)
-        os.makedirs(os.path.join(scratch, "build"), exist_ok=True)
-        for shared in args.share or []:
-            source = os.path.join(ROOT, shared)
-            if not os.path.exists(source):
-                sys.exit(f"faults: shared path {shared} does not exist")
-            link = os.path.join(scratch, shared)
-            os.makedirs(os.path.dirname(link), exist_ok=True)
-            os.symlink(os.path.realpath(source), link)
+        scratch = make_copy(args, row["id"])
         planted = plant(row, scratch)
         start = time.time()
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=scratch,
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout)
-            code = result.returncode
-            tail = result.stdout.decode(errors="replace").strip().split("\n")[-3:]
-        except subprocess.TimeoutExpired:
-            code, tail = None, ["time-out"]
+        code, tail = run_check(row["check"], scratch, args.timeout)
         seconds = time.time() - start
         if code is None:
             verdict = "ERROR (check timed out)"
