@@ -4,15 +4,25 @@ FLOW_DEPS := $(FLOW_RTL) $(wildcard rtl/*.vh rtl/generated/*) flow/synth.tcl
 SEED ?= 1
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/plc.lpf
 
-.PHONY: pins-check pnr-seeds
+.PHONY: pins-check pnr-seeds FORCE
 
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Irtl -Irtl/generated \
 	    --top-module plc_top $(FLOW_RTL) sim/primitives/ecp5_sim.v
 
-$(FLOW_DIR)/plc_top.json: $(FLOW_DEPS)
+# A fresh checkout gives every file a new date, so the netlist is kept when the
+# content of its inputs is unchanged rather than when its date is newer.
+$(FLOW_DIR)/plc_top.json: FORCE
 	mkdir -p $(FLOW_DIR)
-	FLOW_OUT=$(FLOW_DIR) FLOW_RTL="$(FLOW_RTL)" yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+	if [ -f $@ ] && $(PYTHON) scripts/stamp.py check $@.sha256 $(FLOW_DEPS); then \
+	    echo "synth: inputs unchanged, $@ kept"; \
+	else \
+	    rm -f $@.sha256 && \
+	    FLOW_OUT=$(FLOW_DIR) FLOW_RTL="$(FLOW_RTL)" yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl && \
+	    $(PYTHON) scripts/stamp.py write $@.sha256 $(FLOW_DEPS); \
+	fi
+
+FORCE:
 
 synth: $(FLOW_DIR)/plc_top.json
 
