@@ -1,0 +1,311 @@
+Top-level verification
+======================
+
+The top-level testbench drives ``plc_top`` at its pins and checks what the
+design does against the bit-exact model. Three ADCs, the zero-crossing
+inputs, the board reference and the PHY receive clock are driven from
+``sim/top``. The testbench logs the tick stream, the zero-crossing stamps,
+the correlator records and the report handshakes from inside the design by
+hierarchical reference, and a receiver at the RGMII transmit pins logs every
+frame. ``scripts/check_top.py`` then checks the logs, running the bit-exact
+model on the tick stream that the design itself produced.
+
+Testbench
+---------
+
+=====================  ===================================================================
+Part                   Function
+=====================  ===================================================================
+``tb_top``             clocks, board reset, scenario file, ADC stops, zero-crossing edges,
+                       domain resets, logs
+``adc_source``         one ADC at the pins: lanes MSB first, FCO high for the first 8 bit
+                       times, DCO centred in the bit and rising on even bit slots, sample
+                       latency of 20 instants
+``rgmii_sink``         receiver at ``rgmii_txc``, ``rgmii_tx_ctl`` and ``rgmii_txd``: bytes,
+                       TX_ER, unknown values, first and last cycle and end time of each
+                       frame
+``ecp5_sim.v``         the project's models of the PLLs and I/O cells
+=====================  ===================================================================
+
+``clk_ref`` runs at 25 MHz, so the PLL models give clk_dsp, clk_sdram,
+clk_tx and clk_tx90. ``rgmii_rxc`` runs at 125 MHz, 30 ppm slow. ``reset_n``
+is released at 1 µs. The SDRAM pins are left open and the receive pins idle,
+because ``plc_core`` has no SDRAM controller or receiver yet. The
+bidirectional control pins have the board's pull-ups.
+
+All three ADCs sample on one oscillator, as the requirements state. Instant
+``i`` lasts ``P_i = 500 ns (1 - 1e-6 (ppm + wander sin(2 pi i / W)))``, and
+every ADC computes the same instant times from this law and adds its own
+skew. Delays are taken to absolute times, so rounding to 1 ps never adds up.
+A stopped ADC freezes its pins while the instants run on, so it restarts at
+whatever phase of the instant its return falls on. A reset of one domain is
+made by forcing both flops of that domain's reset synchronizer high and
+releasing them, so the reset ends on the domain's own clock as in the
+design.
+
+The logs are written into ``build/top/<scenario>/``.
+
+=====================  ===================================================================
+Log                    Contents
+=====================  ===================================================================
+``ticks.txt``          every tick of ``sample_aligner``: time, count, samples, valid,
+                       ADC live
+``stamps.txt``         every new stamp of ``zero_crossing``: time, phase, tick, cycles
+``detections.txt``     every ``det_done`` of the correlators, all four modes
+``events.txt``         event records offered to and taken by the framer, and each cycle
+                       in which the report FIFO becomes ready, with ``report_valid``
+``frames.txt``         every frame at the pins
+``info.txt``           reset release, ADC stops, domain resets, end of the run
+=====================  ===================================================================
+
+Scenario files
+--------------
+
+A scenario is a JSON file in ``tests/cases/top``. Its keys are those of the
+model's case files (hops, seed, noise, preambles, tones, impulses, bursts),
+from which ``cases.build`` of the model makes the samples of every instant.
+The keys ``loss``, ``mains`` and ``zero_crossings`` are refused, because
+these are driven at the pins. The section ``bench`` holds the rest.
+
+=====================  ===================================================================
+Key of ``bench``       Meaning
+=====================  ===================================================================
+``sim_ms``             simulated time
+``clock``              ``ppm``, ``wander_ppm`` and ``wander_instants`` of the oscillator
+``skew_ns``            skew of each ADC
+``adc_stops``          ``adc`` or ``adcs``, ``stop`` and ``start`` instants (fractional,
+                       which sets the phase of the return)
+``zc``                 ``rising`` instants per phase (the input falls half a mains period
+                       later) and ``glitches`` as phase, instant and width in ns
+``resets``             ``domain`` (``tx``, ``adc0`` to ``adc2``) with ``instant`` and
+                       ``us``, or with ``frame``, ``byte`` and ``us`` to start when a frame
+                       has that many bytes on the wire
+=====================  ===================================================================
+
+The section ``expect`` asks for report fields: ``same_times`` (every report
+has all twelve channels at one time), ``relative`` (mode, range of the first
+symbol in instants and range of the relative time in ticks) and
+``missing_mains`` (mode and range of the first symbol of a report that must
+carry the missing-mains flag with a relative time of zero). A preamble with
+``"report": false`` needs no report.
+
+Checks
+------
+
+The sample offset ``d`` is the instant that tick 0 carries, found from the
+first ticks and then required of every tick. Ticks before all three ADCs are
+first admitted take no part in the outage check.
+
+=============  ============================================================================
+Check          Rule
+=============  ============================================================================
+ticks          tick numbers start at 0 and rise by exactly one
+tick-rate      ticks 45 to 55 clk_dsp cycles apart. The gaps around the first
+               admission after reset are free, and those around a later return out of
+               holdover may be 25 to 75 cycles, a phase step of under half a tick
+samples        every live ADC's four samples equal the driven samples of instant
+               ``tick + d``, the same ``d`` for every ADC and every tick
+valid          the valid bits of an ADC's channels equal its live bit, and invalid
+               samples are zero
+outage         an ADC is invalid on every tick whose word it was shifting out while
+               stopped or in reset, valid again within 1,024 ticks of its return and
+               never invalid otherwise
+crossings      one stamp per driven rising edge and none for a glitch. The stamp,
+               corrected by ``ZC_ADC_LATENCY`` and the deglitch delay as the
+               specification states, lies within 50/50 tick of the edge on the
+               sample time base
+detections     every correlator record equals the model's, for every window the
+               model runs
+frames         preamble 7 x 0x55 and SFD 0xD5, ``HOST_MAC``, ``DEVICE_MAC``,
+               EtherType 0x88B5, 188-byte payload, FCS, no TX_ER and no unknown value
+gap            at least 12 byte times between frames
+reports        payloads equal the model's reports in order, no frame missing and none
+               unexpected. A report may be missing only when the framer took it
+               before the end of a transmit reset
+latency        the end of each report frame is at most 2 ms after the sampling instant
+               of the last sample of its preamble (of its last symbol when no
+               preamble of the scenario matches)
+tx-error       a frame cut by a transmit reset ends with TX_ER
+tx-reset       a report offered during a transmit reset waits and is taken in the first
+               cycle the report FIFO is ready, and a report after the reset is checked
+preambles      every preamble of the scenario has a report in the model
+same-times     (when asked) every report has all twelve channels at one time
+relative       (when asked) relative time or missing-mains flag of the named reports
+run            logs present and parsed, the run reached its end and finished
+               enough windows for the warm-up
+=============  ============================================================================
+
+The model runs on the logged tick stream (samples, valid bits and ADC live
+bits) with the logged crossing stamps as its own stamps before correction,
+so it sees exactly what the design saw. It runs up to the last window whose
+channel 11 record was logged at least 100 µs before the end of the run, so
+every report that it expects has had time to leave. The checker uses the
+model's ``cases.build``, ``BitExactModel.run`` and ``payload`` and needs no
+other entry.
+
+The stamp limit of one tick covers the skews (up to 95 ns), the
+synchronizer's cycle and the difference between ``ZC_ADC_LATENCY`` (a
+nominal 22 ticks) and the bench's pipeline. The runs stay within 10/50 tick.
+
+Scenarios
+---------
+
+Every scenario drifts its oscillator by 35 to 40 ppm, fast or slow, with a
+wander of 10 to 25 ppm, and has different skews on the three ADCs.
+
+=========================  ===================================================================
+Scenario                   Case
+=========================  ===================================================================
+all_channels               one preamble and one noise record on all twelve channels, identical
+                           times required, glitches on the zero-crossing inputs
+two_modes                  mode 0 and mode 2 transmissions 200 ticks apart, separate events
+one_symbol_continuous      a one-symbol preamble, then a same-band signal of 16 symbols on
+                           another channel, report within 2 ms
+adc_stop_restart           ADC 1 stopped for 390 instants, returning 0.6 of an instant into
+                           its period, then a preamble on all channels 40 instants later
+all_lost_open_event        all three ADCs stopped for 800 instants while an event is open,
+                           report within 2 ms, ticks at the trained rate
+zero_crossing              events 41 ticks before and 38 ticks after a crossing of phase 0,
+                           relative times from the model and their expected ranges
+domain_resets              clk_tx reset for 300 µs from byte 100 of the first report frame,
+                           ADC 2 domain reset for 20 µs, later reports checked
+adc_return_phases          ADC 2 stopped for 150 instants and returned sixteen times, once in
+                           every bit slot of the instant, alternately 6 instants after and
+                           before a hop boundary, then a preamble on all channels
+missing_mains              phase 1 without a crossing for over 25 ms, then an event on phase 1
+                           (flag and zero relative time) and one on phase 0
+long_traffic               62 ms, 20 preambles of every mode on one to five channels, two
+                           jammer tones, one ADC, then all three, then another stopped
+short_smoke                350 µs for the four-state run
+=========================  ===================================================================
+
+Targets and run times
+---------------------
+
+The times below were taken on 3 cores of a machine shared with other jobs.
+The Verilator build takes about 30 s of the ``sim-top`` time.
+
+==================  ==============================================================  =========
+Target              Action                                                          Wall time
+==================  ==============================================================  =========
+``sim-top``         Verilator build, the nine CI scenarios (all but long_traffic    2 min 46 s
+                    and short_smoke) three at a time, then the checker self-test
+``sim-top-long``    long_traffic                                                    1 min 51 s
+``sim-top-icarus``  short_smoke in Icarus with the unknown-output monitor, then a   27 s
+                    60 µs run with ``led[2]`` forced unknown, which must be seen
+==================  ==============================================================  =========
+
+``make ci`` runs ``sim-top`` and ``sim-top-icarus``. Each CI scenario
+simulates 20.5 to 27.5 ms in 34 to 46 s (0.45 to 0.65 ms a second with
+three runs at once), and its check takes 5 to 10 s. The self-test takes
+about 45 s.
+
+The unknown-output monitor (``-DXCHECK``) watches every output of
+``plc_top`` from the end of its domain's reset: clk_dsp for the ADC control
+port, MDIO, MDC, the PHY reset and the LEDs, clk_tx for the RGMII pins and
+clk_sdram for the SDRAM pins. An SDRAM data pin counts only while its output
+enable is set, and the enable itself must be known.
+
+Checker self-test
+-----------------
+
+``check_top.py selftest`` copies the logs of the CI scenarios, plants one
+fault in each copy and requires the named check to fail. ``sim-top`` runs it
+after the scenarios, on whatever logs they left.
+
+=====================  ===================  ==========================================================
+Fault                  Logs of              Planted
+=====================  ===================  ==========================================================
+samples                all_channels         one bit of a live ADC word
+skipped tick           all_channels         one tick line removed
+stalled tick           all_channels         3 µs added to every tick from the 20,000th on
+valid bits             all_channels         valid bits that disagree with the live bits
+live ADC dropped       all_channels         ADC 0 invalid for ten ticks while its clock runs
+late rejoin            adc_stop_restart     ADC 1 held invalid for 1,100 more ticks after its return
+stamp moved            all_channels         a stamp two ticks late
+glitch stamped         all_channels         one stamp repeated
+metric                 all_channels         one bit of a correlator metric
+fcs                    all_channels         one payload bit, FCS unchanged
+preamble               all_channels         first preamble byte 0x54
+payload                all_channels         one payload bit, FCS recomputed
+missing report         all_channels         last frame removed
+extra frame            all_channels         last frame repeated
+short gap              two_modes            second frame starts 5 byte times after the first
+late report            all_channels         first frame ends 2 ms later
+times differ           two_modes            ``same_times`` asked of reports that differ
+relative time          zero_crossing        expected range moved to 60 to 80 ticks
+unreported preamble    all_channels         a preamble of zero amplitude added to the scenario
+no TX_ER               domain_resets        TX_ER removed from every frame (tx-error)
+nothing waiting        domain_resets        ``report_valid`` cleared in the ready lines
+missing log            all_channels         ``frames.txt`` removed
+unparsed line          all_channels         a line of text appended to ``ticks.txt``
+no end                 all_channels         the end line removed from ``info.txt``
+=====================  ===================  ==========================================================
+
+Results
+-------
+
+The last runs of the three targets gave the results below. The failing
+checks stay in the suite.
+
+=====================  ======  ==================================================================
+Scenario               Result  Failing check
+=====================  ======  ==================================================================
+all_channels           fail    same-times: the second report has ADC 0's channels at
+                               1,782,242/50 tick and the other eight at 1,782,246/50
+two_modes              pass
+one_symbol_continuous  pass    latency 1,543 µs, the largest of the suite
+adc_stop_restart       pass    rejoin after 64 ticks
+all_lost_open_event    fail    tick-rate: 97 cycles before tick 36,763, at the return of the
+                               three clocks. samples: that tick and every later one carry
+                               instant ``tick + d + 1``
+zero_crossing          pass    relative times 32,984.32 and 38.40 ticks
+domain_resets          pass
+adc_return_phases      pass    every one of the sixteen returns rejoins after 64 ticks
+missing_mains          pass
+long_traffic           fail    tick-rate and samples: the same slip after all three clocks stop,
+                               104 cycles before tick 80,652
+short_smoke (Icarus)   pass    no unknown output, and the planted unknown was seen
+self-test              pass    24 of 24 planted faults caught
+=====================  ======  ==================================================================
+
+The samples of every instant are identical on all channels in
+all_channels, and the RTL equals the model, so the differing times come from
+the start-up. ADC 0 is admitted at tick 66, when it sets the flywheel out of
+holdover, and ADCs 1 and 2 at tick 130 after their 64 steady ticks. The model
+run on the logged stream with ADC 0's first 200 ticks copied onto the other
+two ADCs gives one time for all twelve channels, so the staggered first
+admission alone breaks the identical timestamps that the requirements ask
+for.
+
+In all_lost_open_event the flywheel leaves holdover with a tick gap of 97
+cycles instead of about 50, and from then on the tick count is one behind
+the sampling instants. The holdover lasted 800 instants at 40 ppm, so the
+flywheel drifted by only 0.03 tick. In ``sample_aligner`` a resync clears
+``pending``, so a tick that is due when the first ADC returns is never
+issued. The report of that scenario still
+leaves in 730 µs with the no-ADC flag, and the RTL still equals the model on
+the tick stream that it produced.
+
+Not covered
+-----------
+
+The SDRAM ring, captures, the MAC receiver, the register bridge and the
+register file's host access have no RTL in ``plc_core`` yet, so captures,
+register requests and responses, sessions and retries, the SDRAM and
+receive domain resets and the tests named for them in the design review
+table (ring_drop_gap, ring_block_overtaken, ring_invalid_marking,
+bridge_session_restart, bridge_old_session_replay, bridge_retry,
+host_rx_reset, host_report_behind_capture, host_eight_reports) are not run.
+The report-behind-capture wait is therefore not measured.
+
+A reset of clk_dsp alone (the board reset in mid-traffic) is not run. After
+the reset of an ADC domain no sample can be taken in the first cycle,
+because the ADC needs its word alignment and 64 steady ticks, so that case
+checks the readmission within 1,024 ticks instead. Only the reset values of
+the registers are used, so no scenario changes ``THRESH``, ``MERGE_TOL`` or
+``ZC_ADC_LATENCY``. A return is placed at a
+slot boundary of the returning ADC (1/16 of an instant), so only sixteen
+phases of the tick period can be reached, and CI runs all of them. Events
+that fill the event table, and detections dropped while it is full, are not
+run. The netlist is not simulated and line coverage is not measured.

@@ -1,0 +1,1075 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import math
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from plcmodel import cases, consts as C  # noqa: E402
+from plcmodel.bitexact import BitExactModel  # noqa: E402
+from plcmodel.events import Registers, payload  # noqa: E402
+
+# must match the law of sim/top/adc_source.v
+PERIOD_PS = 500000.0
+PI = 3.14159265358979
+ADC_LATENCY = 20
+INSTANTS = 131072
+START_PS = 200000.0
+RELEASE_PS = 1000000.0
+
+DOMAINS = {"adc0": 0, "adc1": 1, "adc2": 2, "tx": 3}
+
+# checked limits
+LATENCY_LIMIT_PS = 2.0e9
+REJOIN_TICKS = 1024
+TICK_GAP_CYCLES = (45, 55)
+RESYNC_GAP_CYCLES = (25, 75)
+ZC_TOLERANCE = 50
+GAP_BYTES = 12
+ETHER_TYPE = 0x88B5
+HOST_MAC = bytes([0xFF] * 6)
+DEVICE_MAC = bytes([0x02, 0, 0, 0, 0, 0x01])
+CLK_DSP_PS = 10000.0
+
+
+class Clock:
+
+    def __init__(self, bench, count):
+        clock = bench.get("clock", {})
+        self.ppm = float(clock.get("ppm", 0.0))
+        self.wander_ppm = float(clock.get("wander_ppm", 0.0))
+        self.wander_instants = float(clock.get("wander_instants", 1.0e9))
+        index = np.arange(count, dtype=np.float64)
+        self.period = PERIOD_PS * (1.0 - 1.0e-6 * (
+            self.ppm + self.wander_ppm * np.sin(2.0 * PI * index / self.wander_instants)))
+        self.time = START_PS + np.concatenate(([0.0], np.cumsum(self.period)[:-1]))
+
+    def at(self, instant):
+        whole = int(math.floor(instant))
+        return float(self.time[whole] + (instant - whole) * self.period[whole])
+
+    def instant(self, time_ps):
+        whole = int(np.searchsorted(self.time, time_ps, side="right")) - 1
+        whole = max(whole, 0)
+        return whole + (time_ps - self.time[whole]) / self.period[whole]
+
+
+def load_scenario(path):
+    with open(path) as f:
+        scenario = json.load(f)
+    scenario.setdefault("name", os.path.splitext(os.path.basename(path))[0])
+    return scenario
+
+
+def model_case(scenario):
+    case = {k: v for k, v in scenario.items() if k not in ("bench", "expect")}
+    for key in ("loss", "zero_crossings", "mains"):
+        if key in case:
+            raise SystemExit("%s: the key %s is driven at the pins, use the bench section" %
+                             (scenario["name"], key))
+    return case
+
+
+def zc_changes(bench, clock):
+    changes = []
+    zc = bench.get("zc", {})
+    for key, rises in zc.get("rising", {}).items():
+        phase = int(key)
+        rises = sorted(float(r) for r in rises)
+        for index, rise in enumerate(rises):
+            half = 20000.0
+            if index + 1 < len(rises):
+                half = min(half, (rises[index + 1] - rise) / 2.0)
+            for instant, level in ((rise, 1), (rise + half, 0)):
+                if instant < INSTANTS - 1:
+                    changes.append((clock.at(instant), phase, level))
+    for phase, instant, width_ns in zc.get("glitches", []):
+        start = clock.at(float(instant))
+        level = level_at(changes, int(phase), start)
+        changes.append((start, int(phase), 1 - level))
+        changes.append((start + 1000.0 * width_ns, int(phase), level))
+    changes.sort()
+    return changes
+
+
+def level_at(changes, phase, time_ps):
+    level = 0
+    for when, p, value in sorted(changes):
+        if p == phase and when <= time_ps:
+            level = value
+    return level
+
+
+def prepare(scenario, out):
+    os.makedirs(out, exist_ok=True)
+    bench = scenario.get("bench", {})
+    case = model_case(scenario)
+    samples, _, _, _, _ = cases.build(case)
+    count = min(samples.shape[0], INSTANTS)
+    clock = Clock(bench, INSTANTS)
+
+    # adc words, lane l of adc a is channel 4a + l
+    for adc in range(3):
+        with open(os.path.join(out, "adc%d.hex" % adc), "w") as f:
+            for instant in range(count):
+                word = 0
+                for lane in range(4):
+                    word |= (int(samples[instant, 4 * adc + lane]) & 0xFFFF) << (16 * lane)
+                f.write("%016x\n" % word)
+
+    lines = []
+    end_ps = 1.0e9 * float(bench["sim_ms"])
+    if clock.instant(end_ps) > count - ADC_LATENCY:
+        raise SystemExit("%s: sim_ms runs past the generated samples" % scenario["name"])
+    lines.append((1, end_ps, RELEASE_PS, 0, 0))
+    lines.append((2, clock.ppm, clock.wander_ppm, clock.wander_instants, START_PS))
+    for adc, skew_ns in enumerate(bench.get("skew_ns", [0, 0, 0])):
+        lines.append((3, adc, 1000.0 * skew_ns, 0, 0))
+    for stop in bench.get("adc_stops", []):
+        for adc in ([stop["adc"]] if "adc" in stop else stop["adcs"]):
+            lines.append((4, adc, clock.at(stop["stop"]), clock.at(stop["start"]), 0))
+    for when, phase, level in zc_changes(bench, clock):
+        lines.append((5, phase, when, level, 0))
+    for reset in bench.get("resets", []):
+        domain = DOMAINS[reset["domain"]]
+        if "frame" in reset:
+            lines.append((7, domain, reset["frame"], reset["byte"], 1.0e6 * reset["us"]))
+        else:
+            lines.append((6, domain, clock.at(reset["instant"]), 1.0e6 * reset["us"], 0))
+    with open(os.path.join(out, "bench.txt"), "w") as f:
+        for line in lines:
+            f.write("%d %.3f %.3f %.3f %.3f\n" % line)
+    with open(os.path.join(out, "scenario.json"), "w") as f:
+        json.dump(scenario, f, indent=1)
+
+
+class Result:
+
+    def __init__(self):
+        self.lines = []
+        self.failures = 0
+
+    def ok(self, name, text):
+        self.lines.append("ok    %-12s %s" % (name, text))
+
+    def fail(self, name, text):
+        self.failures += 1
+        self.lines.append("FAIL  %-12s %s" % (name, text))
+
+    def failures_in(self, name):
+        return any(line.startswith("FAIL  %-12s" % name) for line in self.lines)
+
+    def note(self, name, text):
+        self.lines.append("note  %-12s %s" % (name, text))
+
+
+def read_lines(path):
+    if not os.path.exists(path):
+        raise CheckError("missing file %s" % os.path.basename(path))
+    with open(path) as f:
+        return [line.split() for line in f if line.strip()]
+
+
+class CheckError(Exception):
+    pass
+
+
+def parse_info(directory):
+    info = {"adc_stop": [], "adc_start": [], "reset_start": [], "reset_stop": []}
+    for fields in read_lines(os.path.join(directory, "info.txt")):
+        key = fields[0]
+        try:
+            if key in info:
+                info[key].append((int(fields[1]), float(fields[2])))
+            elif key in ("reset_release", "end", "frames", "unknown_outputs"):
+                info[key] = float(fields[1])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise CheckError("unparsed line in info.txt: %s" % " ".join(fields))
+    if "end" not in info:
+        raise CheckError("the simulation did not reach its end (no end line in info.txt)")
+    return info
+
+
+def parse_ticks(directory):
+    rows = read_lines(os.path.join(directory, "ticks.txt"))
+    count = len(rows)
+    time = np.zeros(count)
+    tick = np.zeros(count, dtype=np.int64)
+    samples = np.zeros((count, C.CHANNELS), dtype=np.int64)
+    valid = np.zeros((count, C.CHANNELS), dtype=bool)
+    live = np.zeros(count, dtype=np.int64)
+    words = np.zeros((count, 3), dtype=np.uint64)
+    for n, fields in enumerate(rows):
+        try:
+            if len(fields) != 5 or len(fields[2]) != 48:
+                raise ValueError
+            time[n] = float(fields[0])
+            tick[n] = int(fields[1], 16)
+            packed = int(fields[2], 16)
+            bits = int(fields[3], 16)
+            live[n] = int(fields[4], 16)
+        except ValueError:
+            raise CheckError("unparsed line %d in ticks.txt" % (n + 1))
+        for adc in range(3):
+            words[n, adc] = (packed >> (64 * adc)) & ((1 << 64) - 1)
+        for c in range(C.CHANNELS):
+            value = (packed >> (16 * c)) & 0xFFFF
+            samples[n, c] = value - 0x10000 if value & 0x8000 else value
+            valid[n, c] = (bits >> c) & 1
+    return time, tick, samples, valid, live, words
+
+
+def adc_words(samples):
+    words = np.zeros((samples.shape[0], 3), dtype=np.uint64)
+    for adc in range(3):
+        word = np.zeros(samples.shape[0], dtype=np.uint64)
+        for lane in range(4):
+            word |= (samples[:, 4 * adc + lane].astype(np.int64) & 0xFFFF).astype(np.uint64) \
+                << np.uint64(16 * lane)
+        words[:, adc] = word
+    return words
+
+
+def outages(bench, info, clock):
+    # clock stops and domain resets, in ps
+    spans = {0: [], 1: [], 2: []}
+    for stop in bench.get("adc_stops", []):
+        for adc in ([stop["adc"]] if "adc" in stop else stop["adcs"]):
+            spans[adc].append((clock.at(stop["stop"]), clock.at(stop["start"])))
+    starts = [x for x in info["reset_start"] if x[0] < 3]
+    stops = [x for x in info["reset_stop"] if x[0] < 3]
+    for (adc, begin), (_, end) in zip(starts, stops):
+        spans[adc].append((begin, end))
+    return spans
+
+
+def check_ticks(result, scenario, info, clock, driven, ticks):
+    time, tick, samples, valid, live, words = ticks
+    bench = scenario.get("bench", {})
+    if len(tick) < 2 * C.N:
+        result.fail("ticks", "only %d ticks logged" % len(tick))
+        return None
+
+    # numbering
+    steps = np.diff(tick)
+    bad = np.flatnonzero(steps != 1)
+    if tick[0] != 0:
+        result.fail("ticks", "first tick number is %d, not 0" % tick[0])
+    elif bad.size:
+        n = bad[0]
+        result.fail("ticks", "%d numbering faults, first %d followed by %d" %
+                    (bad.size, tick[n], tick[n + 1]))
+    else:
+        result.ok("ticks", "%d ticks numbered 0 to %d without repeat or skip" %
+                  (len(tick), tick[-1]))
+
+    # tick spacing
+    # The first ADC admitted after reset sets the flywheel's phase, so the gaps
+    # around that tick are free. A later return out of holdover may move the phase
+    # by less than half a tick, because the flywheel kept its trained period.
+    gaps = np.diff(time) / CLK_DSP_PS
+    resync = np.flatnonzero((live[1:] != 0) & (live[:-1] == 0))
+    low = np.full(len(gaps), float(TICK_GAP_CYCLES[0]))
+    high = np.full(len(gaps), float(TICK_GAP_CYCLES[1]))
+    for index, n in enumerate(resync):
+        span = slice(max(n - 2, 0), n + 2)
+        if index == 0:
+            low[span] = 0.0
+            high[span] = np.inf
+        else:
+            low[span] = RESYNC_GAP_CYCLES[0]
+            high[span] = RESYNC_GAP_CYCLES[1]
+    if resync.size:
+        result.note("tick-rate", "resync at ticks %s, gaps there %s cycles" %
+                    ([int(t) for t in tick[resync + 1]],
+                     [round(float(g), 1) for g in gaps[(low != TICK_GAP_CYCLES[0]) |
+                                                      (high != TICK_GAP_CYCLES[1])]]))
+    outside = np.flatnonzero((gaps < low) | (gaps > high))
+    if outside.size:
+        n = outside[0]
+        result.fail("tick-rate", "%d gaps out of range, first %.1f cycles after tick %d "
+                    "(limits %g to %g)" % (outside.size, gaps[n], tick[n], low[n], high[n]))
+    else:
+        plain = (low == TICK_GAP_CYCLES[0]) & (high == TICK_GAP_CYCLES[1])
+        result.ok("tick-rate", "gaps %.1f to %.1f cycles outside resyncs" %
+                  (gaps[plain].min(), gaps[plain].max()))
+
+    # offset from tick number to sampling instant
+    lookup = [dict() for _ in range(3)]
+    for adc in range(3):
+        column = driven[:, adc]
+        for instant in range(ADC_LATENCY, len(column)):
+            lookup[adc].setdefault(int(column[instant]), instant)
+    votes = {}
+    for n in range(len(tick)):
+        for adc in range(3):
+            if live[n] >> adc & 1:
+                instant = lookup[adc].get(int(words[n, adc]))
+                if instant is not None:
+                    votes[instant - tick[n]] = votes.get(instant - tick[n], 0) + 1
+        if sum(votes.values()) > 300:
+            break
+    if not votes:
+        result.fail("samples", "no tick carries a driven sample")
+        return None
+    offset = max(votes, key=votes.get)
+
+    # live samples
+    wrong = []
+    flags = []
+    for adc in range(3):
+        on = (live >> adc & 1).astype(bool)
+        lanes = valid[:, 4 * adc:4 * adc + 4]
+        if np.any(lanes != on[:, None]):
+            flags.append(adc)
+        if np.any(samples[~on, 4 * adc:4 * adc + 4] != 0):
+            flags.append(adc)
+        instant = tick + offset
+        inside = (instant >= 0) & (instant < len(driven))
+        expected = np.where(inside, driven[np.clip(instant, 0, len(driven) - 1), adc], 0)
+        for n in np.flatnonzero(on & ((words[:, adc] != expected) | ~inside)):
+            found = lookup[adc].get(int(words[n, adc]))
+            wrong.append((int(tick[n]), adc, None if found is None else found - int(tick[n])))
+    if flags:
+        result.fail("valid", "valid bits or zero fill disagree with the live bits of ADC %s" %
+                    sorted(set(flags)))
+    if wrong:
+        wrong.sort()
+        shown = ", ".join("tick %d ADC %d %s" % (t, a, "garbage" if o is None else
+                                                  "instant offset %+d" % (o - offset))
+                          for t, a, o in wrong[:4])
+        result.fail("samples", "%d live ADC words differ from instant tick + %d: %s" %
+                    (len(wrong), offset, shown))
+    else:
+        result.ok("samples", "every live ADC word is the driven sample of instant tick + %d" %
+                  offset)
+
+    # outages and rejoins
+    spans = outages(bench, info, clock)
+    first_live = {}
+    for adc in range(3):
+        on = np.flatnonzero(live >> adc & 1)
+        first_live[adc] = int(on[0]) if on.size else None
+    if any(v is None for v in first_live.values()):
+        result.fail("admit", "an ADC was never admitted: %s" % first_live)
+        return offset
+    admitted = max(first_live.values())
+    excused = {0: [], 1: [], 2: []}
+    problems = []
+    rejoins = []
+    for adc in range(3):
+        skew = 1000.0 * bench.get("skew_ns", [0, 0, 0])[adc]
+        for begin, end in spans[adc]:
+            start = clock.instant(begin - skew) - ADC_LATENCY - 1
+            stop = clock.instant(end - skew) - ADC_LATENCY
+            lost = [n for n in range(len(tick))
+                    if start <= tick[n] + offset <= stop - 1]
+            held = [n for n in lost if live[n] >> adc & 1]
+            if held:
+                problems.append("ADC %d valid at tick %d while its clock was stopped or reset" %
+                                (adc, tick[held[0]]))
+            back = int(math.ceil(stop)) - offset
+            later = [n for n in range(len(tick)) if tick[n] >= back and live[n] >> adc & 1]
+            if not later:
+                problems.append("ADC %d never rejoined after %.1f us" % (adc, end / 1e6))
+                excused[adc].append((int(start) - offset - 2, tick[-1]))
+                continue
+            rejoin = int(tick[later[0]]) - back
+            rejoins.append(int(rejoin))
+            if rejoin > REJOIN_TICKS:
+                problems.append("ADC %d rejoined %d ticks after its return" % (adc, rejoin))
+            excused[adc].append((int(start) - offset - 2, int(tick[later[0]])))
+    for adc in range(3):
+        for n in range(admitted, len(tick)):
+            if live[n] >> adc & 1:
+                continue
+            if any(lo <= tick[n] < hi for lo, hi in excused[adc]):
+                continue
+            problems.append("ADC %d invalid at tick %d while its clock ran" % (adc, tick[n]))
+            break
+    if problems:
+        for text in problems[:6]:
+            result.fail("outage", text)
+    elif any(spans.values()):
+        result.ok("outage", "stopped ADCs invalid, others live, rejoined after %s ticks (limit %d)"
+                  % (rejoins, REJOIN_TICKS))
+    else:
+        result.ok("outage", "all ADCs live from tick %d on" % admitted)
+    return offset
+
+
+def parse_stamps(directory):
+    stamps = {0: [], 1: [], 2: []}
+    for n, fields in enumerate(read_lines(os.path.join(directory, "stamps.txt"))):
+        try:
+            stamps[int(fields[1])].append((float(fields[0]), int(fields[2]), int(fields[3])))
+        except (ValueError, IndexError, KeyError):
+            raise CheckError("unparsed line %d in stamps.txt" % (n + 1))
+    return stamps
+
+
+def check_stamps(result, scenario, clock, offset, stamps, first_tick_time, end_time):
+    regs = Registers(**scenario.get("registers", {}))
+    rises = {0: [], 1: [], 2: []}
+    zc = scenario.get("bench", {}).get("zc", {})
+    for key, values in zc.get("rising", {}).items():
+        rises[int(key)] = sorted(clock.at(float(v)) for v in values)
+    worst = 0.0
+    count = 0
+    for phase in range(3):
+        driven = [t for t in rises[phase] if first_tick_time + 1.0e6 < t < end_time - 1.0e6]
+        seen = stamps[phase]
+        if len(seen) != len(driven):
+            result.fail("crossings", "phase %d: %d stamps for %d driven edges (glitches %d)" %
+                        (phase, len(seen), len(driven),
+                         sum(1 for g in zc.get("glitches", []) if g[0] == phase)))
+            continue
+        for edge, (_, tick, cycles) in zip(driven, seen):
+            corrected = 50 * tick + cycles + regs.zc_adc_latency - (regs.zc_glitch + 3)
+            error = corrected + 50 * offset - 50 * clock.instant(edge)
+            worst = max(worst, abs(error))
+            count += 1
+            if abs(error) > ZC_TOLERANCE:
+                result.fail("crossings", "phase %d edge at %.3f us stamped %+.1f/50 tick off "
+                            "(limit %d)" % (phase, edge / 1e6, error, ZC_TOLERANCE))
+    if not any(line.startswith("FAIL  crossings") for line in result.lines):
+        result.ok("crossings", "%d edges stamped within %.1f/50 tick, glitches rejected" %
+                  (count, worst))
+
+
+def parse_frames(directory):
+    frames = []
+    for n, fields in enumerate(read_lines(os.path.join(directory, "frames.txt"))):
+        try:
+            length = int(fields[7])
+            frames.append({"index": int(fields[0]), "start_cycle": int(fields[1]),
+                           "last_cycle": int(fields[2]), "start": float(fields[3]),
+                           "end": float(fields[4]), "errors": int(fields[5]),
+                           "unknown": int(fields[6]), "length": length,
+                           "data": bytes(int(b, 16) for b in fields[8:8 + length])})
+            if len(frames[-1]["data"]) != length:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise CheckError("unparsed line %d in frames.txt" % (n + 1))
+    return frames
+
+
+def crc32(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (0xEDB88320 if crc & 1 else 0)
+    return crc ^ 0xFFFFFFFF
+
+
+def frame_fault(frame):
+    data = frame["data"]
+    if frame["unknown"]:
+        return "unknown values on the pins"
+    if frame["errors"]:
+        return "TX_ER asserted"
+    if data[:8] != bytes([0x55] * 7 + [0xD5]):
+        return "bad preamble or SFD"
+    body = data[8:]
+    if len(body) != 14 + 188 + 4:
+        return "length %d, not 206 bytes after the SFD" % len(body)
+    if body[:6] != HOST_MAC or body[6:12] != DEVICE_MAC:
+        return "bad destination or source address"
+    if int.from_bytes(body[12:14], "big") != ETHER_TYPE:
+        return "EtherType 0x%04x" % int.from_bytes(body[12:14], "big")
+    if crc32(body[:-4]) != int.from_bytes(body[-4:], "little"):
+        return "bad FCS"
+    return None
+
+
+FIELDS = [(0, "type"), (2, "sequence"), (4, "mode"), (5, "channel"), (6, "mask"), (8, "flags"),
+          (9, "phase"), (10, "zero"), (12, "metric"), (16, "first"), (24, "last"),
+          (32, "relative"), (36, "winner time"), (44, "channel times"), (140, "channel metrics"),
+          (188, "end")]
+
+
+def first_difference(a, b):
+    for n in range(min(len(a), len(b))):
+        if a[n] != b[n]:
+            name = [f for o, f in FIELDS if o <= n][-1]
+            return "byte %d (%s)" % (n, name)
+    return "length"
+
+
+def parse_events(directory):
+    events = []
+    ready = []
+    for n, fields in enumerate(read_lines(os.path.join(directory, "events.txt"))):
+        try:
+            if fields[0] in ("open", "taken"):
+                events.append((fields[0], float(fields[1]), int(fields[2], 16)))
+            elif fields[0] == "ready":
+                ready.append((float(fields[1]), int(fields[2])))
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise CheckError("unparsed line %d in events.txt" % (n + 1))
+    return events, ready
+
+
+def parse_detections(directory):
+    records = []
+    for n, fields in enumerate(read_lines(os.path.join(directory, "detections.txt"))):
+        try:
+            hit = int(fields[2], 16)
+            channel = int(fields[3], 16)
+            start = int(fields[4], 16)
+            lag = int(fields[5], 16)
+            frac = int(fields[6], 16)
+            metric = int(fields[7], 16)
+        except (ValueError, IndexError):
+            raise CheckError("unparsed line %d in detections.txt" % (n + 1))
+        modes = []
+        for m in range(C.MODES):
+            f = frac >> (6 * m) & 63
+            modes.append((hit >> m & 1, lag >> (10 * m) & 1023, f - 64 if f & 32 else f,
+                          metric >> (32 * m) & 0xFFFFFFFF))
+        records.append((float(fields[0]), channel & 15, start & ((1 << 48) - 1), modes))
+    return records
+
+
+def run_model(scenario, ticks, stamps, windows):
+    _, tick, samples, valid, live, _ = ticks
+    length = C.HOP * windows + C.HOP
+    regs = Registers(**scenario.get("registers", {}))
+    pairs = {p: [(t, f) for _, t, f in stamps[p]] for p in range(3)}
+    model = BitExactModel(regs, pairs)
+    model.detections = model.run(samples[:length], valid[:length], live[:length])
+    return model
+
+
+def check_detections(result, model, records, windows):
+    faults = []
+    compared = 0
+    for _, channel, start, modes in records:
+        window = start // C.HOP
+        if window >= windows:
+            continue
+        expected = model.detections[window][4 * channel:4 * channel + 4]
+        for m, (hit, lag, frac, metric) in enumerate(modes):
+            want = expected[m]
+            compared += 1
+            if (bool(hit), lag, frac, metric) != (bool(want.hit), want.lag, want.frac,
+                                                 want.metric):
+                faults.append("window %d channel %d mode %d: RTL hit %d lag %d frac %d M %d, "
+                              "model hit %d lag %d frac %d M %d" %
+                              (window, channel, m, hit, lag, frac, metric, want.hit, want.lag,
+                               want.frac, want.metric))
+    if compared < 12 * 4 * windows:
+        result.fail("detections", "%d of %d records of windows 0 to %d logged" %
+                    (compared, 48 * windows, windows - 1))
+    if faults:
+        result.fail("detections", "%d records differ from the model, first %s" %
+                    (len(faults), faults[0]))
+    elif compared:
+        result.ok("detections", "%d correlator records equal to the model" % compared)
+
+
+def preamble_span(item, offset):
+    # start on the tick base, last sample as an instant
+    mode = item["mode"]
+    repeats = item.get("repeats", C.MODE_R[mode])
+    start = float(item["tick"])
+    last = math.ceil(start + repeats * C.MODE_L[mode]) - 1
+    return start - offset, last
+
+
+def check_reports(result, scenario, info, clock, offset, model, frames, events, ready):
+    bench = scenario.get("bench", {})
+    expected = model.arbiter.reports
+    payloads = [bytes(payload(r)) for r in expected]
+
+    # transmit resets and the frames they cut
+    resets = []
+    starts = [x for x in info["reset_start"] if x[0] == DOMAINS["tx"]]
+    stops = [x for x in info["reset_stop"] if x[0] == DOMAINS["tx"]]
+    for (_, begin), (_, end) in zip(starts, stops):
+        resets.append((begin, end))
+    if len(resets) != sum(1 for r in bench.get("resets", []) if r["domain"] == "tx"):
+        result.fail("tx-reset", "%d transmit resets applied of %d in the scenario" %
+                    (len(resets), sum(1 for r in bench.get("resets", []) if r["domain"] == "tx")))
+
+    good = []
+    for frame in frames:
+        cut = [r for r in resets if frame["start"] < r[1] + 100000.0 and frame["end"] > r[0]]
+        if cut:
+            if frame["errors"] == 0:
+                result.fail("tx-error", "frame %d cut by the clk_tx reset at %.3f us ends "
+                            "without TX_ER" % (frame["index"], cut[0][0] / 1e6))
+            else:
+                result.ok("tx-error", "frame %d cut by the reset ends with TX_ER" % frame["index"])
+            frame["cut"] = True
+            continue
+        fault = frame_fault(frame)
+        if fault:
+            result.fail("frames", "frame %d at %.3f us: %s" % (frame["index"], frame["end"] / 1e6,
+                                                               fault))
+            continue
+        good.append(frame)
+
+    # inter-frame gap
+    gaps = [b["start_cycle"] - a["last_cycle"] - 1 for a, b in zip(frames, frames[1:])]
+    short = [g for g in gaps if g < GAP_BYTES]
+    if short:
+        result.fail("gap", "%d gaps shorter than %d bytes, shortest %d" %
+                    (len(short), GAP_BYTES, min(short)))
+    elif gaps:
+        result.ok("gap", "shortest inter-frame gap %d bytes" % min(gaps))
+
+    # report taken in the first ready cycle after a reset
+    for begin, end in resets:
+        after = [r for r in ready if r[0] > end]
+        if not after or not after[0][1]:
+            result.fail("tx-reset", "no report was waiting when the report fifo came out of the "
+                        "reset at %.3f us" % (end / 1e6))
+        else:
+            result.ok("tx-reset", "report accepted in the first ready cycle, %.3f us" %
+                      (after[0][0] / 1e6))
+
+    # payloads in order, reports lost only to a transmit reset
+    taken = {}
+    for kind, when, first in events:
+        if kind == "taken":
+            taken.setdefault(first, when)
+    matched = []
+    lost = []
+    position = 0
+    for number, report in enumerate(expected):
+        frame = good[position] if position < len(good) else None
+        if frame is not None and frame["data"][22:210] == payloads[number]:
+            matched.append((report, frame))
+            position += 1
+            continue
+        when = taken.get(report.first)
+        if when is not None and any(when <= end + 1.0e6 for begin, end in resets):
+            lost.append(number)
+            continue
+        if frame is None:
+            result.fail("reports", "report %d (mode %d, first %d) missing at the pins" %
+                        (number, report.mode, report.first))
+        else:
+            result.fail("reports", "report %d differs from frame %d at %s" %
+                        (number, frame["index"], first_difference(frame["data"][22:210],
+                                                                   payloads[number])))
+            position += 1
+    for frame in good[position:]:
+        closing = frame["end"] < float(info["end"]) - 1.0
+        result.fail("reports", "unexpected frame %d at %.3f us (sequence %d)%s" %
+                    (frame["index"], frame["end"] / 1e6,
+                     int.from_bytes(frame["data"][24:26], "big"),
+                     "" if closing else ", after the model's last window"))
+    if resets:
+        later = [f for _, f in matched if f["start"] > resets[-1][1]]
+        if not later:
+            result.fail("tx-reset", "no report after the clk_tx reset to check")
+        elif lost:
+            result.ok("tx-reset", "reports %s lost in the reset, %d correct after it" %
+                      (lost, len(later)))
+    if not expected:
+        result.fail("reports", "the model expects no report, so the scenario checks nothing")
+    elif len(matched) + len(lost) == len(expected) and not result.failures_in("reports"):
+        result.ok("reports", "%d frames equal to the model's payloads in order" % len(matched))
+
+    # latency from the preamble's last sampling instant to the end of the frame
+    worst = -LATENCY_LIMIT_PS
+    for report, frame in matched:
+        span = None
+        for item in scenario.get("preambles", []):
+            channels = cases._channels(item)
+            start, last = preamble_span(item, offset)
+            length = C.MODE_L[item["mode"]]
+            if item["mode"] == report.mode and report.winner in channels and \
+                    start - length / 2 <= report.first / 50.0 <= last - offset:
+                span = last
+        if span is None:
+            span = report.last / 50.0 + offset + C.MODE_L[report.mode] - 1
+            result.note("latency", "report %d matches no scenario preamble, measured from its "
+                        "last symbol" % report.sequence)
+        latency = frame["end"] - clock.at(span)
+        worst = max(worst, latency)
+        if latency > LATENCY_LIMIT_PS:
+            result.fail("latency", "report %d left %.1f us after the preamble's last sample" %
+                        (report.sequence, latency / 1e6))
+    if matched and not result.failures_in("latency"):
+        result.ok("latency", "worst %.1f us of %.0f us" % (worst / 1e6, LATENCY_LIMIT_PS / 1e6))
+
+    # scenario expectations on the report fields
+    expect = scenario.get("expect", {})
+    if expect.get("same_times"):
+        for report, _ in matched:
+            if report.mask != (1 << C.CHANNELS) - 1 or len(set(report.times)) != 1:
+                result.fail("same-times", "report %d: mask 0x%03x, %d distinct channel times" %
+                            (report.sequence, report.mask, len(set(report.times))))
+            else:
+                result.ok("same-times", "report %d: all twelve channels at %d/50 tick" %
+                          (report.sequence, report.times[0]))
+    for item in expect.get("relative", []):
+        found = [r for r, _ in matched if r.mode == item["mode"] and
+                 item["first"][0] <= r.first / 50.0 + offset <= item["first"][1]]
+        low, high = item["ticks"]
+        for report in found:
+            value = report.relative / 50.0
+            if not low <= value <= high or report.flags & 1:
+                result.fail("relative", "mode %d report relative time %.2f ticks, flags %d, "
+                            "expected %d to %d" % (item["mode"], value, report.flags, low, high))
+            else:
+                result.ok("relative", "mode %d report %.2f ticks after its crossing" %
+                          (item["mode"], value))
+        if not found:
+            result.fail("relative", "no mode %d report with its first symbol at instants %s" %
+                        (item["mode"], item["first"]))
+
+    for item in expect.get("missing_mains", []):
+        found = [r for r, _ in matched if r.mode == item["mode"] and
+                 item["first"][0] <= r.first / 50.0 + offset <= item["first"][1]]
+        for report in found:
+            if report.flags & 1 and report.relative == 0:
+                result.ok("relative", "mode %d report flags missing mains" % item["mode"])
+            else:
+                result.fail("relative", "mode %d report flags %d, relative %d, missing mains "
+                            "expected" % (item["mode"], report.flags, report.relative))
+        if not found:
+            result.fail("relative", "no mode %d report with its first symbol at instants %s" %
+                        (item["mode"], item["first"]))
+
+    # every preamble of the scenario reported
+    for item in scenario.get("preambles", []):
+        if not item.get("report", True):
+            continue
+        start, last = preamble_span(item, offset)
+        hit = [r for r in expected if r.mode == item["mode"] and
+               start - C.MODE_L[item["mode"]] / 2 <= r.first / 50.0 <= last - offset]
+        if not hit:
+            result.fail("preambles", "mode %d preamble at instant %s has no model report" %
+                        (item["mode"], item["tick"]))
+
+
+def last_window(records, end_time):
+    done = {}
+    for when, channel, start, _ in records:
+        if channel == C.CHANNELS - 1 and when < end_time - 100.0e6:
+            done[start // C.HOP] = when
+    return max(done) + 1 if done else 0
+
+
+def evaluate(directory):
+    result = Result()
+    try:
+        with open(os.path.join(directory, "scenario.json")) as f:
+            scenario = json.load(f)
+        info = parse_info(directory)
+        bench = scenario.get("bench", {})
+        clock = Clock(bench, INSTANTS)
+        samples, _, _, _, _ = cases.build(model_case(scenario))
+        driven = adc_words(samples)
+        ticks = parse_ticks(directory)
+        offset = check_ticks(result, scenario, info, clock, driven, ticks)
+        stamps = parse_stamps(directory)
+        records = parse_detections(directory)
+        frames = parse_frames(directory)
+        events, ready = parse_events(directory)
+        if offset is None:
+            raise CheckError("no sample offset, the remaining checks cannot run")
+        check_stamps(result, scenario, clock, offset, stamps, ticks[0][0], info["end"])
+        windows = last_window(records, info["end"])
+        if windows <= C.WARMUP_HOPS:
+            raise CheckError("only %d windows finished, the warm-up alone takes %d" %
+                             (windows, C.WARMUP_HOPS))
+        model = run_model(scenario, ticks, stamps, windows)
+        check_detections(result, model, records, windows)
+        check_reports(result, scenario, info, clock, offset, model, frames, events, ready)
+    except CheckError as error:
+        result.fail("run", str(error))
+    return result
+
+
+def check(directory):
+    result = evaluate(directory)
+    name = scenario_name(directory)
+    text = "\n".join(["%s: %s" % (name, line) for line in result.lines])
+    print(text)
+    with open(os.path.join(directory, "report.txt"), "w") as f:
+        f.write(text + "\n")
+    verdict = os.path.join(directory, "verdict.txt")
+    if os.path.exists(verdict):
+        os.remove(verdict)
+    if result.failures:
+        print("%s: FAILED, %d checks" % (name, result.failures))
+        return 1
+    with open(verdict, "w") as f:
+        f.write("pass\n")
+    print("%s: passed" % name)
+    return 0
+
+
+def xcheck(directory, planted=False):
+    result = Result()
+    try:
+        info = parse_info(directory)
+        if "unknown_outputs" not in info:
+            raise CheckError("the bench was built without the unknown-output monitor")
+        if info["unknown_outputs"]:
+            result.fail("unknown", "%d unknown output events after reset (sim.log lists them)" %
+                        info["unknown_outputs"])
+        else:
+            result.ok("unknown", "no output unknown after its domain's reset, %.0f us run" %
+                      (info["end"] / 1e6))
+        if planted:
+            if result.failures:
+                print("icarus: planted unknown on led[2] reported by the monitor")
+                return 0
+            print("icarus: FAIL  planted unknown on led[2] not reported by the monitor")
+            return 1
+        ticks = parse_ticks(directory)
+        live = ticks[4]
+        if len(ticks[1]) < 200 or not np.any(live == 7):
+            result.fail("ticks", "%d ticks, ADCs live %s" % (len(ticks[1]), sorted(set(live))))
+        else:
+            result.ok("ticks", "%d ticks, all ADCs admitted" % len(ticks[1]))
+    except CheckError as error:
+        result.fail("run", str(error))
+    text = "\n".join("icarus: " + line for line in result.lines)
+    print(text)
+    return 1 if result.failures else 0
+
+
+def scenario_name(directory):
+    return os.path.basename(os.path.normpath(directory))
+
+
+LOGS = ("scenario.json", "info.txt", "ticks.txt", "stamps.txt", "detections.txt", "frames.txt",
+        "events.txt")
+
+
+def edit_lines(directory, name, change):
+    path = os.path.join(directory, name)
+    with open(path) as f:
+        lines = f.read().splitlines()
+    lines = change(lines)
+    with open(path, "w") as f:
+        f.write("".join(line + "\n" for line in lines))
+
+
+def edit_field(name, line, field, change):
+    def apply(lines):
+        fields = lines[line].split()
+        fields[field] = change(fields[field])
+        lines[line] = " ".join(fields)
+        return lines
+    return lambda d: edit_lines(d, name, apply)
+
+
+def edit_scenario(change):
+    def apply(directory):
+        path = os.path.join(directory, "scenario.json")
+        with open(path) as f:
+            scenario = json.load(f)
+        change(scenario)
+        with open(path, "w") as f:
+            json.dump(scenario, f)
+    return apply
+
+
+def flip_digit(text):
+    return text[:-1] + "%x" % (int(text[-1], 16) ^ 1)
+
+
+def shift_times(lines):
+    return lines[:20000] + ["%d %s" % (int(l.split()[0]) + 300000, l.split(None, 1)[1])
+                            for l in lines[20000:]]
+
+
+def drop_adc0(lines):
+    for n in range(20000, 20010):
+        f = lines[n].split()
+        f[2] = f[2][:-16] + "0" * 16
+        f[3] = "%03x" % (int(f[3], 16) & 0xFF0)
+        f[4] = "6"
+        lines[n] = " ".join(f)
+    return lines
+
+
+def late_rejoin(lines):
+    back = None
+    for n in range(30000, len(lines)):
+        f = lines[n].split()
+        if back is None and int(f[4], 16) == 5:
+            back = n
+        if back is not None and int(f[4], 16) == 7:
+            break
+    for m in range(n, n + 1100):
+        f = lines[m].split()
+        f[2] = f[2][:16] + "0" * 16 + f[2][32:]
+        f[3] = "%03x" % (int(f[3], 16) & 0xF0F)
+        f[4] = "5"
+        lines[m] = " ".join(f)
+    return lines
+
+
+def frame_bytes(change):
+    def apply(lines):
+        f = lines[0].split()
+        data = bytearray(int(b, 16) for b in f[8:])
+        change(data)
+        lines[0] = " ".join(f[:8] + ["%02x" % b for b in data])
+        return lines
+    return lambda d: edit_lines(d, "frames.txt", apply)
+
+
+def new_payload(data):
+    data[40] ^= 0x10
+    data[-4:] = crc32(bytes(data[8:-4])).to_bytes(4, "little")
+
+
+def extra_frame(lines):
+    f = lines[-1].split()
+    f[0] = str(int(f[0]) + 1)
+    f[1] = str(int(f[2]) + 5000)
+    f[2] = str(int(f[2]) + 5213)
+    return lines + [" ".join(f)]
+
+
+def close_gap(lines):
+    f = lines[1].split()
+    last = int(lines[0].split()[2])
+    width = int(f[2]) - int(f[1])
+    f[1] = str(last + 6)
+    f[2] = str(last + 6 + width)
+    lines[1] = " ".join(f)
+    return lines
+
+
+def no_error(lines):
+    return [" ".join(l.split()[:5] + ["0"] + l.split()[6:]) for l in lines]
+
+
+def ready_empty(lines):
+    out = []
+    for l in lines:
+        if l.startswith("ready") and float(l.split()[1]) > 2.0e6:
+            l = " ".join(l.split()[:2] + ["0"])
+        out.append(l)
+    return out
+
+
+FAULTS = [
+    ("samples", "all_channels", "samples", edit_field("ticks.txt", 20000, 2, flip_digit)),
+    ("skipped tick", "all_channels", "ticks", lambda d: edit_lines(d, "ticks.txt",
+                                                                   lambda l: l[:20000] + l[20001:])),
+    ("stalled tick", "all_channels", "tick-rate", lambda d: edit_lines(d, "ticks.txt",
+                                                                       shift_times)),
+    ("valid bits", "all_channels", "valid", edit_field("ticks.txt", 20000, 3, lambda v: "ffe")),
+    ("live ADC dropped", "all_channels", "outage", lambda d: edit_lines(d, "ticks.txt",
+                                                                        drop_adc0)),
+    ("late rejoin", "adc_stop_restart", "outage", lambda d: edit_lines(d, "ticks.txt",
+                                                                       late_rejoin)),
+    ("stamp moved", "all_channels", "crossings", edit_field("stamps.txt", 0, 2,
+                                                            lambda v: str(int(v) + 2))),
+    ("glitch stamped", "all_channels", "crossings", lambda d: edit_lines(
+        d, "stamps.txt", lambda l: l[:1] + l)),
+    ("metric", "all_channels", "detections", edit_field("detections.txt", 800, 7, flip_digit)),
+    ("fcs", "all_channels", "frames", frame_bytes(lambda b: b.__setitem__(40, b[40] ^ 1))),
+    ("preamble", "all_channels", "frames", frame_bytes(lambda b: b.__setitem__(0, 0x54))),
+    ("payload", "all_channels", "reports", frame_bytes(new_payload)),
+    ("missing report", "all_channels", "reports", lambda d: edit_lines(d, "frames.txt",
+                                                                       lambda l: l[:-1])),
+    ("extra frame", "all_channels", "reports", lambda d: edit_lines(d, "frames.txt",
+                                                                    extra_frame)),
+    ("short gap", "two_modes", "gap", lambda d: edit_lines(d, "frames.txt", close_gap)),
+    ("late report", "all_channels", "latency", edit_field("frames.txt", 0, 4,
+                                                          lambda v: str(float(v) + 2.0e9))),
+    ("times differ", "two_modes", "same-times",
+     edit_scenario(lambda s: s.setdefault("expect", {}).update(same_times=True))),
+    ("relative time", "zero_crossing", "relative",
+     edit_scenario(lambda s: s["expect"]["relative"][1].update(ticks=[60, 80]))),
+    ("unreported preamble", "all_channels", "preambles", edit_scenario(
+        lambda s: s["preambles"].append({"channel": 0, "mode": 3, "tick": 36000,
+                                         "amplitude": 0.0}))),
+    ("no TX_ER", "domain_resets", "tx-error", lambda d: edit_lines(d, "frames.txt", no_error)),
+    ("nothing waiting", "domain_resets", "tx-reset", lambda d: edit_lines(d, "events.txt",
+                                                                          ready_empty)),
+    ("missing log", "all_channels", "run", lambda d: os.remove(os.path.join(d, "frames.txt"))),
+    ("unparsed line", "all_channels", "run", lambda d: edit_lines(d, "ticks.txt",
+                                                                  lambda l: l + ["garbage"])),
+    ("no end", "all_channels", "run", lambda d: edit_lines(
+        d, "info.txt", lambda l: [x for x in l if not x.startswith("end")])),
+]
+
+
+def run_fault(args):
+    top, name, source, check_name, work = args
+    import shutil
+    origin = os.path.join(top, source)
+    if not all(os.path.exists(os.path.join(origin, f)) for f in LOGS):
+        return name, check_name, "MISSED", "logs of %s missing" % source
+    fault = [f for f in FAULTS if f[0] == name][0]
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    for f in LOGS:
+        shutil.copy(os.path.join(origin, f), work)
+    try:
+        fault[3](work)
+    except (IndexError, ValueError, KeyError, OSError) as error:
+        return name, check_name, "MISSED", "fault not planted: %r" % error
+    caught = evaluate(work).failures_in(check_name)
+    baseline = evaluate(origin).failures_in(check_name) if caught else False
+    status = "caught" if caught else "MISSED"
+    return name, check_name, status, "the unchanged logs fail it too" if baseline else ""
+
+
+def selftest(top):
+    from multiprocessing import Pool
+    jobs = [(top, name, source, check_name, os.path.join(top, "selftest", name.replace(" ", "_")))
+            for name, source, check_name, _ in FAULTS]
+    with Pool(3) as pool:
+        results = pool.map(run_fault, jobs)
+    missed = 0
+    for name, check_name, status, remark in results:
+        print("selftest: %-7s %-20s by %-11s %s" % (status, name, check_name, remark))
+        missed += status != "caught"
+    print("selftest: %d of %d planted faults caught" % (len(results) - missed, len(results)))
+    return 1 if missed else 0
+
+
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    p = sub.add_parser("prepare")
+    p.add_argument("scenario")
+    p.add_argument("--out", required=True)
+    p = sub.add_parser("check")
+    p.add_argument("directory")
+    p = sub.add_parser("xcheck")
+    p.add_argument("directory")
+    p.add_argument("--planted", action="store_true")
+    p = sub.add_parser("selftest")
+    p.add_argument("directory")
+    args = parser.parse_args()
+    if args.command == "prepare":
+        prepare(load_scenario(args.scenario), args.out)
+    elif args.command == "selftest":
+        sys.exit(selftest(args.directory))
+    elif args.command == "xcheck":
+        sys.exit(xcheck(args.directory, args.planted))
+    else:
+        sys.exit(check(args.directory))
+
+
+if __name__ == "__main__":
+    main()

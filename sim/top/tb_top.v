@@ -1,0 +1,499 @@
+`timescale 1ps/1ps
+`default_nettype none
+
+module tb_top;
+
+    localparam integer INSTANTS = 131072;
+    localparam integer EVENTS = 64;
+    localparam integer PROCESSES = 16;
+
+    // pins
+    reg         clk_ref;
+    reg         reset_n;
+    wire [2:0]  adc_dco_p;
+    wire [2:0]  adc_fco_p;
+    wire [11:0] adc_d_p;
+    wire        adc_sclk;
+    wire        adc_sdio;
+    wire [2:0]  adc_cs_n;
+    wire        rgmii_txc;
+    wire        rgmii_tx_ctl;
+    wire [3:0]  rgmii_txd;
+    reg         rgmii_rxc;
+    wire        mdc;
+    wire        mdio;
+    wire        phy_reset_n;
+    wire        sdram_clk;
+    wire        sdram_cke;
+    wire        sdram_cs_n;
+    wire        sdram_ras_n;
+    wire        sdram_cas_n;
+    wire        sdram_we_n;
+    wire [1:0]  sdram_ba;
+    wire [12:0] sdram_a;
+    wire [15:0] sdram_dq;
+    wire [1:0]  sdram_dqm;
+    reg  [2:0]  zc;
+    wire [3:0]  led;
+    reg  [2:0]  adc_enable;
+
+    // board pull-ups of the bidirectional control pins
+    pullup (adc_sdio);
+    pullup (mdio);
+
+    plc_top dut (
+        .clk_ref      (clk_ref),
+        .reset_n      (reset_n),
+        .adc_dco_p    (adc_dco_p),
+        .adc_fco_p    (adc_fco_p),
+        .adc_d_p      (adc_d_p),
+        .adc_sclk     (adc_sclk),
+        .adc_sdio     (adc_sdio),
+        .adc_cs_n     (adc_cs_n),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd),
+        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rx_ctl (1'b0),
+        .rgmii_rxd    (4'd0),
+        .mdc          (mdc),
+        .mdio         (mdio),
+        .phy_reset_n  (phy_reset_n),
+        .sdram_clk    (sdram_clk),
+        .sdram_cke    (sdram_cke),
+        .sdram_cs_n   (sdram_cs_n),
+        .sdram_ras_n  (sdram_ras_n),
+        .sdram_cas_n  (sdram_cas_n),
+        .sdram_we_n   (sdram_we_n),
+        .sdram_ba     (sdram_ba),
+        .sdram_a      (sdram_a),
+        .sdram_dq     (sdram_dq),
+        .sdram_dqm    (sdram_dqm),
+        .zc           (zc),
+        .led          (led)
+    );
+
+    // adcs
+    genvar a;
+    generate
+        for (a = 0; a < 3; a = a + 1) begin : adc
+            wire       dco_n;
+            wire       fco_n;
+            wire [3:0] d_n;
+
+            adc_source #(.INSTANTS(INSTANTS)) source (
+                .enable (adc_enable[a]),
+                .dco_p  (adc_dco_p[a]),
+                .dco_n  (dco_n),
+                .fco_p  (adc_fco_p[a]),
+                .fco_n  (fco_n),
+                .d_p    (adc_d_p[4*a +: 4]),
+                .d_n    (d_n)
+            );
+        end
+    endgenerate
+
+    rgmii_sink sink (
+        .txc    (rgmii_txc),
+        .tx_ctl (rgmii_tx_ctl),
+        .txd    (rgmii_txd)
+    );
+
+    // scenario
+    reg [8*256-1:0] directory;
+    reg [8*256-1:0] path;
+    real end_time;
+    real release_time;
+    real ppm;
+    real wander_ppm;
+    real wander_instants;
+    real start_time;
+    real skew [0:2];
+
+    integer stop_count;
+    integer stop_adc [0:EVENTS-1];
+    real    stop_off [0:EVENTS-1];
+    real    stop_on [0:EVENTS-1];
+
+    integer zc_count;
+    integer zc_phase [0:EVENTS-1];
+    real    zc_time [0:EVENTS-1];
+    integer zc_level [0:EVENTS-1];
+
+    integer reset_count;
+    integer reset_domain [0:EVENTS-1];
+    real    reset_start [0:EVENTS-1];
+    real    reset_length [0:EVENTS-1];
+    integer reset_frame [0:EVENTS-1];
+    integer reset_byte [0:EVENTS-1];
+
+    integer file;
+    integer status;
+    integer kind;
+    real    field_1;
+    real    field_2;
+    real    field_3;
+    real    field_4;
+
+    task read_scenario;
+        begin
+            stop_count = 0;
+            zc_count = 0;
+            reset_count = 0;
+            end_time = 1.0e9;
+            release_time = 1.0e6;
+            ppm = 0.0;
+            wander_ppm = 0.0;
+            wander_instants = 1.0e9;
+            start_time = 2.0e5;
+            skew[0] = 0.0;
+            skew[1] = 0.0;
+            skew[2] = 0.0;
+            path = 0;
+            $sformat(path, "%0s/bench.txt", directory);
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                $display("tb_top: cannot open %0s", path);
+                $fatal(1);
+            end
+            while (!$feof(file)) begin
+                status = $fscanf(file, "%d %f %f %f %f\n", kind, field_1, field_2, field_3, field_4);
+                if (status != 5) begin
+                    $display("tb_top: bad line in %0s", path);
+                    $fatal(1);
+                end
+                case (kind)
+                    1: begin
+                        end_time = field_1;
+                        release_time = field_2;
+                    end
+                    2: begin
+                        ppm = field_1;
+                        wander_ppm = field_2;
+                        wander_instants = field_3;
+                        start_time = field_4;
+                    end
+                    3: skew[$rtoi(field_1)] = field_2;
+                    4: begin
+                        stop_adc[stop_count] = $rtoi(field_1);
+                        stop_off[stop_count] = field_2;
+                        stop_on[stop_count] = field_3;
+                        stop_count = stop_count + 1;
+                    end
+                    5: begin
+                        zc_phase[zc_count] = $rtoi(field_1);
+                        zc_time[zc_count] = field_2;
+                        zc_level[zc_count] = $rtoi(field_3);
+                        zc_count = zc_count + 1;
+                    end
+                    6: begin
+                        reset_domain[reset_count] = $rtoi(field_1);
+                        reset_start[reset_count] = field_2;
+                        reset_length[reset_count] = field_3;
+                        reset_frame[reset_count] = -1;
+                        reset_byte[reset_count] = 0;
+                        reset_count = reset_count + 1;
+                    end
+                    7: begin
+                        reset_domain[reset_count] = $rtoi(field_1);
+                        reset_start[reset_count] = 0.0;
+                        reset_frame[reset_count] = $rtoi(field_2);
+                        reset_byte[reset_count] = $rtoi(field_3);
+                        reset_length[reset_count] = field_4;
+                        reset_count = reset_count + 1;
+                    end
+                    default: begin
+                        $display("tb_top: unknown kind %0d in %0s", kind, path);
+                        $fatal(1);
+                    end
+                endcase
+            end
+            $fclose(file);
+            if (stop_count > PROCESSES || reset_count > PROCESSES || zc_count > EVENTS) begin
+                $display("tb_top: more stops, resets or crossing edges than the bench holds");
+                $fatal(1);
+            end
+        end
+    endtask
+
+    // logs
+    integer tick_log;
+    integer zc_log;
+    integer det_log;
+    integer event_log;
+    integer info_log;
+
+    function integer open_write(input [8*64-1:0] name);
+        begin
+            path = 0;
+            $sformat(path, "%0s/%0s", directory, name);
+            open_write = $fopen(path, "w");
+            if (open_write == 0) begin
+                $display("tb_top: cannot open %0s", path);
+                $fatal(1);
+            end
+        end
+    endfunction
+
+    // reference and receive clocks
+    initial begin
+        clk_ref = 1'b0;
+        forever #20000 clk_ref = ~clk_ref;
+    end
+
+    // the phy clock runs 30 ppm slow against the board reference
+    initial begin
+        rgmii_rxc = 1'b0;
+        #1300;
+        forever #4000.12 rgmii_rxc = ~rgmii_rxc;
+    end
+
+    // main sequence
+    integer index;
+    integer unknown_count;
+
+    initial begin
+        reset_n = 1'b0;
+        zc = 3'b000;
+        adc_enable = 3'b111;
+        directory = 0;
+        if (!$value$plusargs("scenario=%s", directory)) begin
+            $display("tb_top: +scenario=<directory> is required");
+            $fatal(1);
+        end
+        read_scenario;
+
+        path = 0;
+        $sformat(path, "%0s/adc0.hex", directory);
+        $readmemh(path, adc[0].source.words);
+        path = 0;
+        $sformat(path, "%0s/adc1.hex", directory);
+        $readmemh(path, adc[1].source.words);
+        path = 0;
+        $sformat(path, "%0s/adc2.hex", directory);
+        $readmemh(path, adc[2].source.words);
+
+        tick_log  = open_write("ticks.txt");
+        zc_log    = open_write("stamps.txt");
+        det_log   = open_write("detections.txt");
+        event_log = open_write("events.txt");
+        info_log  = open_write("info.txt");
+        path = 0;
+        $sformat(path, "%0s/frames.txt", directory);
+        sink.open_log(path);
+
+        // the sources set their defaults at time 0, so the scenario goes in after them
+        #1;
+        adc[0].source.ppm = ppm;
+        adc[1].source.ppm = ppm;
+        adc[2].source.ppm = ppm;
+        adc[0].source.wander_ppm = wander_ppm;
+        adc[1].source.wander_ppm = wander_ppm;
+        adc[2].source.wander_ppm = wander_ppm;
+        adc[0].source.wander_instants = wander_instants;
+        adc[1].source.wander_instants = wander_instants;
+        adc[2].source.wander_instants = wander_instants;
+        adc[0].source.start_time = start_time;
+        adc[1].source.start_time = start_time;
+        adc[2].source.start_time = start_time;
+        adc[0].source.skew = skew[0];
+        adc[1].source.skew = skew[1];
+        adc[2].source.skew = skew[2];
+        adc[0].source.go = 1'b1;
+        adc[1].source.go = 1'b1;
+        adc[2].source.go = 1'b1;
+
+        #(release_time);
+        reset_n = 1'b1;
+        $fwrite(info_log, "reset_release %0.0f\n", $realtime);
+
+        if ($value$plusargs("end_ns=%f", field_1))
+            end_time = 1000.0 * field_1;
+        #(end_time - $realtime);
+        $fwrite(info_log, "frames %0d\n", sink.frame_count);
+`ifdef XCHECK
+        $fwrite(info_log, "unknown_outputs %0d\n", unknown_count);
+`endif
+        $fwrite(info_log, "end %0.0f\n", $realtime);
+        $fclose(tick_log);
+        $fclose(zc_log);
+        $fclose(det_log);
+        $fclose(event_log);
+        $fclose(info_log);
+        $finish;
+    end
+
+    // adc clock stops
+    generate
+        for (a = 0; a < PROCESSES; a = a + 1) begin : stop
+            initial begin
+                #1;
+                if (a < stop_count) begin
+                    #(stop_off[a] - $realtime);
+                    adc_enable[stop_adc[a]] = 1'b0;
+                    $fwrite(info_log, "adc_stop %0d %0.0f\n", stop_adc[a], $realtime);
+                    #(stop_on[a] - $realtime);
+                    adc_enable[stop_adc[a]] = 1'b1;
+                    $fwrite(info_log, "adc_start %0d %0.0f\n", stop_adc[a], $realtime);
+                end
+            end
+        end
+    endgenerate
+
+    // zero-crossing inputs, in the order of the scenario file
+    initial begin
+        #1;
+        for (index = 0; index < zc_count; index = index + 1) begin
+            if (zc_time[index] > $realtime)
+                #(zc_time[index] - $realtime);
+            zc[zc_phase[index]] = zc_level[index][0];
+        end
+    end
+
+    // domain resets, forced at the first flop of the domain's reset synchronizer
+    task force_domain(input integer domain, input integer level);
+        begin
+            if (level != 0) begin
+                case (domain)
+                    0: force dut.clocks.adc_reset[0].sync_adc.stages = 2'b11;
+                    1: force dut.clocks.adc_reset[1].sync_adc.stages = 2'b11;
+                    2: force dut.clocks.adc_reset[2].sync_adc.stages = 2'b11;
+                    3: force dut.clocks.sync_tx.stages = 2'b11;
+                    default: ;
+                endcase
+            end else begin
+                case (domain)
+                    0: release dut.clocks.adc_reset[0].sync_adc.stages;
+                    1: release dut.clocks.adc_reset[1].sync_adc.stages;
+                    2: release dut.clocks.adc_reset[2].sync_adc.stages;
+                    3: release dut.clocks.sync_tx.stages;
+                    default: ;
+                endcase
+            end
+        end
+    endtask
+
+    generate
+        for (a = 0; a < PROCESSES; a = a + 1) begin : domain_reset
+            initial begin
+                #1;
+                if (a < reset_count) begin
+                    if (reset_frame[a] < 0)
+                        #(reset_start[a] - $realtime);
+                    else
+                        wait (sink.frame_count == reset_frame[a] && sink.length >= reset_byte[a]);
+                    force_domain(reset_domain[a], 1);
+                    $fwrite(info_log, "reset_start %0d %0.0f\n", reset_domain[a], $realtime);
+                    #(reset_length[a]);
+                    force_domain(reset_domain[a], 0);
+                    $fwrite(info_log, "reset_stop %0d %0.0f\n", reset_domain[a], $realtime);
+                end
+            end
+        end
+    endgenerate
+
+    // tick stream
+    always @(posedge dut.clk_dsp) begin
+        if (dut.core.tick_strobe)
+            $fwrite(tick_log, "%0.0f %h %h %h %h\n", $realtime, dut.core.tick_count,
+                    dut.core.tick_samples, dut.core.tick_valid, dut.core.tick_adc_live);
+    end
+
+    // crossing stamps
+    reg [161:0] zc_latest_seen;
+    reg [2:0]   zc_valid_seen;
+    integer     phase;
+
+    initial begin
+        zc_latest_seen = 162'd0;
+        zc_valid_seen = 3'd0;
+    end
+
+    always @(posedge dut.clk_dsp) begin
+        for (phase = 0; phase < 3; phase = phase + 1)
+            if (dut.core.zc_latest_valid[phase] &&
+                    (!zc_valid_seen[phase] ||
+                     dut.core.zc_latest[54*phase +: 54] != zc_latest_seen[54*phase +: 54]))
+                $fwrite(zc_log, "%0.0f %0d %0d %0d\n", $realtime, phase,
+                        dut.core.zc_latest[54*phase+6 +: 48], dut.core.zc_latest[54*phase +: 6]);
+        zc_latest_seen <= dut.core.zc_latest;
+        zc_valid_seen <= dut.core.zc_latest_valid;
+    end
+
+    // detection records of every window, modes 0 to 3
+    always @(posedge dut.clk_dsp) begin
+        if (dut.core.det_done[0])
+            $fwrite(det_log, "%0.0f %h %h %h %h %h %h %h\n", $realtime, dut.core.det_done,
+                    dut.core.det_hit, dut.core.det_channel, dut.core.det_start,
+                    dut.core.det_lag, dut.core.det_frac, dut.core.det_metric);
+    end
+
+    // event records taken by the framer
+    reg evt_valid_seen;
+
+    initial evt_valid_seen = 1'b0;
+
+    always @(posedge dut.clk_dsp) begin
+        if (dut.core.evt_valid && !evt_valid_seen)
+            $fwrite(event_log, "open %0.0f %h\n", $realtime, dut.core.evt_first);
+        if (dut.core.evt_valid && dut.core.evt_ready)
+            $fwrite(event_log, "taken %0.0f %h\n", $realtime, dut.core.evt_first);
+        evt_valid_seen <= dut.core.evt_valid && !dut.core.evt_ready;
+    end
+
+    // report fifo readiness, to see a report taken in the first ready cycle
+    reg report_ready_seen;
+
+    initial report_ready_seen = 1'b0;
+
+    always @(posedge dut.clk_dsp) begin
+        if (dut.core.report_ready && !report_ready_seen)
+            $fwrite(event_log, "ready %0.0f %0d\n", $realtime, dut.core.report_valid);
+        report_ready_seen <= dut.core.report_ready;
+    end
+
+`ifdef XCHECK
+    // unknown outputs after the reset of their domain
+    initial unknown_count = 0;
+
+    task unknown_seen(input [8*32-1:0] name);
+        begin
+            if (unknown_count < 20)
+                $display("tb_top: %0s unknown at %0t", name, $realtime);
+            unknown_count = unknown_count + 1;
+        end
+    endtask
+
+    // a planted unknown on one pin shows that the monitor sees it
+    initial begin
+        if ($test$plusargs("plant_unknown")) begin
+            #40000000;
+            force led[2] = 1'bx;
+            #1000000;
+            release led[2];
+        end
+    end
+
+    always @(*) begin
+        if (dut.rst_dsp === 1'b0) begin
+            if (^{adc_sclk, adc_sdio, adc_cs_n, mdc, mdio, phy_reset_n, led} === 1'bx)
+                unknown_seen("clk_dsp outputs");
+        end
+        if (dut.rst_tx === 1'b0) begin
+            if (^{rgmii_txc, rgmii_tx_ctl, rgmii_txd} === 1'bx)
+                unknown_seen("clk_tx outputs");
+        end
+        if (dut.rst_sdram === 1'b0) begin
+            if (^{sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                  sdram_ba, sdram_a, sdram_dqm, dut.sdram_dq_oe} === 1'bx)
+                unknown_seen("clk_sdram outputs");
+            if (^(sdram_dq & dut.sdram_dq_oe) === 1'bx)
+                unknown_seen("sdram_dq");
+        end
+    end
+
+`endif
+
+endmodule
+
+`default_nettype wire
