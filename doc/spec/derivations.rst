@@ -45,7 +45,17 @@ Total                                                       717 µs
 ==========================================================  ===========
 
 The limit is 2 ms after the preamble's last sample reaches the ADC inputs,
-so the margin is about 1.28 ms.
+so the margin is about 1.28 ms for a preamble whose last symbol is also the
+event's latest detection.
+
+An event can stay open longer when later detections of the same mode still
+match it. They must fall within ``R - 1`` symbols of the event's first
+detection, so the longest case is a preamble detected only on its first
+symbol, followed by matching detections up to ``(R - 1) L`` ticks later.
+That adds at most 1,792 ticks (mode 3, ``7 x 256``), or 896 µs, for a worst
+case of about 1.61 ms against the 2 ms limit. The top-level scenario of a
+one-symbol preamble followed by a continuous same-band signal measured
+1,543 µs.
 
 SDRAM ring
 ----------
