@@ -24,4 +24,6 @@
 
 .. include:: unit_tests.rst
 
+.. include:: unitctl_tests.rst
+
 .. include:: derivations.rst

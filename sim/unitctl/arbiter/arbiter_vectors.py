@@ -1,0 +1,331 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+
+from plcmodel import consts as C  # noqa: E402
+from plcmodel.events import Arbiter, Detection, Registers, ZeroCrossings, payload  # noqa: E402
+
+FIELDS = [("type", 0, 1), ("version", 1, 1), ("sequence", 2, 2), ("mode", 4, 1),
+          ("winner", 5, 1), ("mask", 6, 2), ("flags", 8, 1), ("phase", 9, 1),
+          ("zero", 10, 2), ("metric", 12, 4), ("first", 16, 8), ("last", 24, 8),
+          ("relative", 32, 4), ("winner_time", 36, 8)]
+FIELDS += [("time%d" % c, 44 + 8 * c, 8) for c in range(12)]
+FIELDS += [("metric%d" % c, 140 + 4 * c, 4) for c in range(12)]
+
+
+class Stimulus:
+    def __init__(self, windows, regs):
+        self.windows = windows
+        self.regs = regs
+        self.dets = {}
+        self.stamps = {}
+        self.live = [(0, 7)]
+
+    def det(self, window, channel, mode, lag=0, frac=0, metric=0, hit=False):
+        self.dets[(window, channel, mode)] = Detection(mode, hit, channel, window * C.HOP, lag, frac,
+                                                       metric)
+
+    def records(self, window):
+        out = []
+        for channel in range(C.CHANNELS):
+            for mode in range(C.MODES):
+                det = self.dets.get((window, channel, mode))
+                if det is None:
+                    det = Detection(mode, False, channel, window * C.HOP, 0, 0, 0)
+                out.append(det)
+        return out
+
+    def live_at(self, tick):
+        value = 7
+        for start, live in self.live:
+            if start <= tick:
+                value = live
+        return value
+
+    # the event half of the model's hop loop
+    def expected(self):
+        arbiter = Arbiter(self.regs)
+        zc = ZeroCrossings(self.stamps, self.regs)
+        holds = []
+        reports = []
+        for window in range(self.windows):
+            for det in self.records(window):
+                if det.hit:
+                    holds.append((det.channel, det.mode))
+                    arbiter.detect(det)
+            hop_tick = window * C.HOP + C.N - 1
+            reports += arbiter.close(window, hop_tick, zc, self.live_at(hop_tick))
+        return arbiter, holds, reports
+
+    def write(self, out):
+        last_tick = self.windows * C.HOP + C.N - 1 + 64
+        with open(os.path.join(out, "stimulus.txt"), "w") as f:
+            f.write("R %d %d %d %d %d\n" % (self.regs.merge_tol, self.regs.zc_adc_latency,
+                                            self.regs.zc_glitch, self.windows, last_tick))
+            for window in range(self.windows):
+                recs = self.records(window)
+                for channel in range(C.CHANNELS):
+                    group = recs[4 * channel:4 * channel + 4]
+                    hits = sum(1 << d.mode for d in group if d.hit)
+                    fields = " ".join("%d %d %d" % (d.lag, d.frac, d.metric) for d in group)
+                    f.write("D %d %d %d %s\n" % (window, channel, hits, fields))
+            stamps = sorted((int(t), int(cy), p) for p, pairs in self.stamps.items()
+                            for t, cy in pairs)
+            for tick, cycles, phase in stamps:
+                f.write("Z %d %d %d\n" % (phase, tick, cycles))
+            for start, live in self.live:
+                f.write("L %d %d\n" % (start, 1 if live == 0 else 0))
+            f.write("X\n")
+
+
+def case_stamps(case):
+    ticks = C.HOP * case["hops"] + C.HOP
+    stamps = {}
+    mains = case.get("mains")
+    if mains:
+        period = mains.get("period_ticks", 40000)
+        for phase in range(3):
+            first = mains["first_tick"][phase] if "first_tick" in mains else \
+                mains.get("offset", 0) + phase * period // 3
+            stamps[phase] = [(t, mains.get("cycles", 0)) for t in range(first, ticks, period)]
+    for key, pairs in case.get("zero_crossings", {}).items():
+        stamps.setdefault(int(key), [])
+        stamps[int(key)] = sorted(stamps[int(key)] + [tuple(p) for p in pairs])
+    return stamps
+
+
+def from_vectors(case_path, vectors):
+    with open(case_path) as f:
+        case = json.load(f)
+    regs = Registers(**case.get("registers", {}))
+    stim = Stimulus(case["hops"], regs)
+    count = 0
+    with open(os.path.join(vectors, "det.txt")) as f:
+        for line in f:
+            mode, hit, channel, start, lag, frac, metric = [int(v, 16) for v in line.split()]
+            if frac >= 32:
+                frac -= 64
+            stim.det(start // C.HOP, channel, mode, lag, frac, metric, bool(hit))
+            count += 1
+    if count != case["hops"] * C.CHANNELS * C.MODES:
+        raise SystemExit("det.txt holds %d records, expected %d" % (
+            count, case["hops"] * C.CHANNELS * C.MODES))
+    stim.stamps = case_stamps(case)
+    stim.live = []
+    previous = None
+    with open(os.path.join(vectors, "tick.txt")) as f:
+        for tick, line in enumerate(f):
+            live = int(line.split()[3], 16)
+            if live != previous:
+                stim.live.append((tick, live))
+                previous = live
+    with open(os.path.join(vectors, "report.txt")) as f:
+        model_reports = [[int(v, 16) for v in line.split()] for line in f if line.strip()]
+    return stim, model_reports
+
+
+# directed cases from the event and zero-crossing rules
+def hit_at(stim, channel, mode, time, metric, window=None):
+    tick = (time + 25) // 50
+    if window is None:
+        window = tick // C.HOP
+    lag = tick - window * C.HOP
+    frac = time - 50 * tick
+    assert 0 <= lag < C.N and -25 <= frac <= 25, (channel, mode, time, window)
+    stim.det(window, channel, mode, lag, frac, metric, True)
+
+
+def directed(name):
+    regs = Registers()
+    if name == "two_modes_200_ticks":
+        stim = Stimulus(14, regs)
+        hit_at(stim, 2, 0, 50 * 5300 + 7, 3000)
+        hit_at(stim, 9, 0, 50 * 5300 + 22, 2500)
+        hit_at(stim, 2, 2, 50 * 5500 - 3, 1800)
+    elif name == "repeats_across_channels":
+        stim = Stimulus(14, regs)
+        anchor = 50 * 4200 + 11
+        step = 50 * C.MODE_L[3]
+        hit_at(stim, 1, 3, anchor + 3 * step, 2000, 8)
+        hit_at(stim, 3, 3, anchor + 3 * step + 120, 3000, 8)
+        hit_at(stim, 6, 3, anchor - 40, 2100, 8)
+        hit_at(stim, 0, 3, anchor + 4 * step + 100, 1200, 9)
+        hit_at(stim, 2, 3, anchor + 5 * step + 150, 1100, 9)
+        hit_at(stim, 6, 3, anchor + 3 * step + 3, 3000, 9)
+        hit_at(stim, 9, 3, anchor + 5 * step - 149, 1500, 9)
+        hit_at(stim, 11, 3, anchor + 5 * step + 151, 1400, 9)
+        hit_at(stim, 10, 3, anchor + 7 * step, 1300, 10)
+        hit_at(stim, 5, 3, anchor + 8 * step, 1250, 11)
+    elif name == "one_symbol_then_continuous":
+        stim = Stimulus(18, regs)
+        start = 50 * 4300 + 5
+        hit_at(stim, 4, 3, start, 2600)
+        for k in range(10):
+            hit_at(stim, 7, 3, start + 50 * (128 + 512 * k) + 9, 1500 + 10 * k)
+    elif name == "table_full":
+        stim = Stimulus(14, regs)
+        for channel in range(11):
+            hit_at(stim, channel, 0, 50 * (5000 + 37 * channel) + channel, 1000 + channel, 9)
+        hit_at(stim, 5, 1, 50 * 6000, 1200, 11)
+    elif name == "zc_before_after":
+        stim = Stimulus(86, regs)
+        stim.stamps = {0: [(2000, 0), (42000, 0)], 1: [(15000, 7)], 2: [(28000, 49)]}
+        corrected = 50 * 42000 + regs.zc_adc_latency - (regs.zc_glitch + 3)
+        hit_at(stim, 0, 1, 50 * (42000 - 41), 2000)
+        hit_at(stim, 3, 1, 50 * (42000 + 10), 2000)
+        hit_at(stim, 6, 1, corrected, 2000)
+        hit_at(stim, 9, 1, corrected - 1, 2000)
+        hit_at(stim, 0, 2, 50 * (42000 + 38), 2000)
+        hit_at(stim, 4, 0, 50 * 16000, 2000)
+        hit_at(stim, 5, 0, 50 * 29000, 2000)
+    elif name == "missing_mains_boundary":
+        stim = Stimulus(102, regs)
+        close_tick = 100 * C.HOP + C.N - 1
+        stim.stamps = {1: [(close_tick - 50000, 0)], 2: [(close_tick - 49999, 0)]}
+        hit_at(stim, 1, 2, 50 * 50900, 2000)
+        hit_at(stim, 2, 3, 50 * 50950, 2000)
+        hit_at(stim, 0, 1, 50 * 51000, 2000)
+        hit_at(stim, 0, 0, 50 * 4500, 2000)
+    elif name == "all_lost_close":
+        stim = Stimulus(14, regs)
+        hit_at(stim, 4, 2, 50 * 4400, 2000)
+        hit_at(stim, 8, 1, 50 * 6000, 2000)
+        stim.live = [(0, 7), (4700, 0), (5700, 7)]
+    else:
+        raise SystemExit("unknown directed case %s" % name)
+
+    # a crossing on every phase ahead of the events, so that the flags show the rule under test
+    if not stim.stamps:
+        stim.stamps = {0: [(1000, 0)], 1: [(1013, 5)], 2: [(1026, 10)]}
+    return stim
+
+
+def prepare(args):
+    os.makedirs(args.out, exist_ok=True)
+    if args.vectors:
+        stim, model_reports = from_vectors(args.case, args.vectors)
+    else:
+        stim, model_reports = directed(args.name), None
+    arbiter, holds, reports = stim.expected()
+    payloads = [payload(r) for r in reports]
+
+    # The event half rerun from det.txt must give the model's own reports, or the
+    # stimulus does not stand for the model run.
+    if model_reports is not None and model_reports != payloads:
+        raise SystemExit("rerun of the event model differs from report.txt (%d against %d reports)" % (
+            len(payloads), len(model_reports)))
+    stim.write(args.out)
+    with open(os.path.join(args.out, "expected.json"), "w") as f:
+        json.dump({"payloads": payloads, "holds": holds, "dropped": arbiter.dropped,
+                   "closed": [r.closed for r in reports], "stamps": {
+                       str(p): [[int(t), int(cy)] for t, cy in v] for p, v in stim.stamps.items()}},
+                  f)
+    print("prepared %s: %d reports, %d holds, %d dropped" % (
+        args.out, len(payloads), len(holds), arbiter.dropped))
+
+
+def be(value, size):
+    return list((value & ((1 << (8 * size)) - 1)).to_bytes(size, "big"))
+
+
+def check(args):
+    with open(os.path.join(args.out, "expected.json")) as f:
+        expected = json.load(f)
+    errors = []
+    records, holds, stamps, drops, cycles, dets = [], [], {}, None, [], {}
+    done = False
+    with open(os.path.join(args.out, "sim.log")) as f:
+        for line in f:
+            parts = line.split()
+            if not parts:
+                continue
+            if parts[0] == "E":
+                values = [int(v) for v in parts[1:]]
+                cycles.append(values[0])
+                records.append(values[1:])
+            elif parts[0] == "H":
+                holds.append([int(parts[2]), int(parts[3])])
+            elif parts[0] == "S":
+                stamps.setdefault(int(parts[2]), []).append([int(parts[3]), int(parts[4])])
+            elif parts[0] == "W":
+                dets[int(parts[1])] = (int(parts[2]), int(parts[3]))
+            elif parts[0] == "DROP":
+                drops = int(parts[1])
+            elif parts[0] == "END":
+                done = True
+    if not done:
+        errors.append("simulation did not finish")
+
+    # records against the model's payloads
+    payloads = expected["payloads"]
+    if not payloads:
+        errors.append("the case has no report to compare")
+    if len(records) != len(payloads):
+        errors.append("%d records, the model has %d reports" % (len(records), len(payloads)))
+    for index, (record, want) in enumerate(zip(records, payloads)):
+        mode, channel, mask, flags, phase, metric, first, last, relative, time = record[:10]
+        times, metrics = record[10:22], record[22:34]
+        data = [1, 1] + be(index, 2) + [mode, channel] + be(mask, 2) + [flags, phase, 0, 0]
+        data += be(metric, 4) + be(first, 8) + be(last, 8) + be(relative, 4) + be(time, 8)
+        for value in times:
+            data += be(value, 8)
+        for value in metrics:
+            data += be(value, 4)
+        for field, offset, size in FIELDS:
+            got = data[offset:offset + size]
+            if got != want[offset:offset + size]:
+                errors.append("report %d %s: rtl %s model %s" % (
+                    index, field, bytes(got).hex(), bytes(want[offset:offset + size]).hex()))
+
+    # each report leaves in the processing of the window that closes it
+    for index, (cycle, closed) in enumerate(zip(cycles, expected["closed"])):
+        window = (closed - (C.N - 1)) // C.HOP
+        if window not in dets:
+            errors.append("report %d: window %d never driven" % (index, window))
+            continue
+        begin = dets[window][1]
+        end = dets[window + 1][0] if window + 1 in dets else None
+        if cycle < begin or (end is not None and cycle > end):
+            errors.append("report %d left at cycle %d, outside the close of window %d (%d to %s)" % (
+                index, cycle, window, begin, end))
+
+    if holds != expected["holds"]:
+        errors.append("holds differ: rtl %d, model %d, first rtl %s model %s" % (
+            len(holds), len(expected["holds"]), holds[:4], expected["holds"][:4]))
+    if drops != expected["dropped"]:
+        errors.append("drop count %s, model %d" % (drops, expected["dropped"]))
+    for phase, pairs in expected["stamps"].items():
+        if stamps.get(int(phase), []) != pairs:
+            errors.append("phase %s stamps %s, driven %s" % (phase, stamps.get(int(phase)), pairs))
+
+    for error in errors[:30]:
+        print("FAIL %s: %s" % (args.name, error))
+    if errors:
+        print("FAIL %s: %d errors" % (args.name, len(errors)))
+        return 1
+    print("PASS %s: %d reports, %d holds, %d dropped, %d stamps" % (
+        args.name, len(records), len(holds), expected["dropped"], sum(len(v) for v in stamps.values())))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["prepare", "check"])
+    parser.add_argument("name")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--case")
+    parser.add_argument("--vectors")
+    args = parser.parse_args()
+    if args.action == "prepare":
+        prepare(args)
+        return 0
+    return check(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
