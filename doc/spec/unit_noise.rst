@@ -1,0 +1,185 @@
+Noise estimator and tone masker
+===============================
+
+``noise_estimator`` weights the spectrum stream into the weighted stream with
+the arithmetic of the noise estimator section. It takes one bin a cycle with
+no back-pressure. A window first passes a 64-cycle delay line, during which
+the window header is worked out, and then a pipeline that reads the noise
+memory, forms the weight and writes the updated averages back ten cycles
+after the read. ``noise_ram`` and ``noise_rom`` are its block RAM and table
+wrappers.
+
+Ports
+-----
+
+==================  ===  =====  ==========================================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ==========================================================
+clk, rst            in   1      clk_dsp and its reset
+fft_valid           in   1      spectrum stream (unit boundaries), a window is
+fft_first           in   1      1,024 consecutive cycles from ``fft_valid & fft_first``
+fft_re, fft_im      in   18     bin ``bitrev(t)`` at position ``t``
+fft_channel         in   4      with ``fft_first``, 0 to 11
+fft_start           in   48     with ``fft_first``, a multiple of 512
+fft_inv_first       in   11     with ``fft_first``, 1,024 when the window is all valid
+fft_inv_end         in   11     with ``fft_first``, passed through
+hold_strobe         in   1      a detection, one cycle
+hold_channel        in   4      its channel
+hold_mode           in   2      its mode
+alpha               in   3      ``ALPHA``
+epoch_hops          in   8      ``EPOCH_HOPS``
+mask_ratio          in   12     ``MASK_RATIO``
+hold_hops           in   12     ``HOLD_HOPS``
+y_valid, y_first    out  1      weighted stream, same order as the input
+y_re, y_im          out  18     ``Y``, zero outside the bands and for masked bins
+y_channel           out  4      header with ``y_first``
+y_start             out  48
+y_inv_first         out  11
+y_inv_end           out  11
+y_done              out  1      the cycle after position 1,023
+y_norm              out  192    ``D`` of mode ``m`` at bits ``[48m+47:48m]``, with ``y_done``
+==================  ===  =====  ==========================================================
+
+The four configuration inputs are sampled at ``fft_first`` and hold for that
+whole window. A hold takes the ``hold_hops`` value sampled at the channel's
+next window.
+
+Timing
+------
+
+``y_first`` follows ``fft_first`` by exactly 74 cycles, and ``y_done`` follows
+it by 1,098 cycles. Windows may arrive back to back in any channel order,
+including two windows of one channel in a row. Successive ``fft_first``
+strobes must be at least 1,024 cycles apart.
+
+======================  ===================================================
+Cycles after fft_first  Step
+======================  ===================================================
+0 to 39                 header captured, ``H mod (2 EPOCH_HOPS)`` by a
+                        restoring divider one bit a cycle
+40 to 44                hold state of the channel read, hops since its
+                        last window, detections applied, hold and release
+                        decided, state written
+64                      position 0 leaves the delay line (stage 0)
+65 to 66                noise memory, band and ``PQ`` tables read
+67                      reference and restore values selected, floor read
+68 to 70                mask test, normalized reference, ``RECIP`` read,
+                        ``sh``
+71 to 73                products, ``V``, ``V PQ``, coarse and fine shifts,
+                        update sum and ``PACK``
+74                      ``Y`` rounded to even and saturated (``y_first``),
+                        noise memory written for position 0
+======================  ===================================================
+
+Window state
+------------
+
+The epoch parity and the snapshot refresh come from ``r = H mod (2
+EPOCH_HOPS)``: the epoch is odd when ``r >= EPOCH_HOPS``, and a refresh is due
+when ``r`` is 0 or ``EPOCH_HOPS``. ``EPOCH_HOPS = 0`` is read as epoch 0 with
+no refresh.
+
+Each channel keeps a 106-bit row in distributed RAM: the window index of its
+last window, the count of all-valid windows up to ``WARMUP_HOPS``, and per
+mode the hops left in the hold, a hold-or-release-pending bit, the recorded
+snapshot and the reference index used in the last window. Every bin of a
+channel is masked until ``WARMUP_HOPS`` of its windows have been all valid,
+as in the bit-exact model. A detection sets a
+pending bit per channel and mode, and the channel's next window applies it
+before it decides its own hold, so the recorded snapshot is the reference of
+the detected window. The hops left are reduced by the difference of window
+indices, saturated at 8,191, so a hold ends at window ``H + HOLD_HOPS`` even
+when hops are skipped.
+
+A detection of window ``H`` must arrive before ``fft_first`` of that channel's
+window ``H + 1``. In the system the correlator's ``det_done`` comes 2,255
+cycles after ``fft_first`` of window ``H`` (74 cycles here and 2,181 in the
+correlator), and window ``H + 1`` of the channel starts at least 14,336
+cycles after window ``H`` (a hop is 25,600 cycles and at most eleven other
+windows of 1,024 cycles come between), so the arbiter's detection queue has
+more than 12,000 cycles. A strobe that arrives 40 cycles or more after that
+``fft_first`` applies to the channel's following window instead.
+
+The floors and gain exponents are kept as noise float codes with ``g``, one
+96-bit row per channel. The minimum of the reference codes of each band is
+written two cycles after position 1,023 leaves stage 3, which is three cycles
+before the first band bin of a back-to-back window of the same channel reads
+it. ``F`` is compared as a code, which orders like its value because every
+stored code is normalized. After a reset the floor is the code with all bits
+set rather than a 44-bit value of all ones, which makes no difference because
+the warm-up masks the channel's first window.
+
+Noise memory
+------------
+
+=============================  ==================  ====  ===========================
+Memory                         Size                EBR   Contents
+=============================  ==================  ====  ===========================
+live average, two snapshots    3 x 3,072 x 18      9     ``{channel, bin[7:0]}``, in
+                                                         three banks by channel/4
+delay line                     64 x 36             1     ``fft_re``, ``fft_im``
+``RECIP``, ``PQ``, band        1,024 x 16, 18, 3   3     from ``rtl/generated``
+hold rows, floor rows          16 x 106, 16 x 96   0     distributed RAM
+=============================  ==================  ====  ===========================
+
+Each bin of a window is read once, when it leaves the delay line, and
+written once, ten cycles later. A window of another channel uses other
+addresses. The next read of the same address is a window later, at least
+1,014 cycles after the write, so no forwarding is needed, neither for back to
+back windows nor for the restore at a release, which writes the same slots.
+
+A reset cannot clear the memories, so each (channel, mode) of each array has
+a fresh bit. A fresh group reads as zero, and the bit clears when a window
+has written every bin of the group, which every writing window does. Fresh
+hold and floor rows read as zero and as ``F`` all ones with ``g = 0``. The
+first window after a reset is therefore exact, even in the first cycle after
+``rst`` falls.
+
+Mask test
+---------
+
+The mask test ``R >= (F MASK_RATIO) >> 4`` uses the fields of both codes
+instead of their values. With ``Q = m_F MASK_RATIO`` (one multiplier),
+``d = e_R - e_F + 4`` and ``j = max(0, 4 - e_F)``, the bin is masked when
+``d >= 13``, when ``(m_R << d) | (2^j - 1) >= Q`` for ``0 <= d <= 12``, and
+when ``m_R >> -d >= Q`` for ``d < 0``. The low ones stand for the bits that
+the shift by 4 discards, because ``R >= floor(x / 2^j)`` is the same as
+``R 2^j + 2^j - 1 >= x``. A zero reference and every bin of a channel still
+in its warm-up are masked as well.
+
+Verification
+------------
+
+The unit was simulated in Icarus and compared bit for bit with the bit-exact
+model. For every case in ``tests/cases`` the spectrum vectors were replayed
+with the window headers of the window vectors, every hit of the detection
+vectors was strobed after the last window of its hop, and ``Y``, the headers,
+the latency and ``D`` matched the weighted and norm vectors. Random windows
+(one to twelve channels, back-to-back windows of one channel, invalid
+windows, skipped hops, a reset followed by a window in the first cycle,
+changing configuration, held and released modes, and spectra that make exact
+halves common) matched the model's noise estimator run window by window.
+These runs are not yet part of the repository's test targets. Each of twelve
+faults planted one at a time was caught except one: reading a group that the
+previous window of the same channel has just written as fresh, whose effect
+has died away by the end of the warm-up in the runs made.
+
+Resources
+---------
+
+Out of context, after ``synth_ecp5 -nowidelut``, the unit uses 13 DP16KD and
+6 MULT18X18D (two for ``P``, two for ``Y``, one for ``V PQ`` and one for the
+mask product). nextpnr counts 4,595 LUT4 before packing (3,207 logic, 1,082
+carry, 306 distributed RAM) and 3,706 flip-flops, well above the 2,500 LUTs
+of the first estimate. The shifters of ``Y``, ``VAL`` and ``PACK``, the four
+48-bit sums of ``D`` and the fresh bits take most of them.
+
+===========  ===========  =================================================
+Seed         Fmax         Worst path
+===========  ===========  =================================================
+1            136.84 MHz   ``Y`` rounding and saturation
+2            141.20 MHz   ``Y`` rounding and saturation
+===========  ===========  =================================================
+
+Both runs used ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --freq 133`` against the 133 MHz target of a unit alone.

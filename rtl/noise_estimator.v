@@ -1,0 +1,1018 @@
+`default_nettype none
+
+module noise_estimator (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         fft_valid,
+    input  wire         fft_first,
+    input  wire [17:0]  fft_re,
+    input  wire [17:0]  fft_im,
+    input  wire [3:0]   fft_channel,
+    input  wire [47:0]  fft_start,
+    input  wire [10:0]  fft_inv_first,
+    input  wire [10:0]  fft_inv_end,
+
+    input  wire         hold_strobe,
+    input  wire [3:0]   hold_channel,
+    input  wire [1:0]   hold_mode,
+
+    input  wire [2:0]   alpha,
+    input  wire [7:0]   epoch_hops,
+    input  wire [11:0]  mask_ratio,
+    input  wire [11:0]  hold_hops,
+
+    output reg          y_valid,
+    output reg          y_first,
+    output reg  [17:0]  y_re,
+    output reg  [17:0]  y_im,
+    output reg  [3:0]   y_channel,
+    output reg  [47:0]  y_start,
+    output reg  [10:0]  y_inv_first,
+    output reg  [10:0]  y_inv_end,
+    output reg          y_done,
+    output reg  [191:0] y_norm
+);
+
+`include "plc_params.vh"
+
+    localparam signed [9:0] SHIFT_BASE = 10'sd27 - Y_GAIN[9:0];
+
+    function [9:0] bit_reverse;
+        input [9:0] value;
+        integer i;
+        begin
+            for (i = 0; i < 10; i = i + 1)
+                bit_reverse[i] = value[9 - i];
+        end
+    endfunction
+
+    function [5:0] length_13;
+        input [12:0] value;
+        integer i;
+        begin
+            length_13 = 6'd0;
+            for (i = 0; i < 13; i = i + 1)
+                if (value[i])
+                    length_13 = i[5:0] + 6'd1;
+        end
+    endfunction
+
+    function [2:0] length_4;
+        input [3:0] value;
+        begin
+            if (value[3])
+                length_4 = 3'd4;
+            else if (value[2])
+                length_4 = 3'd3;
+            else if (value[1])
+                length_4 = 3'd2;
+            else
+                length_4 = {2'd0, value[0]};
+        end
+    endfunction
+
+    // PACK exponent from the bit length of 4-bit groups, kept shallow for timing
+    function [4:0] exponent_of;
+        input [10:0] any;
+        input [32:0] lengths;
+        reg   [5:0]  upper;
+        reg   [5:0]  middle;
+        reg   [5:0]  lower;
+        reg   [5:0]  length;
+        begin
+            if (any[10])
+                upper = 6'd40 + {3'd0, lengths[32:30]};
+            else if (any[9])
+                upper = 6'd36 + {3'd0, lengths[29:27]};
+            else
+                upper = 6'd32 + {3'd0, lengths[26:24]};
+            if (any[7])
+                middle = 6'd28 + {3'd0, lengths[23:21]};
+            else if (any[6])
+                middle = 6'd24 + {3'd0, lengths[20:18]};
+            else if (any[5])
+                middle = 6'd20 + {3'd0, lengths[17:15]};
+            else
+                middle = 6'd16 + {3'd0, lengths[14:12]};
+            if (any[3])
+                lower = 6'd12 + {3'd0, lengths[11:9]};
+            else if (any[2])
+                lower = 6'd8 + {3'd0, lengths[8:6]};
+            else if (any[1])
+                lower = 6'd4 + {3'd0, lengths[5:3]};
+            else if (any[0])
+                lower = {3'd0, lengths[2:0]};
+            else
+                lower = 6'd0;
+            if (any[10:8] != 3'd0)
+                length = upper;
+            else if (any[7:4] != 4'd0)
+                length = middle;
+            else
+                length = lower;
+            exponent_of = length > 6'd13 ? length[4:0] - 5'd13 : 5'd0;
+        end
+    endfunction
+
+    // g = max(0, floor((bitlength(F) - 1) / 2))
+    function [5:0] gain_of;
+        input [17:0] code;
+        reg [5:0] length;
+        begin
+            if (code[17:13] != 5'd0)
+                length = {1'b0, code[17:13]} + 6'd13;
+            else
+                length = length_13(code[12:0]);
+            gain_of = length == 6'd0 ? 6'd0 : (length - 6'd1) >> 1;
+        end
+    endfunction
+
+    // input delay, long enough for the epoch divider
+    wire        window_start = fft_valid & fft_first;
+    reg  [5:0]  delay_pointer;
+    wire [35:0] delay_word;
+    reg  [5:0]  lead;
+
+    noise_ram #(.WIDTH(36), .DEPTH(64), .ADDRESS_BITS(6)) delay_line (
+        .clk(clk),
+        .write_enable(1'b1),
+        .write_address(delay_pointer),
+        .write_data({fft_re, fft_im}),
+        .read_address(delay_pointer + 6'd2),
+        .read_data(delay_word)
+    );
+
+    always @(posedge clk)
+        if (rst) begin
+            delay_pointer <= 6'd0;
+            lead <= 6'd0;
+        end else begin
+            delay_pointer <= delay_pointer + 6'd1;
+            if (window_start)
+                lead <= 6'd63;
+            else if (lead != 6'd0)
+                lead <= lead - 6'd1;
+        end
+
+    // window header
+    reg [3:0]  slot_channel;
+    reg [47:0] slot_start;
+    reg [10:0] slot_inv_first;
+    reg [10:0] slot_inv_end;
+    reg        slot_all_valid;
+    reg [2:0]  slot_alpha;
+    reg [7:0]  slot_epoch;
+    reg [11:0] slot_mask_ratio;
+    reg [11:0] slot_hold_hops;
+
+    always @(posedge clk)
+        if (window_start) begin
+            slot_channel <= fft_channel;
+            slot_start <= fft_start;
+            slot_inv_first <= fft_inv_first;
+            slot_inv_end <= fft_inv_end;
+            slot_all_valid <= fft_inv_first == 11'd1024;
+            slot_alpha <= alpha;
+            slot_epoch <= epoch_hops;
+            slot_mask_ratio <= mask_ratio;
+            slot_hold_hops <= hold_hops;
+        end
+
+    // epoch divider, H mod (2 EPOCH_HOPS)
+    reg  [38:0] divide_dividend;
+    reg  [8:0]  divide_remainder;
+    reg  [8:0]  divide_divisor;
+    reg  [5:0]  divide_count;
+    reg         header_read;
+    reg         header_delta;
+    reg         header_write;
+    reg         header_decide;
+    reg         header_store;
+    wire [9:0]  divide_trial = {divide_remainder, divide_dividend[38]};
+    wire [8:0]  divide_less = divide_trial[8:0] - divide_divisor;
+    wire        divide_fits = divide_trial >= {1'b0, divide_divisor};
+
+    always @(posedge clk)
+        if (window_start) begin
+            divide_dividend <= fft_start[47:9];
+            divide_divisor <= {epoch_hops, 1'b0};
+            divide_remainder <= 9'd0;
+        end else if (divide_count != 6'd0) begin
+            divide_dividend <= {divide_dividend[37:0], 1'b0};
+            divide_remainder <= divide_fits ? divide_less : divide_trial[8:0];
+        end
+
+    always @(posedge clk)
+        if (rst) begin
+            divide_count <= 6'd0;
+            header_read <= 1'b0;
+            header_delta <= 1'b0;
+            header_write <= 1'b0;
+            header_decide <= 1'b0;
+            header_store <= 1'b0;
+        end else begin
+            if (window_start)
+                divide_count <= 6'd39;
+            else if (divide_count != 6'd0)
+                divide_count <= divide_count - 6'd1;
+            header_read <= divide_count == 6'd1 && !window_start;
+            header_delta <= header_read;
+            header_write <= header_delta;
+            header_decide <= header_write;
+            header_store <= header_decide;
+        end
+
+    // hold state per channel: warm-up count, last window index, and 15 bits a mode
+    // (last reference, hold or release pending, recorded snapshot, hops left)
+    localparam integer ROW_BITS = 106;
+    localparam [6:0]   WARMUP = WARMUP_HOPS[6:0];
+
+    reg  [ROW_BITS-1:0] hold_ram [0:15];
+    reg  [15:0] hold_fresh;
+    reg  [63:0] detection;
+    reg  [ROW_BITS-1:0] hold_row;
+    reg  [ROW_BITS-1:0] hold_applied;
+    reg  [ROW_BITS-1:0] hold_current;
+    reg  [ROW_BITS-1:0] hold_next;
+    reg  [ROW_BITS-1:0] hold_store;
+    reg  [12:0] hold_delta;
+    reg  [3:0]  detection_sample;
+    reg         slot_older;
+    reg         slot_refresh;
+    reg         slot_warming;
+    reg  [3:0]  slot_held;
+    reg  [3:0]  slot_release;
+    reg  [3:0]  slot_refidx;
+    reg  [3:0]  header_held;
+    reg  [3:0]  header_release;
+    reg  [3:0]  header_refidx;
+    wire [38:0] window_index = slot_start[47:9];
+    wire [39:0] window_step = {1'b0, window_index} - {1'b0, hold_row[98:60]};
+    wire [6:0]  warm_count = hold_current[105:99];
+    wire [3:0]  detection_row = detection[{slot_channel, 2'b00} +: 4];
+    wire        epoch_zero = slot_epoch == 8'd0;
+    wire        epoch_odd = divide_remainder >= {1'b0, slot_epoch};
+
+    // a detection restarts the count, and keeps the snapshot recorded by a pending hold
+    always @(*) begin : hold_apply
+        integer m;
+        reg [11:0] count;
+        reg        snap;
+        reg        pending;
+        for (m = 0; m < 4; m = m + 1) begin
+            count = hold_row[15 * m +: 12];
+            snap = hold_row[15 * m + 12];
+            pending = hold_row[15 * m + 13];
+            if (detection_sample[m] && slot_hold_hops != 12'd0) begin
+                if (!pending)
+                    snap = hold_row[15 * m + 14];
+                count = slot_hold_hops;
+                pending = 1'b1;
+            end
+            hold_applied[15 * m +: 15] = {1'b0, pending, snap, count};
+        end
+        hold_applied[105:60] = hold_row[105:60];
+    end
+
+    always @(*) begin : hold_update
+        integer m;
+        reg [12:0] count;
+        reg        snap;
+        reg        pending;
+        reg        held;
+        reg        release_now;
+        reg        reference;
+        for (m = 0; m < 4; m = m + 1) begin
+            count = {1'b0, hold_current[15 * m +: 12]};
+            snap = hold_current[15 * m + 12];
+            pending = hold_current[15 * m + 13];
+            held = pending && hold_delta <= count;
+            count = held ? count - hold_delta : 13'd0;
+            release_now = pending && !held && slot_all_valid;
+            reference = pending ? snap : slot_older;
+            if (release_now)
+                pending = 1'b0;
+            hold_next[15 * m +: 15] = {reference, pending, snap, count[11:0]};
+            header_held[m] = held;
+            header_release[m] = release_now;
+            header_refidx[m] = reference;
+        end
+        hold_next[98:60] = window_index;
+        hold_next[105:99] = warm_count + {6'd0, slot_all_valid && warm_count != WARMUP};
+    end
+
+    always @(posedge clk) begin
+        if (header_read) begin
+            hold_row <= hold_fresh[slot_channel] ? {ROW_BITS{1'b0}} : hold_ram[slot_channel];
+            detection_sample <= detection_row;
+            slot_older <= epoch_zero || !epoch_odd;
+            slot_refresh <= !epoch_zero && (divide_remainder == 9'd0 || divide_remainder == {1'b0, slot_epoch});
+        end
+        if (header_delta)
+            hold_delta <= window_step[39:13] != 27'd0 ? 13'h1fff : window_step[12:0];
+        if (header_write)
+            hold_current <= hold_applied;
+        if (header_decide) begin
+            hold_store <= hold_next;
+            slot_warming <= warm_count != WARMUP;
+            slot_held <= header_held;
+            slot_release <= header_release;
+            slot_refidx <= header_refidx;
+        end
+        if (header_store)
+            hold_ram[slot_channel] <= hold_store;
+    end
+
+    // a detection is applied at the channel's next window
+    always @(posedge clk)
+        if (rst) begin
+            detection <= 64'd0;
+            hold_fresh <= 16'hffff;
+        end else begin
+            // only the sampled bits are cleared, so a strobe in the same cycles is kept
+            if (header_write)
+                detection[{slot_channel, 2'b00} +: 4] <= detection_row & ~detection_sample;
+            if (header_store)
+                hold_fresh[slot_channel] <= 1'b0;
+            if (hold_strobe)
+                detection[{hold_channel, hold_mode}] <= 1'b1;
+        end
+
+    // window under way
+    reg        cur_loaded;
+    reg [3:0]  cur_channel;
+    reg [47:0] cur_start;
+    reg [10:0] cur_inv_first;
+    reg [10:0] cur_inv_end;
+    reg        cur_all_valid;
+    reg [2:0]  cur_alpha;
+    reg [11:0] cur_mask_ratio;
+    reg        cur_older;
+    reg        cur_refresh;
+    reg [3:0]  cur_held;
+    reg [3:0]  cur_release;
+    reg [3:0]  cur_refidx;
+    reg        cur_warming;
+    reg [3:0]  cur_fresh_live;
+    reg [3:0]  cur_fresh_snap0;
+    reg [3:0]  cur_fresh_snap1;
+
+    // noise memory entries of a (channel, mode) read as zero until a window writes them all
+    reg [63:0] fresh_live;
+    reg [63:0] fresh_snap0;
+    reg [63:0] fresh_snap1;
+    wire       cur_load = lead == 6'd1;
+    wire [3:0] wrote_live = {4{cur_loaded & cur_all_valid}} & ~cur_held;
+    wire [3:0] wrote_snap0 = wrote_live & (cur_release | {4{cur_refresh & cur_older}});
+    wire [3:0] wrote_snap1 = wrote_live & (cur_release | {4{cur_refresh & ~cur_older}});
+    wire [3:0] same_channel = {4{cur_loaded && cur_channel == slot_channel}};
+
+    always @(posedge clk)
+        if (cur_load) begin
+            cur_channel <= slot_channel;
+            cur_start <= slot_start;
+            cur_inv_first <= slot_inv_first;
+            cur_inv_end <= slot_inv_end;
+            cur_all_valid <= slot_all_valid;
+            cur_alpha <= slot_alpha;
+            cur_mask_ratio <= slot_mask_ratio;
+            cur_older <= slot_older;
+            cur_refresh <= slot_refresh;
+            cur_held <= slot_held;
+            cur_release <= slot_release;
+            cur_refidx <= slot_refidx;
+            cur_warming <= slot_warming;
+            cur_fresh_live <= fresh_live[{slot_channel, 2'b00} +: 4] & ~(same_channel & wrote_live);
+            cur_fresh_snap0 <= fresh_snap0[{slot_channel, 2'b00} +: 4] & ~(same_channel & wrote_snap0);
+            cur_fresh_snap1 <= fresh_snap1[{slot_channel, 2'b00} +: 4] & ~(same_channel & wrote_snap1);
+        end
+
+    always @(posedge clk)
+        if (rst) begin
+            cur_loaded <= 1'b0;
+            fresh_live <= {64{1'b1}};
+            fresh_snap0 <= {64{1'b1}};
+            fresh_snap1 <= {64{1'b1}};
+        end else if (cur_load) begin
+            cur_loaded <= 1'b1;
+            fresh_live[{cur_channel, 2'b00} +: 4] <= fresh_live[{cur_channel, 2'b00} +: 4] & ~wrote_live;
+            fresh_snap0[{cur_channel, 2'b00} +: 4] <= fresh_snap0[{cur_channel, 2'b00} +: 4] & ~wrote_snap0;
+            fresh_snap1[{cur_channel, 2'b00} +: 4] <= fresh_snap1[{cur_channel, 2'b00} +: 4] & ~wrote_snap1;
+        end
+
+    // position counter and pipeline control
+    reg       s0_valid;
+    reg [9:0] s0_position;
+    reg [9:1]  valid_line;
+    reg [9:1]  first_line;
+    reg [10:1] last_line;
+    reg       s0_first;
+    wire      s0_last = s0_valid && s0_position == 10'd1023;
+
+    always @(posedge clk)
+        if (rst) begin
+            s0_valid <= 1'b0;
+            s0_first <= 1'b0;
+            s0_position <= 10'd0;
+            valid_line <= 9'd0;
+            first_line <= 9'd0;
+            last_line <= 10'd0;
+        end else begin
+            s0_first <= cur_load;
+            if (cur_load) begin
+                s0_valid <= 1'b1;
+                s0_position <= 10'd0;
+            end else if (s0_valid) begin
+                s0_position <= s0_position + 10'd1;
+                if (s0_last)
+                    s0_valid <= 1'b0;
+            end
+            valid_line <= {valid_line[8:1], s0_valid};
+            first_line <= {first_line[8:1], s0_first};
+            last_line <= {last_line[9:1], s0_last};
+        end
+
+    // stage 0 to 1: memory and table reads, squares
+    wire [9:0]  bin0 = bit_reverse(s0_position);
+    reg  [17:0] s0_re;
+    reg  [17:0] s0_im;
+    wire [9:0]  read_address = {cur_channel[1:0], bin0[7:0]};
+
+    always @(posedge clk) begin
+        s0_re <= delay_word[35:18];
+        s0_im <= delay_word[17:0];
+    end
+
+    reg         s10_write_live;
+    reg         s10_write_snap0;
+    reg         s10_write_snap1;
+    reg  [3:0]  s10_channel;
+    reg  [7:0]  s10_bin;
+    reg  [17:0] s10_live_data;
+    reg  [17:0] s10_snap_data;
+    wire [9:0]  write_address = {s10_channel[1:0], s10_bin};
+    wire [17:0] s1_live [0:2];
+    wire [17:0] s1_snap0 [0:2];
+    wire [17:0] s1_snap1 [0:2];
+    wire [2:0]  s1_band;
+    wire [17:0] s1_pq;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 3; bank = bank + 1) begin : banks
+            wire select = s10_channel[3:2] == bank;
+
+            noise_ram live_memory (
+                .clk(clk),
+                .write_enable(s10_write_live & select),
+                .write_address(write_address),
+                .write_data(s10_live_data),
+                .read_address(read_address),
+                .read_data(s1_live[bank])
+            );
+
+            noise_ram snap0_memory (
+                .clk(clk),
+                .write_enable(s10_write_snap0 & select),
+                .write_address(write_address),
+                .write_data(s10_snap_data),
+                .read_address(read_address),
+                .read_data(s1_snap0[bank])
+            );
+
+            noise_ram snap1_memory (
+                .clk(clk),
+                .write_enable(s10_write_snap1 & select),
+                .write_address(write_address),
+                .write_data(s10_snap_data),
+                .read_address(read_address),
+                .read_data(s1_snap1[bank])
+            );
+        end
+    endgenerate
+
+    noise_rom #(.WIDTH(3), .FILE("rtl/generated/band.hex")) band_table (
+        .clk(clk),
+        .address(bin0),
+        .data(s1_band)
+    );
+
+    noise_rom #(.WIDTH(18), .FILE("rtl/generated/pq.hex")) pq_table (
+        .clk(clk),
+        .address(bin0),
+        .data(s1_pq)
+    );
+
+    reg [35:0] s1_re_square;
+    reg [35:0] s1_im_square;
+    reg [17:0] s1_re;
+    reg [17:0] s1_im;
+    reg [3:0]  s1_channel;
+    reg [7:0]  s1_bin;
+
+    always @(posedge clk) begin
+        s1_re_square <= $signed(s0_re) * $signed(s0_re);
+        s1_im_square <= $signed(s0_im) * $signed(s0_im);
+        s1_re <= s0_re;
+        s1_im <= s0_im;
+        s1_channel <= cur_channel;
+        s1_bin <= bin0[7:0];
+    end
+
+    // stage 1 to 2: register memory outputs, power
+    reg [17:0] s2_live [0:2];
+    reg [17:0] s2_snap0 [0:2];
+    reg [17:0] s2_snap1 [0:2];
+    reg        s2_inband;
+    reg [1:0]  s2_mode;
+    reg [17:0] s2_pq;
+    reg [36:0] s2_power;
+    reg [17:0] s2_re;
+    reg [17:0] s2_im;
+    reg [3:0]  s2_channel;
+    reg [7:0]  s2_bin;
+
+    always @(posedge clk) begin : stage2
+        integer b;
+        for (b = 0; b < 3; b = b + 1) begin
+            s2_live[b] <= s1_live[b];
+            s2_snap0[b] <= s1_snap0[b];
+            s2_snap1[b] <= s1_snap1[b];
+        end
+        s2_inband <= s1_band[2] & valid_line[1];
+        s2_mode <= s1_band[1:0];
+        s2_pq <= s1_pq;
+        s2_power <= {1'b0, s1_re_square} + {1'b0, s1_im_square};
+        s2_re <= s1_re;
+        s2_im <= s1_im;
+        s2_channel <= s1_channel;
+        s2_bin <= s1_bin;
+    end
+
+    // stage 2 to 3: reference selection, floor lookup
+    reg  [95:0] floor_ram [0:15];
+    reg  [15:0] floor_fresh;
+    wire [1:0]  bank2 = s2_channel[3:2];
+    wire [17:0] live_raw = s2_live[bank2 == 2'd3 ? 2'd0 : bank2];
+    wire [17:0] snap0_raw = s2_snap0[bank2 == 2'd3 ? 2'd0 : bank2];
+    wire [17:0] snap1_raw = s2_snap1[bank2 == 2'd3 ? 2'd0 : bank2];
+    wire [17:0] live2 = cur_fresh_live[s2_mode] ? 18'd0 : live_raw;
+    wire [17:0] snap0_2 = cur_fresh_snap0[s2_mode] ? 18'd0 : snap0_raw;
+    wire [17:0] snap1_2 = cur_fresh_snap1[s2_mode] ? 18'd0 : snap1_raw;
+    wire [95:0] floor_row = floor_ram[s2_channel];
+    wire [23:0] floor_entry = floor_row[24 * s2_mode +: 24];
+    wire        update2 = s2_inband & cur_all_valid & ~cur_held[s2_mode];
+    wire        release2 = s2_inband & cur_release[s2_mode];
+
+    reg [17:0] s3_reference;
+    reg [17:0] s3_live;
+    reg [17:0] s3_snap_data;
+    reg [17:0] s3_floor;
+    reg [5:0]  s3_gain;
+    reg        s3_inband;
+    reg [1:0]  s3_mode;
+    reg        s3_write_live;
+    reg        s3_write_snap0;
+    reg        s3_write_snap1;
+    reg        s3_release;
+    reg [17:0] s3_pq;
+    reg [36:0] s3_power;
+    reg [17:0] s3_re;
+    reg [17:0] s3_im;
+    reg [3:0]  s3_channel;
+    reg [7:0]  s3_bin;
+
+    always @(posedge clk) begin
+        s3_reference <= cur_refidx[s2_mode] ? snap1_2 : snap0_2;
+        s3_live <= live2;
+        s3_snap_data <= release2 ? (cur_refidx[s2_mode] ? snap1_2 : snap0_2) : live2;
+        s3_floor <= floor_fresh[s2_channel] ? 18'h3ffff : floor_entry[17:0];
+        s3_gain <= floor_fresh[s2_channel] ? 6'd0 : floor_entry[23:18];
+        s3_inband <= s2_inband;
+        s3_mode <= s2_mode;
+        s3_write_live <= update2;
+        s3_write_snap0 <= update2 & (release2 | (cur_refresh & cur_older));
+        s3_write_snap1 <= update2 & (release2 | (cur_refresh & ~cur_older));
+        s3_release <= release2;
+        s3_pq <= s2_pq;
+        s3_power <= s2_power;
+        s3_re <= s2_re;
+        s3_im <= s2_im;
+        s3_channel <= s2_channel;
+        s3_bin <= s2_bin;
+    end
+
+    // floor of each band over the window, kept for the channel's next window
+    reg [17:0] band_minimum [0:3];
+    reg [95:0] floor_store;
+    reg [3:0]  floor_channel;
+
+    always @(posedge clk) begin : floor_tracking
+        integer m;
+        for (m = 0; m < 4; m = m + 1)
+            if (first_line[3])
+                band_minimum[m] <= 18'h3ffff;
+            else if (s3_inband && s3_mode == m[1:0] && s3_reference < band_minimum[m])
+                band_minimum[m] <= s3_reference;
+        if (last_line[3]) begin
+            floor_channel <= s3_channel;
+            floor_store <= {gain_of(band_minimum[3]), band_minimum[3],
+                            gain_of(band_minimum[2]), band_minimum[2],
+                            gain_of(band_minimum[1]), band_minimum[1],
+                            gain_of(band_minimum[0]), band_minimum[0]};
+        end
+        if (last_line[4])
+            floor_ram[floor_channel] <= floor_store;
+    end
+
+    always @(posedge clk)
+        if (rst)
+            floor_fresh <= 16'hffff;
+        else if (last_line[4])
+            floor_fresh[floor_channel] <= 1'b0;
+
+    // stage 3 to 4: mask terms, denormal reference normalized, live value
+    wire [4:0]  reference_exponent = s3_reference[17:13];
+    wire [12:0] reference_mantissa = s3_reference[12:0];
+    wire [4:0]  floor_exponent = s3_floor[17:13];
+    wire signed [7:0] exponent_gap = $signed({3'b0, reference_exponent}) - $signed({3'b0, floor_exponent}) + 8'sd4;
+    wire [5:0]  mantissa_length = length_13(reference_mantissa);
+    wire [3:0]  normalize = mantissa_length == 6'd0 ? 4'd12 : 4'd13 - mantissa_length[3:0];
+
+    reg [24:0] s4_ratio_product;
+    reg        s4_mask_force;
+    reg [4:0]  s4_mask_shift;
+    reg [3:0]  s4_mask_fill;
+    reg [12:0] s4_mantissa;
+    reg [3:0]  s4_normalize;
+    reg signed [6:0] s4_normal_exponent;
+    reg [5:0]  s4_gain;
+    reg [43:0] s4_live_value;
+    reg [36:0] s4_power;
+    reg        s4_inband;
+    reg [1:0]  s4_mode;
+    reg        s4_write_live;
+    reg        s4_write_snap0;
+    reg        s4_write_snap1;
+    reg        s4_release;
+    reg [17:0] s4_snap_data;
+    reg [17:0] s4_pq;
+    reg [17:0] s4_re;
+    reg [17:0] s4_im;
+    reg [3:0]  s4_channel;
+    reg [7:0]  s4_bin;
+
+    always @(posedge clk) begin
+        // R >= (F MASK_RATIO) >> 4 on the fields of both codes, the fill standing
+        // for the bits that the shift by 4 drops when e_F < 4
+        s4_ratio_product <= s3_floor[12:0] * cur_mask_ratio;
+        s4_mask_force <= exponent_gap >= 8'sd13 || reference_mantissa == 13'd0 || cur_warming;
+        if (exponent_gap < -8'sd13)
+            s4_mask_shift <= 5'd31;
+        else
+            s4_mask_shift <= 5'd12 - exponent_gap[4:0];
+        s4_mask_fill <= floor_exponent < 5'd4 ? 4'b1111 >> floor_exponent : 4'd0;
+        s4_mantissa <= reference_mantissa;
+        s4_normalize <= normalize;
+        s4_normal_exponent <= $signed({2'b0, reference_exponent}) - $signed({3'b0, normalize});
+        s4_gain <= s3_gain;
+        s4_live_value <= {31'd0, s3_live[12:0]} << s3_live[17:13];
+        s4_power <= s3_power;
+        s4_inband <= s3_inband;
+        s4_mode <= s3_mode;
+        s4_write_live <= s3_write_live;
+        s4_write_snap0 <= s3_write_snap0;
+        s4_write_snap1 <= s3_write_snap1;
+        s4_release <= s3_release;
+        s4_snap_data <= s3_snap_data;
+        s4_pq <= s3_pq;
+        s4_re <= s3_re;
+        s4_im <= s3_im;
+        s4_channel <= s3_channel;
+        s4_bin <= s3_bin;
+    end
+
+    // stage 4 to 5: mask level, weight shift, reciprocal lookup, update difference
+    wire signed [9:0] shift_wide = $signed({{3{s4_normal_exponent[6]}}, s4_normal_exponent}) + SHIFT_BASE
+                                 - $signed({4'b0, s4_gain});
+    wire [15:0] s5_recip_table;
+
+    // the shift feeds the table's address register directly, and the three low
+    // bits of the normalized mantissa do not address the table
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [12:0] normal_mantissa = s4_mantissa << s4_normalize;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    noise_rom #(.WIDTH(16), .FILE("rtl/generated/recip.hex")) recip_table (
+        .clk(clk),
+        .address(normal_mantissa[12:3]),
+        .data(s5_recip_table)
+    );
+
+    reg [24:0] s5_level;
+    reg [24:0] s5_ratio_product;
+    reg        s5_mask_force;
+    reg [5:0]  s5_shift;
+    reg signed [6:0] s5_exponent;
+    reg signed [44:0] s5_difference;
+    reg [43:0] s5_live_value;
+    reg        s5_inband;
+    reg [1:0]  s5_mode;
+    reg        s5_write_live;
+    reg        s5_write_snap0;
+    reg        s5_write_snap1;
+    reg        s5_release;
+    reg [17:0] s5_snap_data;
+    reg [17:0] s5_pq;
+    reg [17:0] s5_re;
+    reg [17:0] s5_im;
+    reg [3:0]  s5_channel;
+    reg [7:0]  s5_bin;
+
+    always @(posedge clk) begin
+        s5_level <= ({s4_mantissa, 12'd0} >> s4_mask_shift) | {21'd0, s4_mask_fill};
+        s5_ratio_product <= s4_ratio_product;
+        s5_mask_force <= s4_mask_force;
+        if (shift_wide < 10'sd0)
+            s5_shift <= 6'd0;
+        else if (shift_wide > 10'sd63)
+            s5_shift <= 6'd63;
+        else
+            s5_shift <= shift_wide[5:0];
+        s5_exponent <= s4_normal_exponent;
+        s5_difference <= $signed({8'd0, s4_power}) - $signed({1'd0, s4_live_value});
+        s5_live_value <= s4_live_value;
+        s5_inband <= s4_inband;
+        s5_mode <= s4_mode;
+        s5_write_live <= s4_write_live;
+        s5_write_snap0 <= s4_write_snap0;
+        s5_write_snap1 <= s4_write_snap1;
+        s5_release <= s4_release;
+        s5_snap_data <= s4_snap_data;
+        s5_pq <= s4_pq;
+        s5_re <= s4_re;
+        s5_im <= s4_im;
+        s5_channel <= s4_channel;
+        s5_bin <= s4_bin;
+    end
+
+    // stage 5 to 6: mask test, V shift amount, update step rounded to even
+    wire [2:0]  step_half_bit = cur_alpha - 3'd1;
+    wire [5:0]  step_below = 6'b111111 >> (3'd7 - cur_alpha);
+    wire        step_round = cur_alpha != 3'd0 && s5_difference[{3'd0, step_half_bit}]
+                           && (s5_difference[{3'd0, cur_alpha}] || (s5_difference[5:0] & step_below) != 6'd0);
+
+    reg [15:0] s6_recip;
+    reg signed [9:0] s6_v_amount;
+    reg [5:0]  s6_shift;
+    reg        s6_masked;
+    reg signed [44:0] s6_step;
+    reg        s6_round;
+    reg [43:0] s6_live_value;
+    reg        s6_inband;
+    reg [1:0]  s6_mode;
+    reg        s6_write_live;
+    reg        s6_write_snap0;
+    reg        s6_write_snap1;
+    reg        s6_release;
+    reg [17:0] s6_snap_data;
+    reg [17:0] s6_pq;
+    reg [17:0] s6_re;
+    reg [17:0] s6_im;
+    reg [3:0]  s6_channel;
+    reg [7:0]  s6_bin;
+
+    always @(posedge clk) begin
+        s6_recip <= s5_recip_table;
+        s6_v_amount <= 10'sd27 + $signed({{3{s5_exponent[6]}}, s5_exponent}) - $signed({3'b0, s5_shift, 1'b0});
+        s6_shift <= s5_shift > 6'd35 ? 6'd35 : s5_shift;
+        s6_masked <= s5_mask_force || s5_level >= s5_ratio_product;
+        s6_step <= s5_difference >>> cur_alpha;
+        s6_round <= step_round;
+        s6_live_value <= s5_live_value;
+        s6_inband <= s5_inband;
+        s6_mode <= s5_mode;
+        s6_write_live <= s5_write_live;
+        s6_write_snap0 <= s5_write_snap0;
+        s6_write_snap1 <= s5_write_snap1;
+        s6_release <= s5_release;
+        s6_snap_data <= s5_snap_data;
+        s6_pq <= s5_pq;
+        s6_re <= s5_re;
+        s6_im <= s5_im;
+        s6_channel <= s5_channel;
+        s6_bin <= s5_bin;
+    end
+
+    // stage 6 to 7: weight products, V, update sum
+    wire signed [44:0] update_sum = $signed({1'd0, s6_live_value}) + s6_step + $signed({44'd0, s6_round});
+
+    // the reference is normalized, so RECIP lies in [2^14, 2^15) and V saturates for a left shift of 4 or more
+    wire [4:0] v_right = 5'd3 - s6_v_amount[4:0];
+
+    reg signed [34:0] s7_product_re;
+    reg signed [34:0] s7_product_im;
+    reg [5:0]  s7_shift;
+    reg [17:0] s7_v;
+    reg        s7_masked;
+    reg [43:0] s7_sum;
+    reg        s7_inband;
+    reg [1:0]  s7_mode;
+    reg        s7_write_live;
+    reg        s7_write_snap0;
+    reg        s7_write_snap1;
+    reg        s7_release;
+    reg [17:0] s7_snap_data;
+    reg [17:0] s7_pq;
+    reg [3:0]  s7_channel;
+    reg [7:0]  s7_bin;
+
+    always @(posedge clk) begin
+        s7_product_re <= $signed(s6_re) * $signed({1'b0, s6_recip});
+        s7_product_im <= $signed(s6_im) * $signed({1'b0, s6_recip});
+        s7_shift <= s6_shift;
+        if (s6_v_amount >= 10'sd4)
+            s7_v <= 18'h3ffff;
+        else if (s6_v_amount < -10'sd15)
+            s7_v <= 18'd0;
+        else
+            s7_v <= {s6_recip[14:0], 3'd0} >> v_right;
+        s7_masked <= s6_masked;
+        s7_sum <= update_sum[44] ? 44'd0 : update_sum[43:0];
+        s7_inband <= s6_inband;
+        s7_mode <= s6_mode;
+        s7_write_live <= s6_write_live;
+        s7_write_snap0 <= s6_write_snap0;
+        s7_write_snap1 <= s6_write_snap1;
+        s7_release <= s6_release;
+        s7_snap_data <= s6_snap_data;
+        s7_pq <= s6_pq;
+        s7_channel <= s6_channel;
+        s7_bin <= s6_bin;
+    end
+
+    // stage 7 to 8: coarse shift, bits below the half, V times PQ, pack groups
+    reg [34:0] below_half;
+
+    always @(*) begin : below_mask
+        integer i;
+        for (i = 0; i < 35; i = i + 1)
+            below_half[i] = i + 1 < s7_shift;
+    end
+
+    reg signed [35:0] s8_coarse_re;
+    reg signed [35:0] s8_coarse_im;
+    reg [34:0] s8_low_re;
+    reg [34:0] s8_low_im;
+    reg [2:0]  s8_fine;
+    reg [35:0] s8_vpq;
+    reg        s8_keep;
+    reg [1:0]  s8_mode;
+    reg [43:0] s8_sum;
+    reg [10:0] s8_group_any;
+    reg [32:0] s8_group_length;
+    reg        s8_write_live;
+    reg        s8_write_snap0;
+    reg        s8_write_snap1;
+    reg        s8_release;
+    reg [17:0] s8_snap_data;
+    reg [3:0]  s8_channel;
+    reg [7:0]  s8_bin;
+
+    always @(posedge clk) begin : stage8
+        integer g;
+        s8_coarse_re <= $signed({s7_product_re, 1'b0}) >>> {s7_shift[5:3], 3'd0};
+        s8_coarse_im <= $signed({s7_product_im, 1'b0}) >>> {s7_shift[5:3], 3'd0};
+        s8_low_re <= s7_product_re & below_half;
+        s8_low_im <= s7_product_im & below_half;
+        s8_fine <= s7_shift[2:0];
+        s8_vpq <= s7_v * s7_pq;
+        s8_keep <= s7_inband & ~s7_masked;
+        s8_mode <= s7_mode;
+        for (g = 0; g < 11; g = g + 1) begin
+            s8_group_any[g] <= s7_sum[4 * g +: 4] != 4'd0;
+            s8_group_length[3 * g +: 3] <= length_4(s7_sum[4 * g +: 4]);
+        end
+        s8_sum <= s7_sum;
+        s8_write_live <= s7_write_live;
+        s8_write_snap0 <= s7_write_snap0;
+        s8_write_snap1 <= s7_write_snap1;
+        s8_release <= s7_release;
+        s8_snap_data <= s7_snap_data;
+        s8_channel <= s7_channel;
+        s8_bin <= s7_bin;
+    end
+
+    // D sums
+    reg [47:0] norm_sum [0:3];
+
+    always @(posedge clk) begin : norm_accumulate
+        integer m;
+        reg [47:0] next_sum;
+        for (m = 0; m < 4; m = m + 1) begin
+            next_sum = (first_line[8] ? 48'd0 : norm_sum[m])
+                     + (s8_keep && s8_mode == m[1:0] ? {12'd0, s8_vpq} : 48'd0);
+            norm_sum[m] <= next_sum;
+            if (last_line[8])
+                y_norm[48 * m +: 48] <= next_sum;
+        end
+    end
+
+    // stage 8 to 9: fine shift, sticky bits, pack exponent
+    reg signed [35:0] s9_shifted_re;
+    reg signed [35:0] s9_shifted_im;
+    reg        s9_sticky_re;
+    reg        s9_sticky_im;
+    reg        s9_keep;
+    reg [4:0]  s9_exponent;
+    reg [43:0] s9_sum;
+    reg        s9_write_live;
+    reg        s9_write_snap0;
+    reg        s9_write_snap1;
+    reg        s9_release;
+    reg [17:0] s9_snap_data;
+    reg [3:0]  s9_channel;
+    reg [7:0]  s9_bin;
+
+    always @(posedge clk) begin
+        s9_shifted_re <= s8_coarse_re >>> s8_fine;
+        s9_shifted_im <= s8_coarse_im >>> s8_fine;
+        s9_sticky_re <= s8_low_re != 35'd0;
+        s9_sticky_im <= s8_low_im != 35'd0;
+        s9_keep <= s8_keep;
+        s9_exponent <= exponent_of(s8_group_any, s8_group_length);
+        s9_sum <= s8_sum;
+        s9_write_live <= s8_write_live;
+        s9_write_snap0 <= s8_write_snap0;
+        s9_write_snap1 <= s8_write_snap1;
+        s9_release <= s8_release;
+        s9_snap_data <= s8_snap_data;
+        s9_channel <= s8_channel;
+        s9_bin <= s8_bin;
+    end
+
+    // stage 9 to 10: round half to even, saturate, pack, write back
+    wire signed [35:0] rounded_re = (s9_shifted_re >>> 1)
+                                  + $signed({35'd0, s9_shifted_re[0] & (s9_shifted_re[1] | s9_sticky_re)});
+    wire signed [35:0] rounded_im = (s9_shifted_im >>> 1)
+                                  + $signed({35'd0, s9_shifted_im[0] & (s9_shifted_im[1] | s9_sticky_im)});
+    wire [12:0] packed_mantissa = mantissa_of(s9_sum, s9_exponent);
+
+    function [12:0] mantissa_of;
+        input [43:0] value;
+        input [4:0]  exponent;
+        // the exponent leaves at most 13 significant bits, so the upper bits are zero
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [43:0] shifted;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            shifted = value >> exponent;
+            mantissa_of = shifted[12:0];
+        end
+    endfunction
+
+    function [17:0] saturate_18;
+        input signed [35:0] value;
+        begin
+            if (value > 36'sd131071)
+                saturate_18 = 18'h1ffff;
+            else if (value < -36'sd131072)
+                saturate_18 = 18'h20000;
+            else
+                saturate_18 = value[17:0];
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        y_re <= s9_keep ? saturate_18(rounded_re) : 18'd0;
+        y_im <= s9_keep ? saturate_18(rounded_im) : 18'd0;
+        s10_write_live <= s9_write_live;
+        s10_write_snap0 <= s9_write_snap0;
+        s10_write_snap1 <= s9_write_snap1;
+        s10_live_data <= s9_release ? s9_snap_data : {s9_exponent, packed_mantissa};
+        s10_snap_data <= s9_snap_data;
+        s10_channel <= s9_channel;
+        s10_bin <= s9_bin;
+        if (first_line[9]) begin
+            y_channel <= cur_channel;
+            y_start <= cur_start;
+            y_inv_first <= cur_inv_first;
+            y_inv_end <= cur_inv_end;
+        end
+    end
+
+    always @(posedge clk)
+        if (rst) begin
+            y_valid <= 1'b0;
+            y_first <= 1'b0;
+            y_done <= 1'b0;
+        end else begin
+            y_valid <= valid_line[9];
+            y_first <= first_line[9];
+            y_done <= last_line[10];
+        end
+
+endmodule
+
+`default_nettype wire
