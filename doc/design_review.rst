@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by engineers who had no part
-in it, and again after the first version of the specification. Each row is a
-failing case that was shown, its severity, the fix now in the specification
-(or the reason for none) and the test or run that covers it. Rows DR-14 to
-DR-17 were found while the protocol models and the interface were written.
-Tests named here are planned for the top-level testbench unless the row says
-that they were run.
+The architecture was reviewed against the requirements by engineers who had
+no part in it, and again after the first version of the specification. Each
+row is a failing case that was shown, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it.
+Rows DR-14 to DR-17 were found while the protocol models and the interface
+were written. A test marked planned needs RTL that is not built yet. The
+results of the others are recorded in Top-level verification, Results, and
+in the results of the unit testbenches and of the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,13 @@ that they were run.
      - serious
      - Only the same mode at a whole number of symbols from the anchor
        merges. An event closes when the window after its latest detection is
-       done. The worst case is 704 µs.
-     - report_latency_chain, two_modes_200_ticks
+       done. The worst case is derived in the specification (Sizes and
+       margins, Report latency).
+     - one_symbol_continuous and two_modes (top level),
+       one_symbol_then_continuous and two_modes_200_ticks (arbiter bench),
+       test_one_symbol_then_continuous_signal_closes_in_time,
+       test_two_modes_200_ticks_apart_are_two_events and
+       test_preamble_of_r_repeats_is_one_event (model)
    * - DR-2
      - A returning ADC declared live between a tick and its own delivery
        was paired one tick late for good (three of every fifty phases).
@@ -35,14 +41,15 @@ that they were run.
      - A flywheel pairs deliveries by arrival time in an acceptance window,
        and an ADC is admitted only after a steady run longer than its
        latency.
-     - adc_return_every_phase
+     - adc_return_every_phase (aligner bench), adc_return_phases (top level)
    * - DR-3
      - With every ADC lost, ticks either ran every cycle or stopped, so an
        open event was never reported.
      - serious
      - The flywheel keeps its trained period with all channels invalid and
        a status bit set.
-     - all_lost_open_event
+     - all_lost_open_event (top level, fails on the tick rate), all_lost and
+       all_lost_close (unit benches)
    * - DR-4
      - An event just before a crossing was referred to the later crossing
        (-100 ticks instead of +39,900), and all relative times were biased
@@ -50,65 +57,72 @@ that they were run.
      - moderate
      - The last two crossings are kept and the latest one not after the
        event is used. The ADC latency is applied to crossing stamps.
-     - zc_before_after_crossing, zc_missing_mains
+     - zero_crossing and missing_mains (top level), zc_before_after and
+       missing_mains_boundary (arbiter bench)
    * - DR-5
      - After a reset of the SDRAM domain a capture across the gap returned
        the previous lap's samples under current ticks.
      - moderate
      - The ring keeps its continuity tick, a reset or dropped block moves it,
        and ranges before it are refused.
-     - ring_drop_gap, ring model (run)
+     - ring model (run), ring_drop_gap (planned)
    * - DR-6
      - Windows holding any invalid sample were not searched, so returning
        channels were searched only 557 to 927 µs after their return.
      - moderate
      - "Within one window" is 1,024 ticks. A partly invalid window is searched
        over the lags whose symbol lies in valid samples.
-     - rejoin_hop_boundary
+     - adc_return_phases (top level), partial_invalid (correlator bench),
+       test_returning_channel_detects_in_partly_invalid_window (model)
    * - DR-7
      - The overlap buffer's overwrite distance was given as 1,024 ticks.
      - minor
      - It is 1,025 ticks after the window becomes ready.
-     - overlap buffer testbench
+     - conditioner_scheduler (unit bench)
    * - DR-8
      - The ADC latency correction of crossing stamps was subtracted, so an
        event exactly at a crossing read twice the latency instead of 0.
      - moderate
      - The latency is added to the stamp.
-     - test_zero_crossing_sign
+     - test_event_at_crossing_has_zero_relative_time (model)
    * - DR-9
      - The detection metric scaled with 1/N, so the threshold and the choice
        of the strongest channel were wrong.
      - serious
      - The metric is normalized by D, the expected noise power of the
        correlation.
-     - test_metric_normalisation
+     - test_quiet_and_noisy_channels_give_same_noise_metric and
+       test_higher_snr_channel_wins (model)
    * - DR-10
      - The noise average learned the modems' own frames and masked the
        next preamble.
      - serious
      - Weights come from the older of two snapshots, and a detection holds
        the band's average and restores it afterwards.
-     - test_own_frame_hold
+     - test_preamble_after_own_frame_is_detected and
+       test_without_hold_the_preamble_is_missed (model), own_frame_hold
+       (noise and correlator benches)
    * - DR-11
      - After all three ADC clocks were lost no ADC could be readmitted.
      - serious
      - The first steady ADC sets the flywheel's phase and period again.
-     - all_lost_long_return
+     - all_lost_long_return (aligner bench, fails on the rejoin figure of
+       the specification), all_lost (aligner bench)
    * - DR-12
      - One preamble became two events when channels peaked on different
        repeats, an earlier repeat than the first detection opening a second
        event.
      - moderate
      - Earlier repeats merge into the event.
-     - test_earlier_repeat_merge
+     - test_earlier_repeat_joins_event (model), repeats_across_channels
+       (arbiter bench)
    * - DR-13
      - A restarted host whose first request reused sequence number 0 was
        answered from the cache, so its new write was silently discarded.
      - serious
      - Every request carries a session number, and a newer session clears
        the cache before it is executed.
-     - bridge model session restart (run), bridge_session_restart
+     - bridge model (run), bridge_session_restart (planned)
    * - DR-14
      - With "a different session number opens a session", a delayed copy of
        a request from an earlier session reopened that session after a newer
@@ -116,23 +130,23 @@ that they were run.
      - serious
      - Only a newer session number, in serial-number order, opens a session.
        Older sessions are refused.
-     - bridge model (run), bridge_old_session_replay
+     - bridge model (run), bridge_old_session_replay (planned)
    * - DR-15
      - A capture that checked the ring once per block read later bursts of
        the block after the writer had rewritten its slot, because
        rate-limited bursts of one block span more than 60 µs.
      - moderate
      - The reader checks the block at every read command.
-     - ring model (run), ring_block_overtaken
+     - ring model (run), ring_block_overtaken (planned)
    * - DR-16
      - A SOFT_RESET bit held the receive or transmit domain in reset, and the
        host could never send the request that released it.
      - moderate
      - The transmit, receive and PHY reset bits clear themselves.
-     - host_rx_reset, host_tx_reset
+     - host_rx_reset and host_tx_reset (planned)
    * - DR-17
      - The ring stores no valid bit, so captured samples of a lost ADC read
        as zero signal.
      - minor
      - Invalid samples are stored as 0x8000 and a valid 0x8000 as 0x8001.
-     - ring_invalid_marking
+     - ring_invalid_marking (planned)

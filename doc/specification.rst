@@ -1,3 +1,4 @@
+=====================================================================
 Specification of the twelve-channel power-line acquisition front end
 =====================================================================
 
@@ -17,21 +18,22 @@ carries channels ``4a`` to ``4a + 3`` on its lanes 0 to 3.
    :depth: 1
 
 Time base
----------
+=========
 
 All channels share one tick counter (48 bits, one tick per sampling instant,
 nominally 500 ns). A window ``H`` covers ticks ``512 H`` to ``512 H + 1023``
-and becomes ready when tick ``512 H + 1023`` has been written, so every hop
-of 512 ticks (256 µs) makes twelve windows ready at the same tick. The
-window start tick is ``S = 512 H``.
+and its start tick is ``S = 512 H``. It becomes ready when tick
+``512 H + 1023``, the hop tick of window ``H``, has been written, so every
+hop of 512 ticks (256 µs) makes twelve windows ready at the same tick.
 
 Event and crossing times are given in 1/50 tick (10 ns nominal, one clk_dsp
-cycle) as 56-bit unsigned numbers: ``T = 50 tick + f``. A detection's time is
-``T = 50 (S + n*) + frac`` with the lag ``n*`` and the interpolated fraction
-of the correlator.
+cycle) as 56-bit unsigned numbers, ``T = 50 tick + f``. A detection's time
+is ``T = 50 (S + lag) + frac``, where ``lag`` is the refined lag and
+``frac`` the remaining fraction of the peak interpolation (Fixed-point
+arithmetic, Correlator).
 
 Band-plan modes
----------------
+===============
 
 A preamble is ``R`` contiguous repeats of its mode's symbol of ``L``
 samples. The bands are disjoint, so every bin belongs to at most one mode.
@@ -59,74 +61,134 @@ band.
 
 Because ``L <= 448``, every symbol that starts at tick ``t`` lies whole in a
 window that starts at or before ``t`` with at least 64 samples to spare on
-each side (``1024 - 448 - 512 = 64``), so its peak and both neighbours are
-valid lags in at least one window.
+each side (``1024 - 448 - 512 = 64``). Its peak and both interpolation
+neighbours, at most ``INTERP_D = 8`` lags away, are therefore valid lags in
+at least one window.
 
 .. include:: spec/arithmetic.rst
 
 .. include:: spec/modules.rst
 
 Events
-------
+======
 
-The event arbiter takes detections of one window in channel order and, for
-each channel, in mode order. A detection of mode ``m`` at time ``T``
+The event arbiter takes the detections of one window in channel order and,
+for each channel, in mode order. A detection of mode ``m`` at time ``T``
 matches an open event of the same mode with anchor ``A`` when an integer
 ``j`` exists with ``|T - (A + 50 j L)| <= MERGE_TOL`` and
-``max(hi, j) - min(lo, j) <= R - 1``, where ``lo`` and ``hi`` are the
-smallest and largest repeat indices already matched (both 0 for the first
-detection, whose time is the anchor). The smallest such ``|j|`` is taken,
-the lower ``j`` on a tie. A detection that matches no event opens one.
+``max(hi, j) - min(lo, j) <= R - 1``. Here ``lo`` and ``hi`` are the
+smallest and largest repeat indices matched so far, both 0 after the first
+detection, whose time is the anchor. The smallest such ``|j|`` is taken, and
+the lower ``j`` on a tie. A detection that matches several open events joins
+the one opened first, and a detection that matches none opens a new event.
 Separate transmissions, even of one mode in one hop, are therefore separate
 events, and a channel that peaks on an earlier repeat than the first
 detection joins the same event.
 
-Each channel keeps one detection per event, the one with the largest metric
-(the earlier on a tie). An event closes when the window after its latest
-matched detection has been finished on every channel by every correlator.
-Its report carries the strongest detection (largest metric, the lower channel
-on a tie), the channel mask, every detecting channel's own time referred to
-repeat ``lo`` (``T - 50 (j - lo) L``), the first symbol time
-``A + 50 lo L`` and the last symbol time ``A + 50 hi L``. Events that close
-at the same hop are reported in the order they were opened. The event table
-holds eight events. A detection that finds the table full is dropped and
-counted.
+Every matched detection widens ``lo`` and ``hi`` to include its ``j``,
+whether or not it is kept. Each channel keeps one detection per event, the
+one with the largest metric, and the one kept first on a tie.
+
+An event closes when the window after its latest matched detection has been
+finished on every channel by every correlator. Events that close at the same
+hop are reported in the order they were opened. A report carries the
+following.
+
+==================  ==========================================================
+Field               Value
+==================  ==========================================================
+winning channel     the kept detection with the largest metric, the lower
+                    channel on a tie
+channel mask        every channel with a kept detection
+channel times       every kept detection's time referred to repeat ``lo``,
+                    ``T - 50 (j - lo) L``
+first symbol time   ``A + 50 lo L``
+last symbol time    ``A + 50 hi L``
+relative time       see Zero crossings
+flag bit 0          missing mains or no reference crossing (Zero crossings)
+flag bit 1          ``tick_adc_live`` is zero at the hop tick of the window
+                    whose completion closes the event
+flag bit 2          a detection was dropped since the previous report
+==================  ==========================================================
+
+The event table holds eight events. A detection that finds the table full
+is dropped and counted.
 
 Zero crossings
---------------
+==============
 
 Each of the three zero-crossing inputs passes a two-flop synchronizer and a
 deglitch filter that accepts a level after it has been stable for
 ``ZC_GLITCH`` cycles. A rising edge is stamped with the tick count and the
-number of cycles since that tick (saturated at 49), giving ``50 tick + f``.
-The stamp is then moved onto the sample time base: the ADC and deframing
-latency ``ZC_ADC_LATENCY`` (1/50 tick, default 1,100) is added, because a
-sample's tick is issued that long after the ADC took it, and the input's own
-synchronizer and deglitch delay of ``ZC_GLITCH + 3`` cycles is subtracted.
+number of cycles since that tick (saturated at 49), giving the raw stamp
+``50 tick + f``. The stamp is then moved onto the sample time base. The ADC
+and deframing latency ``ZC_ADC_LATENCY`` (in 1/50 tick) is added, because a
+sample's tick is issued that long after the ADC took it. The input's own
+synchronizer and deglitch delay of ``ZC_GLITCH + 3`` cycles is subtracted::
 
-Every phase keeps its last two stamps. At every hop tick the arbiter takes a
-copy of them and of the missing flags, and every event closed in that hop's
-processing uses the copy. A report gives the time of its first symbol on the
-winning channel minus the latest stamp of that channel's phase that is not
-after it, as a signed 32-bit number. A phase flags missing mains after
-50,000 ticks (25 ms) without a crossing, and the report then carries the
-flag with a relative time of zero.
+    stamp = 50 tick + f + ZC_ADC_LATENCY - (ZC_GLITCH + 3)
 
-Resets
-------
+Every phase keeps its last two stamps. At the hop tick ``h`` of every window
+the arbiter takes a copy of them and of the missing flags, and every event
+closed when that window completes uses the copy. A crossing belongs to the
+copy when its raw stamp is below ``50 h``. A phase flags missing mains in
+the copy when ``h - t >= 50,000`` (25 ms), where ``t`` is the tick of its
+latest crossing in the copy, or 0 when it has none.
+
+A report gives the time of its first symbol on the winning channel minus the
+latest corrected stamp of that channel's phase that is not after it, as the
+low 32 bits of the difference (signed). When the phase flags missing mains,
+or neither kept stamp is at or before that time, the report carries flag
+bit 0 and a relative time of zero.
+
+Domain resets
+=============
+
+Every domain has its own reset, and the top level (Top level, clocks and
+resets) states what asserts it. Every crossing shows not-ready on both of its
+sides while either side is in reset and is flushed whole, so no port accepts
+a transfer while the logic behind it is in reset. The table gives what a
+reset of one domain alone does.
 
 ===========  ==================================================================
 Domain       What a reset of this domain alone does
 ===========  ==================================================================
-clk_dsp      Clears the tick count, the flywheel, conditioners, overlap
-             buffers' pointers, the scheduler, transforms, noise memory
-             contents (all averages restart from zero), correlators, the
-             event table and the report path. Every crossing into and out of
-             the domain shows not-ready on both sides until it is released.
 clk_adcN     Clears that ADC's deserializer and word alignment. The aligner
              sees the ADC as lost and readmits it as after a clock loss.
-clk_tx       Clears the MAC transmitter and the read side of its FIFOs. A
-             frame on the wire is cut short and the FIFOs are flushed whole.
+clk_sdram    Clears the SDRAM controller, the capture reader and both sides of
+             the ring and capture FIFOs. The writer's partly filled block is
+             dropped, and every block that starts while the reset or the
+             controller's power-up sequence lasts is dropped and counted,
+             because the ring FIFO shows no free entry. A running capture is
+             aborted, its frames still in the capture FIFO are discarded, and
+             a frame on the wire is ended with TX_ER. The block that continues
+             the ring (``expected`` in SDRAM ring and capture reader,
+             Continuity) becomes unknown, so the first block written after
+             the power-up sequence opens a new continuous part and no sample
+             from before the reset is ever returned. No refresh is issued during
+             the reset, and the old contents, which are never read again, can
+             decay.
+clk_tx       Clears the transmitter and the read sides of the report, response
+             and capture FIFOs, which are flushed whole. A frame on the wire
+             is ended with one TX_ER byte. The bridge waits while the response
+             FIFO shows not-ready and then sends the response it holds. The
+             capture reader aborts a running capture when the capture FIFO
+             goes not-ready.
+clk_rx       Clears the receive side and the write side of the
+             received-commands FIFO, which is flushed whole. A frame that was
+             arriving is lost, and so is a committed frame not yet read by the
+             bridge. The bridge keeps its session and cache.
+clk_dsp      Clears the tick count, the flywheel, the conditioners, the
+             overlap buffers' pointers, the scheduler, the transforms, the
+             noise estimator (every average restarts from zero), the
+             correlators, the event table and the report path, whose sequence
+             number restarts at 0. The aligner readmits the ADCs as after a
+             loss of every clock. The register file returns to its reset
+             values, the counters restart, and the bridge forgets its session
+             and cache.
 ===========  ==================================================================
+
+A reset of clk_dsp comes only from the board reset or from PLL A losing
+lock, and both reset every other domain as well.
 
 .. include:: spec/units.rst

@@ -151,7 +151,9 @@ Scenarios
 ---------
 
 Every scenario drifts its oscillator by 35 to 40 ppm, fast or slow, with a
-wander of 10 to 25 ppm, and has different skews on the three ADCs.
+wander of 10 to 25 ppm, and has different skews on the three ADCs. The skews
+differ by up to 95 ns between two ADCs, which is more than the worst skew
+assumed in the specification (Sample aligner, Numbers).
 
 =========================  ===================================================================
 Scenario                   Case
@@ -182,8 +184,8 @@ short_smoke                350 µs for the four-state run
 Targets and run times
 ---------------------
 
-The times below were taken on 3 cores of a machine shared with other jobs.
-The Verilator build takes about 30 s of the ``sim-top`` time.
+The times below were taken on 3 cores of a machine that ran other jobs at
+the same time. The Verilator build takes about 30 s of the ``sim-top`` time.
 
 ==================  ==============================================================  =========
 Target              Action                                                          Wall time

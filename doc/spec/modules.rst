@@ -2,11 +2,12 @@ Unit boundaries
 ===============
 
 Every unit in the signal-processing domain runs on ``clk`` (clk_dsp) with an
-active-high reset ``rst`` that is asserted asynchronously and released
-synchronously by the top level. Strobes are one cycle long. Multi-channel
-buses pack channel ``c`` at bits ``[W c + W - 1 : W c]``. Every record below
-is the unit boundary at which the RTL is compared with the bit-exact model,
-and the model writes one vector file per boundary (format at the end).
+active-high reset ``rst``, which the top level asserts asynchronously and
+releases synchronously, and which every unit takes synchronously. Strobes are
+one cycle long. Multi-channel buses pack channel ``c`` at bits
+``[W c + W - 1 : W c]``. Every record below is a unit boundary at which the
+RTL is compared with the bit-exact model, and the model writes one vector
+file per boundary (Bit-exact model and detection statistics, Vector files).
 
 Tick stream
 -----------
@@ -63,8 +64,7 @@ Spectrum stream (forward transform to noise estimator)
 ``fft_valid``, ``fft_first``, ``fft_re[17:0]``, ``fft_im[17:0]`` in position
 order (position ``t`` is bin ``bitrev(t)``), one window in 1,024 consecutive
 cycles, and the window header (channel, start, inv_first, inv_end) with
-``fft_first``. The header travels beside the transform in a delay line of the
-transform's fixed latency.
+``fft_first``.
 
 Weighted stream (noise estimator to correlators)
 ------------------------------------------------
@@ -80,7 +80,7 @@ Detection records (correlator to arbiter)
 -----------------------------------------
 
 Each correlator emits, for every window, exactly one ``det_done`` strobe, and
-at the same cycle ``det_hit`` if the window holds a detection.
+in the same cycle ``det_hit`` if the window holds a detection.
 
 ==================  =====  =======================================================
 Signal              Width  Meaning
@@ -89,7 +89,7 @@ det_done            1      the window is finished
 det_hit             1      a detection is present
 det_channel         4      channel
 det_start           48     window start tick ``S``
-det_lag             10     peak lag ``n*``
+det_lag             10     refined lag ``lag``
 det_frac            6      signed fraction, 1/50 tick, -25 to 25
 det_metric          32     ``M``
 ==================  =====  =======================================================
@@ -100,18 +100,5 @@ window coincide. The arbiter serves the hits of one window in mode order.
 Event records (arbiter to report framer)
 ----------------------------------------
 
-``evt_valid``/``evt_ready`` handshake with the record fields of the report
-frame (interface document, report frame).
-
-Vector files
-------------
-
-Vector files are plain text, one record a line, fields in the order of the
-tables above as hexadecimal numbers separated by single spaces, with no
-header. Complex values are written real part first. A file per boundary is
-written by the model under ``build/vectors/<case>/``: ``tick.txt``,
-``cond.txt``, ``win.txt`` (one line a sample: first, channel, start,
-inv_first, inv_end, sample), ``fft.txt`` (first, re, im), ``y.txt`` (first,
-re, im), ``norm.txt`` (one line a window: four ``D``), ``det.txt`` (one line
-a window and mode: mode, hit, channel, start, lag, frac, metric) and
-``report.txt`` (one line a report, the frame payload as hexadecimal bytes).
+An ``evt_valid`` and ``evt_ready`` handshake carries the record fields of
+the report frame (Interface, Report frame).

@@ -31,7 +31,7 @@ Oscillator                   the three ADCs share one sampling oscillator
 ===========================  =====================================================
 
 Each pin passes an IDDRX1F in the top level. Every cycle of clk_adc the unit
-receives one bit pair per lane: bit 1 of the pair (``_rise``) is the earlier
+receives one bit pair per lane, in which bit 1 (``_rise``) is the earlier
 bit in time and bit 0 (``_fall``) the later one.
 
 Operation

@@ -21,8 +21,8 @@ event table full. The queue cannot fill in operation, because a window brings
 at most four hits every 1,024 cycles and serving one takes at most 160 cycles
 (below).
 
-A hit of window ``H`` (``H = S / 512``) with lag ``n`` and fraction ``f``
-has the time ``T = 50 (512 H + n) + f``.
+A hit of window ``H`` (``H = S / 512``) with the refined lag ``n`` and
+fraction ``f`` has the time ``T = 50 (512 H + n) + f``.
 
 Merging
 -------
@@ -73,25 +73,19 @@ evt_flags           bit 0 missing mains or no reference crossing, bit 1 no ADC
 Crossing copy
 -------------
 
-At the tick at which window ``H`` becomes ready (``tick_count = 512 H + 1023``,
-so ``tick_count[8:0] = 0x1FF`` and ``tick_count >= 1023``) the arbiter copies the last two
+The hop tick of window ``H`` is recognized as ``tick_count[8:0] = 0x1FF``
+with ``tick_count >= 1023``. At that tick the arbiter copies the last two raw
 stamps of every phase, their valid bits, the missing flags and
 ``adc_none_live``. Two copies are kept, indexed by the parity of ``H``, and a
-marker of window ``H`` uses the copy of ``H``. The copy therefore holds
-exactly the crossings whose stamp tick is below ``512 H + 1023``, and it stays
-valid until the marker arrives as long as the marker comes within two hops.
+marker of window ``H`` uses the copy of ``H``. The copy stays valid until the
+marker arrives as long as the marker comes within two hops.
 
-For the relative time the two raw stamps of the winning phase are converted
-with the values of ``ZC_ADC_LATENCY`` and ``ZC_GLITCH`` in force at the close::
-
-    stamp = 50 tick + cycles + ZC_ADC_LATENCY - (ZC_GLITCH + 3)
-
-The latest stamp that is valid and not above ``evt_time`` is the reference,
-and ``evt_relative`` is the low 32 bits of ``evt_time - stamp``. When the
-phase flags missing mains or neither stamp qualifies, ``evt_relative`` is zero
-and flag bit 0 is set. A converted stamp below zero wraps to a large number
-and never qualifies, which can only happen when ``ZC_ADC_LATENCY`` is below
-``ZC_GLITCH + 3``.
+At the close the two raw stamps of the winning phase are corrected as the
+Zero crossings section states, with the values of ``ZC_ADC_LATENCY`` and
+``ZC_GLITCH`` in force at that moment, and ``evt_relative`` and flag bit 0
+follow from them by the same section. A corrected stamp below zero wraps to
+a large number and never qualifies, which can only happen when
+``ZC_ADC_LATENCY`` is below ``ZC_GLITCH + 3``.
 
 Zero-crossing unit
 ------------------
@@ -104,10 +98,10 @@ count of cycle ``k + ZC_GLITCH + 3``. The tick is the one whose
 cycle count saturates at 49. A stamp is kept raw, as 48 bits of tick and
 6 bits of cycles, and the previous stamp moves to ``zc_previous``.
 
-A phase flags missing mains from the tick ``t + 50,000`` on, where ``t`` is
-the stamp tick of its last crossing, or 0 when it has had none since reset.
-The flag already includes the tick being issued, so the copy of window ``H``
-flags a phase exactly when ``512 H + 1023 - t >= 50,000``.
+``zc_missing`` of a phase is set from the tick ``t + 50,000`` on, where
+``t`` is the stamp tick of its last crossing, or 0 when it has had none since
+reset. The flag already includes the tick being issued, so the copy of
+window ``H`` carries exactly the missing flags of the Zero crossings rule.
 
 Ports
 -----

@@ -102,8 +102,8 @@ first read is formed no later than ``r + 1,025``. The twelve windows take 12,288
 buffer read is no later than ``r + 13,313``. The last windowed sample leaves
 six cycles after its read, by ``r + 13,318``.
 
-The aligner spaces ticks 48 to 52 cycles apart, and only the tick that spans
-a flywheel re-set is longer. The first sample of window ``H``, at address
+The aligner spaces ticks 48 to 52 cycles apart (Sample aligner, Numbers),
+and only the tick that spans a flywheel re-set is longer. The first sample of window ``H``, at address
 ``512 H mod 2048``, is overwritten by tick ``512 H + 2048``, which is 1,025
 ticks after the ready tick.
 

@@ -10,6 +10,12 @@ while the next window streams. Every stage has a fixed length, so every
 window gives exactly one ``det_done`` at a fixed distance from its
 ``y_first``, and the four instances stay in lockstep.
 
+The stream reaches the instances through a registered fan-out of two levels
+in ``plc_core``, one register per pair of instances and then one per
+instance, which delays it by 2 cycles. Its registers are marked to be kept,
+because synthesis would otherwise merge the instances' identical input
+registers into one flop that drives all four.
+
 Parameters
 ----------
 
@@ -71,9 +77,10 @@ refinement         ``correlator_refine``   ``24 + max(48, 37 + M_SHIFT)``, which
                                            for ``M_SHIFT`` = 30
 =================  ======================  ============================================
 
-``det_done`` therefore follows ``y_first`` by ``LATENCY + 1061 +
-max(48, 37 + M_SHIFT)`` cycles, which is 2,201 cycles with the present
-inverse transform (``LATENCY`` = 1,073) and constants. The refinement takes
+``det_done`` therefore follows the instance's own ``y_first`` input by
+``LATENCY + 1061 + max(48, 37 + M_SHIFT)`` cycles, which is 2,201 cycles with
+the present inverse transform (``LATENCY`` = 1,073) and constants. Counted
+from the noise estimator's ``y_first``, the fan-out adds 2 cycles. The refinement takes
 far less than the 1,024 cycles between windows, so back-to-back windows never
 wait.
 

@@ -5,8 +5,7 @@ The host link is one gigabit RGMII port. The MAC receive side in clk_rx
 checks frames and passes good ones to the register bridge in clk_dsp. The
 bridge executes register and capture requests and queues its responses. The
 transmitter in clk_tx sends reports, responses and capture data. Frame
-layouts, registers and the rules seen by the host are in the interface
-document.
+layouts, registers and the rules seen by the host are in the Interface.
 
 MAC receive
 -----------
@@ -27,8 +26,8 @@ Register bridge
 
 The bridge reads one committed frame at a time. It checks the destination
 (``DEVICE_MAC`` or broadcast), version, type and length, and applies the
-session and sequence rules of the interface document before it executes
-anything. It executes the operations of a request in consecutive clk_dsp
+session and sequence rules (Interface, Sessions and sequence numbers) before
+it executes anything. It executes the operations of a request in consecutive clk_dsp
 cycles, with no other register access between them, and writes the response
 into the response FIFO. When the FIFO has no room for the response, the
 bridge waits and reads no further frame. The response cache is an EBR of 144
@@ -59,7 +58,7 @@ Transmit
 --------
 
 The transmitter takes frames from three FIFOs: reports (clk_dsp to clk_tx,
-two frames), register responses (clk_dsp to clk_tx, two frames) and capture
+2,048 bytes, which hold ten report frames), register responses (clk_dsp to clk_tx, two frames) and capture
 data (clk_sdram to clk_tx, two frames of 1,518 bytes). Every FIFO commits a
 frame when its last byte is written and releases it when the frame has been
 sent, so the transmitter starts a frame only when the whole frame is in the
@@ -69,27 +68,13 @@ clk_dsp from the synchronized frame read pointers of these two FIFOs.
 
 At the end of every inter-frame gap the transmitter takes the first queue
 with a committed frame, in the order reports, responses, capture data. The
-worst-case wait of a report is derived in the interface document (26.8 µs
-with eight reports at once, 14.1 µs for a single report).
+worst-case wait of a report is derived in the Interface, Transmit order.
 
 Resets
 ------
 
-==========  ==================================================================
-Domain      What a reset of this domain alone does
-==========  ==================================================================
-clk_rx      Clears the receive side and the write side of the
-            received-commands FIFO, which is flushed whole. A frame that was
-            arriving is lost, and a committed frame not yet read by the bridge
-            is lost too. The bridge keeps its session and cache.
-clk_tx      Clears the transmitter and the read sides of the report, response
-            and capture FIFOs, which are flushed whole. A frame on the wire is
-            ended with TX_ER. The bridge waits while the response FIFO shows
-            not-ready, then sends the response it holds. The capture reader
-            aborts a running capture when the capture FIFO goes not-ready.
-clk_dsp     Clears the bridge with its session and cache, the register file
-            and the counters.
-==========  ==================================================================
+What a reset of clk_rx, clk_tx or clk_dsp alone does to the host link is
+given in Domain resets, and what the host sees in the Interface, Resets.
 
 Model
 -----
@@ -153,9 +138,11 @@ bridge_capture_retry        a capture request is sent twice. One capture is sent
                             responses carry result 0x10
 host_report_behind_capture  a report closes while a capture frame of 1,518 bytes has just
                             started. The report leaves right after it, before the next capture
-                            frame, and within 14.1 µs plus its own queueing
+                            frame, within the wait of a single report (Interface,
+                            Transmit order)
 host_eight_reports          eight events close in one hop during a capture. All eight reports
-                            leave within 26.8 µs, in opening order
+                            leave in opening order within the worst-case wait (Interface,
+                            Transmit order)
 host_rx_reset               a receive reset in mid-frame and a request in the first cycle after
                             it ends. The cut frame is lost, the next one is executed once
 host_tx_reset               a transmit reset during a capture frame. That frame ends with TX_ER,

@@ -37,32 +37,19 @@ channel order and, for each channel, in mode order. A hit sends its hold to
 the noise estimator, which applies it from window ``H + 1``. Events are closed
 after the hits of window ``H``.
 
-The model fixes the following points, which the event and zero-crossing
-sections leave open.
-
-======================  ======================================================
-Point                   Rule in the model
-======================  ======================================================
-hop tick                the tick that completes the window, ``512 H + 1023``
-crossing copy           a crossing belongs to the copy taken at hop tick ``h``
-                        when its stamp before correction is below ``50 h``
-missing mains           ``h - t >= 50,000``, where ``t`` is the tick of the
-                        phase's latest crossing in the copy, or 0 if it has none
-no crossing before      when neither kept stamp is at or before the event, the
-the event               report carries the missing flag and a relative time of 0
-no ADC live             ``tick_adc_live`` is zero at the hop tick of the close
-several matches         a detection joins the oldest event that it matches
-repeat bounds           ``lo`` and ``hi`` follow every matched detection, kept
-                        or not
-======================  ======================================================
+The event and zero-crossing rules of the model are exactly those of the
+Events and Zero crossings sections.
 
 Vector files
 ------------
 
-``make vectors`` runs every case in ``tests/cases`` and writes
-``build/vectors/<case>/``. Numbers are zero-padded hexadecimal of the field
-width, negative values in two's complement. Records of one window follow the
-hop and channel order above.
+``make vectors`` runs every case in ``tests/cases`` and writes one file per
+unit boundary into ``build/vectors/<case>/``. The files are plain text with
+one record a line and no header. Fields are written in the order of the
+table below, as hexadecimal numbers zero-padded to the field width and
+separated by single spaces, with negative values in two's complement and
+complex values real part first. Records of one window follow the hop and
+channel order above.
 
 ==============  ==============================================================
 File            Line
@@ -96,6 +83,8 @@ hops, seed       length and noise seed
 noise            ``sigma`` (total rms in LSB, one value or twelve), ``corner_hz``
                  of the background shape, ``same`` for one noise record on
                  every channel
+steps            ``channel`` or ``channels``, ``tick``, ``gain_db``: the
+                 background is scaled from that tick on
 preambles        ``mode``, ``channel`` or ``channels``, start ``tick``
                  (fractional allowed), ``repeats`` (``R`` by default),
                  ``snr_db`` or ``amplitude``
@@ -128,12 +117,29 @@ Case                       What it shows
 ``jammers``                tones up to 20,000 LSB on band bins and impulses
 ``own_frame_hold``         a strong frame, then a preamble of the same mode 5 ms
                            after the frame ends
+``release_short_hold``     ``HOLD_HOPS`` 8, a strong preamble, a same-band
+                           burst that outlasts the hold, and a second
+                           preamble after the release, which the learned
+                           burst hides
+``other_registers``        ``THRESH``, ``MASK_RATIO``, ``ALPHA``,
+                           ``EPOCH_HOPS`` and ``HOLD_HOPS`` away from their
+                           reset values, with tones and impulses
+``long_loss``              ADC 2 lost for 1,800 ticks, more than a window,
+                           and ADCs 0 and 1 for 5 and 2 ticks, with
+                           preambles of modes 0 and 3 around the losses
+``background_step``        the background of channels 0 to 5 rises by 6 dB,
+                           and the hits that it causes end within
+                           ``HOLD_HOPS + GUARD_HOPS + 1`` windows
+``hold_guard``             ``HOLD_HOPS`` 8 and a 6 dB rise on channels 1 and
+                           6, hits ignored in holds and guards, a preamble
+                           in a guard and a new hold after one
 =========================  ===================================================
 
 ``make model-test`` runs the tests in ``model/tests``: transforms against
-``numpy.fft``, metric normalization, the own-frame hold, the earlier-repeat
-merge, the zero-crossing sign and the event cases of the first design review
-finding. They take about 45 s.
+``numpy.fft``, metric normalization, the own-frame hold, the end of the
+hits after a rise of the background, the earlier-repeat merge, the
+zero-crossing sign and the event cases of design review finding DR-1. They
+take about 45 s.
 
 Floating-point reference
 ------------------------
@@ -147,7 +153,7 @@ unmasked band bins with the unscaled template ``P``, and the metric is
 ``2^5 A / D``, which is the fixed-point metric with the scale factors removed
 (``M_SHIFT + PQ_SHIFT - 2 Z_SHIFT - 2 sum(S_I) = 5``). The interpolation uses
 the same neighbours and no rounding, and the time is ``50 (S + n*)`` plus the
-unrounded offset. The ADC samples are shared, so ADC quantization and clipping
+unrounded offset. Both models take the same ADC samples, so ADC quantization and clipping
 are part of the input and not a difference.
 
 Constants
@@ -161,7 +167,7 @@ noise average and of the transform starts to move the metric.
 ``Y_GAIN`` 8 places the noise of a bin at the floor between 128 and 256 LSB
 at ``Y``, depending on the rounding of ``g``. ``Z_SHIFT`` 17 and
 ``S_I`` of 1 on the last four stages (``S_I[0..3]``) keep a preamble at
-+40 dB per-bin SNR in range: the largest value seen in 40 trials per mode was
++40 dB per-bin SNR in range. The largest value seen in 40 trials per mode was
 29,000 at ``Y`` and ``Z`` and 72,000 inside the inverse transform, against
 131,071. The first six inverse stages combine bins 512 to 16 apart, which are
 mostly zero outside a band, so they need no shift. At that scale the noise at
@@ -203,7 +209,7 @@ Quantity            Distribution
 ==================  ==========================================================
 mode                uniform over the four modes
 start               uniform over ticks 33,792 to 36,864, fractional
-per-bin SNR         preamble power over the background power in the band;
+per-bin SNR         preamble power over the background power in the band,
                     90% uniform within 10 dB of the reference's 50% point
                     (-1, +1, -3 and -4 dB for modes 0 to 3), 10% uniform from
                     10 dB above it to +40 dB

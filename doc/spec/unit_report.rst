@@ -11,10 +11,15 @@ Report framer
 -------------
 
 The framer serializes the record straight from the arbiter's fields, which
-stay stable while ``evt_valid`` is asserted, and asserts ``evt_ready`` with
-the last byte. A record therefore takes 202 accepted bytes: the destination
-``HOST_MAC``, the source ``DEVICE_MAC``, the EtherType 0x88B5 and the 188
-payload bytes of the report frame. The addresses are read from the register
+stay stable while ``evt_valid`` is asserted. The byte multiplexer has two
+registered stages. The first takes the group of 16 bytes that holds the byte,
+and the second takes the byte out of that group into ``out_data``. A byte
+therefore leaves two cycles after it is issued, and both stages advance only
+in a cycle in which ``out_valid`` is low or ``out_ready`` is high.
+``evt_ready`` is asserted when the last byte is issued, so the record is
+released while its last two bytes are still in the stages. A record takes
+202 accepted bytes: the destination ``HOST_MAC``, the source ``DEVICE_MAC``,
+the EtherType 0x88B5 and the 188 payload bytes of the report frame. The addresses are read from the register
 file while the frame is written. The report sequence number starts at 0 after
 a clk_dsp reset and is incremented with every record taken.
 
@@ -38,9 +43,12 @@ Dual-clock FIFO
 
 ``async_fifo`` is a FIFO of ``2^ADDR_WIDTH`` words with Gray-coded pointers,
 each passed through two flops into the other clock. Its memory is written in
-the write clock and read with a registered read, so an EBR is inferred, and
-the read side prefetches into ``rd_data`` so that it delivers one word every
-cycle.
+the write clock and read with a registered read, so an EBR is inferred. The
+read side prefetches through the EBR output register into ``rd_data``, a
+fabric register, so that it delivers one word every cycle and the EBR's
+clock-to-output delay ends at a flop. ``wr_full`` is registered from the read
+pointer as seen one cycle earlier, so it can only show the FIFO fuller than it
+is.
 
 ===========  =======  ==========================================================
 Parameter    Default  Meaning
@@ -50,9 +58,33 @@ ADDR_WIDTH   11       log2 of the depth
 FRAMED       0        when 1, the top bit of a word marks the last word of a frame
 ===========  =======  ==========================================================
 
-A reset of either side clears both sides at once and is released on each
-side through two flops of its own clock. Until then ``wr_ready`` and
-``rd_valid`` are low, and the FIFO restarts empty.
+Each side uses only its own reset, which must be synchronous to its own
+clock. A reset of either side flushes the whole FIFO through a handshake of
+four levels, each passed through two flops into the other clock.
+
+==============  ======  ====================================================
+Flop            Clock   Meaning
+==============  ======  ====================================================
+wr_request      write   set by ``wr_rst``, cleared when ``rd_acknowledge``
+                        is seen and ``wr_rst`` is low
+rd_acknowledge  read    ``wr_request`` as seen, one cycle later
+rd_request      read    set by ``rd_rst``, cleared when ``wr_acknowledge``
+                        is seen and ``rd_rst`` is low
+wr_acknowledge  write   ``rd_request`` as seen, one cycle later
+==============  ======  ====================================================
+
+A side is cleared while its own reset, its own request or acknowledge, or
+the other side's request or acknowledge as seen is asserted. While cleared it
+shows ``wr_ready`` or ``rd_valid`` and ``rd_frame_ready`` low and holds its
+copies of the other side's pointers at zero. It zeroes its own pointers only
+while it sees the other side's request or acknowledge, because the other side
+is then known to be cleared, so no running side ever sees a pointer move back.
+The side that was reset leaves the handshake last. The other side shows
+not-ready from at most one cycle of the reset side's clock plus three cycles
+of its own after the reset is asserted. With a 100 MHz write clock and a
+125 MHz read clock, the write side accepts again within 8 of its cycles after
+the reset is released. The synchronizer flops take no reset, so that a reset
+of one side never cuts a handshake that the other side started.
 
 In framed mode the write side counts the frames written, and the count crosses
 as a Gray code beside the pointer. ``rd_frame_ready`` is asserted while at
@@ -97,26 +129,26 @@ responses and capture data) are to be served there, after the report FIFO.
 Register file
 -------------
 
-``register_file`` holds the configuration registers of the interface
-document at their word addresses 0x0000 to 0x000F. A write with ``wr_en``
-takes effect in the next cycle. A read with ``rd_en`` returns the register in
+``register_file`` holds the configuration registers (Interface, Registers)
+at their word addresses 0x0000 to 0x000F. A write with ``wr_en`` takes
+effect in the next cycle. A read with ``rd_en`` returns the register in
 ``rd_data`` one cycle later, with unused bits as zero. Unknown addresses read
 as zero and ignore writes, and the status of such an access is the bridge's
 to report.
 
-The reset values of THRESH0 to THRESH3, MASK_RATIO, ALPHA, EPOCH_HOPS and
-HOLD_HOPS come from ``plc_params.vh``. MERGE_TOL, ZC_ADC_LATENCY, ZC_GLITCH,
-HOST_MAC and DEVICE_MAC are not in that file yet, so their reset values of the
-interface document are written in the module.
+Every reset value comes from ``plc_params.vh``, so the register file and the
+model cannot disagree on one.
 
 Checks run
 ----------
 
-The back end was exercised by a private testbench that drives detection
-records, hop ticks and crossing inputs into the arbiter, zero-crossing unit,
-framer, FIFO and transmitter, decodes the RGMII output, checks preamble, FCS
-and gap, and compares every frame with a Python reading of the Events and
-Zero crossings sections. A second bench checks the transmitter with frames of
-1 to 300 bytes, with stalls, and with resets of either clock in mid-traffic.
-Neither is a unit testbench of the project, and neither compares with the
-bit-exact model, which did not yet write ``det.txt`` and ``report.txt``.
+The back end was first exercised by a scratch testbench, not kept in the
+repository, that drives detection records, hop ticks and crossing inputs into
+the arbiter, zero-crossing unit, framer, FIFO and transmitter, decodes the
+RGMII output, checks preamble, FCS and gap, and compares every frame with a
+Python reading of the Events and Zero crossings sections. A second bench
+checks the transmitter with frames of 1 to 300 bytes, with stalls, and with
+resets of either clock in mid-traffic. Neither is a unit testbench of the
+project, and neither compares with the bit-exact model. The arbiter is
+compared with the model, and the report path with the records it was given,
+in Unit testbenches of the acquisition and reporting control units.

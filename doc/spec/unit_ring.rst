@@ -26,7 +26,7 @@ Ring writer
 -----------
 
 The writer takes the tick stream and fills one block at a time into a
-double buffer. The double buffer is the ring-write crossing: an asynchronous
+double buffer. The double buffer is the ring-write crossing, an asynchronous
 FIFO of two block entries in EBR, with Gray-coded entry pointers of two bits
 and a descriptor per entry that holds the block number (41 bits) and its
 slot. An entry is handed over when its last tick has been written.
@@ -101,9 +101,9 @@ A capture command reaches clk_sdram through the request and acknowledge
 handshake with the start tick, the tick count, the channel mask, and the
 session, sequence number and source address of the request. The reader
 checks in one cycle that the range lies inside the readable blocks and
-inside ``RING_CONT_TICK`` to ``RING_END_TICK - 1``, and acknowledges with a
-result of the interface's result table and the two ticks. A capture that is
-refused ends there.
+inside ``RING_CONT_TICK`` to ``RING_END_TICK - 1``. It acknowledges with a
+result of the result table (Interface, Register request and response) and
+the two ticks. A capture that is refused ends there.
 
 An accepted capture reads its range burst by burst in tick order and keeps
 the words of the masked channels. Before it issues each read burst, in the
@@ -116,9 +116,9 @@ spread over more than 60 µs and whole blocks are written between them.
 The reader issues at most one read burst every 45 cycles, which caps
 capture reads at 8 x 2 bytes x 133.33 MHz / 45 = 47.4 MB/s. It also waits
 while the capture data FIFO has no room for a whole frame. It builds each
-capture data frame (header fields of the interface) in the capture data
-FIFO and commits the frame when its last sample is written, so the
-transmitter only sees whole frames.
+capture data frame (Interface, Capture request and capture data) in the
+capture data FIFO and commits the frame when its last sample is written, so
+the transmitter only sees whole frames.
 
 Bandwidth
 ---------
@@ -152,38 +152,15 @@ ticks at the read cap is therefore not overtaken when it starts more than
 about ``0.0125 N + 256`` ticks after ``RING_CONT_TICK`` of a full ring, unless the
 transmitter holds it back.
 
-Clock-domain crossings
-----------------------
+Crossings
+---------
 
-======================  ===========  ===========  ======================================================
-Crossing                From         To           Method
-======================  ===========  ===========  ======================================================
-Ring writes             clk_dsp      clk_sdram    two-entry block FIFO in EBR, Gray pointers through two
-                                                  flops on each side
-Capture commands        clk_dsp      clk_sdram    request and acknowledge, fields held stable while the
-                                                  request is asserted
-Ring and capture        clk_sdram    clk_dsp      the same handshake, status fields held stable from the
-status                                            acknowledge until the next request
-Capture data            clk_sdram    clk_tx       asynchronous FIFO of two frames, committed per frame
-======================  ===========  ===========  ======================================================
-
-The clk_dsp side requests a status update after every block and after every
+The ring writes, the capture commands, the ring and capture status and the
+capture data cross between domains as listed in Clock-domain crossings. The
+clk_dsp side requests a status update after every block and after every
 capture command. ``CAPTURE_FRAMES_SENT`` is counted in clk_sdram from the
-capture FIFO's synchronized read pointer and travels with the status.
-
-Reset of clk_sdram alone
-------------------------
-
-The controller, the reader and both sides of the ring and capture FIFOs are
-cleared. The writer's partly filled block is dropped, and every block that
-starts while the reset or the controller's power-up sequence lasts is dropped
-and counted, because the ring FIFO shows no free entry. A running capture is
-aborted. Its frames still in the capture FIFO are discarded, and a frame on
-the wire is ended with TX_ER. ``expected`` becomes unknown, so the first
-block written after the power-up sequence opens a new continuous part and
-no sample from before the reset is ever returned. No refresh is issued during
-the reset. The old contents can decay, which does not matter because they are
-never read again.
+capture FIFO's synchronized read pointer and travels with the status. A
+reset of clk_sdram alone is described in Domain resets.
 
 Model
 -----

@@ -70,7 +70,7 @@ Bench                       Timing
 ``noise``, ``correlator``   channels of a hop in random order, and every fifth hop
                             starts with the channel that ended the previous hop, back
                             to back
-``noise``                   every hit of ``det.txt`` as a ``hold_strobe``, 2,255 cycles
+``noise``                   every hit of ``det.txt`` as a ``hold_strobe``, 2,257 cycles
                             after ``fft_first`` of its window (2 cycles more for each
                             further hit of that window), half of them moved to a random
                             later cycle up to the cycle before the channel's next
@@ -97,35 +97,51 @@ every bench                   output windows of exactly 1,024 consecutive valid
 ``conditioner_scheduler``     windows a multiple of 1,024 cycles apart,
                               ``hop_overrun`` never asserted, twelve conditioners in
                               step
-``transform``                 ``fft_first`` 1,074 cycles after ``win_first``
-``noise``                     ``y_first`` 74 and ``y_done`` 1,098 cycles after
-                              ``fft_first``
+``transform``                 ``fft_first`` after ``win_first`` at the latency of
+                              Transforms, Forward transform wrapper
+``noise``                     ``y_first`` and ``y_done`` after ``fft_first`` at the
+                              latencies of Noise estimator and tone masker, Timing
 ``correlator``                ``det_done`` of the four instances in the same cycle,
-                              2,201 cycles after ``y_first``
+                              after ``y_first`` at the latency of Mode correlator,
+                              Pipeline
 ============================  =======================================================
 
 Results
 -------
 
-The run times are those of ``make sim-unit-<bench>`` on two cores with the
-bench built and the vectors written. ``make sim-unit`` from a clean build
-directory, with the model's vectors of five cases and four Verilator builds,
-took 1 min 56 s on two cores.
+The run times are those of ``make sim-unit-<bench>`` with two jobs, with the
+bench built and the vectors written, on a machine that ran other jobs.
+``make sim-unit`` from a clean build directory, with the model's vectors of
+nine cases and four Verilator builds, took 1 min 58 s with two jobs.
 
-=========================  ===========================================  ========================  ====================  ======  ======
-Bench                      Cases                                        Boundary compared         Records compared      Time    Status
-=========================  ===========================================  ========================  ====================  ======  ======
-``conditioner_scheduler``  ``partial_invalid``, ``jammers``             ``cond``, ``win``         78,848, 1,867,776     9 s     pass
-``transform``              ``jammers``, ``partial_invalid``             ``fft``, header           1,867,776, 1,824      9 s     pass
-``noise``                  ``own_frame_hold``, ``jammers``,             ``y``, ``norm``, header   3,219,456, 3,144,     20 s    pass
-                           ``partial_invalid``                                                    3,144
-``correlator``             ``two_modes``, ``all_channels``,             ``det``                   16,224                25 s    pass
-                           ``own_frame_hold``, ``partial_invalid``
-=========================  ===========================================  ========================  ====================  ======  ======
+=========================  ========================  ====================  ======  ======
+Bench                      Boundary compared         Records compared      Time    Status
+=========================  ========================  ====================  ======  ======
+``conditioner_scheduler``  ``cond``, ``win``         118,272, 2,801,664    8 s     pass
+``transform``              ``fft``, header           1,867,776, 1,824      5 s     pass
+``noise``                  ``y``, ``norm``, header   8,282,112, 8,088,     30 s    pass
+                                                     8,088
+``correlator``             ``det``                   32,352                33 s    pass
+=========================  ========================  ====================  ======  ======
+
+The cases of each bench are set in ``mk/unit.mk``.
+
+=========================  ===================================================================
+Bench                      Cases
+=========================  ===================================================================
+``conditioner_scheduler``  ``partial_invalid``, ``jammers``, ``long_loss``
+``transform``              ``jammers``, ``partial_invalid``
+``noise``                  ``own_frame_hold``, ``jammers``, ``partial_invalid``,
+                           ``release_short_hold``, ``other_registers``, ``long_loss``,
+                           ``hold_guard``
+``correlator``             ``two_modes``, ``all_channels``, ``own_frame_hold``,
+                           ``partial_invalid``, ``release_short_hold``, ``other_registers``,
+                           ``hold_guard``
+=========================  ===================================================================
 
 Between them the cases give hits of all four modes, jammer tones of up to
-20,000 LSB and impulses, 31 holds on one channel, and partly invalid windows
-on four channels. Every case starts with 64 warm-up windows in which every
+20,000 LSB and impulses, holds that end and are released, registers away from
+their reset values, and windows that are partly or wholly invalid. Every case starts with 64 warm-up windows in which every
 bin is masked, so their lag powers are all zero and the peak search resolves
 a tie over every valid lag.
 
@@ -149,9 +165,7 @@ and the noise and correlator benches on a malformed line and on a missing
 Not covered
 -----------
 
-No case of ``tests/cases`` ends a hold, so the release of the noise
-estimator is not compared in ``make sim-unit``. No case sets registers other
-than the reset values, and no loss of an ADC spans a half-window boundary or
-a whole window. With the present shift schedules no butterfly uses a shift
-of 2 or more, so that path of ``fft_butterfly`` is not exercised. A reset in
+With the present shift schedules no butterfly uses a shift of 2 or more, so
+that path of ``fft_butterfly`` is not exercised. The planted changes above
+were not repeated in the run whose results are given here. A reset in
 mid-traffic is left to the top-level testbench.

@@ -7,6 +7,7 @@ It has no other logic. Its ports are the pins of the pin plan.
 
 Clocks
 ------
+
 ==========  ==========  ====================================  ============================
 Clock       Frequency   Source                                Logic
 ==========  ==========  ====================================  ============================
@@ -45,18 +46,18 @@ derives the constraints of all four PLL outputs from these settings and the
 
 I/O cells
 ---------
-===============================  =======  =========  ==================================================
-Pins                             Cell     Clock      Core signals
-===============================  =======  =========  ==================================================
-``adc_d_p[c]``                   IDDRX1F  clk_adc    ``adc_lane_rise[c]``, ``adc_lane_fall[c]``
-``adc_fco_p[a]``                 IDDRX1F  clk_adc    ``adc_fco_rise[a]``, ``adc_fco_fall[a]``
-``rgmii_rxd``, ``rgmii_rx_ctl``  IDDRX1F  clk_rx     ``rgmii_rxd_rise/fall``, ``rgmii_rxctl_rise/fall``
-``rgmii_txd``, ``rgmii_tx_ctl``  ODDRX1F  clk_tx     ``rgmii_txd_rise/fall``, ``rgmii_txctl_rise/fall``
-``rgmii_txc``                    ODDRX1F  clk_tx90   none (high, then low)
-``sdram_clk``                    ODDRX1F  clk_sdram  none (low, then high)
-``mdio``, ``adc_sdio``,          BB       none       ``_o``, ``_oe``, ``_i``
-``sdram_dq``
-===============================  =======  =========  ==================================================
+
+=====================================  =======  =========  ==================================================
+Pins                                   Cell     Clock      Core signals
+=====================================  =======  =========  ==================================================
+``adc_d_p[c]``                         IDDRX1F  clk_adc    ``adc_lane_rise[c]``, ``adc_lane_fall[c]``
+``adc_fco_p[a]``                       IDDRX1F  clk_adc    ``adc_fco_rise[a]``, ``adc_fco_fall[a]``
+``rgmii_rxd``, ``rgmii_rx_ctl``        IDDRX1F  clk_rx     ``rgmii_rxd_rise/fall``, ``rgmii_rxctl_rise/fall``
+``rgmii_txd``, ``rgmii_tx_ctl``        ODDRX1F  clk_tx     ``rgmii_txd_rise/fall``, ``rgmii_txctl_rise/fall``
+``rgmii_txc``                          ODDRX1F  clk_tx90   none (high, then low)
+``sdram_clk``                          ODDRX1F  clk_sdram  none (low, then high)
+``mdio``, ``adc_sdio``, ``sdram_dq``   BB       none       ``_o``, ``_oe``, ``_i``
+=====================================  =======  =========  ==================================================
 
 Lane ``c`` is captured on the bit clock of ADC ``c / 4``. An IDDRX1F presents,
 at a rising edge of its clock, the bit taken at the previous rising edge on
@@ -97,8 +98,22 @@ locked and the pin has been high for 64 cycles.
 The soft reset requests are register bits of ``plc_core`` in clk_dsp. They
 must be driven straight from a flop, without logic after it, because they
 assert another domain's reset asynchronously and a glitch would reset it.
-A domain whose clock has stopped (a lost ADC) enters reset at once and leaves
-it on the second edge after its clock returns.
+A domain whose clock has stopped (a lost ADC) still enters reset at once
+when its reset is asserted, and leaves it on the second edge after its clock
+returns. What a reset of each domain does is given in Domain resets.
+
+Every unit takes its domain's reset synchronously, as a clear at the clock
+edge, and no unit flop has an asynchronous reset. Only ``reset_sync`` and the
+board reset filter use asynchronous set or reset, so every other reset is
+timed inside its own domain like any data path. A flop whose clock stops is
+cleared on the first edge after its clock returns, while its reset is still
+held.
+
+``plc_core`` registers ``rst_dsp`` once for every unit (27 copies) and
+``rst_tx`` once for the transmit side, and each unit takes its own copy.
+One flop that reached every clk_dsp flop spent most of a cycle in routing.
+Every copy lags its reset by exactly one cycle, so the units of a domain
+still enter and leave reset together.
 
 Clock-domain crossings
 ----------------------
@@ -114,19 +129,33 @@ TXC launch                         clk_tx       clk_tx90       none, the TXC cel
 ADC samples                        clk_adcN     clk_dsp        holding register stable for one frame, toggle
                                                                through two flops
 ADC activity                       clk_adcN     clk_dsp        divided-clock toggle through two flops
-Ring writes                        clk_dsp      clk_sdram      asynchronous FIFO, Gray pointers
-Capture commands and status        clk_dsp      clk_sdram      request and acknowledge handshake
-Capture data                       clk_sdram    clk_tx         asynchronous FIFO
-Reports and register responses     clk_dsp      clk_tx         asynchronous FIFO
-Received commands                  clk_rx       clk_dsp        asynchronous FIFO, frame committed after FCS
 Zero-crossing inputs               pins         clk_dsp        two flops and deglitch filter
+Ring writes                        clk_dsp      clk_sdram      two-entry block FIFO in EBR, Gray entry
+                                                               pointers through two flops on each side
+Capture commands                   clk_dsp      clk_sdram      request and acknowledge through two flops
+                                                               each, fields held stable while the request
+                                                               is asserted
+Ring and capture status            clk_sdram    clk_dsp        the same handshake, fields held stable from
+                                                               the acknowledge until the next request
+Capture data                       clk_sdram    clk_tx         asynchronous FIFO of two frames, committed
+                                                               per frame
+Reports                            clk_dsp      clk_tx         asynchronous FIFO, committed per frame
+Register responses                 clk_dsp      clk_tx         asynchronous FIFO, committed per frame
+Received commands                  clk_rx       clk_dsp        asynchronous FIFO, frame committed after FCS
+FIFO reset handshake               both ways    both ways      request and acknowledge, two flops each
 =================================  ===========  =============  ===============================================
+
+Every asynchronous FIFO passes its Gray-coded pointers through two flops
+into the other clock. ``FRAMES_SENT`` and ``CAPTURE_FRAMES_SENT`` are
+counted from these synchronized pointers (Host link and register bridge,
+Transmit, and SDRAM ring and capture reader, Crossings).
 
 No other signal may cross between domains, and no multicycle or false path
 is used. The routed delay of every crossing is read from the "Max delay"
 lines of the place-and-route log and must be shorter than the period of the
 faster of its two clocks (7.5 ns for clk_sdram, 8 ns for clk_tx and clk_rx,
-10 ns for clk_dsp with clk_adcN).
+10 ns for clk_dsp with clk_adcN). A path between a pin and a flop, which the
+log shows as ``<async>``, is bounded by the period of its one clock.
 
 Core ports
 ----------
@@ -161,7 +190,7 @@ mdc                       1      out   clk_dsp    management clock
 mdio_o, _oe, _i           1      both  clk_dsp    management data, output enable high
 phy_reset_n               1      out   clk_dsp    PHY reset
 sdram_cke, _cs_n, _ras_n  1      out   clk_sdram  clock enable and commands
-sdram_cas_n, _we_n        1      out   clk_sdram  clock enable and commands
+sdram_cas_n, _we_n        1      out   clk_sdram  commands
 sdram_ba                  2      out   clk_sdram  bank address
 sdram_a                   13     out   clk_sdram  address
 sdram_dqm                 2      out   clk_sdram  byte masks

@@ -39,8 +39,8 @@ Every delivery and every tick is checked.
 * A non-live ADC has clear valid bits and zero samples. An admitted ADC whose
   clock runs is never dropped, so the other channels never stall.
 * A returning ADC is valid within 1,024 ticks of the first edge of its clock,
-  and within the specification's figures of 67 ticks beside a live ADC and
-  132 ticks after every ADC was lost.
+  and within the rejoin times of Sample aligner, Rejoin time, both beside a
+  live ADC and after every ADC was lost.
 * With every clock stopped, ``all_lost`` is set, no ADC is live and the mean
   tick period over the holdover is within 0.03 ns of the sampling period.
 * No tick is issued during a clk_dsp reset, and no ADC is admitted earlier
@@ -142,9 +142,9 @@ within 8 cycles. At least 1,000 words must be compared.
 Results
 -------
 
-Run times are single-core wall times on the shared build machine. The model
-vectors of the nine arbiter cases take 4 to 6 s each, and 11 s when the
-machine is loaded. ``make sim-unitctl`` took 56 s with two jobs, 104 s of CPU
+Run times are single-core wall times on a build machine that ran other
+jobs. The model vectors of the nine arbiter cases take 4 to 6 s each, and
+11 s when the machine is loaded. ``make sim-unitctl`` took 56 s with two jobs, 104 s of CPU
 time, including the builds and the vectors.
 
 =======  ===========================  ===============================================  ======  ======
