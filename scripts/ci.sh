@@ -41,6 +41,7 @@ step params-check make --no-print-directory params-check
 step model-test make --no-print-directory model-test
 step lint make --no-print-directory lint
 step pins-check make --no-print-directory pins-check
+step docs make --no-print-directory docs
 step sim-unit make --no-print-directory sim-unit
 step sim-unitctl make --no-print-directory sim-unitctl
 step sim-top make --no-print-directory sim-top
