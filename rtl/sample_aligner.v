@@ -26,6 +26,7 @@ module sample_aligner (
     localparam integer PERIOD_GAIN_SHIFT = 11;
 
     localparam [6:0]  QUALIFY_TICKS    = 7'd64;
+    localparam [6:0]  ACQUIRE_TIMEOUT  = 7'd64;
     localparam [6:0]  ACTIVITY_TIMEOUT = 7'd64;
     localparam [6:0]  GAP_MIN          = 7'd48;
     localparam [6:0]  GAP_MAX          = 7'd52;
@@ -40,6 +41,7 @@ module sample_aligner (
     reg signed [23:0] centre_step;
     reg signed [23:0] issue_step;
     reg               pending;
+    reg               settling;
     reg               ticked;
     reg         [2:0] admitted;
     reg signed [23:0] error_sum;
@@ -49,15 +51,18 @@ module sample_aligner (
 
     // window decode, one cycle behind the phase and matched by a one-cycle delay on every delivery
     reg               window_open;
+    reg               window_early;
     reg signed [23:0] error_now;
 
     always @(posedge clk) begin
         if (rst) begin
-            window_open <= 1'b0;
-            error_now   <= 24'sd0;
+            window_open  <= 1'b0;
+            window_early <= 1'b0;
+            error_now    <= 24'sd0;
         end else begin
-            window_open <= phase >= early_edge || (pending && phase <= WINDOW);
-            error_now   <= phase >= early_edge ? phase - period : phase;
+            window_open  <= phase >= early_edge || (pending && phase <= WINDOW);
+            window_early <= phase >= early_edge;
+            error_now    <= phase >= early_edge ? phase - period : phase;
         end
     end
 
@@ -66,17 +71,52 @@ module sample_aligner (
 
     // per-adc tracking
     wire [2:0]  steady;
+    wire [2:0]  triggered;
+    wire [2:0]  candidates;
+    wire [2:0]  active;
     wire [2:0]  good;
     wire [35:0] block_sums;
     wire [71:0] errors;
     wire [191:0] staged;
 
-    // the lowest steady adc re-sets the flywheel while none is admitted
-    wire       resync = holdover && |steady;
-    wire [1:0] resync_adc = steady[0] ? 2'd0 : steady[1] ? 2'd1 : 2'd2;
+    // acquisition gate, every active adc qualified or the time-out spent
+    reg [6:0] waited;
+    reg       acquire_ok;
+
+    always @(posedge clk) begin
+        if (rst || !holdover || !(|candidates))
+            waited <= 7'd0;
+        else if (issue && waited != ACQUIRE_TIMEOUT)
+            waited <= waited + 7'd1;
+
+        if (rst)
+            acquire_ok <= 1'b0;
+        else
+            acquire_ok <= |candidates && ((active & ~candidates) == 3'd0 || waited == ACQUIRE_TIMEOUT);
+    end
+
+    // every candidate inside the open window joins at this tick
+    reg [2:0] joining;
+    reg       reset_armed;
+
+    always @(posedge clk) begin
+        if (rst || !holdover || !acquire_ok) begin
+            joining     <= 3'd0;
+            reset_armed <= 1'b0;
+        end else begin
+            joining <= (candidates & ~good) == 3'd0 ? candidates : 3'd0;
+            if (issue && joining == 3'd0)
+                reset_armed <= 1'b1;
+        end
+    end
+
+    // otherwise the lowest steady candidate re-sets the flywheel one cycle after its delivery
+    wire [2:0]  trigger = triggered & candidates;
+    wire        resync = holdover && reset_armed && |trigger;
+    wire [1:0]  resync_adc = trigger[0] ? 2'd0 : trigger[1] ? 2'd1 : 2'd2;
     wire [11:0] resync_sum = block_sums[12*resync_adc +: 12];
 
-    // a delivery seen in the resync cycle is decoded against the old phase, so it is dropped
+    // deliveries up to the cycle after a resync are decoded against the old phase, so they are dropped
     reg resync_late;
 
     always @(posedge clk) begin
@@ -183,6 +223,19 @@ module sample_aligner (
 
             assign steady[a] = delivered && qualified && gap_ok && is_active;
             assign block_sums[12*a +: 12] = block_sum;
+            assign candidates[a] = qualified;
+            assign active[a] = is_active;
+
+            reg steady_late;
+
+            always @(posedge clk) begin
+                if (rst)
+                    steady_late <= 1'b0;
+                else
+                    steady_late <= steady[a];
+            end
+
+            assign triggered[a] = steady_late;
 
             // capture inside the acceptance window
             reg               got;
@@ -218,10 +271,11 @@ module sample_aligner (
                     admitted[a] <= 1'b0;
                 end else if (resync) begin
                     streak      <= 7'd0;
-                    admitted[a] <= resync_adc == a;
-                end else if (issue) begin
+                    admitted[a] <= candidates[a];
+                end else if (issue && !settling) begin
                     streak      <= !good[a] ? 7'd0 : streak == QUALIFY_TICKS ? streak : streak + 7'd1;
-                    admitted[a] <= good[a] && (admitted[a] || (!holdover && streak >= QUALIFY_TICKS - 7'd1));
+                    admitted[a] <= good[a] && (admitted[a] || joining[a] ||
+                                               (!holdover && streak >= QUALIFY_TICKS - 7'd1));
                 end
             end
 
@@ -229,15 +283,17 @@ module sample_aligner (
     endgenerate
 
     // loop error of the admitted deliveries
-    wire [2:0] counted = admitted & good;
+    // Joining adcs enter the loop from the tick after they join, because joining comes a cycle too late for this one.
+    wire [2:0] locked = admitted & good;
+    wire [2:0] counted = (admitted | joining) & good & {3{!settling}};
 
     always @(posedge clk) begin
         if (rst)
             error_sum <= 24'sd0;
         else
-            error_sum <= (counted[0] ? $signed(errors[23:0])  : 24'sd0)
-                       + (counted[1] ? $signed(errors[47:24]) : 24'sd0)
-                       + (counted[2] ? $signed(errors[71:48]) : 24'sd0);
+            error_sum <= (locked[0] ? $signed(errors[23:0])  : 24'sd0)
+                       + (locked[1] ? $signed(errors[47:24]) : 24'sd0)
+                       + (locked[2] ? $signed(errors[71:48]) : 24'sd0);
     end
 
     // period update
@@ -267,6 +323,7 @@ module sample_aligner (
             centre_step <= ONE - PERIOD_NOMINAL;
             issue_step  <= ONE;
             pending     <= 1'b0;
+            settling    <= 1'b0;
         end else begin
             centre_edge <= period - ONE;
             early_edge  <= period - WINDOW;
@@ -282,15 +339,20 @@ module sample_aligner (
                     period <= period_target[23:0];
             end
 
+            // The resync delivery keeps the tick of the window it fell in, or else of the last prediction.
+            // That tick is issued empty if it is still due, because dropping it would put the count a
+            // tick behind the instants.
             if (resync) begin
-                phase   <= ONE;
-                pending <= 1'b0;
+                phase    <= ONE + ONE;
+                pending  <= (pending && !issue) || window_early;
+                settling <= (pending && !issue) || window_early;
             end else if (centre) begin
                 phase   <= phase + centre_step;
                 pending <= 1'b1;
             end else if (issue) begin
-                phase   <= phase + issue_step;
-                pending <= 1'b0;
+                phase    <= phase + issue_step;
+                pending  <= 1'b0;
+                settling <= 1'b0;
             end else begin
                 phase <= phase + ONE;
             end

@@ -67,22 +67,65 @@ cycles. The rules below decide which ADCs are admitted.
 3. While some ADC is admitted, another active ADC is admitted at the tick at
    which it completes 64 consecutive windows with exactly one delivery each.
    Its channels are valid from the next tick.
-4. While no ADC is admitted (``all_lost``), the flywheel is re-set by the
-   first steady ADC. An ADC is steady when its last 64 delivery intervals
+4. While no ADC is admitted (``all_lost``), the ADCs are acquired together
+   by rules 5 and 6. An ADC is qualified when its last 64 delivery intervals
    were each 48 to 52 cycles and their sum lay between 3,182 and 3,218
-   cycles. On its next delivery the flywheel takes that delivery as a
-   prediction, sets ``period`` to the sum divided by 64 and admits the ADC.
-   A tick whose window is still open is dropped, and every other ADC starts
-   its count of rule 3 again. On a tie the lower ADC number wins.
+   cycles. Acquisition starts once every active ADC is qualified, or 64
+   ticks after the first ADC qualified, whichever comes first. An active ADC
+   that is not qualified by then joins later through rule 3.
+5. At a tick during acquisition at which every qualified ADC delivered
+   exactly once in the window, all of them are admitted, and that tick
+   carries their samples. The flywheel keeps its phase and period.
+6. Once a tick during acquisition has missed a qualified ADC, the next
+   delivery of a qualified ADC whose last interval was 48 to 52 cycles
+   re-sets the flywheel. The flywheel takes that delivery as a prediction,
+   sets ``period`` to the ADC's interval sum divided by 64 and admits every
+   qualified ADC. Every other ADC starts its count of rule 3
+   again. On a tie the lower ADC number re-sets the flywheel.
 
-A re-set never shortens a tick and never repeats a tick number. The next
-prediction is one period after the steady delivery, so the tick that spans
-the re-set lasts at least one period and at most two periods plus 14
-cycles. A dropped tick
-takes no number, so ``tick_count`` still rises by one at every tick.
+Because every ADC that is qualified at acquisition is admitted at the same tick,
+identical inputs give every channel the same valid history after a clk_dsp
+reset and after a holdover, so a preamble on all twelve channels is reported
+at one time. After reset the flywheel starts at the nominal period with no
+ADC admitted, so the first admission goes through rules 4 to 6.
 
-After reset the flywheel starts at the nominal period with no ADC admitted,
-so the first ADC is admitted through rule 4.
+Tick count across a holdover
+----------------------------
+
+``tick_count`` rises by exactly one at every tick and never skips or repeats
+a number. In holdover the flywheel issues a tick for every prediction, so the
+count advances once per trained period whether or not an ADC delivers.
+
+When the ADCs come back inside the windows of the running flywheel (rule 5),
+no phase step is made and their deliveries take the tick whose window holds
+them. The count then stays with the sampling instants exactly, and every
+tick remains 48 to 52 cycles long.
+
+A re-set (rule 6) moves the phase to the re-setting delivery, which takes
+the number of the prediction whose window it fell in. Outside every window it
+takes the number of the latest prediction before it.
+
+* If that tick has not been issued yet, it is issued 13 to 14 cycles after
+  the re-setting delivery. This tick carries no samples, and no ADC loses its
+  admission for it.
+* If that tick has already been issued, the delivery's instant has no tick of
+  its own, and the next tick follows one new period after the delivery.
+
+In both cases the admitted ADCs are valid from the first tick after the one
+that the re-setting delivery took, whose window is centred one period after
+that delivery. The tick that spans a re-set is stretched, except when the
+re-setting delivery came early inside the window of the next prediction. That
+tick is then shortened by at most the 10 cycles of the window. Rule 5 admits
+a group that fits one window without a re-set, so this case needs arrivals
+spread wider than the skew budget or a candidate that missed a single window.
+
+The count stays with the instants across a re-set when the re-setting
+delivery lies inside the window of its own prediction, or after that
+prediction by less than a period. A re-setting delivery that arrives more
+than 10 cycles before its own prediction is taken for a late one, so the
+count is one tick behind the instants from then on. This needs the grid to
+come back earlier than the flywheel by more than the window less the skew,
+which only a long holdover can cause.
 
 Numbers
 -------
@@ -100,6 +143,8 @@ Tick issue                 13 cycles       window close + 3 cycles for the error
 Period limits              49.75 to 50.25  50 times the drift, so every admissible ADC clock fits
                                            and a bad re-set cannot move far
 Admission count            64 deliveries   above the 20-sample pipeline plus two deframing words
+Acquisition time-out       64 ticks        ADCs that return up to 64 ticks apart are still
+                                           admitted together
 Interval limits            48 to 52        period limits +-1 cycle of synchronizer and +-1 of
                                            quantization
 Sum limits                 3,182 to 3,218  64 x period limits, +-2 cycles
@@ -118,9 +163,9 @@ the arrivals of the admitted ADCs.
 
 Within the period limits, with one cycle of quantization and a loop
 correction of at most 30/32 of a cycle, every tick is 48 to 52 cycles after
-the previous one, except the tick that spans a re-set, which lasts at most
-2 x 50.25 + 14 = 115 cycles. The overlap scheduler's margins use these
-bounds.
+the previous one. The tick that spans a re-set lasts at least 49.75 - 10 - 1
+= 39 cycles and at most 2 x 50.25 + 1 = 102 cycles. The overlap scheduler's
+margins use these bounds.
 
 Rejoin time
 -----------
@@ -128,11 +173,16 @@ Rejoin time
 A returning clock gives its first whole word within two words of its return.
 While another ADC is admitted, the returning ADC is admitted after 64
 deliveries, so its channels are valid at most 67 ticks after the clock's
-return. After every ADC was lost, the first steady ADC re-sets the flywheel
-at its 65th delivery, and the others follow 64 deliveries later, so all are
-valid at most 132 ticks after the return. Both are well within one window of
-1,024 ticks. Every word that an ADC delivers during those counts is still in
-its pipeline latency or just past it, so no stale sample is marked valid.
+return. After every ADC was lost, an ADC is qualified at most 66 ticks after
+its return. Acquisition is decided at the next tick, and a re-set adds at
+most one delivery and the tick that the re-setting delivery takes, so ADCs
+that return together are valid at most 70 ticks after their return. An
+active ADC that never qualifies holds the others back by the time-out of 64
+ticks, so they are valid at most 134 ticks after their return. An ADC that
+qualifies only after acquisition joins through rule 3 within the same bound.
+Both bounds are well within one window of 1,024 ticks. Every word that an ADC
+delivers during those counts is still in its pipeline latency or just past
+it, so no stale sample is marked valid.
 
 Latency
 -------
@@ -163,5 +213,5 @@ tick_adc_live        3      out
 all_lost             1      out   no ADC is admitted, the flywheel is in holdover
 ===================  =====  ====  =====================================================
 
-``all_lost`` is a level. It is set from reset until the first re-set and
+``all_lost`` is a level. It is set from reset until the first admission and
 whenever every admitted ADC has been dropped.
