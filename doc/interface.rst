@@ -309,15 +309,15 @@ Address  Name               Width   Reset              Meaning
 0x0005   ALPHA              3       4                  noise average shift
 0x0006   EPOCH_HOPS         8       8                  snapshot epoch, hops
 0x0007   HOLD_HOPS          12      100                hold after a detection, hops
-0x0008   MERGE_TOL          12      150                event merge tolerance, 1/50 tick
-0x0009   ZC_ADC_LATENCY     16      1100               ADC and deframing latency, 1/50 tick
+0x0008   MERGE_TOL          12      1000               event merge tolerance, 1/50 tick
+0x0009   ZC_ADC_LATENCY     16      1088               ADC and deframing latency, 1/50 tick
 0x000A   ZC_GLITCH          8       16                 zero-crossing deglitch length, cycles
 0x000C   HOST_MAC           48      all ones           destination address of reports
 0x000E   DEVICE_MAC         48      02:00:00:00:00:01  source address of every frame
 =======  =================  ======  =================  ========================================
 
-The reset values of THRESH0 to THRESH3 are ``THRESH_0`` to ``THRESH_3`` of
-the model's generated parameter file. A MAC address is stored with its first
+Every reset value is the constant of the same name in the model's generated
+parameter file, ``THRESH_0`` to ``THRESH_3`` for THRESH0 to THRESH3. A MAC address is stored with its first
 byte in bits 47:40. ``THRESH``, ``MASK_RATIO``, ``ALPHA``, ``EPOCH_HOPS``
 and ``HOLD_HOPS`` are taken with the window header when a window enters the
 transform, so one window is always processed with one set. The other

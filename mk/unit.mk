@@ -9,8 +9,10 @@ UNIT_BENCHES := conditioner_scheduler transform noise correlator
 
 UNIT_CASES_conditioner_scheduler := partial_invalid jammers long_loss
 UNIT_CASES_transform := jammers partial_invalid
-UNIT_CASES_noise := own_frame_hold jammers partial_invalid release_short_hold other_registers long_loss
-UNIT_CASES_correlator := two_modes all_channels own_frame_hold partial_invalid release_short_hold other_registers
+UNIT_CASES_noise := own_frame_hold jammers partial_invalid release_short_hold other_registers long_loss \
+	hold_guard
+UNIT_CASES_correlator := two_modes all_channels own_frame_hold partial_invalid release_short_hold other_registers \
+	hold_guard
 
 UNIT_RTL_conditioner_scheduler := rtl/channel_conditioner.v rtl/overlap_buffer.v \
 	rtl/overlap_scheduler.v

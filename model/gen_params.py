@@ -37,8 +37,9 @@ def params_text():
     for m in range(C.MODES):
         rows.append(("THRESH_%d" % m, C.THRESH[m]))
     rows += [("ALPHA", C.ALPHA), ("EPOCH_HOPS", C.EPOCH_HOPS), ("MASK_RATIO", C.MASK_RATIO),
-             ("HOLD_HOPS", C.HOLD_HOPS), ("HP_SHIFT", C.HP_SHIFT),
-             ("WARMUP_HOPS", C.WARMUP_HOPS)]
+             ("HOLD_HOPS", C.HOLD_HOPS), ("GUARD_HOPS", C.GUARD_HOPS), ("HP_SHIFT", C.HP_SHIFT),
+             ("WARMUP_HOPS", C.WARMUP_HOPS), ("MERGE_TOL", C.MERGE_TOL),
+             ("ZC_ADC_LATENCY", C.ZC_ADC_LATENCY), ("ZC_GLITCH", C.ZC_GLITCH)]
     for name, table in (("MODE_L", C.MODE_L), ("MODE_R", C.MODE_R),
                         ("MODE_KLO", C.MODE_KLO), ("MODE_KHI", C.MODE_KHI),
                         ("INTERP_D", C.INTERP_D)):
@@ -47,6 +48,8 @@ def params_text():
     lines = [STAMP, "/* verilator lint_off UNUSEDPARAM */"]
     for name, value in rows:
         lines.append("localparam integer %s = %d;" % (name, value))
+    for name, value in (("HOST_MAC", C.HOST_MAC), ("DEVICE_MAC", C.DEVICE_MAC)):
+        lines.append("localparam [47:0] %s = 48'h%s;" % (name, hexword(value, 48)))
     lines.append("/* verilator lint_on UNUSEDPARAM */")
     return "\n".join(lines) + "\n"
 

@@ -132,7 +132,7 @@ module noise_estimator (
     wire        window_start = fft_valid & fft_first;
     reg  [5:0]  delay_pointer;
     wire [35:0] delay_word;
-    reg  [5:0]  lead;
+    reg  [5:0]  lead_count;
 
     noise_ram #(.WIDTH(36), .DEPTH(64), .ADDRESS_BITS(6)) delay_line (
         .clk(clk),
@@ -146,13 +146,13 @@ module noise_estimator (
     always @(posedge clk)
         if (rst) begin
             delay_pointer <= 6'd0;
-            lead <= 6'd0;
+            lead_count <= 6'd0;
         end else begin
             delay_pointer <= delay_pointer + 6'd1;
             if (window_start)
-                lead <= 6'd63;
-            else if (lead != 6'd0)
-                lead <= lead - 6'd1;
+                lead_count <= 6'd63;
+            else if (lead_count != 6'd0)
+                lead_count <= lead_count - 6'd1;
         end
 
     // window header
@@ -223,10 +223,11 @@ module noise_estimator (
             header_store <= header_decide;
         end
 
-    // hold state per channel: warm-up count, last window index, and 15 bits a mode
-    // (last reference, hold or release pending, recorded snapshot, hops left)
-    localparam integer ROW_BITS = 106;
+    // hold state per channel: guard bits, warm-up count, last window index, and 15 bits
+    // a mode (last reference, hold or release pending, recorded snapshot, hops left)
+    localparam integer ROW_BITS = 110;
     localparam [6:0]   WARMUP = WARMUP_HOPS[6:0];
+    localparam [12:0]  GUARD = GUARD_HOPS[12:0];
 
     reg  [ROW_BITS-1:0] hold_ram [0:15];
     reg  [15:0] hold_fresh;
@@ -254,7 +255,7 @@ module noise_estimator (
     wire        epoch_zero = slot_epoch == 8'd0;
     wire        epoch_odd = divide_remainder >= {1'b0, slot_epoch};
 
-    // a detection restarts the count, and keeps the snapshot recorded by a pending hold
+    // a detection starts a hold only outside a hold and its guard, and never restarts one
     always @(*) begin : hold_apply
         integer m;
         reg [11:0] count;
@@ -264,15 +265,14 @@ module noise_estimator (
             count = hold_row[15 * m +: 12];
             snap = hold_row[15 * m + 12];
             pending = hold_row[15 * m + 13];
-            if (detection_sample[m] && slot_hold_hops != 12'd0) begin
-                if (!pending)
-                    snap = hold_row[15 * m + 14];
+            if (detection_sample[m] && slot_hold_hops != 12'd0 && !pending && !hold_row[106 + m]) begin
+                snap = hold_row[15 * m + 14];
                 count = slot_hold_hops;
                 pending = 1'b1;
             end
             hold_applied[15 * m +: 15] = {1'b0, pending, snap, count};
         end
-        hold_applied[105:60] = hold_row[105:60];
+        hold_applied[109:60] = hold_row[109:60];
     end
 
     always @(*) begin : hold_update
@@ -281,6 +281,7 @@ module noise_estimator (
         reg        snap;
         reg        pending;
         reg        held;
+        reg        guarded;
         reg        release_now;
         reg        reference;
         for (m = 0; m < 4; m = m + 1) begin
@@ -288,12 +289,19 @@ module noise_estimator (
             snap = hold_current[15 * m + 12];
             pending = hold_current[15 * m + 13];
             held = pending && hold_delta <= count;
-            count = held ? count - hold_delta : 13'd0;
+            guarded = hold_current[106 + m] && hold_delta <= count;
+            count = held || guarded ? count - hold_delta : 13'd0;
             release_now = pending && !held && slot_all_valid;
             reference = pending ? snap : slot_older;
-            if (release_now)
+
+            // the release window is the first of the guard, and the count then holds its hops left
+            if (release_now) begin
                 pending = 1'b0;
+                guarded = 1'b1;
+                count = GUARD;
+            end
             hold_next[15 * m +: 15] = {reference, pending, snap, count[11:0]};
+            hold_next[106 + m] = guarded;
             header_held[m] = held;
             header_release[m] = release_now;
             header_refidx[m] = reference;
@@ -362,7 +370,7 @@ module noise_estimator (
     reg [63:0] fresh_live;
     reg [63:0] fresh_snap0;
     reg [63:0] fresh_snap1;
-    wire       cur_load = lead == 6'd1;
+    wire       cur_load = lead_count == 6'd1;
     wire [3:0] wrote_live = {4{cur_loaded & cur_all_valid}} & ~cur_held;
     wire [3:0] wrote_snap0 = wrote_live & (cur_release | {4{cur_refresh & cur_older}});
     wire [3:0] wrote_snap1 = wrote_live & (cur_release | {4{cur_refresh & ~cur_older}});

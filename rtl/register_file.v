@@ -28,12 +28,6 @@ module register_file (
 
     `include "plc_params.vh"
 
-    localparam [11:0] MERGE_TOL_RESET = 12'd150;
-    localparam [15:0] ZC_ADC_LATENCY_RESET = 16'd1100;
-    localparam [7:0] ZC_GLITCH_RESET = 8'd16;
-    localparam [47:0] HOST_MAC_RESET = 48'hFFFFFFFFFFFF;
-    localparam [47:0] DEVICE_MAC_RESET = 48'h020000000001;
-
     localparam [15:0] ADDR_THRESH_0 = 16'h0000, ADDR_THRESH_1 = 16'h0001,
                       ADDR_THRESH_2 = 16'h0002, ADDR_THRESH_3 = 16'h0003,
                       ADDR_MASK_RATIO = 16'h0004, ADDR_ALPHA = 16'h0005,
@@ -43,7 +37,7 @@ module register_file (
                       ADDR_HOST_MAC_HIGH = 16'h000D, ADDR_DEVICE_MAC_LOW = 16'h000E,
                       ADDR_DEVICE_MAC_HIGH = 16'h000F;
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             thresh_0 <= THRESH_0[31:0];
             thresh_1 <= THRESH_1[31:0];
@@ -53,11 +47,11 @@ module register_file (
             alpha <= ALPHA[2:0];
             epoch_hops <= EPOCH_HOPS[7:0];
             hold_hops <= HOLD_HOPS[11:0];
-            merge_tol <= MERGE_TOL_RESET;
-            zc_adc_latency <= ZC_ADC_LATENCY_RESET;
-            zc_glitch <= ZC_GLITCH_RESET;
-            host_mac <= HOST_MAC_RESET;
-            device_mac <= DEVICE_MAC_RESET;
+            merge_tol <= MERGE_TOL[11:0];
+            zc_adc_latency <= ZC_ADC_LATENCY[15:0];
+            zc_glitch <= ZC_GLITCH[7:0];
+            host_mac <= HOST_MAC;
+            device_mac <= DEVICE_MAC;
         end else if (wr_en)
             case (wr_addr)
                 ADDR_THRESH_0: thresh_0 <= wr_data;
@@ -78,7 +72,7 @@ module register_file (
                 default: ;
             endcase
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst)
             rd_data <= 32'd0;
         else if (rd_en)

@@ -125,6 +125,10 @@ For every bin of a window, in the transform's output order:
    where ``H`` is the window index (start tick divided by 512). The older
    snapshot is ``NS[(E + 1) mod 2]``. If the bin's (channel, mode) is held,
    the reference is the held snapshot instead (hold below).
+   ``EPOCH_HOPS = 0`` is read as ``E = 0`` with no refresh, so the reference
+   is ``NS1`` and the snapshots change only at a release. Written before a
+   channel's first refresh, it leaves both snapshots at zero, so every bin
+   of the channel stays masked.
 3. Weight. ``R = VAL(reference)``. The bin is masked when the reference
    exceeds ``MASK_RATIO`` times the channel's floor ``F[c][mode]``, tested
    as ``R >= (F * MASK_RATIO) >> 4`` with ``MASK_RATIO`` in 1/16 units, and
@@ -153,8 +157,9 @@ For every bin of a window, in the transform's output order:
 4. Update, only for a window whose samples are all valid. A held bin leaves
    every memory unchanged. Otherwise
    ``NL' = PACK(VAL(NL) + RND(P - VAL(NL), ALPHA))`` (signed difference,
-   result clamped at zero), and if ``H mod EPOCH_HOPS = 0``
-   the younger snapshot ``NS[E mod 2]`` is overwritten with ``NL`` as read
+   result clamped at zero), and if ``EPOCH_HOPS > 0`` and
+   ``H mod EPOCH_HOPS = 0`` the younger snapshot ``NS[E mod 2]`` is
+   overwritten with ``NL`` as read
    (before this update).
 5. Release. In the first valid window of a (channel, mode) after its hold
    ends, every bin of that mode is restored: ``NL`` and both snapshots are
@@ -179,12 +184,28 @@ completes.
 
 Hold. A detection of mode ``m`` on channel ``c`` in window ``H`` holds
 windows ``H + 1`` to ``H + HOLD_HOPS`` of that channel on the bins of band
-``m``, and records which snapshot was the reference in window ``H``. A further
-detection while the recorded snapshot is the reference (in a held window, or
-after the hold until the release) restarts the count from its own window and
-keeps the recorded snapshot. From the end of the hold up to and including the
-release window, the recorded snapshot stays the reference. ``HOLD_HOPS = 0``
-disables holds and releases.
+``m``, and records which snapshot was the reference in window ``H``. From the
+end of the hold up to and including the release window, the recorded snapshot
+stays the reference. A hold is never restarted or extended. A detection starts
+no hold when the recorded snapshot was its reference (a held window, or a
+window between the end of the hold and the release), nor when its window is
+the release window of that (channel, mode) or one of the ``GUARD_HOPS``
+windows after it (the guard). While ``HOLD_HOPS = 0`` no hold starts.
+
+The guard lets the average learn a rise of the background. A rise of a few
+decibels gives hits in most windows of the bands that it covers, and if each
+of them restarted the hold, the average would never learn the new level and
+the hits would go on for good. With the guard, every hold of a (channel,
+mode) is followed by ``GUARD_HOPS`` windows in which the average learns, so
+the hits that a rise causes end within ``HOLD_HOPS + GUARD_HOPS + 1`` windows
+(149) of the first one. The older snapshot lags the live average by
+``EPOCH_HOPS + 1`` to ``2 EPOCH_HOPS`` windows (9 to 16), so in the first
+window after the guard
+the reference has learned at least 32 windows of the new level. With
+``ALPHA = 4`` that leaves at most ``(15/16)^32``, or 13%, of the rise, and the
+metric is at most 1.15 times its value with an exact reference. Note that a
+preamble detected during a guard gets no hold, so the frame that follows it
+is learned.
 
 Correlator
 ----------
@@ -244,6 +265,8 @@ ALPHA           noise average time constant (2^-ALPHA)       4
 EPOCH_HOPS      snapshot epoch, in hops                      8
 MASK_RATIO      mask ratio, 1/16 units                       160 (10 dB)
 HOLD_HOPS       hold after a detection, in hops              100
+GUARD_HOPS      windows after a release in which no hold     48
+                starts
 WARMUP_HOPS     valid windows before a channel is searched   64
 INTERP_D[m]     interpolation neighbour distance per mode    8 8 3 2
 THRESH[m]       detection threshold per mode                 858 877 1000 1084

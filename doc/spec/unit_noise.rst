@@ -79,23 +79,27 @@ EPOCH_HOPS)``: the epoch is odd when ``r >= EPOCH_HOPS``, and a refresh is due
 when ``r`` is 0 or ``EPOCH_HOPS``. ``EPOCH_HOPS = 0`` is read as epoch 0 with
 no refresh.
 
-Each channel keeps a 106-bit row in distributed RAM: the window index of its
+Each channel keeps a 110-bit row in distributed RAM: the window index of its
 last window, the count of all-valid windows up to ``WARMUP_HOPS``, and per
-mode the hops left in the hold, a hold-or-release-pending bit, the recorded
-snapshot and the reference index used in the last window. Every bin of a
+mode the hops left in the hold or the guard, a hold-or-release-pending bit, a
+guard bit, the recorded snapshot and the reference index used in the last
+window. Every bin of a
 channel is masked until ``WARMUP_HOPS`` of its windows have been all valid,
-as in the bit-exact model. A detection sets a
-pending bit per channel and mode, and the channel's next window applies it
-before it decides its own hold, so the recorded snapshot is the reference of
-the detected window. The hops left are reduced by the difference of window
-indices, saturated at 8,191, so a hold ends at window ``H + HOLD_HOPS`` even
-when hops are skipped.
+as in the bit-exact model. A detection sets a pending bit per channel and
+mode, and the channel's next window applies it before it decides its own
+hold, so the recorded snapshot is the reference of the detected window. The
+detection is dropped when the row of the detected window has its pending or
+guard bit set. A release sets the guard bit and loads ``GUARD_HOPS`` into the
+hops left. The hops left are reduced by the difference of window
+indices, saturated at 8,191, so a hold ends at window ``H + HOLD_HOPS`` and a
+guard at the release window plus ``GUARD_HOPS`` even when hops are skipped.
 
 A detection of window ``H`` must arrive before ``fft_first`` of that channel's
-window ``H + 1``. In the system the correlator's ``det_done`` comes 2,255
-cycles after ``fft_first`` of window ``H`` (74 cycles here and 2,181 in the
-correlator), and window ``H + 1`` of the channel starts at least 14,336
-cycles after window ``H`` (a hop is 25,600 cycles and at most eleven other
+window ``H + 1``. In the system the correlator's ``det_done`` comes 2,257
+cycles after ``fft_first`` of window ``H`` (74 cycles here, 2 in the
+registered fan-out to the correlators and 2,181 in the correlator), and
+window ``H + 1`` of the channel starts at least 14,336 cycles after window
+``H`` (a hop is 25,600 cycles and at most eleven other
 windows of 1,024 cycles come between), so the arbiter's detection queue has
 more than 12,000 cycles. A strobe that arrives 40 cycles or more after that
 ``fft_first`` applies to the channel's following window instead.
@@ -119,7 +123,7 @@ live average, two snapshots    3 x 3,072 x 18      9     ``{channel, bin[7:0]}``
                                                          three banks by channel/4
 delay line                     64 x 36             1     ``fft_re``, ``fft_im``
 ``RECIP``, ``PQ``, band        1,024 x 16, 18, 3   3     from ``rtl/generated``
-hold rows, floor rows          16 x 106, 16 x 96   0     distributed RAM
+hold rows, floor rows          16 x 110, 16 x 96   0     distributed RAM
 =============================  ==================  ====  ===========================
 
 Each bin of a window is read once, when it leaves the delay line, and
@@ -150,16 +154,19 @@ in its warm-up are masked as well.
 Verification
 ------------
 
-The unit was simulated in Icarus and compared bit for bit with the bit-exact
-model. For every case in ``tests/cases`` the spectrum vectors were replayed
-with the window headers of the window vectors, every hit of the detection
-vectors was strobed after the last window of its hop, and ``Y``, the headers,
+The unit testbench passes its seven cases. In addition the unit was simulated
+in Icarus and compared bit for bit with the bit-exact model. For every case
+in ``tests/cases`` the spectrum vectors were replayed with the window headers
+of the window vectors, every hit of the detection vectors was strobed after
+the last window of its hop, and ``Y``, the headers,
 the latency and ``D`` matched the weighted and norm vectors. Random windows
 (one to twelve channels, back-to-back windows of one channel, invalid
 windows, skipped hops, a reset followed by a window in the first cycle,
 changing configuration, held and released modes, and spectra that make exact
 halves common) matched the model's noise estimator run window by window.
-These runs are not yet part of the repository's test targets. Each of twelve
+These runs are not yet part of the repository's test targets, and they were
+made before the guard was added, which only the testbench case
+``hold_guard`` covers. Each of twelve
 faults planted one at a time was caught except one: reading a group that the
 previous window of the same channel has just written as fresh, whose effect
 has died away by the end of the warm-up in the runs made.
@@ -169,7 +176,7 @@ Resources
 
 Out of context, after ``synth_ecp5 -nowidelut``, the unit uses 13 DP16KD and
 6 MULT18X18D (two for ``P``, two for ``Y``, one for ``V PQ`` and one for the
-mask product). nextpnr counts 4,595 LUT4 before packing (3,207 logic, 1,082
+mask product). nextpnr counts 4,587 LUT4 before packing (3,199 logic, 1,082
 carry, 306 distributed RAM) and 3,706 flip-flops, well above the 2,500 LUTs
 of the first estimate. The shifters of ``Y``, ``VAL`` and ``PACK``, the four
 48-bit sums of ``D`` and the fresh bits take most of them.
@@ -177,9 +184,12 @@ of the first estimate. The shifters of ``Y``, ``VAL`` and ``PACK``, the four
 ===========  ===========  =================================================
 Seed         Fmax         Worst path
 ===========  ===========  =================================================
-1            136.84 MHz   ``Y`` rounding and saturation
-2            141.20 MHz   ``Y`` rounding and saturation
+1            137.91 MHz   ``Y`` rounding and saturation
+2            139.84 MHz   normalization of a denormal reference
 ===========  ===========  =================================================
 
 Both runs used ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --freq 133`` against the 133 MHz target of a unit alone.
+They predate the guard bits, which add 4 LUT4, one distributed RAM and 12
+flip-flops after synthesis. Seed 1 reached 136.91 MHz with them, again on
+``Y`` rounding and saturation.

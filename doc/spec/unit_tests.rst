@@ -140,7 +140,8 @@ Bench                      Cases
 =========================  ===================================================================
 
 Between them the cases give hits of all four modes, jammer tones of up to
-20,000 LSB and impulses, holds that end and are released, registers away from
+20,000 LSB and impulses, holds that end and are released, hits ignored in a
+hold and in the guard after its release, registers away from
 their reset values, and windows that are partly or wholly invalid. Every case starts with 64 warm-up windows in which every
 bin is masked, so their lag powers are all zero and the peak search resolves
 a tie over every valid lag.
@@ -155,6 +156,8 @@ Bench                      Planted change                                First m
 ``transform``              halved butterfly difference rounds halves up  ``fft``, hop 0, channel 0,
                                                                          position 2
 ``noise``                  ``hold_strobe`` ignored                       ``y``, hop 72, channel 8
+``noise``                  a detection restarts a hold, no guard (case   ``y``, hop 88, channel 6,
+                           ``hold_guard``)                               position 4
 ``correlator``             peak search takes the highest lag on a tie    ``det``, hop 0, channel 8, mode 0
 =========================  ============================================  ===================================
 

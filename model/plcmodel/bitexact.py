@@ -5,6 +5,7 @@ from . import fixed as F
 from .events import Arbiter, Detection, ZeroCrossings
 
 FLOOR_RESET = (1 << 44) - 1
+NEVER = -(1 << 40)
 MANT_BITS = 13
 
 
@@ -66,16 +67,19 @@ class NoiseEstimator:
         self.holding = np.zeros((C.CHANNELS, C.MODES), dtype=bool)
         self.held_index = np.zeros((C.CHANNELS, C.MODES), dtype=np.int64)
         self.ref_index = np.zeros((C.CHANNELS, C.MODES), dtype=np.int64)
+        self.released = np.full((C.CHANNELS, C.MODES), NEVER, dtype=np.int64)
         self.updates = np.zeros(C.CHANNELS, dtype=np.int64)
         self.in_band = roms.in_band
         self.bin_mode = roms.bin_mode
         self.band_bins = [np.flatnonzero(C.band_mask(m)) for m in range(C.MODES)]
 
+    # a hold never restarts, and none starts within GUARD_HOPS of a release
     def hold(self, channel, mode, window):
-        if self.regs.hold_hops == 0:
+        if self.regs.hold_hops == 0 or self.holding[channel, mode]:
             return
-        if not self.holding[channel, mode]:
-            self.held_index[channel, mode] = self.ref_index[channel, mode]
+        if window <= self.released[channel, mode] + C.GUARD_HOPS:
+            return
+        self.held_index[channel, mode] = self.ref_index[channel, mode]
         self.holding[channel, mode] = True
         self.hold_end[channel, mode] = window + self.regs.hold_hops
 
@@ -84,10 +88,10 @@ class NoiseEstimator:
         roms = C.roms()
         regs = self.regs
         c = channel
-        epoch = window // regs.epoch_hops
+        epoch = window // regs.epoch_hops if regs.epoch_hops else 0
         older = (epoch + 1) % 2
         younger = epoch % 2
-        snapshot_now = window % regs.epoch_hops == 0
+        snapshot_now = regs.epoch_hops != 0 and window % regs.epoch_hops == 0
 
         yre = np.zeros(C.N, dtype=np.int64)
         yim = np.zeros(C.N, dtype=np.int64)
@@ -141,6 +145,7 @@ class NoiseEstimator:
                 self.ns[0, c, k] = ref
                 self.ns[1, c, k] = ref
                 self.holding[c, m] = False
+                self.released[c, m] = window
                 continue
             nl = self.nl[c, k]
             level = value(nl)

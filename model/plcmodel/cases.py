@@ -38,6 +38,11 @@ def build(case):
         else:
             x[:, c] += siggen.coloured_noise(rng, ticks, sigmas[c], corner)
 
+    for item in case.get("steps", []):
+        gain = 10.0 ** (item["gain_db"] / 20.0)
+        for c in _channels(item):
+            x[item["tick"]:, c] *= gain
+
     for item in case.get("preambles", []):
         mode = item["mode"]
         repeats = item.get("repeats", C.MODE_R[mode])

@@ -38,24 +38,26 @@ class FloatNoise:
         self.holding = np.zeros((channels, C.MODES), dtype=bool)
         self.held_index = np.zeros((channels, C.MODES), dtype=np.int64)
         self.ref_index = np.zeros((channels, C.MODES), dtype=np.int64)
+        self.released = np.full((channels, C.MODES), -(1 << 40), dtype=np.int64)
         self.updates = np.zeros(channels, dtype=np.int64)
         self.bins = [np.flatnonzero(C.band_mask(m)) for m in range(C.MODES)]
         self.templates = [C.template_float(m)[self.bins[m]] for m in range(C.MODES)]
 
     def hold(self, channel, mode, window):
-        if self.regs.hold_hops == 0:
+        if self.regs.hold_hops == 0 or self.holding[channel, mode]:
             return
-        if not self.holding[channel, mode]:
-            self.held_index[channel, mode] = self.ref_index[channel, mode]
+        if window <= self.released[channel, mode] + C.GUARD_HOPS:
+            return
+        self.held_index[channel, mode] = self.ref_index[channel, mode]
         self.holding[channel, mode] = True
         self.hold_end[channel, mode] = window + self.regs.hold_hops
 
     def process(self, window, spectrum, all_valid):
         regs = self.regs
-        epoch = window // regs.epoch_hops
+        epoch = window // regs.epoch_hops if regs.epoch_hops else 0
         older = (epoch + 1) % 2
         younger = epoch % 2
-        snapshot_now = window % regs.epoch_hops == 0
+        snapshot_now = regs.epoch_hops != 0 and window % regs.epoch_hops == 0
         rows = np.arange(self.channels)
         y = np.zeros_like(spectrum)
         norm = np.zeros((self.channels, C.MODES))
@@ -84,6 +86,7 @@ class FloatNoise:
                 self.ns[0][r[:, None], k] = ref[restore]
                 self.ns[1][r[:, None], k] = ref[restore]
                 self.holding[r, m] = False
+                self.released[r, m] = window
             if update.any():
                 u = rows[update]
                 nl = self.nl[u[:, None], k]

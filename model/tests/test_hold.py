@@ -1,7 +1,7 @@
 import copy
 import os
 
-from plcmodel import cases, runner
+from plcmodel import cases, consts as C, runner
 
 from conftest import CASES
 
@@ -24,3 +24,22 @@ def test_without_hold_the_preamble_is_missed():
     case["registers"] = {"hold_hops": 0}
     model, _ = runner.run_case(case)
     assert not second_preamble_found(model)
+
+
+def test_background_step_hits_end_within_bound(case_run):
+    model = case_run("background_step")
+    stepped = range(6)
+    first = {}
+    last = {}
+    for window, dets in enumerate(model.detections):
+        for det in dets:
+            if det.hit:
+                key = (det.channel, det.mode)
+                first.setdefault(key, window)
+                last[key] = window
+    assert all(channel in stepped for channel, _ in first)
+    assert len(first) == 6 * C.MODES
+    bound = C.HOLD_HOPS + C.GUARD_HOPS + 1
+    assert len(model.detections) > min(first.values()) + bound + 20
+    for key in first:
+        assert last[key] - first[key] <= bound, key

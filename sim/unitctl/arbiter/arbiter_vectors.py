@@ -155,10 +155,10 @@ def directed(name):
         hit_at(stim, 3, 3, anchor + 3 * step + 120, 3000, 8)
         hit_at(stim, 6, 3, anchor - 40, 2100, 8)
         hit_at(stim, 0, 3, anchor + 4 * step + 100, 1200, 9)
-        hit_at(stim, 2, 3, anchor + 5 * step + 150, 1100, 9)
+        hit_at(stim, 2, 3, anchor + 5 * step + regs.merge_tol, 1100, 9)
         hit_at(stim, 6, 3, anchor + 3 * step + 3, 3000, 9)
-        hit_at(stim, 9, 3, anchor + 5 * step - 149, 1500, 9)
-        hit_at(stim, 11, 3, anchor + 5 * step + 151, 1400, 9)
+        hit_at(stim, 9, 3, anchor + 5 * step - regs.merge_tol + 1, 1500, 9)
+        hit_at(stim, 11, 3, anchor + 5 * step + regs.merge_tol + 1, 1400, 9)
         hit_at(stim, 10, 3, anchor + 7 * step, 1300, 10)
         hit_at(stim, 5, 3, anchor + 8 * step, 1250, 11)
     elif name == "one_symbol_then_continuous":

@@ -57,3 +57,7 @@ Figures below come from commit STATUS_COMMIT unless a row names its run.
 - The SDRAM ring and capture reader, the register bridge, the MAC receive
   path and the ADC serial control port are not built. Their pins are in the
   top level and held idle, and the registers keep their reset values.
+- A frame of our own modems that follows a detected preamble is correlated
+  against the held weights, and its data hits in every window at a random
+  lag. The own_frame_hold case gives 12 spurious events during its 4 ms
+  frame (`runs/algorithm.md`).
