@@ -411,8 +411,8 @@ Total                                                  26.8 µs
 
 Seven earlier reports is the worst case because the event table holds eight
 events, all of which can close in one hop. The report latency budget of the
-specification counts 14 µs for this step, so its total grows by 12.8 µs in
-that case and stays under 720 µs of the 2 ms limit.
+specification (Sizes and margins, Report latency) counts 27 µs for this
+step.
 
 Concurrent requests
 -------------------

@@ -81,9 +81,12 @@ smallest and largest repeat indices matched so far, both 0 after the first
 detection, whose time is the anchor. The smallest such ``|j|`` is taken, and
 the lower ``j`` on a tie. A detection that matches several open events joins
 the one opened first, and a detection that matches none opens a new event.
-Separate transmissions, even of one mode in one hop, are therefore separate
-events, and a channel that peaks on an earlier repeat than the first
-detection joins the same event.
+Transmissions of different modes are therefore always separate events, and
+a channel that peaks on an earlier repeat than the first detection joins the
+same event. Two transmissions of one mode merge when the second starts within
+``MERGE_TOL`` of a whole number of symbols from the first and inside its
+span of ``R - 1`` symbols. The second is then reported as part of the first,
+with its channel's time referred to the first one's repeats.
 
 Every matched detection widens ``lo`` and ``hi`` to include its ``j``,
 whether or not it is kept. Each channel keeps one detection per event, the
