@@ -32,7 +32,7 @@ fan-out and a correlator before its records reach the arbiter.
 Step                                                                       Worst case
 =========================================================================  ==========
 ADC latency (20 samples, assumed), deframing and alignment                 11 µs
-Last window that holds the last symbol, then the next (1,536 - L ticks)   640 µs
+Later window holding the last symbol, then the next (1,536 - L ticks)      640 µs
 Grid wait and the first eleven windows (1,025 + 6 + 11 x 1,024 cycles)     123 µs
 Last window to its records (1,074 + 74 + 2 + 2,201 cycles)                 34 µs
 Its hits, event close and report framing (4 x 160 + 90 + 204 cycles)       9 µs
