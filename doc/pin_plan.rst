@@ -88,6 +88,59 @@ adc_dco_p[1]  16
 adc_dco_p[2]  16
 ============  ===============
 
+Interface timing budgets
+------------------------
+
+nextpnr does not time paths through the I/O pads, so each external interface
+has a budget below. Figures marked (assumed) come from no datasheet of the
+board's parts and must be replaced by them.
+
+ADC lanes. Each lane carries one bit per 31.25 ns, captured by an IDDRX1F on
+both edges of the ADC's own bit clock, which the ADC sends centred in the
+data eye, so the sampling edge sits 15.6 ns from either data transition at
+the balls.
+
+==========================================================  ========
+Item                                                        ns
+==========================================================  ========
+Half bit period                                             15.6
+Data to bit clock skew at the ADC (assumed)                 0.3
+Skew between pairs on the board (assumed)                   0.1
+IDDRX1F setup and hold (assumed)                            0.5
+Bit clock insertion delay less data input delay (assumed)   up to 3.0
+Setup margin (15.6 + 3.0 - 0.3 - 0.1 - 0.5)                 17.7
+Hold margin (15.6 - 3.0 - 0.3 - 0.1 - 0.5)                  11.7
+==========================================================  ========
+
+The margins leave room for any plausible clock insertion delay, so the lanes
+need no delay cells or phase training at this rate.
+
+RGMII transmit. TXC comes from clk_tx90 through an ODDRX1F, 2.0 ns after the
+data and control edges of clk_tx, which leave through ODDRX1F cells of the
+same bank. The receiver of the PHY needs 1.0 ns of setup and 0.8 ns of hold
+(assumed, the usual RGMII figures for a PHY without internal delay on TXC).
+
+==========================================================  ========
+Item                                                        ns
+==========================================================  ========
+Half period at 125 MHz                                      4.0
+Clock delay after data                                      2.0
+Output skew between ODDRX1F pins of one bank (assumed)      0.5
+Board skew (assumed)                                        0.1
+Setup margin (2.0 - 0.5 - 0.1 - 1.0)                        0.4
+Hold margin (4.0 - 2.0 - 0.5 - 0.1 - 0.8)                   0.6
+==========================================================  ========
+
+RGMII receive. The PHY is assumed to delay RXC by about 2 ns inside itself,
+so the clock arrives centred in the data eye. RXC then reaches the IDDRX1F
+cells through the PCLK pin and a global clock, whose insertion delay shifts
+the sampling edge later. An insertion delay of more than about 1.2 ns
+(assumed limit, from a half period of 4 ns, 2 ns of PHY delay and 0.8 ns of
+hold) would move the edge past the data eye. The receive path is not built
+yet. It must either delay the data with DELAYG cells or use the PHY without
+its internal delay, once the insertion delay is known, and this budget stays
+open until then.
+
 Output drive
 ------------
 
