@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-CROSSING = re.compile(r'Info: Max delay posedge (\S+)\s+-> posedge (\S+)\s*: ([0-9.]+) ns')
+CROSSING = re.compile(r'Info: Max delay (?:posedge )?(\S+)\s+-> (?:posedge )?(\S+)\s*: ([0-9.]+) ns')
 
 
 def crossing_faults(log, fmax):
@@ -19,10 +19,12 @@ def crossing_faults(log, fmax):
         previous = match is not None or (previous and 'Max delay' in line)
     faults = []
     for source, sink, delay in (blocks[-1] if blocks else []):
-        if source not in fmax or sink not in fmax:
+        # a pin path is shown as <async> and is bounded by its one clock
+        clocks = [clock for clock in (source, sink) if clock != '<async>']
+        if not clocks or any(clock not in fmax for clock in clocks):
             faults.append('%s -> %s has no known clock constraint' % (source, sink))
             continue
-        limit = 1000.0 / max(fmax[source]['constraint'], fmax[sink]['constraint'])
+        limit = 1000.0 / max(fmax[clock]['constraint'] for clock in clocks)
         if float(delay) >= limit:
             faults.append('%s -> %s takes %s ns of %.2f ns' % (source, sink, delay, limit))
     return faults

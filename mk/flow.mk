@@ -32,9 +32,10 @@ pack: $(FLOW_DIR)/plc_top.json constraints/plc.lpf
 # router2 is used because router1 stopped converging on the full design,
 # with about 177,000 arcs still to route after 40,000 iterations. The picture
 # is drawn even when timing fails, because nextpnr still writes the netlist.
-pnr: $(FLOW_DIR)/plc_top.json constraints/plc.lpf
+pnr: $(FLOW_DIR)/plc_top.json constraints/plc.lpf flow/floorplan.py
 	rm -f $(FLOW_DIR)/*_seed$(SEED).*
 	$(NEXTPNR) --json $< --placer static --router router2 --seed $(SEED) --threads 2 \
+	    --pre-place flow/floorplan.py \
 	    --report $(FLOW_DIR)/pnr_seed$(SEED).json --write $(FLOW_DIR)/routed_seed$(SEED).json \
 	    --textcfg $(FLOW_DIR)/plc_top_seed$(SEED).config -l $(FLOW_DIR)/pnr_seed$(SEED).log; \
 	status=$$?; \

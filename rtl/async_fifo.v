@@ -13,32 +13,13 @@ module async_fifo #(
 
     input  wire             rd_clk,
     input  wire             rd_rst,
-    output reg              rd_valid,
+    output wire             rd_valid,
     input  wire             rd_ready,
     output reg  [WIDTH-1:0] rd_data,
     output wire             rd_frame_ready
 );
 
     localparam integer DEPTH = 1 << ADDR_WIDTH;
-
-    // either reset clears both sides, released on each side through two flops
-    wire either_rst = wr_rst | rd_rst;
-    reg [1:0] wr_hold, rd_hold;
-
-    always @(posedge wr_clk or posedge either_rst)
-        if (either_rst)
-            wr_hold <= 2'b11;
-        else
-            wr_hold <= {wr_hold[0], 1'b0};
-
-    always @(posedge rd_clk or posedge either_rst)
-        if (either_rst)
-            rd_hold <= 2'b11;
-        else
-            rd_hold <= {rd_hold[0], 1'b0};
-
-    wire wr_clear = wr_hold[1];
-    wire rd_clear = rd_hold[1];
 
     function [ADDR_WIDTH:0] to_gray(input [ADDR_WIDTH:0] value);
         to_gray = value ^ (value >> 1);
@@ -53,6 +34,53 @@ module async_fifo #(
         end
     endfunction
 
+    // reset handshake
+    // A reset of one side raises its request, which the other side acknowledges once it has
+    // stopped, and which drops when the acknowledgement is seen. Each side stays stopped
+    // until both handshakes have ended. A side clears its pointers only while the other side
+    // is known to be stopped, so that no running side sees a pointer jump back. The
+    // synchronizers take no reset, so that one side's reset never cuts the other's handshake.
+    reg       wr_request, wr_acknowledge;
+    reg       rd_request, rd_acknowledge;
+    reg [1:0] rd_handshake_meta, rd_handshake_seen;
+    reg [1:0] wr_handshake_meta, wr_handshake_seen;
+
+    always @(posedge wr_clk) begin
+        rd_handshake_meta <= {rd_request, rd_acknowledge};
+        rd_handshake_seen <= rd_handshake_meta;
+    end
+
+    always @(posedge rd_clk) begin
+        wr_handshake_meta <= {wr_request, wr_acknowledge};
+        wr_handshake_seen <= wr_handshake_meta;
+    end
+
+    wire rd_request_seen = rd_handshake_seen[1];
+    wire rd_acknowledge_seen = rd_handshake_seen[0];
+    wire wr_request_seen = wr_handshake_seen[1];
+    wire wr_acknowledge_seen = wr_handshake_seen[0];
+
+    wire wr_clear = wr_rst | wr_request | rd_acknowledge_seen | rd_request_seen | wr_acknowledge;
+    wire wr_zero = rd_acknowledge_seen | rd_request_seen;
+    wire rd_clear = rd_rst | rd_request | wr_acknowledge_seen | wr_request_seen | rd_acknowledge;
+    wire rd_zero = wr_acknowledge_seen | wr_request_seen;
+
+    always @(posedge wr_clk) begin
+        if (wr_rst)
+            wr_request <= 1'b1;
+        else if (rd_acknowledge_seen)
+            wr_request <= 1'b0;
+        wr_acknowledge <= rd_request_seen;
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_rst)
+            rd_request <= 1'b1;
+        else if (wr_acknowledge_seen)
+            rd_request <= 1'b0;
+        rd_acknowledge <= wr_request_seen;
+    end
+
     reg [WIDTH-1:0] memory [0:DEPTH-1];
 
     reg  [ADDR_WIDTH:0] wr_pointer, wr_gray;
@@ -60,13 +88,16 @@ module async_fifo #(
     reg  [ADDR_WIDTH:0] wr_frames, wr_frames_gray;
 
     // write side
+    // wr_full is registered from the read pointer seen a cycle earlier, so it can only show
+    // the fifo fuller than it is
     reg  [ADDR_WIDTH:0] rd_gray_meta, rd_gray_sync;
+    reg                 wr_full;
     wire [ADDR_WIDTH:0] rd_pointer_seen = from_gray(rd_gray_sync);
-    wire [ADDR_WIDTH:0] wr_used = wr_pointer - rd_pointer_seen;
-    wire                wr_full = wr_used[ADDR_WIDTH];
     wire                write_mark = (FRAMED != 0) & wr_data[WIDTH-1];
     reg                 wr_in_frame, wr_discard;
     wire                write = wr_valid & wr_ready & !wr_discard;
+    wire [ADDR_WIDTH:0] wr_pointer_next = wr_pointer + {{ADDR_WIDTH{1'b0}}, write};
+    wire [ADDR_WIDTH:0] wr_used_next = wr_pointer_next - rd_pointer_seen;
 
     assign wr_ready = !wr_clear & (wr_discard | !wr_full);
 
@@ -76,7 +107,7 @@ module async_fifo #(
 
     // a flush in the middle of a frame drops the rest of that frame, so that no
     // tail is ever sent as a frame of its own
-    always @(posedge wr_clk or posedge wr_rst)
+    always @(posedge wr_clk)
         if (wr_rst) begin
             wr_in_frame <= 1'b0;
             wr_discard <= 1'b0;
@@ -91,20 +122,24 @@ module async_fifo #(
             end
         end
 
-    always @(posedge wr_clk or posedge either_rst)
-        if (either_rst) begin
-            wr_pointer <= 0;
-            wr_gray <= 0;
+    always @(posedge wr_clk)
+        if (wr_clear) begin
             rd_gray_meta <= 0;
             rd_gray_sync <= 0;
-            wr_frames <= 0;
-            wr_frames_gray <= 0;
+            wr_full <= 1'b0;
+            if (wr_zero) begin
+                wr_pointer <= 0;
+                wr_gray <= 0;
+                wr_frames <= 0;
+                wr_frames_gray <= 0;
+            end
         end else begin
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
+            wr_full <= wr_used_next[ADDR_WIDTH];
             if (write) begin
-                wr_pointer <= wr_pointer + 1'b1;
-                wr_gray <= to_gray(wr_pointer + 1'b1);
+                wr_pointer <= wr_pointer_next;
+                wr_gray <= to_gray(wr_pointer_next);
             end
             if (write & write_mark) begin
                 wr_frames <= wr_frames + 1'b1;
@@ -113,29 +148,49 @@ module async_fifo #(
         end
 
     // read side
+    // the memory output feeds a fabric register before it leaves, because the block ram's
+    // clock-to-output delay alone takes half a clk_tx cycle
     reg  [ADDR_WIDTH:0] wr_gray_meta, wr_gray_sync;
     reg  [ADDR_WIDTH:0] frames_gray_meta, frames_gray_sync;
     reg  [ADDR_WIDTH:0] rd_frames;
+    reg                 memory_valid;
+    reg                 rd_valid_reg;
+    reg                 rd_stop;
+    reg     [WIDTH-1:0] memory_data;
     wire                rd_empty = (rd_gray == wr_gray_sync);
-    wire                fetch = !rd_clear & !rd_empty & (!rd_valid | rd_ready);
+    wire                move = memory_valid & (!rd_valid_reg | rd_ready);
+    wire                fetch = !rd_stop & !rd_empty & (!memory_valid | move);
     wire                read_mark = (FRAMED != 0) & rd_data[WIDTH-1];
 
+    assign rd_valid = rd_valid_reg & !rd_clear;
     assign rd_frame_ready = !rd_clear & (frames_gray_sync != to_gray(rd_frames));
 
     always @(posedge rd_clk)
         if (fetch)
-            rd_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
+            memory_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
 
-    always @(posedge rd_clk or posedge either_rst)
-        if (either_rst) begin
-            rd_pointer <= 0;
-            rd_gray <= 0;
+    always @(posedge rd_clk)
+        if (move)
+            rd_data <= memory_data;
+
+    // The pointer logic takes the clear a cycle late, so that the reset reaches only the
+    // outputs in the tighter clock. A word fetched in that cycle is flushed with the rest.
+    always @(posedge rd_clk)
+        rd_stop <= rd_clear;
+
+    always @(posedge rd_clk)
+        if (rd_stop) begin
             wr_gray_meta <= 0;
             wr_gray_sync <= 0;
             frames_gray_meta <= 0;
             frames_gray_sync <= 0;
-            rd_frames <= 0;
-            rd_valid <= 1'b0;
+            memory_valid <= 1'b0;
+            rd_valid_reg <= 1'b0;
+            if (rd_zero) begin
+                rd_pointer <= 0;
+                rd_gray <= 0;
+                rd_frames <= 0;
+            end
         end else begin
             wr_gray_meta <= wr_gray;
             wr_gray_sync <= wr_gray_meta;
@@ -148,9 +203,13 @@ module async_fifo #(
             if (rd_valid & rd_ready & read_mark)
                 rd_frames <= rd_frames + 1'b1;
             if (fetch)
-                rd_valid <= 1'b1;
-            else if (rd_ready | rd_clear)
-                rd_valid <= 1'b0;
+                memory_valid <= 1'b1;
+            else if (move)
+                memory_valid <= 1'b0;
+            if (move)
+                rd_valid_reg <= 1'b1;
+            else if (rd_ready)
+                rd_valid_reg <= 1'b0;
         end
 
 endmodule

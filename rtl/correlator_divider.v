@@ -20,7 +20,7 @@ module correlator_divider #(
     wire [DEN_WIDTH:0] shifted = {remainder, quotient[NUM_WIDTH-1]};
     wire [DEN_WIDTH:0] trial = shifted - {1'b0, divisor};
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst)
             count <= 8'd0;
         else if (start)

@@ -43,29 +43,38 @@ module correlator_peak #(
     reg        s1_valid, s1_first, s1_allowed;
     reg [36:0] s1_power;
     reg  [9:0] s1_lag;
+    reg        above_best, above_previous, replaced;
+    reg [36:0] best;
 
     always @(posedge clk) begin
         s1_power <= s0_power;
         s1_lag <= s0_lag;
+        above_best <= s0_power > best;
+        above_previous <= s0_power > s1_power;
         s1_allowed <= (s0_lag <= LAST_LAG) &&
                       ({2'b00, s0_lag} + LENGTH <= {1'b0, bound_first} || {1'b0, s0_lag} >= bound_end);
     end
 
     // running maximum, lowest lag wins a tie
+    // The compare for the lag in s1 is made a cycle early, against both the current maximum
+    // and the lag in s1 then, because that lag becomes the maximum if it wins. The compare
+    // then no longer sits in front of the enables of the maximum's registers.
     reg                found, window_end;
-    reg         [36:0] best, best_left, right_value;
+    reg         [36:0] best_left, right_value;
     reg          [9:0] best_lag, right_lag;
     reg [37*DISTANCE-1:0] history;
-    wire               better = s1_first || (s1_allowed && (!found || s1_power > best));
+    wire               above = replaced ? above_previous : above_best;
+    wire               better = s1_first || (s1_allowed && (!found || above));
     wire [INDEX_BITS-1:0] wrap_index = STEP[INDEX_BITS-1:0] - 1'b1 - best_lag[INDEX_BITS-1:0];
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             s0_valid <= 1'b0;
             s0_first <= 1'b0;
             s0_lag <= 10'd0;
             s1_valid <= 1'b0;
             s1_first <= 1'b0;
+            replaced <= 1'b0;
             found <= 1'b0;
             window_end <= 1'b0;
             out_done <= 1'b0;
@@ -76,6 +85,7 @@ module correlator_peak #(
                 s0_lag <= in_first ? 10'd0 : s0_lag + 10'd1;
             s1_valid <= s0_valid;
             s1_first <= s0_first;
+            replaced <= s1_valid && better;
             if (s1_valid && better)
                 found <= s1_first ? s1_allowed : 1'b1;
             window_end <= s1_valid && s1_lag == 10'd1023;

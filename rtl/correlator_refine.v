@@ -68,7 +68,7 @@ module correlator_refine #(
 
     reg [7:0] step;
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst)
             step <= 8'd0;
         else if (start)
@@ -198,7 +198,7 @@ module correlator_refine #(
             frac <= (frac_wide > 12'sd25) ? 6'd25 : (frac_wide < -12'sd25) ? -6'd25 : frac_wide[5:0];
     end
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             det_done <= 1'b0;
             det_hit <= 1'b0;

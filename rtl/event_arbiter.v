@@ -120,7 +120,7 @@ module event_arbiter (
         if (queue_push)
             queue[queue_write] <= queue_data;
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             pending_hits <= 4'd0;
             pending_marker <= 1'b0;
@@ -170,7 +170,7 @@ module event_arbiter (
     reg   [2:0] copy_missing [0:1];
     reg   [1:0] copy_none_live;
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             copy_missing[0] <= 3'd0;
             copy_missing[1] <= 3'd0;
@@ -198,7 +198,7 @@ module event_arbiter (
             held_index <= copy_index;
         end
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst)
             copy_step <= 3'd6;
         else if (hop_tick)
@@ -427,7 +427,7 @@ module event_arbiter (
         end
     end
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             state <= IDLE;
             wait_count <= 3'd0;
@@ -720,14 +720,31 @@ module event_arbiter (
         end
 
     // channel fields of the record, zero outside the mask and left without a reset so that
-    // the zeroing maps onto the flop's own clear
+    // the zeroing maps onto the flop's own clear. Each channel's field is written in the
+    // cycle after its CHANNEL_LOAD from a registered copy, because one decode reached all
+    // twelve fields. The last one is written during REFERENCE, long before OUTPUT.
+    reg  [11:0] channel_load;
+    reg         channel_kept;
+    reg  [55:0] channel_time;
+    reg  [31:0] channel_value;
+
+    always @(posedge clk) begin
+        if (rst)
+            channel_load <= 12'd0;
+        else
+            channel_load <= (state == CHANNEL_LOAD) ? (12'd1 << channel_index) : 12'd0;
+        channel_kept <= close_mask[channel_index];
+        channel_time <= offset_sum;
+        channel_value <= channel_metric;
+    end
+
     genvar channel;
     generate
         for (channel = 0; channel < 12; channel = channel + 1) begin : channels
             always @(posedge clk)
-                if (state == CHANNEL_LOAD && channel_index == channel) begin
-                    evt_times[56*channel +: 56] <= close_mask[channel] ? offset_sum : 56'd0;
-                    evt_metrics[32*channel +: 32] <= close_mask[channel] ? channel_metric : 32'd0;
+                if (channel_load[channel]) begin
+                    evt_times[56*channel +: 56] <= channel_kept ? channel_time : 56'd0;
+                    evt_metrics[32*channel +: 32] <= channel_kept ? channel_value : 32'd0;
                 end
         end
     endgenerate

@@ -2,10 +2,7 @@
 
 module mac_tx (
     input  wire       clk,
-    // the state machine resets asynchronously and the output stage synchronously
-    /* verilator lint_off SYNCASYNCNET */
     input  wire       rst,
-    /* verilator lint_on SYNCASYNCNET */
 
     input  wire       in_valid,
     output wire       in_ready,
@@ -13,7 +10,7 @@ module mac_tx (
     input  wire       in_last,
     input  wire       in_frame_ready,
 
-    // power-up values, because the output stage takes its reset synchronously
+    // power-up values, so that the outputs are known before the first reset edge
     /* verilator lint_off PROCASSINIT */
     output reg  [3:0] txd_rise = 4'd0,
     output reg  [3:0] txd_fall = 4'd0,
@@ -48,7 +45,7 @@ module mac_tx (
 
     wire [5:0] length_next = (length == MIN_LENGTH) ? length : length + 1'b1;
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             state <= IDLE;
             count <= 4'd0;
@@ -124,8 +121,8 @@ module mac_tx (
             endcase
         end
 
-    // low nibble on the rising edge, tx_ctl carries en then en xor er. The reset is
-    // taken synchronously here, so that a frame cut by it ends with one tx_er byte.
+    // low nibble on the rising edge, tx_ctl carries en then en xor er. a frame cut by the
+    // reset ends with one tx_er byte.
     always @(posedge clk)
         if (rst) begin
             txd_rise <= 4'd0;

@@ -64,7 +64,7 @@ module mode_correlator #(
     end
 
     // a done strobe without an open window is dropped, so the queues never slip
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst)
             window_open <= 1'b0;
         else if (y_valid && y_first)
@@ -72,7 +72,7 @@ module mode_correlator #(
         else if (y_done)
             window_open <= 1'b0;
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             header_write <= 2'd0;
             norm_write <= 2'd0;

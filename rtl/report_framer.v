@@ -61,19 +61,84 @@ module report_framer (
         metrics_out
     };
 
-    assign out_valid = evt_valid & !rst;
-    assign out_data = frame[8*(LAST_BYTE - byte_index) +: 8];
-    assign out_last = (byte_index == LAST_BYTE);
-    assign evt_ready = out_valid & out_ready & out_last;
+    // frame bytes in sending order from bit 0 up, padded to whole groups of 16
+    localparam integer GROUPS = (FRAME_BYTES + 15) / 16;
 
-    always @(posedge clk or posedge rst)
+    reg [8*16*GROUPS-1:0] frame_bytes;
+    integer b;
+
+    always @(*) begin
+        frame_bytes = {8*16*GROUPS{1'b0}};
+        for (b = 0; b < FRAME_BYTES; b = b + 1)
+            frame_bytes[8*b +: 8] = frame[8*(LAST_INDEX - b) +: 8];
+    end
+
+    // The byte multiplexer takes two registered stages, a group of 16 bytes and then one byte
+    // of it, because one stage across the whole record missed clk_dsp. The stages never stall.
+    // A byte is issued only while fewer than four are issued and not yet taken, and the
+    // issued bytes wait in a queue of four, so that neither evt_ready nor the stages depend
+    // on out_ready.
+    localparam [2:0] QUEUE = 3'd4;
+
+    reg   [2:0] pending;
+    reg         group_valid;
+    reg         group_last;
+    reg   [3:0] group_lane;
+    reg [127:0] group_data;
+    reg         byte_valid;
+    reg   [8:0] byte_word;
+    reg   [8:0] queue [0:3];
+    reg   [1:0] queue_write, queue_read;
+    reg   [2:0] queued;
+
+    wire issue = evt_valid & !rst & (pending != QUEUE);
+    wire issue_last = (byte_index == LAST_BYTE);
+    wire take = out_valid & out_ready;
+
+    assign evt_ready = issue & issue_last;
+    assign out_valid = (queued != 3'd0) & !rst;
+    assign out_data = queue[queue_read][7:0];
+    assign out_last = queue[queue_read][8];
+
+    // issue
+    always @(posedge clk)
         if (rst) begin
             byte_index <= 8'd0;
             sequence_number <= 16'd0;
-        end else if (out_valid & out_ready) begin
-            byte_index <= out_last ? 8'd0 : byte_index + 1'b1;
-            if (out_last)
+        end else if (issue) begin
+            byte_index <= issue_last ? 8'd0 : byte_index + 1'b1;
+            if (issue_last)
                 sequence_number <= sequence_number + 1'b1;
+        end
+
+    // group of 16 bytes, then one byte of it
+    always @(posedge clk) begin
+        group_data <= frame_bytes[128*byte_index[7:4] +: 128];
+        group_last <= issue_last;
+        group_lane <= byte_index[3:0];
+        byte_word <= {group_last, group_data[8*group_lane +: 8]};
+        if (byte_valid)
+            queue[queue_write] <= byte_word;
+    end
+
+    // queue and count of bytes in flight
+    always @(posedge clk)
+        if (rst) begin
+            group_valid <= 1'b0;
+            byte_valid <= 1'b0;
+            queue_write <= 2'd0;
+            queue_read <= 2'd0;
+            queued <= 3'd0;
+            pending <= 3'd0;
+        end else begin
+            group_valid <= issue;
+            byte_valid <= group_valid;
+            if (byte_valid)
+                queue_write <= queue_write + 1'b1;
+            if (take)
+                queue_read <= queue_read + 1'b1;
+            queued <= queued + {2'd0, byte_valid} - {2'd0, take};
+            pending <= pending + {2'd0, issue} - {2'd0, take};
         end
 
 endmodule

@@ -46,8 +46,10 @@ module sample_aligner (
     reg         [2:0] admitted;
     reg signed [23:0] error_sum;
 
+    // issue is pending && phase > ISSUE_AFTER, taken from a flop that the flywheel loads with
+    // that test of its own next state, because issue enables every tick output register
+    reg  issue;
     wire centre = phase >= centre_edge;
-    wire issue  = pending && phase > ISSUE_AFTER;
 
     // window decode, one cycle behind the phase and matched by a one-cycle delay on every delivery
     reg               window_open;
@@ -314,6 +316,20 @@ module sample_aligner (
     end
 
     // flywheel
+    wire signed [23:0] phase_centre = phase + centre_step;
+    wire signed [23:0] phase_plus_one   = phase + ONE;
+
+    always @(posedge clk) begin
+        if (rst)
+            issue <= 1'b0;
+        else if (resync)
+            issue <= 1'b0;
+        else if (centre)
+            issue <= phase_centre > ISSUE_AFTER;
+        else
+            issue <= !issue && pending && phase_plus_one > ISSUE_AFTER;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             phase       <= 24'sd0;
@@ -347,14 +363,14 @@ module sample_aligner (
                 pending  <= (pending && !issue) || window_early;
                 settling <= (pending && !issue) || window_early;
             end else if (centre) begin
-                phase   <= phase + centre_step;
+                phase   <= phase_centre;
                 pending <= 1'b1;
             end else if (issue) begin
                 phase    <= phase + issue_step;
                 pending  <= 1'b0;
                 settling <= 1'b0;
             end else begin
-                phase <= phase + ONE;
+                phase <= phase_plus_one;
             end
         end
     end

@@ -2,10 +2,7 @@
 
 module zero_crossing (
     input  wire         clk,
-    // sync_bits takes the reset synchronously, the flops here asynchronously
-    /* verilator lint_off SYNCASYNCNET */
     input  wire         rst,
-    /* verilator lint_on SYNCASYNCNET */
     input  wire   [2:0] zc_in,
     input  wire         tick_strobe,
     input  wire  [47:0] tick_count,
@@ -40,7 +37,7 @@ module zero_crossing (
     wire [47:0] stamp_tick = tick_strobe ? tick_count : tick_held;
     wire  [5:0] stamp_cycles = tick_strobe ? 6'd0 : cycles_held;
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             tick_held <= 48'd0;
             cycles_held <= 6'd49;
@@ -58,7 +55,7 @@ module zero_crossing (
             reg [15:0] silent;
 
             // deglitch, a zc_glitch of 0 acts as 1
-            always @(posedge clk or posedge rst)
+            always @(posedge clk)
                 if (rst) begin
                     stable <= 8'd0;
                     level <= 1'b0;
@@ -76,7 +73,7 @@ module zero_crossing (
                     rising <= level & ~level_delayed;
                 end
 
-            always @(posedge clk or posedge rst)
+            always @(posedge clk)
                 if (rst) begin
                     zc_latest[54*phase +: 54] <= 54'd0;
                     zc_previous[54*phase +: 54] <= 54'd0;
@@ -90,7 +87,7 @@ module zero_crossing (
                 end
 
             // ticks since the last crossing, saturating
-            always @(posedge clk or posedge rst)
+            always @(posedge clk)
                 if (rst)
                     silent <= 16'd0;
                 else if (rising)

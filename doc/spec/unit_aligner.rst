@@ -37,7 +37,9 @@ exactly.
 A delivery is accepted when its error, the arrival time minus the nearest
 prediction, lies between -10 and +10 cycles. The tick of a prediction is
 issued once ``phase`` has passed 13 cycles, three cycles after the window
-closed, so that the last accepted error has reached the loop. At each tick
+closed, so that the last accepted error has reached the loop. The issue test
+is made on the flywheel's next state and kept in a flop, because it enables
+every tick output register. At each tick
 the errors of the admitted ADCs that delivered are summed into ``E``, and
 
 * ``phase`` is lowered by ``E / 32``, which moves the next prediction later

@@ -145,4 +145,7 @@ kept in EBR. The stamps of a crossing copy are held in flops at the hop tick
 and written over the next six cycles into a distributed memory addressed by
 parity, phase and age, so that a close reads its stamp without a wide
 multiplexer. The record's channel fields are flops without a reset, because
-they are always written before ``evt_valid`` rises.
+they are always written before ``evt_valid`` rises. Each is written in the
+cycle after its channel's entry is loaded, from a registered copy of the
+sum, the metric and the mask bit, so that one decode does not have to reach
+all twelve fields in one cycle.

@@ -97,7 +97,10 @@ Margins
 -------
 
 Let the ready tick be written in cycle ``r``. The hop is accepted in cycle
-``r`` and waits at most 1,023 cycles for the grid, so the address of its
+``r``. Each channel takes its window bounds in cycle ``r + 1`` from copies of
+its half-window state kept at the accepting tick, because one decode cannot
+reach all twelve channels within a cycle, and the bounds are first read at
+``r + 7``. The hop waits at most 1,023 cycles for the grid, so the address of its
 first read is formed no later than ``r + 1,025``. The twelve windows take 12,288 cycles, and the last
 buffer read is no later than ``r + 13,313``. The last windowed sample leaves
 six cycles after its read, by ``r + 13,318``.

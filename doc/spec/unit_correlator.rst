@@ -117,6 +117,11 @@ and because ``d < L``, lag ``n* + d`` is never beyond lag 1,023. For
 the last ``d`` lags of the window, so it is selected from the shift register
 one cycle after lag 1,023.
 
+The compare for a lag is made one cycle before the lag is searched, against
+both the current maximum and the lag ahead of it, and a flag that records
+whether that lag became the maximum picks the right result. The registers of
+the maximum are then enabled by flops and a few gates only.
+
 When no lag is valid the record carries ``n* = 0``, ``frac = 0``, ``M = 0``
 and no hit, whatever the threshold.
 

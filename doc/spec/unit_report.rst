@@ -76,7 +76,10 @@ wr_acknowledge  write   ``rd_request`` as seen, one cycle later
 A side is cleared while its own reset, its own request or acknowledge, or
 the other side's request or acknowledge as seen is asserted. While cleared it
 shows ``wr_ready`` or ``rd_valid`` and ``rd_frame_ready`` low and holds its
-copies of the other side's pointers at zero. It zeroes its own pointers only
+copies of the other side's pointers at zero. The read side's pointer logic
+takes the clear through a register, one cycle after its outputs, so that the
+reset stays out of the clk_tx pointer paths. A word fetched in that cycle is
+flushed with the rest. A side zeroes its own pointers only
 while it sees the other side's request or acknowledge, because the other side
 is then known to be cleared, so no running side ever sees a pointer move back.
 The side that was reset leaves the handshake last. The other side shows

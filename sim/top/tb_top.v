@@ -353,6 +353,10 @@ module tb_top;
     // domain resets, forced at the first flop of the domain's reset synchronizer
     task force_domain(input integer domain, input integer level);
         begin
+`ifdef NETLIST
+            $display("tb_top: domain resets need the RTL, the netlist has no reset synchronizer by name");
+            $fatal(1);
+`else
             if (level != 0) begin
                 case (domain)
                     0: force dut.clocks.adc_reset[0].sync_adc.stages = 2'b11;
@@ -370,6 +374,7 @@ module tb_top;
                     default: ;
                 endcase
             end
+`endif
         end
     endtask
 
@@ -391,6 +396,10 @@ module tb_top;
             end
         end
     endgenerate
+
+`ifndef NETLIST
+    // Synthesis flattens and renames the core, so a netlist run logs only at the
+    // pins and its frames are compared with those of the RTL run.
 
     // tick stream
     always @(posedge dut.clk_dsp) begin
@@ -451,6 +460,7 @@ module tb_top;
             $fwrite(event_log, "ready %0.0f %0d\n", $realtime, dut.core.report_valid);
         report_ready_seen <= dut.core.report_ready;
     end
+`endif
 
 `ifdef XCHECK
     // unknown outputs after the reset of their domain

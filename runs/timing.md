@@ -1,0 +1,235 @@
+# Timing closure of the whole device
+
+The whole design was closed on the frozen pins with the flow of the
+specification: `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --placer static
+--router router2 --threads 2` with the constraint file and no allow-fail or
+allow-unconstrained option. Each run below changed the RTL or the flow, was
+synthesized again and was placed and routed on seeds 1 and 2 side by side.
+The baseline is the run recorded in First place and route of the whole
+design. The figures are nextpnr's maximum frequencies after routing, in MHz.
+
+| Run | Change | Seed 1 clk_dsp | Seed 1 clk_tx | Seed 2 clk_dsp | Seed 2 clk_tx |
+|---|---|---|---|---|---|
+| baseline | none | 68.76 | 112.84 | not run | not run |
+| 1 | registered framer output and FIFO read, FIFO reset handshake, synchronous resets | 57.10 | 103.35 | 78.34 | 128.87 |
+| 2 | reset copies, framer queue, registered fan-out to the correlators | 84.55 | 122.64 | 88.80 | 124.69 |
+| 3 | compare ahead in the peak search, late accept in the scheduler, registered FIFO stop | 82.35 | 146.99 | 71.82 | 131.01 |
+| 4 | multiplier floorplan | 85.78 | 148.39 | 74.78 | 155.57 |
+| 5 | aligner issue from a flop | stopped, see below | | 79.78 | 136.72 |
+| 6 | arbiter channel fields written from registered copies | 104.01 | 146.11 | 95.38 | 141.20 |
+| 7 | multiplier operand and product registers in the MULT18X18D blocks | 101.44 | 136.86 | 108.10 | 125.06 |
+
+Targets are 100 MHz for clk_dsp and 125 MHz for clk_tx. Seeds 3 and 4 were
+run on the netlists of runs 6 and 7 only. Run 7 is the design as it now
+stands.
+
+| Seed | Run 6 clk_dsp | Run 6 clk_tx | Run 6 result | Run 7 clk_dsp | Run 7 clk_tx | Run 7 result |
+|---|---|---|---|---|---|---|
+| 1 | 104.01 | 146.11 | met | 101.44 | 136.86 | met |
+| 2 | 95.38 | 141.20 | clk_dsp fails | 108.10 | 125.06 | met |
+| 3 | 100.50 | 140.25 | met | 107.09 | 149.81 | met |
+| 4 | 103.06 | 147.41 | met | 99.30 | 152.65 | clk_dsp fails |
+
+No seed of either run has a hold violation. `flow/seed_summary.py` passes on
+both runs, because seed 1 and at least one other seed meet every clock and
+every crossing bound. Over the eight seeds, the longest routed crossing is
+3.37 ns from clk_dsp to clk_tx (bound 8 ns) and 1.43 ns back, the ADC
+crossings are at most 2.17 ns and the reset synchronizers of the ADC domains
+at most 3.19 ns (bound 10 ns), and the longest pin path is 6.97 ns (bound
+10 ns). Seed 4 of run 7 misses clk_dsp by 0.07 ns on the path from a
+correlator's metric divider into the refined metric (10.07 ns, 8.31 ns of it
+routing).
+
+## Run 1: registered report path and FIFO reset handshake
+
+The baseline's worst clk_dsp path ran from the framer's byte counter through
+the 202-to-1 byte multiplexer straight into the report FIFO's block RAM. The
+worst clk_tx path started at the block RAM output (4.26 ns clock to output)
+and went on through the MAC's CRC logic. The framer now selects a group of
+16 bytes and then one byte, each into a register, and the FIFO's read side
+moves every word from the block RAM output register into a fabric register
+before the MAC sees it.
+
+The FIFO used each side's reset asynchronously in the other clock's logic.
+Each side now uses its own synchronous reset, and a reset of either side runs
+a four-phase request and acknowledge through two flops each way, as the
+dual-clock FIFO section of the specification describes. Every unit was moved
+to synchronous use of its domain reset at the same time, which removed the
+SYNCASYNCNET waivers of the MAC and the zero-crossing unit.
+
+That exposed the reset net. With every clk_dsp flop clearing synchronously,
+`rst_dsp` was one flop driving a net across the die, and the framer's stall
+reached through `evt_ready` into the arbiter's state machine:
+
+```
+Info:    routing  8.38  8.77 Net rst_dsp (22,27) -> (67,13)
+Info:      logic  0.18  8.95 Source core.report_fifo.wr_clear_LUT4_Z.F
+Info:    routing  1.69 10.65 Net core.report_fifo.wr_clear (67,13) -> (100,11)
+Info:      logic  0.18 10.82 Source core.framer.advance_LUT4_Z.F
+Info:      setup  0.00 17.51 Source core.arbiter.wait_count_TRELLIS_FF_Q_2.CE
+```
+
+## Run 2: reset copies, framer queue and fan-out to the correlators
+
+`plc_core` now registers one copy of `rst_dsp` per unit and one of `rst_tx`.
+A first attempt wrote the 27 copies as one vector in one always block, and
+synthesis merged them into a single flop, so that run was stopped before
+placement and each copy got its own always block. The framer no longer
+stalls. A byte is issued only while fewer than four are issued and not yet
+taken, and the bytes wait in a queue of four, so `evt_ready` and the
+multiplexer stages depend on registers only.
+
+Synthesis had also merged the four correlators' identical input registers
+into one flop per bit, which drove all 88 correlator multipliers. The
+weighted stream now reaches the correlators through the two registered
+levels of the plan, marked to be kept, which adds 2 cycles before `det_done`.
+
+The worst paths were then the correlator's running maximum (a 37-bit compare
+in front of the enables of about 94 flops), the scheduler's `accept` (a tick
+decode that enabled the window bounds of all twelve channels) and, in clk_tx,
+the read side's clear reaching the FIFO's pointer logic.
+
+## Run 3: compare ahead, late accept, registered FIFO stop
+
+The peak search compares each lag a cycle early, against both the current
+maximum and the lag that may replace it, and picks the result with a
+registered flag. The scheduler takes the window bounds one cycle after the
+accepting tick from copies of the half-window state, and the window
+streaming reads them no earlier than six cycles later. The FIFO's read
+pointer logic takes its clear through a register. None of the three changes a
+unit's latency. clk_tx has passed on every seed routed since.
+
+The worst clk_dsp paths were now multiplier routes. The placer had spread
+each correlator's multipliers along whole rows:
+
+```
+Info:    routing  4.51  4.90 Net core.mode[2].correlator.product.y_re2[0] (49,57) -> (105,58)
+Info:      logic  3.07  7.97 Source core.mode[2].correlator.product.p_re2_MULT18X18D_B9_1.P35
+Info:    routing  4.17 12.14 Net core.mode[2].correlator.product.p_re2_MULT18X18D_B9_1_P9[35] (105,58) -> (63,59)
+```
+
+## Run 4: multiplier floorplan
+
+The static placer of nextpnr 0.11 takes cells fixed to bels, but its global
+step does not look at region constraints. `flow/floorplan.py`, run with
+`--pre-place`, therefore fixes every multiplier in its unit's stretch of a
+row (floorplan section of the specification). The wire length after
+placement fell from about 360,000 to 255,000, and each correlator took one
+quarter of the middle and lower die. The worst path moved to the aligner,
+where `issue`, a 24-bit compare of the flywheel phase, enabled every tick
+output register.
+
+## Run 5: aligner issue from a flop
+
+The aligner now loads `issue` into a flop from the same test made on the
+flywheel's next state. An equivalence check against the old expression ran in
+four aligner benches without a mismatch, and reported one on a copy with a
+term left out. On seed 2 the worst path was the arbiter's decode of
+`CHANNEL_LOAD` and the channel index, which enabled and cleared the twelve
+channel fields of the record (1,056 flops). On seed 1, router2 still had 5
+to 22 overused wires after 339 iterations, so the run was stopped and the
+seed not judged.
+
+## Run 6: arbiter channel fields
+
+Each channel field of the record is now written in the cycle after its
+channel's entry is loaded, from registered copies of the sum, the metric and
+the mask bit. The last field is written during `REFERENCE`, at least six
+cycles before `evt_valid` rises. Seed 1 passes every clock with no hold
+violation and every crossing within its bound:
+
+```
+Info: Max frequency for clock                     '$glbnet$clk_tx': 146.11 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                    '$glbnet$clk_dsp': 104.01 MHz (PASS at 100.00 MHz)
+Info: Max delay posedge $glbnet$clk_dsp                    -> posedge $glbnet$clk_tx                    : 2.68 ns
+Info: Max delay posedge $glbnet$clk_tx                     -> posedge $glbnet$clk_dsp                   : 1.43 ns
+Info: Max delay <async>                                    -> posedge $glbnet$clk_dsp                   : 4.01 ns
+```
+
+Seed 2 misses clk_dsp at 95.38 MHz. Its worst path starts the fraction
+divider of correlator 1 from a decode of the refinement step and reaches the
+divider's 132 flops across 5 ns of routing:
+
+```
+Info:    routing  5.02  7.96 Net core.mode[1].correlator.refine.frac_divider.count_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[1] (102,65) -> (120,63)
+Info:      setup  0.00 10.48 Source core.mode[1].correlator.refine.frac_divider.quotient_TRELLIS_FF_Q_16.CE
+```
+
+The worst path of seed 1 now runs through the scheduler's channel select
+(9.61 ns, 8.21 ns of it routing), and the worst clk_tx path of both seeds
+starts at the FIFO's synchronized write pointer (6.84 and 7.08 ns).
+
+Seeds 3 and 4 end near the same kinds of path: a divider's quotient into the
+refined metric of correlator 1 (9.95 ns, 8.55 ns of it routing) and the
+aligner's qualification into the capture enables (9.70 ns).
+
+## Run 7: multiplier registers in the blocks
+
+The multipliers' operand and product registers were then moved into the
+MULT18X18D blocks (`dsp_mult18`), which took about 5,900 flops out of the
+fabric, and the floorplan placed the new blocks without change. The worst
+clk_dsp path of both seeds is now the scheduler's channel select into the
+window multiplier's operand register (9.86 ns and 9.25 ns, about 90% of it
+routing). The worst clk_tx path of both seeds runs from the transmit reset
+copy into the MAC's enables (7.31 ns and 8.00 ns):
+
+```
+Info: Max frequency for clock                    '$glbnet$clk_dsp': 101.44 MHz (PASS at 100.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source core.scheduler.channel_c_TRELLIS_FF_Q_2.Q
+Info:      setup  0.04  9.86 Source core.scheduler.multiply_window.multiplier.A17
+Info: 0.98 ns logic, 8.88 ns routing
+```
+
+clk_dsp closes with 0.1 to 0.8 ns of slack on seeds 1 and 2 and clk_tx with as
+little as 4 ps, and almost all of every worst path is routing, so a later
+change can lose either. The picture of seed 1 of run 7 is `placement.png`,
+with its colour legend in `placement.txt`.
+
+## Utilization
+
+| Resource | Device | Baseline | Run 6 | Run 7 |
+|---|---|---|---|---|
+| LUT4 (TRELLIS_COMB) | 83,640 | 42,783 (51%) | 42,915 (51%) | 42,927 (51%) |
+| Flip-flops | 83,640 | 38,555 (46%) | 41,120 (49%) | 35,238 (42%) |
+| DP16KD | 208 | 79 (38%) | 79 (38%) | 79 (38%) |
+| MULT18X18D | 156 | 111 (71%) | 111 (71%) | 111 (71%) |
+
+The 2,565 flops added up to run 6 are the fan-out to the correlators (about 1,060), the
+reset copies, the framer's queue and stages, the FIFO's handshake and fabric
+read register, the scheduler's copies of the half-window state and the
+arbiter's registered channel copies.
+
+## Checks
+
+The RTL of each change was checked before it was placed:
+
+| Check | Result |
+|---|---|
+| `make lint` (Verilator `-Wall`) | clean, no SYNCASYNCNET waiver left outside the reset generator |
+| Unit benches against the model's vectors (`make sim-unit`) | 19 of 19 cases bit for bit, after run 3's changes |
+| Control-unit benches (`make sim-unitctl`) on the final RTL of each unit | aligner 9 of 9, arbiter 16 of 16, report path 3 of 3, FIFO 5 of 5 |
+| Top-level testbench (`make sim-top`) on the RTL of run 6 | 9 of 9 scenarios, 24 of 24 planted faults caught |
+| Four-state run (`make sim-top-icarus`) on the RTL of run 6 | no unknown output after reset, planted unknown reported |
+| Aligner `issue` against its old expression | no mismatch in four aligner benches, mismatches on a copy with a term left out |
+| Copy of the FIFO bench that allows the synchronizer latency | passes, and fails on copies with an ungated `rd_valid`, with a fetch that ignores the output stage, and with no flush |
+| Crossing check of `flow/seed_summary.py` | fails on a log with a 15.26 ns pin path and on one with a 9.25 ns clk_dsp to clk_tx crossing |
+| `flow/floorplan.py` | stops nextpnr when a stretch is one site short |
+
+Not checked or not met:
+
+- Seed 2 of run 6 misses clk_dsp by 0.48 ns (95.38 MHz), and seed 4 of run 7
+  by 0.07 ns (99.30 MHz).
+- The benches of the table ran on the RTL of run 6. The multiplier change of
+  run 7 was placed and routed here, but the benches were not run again on it.
+- The rule that a FIFO side clears its pointers only while the other side is
+  known to be stopped guards against synchronizer skew, which a zero-delay
+  simulation does not produce. A copy that clears on its own reset at once
+  passed the same bench.
+- A back-end chain testbench kept outside the repository (arbiter to MAC,
+  against a Python reading of the events section) passed four cases with
+  stalls and mid-traffic resets on the first framer and FIFO. It was not run
+  after the merge tolerance and crossing latency moved to the generated
+  parameters, because its expected frames use the old values.
+- The slack of clk_dsp is small on every passing seed, so a later change can
+  lose it. The quickest remaining fix is to start the correlator's dividers
+  from a flop rather than a decode of the refinement step.
