@@ -15,11 +15,12 @@ UNIT_CASES_correlator := two_modes all_channels own_frame_hold partial_invalid r
 	hold_guard
 
 UNIT_RTL_conditioner_scheduler := rtl/channel_conditioner.v rtl/overlap_buffer.v \
-	rtl/overlap_scheduler.v
-UNIT_RTL_transform := rtl/forward_transform.v $(sort $(wildcard rtl/fft_*.v))
-UNIT_RTL_noise := $(sort $(wildcard rtl/noise_*.v))
+	rtl/overlap_scheduler.v rtl/dsp_mult18.v
+UNIT_RTL_transform := rtl/forward_transform.v $(sort $(wildcard rtl/fft_*.v)) rtl/dsp_mult18.v
+UNIT_RTL_noise := $(sort $(wildcard rtl/noise_*.v)) rtl/dsp_mult18.v
 UNIT_RTL_correlator := rtl/mode_correlator.v $(sort $(wildcard rtl/correlator_*.v)) \
-	rtl/ifft_dit_r22.v rtl/fft_butterfly.v rtl/fft_delay.v rtl/fft_twiddle.v rtl/fft_twiddle_rom.v
+	rtl/ifft_dit_r22.v rtl/fft_butterfly.v rtl/fft_delay.v rtl/fft_twiddle.v rtl/fft_twiddle_rom.v \
+	rtl/dsp_mult18.v
 
 UNIT_MODEL := $(wildcard model/plcmodel/*.py)
 

@@ -12,20 +12,17 @@ module correlator_power (
     output reg         [36:0] out_power
 );
 
-    reg signed [17:0] re_operand, im_operand;
-    reg signed [35:0] re_square, im_square;
+    wire        [35:0] re_square, im_square;
     reg         [1:0] valid_pipe;
     reg         [1:0] first_pipe;
 
-    always @(posedge clk) begin
-        re_operand <= in_re;
-        im_operand <= in_im;
-        re_square <= re_operand * re_operand;
-        im_square <= im_operand * im_operand;
-        out_power <= {1'b0, re_square} + {1'b0, im_square};
-    end
+    dsp_mult18 square_re (.clk(clk), .enable(1'b1), .a(in_re), .b(in_re), .product(re_square));
+    dsp_mult18 square_im (.clk(clk), .enable(1'b1), .a(in_im), .b(in_im), .product(im_square));
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
+        out_power <= {1'b0, re_square} + {1'b0, im_square};
+
+    always @(posedge clk)
         if (rst) begin
             valid_pipe <= 2'd0;
             first_pipe <= 2'd0;

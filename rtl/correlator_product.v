@@ -38,38 +38,31 @@ module correlator_product #(
     always @(posedge clk)
         template_word <= template[rom_address];
 
-    // input, rom and multiplier operand stages
+    // input and rom stages
     reg  [5:0] valid_pipe;
     reg  [5:0] first_pipe;
-    reg signed [17:0] y_re0, y_im0, y_re1, y_im1, y_re2, y_im2;
-    reg signed [17:0] p_re2, p_im2;
+    reg signed [17:0] y_re0, y_im0, y_re1, y_im1;
 
     always @(posedge clk) begin
         y_re0 <= in_re;
         y_im0 <= in_im;
         y_re1 <= y_re0;
         y_im1 <= y_im0;
-        y_re2 <= y_re1;
-        y_im2 <= y_im1;
-        p_re2 <= template_word[35:18];
-        p_im2 <= template_word[17:0];
     end
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst)
             position <= 10'd0;
         else if (in_valid)
             position <= in_first ? 10'd0 : position + 10'd1;
 
-    // products of y and conj(p)
-    reg signed [35:0] re_re, im_im, im_re, re_im;
+    // products of y and conj(p), with the operand and product registers inside the multipliers
+    wire signed [35:0] re_re, im_im, im_re, re_im;
 
-    always @(posedge clk) begin
-        re_re <= y_re2 * p_re2;
-        im_im <= y_im2 * p_im2;
-        im_re <= y_im2 * p_re2;
-        re_im <= y_re2 * p_im2;
-    end
+    dsp_mult18 multiply_re_re (.clk(clk), .enable(1'b1), .a(y_re1), .b(template_word[35:18]), .product(re_re));
+    dsp_mult18 multiply_im_im (.clk(clk), .enable(1'b1), .a(y_im1), .b(template_word[17:0]), .product(im_im));
+    dsp_mult18 multiply_im_re (.clk(clk), .enable(1'b1), .a(y_im1), .b(template_word[35:18]), .product(im_re));
+    dsp_mult18 multiply_re_im (.clk(clk), .enable(1'b1), .a(y_re1), .b(template_word[17:0]), .product(re_im));
 
     // exact sums, then rounding half to even and saturation
     reg signed [37:0] sum_re, sum_im;
@@ -86,7 +79,7 @@ module correlator_product #(
         out_im <= (round_im > MAX18) ? MAX18[17:0] : (round_im < MIN18) ? MIN18[17:0] : round_im[17:0];
     end
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst) begin
             valid_pipe <= 6'd0;
             first_pipe <= 6'd0;

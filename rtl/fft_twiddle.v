@@ -34,15 +34,11 @@ module fft_twiddle #(
     endcase
   end
 
-  // address, rom read, multiplier inputs
+  // address, rom read
   reg signed [17:0] early_re;
   reg signed [17:0] early_im;
   reg signed [17:0] late_re;
   reg signed [17:0] late_im;
-  reg signed [17:0] a;
-  reg signed [17:0] b;
-  reg signed [17:0] c;
-  reg signed [17:0] d;
 
   always @(posedge clk) begin
     rom_address <= exponent << STRIDE_BITS;
@@ -50,25 +46,24 @@ module fft_twiddle #(
     early_im <= in_im;
     late_re <= early_re;
     late_im <= early_im;
-    a <= late_re;
-    b <= late_im;
-    c <= rom_data[35:18];
-    d <= rom_data[17:0];
   end
 
-  // products and sums, kept exact
-  reg signed [35:0] product_ac;
-  reg signed [35:0] product_bd;
-  reg signed [35:0] product_ad;
-  reg signed [35:0] product_bc;
+  // products, with the operand and product registers inside the multipliers
+  wire signed [35:0] product_ac;
+  wire signed [35:0] product_bd;
+  wire signed [35:0] product_ad;
+  wire signed [35:0] product_bc;
+
+  dsp_mult18 multiply_ac (.clk(clk), .enable(1'b1), .a(late_re), .b(rom_data[35:18]), .product(product_ac));
+  dsp_mult18 multiply_bd (.clk(clk), .enable(1'b1), .a(late_im), .b(rom_data[17:0]), .product(product_bd));
+  dsp_mult18 multiply_ad (.clk(clk), .enable(1'b1), .a(late_re), .b(rom_data[17:0]), .product(product_ad));
+  dsp_mult18 multiply_bc (.clk(clk), .enable(1'b1), .a(late_im), .b(rom_data[35:18]), .product(product_bc));
+
+  // sums, kept exact
   reg signed [36:0] sum_re;
   reg signed [36:0] sum_im;
 
   always @(posedge clk) begin
-    product_ac <= a * c;
-    product_bd <= b * d;
-    product_ad <= a * d;
-    product_bc <= b * c;
     if (CONJUGATE != 0) begin
       sum_re <= product_ac + product_bd;
       sum_im <= product_bc - product_ad;

@@ -512,16 +512,18 @@ module noise_estimator (
         .data(s1_pq)
     );
 
-    reg [35:0] s1_re_square;
-    reg [35:0] s1_im_square;
+    wire [35:0] s1_re_square;
+    wire [35:0] s1_im_square;
     reg [17:0] s1_re;
     reg [17:0] s1_im;
     reg [3:0]  s1_channel;
     reg [7:0]  s1_bin;
 
+    // squares, with their own copy of s0_re and s0_im as operand registers
+    dsp_mult18 square_re (.clk(clk), .enable(1'b1), .a(delay_word[35:18]), .b(delay_word[35:18]), .product(s1_re_square));
+    dsp_mult18 square_im (.clk(clk), .enable(1'b1), .a(delay_word[17:0]), .b(delay_word[17:0]), .product(s1_im_square));
+
     always @(posedge clk) begin
-        s1_re_square <= $signed(s0_re) * $signed(s0_re);
-        s1_im_square <= $signed(s0_im) * $signed(s0_im);
         s1_re <= s0_re;
         s1_im <= s0_im;
         s1_channel <= cur_channel;
@@ -570,13 +572,14 @@ module noise_estimator (
     wire [17:0] snap1_2 = cur_fresh_snap1[s2_mode] ? 18'd0 : snap1_raw;
     wire [95:0] floor_row = floor_ram[s2_channel];
     wire [23:0] floor_entry = floor_row[24 * s2_mode +: 24];
+    wire [17:0] floor2 = floor_fresh[s2_channel] ? 18'h3ffff : floor_entry[17:0];
     wire        update2 = s2_inband & cur_all_valid & ~cur_held[s2_mode];
     wire        release2 = s2_inband & cur_release[s2_mode];
 
     reg [17:0] s3_reference;
     reg [17:0] s3_live;
     reg [17:0] s3_snap_data;
-    reg [17:0] s3_floor;
+    reg [17:13] s3_floor;
     reg [5:0]  s3_gain;
     reg        s3_inband;
     reg [1:0]  s3_mode;
@@ -595,7 +598,7 @@ module noise_estimator (
         s3_reference <= cur_refidx[s2_mode] ? snap1_2 : snap0_2;
         s3_live <= live2;
         s3_snap_data <= release2 ? (cur_refidx[s2_mode] ? snap1_2 : snap0_2) : live2;
-        s3_floor <= floor_fresh[s2_channel] ? 18'h3ffff : floor_entry[17:0];
+        s3_floor <= floor2[17:13];
         s3_gain <= floor_fresh[s2_channel] ? 6'd0 : floor_entry[23:18];
         s3_inband <= s2_inband;
         s3_mode <= s2_mode;
@@ -648,7 +651,7 @@ module noise_estimator (
     wire [5:0]  mantissa_length = length_13(reference_mantissa);
     wire [3:0]  normalize = mantissa_length == 6'd0 ? 4'd12 : 4'd13 - mantissa_length[3:0];
 
-    reg [24:0] s4_ratio_product;
+    wire [24:0] s4_ratio_product;
     reg        s4_mask_force;
     reg [4:0]  s4_mask_shift;
     reg [3:0]  s4_mask_fill;
@@ -671,10 +674,20 @@ module noise_estimator (
     reg [3:0]  s4_channel;
     reg [7:0]  s4_bin;
 
+    // R >= (F MASK_RATIO) >> 4 on the fields of both codes, the fill standing
+    // for the bits that the shift by 4 drops when e_F < 4. The multiplier's operand
+    // registers stand for s3_floor and cur_mask_ratio, so they take their next values.
+    wire [11:0] mask_ratio_next = cur_load ? slot_mask_ratio : cur_mask_ratio;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] ratio_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    dsp_mult18 multiply_ratio (.clk(clk), .enable(1'b1), .a({5'd0, floor2[12:0]}), .b({6'd0, mask_ratio_next}),
+                               .product(ratio_product));
+
+    assign s4_ratio_product = ratio_product[24:0];
+
     always @(posedge clk) begin
-        // R >= (F MASK_RATIO) >> 4 on the fields of both codes, the fill standing
-        // for the bits that the shift by 4 drops when e_F < 4
-        s4_ratio_product <= s3_floor[12:0] * cur_mask_ratio;
         s4_mask_force <= exponent_gap >= 8'sd13 || reference_mantissa == 13'd0 || cur_warming;
         if (exponent_gap < -8'sd13)
             s4_mask_shift <= 5'd31;
@@ -771,7 +784,7 @@ module noise_estimator (
     wire        step_round = cur_alpha != 3'd0 && s5_difference[{3'd0, step_half_bit}]
                            && (s5_difference[{3'd0, cur_alpha}] || (s5_difference[5:0] & step_below) != 6'd0);
 
-    reg [15:0] s6_recip;
+    reg [14:0] s6_recip;
     reg signed [9:0] s6_v_amount;
     reg [5:0]  s6_shift;
     reg        s6_masked;
@@ -786,13 +799,11 @@ module noise_estimator (
     reg        s6_release;
     reg [17:0] s6_snap_data;
     reg [17:0] s6_pq;
-    reg [17:0] s6_re;
-    reg [17:0] s6_im;
     reg [3:0]  s6_channel;
     reg [7:0]  s6_bin;
 
     always @(posedge clk) begin
-        s6_recip <= s5_recip_table;
+        s6_recip <= s5_recip_table[14:0];
         s6_v_amount <= 10'sd27 + $signed({{3{s5_exponent[6]}}, s5_exponent}) - $signed({3'b0, s5_shift, 1'b0});
         s6_shift <= s5_shift > 6'd35 ? 6'd35 : s5_shift;
         s6_masked <= s5_mask_force || s5_level >= s5_ratio_product;
@@ -807,8 +818,6 @@ module noise_estimator (
         s6_release <= s5_release;
         s6_snap_data <= s5_snap_data;
         s6_pq <= s5_pq;
-        s6_re <= s5_re;
-        s6_im <= s5_im;
         s6_channel <= s5_channel;
         s6_bin <= s5_bin;
     end
@@ -819,10 +828,23 @@ module noise_estimator (
     // the reference is normalized, so RECIP lies in [2^14, 2^15) and V saturates for a left shift of 4 or more
     wire [4:0] v_right = 5'd3 - s6_v_amount[4:0];
 
-    reg signed [34:0] s7_product_re;
-    reg signed [34:0] s7_product_im;
+    // Y products, the operand registers standing for s6_re, s6_im and s6_recip
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] product_re;
+    wire [35:0] product_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    dsp_mult18 multiply_re (.clk(clk), .enable(1'b1), .a(s5_re), .b({2'd0, s5_recip_table}), .product(product_re));
+    dsp_mult18 multiply_im (.clk(clk), .enable(1'b1), .a(s5_im), .b({2'd0, s5_recip_table}), .product(product_im));
+
+    wire signed [34:0] s7_product_re = product_re[34:0];
+    wire signed [34:0] s7_product_im = product_im[34:0];
+
+    wire [17:0] v6 = s6_v_amount >= 10'sd4 ? 18'h3ffff
+                   : s6_v_amount < -10'sd15 ? 18'd0
+                   : {s6_recip[14:0], 3'd0} >> v_right;
+
     reg [5:0]  s7_shift;
-    reg [17:0] s7_v;
     reg        s7_masked;
     reg [43:0] s7_sum;
     reg        s7_inband;
@@ -832,20 +854,11 @@ module noise_estimator (
     reg        s7_write_snap1;
     reg        s7_release;
     reg [17:0] s7_snap_data;
-    reg [17:0] s7_pq;
     reg [3:0]  s7_channel;
     reg [7:0]  s7_bin;
 
     always @(posedge clk) begin
-        s7_product_re <= $signed(s6_re) * $signed({1'b0, s6_recip});
-        s7_product_im <= $signed(s6_im) * $signed({1'b0, s6_recip});
         s7_shift <= s6_shift;
-        if (s6_v_amount >= 10'sd4)
-            s7_v <= 18'h3ffff;
-        else if (s6_v_amount < -10'sd15)
-            s7_v <= 18'd0;
-        else
-            s7_v <= {s6_recip[14:0], 3'd0} >> v_right;
         s7_masked <= s6_masked;
         s7_sum <= update_sum[44] ? 44'd0 : update_sum[43:0];
         s7_inband <= s6_inband;
@@ -855,7 +868,6 @@ module noise_estimator (
         s7_write_snap1 <= s6_write_snap1;
         s7_release <= s6_release;
         s7_snap_data <= s6_snap_data;
-        s7_pq <= s6_pq;
         s7_channel <= s6_channel;
         s7_bin <= s6_bin;
     end
@@ -874,7 +886,7 @@ module noise_estimator (
     reg [34:0] s8_low_re;
     reg [34:0] s8_low_im;
     reg [2:0]  s8_fine;
-    reg [35:0] s8_vpq;
+    wire [35:0] s8_vpq;
     reg        s8_keep;
     reg [1:0]  s8_mode;
     reg [43:0] s8_sum;
@@ -888,6 +900,9 @@ module noise_estimator (
     reg [3:0]  s8_channel;
     reg [7:0]  s8_bin;
 
+    // V times PQ is unsigned, and its operand registers stand for s7_v and s7_pq
+    dsp_mult18 #(.SIGNED(0)) multiply_vpq (.clk(clk), .enable(1'b1), .a(v6), .b(s6_pq), .product(s8_vpq));
+
     always @(posedge clk) begin : stage8
         integer g;
         s8_coarse_re <= $signed({s7_product_re, 1'b0}) >>> {s7_shift[5:3], 3'd0};
@@ -895,7 +910,6 @@ module noise_estimator (
         s8_low_re <= s7_product_re & below_half;
         s8_low_im <= s7_product_im & below_half;
         s8_fine <= s7_shift[2:0];
-        s8_vpq <= s7_v * s7_pq;
         s8_keep <= s7_inband & ~s7_masked;
         s8_mode <= s7_mode;
         for (g = 0; g < 11; g = g + 1) begin

@@ -33,6 +33,7 @@ module overlap_scheduler (
     reg        pending;
     reg        busy;
     wire       accept = ready && !pending && !busy;
+    reg        accept_late;
     reg [47:0] pending_start;
 
     // invalid positions per channel, tracked in half windows as samples are written
@@ -49,6 +50,9 @@ module overlap_scheduler (
             reg       seen_before;
             reg [8:0] first_before;
             reg [8:0] last_before;
+            reg       seen_prior;
+            reg [8:0] first_prior;
+            reg [8:0] last_prior;
             reg [10:0] window_first;
             reg [10:0] window_end;
 
@@ -57,6 +61,9 @@ module overlap_scheduler (
             wire [8:0] first_now = invalid && !seen ? cond_count[8:0] : first;
             wire [8:0] last_now  = invalid ? cond_count[8:0] : last;
 
+            // The window bounds are taken in the cycle after the accepting tick, from the two
+            // half windows as they stand after it, because accept reaches all twelve channels.
+            // They are first read six cycles later.
             always @(posedge clk) begin
                 if (rst) begin
                     seen         <= 1'b0;
@@ -65,26 +72,34 @@ module overlap_scheduler (
                     seen_before  <= 1'b0;
                     first_before <= 9'd0;
                     last_before  <= 9'd0;
+                    seen_prior   <= 1'b0;
+                    first_prior  <= 9'd0;
+                    last_prior   <= 9'd0;
                     window_first <= 11'd1024;
                     window_end   <= 11'd0;
-                end else if (cond_strobe) begin
-                    if (block_end) begin
-                        seen         <= 1'b0;
-                        seen_before  <= seen_now;
-                        first_before <= first_now;
-                        last_before  <= last_now;
-                    end else begin
-                        seen  <= seen_now;
-                        first <= first_now;
-                        last  <= last_now;
+                end else begin
+                    if (cond_strobe) begin
+                        if (block_end) begin
+                            seen         <= 1'b0;
+                            seen_before  <= seen_now;
+                            first_before <= first_now;
+                            last_before  <= last_now;
+                            seen_prior   <= seen_before;
+                            first_prior  <= first_before;
+                            last_prior   <= last_before;
+                        end else begin
+                            seen  <= seen_now;
+                            first <= first_now;
+                            last  <= last_now;
+                        end
                     end
 
-                    if (accept) begin
-                        window_first <= seen_before ? {2'b00, first_before}
-                                      : seen_now    ? {2'b01, first_now}
+                    if (accept_late) begin
+                        window_first <= seen_prior  ? {2'b00, first_prior}
+                                      : seen_before ? {2'b01, first_before}
                                       : 11'd1024;
-                        window_end   <= seen_now    ? {2'b01, last_now} + 11'd1
-                                      : seen_before ? {2'b00, last_before} + 11'd1
+                        window_end   <= seen_before ? {2'b01, last_before} + 11'd1
+                                      : seen_prior  ? {2'b00, last_prior} + 11'd1
                                       : 11'd0;
                     end
                 end
@@ -104,6 +119,7 @@ module overlap_scheduler (
     always @(posedge clk) begin
         if (rst) begin
             slot          <= 10'd0;
+            accept_late   <= 1'b0;
             pending       <= 1'b0;
             pending_start <= 48'd0;
             busy          <= 1'b0;
@@ -113,6 +129,7 @@ module overlap_scheduler (
         end else begin
             slot        <= slot + 10'd1;
             hop_overrun <= ready && (pending || busy);
+            accept_late <= accept;
 
             if (accept) begin
                 pending       <= 1'b1;
@@ -158,22 +175,25 @@ module overlap_scheduler (
     // sample select, multiply, round and saturate
     // The buffer outputs are registered once before the channel select, because the block RAM clock-to-out takes most of a cycle.
     reg         [203:0] data_c;
-    reg  signed [15:0] sample_d;
-    reg  signed [17:0] coefficient_d;
-    reg  signed [33:0] product_e;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        [35:0] window_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [33:0] product_e = window_product[33:0];
     // halves round to even, and the low 17 bits of the sum are the rounded-off fraction
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [34:0] rounded = {product_e[33], product_e} + 35'sd65535 + {34'd0, product_e[17]};
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [17:0] scaled  = rounded[34:17];
     wire        [16:0] selected = data_c[17*channel_c +: 17];
+    wire        [15:0] sample_c = selected[16] ? selected[15:0] : 16'd0;
+
+    // the multiplier's operand registers take the place of the stage d registers
+    dsp_mult18 multiply_window (.clk(clk), .enable(1'b1), .a({{2{sample_c[15]}}, sample_c}), .b(coefficient_c),
+                                .product(window_product));
 
     always @(posedge clk) begin
         data_c        <= rd_data;
         coefficient_c <= coefficient_b;
-        sample_d      <= selected[16] ? selected[15:0] : 16'd0;
-        coefficient_d <= coefficient_c;
-        product_e     <= sample_d * coefficient_d;
     end
 
     always @(posedge clk) begin

@@ -170,10 +170,12 @@ stride-64 stages share a copy in LUTs, which synthesis reduces to the 48 and
 12 entries they address.
 
 Each twiddle stage uses four MULT18X18D for ``ac``, ``bd``, ``ad`` and
-``bc``, with registered operands and products. Yosys maps every product to a
-multiplier without its internal registers and nextpnr does not move the
-slice registers into it, so the multiplier delay lies between two slice
-registers.
+``bc``, with registered operands and products. Every multiplier of the design
+is a ``dsp_mult18`` instance, which under synthesis instantiates MULT18X18D
+with its input and output registers on CLK0 and otherwise models the same two
+registers. Yosys maps an inferred product to a multiplier without its
+internal registers, and nextpnr does not move slice registers into it, so the
+multiplier delay would lie between two long routes to slice registers.
 
 =====================  ======  =====  ========  ====  ==========
 Module                 LUTs    FFs    LUT RAM   EBR   MULT18X18D
