@@ -4,6 +4,28 @@ module plc_core (
 `include "plc_core_ports.vh"
 );
 
+    // reset copies
+    // Every unit takes its own registered copy of its domain's reset, because one flop that
+    // reached every clk_dsp flop spent most of a cycle in routing. Every copy lags by exactly
+    // one cycle, so the units still enter and leave reset together.
+    localparam integer DSP_RESETS = 27;
+
+    reg [DSP_RESETS-1:0] dsp_reset;
+    reg                  tx_reset;
+
+    genvar r;
+    generate
+        for (r = 0; r < DSP_RESETS; r = r + 1) begin : reset_copy
+            (* keep *)
+            always @(posedge clk_dsp)
+                dsp_reset[r] <= rst_dsp;
+        end
+    endgenerate
+
+    (* keep *)
+    always @(posedge clk_tx)
+        tx_reset <= rst_tx;
+
     // adc capture, one per bit clock
     wire [191:0] adc_samples;
     wire [2:0]   adc_frame_toggle;
@@ -46,7 +68,7 @@ module plc_core (
 
     register_file registers (
         .clk            (clk_dsp),
-        .rst            (rst_dsp),
+        .rst            (dsp_reset[0]),
         .wr_en          (1'b0),
         .wr_addr        (16'd0),
         .wr_data        (32'd0),
@@ -78,7 +100,7 @@ module plc_core (
 
     sample_aligner aligner (
         .clk                 (clk_dsp),
-        .rst                 (rst_dsp),
+        .rst                 (dsp_reset[1]),
         .adc_samples         (adc_samples),
         .adc_frame_toggle    (adc_frame_toggle),
         .adc_activity_toggle (adc_activity_toggle),
@@ -103,7 +125,7 @@ module plc_core (
         for (c = 0; c < 12; c = c + 1) begin : channel
             channel_conditioner conditioner (
                 .clk         (clk_dsp),
-                .rst         (rst_dsp),
+                .rst         (dsp_reset[2 + c]),
                 .tick_strobe (tick_strobe),
                 .tick_count  (tick_count),
                 .tick_sample (tick_samples[16*c +: 16]),
@@ -138,7 +160,7 @@ module plc_core (
 
     overlap_scheduler scheduler (
         .clk           (clk_dsp),
-        .rst           (rst_dsp),
+        .rst           (dsp_reset[14]),
         .cond_strobe   (cond_strobe[0]),
         .cond_count    (cond_count[0]),
         .cond_valid    (cond_valid),
@@ -166,7 +188,7 @@ module plc_core (
 
     forward_transform transform (
         .clk           (clk_dsp),
-        .rst           (rst_dsp),
+        .rst           (dsp_reset[15]),
         .win_valid     (win_valid),
         .win_first     (win_first),
         .win_sample    (win_sample),
@@ -201,7 +223,7 @@ module plc_core (
 
     noise_estimator noise (
         .clk           (clk_dsp),
-        .rst           (rst_dsp),
+        .rst           (dsp_reset[16]),
         .fft_valid     (fft_valid),
         .fft_first     (fft_first),
         .fft_re        (fft_re),
@@ -229,6 +251,42 @@ module plc_core (
         .y_norm        (y_norm)
     );
 
+    // weighted stream fan-out, two registered levels
+    // The copies carry keep, because otherwise synthesis merges the four correlators'
+    // identical input registers into one flop that drives every multiplier row.
+    reg  [1:0]   branch_valid, branch_first, branch_done;
+    reg  [71:0]  branch_data;
+    reg  [7:0]   branch_channel;
+    reg  [139:0] branch_header;
+    reg  [191:0] branch_norm;
+
+    reg  [3:0]   leaf_valid, leaf_first, leaf_done;
+    reg  [143:0] leaf_data;
+    reg  [15:0]  leaf_channel;
+    reg  [279:0] leaf_header;
+    reg  [191:0] leaf_norm;
+
+    genvar b;
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : branch
+            (* keep *)
+            always @(posedge clk_dsp) begin
+                if (dsp_reset[17]) begin
+                    branch_valid[b] <= 1'b0;
+                    branch_done[b] <= 1'b0;
+                end else begin
+                    branch_valid[b] <= y_valid;
+                    branch_done[b] <= y_done;
+                end
+                branch_first[b] <= y_first;
+                branch_data[36*b +: 36] <= {y_re, y_im};
+                branch_channel[4*b +: 4] <= y_channel;
+                branch_header[70*b +: 70] <= {y_start, y_inv_first, y_inv_end};
+                branch_norm[96*b +: 96] <= y_norm[96*b +: 96];
+            end
+        end
+    endgenerate
+
     // mode correlators
     wire [3:0]   det_done;
     wire [3:0]   det_hit;
@@ -242,19 +300,38 @@ module plc_core (
     genvar m;
     generate
         for (m = 0; m < 4; m = m + 1) begin : mode
+            (* keep *)
+            always @(posedge clk_dsp) begin
+                if (dsp_reset[17]) begin
+                    leaf_valid[m] <= 1'b0;
+                    leaf_done[m] <= 1'b0;
+                end else begin
+                    leaf_valid[m] <= branch_valid[m/2];
+                    leaf_done[m] <= branch_done[m/2];
+                end
+                leaf_first[m] <= branch_first[m/2];
+                leaf_data[36*m +: 36] <= branch_data[36*(m/2) +: 36];
+                leaf_channel[4*m +: 4] <= branch_channel[4*(m/2) +: 4];
+                leaf_header[70*m +: 70] <= branch_header[70*(m/2) +: 70];
+                leaf_norm[48*m +: 48] <= branch_norm[48*m +: 48];
+            end
+
+            // every correlator reads only its own mode's norm
+            wire [191:0] norm_slot = {144'd0, leaf_norm[48*m +: 48]} << (48*m);
+
             mode_correlator #(.MODE(m)) correlator (
                 .clk         (clk_dsp),
-                .rst         (rst_dsp),
-                .y_valid     (y_valid),
-                .y_first     (y_first),
-                .y_re        (y_re),
-                .y_im        (y_im),
-                .y_channel   (y_channel),
-                .y_start     (y_start),
-                .y_inv_first (y_inv_first),
-                .y_inv_end   (y_inv_end),
-                .y_done      (y_done),
-                .y_norm      (y_norm),
+                .rst         (dsp_reset[18 + m]),
+                .y_valid     (leaf_valid[m]),
+                .y_first     (leaf_first[m]),
+                .y_re        (leaf_data[36*m+18 +: 18]),
+                .y_im        (leaf_data[36*m +: 18]),
+                .y_channel   (leaf_channel[4*m +: 4]),
+                .y_start     (leaf_header[70*m+22 +: 48]),
+                .y_inv_first (leaf_header[70*m+11 +: 11]),
+                .y_inv_end   (leaf_header[70*m +: 11]),
+                .y_done      (leaf_done[m]),
+                .y_norm      (norm_slot),
                 .thresh      (thresholds[32*m +: 32]),
                 .det_done    (det_done[m]),
                 .det_hit     (det_hit[m]),
@@ -276,7 +353,7 @@ module plc_core (
 
     zero_crossing crossings (
         .clk               (clk_dsp),
-        .rst               (rst_dsp),
+        .rst               (dsp_reset[22]),
         .zc_in             (zc),
         .tick_strobe       (tick_strobe),
         .tick_count        (tick_count),
@@ -307,7 +384,7 @@ module plc_core (
 
     event_arbiter arbiter (
         .clk               (clk_dsp),
-        .rst               (rst_dsp),
+        .rst               (dsp_reset[23]),
         .det_done          (det_done),
         .det_hit           (det_hit),
         .det_channel       (det_channel),
@@ -354,7 +431,7 @@ module plc_core (
 
     report_framer framer (
         .clk          (clk_dsp),
-        .rst          (rst_dsp),
+        .rst          (dsp_reset[24]),
         .host_mac     (host_mac),
         .device_mac   (device_mac),
         .evt_valid    (evt_valid),
@@ -385,12 +462,12 @@ module plc_core (
 
     async_fifo #(.WIDTH(9), .ADDR_WIDTH(11), .FRAMED(1)) report_fifo (
         .wr_clk         (clk_dsp),
-        .wr_rst         (rst_dsp),
+        .wr_rst         (dsp_reset[25]),
         .wr_valid       (report_valid),
         .wr_ready       (report_ready),
         .wr_data        ({report_last, report_data}),
         .rd_clk         (clk_tx),
-        .rd_rst         (rst_tx),
+        .rd_rst         (tx_reset),
         .rd_valid       (tx_valid),
         .rd_ready       (tx_ready),
         .rd_data        (tx_data),
@@ -399,7 +476,7 @@ module plc_core (
 
     mac_tx transmitter (
         .clk            (clk_tx),
-        .rst            (rst_tx),
+        .rst            (tx_reset),
         .in_valid       (tx_valid),
         .in_ready       (tx_ready),
         .in_data        (tx_data[7:0]),
@@ -411,14 +488,57 @@ module plc_core (
         .txctl_fall     (rgmii_txctl_fall)
     );
 
+    // frame activity toggle
+    reg frame_toggle;
+
+    always @(posedge clk_tx) begin
+        if (tx_reset)
+            frame_toggle <= 1'b0;
+        else if (tx_valid && tx_ready && tx_data[8])
+            frame_toggle <= ~frame_toggle;
+    end
+
     // status lamps
-    reg [3:0] status;
+    wire [3:0] lamp_sync;
+
+    sync_bits #(.WIDTH(4), .RESET_VALUE(4'b0111)) lamp_crossing (
+        .clk (clk_dsp),
+        .rst (dsp_reset[26]),
+        .in  ({frame_toggle, rst_sdram, rst_tx, rst_rx}),
+        .out (lamp_sync)
+    );
+
+    localparam integer ACTIVITY_CYCLES = 5000000;
+    localparam integer PHY_RESET_CYCLES = 1000000;
+
+    reg        frame_seen;
+    reg [22:0] activity_count;
+    reg [19:0] phy_reset_count;
+    reg        phy_released;
+    reg [3:0]  status;
 
     always @(posedge clk_dsp) begin
-        if (rst_dsp)
-            status <= 4'd0;
-        else
-            status <= {hop_overrun | (drop_count != 32'd0), tick_adc_live};
+        if (dsp_reset[26]) begin
+            frame_seen      <= 1'b0;
+            activity_count  <= 23'd0;
+            phy_reset_count <= 20'd0;
+            phy_released    <= 1'b0;
+            status          <= 4'd0;
+        end else begin
+            frame_seen <= lamp_sync[3];
+            if (lamp_sync[3] != frame_seen)
+                activity_count <= ACTIVITY_CYCLES[22:0];
+            else if (activity_count != 23'd0)
+                activity_count <= activity_count - 23'd1;
+
+            if (phy_reset_count == PHY_RESET_CYCLES[19:0] - 20'd1)
+                phy_released <= 1'b1;
+            else
+                phy_reset_count <= phy_reset_count + 20'd1;
+
+            status <= {|zc_missing, tick_adc_live != 3'b111, activity_count != 23'd0,
+                       lamp_sync[2:0] == 3'b000};
+        end
     end
 
     assign led = status;
@@ -435,7 +555,7 @@ module plc_core (
     assign mdc         = 1'b0;
     assign mdio_o      = 1'b0;
     assign mdio_oe     = 1'b0;
-    assign phy_reset_n = ~rst_dsp;
+    assign phy_reset_n = phy_released;
     assign sdram_cke   = 1'b0;
     assign sdram_cs_n  = 1'b1;
     assign sdram_ras_n = 1'b1;
@@ -449,9 +569,9 @@ module plc_core (
 
     // The receive path, the SDRAM ring and the register bridge are not built yet, so their inputs end here.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, clk_sdram, rst_sdram, clk_rx, rst_rx, rgmii_rxd_rise, rgmii_rxd_fall,
+    wire unused = &{1'b0, clk_sdram, clk_rx, rgmii_rxd_rise, rgmii_rxd_fall,
                     rgmii_rxctl_rise, rgmii_rxctl_fall, mdio_i, adc_sdio_i, sdram_dq_i,
-                    register_rd_data, all_lost};
+                    register_rd_data, all_lost, hop_overrun, drop_count};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

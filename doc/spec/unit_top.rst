@@ -143,6 +143,8 @@ Reports                            clk_dsp      clk_tx         asynchronous FIFO
 Register responses                 clk_dsp      clk_tx         asynchronous FIFO, committed per frame
 Received commands                  clk_rx       clk_dsp        asynchronous FIFO, frame committed after FCS
 FIFO reset handshake               both ways    both ways      request and acknowledge, two flops each
+Frame activity for the lamps       clk_tx       clk_dsp        toggle per frame through two flops
+Domain resets for the lamps        each domain  clk_dsp        levels through two flops
 =================================  ===========  =============  ===============================================
 
 Every asynchronous FIFO passes its Gray-coded pointers through two flops
@@ -225,7 +227,8 @@ make synth       Yosys ``synth_ecp5 -nowidelut`` of ``plc_top``, with
                  ``PLC_GEN_DIR`` set to the absolute path of ``rtl/generated``
 make pack        nextpnr ``--pack-only`` with the constraint file
 make pnr         nextpnr place and route, static placer, router2, seed ``SEED``
-                 (default 1), report, routed netlist and placement picture
+                 (default 1), the multiplier floorplan, report, routed
+                 netlist and placement picture
 make pnr-seeds   seeds 1 to 4, then a summary of every clock per seed
 make bit         ecppack of the seed's routed configuration, if the seed passes
 make pins-check  pin plan against the constraint file, the top level and
@@ -241,3 +244,30 @@ above. The placement picture draws one block per tile in the colour of the
 unit with the most cells there, with I/O in green, clock cells in yellow, EBR
 in blue and multipliers in red, and a text file beside it gives the colour of
 every unit.
+
+Floorplan
+---------
+
+The device has three rows of 52 multipliers. ``flow/floorplan.py`` runs in
+nextpnr before placement and gives every multiplier a fixed site in its
+unit's stretch of a row. The placer then gathers each unit's logic around its
+multipliers. Without it, the placer spread each correlator's multipliers
+along whole rows, and the routes from a multiplier to its own registers
+reached 5 ns each way.
+
+=====  ==========  ===========================================================
+Row    Sites       Units
+=====  ==========  ===========================================================
+top    14 to 29    forward transform (16)
+top    30 to 37    noise estimator (6), overlap scheduler (1)
+2nd    0 to 21     mode correlator 0 (22)
+2nd    30 to 51    mode correlator 1 (22)
+3rd    0 to 21     mode correlator 2 (22)
+3rd    30 to 51    mode correlator 3 (22)
+=====  ==========  ===========================================================
+
+Sites are counted from the left within a row. The forward transform and the
+noise estimator then sit along the top row, and each correlator takes one
+quarter of the middle and lower part of the die. The script stops the run
+when a unit has more multipliers than its stretch or a multiplier belongs to
+no stretch.
