@@ -43,6 +43,7 @@ step lint make --no-print-directory lint
 step pins-check make --no-print-directory pins-check
 step docs make --no-print-directory docs
 step sim-unit make --no-print-directory sim-unit
+step sim-mult make --no-print-directory sim-mult
 step sim-unitctl make --no-print-directory sim-unitctl
 step sim-top make --no-print-directory sim-top
 step sim-top-icarus make --no-print-directory sim-top-icarus
