@@ -53,7 +53,9 @@ bit:
 # Seed 1 is the committed seed. Every seed runs before the result is judged,
 # so one failing seed still leaves the reports of the others.
 pnr-seeds: $(FLOW_DIR)/plc_top.json
-	for seed in 1 2 3 4; do $(MAKE) --no-print-directory pnr SEED=$$seed; done; \
+	for seed in 1 2 3 4; do \
+	    $(MAKE) --no-print-directory pnr SEED=$$seed > $(FLOW_DIR)/make_seed$$seed.log 2>&1 & \
+	done; wait; \
 	    $(PYTHON) flow/seed_summary.py $(FLOW_DIR) 1 2 3 4
 
 pins-check:
