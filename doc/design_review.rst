@@ -106,8 +106,7 @@ in the results of the unit testbenches and of the protocol models.
      - After all three ADC clocks were lost no ADC could be readmitted.
      - serious
      - The first steady ADC sets the flywheel's phase and period again.
-     - all_lost_long_return (aligner bench, fails on the rejoin figure of
-       the specification), all_lost (aligner bench)
+     - all_lost_long_return and all_lost (aligner bench)
    * - DR-12
      - One preamble became two events when channels peaked on different
        repeats, an earlier repeat than the first detection opening a second
@@ -150,3 +149,97 @@ in the results of the unit testbenches and of the protocol models.
      - minor
      - Invalid samples are stored as 0x8000 and a valid 0x8000 as 0x8001.
      - ring_invalid_marking (planned)
+   * - DR-18
+     - When every ADC clock returned after a total loss, the re-set of
+       the flywheel took the returning delivery as a new prediction with
+       nothing pending, so the tick due at that moment was never issued
+       and the tick count stayed one behind the samples for good.
+     - serious
+     - The re-set issues the tick that was due, or an empty one, so the
+       count keeps the instants.
+     - all_lost_open_event and long_traffic (top level),
+       all_lost_long_return (aligner bench)
+   * - DR-19
+     - ADC 0 was admitted 64 ticks before ADCs 1 and 2 at start-up, so
+       their channels had different valid histories and a preamble on all
+       twelve channels gave two different times.
+     - moderate
+     - During acquisition every qualified ADC is admitted at the same
+       tick, with a 64-tick time-out.
+     - all_channels (top level)
+   * - DR-20
+     - A background step of 6 dB gave false detections whose holds
+       restarted each other, so the average never learned the new level
+       and about 270 false hits per 20 hops went on for ever.
+     - serious
+     - A hold cannot be restarted, and no hold starts for GUARD_HOPS
+       windows after a release, so the hits end within 149 windows.
+     - test_background_step_hits_end_within_bound (model), hold_guard
+       (noise and correlator benches)
+   * - DR-21
+     - A merge tolerance of 3 ticks was narrower than the spread of one
+       preamble's detection times, so a detected preamble gave 1.44
+       events on average.
+     - moderate
+     - MERGE_TOL is 1,000 (20 ticks), which gives 1.09 events per
+       detected preamble.
+     - statistics run (Algorithm changes record)
+   * - DR-22
+     - The report FIFO used each side's reset in the other side's logic
+       without a synchronizer.
+     - moderate
+     - A request and acknowledge handshake carries each side's reset, and
+       each side uses only its own.
+     - fifo bench, 40 resets per side
+   * - DR-23
+     - The PHY reset was released two cycles after the device reset, far
+       shorter than the 10 ms the PHY needs.
+     - moderate
+     - A counter holds phy_reset_n low for 10 ms after the device reset
+       ends.
+     - none, the pulse length is not checked by a testbench
+   * - DR-24
+     - A lost ADC is not marked in the report, and the status registers
+       cannot be read until the register bridge is built, so the host
+       cannot tell a lost ADC from channels that did not detect.
+     - serious
+     - Partly fixed. Lamp 2 lights while an ADC is lost. A report field
+       is still missing.
+     - open, listed in the known issues
+   * - DR-25
+     - An ADC lost during the 64-window warm-up after a reset rejoins
+       with valid samples within one window, but its channels are
+       searched only after 64 further clean windows.
+     - serious
+     - None yet. The warm-up would need a faster start of the average to
+       shorten this.
+     - open, listed in the known issues
+   * - DR-26
+     - A second transmission of one mode that starts a whole number of
+       symbols after a first one, within MERGE_TOL and the first one's
+       span, merges into its event.
+     - minor
+     - None. The Events section states when two transmissions merge.
+     - probe case, not in the suites
+   * - DR-27
+     - Events open when the 48-bit tick wraps, after 4.46 years, are
+       never closed.
+     - minor
+     - None.
+     - not tested
+   * - DR-28
+     - The latency derivation counted 512 µs from the last symbol to the
+       closing window, but the later of two windows that hold the last
+       symbol can carry the latest detection, which gives 1,536 - L
+       ticks.
+     - minor
+     - The derivation counts 640 µs, 844 µs in total, and 1.74 ms for an
+       event that later detections keep open.
+     - one_symbol_continuous (top level, 1,543 µs)
+   * - DR-29
+     - A frame of our own modems that follows a detected preamble hits
+       against the held weights in every window and opens about 12
+       spurious events during a 4 ms frame.
+     - moderate
+     - None yet.
+     - own_frame_hold (model), open
