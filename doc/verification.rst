@@ -247,47 +247,31 @@ no end                 all_channels         the end line removed from ``info.txt
 Results
 -------
 
-The last runs of the three targets gave the results below. The failing
-checks stay in the suite.
+The runs below were made by ``make ci`` on a clean checkout of the commit
+named in the README. Every scenario's correlator records and report payloads
+equal the model's.
 
 =====================  ======  ==================================================================
-Scenario               Result  Failing check
+Scenario               Result  Figures
 =====================  ======  ==================================================================
-all_channels           fail    same-times: the second report has ADC 0's channels at
-                               1,782,242/50 tick and the other eight at 1,782,246/50
-two_modes              pass
+all_channels           pass    all twelve channels at 1,763,042/50 tick, latency 647 µs
+two_modes              pass    two reports, latency 620 µs
 one_symbol_continuous  pass    latency 1,543 µs, the largest of the suite
-adc_stop_restart       pass    rejoin after 64 ticks
-all_lost_open_event    fail    tick-rate: 97 cycles before tick 36,763, at the return of the
-                               three clocks. samples: that tick and every later one carry
-                               instant ``tick + d + 1``
-zero_crossing          pass    relative times 32,984.32 and 38.40 ticks
-domain_resets          pass
+adc_stop_restart       pass    rejoin after 64 ticks, latency 723 µs
+all_lost_open_event    pass    ticks keep their rate across the return, latency 718 µs
+zero_crossing          pass    relative times 32,979.50 and 38.64 ticks
+domain_resets          pass    the report cut by the clk_tx reset is lost, the next two are
+                               correct
 adc_return_phases      pass    every one of the sixteen returns rejoins after 64 ticks
-missing_mains          pass
-long_traffic           fail    tick-rate and samples: the same slip after all three clocks stop,
-                               104 cycles before tick 80,652
+missing_mains          pass    the second report flags missing mains
 short_smoke (Icarus)   pass    no unknown output, and the planted unknown was seen
 self-test              pass    24 of 24 planted faults caught
 =====================  ======  ==================================================================
 
-The samples of every instant are identical on all channels in
-all_channels, and the RTL equals the model, so the differing times come from
-the start-up. ADC 0 is admitted at tick 66, when it sets the flywheel out of
-holdover, and ADCs 1 and 2 at tick 130 after their 64 steady ticks. The model
-run on the logged stream with ADC 0's first 200 ticks copied onto the other
-two ADCs gives one time for all twelve channels, so the staggered first
-admission alone breaks the identical timestamps that the requirements ask
-for.
-
-In all_lost_open_event the flywheel leaves holdover with a tick gap of 97
-cycles instead of about 50, and from then on the tick count is one behind
-the sampling instants. The holdover lasted 800 instants at 40 ppm, so the
-flywheel drifted by only 0.03 tick. In ``sample_aligner`` a resync clears
-``pending``, so a tick that is due when the first ADC returns is never
-issued. The report of that scenario still
-leaves in 730 µs with the no-ADC flag, and the RTL still equals the model on
-the tick stream that it produced.
+Before the aligner was corrected, all_channels gave two different times
+(ADC 0 was admitted 64 ticks before the other two, so its channels had a
+different history), and all_lost_open_event and long_traffic lost a tick when
+the clocks returned. Both are rows of the design review table.
 
 Not covered
 -----------

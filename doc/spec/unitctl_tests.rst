@@ -158,7 +158,7 @@ aligner                               adc_return_every_phase, ADC 2 (latest) bac
 aligner                               adc_return_every_phase_early, the same for       1.1 s   pass
                                       ADC 0 (earliest)
 aligner                               all_lost, 3,000 ticks of holdover and return     0.6 s   pass
-aligner                               all_lost_long_return, ten returns at any phase   2.5 s   fail
+aligner                               all_lost_long_return, ten returns at any phase   2.5 s   pass
 aligner                               adc_reset, each ADC domain reset alone           0.2 s   pass
 aligner                               dsp_reset, clk_dsp reset in mid-traffic          0.1 s   pass
 arbiter  event_arbiter,               seven directed cases above                       0.4 to  pass
@@ -177,11 +177,10 @@ fifo     async_fifo                   random, slow_read, slow_write             
 fifo                                  wr_reset, rd_reset, 40 resets each               0.5 s   pass
 =======  ===========================  ===============================================  ======  ======
 
-``all_lost_long_return`` meets the requirement of one window with a wide
-margin, and fails only on the specification's figure of 132 ticks for the
-rejoin after every ADC was lost. At four of the ten return phases ADCs 1 and 2
-become valid 132.1 to 132.4 ticks after the first edge of their returned
-clocks. The worst rejoin beside a live ADC is 66.7 ticks, against 67.
+``all_lost_long_return`` failed on the specification's earlier figure of
+132 ticks for the rejoin after every ADC was lost, at 132.1 to 132.4 ticks.
+After the aligner admits every qualified ADC together it passes, with a worst
+rejoin of 68.5 ticks.
 
 Each bench was seen to fail on a planted change in a scratch copy of the RTL.
 
