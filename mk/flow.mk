@@ -54,7 +54,7 @@ bit:
 # so one failing seed still leaves the reports of the others.
 pnr-seeds: $(FLOW_DIR)/plc_top.json
 	for seed in 1 2 3 4; do \
-	    $(MAKE) --no-print-directory pnr SEED=$$seed > $(FLOW_DIR)/make_seed$$seed.log 2>&1 & \
+	    $(MAKE) --no-print-directory pnr SEED=$$seed > $(FLOW_DIR)/make-seed$$seed.log 2>&1 & \
 	done; wait; \
 	    $(PYTHON) flow/seed_summary.py $(FLOW_DIR) 1 2 3 4
 

@@ -369,8 +369,9 @@ module event_arbiter (
                                evt_channel == 4'd9) ? 2'd0 :
                               (evt_channel == 4'd1 || evt_channel == 4'd4 || evt_channel == 4'd7 ||
                                evt_channel == 4'd10) ? 2'd1 : 2'd2;
-    wire  [54:0] stamp_entry = stamp_memory[{copy_select, winner_phase, reference_previous}];
-    wire         phase_missing = copy_missing[copy_select][winner_phase];
+    // The stamp is read with the registered phase, which the four wait cycles cover.
+    wire  [54:0] stamp_entry = stamp_memory[{copy_select, evt_phase, reference_previous}];
+    wire         phase_missing = copy_missing[copy_select][evt_phase];
     wire  [53:0] stamp_raw = stamp_entry[53:0];
     wire         stamp_valid = stamp_entry[54];
     wire signed [17:0] stamp_correction = $signed({2'b00, zc_adc_latency}) - $signed({10'd0, zc_glitch})

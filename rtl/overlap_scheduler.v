@@ -184,7 +184,27 @@ module overlap_scheduler (
     wire signed [34:0] rounded = {product_e[33], product_e} + 35'sd65535 + {34'd0, product_e[17]};
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [17:0] scaled  = rounded[34:17];
-    wire        [16:0] selected = data_c[17*channel_c +: 17];
+    // Each group of sample bits has its own copy of the channel, to keep the select's fan-out short.
+    (* keep *) reg [3:0] channel_select [0:3];
+    wire        [16:0] selected;
+
+    // each group supplies only its own bits of the sample
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [16:0] group_0 = data_c[17*channel_select[0] +: 17];
+    wire [16:0] group_1 = data_c[17*channel_select[1] +: 17];
+    wire [16:0] group_2 = data_c[17*channel_select[2] +: 17];
+    wire [16:0] group_3 = data_c[17*channel_select[3] +: 17];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign selected = {group_3[16:15], group_2[14:10], group_1[9:5], group_0[4:0]};
+
+    always @(posedge clk) begin
+        channel_select[0] <= channel_b;
+        channel_select[1] <= channel_b;
+        channel_select[2] <= channel_b;
+        channel_select[3] <= channel_b;
+    end
+
     wire        [15:0] sample_c = selected[16] ? selected[15:0] : 16'd0;
 
     // the multiplier's operand registers take the place of the stage d registers
