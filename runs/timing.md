@@ -233,3 +233,32 @@ Not checked or not met:
 - The slack of clk_dsp is small on every passing seed, so a later change can
   lose it. The quickest remaining fix is to start the correlator's dividers
   from a flop rather than a decode of the refinement step.
+
+## Final run on the committed design
+
+After the closure runs, the status lamps were driven as the interface
+specifies and the PHY reset was lengthened. The rerun of all four seeds then
+missed clk_dsp on seed 1 (97.81 MHz), on two paths that the new logic had
+lengthened by placement: the scheduler's 12-to-1 channel select into the
+window multiplier (3.72 ns from `channel_c` alone, then 2.77 ns into the
+multiplier), and the arbiter's crossing lookup from `evt_channel` through the
+phase decode and the stamp memory into its state registers (10.5 to 10.9 ns
+on seeds 2 and 4). The select now takes the channel from four kept copies,
+each serving a group of sample bits, and the arbiter reads the stamp with the
+phase registered one cycle earlier, which its four wait cycles cover. The
+unit, control-unit and top-level benches pass on the change.
+
+The four seeds of commit cf5d5ff, with `make pnr-seeds`:
+
+| Seed | clk_dsp (MHz) | clk_tx (MHz) | Result |
+|---|---|---|---|
+| 1 (committed) | 100.75 | 157.55 | met |
+| 2 | 95.05 | 155.84 | clk_dsp fails |
+| 3 | 108.05 | 141.34 | met |
+| 4 | 105.34 | 165.89 | met |
+
+`flow/seed_summary.py` passes: seed 1 and two of the other three meet every
+clock with no hold violation and every crossing within its bound. Seed 1 has
+0.07 ns of slack on clk_dsp, so a small change can lose closure again. Its
+utilization is 43,000 LUTs (51%), 35,267 flip-flops (42%), 79 DP16KD (37%)
+and 111 MULT18X18D (71%). `placement.png` is seed 1 of this run.
