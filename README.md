@@ -44,14 +44,14 @@ Other targets, outside CI:
 
 ## Status
 
-The figures come from commit STATUS_COMMIT unless a row names its run record.
+The figures come from commit cf5d5ff unless a row names its run record.
 
 | Requirement | State |
 |---|---|
 | Whole signal path at full size (12 channels, 1,024 points, 4 modes) | built, from the ADC pins to the RGMII pins |
 | RTL matches the bit-exact model | met at every unit boundary (19 unit cases) and at the report frames (9 top-level scenarios) |
 | Fixed-point decisions agree with the floating-point reference on 99.5% of preambles, timing within one sample | met, 99.93% of 3,000 (`runs/stats.md`) |
-| 100 MHz clk_dsp and 125 MHz clk_tx, hold too, on the frozen pins | SEED_STATE (`runs/timing.md`) |
+| 100 MHz clk_dsp and 125 MHz clk_tx, hold too, on the frozen pins | met on seeds 1 (committed), 3 and 4; seed 2 reaches 95.05 MHz on clk_dsp (`runs/timing.md`) |
 | Report within 2 ms | derived worst case 1.74 ms, largest measured 1,543 µs |
 | Lost ADC never stalls the others, rejoins within one window | met in the testbenches, except after a loss during the warm-up (known issues) |
 | Identical timestamps for a preamble on all twelve channels | met (all_channels scenario) |
@@ -61,14 +61,14 @@ The figures come from commit STATUS_COMMIT unless a row names its run record.
 | SDRAM ring, captures, register bridge, MAC receive | specified and model-checked, RTL not built |
 | Impulse blanker ahead of the window | not built |
 
-Resources of the whole device (run 7 of `runs/timing.md`): 42,927 LUTs of
-83,640 (51%), 35,238 flip-flops, 79 of 208 EBRs (38%) and 111 of 156
-multipliers (71%).
+Resources of the whole device (seed 1 of the final run in `runs/timing.md`):
+43,000 LUTs of 83,640 (51%), 35,267 flip-flops, 79 of 208 EBRs (38%) and
+111 of 156 multipliers (71%).
 
 ## Known issues
 
-- Timing margins are thin: clk_dsp has 0.1 to 0.8 ns of slack on the seeds
-  that meet, and almost every worst path is routing.
+- Timing margins are thin: seed 1 meets clk_dsp with 0.07 ns of slack, seed
+  2 misses it (95.05 MHz), and almost every worst path is routing.
 - The SDRAM ring and capture reader, the register bridge, the MAC receive
   path, the ADC serial control port and the soft-reset bits are not built.
   Their pins are in the top level and held idle, the registers keep their
