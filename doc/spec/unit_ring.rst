@@ -50,18 +50,23 @@ written with bursts of 8 and precharged. Capture reads never interleave with
 the rows of one block. A capture read is one burst of 8 words with its own
 activate and precharge.
 
-=====================  ============  ====================================
-Figure                 Value         Cycles of 7.5 ns
-=====================  ============  ====================================
-Clock                  133.33 MHz    1
-CAS latency            3             3
-Activate to command    20 ns         3
-Precharge              20 ns         3
-Write recovery         15 ns         2
-Refresh cycle          60 ns         8
-Refresh interval       7.8 µs        1,040
-Power-up wait          100 µs        13,334
-=====================  ============  ====================================
+=========================  ============  ================
+Figure                     Value         Cycles of 7.5 ns
+=========================  ============  ================
+Clock                      133.33 MHz    1
+CAS latency                3             3
+Burst length               8 words       8
+Activate to command, tRCD  20 ns         3
+Precharge, tRP             20 ns         3
+Active time, tRAS          42 ns         6
+Row cycle, tRC             60 ns         8
+Bank to bank, tRRD         14 ns         2
+Write recovery, tWR        15 ns         2
+Mode register, tMRD        2 cycles      2
+Refresh cycle, tRFC        60 ns         8
+Refresh interval, tREFI    7.8 µs        1,040
+Power-up wait              100 µs        13,334
+=========================  ============  ================
 
 Every figure of the table except the clock is an assumed figure of a
 256-Mbit part of speed grade 7 and must be checked against the part fitted.

@@ -225,11 +225,11 @@ Not checked or not met:
   known to be stopped guards against synchronizer skew, which a zero-delay
   simulation does not produce. A copy that clears on its own reset at once
   passed the same bench.
-- A back-end chain testbench kept outside the repository (arbiter to MAC,
-  against a Python reading of the events section) passed four cases with
-  stalls and mid-traffic resets on the first framer and FIFO. It was not run
-  after the merge tolerance and crossing latency moved to the generated
-  parameters, because its expected frames use the old values.
+- A bench of the chain from the arbiter to the MAC was run during this work
+  but never committed, so its result is withdrawn. The chain is exercised
+  by the committed top-level scenarios, which compare every report frame
+  at the pins with the model, including the transmit reset in mid-frame of
+  domain_resets.
 - The slack of clk_dsp is small on every passing seed, so a later change can
   lose it. The quickest remaining fix is to start the correlator's dividers
   from a flop rather than a decode of the refinement step.
