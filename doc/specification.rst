@@ -32,6 +32,41 @@ is ``T = 50 (S + lag) + frac``, where ``lag`` is the refined lag and
 ``frac`` the remaining fraction of the peak interpolation (Fixed-point
 arithmetic, Correlator).
 
+Wrap
+----
+
+The tick count wraps from 2^48 - 1 to 0 after 4.46 years, and the window
+index ``H`` wraps with it at 2^39. The window that starts at tick
+2^48 - 512 ends at tick 511 after the wrap. A raw crossing stamp (54 bits,
+48 of tick and 6 of cycles) wraps with the tick. A time is formed from the
+wrapped tick, so times wrap at ``W = 50 x 2^48`` and not at 2^56. Every time
+in an event record or a report is reduced modulo ``W`` into 0 to ``W - 1``
+and therefore fits in 54 bits.
+
+Ticks, window indices and times are never compared by size. Two of them are
+compared through their difference, taken modulo the wrap and read as a signed
+number, which is exact while they are closer than the limit below.
+
+============  =========  ==============================  ===========================
+Quantity      Wraps at   Difference read as              Limit
+============  =========  ==============================  ===========================
+tick          2^48       48 bits, signed                 2^47 ticks (2.2 years)
+window index  2^39       39 bits, signed                 2^38 windows (2.2 years)
+time          ``W``      low 49 bits, signed             2^48 in 1/50 tick (32 days)
+============  =========  ==============================  ===========================
+
+Because ``W = 25 x 2^49``, the low 49 bits of a time difference do not depend
+on the wraps between the two times, and no reduction is needed before a
+comparison. Every comparison of the design is between values at most a few
+windows or 25 ms apart, except the test for missing mains, which the
+zero-crossing unit makes with a saturating count. The one value that can be
+older than its limit is the older stamp of a phase after a mains outage of
+more than 32 days. It may then be taken as after the event, and the report
+carries flag bit 0 instead of a stale relative time.
+
+After a reset the first hop tick (tick 511) makes no window ready, because
+the samples before the reset were never written.
+
 Band-plan modes
 ===============
 
@@ -103,14 +138,16 @@ Field               Value
 winning channel     the kept detection with the largest metric, the lower
                     channel on a tie
 channel mask        every channel with a kept detection
+live channel mask   every channel whose ADC has its bit of ``tick_adc_live``
+                    set at the hop tick of the window whose completion closes
+                    the event
 channel times       every kept detection's time referred to repeat ``lo``,
                     ``T - 50 (j - lo) L``
 first symbol time   ``A + 50 lo L``
 last symbol time    ``A + 50 hi L``
 relative time       see Zero crossings
 flag bit 0          missing mains or no reference crossing (Zero crossings)
-flag bit 1          ``tick_adc_live`` is zero at the hop tick of the window
-                    whose completion closes the event
+flag bit 1          the live channel mask is zero
 flag bit 2          a detection was dropped since the previous report
 ==================  ==========================================================
 
@@ -134,9 +171,9 @@ synchronizer and deglitch delay of ``ZC_GLITCH + 3`` cycles is subtracted::
 Every phase keeps its last two stamps. At the hop tick ``h`` of every window
 the arbiter takes a copy of them and of the missing flags, and every event
 closed when that window completes uses the copy. A crossing belongs to the
-copy when its raw stamp is below ``50 h``. A phase flags missing mains in
+copy when its raw stamp is before ``50 h``. A phase flags missing mains in
 the copy when ``h - t >= 50,000`` (25 ms), where ``t`` is the tick of its
-latest crossing in the copy, or 0 when it has none.
+latest crossing in the copy, or the first tick after reset when it has none.
 
 A report gives the time of its first symbol on the winning channel minus the
 latest corrected stamp of that channel's phase that is not after it, as the

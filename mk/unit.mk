@@ -10,7 +10,7 @@ UNIT_BENCHES := conditioner_scheduler transform noise correlator
 UNIT_CASES_conditioner_scheduler := partial_invalid jammers long_loss
 UNIT_CASES_transform := jammers partial_invalid
 UNIT_CASES_noise := own_frame_hold jammers partial_invalid release_short_hold other_registers long_loss \
-	hold_guard
+	hold_guard warmup_loss own_frame_all
 UNIT_CASES_correlator := two_modes all_channels own_frame_hold partial_invalid release_short_hold other_registers \
 	hold_guard
 

@@ -38,7 +38,8 @@ def params_text():
         rows.append(("THRESH_%d" % m, C.THRESH[m]))
     rows += [("ALPHA", C.ALPHA), ("EPOCH_HOPS", C.EPOCH_HOPS), ("MASK_RATIO", C.MASK_RATIO),
              ("HOLD_HOPS", C.HOLD_HOPS), ("GUARD_HOPS", C.GUARD_HOPS), ("HP_SHIFT", C.HP_SHIFT),
-             ("WARMUP_HOPS", C.WARMUP_HOPS), ("MERGE_TOL", C.MERGE_TOL),
+             ("WARMUP_HOPS", C.WARMUP_HOPS), ("FLOOD_HOPS", C.FLOOD_HOPS),
+             ("FLOOD_EXCESS", C.FLOOD_EXCESS), ("MERGE_TOL", C.MERGE_TOL),
              ("ZC_ADC_LATENCY", C.ZC_ADC_LATENCY), ("ZC_GLITCH", C.ZC_GLITCH)]
     for name, table in (("MODE_L", C.MODE_L), ("MODE_R", C.MODE_R),
                         ("MODE_KLO", C.MODE_KLO), ("MODE_KHI", C.MODE_KHI),

@@ -67,6 +67,16 @@ module correlator_peak #(
     wire               better = s1_first || (s1_allowed && (!found || above));
     wire [INDEX_BITS-1:0] wrap_index = STEP[INDEX_BITS-1:0] - 1'b1 - best_lag[INDEX_BITS-1:0];
 
+    // The lag of the right neighbour is matched a cycle early in the same way, against the
+    // held lag and against the one that replaces it, so no compare sits in its enables.
+    reg  right_keep, right_new;
+    wire right_hit = replaced ? right_new : right_keep;
+
+    always @(posedge clk) begin
+        right_keep <= s0_lag == right_lag;
+        right_new <= s0_lag == s1_lag + STEP;
+    end
+
     always @(posedge clk)
         if (rst) begin
             s0_valid <= 1'b0;
@@ -101,7 +111,7 @@ module correlator_peak #(
                 best_left <= history[37*DISTANCE-1 -: 37];
                 right_lag <= s1_lag + STEP;
             end
-            if (s1_lag == right_lag)
+            if (right_hit)
                 right_value <= s1_power;
             history <= (history << 37) | {{(37*DISTANCE-37){1'b0}}, s1_power};
         end

@@ -21,22 +21,30 @@ module correlator_product #(
     localparam signed [37:0] MIN18 = -38'sd131072;
 
     // template in bin order, read through a bit-reversed address
+    // The read is addressed by the next position, a cycle early, and the word then waits
+    // in fabric registers, because the block ram clock-to-out takes most of a cycle.
     reg [35:0] template [0:1023];
     initial $readmemh(TEMPLATE_FILE, template);
 
     reg  [9:0] position;
+    wire [9:0] position_next = rst ? 10'd0 : !in_valid ? position : in_first ? 10'd0 : position + 10'd1;
     wire [9:0] rom_address;
-    reg [35:0] template_word;
+    reg [35:0] template_early;
+    (* keep *) reg [35:0] template_word;
+    (* keep *) reg [35:0] template_copy;
 
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : reverse
-            assign rom_address[bit_index] = position[9 - bit_index];
+            assign rom_address[bit_index] = position_next[9 - bit_index];
         end
     endgenerate
 
-    always @(posedge clk)
-        template_word <= template[rom_address];
+    always @(posedge clk) begin
+        template_early <= template[rom_address];
+        template_word <= template_early;
+        template_copy <= template_early;
+    end
 
     // input and rom stages
     reg  [5:0] valid_pipe;
@@ -51,18 +59,15 @@ module correlator_product #(
     end
 
     always @(posedge clk)
-        if (rst)
-            position <= 10'd0;
-        else if (in_valid)
-            position <= in_first ? 10'd0 : position + 10'd1;
+        position <= position_next;
 
     // products of y and conj(p), with the operand and product registers inside the multipliers
     wire signed [35:0] re_re, im_im, im_re, re_im;
 
     dsp_mult18 multiply_re_re (.clk(clk), .enable(1'b1), .a(y_re1), .b(template_word[35:18]), .product(re_re));
     dsp_mult18 multiply_im_im (.clk(clk), .enable(1'b1), .a(y_im1), .b(template_word[17:0]), .product(im_im));
-    dsp_mult18 multiply_im_re (.clk(clk), .enable(1'b1), .a(y_im1), .b(template_word[35:18]), .product(im_re));
-    dsp_mult18 multiply_re_im (.clk(clk), .enable(1'b1), .a(y_re1), .b(template_word[17:0]), .product(re_im));
+    dsp_mult18 multiply_im_re (.clk(clk), .enable(1'b1), .a(y_im1), .b(template_copy[35:18]), .product(im_re));
+    dsp_mult18 multiply_re_im (.clk(clk), .enable(1'b1), .a(y_re1), .b(template_copy[17:0]), .product(re_im));
 
     // exact sums, then rounding half to even and saturation
     reg signed [37:0] sum_re, sum_im;

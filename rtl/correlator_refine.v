@@ -66,17 +66,33 @@ module correlator_refine #(
         end
     endfunction
 
-    reg [7:0] step;
+    reg  [7:0] step;
+    wire [7:0] step_next = rst ? 8'd0 : start ? 8'd1 : (step == LAST_STEP || step == 8'd0) ? 8'd0 : step + 8'd1;
 
     always @(posedge clk)
-        if (rst)
-            step <= 8'd0;
-        else if (start)
-            step <= 8'd1;
-        else if (step == LAST_STEP)
-            step <= 8'd0;
-        else if (step != 8'd0)
-            step <= step + 8'd1;
+        step <= step_next;
+
+    // registered step decodes
+    // Each decode is taken from the next step into a flop, because a decode of the step
+    // itself could not reach the dividers' 200 flops within the cycle.
+    reg       difference_step, operand_step, multiply_step, product_step, last_step;
+    reg [7:0] result_step;
+    (* keep *) reg frac_start;
+    (* keep *) reg metric_start;
+
+    integer k;
+
+    always @(posedge clk) begin
+        difference_step <= step_next == 8'd1;
+        operand_step <= step_next == 8'd2;
+        multiply_step <= step_next > 8'd2 && step_next < PRODUCT_STEP;
+        product_step <= step_next == PRODUCT_STEP;
+        frac_start <= step_next == DIVIDE_STEP;
+        metric_start <= step_next == DIVIDE_STEP;
+        for (k = 0; k < 8; k = k + 1)
+            result_step[k] <= step_next == QUOTIENT_STEP + k[7:0];
+        last_step <= step_next == LAST_STEP;
+    end
 
     // window record
     reg        found_held;
@@ -99,8 +115,8 @@ module correlator_refine #(
         end
 
     // interpolation operands, the constant product by shift and add
-    reg signed       [39:0] den;
-    reg              [36:0] difference;
+    reg signed       [39:0] den_partial, den;
+    reg              [36:0] left_minus_right, right_minus_left;
     reg                     a_greater;
     reg [FRAC_NUM_WIDTH-1:0] multiplicand, product;
     reg  [FACTOR_BITS-1:0] factor_bits;
@@ -108,32 +124,49 @@ module correlator_refine #(
     reg              [39:0] frac_divisor;
     reg [FRAC_NUM_WIDTH-1:0] frac_dividend;
 
+    // a > c is the borrow of c - a, so the compare shares the subtractor's carry chain
+    wire [37:0] right_less_left = {1'b0, c} - {1'b0, a};
+
+    // den is held from step 2, so its zero test is registered on every cycle
+    reg den_nonzero;
+
+    always @(posedge clk)
+        den_nonzero <= den != 40'sd0;
+
     always @(posedge clk) begin
-        if (step == 8'd1) begin
-            den <= $signed({2'b00, b, 1'b0}) - $signed({3'b000, a}) - $signed({3'b000, c});
-            difference <= (a > c) ? a - c : c - a;
-            a_greater <= a > c;
+        // each step has one adder in front of its registers
+        if (difference_step) begin
+            den_partial <= $signed({2'b00, b, 1'b0}) - $signed({3'b000, a});
+            left_minus_right <= a - c;
+            right_minus_left <= right_less_left[36:0];
+            a_greater <= right_less_left[37];
         end
-        if (step == 8'd2) begin
-            multiplicand <= {{(FRAC_NUM_WIDTH-37){1'b0}}, difference};
+        if (operand_step) begin
+            den <= den_partial - $signed({3'b000, c});
+            multiplicand <= {{(FRAC_NUM_WIDTH-37){1'b0}}, a_greater ? left_minus_right : right_minus_left};
             factor_bits <= FACTOR_CODE;
             product <= {FRAC_NUM_WIDTH{1'b0}};
-        end else if (step > 8'd2 && step < PRODUCT_STEP) begin
+        end else if (multiply_step) begin
             if (factor_bits[0])
                 product <= product + multiplicand;
             multiplicand <= multiplicand << 1;
             factor_bits <= factor_bits >> 1;
         end
-        if (step == PRODUCT_STEP) begin
-            den_positive <= !den[39] && den != 40'sd0;
+        if (product_step) begin
+            den_positive <= !den[39] && den_nonzero;
             frac_divisor <= {den[38:0], 1'b0};
             frac_dividend <= product + {{(FRAC_NUM_WIDTH-40){den[39]}}, den};
         end
     end
 
     // metric operands
+    // The divisor is registered on every cycle. The norm is held from the start, 13 cycles
+    // before the divider takes it.
     wire [METRIC_NUM_WIDTH-1:0] metric_dividend;
-    wire               [47:0] metric_divisor = (norm_held == 48'd0) ? 48'd1 : norm_held;
+    reg                  [47:0] metric_divisor;
+
+    always @(posedge clk)
+        metric_divisor <= (norm_held == 48'd0) ? 48'd1 : norm_held;
 
     generate
         if (LEFT_SHIFT > 0) begin : scale_up
@@ -152,7 +185,7 @@ module correlator_refine #(
     ) frac_divider (
         .clk(clk),
         .rst(rst),
-        .start(step == DIVIDE_STEP),
+        .start(frac_start),
         .numerator(frac_dividend),
         .denominator(frac_divisor),
         .quotient(frac_quotient)
@@ -164,7 +197,7 @@ module correlator_refine #(
     ) metric_divider (
         .clk(clk),
         .rst(rst),
-        .start(step == DIVIDE_STEP),
+        .start(metric_start),
         .numerator(metric_dividend),
         .denominator(metric_divisor),
         .quotient(metric_quotient)
@@ -177,24 +210,31 @@ module correlator_refine #(
     reg         [5:0] frac;
     reg        [31:0] metric;
 
+    // The metric saturates one step after the quotient is complete. The quotient holds
+    // until the next divide, so the test of its upper bits runs from a register.
+    reg metric_above;
+
+    always @(posedge clk)
+        metric_above <= |metric_quotient[METRIC_NUM_WIDTH-1:32];
+
     always @(posedge clk) begin
-        if (step == QUOTIENT_STEP) begin
+        if (result_step[0])
             q <= !den_positive ? 12'd0 : (frac_quotient > Q_LIMIT) ? LIMIT_CODE : frac_quotient[11:0];
-            metric <= (|metric_quotient[METRIC_NUM_WIDTH-1:32]) ? 32'hffffffff : metric_quotient[31:0];
-        end
-        if (step == QUOTIENT_STEP + 8'd1)
+        if (result_step[1]) begin
             offset <= a_greater ? -$signed(q) : $signed(q);
-        if (step == QUOTIENT_STEP + 8'd2)
+            metric <= metric_above ? 32'hffffffff : metric_quotient[31:0];
+        end
+        if (result_step[2])
             whole <= whole_lags(offset);
-        if (step == QUOTIENT_STEP + 8'd3)
+        if (result_step[3])
             lag_moved <= $signed({2'b00, lag_held}) + whole;
-        if (step == QUOTIENT_STEP + 8'd4)
+        if (result_step[4])
             lag_final <= lag_moved[11] ? 10'd0 : (lag_moved > 12'sd1023) ? 10'd1023 : lag_moved[9:0];
-        if (step == QUOTIENT_STEP + 8'd5)
+        if (result_step[5])
             moved <= $signed({2'b00, lag_final}) - $signed({2'b00, lag_held});
-        if (step == QUOTIENT_STEP + 8'd6)
+        if (result_step[6])
             frac_wide <= offset - (moved <<< 5) - (moved <<< 4) - (moved <<< 1);
-        if (step == QUOTIENT_STEP + 8'd7)
+        if (result_step[7])
             frac <= (frac_wide > 12'sd25) ? 6'd25 : (frac_wide < -12'sd25) ? -6'd25 : frac_wide[5:0];
     end
 
@@ -208,8 +248,8 @@ module correlator_refine #(
             det_frac <= 6'd0;
             det_metric <= 32'd0;
         end else begin
-            det_done <= step == LAST_STEP;
-            if (step == LAST_STEP) begin
+            det_done <= last_step;
+            if (last_step) begin
                 det_hit <= found_held && metric >= thresh;
                 det_channel <= channel_held;
                 det_start <= start_held;

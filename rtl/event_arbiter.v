@@ -21,7 +21,7 @@ module event_arbiter (
     input  wire   [2:0] zc_previous_valid,
     input  wire   [2:0] zc_missing,
 
-    input  wire         adc_none_live,
+    input  wire   [2:0] adc_live,
     input  wire  [11:0] merge_tol,
     input  wire  [15:0] zc_adc_latency,
     input  wire   [7:0] zc_glitch,
@@ -37,6 +37,7 @@ module event_arbiter (
     output reg    [3:0] evt_channel,
     output reg   [11:0] evt_mask,
     output reg    [2:0] evt_flags,
+    output reg   [11:0] evt_live,
     output reg    [1:0] evt_phase,
     output reg   [31:0] evt_metric,
     output reg   [55:0] evt_first,
@@ -67,6 +68,7 @@ module event_arbiter (
     wire [11:0] unused_channel = det_channel[15:4];
     wire [143:0] unused_start = det_start[191:48];
     wire [8:0] unused_offset = det_start[8:0];
+    wire [38:0] unused_tick = tick_count[47:9];
     // verilator lint_on UNUSEDSIGNAL
 
     // window record, drained into the queue in mode order
@@ -165,18 +167,21 @@ module event_arbiter (
         drop_event = !group & (pending_hits != 4'd0) & queue_full;
 
     // zero-crossing copies, indexed by the parity of the window made ready
-    wire hop_tick = tick_strobe & (tick_count[8:0] == 9'h1FF) & (tick_count[47:9] != 39'd0);
+    // Tick 511 after reset is taken as a hop tick too, because tick 511 after the wrap is one.
+    // Its copy is never read, since the copy of window 1 replaces it first.
+    wire hop_tick = tick_strobe & (tick_count[8:0] == 9'h1FF);
     wire copy_index = ~tick_count[9];
     reg   [2:0] copy_missing [0:1];
-    reg   [1:0] copy_none_live;
+    reg   [2:0] copy_live [0:1];
 
     always @(posedge clk)
         if (rst) begin
             copy_missing[0] <= 3'd0;
             copy_missing[1] <= 3'd0;
-            copy_none_live <= 2'd0;
+            copy_live[0] <= 3'd0;
+            copy_live[1] <= 3'd0;
         end else if (hop_tick) begin
-            copy_none_live[copy_index] <= adc_none_live;
+            copy_live[copy_index] <= adc_live;
             copy_missing[copy_index] <= zc_missing;
         end
 
@@ -296,14 +301,26 @@ module event_arbiter (
 
     wire signed [4:0] last_repeat = {1'b0, repeats} - 5'sd1;
 
-    // shared subtractor
-    reg  [55:0] minuend, subtrahend;
-    reg  [56:0] difference;
+    // Times wrap at 50 x 2^48, a multiple of 2^49, so the low 49 bits of a difference
+    // are exact across the wrap and are compared as a signed number.
+    reg  [48:0] minuend, subtrahend;
+    reg  [48:0] difference;
 
     always @(posedge clk)
-        difference <= {1'b0, minuend} - {1'b0, subtrahend};
+        difference <= minuend - subtrahend;
 
-    wire        near = (difference[56:19] == 38'd0) | (&difference[56:19]);
+    wire        near = (difference[48:19] == 30'd0) | (&difference[48:19]);
+
+    // back into 0 .. 50 x 2^48 - 1 from at most one wrap either side
+    function [55:0] wrap_time(input [55:0] value);
+        begin
+            wrap_time = value;
+            if (value[55:49] == 7'h7F)
+                wrap_time[55:49] = 7'd24;
+            else if (value[55:49] == 7'd25)
+                wrap_time[55:49] = 7'd0;
+        end
+    endfunction
 
     // shared offset adder
     reg  [55:0] offset_base;
@@ -346,29 +363,52 @@ module event_arbiter (
 
     // detections lost to a full queue or a full table
     wire table_full_drop = (state == DECIDE) & !best_found & (slot_valid == 8'hFF);
-    wire [15:0] drop_now = {15'd0, drop_event} + {15'd0, table_full_drop};
+    // both sums run beside the drop decode, which then only picks one
+    wire [31:0] drop_count_one = drop_count + 32'd1;
+    wire [31:0] drop_count_two = drop_count + 32'd2;
 
     // matching tests
     wire signed [21:0] tolerance = {10'd0, merge_tol};
-    wire in_tolerance = (distance <= tolerance) & (distance >= -tolerance);
     wire signed [4:0] wide_lo = $signed({slot_lo[3], slot_lo});
     wire signed [4:0] wide_hi = $signed({slot_hi[3], slot_hi});
     wire signed [3:0] span_low = (repeat_index < wide_lo) ? repeat_index[3:0] : slot_lo;
     wire signed [3:0] span_high = (repeat_index > wide_hi) ? repeat_index[3:0] : slot_hi;
     reg signed [4:0] repeat_low, repeat_high;
-    wire span_fits = (repeat_index >= repeat_low) & (repeat_index <= repeat_high);
+
+    // The repeat test of TRY is registered a cycle early, for the values that SCAN loads on
+    // entering TRY and for the next step inside it, because it enables most of the scan
+    // registers. A TRY cycle follows SCAN or TRY, so the state picks the result. The span
+    // and the step sit in registered bounds on MERGE_TOL, which the test therefore sees a
+    // cycle late. entry_mode is set in IDLE, and a near difference with an 18-bit span
+    // cannot overflow the 22-bit compare.
+    reg  signed [21:0] enter_high, enter_low, step_high, step_low;
+    // repeat_index + 1, kept beside it
+    reg  signed [4:0]  repeat_ahead;
+    wire               enter_match = ($signed(difference[21:0]) <= enter_high) &&
+                                     ($signed(difference[21:0]) >= enter_low) &&
+                                     (-last_repeat >= wide_hi - last_repeat) &&
+                                     (-last_repeat <= wide_lo + last_repeat);
+    wire               step_match = (distance <= step_high) && (distance >= step_low) &&
+                                    (repeat_ahead >= repeat_low) && (repeat_ahead <= repeat_high);
+    reg                try_match;
+
+    always @(posedge clk) begin
+        enter_high <= tolerance - $signed({4'd0, span});
+        enter_low <= -tolerance - $signed({4'd0, span});
+        step_high <= tolerance + $signed({5'd0, step});
+        step_low <= -tolerance + $signed({5'd0, step});
+        try_match <= (state == TRY) ? step_match : enter_match;
+    end
+
     wire older = $signed(slot_order - best_order) < 0;
+    wire window_before = $signed(slot_window - close_window) < 0;
 
     wire [6:0] free_slots = ~slot_valid[6:0];
     wire [2:0] free_slot = free_slots[0] ? 3'd0 : free_slots[1] ? 3'd1 : free_slots[2] ? 3'd2 :
                            free_slots[3] ? 3'd3 : free_slots[4] ? 3'd4 : free_slots[5] ? 3'd5 :
                            free_slots[6] ? 3'd6 : 3'd7;
 
-    // phase of the winning channel and its crossing copy
-    wire [1:0] winner_phase = (evt_channel == 4'd0 || evt_channel == 4'd3 || evt_channel == 4'd6 ||
-                               evt_channel == 4'd9) ? 2'd0 :
-                              (evt_channel == 4'd1 || evt_channel == 4'd4 || evt_channel == 4'd7 ||
-                               evt_channel == 4'd10) ? 2'd1 : 2'd2;
+    // crossing copy of the winning phase
     // The stamp is read with the registered phase, which the four wait cycles cover.
     wire  [54:0] stamp_entry = stamp_memory[{copy_select, evt_phase, reference_previous}];
     wire         phase_missing = copy_missing[copy_select][evt_phase];
@@ -378,26 +418,64 @@ module event_arbiter (
                                           - 18'sd3 + $signed({12'd0, stamp_raw[5:0]});
 
     always @(*) begin
-        minuend = entry_time;
-        subtrahend = slot_anchor;
+        minuend = entry_time[48:0];
+        subtrahend = slot_anchor[48:0];
         if (state == REFERENCE_WAIT || state == REFERENCE_TEST) begin
-            minuend = evt_time;
-            subtrahend = fifty_out;
+            minuend = evt_time[48:0];
+            subtrahend = fifty_out[48:0];
         end
     end
+
+    // The operand selects are flops set on the only entries into CLOSE_LAST and CHANNEL_LOAD,
+    // so no state decode sits in front of the 56-bit adder.
+    reg sum_close_last;
+    reg sum_channel_load;
+
+    always @(posedge clk)
+        if (rst) begin
+            sum_close_last <= 1'b0;
+            sum_channel_load <= 1'b0;
+        end else begin
+            sum_close_last <= state == CLOSE_FIRST && lo_count == 4'd0 && hi_count == 4'd0;
+            sum_channel_load <= state == CHANNEL_WAIT && wait_count[0];
+        end
 
     always @(*) begin
         offset_base = slot_anchor;
         offset_value = lo_offset;
-        case (state)
-            CLOSE_LAST: offset_value = hi_offset;
-            CHANNEL_LOAD: begin
-                offset_base = evt_first;
-                offset_value = {{9{channel_offset[12]}}, channel_offset};
-            end
-            default: ;
-        endcase
+        if (sum_close_last)
+            offset_value = hi_offset;
+        if (sum_channel_load) begin
+            offset_base = evt_first;
+            offset_value = {{9{channel_offset[12]}}, channel_offset};
+        end
     end
+
+    // The winner of a channel is taken in the cycle after its CHANNEL_LOAD from registered
+    // copies, so the metric compare drives one flop instead of the winner's 93 enables. The
+    // next reader is four cycles later, except REFERENCE, which gets the channel bypassed.
+    reg       winner_late;
+    reg [3:0] winner_channel;
+    reg [55:0] winner_time;
+    reg [31:0] winner_metric;
+
+    always @(posedge clk) begin
+        if (rst)
+            winner_late <= 1'b0;
+        else
+            winner_late <= sum_channel_load && close_mask[channel_index] &&
+                           (!winner_found || channel_metric > evt_metric);
+        winner_channel <= channel_index;
+        winner_time <= offset_sum;
+        winner_metric <= channel_metric;
+    end
+
+    // phase of the winning channel
+    wire [3:0] winner_now = winner_late ? winner_channel : evt_channel;
+    wire [1:0] winner_phase = (winner_now == 4'd0 || winner_now == 4'd3 || winner_now == 4'd6 ||
+                               winner_now == 4'd9) ? 2'd0 :
+                              (winner_now == 4'd1 || winner_now == 4'd4 || winner_now == 4'd7 ||
+                               winner_now == 4'd10) ? 2'd1 : 2'd2;
 
     always @(*) begin
         fifty_in = {entry_window, 9'd0} + {38'd0, entry_lag};
@@ -437,6 +515,7 @@ module event_arbiter (
             slot_valid <= 8'd0;
             distance <= 22'sd0;
             repeat_index <= 5'sd0;
+            repeat_ahead <= 5'sd1;
             repeat_low <= 5'sd0;
             repeat_high <= 5'sd0;
             best_found <= 1'b0;
@@ -472,6 +551,7 @@ module event_arbiter (
             evt_channel <= 4'd0;
             evt_mask <= 12'd0;
             evt_flags <= 3'd0;
+            evt_live <= 12'd0;
             evt_phase <= 2'd0;
             evt_metric <= 32'd0;
             evt_first <= 56'd0;
@@ -479,9 +559,9 @@ module event_arbiter (
             evt_relative <= 32'd0;
             evt_time <= 56'd0;
         end else begin
-            if (drop_now != 16'd0) begin
+            if (drop_event || table_full_drop) begin
                 dropped <= 1'b1;
-                drop_count <= drop_count + {16'd0, drop_now};
+                drop_count <= drop_event && table_full_drop ? drop_count_two : drop_count_one;
             end
 
             case (state)
@@ -505,7 +585,7 @@ module event_arbiter (
                 end
 
                 TIME_LOAD: begin
-                    entry_time <= fifty_out;
+                    entry_time <= wrap_time(fifty_out);
                     wait_count <= 3'd0;
                     state <= SCAN;
                 end
@@ -519,6 +599,7 @@ module event_arbiter (
                     else if (slot_valid[slot_index] && slot_mode == entry_mode && near) begin
                         distance <= $signed(difference[21:0]) + $signed({4'd0, span});
                         repeat_index <= -last_repeat;
+                        repeat_ahead <= 5'sd1 - last_repeat;
                         repeat_low <= wide_hi - last_repeat;
                         repeat_high <= wide_lo + last_repeat;
                         state <= TRY;
@@ -530,7 +611,7 @@ module event_arbiter (
 
                 // the tolerance is below half a symbol, so at most one repeat fits
                 TRY:
-                    if (in_tolerance && span_fits) begin
+                    if (try_match) begin
                         if (!best_found || older) begin
                             best_found <= 1'b1;
                             best_slot <= slot_index;
@@ -549,13 +630,15 @@ module event_arbiter (
                         state <= SCAN;
                     end else begin
                         distance <= distance - $signed({5'd0, step});
-                        repeat_index <= repeat_index + 5'sd1;
+                        repeat_index <= repeat_ahead;
+                        repeat_ahead <= repeat_ahead + 5'sd1;
                     end
 
                 DECIDE:
                     if (best_found) begin
                         slot_index <= best_slot;
                         repeat_index <= best_repeat;
+                        repeat_ahead <= best_repeat + 5'sd1;
                         channel_address <= {best_slot, entry_channel};
                         wait_count <= 3'd0;
                         state <= MERGE_READ;
@@ -594,7 +677,7 @@ module event_arbiter (
                     end else if (wait_count == 3'd0)
                         wait_count <= 3'd1;
                     else begin
-                        if (slot_valid[slot_index] && slot_window < close_window &&
+                        if (slot_valid[slot_index] && window_before &&
                             (!best_found || older)) begin
                             best_found <= 1'b1;
                             best_slot <= slot_index;
@@ -657,14 +740,6 @@ module event_arbiter (
                 end
 
                 CHANNEL_LOAD: begin
-                    if (close_mask[channel_index]) begin
-                        if (!winner_found || channel_metric > evt_metric) begin
-                            winner_found <= 1'b1;
-                            evt_channel <= channel_index;
-                            evt_metric <= channel_metric;
-                            evt_time <= offset_sum;
-                        end
-                    end
                     channel_index <= channel_index + 1'b1;
                     state <= (channel_index == 4'd11) ? REFERENCE : CHANNEL_READ;
                 end
@@ -689,7 +764,7 @@ module event_arbiter (
                         evt_relative <= 32'd0;
                         no_reference <= 1'b1;
                         state <= OUTPUT;
-                    end else if (stamp_valid && !difference[56]) begin
+                    end else if (stamp_valid && !difference[48]) begin
                         evt_relative <= difference[31:0];
                         no_reference <= 1'b0;
                         state <= OUTPUT;
@@ -703,10 +778,17 @@ module event_arbiter (
                         state <= OUTPUT;
                     end
 
+                // The times are reduced only here and in the channel fields, to keep the
+                // reduction off the adder paths. Until then they are at most one wrap out.
                 default:
                     if (!evt_valid) begin
                         evt_valid <= 1'b1;
-                        evt_flags <= {dropped | drop_event, copy_none_live[copy_select], no_reference};
+                        evt_first <= wrap_time(evt_first);
+                        evt_last <= wrap_time(evt_last);
+                        evt_time <= wrap_time(evt_time);
+                        evt_flags <= {dropped | drop_event, copy_live[copy_select] == 3'd0, no_reference};
+                        evt_live <= {{4{copy_live[copy_select][2]}}, {4{copy_live[copy_select][1]}},
+                                     {4{copy_live[copy_select][0]}}};
                         dropped <= 1'b0;
                     end else if (evt_ready) begin
                         evt_valid <= 1'b0;
@@ -718,6 +800,13 @@ module event_arbiter (
                         state <= CLOSE_FIND;
                     end
             endcase
+
+            if (winner_late) begin
+                winner_found <= 1'b1;
+                evt_channel <= winner_channel;
+                evt_metric <= winner_metric;
+                evt_time <= winner_time;
+            end
         end
 
     // channel fields of the record, zero outside the mask and left without a reset so that
@@ -744,7 +833,7 @@ module event_arbiter (
         for (channel = 0; channel < 12; channel = channel + 1) begin : channels
             always @(posedge clk)
                 if (channel_load[channel]) begin
-                    evt_times[56*channel +: 56] <= channel_kept ? channel_time : 56'd0;
+                    evt_times[56*channel +: 56] <= channel_kept ? wrap_time(channel_time) : 56'd0;
                     evt_metrics[32*channel +: 32] <= channel_kept ? channel_value : 32'd0;
                 end
         end

@@ -12,6 +12,7 @@ module fft_butterfly #(
   input  wire signed [17:0] in_re,
   input  wire signed [17:0] in_im,
   output reg  [9:0]         out_position,
+  output wire [9:0]         next_position,
   output reg  signed [17:0] out_re,
   output reg  signed [17:0] out_im
 );
@@ -34,6 +35,21 @@ module fft_butterfly #(
     input signed [17:0] value;
     begin
       negate = (value == -18'sd131072) ? 18'sd131071 : -value;
+    end
+  endfunction
+
+  // -value and -negate(value), in 19 bits
+  function signed [18:0] opposite;
+    input signed [17:0] value;
+    begin
+      opposite = -{value[17], value};
+    end
+  endfunction
+
+  function signed [18:0] restore;
+    input signed [17:0] value;
+    begin
+      restore = (value == -18'sd131072) ? -19'sd131071 : {value[17], value};
     end
   endfunction
 
@@ -86,19 +102,41 @@ module fft_butterfly #(
     end else if (SHIFT == 1) begin : halved
       // Halves round to even. The round-up bit of a sum depends only on the two
       // low bits of each operand, so it enters the adder as an appended carry,
-      // since {f, c} + {x, c} = 2 (f + x + c). A difference needs its own
-      // increment. A halved sum always fits in 18 bits, and only the difference
-      // (2^17 - 1) - (-2^17) overflows, so that one case is clamped.
+      // since {f, c} + {x, c} = 2 (f + x + c). The difference is formed as
+      // f + (-x), with -x registered beside x, so that its round-up bit is the
+      // only carry it needs and one adder does. A halved sum always fits in 18
+      // bits, and only the difference (2^17 - 1) - (-2^17) overflows, so that
+      // one case is clamped.
+      reg  signed [18:0] minus_re;
+      reg  signed [18:0] minus_im;
+
+      always @(posedge clk) begin
+        if (rotate && ROTATE_PLUS_J != 0) begin
+          minus_re <= restore(in_im);
+          minus_im <= opposite(in_re);
+        end else if (rotate) begin
+          minus_re <= opposite(in_im);
+          minus_im <= restore(in_re);
+        end else begin
+          minus_re <= opposite(in_re);
+          minus_im <= opposite(in_im);
+        end
+      end
+
       wire               sum_up_re = (feedback_re[0] ^ x_re[0]) && (feedback_re[1] ^ x_re[1]);
       wire               sum_up_im = (feedback_im[0] ^ x_im[0]) && (feedback_im[1] ^ x_im[1]);
+      wire               diff_up_re = (feedback_re[0] ^ minus_re[0]) &&
+                                      (feedback_re[1] ^ minus_re[1] ^ (feedback_re[0] & minus_re[0]));
+      wire               diff_up_im = (feedback_im[0] ^ minus_im[0]) &&
+                                      (feedback_im[1] ^ minus_im[1] ^ (feedback_im[0] & minus_im[0]));
       /* verilator lint_off UNUSEDSIGNAL */
       wire signed [19:0] twice_sum_re = {feedback_re[17], feedback_re, sum_up_re} + {x_re[17], x_re, sum_up_re};
       wire signed [19:0] twice_sum_im = {feedback_im[17], feedback_im, sum_up_im} + {x_im[17], x_im, sum_up_im};
+      wire signed [20:0] twice_diff_re = {{2{feedback_re[17]}}, feedback_re, 1'b1} + {minus_re[18], minus_re, diff_up_re};
+      wire signed [20:0] twice_diff_im = {{2{feedback_im[17]}}, feedback_im, 1'b1} + {minus_im[18], minus_im, diff_up_im};
       /* verilator lint_on UNUSEDSIGNAL */
-      wire signed [18:0] wide_diff_re = feedback_re - x_re;
-      wire signed [18:0] wide_diff_im = feedback_im - x_im;
-      wire signed [18:0] half_diff_re = (wide_diff_re >>> 1) + $signed({18'd0, wide_diff_re[0] & wide_diff_re[1]});
-      wire signed [18:0] half_diff_im = (wide_diff_im >>> 1) + $signed({18'd0, wide_diff_im[0] & wide_diff_im[1]});
+      wire signed [18:0] half_diff_re = twice_diff_re[20:2];
+      wire signed [18:0] half_diff_im = twice_diff_im[20:2];
 
       assign sum_re  = twice_sum_re[19:2];
       assign sum_im  = twice_sum_im[19:2];
@@ -138,11 +176,11 @@ module fft_butterfly #(
     .out_data(feedback)
   );
 
+  // the next stage starts its table read from the position one cycle ahead
+  assign next_position = rst ? 10'd0 : position - DELAY[9:0];
+
   always @(posedge clk) begin
-    if (rst)
-      out_position <= 10'd0;
-    else
-      out_position <= position - DELAY[9:0];
+    out_position <= next_position;
 
     if (second) begin
       out_re <= sum_re;

@@ -40,82 +40,100 @@ module fft_dif_r22 (
   // stage pipeline
   wire [9:0]  stage_position [0:13];
   wire [35:0] stage_data [0:13];
+  // only the stages ahead of a twiddle use the position of the next cycle
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [9:0]  next_position [0:13];
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [9:0]  rom_address [0:3];
   wire [35:0] rom_data [0:3];
 
   fft_butterfly #(.DELAY(512), .SHIFT(S_F_0)) butterfly_0 (
     .clk(clk), .rst(rst),
     .in_position(position), .in_re(x_re), .in_im(x_im),
-    .out_position(stage_position[0]), .out_re(stage_data[0][35:18]), .out_im(stage_data[0][17:0]));
+    .out_position(stage_position[0]), .next_position(next_position[0]),
+    .out_re(stage_data[0][35:18]), .out_im(stage_data[0][17:0]));
 
   fft_butterfly #(.DELAY(256), .SHIFT(S_F_1), .ROTATE_MASK(768)) butterfly_1 (
     .clk(clk), .rst(rst),
     .in_position(stage_position[0]), .in_re(stage_data[0][35:18]), .in_im(stage_data[0][17:0]),
-    .out_position(stage_position[1]), .out_re(stage_data[1][35:18]), .out_im(stage_data[1][17:0]));
+    .out_position(stage_position[1]), .next_position(next_position[1]),
+    .out_re(stage_data[1][35:18]), .out_im(stage_data[1][17:0]));
 
   fft_twiddle #(.STRIDE(1)) twiddle_0 (
     .clk(clk), .rst(rst),
-    .in_position(stage_position[1]), .in_re(stage_data[1][35:18]), .in_im(stage_data[1][17:0]),
+    .in_position(stage_position[1]), .in_position_next(next_position[1]),
+    .in_re(stage_data[1][35:18]), .in_im(stage_data[1][17:0]),
     .rom_address(rom_address[0]), .rom_data(rom_data[0]),
     .out_position(stage_position[2]), .out_re(stage_data[2][35:18]), .out_im(stage_data[2][17:0]));
 
   fft_butterfly #(.DELAY(128), .SHIFT(S_F_2)) butterfly_2 (
     .clk(clk), .rst(rst),
     .in_position(stage_position[2]), .in_re(stage_data[2][35:18]), .in_im(stage_data[2][17:0]),
-    .out_position(stage_position[3]), .out_re(stage_data[3][35:18]), .out_im(stage_data[3][17:0]));
+    .out_position(stage_position[3]), .next_position(next_position[3]),
+    .out_re(stage_data[3][35:18]), .out_im(stage_data[3][17:0]));
 
   fft_butterfly #(.DELAY(64), .SHIFT(S_F_3), .ROTATE_MASK(192)) butterfly_3 (
     .clk(clk), .rst(rst),
     .in_position(stage_position[3]), .in_re(stage_data[3][35:18]), .in_im(stage_data[3][17:0]),
-    .out_position(stage_position[4]), .out_re(stage_data[4][35:18]), .out_im(stage_data[4][17:0]));
+    .out_position(stage_position[4]), .next_position(next_position[4]),
+    .out_re(stage_data[4][35:18]), .out_im(stage_data[4][17:0]));
 
   fft_twiddle #(.STRIDE(4)) twiddle_1 (
     .clk(clk), .rst(rst),
-    .in_position(stage_position[4]), .in_re(stage_data[4][35:18]), .in_im(stage_data[4][17:0]),
+    .in_position(stage_position[4]), .in_position_next(next_position[4]),
+    .in_re(stage_data[4][35:18]), .in_im(stage_data[4][17:0]),
     .rom_address(rom_address[1]), .rom_data(rom_data[1]),
     .out_position(stage_position[5]), .out_re(stage_data[5][35:18]), .out_im(stage_data[5][17:0]));
 
   fft_butterfly #(.DELAY(32), .SHIFT(S_F_4)) butterfly_4 (
     .clk(clk), .rst(rst),
     .in_position(stage_position[5]), .in_re(stage_data[5][35:18]), .in_im(stage_data[5][17:0]),
-    .out_position(stage_position[6]), .out_re(stage_data[6][35:18]), .out_im(stage_data[6][17:0]));
+    .out_position(stage_position[6]), .next_position(next_position[6]),
+    .out_re(stage_data[6][35:18]), .out_im(stage_data[6][17:0]));
 
   fft_butterfly #(.DELAY(16), .SHIFT(S_F_5), .ROTATE_MASK(48)) butterfly_5 (
     .clk(clk), .rst(rst),
     .in_position(stage_position[6]), .in_re(stage_data[6][35:18]), .in_im(stage_data[6][17:0]),
-    .out_position(stage_position[7]), .out_re(stage_data[7][35:18]), .out_im(stage_data[7][17:0]));
+    .out_position(stage_position[7]), .next_position(next_position[7]),
+    .out_re(stage_data[7][35:18]), .out_im(stage_data[7][17:0]));
 
   fft_twiddle #(.STRIDE(16)) twiddle_2 (
     .clk(clk), .rst(rst),
-    .in_position(stage_position[7]), .in_re(stage_data[7][35:18]), .in_im(stage_data[7][17:0]),
+    .in_position(stage_position[7]), .in_position_next(next_position[7]),
+    .in_re(stage_data[7][35:18]), .in_im(stage_data[7][17:0]),
     .rom_address(rom_address[2]), .rom_data(rom_data[2]),
     .out_position(stage_position[8]), .out_re(stage_data[8][35:18]), .out_im(stage_data[8][17:0]));
 
   fft_butterfly #(.DELAY(8), .SHIFT(S_F_6)) butterfly_6 (
     .clk(clk), .rst(rst),
     .in_position(stage_position[8]), .in_re(stage_data[8][35:18]), .in_im(stage_data[8][17:0]),
-    .out_position(stage_position[9]), .out_re(stage_data[9][35:18]), .out_im(stage_data[9][17:0]));
+    .out_position(stage_position[9]), .next_position(next_position[9]),
+    .out_re(stage_data[9][35:18]), .out_im(stage_data[9][17:0]));
 
   fft_butterfly #(.DELAY(4), .SHIFT(S_F_7), .ROTATE_MASK(12)) butterfly_7 (
     .clk(clk), .rst(rst),
     .in_position(stage_position[9]), .in_re(stage_data[9][35:18]), .in_im(stage_data[9][17:0]),
-    .out_position(stage_position[10]), .out_re(stage_data[10][35:18]), .out_im(stage_data[10][17:0]));
+    .out_position(stage_position[10]), .next_position(next_position[10]),
+    .out_re(stage_data[10][35:18]), .out_im(stage_data[10][17:0]));
 
   fft_twiddle #(.STRIDE(64)) twiddle_3 (
     .clk(clk), .rst(rst),
-    .in_position(stage_position[10]), .in_re(stage_data[10][35:18]), .in_im(stage_data[10][17:0]),
+    .in_position(stage_position[10]), .in_position_next(next_position[10]),
+    .in_re(stage_data[10][35:18]), .in_im(stage_data[10][17:0]),
     .rom_address(rom_address[3]), .rom_data(rom_data[3]),
     .out_position(stage_position[11]), .out_re(stage_data[11][35:18]), .out_im(stage_data[11][17:0]));
 
   fft_butterfly #(.DELAY(2), .SHIFT(S_F_8)) butterfly_8 (
     .clk(clk), .rst(rst),
     .in_position(stage_position[11]), .in_re(stage_data[11][35:18]), .in_im(stage_data[11][17:0]),
-    .out_position(stage_position[12]), .out_re(stage_data[12][35:18]), .out_im(stage_data[12][17:0]));
+    .out_position(stage_position[12]), .next_position(next_position[12]),
+    .out_re(stage_data[12][35:18]), .out_im(stage_data[12][17:0]));
 
   fft_butterfly #(.DELAY(1), .SHIFT(S_F_9), .ROTATE_MASK(3)) butterfly_9 (
     .clk(clk), .rst(rst),
     .in_position(stage_position[12]), .in_re(stage_data[12][35:18]), .in_im(stage_data[12][17:0]),
-    .out_position(stage_position[13]), .out_re(stage_data[13][35:18]), .out_im(stage_data[13][17:0]));
+    .out_position(stage_position[13]), .next_position(next_position[13]),
+    .out_re(stage_data[13][35:18]), .out_im(stage_data[13][17:0]));
 
   // twiddle tables, the two large stages share one block rom
   fft_twiddle_rom #(.LOGIC(0)) block_rom (

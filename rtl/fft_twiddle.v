@@ -7,6 +7,7 @@ module fft_twiddle #(
   input  wire               clk,
   input  wire               rst,
   input  wire [9:0]         in_position,
+  input  wire [9:0]         in_position_next,
   input  wire signed [17:0] in_re,
   input  wire signed [17:0] in_im,
   output reg  [9:0]         rom_address,
@@ -20,9 +21,11 @@ module fft_twiddle #(
   localparam integer STRIDE_BITS = $clog2(STRIDE);
 
   // exponent e = n3 (k1 + 2 k2) of the position inside its block
-  wire       k1 = in_position[BLOCK_BITS-1];
-  wire       k2 = in_position[BLOCK_BITS-2];
-  wire [9:0] n3 = {{(12-BLOCK_BITS){1'b0}}, in_position[BLOCK_BITS-3:0]};
+  // The exponent is taken from the position of the next cycle, so the table word has a
+  // cycle in a fabric register on its way from the block ram to the multipliers.
+  wire       k1 = in_position_next[BLOCK_BITS-1];
+  wire       k2 = in_position_next[BLOCK_BITS-2];
+  wire [9:0] n3 = {{(12-BLOCK_BITS){1'b0}}, in_position_next[BLOCK_BITS-3:0]};
   reg  [9:0] exponent;
 
   always @(*) begin
@@ -48,16 +51,29 @@ module fft_twiddle #(
     late_im <= early_im;
   end
 
+  // table word, one copy per multiplier
+  (* keep *) reg [17:0] cosine_ac;
+  (* keep *) reg [17:0] sine_bd;
+  (* keep *) reg [17:0] sine_ad;
+  (* keep *) reg [17:0] cosine_bc;
+
+  always @(posedge clk) begin
+    cosine_ac <= rom_data[35:18];
+    sine_bd <= rom_data[17:0];
+    sine_ad <= rom_data[17:0];
+    cosine_bc <= rom_data[35:18];
+  end
+
   // products, with the operand and product registers inside the multipliers
   wire signed [35:0] product_ac;
   wire signed [35:0] product_bd;
   wire signed [35:0] product_ad;
   wire signed [35:0] product_bc;
 
-  dsp_mult18 multiply_ac (.clk(clk), .enable(1'b1), .a(late_re), .b(rom_data[35:18]), .product(product_ac));
-  dsp_mult18 multiply_bd (.clk(clk), .enable(1'b1), .a(late_im), .b(rom_data[17:0]), .product(product_bd));
-  dsp_mult18 multiply_ad (.clk(clk), .enable(1'b1), .a(late_re), .b(rom_data[17:0]), .product(product_ad));
-  dsp_mult18 multiply_bc (.clk(clk), .enable(1'b1), .a(late_im), .b(rom_data[35:18]), .product(product_bc));
+  dsp_mult18 multiply_ac (.clk(clk), .enable(1'b1), .a(late_re), .b(cosine_ac), .product(product_ac));
+  dsp_mult18 multiply_bd (.clk(clk), .enable(1'b1), .a(late_im), .b(sine_bd), .product(product_bd));
+  dsp_mult18 multiply_ad (.clk(clk), .enable(1'b1), .a(late_re), .b(sine_ad), .product(product_ad));
+  dsp_mult18 multiply_bc (.clk(clk), .enable(1'b1), .a(late_im), .b(cosine_bc), .product(product_bc));
 
   // sums, kept exact
   reg signed [36:0] sum_re;

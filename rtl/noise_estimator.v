@@ -115,6 +115,26 @@ module noise_estimator (
         end
     endfunction
 
+    // bit length of a 40-bit value from the lengths of its 4-bit groups
+    function [5:0] length_of;
+        input [9:0]  any;
+        input [29:0] lengths;
+        reg   [5:0]  upper;
+        reg   [5:0]  lower;
+        integer g;
+        begin
+            upper = 6'd0;
+            lower = 6'd0;
+            for (g = 0; g < 5; g = g + 1) begin
+                if (any[g])
+                    lower = 6'd4 * g[5:0] + {3'd0, lengths[3 * g +: 3]};
+                if (any[g + 5])
+                    upper = 6'd4 * (g[5:0] + 6'd5) + {3'd0, lengths[3 * g + 15 +: 3]};
+            end
+            length_of = any[9:5] != 5'd0 ? upper : lower;
+        end
+    endfunction
+
     // g = max(0, floor((bitlength(F) - 1) / 2))
     function [5:0] gain_of;
         input [17:0] code;
@@ -157,6 +177,7 @@ module noise_estimator (
 
     // window header
     reg [3:0]  slot_channel;
+    reg [15:0] slot_select;
     reg [47:0] slot_start;
     reg [10:0] slot_inv_first;
     reg [10:0] slot_inv_end;
@@ -169,6 +190,7 @@ module noise_estimator (
     always @(posedge clk)
         if (window_start) begin
             slot_channel <= fft_channel;
+            slot_select <= 16'd1 << fft_channel;
             slot_start <= fft_start;
             slot_inv_first <= fft_inv_first;
             slot_inv_end <= fft_inv_end;
@@ -242,6 +264,7 @@ module noise_estimator (
     reg         slot_older;
     reg         slot_refresh;
     reg         slot_warming;
+    reg  [2:0]  slot_step;
     reg  [3:0]  slot_held;
     reg  [3:0]  slot_release;
     reg  [3:0]  slot_refidx;
@@ -249,11 +272,20 @@ module noise_estimator (
     reg  [3:0]  header_release;
     reg  [3:0]  header_refidx;
     wire [38:0] window_index = slot_start[47:9];
-    wire [39:0] window_step = {1'b0, window_index} - {1'b0, hold_row[98:60]};
+    wire [38:0] window_step = window_index - hold_row[98:60];
     wire [6:0]  warm_count = hold_current[105:99];
+    wire [5:0]  warm_length = length_13({6'd0, warm_count});
     wire [3:0]  detection_row = detection[{slot_channel, 2'b00} +: 4];
     wire        epoch_zero = slot_epoch == 8'd0;
     wire        epoch_odd = divide_remainder >= {1'b0, slot_epoch};
+
+    // The fresh bit of the channel is registered on every cycle. slot_channel is set at the
+    // window start and hold_fresh changes only at header_store or reset, each far enough
+    // from header_read, so the bit is current when hold_row takes it.
+    reg slot_fresh;
+
+    always @(posedge clk)
+        slot_fresh <= hold_fresh[slot_channel];
 
     // a detection starts a hold only outside a hold and its guard, and never restarts one
     always @(*) begin : hold_apply
@@ -275,9 +307,29 @@ module noise_estimator (
         hold_applied[109:60] = hold_row[109:60];
     end
 
+    // The compare and the difference with hold_delta are taken when hold_current is loaded,
+    // a cycle ahead of the decision, because they otherwise sat in front of hold_store. Both
+    // counts that hold_apply can pick are compared, and the pick is made last.
+    reg [3:0]  current_within;
+    reg [47:0] current_remaining;
+
+    always @(posedge clk)
+        if (header_write) begin : hold_compare
+            integer m;
+            reg     started;
+            for (m = 0; m < 4; m = m + 1) begin
+                started = detection_sample[m] && slot_hold_hops != 12'd0 && !hold_row[15 * m + 13] &&
+                          !hold_row[106 + m];
+                current_within[m] <= started ? hold_delta <= {1'b0, slot_hold_hops}
+                                             : hold_delta <= {1'b0, hold_row[15 * m +: 12]};
+                current_remaining[12 * m +: 12] <= started ? slot_hold_hops - hold_delta[11:0]
+                                                           : hold_row[15 * m +: 12] - hold_delta[11:0];
+            end
+        end
+
     always @(*) begin : hold_update
         integer m;
-        reg [12:0] count;
+        reg [11:0] count;
         reg        snap;
         reg        pending;
         reg        held;
@@ -285,12 +337,12 @@ module noise_estimator (
         reg        release_now;
         reg        reference;
         for (m = 0; m < 4; m = m + 1) begin
-            count = {1'b0, hold_current[15 * m +: 12]};
+            count = hold_current[15 * m +: 12];
             snap = hold_current[15 * m + 12];
             pending = hold_current[15 * m + 13];
-            held = pending && hold_delta <= count;
-            guarded = hold_current[106 + m] && hold_delta <= count;
-            count = held || guarded ? count - hold_delta : 13'd0;
+            held = pending && current_within[m];
+            guarded = hold_current[106 + m] && current_within[m];
+            count = held || guarded ? current_remaining[12 * m +: 12] : 12'd0;
             release_now = pending && !held && slot_all_valid;
             reference = pending ? snap : slot_older;
 
@@ -298,9 +350,9 @@ module noise_estimator (
             if (release_now) begin
                 pending = 1'b0;
                 guarded = 1'b1;
-                count = GUARD;
+                count = GUARD[11:0];
             end
-            hold_next[15 * m +: 15] = {reference, pending, snap, count[11:0]};
+            hold_next[15 * m +: 15] = {reference, pending, snap, count};
             hold_next[106 + m] = guarded;
             header_held[m] = held;
             header_release[m] = release_now;
@@ -312,18 +364,19 @@ module noise_estimator (
 
     always @(posedge clk) begin
         if (header_read) begin
-            hold_row <= hold_fresh[slot_channel] ? {ROW_BITS{1'b0}} : hold_ram[slot_channel];
+            hold_row <= slot_fresh ? {ROW_BITS{1'b0}} : hold_ram[slot_channel];
             detection_sample <= detection_row;
             slot_older <= epoch_zero || !epoch_odd;
             slot_refresh <= !epoch_zero && (divide_remainder == 9'd0 || divide_remainder == {1'b0, slot_epoch});
         end
         if (header_delta)
-            hold_delta <= window_step[39:13] != 27'd0 ? 13'h1fff : window_step[12:0];
+            hold_delta <= window_step[38:13] != 26'd0 ? 13'h1fff : window_step[12:0];
         if (header_write)
             hold_current <= hold_applied;
         if (header_decide) begin
             hold_store <= hold_next;
             slot_warming <= warm_count != WARMUP;
+            slot_step <= warm_count != WARMUP && warm_length < {3'd0, slot_alpha} ? warm_length[2:0] : slot_alpha;
             slot_held <= header_held;
             slot_release <= header_release;
             slot_refidx <= header_refidx;
@@ -333,28 +386,35 @@ module noise_estimator (
     end
 
     // a detection is applied at the channel's next window
-    always @(posedge clk)
+    always @(posedge clk) begin : detection_update
+        integer c;
         if (rst) begin
             detection <= 64'd0;
             hold_fresh <= 16'hffff;
         end else begin
-            // only the sampled bits are cleared, so a strobe in the same cycles is kept
+            // Only the sampled bits are cleared, so a strobe in the same cycles is kept. Each
+            // slice clears itself under a one-hot copy of slot_channel, to keep the 64-to-4
+            // select out of the 64 flops.
             if (header_write)
-                detection[{slot_channel, 2'b00} +: 4] <= detection_row & ~detection_sample;
+                for (c = 0; c < 16; c = c + 1)
+                    if (slot_select[c])
+                        detection[4 * c +: 4] <= detection[4 * c +: 4] & ~detection_sample;
             if (header_store)
                 hold_fresh[slot_channel] <= 1'b0;
             if (hold_strobe)
                 detection[{hold_channel, hold_mode}] <= 1'b1;
         end
+    end
 
     // window under way
     reg        cur_loaded;
     reg [3:0]  cur_channel;
+    reg [15:0] cur_select;
     reg [47:0] cur_start;
     reg [10:0] cur_inv_first;
     reg [10:0] cur_inv_end;
     reg        cur_all_valid;
-    reg [2:0]  cur_alpha;
+    reg [2:0]  cur_step;
     reg [11:0] cur_mask_ratio;
     reg        cur_older;
     reg        cur_refresh;
@@ -372,8 +432,8 @@ module noise_estimator (
     reg [63:0] fresh_snap1;
     wire       cur_load = lead_count == 6'd1;
     wire [3:0] wrote_live = {4{cur_loaded & cur_all_valid}} & ~cur_held;
-    wire [3:0] wrote_snap0 = wrote_live & (cur_release | {4{cur_refresh & cur_older}});
-    wire [3:0] wrote_snap1 = wrote_live & (cur_release | {4{cur_refresh & ~cur_older}});
+    wire [3:0] wrote_snap0 = wrote_live & (cur_release | {4{cur_warming}} | {4{cur_refresh & cur_older}});
+    wire [3:0] wrote_snap1 = wrote_live & (cur_release | {4{cur_warming}} | {4{cur_refresh & ~cur_older}});
     wire [3:0] same_channel = {4{cur_loaded && cur_channel == slot_channel}};
 
     always @(posedge clk)
@@ -383,7 +443,7 @@ module noise_estimator (
             cur_inv_first <= slot_inv_first;
             cur_inv_end <= slot_inv_end;
             cur_all_valid <= slot_all_valid;
-            cur_alpha <= slot_alpha;
+            cur_step <= slot_step;
             cur_mask_ratio <= slot_mask_ratio;
             cur_older <= slot_older;
             cur_refresh <= slot_refresh;
@@ -391,6 +451,7 @@ module noise_estimator (
             cur_release <= slot_release;
             cur_refidx <= slot_refidx;
             cur_warming <= slot_warming;
+            cur_select <= 16'd1 << slot_channel;
             cur_fresh_live <= fresh_live[{slot_channel, 2'b00} +: 4] & ~(same_channel & wrote_live);
             cur_fresh_snap0 <= fresh_snap0[{slot_channel, 2'b00} +: 4] & ~(same_channel & wrote_snap0);
             cur_fresh_snap1 <= fresh_snap1[{slot_channel, 2'b00} +: 4] & ~(same_channel & wrote_snap1);
@@ -402,11 +463,16 @@ module noise_estimator (
             fresh_live <= {64{1'b1}};
             fresh_snap0 <= {64{1'b1}};
             fresh_snap1 <= {64{1'b1}};
-        end else if (cur_load) begin
+        end else if (cur_load) begin : fresh_clear
+            // a one-hot copy of cur_channel picks the slices, so no decode sits in front of them
+            integer c;
             cur_loaded <= 1'b1;
-            fresh_live[{cur_channel, 2'b00} +: 4] <= fresh_live[{cur_channel, 2'b00} +: 4] & ~wrote_live;
-            fresh_snap0[{cur_channel, 2'b00} +: 4] <= fresh_snap0[{cur_channel, 2'b00} +: 4] & ~wrote_snap0;
-            fresh_snap1[{cur_channel, 2'b00} +: 4] <= fresh_snap1[{cur_channel, 2'b00} +: 4] & ~wrote_snap1;
+            for (c = 0; c < 16; c = c + 1)
+                if (cur_select[c]) begin
+                    fresh_live[4 * c +: 4] <= fresh_live[4 * c +: 4] & ~wrote_live;
+                    fresh_snap0[4 * c +: 4] <= fresh_snap0[4 * c +: 4] & ~wrote_snap0;
+                    fresh_snap1[4 * c +: 4] <= fresh_snap1[4 * c +: 4] & ~wrote_snap1;
+                end
         end
 
     // position counter and pipeline control
@@ -445,7 +511,14 @@ module noise_estimator (
     wire [9:0]  bin0 = bit_reverse(s0_position);
     reg  [17:0] s0_re;
     reg  [17:0] s0_im;
-    wire [9:0]  read_address = {cur_channel[1:0], bin0[7:0]};
+    // The bank memories take the channel from a copy of their own, loaded with cur_channel,
+    // because cur_channel reaches most of the unit and its route ran into their bypass logic.
+    (* keep *) reg [1:0] read_channel;
+    wire [9:0]  read_address = {read_channel, bin0[7:0]};
+
+    always @(posedge clk)
+        if (cur_load)
+            read_channel <= slot_channel[1:0];
 
     always @(posedge clk) begin
         s0_re <= delay_word[35:18];
@@ -570,9 +643,10 @@ module noise_estimator (
     wire [17:0] live2 = cur_fresh_live[s2_mode] ? 18'd0 : live_raw;
     wire [17:0] snap0_2 = cur_fresh_snap0[s2_mode] ? 18'd0 : snap0_raw;
     wire [17:0] snap1_2 = cur_fresh_snap1[s2_mode] ? 18'd0 : snap1_raw;
-    wire [95:0] floor_row = floor_ram[s2_channel];
+    reg  [95:0] floor_row;
+    reg         floor_row_fresh;
     wire [23:0] floor_entry = floor_row[24 * s2_mode +: 24];
-    wire [17:0] floor2 = floor_fresh[s2_channel] ? 18'h3ffff : floor_entry[17:0];
+    wire [17:0] floor2 = floor_row_fresh ? 18'h3ffff : floor_entry[17:0];
     wire        update2 = s2_inband & cur_all_valid & ~cur_held[s2_mode];
     wire        release2 = s2_inband & cur_release[s2_mode];
 
@@ -587,6 +661,7 @@ module noise_estimator (
     reg        s3_write_snap0;
     reg        s3_write_snap1;
     reg        s3_release;
+    reg        s3_snap_new;
     reg [17:0] s3_pq;
     reg [36:0] s3_power;
     reg [17:0] s3_re;
@@ -599,12 +674,13 @@ module noise_estimator (
         s3_live <= live2;
         s3_snap_data <= release2 ? (cur_refidx[s2_mode] ? snap1_2 : snap0_2) : live2;
         s3_floor <= floor2[17:13];
-        s3_gain <= floor_fresh[s2_channel] ? 6'd0 : floor_entry[23:18];
+        s3_gain <= floor_row_fresh ? 6'd0 : floor_entry[23:18];
         s3_inband <= s2_inband;
         s3_mode <= s2_mode;
         s3_write_live <= update2;
-        s3_write_snap0 <= update2 & (release2 | (cur_refresh & cur_older));
-        s3_write_snap1 <= update2 & (release2 | (cur_refresh & ~cur_older));
+        s3_write_snap0 <= update2 & (release2 | cur_warming | (cur_refresh & cur_older));
+        s3_write_snap1 <= update2 & (release2 | cur_warming | (cur_refresh & ~cur_older));
+        s3_snap_new <= update2 & cur_warming & ~release2;
         s3_release <= release2;
         s3_pq <= s2_pq;
         s3_power <= s2_power;
@@ -643,6 +719,19 @@ module noise_estimator (
         else if (last_line[4])
             floor_fresh[floor_channel] <= 1'b0;
 
+    // The floor row of the channel is read a stage early, with s1_channel, so that only the
+    // mode select lies between flops and the multiplier. A row written on that same edge is
+    // taken from floor_store, as the read in stage 2 would have seen it. The bypass test is
+    // itself made a cycle ahead, where floor_channel and s1_channel are still s3_channel and
+    // cur_channel.
+    reg floor_bypass;
+
+    always @(posedge clk) begin
+        floor_bypass <= !rst && last_line[3] && s3_channel == cur_channel;
+        floor_row <= floor_bypass ? floor_store : floor_ram[s1_channel];
+        floor_row_fresh <= rst || (!floor_bypass && floor_fresh[s1_channel]);
+    end
+
     // stage 3 to 4: mask terms, denormal reference normalized, live value
     wire [4:0]  reference_exponent = s3_reference[17:13];
     wire [12:0] reference_mantissa = s3_reference[12:0];
@@ -667,7 +756,11 @@ module noise_estimator (
     reg        s4_write_snap0;
     reg        s4_write_snap1;
     reg        s4_release;
+    reg        s4_snap_new;
     reg [17:0] s4_snap_data;
+    reg [9:0]  s4_power_any;
+    reg [29:0] s4_power_lengths;
+    reg [5:0]  s4_reference_length;
     reg [17:0] s4_pq;
     reg [17:0] s4_re;
     reg [17:0] s4_im;
@@ -687,7 +780,10 @@ module noise_estimator (
 
     assign s4_ratio_product = ratio_product[24:0];
 
-    always @(posedge clk) begin
+    wire [39:0] power_groups = {3'd0, s3_power};
+
+    always @(posedge clk) begin : stage4
+        integer g;
         s4_mask_force <= exponent_gap >= 8'sd13 || reference_mantissa == 13'd0 || cur_warming;
         if (exponent_gap < -8'sd13)
             s4_mask_shift <= 5'd31;
@@ -700,12 +796,18 @@ module noise_estimator (
         s4_gain <= s3_gain;
         s4_live_value <= {31'd0, s3_live[12:0]} << s3_live[17:13];
         s4_power <= s3_power;
+        for (g = 0; g < 10; g = g + 1) begin
+            s4_power_any[g] <= power_groups[4 * g +: 4] != 4'd0;
+            s4_power_lengths[3 * g +: 3] <= length_4(power_groups[4 * g +: 4]);
+        end
+        s4_reference_length <= mantissa_length == 6'd0 ? 6'd0 : {1'b0, reference_exponent} + mantissa_length;
         s4_inband <= s3_inband;
         s4_mode <= s3_mode;
         s4_write_live <= s3_write_live;
         s4_write_snap0 <= s3_write_snap0;
         s4_write_snap1 <= s3_write_snap1;
         s4_release <= s3_release;
+        s4_snap_new <= s3_snap_new;
         s4_snap_data <= s3_snap_data;
         s4_pq <= s3_pq;
         s4_re <= s3_re;
@@ -744,7 +846,9 @@ module noise_estimator (
     reg        s5_write_snap0;
     reg        s5_write_snap1;
     reg        s5_release;
+    reg        s5_snap_new;
     reg [17:0] s5_snap_data;
+    reg signed [6:0] s5_excess;
     reg [17:0] s5_pq;
     reg [17:0] s5_re;
     reg [17:0] s5_im;
@@ -764,12 +868,14 @@ module noise_estimator (
         s5_exponent <= s4_normal_exponent;
         s5_difference <= $signed({8'd0, s4_power}) - $signed({1'd0, s4_live_value});
         s5_live_value <= s4_live_value;
+        s5_excess <= $signed({1'b0, length_of(s4_power_any, s4_power_lengths)}) - $signed({1'b0, s4_reference_length});
         s5_inband <= s4_inband;
         s5_mode <= s4_mode;
         s5_write_live <= s4_write_live;
         s5_write_snap0 <= s4_write_snap0;
         s5_write_snap1 <= s4_write_snap1;
         s5_release <= s4_release;
+        s5_snap_new <= s4_snap_new;
         s5_snap_data <= s4_snap_data;
         s5_pq <= s4_pq;
         s5_re <= s4_re;
@@ -779,10 +885,10 @@ module noise_estimator (
     end
 
     // stage 5 to 6: mask test, V shift amount, update step rounded to even
-    wire [2:0]  step_half_bit = cur_alpha - 3'd1;
-    wire [5:0]  step_below = 6'b111111 >> (3'd7 - cur_alpha);
-    wire        step_round = cur_alpha != 3'd0 && s5_difference[{3'd0, step_half_bit}]
-                           && (s5_difference[{3'd0, cur_alpha}] || (s5_difference[5:0] & step_below) != 6'd0);
+    wire [2:0]  step_half_bit = cur_step - 3'd1;
+    wire [5:0]  step_below = 6'b111111 >> (3'd7 - cur_step);
+    wire        step_round = cur_step != 3'd0 && s5_difference[{3'd0, step_half_bit}]
+                           && (s5_difference[{3'd0, cur_step}] || (s5_difference[5:0] & step_below) != 6'd0);
 
     reg [14:0] s6_recip;
     reg signed [9:0] s6_v_amount;
@@ -797,6 +903,7 @@ module noise_estimator (
     reg        s6_write_snap0;
     reg        s6_write_snap1;
     reg        s6_release;
+    reg        s6_snap_new;
     reg [17:0] s6_snap_data;
     reg [17:0] s6_pq;
     reg [3:0]  s6_channel;
@@ -807,7 +914,7 @@ module noise_estimator (
         s6_v_amount <= 10'sd27 + $signed({{3{s5_exponent[6]}}, s5_exponent}) - $signed({3'b0, s5_shift, 1'b0});
         s6_shift <= s5_shift > 6'd35 ? 6'd35 : s5_shift;
         s6_masked <= s5_mask_force || s5_level >= s5_ratio_product;
-        s6_step <= s5_difference >>> cur_alpha;
+        s6_step <= s5_difference >>> cur_step;
         s6_round <= step_round;
         s6_live_value <= s5_live_value;
         s6_inband <= s5_inband;
@@ -816,11 +923,67 @@ module noise_estimator (
         s6_write_snap0 <= s5_write_snap0;
         s6_write_snap1 <= s5_write_snap1;
         s6_release <= s5_release;
+        s6_snap_new <= s5_snap_new;
         s6_snap_data <= s5_snap_data;
         s6_pq <= s5_pq;
         s6_channel <= s5_channel;
         s6_bin <= s5_bin;
     end
+
+    // flood test, the band's summed log2 excess of power over the reference
+    localparam [2:0] FLOOD = FLOOD_HOPS[2:0];
+    localparam integer FLOOD_LIMIT_0 = FLOOD_EXCESS * (MODE_KHI_0 - MODE_KLO_0 + 1);
+    localparam integer FLOOD_LIMIT_1 = FLOOD_EXCESS * (MODE_KHI_1 - MODE_KLO_1 + 1);
+    localparam integer FLOOD_LIMIT_2 = FLOOD_EXCESS * (MODE_KHI_2 - MODE_KLO_2 + 1);
+    localparam integer FLOOD_LIMIT_3 = FLOOD_EXCESS * (MODE_KHI_3 - MODE_KLO_3 + 1);
+    wire [55:0] flood_limits = {FLOOD_LIMIT_3[13:0], FLOOD_LIMIT_2[13:0], FLOOD_LIMIT_1[13:0], FLOOD_LIMIT_0[13:0]};
+
+    reg signed [13:0] excess_sum [0:3];
+    reg  [11:0] flood_ram [0:15];
+    reg  [15:0] flood_fresh;
+    reg  [11:0] flood_next;
+    reg  [3:0]  cur_flooded;
+    wire [11:0] flood_row = flood_fresh[s6_channel] ? 12'd0 : flood_ram[s6_channel];
+    wire [11:0] flood_cur = flood_fresh[cur_channel] ? 12'd0 : flood_ram[cur_channel];
+
+    always @(posedge clk) begin : excess_accumulate
+        integer m;
+        for (m = 0; m < 4; m = m + 1)
+            excess_sum[m] <= (first_line[5] ? 14'sd0 : excess_sum[m])
+                           + (s5_inband && s5_mode == m[1:0] ? {{7{s5_excess[6]}}, s5_excess} : 14'sd0);
+    end
+
+    // the sums are complete when position 1,023 leaves stage 5
+    always @(*) begin : flood_count
+        integer m;
+        reg [2:0] run;
+        for (m = 0; m < 4; m = m + 1) begin
+            run = flood_row[3 * m +: 3];
+            if (excess_sum[m] < $signed(flood_limits[14 * m +: 14]))
+                flood_next[3 * m +: 3] = 3'd0;
+            else
+                flood_next[3 * m +: 3] = run == FLOOD ? run : run + 3'd1;
+        end
+    end
+
+    always @(posedge clk)
+        if (last_line[6])
+            flood_ram[s6_channel] <= flood_next;
+
+    // A back-to-back window of the same channel reads the run written one cycle
+    // before. Its first band bin is position 4, so loading here is early enough.
+    always @(posedge clk)
+        if (first_line[6]) begin : flood_load
+            integer m;
+            for (m = 0; m < 4; m = m + 1)
+                cur_flooded[m] <= cur_held[m] && flood_cur[3 * m +: 3] == FLOOD;
+        end
+
+    always @(posedge clk)
+        if (rst)
+            flood_fresh <= 16'hffff;
+        else if (last_line[6])
+            flood_fresh[s6_channel] <= 1'b0;
 
     // stage 6 to 7: weight products, V, update sum
     wire signed [44:0] update_sum = $signed({1'd0, s6_live_value}) + s6_step + $signed({44'd0, s6_round});
@@ -853,13 +1016,14 @@ module noise_estimator (
     reg        s7_write_snap0;
     reg        s7_write_snap1;
     reg        s7_release;
+    reg        s7_snap_new;
     reg [17:0] s7_snap_data;
     reg [3:0]  s7_channel;
     reg [7:0]  s7_bin;
 
     always @(posedge clk) begin
         s7_shift <= s6_shift;
-        s7_masked <= s6_masked;
+        s7_masked <= s6_masked || cur_flooded[s6_mode];
         s7_sum <= update_sum[44] ? 44'd0 : update_sum[43:0];
         s7_inband <= s6_inband;
         s7_mode <= s6_mode;
@@ -867,6 +1031,7 @@ module noise_estimator (
         s7_write_snap0 <= s6_write_snap0;
         s7_write_snap1 <= s6_write_snap1;
         s7_release <= s6_release;
+        s7_snap_new <= s6_snap_new;
         s7_snap_data <= s6_snap_data;
         s7_channel <= s6_channel;
         s7_bin <= s6_bin;
@@ -896,6 +1061,7 @@ module noise_estimator (
     reg        s8_write_snap0;
     reg        s8_write_snap1;
     reg        s8_release;
+    reg        s8_snap_new;
     reg [17:0] s8_snap_data;
     reg [3:0]  s8_channel;
     reg [7:0]  s8_bin;
@@ -921,6 +1087,7 @@ module noise_estimator (
         s8_write_snap0 <= s7_write_snap0;
         s8_write_snap1 <= s7_write_snap1;
         s8_release <= s7_release;
+        s8_snap_new <= s7_snap_new;
         s8_snap_data <= s7_snap_data;
         s8_channel <= s7_channel;
         s8_bin <= s7_bin;
@@ -953,6 +1120,7 @@ module noise_estimator (
     reg        s9_write_snap0;
     reg        s9_write_snap1;
     reg        s9_release;
+    reg        s9_snap_new;
     reg [17:0] s9_snap_data;
     reg [3:0]  s9_channel;
     reg [7:0]  s9_bin;
@@ -969,16 +1137,13 @@ module noise_estimator (
         s9_write_snap0 <= s8_write_snap0;
         s9_write_snap1 <= s8_write_snap1;
         s9_release <= s8_release;
+        s9_snap_new <= s8_snap_new;
         s9_snap_data <= s8_snap_data;
         s9_channel <= s8_channel;
         s9_bin <= s8_bin;
     end
 
     // stage 9 to 10: round half to even, saturate, pack, write back
-    wire signed [35:0] rounded_re = (s9_shifted_re >>> 1)
-                                  + $signed({35'd0, s9_shifted_re[0] & (s9_shifted_re[1] | s9_sticky_re)});
-    wire signed [35:0] rounded_im = (s9_shifted_im >>> 1)
-                                  + $signed({35'd0, s9_shifted_im[0] & (s9_shifted_im[1] | s9_sticky_im)});
     wire [12:0] packed_mantissa = mantissa_of(s9_sum, s9_exponent);
 
     function [12:0] mantissa_of;
@@ -994,26 +1159,32 @@ module noise_estimator (
         end
     endfunction
 
-    function [17:0] saturate_18;
-        input signed [35:0] value;
+    // The limits are tested on the value before the halving and the round-up bit, so the
+    // increment runs beside the compare. A value one below the negative limit rounds up to
+    // the limit, which is also what the saturation gives.
+    function [17:0] round_saturate;
+        input [35:0] shifted;
+        input        sticky;
+        reg          round;
         begin
-            if (value > 36'sd131071)
-                saturate_18 = 18'h1ffff;
-            else if (value < -36'sd131072)
-                saturate_18 = 18'h20000;
+            round = shifted[0] & (shifted[1] | sticky);
+            if (!shifted[35] && (shifted[34:18] != 17'd0 || (round && &shifted[17:1])))
+                round_saturate = 18'h1ffff;
+            else if (shifted[35] && shifted[34:18] != 17'h1ffff)
+                round_saturate = 18'h20000;
             else
-                saturate_18 = value[17:0];
+                round_saturate = shifted[18:1] + {17'd0, round};
         end
     endfunction
 
     always @(posedge clk) begin
-        y_re <= s9_keep ? saturate_18(rounded_re) : 18'd0;
-        y_im <= s9_keep ? saturate_18(rounded_im) : 18'd0;
+        y_re <= s9_keep ? round_saturate(s9_shifted_re, s9_sticky_re) : 18'd0;
+        y_im <= s9_keep ? round_saturate(s9_shifted_im, s9_sticky_im) : 18'd0;
         s10_write_live <= s9_write_live;
         s10_write_snap0 <= s9_write_snap0;
         s10_write_snap1 <= s9_write_snap1;
         s10_live_data <= s9_release ? s9_snap_data : {s9_exponent, packed_mantissa};
-        s10_snap_data <= s9_snap_data;
+        s10_snap_data <= s9_snap_new ? {s9_exponent, packed_mantissa} : s9_snap_data;
         s10_channel <= s9_channel;
         s10_bin <= s9_bin;
         if (first_line[9]) begin

@@ -27,8 +27,17 @@ module overlap_scheduler (
 );
 
     // hop ready when tick 512H + 1023 is written
-    wire ready = cond_strobe && cond_count[8:0] == 9'd511 && |cond_count[47:9];
+    // The first block end after reset makes no window, because the half before it was never
+    // written. A test of the count instead would lose the window that ends after the wrap.
+    reg  started;
     wire block_end = cond_strobe && cond_count[8:0] == 9'd511;
+    wire ready = block_end && started;
+
+    always @(posedge clk)
+        if (rst)
+            started <= 1'b0;
+        else if (block_end)
+            started <= 1'b1;
 
     reg        pending;
     reg        busy;
@@ -63,7 +72,7 @@ module overlap_scheduler (
 
             // The window bounds are taken in the cycle after the accepting tick, from the two
             // half windows as they stand after it, because accept reaches all twelve channels.
-            // They are first read six cycles later.
+            // They are first read four cycles later.
             always @(posedge clk) begin
                 if (rst) begin
                     seen         <= 1'b0;
@@ -112,22 +121,27 @@ module overlap_scheduler (
 
     // queue and grid
     // Every window starts on a slot boundary of the free-running counter, so windows are a multiple of 1,024 cycles apart.
-    reg [9:0]  slot;
-    reg [3:0]  channel_now;
-    reg [47:0] hop_start;
+    reg  [9:0]  slot;
+    reg  [3:0]  channel_now;
+    reg  [47:0] hop_start;
+    wire        next_hop = slot == 10'd1023 && !(busy && channel_now != 4'd11) && pending;
+    wire [9:0]  slot_next = rst ? 10'd0 : slot + 10'd1;
+    wire [47:0] hop_start_next = rst ? 48'd0 : next_hop ? pending_start : hop_start;
+
+    always @(posedge clk) begin
+        slot      <= slot_next;
+        hop_start <= hop_start_next;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
-            slot          <= 10'd0;
             accept_late   <= 1'b0;
             pending       <= 1'b0;
             pending_start <= 48'd0;
             busy          <= 1'b0;
             channel_now   <= 4'd0;
-            hop_start     <= 48'd0;
             hop_overrun   <= 1'b0;
         end else begin
-            slot        <= slot + 10'd1;
             hop_overrun <= ready && (pending || busy);
             accept_late <= accept;
 
@@ -142,7 +156,6 @@ module overlap_scheduler (
                 end else if (pending) begin
                     busy        <= 1'b1;
                     channel_now <= 4'd0;
-                    hop_start   <= pending_start;
                     pending     <= 1'b0;
                 end else begin
                     busy <= 1'b0;
@@ -152,13 +165,15 @@ module overlap_scheduler (
     end
 
     // read stage
+    // The buffer is addressed from the next grid state, a cycle ahead of the window
+    // position, so the sample select has a register of its own before the multiplier.
     reg       valid_a, valid_b, valid_c, valid_d, valid_e;
     reg       first_a, first_b, first_c, first_d, first_e;
     reg [3:0] channel_a, channel_b, channel_c, channel_d, channel_e;
     reg [9:0] position_a;
 
     always @(posedge clk) begin
-        rd_addr    <= hop_start[10:0] + {1'b0, slot};
+        rd_addr    <= hop_start_next[10:0] + {1'b0, slot_next};
         position_a <= slot;
     end
 
@@ -174,46 +189,76 @@ module overlap_scheduler (
 
     // sample select, multiply, round and saturate
     // The buffer outputs are registered once before the channel select, because the block RAM clock-to-out takes most of a cycle.
-    reg         [203:0] data_c;
+    reg         [203:0] data_b;
+    reg  signed  [15:0] sample_c;
     /* verilator lint_off UNUSEDSIGNAL */
     wire        [35:0] window_product;
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [33:0] product_e = window_product[33:0];
-    // halves round to even, and the low 17 bits of the sum are the rounded-off fraction
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [34:0] rounded = {product_e[33], product_e} + 35'sd65535 + {34'd0, product_e[17]};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [17:0] scaled  = rounded[34:17];
+
+    // Halves round to even. The limits are tested on the quotient and the round-up bit, so
+    // the increment runs beside the compare.
+    wire signed [16:0] quotient_e = product_e[33:17];
+    wire               round_e = product_e[16] && (product_e[15:0] != 16'd0 || product_e[17]);
+    wire               above_e = !quotient_e[16] && (quotient_e[15] || (round_e && &quotient_e[14:0]));
+    wire               below_e = quotient_e[16] && !quotient_e[15];
     // Each group of sample bits has its own copy of the channel, to keep the select's fan-out short.
     (* keep *) reg [3:0] channel_select [0:3];
     wire        [16:0] selected;
 
     // each group supplies only its own bits of the sample
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [16:0] group_0 = data_c[17*channel_select[0] +: 17];
-    wire [16:0] group_1 = data_c[17*channel_select[1] +: 17];
-    wire [16:0] group_2 = data_c[17*channel_select[2] +: 17];
-    wire [16:0] group_3 = data_c[17*channel_select[3] +: 17];
+    wire [16:0] group_0 = data_b[17*channel_select[0] +: 17];
+    wire [16:0] group_1 = data_b[17*channel_select[1] +: 17];
+    wire [16:0] group_2 = data_b[17*channel_select[2] +: 17];
+    wire [16:0] group_3 = data_b[17*channel_select[3] +: 17];
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign selected = {group_3[16:15], group_2[14:10], group_1[9:5], group_0[4:0]};
 
     always @(posedge clk) begin
-        channel_select[0] <= channel_b;
-        channel_select[1] <= channel_b;
-        channel_select[2] <= channel_b;
-        channel_select[3] <= channel_b;
+        channel_select[0] <= channel_a;
+        channel_select[1] <= channel_a;
+        channel_select[2] <= channel_a;
+        channel_select[3] <= channel_a;
     end
-
-    wire        [15:0] sample_c = selected[16] ? selected[15:0] : 16'd0;
 
     // the multiplier's operand registers take the place of the stage d registers
     dsp_mult18 multiply_window (.clk(clk), .enable(1'b1), .a({{2{sample_c[15]}}, sample_c}), .b(coefficient_c),
                                 .product(window_product));
 
     always @(posedge clk) begin
-        data_c        <= rd_data;
+        data_b        <= rd_data;
+        sample_c      <= selected[16] ? selected[15:0] : 16'd0;
         coefficient_c <= coefficient_b;
+    end
+
+    // window bounds of the channel, selected in two steps
+    // The bounds are read from stage c on. No accept can fall between stage c and the
+    // load at stage e, because the grid is busy from the cycle before stage a.
+    (* keep *) reg [1:0] bounds_low [0:1];
+    (* keep *) reg [1:0] bounds_high [0:1];
+    reg [10:0] group_first [0:2];
+    reg [10:0] group_end [0:2];
+    reg [10:0] bounds_first;
+    reg [10:0] bounds_end;
+
+    always @(posedge clk) begin
+        bounds_low[0]  <= channel_b[1:0];
+        bounds_low[1]  <= channel_b[1:0];
+        bounds_high[0] <= channel_c[3:2];
+        bounds_high[1] <= channel_c[3:2];
+    end
+
+    integer group;
+
+    always @(posedge clk) begin
+        for (group = 0; group < 3; group = group + 1) begin
+            group_first[group] <= info_first[11*{group[1:0], bounds_low[0]} +: 11];
+            group_end[group]   <= info_end[11*{group[1:0], bounds_low[1]} +: 11];
+        end
+        bounds_first <= group_first[bounds_high[0]];
+        bounds_end   <= group_end[bounds_high[1]];
     end
 
     always @(posedge clk) begin
@@ -246,12 +291,12 @@ module overlap_scheduler (
 
             win_valid  <= valid_e;
             win_first  <= first_e;
-            win_sample <= scaled > 18'sd32767 ? 16'h7fff : scaled < -18'sd32768 ? 16'h8000 : scaled[15:0];
+            win_sample <= above_e ? 16'h7fff : below_e ? 16'h8000 : quotient_e[15:0] + {15'd0, round_e};
             if (first_e) begin
                 win_channel   <= channel_e;
                 win_start     <= hop_start;
-                win_inv_first <= info_first[11*channel_e +: 11];
-                win_inv_end   <= info_end[11*channel_e +: 11];
+                win_inv_first <= bounds_first;
+                win_inv_end   <= bounds_end;
             end
         end
     end

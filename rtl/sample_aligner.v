@@ -52,19 +52,25 @@ module sample_aligner (
     wire centre = phase >= centre_edge;
 
     // window decode, one cycle behind the phase and matched by a one-cycle delay on every delivery
+    // Both candidates of the error are registered and chosen after the flops, so the edge
+    // compare drives two flops only.
     reg               window_open;
     reg               window_early;
-    reg signed [23:0] error_now;
+    reg signed [23:0] error_late;
+    reg signed [23:0] error_phase;
+    wire signed [23:0] error_now = window_early ? error_late : error_phase;
 
     always @(posedge clk) begin
         if (rst) begin
             window_open  <= 1'b0;
             window_early <= 1'b0;
-            error_now    <= 24'sd0;
+            error_late   <= 24'sd0;
+            error_phase  <= 24'sd0;
         end else begin
             window_open  <= phase >= early_edge || (pending && phase <= WINDOW);
             window_early <= phase >= early_edge;
-            error_now    <= phase >= early_edge ? phase - period : phase;
+            error_late   <= phase - period;
+            error_phase  <= phase;
         end
     end
 
@@ -245,20 +251,26 @@ module sample_aligner (
             reg signed [23:0] error;
             reg        [63:0] samples;
 
+            wire capture = delivered_late && window_open && is_active;
+
             always @(posedge clk) begin
                 if (rst || issue || resync || resync_late) begin
                     got   <= 1'b0;
                     twice <= 1'b0;
-                end else if (delivered_late && window_open && is_active) begin
+                end else if (capture) begin
                     got <= 1'b1;
                     if (got)
                         twice <= 1'b1;
-                    else begin
-                        error   <= error_now;
-                        samples <= adc_samples[64*a +: 64];
-                    end
                 end
             end
+
+            // The data is loaded without the clears, which would otherwise reach all 88 enables.
+            // It is read only through good, and a load beside a clear leaves got low.
+            always @(posedge clk)
+                if (capture && !got) begin
+                    error   <= error_now;
+                    samples <= adc_samples[64*a +: 64];
+                end
 
             assign good[a] = got && !twice && is_active;
             assign errors[24*a +: 24] = error;

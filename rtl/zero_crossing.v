@@ -17,8 +17,15 @@ module zero_crossing (
 
     localparam [15:0] MISSING_TICKS = 16'd50000;
 
-    // tick 0 stands for a crossing at reset
-    wire counted_tick = tick_strobe & (tick_count != 48'd0);
+    // the first tick after reset stands for a crossing, and every later one counts
+    reg counting;
+    wire counted_tick = tick_strobe & counting;
+
+    always @(posedge clk)
+        if (rst)
+            counting <= 1'b0;
+        else if (tick_strobe)
+            counting <= 1'b1;
 
     wire [2:0] zc_sync;
 

@@ -122,7 +122,9 @@ For every bin of a window, in the transform's output order:
 
 1. Power: ``P = X.re^2 + X.im^2`` (37-bit unsigned, exact).
 2. Reference selection. The channel's epoch is ``E = floor(H / EPOCH_HOPS)``,
-   where ``H`` is the window index (start tick divided by 512). The older
+   where ``H`` is the window index (start tick divided by 512). ``H`` wraps at
+   2^39 with the tick, so the epoch that holds the wrap is cut short unless
+   ``EPOCH_HOPS`` is a power of two. The older
    snapshot is ``NS[(E + 1) mod 2]``. If the bin's (channel, mode) is held,
    the reference is the held snapshot instead (hold below).
    ``EPOCH_HOPS = 0`` is read as ``E = 0`` with no refresh, so the reference
@@ -132,7 +134,8 @@ For every bin of a window, in the transform's output order:
 3. Weight. ``R = VAL(reference)``. The bin is masked when the reference
    exceeds ``MASK_RATIO`` times the channel's floor ``F[c][mode]``, tested
    as ``R >= (F * MASK_RATIO) >> 4`` with ``MASK_RATIO`` in 1/16 units, and
-   also when ``R = 0``.
+   also when ``R = 0``, while the channel starts and while the band is
+   flooded (both below).
    A masked bin and a bin outside every band give ``Y = 0`` and contribute
    nothing to ``D``. Otherwise, with
    ``(e, m)`` the reference's fields and ``g`` the gain exponent of the
@@ -156,11 +159,12 @@ For every bin of a window, in the transform's output order:
    power of the correlation.
 4. Update, only for a window whose samples are all valid. A held bin leaves
    every memory unchanged. Otherwise
-   ``NL' = PACK(VAL(NL) + RND(P - VAL(NL), ALPHA))`` (signed difference,
-   result clamped at zero), and if ``EPOCH_HOPS > 0`` and
-   ``H mod EPOCH_HOPS = 0`` the younger snapshot ``NS[E mod 2]`` is
-   overwritten with ``NL`` as read
-   (before this update).
+   ``NL' = PACK(VAL(NL) + RND(P - VAL(NL), a))`` (signed difference,
+   result clamped at zero), where the step ``a`` is ``ALPHA`` once the
+   channel has started. While the channel starts, both snapshots are
+   overwritten with ``NL'``. After that, if ``EPOCH_HOPS > 0`` and
+   ``H mod EPOCH_HOPS = 0``, the younger snapshot ``NS[E mod 2]`` is
+   overwritten with ``NL`` as read (before this update).
 5. Release. In the first valid window of a (channel, mode) after its hold
    ends, every bin of that mode is restored: ``NL`` and both snapshots are
    written with the held snapshot, and the update of step 4 is skipped for
@@ -168,10 +172,34 @@ For every bin of a window, in the transform's output order:
 
 Start-up. Every channel counts its windows whose samples are all valid,
 saturating at ``WARMUP_HOPS``, and the count is cleared by a reset. While the
-count is below ``WARMUP_HOPS``, every bin of the channel is masked. The average
-starts from zero, so for the first 60 or so windows the reference is too low
-and every metric is inflated (by 2.5 times at window 16). Detections made then
-would also start holds that freeze the low reference.
+count ``n`` is below ``WARMUP_HOPS`` the channel starts. Every bin of a
+starting channel is masked, and its update uses the step
+``a = min(bitlength(n), ALPHA)``. The first valid window therefore sets ``NL``
+to ``P``, and the next ones enter with the weights 1/2, 1/4, 1/4, four times
+1/8 and eight times 1/16, so ``NL`` is an unbiased mean of the valid windows
+so far that needs shifts only. After 16 windows its variance is that of an
+exact mean of 14.8 windows, against 31 for the average in its steady state
+with ``ALPHA = 4``. Both snapshots follow ``NL'`` while the channel starts,
+so the first searched window takes the mean of the first ``WARMUP_HOPS``
+valid windows as its reference, and the epoch refresh takes over from there.
+
+A window that is not all valid leaves the count unchanged. A channel whose
+count has reached ``WARMUP_HOPS`` is searched in every window, a partly
+valid one included, so the channels of an ADC that returns after they have
+started rejoin in the first window that holds valid lags, within one window
+of the return. The channels of an ADC lost while they still start are
+searched only after ``WARMUP_HOPS - n`` more valid windows, at most 16
+windows (4.1 ms) for a loss right after a reset. That part of the rejoin
+requirement is not met, because a shorter start raises the false-alarm rate.
+With a reference that is the mean of ``n`` windows, every bin's weight
+``1/R`` is random, with a mean of ``n / (n - 1)`` times the inverse noise
+power, and the expected noise-only metric grows by about ``n / (n - 2)``. That
+is 2.0 for ``n = 4``, 1.33 for ``n = 8`` and 1.16 for the 14.8 equivalent
+windows after a start of 16. ``THRESH`` lies only 3 to 4 times above the mean
+noise-only metric, so the rate of false detections, about ``10^-4`` per
+window and mode in the steady state, rises steeply with that factor. In white
+noise a start of 16 windows doubles it for the first 16 searched windows, and
+starts of 8 and 4 windows raise it about ten and a hundred times.
 
 Floor. While a window streams, the estimator keeps, per mode band, the
 minimum of ``VAL(reference)`` over the band's bins. At the end of the window
@@ -184,7 +212,9 @@ completes.
 
 Hold. A detection of mode ``m`` on channel ``c`` in window ``H`` holds
 windows ``H + 1`` to ``H + HOLD_HOPS`` of that channel on the bins of band
-``m``, and records which snapshot was the reference in window ``H``. From the
+``m``, and records which snapshot was the reference in window ``H``. The
+hold and the guard count windows by their wrap-safe difference from ``H``
+(Time base, Wrap). From the
 end of the hold up to and including the release window, the recorded snapshot
 stays the reference. A hold is never restarted or extended. A detection starts
 no hold when the recorded snapshot was its reference (a held window, or a
@@ -206,6 +236,30 @@ the reference has learned at least 32 windows of the new level. With
 metric is at most 1.15 times its value with an exact reference. Note that a
 preamble detected during a guard gets no hold, so the frame that follows it
 is learned.
+
+Flood. A held band keeps its old weights while the data of our own frame,
+which follows the preamble in the same band, is far above them, so every
+window of the frame would hit at a random lag. Every window therefore forms,
+per mode, the excess ``U = sum(bitlength(P) - bitlength(R))`` over the
+``n_m`` bins of the band (29, 23, 77 and 97 for modes 0 to 3). For power that
+is noise-like with ``rho`` times the reference, ``U / n_m`` is close to
+``log2(rho) - 0.83``. The window is flooded when ``U >= FLOOD_EXCESS n_m``,
+that is from about 7 times (8.5 dB) the reference up. Every (channel, mode)
+counts its consecutive flooded windows up to ``FLOOD_HOPS``, and a window
+that is not flooded clears the count. Every window takes part, whether its
+samples are all valid or not. A held window whose count from the channel's
+previous windows has reached ``FLOOD_HOPS`` masks every bin of its band.
+
+A preamble lasts at most 2,048 ticks, so it overlaps at most six windows
+(``ceil((1023 + 2048) / 512)``) and can never flood more than ``FLOOD_HOPS``
+consecutive windows alone. A flood that has lasted longer than that comes
+from a frame or an interferer, and the band is not searched until the count
+is cleared. The window after the last flooded one is still masked, and the
+next one is searched with the held weights, so a preamble that answers a
+frame after a gap of two hops (0.5 ms) is found as before. A frame hits
+only in its windows before the count is reached, that is in
+``FLOOD_HOPS`` windows less those that its own preamble flooded. Outside a
+hold the flood count has no effect.
 
 Correlator
 ----------
@@ -267,7 +321,10 @@ MASK_RATIO      mask ratio, 1/16 units                       160 (10 dB)
 HOLD_HOPS       hold after a detection, in hops              100
 GUARD_HOPS      windows after a release in which no hold     48
                 starts
-WARMUP_HOPS     valid windows before a channel is searched   64
+WARMUP_HOPS     valid windows before a channel is searched   16
+FLOOD_EXCESS    mean log2 excess of a flooded band           2
+FLOOD_HOPS      flooded windows after which a held band is   6
+                masked
 INTERP_D[m]     interpolation neighbour distance per mode    8 8 3 2
 THRESH[m]       detection threshold per mode                 858 877 1000 1084
 ==============  ===========================================  ============

@@ -94,9 +94,10 @@ ADC admitted, so the first admission goes through rules 4 to 6.
 Tick count across a holdover
 ----------------------------
 
-``tick_count`` rises by exactly one at every tick and never skips or repeats
-a number. In holdover the flywheel issues a tick for every prediction, so the
-count advances once per trained period whether or not an ADC delivers.
+``tick_count`` rises by exactly one at every tick, wrapping from 2^48 - 1 to 0
+(Time base, Wrap), and never skips or repeats a number. In holdover the
+flywheel issues a tick for every prediction, so the count advances once per
+trained period whether or not an ADC delivers.
 
 When the ADCs come back inside the windows of the running flywheel (rule 5),
 no phase step is made and their deliveries take the tick whose window holds
@@ -217,3 +218,8 @@ all_lost             1      out   no ADC is admitted, the flywheel is in holdove
 
 ``all_lost`` is a level. It is set from reset until the first admission and
 whenever every admitted ADC has been dropped.
+
+The first tick after a reset carries count 0. The design has no way to start
+the count elsewhere. To run the count across its wrap, the top-level
+testbench writes ``tick_count`` and the flag ``ticked`` of the aligner in the
+cycle after the first clk_dsp reset, before the first tick is issued.

@@ -4,8 +4,12 @@ Event arbiter and zero crossings
 ``event_arbiter`` turns the detection records of the four correlators into
 event records, one per event, for the report framer. ``zero_crossing`` stamps
 the mains crossings that the arbiter refers the reports to. Both run in
-clk_dsp and use no multiplier. All times are 56-bit numbers in 1/50 tick,
-computed modulo 2^56.
+clk_dsp and use no multiplier. All times are 56-bit numbers in 1/50 tick
+below ``W = 50 x 2^48`` (Time base, Wrap). Because ``W = 25 x 2^49``, a sum
+that has crossed the wrap once in either direction is brought back into range
+by changing bits 55 to 49 alone (-1 becomes 24, and 25 becomes 0). A
+difference is formed on the low 49 bits only, which is all that its
+comparisons need.
 
 Detection input
 ---------------
@@ -22,7 +26,8 @@ at most four hits every 1,024 cycles and serving one takes at most 160 cycles
 (below).
 
 A hit of window ``H`` (``H = S / 512``) with the refined lag ``n`` and
-fraction ``f`` has the time ``T = 50 (512 H + n) + f``.
+fraction ``f`` has the time ``T = 50 (512 H + n) + f``, with ``512 H + n``
+taken modulo 2^48 and ``T`` reduced into 0 to ``W - 1``.
 
 Merging
 -------
@@ -48,11 +53,11 @@ Closing
 -------
 
 A close marker of window ``H`` closes every event whose latest window is
-below ``H``, that is, whose following window has now been finished by every
-correlator on every channel. The marker is served after the hits of the same
-window, so a hit of channel 11 in window ``H`` keeps its event open. Events
-closed by one marker are issued in the order in which they were opened. For
-each one the arbiter forms:
+before ``H`` (the 39-bit difference is negative), that is, whose following
+window has now been finished by every correlator on every channel. The
+marker is served after the hits of the same window, so a hit of channel 11
+in window ``H`` keeps its event open. Events closed by one marker are issued
+in the order in which they were opened. For each one the arbiter forms:
 
 ==================  ============================================================
 Field               Value
@@ -65,6 +70,8 @@ evt_channel         the channel with the largest metric, the lower one on a tie
 evt_time            ``F + d`` of that channel
 evt_phase           that channel modulo 3
 evt_relative        below
+evt_live            bits ``4a`` to ``4a + 3`` set when ADC ``a`` is live in the hop
+                    copy below
 evt_flags           bit 0 missing mains or no reference crossing, bit 1 no ADC
                     live, both from the hop copy below, bit 2 a detection dropped
                     since the last record
@@ -73,19 +80,23 @@ evt_flags           bit 0 missing mains or no reference crossing, bit 1 no ADC
 Crossing copy
 -------------
 
-The hop tick of window ``H`` is recognized as ``tick_count[8:0] = 0x1FF``
-with ``tick_count >= 1023``. At that tick the arbiter copies the last two raw
-stamps of every phase, their valid bits, the missing flags and
-``adc_none_live``. Two copies are kept, indexed by the parity of ``H``, and a
-marker of window ``H`` uses the copy of ``H``. The copy stays valid until the
-marker arrives as long as the marker comes within two hops.
+The hop tick of window ``H`` is recognized as ``tick_count[8:0] = 0x1FF``.
+At that tick the arbiter copies the last two raw stamps of every phase, their
+valid bits, the missing flags and ``adc_live``. Tick 511 after a reset gives a
+copy too, because tick 511 after the wrap is the hop tick of window
+2^39 - 1. That copy is never read, because the copy of window 1 replaces it
+before any marker that uses it. Two copies are kept, indexed by the parity of
+``H``, and a marker of window ``H`` uses the copy of ``H``. The copy stays
+valid until the marker arrives as long as the marker comes within two hops.
 
 At the close the two raw stamps of the winning phase are corrected as the
 Zero crossings section states, with the values of ``ZC_ADC_LATENCY`` and
 ``ZC_GLITCH`` in force at that moment, and ``evt_relative`` and flag bit 0
-follow from them by the same section. A corrected stamp below zero wraps to
-a large number and never qualifies, which can only happen when
-``ZC_ADC_LATENCY`` is below ``ZC_GLITCH + 3``.
+follow from them by the same section. A stamp qualifies when the low 49 bits
+of the winning time minus the corrected stamp are not negative, and
+``evt_relative`` is the low 32 bits of that difference. The stamp is
+corrected from its wrapped tick without a reduction, because only the low
+49 bits are used.
 
 Zero-crossing unit
 ------------------
@@ -99,9 +110,11 @@ cycle count saturates at 49. A stamp is kept raw, as 48 bits of tick and
 6 bits of cycles, and the previous stamp moves to ``zc_previous``.
 
 ``zc_missing`` of a phase is set from the tick ``t + 50,000`` on, where
-``t`` is the stamp tick of its last crossing, or 0 when it has had none since
-reset. The flag already includes the tick being issued, so the copy of
-window ``H`` carries exactly the missing flags of the Zero crossings rule.
+``t`` is the stamp tick of its last crossing, or the first tick after reset
+when it has had none. The flag comes from a saturating count of the ticks
+after ``t``, so it never compares tick numbers and is not disturbed by the
+wrap. The flag already includes the tick being issued, so the copy of window
+``H`` carries exactly the missing flags of the Zero crossings rule.
 
 Ports
 -----
@@ -118,7 +131,7 @@ zc_previous         in         162    the stamp before it
 zc_latest_valid     in         3      per phase
 zc_previous_valid   in         3      per phase
 zc_missing          in         3      per phase
-adc_none_live       in         1      every ADC is lost
+adc_live            in         3      ``tick_adc_live`` of the aligner
 merge_tol           in         12     ``MERGE_TOL``
 zc_adc_latency      in         16     ``ZC_ADC_LATENCY``
 zc_glitch           in         8      ``ZC_GLITCH``
@@ -148,4 +161,19 @@ multiplexer. The record's channel fields are flops without a reset, because
 they are always written before ``evt_valid`` rises. Each is written in the
 cycle after its channel's entry is loaded, from a registered copy of the
 sum, the metric and the mask bit, so that one decode does not have to reach
-all twelve fields in one cycle.
+all twelve fields in one cycle. The sums of the record are kept unreduced,
+at most one wrap out, and are reduced in the cycle that raises ``evt_valid``
+and, for the channel fields, on their way from that registered copy. This
+keeps the reduction off the 56-bit adder. With the reduction after the adder
+the unit reached only 98 MHz out of context (127.9 MHz without).
+
+The winner's fields (``evt_channel``, ``evt_metric``, ``evt_time``) are
+written the same way, in the cycle after the entry is loaded, and
+``REFERENCE``, which can follow the last load at once, takes the winning
+phase past them. The operands of the shared offset adder are selected by
+flops set on entry to ``CLOSE_LAST`` and ``CHANNEL_LOAD``. The repeat test of
+``TRY`` is registered a cycle ahead, on the values that the entry from
+``SCAN`` or the next step will load, with the span and the step moved into
+registered bounds on ``MERGE_TOL``. A new ``MERGE_TOL`` therefore reaches the
+test one cycle later than the rest of the unit. None of this changes the
+number of cycles of a hit or a close.

@@ -63,15 +63,20 @@ channels, with start tick ``S = 512 H``. It streams them in channel order on
 a grid of 1,024 cycles that runs freely from reset. A hop starts at the next
 grid boundary after it became ready, and its twelve windows follow each other
 without a gap, so every window starts a multiple of 1,024 cycles after the
-first window after reset.
+first window after reset. The first block of 512 ticks written after a reset
+makes no window ready, because the half before it holds no samples. A test
+of the tick count instead of this flag would also drop the window that ends
+at tick 511 after the wrap.
 
 All twelve buffers get the same read address, ``S[10:0] + n`` for position
 ``n``, and the scheduler selects the channel being streamed. A sample whose
 valid bit is clear enters the multiplier as zero. The window ROM (1,024 x 18
 bits, one EBR) is read at ``n`` in step with the buffers, and one MULT18X18D
 forms the product. The windowed sample is ``SAT(RND(y WIN, 17), 16)`` of the
-arithmetic section, with halves rounded to even. ``win_valid`` follows the
-read by six cycles.
+arithmetic section, with halves rounded to even. The buffer address is formed
+from the next grid state, one cycle ahead of the window position, because the
+selected sample is registered before the multiplier. ``win_valid`` follows
+the read by seven cycles.
 
 The invalid positions are tracked while the samples are written. For every
 channel the scheduler keeps the first and last invalid offset in the current
@@ -99,11 +104,12 @@ Margins
 Let the ready tick be written in cycle ``r``. The hop is accepted in cycle
 ``r``. Each channel takes its window bounds in cycle ``r + 1`` from copies of
 its half-window state kept at the accepting tick, because one decode cannot
-reach all twelve channels within a cycle, and the bounds are first read at
-``r + 7``. The hop waits at most 1,023 cycles for the grid, so the address of its
-first read is formed no later than ``r + 1,025``. The twelve windows take 12,288 cycles, and the last
-buffer read is no later than ``r + 13,313``. The last windowed sample leaves
-six cycles after its read, by ``r + 13,318``.
+reach all twelve channels within a cycle. The bounds of the streamed channel
+are selected over two cycles and first read at ``r + 5``. The hop waits at most
+1,023 cycles for the grid, so the address of its first read is formed no
+later than ``r + 1,024``. The twelve windows take 12,288 cycles, and the last
+buffer read is no later than ``r + 13,312``. The last windowed sample leaves
+seven cycles after its read, by ``r + 13,318``.
 
 The aligner spaces ticks 48 to 52 cycles apart (Sample aligner, Numbers),
 and only the tick that spans a flywheel re-set is longer. The first sample of window ``H``, at address
@@ -113,9 +119,9 @@ ticks after the ready tick.
 =============================================  ======================  ======================
 Figure                                         Fastest ticks (48)      Slowest ticks (52)
 =============================================  ======================  ======================
-Last buffer read after ready                   13,313 cycles           13,313 cycles
+Last buffer read after ready                   13,312 cycles           13,312 cycles
 First sample overwritten after ready           49,200 cycles           53,300 cycles
-Margin before overwrite                        35,887 cycles           39,987 cycles
+Margin before overwrite                        35,888 cycles           39,988 cycles
 Hop of 512 ticks                               24,576 cycles           26,624 cycles
 Hop left idle after its twelve windows         11,258 cycles           13,306 cycles
 =============================================  ======================  ======================

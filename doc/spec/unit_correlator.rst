@@ -86,8 +86,10 @@ wait.
 
 The template ROM (``pm<MODE>.hex``, one 36-bit word ``{re, im}`` per bin) is
 indexed by bin, and the product stage reads it at ``bitrev(t)`` for position
-``t``. It occupies two EBRs. Every multiplier has registered operands and a
-registered product. The four products of ``Y conj(PM)`` are summed exactly
+``t``. It occupies two EBRs. The read is addressed from the position of the
+next cycle, and the word is then registered in the fabric before the
+multipliers. Every multiplier has registered operands and a registered
+product. The four products of ``Y conj(PM)`` are summed exactly
 in 38 bits, and the rounding adds ``2^(Z_SHIFT-1) - 1`` plus bit
 ``Z_SHIFT`` of the sum before the shift, which rounds halves to even.
 
@@ -129,7 +131,10 @@ Refinement
 ----------
 
 Both dividers are restoring dividers that produce one quotient bit a cycle,
-and both start on the same cycle. The constant product ``50 d |a - c|`` is
+and both start on the same cycle. Every step is decoded a cycle early into
+a flop, and each divider has its own start flop, so no step decode sits in
+front of the divider registers. The metric's saturation test is registered
+and applied one step after its quotient is complete. The constant product ``50 d |a - c|`` is
 formed first by shift and add over ten cycles, so no multiplier is used.
 
 ========  ==========================  =============  ===========================

@@ -38,7 +38,11 @@ the noise estimator, which applies it from window ``H + 1``. Events are closed
 after the hits of window ``H``.
 
 The event and zero-crossing rules of the model are exactly those of the
-Events and Zero crossings sections.
+Events and Zero crossings sections. The first tick of a run is numbered 0
+unless ``BitExactModel`` is given another multiple of 512 as ``start_tick``.
+Ticks, window indices and times are then numbered and compared as the Wrap
+section of the time base states. The top-level checker and the wrap test use
+this to run across the wrap.
 
 Vector files
 ------------
@@ -74,7 +78,7 @@ Cases
 
 A case is a JSON file. The tick stream holds ``512 (hops + 1)`` ticks, so the
 last window is ``hops - 1``. Detections start at window ``WARMUP_HOPS``, so a
-case places its preambles after tick 33,792.
+case places its preambles after tick 9,216, and most cases after tick 33,792.
 
 ===============  =============================================================
 Key              Meaning
@@ -133,13 +137,23 @@ Case                       What it shows
 ``hold_guard``             ``HOLD_HOPS`` 8 and a 6 dB rise on channels 1 and
                            6, hits ignored in holds and guards, a preamble
                            in a guard and a new hold after one
+``warmup_loss``            ADC 1 lost from 4.5 ms to 10 ms after the reset,
+                           after its channels have started, and preambles
+                           on two of its channels 40 ticks after its
+                           return, found in the window of the return
+``own_frame_all``          a strong preamble and a 4 ms frame on all twelve
+                           channels, so that the flood count starts and
+                           ends on windows that follow one another back to
+                           back in the noise testbench
 =========================  ===================================================
 
 ``make model-test`` runs the tests in ``model/tests``: transforms against
-``numpy.fft``, metric normalization, the own-frame hold, the end of the
-hits after a rise of the background, the earlier-repeat merge, the
-zero-crossing sign and the event cases of design review finding DR-1. They
-take about 45 s.
+``numpy.fft``, metric normalization, the own-frame hold and the events of
+the own frame, the end of the hits after a rise of the background, the
+rejoin of an ADC lost while its channels start, the earlier-repeat merge, the
+zero-crossing sign, the event cases of design review finding DR-1, and a run
+across the tick wrap, which must give the detections and reports of the same
+run from tick 0 with only the numbering changed. They take about a minute.
 
 Floating-point reference
 ------------------------
@@ -147,8 +161,9 @@ Floating-point reference
 The reference repeats the algorithm in ``float64``. The conditioner has no
 rounding, the window is the exact Hann window and the transform is
 ``numpy.fft`` scaled by ``2^-8``. The noise average, snapshots, holds,
-release, floor, warm-up and mask follow the same rules without packing or
-rounding. The weight is exactly ``1/R``, ``D = sum |P|^2 / R`` over the
+release, floor, start, flood test and mask follow the same rules without
+packing or rounding, and the flood test takes the binary exponents of the
+floating-point powers as their bit lengths. The weight is exactly ``1/R``, ``D = sum |P|^2 / R`` over the
 unmasked band bins with the unscaled template ``P``, and the metric is
 ``2^5 A / D``, which is the fixed-point metric with the scale factors removed
 (``M_SHIFT + PQ_SHIFT - 2 Z_SHIFT - 2 sum(S_I) = 5``). The interpolation uses

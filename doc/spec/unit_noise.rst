@@ -59,12 +59,15 @@ Cycles after fft_first  Step
                         restoring divider one bit a cycle
 40 to 44                hold state of the channel read, hops since its
                         last window, detections applied, hold and release
-                        decided, state written
+                        decided, update step chosen, state written
 64                      position 0 leaves the delay line (stage 0)
 65 to 66                noise memory, band and ``PQ`` tables read
 67                      reference and restore values selected, floor read
 68 to 70                mask test, normalized reference, ``RECIP`` read,
-                        ``sh``
+                        ``sh``, bit lengths of ``P`` and ``R`` and their
+                        difference
+70                      flood state of the channel loaded
+71                      flood mask applied
 71 to 73                products, ``V``, ``V PQ``, coarse and fine shifts,
                         update sum and ``PACK``
 74                      ``Y`` rounded to even and saturated (``y_first``),
@@ -83,16 +86,21 @@ Each channel keeps a 110-bit row in distributed RAM: the window index of its
 last window, the count of all-valid windows up to ``WARMUP_HOPS``, and per
 mode the hops left in the hold or the guard, a hold-or-release-pending bit, a
 guard bit, the recorded snapshot and the reference index used in the last
-window. Every bin of a
-channel is masked until ``WARMUP_HOPS`` of its windows have been all valid,
-as in the bit-exact model. A detection sets a pending bit per channel and
-mode, and the channel's next window applies it before it decides its own
-hold, so the recorded snapshot is the reference of the detected window. The
+window. While the count is below ``WARMUP_HOPS`` every bin of the channel is
+masked, the update step is ``min(bitlength(count), ALPHA)`` instead of
+``ALPHA``, and every updated bin also writes its new average into both
+snapshots. The step is chosen with the hold decision and replaces ``alpha``
+in the update for the whole window. A detection sets a pending bit per
+channel and mode, and the channel's next window applies it before it decides
+its own hold, so the recorded snapshot is the reference of the detected
+window. The
 detection is dropped when the row of the detected window has its pending or
 guard bit set. A release sets the guard bit and loads ``GUARD_HOPS`` into the
 hops left. The hops left are reduced by the difference of window
 indices, saturated at 8,191, so a hold ends at window ``H + HOLD_HOPS`` and a
 guard at the release window plus ``GUARD_HOPS`` even when hops are skipped.
+The difference is taken modulo 2^39, so the wrap of the window index does not
+end a hold or a guard early.
 
 A detection of window ``H`` must arrive before ``fft_first`` of that channel's
 window ``H + 1``. In the system the correlator's ``det_done`` comes 2,257
@@ -111,7 +119,23 @@ before the first band bin of a back-to-back window of the same channel reads
 it. ``F`` is compared as a code, which orders like its value because every
 stored code is normalized. After a reset the floor is the code with all bits
 set rather than a 44-bit value of all ones, which makes no difference because
-the warm-up masks the channel's first window.
+the start masks the channel's first window.
+
+Flood test
+----------
+
+The bit length of ``P`` is formed from 4-bit groups over two stages, and that
+of ``R`` from the reference's exponent and the length of its mantissa, which
+the normalization needs anyway. Their difference (7 bits, signed) is summed
+per mode in four 14-bit accumulators while the window streams. When position
+1,023 leaves stage 6 the sums are compared with ``FLOOD_EXCESS n_m`` and the
+channel's four flood counts (3 bits each, a 16 x 12 distributed RAM) are
+written back. When position 0 of the channel's next window reaches stage 6,
+the counts are read and every held mode whose count is ``FLOOD_HOPS`` is
+masked from stage 7 on. For two windows of one channel back to back the read
+comes one cycle after the write. Positions 0 to 3 hold no band bin, so the
+mask loaded with position 0 is in place for the first band bin. A fresh bit
+per channel makes the counts read as zero after a reset.
 
 Noise memory
 ------------
@@ -124,6 +148,7 @@ live average, two snapshots    3 x 3,072 x 18      9     ``{channel, bin[7:0]}``
 delay line                     64 x 36             1     ``fft_re``, ``fft_im``
 ``RECIP``, ``PQ``, band        1,024 x 16, 18, 3   3     from ``rtl/generated``
 hold rows, floor rows          16 x 110, 16 x 96   0     distributed RAM
+flood counts                   16 x 12             0     distributed RAM
 =============================  ==================  ====  ===========================
 
 Each bin of a window is read once, when it leaves the delay line, and
@@ -148,13 +173,13 @@ instead of their values. With ``Q = m_F MASK_RATIO`` (one multiplier),
 ``d >= 13``, when ``(m_R << d) | (2^j - 1) >= Q`` for ``0 <= d <= 12``, and
 when ``m_R >> -d >= Q`` for ``d < 0``. The low ones stand for the bits that
 the shift by 4 discards, because ``R >= floor(x / 2^j)`` is the same as
-``R 2^j + 2^j - 1 >= x``. A zero reference and every bin of a channel still
-in its warm-up are masked as well.
+``R 2^j + 2^j - 1 >= x``. A zero reference and every bin of a channel that
+is still starting are masked as well.
 
 Verification
 ------------
 
-The unit testbench passes its seven cases. In addition the unit was simulated
+The unit testbench passes its nine cases. In addition the unit was simulated
 in Icarus and compared bit for bit with the bit-exact model. For every case
 in ``tests/cases`` the spectrum vectors were replayed with the window headers
 of the window vectors, every hit of the detection vectors was strobed after
@@ -165,31 +190,45 @@ windows, skipped hops, a reset followed by a window in the first cycle,
 changing configuration, held and released modes, and spectra that make exact
 halves common) matched the model's noise estimator run window by window.
 These runs are not yet part of the repository's test targets, and they were
-made before the guard was added, which only the testbench case
-``hold_guard`` covers. Each of twelve
+made before the guard, the start and the flood test were added, which only
+the testbench cases cover (``hold_guard``, ``warmup_loss``,
+``own_frame_hold``, ``own_frame_all`` and ``release_short_hold``).
+``own_frame_all`` is the only case in which the flood count changes between
+two windows of one channel back to back. Each of twelve
 faults planted one at a time was caught except one: reading a group that the
 previous window of the same channel has just written as fresh, whose effect
-has died away by the end of the warm-up in the runs made.
+has died away by the end of the start in the runs made.
 
 Resources
 ---------
 
 Out of context, after ``synth_ecp5 -nowidelut``, the unit uses 13 DP16KD and
 6 MULT18X18D (two for ``P``, two for ``Y``, one for ``V PQ`` and one for the
-mask product). nextpnr counts 4,587 LUT4 before packing (3,199 logic, 1,082
-carry, 306 distributed RAM) and 3,706 flip-flops, well above the 2,500 LUTs
+mask product). nextpnr counts 5,068 LUT4 before packing (3,510 logic, 1,210
+carry, 348 distributed RAM) and 3,569 flip-flops, well above the 2,500 LUTs
 of the first estimate. The shifters of ``Y``, ``VAL`` and ``PACK``, the four
-48-bit sums of ``D`` and the fresh bits take most of them.
+48-bit sums of ``D`` and the fresh bits take most of them. The start and the
+flood test add 442 LUT4 and 139 flip-flops, mostly for the bit length of
+``P`` and the four excess sums.
+
+Several paths were shortened so that the unit meets the 133 MHz target of a
+unit alone. The compare and the difference of the hold update are taken with
+``hold_current``, one cycle ahead of the decision. ``Y`` tests its limits on
+the value before the halving, so the increment runs beside the compare. The
+floor row, the fresh bit of the hold row and the detection and fresh slices
+are read or written through registered copies of the channel (one-hot where
+a slice is chosen), and the floor row read a stage early takes a row written
+on that edge from ``floor_store``. None of this moves a stage.
 
 ===========  ===========  =================================================
 Seed         Fmax         Worst path
 ===========  ===========  =================================================
-1            137.91 MHz   ``Y`` rounding and saturation
-2            139.84 MHz   normalization of a denormal reference
+1            135.23 MHz   ``s9_exponent`` into the packed snapshot
+2            141.58 MHz   sum of ``D`` into ``y_norm``
+3            145.43 MHz   ``slot_start`` into ``hold_delta``
 ===========  ===========  =================================================
 
-Both runs used ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
---out-of-context --freq 133`` against the 133 MHz target of a unit alone.
-They predate the guard bits, which add 4 LUT4, one distributed RAM and 12
-flip-flops after synthesis. Seed 1 reached 136.91 MHz with them, again on
-``Y`` rounding and saturation.
+The runs used ``flow/ooc.sh`` (``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --freq 133``, static placer, router2). Before
+these changes the unit reached 124.94 MHz (seed 1, ``Y`` rounding) and
+121.51 MHz (seed 2, selection of the restore value).

@@ -112,15 +112,15 @@ Results
 The run times are those of ``make sim-unit-<bench>`` with two jobs, with the
 bench built and the vectors written, on a machine that ran other jobs.
 ``make sim-unit`` from a clean build directory, with the model's vectors of
-nine cases and four Verilator builds, took 1 min 58 s with two jobs.
+eleven cases and four Verilator builds, took 1 min 58 s with two jobs.
 
 =========================  ========================  ====================  ======  ======
 Bench                      Boundary compared         Records compared      Time    Status
 =========================  ========================  ====================  ======  ======
 ``conditioner_scheduler``  ``cond``, ``win``         118,272, 2,801,664    8 s     pass
 ``transform``              ``fft``, header           1,867,776, 1,824      5 s     pass
-``noise``                  ``y``, ``norm``, header   8,282,112, 8,088,     30 s    pass
-                                                     8,088
+``noise``                  ``y``, ``norm``, header   10,051,584, 9,816,    30 s    pass
+                                                     9,816
 ``correlator``             ``det``                   32,352                33 s    pass
 =========================  ========================  ====================  ======  ======
 
@@ -133,7 +133,7 @@ Bench                      Cases
 ``transform``              ``jammers``, ``partial_invalid``
 ``noise``                  ``own_frame_hold``, ``jammers``, ``partial_invalid``,
                            ``release_short_hold``, ``other_registers``, ``long_loss``,
-                           ``hold_guard``
+                           ``hold_guard``, ``warmup_loss``, ``own_frame_all``
 ``correlator``             ``two_modes``, ``all_channels``, ``own_frame_hold``,
                            ``partial_invalid``, ``release_short_hold``, ``other_registers``,
                            ``hold_guard``
@@ -142,7 +142,7 @@ Bench                      Cases
 Between them the cases give hits of all four modes, jammer tones of up to
 20,000 LSB and impulses, holds that end and are released, hits ignored in a
 hold and in the guard after its release, registers away from
-their reset values, and windows that are partly or wholly invalid. Every case starts with 64 warm-up windows in which every
+their reset values, and windows that are partly or wholly invalid. Every case starts with 16 windows in which every
 bin is masked, so their lag powers are all zero and the peak search resolves
 a tie over every valid lag.
 
@@ -158,6 +158,13 @@ Bench                      Planted change                                First m
 ``noise``                  ``hold_strobe`` ignored                       ``y``, hop 72, channel 8
 ``noise``                  a detection restarts a hold, no guard (case   ``y``, hop 88, channel 6,
                            ``hold_guard``)                               position 4
+``noise``                  update step ``ALPHA`` while starting (case    ``y``, hop 16, channel 3,
+                           ``warmup_loss``)                              position 4
+``noise``                  flood mask not applied (case                  ``y``, hop 71, channel 8,
+                           ``own_frame_hold``)                           position 4
+``noise``                  flood counts read one cycle early, before a   ``y``, hop 89, channel 11,
+                           back-to-back window's own write (case         position 4
+                           ``own_frame_all``)
 ``correlator``             peak search takes the highest lag on a tie    ``det``, hop 0, channel 8, mode 0
 =========================  ============================================  ===================================
 

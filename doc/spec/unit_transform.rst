@@ -129,9 +129,13 @@ points of the implementation are not obvious from the definition.
 
 In a butterfly with shift 1, the round-up bit of a sum depends only on the
 two low bits of both operands, so it is appended to both operands as a carry
-and the sum needs one adder. A halved sum always fits in 18 bits. Of the
-differences, only ``(2^17 - 1) - (-2^17)`` rounds to ``2^17``, and that case
-is clamped. With a shift of 2 or more every result fits, and with shift 0 the
+and the sum needs one adder. The difference is formed as ``f + (-x)``, where
+``-x`` is registered in 19 bits beside ``x`` in the stage's input register.
+Its round-up bit then also depends only on the two low bits of the operands
+and is the adder's only carry-in, so the difference needs one adder as well.
+A halved sum always fits in 18 bits. Of the differences, only
+``(2^17 - 1) - (-2^17)`` rounds to ``2^17``, and that case is clamped. With
+a shift of 2 or more every result fits, and with shift 0 the
 19-bit result is saturated.
 
 In a twiddle stage the exact 37-bit sum is split into its quotient by 2^16
@@ -152,8 +156,12 @@ output register    1       1
 total                      1 + 1,023 + 20 + 28 + 1 = 1,073
 =================  ======  =========================================
 
-A twiddle stage takes 7 cycles: address, table read, multiplier operands,
-products, sums, quotient and round-up bit, rounded result.
+A twiddle stage takes 7 cycles: two input registers, multiplier operands,
+products, sums, quotient and round-up bit, rounded result. The table address
+is formed one cycle before the sample arrives, from the position that the
+preceding butterfly will output next, and the table word is registered once
+in the fabric before the multipliers, because the EBR clock-to-output takes
+most of a cycle.
 
 Memories and multipliers
 ------------------------

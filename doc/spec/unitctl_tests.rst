@@ -93,6 +93,10 @@ zc_before_after             events 41 ticks before, 10 ticks after, exactly at a
 missing_mains_boundary      crossings 50,000 and 49,999 ticks before the close, a phase
                             without any crossing, an event before any crossing
 all_lost_close              no ADC live from before a hop tick to after its close
+tick_wrap                   ticks numbered from 4,096 before the wrap, events that merge,
+                            close and reach back a repeat across it, relative times to
+                            crossings on either side, a missing-mains boundary 50,000 ticks
+                            after a crossing before it, and ADCs lost at three hop ticks
 ==========================  =================================================================
 
 Report path
@@ -161,7 +165,7 @@ aligner                               all_lost, 3,000 ticks of holdover and retu
 aligner                               all_lost_long_return, ten returns at any phase   2.5 s   pass
 aligner                               adc_reset, each ADC domain reset alone           0.2 s   pass
 aligner                               dsp_reset, clk_dsp reset in mid-traffic          0.1 s   pass
-arbiter  event_arbiter,               seven directed cases above                       0.4 to  pass
+arbiter  event_arbiter,               eight directed cases above                       0.4 to  pass
          zero_crossing                                                                 2.2 s
 arbiter                               model vectors of two_modes,                      1.1 to  pass
                                       one_symbol_continuous, repeats, zero_crossing,   2.3 s
@@ -193,7 +197,11 @@ holdover period set to the nominal 50 cycles                    all_lost        
 word end on the odd bit never matched                           steady                        ADC 1 not back in 1,024 ticks
 merge tolerance made exclusive                                  repeats_across_channels       masks and first times differ
 missing mains after 50,001 ticks                                missing_mains_boundary        flag bit 0 and relative time differ
+arbiter and zero-crossing unit of the previous commit           tick_wrap                     6 records for 8 reports, 84 field errors
+zero-crossing unit that skips tick 0 as the reset crossing      tick_wrap                     flag bit 0 and relative time differ
+live channel mask with the ADC order reversed                   tick_wrap                     live mask of two reports differs
 gap of 9 instead of 12 bytes                                    frames                        gap of 10 bytes
+live channel mask one bit to the left in the frame              frames                        payload differs from its record
 FCS sent without inversion                                      frames                        every frame is not a whole report
 no drop of the rest of a flushed frame                          tx_reset                      frame of 191 bytes without TX_ER
 Gray code of ``v ^ (v >> 2)``                                   random                        20 words compared, then stuck

@@ -2,7 +2,7 @@ import numpy as np
 
 from . import consts as C
 from . import fixed as F
-from .events import Arbiter, Detection, ZeroCrossings
+from .events import TICK_WRAP, WINDOW_WRAP, Arbiter, Detection, ZeroCrossings, window_difference
 
 FLOOR_RESET = (1 << 44) - 1
 NEVER = -(1 << 40)
@@ -69,6 +69,7 @@ class NoiseEstimator:
         self.ref_index = np.zeros((C.CHANNELS, C.MODES), dtype=np.int64)
         self.released = np.full((C.CHANNELS, C.MODES), NEVER, dtype=np.int64)
         self.updates = np.zeros(C.CHANNELS, dtype=np.int64)
+        self.flood_run = np.zeros((C.CHANNELS, C.MODES), dtype=np.int64)
         self.in_band = roms.in_band
         self.bin_mode = roms.bin_mode
         self.band_bins = [np.flatnonzero(C.band_mask(m)) for m in range(C.MODES)]
@@ -77,11 +78,12 @@ class NoiseEstimator:
     def hold(self, channel, mode, window):
         if self.regs.hold_hops == 0 or self.holding[channel, mode]:
             return
-        if window <= self.released[channel, mode] + C.GUARD_HOPS:
+        released = self.released[channel, mode]
+        if released != NEVER and window_difference(window, released) <= C.GUARD_HOPS:
             return
         self.held_index[channel, mode] = self.ref_index[channel, mode]
         self.holding[channel, mode] = True
-        self.hold_end[channel, mode] = window + self.regs.hold_hops
+        self.hold_end[channel, mode] = (window + self.regs.hold_hops) % WINDOW_WRAP
 
     def process(self, channel, window, xre, xim, all_valid):
         # spectrum and weighted output in bin order
@@ -92,6 +94,10 @@ class NoiseEstimator:
         older = (epoch + 1) % 2
         younger = epoch % 2
         snapshot_now = regs.epoch_hops != 0 and window % regs.epoch_hops == 0
+
+        # running mean while the channel starts
+        starting = self.updates[c] < C.WARMUP_HOPS
+        step = min(int(self.updates[c]).bit_length(), regs.alpha) if starting else regs.alpha
 
         yre = np.zeros(C.N, dtype=np.int64)
         yim = np.zeros(C.N, dtype=np.int64)
@@ -104,7 +110,7 @@ class NoiseEstimator:
             index = older
             if self.holding[c, m]:
                 index = self.held_index[c, m]
-                if window <= self.hold_end[c, m]:
+                if window_difference(window, self.hold_end[c, m]) <= 0:
                     held = True
                 else:
                     releasing = all_valid
@@ -113,11 +119,17 @@ class NoiseEstimator:
             r = value(ref)
             new_floor[m] = r.min()
 
+            # flood count, which masks a held band only
+            power = xre[k] * xre[k] + xim[k] * xim[k]
+            flooded = held and self.flood_run[c, m] >= C.FLOOD_HOPS
+            excess = int(np.sum(bitlength(power) - bitlength(r)))
+            self.flood_run[c, m] = min(self.flood_run[c, m] + 1, C.FLOOD_HOPS) \
+                if excess >= C.FLOOD_EXCESS * len(k) else 0
+
             # weight
             f = self.floor[c, m]
             g = self.gain[c, m]
-            masked = (r >= ((f * regs.mask_ratio) >> 4)) | (r == 0) | \
-                (self.updates[c] < C.WARMUP_HOPS)
+            masked = (r >= ((f * regs.mask_ratio) >> 4)) | (r == 0) | starting | flooded
             e = ref >> MANT_BITS
             mant = ref & 8191
             denormal = mant < 4096
@@ -149,10 +161,13 @@ class NoiseEstimator:
                 continue
             nl = self.nl[c, k]
             level = value(nl)
-            power = xre[k] * xre[k] + xim[k] * xim[k]
-            if snapshot_now:
+            average = pack(np.maximum(level + F.rnd(power - level, step), 0))
+            if starting:
+                self.ns[0, c, k] = average
+                self.ns[1, c, k] = average
+            elif snapshot_now:
                 self.ns[younger, c, k] = nl
-            self.nl[c, k] = pack(np.maximum(level + F.rnd(power - level, regs.alpha), 0))
+            self.nl[c, k] = average
 
         self.floor[c] = new_floor
         if all_valid:
@@ -201,11 +216,15 @@ def correlate(yre_pos, yim_pos, norms, inv_first, inv_end, thresh):
 
 
 class BitExactModel:
-    def __init__(self, regs, zero_crossings=None, trace=None):
+    # start_tick is the number of the first tick, a multiple of HOP
+    def __init__(self, regs, zero_crossings=None, trace=None, start_tick=0):
+        if start_tick % C.HOP:
+            raise ValueError("start tick %d is not a multiple of %d" % (start_tick, C.HOP))
         self.regs = regs
+        self.start_tick = start_tick % TICK_WRAP
         self.noise = NoiseEstimator(regs)
         self.arbiter = Arbiter(regs)
-        self.zc = ZeroCrossings(zero_crossings or {}, regs)
+        self.zc = ZeroCrossings(zero_crossings or {}, regs, self.start_tick)
         self.trace = trace
 
     def run(self, samples, valid, adc_live):
@@ -221,9 +240,11 @@ class BitExactModel:
             detections.append(self.hop(window, cond, valid, adc_live))
         return detections
 
-    def hop(self, window, cond, valid, adc_live):
-        start = window * C.HOP
-        span = slice(start, start + C.N)
+    def hop(self, index, cond, valid, adc_live):
+        first = index * C.HOP
+        span = slice(first, first + C.N)
+        start = (self.start_tick + first) % TICK_WRAP
+        window = start // C.HOP
         y = cond[span].T
         v = valid[span].T
         xw = window_samples(y)
@@ -258,8 +279,8 @@ class BitExactModel:
             if det.hit:
                 self.noise.hold(det.channel, det.mode, window)
                 self.arbiter.detect(det)
-        hop_tick = start + C.N - 1
-        live = int(adc_live[hop_tick]) if adc_live is not None else 7
+        hop_tick = (start + C.N - 1) % TICK_WRAP
+        live = int(adc_live[first + C.N - 1]) if adc_live is not None else 7
         reports = self.arbiter.close(window, hop_tick, self.zc, live)
         if self.trace is not None:
             for report in reports:

@@ -2,6 +2,37 @@ import numpy as np
 
 from . import consts as C
 
+TICK_WRAP = 1 << 48
+WINDOW_WRAP = TICK_WRAP // C.HOP
+TIME_WRAP = 50 * TICK_WRAP
+
+
+def signed_difference(a, b, bits):
+    half = 1 << (bits - 1)
+    return (int(a) - int(b) + half) % (2 * half) - half
+
+
+def tick_difference(a, b):
+    return signed_difference(a, b, 48)
+
+
+def window_difference(a, b):
+    return signed_difference(a, b, 39)
+
+
+# TIME_WRAP is a multiple of 2^49, so 49 bits of a difference hold across the wrap.
+# The floating-point reference never wraps and keeps its fraction.
+def time_difference(a, b):
+    if isinstance(a, float) or isinstance(b, float):
+        return a - b
+    return signed_difference(a, b, 49)
+
+
+def wrap_time(value):
+    if isinstance(value, float):
+        return value
+    return int(value) % TIME_WRAP
+
 
 class Registers:
     def __init__(self, **overrides):
@@ -31,7 +62,7 @@ class Detection:
         self.frac = frac
         self.metric = metric
         self.window = start // C.HOP
-        self.time = 50 * (start + lag) + frac
+        self.time = wrap_time(50 * ((int(start) + int(lag)) % TICK_WRAP) + frac)
 
 
 class Event:
@@ -52,23 +83,26 @@ class Report:
 
 class ZeroCrossings:
 
-    def __init__(self, stamps, regs):
+    # stamps are ordered from the first tick after reset, which also stands for a crossing
+    def __init__(self, stamps, regs, start=0):
+        self.start = start
         self.raw = []
         self.corrected = []
         for phase in range(3):
-            pairs = sorted((int(t), int(f)) for t, f in stamps.get(phase, []))
-            self.raw.append(np.array([50 * t + min(f, 49) for t, f in pairs], dtype=np.int64))
-            self.corrected.append(self.raw[-1] + regs.zc_adc_latency - (regs.zc_glitch + 3))
+            pairs = sorted(((int(t), int(f)) for t, f in stamps.get(phase, [])),
+                           key=lambda p: ((p[0] - start) % TICK_WRAP, p[1]))
+            self.raw.append([50 * t + min(f, 49) for t, f in pairs])
+            self.corrected.append([v + regs.zc_adc_latency - (regs.zc_glitch + 3)
+                                   for v in self.raw[-1]])
 
     def snapshot(self, hop_tick):
         stamps = []
         missing = []
         for phase in range(3):
-            count = int(np.searchsorted(self.raw[phase], 50 * hop_tick, side="left"))
-            kept = self.corrected[phase][max(0, count - 2):count]
-            stamps.append([int(v) for v in kept])
-            last_tick = int(self.raw[phase][count - 1]) // 50 if count else 0
-            missing.append(hop_tick - last_tick >= C.MAINS_MISSING_TICKS)
+            count = sum(1 for v in self.raw[phase] if time_difference(50 * hop_tick, v) > 0)
+            stamps.append(self.corrected[phase][max(0, count - 2):count])
+            last_tick = self.raw[phase][count - 1] // 50 if count else self.start
+            missing.append(tick_difference(hop_tick, last_tick) >= C.MAINS_MISSING_TICKS)
         return stamps, missing
 
 
@@ -88,7 +122,7 @@ class Arbiter:
         for event in self.open:
             if event.mode != det.mode:
                 continue
-            offset = det.time - event.anchor
+            offset = time_difference(det.time, event.anchor)
             j = int(np.floor(offset / (50.0 * L) + 0.5))
             best = None
             for cand in (j - 1, j, j + 1):
@@ -116,16 +150,17 @@ class Arbiter:
             return
         event.lo = min(event.lo, j)
         event.hi = max(event.hi, j)
-        event.latest = max(event.latest, det.window)
+        if window_difference(det.window, event.latest) > 0:
+            event.latest = det.window
         kept = event.kept.get(det.channel)
         if kept is None or det.metric > kept[2]:
             event.kept[det.channel] = (det.time, j, det.metric)
 
     def close(self, window, hop_tick, zc, adc_live):
-        closing = [e for e in self.open if e.latest <= window - 1]
+        closing = [e for e in self.open if window_difference(window, e.latest) > 0]
         if not closing:
             return []
-        self.open = [e for e in self.open if e.latest > window - 1]
+        self.open = [e for e in self.open if window_difference(window, e.latest) <= 0]
         stamps, missing = zc.snapshot(hop_tick)
         self.closing_tick = hop_tick
         out = []
@@ -137,23 +172,28 @@ class Arbiter:
         L = C.MODE_L[event.mode]
         referred = {}
         for channel, (time, j, metric) in event.kept.items():
-            referred[channel] = (time - 50 * (j - event.lo) * L, metric)
+            referred[channel] = (wrap_time(time - 50 * (j - event.lo) * L), metric)
         winner = min(referred, key=lambda c: (-referred[c][1], c))
         phase = winner % 3
         first_on_winner = referred[winner][0]
-        before = [s for s in stamps[phase] if s <= first_on_winner]
+        before = [s for s in stamps[phase] if time_difference(first_on_winner, s) >= 0]
         no_mains = missing[phase] or not before
-        relative = 0 if no_mains else first_on_winner - before[-1]
+        relative = 0 if no_mains else time_difference(first_on_winner, before[-1])
         flags = (1 if no_mains else 0) | (2 if adc_live == 0 else 0) | \
             (4 if self.dropped_since_report else 0)
         self.dropped_since_report = False
         mask = 0
         for channel in referred:
             mask |= 1 << channel
+        live = 0
+        for adc in range(3):
+            if adc_live >> adc & 1:
+                live |= 0xF << (4 * adc)
         report = Report(sequence=self.sequence & 0xFFFF, mode=event.mode, winner=winner,
-                        mask=mask, flags=flags, phase=phase, metric=referred[winner][1],
-                        first=event.anchor + 50 * event.lo * L,
-                        last=event.anchor + 50 * event.hi * L,
+                        mask=mask, flags=flags, phase=phase, live=live,
+                        metric=referred[winner][1],
+                        first=wrap_time(event.anchor + 50 * event.lo * L),
+                        last=wrap_time(event.anchor + 50 * event.hi * L),
                         relative=relative, winner_time=first_on_winner,
                         times=[referred[c][0] if c in referred else 0 for c in range(C.CHANNELS)],
                         metrics=[referred[c][1] if c in referred else 0 for c in range(C.CHANNELS)],
@@ -169,7 +209,7 @@ def payload(report):
         return list(value.to_bytes(size, "big"))
 
     data = [0x01, 0x01] + be(report.sequence, 2) + [report.mode, report.winner]
-    data += be(report.mask, 2) + [report.flags, report.phase] + [0, 0]
+    data += be(report.mask, 2) + [report.flags, report.phase] + be(report.live, 2)
     data += be(report.metric, 4) + be(report.first, 8) + be(report.last, 8)
     data += be(report.relative, 4) + be(report.winner_time, 8)
     for time in report.times:

@@ -40,6 +40,7 @@ class FloatNoise:
         self.ref_index = np.zeros((channels, C.MODES), dtype=np.int64)
         self.released = np.full((channels, C.MODES), -(1 << 40), dtype=np.int64)
         self.updates = np.zeros(channels, dtype=np.int64)
+        self.flood_run = np.zeros((channels, C.MODES), dtype=np.int64)
         self.bins = [np.flatnonzero(C.band_mask(m)) for m in range(C.MODES)]
         self.templates = [C.template_float(m)[self.bins[m]] for m in range(C.MODES)]
 
@@ -59,6 +60,9 @@ class FloatNoise:
         younger = epoch % 2
         snapshot_now = regs.epoch_hops != 0 and window % regs.epoch_hops == 0
         rows = np.arange(self.channels)
+        starting = self.updates < C.WARMUP_HOPS
+        lengths = np.array([int(n).bit_length() for n in self.updates])
+        rate = 2.0 ** -np.where(starting, np.minimum(lengths, regs.alpha), regs.alpha)
         y = np.zeros_like(spectrum)
         norm = np.zeros((self.channels, C.MODES))
         for m in range(C.MODES):
@@ -70,8 +74,13 @@ class FloatNoise:
             self.ref_index[:, m] = index
             ref = self.ns[index, rows][:, k]
             floor = self.floor[:, m:m + 1]
+            power = np.abs(spectrum[:, k]) ** 2
+            flooded = held & (self.flood_run[:, m] >= C.FLOOD_HOPS)
+            excess = np.sum(np.frexp(power)[1] - np.frexp(ref)[1], axis=1)
+            self.flood_run[:, m] = np.where(excess >= C.FLOOD_EXCESS * len(k),
+                                            np.minimum(self.flood_run[:, m] + 1, C.FLOOD_HOPS), 0)
             masked = (ref >= floor * regs.mask_ratio / 16.0) | (ref == 0) | \
-                (self.updates[:, None] < C.WARMUP_HOPS)
+                starting[:, None] | flooded[:, None]
             safe = np.where(masked, 1.0, ref)
             weight = np.where(masked, 0.0, 1.0 / safe)
             y[:, k] = spectrum[:, k] * weight
@@ -90,10 +99,13 @@ class FloatNoise:
             if update.any():
                 u = rows[update]
                 nl = self.nl[u[:, None], k]
+                average = nl + (power[u] - nl) * rate[u, None]
+                start = starting[u]
                 if snapshot_now:
-                    self.ns[younger][u[:, None], k] = nl
-                power = np.abs(spectrum[u[:, None], k]) ** 2
-                self.nl[u[:, None], k] = nl + (power - nl) * 2.0 ** -regs.alpha
+                    self.ns[younger][u[~start][:, None], k] = nl[~start]
+                self.ns[0][u[start][:, None], k] = average[start]
+                self.ns[1][u[start][:, None], k] = average[start]
+                self.nl[u[:, None], k] = average
         self.updates = np.minimum(self.updates + all_valid, C.WARMUP_HOPS)
         return y, norm
 

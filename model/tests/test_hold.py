@@ -6,6 +6,7 @@ from plcmodel import cases, consts as C, runner
 from conftest import CASES
 
 SECOND = 53762
+FRAME = (35762, 43762)
 
 
 def second_preamble_found(model):
@@ -17,6 +18,13 @@ def second_preamble_found(model):
 
 def test_preamble_after_own_frame_is_detected(case_run):
     assert second_preamble_found(case_run("own_frame_hold"))
+
+
+def test_own_frame_opens_few_events(case_run):
+    model = case_run("own_frame_hold")
+    frame = [r for r in model.arbiter.reports
+             if r.mode == 2 and r.mask >> 8 & 1 and FRAME[0] <= r.first / 50 < FRAME[1] + 1024]
+    assert len(frame) <= 2, [r.first / 50 for r in frame]
 
 
 def test_without_hold_the_preamble_is_missed():

@@ -8,27 +8,34 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
 from plcmodel import consts as C  # noqa: E402
-from plcmodel.events import Arbiter, Detection, Registers, ZeroCrossings, payload  # noqa: E402
+from plcmodel.events import (TICK_WRAP, Arbiter, Detection, Registers, ZeroCrossings,  # noqa: E402
+                             payload)
 
 FIELDS = [("type", 0, 1), ("version", 1, 1), ("sequence", 2, 2), ("mode", 4, 1),
           ("winner", 5, 1), ("mask", 6, 2), ("flags", 8, 1), ("phase", 9, 1),
-          ("zero", 10, 2), ("metric", 12, 4), ("first", 16, 8), ("last", 24, 8),
+          ("live", 10, 2), ("metric", 12, 4), ("first", 16, 8), ("last", 24, 8),
           ("relative", 32, 4), ("winner_time", 36, 8)]
 FIELDS += [("time%d" % c, 44 + 8 * c, 8) for c in range(12)]
 FIELDS += [("metric%d" % c, 140 + 4 * c, 4) for c in range(12)]
 
 
+# Windows, stamps and live changes are counted from the first tick of the stream,
+# which carries the number start.
 class Stimulus:
-    def __init__(self, windows, regs):
+    def __init__(self, windows, regs, start=0):
         self.windows = windows
         self.regs = regs
+        self.start = start
         self.dets = {}
         self.stamps = {}
         self.live = [(0, 7)]
 
+    def tick(self, offset):
+        return (self.start + offset) % TICK_WRAP
+
     def det(self, window, channel, mode, lag=0, frac=0, metric=0, hit=False):
-        self.dets[(window, channel, mode)] = Detection(mode, hit, channel, window * C.HOP, lag, frac,
-                                                       metric)
+        self.dets[(window, channel, mode)] = Detection(mode, hit, channel, self.tick(window * C.HOP),
+                                                       lag, frac, metric)
 
     def records(self, window):
         out = []
@@ -36,9 +43,12 @@ class Stimulus:
             for mode in range(C.MODES):
                 det = self.dets.get((window, channel, mode))
                 if det is None:
-                    det = Detection(mode, False, channel, window * C.HOP, 0, 0, 0)
+                    det = Detection(mode, False, channel, self.tick(window * C.HOP), 0, 0, 0)
                 out.append(det)
         return out
+
+    def numbered_stamps(self):
+        return {p: [(self.tick(t), cy) for t, cy in pairs] for p, pairs in self.stamps.items()}
 
     def live_at(self, tick):
         value = 7
@@ -50,7 +60,7 @@ class Stimulus:
     # the event half of the model's hop loop
     def expected(self):
         arbiter = Arbiter(self.regs)
-        zc = ZeroCrossings(self.stamps, self.regs)
+        zc = ZeroCrossings(self.numbered_stamps(), self.regs, self.start)
         holds = []
         reports = []
         for window in range(self.windows):
@@ -58,15 +68,17 @@ class Stimulus:
                 if det.hit:
                     holds.append((det.channel, det.mode))
                     arbiter.detect(det)
-            hop_tick = window * C.HOP + C.N - 1
-            reports += arbiter.close(window, hop_tick, zc, self.live_at(hop_tick))
+            hop = window * C.HOP + C.N - 1
+            reports += arbiter.close(self.tick(window * C.HOP) // C.HOP, self.tick(hop), zc,
+                                     self.live_at(hop))
         return arbiter, holds, reports
 
     def write(self, out):
         last_tick = self.windows * C.HOP + C.N - 1 + 64
         with open(os.path.join(out, "stimulus.txt"), "w") as f:
-            f.write("R %d %d %d %d %d\n" % (self.regs.merge_tol, self.regs.zc_adc_latency,
-                                            self.regs.zc_glitch, self.windows, last_tick))
+            f.write("R %d %d %d %d %d %d\n" % (self.regs.merge_tol, self.regs.zc_adc_latency,
+                                               self.regs.zc_glitch, self.windows, last_tick,
+                                               self.start))
             for window in range(self.windows):
                 recs = self.records(window)
                 for channel in range(C.CHANNELS):
@@ -79,7 +91,7 @@ class Stimulus:
             for tick, cycles, phase in stamps:
                 f.write("Z %d %d %d\n" % (phase, tick, cycles))
             for start, live in self.live:
-                f.write("L %d %d\n" % (start, 1 if live == 0 else 0))
+                f.write("L %d %d\n" % (start, live))
             f.write("X\n")
 
 
@@ -196,6 +208,24 @@ def directed(name):
         hit_at(stim, 4, 2, 50 * 4400, 2000)
         hit_at(stim, 8, 1, 50 * 6000, 2000)
         stim.live = [(0, 7), (4700, 0), (5700, 7)]
+    elif name == "tick_wrap":
+        # tick 0 comes 4,096 ticks into the stream, inside window 7
+        stim = Stimulus(102, regs, TICK_WRAP - 8 * C.HOP)
+        stim.stamps = {0: [(3300, 0), (4400, 21)], 1: [(2223, 3)], 2: [(2224, 0)]}
+        stim.live = [(0, 7), (4500, 0), (5000, 7), (5300, 6), (6000, 7)]
+        hit_at(stim, 10, 1, 50 * 3400 + 4, 1900)
+        hit_at(stim, 0, 3, 50 * 3900 + 9, 2000)
+        hit_at(stim, 3, 3, 50 * (3900 + 256) + 40, 2600, 7)
+        hit_at(stim, 4, 1, 50 * 3700 - 12, 1500)
+        hit_at(stim, 6, 2, 50 * 4250 + 17, 2400, 7)
+        hit_at(stim, 7, 1, 50 * (3700 + 384) + 700, 1700, 7)
+        hit_at(stim, 9, 3, 50 * (3900 - 256) + 300, 2100)
+        hit_at(stim, 9, 2, 50 * (4250 - 320) - 350, 2300)
+        hit_at(stim, 6, 3, 50 * (3900 + 512) - 900, 2200)
+        hit_at(stim, 0, 0, 50 * 4300 + 1, 3000)
+        hit_at(stim, 1, 2, 50 * 50900, 2000)
+        hit_at(stim, 2, 3, 50 * 50950, 2000)
+        hit_at(stim, 0, 1, 50 * 51000, 2000)
     else:
         raise SystemExit("unknown directed case %s" % name)
 
@@ -222,8 +252,9 @@ def prepare(args):
     stim.write(args.out)
     with open(os.path.join(args.out, "expected.json"), "w") as f:
         json.dump({"payloads": payloads, "holds": holds, "dropped": arbiter.dropped,
-                   "closed": [r.closed for r in reports], "stamps": {
-                       str(p): [[int(t), int(cy)] for t, cy in v] for p, v in stim.stamps.items()}},
+                   "closed": [(r.closed - stim.start) % TICK_WRAP for r in reports], "stamps": {
+                       str(p): [[int(t), int(cy)] for t, cy in v]
+                       for p, v in stim.numbered_stamps().items()}},
                   f)
     print("prepared %s: %d reports, %d holds, %d dropped" % (
         args.out, len(payloads), len(holds), arbiter.dropped))
@@ -268,9 +299,9 @@ def check(args):
     if len(records) != len(payloads):
         errors.append("%d records, the model has %d reports" % (len(records), len(payloads)))
     for index, (record, want) in enumerate(zip(records, payloads)):
-        mode, channel, mask, flags, phase, metric, first, last, relative, time = record[:10]
-        times, metrics = record[10:22], record[22:34]
-        data = [1, 1] + be(index, 2) + [mode, channel] + be(mask, 2) + [flags, phase, 0, 0]
+        mode, channel, mask, flags, live, phase, metric, first, last, relative, time = record[:11]
+        times, metrics = record[11:23], record[23:35]
+        data = [1, 1] + be(index, 2) + [mode, channel] + be(mask, 2) + [flags, phase] + be(live, 2)
         data += be(metric, 4) + be(first, 8) + be(last, 8) + be(relative, 4) + be(time, 8)
         for value in times:
             data += be(value, 8)

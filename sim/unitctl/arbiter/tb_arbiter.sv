@@ -26,7 +26,7 @@ module tb_arbiter;
     reg           tick_strobe = 1'b0;
     reg   [47:0]  tick_count = 48'd0;
     reg   [2:0]   zc = 3'd0;
-    reg           adc_none_live = 1'b0;
+    reg   [2:0]   adc_live = 3'b111;
     reg   [11:0]  merge_tol = 12'd150;
     reg   [15:0]  zc_adc_latency = 16'd1100;
     reg   [7:0]   zc_glitch = 8'd16;
@@ -61,6 +61,7 @@ module tb_arbiter;
     wire [3:0]   evt_channel;
     wire [11:0]  evt_mask;
     wire [2:0]   evt_flags;
+    wire [11:0]  evt_live;
     wire [1:0]   evt_phase;
     wire [31:0]  evt_metric;
     wire [55:0]  evt_first;
@@ -87,7 +88,7 @@ module tb_arbiter;
         .zc_latest_valid   (zc_latest_valid),
         .zc_previous_valid (zc_previous_valid),
         .zc_missing        (zc_missing),
-        .adc_none_live     (adc_none_live),
+        .adc_live          (adc_live),
         .merge_tol         (merge_tol),
         .zc_adc_latency    (zc_adc_latency),
         .zc_glitch         (zc_glitch),
@@ -101,6 +102,7 @@ module tb_arbiter;
         .evt_channel       (evt_channel),
         .evt_mask          (evt_mask),
         .evt_flags         (evt_flags),
+        .evt_live          (evt_live),
         .evt_phase         (evt_phase),
         .evt_metric        (evt_metric),
         .evt_first         (evt_first),
@@ -114,6 +116,7 @@ module tb_arbiter;
     // stimulus file
     integer windows;
     longint last_tick;
+    longint start_tick;
     integer det_window [$];
     integer det_channel_of [$];
     integer det_hits [$];
@@ -124,7 +127,7 @@ module tb_arbiter;
     longint zc_tick [$];
     integer zc_cycles [$];
     longint live_tick [$];
-    integer live_none [$];
+    integer live_value [$];
 
     task automatic read_stimulus(input string path);
         integer file;
@@ -147,7 +150,12 @@ module tb_arbiter;
                     break;
                 kind = line.substr(0, 0);
                 if (kind == "R") begin
-                    status = $sscanf(line, "R %d %d %d %d %d", merge, latency, glitch, windows, last_tick);
+                    status = $sscanf(line, "R %d %d %d %d %d %d", merge, latency, glitch, windows, last_tick,
+                        start_tick);
+                    if (status != 6) begin
+                        $display("FAIL unparsed line %s", line);
+                        $finish;
+                    end
                     merge_tol = merge[11:0];
                     zc_adc_latency = latency[15:0];
                     zc_glitch = glitch[7:0];
@@ -175,7 +183,7 @@ module tb_arbiter;
                 end else if (kind == "L") begin
                     status = $sscanf(line, "L %d %d", metrics[0], values[0]);
                     live_tick.push_back(metrics[0]);
-                    live_none.push_back(values[0]);
+                    live_value.push_back(values[0]);
                 end else if (kind == "X") begin
                     $display("stimulus: %0d det groups, %0d crossings, %0d live changes", det_window.size(),
                         zc_phase.size(), live_tick.size());
@@ -192,9 +200,9 @@ module tb_arbiter;
         end
     endtask
 
-    // Tick stream, one tick every 50 cycles. Inputs change 1 ns after the clock edge,
-    // because under Verilator a coroutine that assigns on the edge itself races with
-    // the design.
+    // Tick stream, one tick every 50 cycles, numbered from start_tick. Inputs change 1 ns
+    // after the clock edge, because under Verilator a coroutine that assigns on the edge
+    // itself races with the design.
     longint strobe_cycle [longint];
     reg     ticks_done = 1'b0;
 
@@ -206,7 +214,7 @@ module tb_arbiter;
             strobe_cycle[tick] = cycle;
             #1;
             tick_strobe = 1'b1;
-            tick_count = tick[47:0];
+            tick_count = 48'(start_tick + tick);
             @(posedge clk);
             #1 tick_strobe = 1'b0;
             repeat (TICK_CYCLES - 1) @(posedge clk);
@@ -240,7 +248,7 @@ module tb_arbiter;
             det_hit = det_hits[index][3:0];
             for (mode = 0; mode < 4; mode = mode + 1) begin
                 det_channel[4*mode +: 4] = det_channel_of[index][3:0];
-                det_start[48*mode +: 48] = 48'(512 * window);
+                det_start[48*mode +: 48] = 48'(start_tick + 512 * window);
                 det_lag[10*mode +: 10] = det_lags[4*index + mode][9:0];
                 det_frac[6*mode +: 6] = det_fracs[4*index + mode][5:0];
                 det_metric[32*mode +: 32] = det_metrics[4*index + mode][31:0];
@@ -289,7 +297,7 @@ module tb_arbiter;
         wait (!rst);
         for (index = 0; index < live_tick.size(); index = index + 1) begin
             while (!strobe_cycle.exists(live_tick[index])) @(posedge clk);
-            #1 adc_none_live = live_none[index][0];
+            #1 adc_live = live_value[index][2:0];
         end
     end
 
@@ -315,8 +323,8 @@ module tb_arbiter;
         integer phase;
         string  line;
         if (evt_valid && evt_ready) begin
-            line = $sformatf("E %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, evt_mode, evt_channel, evt_mask,
-                evt_flags, evt_phase, evt_metric, evt_first, evt_last, evt_relative, evt_time);
+            line = $sformatf("E %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, evt_mode, evt_channel,
+                evt_mask, evt_flags, evt_live, evt_phase, evt_metric, evt_first, evt_last, evt_relative, evt_time);
             for (c = 0; c < 12; c = c + 1)
                 line = {line, $sformatf(" %0d", evt_times[56*c +: 56])};
             for (c = 0; c < 12; c = c + 1)

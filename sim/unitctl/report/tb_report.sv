@@ -33,6 +33,7 @@ module tb_report;
     reg  [3:0]   evt_channel;
     reg  [11:0]  evt_mask;
     reg  [2:0]   evt_flags;
+    reg  [11:0]  evt_live;
     reg  [1:0]   evt_phase;
     reg  [31:0]  evt_metric;
     reg  [55:0]  evt_first;
@@ -58,6 +59,7 @@ module tb_report;
         .evt_channel  (evt_channel),
         .evt_mask     (evt_mask),
         .evt_flags    (evt_flags),
+        .evt_live     (evt_live),
         .evt_phase    (evt_phase),
         .evt_metric   (evt_metric),
         .evt_first    (evt_first),
@@ -131,7 +133,7 @@ module tb_report;
         reg [8*188-1:0] data;
         begin
             data = {8'h01, 8'h01, sequence_number[15:0], 6'd0, evt_mode, 4'd0, evt_channel, 4'd0, evt_mask,
-                    5'd0, evt_flags, 6'd0, evt_phase, 16'd0, evt_metric, 8'd0, evt_first, 8'd0, evt_last,
+                    5'd0, evt_flags, 6'd0, evt_phase, 4'd0, evt_live, evt_metric, 8'd0, evt_first, 8'd0, evt_last,
                     evt_relative, 8'd0, evt_time, 768'd0, 384'd0};
             for (c = 0; c < 12; c = c + 1) begin
                 data[8*188 - 8*44 - 64*c - 1 -: 64] = {8'd0, evt_times[56*c +: 56]};
@@ -148,6 +150,7 @@ module tb_report;
             evt_channel = $urandom_range(0, 11);
             evt_mask = $urandom;
             evt_flags = $urandom;
+            evt_live = $urandom;
             evt_phase = $urandom_range(0, 2);
             evt_metric = $urandom;
             evt_first = {$urandom, $urandom};

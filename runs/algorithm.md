@@ -143,3 +143,176 @@ two exchanges that close together. Nor is the chance merging of two
 overlapping transmissions of one mode at the wider tolerance. The crossing
 latency on the board depends on the ADC's output delay and the board's
 skews, which are not known yet.
+
+# Start of the average and floods of our own frames
+
+Two further weaknesses of the detection algorithm are fixed in the
+specification, the model and the RTL together, and the noise estimator stays
+bit-exact with the model. The statistics keep 99.93% agreement.
+
+    make BUILD=<dir> params-check model-test sim-unit lint
+    cd model && python3 -m plcmodel.stats --runs 250 --jobs 2 --out <dir>/stats
+    flow/ooc.sh noise_estimator 133 <dir>/ooc rtl/noise_ram.v rtl/noise_rom.v \
+        rtl/noise_estimator.v rtl/dsp_mult18.v
+
+The statistics were run as `make stats` runs them, with two processes
+instead of four.
+
+## Rejoin after a loss during the start
+
+The average started from zero, so every channel was masked for 64 valid
+windows after a reset. A loss paused the count, and an ADC lost within those
+64 windows had its channels searched only after the rest of them had passed
+after its return, up to 16.4 ms later. The requirement is a rejoin within one
+window of the return.
+
+A starting channel now updates its average with the step
+`min(bitlength(n), ALPHA)` after `n` valid windows, so the first window sets
+the average and the next ones form a running mean with shifts only. Both
+snapshots follow the average while the channel starts, and the start
+(`WARMUP_HOPS`) is 16 windows. An ADC that returns after its channels have
+started is searched from the window of its return. An ADC lost within the
+first 16 windows after a reset still waits for the rest of them, up to
+4.1 ms, and that case stays listed.
+
+The length of the start was chosen from the false detections in white
+noise, floating-point reference, 300 runs of 64 windows on twelve channels,
+holds off, with a short script around the reference that is not in the
+repository:
+
+| Start | Windows 8-15 | 16-23 | 24-31 | 32-63 |
+|---|---|---|---|---|
+| 4 windows | 2.1e-2 | 2.0e-3 | 2.7e-4 | 0.7e-4 to 1.3e-4 |
+| 8 windows | 1.2e-3 | 1.2e-3 | 2.1e-4 | 0.7e-4 to 1.2e-4 |
+| 16 windows | masked | 2.1e-4 | 2.1e-4 | 0.7e-4 to 1.2e-4 |
+
+Every figure is per window and mode. A start of 16 doubles the rate for 16
+windows, and shorter starts raise it ten to a hundred times. The arithmetic
+behind this is in the noise estimator section.
+
+In the new case warmup_loss, ADC 1 is lost from tick 9,000 to 20,000 and
+preambles start on channels 5 and 6 at tick 20,040. Both are found in window
+38, whose hop tick is 479 ticks after the return (metrics 5,210 and 3,320).
+The model test `test_adc_lost_in_warmup_rejoins_within_a_window` failed on
+the previous model (`assert None is not None` for channel 5, mode 3). The
+noise testbench failed on the previous `noise_estimator` with the new
+vectors:
+
+    FAIL  y         589824 records compared; 68385 mismatches, first at record 196612
+          (model line 199685, hop 16 channel 3 position 4)
+
+The reference is no longer low after the start, so every metric of the
+cases falls by 2% to 4% (all_channels 2,874 to 2,782), because the old
+average from zero still lacked 3% to 4% at window 66. Channels are now
+searched from window 16, and a few cases gain a false detection there: an
+impulse in jammers (mode 3, metric 12,686), a noise hit of 946 in long_loss
+and partial_invalid, and eight hits in other_registers, whose thresholds are
+700 to 900.
+
+## Events of our own frames
+
+During a hold the band keeps its old weights, and the data of our own frame
+in the same band is 23 dB above them in own_frame_hold. Its metric is
+normalized by the noise expected from the held reference, so every window of
+the frame hit at a random lag (metrics 47,000 to 121,000) and opened an event
+of its own.
+
+Every window now forms, per mode, the summed excess `bitlength(P) -
+bitlength(R)` over the band's bins, and a window is flooded when the mean
+excess is at least `FLOOD_EXCESS` (2, about 8.5 dB). A held band whose channel
+was flooded in each of its last `FLOOD_HOPS` (6) windows is masked. A
+preamble alone floods at most six windows, so it is never masked by its own
+power, and the flood test does nothing outside a hold. In own_frame_hold the
+preamble floods windows 65 to 68, the frame hits in windows 69 and 70, and
+windows 71 to 85 are masked. The hit of window 69 joins the preamble's event.
+No arbiter change was needed.
+
+| own_frame_hold, mode 2 | Before | After |
+|---|---|---|
+| events opened during the 4 ms frame | 12 | 1 |
+| second preamble, 5 ms after the frame | found, metric 3,590 | found, metric 3,475 |
+| other events of the strong preamble, modes 1 and 3 | 6 | 6 |
+
+The model test `test_own_frame_opens_few_events` (at most two) failed on the
+previous model with `assert 12 <= 2`. With the flood mask removed from a
+copy of the RTL, the noise testbench failed on own_frame_hold:
+
+    FAIL  y        1351680 records compared; 1155 mismatches, first at record 880644
+          (model line 880645, hop 71 channel 8 position 4)
+
+and with the mask applied outside holds too, on release_short_hold (hop 74,
+channel 8). With the flood counts read one cycle early, which misses the
+write of a back-to-back window of the same channel, every case passed. The
+new case own_frame_all, a strong preamble and a frame on all twelve channels,
+puts the end of the flood on back-to-back windows and caught it (hop 89,
+channel 11, 77 `Y` records). A preamble that starts within about one window
+of the end of a flood is masked in its first window. In release_short_hold
+the frame
+outlasts the hold of 8 windows, so its later windows are not held, still hit
+and open 12 events, as before.
+
+## Statistics and size
+
+| Figure, 3,000 preambles | Before | After |
+|---|---|---|
+| agreement with the reference | 99.93% (2) | 99.93% (2, other preambles) |
+| preambles detected, fixed / float | 57.6% / 57.6% | 59.0% / 58.9% |
+| events per detected preamble | 1.09 | 1.12 |
+| false alarms, white noise, per window and mode | 0.9e-4 to 1.5e-4 | 0.9e-4 to 1.5e-4 |
+| false alarms, late-switching jammer | 4.5e-2 | 6.8e-2 |
+
+    agreement: 99.93% (2 disagreements), target 99.5%
+    43 11 2 -3.04 35057.097 1402 3 0 1 True detection fixed={68: (1752766, 1000)} float={}
+    103 4 1 -1.23 34215.745 1585 1 0 3 False timing fixed={66: (1710555, 975), ...}
+
+The false alarms are now counted from window 16 instead of 64. The
+white-noise rate is unchanged over the longer span. Jammers that switch on
+early in a run now meet channels that are already searched. The extra hits
+in the preamble spans at low SNR (mode 0, -12 to -8 dB, from 4% to 8% in
+both models) are most likely of that kind, which was not checked run by run.
+
+Out of context (`flow/ooc.sh`, nextpnr 133 MHz target, `OOC_SEED` 1 and 2):
+
+| noise_estimator | Before | After |
+|---|---|---|
+| LUT4 (logic, carry, RAM) | 4,626 (3,232, 1,082, 312) | 5,068 (3,510, 1,210, 348) |
+| flip-flops | 3,430 | 3,569 |
+| DP16KD, MULT18X18D | 13, 6 | 13, 6 |
+| Fmax, seed 1 | 117.94 MHz, hold row update | 124.94 MHz, `Y` rounding |
+| Fmax, seed 2 | 115.65 MHz, `Y` rounding | 121.51 MHz, restore value select |
+
+    before: ERROR: Max frequency for clock 'clk': 117.94 MHz (FAIL at 133.00 MHz)
+    after:  ERROR: Max frequency for clock 'clk': 124.94 MHz (FAIL at 133.00 MHz)
+
+Every run misses the 133 MHz target of a unit alone, and none of the worst
+paths runs through the new logic. The before runs did not reproduce an
+earlier figure of 130.5 MHz.
+
+## Other checks
+
+`make sim-top TOP_JOBS=3` passed nine of its eleven scenarios, with every
+correlator record and report equal to the model's, and caught its 24 planted
+faults. capture_preamble failed on a capture response (result 0x13, expected
+0x10) and host_bridge on one SDRAM protocol check. Both scenarios had their
+detections and reports equal to the model, and both failures lie in the
+capture and SDRAM paths, which were being changed at the same time. Neither
+scenario was run without these changes.
+
+The last `make lint` of the top level failed on a port of `event_arbiter`
+(`adc_none_live`) that `plc_core` does not match yet, from the arbiter's live
+mask, which was being changed at the same time. An earlier run of the same
+target with these changes passed. The committed RTL with only the new
+`noise_estimator.v` and `plc_params.vh` in place lints clean with the same
+command, and so does `noise_estimator` alone.
+
+## Not run
+
+The long scenario, the netlist smoke test and the Icarus runs with random
+windows of the noise estimator were not run. The statistics were run with two
+processes instead of four. `FLOOD_EXCESS` and `FLOOD_HOPS` follow from the
+arguments above and were not swept. The start rates were measured with the
+floating-point reference and holds off only. A preamble that starts within
+about one window of the end of a flood loses that window, which no case
+measures, and an ADC lost within the first 16 windows after a reset still
+rejoins late. The run times in the unit testbench section were not measured
+again.
