@@ -10,6 +10,7 @@ module async_fifo #(
     input  wire             wr_valid,
     output wire             wr_ready,
     input  wire [WIDTH-1:0] wr_data,
+    output reg              wr_frame_released,
 
     input  wire             rd_clk,
     input  wire             rd_rst,
@@ -60,9 +61,12 @@ module async_fifo #(
     wire wr_request_seen = wr_handshake_seen[1];
     wire wr_acknowledge_seen = wr_handshake_seen[0];
 
-    wire wr_clear = wr_rst | wr_request | rd_acknowledge_seen | rd_request_seen | wr_acknowledge;
+    // Every term of each clear but the reset is a flop, so their sum is registered ahead from
+    // their next values to keep the write enable and the read flags short.
+    reg  wr_held, rd_held;
+    wire wr_clear = wr_rst | wr_held;
     wire wr_zero = rd_acknowledge_seen | rd_request_seen;
-    wire rd_clear = rd_rst | rd_request | wr_acknowledge_seen | wr_request_seen | rd_acknowledge;
+    wire rd_clear = rd_rst | rd_held;
     wire rd_zero = wr_acknowledge_seen | wr_request_seen;
 
     always @(posedge wr_clk) begin
@@ -71,6 +75,7 @@ module async_fifo #(
         else if (rd_acknowledge_seen)
             wr_request <= 1'b0;
         wr_acknowledge <= rd_request_seen;
+        wr_held <= wr_rst | (wr_request & !rd_acknowledge_seen) | (|rd_handshake_meta) | rd_request_seen;
     end
 
     always @(posedge rd_clk) begin
@@ -79,25 +84,33 @@ module async_fifo #(
         else if (wr_acknowledge_seen)
             rd_request <= 1'b0;
         rd_acknowledge <= wr_request_seen;
+        rd_held <= rd_rst | (rd_request & !wr_acknowledge_seen) | (|wr_handshake_meta) | wr_request_seen;
     end
 
     reg [WIDTH-1:0] memory [0:DEPTH-1];
 
     reg  [ADDR_WIDTH:0] wr_pointer, wr_gray;
     reg  [ADDR_WIDTH:0] rd_pointer, rd_gray;
+    reg  [ADDR_WIDTH:0] rd_frames, rd_frames_gray;
     reg  [ADDR_WIDTH:0] wr_frames, wr_frames_gray;
 
     // write side
-    // wr_full is registered from the read pointer seen a cycle earlier, so it can only show
-    // the fifo fuller than it is
+    // The synchronized read pointers are decoded into registers, and the fill is taken both
+    // with and without the write of the cycle, so that the write only selects between two
+    // registered sums. wr_full then lags the read side by a cycle more and can only show the
+    // fifo fuller than it is.
     reg  [ADDR_WIDTH:0] rd_gray_meta, rd_gray_sync;
+    reg  [ADDR_WIDTH:0] rd_frames_meta, rd_frames_sync;
+    reg  [ADDR_WIDTH:0] rd_pointer_seen, rd_frames_seen;
+    reg  [ADDR_WIDTH:0] wr_pointer_ahead;
+    reg  [ADDR_WIDTH:0] wr_released;
     reg                 wr_full;
-    wire [ADDR_WIDTH:0] rd_pointer_seen = from_gray(rd_gray_sync);
+    reg                 frames_unreported;
     wire                write_mark = (FRAMED != 0) & wr_data[WIDTH-1];
     reg                 wr_in_frame, wr_discard;
     wire                write = wr_valid & wr_ready & !wr_discard;
-    wire [ADDR_WIDTH:0] wr_pointer_next = wr_pointer + {{ADDR_WIDTH{1'b0}}, write};
-    wire [ADDR_WIDTH:0] wr_used_next = wr_pointer_next - rd_pointer_seen;
+    wire [ADDR_WIDTH:0] wr_used = wr_pointer - rd_pointer_seen;
+    wire [ADDR_WIDTH:0] wr_used_ahead = wr_pointer_ahead - rd_pointer_seen;
 
     assign wr_ready = !wr_clear & (wr_discard | !wr_full);
 
@@ -126,20 +139,41 @@ module async_fifo #(
         if (wr_clear) begin
             rd_gray_meta <= 0;
             rd_gray_sync <= 0;
+            rd_frames_meta <= 0;
+            rd_frames_sync <= 0;
+            rd_pointer_seen <= 0;
+            rd_frames_seen <= 0;
             wr_full <= 1'b0;
+            frames_unreported <= 1'b0;
+            wr_frame_released <= 1'b0;
             if (wr_zero) begin
                 wr_pointer <= 0;
+                wr_pointer_ahead <= 1;
                 wr_gray <= 0;
                 wr_frames <= 0;
                 wr_frames_gray <= 0;
+                wr_released <= 0;
             end
         end else begin
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
-            wr_full <= wr_used_next[ADDR_WIDTH];
+            rd_frames_meta <= rd_frames_gray;
+            rd_frames_sync <= rd_frames_meta;
+            rd_pointer_seen <= from_gray(rd_gray_sync);
+            rd_frames_seen <= from_gray(rd_frames_sync);
+
+            // One pulse per released frame, at most every other cycle, because the compare is
+            // registered and still shows the count from before the previous pulse.
+            frames_unreported <= (FRAMED != 0) & (rd_frames_seen != wr_released);
+            wr_frame_released <= frames_unreported & !wr_frame_released;
+            if (frames_unreported & !wr_frame_released)
+                wr_released <= wr_released + 1'b1;
+
+            wr_full <= write ? wr_used_ahead[ADDR_WIDTH] : wr_used[ADDR_WIDTH];
             if (write) begin
-                wr_pointer <= wr_pointer_next;
-                wr_gray <= to_gray(wr_pointer_next);
+                wr_pointer <= wr_pointer_ahead;
+                wr_pointer_ahead <= wr_pointer_ahead + 1'b1;
+                wr_gray <= to_gray(wr_pointer_ahead);
             end
             if (write & write_mark) begin
                 wr_frames <= wr_frames + 1'b1;
@@ -152,7 +186,6 @@ module async_fifo #(
     // clock-to-output delay alone takes half a clk_tx cycle
     reg  [ADDR_WIDTH:0] wr_gray_meta, wr_gray_sync;
     reg  [ADDR_WIDTH:0] frames_gray_meta, frames_gray_sync;
-    reg  [ADDR_WIDTH:0] rd_frames;
     reg                 memory_valid;
     reg                 rd_valid_reg;
     reg                 rd_stop;
@@ -163,7 +196,7 @@ module async_fifo #(
     wire                read_mark = (FRAMED != 0) & rd_data[WIDTH-1];
 
     assign rd_valid = rd_valid_reg & !rd_clear;
-    assign rd_frame_ready = !rd_clear & (frames_gray_sync != to_gray(rd_frames));
+    assign rd_frame_ready = !rd_clear & (frames_gray_sync != rd_frames_gray);
 
     always @(posedge rd_clk)
         if (fetch)
@@ -190,6 +223,7 @@ module async_fifo #(
                 rd_pointer <= 0;
                 rd_gray <= 0;
                 rd_frames <= 0;
+                rd_frames_gray <= 0;
             end
         end else begin
             wr_gray_meta <= wr_gray;
@@ -200,8 +234,10 @@ module async_fifo #(
                 rd_pointer <= rd_pointer + 1'b1;
                 rd_gray <= to_gray(rd_pointer + 1'b1);
             end
-            if (rd_valid & rd_ready & read_mark)
+            if (rd_valid & rd_ready & read_mark) begin
                 rd_frames <= rd_frames + 1'b1;
+                rd_frames_gray <= to_gray(rd_frames + 1'b1);
+            end
             if (fetch)
                 memory_valid <= 1'b1;
             else if (move)

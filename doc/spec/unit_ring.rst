@@ -14,10 +14,19 @@ A block is 128 ticks of twelve 16-bit samples, 1,536 words, stored tick by
 tick with channel ``c`` of tick ``t`` at word ``12 (t mod 128) + c``. That is
 exactly three rows of 512 words. The part has 4 banks of 8,192 rows, so it
 holds ``floor(32,768 / 3) = 10,922`` blocks, which is 1,398,016 ticks or
-0.699 s. Block ``b`` (ticks ``128 b`` to ``128 b + 127``) always goes to slot
-``b mod 10,922``. Slot ``s`` holds the linear rows ``3 s`` to ``3 s + 2``,
+0.699 s. Block ``b`` holds ticks ``128 b`` to ``128 b + 127``, and its
+number has 41 bits, so it wraps with the tick count. Slot ``s`` holds the
+linear rows ``3 s`` to ``3 s + 2``,
 and linear row ``i`` is row ``i >> 2`` of bank ``i mod 4``, so the three rows
 of a block are in three different banks. Rows 32,766 and 32,767 are unused.
+
+A block goes to the slot after that of the block before it in the tick
+stream, wrapping at 10,922. When the block before it was not block
+``b - 1`` (after a reset of clk_dsp or a jump of the tick count), block
+``b`` goes to slot ``b mod 10,922`` instead. Both rules give
+``b mod 10,922`` until the block number wraps at 2^41. From there on the
+slots go on counting, because 2^41 is not a multiple of 10,922 and the
+slots of consecutive blocks must stay consecutive.
 
 The ring stores no valid bit. The writer stores an invalid sample as 0x8000
 and a valid sample of 0x8000 as 0x8001.
@@ -35,9 +44,30 @@ The writer never stalls the tick stream. At the first tick of every block
 (``t mod 128 = 0``) it claims a free entry. When both entries are still
 taken, as seen through the synchronized read pointer, or the crossing is in
 reset, the whole block is dropped and ``RING_BLOCKS_DROPPED`` is
-incremented. A block is therefore written whole or not at all. The writer
-keeps the block number and the slot (which wraps at 10,922) as counters
-beside the tick count, and both restart with it.
+incremented. A block is therefore written whole or not at all. The read side
+of the crossing is held in reset until the controller has loaded the mode
+register, so every block that starts during the power-up sequence is dropped
+and counted. The block number is taken from the tick count. The slot is
+counted on from the previous block, or, for a block that does not follow it,
+found from the block number by a restoring division of one bit a cycle,
+which ends 41 cycles after the first tick and long before the block is
+committed.
+
+A tick is acted on one cycle after its strobe, when its compares with the
+previous tick and block are already in registers. Its samples are held and
+written one channel a cycle, and the last word of a block is committed two
+cycles after it is picked. Ticks must therefore be at least 14 clk_dsp
+cycles apart, or the next block start changes the block number and slot
+before the commit takes them (the aligner issues ticks 38 or more apart).
+A commit still on its way to the crossing is not yet counted there, so a
+block that starts during one is claimed only when both entries are free.
+
+A tick whose count is not one after that of the previous tick ends the block
+being filled, which is then given up without being counted. A block is only
+filled from its first tick, so the rest of a block that was running when
+clk_dsp left reset is skipped without being counted. A block that was being
+filled when the crossing went into reset is dropped and counted. The
+descriptor of an entry is written together with its last word.
 
 SDRAM controller
 ----------------
@@ -49,6 +79,42 @@ block. A block is written as three full rows, and every row is activated,
 written with bursts of 8 and precharged. Capture reads never interleave with
 the rows of one block. A capture read is one burst of 8 words with its own
 activate and precharge.
+
+Every job starts one cycle after the cycle in which it is chosen. The
+commands of each job are issued at fixed cycles from its activate or refresh,
+which is cycle 0.
+
+===============  ==================================================  ======
+Job              Commands                                            Cycles
+===============  ==================================================  ======
+Block start      none, the continuity rules are applied              4
+Row write        ACTIVATE at 0, WRITE at 3 + 8k for k = 0 to 63,     519
+                 PRECHARGE at 516
+Capture burst    ACTIVATE at 0, READ at 3, PRECHARGE at 11           14
+Refresh          AUTO REFRESH at 0                                   8
+===============  ==================================================  ======
+
+The cycles include the choosing cycle, so the next activate follows a
+precharge after exactly 3 cycles. Write data is on the bus from cycle 3 to
+514 of a row, and the output enable of every DQ bit has its own flop. After
+a reset the controller holds CKE high with NOP and DQM high for 13,334
+cycles, then issues PRECHARGE with A10 high, two AUTO REFRESH 3 and 11
+cycles later, and LOAD MODE REGISTER (0x033, burst of 8, sequential, CAS
+latency 3) 8 cycles after the second refresh. Work is chosen from 2 cycles
+after the mode register is loaded. CKE is low while clk_sdram is in reset.
+
+A refresh falls due 512 cycles after the previous one. A row write already
+chosen can then delay it by 521 cycles at most, so refreshes are at most
+1,033 cycles apart. Every command and address output is a flop.
+
+Read data is captured from ``sdram_dq_i`` by a flop with no logic ahead of
+it, at the fourth edge after the edge that launches READ (Pin plan, SDRAM
+clock bank). The words of a burst are then handed to the reader one a cycle.
+
+When the block crossing is flushed while a block is being written, the row
+in progress runs to its end with whatever the entry holds, the entry is not
+released and ``expected`` becomes unknown. The block does not become
+readable, because the continuity rules were applied at its start.
 
 =========================  ============  ================
 Figure                     Value         Cycles of 7.5 ns
@@ -76,16 +142,17 @@ Continuity
 
 The controller keeps three block numbers in clk_sdram: ``first``, the
 oldest block that may be read, ``written_end``, one after the newest block
-written, and ``expected``, the block that continues the ring. Block ``c``
-is readable when ``first <= c < written_end``. After a reset of clk_sdram
-``expected`` is unknown and ``first = written_end = 0``, so nothing is
-readable.
+written, and ``expected``, the block that continues the ring, with the slot
+that it must have. Block ``c`` is readable when
+``0 <= c - first < written_end - first``, the differences taken modulo
+2^41. After a reset of clk_sdram ``expected`` is unknown and
+``first = written_end = 0``, so nothing is readable.
 
 When the controller issues the first command of block ``n``:
 
-1. If ``expected`` is unknown or ``n`` differs from it, a block was dropped
-   or the tick count restarted. The ring restarts there with
-   ``first = written_end = n``.
+1. If ``expected`` is unknown, or ``n`` or its slot differs from it, a block
+   was dropped or the tick count restarted or jumped. The ring restarts
+   there with ``first = written_end = n``.
 2. Otherwise the slot of block ``n - 10,922`` is being overwritten, so
    ``first`` becomes ``n - 10,921`` when that is larger.
 
@@ -99,16 +166,46 @@ of the dropped block still holds a sample of the previous lap. Rule 2 acts at
 the first command of the block, and not when the block is released, so that
 it never depends on the order in which the controller chooses work.
 
+A block that continues the ring always has the number ``written_end``, so
+rule 2 is built as a count of the readable blocks. When the count is already
+10,922, ``first`` moves up by one block. ``written_end - first`` therefore
+never exceeds 10,922 blocks (1,398,016 ticks).
+
+Block numbers wrap at 2^41 and ticks at 2^48, and the ring never compares
+either by size. Every test takes a difference modulo the wrap, from
+``first`` or from the burst's block, and the readable part is at most 10,922
+blocks long. The one difference that can be large is that of a requested
+start tick from ``RING_CONT_TICK``. It is read as a signed 48-bit number,
+so a start is judged correctly while it lies within 2^47 ticks of
+``RING_CONT_TICK`` (Time base, Wrap).
+
 Capture reader
 --------------
 
 A capture command reaches clk_sdram through the request and acknowledge
 handshake with the start tick, the tick count, the channel mask, and the
-session, sequence number and source address of the request. The reader
-checks in one cycle that the range lies inside the readable blocks and
-inside ``RING_CONT_TICK`` to ``RING_END_TICK - 1``. It acknowledges with a
-result of the result table (Interface, Register request and response) and
-the two ticks. A capture that is refused ends there.
+session, sequence number and source address of the request. The reader takes
+``first``, ``written_end`` and the last slot in one cycle and checks over
+the next three that the range lies inside the readable blocks. It
+acknowledges with a result of the result table (Interface, Register request
+and response) and the two ticks. A capture that is refused ends there.
+
+=======  ===========================================================
+Result   Condition, tested in this order
+=======  ===========================================================
+0x13     a capture is running
+0x14     a tick count of zero or above 1,398,016, or an empty mask
+0x11     ``start - RING_CONT_TICK`` is negative
+0x12     ``start + count - RING_CONT_TICK`` exceeds
+         ``RING_END_TICK - RING_CONT_TICK``
+0x10     otherwise
+=======  ===========================================================
+
+The differences are taken modulo 2^48 and read as signed numbers. A range
+that spans the wrap of the tick count is therefore accepted like any other.
+The newest 1,398,016 ticks need no test of their own, because a range that
+starts at or after ``RING_CONT_TICK`` and ends by ``RING_END_TICK`` lies
+inside them (Continuity).
 
 An accepted capture reads its range burst by burst in tick order and keeps
 the words of the masked channels. Before it issues each read burst, in the
@@ -118,12 +215,64 @@ capture is truncated at the last tick read. The check is made for every
 burst, not once per block, because the rate-limited bursts of one block are
 spread over more than 60 µs and whole blocks are written between them.
 
-The reader issues at most one read burst every 45 cycles, which caps
-capture reads at 8 x 2 bytes x 133.33 MHz / 45 = 47.4 MB/s. It also waits
-while the capture data FIFO has no room for a whole frame. It builds each
-capture data frame (Interface, Capture request and capture data) in the
-capture data FIFO and commits the frame when its last sample is written, so
-the transmitter only sees whole frames.
+The reader keeps the burst's block as its distance above ``first``. The
+distance is taken at the check, falls by one whenever rule 2 moves ``first``
+and rises by one when the capture moves to its next block. The block is
+readable while the distance is not negative and no restart (rule 1) has
+occurred since the check. This is the same test as ``first <= c <
+written_end``, because ``c`` was below ``written_end`` at the check and
+``written_end`` only falls at a restart. A truncated capture ends at its
+last whole tick, so a tick of which only some channels were read is not
+sent.
+
+Read bursts are paced by credits. The reader gains one credit every 45
+cycles, holds at most 36 and spends one on every burst granted. Credits
+start at zero when a capture is accepted. The long-run rate is therefore 8 x
+2 bytes x 133.33 MHz / 45 = 47.4 MB/s, and no window of ``T`` cycles holds
+more than ``36 + T / 45`` bursts. The limit of 36 covers the bursts held
+back while the controller writes a block and refreshes twice, (1,561 + 2 x
+8) / 45 = 35.0 rounded up, and the reader makes them up afterwards at one
+burst every 21 cycles. The kept words of a frame are first collected in a
+frame buffer, because the tick count and flags of its header are only known
+when the frame ends or the capture is truncated. A finished frame is then
+written into the capture data FIFO, header first (Interface, Capture request
+and capture data), and committed with its last byte, so the transmitter only
+sees whole frames. A frame is started in the capture FIFO only while at most
+one earlier frame is still in it, so the FIFO always has room for the whole
+frame. The reader stops reading while the frame buffer lacks room for a
+burst or two finished frames wait to be sent.
+
+==================  ===============  =====  ===================================
+Buffer              Size             EBR    Contents
+==================  ===============  =====  ===================================
+Block crossing      2 x 2,048 words  4      two blocks of 1,536 words
+Frame buffer        1,024 words      1      kept samples of up to two frames
+Frame queue         2 entries        none   tick count, word count and flags
+Capture data FIFO   4,096 bytes      2      two frames of up to 1,514 bytes
+==================  ===============  =====  ===================================
+
+Each entry of the block crossing is padded to 2,048 words, so that its four
+block RAMs are 4 bits wide each and their outputs need no multiplexer. The
+ring takes 7 EBRs in all.
+
+A reset of clk_sdram or of clk_tx aborts a running capture. The reader sees
+a reset of clk_tx as the capture FIFO showing not-ready. A frame that was
+cut by the flush leaves the FIFO discarding bytes until a last byte, so the
+reader writes one last byte after the flush, which the FIFO drops.
+
+``CAPTURE_STATE`` is kept in clk_dsp from the status and the capture answers.
+
+=====================================================  ==============
+Event                                                  State
+=====================================================  ==============
+capture accepted (result 0x10)                         1 running
+last frame taken by the transmitter                    2 complete
+last frame, flagged truncated, taken                   3 truncated
+reset of clk_sdram or clk_tx while running             4 aborted
+=====================================================  ==============
+
+A state holds until the next capture is accepted. The sequence number in
+bits 31:16 is that of the capture the state belongs to.
 
 Bandwidth
 ---------
@@ -134,38 +283,62 @@ Use                                    MB/s          Share of bus
 Raw, 16 bits at 133.33 MHz             266.7         100%
 Usable at 70%                          186.7         70%
 Ring writes, 12 x 2 MS/s x 2 bytes     48.0          18%
-Capture reads, capped                  47.4          38%
-Refresh                                none          0.8%
+Capture reads, capped and reached      47.4          31%
+Refresh                                none          1.6%
 =====================================  ============  =============
 
-A block takes 3 x (3 + 512 + 2 + 3) = 1,560 cycles to write out of the
-8,533 cycles of its 64 µs. A read burst takes 3 + 3 + 8 + 3 = 17 cycles of
-every 45. Refresh takes 8 of every 1,040. The bus is busy 57% of the time at
-the read cap, under the 70% figure. Rows of a block write are not
-overlapped with the next activate, which the figures above do not count on.
+A block takes 4 + 3 x 519 = 1,561 cycles to write out of the 8,533 cycles
+of its 64 µs. A read burst takes 14 cycles, and one is allowed every 45 on
+average. A refresh takes 8 cycles and comes at most once every 513 cycles.
+The bus is therefore busy 18.3% + 31.1% + 1.6% = 51% of the time during a
+capture, under the 70% figure. Rows of a block write are not overlapped with
+the next activate, which the figures above do not count on.
+
+No read burst is issued while a block is written. The credits saved in
+that time are spent after it, so a capture of 12 channels reads
+8,533 / 45 = 190 bursts in the time of one block, and a capture of 10,000
+ticks of all twelve channels (15,000 bursts) takes 5.06 ms.
 
 The writer drops a block only when an entry is not free 64 µs after the
 previous block was handed over. The worst case before an entry is free is
-a read burst already running (17 cycles), a refresh (11), the block (1,560)
-and two refreshes between its rows (22), 1,610 cycles or 12.1 µs, plus six
+a read burst already running (14 cycles), a refresh (8), the block (1,561)
+and two refreshes between its rows (16), 1,599 cycles or 12.0 µs, plus six
 cycles of pointer synchronization. The margin is more than five times, so
 blocks are dropped only around a reset of clk_sdram.
 
-A capture at the read cap reads 12 channels of one tick in 67.5 cycles,
-0.506 µs, while the writer writes one tick every 0.5 µs. A capture of ``N``
-ticks at the read cap is therefore not overtaken when it starts more than
-about ``0.0125 N + 256`` ticks after ``RING_CONT_TICK`` of a full ring, unless the
-transmitter holds it back.
+The reader always reads whole ticks of all twelve channels, 1.5 bursts or
+67.5 cycles a tick, whatever the mask. The writer takes 66.67 cycles a tick,
+so while the reader covers ``N`` ticks the oldest tick of a full ring moves
+on by 67.5 / 66.67 ``N = 1.0125 N`` ticks, and the reader loses ``0.0125 N``
+ticks on it. The oldest block is dropped 128 ticks at a time, which adds up
+to two blocks. A capture of ``N`` ticks is therefore not overtaken when it
+starts more than about ``0.0125 N + 256`` ticks after ``RING_CONT_TICK`` of
+a full ring, unless the transmitter holds it back.
 
 Crossings
 ---------
 
 The ring writes, the capture commands, the ring and capture status and the
 capture data cross between domains as listed in Clock-domain crossings. The
-clk_dsp side requests a status update after every block and after every
-capture command. ``CAPTURE_FRAMES_SENT`` is counted in clk_sdram from the
-capture FIFO's synchronized read pointer and travels with the status. A
-reset of clk_sdram alone is described in Domain resets.
+clk_dsp side requests a new status as soon as the previous one has arrived,
+about every 10 clk_dsp cycles, so a status follows every block and every
+capture command. The status carries ``first``, ``written_end``, the reader's
+state and sequence number, and the number of frames that the capture FIFO
+has released since the previous status, counted in clk_sdram from the FIFO's
+synchronized read side. clk_dsp adds that number to
+``CAPTURE_FRAMES_SENT``. A status request that was in flight when a capture
+was accepted is not used for ``CAPTURE_STATE``, because it may show the
+previous capture.
+
+The clk_sdram side of both handshakes stays disarmed after its reset until
+it has seen the request low, so a request from before the reset is refused
+and never executed twice. While clk_sdram is in reset, clk_dsp answers a
+capture request at once with result 0x11 and both ticks zero, reads
+``RING_CONT_TICK`` and ``RING_END_TICK`` as zero, and turns a running
+capture into aborted. A running capture also turns aborted when a status
+shows the reader idle, which covers a reset too short for clk_dsp to see.
+Frames released in the last status interval before a reset of clk_sdram are
+not counted. A reset of clk_sdram alone is described in Domain resets.
 
 Model
 -----
@@ -235,6 +408,12 @@ ring_busy                  a second capture request while one runs is refused wi
                            first one completes
 ring_invalid_marking       lose an ADC during a capture. Its channels read 0x8000, and a valid
                            full-scale sample of 0x8000 reads 0x8001
-ring_rate                  a capture of 12 channels runs at no more than 47.4 MB/s of reads and
-                           no ring block is dropped
+ring_rate                  a capture of 12 channels of 10,000 ticks reads at no more than
+                           47.4 MB/s, ends within 4.9 to 5.3 ms of the request and drops no
+                           ring block
+ring_tick_wrap             start the tick count 35,328 ticks before the wrap, then capture
+                           across the wrap with all channels and with two masks, and ask for
+                           a range before ``RING_CONT_TICK`` and one past ``RING_END_TICK``.
+                           The captures match, and the two requests are refused with 0x11
+                           and 0x12
 =========================  ======================================================================

@@ -1,0 +1,642 @@
+`default_nettype none
+
+module capture_reader (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         command_valid,
+    input  wire [47:0]  command_start,
+    input  wire [31:0]  command_count,
+    input  wire [11:0]  command_mask,
+    input  wire [31:0]  command_session,
+    input  wire [15:0]  command_sequence,
+    input  wire [47:0]  command_destination,
+    input  wire [47:0]  command_source,
+    output reg          command_done,
+    output reg  [7:0]   command_result,
+    output reg  [40:0]  command_first,
+    output reg  [40:0]  command_end,
+
+    input  wire [40:0]  ring_first,
+    input  wire [40:0]  ring_written_end,
+    input  wire [13:0]  ring_last_slot,
+    input  wire         ring_first_advance,
+    input  wire         ring_restart,
+
+    output reg          read_request,
+    output reg          read_readable,
+    output reg  [14:0]  read_row,
+    output reg  [5:0]   read_column,
+    input  wire         read_grant,
+    input  wire         read_refused,
+    input  wire         read_valid,
+    input  wire [15:0]  read_data,
+
+    output reg          fifo_valid,
+    input  wire         fifo_ready,
+    output reg  [8:0]   fifo_data,
+    input  wire         fifo_frame_released,
+
+    output reg  [2:0]   state,
+    output reg  [15:0]  state_sequence
+);
+
+    localparam [20:0] RING_TICKS = 21'd1398016;
+    localparam [13:0] RING_SLOTS = 14'd10922;
+    localparam [14:0] LAST_ROW = 15'd32765;
+    localparam [10:0] HEADER_LAST = 11'd37;
+    localparam [10:0] BUFFER_ROOM = 11'd1015;
+
+    // Read bursts are paced by credits, one every 45 cycles and at most 36 held, so that the
+    // bursts held back by a block write and two refreshes can be made up afterwards.
+    localparam [5:0] CREDIT_PERIOD = 6'd45;
+    localparam [5:0] CREDIT_LIMIT = 6'd36;
+
+    localparam [2:0] IDLE = 3'd0;
+    localparam [2:0] RUNNING = 3'd1;
+    localparam [2:0] COMPLETE = 3'd2;
+    localparam [2:0] TRUNCATED = 3'd3;
+    localparam [2:0] ABORTED = 3'd4;
+
+    localparam [7:0] ACCEPTED = 8'h10;
+    localparam [7:0] BEFORE_RING = 8'h11;
+    localparam [7:0] AFTER_RING = 8'h12;
+    localparam [7:0] BUSY = 8'h13;
+    localparam [7:0] MALFORMED = 8'h14;
+
+    // capture fields
+    reg [47:0] start;
+    reg [31:0] count;
+    reg [11:0] mask;
+    reg [31:0] session;
+    reg [15:0] sequence_number;
+    reg [47:0] destination;
+    reg [47:0] source;
+
+    // request check, by differences from the oldest readable block
+    reg  [2:0] command_phase;
+    reg        request_malformed;
+    reg [47:0] start_offset;
+    reg [14:0] ring_span;
+    reg [22:0] end_offset;
+    reg        start_far;
+    reg        before_ring;
+    reg        after_ring;
+    reg        load_fields;
+    reg        meet_ring;
+
+    // setup
+    reg  [1:0] setup_step;
+    reg  [7:0] first_burst;
+    reg [13:0] distance;
+    reg [13:0] setup_slot;
+    reg [13:0] first_slot;
+    reg  [3:0] channels;
+    reg  [9:0] last_frame_tick;
+    reg [21:0] range_bursts;
+
+    // words of the range rounded up to whole bursts, of which bits 2:0 are dropped
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [24:0] range_words = {count[21:0], 3'd0} + {1'b0, count[21:0], 2'd0}
+                              + {22'd0, start[0], 2'd0} + 25'd7;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // fill
+    reg [21:0] bursts_left;
+    reg [14:0] block_offset;
+    reg        ring_intact;
+    reg        filling;
+    reg        receiving;
+    reg  [2:0] receive_count;
+    reg  [5:0] credit_timer;
+    reg  [5:0] credits;
+    reg  [2:0] skip;
+    reg [11:0] channel_ring;
+    reg [11:0] mask_ring;
+    reg        in_range;
+    reg        final_tick;
+    reg        frame_full;
+    reg        staged_take;
+    reg        staged_keep;
+    reg        staged_last_channel;
+    reg        staged_final;
+    reg [15:0] staged_data;
+    reg        word_valid;
+    reg [15:0] word_data;
+    reg        two_ticks_left;
+    reg  [1:0] row_in_block;
+    reg [20:0] ticks_remaining;
+    reg  [9:0] frame_ticks;
+    reg  [9:0] frame_words;
+    reg  [9:0] frame_words_done;
+    reg [10:0] fill_pointer;
+
+    // frames ready to send
+    reg [21:0] queue [0:1];
+    reg        queue_write;
+    reg        queue_read;
+    reg  [1:0] queue_count;
+    reg        push;
+    reg        push_truncated;
+    reg [21:0] push_entry;
+
+    // drain
+    reg        draining;
+    reg        frame_sent;
+    reg [10:0] drain_byte;
+    reg [10:0] drain_final_byte;
+    reg        drain_header;
+    reg        drain_samples;
+    reg        drain_at_last;
+    reg  [9:0] drain_ticks;
+    reg  [1:0] drain_flags;
+    reg [15:0] frame_index;
+    reg [47:0] frame_tick;
+    reg [10:0] drain_pointer;
+    reg  [7:0] low_byte;
+    reg        finishing;
+    reg        truncated;
+    reg        frame_open;
+    reg        terminator_pending;
+    reg  [1:0] outstanding;
+
+    reg [15:0] buffer [0:1023];
+    reg [15:0] buffer_read;
+    reg [15:0] buffer_word;
+
+    reg         buffer_room;
+    wire        accepted = fifo_valid & fifo_ready;
+    reg         abort;
+
+    wire credit_ending = credit_timer == CREDIT_PERIOD - 6'd1;
+    wire credit_gained = credit_ending & ((credits != CREDIT_LIMIT) | (read_grant & read_request));
+
+    integer c;
+    reg [3:0] mask_channels;
+
+    always @(*) begin
+        mask_channels = 4'd0;
+        for (c = 0; c < 12; c = c + 1)
+            mask_channels = mask_channels + {3'd0, command_mask[c]};
+    end
+
+    // last tick index of every frame but the last, floor(738 / m) - 1
+    function [9:0] frame_last(input [3:0] m);
+        case (m)
+            4'd1: frame_last = 10'd737;
+            4'd2: frame_last = 10'd368;
+            4'd3: frame_last = 10'd245;
+            4'd4: frame_last = 10'd183;
+            4'd5: frame_last = 10'd146;
+            4'd6: frame_last = 10'd122;
+            4'd7: frame_last = 10'd104;
+            4'd8: frame_last = 10'd91;
+            4'd9: frame_last = 10'd81;
+            4'd10: frame_last = 10'd72;
+            4'd11: frame_last = 10'd66;
+            default: frame_last = 10'd60;
+        endcase
+    endfunction
+
+    // command check
+    always @(posedge clk)
+        if (rst) begin
+            command_phase <= 3'd0;
+            command_done <= 1'b0;
+            load_fields <= 1'b0;
+            meet_ring <= 1'b0;
+            state <= IDLE;
+            state_sequence <= 16'd0;
+            setup_step <= 2'd0;
+        end else begin
+            command_done <= 1'b0;
+            setup_step <= (setup_step == 2'd0) ? 2'd0 : setup_step + 2'd1;
+
+            // The fields are loaded by a flop of their own, because the enable reaches some
+            // 240 flops.
+            // the one cycle in which the range meets the ring
+            meet_ring <= 1'b0;
+            if (meet_ring) begin
+                start_offset <= {start[47:7] - ring_first, start[6:0]};
+                ring_span <= ring_written_end[14:0] - ring_first[14:0];
+                distance <= ring_written_end[13:0] - 14'd1 - start[20:7];
+                setup_slot <= ring_last_slot;
+            end
+
+            load_fields <= 1'b0;
+            if (load_fields) begin
+                start <= command_start;
+                count <= command_count;
+                mask <= command_mask;
+                session <= command_session;
+                sequence_number <= command_sequence;
+                destination <= command_destination;
+                source <= command_source;
+                channels <= mask_channels;
+            end
+
+            if (command_valid & !command_done) begin
+                case (command_phase)
+                    3'd0: begin
+                        if (state == RUNNING) begin
+                            command_done <= 1'b1;
+                            command_result <= BUSY;
+                            command_first <= ring_first;
+                            command_end <= ring_written_end;
+                        end else begin
+                            load_fields <= 1'b1;
+                            command_phase <= 3'd1;
+                        end
+                    end
+                    3'd1: begin
+                        command_phase <= 3'd2;
+                    end
+                    3'd2: begin
+                        request_malformed <= (count == 32'd0) | (count > {11'd0, RING_TICKS}) | (mask == 12'd0);
+                        first_burst <= {1'b0, start[6:0]} + {2'd0, start[6:1]};
+                        last_frame_tick <= frame_last(channels);
+                        range_bursts <= range_words[24:3];
+                        meet_ring <= 1'b1;
+                        command_phase <= 3'd3;
+                    end
+                    3'd3: begin
+                        command_first <= ring_first;
+                        command_end <= ring_written_end;
+                        command_phase <= 3'd4;
+                    end
+                    // A start offset that is negative as a 48-bit number lies before the ring.
+                    // The count is only used when it is at most 1,398,016.
+                    3'd4: begin
+                        before_ring <= start_offset[47];
+                        start_far <= start_offset[46:22] != 25'd0;
+                        end_offset <= {1'b0, start_offset[21:0]} + {2'd0, count[20:0]};
+                        command_phase <= 3'd5;
+                    end
+                    3'd5: begin
+                        after_ring <= start_far | (end_offset > {1'b0, ring_span, 7'd0});
+                        command_phase <= 3'd6;
+                    end
+                    default: begin
+                        command_done <= 1'b1;
+                        command_phase <= 3'd0;
+                        if (request_malformed)
+                            command_result <= MALFORMED;
+                        else if (before_ring)
+                            command_result <= BEFORE_RING;
+                        else if (after_ring)
+                            command_result <= AFTER_RING;
+                        else begin
+                            command_result <= ACCEPTED;
+                            state <= RUNNING;
+                            state_sequence <= sequence_number;
+                            setup_step <= 2'd1;
+                        end
+                    end
+                endcase
+            end else begin
+                command_phase <= 3'd0;
+            end
+
+            if (abort)
+                state <= ABORTED;
+            else if ((state == RUNNING) & (setup_step == 2'd0) & finishing & !draining & !fifo_valid
+                     & (outstanding == 2'd0) & fifo_ready)
+                state <= truncated ? TRUNCATED : COMPLETE;
+        end
+
+    // The words of a burst are registered on entry, because the controller's capture flops sit
+    // by the pins. The tick count is compared a cycle ahead, since it moves once in 12 words.
+    always @(posedge clk) begin
+        word_data <= read_data;
+        two_ticks_left <= ticks_remaining == 21'd2;
+    end
+
+    always @(posedge clk)
+        if (rst)
+            word_valid <= 1'b0;
+        else
+            word_valid <= read_valid;
+
+    // burst requests and the word stream
+    always @(posedge clk)
+        if (rst) begin
+            filling <= 1'b0;
+            receiving <= 1'b0;
+            read_request <= 1'b0;
+            credit_timer <= 6'd0;
+            credits <= 6'd0;
+            push <= 1'b0;
+            push_truncated <= 1'b0;
+            staged_take <= 1'b0;
+        end else begin
+            push <= 1'b0;
+            push_truncated <= 1'b0;
+            // burst credits
+            if (setup_step == 2'd1) begin
+                credit_timer <= 6'd0;
+                credits <= 6'd0;
+            end else begin
+                credit_timer <= credit_ending ? 6'd0 : credit_timer + 6'd1;
+                credits <= credits + {5'd0, credit_gained} - {5'd0, read_grant & read_request};
+            end
+
+            // first burst of the range
+            if (setup_step == 2'd1) begin
+                first_slot <= (setup_slot >= distance) ? setup_slot - distance
+                                                      : setup_slot + RING_SLOTS - distance;
+            end
+            if (setup_step == 2'd2) begin
+                read_row <= {first_slot, 1'b0} + {1'b0, first_slot} + {13'd0, first_burst[7:6]};
+                row_in_block <= first_burst[7:6];
+                read_column <= first_burst[5:0];
+                skip <= {start[0], 2'b00};
+                channel_ring <= 12'd1;
+                mask_ring <= mask;
+                ticks_remaining <= count[20:0];
+                final_tick <= count[20:0] == 21'd1;
+                in_range <= 1'b1;
+                frame_ticks <= 10'd0;
+                frame_words <= 10'd0;
+                frame_words_done <= 10'd0;
+                fill_pointer <= 11'd0;
+                bursts_left <= range_bursts;
+                filling <= 1'b1;
+            end
+
+            if (filling & !read_request & !receiving & !staged_take & !push & (bursts_left != 22'd0)
+                    & (credits != 6'd0) & buffer_room & (queue_count != 2'd2))
+                read_request <= 1'b1;
+
+            if (read_grant & read_request) begin
+                read_request <= 1'b0;
+                receiving <= 1'b1;
+                receive_count <= 3'd0;
+                bursts_left <= bursts_left - 22'd1;
+                read_column <= read_column + 6'd1;
+                if (read_column == 6'd63) begin
+                    read_row <= (read_row == LAST_ROW) ? 15'd0 : read_row + 15'd1;
+                    row_in_block <= (row_in_block == 2'd2) ? 2'd0 : row_in_block + 2'd1;
+                end
+            end
+
+            // the writer overtook the range, so end at the last whole tick
+            if (read_refused & read_request) begin
+                read_request <= 1'b0;
+                filling <= 1'b0;
+                push <= 1'b1;
+                push_truncated <= 1'b1;
+            end
+
+            // word stream, first sorted by tick and channel, then counted into frames
+            staged_take <= 1'b0;
+            if (word_valid & receiving) begin
+                receive_count <= receive_count + 3'd1;
+                if (receive_count == 3'd7)
+                    receiving <= 1'b0;
+
+                if (skip != 3'd0) begin
+                    skip <= skip - 3'd1;
+                end else if (in_range) begin
+                    staged_take <= 1'b1;
+                    staged_keep <= mask_ring[0];
+                    staged_last_channel <= channel_ring[11];
+                    staged_final <= final_tick;
+                    channel_ring <= {channel_ring[10:0], channel_ring[11]};
+                    mask_ring <= {mask_ring[0], mask_ring[11:1]};
+                    if (channel_ring[11]) begin
+                        final_tick <= two_ticks_left;
+                        if (final_tick)
+                            in_range <= 1'b0;
+                    end
+                end
+            end
+
+            if (staged_take & staged_last_channel)
+                ticks_remaining <= ticks_remaining - 21'd1;
+
+            if (staged_take & (state == RUNNING)) begin
+                if (staged_keep)
+                    fill_pointer <= fill_pointer + 11'd1;
+                if (staged_last_channel) begin
+                    if (frame_full | staged_final) begin
+                        push <= 1'b1;
+                        push_entry <= {frame_ticks + 10'd1, frame_words + {9'd0, staged_keep},
+                                       1'b0, staged_final};
+                        frame_ticks <= 10'd0;
+                        frame_words <= 10'd0;
+                        frame_words_done <= 10'd0;
+                        if (staged_final)
+                            filling <= 1'b0;
+                    end else begin
+                        frame_ticks <= frame_ticks + 10'd1;
+                        frame_words <= frame_words + {9'd0, staged_keep};
+                        frame_words_done <= frame_words + {9'd0, staged_keep};
+                    end
+                end else begin
+                    frame_words <= frame_words + {9'd0, staged_keep};
+                end
+            end
+
+            frame_full <= frame_ticks == last_frame_tick;
+
+            // room for one more burst, a word short to cover the cycle that the flag lags
+            buffer_room <= fill_pointer - drain_pointer <= BUFFER_ROOM;
+
+            if (abort) begin
+                filling <= 1'b0;
+                receiving <= 1'b0;
+                read_request <= 1'b0;
+                push <= 1'b0;
+            end
+        end
+
+    always @(posedge clk)
+        staged_data <= word_data;
+
+    always @(posedge clk)
+        if (staged_take & staged_keep)
+            buffer[fill_pointer[9:0]] <= staged_data;
+
+    // readability of the burst's block
+    // The block is tracked as its distance above first, which the controller moves by one block
+    // at a time, and a restart of the ring ends it. The distance taken at the check already
+    // holds a move signalled in that cycle.
+    reg block_advance;
+
+    always @(posedge clk)
+        if (rst) begin
+            ring_intact <= 1'b0;
+            read_readable <= 1'b0;
+            block_advance <= 1'b0;
+        end else begin
+            block_advance <= read_grant & read_request & (read_column == 6'd63) & (row_in_block == 2'd2);
+            if (meet_ring) begin
+                block_offset <= start[21:7] - ring_first[14:0];
+                ring_intact <= 1'b1;
+            end else begin
+                block_offset <= block_offset + {14'd0, block_advance} - {14'd0, ring_first_advance};
+                if (ring_restart)
+                    ring_intact <= 1'b0;
+            end
+            read_readable <= ring_intact & !block_offset[14];
+        end
+
+    // frame queue
+    always @(posedge clk)
+        if (push)
+            queue[queue_write] <= push_truncated ? {frame_ticks, frame_words_done, 2'b11} : push_entry;
+
+    // the frame start is decided a cycle ahead, and an abort in that cycle still wins
+    reg pop;
+
+    always @(posedge clk)
+        if (rst)
+            abort <= 1'b0;
+        else
+            abort <= (state == RUNNING) & !fifo_ready & !abort;
+
+    always @(posedge clk)
+        if (rst)
+            pop <= 1'b0;
+        else
+            pop <= !pop & !draining & (queue_count != 2'd0) & (outstanding != 2'd2) & fifo_ready
+                   & !terminator_pending & (state == RUNNING) & !fifo_valid & !abort;
+    wire [21:0] queue_head = queue[queue_read];
+
+    always @(posedge clk)
+        if (rst | abort | (setup_step == 2'd2)) begin
+            queue_write <= 1'b0;
+            queue_read <= 1'b0;
+            queue_count <= 2'd0;
+        end else begin
+            if (push)
+                queue_write <= !queue_write;
+            if (pop)
+                queue_read <= !queue_read;
+            queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
+        end
+
+    // frame bytes into the capture fifo
+    // The header byte is picked by a one-hot select and registered, so the select runs one
+    // byte ahead and every frame starts with an idle cycle (drain_byte all ones).
+    wire [303:0] header = {destination, source, 16'h88B5, 8'h21, 8'h01, session, sequence_number,
+                           frame_index, 6'd0, drain_flags, 8'd0, 4'd0, mask, 6'd0, drain_ticks,
+                           16'd0, frame_tick};
+    reg  [37:0] header_select;
+    reg   [7:0] header_byte;
+    reg   [7:0] header_data;
+    integer b;
+
+    always @(*) begin
+        header_byte = 8'd0;
+        for (b = 0; b < 38; b = b + 1)
+            header_byte = header_byte | ({8{header_select[b]}} & header[8*(37-b) +: 8]);
+    end
+
+    always @(posedge clk) begin
+        buffer_read <= buffer[drain_pointer[9:0]];
+        buffer_word <= buffer_read;
+        header_data <= header_byte;
+    end
+
+    always @(posedge clk)
+        if (rst) begin
+            draining <= 1'b0;
+            frame_sent <= 1'b0;
+            fifo_valid <= 1'b0;
+            finishing <= 1'b0;
+            frame_open <= 1'b0;
+            terminator_pending <= 1'b0;
+            outstanding <= 2'd0;
+        end else begin
+            if (accepted)
+                frame_open <= !fifo_data[8];
+            if (!fifo_ready)
+                outstanding <= 2'd0;
+            else
+                outstanding <= outstanding + {1'b0, accepted & fifo_data[8] & !terminator_pending}
+                               - {1'b0, fifo_frame_released};
+
+            if (accepted | !fifo_valid)
+                fifo_valid <= 1'b0;
+
+            // the next header is selected no sooner than three cycles after a frame ends
+            frame_sent <= draining & (drain_header | drain_samples) & drain_at_last;
+            if (frame_sent) begin
+                frame_index <= frame_index + 16'd1;
+                frame_tick <= frame_tick + {38'd0, drain_ticks};
+            end
+
+            if (setup_step == 2'd1) begin
+                drain_pointer <= 11'd0;
+                frame_index <= 16'd0;
+                frame_tick <= start;
+                finishing <= 1'b0;
+                truncated <= 1'b0;
+            end
+
+            header_select <= {header_select[36:0], 1'b0};
+            if (pop) begin
+                header_select <= 38'd1;
+                draining <= 1'b1;
+                drain_byte <= 11'h7FF;
+                drain_final_byte <= HEADER_LAST - 11'd1 + {queue_head[11:2], 1'b0};
+                drain_header <= 1'b0;
+                drain_samples <= 1'b0;
+                drain_at_last <= 1'b0;
+                drain_ticks <= queue_head[21:12];
+                drain_flags <= queue_head[1:0];
+            end
+
+            // byte classes for the next drain_byte, so that no compare sits ahead of the outputs
+            if (draining) begin
+                drain_byte <= drain_byte + 11'd1;
+                drain_header <= (drain_byte == 11'h7FF) | (drain_byte < HEADER_LAST);
+                drain_samples <= (drain_byte >= HEADER_LAST - 11'd1) & (drain_byte != 11'h7FF);
+                drain_at_last <= drain_byte == drain_final_byte;
+            end
+
+            if (draining & (drain_header | drain_samples)) begin
+                fifo_valid <= 1'b1;
+                fifo_data[8] <= drain_at_last;
+                if (drain_header) begin
+                    fifo_data[7:0] <= header_data;
+                end else if (!drain_byte[0]) begin
+                    fifo_data[7:0] <= buffer_word[15:8];
+                    low_byte <= buffer_word[7:0];
+                end else begin
+                    fifo_data[7:0] <= low_byte;
+                end
+
+                // the buffer read takes two cycles, so the address moves on a word early
+                if (drain_byte[0] & drain_samples & !drain_at_last)
+                    drain_pointer <= drain_pointer + 11'd1;
+                if (drain_at_last) begin
+                    draining <= 1'b0;
+                    if (drain_flags[0]) begin
+                        finishing <= 1'b1;
+                        truncated <= drain_flags[1];
+                    end
+                end
+            end
+
+            // A flush in mid-frame leaves the fifo discarding until a last byte, so one is
+            // written after an abort to close the frame that was cut.
+            if (terminator_pending & fifo_ready & !fifo_valid) begin
+                fifo_valid <= 1'b1;
+                fifo_data <= 9'h100;
+            end
+            if (terminator_pending & accepted)
+                terminator_pending <= 1'b0;
+
+            if (abort) begin
+                draining <= 1'b0;
+                fifo_valid <= 1'b0;
+                finishing <= 1'b0;
+                terminator_pending <= frame_open;
+            end
+        end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,382 @@
+`default_nettype none
+
+module sdram_controller (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        block_pending,
+    input  wire        block_stopped,
+    input  wire [40:0] pending_block,
+    input  wire [13:0] pending_slot,
+    output reg  [10:0] fetch_word,
+    input  wire [15:0] fetch_data,
+    output reg         block_release,
+
+    input  wire        read_request,
+    input  wire [14:0] read_row,
+    input  wire [5:0]  read_column,
+    input  wire        read_readable,
+    output reg         read_grant,
+    output reg         read_refused,
+    output reg         read_valid,
+    output reg  [15:0] read_data,
+
+    output reg  [40:0] first,
+    output reg  [40:0] written_end,
+    output reg  [13:0] last_slot,
+    output reg         first_advance,
+    output reg         ring_restart,
+    output reg         powering_up,
+
+    output reg         sdram_cke,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output reg  [1:0]  sdram_ba,
+    output reg  [12:0] sdram_a,
+    output reg  [1:0]  sdram_dqm,
+    output reg  [15:0] sdram_dq_o,
+    output reg  [15:0] sdram_dq_oe,
+    input  wire [15:0] sdram_dq_i
+);
+
+    // 7.5 ns cycles, figures of the part assumed
+    localparam [14:0] POWER_UP_WAIT = 15'd13334;
+    localparam [10:0] REFRESH_DUE = 11'd512;
+    localparam [12:0] MODE = 13'h033;
+    localparam [13:0] RING_SLOTS = 14'd10922;
+
+    // Read data is taken by the capture flop at the fourth edge after the edge that launches
+    // READ, from the pad delays assumed in the pin plan. Move this if the board disagrees.
+    localparam [3:0] CAPTURE_EDGE = 4'd4;
+
+    localparam [3:0] NOP = 4'b0111;
+    localparam [3:0] ACTIVATE = 4'b0011;
+    localparam [3:0] READ = 4'b0101;
+    localparam [3:0] WRITE = 4'b0100;
+    localparam [3:0] PRECHARGE = 4'b0010;
+    localparam [3:0] REFRESH = 4'b0001;
+    localparam [3:0] LOAD_MODE = 4'b0000;
+
+    localparam [2:0] JOB_POWER_UP = 3'd0;
+    localparam [2:0] JOB_CHOOSE = 3'd1;
+    localparam [2:0] JOB_BLOCK_START = 3'd2;
+    localparam [2:0] JOB_ROW = 3'd3;
+    localparam [2:0] JOB_BURST = 3'd4;
+    localparam [2:0] JOB_REFRESH = 3'd5;
+
+    reg  [2:0] job;
+    reg [14:0] step;
+    reg [10:0] refresh_timer;
+    reg        refresh_due;
+
+    // block in progress
+    reg        block_active;
+    reg        block_aborted;
+    reg [40:0] block_number;
+    reg [40:0] block_next;
+    reg [13:0] block_slot;
+    reg [13:0] span;
+    reg        continues;
+    reg [14:0] row_linear;
+    reg  [1:0] row_index;
+    reg [40:0] expected;
+    reg [13:0] expected_slot;
+    reg [13:0] slot_after;
+    reg        expected_known;
+
+    // read burst
+    reg        request_seen;
+    reg [14:0] burst_row;
+    reg  [5:0] burst_column;
+    reg  [3:0] since_read;
+    reg [15:0] write_word;
+    reg [15:0] dq_capture;
+
+    reg  [3:0] command;
+
+    wire [8:0] write_column = step[8:0] - 9'd3;
+
+    // row steps decoded a cycle ahead
+    reg row_write;
+    reg row_data;
+    reg row_precharge;
+    reg row_done;
+    reg row_last;
+    reg row_release;
+    reg start_apply;
+    reg span_full;
+    reg block_entering;
+    reg row_entering;
+    reg burst_entering;
+    reg burst_read;
+    reg burst_precharge;
+    reg burst_done;
+    reg power_precharge;
+    reg power_refresh;
+    reg power_mode;
+    reg power_done;
+
+    // The fetch address runs free and is set at the first step of every row.
+    always @(posedge clk)
+        fetch_word <= row_entering ? {row_index, 9'd0} : fetch_word + 11'd1;
+
+    // The block start compares are made every cycle, because the block number and the ring
+    // registers hold still from the choice of the block to its first row.
+    always @(posedge clk) begin
+        block_next <= block_number + 41'd1;
+        continues <= expected_known & (block_number == expected) & (block_slot == expected_slot);
+        slot_after <= (block_slot == RING_SLOTS - 14'd1) ? 14'd0 : block_slot + 14'd1;
+    end
+
+    always @(posedge clk) begin
+        start_apply <= (job == JOB_BLOCK_START) & (step == 15'd1);
+        span_full <= span == RING_SLOTS;
+        row_write <= (job == JOB_ROW) & (step[2:0] == 3'd2) & (step >= 15'd2) & (step <= 15'd506);
+        row_data <= (job == JOB_ROW) & (step >= 15'd2) & (step <= 15'd513);
+        row_precharge <= (job == JOB_ROW) & (step == 15'd515);
+        row_done <= (job == JOB_ROW) & (step == 15'd516);
+        row_last <= (job == JOB_ROW) & (step == 15'd515) & (row_index == 2'd2);
+        burst_read <= (job == JOB_BURST) & (step == 15'd2);
+        burst_precharge <= (job == JOB_BURST) & (step == 15'd10);
+        burst_done <= (job == JOB_BURST) & (step == 15'd11);
+        power_precharge <= (job == JOB_POWER_UP) & (step == POWER_UP_WAIT - 15'd1);
+        power_refresh <= (job == JOB_POWER_UP) & ((step == POWER_UP_WAIT + 15'd2) | (step == POWER_UP_WAIT + 15'd10));
+        power_mode <= (job == JOB_POWER_UP) & (step == POWER_UP_WAIT + 15'd18);
+        power_done <= (job == JOB_POWER_UP) & (step == POWER_UP_WAIT + 15'd19);
+        row_release <= (job == JOB_ROW) & (step == 15'd515) & (row_index == 2'd2)
+                       & !block_aborted & !block_stopped;
+    end
+
+    assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
+
+    // read data capture, nothing ahead of the flop
+    always @(posedge clk)
+        dq_capture <= sdram_dq_i;
+
+    always @(posedge clk)
+        write_word <= fetch_data;
+
+    // refresh timer
+    always @(posedge clk)
+        if (rst) begin
+            refresh_timer <= 11'd0;
+            refresh_due <= 1'b0;
+        end else begin
+            if (command == REFRESH)
+                refresh_timer <= 11'd0;
+            else if (!refresh_due)
+                refresh_timer <= refresh_timer + 11'd1;
+            refresh_due <= (refresh_timer >= REFRESH_DUE) & (command != REFRESH);
+        end
+
+    // command sequencer
+    always @(posedge clk)
+        if (rst) begin
+            job <= JOB_POWER_UP;
+            powering_up <= 1'b1;
+            step <= 15'd0;
+            command <= NOP;
+            sdram_cke <= 1'b0;
+            sdram_ba <= 2'd0;
+            sdram_a <= 13'd0;
+            sdram_dqm <= 2'b11;
+            sdram_dq_oe <= 16'd0;
+            block_active <= 1'b0;
+            block_aborted <= 1'b0;
+            block_release <= 1'b0;
+            block_entering <= 1'b0;
+            row_entering <= 1'b0;
+            burst_entering <= 1'b0;
+            expected_known <= 1'b0;
+            first <= 41'd0;
+            written_end <= 41'd0;
+            span <= 14'd0;
+            first_advance <= 1'b0;
+            ring_restart <= 1'b0;
+            last_slot <= 14'd0;
+            read_grant <= 1'b0;
+            read_refused <= 1'b0;
+            request_seen <= 1'b0;
+            since_read <= 4'd0;
+        end else begin
+            command <= NOP;
+            step <= step + 15'd1;
+            block_release <= 1'b0;
+            first_advance <= 1'b0;
+            ring_restart <= 1'b0;
+            block_entering <= 1'b0;
+            row_entering <= 1'b0;
+            burst_entering <= 1'b0;
+            read_grant <= 1'b0;
+            read_refused <= 1'b0;
+            request_seen <= read_request & !read_grant & !read_refused;
+            sdram_dq_oe <= {16{row_data}};
+
+            if (block_stopped)
+                block_aborted <= 1'b1;
+
+            if (since_read != 4'd0)
+                since_read <= (since_read == CAPTURE_EDGE + 4'd8) ? 4'd0 : since_read + 4'd1;
+
+            case (job)
+                JOB_POWER_UP: begin
+                    sdram_cke <= 1'b1;
+                    if (power_precharge) begin
+                        command <= PRECHARGE;
+                        sdram_a <= 13'h0400;
+                    end
+                    if (power_refresh)
+                        command <= REFRESH;
+                    if (power_mode) begin
+                        command <= LOAD_MODE;
+                        sdram_ba <= 2'd0;
+                        sdram_a <= MODE;
+                    end
+                    if (power_done) begin
+                        sdram_dqm <= 2'b00;
+                        powering_up <= 1'b0;
+                        job <= JOB_CHOOSE;
+                    end
+                end
+
+                // work in the order refresh, block, capture burst
+                JOB_CHOOSE: begin
+                    step <= 15'd0;
+                    if (refresh_due) begin
+                        job <= JOB_REFRESH;
+                    end else if (block_active & block_aborted) begin
+                        block_active <= 1'b0;
+                        block_aborted <= 1'b0;
+                        expected_known <= 1'b0;
+                    end else if (block_active) begin
+                        job <= JOB_ROW;
+                        row_entering <= 1'b1;
+                    end else if (block_pending) begin
+                        job <= JOB_BLOCK_START;
+                        block_entering <= 1'b1;
+                        block_number <= pending_block;
+                        block_slot <= pending_slot;
+                        block_aborted <= 1'b0;
+                    end else if (read_request & request_seen & !read_refused) begin
+                        if (read_readable) begin
+                            job <= JOB_BURST;
+                            burst_entering <= 1'b1;
+                            read_grant <= 1'b1;
+                            burst_row <= read_row;
+                            burst_column <= read_column;
+                        end else begin
+                            read_refused <= 1'b1;
+                        end
+                    end
+                end
+
+                // continuity rules, before the first command of the block
+                // A block that continues the ring has the number written_end, so the rule that
+                // keeps first above n - 10,921 comes down to dropping the oldest block of a
+                // full ring.
+                JOB_BLOCK_START: begin
+                    if (block_entering)
+                        row_linear <= {block_slot, 1'b0} + {1'b0, block_slot};
+                    if (start_apply) begin
+                        if (!continues) begin
+                            first <= block_number;
+                            written_end <= block_number;
+                            span <= 14'd0;
+                            ring_restart <= 1'b1;
+                        end else if (span_full) begin
+                            first <= first + 41'd1;
+                            span <= RING_SLOTS - 14'd1;
+                            first_advance <= 1'b1;
+                        end
+                        block_active <= 1'b1;
+                        row_index <= 2'd0;
+                        job <= JOB_CHOOSE;
+                    end
+                end
+
+                // one row: activate, 64 bursts of 8, precharge
+                JOB_ROW: begin
+                    if (row_entering) begin
+                        command <= ACTIVATE;
+                        sdram_ba <= row_linear[1:0];
+                        sdram_a <= row_linear[14:2];
+                    end
+                    if (row_write) begin
+                        command <= WRITE;
+                        sdram_a <= {4'd0, write_column};
+                    end
+                    if (row_precharge) begin
+                        command <= PRECHARGE;
+                        sdram_a <= 13'd0;
+                        row_index <= row_index + 2'd1;
+                        row_linear <= row_linear + 15'd1;
+                    end
+                    if (row_done)
+                        job <= JOB_CHOOSE;
+                end
+
+                // one capture burst: activate, read 8, precharge
+                JOB_BURST: begin
+                    if (burst_entering) begin
+                        command <= ACTIVATE;
+                        sdram_ba <= burst_row[1:0];
+                        sdram_a <= burst_row[14:2];
+                    end
+                    if (burst_read) begin
+                        command <= READ;
+                        sdram_a <= {4'd0, burst_column, 3'd0};
+                        since_read <= 4'd1;
+                    end
+                    if (burst_precharge) begin
+                        command <= PRECHARGE;
+                        sdram_a <= 13'd0;
+                    end
+                    if (burst_done)
+                        job <= JOB_CHOOSE;
+                end
+
+                JOB_REFRESH: begin
+                    if (step == 15'd0)
+                        command <= REFRESH;
+                    if (step == 15'd6)
+                        job <= JOB_CHOOSE;
+                end
+
+                default: job <= JOB_CHOOSE;
+            endcase
+
+            // end of a block, decoded a cycle ahead and only ever in a row job
+            if (row_last) begin
+                block_active <= 1'b0;
+                if (!row_release) begin
+                    expected_known <= 1'b0;
+                end else begin
+                    written_end <= block_next;
+                    span <= span + 14'd1;
+                    expected <= block_next;
+                    expected_known <= 1'b1;
+                    last_slot <= block_slot;
+                    expected_slot <= slot_after;
+                    block_release <= 1'b1;
+                end
+            end
+        end
+
+    // write data, two cycles behind the fetch address
+    always @(posedge clk)
+        sdram_dq_o <= write_word;
+
+    always @(posedge clk)
+        if (rst)
+            read_valid <= 1'b0;
+        else
+            read_valid <= (since_read > CAPTURE_EDGE) & (since_read <= CAPTURE_EDGE + 4'd8);
+
+    always @(posedge clk)
+        read_data <= dq_capture;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,81 @@
+# SDRAM ring, one lap at real rates
+
+The ring writer, the SDRAM controller, the capture reader and the behavioural
+SDRAM model ran together in Verilator for 0.8 s of simulated time, more than
+one lap of the ring (0.699 s). Ticks came every 50 clk_dsp cycles and a new
+capture of 20,000 ticks of all twelve channels was requested as soon as the
+previous one had sent its last frame, so the reader ran at its cap for the
+whole run. The transmitter took every frame without a stall. Every sample of
+every capture frame and every word written to the SDRAM was checked against
+the tick stream. A last capture then started 640 ticks after
+`RING_CONT_TICK`, above the 0.0125 N + 256 = 506 ticks that the Bandwidth
+section gives for N = 20,000.
+
+    make BUILD=<build folder> ring-lap
+
+The lap was run twice on uncommitted RTL of `sdram_ring`, before and after
+the capture reader changed from one read burst every 45 cycles to bursts
+paced by credits. The second run was built from a copy of the RTL files taken
+when it started. The first eight hex digits of the MD5 sums were:
+
+| File | First run | Second run |
+|---|---|---|
+| `sdram_ring.v` | 0d38bfb8 | 3f849e5a |
+| `sdram_controller.v` | 07f19f08 | 108443bd |
+| `capture_reader.v` | a55866e2 | a0545490 |
+| `ring_writer.v` | 52022f98 | 242a5663 |
+| `ring_status.v` | f6baa047 | f6baa047 |
+| `block_fifo.v` | bf886952 | 72be17cb |
+| `handshake_crossing.v` | 7f122c3b | 7f122c3b |
+| `async_fifo.v` | 38a543ce | de5a48ef |
+| `sync_bits.v` | 9c68dad2 | 9c68dad2 |
+
+## Results
+
+Second run:
+
+    LAP simulated 804.4 ms, blocks written 12566, blocks dropped 0, ring first block 1647
+    LAP captures 78, read bursts 2340000, model violations 0
+    LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+    LAP command cycles 9.1%, data cycles 35.4%, 2377699 activates, 2412733 write bursts, 201081 refreshes
+    LAP capture of 20000 ticks from 640 ticks after RING_CONT_TICK: complete, 20000 ticks
+    PASS ring_lap
+    cpu 369.85 s, wall 370.06 s, memory 54048 kB
+
+| Figure | Specification | First run | Second run |
+|---|---|---|---|
+| Blocks dropped after power-up | 0 | 0 | 0 |
+| SDRAM model violations | 0 | 0 | 0 |
+| Ring writes | 48.0 MB/s | 48.00 MB/s | 48.00 MB/s |
+| Capture reads | 47.4 MB/s at most | 37.69 MB/s | 47.30 MB/s |
+| Captures of 20,000 ticks | | 62 | 78 |
+| Bus busy | under 70% | 44.5% | 50.8% |
+| Capture from 640 ticks after `RING_CONT_TICK` | not overtaken | truncated after 2,416 ticks | complete |
+| CPU time | | 467 s | 370 s |
+
+The bus is counted busy in every SDRAM clock cycle in which a bank is active,
+a bank is within tRP of its precharge, or a refresh is within tRFC, which is
+how the Bandwidth section adds up its cycles.
+
+## Capture read rate
+
+Capture reads never interleave with the rows of a block. In the first run the
+reader issued a burst at most every 46 cycles and could not make up the 1,560
+cycles of every block write, 18% of the 8,533 cycles of a block, so a capture
+ran at 37.7 MB/s. It then read one tick in 0.64 µs while the writer wrote one
+every 0.5 µs, and a capture that started D ticks after `RING_CONT_TICK` of a
+full ring was overtaken unless D was more than about 0.27 N. The last capture
+was truncated after 2,416 ticks. Its last frame carried flag bits 0 and 1 and
+every sample sent matched its tick.
+
+In the second run the reader saves credits while a block is written and
+spends them afterwards, so reads reached 47.3 MB/s, 0.2% under the cap, and
+the same last capture ran to its end. The bus use rose from 44.5% to 50.8%,
+close to the 51% that the Bandwidth section derives.
+
+## Not checked
+
+The runs cover no reset, drop or transmitter stall, which the unit testbench
+covers. The first captures of each run start at tick 64, because the ring
+held fewer than 330,000 ticks, so the early reads repeat one range. A lap
+takes 6 to 8 minutes of CPU and is therefore run outside CI.
