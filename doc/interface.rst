@@ -84,10 +84,15 @@ The device also accepts requests sent to the broadcast address, so that a
 host that does not know ``DEVICE_MAC`` can reach it. A received frame is
 discarded and counted in ``RX_DISCARDED`` when its EtherType, version, type
 or destination does not match, or when it is shorter than its own count field
-requires. Bytes after the fields of a request are padding and are ignored. A
-frame with a bad FCS is discarded and counted in ``RX_FCS_ERRORS``. Responses
-and capture data go to the source address of the request, so a host can set
-``HOST_MAC`` from any address.
+requires. A register request with an operation code other than 0 or 1 and a
+capture request whose start tick has any of its upper 16 bits set are
+discarded in the same way. A discarded frame is never answered, so the host
+sees it only as a missing response and in the counter. Bytes after the fields
+of a request are padding and are ignored, and so are the zero and status bytes
+of a request. A frame with a bad FCS is discarded and counted in
+``RX_FCS_ERRORS``. Responses and capture data go to the source address of the
+request, so a host can set ``HOST_MAC`` from any address. A response sent
+again from the cache goes to the source address of the copy that asked for it.
 
 Report frame
 ------------
@@ -106,7 +111,8 @@ Offset  Size  Field
 8       1     flags: bit 0 missing mains on the winning phase, bit 1 no ADC
               live at close, bit 2 detections dropped since the last report
 9       1     phase of the winning channel
-10      2     zero
+10      2     live channel mask, bit ``c`` set when the ADC of channel ``c``
+              was live at close
 12      4     winning metric ``M``
 16      8     first symbol time, 1/50 tick
 24      8     last symbol time, 1/50 tick
@@ -117,6 +123,11 @@ Offset  Size  Field
               each, zero for a channel outside the mask
 140     48    metric of each channel 0 to 11, 4 bytes each, zero outside the mask
 ======  ====  ===================================================================
+
+The tick count wraps at 2^48, after 4.46 years, and every time in a report
+wraps with it at 50 x 2^48. A time lies in 0 to 50 x 2^48 - 1, and a host
+must compare two times by their difference modulo 50 x 2^48. The first symbol
+time of an event that spans the wrap can be larger than its last symbol time.
 
 Register request and response
 -----------------------------
@@ -177,7 +188,9 @@ Result   Meaning
 An operation status is 0 when the operation was done, 1 for an unknown
 address (a read returns zero, a write is ignored), 2 for a write to a
 read-only register (ignored), and 3 for a write to a command register whose
-previous transfer is still running (ignored).
+previous transfer is still running (ignored). The data of an ignored write
+is zero for status 1, the register's current value for status 2, and the
+command still running for status 3.
 
 Sessions and sequence numbers
 -----------------------------
@@ -186,7 +199,9 @@ The register bridge keeps one session number ``S``, one sequence number
 ``Q`` and a copy of its last response. Session numbers are compared in
 32-bit serial-number order and sequence numbers in 16-bit serial-number
 order, so ``a`` is newer than ``b`` when ``(a - b) mod 2^k`` lies in
-1 to ``2^(k-1) - 1``. A request ``(s, q)`` is handled as follows.
+1 to ``2^(k-1) - 1``. Any other number that is not equal counts as older,
+including one exactly ``2^(k-1)`` away. A request ``(s, q)`` is handled as
+follows.
 
 ============================================  ==================================================
 Request                                       Outcome
@@ -253,7 +268,9 @@ Offset  Size  Field
 
 A capture is accepted only when every requested tick lies in
 ``RING_CONT_TICK`` to ``RING_END_TICK - 1`` and inside the newest 1,398,016
-ticks. A refused capture sends no capture data. An accepted capture sends
+ticks. Ticks are compared modulo 2^48, so a range may span the wrap of the
+tick count. While clk_sdram is in reset a capture request is refused with
+result 0x11, and both ticks of the response read 0. A refused capture sends no capture data. An accepted capture sends
 capture data frames in tick order.
 
 ======  ====  ==========================================================
@@ -293,7 +310,9 @@ a register's width read as zero and are ignored on a write. A 48-bit value
 takes two words, bits 31:0 at the lower address and bits 47:32 at the next.
 Reading the lower word of a status value copies the upper word into a hold
 register, and reading the upper word returns that copy, so the two reads of
-one request give one consistent value.
+one request give one consistent value. ``TICK_COUNT``, ``RING_CONT_TICK`` and
+``RING_END_TICK`` each have their own hold register, which reads 0 until its
+lower word is first read.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +350,8 @@ Address  Name               Width   Reset      Meaning
 =======  =================  ======  =========  ================================================
 0x0020   SOFT_RESET         7       0          domain resets, below
 0x0024   ADC_SPI_COMMAND    26      0          write starts a 24-bit transfer: bits 23:0 sent
-                                               first bit 23, bits 25:24 the ADC
+                                               first bit 23, bits 25:24 the ADC (3
+                                               selects none)
 0x0025   ADC_SPI_STATUS     32      0          read-only: bit 31 busy, bits 7:0 the last 8
                                                bits received
 0x0026   MDIO_COMMAND       32      0          write starts a clause 22 frame: bits 31:30 the
@@ -356,6 +376,20 @@ The transmit, receive and PHY bits clear themselves because a host that held
 either side of the link in reset could never send the request that releases
 it. clk_dsp, which holds the register file, has no soft reset.
 
+A write sets bits 0 to 3 to the written value. A 1 written to bit 4, 5 or 6
+starts that reset only while the bit reads 0. While a self-clearing bit is 1,
+a write of either value leaves it running to its end, so a repeated or retried
+write can neither lengthen nor cut short a link reset. The bits of one write
+act in the same cycle, and the operation returns the register with the bits
+that were started.
+
+``phy_reset_n`` is also held low for 10 ms after the clk_dsp reset ends, with
+bit 6 reading 0. A request for bit 6 during that time sets the bit and starts
+the 10 ms again. The response to a request that sets bit 6 is sent while the
+PHY is in reset and is normally lost, so the host's retry is answered from the
+cache. The response to a request that sets bit 4 is sent after the transmit
+reset ends (Resets below).
+
 Status registers and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -369,6 +403,8 @@ Address  Name                  Meaning
 0x0031   MAINS_STATUS          bits 2:0 missing mains per phase
 0x0032   CAPTURE_STATE         bits 2:0 state (0 idle, 1 running, 2 complete, 3 truncated,
                                4 aborted), bits 31:16 sequence number of the capture
+0x0033   CHANNEL_VALID         bits 11:0, bit ``c`` set when channel ``c`` was valid at the
+                               last tick
 0x0034   TICK_COUNT            48 bits, the current tick
 0x0036   RING_CONT_TICK        48 bits, first tick of the ring's continuous part
 0x0038   RING_END_TICK         48 bits, one after the last tick written to the ring

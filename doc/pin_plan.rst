@@ -57,6 +57,33 @@ moves with the output delay of the SDRAM clock. With the clock in the data
 bank, that output delay and the input delay of the data pins share one edge
 of the die and one VCCIO, so they track over voltage and temperature.
 
+Read data is taken from ``sdram_dq_i`` by a flop on clk_sdram with no logic
+ahead of it. Word ``i`` of a burst is captured ``4 + i`` clk_sdram edges
+after the edge that launches READ. The table places the
+data valid window of the first word against that edge, with times counted
+from the launching edge. The clock network delay to the ODDRX1F and to the
+capture flop is taken as equal.
+
+================================================================  ==============
+Item                                                              ns
+================================================================  ==============
+SDRAM edge sampling READ, 3.75 with clock output 2.5 (assumed)    6.25
+Edge before the first word, two periods later (CAS latency 3)     21.25
+Data valid at the SDRAM, tAC 5.4 after that edge (assumed)        26.65
+Data held until tOH 3.0 after the next edge (assumed)             31.75
+Board delay 0.5 and data input delay 1.0 (assumed)                1.5
+Window at the capture flop                                        28.15 to 33.25
+Capture edge, four periods after the launch                       30.0
+Setup margin (30.0 - 28.15)                                       1.85
+Hold margin (33.25 - 30.0)                                        3.25
+================================================================  ==============
+
+The margins are left for the capture flop's own setup and hold and for the
+error in the assumed delays. The capture edge stays correct while the sum of
+the clock output, board and data input delays lies between 0.75 and 5.85 ns.
+Outside that range the capture edge (``CAPTURE_EDGE`` in
+``sdram_controller``) must move by one cycle.
+
 Differential inputs
 -------------------
 
@@ -131,15 +158,35 @@ Setup margin (2.0 - 0.5 - 0.1 - 1.0)                        0.4
 Hold margin (4.0 - 2.0 - 0.5 - 0.1 - 0.8)                   0.6
 ==========================================================  ========
 
-RGMII receive. The PHY is assumed to delay RXC by about 2 ns inside itself,
-so the clock arrives centred in the data eye. RXC then reaches the IDDRX1F
-cells through the PCLK pin and a global clock, whose insertion delay shifts
-the sampling edge later. An insertion delay of more than about 1.2 ns
-(assumed limit, from a half period of 4 ns, 2 ns of PHY delay and 0.8 ns of
-hold) would move the edge past the data eye. The receive path is not built
-yet. It must either delay the data with DELAYG cells or use the PHY without
-its internal delay, once the insertion delay is known, and this budget stays
-open until then.
+RGMII receive. The PHY delays RXC by about 2 ns inside itself, so the clock
+reaches the balls centred in the data eye. Its receive delay must be enabled
+by a strap or, after ``phy_reset_n`` rises, over MDIO. RXC enters on the
+PCLKT0_0 pin and reaches the IDDRX1F cells through a global clock, and its
+insertion delay would shift the sampling edge late in the eye. Every data
+and control input therefore passes a DELAYG in SCLK_CENTERED mode before its
+IDDRX1F. nextpnr packs the DELAYG into the I/O logic of the pin and writes
+39 taps for this mode, about 0.98 ns at 25 ps a tap (assumed), the delay
+that the mode sets to match the clock insertion from a PCLK pin. The budget
+then depends on the difference between the two, not on the insertion delay
+itself. The PHY is not run without its delay, because the sampling edge would
+then have to trail the data by 2 ns, which a delay on the data cannot give.
+
+==========================================================  ========
+Item                                                        ns
+==========================================================  ========
+Data valid before RXC at the PHY, with its delay (assumed)  1.2
+Data valid after RXC at the PHY, with its delay (assumed)   1.2
+Board skew between RXC and data (assumed)                   0.1
+IDDRX1F setup and hold (assumed)                            0.5
+Clock insertion less DELAYG delay (assumed)                 up to 0.3
+Setup margin (1.2 - 0.1 - 0.5 - 0.3)                        0.3
+Hold margin (1.2 - 0.1 - 0.5 - 0.3)                         0.3
+==========================================================  ========
+
+The budget holds while the clock insertion delay differs from the DELAYG
+delay by less than 0.6 ns either way. When the figures of the board's PHY
+and the device are known and leave less, the taps can be set with
+``DEL_MODE`` USER_DEFINED and ``DEL_VALUE``.
 
 Output drive
 ------------

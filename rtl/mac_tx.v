@@ -9,6 +9,7 @@ module mac_tx (
     input  wire [7:0] in_data,
     input  wire       in_last,
     input  wire       in_frame_ready,
+    output wire       pick,
 
     // power-up values, so that the outputs are known before the first reset edge
     /* verilator lint_off PROCASSINIT */
@@ -43,6 +44,11 @@ module mac_tx (
 
     assign in_ready = (state == DATA);
 
+    // the source of the next frame may change at this edge. in_valid is left out, because an
+    // idle cycle without it keeps the source until in_frame_ready falls a cycle later.
+    assign pick = ((state == IDLE) & !in_frame_ready) |
+                  ((state == GAP) & (count == GAP_BYTES - 1'b1));
+
     wire [5:0] length_next = (length == MIN_LENGTH) ? length : length + 1'b1;
 
     always @(posedge clk)
@@ -59,11 +65,11 @@ module mac_tx (
             error <= 1'b0;
             byte_out <= 8'h00;
             case (state)
-                IDLE:
-                    if (in_frame_ready & in_valid) begin
+                IDLE: begin
+                    count <= 4'd0;
+                    if (in_frame_ready & in_valid)
                         state <= PREAMBLE;
-                        count <= 4'd0;
-                    end
+                end
 
                 // seven preamble bytes then the delimiter
                 PREAMBLE: begin
@@ -80,17 +86,16 @@ module mac_tx (
                 // marked with tx_er and abandoned
                 DATA: begin
                     enable <= 1'b1;
+                    count <= 4'd0;
                     if (in_valid) begin
                         byte_out <= in_data;
                         crc <= crc_next;
                         length <= length_next;
                         if (in_last)
                             state <= (length_next == MIN_LENGTH) ? FCS : PAD;
-                        count <= 4'd0;
                     end else begin
                         error <= 1'b1;
                         state <= GAP;
-                        count <= 4'd0;
                     end
                 end
 

@@ -46,9 +46,14 @@ each passed through two flops into the other clock. Its memory is written in
 the write clock and read with a registered read, so an EBR is inferred. The
 read side prefetches through the EBR output register into ``rd_data``, a
 fabric register, so that it delivers one word every cycle and the EBR's
-clock-to-output delay ends at a flop. ``wr_full`` is registered from the read
-pointer as seen one cycle earlier, so it can only show the FIFO fuller than it
-is.
+clock-to-output delay ends at a flop. The write side decodes the
+synchronized read pointer into a register and keeps the fill both with and
+without the write of the cycle, so the write only selects between two
+registered sums for ``wr_full``. The flag is exact at the write side but sees
+the read pointer four write cycles late, so it can only show the FIFO fuller
+than it is. The clear of the write side is registered ahead from the next
+values of its handshake flops, with only the reset itself added after the
+register.
 
 ===========  =======  ==========================================================
 Parameter    Default  Meaning
@@ -111,7 +116,8 @@ low byte first). At least 12 idle byte times follow every frame.
 Port        Direction  Width  Meaning
 ==========  =========  =====  ================================================
 clk, rst    in         1      clk_tx and its reset
-in_*        in/out            read side of the report FIFO
+in_*        in/out            read side of the FIFO chosen by ``host_transmit``
+pick        out        1      the next frame's source may change at this edge
 txd_rise    out        4      bits 3:0 of the byte, for the rising TXC edge
 txd_fall    out        4      bits 7:4, for the falling edge
 txctl_rise  out        1      TX_EN
@@ -126,8 +132,9 @@ frame. A reset of clk_tx is taken synchronously by the output register, so a
 frame on the wire at that moment also ends with one TX_ER byte. The outputs
 have a power-up value of zero, so they are never unknown.
 
-The next frame source is chosen in the idle state. Further FIFOs (register
-responses and capture data) are to be served there, after the report FIFO.
+``pick`` is asserted in the last gap cycle and in every idle cycle that
+starts no frame. ``host_transmit`` chooses the source at those edges (Host
+link and register bridge, Transmit).
 
 Register file
 -------------

@@ -242,6 +242,25 @@ module ODDRX1F (
 
 endmodule
 
+// A fixed input delay of DEL_VALUE taps, or of the tap count that nextpnr
+// writes for a named mode, at an assumed 25 ps a tap. The assignment is
+// inertial, so a pulse shorter than the delay is lost, as no RGMII bit is.
+module DELAYG #(
+    parameter         DEL_MODE  = "USER_DEFINED",
+    parameter integer DEL_VALUE = 0
+) (
+    input  wire A,
+    output wire Z
+);
+
+    localparam integer TAPS = DEL_MODE == "SCLK_CENTERED" ? 39 :
+                              DEL_MODE == "SCLK_ALIGNED"  ? 50 :
+                              DEL_MODE == "SCLK_ZEROHOLD" ? 59 : DEL_VALUE;
+
+    assign #(TAPS * 0.025) Z = A;
+
+endmodule
+
 module BB (
     input  wire I,
     input  wire T,

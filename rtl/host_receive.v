@@ -1,0 +1,54 @@
+`default_nettype none
+
+module host_receive (
+    input  wire       clk_rx,
+    input  wire       rst_rx,
+    input  wire [3:0] rxd_rise,
+    input  wire [3:0] rxd_fall,
+    input  wire       rxctl_rise,
+    input  wire       rxctl_fall,
+
+    input  wire       clk_dsp,
+    input  wire       rst_dsp,
+    output wire       rx_valid,
+    input  wire       rx_ready,
+    output wire [9:0] rx_data
+);
+
+    wire       frame_valid;
+    wire [7:0] frame_data;
+    wire       frame_last;
+    wire       frame_end;
+    wire [1:0] frame_status;
+
+    mac_rx receiver (
+        .clk        (clk_rx),
+        .rst        (rst_rx),
+        .rxd_rise   (rxd_rise),
+        .rxd_fall   (rxd_fall),
+        .rxctl_rise (rxctl_rise),
+        .rxctl_fall (rxctl_fall),
+        .out_valid  (frame_valid),
+        .out_data   (frame_data),
+        .out_last   (frame_last),
+        .out_end    (frame_end),
+        .out_status (frame_status)
+    );
+
+    rx_fifo #(.ADDR_WIDTH(12)) command_fifo (
+        .wr_clk    (clk_rx),
+        .wr_rst    (rst_rx),
+        .wr_valid  (frame_valid),
+        .wr_data   ({frame_last, frame_data}),
+        .wr_end    (frame_end),
+        .wr_status (frame_status),
+        .rd_clk    (clk_dsp),
+        .rd_rst    (rst_dsp),
+        .rd_valid  (rx_valid),
+        .rd_ready  (rx_ready),
+        .rd_data   (rx_data)
+    );
+
+endmodule
+
+`default_nettype wire

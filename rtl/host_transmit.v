@@ -1,0 +1,126 @@
+`default_nettype none
+
+module host_transmit (
+    input  wire       clk,
+    input  wire       rst,
+
+    input  wire       report_valid,
+    output wire       report_ready,
+    input  wire [7:0] report_data,
+    input  wire       report_last,
+    input  wire       report_frame_ready,
+
+    input  wire       response_valid,
+    output wire       response_ready,
+    input  wire [7:0] response_data,
+    input  wire       response_last,
+    input  wire       response_frame_ready,
+
+    input  wire       capture_valid,
+    output wire       capture_ready,
+    input  wire [7:0] capture_data,
+    input  wire       capture_last,
+    input  wire       capture_frame_ready,
+
+    output wire [3:0] txd_rise,
+    output wire [3:0] txd_fall,
+    output wire       txctl_rise,
+    output wire       txctl_fall,
+    output wire       frame_toggle
+);
+
+    // reset copies
+    // Each consumer takes its own copy, because the single copy that reached the transmitter's
+    // enables was the worst clk_tx path of the device.
+    reg mac_reset, select_reset, toggle_reset;
+
+    (* keep *)
+    always @(posedge clk)
+        mac_reset <= rst;
+
+    (* keep *)
+    always @(posedge clk)
+        select_reset <= rst;
+
+    (* keep *)
+    always @(posedge clk)
+        toggle_reset <= rst;
+
+    // source select
+    // The queue flags are registered before the choice, because the FIFO clears reached the
+    // select through them. The choice is made at the end of the gap, and the frame starts
+    // only while its queue is still seen waiting, so pick never waits on a FIFO output.
+    localparam [1:0] REPORT = 2'd0, RESPONSE = 2'd1, CAPTURE = 2'd2;
+
+    reg  [1:0] source;
+    reg        source_ready;
+    reg  [2:0] waiting_seen;
+    wire       pick;
+    wire [2:0] waiting = {capture_frame_ready & capture_valid,
+                          response_frame_ready & response_valid,
+                          report_frame_ready & report_valid};
+    wire       source_waiting = (source == REPORT) ? waiting_seen[0] :
+                                (source == RESPONSE) ? waiting_seen[1] : waiting_seen[2];
+
+    always @(posedge clk)
+        if (select_reset) begin
+            waiting_seen <= 3'd0;
+            source <= REPORT;
+            source_ready <= 1'b0;
+        end else begin
+            waiting_seen <= waiting;
+            if (pick) begin
+                source_ready <= |waiting_seen;
+                source <= waiting_seen[0] ? REPORT : waiting_seen[1] ? RESPONSE : CAPTURE;
+            end
+        end
+
+    wire       in_ready;
+    wire       in_valid = (source == REPORT) ? report_valid :
+                          (source == RESPONSE) ? response_valid : capture_valid;
+    wire [7:0] in_data = (source == REPORT) ? report_data :
+                         (source == RESPONSE) ? response_data : capture_data;
+    wire       in_last = (source == REPORT) ? report_last :
+                         (source == RESPONSE) ? response_last : capture_last;
+
+    assign report_ready = in_ready & (source == REPORT);
+    assign response_ready = in_ready & (source == RESPONSE);
+    assign capture_ready = in_ready & (source == CAPTURE);
+
+    mac_tx transmitter (
+        .clk            (clk),
+        .rst            (mac_reset),
+        .in_valid       (in_valid),
+        .in_ready       (in_ready),
+        .in_data        (in_data),
+        .in_last        (in_last),
+        .in_frame_ready (source_ready & source_waiting),
+        .pick           (pick),
+        .txd_rise       (txd_rise),
+        .txd_fall       (txd_fall),
+        .txctl_rise     (txctl_rise),
+        .txctl_fall     (txctl_fall)
+    );
+
+    // frame toggle
+    // A frame counts as sent when TX_EN falls after a byte without TX_ER, so a frame cut by a
+    // flush or a reset never flips it.
+    reg enable_seen, error_seen, toggle;
+
+    assign frame_toggle = toggle;
+
+    always @(posedge clk)
+        if (toggle_reset) begin
+            enable_seen <= 1'b0;
+            error_seen <= 1'b0;
+            toggle <= 1'b0;
+        end else begin
+            enable_seen <= txctl_rise;
+            error_seen <= txctl_rise & !txctl_fall;
+            if (enable_seen & !txctl_rise & !error_seen)
+                toggle <= ~toggle;
+        end
+
+endmodule
+
+`default_nettype wire
