@@ -6,7 +6,7 @@ no part in it, and again after the first version of the specification. Each
 row is a failing case that was shown, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Rows DR-14 to DR-17 were found while the protocol models and the interface
-were written. A test marked planned needs RTL that is not built yet. The
+were written. The
 results of the others are recorded in Top-level verification, Results, and
 in the results of the unit testbenches and of the protocol models.
 
@@ -65,7 +65,8 @@ in the results of the unit testbenches and of the protocol models.
      - moderate
      - The ring keeps its continuity tick, a reset or dropped block moves it,
        and ranges before it are refused.
-     - ring model (run), ring_drop_gap (planned)
+     - ring model (run), ring_drop_gap, ring_slow_sdram_drop and
+       ring_sdram_reset_capture (ring bench), host_bridge (top level)
    * - DR-6
      - Windows holding any invalid sample were not searched, so returning
        channels were searched only 557 to 927 µs after their return.
@@ -121,7 +122,8 @@ in the results of the unit testbenches and of the protocol models.
      - serious
      - Every request carries a session number, and a newer session clears
        the cache before it is executed.
-     - bridge model (run), bridge_session_restart (planned)
+     - bridge model (run), bridge_session_restart and bridge_murphi_traces
+       (host bench), host_bridge (top level)
    * - DR-14
      - With "a different session number opens a session", a delayed copy of
        a request from an earlier session reopened that session after a newer
@@ -129,26 +131,28 @@ in the results of the unit testbenches and of the protocol models.
      - serious
      - Only a newer session number, in serial-number order, opens a session.
        Older sessions are refused.
-     - bridge model (run), bridge_old_session_replay (planned)
+     - bridge model (run), bridge_old_session_replay and bridge_murphi_traces
+       (host bench), host_bridge (top level)
    * - DR-15
      - A capture that checked the ring once per block read later bursts of
        the block after the writer had rewritten its slot, because
        rate-limited bursts of one block span more than 60 µs.
      - moderate
      - The reader checks the block at every read command.
-     - ring model (run), ring_block_overtaken (planned)
+     - ring model (run), ring_block_overtaken (ring bench)
    * - DR-16
      - A SOFT_RESET bit held the receive or transmit domain in reset, and the
        host could never send the request that released it.
      - moderate
      - The transmit, receive and PHY reset bits clear themselves.
-     - host_rx_reset and host_tx_reset (planned)
+     - host_rx_reset, host_tx_reset and soft_reset_bits (host bench),
+       host_bridge (top level)
    * - DR-17
      - The ring stores no valid bit, so captured samples of a lost ADC read
        as zero signal.
      - minor
      - Invalid samples are stored as 0x8000 and a valid 0x8000 as 0x8001.
-     - ring_invalid_marking (planned)
+     - ring_invalid_marking (ring bench), capture_preamble (top level)
    * - DR-18
      - When every ADC clock returned after a total loss, the re-set of
        the flywheel took the returning delivery as a new prediction with
@@ -197,23 +201,28 @@ in the results of the unit testbenches and of the protocol models.
      - moderate
      - A counter holds phy_reset_n low for 10 ms after the device reset
        ends.
-     - none, the pulse length is not checked by a testbench
+     - phy_reset (host bench), every top-level scenario checks the pin,
+       host_bridge also after a SOFT_RESET bit 6
    * - DR-24
      - A lost ADC is not marked in the report, and the status registers
        cannot be read until the register bridge is built, so the host
        cannot tell a lost ADC from channels that did not detect.
      - serious
-     - Partly fixed. Lamp 2 lights while an ADC is lost. A report field
-       is still missing.
-     - open, listed in the known issues
+     - Lamp 2 lights while an ADC is lost, and every report carries the
+       live channel mask at its close in bytes 10 and 11.
+     - all_lost_close and tick_wrap (arbiter bench), every top-level
+       scenario that stops an ADC
    * - DR-25
      - An ADC lost during the 64-window warm-up after a reset rejoins
        with valid samples within one window, but its channels are
        searched only after 64 further clean windows.
      - serious
-     - None yet. The warm-up would need a faster start of the average to
-       shorten this.
-     - open, listed in the known issues
+     - Partly fixed. The average starts as a running mean and a channel
+       is searched after 16 valid windows, so a loss after those rejoins
+       within one window. A loss within the first 16 windows still waits
+       for the rest of them (up to 4.1 ms).
+     - test_adc_lost_in_warmup_rejoins_within_a_window (model),
+       warmup_loss (noise bench), open for the first 16 windows
    * - DR-26
      - A second transmission of one mode that starts a whole number of
        symbols after a first one, within MERGE_TOL and the first one's
@@ -225,8 +234,10 @@ in the results of the unit testbenches and of the protocol models.
      - Events open when the 48-bit tick wraps, after 4.46 years, are
        never closed.
      - minor
-     - None.
-     - not tested
+     - Ticks, window indices and times are compared through wrap-safe
+       differences (Time base, Wrap), and reported times wrap at
+       50 x 2^48.
+     - tick_wrap (arbiter bench and top level), test_wrap (model)
    * - DR-28
      - The latency derivation counted 512 µs from the last symbol to the
        closing window, but the later of two windows that hold the last
@@ -241,5 +252,8 @@ in the results of the unit testbenches and of the protocol models.
        against the held weights in every window and opens about 12
        spurious events during a 4 ms frame.
      - moderate
-     - None yet.
-     - own_frame_hold (model), open
+     - A held band that was flooded (mean log2 excess over its reference
+       of 2 or more) in each of its last six windows is masked. One event
+       is left in own_frame_hold.
+     - test_own_frame_opens_few_events (model), own_frame_hold and
+       release_short_hold (noise bench)

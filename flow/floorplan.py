@@ -43,3 +43,24 @@ for prefix, row, first, last in STRETCHES:
 if placed != len(multipliers):
     raise RuntimeError('%d of %d multipliers have no stretch' % (len(multipliers) - placed, len(multipliers)))
 print('floorplan: %d multipliers placed in %d rows' % (placed, len(rows)))
+
+# The capture FIFO's write side sits in the reader's clk_sdram loop of full flag, write
+# and discard, so its block RAMs are placed in the bottom row beside the SDRAM data bank,
+# where the reader gathers. Its read side crosses to clk_tx through registers.
+ebr_sites = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == 'DP16KD':
+        loc = ctx.getBelLocation(bel)
+        ebr_sites.append((loc.y, loc.x, bel))
+bottom = max(y for y, _, _ in ebr_sites)
+right = max(x for _, x, _ in ebr_sites)
+row = sorted((abs(x - 0.75 * right), bel) for y, x, bel in ebr_sites if y == bottom)
+capture = {}
+for item in ctx.cells:
+    if item.second.type == 'DP16KD' and item.first.startswith('core.ring.capture_fifo.'):
+        capture[item.first] = item.second
+if not capture:
+    raise RuntimeError('no block RAM of the capture FIFO found')
+for name, (_, bel) in zip(sorted(capture, key=natural), row):
+    capture[name].setAttr('BEL', bel)
+print('floorplan: %d capture FIFO block RAMs placed in row %d' % (len(capture), bottom))

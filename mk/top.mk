@@ -1,14 +1,16 @@
 # top-level testbench at the pins
 TOP_DIR := $(BUILD)/top
 TOP_RTL := $(sort $(wildcard rtl/*.v))
-TOP_BENCH := sim/primitives/ecp5_sim.v sim/top/adc_source.v sim/top/rgmii_sink.v sim/top/tb_top.v
+TOP_BENCH := sim/primitives/ecp5_sim.v sim/top/adc_source.v sim/top/rgmii_sink.v \
+	sim/top/rgmii_source.v sim/models/sdram_model.v sim/top/tb_top.v
 TOP_DEPS := $(TOP_RTL) $(TOP_BENCH) $(wildcard rtl/*.vh rtl/generated/*)
 TOP_CHECK := $(PYTHON) scripts/check_top.py
-TOP_JOBS ?= 3
+TOP_JOBS ?= 4
 TOP_TIMEOUT ?= 900
 
 TOP_CI := all_channels two_modes one_symbol_continuous adc_stop_restart all_lost_open_event \
-	zero_crossing domain_resets adc_return_phases missing_mains
+	zero_crossing domain_resets adc_return_phases missing_mains capture_preamble host_bridge \
+	tick_wrap
 TOP_LONG := long_traffic
 TOP_SHORT := short_smoke
 
@@ -23,7 +25,8 @@ $(TOP_DIR)/obj_dir/tb_top: $(TOP_DEPS)
 	    || { tail -40 $(TOP_DIR)/verilator.log; exit 1; }
 
 # one scenario: inputs, simulation, check
-$(TOP_DIR)/%/verdict.txt: tests/cases/top/%.json $(TOP_DIR)/obj_dir/tb_top scripts/check_top.py
+$(TOP_DIR)/%/verdict.txt: tests/cases/top/%.json $(TOP_DIR)/obj_dir/tb_top scripts/check_top.py \
+	    scripts/top_host.py model/plcmodel/host.py
 	rm -rf $(TOP_DIR)/$*
 	$(TOP_CHECK) prepare $< --out $(TOP_DIR)/$*
 	timeout $(TOP_TIMEOUT) $(TOP_DIR)/obj_dir/tb_top +scenario=$(TOP_DIR)/$* \

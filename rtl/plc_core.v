@@ -8,10 +8,12 @@ module plc_core (
     // Every unit takes its own registered copy of its domain's reset, because one flop that
     // reached every clk_dsp flop spent most of a cycle in routing. Every copy lags by exactly
     // one cycle, so the units still enter and leave reset together.
-    localparam integer DSP_RESETS = 27;
+    localparam integer DSP_RESETS = 31;
+    localparam integer TX_RESETS = 4;
 
     reg [DSP_RESETS-1:0] dsp_reset;
-    reg                  tx_reset;
+    reg [TX_RESETS-1:0]  tx_reset;
+    reg                  rx_reset;
 
     genvar r;
     generate
@@ -22,9 +24,16 @@ module plc_core (
         end
     endgenerate
 
-    (* keep *)
-    always @(posedge clk_tx)
-        tx_reset <= rst_tx;
+    generate
+        for (r = 0; r < TX_RESETS; r = r + 1) begin : tx_reset_copy
+            (* keep *)
+            always @(posedge clk_tx)
+                tx_reset[r] <= rst_tx;
+        end
+    endgenerate
+
+    always @(posedge clk_rx)
+        rx_reset <= rst_rx;
 
     // adc capture, one per bit clock
     wire [191:0] adc_samples;
@@ -64,31 +73,6 @@ module plc_core (
     wire [7:0]  zc_glitch;
     wire [47:0] host_mac;
     wire [47:0] device_mac;
-    wire [31:0] register_rd_data;
-
-    register_file registers (
-        .clk            (clk_dsp),
-        .rst            (dsp_reset[0]),
-        .wr_en          (1'b0),
-        .wr_addr        (16'd0),
-        .wr_data        (32'd0),
-        .rd_en          (1'b0),
-        .rd_addr        (16'd0),
-        .rd_data        (register_rd_data),
-        .thresh_0       (thresh_0),
-        .thresh_1       (thresh_1),
-        .thresh_2       (thresh_2),
-        .thresh_3       (thresh_3),
-        .mask_ratio     (mask_ratio),
-        .alpha          (alpha),
-        .epoch_hops     (epoch_hops),
-        .hold_hops      (hold_hops),
-        .merge_tol      (merge_tol),
-        .zc_adc_latency (zc_adc_latency),
-        .zc_glitch      (zc_glitch),
-        .host_mac       (host_mac),
-        .device_mac     (device_mac)
-    );
 
     // tick stream
     wire         tick_strobe;
@@ -373,6 +357,7 @@ module plc_core (
     wire [3:0]   evt_channel;
     wire [11:0]  evt_mask;
     wire [2:0]   evt_flags;
+    wire [11:0]  evt_live;
     wire [1:0]   evt_phase;
     wire [31:0]  evt_metric;
     wire [55:0]  evt_first;
@@ -399,7 +384,7 @@ module plc_core (
         .zc_latest_valid   (zc_latest_valid),
         .zc_previous_valid (zc_previous_valid),
         .zc_missing        (zc_missing),
-        .adc_none_live     (tick_adc_live == 3'b000),
+        .adc_live          (tick_adc_live),
         .merge_tol         (merge_tol),
         .zc_adc_latency    (zc_adc_latency),
         .zc_glitch         (zc_glitch),
@@ -413,6 +398,7 @@ module plc_core (
         .evt_channel       (evt_channel),
         .evt_mask          (evt_mask),
         .evt_flags         (evt_flags),
+        .evt_live          (evt_live),
         .evt_phase         (evt_phase),
         .evt_metric        (evt_metric),
         .evt_first         (evt_first),
@@ -440,6 +426,7 @@ module plc_core (
         .evt_channel  (evt_channel),
         .evt_mask     (evt_mask),
         .evt_flags    (evt_flags),
+        .evt_live     (evt_live),
         .evt_phase    (evt_phase),
         .evt_metric   (evt_metric),
         .evt_first    (evt_first),
@@ -455,86 +442,310 @@ module plc_core (
     );
 
     // report crossing into the transmit clock
-    wire       tx_valid;
-    wire       tx_ready;
-    wire [8:0] tx_data;
-    wire       tx_frame_ready;
+    wire       report_tx_valid;
+    wire       report_tx_ready;
+    wire [8:0] report_tx_data;
+    wire       report_tx_frame_ready;
+    wire       report_frame_sent;
 
     async_fifo #(.WIDTH(9), .ADDR_WIDTH(11), .FRAMED(1)) report_fifo (
-        .wr_clk         (clk_dsp),
-        .wr_rst         (dsp_reset[25]),
-        .wr_valid       (report_valid),
-        .wr_ready       (report_ready),
-        .wr_data        ({report_last, report_data}),
-        .rd_clk         (clk_tx),
-        .rd_rst         (tx_reset),
-        .rd_valid       (tx_valid),
-        .rd_ready       (tx_ready),
-        .rd_data        (tx_data),
-        .rd_frame_ready (tx_frame_ready)
+        .wr_clk            (clk_dsp),
+        .wr_rst            (dsp_reset[25]),
+        .wr_valid          (report_valid),
+        .wr_ready          (report_ready),
+        .wr_data           ({report_last, report_data}),
+        .wr_frame_released (report_frame_sent),
+        .rd_clk            (clk_tx),
+        .rd_rst            (tx_reset[0]),
+        .rd_valid          (report_tx_valid),
+        .rd_ready          (report_tx_ready),
+        .rd_data           (report_tx_data),
+        .rd_frame_ready    (report_tx_frame_ready)
     );
 
-    mac_tx transmitter (
-        .clk            (clk_tx),
-        .rst            (tx_reset),
-        .in_valid       (tx_valid),
-        .in_ready       (tx_ready),
-        .in_data        (tx_data[7:0]),
-        .in_last        (tx_data[8]),
-        .in_frame_ready (tx_frame_ready),
-        .txd_rise       (rgmii_txd_rise),
-        .txd_fall       (rgmii_txd_fall),
-        .txctl_rise     (rgmii_txctl_rise),
-        .txctl_fall     (rgmii_txctl_fall)
+    // sdram ring and capture reader
+    wire        capture_valid;
+    wire [47:0] capture_start;
+    wire [31:0] capture_count;
+    wire [11:0] capture_mask;
+    wire [31:0] capture_session;
+    wire [15:0] capture_sequence;
+    wire [47:0] capture_destination;
+    wire [47:0] capture_source;
+    wire        capture_done;
+    wire [7:0]  capture_result;
+    wire [47:0] capture_cont_tick;
+    wire [47:0] capture_end_tick;
+    wire [47:0] ring_cont_tick;
+    wire [47:0] ring_end_tick;
+    wire [31:0] ring_blocks_dropped;
+    wire [2:0]  capture_state;
+    wire [15:0] capture_state_sequence;
+    wire [31:0] capture_frames_sent;
+    wire        capture_tx_valid;
+    wire        capture_tx_ready;
+    wire [7:0]  capture_tx_data;
+    wire        capture_tx_last;
+    wire        capture_tx_frame_ready;
+
+    sdram_ring ring (
+        .clk_dsp                (clk_dsp),
+        .rst_dsp                (dsp_reset[26]),
+        .clk_sdram              (clk_sdram),
+        .rst_sdram              (rst_sdram),
+        .clk_tx                 (clk_tx),
+        .rst_tx                 (tx_reset[1]),
+        .tick_strobe            (tick_strobe),
+        .tick_count             (tick_count),
+        .tick_samples           (tick_samples),
+        .tick_valid             (tick_valid),
+        .capture_valid          (capture_valid),
+        .capture_start          (capture_start),
+        .capture_count          (capture_count),
+        .capture_mask           (capture_mask),
+        .capture_session        (capture_session),
+        .capture_sequence       (capture_sequence),
+        .capture_destination    (capture_destination),
+        .capture_source         (capture_source),
+        .capture_done           (capture_done),
+        .capture_result         (capture_result),
+        .capture_cont_tick      (capture_cont_tick),
+        .capture_end_tick       (capture_end_tick),
+        .ring_cont_tick         (ring_cont_tick),
+        .ring_end_tick          (ring_end_tick),
+        .ring_blocks_dropped    (ring_blocks_dropped),
+        .capture_state          (capture_state),
+        .capture_state_sequence (capture_state_sequence),
+        .capture_frames_sent    (capture_frames_sent),
+        .capture_tx_valid       (capture_tx_valid),
+        .capture_tx_ready       (capture_tx_ready),
+        .capture_tx_data        (capture_tx_data),
+        .capture_tx_last        (capture_tx_last),
+        .capture_tx_frame_ready (capture_tx_frame_ready),
+        .sdram_cke              (sdram_cke),
+        .sdram_cs_n             (sdram_cs_n),
+        .sdram_ras_n            (sdram_ras_n),
+        .sdram_cas_n            (sdram_cas_n),
+        .sdram_we_n             (sdram_we_n),
+        .sdram_ba               (sdram_ba),
+        .sdram_a                (sdram_a),
+        .sdram_dqm              (sdram_dqm),
+        .sdram_dq_o             (sdram_dq_o),
+        .sdram_dq_oe            (sdram_dq_oe),
+        .sdram_dq_i             (sdram_dq_i)
     );
 
-    // frame activity toggle
-    reg frame_toggle;
+    // host receive
+    wire       rx_valid;
+    wire       rx_ready;
+    wire [9:0] rx_data;
 
-    always @(posedge clk_tx) begin
-        if (tx_reset)
-            frame_toggle <= 1'b0;
-        else if (tx_valid && tx_ready && tx_data[8])
-            frame_toggle <= ~frame_toggle;
-    end
+    host_receive receiver (
+        .clk_rx     (clk_rx),
+        .rst_rx     (rx_reset),
+        .rxd_rise   (rgmii_rxd_rise),
+        .rxd_fall   (rgmii_rxd_fall),
+        .rxctl_rise (rgmii_rxctl_rise),
+        .rxctl_fall (rgmii_rxctl_fall),
+        .clk_dsp    (clk_dsp),
+        .rst_dsp    (dsp_reset[27]),
+        .rx_valid   (rx_valid),
+        .rx_ready   (rx_ready),
+        .rx_data    (rx_data)
+    );
+
+    // register bridge and register file
+    wire        response_valid;
+    wire        response_ready;
+    wire [7:0]  response_data;
+    wire        response_last;
+    wire        response_frame_sent;
+    wire        spi_start;
+    wire [25:0] spi_command;
+    wire        spi_busy;
+    wire [7:0]  spi_read_data;
+    wire        mdio_start;
+    wire [31:0] mdio_command;
+    wire        mdio_busy;
+    wire [15:0] mdio_read_data;
+    wire        frame_received;
+    reg  [11:0] channel_valid;
+
+    always @(posedge clk_dsp)
+        if (dsp_reset[0])
+            channel_valid <= 12'd0;
+        else if (tick_strobe)
+            channel_valid <= tick_valid;
+
+    host_link link (
+        .clk                    (clk_dsp),
+        .rst                    (dsp_reset[0]),
+        .rx_valid               (rx_valid),
+        .rx_ready               (rx_ready),
+        .rx_data                (rx_data),
+        .response_valid         (response_valid),
+        .response_ready         (response_ready),
+        .response_data          (response_data),
+        .response_last          (response_last),
+        .capture_valid          (capture_valid),
+        .capture_start          (capture_start),
+        .capture_count          (capture_count),
+        .capture_mask           (capture_mask),
+        .capture_session        (capture_session),
+        .capture_sequence       (capture_sequence),
+        .capture_destination    (capture_destination),
+        .capture_source         (capture_source),
+        .capture_done           (capture_done),
+        .capture_result         (capture_result),
+        .capture_cont_tick      (capture_cont_tick),
+        .capture_end_tick       (capture_end_tick),
+        .thresh_0               (thresh_0),
+        .thresh_1               (thresh_1),
+        .thresh_2               (thresh_2),
+        .thresh_3               (thresh_3),
+        .mask_ratio             (mask_ratio),
+        .alpha                  (alpha),
+        .epoch_hops             (epoch_hops),
+        .hold_hops              (hold_hops),
+        .merge_tol              (merge_tol),
+        .zc_adc_latency         (zc_adc_latency),
+        .zc_glitch              (zc_glitch),
+        .host_mac               (host_mac),
+        .device_mac             (device_mac),
+        .adc_live               (tick_adc_live),
+        .all_lost               (all_lost),
+        .channel_valid          (channel_valid),
+        .zc_missing             (zc_missing),
+        .tick_count             (tick_count),
+        .ring_cont_tick         (ring_cont_tick),
+        .ring_end_tick          (ring_end_tick),
+        .ring_blocks_dropped    (ring_blocks_dropped),
+        .capture_state          (capture_state),
+        .capture_state_sequence (capture_state_sequence),
+        .capture_frames_sent    (capture_frames_sent),
+        .detections_dropped     (drop_count),
+        .report_frame_sent      (report_frame_sent),
+        .response_frame_sent    (response_frame_sent),
+        .soft_reset_adc         (soft_reset_adc),
+        .soft_reset_sdram       (soft_reset_sdram),
+        .soft_reset_tx          (soft_reset_tx),
+        .soft_reset_rx          (soft_reset_rx),
+        .phy_reset_n            (phy_reset_n),
+        .spi_start              (spi_start),
+        .spi_command            (spi_command),
+        .spi_busy               (spi_busy),
+        .spi_read_data          (spi_read_data),
+        .mdio_start             (mdio_start),
+        .mdio_command           (mdio_command),
+        .mdio_busy              (mdio_busy),
+        .mdio_read_data         (mdio_read_data),
+        .frame_received         (frame_received)
+    );
+
+    // response crossing into the transmit clock
+    wire       response_tx_valid;
+    wire       response_tx_ready;
+    wire [8:0] response_tx_data;
+    wire       response_tx_frame_ready;
+
+    async_fifo #(.WIDTH(9), .ADDR_WIDTH(10), .FRAMED(1)) response_fifo (
+        .wr_clk            (clk_dsp),
+        .wr_rst            (dsp_reset[28]),
+        .wr_valid          (response_valid),
+        .wr_ready          (response_ready),
+        .wr_data           ({response_last, response_data}),
+        .wr_frame_released (response_frame_sent),
+        .rd_clk            (clk_tx),
+        .rd_rst            (tx_reset[2]),
+        .rd_valid          (response_tx_valid),
+        .rd_ready          (response_tx_ready),
+        .rd_data           (response_tx_data),
+        .rd_frame_ready    (response_tx_frame_ready)
+    );
+
+    // transmitter, reports first, then responses, then capture data
+    wire frame_toggle;
+
+    host_transmit transmitter (
+        .clk                  (clk_tx),
+        .rst                  (tx_reset[3]),
+        .report_valid         (report_tx_valid),
+        .report_ready         (report_tx_ready),
+        .report_data          (report_tx_data[7:0]),
+        .report_last          (report_tx_data[8]),
+        .report_frame_ready   (report_tx_frame_ready),
+        .response_valid       (response_tx_valid),
+        .response_ready       (response_tx_ready),
+        .response_data        (response_tx_data[7:0]),
+        .response_last        (response_tx_data[8]),
+        .response_frame_ready (response_tx_frame_ready),
+        .capture_valid        (capture_tx_valid),
+        .capture_ready        (capture_tx_ready),
+        .capture_data         (capture_tx_data),
+        .capture_last         (capture_tx_last),
+        .capture_frame_ready  (capture_tx_frame_ready),
+        .txd_rise             (rgmii_txd_rise),
+        .txd_fall             (rgmii_txd_fall),
+        .txctl_rise           (rgmii_txctl_rise),
+        .txctl_fall           (rgmii_txctl_fall),
+        .frame_toggle         (frame_toggle)
+    );
+
+    // control ports
+    adc_spi adc_control (
+        .clk       (clk_dsp),
+        .rst       (dsp_reset[29]),
+        .start     (spi_start),
+        .command   (spi_command),
+        .busy      (spi_busy),
+        .read_data (spi_read_data),
+        .sclk      (adc_sclk),
+        .sdio_o    (adc_sdio_o),
+        .sdio_oe   (adc_sdio_oe),
+        .sdio_i    (adc_sdio_i),
+        .cs_n      (adc_cs_n)
+    );
+
+    mdio_master management (
+        .clk       (clk_dsp),
+        .rst       (dsp_reset[30]),
+        .start     (mdio_start),
+        .command   (mdio_command),
+        .busy      (mdio_busy),
+        .read_data (mdio_read_data),
+        .mdc       (mdc),
+        .mdio_o    (mdio_o),
+        .mdio_oe   (mdio_oe),
+        .mdio_i    (mdio_i)
+    );
 
     // status lamps
     wire [3:0] lamp_sync;
 
     sync_bits #(.WIDTH(4), .RESET_VALUE(4'b0111)) lamp_crossing (
         .clk (clk_dsp),
-        .rst (dsp_reset[26]),
+        .rst (dsp_reset[24]),
         .in  ({frame_toggle, rst_sdram, rst_tx, rst_rx}),
         .out (lamp_sync)
     );
 
     localparam integer ACTIVITY_CYCLES = 5000000;
-    localparam integer PHY_RESET_CYCLES = 1000000;
 
     reg        frame_seen;
     reg [22:0] activity_count;
-    reg [19:0] phy_reset_count;
-    reg        phy_released;
     reg [3:0]  status;
 
     always @(posedge clk_dsp) begin
-        if (dsp_reset[26]) begin
-            frame_seen      <= 1'b0;
-            activity_count  <= 23'd0;
-            phy_reset_count <= 20'd0;
-            phy_released    <= 1'b0;
-            status          <= 4'd0;
+        if (dsp_reset[24]) begin
+            frame_seen     <= 1'b0;
+            activity_count <= 23'd0;
+            status         <= 4'd0;
         end else begin
             frame_seen <= lamp_sync[3];
-            if (lamp_sync[3] != frame_seen)
+            if (lamp_sync[3] != frame_seen || frame_received)
                 activity_count <= ACTIVITY_CYCLES[22:0];
             else if (activity_count != 23'd0)
                 activity_count <= activity_count - 23'd1;
-
-            if (phy_reset_count == PHY_RESET_CYCLES[19:0] - 20'd1)
-                phy_released <= 1'b1;
-            else
-                phy_reset_count <= phy_reset_count + 20'd1;
 
             status <= {|zc_missing, tick_adc_live != 3'b111, activity_count != 23'd0,
                        lamp_sync[2:0] == 3'b000};
@@ -543,35 +754,8 @@ module plc_core (
 
     assign led = status;
 
-    // idle outputs of the interfaces built later
-    assign soft_reset_sdram = 1'b0;
-    assign soft_reset_tx    = 1'b0;
-    assign soft_reset_rx    = 1'b0;
-    assign soft_reset_adc   = 3'b000;
-    assign adc_sclk    = 1'b0;
-    assign adc_sdio_o  = 1'b0;
-    assign adc_sdio_oe = 1'b0;
-    assign adc_cs_n    = 3'b111;
-    assign mdc         = 1'b0;
-    assign mdio_o      = 1'b0;
-    assign mdio_oe     = 1'b0;
-    assign phy_reset_n = phy_released;
-    assign sdram_cke   = 1'b0;
-    assign sdram_cs_n  = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n  = 1'b1;
-    assign sdram_ba    = 2'b00;
-    assign sdram_a     = 13'd0;
-    assign sdram_dqm   = 2'b11;
-    assign sdram_dq_o  = 16'd0;
-    assign sdram_dq_oe = 16'd0;
-
-    // The receive path, the SDRAM ring and the register bridge are not built yet, so their inputs end here.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, clk_sdram, clk_rx, rgmii_rxd_rise, rgmii_rxd_fall,
-                    rgmii_rxctl_rise, rgmii_rxctl_fall, mdio_i, adc_sdio_i, sdram_dq_i,
-                    register_rd_data, all_lost, hop_overrun, drop_count};
+    wire unused = &{1'b0, hop_overrun};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

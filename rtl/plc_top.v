@@ -115,15 +115,25 @@ module plc_top (
     );
 
     // rgmii receive
+    // Data and control pass a DELAYG in SCLK_CENTERED mode, whose fixed delay stands in for the
+    // insertion delay of rgmii_rxc through its PCLK pin and the global clock. The IDDRX1F cells
+    // then see the centred eye that the PHY's own receive delay gives at the balls.
     wire [3:0] rgmii_rxd_rise;
     wire [3:0] rgmii_rxd_fall;
     wire       rgmii_rxctl_rise;
     wire       rgmii_rxctl_fall;
+    wire [3:0] rgmii_rxd_delayed;
+    wire       rgmii_rx_ctl_delayed;
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : rgmii_rx_data
+            DELAYG #(.DEL_MODE("SCLK_CENTERED")) delay (
+                .A (rgmii_rxd[i]),
+                .Z (rgmii_rxd_delayed[i])
+            );
+
             IDDRX1F capture (
-                .D    (rgmii_rxd[i]),
+                .D    (rgmii_rxd_delayed[i]),
                 .SCLK (clk_rx),
                 .RST  (1'b0),
                 .Q0   (rgmii_rxd_rise[i]),
@@ -132,8 +142,13 @@ module plc_top (
         end
     endgenerate
 
+    DELAYG #(.DEL_MODE("SCLK_CENTERED")) rgmii_rx_ctl_delay (
+        .A (rgmii_rx_ctl),
+        .Z (rgmii_rx_ctl_delayed)
+    );
+
     IDDRX1F rgmii_rx_ctl_capture (
-        .D    (rgmii_rx_ctl),
+        .D    (rgmii_rx_ctl_delayed),
         .SCLK (clk_rx),
         .RST  (1'b0),
         .Q0   (rgmii_rxctl_rise),

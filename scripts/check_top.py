@@ -13,7 +13,10 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from plcmodel import cases, consts as C  # noqa: E402
 from plcmodel.bitexact import BitExactModel  # noqa: E402
-from plcmodel.events import Registers, payload  # noqa: E402
+from plcmodel.events import (TICK_WRAP, Registers, payload, tick_difference,  # noqa: E402
+                             time_difference)
+
+import top_host  # noqa: E402
 
 # must match the law of sim/top/adc_source.v
 PERIOD_PS = 500000.0
@@ -23,7 +26,7 @@ INSTANTS = 131072
 START_PS = 200000.0
 RELEASE_PS = 1000000.0
 
-DOMAINS = {"adc0": 0, "adc1": 1, "adc2": 2, "tx": 3}
+DOMAINS = {"adc0": 0, "adc1": 1, "adc2": 2, "tx": 3, "sdram": 4, "rx": 5}
 
 # checked limits
 LATENCY_LIMIT_PS = 2.0e9
@@ -36,6 +39,7 @@ ETHER_TYPE = 0x88B5
 HOST_MAC = bytes([0xFF] * 6)
 DEVICE_MAC = bytes([0x02, 0, 0, 0, 0, 0x01])
 CLK_DSP_PS = 10000.0
+PHY_RESET_PS = 10.0e9
 
 
 class Clock:
@@ -58,6 +62,25 @@ class Clock:
         whole = int(np.searchsorted(self.time, time_ps, side="right")) - 1
         whole = max(whole, 0)
         return whole + (time_ps - self.time[whole]) / self.period[whole]
+
+
+# The first tick is numbered 0 unless the scenario starts the count elsewhere, to run
+# it across its wrap. Every check below works on ticks counted from the first one.
+def start_tick(scenario):
+    start = int(scenario.get("bench", {}).get("start_tick", 0))
+    if start % C.HOP or not 0 <= start < TICK_WRAP:
+        raise SystemExit("%s: start_tick %d is not a multiple of %d below 2^48" %
+                         (scenario["name"], start, C.HOP))
+    return start
+
+
+def stream_time(value, start):
+    return time_difference(value, 50 * start) / 50.0
+
+
+# negative for a window that starts before the first tick
+def stream_window(window_start, start):
+    return tick_difference(window_start, start) // C.HOP
 
 
 def load_scenario(path):
@@ -136,12 +159,18 @@ def prepare(scenario, out):
             lines.append((4, adc, clock.at(stop["stop"]), clock.at(stop["start"]), 0))
     for when, phase, level in zc_changes(bench, clock):
         lines.append((5, phase, when, level, 0))
+    start = start_tick(scenario)
+    if start:
+        lines.append((9, start >> 24, start & 0xFFFFFF, 0, 0))
     for reset in bench.get("resets", []):
         domain = DOMAINS[reset["domain"]]
         if "frame" in reset:
             lines.append((7, domain, reset["frame"], reset["byte"], 1.0e6 * reset["us"]))
         else:
             lines.append((6, domain, clock.at(reset["instant"]), 1.0e6 * reset["us"], 0))
+    for reset in bench.get("board_resets", []):
+        lines.append((8, 1.0e6 * reset["at_us"], 1.0e6 * reset["us"], 0, 0))
+    top_host.prepare(scenario, out)
     with open(os.path.join(out, "bench.txt"), "w") as f:
         for line in lines:
             f.write("%d %.3f %.3f %.3f %.3f\n" % line)
@@ -181,13 +210,16 @@ class CheckError(Exception):
 
 
 def parse_info(directory):
-    info = {"adc_stop": [], "adc_start": [], "reset_start": [], "reset_stop": []}
+    info = {"adc_stop": [], "adc_start": [], "reset_start": [], "reset_stop": [],
+            "board_reset": [], "board_release": [], "host_frame": [], "phy_reset": [],
+            "soft_reset_adc": []}
     for fields in read_lines(os.path.join(directory, "info.txt")):
         key = fields[0]
         try:
             if key in info:
                 info[key].append((int(fields[1]), float(fields[2])))
-            elif key in ("reset_release", "end", "frames", "unknown_outputs"):
+            elif key in ("reset_release", "end", "frames", "unknown_outputs",
+                         "sdram_violations"):
                 info[key] = float(fields[1])
             else:
                 raise ValueError
@@ -248,28 +280,41 @@ def outages(bench, info, clock):
     stops = [x for x in info["reset_stop"] if x[0] < 3]
     for (adc, begin), (_, end) in zip(starts, stops):
         spans[adc].append((begin, end))
+
+    # soft resets from the register file, one line per change of the three bits
+    held = {}
+    for mask, when in info["soft_reset_adc"]:
+        for adc in range(3):
+            if mask >> adc & 1 and adc not in held:
+                held[adc] = when
+            elif not mask >> adc & 1 and adc in held:
+                spans[adc].append((held.pop(adc), when))
+    for adc, begin in held.items():
+        spans[adc].append((begin, info["end"]))
     return spans
 
 
 def check_ticks(result, scenario, info, clock, driven, ticks):
-    time, tick, samples, valid, live, words = ticks
+    time, numbers, samples, valid, live, words = ticks
     bench = scenario.get("bench", {})
-    if len(tick) < 2 * C.N:
-        result.fail("ticks", "only %d ticks logged" % len(tick))
+    if len(numbers) < 2 * C.N:
+        result.fail("ticks", "only %d ticks logged" % len(numbers))
         return None
 
     # numbering
-    steps = np.diff(tick)
+    start = start_tick(scenario)
+    steps = np.diff(numbers) % TICK_WRAP
     bad = np.flatnonzero(steps != 1)
-    if tick[0] != 0:
-        result.fail("ticks", "first tick number is %d, not 0" % tick[0])
+    if numbers[0] != start:
+        result.fail("ticks", "first tick number is %d, not %d" % (numbers[0], start))
     elif bad.size:
         n = bad[0]
         result.fail("ticks", "%d numbering faults, first %d followed by %d" %
-                    (bad.size, tick[n], tick[n + 1]))
+                    (bad.size, numbers[n], numbers[n + 1]))
     else:
-        result.ok("ticks", "%d ticks numbered 0 to %d without repeat or skip" %
-                  (len(tick), tick[-1]))
+        result.ok("ticks", "%d ticks numbered %d to %d without repeat or skip" %
+                  (len(numbers), numbers[0], numbers[-1]))
+    tick = (numbers - start) % TICK_WRAP
 
     # tick spacing
     # The first ADC admitted after reset sets the flywheel's phase, so the gaps
@@ -418,6 +463,7 @@ def parse_stamps(directory):
 
 def check_stamps(result, scenario, clock, offset, stamps, first_tick_time, end_time):
     regs = Registers(**scenario.get("registers", {}))
+    start = start_tick(scenario)
     rises = {0: [], 1: [], 2: []}
     zc = scenario.get("bench", {}).get("zc", {})
     for key, values in zc.get("rising", {}).items():
@@ -433,7 +479,8 @@ def check_stamps(result, scenario, clock, offset, stamps, first_tick_time, end_t
                          sum(1 for g in zc.get("glitches", []) if g[0] == phase)))
             continue
         for edge, (_, tick, cycles) in zip(driven, seen):
-            corrected = 50 * tick + cycles + regs.zc_adc_latency - (regs.zc_glitch + 3)
+            corrected = 50 * ((tick - start) % TICK_WRAP) + cycles + regs.zc_adc_latency - \
+                (regs.zc_glitch + 3)
             error = corrected + 50 * offset - 50 * clock.instant(edge)
             worst = max(worst, abs(error))
             count += 1
@@ -492,7 +539,7 @@ def frame_fault(frame):
 
 
 FIELDS = [(0, "type"), (2, "sequence"), (4, "mode"), (5, "channel"), (6, "mask"), (8, "flags"),
-          (9, "phase"), (10, "zero"), (12, "metric"), (16, "first"), (24, "last"),
+          (9, "phase"), (10, "live"), (12, "metric"), (16, "first"), (24, "last"),
           (32, "relative"), (36, "winner time"), (44, "channel times"), (140, "channel metrics"),
           (188, "end")]
 
@@ -547,7 +594,7 @@ def run_model(scenario, ticks, stamps, windows):
     length = C.HOP * windows + C.HOP
     regs = Registers(**scenario.get("registers", {}))
     pairs = {p: [(t, f) for _, t, f in stamps[p]] for p in range(3)}
-    model = BitExactModel(regs, pairs)
+    model = BitExactModel(regs, pairs, start_tick=start_tick(scenario))
     model.detections = model.run(samples[:length], valid[:length], live[:length])
     return model
 
@@ -556,7 +603,11 @@ def check_detections(result, model, records, windows):
     faults = []
     compared = 0
     for _, channel, start, modes in records:
-        window = start // C.HOP
+        window = stream_window(start, model.start_tick)
+        if window < 0:
+            faults.append("channel %d: a window starts at tick %d, before the first tick" %
+                          (channel, start))
+            continue
         if window >= windows:
             continue
         expected = model.detections[window][4 * channel:4 * channel + 4]
@@ -590,6 +641,7 @@ def preamble_span(item, offset):
 
 def check_reports(result, scenario, info, clock, offset, model, frames, events, ready):
     bench = scenario.get("bench", {})
+    start = model.start_tick
     expected = model.arbiter.reports
     payloads = [bytes(payload(r)) for r in expected]
 
@@ -613,6 +665,8 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
             else:
                 result.ok("tx-error", "frame %d cut by the reset ends with TX_ER" % frame["index"])
             frame["cut"] = True
+            continue
+        if top_host.frame_type(frame) not in (None, top_host.REPORT_TYPE):
             continue
         fault = frame_fault(frame)
         if fault:
@@ -690,13 +744,13 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
         span = None
         for item in scenario.get("preambles", []):
             channels = cases._channels(item)
-            start, last = preamble_span(item, offset)
+            begin, last = preamble_span(item, offset)
             length = C.MODE_L[item["mode"]]
             if item["mode"] == report.mode and report.winner in channels and \
-                    start - length / 2 <= report.first / 50.0 <= last - offset:
+                    begin - length / 2 <= stream_time(report.first, start) <= last - offset:
                 span = last
         if span is None:
-            span = report.last / 50.0 + offset + C.MODE_L[report.mode] - 1
+            span = stream_time(report.last, start) + offset + C.MODE_L[report.mode] - 1
             result.note("latency", "report %d matches no scenario preamble, measured from its "
                         "last symbol" % report.sequence)
         latency = frame["end"] - clock.at(span)
@@ -719,7 +773,7 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
                           (report.sequence, report.times[0]))
     for item in expect.get("relative", []):
         found = [r for r, _ in matched if r.mode == item["mode"] and
-                 item["first"][0] <= r.first / 50.0 + offset <= item["first"][1]]
+                 item["first"][0] <= stream_time(r.first, start) + offset <= item["first"][1]]
         low, high = item["ticks"]
         for report in found:
             value = report.relative / 50.0
@@ -735,7 +789,7 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
 
     for item in expect.get("missing_mains", []):
         found = [r for r, _ in matched if r.mode == item["mode"] and
-                 item["first"][0] <= r.first / 50.0 + offset <= item["first"][1]]
+                 item["first"][0] <= stream_time(r.first, start) + offset <= item["first"][1]]
         for report in found:
             if report.flags & 1 and report.relative == 0:
                 result.ok("relative", "mode %d report flags missing mains" % item["mode"])
@@ -750,19 +804,51 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
     for item in scenario.get("preambles", []):
         if not item.get("report", True):
             continue
-        start, last = preamble_span(item, offset)
+        begin, last = preamble_span(item, offset)
         hit = [r for r in expected if r.mode == item["mode"] and
-               start - C.MODE_L[item["mode"]] / 2 <= r.first / 50.0 <= last - offset]
+               begin - C.MODE_L[item["mode"]] / 2 <= stream_time(r.first, start) <= last - offset]
         if not hit:
             result.fail("preambles", "mode %d preamble at instant %s has no model report" %
                         (item["mode"], item["tick"]))
 
 
-def last_window(records, end_time):
+def check_sdram(result, info):
+    if "sdram_violations" not in info:
+        raise CheckError("the bench reported no SDRAM model result")
+    if info["sdram_violations"]:
+        result.fail("sdram", "%d SDRAM timing or protocol violations (sim.log lists them)" %
+                    info["sdram_violations"])
+    else:
+        result.ok("sdram", "no SDRAM timing or protocol violation")
+
+
+def check_phy_reset(result, info):
+    # low for the PHY reset time after the device reset and after every request
+    edges = sorted((when, level) for level, when in info["phy_reset"])
+    rises = [when for when, level in edges if level == 1]
+    falls = [when for when, level in edges if level == 0 and when > info["reset_release"]]
+    starts = [(info["reset_release"], 1.0e6)] + [(fall, 1.0e5) for fall in falls]
+    for start, spread in starts:
+        later = [r for r in rises if r > start]
+        if not later:
+            if info["end"] > start + PHY_RESET_PS + spread:
+                result.fail("phy-reset", "phy_reset_n never released after %.1f us" %
+                            (start / 1e6))
+            continue
+        held = later[0] - start
+        if not PHY_RESET_PS <= held <= PHY_RESET_PS + spread:
+            result.fail("phy-reset", "phy_reset_n released %.1f us after %.1f us, expected "
+                        "%.0f us" % (held / 1e6, start / 1e6, PHY_RESET_PS / 1e6))
+            return
+        result.ok("phy-reset", "phy_reset_n released %.1f us after %.1f us" %
+                  (held / 1e6, start / 1e6))
+
+
+def last_window(records, end_time, first):
     done = {}
     for when, channel, start, _ in records:
         if channel == C.CHANNELS - 1 and when < end_time - 100.0e6:
-            done[start // C.HOP] = when
+            done[stream_window(start, first)] = when
     return max(done) + 1 if done else 0
 
 
@@ -785,13 +871,16 @@ def evaluate(directory):
         if offset is None:
             raise CheckError("no sample offset, the remaining checks cannot run")
         check_stamps(result, scenario, clock, offset, stamps, ticks[0][0], info["end"])
-        windows = last_window(records, info["end"])
+        windows = last_window(records, info["end"], start_tick(scenario))
         if windows <= C.WARMUP_HOPS:
             raise CheckError("only %d windows finished, the warm-up alone takes %d" %
                              (windows, C.WARMUP_HOPS))
         model = run_model(scenario, ticks, stamps, windows)
         check_detections(result, model, records, windows)
         check_reports(result, scenario, info, clock, offset, model, frames, events, ready)
+        top_host.check_host(result, scenario, info, frames, ticks)
+        check_sdram(result, info)
+        check_phy_reset(result, info)
     except CheckError as error:
         result.fail("run", str(error))
     return result
@@ -966,6 +1055,29 @@ def ready_empty(lines):
     return out
 
 
+def frame_of_type(kind, change):
+    def apply(lines):
+        for n, line in enumerate(lines):
+            f = line.split()
+            data = bytearray(int(b, 16) for b in f[8:])
+            if len(data) > 40 and data[22] == kind:
+                change(data)
+                data[-4:] = crc32(bytes(data[8:-4])).to_bytes(4, "little")
+                lines[n] = " ".join(f[:8] + ["%02x" % b for b in data])
+                return lines
+        raise ValueError("no frame of type 0x%02x" % kind)
+    return lambda d: edit_lines(d, "frames.txt", apply)
+
+
+def early_phy_release(lines):
+    for n, line in enumerate(lines):
+        f = line.split()
+        if f[0] == "phy_reset" and f[1] == "1" and float(f[2]) > 1.0e9:
+            lines[n] = "phy_reset 1 %.0f" % (float(f[2]) - 1.0e9)
+            return lines
+    raise ValueError("no release of phy_reset_n")
+
+
 FAULTS = [
     ("samples", "all_channels", "samples", edit_field("ticks.txt", 20000, 2, flip_digit)),
     ("skipped tick", "all_channels", "ticks", lambda d: edit_lines(d, "ticks.txt",
@@ -996,12 +1108,27 @@ FAULTS = [
      edit_scenario(lambda s: s.setdefault("expect", {}).update(same_times=True))),
     ("relative time", "zero_crossing", "relative",
      edit_scenario(lambda s: s["expect"]["relative"][1].update(ticks=[60, 80]))),
+    ("start tick", "tick_wrap", "ticks",
+     edit_scenario(lambda s: s["bench"].update(start_tick=s["bench"]["start_tick"] + 512))),
     ("unreported preamble", "all_channels", "preambles", edit_scenario(
         lambda s: s["preambles"].append({"channel": 0, "mode": 3, "tick": 36000,
                                          "amplitude": 0.0}))),
     ("no TX_ER", "domain_resets", "tx-error", lambda d: edit_lines(d, "frames.txt", no_error)),
     ("nothing waiting", "domain_resets", "tx-reset", lambda d: edit_lines(d, "events.txt",
                                                                           ready_empty)),
+    ("sdram violation", "capture_preamble", "sdram",
+     lambda d: edit_lines(d, "info.txt", lambda l: [x.replace("sdram_violations 0",
+                                                              "sdram_violations 3") for x in l])),
+    ("phy released early", "all_channels", "phy-reset",
+     lambda d: edit_lines(d, "info.txt", early_phy_release)),
+    ("capture sample", "capture_preamble", "capture",
+     frame_of_type(0x21, lambda b: b.__setitem__(60, b[60] ^ 0x04))),
+    ("capture tick", "capture_preamble", "capture",
+     frame_of_type(0x21, lambda b: b.__setitem__(45, b[45] ^ 0x01))),
+    ("response result", "host_bridge", "response",
+     frame_of_type(0x11, lambda b: b.__setitem__(30, b[30] ^ 0x01))),
+    ("response data", "host_bridge", "response",
+     frame_of_type(0x11, lambda b: b.__setitem__(52, b[52] ^ 0x01))),
     ("missing log", "all_channels", "run", lambda d: os.remove(os.path.join(d, "frames.txt"))),
     ("unparsed line", "all_channels", "run", lambda d: edit_lines(d, "ticks.txt",
                                                                   lambda l: l + ["garbage"])),

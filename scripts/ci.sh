@@ -43,22 +43,40 @@ step lint make --no-print-directory lint
 step pins-check make --no-print-directory pins-check
 step docs make --no-print-directory docs
 step sim-unit make --no-print-directory sim-unit
+
+# the planted faults share the unit vectors made above and then run beside the other benches
+( step_start=$SECONDS
+  if make --no-print-directory faults > "$log_dir/faults.log" 2>&1; then
+      echo pass > "$log_dir/faults.status"
+  else
+      echo fail > "$log_dir/faults.status"
+  fi
+  echo $((SECONDS - step_start)) > "$log_dir/faults.time" ) &
+faults_job=$!
+
 step sim-mult make --no-print-directory sim-mult
 step sim-unitctl make --no-print-directory sim-unitctl
+step sim-ring make --no-print-directory sim-ring
+step sim-host make --no-print-directory sim-host
 step sim-top make --no-print-directory sim-top
 step sim-top-icarus make --no-print-directory sim-top-icarus
-step faults make --no-print-directory faults
+collect() {
+    local name="$1"
+    local job="$2"
+    wait "$job"
+    if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = pass ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $(cat "$log_dir/$name.time") s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name FAILED, last lines:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+}
 
-wait $synth_job
-if [ "$(cat "$log_dir/synth_pack.status" 2>/dev/null)" = pass ]; then
-    passed=$((passed + 1))
-    echo "ci: synth-pack passed in $(cat "$log_dir/synth_pack.time") s"
-else
-    failed=$((failed + 1))
-    failures="$failures synth-pack"
-    echo "ci: synth-pack FAILED, last lines:"
-    tail -n 25 "$log_dir/synth_pack.log" | sed 's/^/    /'
-fi
+collect faults $faults_job
+collect synth_pack $synth_job
 
 [ -n "$failures" ] && echo "ci: failed steps:$failures"
 echo "ci: $passed passed, $failed failed"

@@ -52,7 +52,8 @@ Pins                                   Cell     Clock      Core signals
 =====================================  =======  =========  ==================================================
 ``adc_d_p[c]``                         IDDRX1F  clk_adc    ``adc_lane_rise[c]``, ``adc_lane_fall[c]``
 ``adc_fco_p[a]``                       IDDRX1F  clk_adc    ``adc_fco_rise[a]``, ``adc_fco_fall[a]``
-``rgmii_rxd``, ``rgmii_rx_ctl``        IDDRX1F  clk_rx     ``rgmii_rxd_rise/fall``, ``rgmii_rxctl_rise/fall``
+``rgmii_rxd``, ``rgmii_rx_ctl``        DELAYG,  clk_rx     ``rgmii_rxd_rise/fall``, ``rgmii_rxctl_rise/fall``
+                                       IDDRX1F
 ``rgmii_txd``, ``rgmii_tx_ctl``        ODDRX1F  clk_tx     ``rgmii_txd_rise/fall``, ``rgmii_txctl_rise/fall``
 ``rgmii_txc``                          ODDRX1F  clk_tx90   none (high, then low)
 ``sdram_clk``                          ODDRX1F  clk_sdram  none (low, then high)
@@ -66,8 +67,10 @@ at a rising edge of its clock, the bit taken at the previous rising edge on
 value taken at a rising edge during the high half of that cycle and the
 ``_fall`` value during the low half. ``sdram_clk`` is therefore clk_sdram
 inverted, and ``rgmii_txc`` leads into the middle of each data bit. The RGMII
-receive path assumes that the PHY delays ``rgmii_rxc`` by about 2 ns (its
-internal receive delay enabled), because no delay is added in the FPGA. Other
+receive path relies on the PHY's internal receive delay of about 2 ns on
+``rgmii_rxc``. Each data and control pin passes a DELAYG in SCLK_CENTERED
+mode ahead of its IDDRX1F, which offsets the insertion delay of the clock
+(pin plan, Interface timing budgets). Other
 pins pass straight between their buffers and ``plc_core``, which owns any
 I/O register.
 
@@ -141,7 +144,11 @@ Capture data                       clk_sdram    clk_tx         asynchronous FIFO
                                                                per frame
 Reports                            clk_dsp      clk_tx         asynchronous FIFO, committed per frame
 Register responses                 clk_dsp      clk_tx         asynchronous FIFO, committed per frame
-Received commands                  clk_rx       clk_dsp        asynchronous FIFO, frame committed after FCS
+Received commands                  clk_rx       clk_dsp        FIFO of 4 KB in EBR, frame committed after
+                                                               FCS. Committed pointer published one word
+                                                               per cycle, Gray through two flops
+Frames released for FRAMES_SENT    clk_tx       clk_dsp        Gray count of frames read from the report
+                                                               and response FIFOs, through two flops
 FIFO reset handshake               both ways    both ways      request and acknowledge, two flops each
 Frame activity for the lamps       clk_tx       clk_dsp        toggle per frame through two flops
 Domain resets for the lamps        each domain  clk_dsp        levels through two flops
@@ -149,8 +156,8 @@ Domain resets for the lamps        each domain  clk_dsp        levels through tw
 
 Every asynchronous FIFO passes its Gray-coded pointers through two flops
 into the other clock. ``FRAMES_SENT`` and ``CAPTURE_FRAMES_SENT`` are
-counted from these synchronized pointers (Host link and register bridge,
-Transmit, and SDRAM ring and capture reader, Crossings).
+counted from synchronized frame counts of this kind (Host link and register
+bridge, Transmit, and SDRAM ring and capture reader, Crossings).
 
 No other signal may cross between domains, and no multicycle or false path
 is used. The routed delay of every crossing is read from the "Max delay"
@@ -205,7 +212,9 @@ Simulation models
 -----------------
 
 ``sim/primitives/ecp5_sim.v`` holds behavioural models of EHXPLLL, IDDRX1F,
-ODDRX1F and BB for simulation only. Synthesis uses the cells of Yosys.
+ODDRX1F, DELAYG and BB for simulation only. Synthesis uses the cells of
+Yosys. The DELAYG model delays its input by the tap count that nextpnr writes
+for its mode, at 25 ps a tap.
 
 The PLL model measures the reference period, asserts LOCK after 16 reference
 edges and then runs every enabled output at the period and phase given by

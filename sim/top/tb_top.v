@@ -19,7 +19,9 @@ module tb_top;
     wire        rgmii_txc;
     wire        rgmii_tx_ctl;
     wire [3:0]  rgmii_txd;
-    reg         rgmii_rxc;
+    wire        rgmii_rxc;
+    wire        rgmii_rx_ctl;
+    wire [3:0]  rgmii_rxd;
     wire        mdc;
     wire        mdio;
     wire        phy_reset_n;
@@ -54,8 +56,8 @@ module tb_top;
         .rgmii_tx_ctl (rgmii_tx_ctl),
         .rgmii_txd    (rgmii_txd),
         .rgmii_rxc    (rgmii_rxc),
-        .rgmii_rx_ctl (1'b0),
-        .rgmii_rxd    (4'd0),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
         .mdc          (mdc),
         .mdio         (mdio),
         .phy_reset_n  (phy_reset_n),
@@ -99,6 +101,56 @@ module tb_top;
         .txd    (rgmii_txd)
     );
 
+    rgmii_source phy (
+        .rxc    (rgmii_rxc),
+        .rx_ctl (rgmii_rx_ctl),
+        .rxd    (rgmii_rxd)
+    );
+
+    // board between the sdram pins and the part: every output leaves 2.5 ns after its
+    // edge and crosses 0.5 ns of board, read data takes 0.5 ns back and 1.0 ns through
+    // the input buffer, as the pin plan's read-capture budget assumes
+    localparam integer SDRAM_OUT_PS = 3000;
+    localparam integer SDRAM_IN_PS = 1500;
+
+    wire        board_clk;
+    wire        board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
+    wire [1:0]  board_ba;
+    wire [12:0] board_a;
+    wire [1:0]  board_dqm;
+    wire [15:0] board_dq;
+    wire [15:0] board_dq_out;
+    wire [15:0] board_dq_in;
+
+    assign #SDRAM_OUT_PS board_clk = sdram_clk;
+    assign #SDRAM_OUT_PS {board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n} =
+        {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+    assign #SDRAM_OUT_PS board_ba = sdram_ba;
+    assign #SDRAM_OUT_PS board_a = sdram_a;
+    assign #SDRAM_OUT_PS board_dqm = sdram_dqm;
+    // the part's own output enable turns the board around
+    wire part_driving = sdram.dq_enable;
+    wire part_driving_in;
+
+    assign #SDRAM_OUT_PS board_dq_out = sdram_dq;
+    assign #SDRAM_IN_PS part_driving_in = part_driving;
+    assign board_dq = part_driving ? 16'bz : board_dq_out;
+    assign #SDRAM_IN_PS board_dq_in = board_dq;
+    assign sdram_dq = part_driving_in ? board_dq_in : 16'bz;
+
+    sdram_model sdram (
+        .clk   (board_clk),
+        .cke   (board_cke),
+        .cs_n  (board_cs_n),
+        .ras_n (board_ras_n),
+        .cas_n (board_cas_n),
+        .we_n  (board_we_n),
+        .ba    (board_ba),
+        .a     (board_a),
+        .dqm   (board_dqm),
+        .dq    (board_dq)
+    );
+
     // scenario
     reg [8*256-1:0] directory;
     reg [8*256-1:0] path;
@@ -109,6 +161,7 @@ module tb_top;
     real wander_instants;
     real start_time;
     real skew [0:2];
+    reg  [47:0] start_tick;
 
     integer stop_count;
     integer stop_adc [0:EVENTS-1];
@@ -127,6 +180,10 @@ module tb_top;
     integer reset_frame [0:EVENTS-1];
     integer reset_byte [0:EVENTS-1];
 
+    integer board_reset_count;
+    real    board_reset_start [0:EVENTS-1];
+    real    board_reset_length [0:EVENTS-1];
+
     integer file;
     integer status;
     integer kind;
@@ -140,6 +197,7 @@ module tb_top;
             stop_count = 0;
             zc_count = 0;
             reset_count = 0;
+            board_reset_count = 0;
             end_time = 1.0e9;
             release_time = 1.0e6;
             ppm = 0.0;
@@ -149,6 +207,7 @@ module tb_top;
             skew[0] = 0.0;
             skew[1] = 0.0;
             skew[2] = 0.0;
+            start_tick = 48'd0;
             path = 0;
             $sformat(path, "%0s/bench.txt", directory);
             file = $fopen(path, "r");
@@ -202,6 +261,12 @@ module tb_top;
                         reset_length[reset_count] = field_4;
                         reset_count = reset_count + 1;
                     end
+                    8: begin
+                        board_reset_start[board_reset_count] = field_1;
+                        board_reset_length[board_reset_count] = field_2;
+                        board_reset_count = board_reset_count + 1;
+                    end
+                    9: start_tick = {$rtoi(field_1), 24'd0} | $rtoi(field_2);
                     default: begin
                         $display("tb_top: unknown kind %0d in %0s", kind, path);
                         $fatal(1);
@@ -209,7 +274,8 @@ module tb_top;
                 endcase
             end
             $fclose(file);
-            if (stop_count > PROCESSES || reset_count > PROCESSES || zc_count > EVENTS) begin
+            if (stop_count > PROCESSES || reset_count > PROCESSES || zc_count > EVENTS ||
+                    board_reset_count > PROCESSES) begin
                 $display("tb_top: more stops, resets or crossing edges than the bench holds");
                 $fatal(1);
             end
@@ -242,11 +308,7 @@ module tb_top;
     end
 
     // the phy clock runs 30 ppm slow against the board reference
-    initial begin
-        rgmii_rxc = 1'b0;
-        #1300;
-        forever #4000.12 rgmii_rxc = ~rgmii_rxc;
-    end
+    initial phy.set_ppm(-30.0);
 
     // main sequence
     integer index;
@@ -311,6 +373,7 @@ module tb_top;
             end_time = 1000.0 * field_1;
         #(end_time - $realtime);
         $fwrite(info_log, "frames %0d\n", sink.frame_count);
+        $fwrite(info_log, "sdram_violations %0d\n", sdram.violations);
 `ifdef XCHECK
         $fwrite(info_log, "unknown_outputs %0d\n", unknown_count);
 `endif
@@ -363,6 +426,8 @@ module tb_top;
                     1: force dut.clocks.adc_reset[1].sync_adc.stages = 2'b11;
                     2: force dut.clocks.adc_reset[2].sync_adc.stages = 2'b11;
                     3: force dut.clocks.sync_tx.stages = 2'b11;
+                    4: force dut.clocks.sync_sdram.stages = 2'b11;
+                    5: force dut.clocks.sync_rx.stages = 2'b11;
                     default: ;
                 endcase
             end else begin
@@ -371,6 +436,8 @@ module tb_top;
                     1: release dut.clocks.adc_reset[1].sync_adc.stages;
                     2: release dut.clocks.adc_reset[2].sync_adc.stages;
                     3: release dut.clocks.sync_tx.stages;
+                    4: release dut.clocks.sync_sdram.stages;
+                    5: release dut.clocks.sync_rx.stages;
                     default: ;
                 endcase
             end
@@ -397,9 +464,116 @@ module tb_top;
         end
     endgenerate
 
+    // board reset pulses at the pin
+    generate
+        for (a = 0; a < PROCESSES; a = a + 1) begin : board_reset
+            initial begin
+                #1;
+                if (a < board_reset_count) begin
+                    #(board_reset_start[a] - $realtime);
+                    reset_n = 1'b0;
+                    $fwrite(info_log, "board_reset %0d %0.0f\n", a, $realtime);
+                    #(board_reset_length[a]);
+                    reset_n = 1'b1;
+                    $fwrite(info_log, "board_release %0d %0.0f\n", a, $realtime);
+                end
+            end
+        end
+    endgenerate
+
+    // host requests at their times, one a line: time in ps, then a line of the
+    // phy model's frame file
+    integer host_file;
+    integer host_count;
+    integer host_value;
+    integer host_fault_at;
+    integer host_gap;
+    integer host_index;
+    real    host_time;
+    reg [8*24-1:0] host_fault;
+
+    initial begin
+        #1;
+        path = 0;
+        $sformat(path, "%0s/host.txt", directory);
+        host_file = $fopen(path, "r");
+        if (host_file != 0) begin
+            while ($fscanf(host_file, "%f %s %d %d %d", host_time, host_fault, host_fault_at,
+                           host_gap, host_count) == 5) begin
+                for (host_index = 0; host_index < host_count; host_index = host_index + 1) begin
+                    status = $fscanf(host_file, "%h", host_value);
+                    phy.push_byte(host_value[7:0]);
+                end
+                if (host_time > $realtime)
+                    #(host_time - $realtime);
+                if (phy.fault_code(host_fault) < 0) begin
+                    $display("tb_top: unknown fault %0s in host.txt", host_fault);
+                    $fatal(1);
+                end
+                phy.push_frame(phy.fault_code(host_fault), host_fault_at, host_gap);
+                $fwrite(info_log, "host_frame %0d %0.0f\n", phy.queue_tail - 1, $realtime);
+            end
+            $fclose(host_file);
+        end
+    end
+
+    // phy reset pin
+    initial begin
+        #2;
+        $fwrite(info_log, "phy_reset %0d %0.0f\n", phy_reset_n === 1'b1, $realtime);
+        forever begin
+            @(phy_reset_n);
+            $fwrite(info_log, "phy_reset %0d %0.0f\n", phy_reset_n === 1'b1, $realtime);
+        end
+    end
+
+    // A scenario can number its first tick, to run the count across its wrap. The
+    // count is written behind the aligner's back after the first clk_dsp reset, long
+    // before the flywheel issues its first tick.
+    initial begin
+        #1;
+        if (start_tick != 48'd0) begin
+`ifdef NETLIST
+            $display("tb_top: a start tick needs the RTL, the netlist has no tick register by name");
+            $fatal(1);
+`else
+            wait (dut.core.aligner.rst === 1'b1);
+            wait (dut.core.aligner.rst === 1'b0);
+            @(negedge dut.clk_dsp);
+            dut.core.aligner.tick_count = start_tick - 48'd1;
+            dut.core.aligner.ticked = 1'b1;
+`endif
+        end
+    end
+
 `ifndef NETLIST
     // Synthesis flattens and renames the core, so a netlist run logs only at the
     // pins and its frames are compared with those of the RTL run.
+
+    // The controller issues no refresh while clk_sdram is in reset, so the part may lapse
+    // from the reset to the second refresh after it, and its old contents count as lost.
+    longint refreshes_at_release;
+
+    initial refreshes_at_release = 0;
+
+    always @(posedge dut.rst_sdram)
+        sdram.refresh_gap_allowed = 1'b1;
+
+    always @(negedge dut.rst_sdram)
+        refreshes_at_release = sdram.refreshes;
+
+    always @(sdram.refreshes)
+        if (dut.rst_sdram === 1'b0 && sdram.refreshes > refreshes_at_release + 1)
+            sdram.refresh_gap_allowed = 1'b0;
+
+    // soft resets of the adc domains
+    initial begin
+        #2;
+        forever begin
+            @(dut.core.soft_reset_adc);
+            $fwrite(info_log, "soft_reset_adc %0d %0.0f\n", dut.core.soft_reset_adc, $realtime);
+        end
+    end
 
     // tick stream
     always @(posedge dut.clk_dsp) begin
@@ -497,9 +671,13 @@ module tb_top;
             if (^{sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
                   sdram_ba, sdram_a, sdram_dqm, dut.sdram_dq_oe} === 1'bx)
                 unknown_seen("clk_sdram outputs");
-            if (^(sdram_dq & dut.sdram_dq_oe) === 1'bx)
-                unknown_seen("sdram_dq");
         end
+    end
+
+    // write data counts where the part samples it, at the falling edge of clk_sdram
+    always @(negedge dut.clk_sdram) begin
+        if (dut.rst_sdram === 1'b0 && ^(sdram_dq & dut.sdram_dq_oe) === 1'bx)
+            unknown_seen("sdram_dq");
     end
 
 `endif
