@@ -1,14 +1,21 @@
 # every unit alone, a third faster than its clock
 OOC_DIR := $(BUILD)/ooc
+OOC_JOBS ?= 6
 FFT_FILES := rtl/fft_butterfly.v rtl/fft_delay.v rtl/fft_twiddle.v rtl/fft_twiddle_rom.v rtl/dsp_mult18.v
 
 OOC_UNITS := fft_dif_r22 ifft_dit_r22 mode_correlator noise_estimator sample_aligner \
 	channel_conditioner overlap_scheduler event_arbiter zero_crossing report_framer \
-	register_file async_fifo mac_tx adc_deserializer
+	register_file async_fifo mac_tx adc_deserializer sdram_ring host_receive host_transmit host_link \
+	mdio_master adc_spi
 
 OOC_FREQ_mac_tx := 167
 OOC_FREQ_adc_deserializer := 22
 OOC_FREQ_async_fifo := 133
+
+# a unit on several clocks names a target for each
+OOC_FREQ_sdram_ring := clk_dsp:133,clk_sdram:178,clk_tx:167
+OOC_FREQ_host_receive := clk_rx:167,clk_dsp:133
+OOC_FREQ_host_transmit := 167
 
 OOC_FILES_fft_dif_r22 := rtl/fft_dif_r22.v $(FFT_FILES)
 OOC_FILES_ifft_dit_r22 := rtl/ifft_dit_r22.v $(FFT_FILES)
@@ -24,6 +31,13 @@ OOC_FILES_register_file := rtl/register_file.v
 OOC_FILES_async_fifo := rtl/async_fifo.v rtl/sync_bits.v rtl/reset_sync.v
 OOC_FILES_mac_tx := rtl/mac_tx.v rtl/crc32.v
 OOC_FILES_adc_deserializer := rtl/adc_deserializer.v
+OOC_FILES_sdram_ring := rtl/sdram_ring.v rtl/ring_writer.v rtl/sdram_controller.v rtl/capture_reader.v \
+	rtl/ring_status.v rtl/block_fifo.v rtl/handshake_crossing.v rtl/async_fifo.v rtl/sync_bits.v
+OOC_FILES_host_receive := rtl/host_receive.v rtl/mac_rx.v rtl/rx_fifo.v rtl/crc32.v
+OOC_FILES_host_transmit := rtl/host_transmit.v rtl/mac_tx.v rtl/crc32.v
+OOC_FILES_host_link := rtl/host_link.v rtl/register_bridge.v rtl/register_file.v
+OOC_FILES_mdio_master := rtl/mdio_master.v
+OOC_FILES_adc_spi := rtl/adc_spi.v
 
 .PHONY: ooc
 
@@ -32,6 +46,6 @@ $(OOC_DIR)/%.report.json: FORCE
 
 ooc:
 	rm -f $(OOC_DIR)/*.report.json
-	$(MAKE) --no-print-directory -k -j 6 $(foreach u,$(OOC_UNITS),$(OOC_DIR)/$(u).report.json); \
+	$(MAKE) --no-print-directory -k -j $(OOC_JOBS) $(foreach u,$(OOC_UNITS),$(OOC_DIR)/$(u).report.json); \
 	status=0; $(PYTHON) flow/ooc_summary.py $(OOC_DIR) $(foreach u,$(OOC_UNITS),$(u):$(or $(OOC_FREQ_$(u)),133)) \
 	    > $(OOC_DIR)/summary.md || status=$$?; cat $(OOC_DIR)/summary.md; exit $$status

@@ -1,0 +1,122 @@
+# Out-of-context timing of the units
+
+`make ooc` places and routes every unit alone (`synth_ecp5 -nowidelut`, then
+`nextpnr-ecp5 --out-of-context --placer static --router router2`, seed 1)
+against a target a third above its clock: 133 MHz for clk_dsp, 167 MHz for
+clk_tx and clk_rx, 178 MHz for clk_sdram and 22 MHz for the ADC bit clock.
+A unit on several clocks now names a target for each clock in `mk/ooc.mk`,
+`flow/ooc.sh` hands them to nextpnr as `ctx.addClock` calls before packing,
+and `flow/ooc_summary.py` judges each clock against its own target. A named
+clock missing from the report, or a clock without a target, fails the run.
+
+The baseline is commit aa4a4e9. The second column is the tree at the time of
+the run, which also holds the SDRAM ring and host units still being written,
+so their figures are provisional. Figures are nextpnr's maximum frequency
+after routing, in MHz.
+
+| Unit | Clock | Target | aa4a4e9 | Now | Result | LUT4 | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|---|
+| fft_dif_r22 | clk | 133 | 143.4 | 157.8 | met | 4723 | 3463 | 6 | 16 |
+| ifft_dit_r22 | clk | 133 | 139.8 | 157.9 | met | 4520 | 3375 | 6 | 16 |
+| mode_correlator | clk | 133 | 134.8 | 158.8 | met | 6509 | 5548 | 8 | 22 |
+| noise_estimator | clk | 133 | 116.4 | 135.2 | met | 5263 | 3704 | 13 | 6 |
+| sample_aligner | clk | 133 | 126.4 | 158.3 | met | 1452 | 942 | 0 | 0 |
+| channel_conditioner | clk | 133 | 243.0 | 243.0 | met | 115 | 122 | 0 | 0 |
+| overlap_scheduler | clk | 133 | 129.9 | 162.6 | met | 1405 | 1530 | 1 | 1 |
+| event_arbiter | clk | 133 | 118.6 | 127.0 | not met | 2903 | 3010 | 2 | 0 |
+| zero_crossing | clk | 133 | 194.8 | 195.0 | met | 254 | 472 | 0 | 0 |
+| report_framer | clk | 133 | 202.4 | 173.0 | met | 1387 | 180 | 0 | 0 |
+| register_file | clk | 133 | 311.3 | 207.7 | met | 1100 | 1017 | 0 | 0 |
+| async_fifo | rd_clk | 133 | 194.1 | 156.2 | met | 132 | 145 | 1 | 0 |
+| async_fifo | wr_clk | 133 | 175.3 | 189.2 | met | 132 | 145 | 1 | 0 |
+| mac_tx | clk | 167 | 229.6 | 236.9 | met | 155 | 68 | 0 | 0 |
+| adc_deserializer | clk | 22 | 223.3 | 223.3 | met | 78 | 163 | 0 | 0 |
+| sdram_ring | clk_dsp | 133 | none | 179.6 | met | 3300 | 3003 | 7 | 0 |
+| sdram_ring | clk_sdram | 178 | none | 161.3 | not met | 3300 | 3003 | 7 | 0 |
+| sdram_ring | clk_tx | 167 | none | 176.1 | met | 3300 | 3003 | 7 | 0 |
+| host_receive | clk_dsp | 133 | none | 193.5 | met | 429 | 255 | 3 | 0 |
+| host_receive | clk_rx | 167 | none | 193.2 | met | 429 | 255 | 3 | 0 |
+| host_transmit | clk | 167 | none | 171.6 | met | 190 | 81 | 0 | 0 |
+| host_link | clk | 133 | none | 197.2 | met | 2110 | 1952 | 0 | 0 |
+| mdio_master | clk | 133 | none | 231.5 | met | 92 | 83 | 0 | 0 |
+| adc_spi | clk | 133 | none | 255.7 | met | 66 | 58 | 0 | 0 |
+
+The units that were changed were also routed on seeds 2 and 3, from the same
+netlists except where noted:
+
+| Unit | aa4a4e9 seeds 1, 2, 3 | Now seeds 1, 2, 3 |
+|---|---|---|
+| overlap_scheduler | 129.9, not run, not run | 162.6, 166.2, 166.4 |
+| mode_correlator | 134.8, 140.9, 133.2 | 158.8, 158.3, 150.3 |
+| fft_dif_r22 | 143.4, not run, not run | 157.8, 168.7, 163.3 |
+| ifft_dit_r22 | 139.8, not run, not run | 157.9, 163.9, 161.0 |
+| noise_estimator | 116.4, not run, not run | 135.2, 141.6, 145.4 |
+| sample_aligner | 126.4, not run, not run | 158.3, 151.6, 152.1 |
+| event_arbiter | 118.6, not run, not run | 127.0, 129.8, 127.8 |
+
+## Causes and fixes
+
+The transforms and the correlator were limited by block RAM reads feeding a
+multiplier operand directly. The EBR clock-to-output is 4.26 ns, and the
+route to the MULT18X18D took the rest of the cycle:
+
+```
+Info:   clk-to-q  4.26  4.26 Source inverse.block_rom.block_table.table_data.0.0.DOB6
+Info:      setup  0.04  7.42 Source inverse.twiddle_3.multiply_bd.multiplier.B6
+```
+
+Each twiddle stage now forms its table address one cycle earlier, from the
+position that the preceding butterfly will output next, and registers the
+word in the fabric, one copy per multiplier. The correlator's template is
+read the same way from the next position. Neither changes a latency. The
+next limit in the butterflies was the halved difference, an adder followed by
+an incrementer. `-x` is now registered beside `x`, so the round-up bit is the
+only carry-in and one adder remains.
+
+In the scheduler the twelve window bounds were selected by `channel_e` into
+`win_inv_first` (5.27 ns of routing from the select). The bounds are now
+selected in two registered steps from stage c on, which no accept can
+disturb. The sample select into the window multiplier, the worst clk_dsp path
+of the whole device in run 7 of the timing record, now has its own register.
+The buffer address is formed from the next grid state, one cycle ahead, so
+the unit's latency is unchanged. The rounding of the windowed sample tests
+its limits on the quotient.
+
+In the correlator the step decodes of the refinement, including the dividers'
+start, are flops decoded from the next step, each divider has a running flag
+instead of a count compare, the metric saturates one step after its quotient
+is complete, `den` is formed over two steps, `a > c` is the borrow of `c - a`
+and the peak search matches the right neighbour's lag a cycle early.
+
+The noise estimator, aligner and arbiter were released during the session.
+The noise estimator takes the hold compare a cycle ahead, tests the `Y`
+limits before the increment and reads its floor, fresh and detection state
+through registered copies of the channel. The aligner loads its capture data
+without the resync clears (its enable was a deep term of all three ADCs) and
+selects the error after the flops. The arbiter selects the offset adder's
+operands and the repeat test of `TRY` from flops, takes the winner one cycle
+after `CHANNEL_LOAD` and prepares both drop counts beside the drop decode.
+The arbiter as released, with its own changes to the time wrap, already
+reached 127.9, 130.3 and 118.9 MHz on seeds 1 to 3, so these changes raise
+only its worst seed (to 127.0 MHz).
+
+## Not met or not checked
+
+- event_arbiter stays below 133 MHz on all three seeds. The worst paths are
+  the repeat test into `try_match` (7.87 ns), the 56-bit offset adder into
+  `evt_last` and the `SCAN` decision on `near` into the scan registers. A
+  carry select on the adder and a registered `near` were tried and made
+  other seeds worse (106 to 116 MHz), so both were taken out.
+- sdram_ring misses its clk_sdram target (161.3 against 178 MHz). The unit was
+  still being written.
+- The noise estimator passes on all three seeds, but with little margin on
+  seed 1 (135.2 MHz).
+- The whole device was routed once, on seed 1, with aa4a4e9 and the
+  transform, correlator and scheduler changes but not the later ones. clk_dsp
+  reached 97.35 MHz against 100 MHz. None of the old worst paths remained;
+  the worst was the aligner's flywheel, `phase` through `phase >= centre_edge`
+  into the enables of `phase` and `pending` (10.27 ns). A registered `centre`
+  fixed that path in principle but cost the aligner 119 MHz out of context, so
+  it was taken out. The whole device was not routed with the final RTL.
+- A new `MERGE_TOL` reaches the arbiter's repeat test one cycle later than
+  before. No bench writes `MERGE_TOL` during a match, so this is unchecked.
