@@ -112,11 +112,15 @@ timed inside its own domain like any data path. A flop whose clock stops is
 cleared on the first edge after its clock returns, while its reset is still
 held.
 
-``plc_core`` registers ``rst_dsp`` once for every unit (27 copies) and
-``rst_tx`` once for the transmit side, and each unit takes its own copy.
-One flop that reached every clk_dsp flop spent most of a cycle in routing.
-Every copy lags its reset by exactly one cycle, so the units of a domain
-still enter and leave reset together.
+``plc_core`` registers ``rst_dsp`` once for every unit (31 copies),
+``rst_tx`` once for each of the four transmit-side parts and ``rst_rx`` once
+for the receiver, and each unit takes its own copy. One flop that reached
+every clk_dsp flop spent most of a cycle in routing. ``sdram_ring`` takes the
+raw ``rst_sdram`` and makes a copy for each of its parts in every one of its
+three clocks, for the same reason. The copies of one domain lag its reset by
+the same number of cycles inside a unit, so the parts of a unit enter and
+leave reset together, and the units of a domain are at most one cycle
+apart.
 
 Clock-domain crossings
 ----------------------
