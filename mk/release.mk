@@ -2,7 +2,7 @@
 REL_DIR := $(BUILD)/release
 REL_RTL := $(sort $(wildcard rtl/*.v))
 REL_DEPS := $(REL_RTL) $(wildcard rtl/*.vh rtl/generated/*)
-REL_BENCH := $(TOP_BENCH)
+REL_BENCH = $(TOP_BENCH)
 REL_CHECK := $(PYTHON) scripts/check_top.py
 REL_JOBS ?= 3
 REL_TIMEOUT ?= 1800
