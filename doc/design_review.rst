@@ -244,7 +244,7 @@ in the results of the unit testbenches and of the protocol models.
        symbol can carry the latest detection, which gives 1,536 - L
        ticks.
      - minor
-     - The derivation counts 640 µs, 844 µs in total, and 1.74 ms for an
+     - The derivation counts 640 µs, 845 µs in total, and 1.74 ms for an
        event that later detections keep open.
      - one_symbol_continuous (top level, 1,543 µs)
    * - DR-29

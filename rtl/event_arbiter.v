@@ -255,7 +255,7 @@ module event_arbiter (
     reg  [44:0] channel_write_data;
     reg  [44:0] channel_fetch, channel_read;
     wire [31:0] channel_metric = channel_read[44:13];
-    wire signed [12:0] channel_offset = channel_read[12:0];
+    wire [12:0] channel_offset = channel_read[12:0];
 
     always @(posedge clk) begin
         if (channel_write)
@@ -350,7 +350,7 @@ module event_arbiter (
 
     reg   [3:0] channel_index;
     reg   [3:0] lo_count, hi_count;
-    reg signed [21:0] lo_offset, hi_offset;
+    reg signed [21:0] hi_offset;
     reg   [2:0] close_slot;
     reg  [38:0] close_window;
     reg  [11:0] close_mask;
@@ -375,28 +375,33 @@ module event_arbiter (
     wire signed [3:0] span_high = (repeat_index > wide_hi) ? repeat_index[3:0] : slot_hi;
     reg signed [4:0] repeat_low, repeat_high;
 
-    // The repeat test of TRY is registered a cycle early, for the values that SCAN loads on
-    // entering TRY and for the next step inside it, because it enables most of the scan
-    // registers. A TRY cycle follows SCAN or TRY, so the state picks the result. The span
-    // and the step sit in registered bounds on MERGE_TOL, which the test therefore sees a
-    // cycle late. entry_mode is set in IDLE, and a near difference with an 18-bit span
-    // cannot overflow the 22-bit compare.
-    reg  signed [21:0] enter_high, enter_low, step_high, step_low;
+    // The SCAN decision and the first repeat test are registered in the third SCAN cycle and
+    // used in the fourth. reach is the next repeat's offset plus the tolerance, so one unsigned
+    // compare covers both bounds. MERGE_TOL reaches these tests up to two cycles late.
+    reg  signed [21:0] enter_start, reach_start;
+    reg         [12:0] twice_tolerance;
+    reg  signed [21:0] reach;
     // repeat_index + 1, kept beside it
     reg  signed [4:0]  repeat_ahead;
-    wire               enter_match = ($signed(difference[21:0]) <= enter_high) &&
-                                     ($signed(difference[21:0]) >= enter_low) &&
-                                     (-last_repeat >= wide_hi - last_repeat) &&
-                                     (-last_repeat <= wide_lo + last_repeat);
-    wire               step_match = (distance <= step_high) && (distance >= step_low) &&
+    reg                scan_hit;
+    reg                scan_repeats;
+    reg  signed [21:0] scan_distance, scan_enter, scan_reach;
+    wire               enter_match = (scan_enter[21:13] == 9'd0) &&
+                                     (scan_enter[12:0] <= twice_tolerance) && scan_repeats;
+    wire               step_match = (reach[21:13] == 9'd0) && (reach[12:0] <= twice_tolerance) &&
                                     (repeat_ahead >= repeat_low) && (repeat_ahead <= repeat_high);
     reg                try_match;
 
     always @(posedge clk) begin
-        enter_high <= tolerance - $signed({4'd0, span});
-        enter_low <= -tolerance - $signed({4'd0, span});
-        step_high <= tolerance + $signed({5'd0, step});
-        step_low <= -tolerance + $signed({5'd0, step});
+        enter_start <= tolerance + $signed({4'd0, span});
+        reach_start <= tolerance + $signed({4'd0, span}) - $signed({5'd0, step});
+        twice_tolerance <= {merge_tol, 1'b0};
+        scan_hit <= slot_valid[slot_index] && slot_mode == entry_mode && near;
+        scan_repeats <= (-last_repeat >= wide_hi - last_repeat) &&
+                        (-last_repeat <= wide_lo + last_repeat);
+        scan_distance <= $signed(difference[21:0]) + $signed({4'd0, span});
+        scan_enter <= $signed(difference[21:0]) + enter_start;
+        scan_reach <= $signed(difference[21:0]) + reach_start;
         try_match <= (state == TRY) ? step_match : enter_match;
     end
 
@@ -426,34 +431,23 @@ module event_arbiter (
         end
     end
 
-    // The operand selects are flops set on the only entries into CLOSE_LAST and CHANNEL_LOAD,
-    // so no state decode sits in front of the 56-bit adder.
-    reg sum_close_last;
-    reg sum_channel_load;
+    // CHANNEL_LOAD decoded a cycle early, so the winner compare sees a flop
+    reg channel_loading;
 
     always @(posedge clk)
-        if (rst) begin
-            sum_close_last <= 1'b0;
-            sum_channel_load <= 1'b0;
-        end else begin
-            sum_close_last <= state == CLOSE_FIRST && lo_count == 4'd0 && hi_count == 4'd0;
-            sum_channel_load <= state == CHANNEL_WAIT && wait_count[0];
-        end
+        if (rst)
+            channel_loading <= 1'b0;
+        else
+            channel_loading <= state == CHANNEL_WAIT && wait_count == 3'd2;
 
-    always @(*) begin
-        offset_base = slot_anchor;
-        offset_value = lo_offset;
-        if (sum_close_last)
-            offset_value = hi_offset;
-        if (sum_channel_load) begin
-            offset_base = evt_first;
-            offset_value = {{9{channel_offset[12]}}, channel_offset};
-        end
-    end
+    // Both adder operands are flops, so no select sits in front of the 56-bit chain. The base
+    // trails slot_read by a cycle, which the wait in CLOSE_REPEATS covers.
+    always @(posedge clk)
+        offset_base <= (state == CHANNEL_WAIT) ? evt_first : slot_anchor;
 
     // The winner of a channel is taken in the cycle after its CHANNEL_LOAD from registered
     // copies, so the metric compare drives one flop instead of the winner's 93 enables. The
-    // next reader is four cycles later, except REFERENCE, which gets the channel bypassed.
+    // next reader is five cycles later, except REFERENCE, which gets the channel bypassed.
     reg       winner_late;
     reg [3:0] winner_channel;
     reg [55:0] winner_time;
@@ -463,7 +457,7 @@ module event_arbiter (
         if (rst)
             winner_late <= 1'b0;
         else
-            winner_late <= sum_channel_load && close_mask[channel_index] &&
+            winner_late <= channel_loading && close_mask[channel_index] &&
                            (!winner_found || channel_metric > evt_metric);
         winner_channel <= channel_index;
         winner_time <= offset_sum;
@@ -537,8 +531,9 @@ module event_arbiter (
             channel_index <= 4'd0;
             lo_count <= 4'd0;
             hi_count <= 4'd0;
-            lo_offset <= 22'sd0;
+            offset_value <= 22'sd0;
             hi_offset <= 22'sd0;
+            reach <= 22'sd0;
             close_slot <= 3'd0;
             close_window <= 39'd0;
             close_mask <= 12'd0;
@@ -594,10 +589,11 @@ module event_arbiter (
                 SCAN:
                     if (scan_slot[3])
                         state <= DECIDE;
-                    else if (wait_count != 3'd2)
+                    else if (wait_count != 3'd3)
                         wait_count <= wait_count + 1'b1;
-                    else if (slot_valid[slot_index] && slot_mode == entry_mode && near) begin
-                        distance <= $signed(difference[21:0]) + $signed({4'd0, span});
+                    else if (scan_hit) begin
+                        distance <= scan_distance;
+                        reach <= scan_reach;
                         repeat_index <= -last_repeat;
                         repeat_ahead <= 5'sd1 - last_repeat;
                         repeat_low <= wide_hi - last_repeat;
@@ -630,6 +626,7 @@ module event_arbiter (
                         state <= SCAN;
                     end else begin
                         distance <= distance - $signed({5'd0, step});
+                        reach <= reach - $signed({5'd0, step});
                         repeat_index <= repeat_ahead;
                         repeat_ahead <= repeat_ahead + 5'sd1;
                     end
@@ -696,7 +693,7 @@ module event_arbiter (
                     close_mask <= slot_mask;
                     lo_count <= -slot_lo;
                     hi_count <= slot_hi;
-                    lo_offset <= 22'sd0;
+                    offset_value <= 22'sd0;
                     hi_offset <= 22'sd0;
                     wait_count <= 3'd0;
                     state <= CLOSE_FIRST;
@@ -706,7 +703,7 @@ module event_arbiter (
                     if (lo_count != 4'd0 || hi_count != 4'd0) begin
                         if (lo_count != 4'd0) begin
                             lo_count <= lo_count - 1'b1;
-                            lo_offset <= lo_offset - $signed({5'd0, step});
+                            offset_value <= offset_value - $signed({5'd0, step});
                         end
                         if (hi_count != 4'd0) begin
                             hi_count <= hi_count - 1'b1;
@@ -714,6 +711,7 @@ module event_arbiter (
                         end
                     end else begin
                         evt_first <= offset_sum;
+                        offset_value <= hi_offset;
                         state <= CLOSE_LAST;
                     end
 
@@ -735,8 +733,12 @@ module event_arbiter (
 
                 CHANNEL_WAIT: begin
                     wait_count <= wait_count + 1'b1;
-                    if (wait_count[0])
+                    // The offset is taken from channel_read, a cycle after the EBR output,
+                    // because that output has 4.1 ns from clock to output.
+                    if (wait_count == 3'd2) begin
+                        offset_value <= {{9{channel_offset[12]}}, channel_offset};
                         state <= CHANNEL_LOAD;
+                    end
                 end
 
                 CHANNEL_LOAD: begin

@@ -22,7 +22,7 @@ with its channel and mode in the same cycle, whether or not the queue takes
 it. A window of channel 11 also queues a close marker behind its hits. A hit
 that finds the queue full is dropped and counted like a hit that finds the
 event table full. The queue cannot fill in operation, because a window brings
-at most four hits every 1,024 cycles and serving one takes at most 160 cycles
+at most four hits every 1,024 cycles and serving one takes at most 163 cycles
 (below).
 
 A hit of window ``H`` (``H = S / 512``) with the refined lag ``n`` and
@@ -149,31 +149,68 @@ evt_*               out               record fields of the table above, and evt_
 Timing and size
 ---------------
 
-A hit takes 5 cycles for its time and up to 18 cycles per open event of its
-mode, so at most about 160 cycles. Closing an event takes about 90 cycles plus
-the wait for ``evt_ready``. The slot fields (anchor, ``lo``, ``hi``, latest
-window, mode, opening number, mask) are kept in distributed memory and read
-through a register, and the per-slot channel entries (metric and ``d``) are
-kept in EBR. The stamps of a crossing copy are held in flops at the hop tick
-and written over the next six cycles into a distributed memory addressed by
-parity, phase and age, so that a close reads its stamp without a wide
-multiplexer. The record's channel fields are flops without a reset, because
-they are always written before ``evt_valid`` rises. Each is written in the
-cycle after its channel's entry is loaded, from a registered copy of the
-sum, the metric and the mask bit, so that one decode does not have to reach
-all twelve fields in one cycle. The sums of the record are kept unreduced,
-at most one wrap out, and are reduced in the cycle that raises ``evt_valid``
-and, for the channel fields, on their way from that registered copy. This
-keeps the reduction off the 56-bit adder. With the reduction after the adder
-the unit reached only 98 MHz out of context (127.9 MHz without).
+A hit takes 5 cycles for its time, 4 cycles for each of the eight slots and
+up to ``2R - 1`` more for every open event of its mode, and ends with the
+decision and the write. A close scans the slots, steps the first and
+last offsets and reads the twelve channel entries in 5 cycles each. The
+worst cases are:
+
+========================================================  ======
+Operation                                                 Cycles
+========================================================  ======
+Hit against eight mode-3 events, every repeat tried       163
+Close, from the marker to ``evt_valid``                   101
+========================================================  ======
+
+A second event closed by the same marker takes 100 cycles more after
+``evt_ready``. The fourth ``SCAN`` cycle and the third ``CHANNEL_WAIT``
+cycle below add 8 cycles to a hit and 12 to a close, about 0.4 µs for the
+four hits and the close of the last window, which the report latency budget
+(Derivations, Report latency) absorbs.
+
+The slot fields (anchor, ``lo``, ``hi``, latest window, mode, opening
+number, mask) are kept in distributed memory and read through a register,
+and the per-slot channel entries (metric and ``d``) are kept in EBR. The
+stamps of a crossing copy are held in flops at the hop tick and written over
+the next six cycles into a distributed memory addressed by parity, phase and
+age, so that a close reads its stamp without a wide multiplexer. The
+record's channel fields are flops without a reset, because they are always
+written before ``evt_valid`` rises. Each is written in the cycle after its
+channel's entry is loaded, from a registered copy of the sum, the metric and
+the mask bit, so that one decode does not have to reach all twelve fields in
+one cycle. The sums of the record are kept unreduced, at most one wrap out,
+and are reduced in the cycle that raises ``evt_valid`` and, for the channel
+fields, on their way from that registered copy. This keeps the reduction off
+the 56-bit adder. With the reduction after the adder the unit reached only
+98 MHz out of context (127.9 MHz without).
 
 The winner's fields (``evt_channel``, ``evt_metric``, ``evt_time``) are
 written the same way, in the cycle after the entry is loaded, and
 ``REFERENCE``, which can follow the last load at once, takes the winning
-phase past them. The operands of the shared offset adder are selected by
-flops set on entry to ``CLOSE_LAST`` and ``CHANNEL_LOAD``. The repeat test of
-``TRY`` is registered a cycle ahead, on the values that the entry from
-``SCAN`` or the next step will load, with the span and the step moved into
-registered bounds on ``MERGE_TOL``. A new ``MERGE_TOL`` therefore reaches the
-test one cycle later than the rest of the unit. None of this changes the
-number of cycles of a hit or a close.
+phase past them.
+
+Both operands of the shared offset adder are flops, so no select sits in
+front of its carry chain. The base follows the slot anchor one cycle behind
+the slot read and holds ``evt_first`` during ``CHANNEL_WAIT``. The added
+value steps through the first offset in ``CLOSE_FIRST``, takes the last
+offset as ``evt_first`` is written, and takes the channel's ``d`` in the
+third ``CHANNEL_WAIT`` cycle. That cycle is needed because ``d`` is taken
+from the registered copy of the EBR output, which itself has 4.1 ns from
+clock to output.
+
+The slot decision of ``SCAN`` (valid, mode and ``near``), the test of the
+first repeat and the starting values of ``TRY`` are registered in the third
+``SCAN`` cycle and used in the fourth. ``TRY`` tests the next repeat on its
+offset plus ``MERGE_TOL``, kept in a register beside ``distance``, so one
+unsigned compare against twice ``MERGE_TOL`` replaces two signed ones. The
+bounds are registered on ``MERGE_TOL``, which therefore reaches the tests up
+to two cycles later than the rest of the unit.
+
+The unit is timed out of context at 133 MHz:
+
+===============================================  ======  ======  ======
+Version (MHz)                                    Seed 1  Seed 2  Seed 3
+===============================================  ======  ======  ======
+Three ``SCAN`` and two ``CHANNEL_WAIT`` cycles   127.0   129.8   127.8
+Four ``SCAN`` and three ``CHANNEL_WAIT`` cycles  156.3   148.6   141.6
+===============================================  ======  ======  ======
