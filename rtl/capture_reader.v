@@ -156,17 +156,29 @@ module capture_reader (
     reg  [7:0] low_byte;
     reg        finishing;
     reg        truncated;
-    reg        frame_open;
+    reg        loaded_open;
+    reg        previous_open;
+    wire       frame_open = fifo_valid ? previous_open : loaded_open;
     reg        terminator_pending;
     reg  [1:0] outstanding;
 
-    reg [15:0] buffer [0:1023];
+    // A word can be read in the cycle it is written only before its frame is pushed, and the
+    // buffer is read again every cycle until the frame is sent, so the collision logic is left out.
+    (* no_rw_check *) reg [15:0] buffer [0:1023];
     reg [15:0] buffer_read;
     reg [15:0] buffer_word;
 
     reg         buffer_room;
-    wire        accepted = fifo_valid & fifo_ready;
     reg         abort;
+
+    // frame bytes, ahead of the skid buffer
+    reg         byte_valid;
+    reg   [8:0] byte_data;
+    reg         spare_valid;
+    reg   [8:0] spare_data;
+    reg         fifo_live;
+    wire        byte_ready = !spare_valid;
+    wire        accepted = byte_valid & byte_ready;
 
     wire credit_ending = credit_timer == CREDIT_PERIOD - 6'd1;
     wire credit_gained = credit_ending & ((credits != CREDIT_LIMIT) | (read_grant & read_request));
@@ -198,6 +210,54 @@ module capture_reader (
         endcase
     endfunction
 
+    // capture fields
+    // The fields are loaded by a flop of their own and with no reset term, because the enable
+    // reaches some 240 flops.
+    always @(posedge clk)
+        if (load_fields) begin
+            start <= command_start;
+            count <= command_count;
+            mask <= command_mask;
+            session <= command_session;
+            sequence_number <= command_sequence;
+            destination <= command_destination;
+            source <= command_source;
+            channels <= mask_channels;
+        end
+
+    // request check terms
+    // These run freely, because their inputs hold still from the load of the fields in phase 1
+    // and from meet_ring in phase 3 until the answer, and for as long as the capture runs. A
+    // start offset that is negative as a 48-bit number lies before the ring, and the count is
+    // only used when it is at most 1,398,016.
+    always @(posedge clk) begin
+        request_malformed <= (count == 32'd0) | (count > {11'd0, RING_TICKS}) | (mask == 12'd0);
+        first_burst <= {1'b0, start[6:0]} + {2'd0, start[6:1]};
+        last_frame_tick <= frame_last(channels);
+        range_bursts <= range_words[24:3];
+        before_ring <= start_offset[47];
+        start_far <= start_offset[46:22] != 25'd0;
+        end_offset <= {1'b0, start_offset[21:0]} + {2'd0, count[20:0]};
+        after_ring <= start_far | (end_offset > {1'b0, ring_span, 7'd0});
+    end
+
+    // the one cycle in which the range meets the ring
+    always @(posedge clk)
+        if (meet_ring) begin
+            start_offset <= {start[47:7] - ring_first, start[6:0]};
+            ring_span <= ring_written_end[14:0] - ring_first[14:0];
+            distance <= ring_written_end[13:0] - 14'd1 - start[20:7];
+            setup_slot <= ring_last_slot;
+        end
+
+    // The ring bounds of the answer are taken with the check, or in every idle cycle while a
+    // capture runs, because they are only sampled with command_done.
+    always @(posedge clk)
+        if (meet_ring | ((command_phase == 3'd0) & (state == RUNNING))) begin
+            command_first <= ring_first;
+            command_end <= ring_written_end;
+        end
+
     // command check
     always @(posedge clk)
         if (rst) begin
@@ -212,28 +272,8 @@ module capture_reader (
             command_done <= 1'b0;
             setup_step <= (setup_step == 2'd0) ? 2'd0 : setup_step + 2'd1;
 
-            // The fields are loaded by a flop of their own, because the enable reaches some
-            // 240 flops.
-            // the one cycle in which the range meets the ring
             meet_ring <= 1'b0;
-            if (meet_ring) begin
-                start_offset <= {start[47:7] - ring_first, start[6:0]};
-                ring_span <= ring_written_end[14:0] - ring_first[14:0];
-                distance <= ring_written_end[13:0] - 14'd1 - start[20:7];
-                setup_slot <= ring_last_slot;
-            end
-
             load_fields <= 1'b0;
-            if (load_fields) begin
-                start <= command_start;
-                count <= command_count;
-                mask <= command_mask;
-                session <= command_session;
-                sequence_number <= command_sequence;
-                destination <= command_destination;
-                source <= command_source;
-                channels <= mask_channels;
-            end
 
             if (command_valid & !command_done) begin
                 case (command_phase)
@@ -241,8 +281,6 @@ module capture_reader (
                         if (state == RUNNING) begin
                             command_done <= 1'b1;
                             command_result <= BUSY;
-                            command_first <= ring_first;
-                            command_end <= ring_written_end;
                         end else begin
                             load_fields <= 1'b1;
                             command_phase <= 3'd1;
@@ -252,28 +290,16 @@ module capture_reader (
                         command_phase <= 3'd2;
                     end
                     3'd2: begin
-                        request_malformed <= (count == 32'd0) | (count > {11'd0, RING_TICKS}) | (mask == 12'd0);
-                        first_burst <= {1'b0, start[6:0]} + {2'd0, start[6:1]};
-                        last_frame_tick <= frame_last(channels);
-                        range_bursts <= range_words[24:3];
                         meet_ring <= 1'b1;
                         command_phase <= 3'd3;
                     end
                     3'd3: begin
-                        command_first <= ring_first;
-                        command_end <= ring_written_end;
                         command_phase <= 3'd4;
                     end
-                    // A start offset that is negative as a 48-bit number lies before the ring.
-                    // The count is only used when it is at most 1,398,016.
                     3'd4: begin
-                        before_ring <= start_offset[47];
-                        start_far <= start_offset[46:22] != 25'd0;
-                        end_offset <= {1'b0, start_offset[21:0]} + {2'd0, count[20:0]};
                         command_phase <= 3'd5;
                     end
                     3'd5: begin
-                        after_ring <= start_far | (end_offset > {1'b0, ring_span, 7'd0});
                         command_phase <= 3'd6;
                     end
                     default: begin
@@ -299,8 +325,8 @@ module capture_reader (
 
             if (abort)
                 state <= ABORTED;
-            else if ((state == RUNNING) & (setup_step == 2'd0) & finishing & !draining & !fifo_valid
-                     & (outstanding == 2'd0) & fifo_ready)
+            else if ((state == RUNNING) & (setup_step == 2'd0) & finishing & !draining & !byte_valid
+                     & (outstanding == 2'd0) & fifo_live)
                 state <= truncated ? TRUNCATED : COMPLETE;
         end
 
@@ -493,14 +519,14 @@ module capture_reader (
         if (rst)
             abort <= 1'b0;
         else
-            abort <= (state == RUNNING) & !fifo_ready & !abort;
+            abort <= (state == RUNNING) & !fifo_live & !abort;
 
     always @(posedge clk)
         if (rst)
             pop <= 1'b0;
         else
-            pop <= !pop & !draining & (queue_count != 2'd0) & (outstanding != 2'd2) & fifo_ready
-                   & !terminator_pending & (state == RUNNING) & !fifo_valid & !abort;
+            pop <= !pop & !draining & (queue_count != 2'd0) & (outstanding != 2'd2) & fifo_live
+                   & !terminator_pending & (state == RUNNING) & !byte_valid & !abort;
     wire [21:0] queue_head = queue[queue_read];
 
     always @(posedge clk)
@@ -516,49 +542,49 @@ module capture_reader (
             queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
         end
 
-    // frame bytes into the capture fifo
-    // The header byte is picked by a one-hot select and registered, so the select runs one
-    // byte ahead and every frame starts with an idle cycle (drain_byte all ones).
+    // frame bytes
+    // The header is loaded into a shift register the cycle after the pop, so its first byte is
+    // ready when drain_byte leaves all ones. The load is held in four flops of 76 loads each,
+    // gated by different stop terms so that synthesis cannot merge them. A header loaded in a
+    // cycle of reset or abort is never sent, so the gating does not matter.
     wire [303:0] header = {destination, source, 16'h88B5, 8'h21, 8'h01, session, sequence_number,
                            frame_index, 6'd0, drain_flags, 8'd0, 4'd0, mask, 6'd0, drain_ticks,
                            16'd0, frame_tick};
-    reg  [37:0] header_select;
-    reg   [7:0] header_byte;
-    reg   [7:0] header_data;
-    integer b;
+    reg    [3:0] header_load;
+    reg  [303:0] header_shift;
+    wire   [7:0] header_data = header_shift[303:296];
+    integer lane;
 
-    always @(*) begin
-        header_byte = 8'd0;
-        for (b = 0; b < 38; b = b + 1)
-            header_byte = header_byte | ({8{header_select[b]}} & header[8*(37-b) +: 8]);
+    always @(posedge clk) begin
+        header_load <= {pop & !rst & !abort, pop & !abort, pop & !rst, pop};
+        header_shift <= {header_shift[295:0], 8'd0};
+        for (lane = 0; lane < 4; lane = lane + 1)
+            if (header_load[lane])
+                header_shift[76*lane +: 76] <= header[76*lane +: 76];
     end
 
     always @(posedge clk) begin
         buffer_read <= buffer[drain_pointer[9:0]];
         buffer_word <= buffer_read;
-        header_data <= header_byte;
     end
 
     always @(posedge clk)
         if (rst) begin
             draining <= 1'b0;
             frame_sent <= 1'b0;
-            fifo_valid <= 1'b0;
+            byte_valid <= 1'b0;
             finishing <= 1'b0;
-            frame_open <= 1'b0;
             terminator_pending <= 1'b0;
             outstanding <= 2'd0;
         end else begin
-            if (accepted)
-                frame_open <= !fifo_data[8];
-            if (!fifo_ready)
+            if (!fifo_live)
                 outstanding <= 2'd0;
             else
-                outstanding <= outstanding + {1'b0, accepted & fifo_data[8] & !terminator_pending}
+                outstanding <= outstanding + {1'b0, accepted & byte_data[8] & !terminator_pending}
                                - {1'b0, fifo_frame_released};
 
-            if (accepted | !fifo_valid)
-                fifo_valid <= 1'b0;
+            if (accepted | !byte_valid)
+                byte_valid <= 1'b0;
 
             // the next header is selected no sooner than three cycles after a frame ends
             frame_sent <= draining & (drain_header | drain_samples) & drain_at_last;
@@ -575,9 +601,7 @@ module capture_reader (
                 truncated <= 1'b0;
             end
 
-            header_select <= {header_select[36:0], 1'b0};
             if (pop) begin
-                header_select <= 38'd1;
                 draining <= 1'b1;
                 drain_byte <= 11'h7FF;
                 drain_final_byte <= HEADER_LAST - 11'd1 + {queue_head[11:2], 1'b0};
@@ -597,15 +621,15 @@ module capture_reader (
             end
 
             if (draining & (drain_header | drain_samples)) begin
-                fifo_valid <= 1'b1;
-                fifo_data[8] <= drain_at_last;
+                byte_valid <= 1'b1;
+                byte_data[8] <= drain_at_last;
                 if (drain_header) begin
-                    fifo_data[7:0] <= header_data;
+                    byte_data[7:0] <= header_data;
                 end else if (!drain_byte[0]) begin
-                    fifo_data[7:0] <= buffer_word[15:8];
+                    byte_data[7:0] <= buffer_word[15:8];
                     low_byte <= buffer_word[7:0];
                 end else begin
-                    fifo_data[7:0] <= low_byte;
+                    byte_data[7:0] <= low_byte;
                 end
 
                 // the buffer read takes two cycles, so the address moves on a word early
@@ -621,21 +645,60 @@ module capture_reader (
             end
 
             // A flush in mid-frame leaves the fifo discarding until a last byte, so one is
-            // written after an abort to close the frame that was cut.
-            if (terminator_pending & fifo_ready & !fifo_valid) begin
-                fifo_valid <= 1'b1;
-                fifo_data <= 9'h100;
+            // written after an abort to close the frame that was cut. Whether a frame was cut is
+            // taken at the fifo port, because the skid buffer is emptied by the abort.
+            if (terminator_pending & fifo_live & !byte_valid) begin
+                byte_valid <= 1'b1;
+                byte_data <= 9'h100;
             end
             if (terminator_pending & accepted)
                 terminator_pending <= 1'b0;
 
             if (abort) begin
                 draining <= 1'b0;
-                fifo_valid <= 1'b0;
+                byte_valid <= 1'b0;
                 finishing <= 1'b0;
                 terminator_pending <= frame_open;
             end
         end
+
+    // skid buffer by the fifo
+    // The fifo's write enable and discard flag see only these flops, and the reader sees the
+    // fifo's ready a cycle late through fifo_live. An abort empties the buffer, which is safe
+    // because the fifo is held in its flush for several cycles after ready falls.
+    always @(posedge clk)
+        fifo_live <= fifo_ready;
+
+    // The frame state at the fifo port is kept for the byte last loaded and the one before it,
+    // so that no term of the fifo's write enable is shared with this logic.
+    always @(posedge clk)
+        if (rst) begin
+            fifo_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            loaded_open <= 1'b0;
+            previous_open <= 1'b0;
+        end else if (abort) begin
+            fifo_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            loaded_open <= frame_open;
+        end else if (fifo_ready | !fifo_valid) begin
+            fifo_valid <= spare_valid | accepted;
+            spare_valid <= 1'b0;
+            if (spare_valid | accepted) begin
+                previous_open <= loaded_open;
+                loaded_open <= spare_valid ? !spare_data[8] : !byte_data[8];
+            end
+        end else if (accepted) begin
+            spare_valid <= 1'b1;
+        end
+
+    // the data registers take no reset or abort, and the spare follows the input while empty
+    always @(posedge clk) begin
+        if (fifo_ready | !fifo_valid)
+            fifo_data <= spare_valid ? spare_data : byte_data;
+        if (!spare_valid)
+            spare_data <= byte_data;
+    end
 
 endmodule
 

@@ -171,6 +171,14 @@ module sdram_controller (
             refresh_due <= (refresh_timer >= REFRESH_DUE) & (command != REFRESH);
         end
 
+    // The burst address is taken in every choosing cycle, so its enable does not wait for the
+    // choice. It is only used in the burst that the last such cycle grants.
+    always @(posedge clk)
+        if (job == JOB_CHOOSE) begin
+            burst_row <= read_row;
+            burst_column <= read_column;
+        end
+
     // command sequencer
     always @(posedge clk)
         if (rst) begin
@@ -264,8 +272,6 @@ module sdram_controller (
                             job <= JOB_BURST;
                             burst_entering <= 1'b1;
                             read_grant <= 1'b1;
-                            burst_row <= read_row;
-                            burst_column <= read_column;
                         end else begin
                             read_refused <= 1'b1;
                         end
@@ -355,13 +361,18 @@ module sdram_controller (
                 end else begin
                     written_end <= block_next;
                     span <= span + 14'd1;
-                    expected <= block_next;
                     expected_known <= 1'b1;
                     last_slot <= block_slot;
-                    expected_slot <= slot_after;
                     block_release <= 1'b1;
                 end
             end
+        end
+
+    // next block expected, valid with expected_known
+    always @(posedge clk)
+        if (row_last & row_release) begin
+            expected <= block_next;
+            expected_slot <= slot_after;
         end
 
     // write data, two cycles behind the fetch address
