@@ -257,3 +257,42 @@ in the results of the unit testbenches and of the protocol models.
        is left in own_frame_hold.
      - test_own_frame_opens_few_events (model), own_frame_hold and
        release_short_hold (noise bench)
+   * - DR-30
+     - Capture reads could not be issued during a block write, and the
+       45-cycle spacing restarted after it, so a 12-channel capture ran at
+       37.7 MB/s, fell behind the 48 MB/s writer, and a capture started
+       640 ticks after the continuity tick of a full ring was overtaken.
+     - moderate
+     - Reads are paced by credits, one every 45 cycles, up to 36 held, so
+       they average 47.4 MB/s and make up the block writes.
+     - ring_rate (ring bench), ring lap (runs), capture_preamble (top level)
+   * - DR-31
+     - Blocks that started during the controller's power-up sequence were
+       kept and written later, against the Domain resets rule, and were not
+       counted as dropped.
+     - minor
+     - The block crossing's read side is held in reset through the
+       power-up, so those blocks are dropped and counted.
+     - ring_powerup_drop (ring bench), capture_preamble (top level)
+   * - DR-32
+     - A tick stream that did not start at block 0, as after a count
+       written near the wrap, put its first block in slot 0 instead of
+       slot b mod 10,922.
+     - minor
+     - A block that does not follow its predecessor gets its slot by
+       division, later blocks count on from it.
+     - ring_slot_wrap and ring_tick_wrap (ring bench), tick_wrap (top level)
+   * - DR-33
+     - With ticks 13 clk_dsp cycles apart the writer's next block start
+       overwrote the block number of the block still being committed.
+     - minor
+     - Ticks must be at least 14 cycles apart. The aligner issues them
+       38 or more apart.
+     - ring_fast_ticks (ring bench)
+   * - DR-34
+     - The stamp RAM and the phase select of the reference test sat in one
+       path with the enables of the relative time, 10.6 ns in the routed
+       device.
+     - minor
+     - The test reads registered copies, inside the four wait cycles.
+     - arbiter bench, zero_crossing and missing_mains (top level)

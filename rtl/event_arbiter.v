@@ -418,7 +418,16 @@ module event_arbiter (
     wire  [54:0] stamp_entry = stamp_memory[{copy_select, evt_phase, reference_previous}];
     wire         phase_missing = copy_missing[copy_select][evt_phase];
     wire  [53:0] stamp_raw = stamp_entry[53:0];
-    wire         stamp_valid = stamp_entry[54];
+
+    // The test reads registered copies, because the phase select and the stamp RAM sat in
+    // one path with the enables of evt_relative. The wait cycles cover the extra stage.
+    reg          phase_missing_seen;
+    reg          stamp_valid_seen;
+
+    always @(posedge clk) begin
+        phase_missing_seen <= phase_missing;
+        stamp_valid_seen <= stamp_entry[54];
+    end
     wire signed [17:0] stamp_correction = $signed({2'b00, zc_adc_latency}) - $signed({10'd0, zc_glitch})
                                           - 18'sd3 + $signed({12'd0, stamp_raw[5:0]});
 
@@ -762,11 +771,11 @@ module event_arbiter (
                 end
 
                 REFERENCE_TEST:
-                    if (phase_missing) begin
+                    if (phase_missing_seen) begin
                         evt_relative <= 32'd0;
                         no_reference <= 1'b1;
                         state <= OUTPUT;
-                    end else if (stamp_valid && !difference[48]) begin
+                    end else if (stamp_valid_seen && !difference[48]) begin
                         evt_relative <= difference[31:0];
                         no_reference <= 1'b0;
                         state <= OUTPUT;
