@@ -83,9 +83,23 @@ module host_link (
 
     assign capture_source = device_mac;
 
+    // reset copies
+    // The bridge and the register file each take their own registered copy, because one
+    // copy reached both across the die and sat in the bridge's enables.
+    reg [1:0] reset_copy;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 2; copy = copy + 1) begin : reset_copies
+            (* keep *)
+            always @(posedge clk)
+                reset_copy[copy] <= rst;
+        end
+    endgenerate
+
     register_bridge bridge (
         .clk                 (clk),
-        .rst                 (rst),
+        .rst                 (reset_copy[0]),
         .rx_valid            (rx_valid),
         .rx_ready            (rx_ready),
         .rx_data             (rx_data),
@@ -124,7 +138,7 @@ module host_link (
 
     register_file registers (
         .clk                    (clk),
-        .rst                    (rst),
+        .rst                    (reset_copy[1]),
         .access                 (access),
         .write                  (write),
         .address                (address),

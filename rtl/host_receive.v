@@ -21,9 +21,26 @@ module host_receive (
     wire       frame_end;
     wire [1:0] frame_status;
 
+    // reset copies, one per part and clock, as the reset sat in the FIFO's commit path
+    reg       mac_reset;
+    reg       write_reset;
+    reg       read_reset;
+
+    (* keep *)
+    always @(posedge clk_rx)
+        mac_reset <= rst_rx;
+
+    (* keep *)
+    always @(posedge clk_rx)
+        write_reset <= rst_rx;
+
+    (* keep *)
+    always @(posedge clk_dsp)
+        read_reset <= rst_dsp;
+
     mac_rx receiver (
         .clk        (clk_rx),
-        .rst        (rst_rx),
+        .rst        (mac_reset),
         .rxd_rise   (rxd_rise),
         .rxd_fall   (rxd_fall),
         .rxctl_rise (rxctl_rise),
@@ -37,13 +54,13 @@ module host_receive (
 
     rx_fifo #(.ADDR_WIDTH(12)) command_fifo (
         .wr_clk    (clk_rx),
-        .wr_rst    (rst_rx),
+        .wr_rst    (write_reset),
         .wr_valid  (frame_valid),
         .wr_data   ({frame_last, frame_data}),
         .wr_end    (frame_end),
         .wr_status (frame_status),
         .rd_clk    (clk_dsp),
-        .rd_rst    (rst_dsp),
+        .rd_rst    (read_reset),
         .rd_valid  (rx_valid),
         .rd_ready  (rx_ready),
         .rd_data   (rx_data)

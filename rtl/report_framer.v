@@ -112,9 +112,28 @@ module report_framer (
                 sequence_number <= sequence_number + 1'b1;
         end
 
+    // Each quarter of the group multiplexer has its own copy of the group number, because
+    // one copy fanned out to all 128 bits across the arbiter's record.
+    reg  [3:0] group_select [0:3];
+    wire [3:0] group_next = byte_index[7:4] + {3'd0, &byte_index[3:0]};
+
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : group_copy
+            (* keep *)
+            always @(posedge clk)
+                if (rst)
+                    group_select[quarter] <= 4'd0;
+                else if (issue)
+                    group_select[quarter] <= issue_last ? 4'd0 : group_next;
+
+            always @(posedge clk)
+                group_data[32*quarter +: 32] <= frame_bytes[128*group_select[quarter] + 32*quarter +: 32];
+        end
+    endgenerate
+
     // group of 16 bytes, then one byte of it
     always @(posedge clk) begin
-        group_data <= frame_bytes[128*byte_index[7:4] +: 128];
         group_last <= issue_last;
         group_lane <= byte_index[3:0];
         byte_word <= {group_last, group_data[8*group_lane +: 8]};
