@@ -13,45 +13,34 @@ section gives for N = 20,000.
 
     make BUILD=<build folder> ring-lap
 
-The lap was run twice on uncommitted RTL of `sdram_ring`, before and after
-the capture reader changed from one read burst every 45 cycles to bursts
-paced by credits. The second run was built from a copy of the RTL files taken
-when it started. The first eight hex digits of the MD5 sums were:
-
-| File | First run | Second run |
-|---|---|---|
-| `sdram_ring.v` | 0d38bfb8 | 3f849e5a |
-| `sdram_controller.v` | 07f19f08 | 108443bd |
-| `capture_reader.v` | a55866e2 | a0545490 |
-| `ring_writer.v` | 52022f98 | 242a5663 |
-| `ring_status.v` | f6baa047 | f6baa047 |
-| `block_fifo.v` | bf886952 | 72be17cb |
-| `handshake_crossing.v` | 7f122c3b | 7f122c3b |
-| `async_fifo.v` | 38a543ce | de5a48ef |
-| `sync_bits.v` | 9c68dad2 | 9c68dad2 |
+The lap was run three times. The first two ran on uncommitted RTL while the
+capture reader changed from one read burst every 45 cycles to bursts paced by
+credits. The third, which the table's last column records, ran on the ring
+RTL of commit 57d801b (credit pacing, header shift register, skid buffer) and
+took 7 min 33 s of wall time beside other jobs.
 
 ## Results
 
-Second run:
+Third run, commit 57d801b:
 
-    LAP simulated 804.4 ms, blocks written 12566, blocks dropped 0, ring first block 1647
+    LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
     LAP captures 78, read bursts 2340000, model violations 0
     LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
-    LAP command cycles 9.1%, data cycles 35.4%, 2377699 activates, 2412733 write bursts, 201081 refreshes
+    LAP command cycles 9.1%, data cycles 35.5%, 2377701 activates, 2412864 write bursts, 201084 refreshes
     LAP capture of 20000 ticks from 640 ticks after RING_CONT_TICK: complete, 20000 ticks
     PASS ring_lap
-    cpu 369.85 s, wall 370.06 s, memory 54048 kB
+    cpu 383.45 s, wall 383.64 s, memory 53996 kB
 
-| Figure | Specification | First run | Second run |
-|---|---|---|---|
-| Blocks dropped after power-up | 0 | 0 | 0 |
-| SDRAM model violations | 0 | 0 | 0 |
-| Ring writes | 48.0 MB/s | 48.00 MB/s | 48.00 MB/s |
-| Capture reads | 47.4 MB/s at most | 37.69 MB/s | 47.30 MB/s |
-| Captures of 20,000 ticks | | 62 | 78 |
-| Bus busy | under 70% | 44.5% | 50.8% |
-| Capture from 640 ticks after `RING_CONT_TICK` | not overtaken | truncated after 2,416 ticks | complete |
-| CPU time | | 467 s | 370 s |
+| Figure | Specification | First run | Second run | 57d801b |
+|---|---|---|---|---|
+| Blocks dropped after power-up | 0 | 0 | 0 | 0 |
+| SDRAM model violations | 0 | 0 | 0 | 0 |
+| Ring writes | 48.0 MB/s | 48.00 MB/s | 48.00 MB/s | 48.00 MB/s |
+| Capture reads | 47.4 MB/s at most | 37.69 MB/s | 47.30 MB/s | 47.30 MB/s |
+| Captures of 20,000 ticks | | 62 | 78 | 78 |
+| Bus busy | under 70% | 44.5% | 50.8% | 50.8% |
+| Capture from 640 ticks after `RING_CONT_TICK` | not overtaken | truncated after 2,416 ticks | complete | complete |
+| CPU time | | 467 s | 370 s | 383 s |
 
 The bus is counted busy in every SDRAM clock cycle in which a bank is active,
 a bank is within tRP of its precharge, or a refresh is within tRFC, which is
