@@ -309,14 +309,14 @@ no end                 all_channels         the end line removed from ``info.txt
 Results
 -------
 
-The runs below were made by ``make ci`` on a clean checkout of the commit
-named in the README. Every scenario's correlator records and report payloads
-equal the model's.
+The runs below were made by ``make sim-top`` and ``make sim-top-icarus`` on
+the RTL of commit a4999ee. Every scenario's correlator records and report
+payloads equal the model's.
 
 =====================  ======  ==================================================================
 Scenario               Result  Figures
 =====================  ======  ==================================================================
-all_channels           pass    all twelve channels at 1,763,042/50 tick, latency 647 µs
+all_channels           pass    all twelve channels at 1,763,050/50 tick, latency 647 µs
 two_modes              pass    two reports, latency 620 µs
 one_symbol_continuous  pass    latency 1,543 µs, the largest of the suite
 adc_stop_restart       pass    rejoin after 64 ticks, latency 723 µs
@@ -326,10 +326,18 @@ domain_resets          pass    the report cut by the clk_tx reset is lost, the n
                                correct
 adc_return_phases      pass    every one of the sixteen returns rejoins after 64 ticks
 missing_mains          pass    the second report flags missing mains
-tick_wrap              pass    first symbol 34,772 and last 36,308 ticks into the run, across
-                               the wrap at 35,328, relative times 755.86 and 3,301.40 ticks
+tick_wrap              pass    first symbol before and last after the wrap at 35,328, relative
+                               times 755.88 and 3,301.16 ticks, a capture of 3,000 ticks across
+                               the wrap in 50 frames equal to the tick stream
+capture_preamble       pass    10,000 ticks of 12 channels in 164 frames and 1,000 ticks of 2
+                               channels equal to the tick stream, the report left between
+                               capture frames 656 µs after its preamble, 8 responses equal to
+                               the model's
+host_bridge            pass    26 responses equal to the model's, a capture after the clk_sdram
+                               reset equal to the tick stream, ``phy_reset_n`` released 10 ms
+                               after the reset and after the bit-6 request
 short_smoke (Icarus)   pass    no unknown output, and the planted unknown was seen
-self-test              pass    25 of 25 planted faults caught
+self-test              pass    31 of 31 planted faults caught
 =====================  ======  ==================================================================
 
 Before the aligner was corrected, all_channels gave two different times
