@@ -1,6 +1,6 @@
 # sdram ring with the SDRAM model
 RING_DIR := $(BUILD)/ring
-RING_JOBS ?= 2
+RING_JOBS ?= 4
 RING_TIMEOUT ?= 600
 RING_LAP_TIMEOUT ?= 7200
 

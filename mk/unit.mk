@@ -1,6 +1,6 @@
 # unit testbenches, bit for bit against the model's vectors
 UNIT_DIR := $(BUILD)/unit
-UNIT_JOBS ?= 2
+UNIT_JOBS ?= 4
 UNIT_TIMEOUT ?= 600
 UNIT_SEED ?= 1
 UNIT_CASE_DIR ?= tests/cases

@@ -1,6 +1,6 @@
 # unit testbenches of the acquisition and reporting control units
 UNITCTL_DIR := $(BUILD)/unitctl
-UNITCTL_JOBS ?= 2
+UNITCTL_JOBS ?= 3
 UNITCTL_TIMEOUT ?= 300
 UNITCTL_BENCHES := aligner arbiter report fifo
 

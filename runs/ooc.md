@@ -100,15 +100,34 @@ The arbiter as released, with its own changes to the time wrap, already
 reached 127.9, 130.3 and 118.9 MHz on seeds 1 to 3, so these changes raise
 only its worst seed (to 127.0 MHz).
 
+## Later runs
+
+Three units changed after the table above and were run again alone with
+`flow/ooc.sh`, seeds 1 to 3 side by side, on the RTL that was then committed.
+
+| Unit | Clock | Target | Seeds 1, 2, 3 | Commit of the RTL |
+|---|---|---|---|---|
+| event_arbiter | clk | 133 | 156.3, 148.6, 141.6 | 265d00c |
+| sdram_ring | clk_sdram | 178 | 165.4, 176.0, 177.1 | 57d801b |
+| sdram_ring | clk_tx | 167 | 174.3, 171.4, 160.5 | 57d801b |
+| host_link | clk | 133 | 197.2, 187.9, 193.4 | 96d4da5 |
+
+The arbiter gained a fourth scan cycle, registered adder operands and one
+compare per repeat test. The capture reader sends its header from a shift
+register and writes the capture FIFO through a skid buffer. The later reset
+copies of the host link and the framer's select copies were not timed alone;
+they were placed and routed in the whole device (`runs/timing.md`).
+
 ## Not met or not checked
 
-- event_arbiter stays below 133 MHz on all three seeds. The worst paths are
-  the repeat test into `try_match` (7.87 ns), the 56-bit offset adder into
-  `evt_last` and the `SCAN` decision on `near` into the scan registers. A
-  carry select on the adder and a registered `near` were tried and made
-  other seeds worse (106 to 116 MHz), so both were taken out.
-- sdram_ring misses its clk_sdram target (161.3 against 178 MHz). The unit was
-  still being written.
+- In the table above event_arbiter stays below 133 MHz; the later run meets
+  it. A carry select on the adder and a registered `near` had been tried
+  first and made other seeds worse (106 to 116 MHz), so both were taken out.
+- sdram_ring misses its clk_sdram target on every run (at best 165.4, 176.0
+  and 177.1 MHz against 178), and its clk_tx target on seed 3 of the later
+  run (160.5 against 167). The remaining paths are the capture FIFO's write
+  enable through `wr_ready` and the block crossing's pending flag into the
+  controller's choice.
 - The noise estimator passes on all three seeds, but with little margin on
   seed 1 (135.2 MHz).
 - The whole device was routed once, on seed 1, with aa4a4e9 and the
