@@ -23,10 +23,12 @@ timestamped against the mains zero crossing of the winning channel's phase.
 
 `make ci` (also run by `.ci/run`) checks the generated ROMs against their
 generator, runs the model's tests, lints the RTL, checks the pins, renders
-the documents, runs the unit and top-level testbenches (Verilator, and a
-four-state run in Icarus), plants faults in copies of the design and checks
-that each is caught, and synthesizes and packs the whole design. It ends
-with the line `ci: N passed, M failed`. It takes about 11 minutes here.
+the documents, runs the unit testbenches (signal path, control units, SDRAM
+ring, host link) and the top-level testbench (Verilator, and a four-state run
+in Icarus), plants faults in copies of the design and checks that each is
+caught, and synthesizes and packs the whole design. It ends with the line
+`ci: N passed, M failed`. On a clean clone it took 20 min 24 s here, with
+place and route running beside it.
 
 Other targets, outside CI:
 
@@ -39,52 +41,61 @@ Other targets, outside CI:
 | `make model` | Murphi models of the register bridge and the sample ring (needs the rumur package) |
 | `make coverage` | line coverage of the RTL under the top-level testbench |
 | `make sim-netlist` | top-level smoke scenario on the synthesized netlist |
+| `make ring-lap` | the ring at real rates for more than one lap, captures at the read cap throughout |
 | `make ooc` | every unit placed and routed alone against a third over its clock |
 | `make vectors` | the model's vectors of every case in `tests/cases/` |
 
 ## Status
 
-The figures come from commit cf5d5ff unless a row names its run record.
+The figures come from the RTL of commit a4999ee unless a row names its run record.
 
 | Requirement | State |
 |---|---|
 | Whole signal path at full size (12 channels, 1,024 points, 4 modes) | built, from the ADC pins to the RGMII pins |
-| RTL matches the bit-exact model | met at every unit boundary (19 unit cases) and at the report frames (9 top-level scenarios) |
-| Fixed-point decisions agree with the floating-point reference on 99.5% of preambles, timing within one sample | met, 99.93% of 3,000 (`runs/stats.md`) |
-| 100 MHz clk_dsp and 125 MHz clk_tx, hold too, on the frozen pins | met on seeds 1 (committed), 3 and 4; seed 2 reaches 95.05 MHz on clk_dsp (`runs/timing.md`) |
-| Report within 2 ms | derived worst case 1.74 ms, largest measured 1,543 µs |
-| Lost ADC never stalls the others, rejoins within one window | met in the testbenches, except after a loss during the warm-up (known issues) |
+| SDRAM raw-sample ring, capture reader and capture frames | built at full size; captures checked sample by sample at the pins (capture_preamble, host_bridge, tick_wrap), 17 ring testbench cases, one lap of 0.8 s at real rates with no dropped block, 48.00 MB/s of writes and 47.30 MB/s of reads (`runs/ring_lap.md`) |
+| Host link: MAC receive, register bridge, every register, ADC and PHY control ports, soft resets | built; 30 host testbench cases against a Python model of the bridge, including every counterexample of the bridge model, and host_bridge at the pins |
+| RTL matches the bit-exact model | met at every unit boundary (21 unit cases) and at the report frames (12 top-level scenarios) |
+| Fixed-point decisions agree with the floating-point reference on 99.5% of preambles, timing within one sample | met, 99.93% of 3,000 (`runs/algorithm.md`) |
+| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the frozen pins | met on the committed seed 1 (clk_dsp 101.27, clk_sdram 141.78, clk_tx 140.63, clk_rx 161.79 MHz, no hold violation, every crossing within its bound); seeds 2 to 4 miss clk_sdram, so the rule of one further seed is not met (`runs/timing.md`) |
+| Every unit a third faster than its clock out of context | met by every unit but the SDRAM ring's clk_sdram logic (165 to 177 MHz against 178) (`runs/ooc.md`) |
+| Report within 2 ms | derived worst case 1.74 ms, largest measured 1,543 µs, 656 µs while a capture streams at the read cap |
+| Lost ADC never stalls the others, rejoins within one window, and is visible to the host | met in the testbenches: live channel mask in every report, `ADC_STATUS` and `CHANNEL_VALID`; rejoin late only after a loss in the first 16 windows (known issues) |
 | Identical timestamps for a preamble on all twelve channels | met (all_channels scenario) |
-| Line coverage of 90% | met, 96.1% (`runs/coverage.md`) |
-| Smoke test on the synthesized netlist | met (`runs/netlist_smoke.md`) |
-| Protocol models of the bridge and ring | run clean, five planted bugs caught (`runs/murphi.md`) |
-| SDRAM ring, captures, register bridge, MAC receive | specified and model-checked, RTL not built |
+| Line coverage of 90% | met, 97.0% of 3,758 lines on commit e01be59 (`runs/coverage.md`) |
+| Smoke test on the synthesized netlist | met on commit cf5d5ff (`runs/netlist_smoke.md`), not repeated with the ring and host link |
+| Protocol models of the bridge and ring | run clean, five planted bugs caught (`runs/murphi.md`), not run again after the ring and bridge RTL were built |
 | Impulse blanker ahead of the window | not built |
 
-Resources of the whole device (seed 1 of the final run in `runs/timing.md`):
-43,000 LUTs of 83,640 (51%), 35,267 flip-flops, 79 of 208 EBRs (38%) and
-111 of 156 multipliers (71%).
+Resources of the whole device (seed 1 of the last round in `runs/timing.md`):
+50,698 LUTs of 83,640 (60%), 44,204 flip-flops, 90 of 208 EBRs (43%) and 111
+of 156 multipliers (71%).
 
 ## Known issues
 
-- Timing margins are thin: seed 1 meets clk_dsp with 0.07 ns of slack, seed
-  2 misses it (95.05 MHz), and almost every worst path is routing.
-- The SDRAM ring and capture reader, the register bridge, the MAC receive
-  path, the ADC serial control port and the soft-reset bits are not built.
-  Their pins are in the top level and held idle, the registers keep their
-  reset values and cannot be read, and no capture or register test exists.
-- A lost ADC is shown only by lamp 2. The report carries no field for it and
-  the status registers cannot be read without the bridge, so the host cannot
-  tell a lost ADC from channels that did not detect.
-- An ADC lost during the 64-window warm-up after a reset gets valid samples
+- Place and route meets every clock only on the committed seed 1. Seeds 2
+  to 4 miss clk_sdram (121.62, 125.93 and 106.10 MHz) on the request and
+  grant between the capture reader and the SDRAM controller, which the placer
+  puts at opposite sides of the bottom of the die, and seed 2 also misses
+  clk_dsp (95.20 MHz). The release rule of a second passing seed is not met.
+  Moving the capture FIFO's RAM between them made the router diverge; a
+  registered grant is the next step (`runs/timing.md`).
+- The SDRAM ring's clk_sdram logic reaches 165 to 177 MHz out of context
+  against 178 MHz, limited by the capture FIFO's write enable and the block
+  crossing's pending flag into the controller's choice (`runs/ooc.md`).
+- The SDRAM ring uses about 3,300 LUTs against the estimate of 2,500, the
+  noise estimator about 5,260 against 2,500 and each transform about 4,600.
+  The whole design still fits the device with room (60% of the LUTs).
+- An ADC lost within the first 16 windows after a reset gets valid samples
   back within one window of its return, but its channels are searched only
-  after 64 further clean windows (16.4 ms).
+  after the rest of those 16 valid windows (up to 4.1 ms), because a shorter
+  start of the noise average raises the false detections ten times or more.
 - After every ADC was lost, a return whose first steady delivery comes more
   than 10 cycles before the flywheel's prediction leaves the tick count one
   tick behind the instants.
-- A frame of our own modems that follows a detected preamble hits against
-  the held weights and opens about 12 spurious events during a 4 ms frame
-  (`runs/algorithm.md`).
+- A frame of our own modems that follows a detected preamble can still hit
+  in the windows before the flood test masks its band, one event per 4 ms
+  frame in own_frame_hold, down from 12, and a hold shorter than the frame
+  (release_short_hold) still opens 12 (`runs/algorithm.md`).
 - A second transmission of one mode that starts a whole number of symbols
   after the first, within the merge tolerance and the first one's span,
   merges into the first one's event (9% to 16% by chance, not measured).
@@ -96,14 +107,22 @@ Resources of the whole device (seed 1 of the final run in `runs/timing.md`):
   requirements add later is not built.
 - Below about 400 LSB rms of background, rounding in the transform and the
   average starts to move the metric.
-- Events open when the 48-bit tick wraps, after 4.46 years, are never closed.
-- The RGMII receive timing budget is open: the PCLK insertion delay may put
-  the sampling edge outside the data eye.
-- A reset of clk_dsp alone is tested in the unit benches but not in the
-  top-level testbench, and no register write reaches the design.
-- The noise estimator (4,931 LUTs against an estimate of 2,500) and each
-  transform (about 4,500 LUTs) are larger than the unit estimates. The
-  whole design still fits the 44,100-LUT total.
+- A reset of clk_dsp alone (the board reset in mid-traffic) is run in the
+  unit testbenches (aligner, report path, ring, host link) but not at the top
+  level, because the checker's model cannot follow a tick count that
+  restarts. A request in the first cycle after a receive or transmit reset is
+  placed exactly only in the host link's testbench.
+- The capture reader's skid buffer never fills its second entry in any
+  testbench, because the capture FIFO stalls only during a flush, so a fault
+  there would probably go unseen.
+- Frames dropped when not even a one-word error record fits into the receive
+  FIFO are not counted, and `FRAMES_SENT` can miss frames released during a
+  FIFO reset handshake.
+- A `MERGE_TOL` write reaches the arbiter's repeat test two cycles after the
+  rest of the unit. No testbench changes it in the middle of a hit.
+- The netlist smoke test and the Murphi models were not run again after the
+  ring and the host link were built. The ring model leaves out the wrap of
+  slot numbers.
 - The 25 MHz reference, the ADC latency of 20 samples, the SDRAM figures and
-  the I/O timing figures marked assumed in the pin plan are not from the
-  board's parts.
+  the I/O timing figures marked assumed in the pin plan (SDRAM read capture,
+  RGMII receive with its DELAYG cells) are not from the board's parts.

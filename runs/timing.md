@@ -262,3 +262,91 @@ clock with no hold violation and every crossing within its bound. Seed 1 has
 0.07 ns of slack on clk_dsp, so a small change can lose closure again. Its
 utilization is 43,000 LUTs (51%), 35,267 flip-flops (42%), 79 DP16KD (37%)
 and 111 MULT18X18D (71%). `placement.png` is seed 1 of this run.
+
+## Ring and host link in the device
+
+The SDRAM ring, the receive MAC, the register bridge with the full register
+file, the three-queue transmitter and the control ports were then built, and
+the whole device was placed and routed again with `make pnr-seeds`. The LUT
+use rose from 51% to 60%, and clk_sdram and clk_rx carry logic for the first
+time. The table gives the runs that decided a change; two runs of two seeds
+between them only confirmed the direction. The fixes of each round came from
+its worst paths.
+
+| Round | Change before it | Seed 1 clk_dsp | Seed 1 clk_sdram | Seeds meeting every clock |
+|---|---|---|---|---|
+| 1 | ring and host link integrated | 88.16 | 102.39 | none of seeds 1 and 3 |
+| 2 | pipelined bridge and transmit choice, credit pacing, registered FIFO clears | 99.45 | 111.14 | none of 4 |
+| 3 | reset copies inside the ring, capture FIFO RAM placed at the bottom row, arbiter scan cycle, reader skid buffer and header shift register | 100.58 | 151.88 | none of 4 (seed 3 fails only a pin path) |
+| 4 | reset copies inside the host link, framer select copies, one kept enable flop per SDRAM data pin, arbiter reference flags registered | 101.27 | 141.78 | seed 1 |
+
+The worst paths of the rounds were, in order: the bridge's byte decode into
+its destination match (11.3 ns, nine LUT levels) and a reset copy in
+`plc_core` that reached the capture FIFO's write side across the die (2.9 ns
+of routing before any logic); the capture FIFO's full flag through the
+reader's accept into the FIFO's discard (9.0 to 10.2 ns); the framer's group
+select over the arbiter's event record (11.3 ns), the receive FIFO's commit
+logic behind the `rx_reset` copy (9.0 ns), the bridge behind its reset copy
+(10.5 ns) and the single merged enable flop that drove all sixteen SDRAM
+data buffers (7.74 ns against the 7.5 ns bound of a pin path):
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.ring.controller.sdram_dq_oe_TRELLIS_FF_Q.Q
+Info:    routing  6.51  7.74 Net core.ring.controller.sdram_dq_oe_LUT4_D_Z (26,83) -> (126,56)
+```
+
+Round 4 is the RTL of commit a4999ee with the committed flow:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 101.27 | 141.78 | 140.63 | 161.79 | met, no hold violation, every crossing within its bound |
+| 2 | 95.20 | 121.62 | 163.21 | 149.14 | clk_dsp and clk_sdram fail |
+| 3 | 101.83 | 125.93 | 163.85 | 157.28 | clk_sdram fails |
+| 4 | 102.52 | 106.10 | 158.58 | 161.52 | clk_sdram fails |
+
+Targets are 100, 133.33, 125 and 125 MHz; the ADC bit clocks reach 150 MHz
+and more against 16 MHz. `flow/seed_summary.py` fails the run, because no
+seed besides the committed one meets every clock. The clk_sdram misses of
+seeds 3 and 4 run from the reader's `read_request` through the controller's
+grant and back into the reader's enables, because the placer put the
+controller at the command pins on the left (x 43 to 58) and the reader at the
+capture FIFO's RAM on the right (x 82 to 93):
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.ring.reader.read_request_TRELLIS_FF_Q.Q
+Info:    routing  2.60  2.99 Net core.ring.read_request (82,66) -> (58,89)
+Info:    routing  3.33  6.50 Net core.ring.controller.read_grant_LUT4_D_Z[1] (58,89) -> (28,93)
+Info:    routing  2.75  9.43 Net core.ring.reader.read_column_TRELLIS_FF_Q_CE (28,93) -> (60,92)
+```
+
+A fifth round moved the capture FIFO's RAM to the middle of the bottom row to
+bring the two together. The router then diverged on all four seeds (overuse
+rising past 1,900 wires after 80 to 170 iterations) and the round was
+stopped, so the flow keeps the RAM at three quarters of the row. The next
+step is a registered grant in the reader, which changes its cycle count.
+
+Crossings of seed 1 after routing, against the period of the faster clock
+(pin paths against their one clock):
+
+| From | To | Delay (ns) | Bound (ns) |
+|---|---|---|---|
+| clk_dsp | clk_sdram | 5.44 | 7.5 |
+| clk_dsp | clk_tx | 3.26 | 8.0 |
+| clk_dsp | clk_rx | 2.35 | 8.0 |
+| clk_dsp | each clk_adcN | 3.05 to 3.50 | 10.0 |
+| clk_sdram | clk_dsp | 2.10 | 7.5 |
+| clk_sdram | clk_tx | 1.19 | 7.5 |
+| clk_tx | clk_dsp | 2.34 | 8.0 |
+| clk_tx | clk_sdram | 1.38 | 7.5 |
+| clk_rx | clk_dsp | 1.69 | 8.0 |
+| each clk_adcN | clk_dsp | 1.70 to 1.88 | 10.0 |
+| pins | clk_dsp, clk_sdram | 4.65, 2.07 | 10.0, 7.5 |
+| clk_dsp, clk_sdram | pins | 6.66, 7.34 | 10.0, 7.5 |
+
+Utilization of seed 1: 50,698 LUTs of 83,640 (60%), 44,204 flip-flops (52%),
+90 DP16KD (43%), 111 MULT18X18D (71%) and 86 of 365 I/O. `placement.png` is
+seed 1 of round 4, with its colour legend in `placement.txt`; the ring is
+the green region at the bottom and the host link the white one beside it.
+
+`make bit SEED=1` packs seed 1 of round 4 into a compressed bitstream of
+1,321,916 bytes. Not checked: the routed netlist was not simulated.
