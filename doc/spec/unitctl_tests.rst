@@ -215,5 +215,6 @@ The aligner's ADCs keep one frequency for a whole run, with no wander, and
 the bit pairs reach the deserializer one bit-clock cycle after they are
 sampled. The arbiter bench runs the ticks at exactly 50 cycles and does not
 reset clk_dsp. ``ZC_ADC_LATENCY``, ``ZC_GLITCH`` and ``MERGE_TOL`` keep their
-reset values in every case. The report path is checked with report frames
-only, because the response and capture FIFOs are not built yet.
+reset values in every case. The report path bench carries report frames
+only. Responses and capture frames through the transmitter are checked by
+the host link's testbench, the ring's testbench and the top level.
