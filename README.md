@@ -27,8 +27,8 @@ the documents, runs the unit testbenches (signal path, control units, SDRAM
 ring, host link) and the top-level testbench (Verilator, and a four-state run
 in Icarus), plants faults in copies of the design and checks that each is
 caught, and synthesizes and packs the whole design. It ends with the line
-`ci: N passed, M failed`. On a clean clone it took 20 min 24 s here, with
-place and route running beside it.
+`ci: N passed, M failed`. On a clean clone of commit 00ed9a8 it gave
+`ci: 14 passed, 0 failed` in 18 min 25 s here.
 
 Other targets, outside CI:
 
