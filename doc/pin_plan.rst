@@ -5,9 +5,10 @@ The front end uses 104 of the 205 I/O balls of the LFE5U-85F in the CABGA381
 package. The balls, banks, pairs and site functions below were read from the
 Trellis database of the LFE5U-85F for this package, and the pinout is frozen.
 No signal may move to another ball, because the board is already laid out.
-The constraint file ``constraints/plc.lpf`` carries exactly this table, and
-``make pins-check`` compares the two, the ports of ``plc_top`` and the device
-database, and fails on any difference.
+The constraint file ``constraints/plc.lpf`` carries exactly the pin table at
+the end of this page, and ``make pins-check`` holds the two, the ports of
+``plc_top``, the board's bank voltages and the device database to the rules
+under Checks.
 
 Banks
 -----
@@ -26,9 +27,10 @@ Bank  Side             VCCIO  Balls  Used  Signals
 8     bottom           3.3 V  13     0     configuration only
 ====  ===============  =====  =====  ====  ==============================================
 
-The requirements estimate about 120 used pins. The signals of the design
-come to 104 balls (18 LVDS pairs, 39 SDRAM pins, 12 RGMII pins and 17 other
-single-ended pins), which leaves 101 balls free.
+The VCCIO of each bank is fixed by the board. The requirements estimate about
+120 used pins. The signals of the design come to 104 balls (18 LVDS pairs,
+39 SDRAM pins, 12 RGMII pins and 17 other single-ended pins), which leaves
+101 balls free.
 
 The SDRAM cannot sit on the bottom edge of the die. In this package that edge
 carries only bank 8, whose 13 balls all have configuration functions (the
@@ -188,104 +190,181 @@ delay by less than 0.6 ns either way. When the figures of the board's PHY
 and the device are known and leave less, the taps can be set with
 ``DEL_MODE`` USER_DEFINED and ``DEL_VALUE``.
 
-Output drive
-------------
+Drive, slew, pull and termination
+---------------------------------
 
-The 3.3 V SDRAM outputs use 8 mA with the fast slew rate, and the LEDs 4 mA
-with the slow rate. The 2.5 V outputs set only the slew rate and keep the
-default drive, because the bitstream tools can set the drive of 3.3 V pins
-only. MDIO, the ADC SDIO and the board reset have the internal pull-up.
+Each port sets its pull mode in the constraint file, and each output its slew
+rate. An input or inout without ``PULLMODE`` gets the device default, which
+is a pull-down, and an output without ``SLEWRATE`` gets the slow rate. The
+device database allows drives of 4, 8, 12 and 16 mA, the FAST and SLOW slew
+rates, the UP, DOWN and NONE pull modes and a 100 ohm differential resistor,
+which the left and right banks have and the top and bottom banks lack.
+
+nextpnr writes ``DRIVE`` into the bitstream for LVCMOS33 pins only. On any
+other standard it drops the attribute with the warning "Trellis limitation:
+DRIVE can only be set on 3V3 IO pins", and only when it writes the
+bitstream, which ``make pack`` never reaches. The 2.5 V outputs therefore
+carry no ``DRIVE`` and are listed with the default drive, which is the one
+held by the LVCMOS25 output type of the database. That type was recorded from
+the vendor tool with no drive attribute, and the database does not give its
+current in mA. The output skew in the RGMII transmit budget (assumed) must be
+confirmed for that drive.
+
+The SDRAM pins use 8 mA and the fast slew rate. The fast rate is needed
+because commands have 2.25 ns of setup margin and the read window 1.85 ns
+(SDRAM clock bank), and a slow edge would spend part of either. With one
+load on each line 8 mA is enough, and 12 or 16 mA would only add ringing and
+switching noise when the 19 data, mask and clock pins of bank 3 switch
+together. The board is assumed to have 50 ohm traces and a series resistor at
+each driver. The data pins have the pull-down, because neither side drives
+the bus between bursts, and the weak pull keeps the inputs off mid-rail.
+
+The RGMII transmit pins use the fast rate, because their budget leaves
+0.4 ns of setup margin. The receive pins and the 25 MHz reference have no
+pull. Many PHYs read configuration straps on their receive pins during reset,
+and a pull in the FPGA would fight the board's strap resistors. Series
+resistors at the PHY and the oscillator are assumed, and the table lists
+them as board termination.
+
+MDC, MDIO, the PHY reset and the ADC serial control port use the slow rate.
+They run at 2.5 MHz and 10 MHz or change rarely. The slow edge costs them
+nothing and cuts ringing and crosstalk into the RGMII and ADC lanes nearby.
+MDIO and the ADC SDIO have the internal pull-up, which holds the line high
+during the bus turnaround and between transfers. It is far weaker than the
+board's MDIO pull-up (assumed) and does not replace it.
+
+The LVDS inputs use the on-chip termination and no pull. nextpnr turns the
+pull of both legs off, but then writes any ``PULLMODE`` of the constraint
+file, which would turn a pull back on for the positive leg.
+
+The zero-crossing inputs have the pull-down. An unplugged or unpowered
+detector then reads a steady low and gives no rising edge, and its phase is
+flagged after 25 ms instead of stamping noise. nextpnr turns on the input hysteresis
+of single-ended input pins, which suits the slow edges of the detectors. The
+board reset has the pull-up, so the device stays out of reset when nothing
+drives the pin.
+
+The LEDs use 4 mA, the lowest drive, and the slow rate. The LED current is
+set by a series resistor on the board (assumed). The other outputs have no
+pull, because a pull on a driven pin only loads its driver.
+
+Checks
+------
+
+nextpnr packs these attributes without checking their values. ecppack
+rejects a value outside the database only after place and route, and nextpnr
+infers the VCCIO of a bank from the standards of its pins, so a bank given
+the wrong voltage on all of its pins passes both. ``make pins-check``
+therefore fails unless all of the following hold:
+
+- The plan and the constraint file give each port the same ball, standard,
+  drive, slew rate, pull and termination, and the constraint file sets no
+  other attribute.
+- The plan lists the ports of ``plc_top`` with their directions, and the
+  clock inputs with the frequencies of the constraint file.
+- Each ball exists in the package, is used once, lies in the bank and has the
+  site function that the plan gives, and each signal lies in the bank that
+  the bank table gives its interface.
+- The bank table gives the board's VCCIO, the database's ball count and the
+  pin table's ball count for each bank, and each pin lists its bank's VCCIO.
+- LVCMOS33 pins lie in 3.3 V banks, and LVCMOS25 and LVDS pins in 2.5 V banks.
+- Each LVDS port is an input on the A or C pad of a true pair in bank 2, 3, 6
+  or 7, lists the B or D pad of the same pair, has the on-chip termination
+  and no pull.
+- Each output has a slew rate and a drive, in mA for LVCMOS33 and the default
+  for other standards, and each input has neither.
+- Each value is one that the device database allows.
 
 Pin table
 ---------
 
-============  ====  ====  ====  =====  ========  =========================  =============
-Port          Ball  Pair  Bank  Dir    IO type   Options                    Site function
-============  ====  ====  ====  =====  ========  =========================  =============
-clk_ref       A6    -     0     in     LVCMOS25  -                          ULC_GPLL1T_IN
-rgmii_rxc     B11   -     0     in     LVCMOS25  -                          PCLKT0_0
-rgmii_rx_ctl  C9    -     0     in     LVCMOS25  -                          -
-rgmii_rxd[0]  D10   -     0     in     LVCMOS25  -                          -
-rgmii_rxd[1]  E10   -     0     in     LVCMOS25  -                          -
-rgmii_rxd[2]  B9    -     0     in     LVCMOS25  -                          -
-rgmii_rxd[3]  C10   -     0     in     LVCMOS25  -                          -
-mdc           E7    -     0     out    LVCMOS25  SLEWRATE=SLOW              -
-mdio          D7    -     0     inout  LVCMOS25  SLEWRATE=SLOW PULLMODE=UP  -
-phy_reset_n   C6    -     0     out    LVCMOS25  SLEWRATE=SLOW              -
-rgmii_txc     A12   -     1     out    LVCMOS25  SLEWRATE=FAST              -
-rgmii_tx_ctl  A13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
-rgmii_txd[0]  B13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
-rgmii_txd[1]  C13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
-rgmii_txd[2]  D13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
-rgmii_txd[3]  E13   -     1     out    LVCMOS25  SLEWRATE=FAST              -
-adc_dco_p[0]  F2    E2    7     in     LVDS      DIFFRESISTOR=100           PCLKT7_0
-adc_fco_p[0]  H5    H3    7     in     LVDS      DIFFRESISTOR=100           GR_PCLK7_0
-adc_d_p[0]    H4    G5    7     in     LVDS      DIFFRESISTOR=100           GR_PCLK7_1
-adc_d_p[1]    D2    E1    7     in     LVDS      DIFFRESISTOR=100           -
-adc_d_p[2]    C1    D1    7     in     LVDS      DIFFRESISTOR=100           -
-adc_d_p[3]    B2    C2    7     in     LVDS      DIFFRESISTOR=100           VREF1_7
-adc_dco_p[1]  G3    F3    7     in     LVDS      DIFFRESISTOR=100           PCLKT7_1
-adc_fco_p[1]  A2    B1    7     in     LVDS      DIFFRESISTOR=100           -
-adc_d_p[4]    E5    F5    7     in     LVDS      DIFFRESISTOR=100           -
-adc_d_p[5]    F4    E3    7     in     LVDS      DIFFRESISTOR=100           -
-adc_d_p[6]    C3    D3    7     in     LVDS      DIFFRESISTOR=100           -
-adc_d_p[7]    E4    D5    7     in     LVDS      DIFFRESISTOR=100           -
-adc_dco_p[2]  J20   K20   2     in     LVDS      DIFFRESISTOR=100           PCLKT2_0
-adc_fco_p[2]  J18   K18   2     in     LVDS      DIFFRESISTOR=100           GR_PCLK2_0
-adc_d_p[8]    G19   H20   2     in     LVDS      DIFFRESISTOR=100           GR_PCLK2_1
-adc_d_p[9]    F20   G20   2     in     LVDS      DIFFRESISTOR=100           -
-adc_d_p[10]   E20   F19   2     in     LVDS      DIFFRESISTOR=100           -
-adc_d_p[11]   D20   E19   2     in     LVDS      DIFFRESISTOR=100           VREF1_2
-adc_sclk      H18   -     2     out    LVCMOS25  SLEWRATE=SLOW              -
-adc_sdio      H17   -     2     inout  LVCMOS25  SLEWRATE=SLOW PULLMODE=UP  -
-adc_cs_n[0]   J17   -     2     out    LVCMOS25  SLEWRATE=SLOW              -
-adc_cs_n[1]   J16   -     2     out    LVCMOS25  SLEWRATE=SLOW              -
-adc_cs_n[2]   G16   -     2     out    LVCMOS25  SLEWRATE=SLOW              -
-sdram_a[0]    M4    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[1]    N5    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[2]    N4    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[3]    P5    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[4]    N3    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[5]    M3    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[6]    L3    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[7]    L2    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[8]    N2    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[9]    M1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[10]   L1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[11]   N1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_a[12]   P1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_ba[0]   P2    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_ba[1]   M5    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_cs_n    K4    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_ras_n   L4    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_cas_n   L5    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_we_n    K2    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_cke     J1    -     6     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_clk     N16   -     3     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[0]   N19   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[1]   N20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[2]   P19   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[3]   P18   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[4]   P20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[5]   R20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[6]   T20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[7]   U20   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[8]   T19   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[9]   R18   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[10]  U19   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[11]  T18   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[12]  U18   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[13]  U17   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[14]  N17   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dq[15]  R16   -     3     inout  LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dqm[0]  T16   -     3     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-sdram_dqm[1]  R17   -     3     out    LVCMOS33  DRIVE=8 SLEWRATE=FAST      -
-zc[0]         L17   -     3     in     LVCMOS33  -                          -
-zc[1]         M18   -     3     in     LVCMOS33  -                          -
-zc[2]         N18   -     3     in     LVCMOS33  -                          -
-reset_n       L16   -     3     in     LVCMOS33  PULLMODE=UP                GR_PCLK3_0
-led[0]        L20   -     3     out    LVCMOS33  DRIVE=4 SLEWRATE=SLOW      PCLKT3_1
-led[1]        M20   -     3     out    LVCMOS33  DRIVE=4 SLEWRATE=SLOW      PCLKC3_1
-led[2]        L19   -     3     out    LVCMOS33  DRIVE=4 SLEWRATE=SLOW      PCLKT3_0
-led[3]        M19   -     3     out    LVCMOS33  DRIVE=4 SLEWRATE=SLOW      PCLKC3_0
-============  ====  ====  ====  =====  ========  =========================  =============
+============  ====  ====  ====  =====  =====  ========  =======  ====  ====  ===============  =============
+Port          Ball  Pair  Bank  VCCIO  Dir    IO type   Drive    Slew  Pull  Termination      Site function
+============  ====  ====  ====  =====  =====  ========  =======  ====  ====  ===============  =============
+clk_ref       A6    -     0     2.5 V  in     LVCMOS25  -        -     NONE  board            ULC_GPLL1T_IN
+rgmii_rxc     B11   -     0     2.5 V  in     LVCMOS25  -        -     NONE  board            PCLKT0_0
+rgmii_rx_ctl  C9    -     0     2.5 V  in     LVCMOS25  -        -     NONE  board            -
+rgmii_rxd[0]  D10   -     0     2.5 V  in     LVCMOS25  -        -     NONE  board            -
+rgmii_rxd[1]  E10   -     0     2.5 V  in     LVCMOS25  -        -     NONE  board            -
+rgmii_rxd[2]  B9    -     0     2.5 V  in     LVCMOS25  -        -     NONE  board            -
+rgmii_rxd[3]  C10   -     0     2.5 V  in     LVCMOS25  -        -     NONE  board            -
+mdc           E7    -     0     2.5 V  out    LVCMOS25  default  SLOW  NONE  -                -
+mdio          D7    -     0     2.5 V  inout  LVCMOS25  default  SLOW  UP    none             -
+phy_reset_n   C6    -     0     2.5 V  out    LVCMOS25  default  SLOW  NONE  -                -
+rgmii_txc     A12   -     1     2.5 V  out    LVCMOS25  default  FAST  NONE  -                -
+rgmii_tx_ctl  A13   -     1     2.5 V  out    LVCMOS25  default  FAST  NONE  -                -
+rgmii_txd[0]  B13   -     1     2.5 V  out    LVCMOS25  default  FAST  NONE  -                -
+rgmii_txd[1]  C13   -     1     2.5 V  out    LVCMOS25  default  FAST  NONE  -                -
+rgmii_txd[2]  D13   -     1     2.5 V  out    LVCMOS25  default  FAST  NONE  -                -
+rgmii_txd[3]  E13   -     1     2.5 V  out    LVCMOS25  default  FAST  NONE  -                -
+adc_dco_p[0]  F2    E2    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  PCLKT7_0
+adc_fco_p[0]  H5    H3    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  GR_PCLK7_0
+adc_d_p[0]    H4    G5    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  GR_PCLK7_1
+adc_d_p[1]    D2    E1    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  -
+adc_d_p[2]    C1    D1    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  -
+adc_d_p[3]    B2    C2    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  VREF1_7
+adc_dco_p[1]  G3    F3    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  PCLKT7_1
+adc_fco_p[1]  A2    B1    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  -
+adc_d_p[4]    E5    F5    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  -
+adc_d_p[5]    F4    E3    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  -
+adc_d_p[6]    C3    D3    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  -
+adc_d_p[7]    E4    D5    7     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  -
+adc_dco_p[2]  J20   K20   2     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  PCLKT2_0
+adc_fco_p[2]  J18   K18   2     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  GR_PCLK2_0
+adc_d_p[8]    G19   H20   2     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  GR_PCLK2_1
+adc_d_p[9]    F20   G20   2     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  -
+adc_d_p[10]   E20   F19   2     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  -
+adc_d_p[11]   D20   E19   2     2.5 V  in     LVDS      -        -     NONE  on-chip 100 ohm  VREF1_2
+adc_sclk      H18   -     2     2.5 V  out    LVCMOS25  default  SLOW  NONE  -                -
+adc_sdio      H17   -     2     2.5 V  inout  LVCMOS25  default  SLOW  UP    none             -
+adc_cs_n[0]   J17   -     2     2.5 V  out    LVCMOS25  default  SLOW  NONE  -                -
+adc_cs_n[1]   J16   -     2     2.5 V  out    LVCMOS25  default  SLOW  NONE  -                -
+adc_cs_n[2]   G16   -     2     2.5 V  out    LVCMOS25  default  SLOW  NONE  -                -
+sdram_a[0]    M4    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[1]    N5    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[2]    N4    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[3]    P5    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[4]    N3    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[5]    M3    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[6]    L3    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[7]    L2    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[8]    N2    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[9]    M1    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[10]   L1    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[11]   N1    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_a[12]   P1    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_ba[0]   P2    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_ba[1]   M5    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_cs_n    K4    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_ras_n   L4    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_cas_n   L5    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_we_n    K2    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_cke     J1    -     6     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_clk     N16   -     3     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_dq[0]   N19   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[1]   N20   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[2]   P19   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[3]   P18   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[4]   P20   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[5]   R20   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[6]   T20   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[7]   U20   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[8]   T19   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[9]   R18   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[10]  U19   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[11]  T18   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[12]  U18   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[13]  U17   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[14]  N17   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dq[15]  R16   -     3     3.3 V  inout  LVCMOS33  8        FAST  DOWN  board            -
+sdram_dqm[0]  T16   -     3     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+sdram_dqm[1]  R17   -     3     3.3 V  out    LVCMOS33  8        FAST  NONE  -                -
+zc[0]         L17   -     3     3.3 V  in     LVCMOS33  -        -     DOWN  none             -
+zc[1]         M18   -     3     3.3 V  in     LVCMOS33  -        -     DOWN  none             -
+zc[2]         N18   -     3     3.3 V  in     LVCMOS33  -        -     DOWN  none             -
+reset_n       L16   -     3     3.3 V  in     LVCMOS33  -        -     UP    none             GR_PCLK3_0
+led[0]        L20   -     3     3.3 V  out    LVCMOS33  4        SLOW  NONE  -                PCLKT3_1
+led[1]        M20   -     3     3.3 V  out    LVCMOS33  4        SLOW  NONE  -                PCLKC3_1
+led[2]        L19   -     3     3.3 V  out    LVCMOS33  4        SLOW  NONE  -                PCLKT3_0
+led[3]        M19   -     3     3.3 V  out    LVCMOS33  4        SLOW  NONE  -                PCLKC3_0
+============  ====  ====  ====  =====  =====  ========  =======  ====  ====  ===============  =============

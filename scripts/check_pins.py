@@ -1,17 +1,32 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 
 PACKAGE = 'CABGA381'
-VCCIO_OF_BANK = {0: '2.5', 1: '2.5', 2: '2.5', 7: '2.5', 3: '3.3', 6: '3.3'}
-STANDARDS_OF_VCCIO = {'2.5': {'LVCMOS25', 'LVDS'}, '3.3': {'LVCMOS33'}}
+VCCIO_OF_BANK = {0: '2.5', 1: '2.5', 2: '2.5', 7: '2.5', 3: '3.3', 6: '3.3', 8: '3.3'}
+VCCIO_OF_STANDARD = {'LVCMOS25': '2.5', 'LVCMOS33': '3.3', 'LVDS': '2.5'}
 DIFFERENTIAL_BANKS = {2, 3, 6, 7}
 PAIR_SIDE = {'A': 'B', 'C': 'D'}
-PLAN_COLUMNS = ['Port', 'Ball', 'Pair', 'Bank', 'Dir', 'IO type', 'Options', 'Site function']
+PLAN_COLUMNS = ['Port', 'Ball', 'Pair', 'Bank', 'VCCIO', 'Dir', 'IO type', 'Drive', 'Slew', 'Pull',
+                'Termination', 'Site function']
+BANK_COLUMNS = ['Bank', 'Side', 'VCCIO', 'Balls', 'Used', 'Signals']
 CLOCK_COLUMNS = ['Port', 'Frequency (MHz)']
 DIRECTIONS = {'in': 'input', 'out': 'output', 'inout': 'inout'}
+LPF_ATTRIBUTES = {'IO_TYPE', 'DRIVE', 'SLEWRATE', 'PULLMODE', 'DIFFRESISTOR'}
+
+# nextpnr writes DRIVE into the bitstream for LVCMOS33 only and drops it, with a
+# warning at bitstream time, for every other standard
+DRIVE_STANDARDS = {'LVCMOS33'}
+DEFAULT_DRIVE = 'default'
+ON_CHIP_TERMINATION = 'on-chip 100 ohm'
+INPUT_TERMINATIONS = {'none', 'board'}
+
+# tiles whose enums bound the lpf values, one per die edge
+PIO_TILES = {'DRIVE': ['PIOT0', 'PICL1', 'PICR1', 'PICB0'], 'SLEWRATE': ['PIOT0', 'PICL1', 'PICR1', 'PICB0'],
+             'PULLMODE': ['PIOT0', 'PICL1', 'PICR1', 'PICB0'], 'DIFFRESISTOR': ['PICL1', 'PICR1']}
 
 # the bank plan, first match wins
 BANK_RULES = [
@@ -53,7 +68,7 @@ def find_section(lines, title, path):
     raise CheckError('%s: section "%s" not found' % (path, title))
 
 
-def parse_simple_table(lines, start, path, columns):
+def parse_simple_table(lines, start, path, columns, continued=False):
     border = re.compile(r'=+( +=+)*')
     i = start
     while i < len(lines) and not border.fullmatch(lines[i].strip()):
@@ -88,9 +103,15 @@ def parse_simple_table(lines, start, path, columns):
         if border.fullmatch(lines[number].rstrip()):
             break
         cells = split(number)
-        if any(cell == '' for cell in cells):
+        if continued and rows and cells[0] == '':
+            previous = rows[-1][1]
+            for k, cell in enumerate(cells):
+                if cell:
+                    previous[k] = (previous[k] + ' ' + cell).strip()
+        elif any(cell == '' for cell in cells):
             raise CheckError('%s:%d: empty cell or continuation line in the table' % (path, number + 1))
-        rows.append((number + 1, cells))
+        else:
+            rows.append((number + 1, cells))
         number += 1
     if not rows:
         raise CheckError('%s:%d: table is empty' % (path, i + 1))
@@ -98,8 +119,6 @@ def parse_simple_table(lines, start, path, columns):
 
 
 def parse_options(text, where):
-    if text == '-':
-        return {}
     options = {}
     for item in text.split():
         match = re.fullmatch(r'([A-Z_]+)=([A-Z0-9_.]+)', item)
@@ -109,11 +128,31 @@ def parse_options(text, where):
     return options
 
 
+def parse_volts(text, where):
+    match = re.fullmatch(r'(\d\.\d) V', text)
+    if match is None:
+        raise CheckError('%s: cannot parse VCCIO "%s"' % (where, text))
+    return match.group(1)
+
+
 def read_plan(path):
     lines = read_text(path)
+
+    banks = {}
+    for number, cells in parse_simple_table(lines, find_section(lines, 'Banks', path), path, BANK_COLUMNS,
+                                            continued=True):
+        bank, _, vccio, balls, used, _ = cells
+        where = '%s:%d' % (path, number)
+        if not (bank.isdigit() and balls.isdigit() and used.isdigit()):
+            raise CheckError('%s: cannot parse bank row %s' % (where, cells[:5]))
+        if int(bank) in banks:
+            raise CheckError('%s: bank %s listed twice' % (where, bank))
+        banks[int(bank)] = {'vccio': parse_volts(vccio, where), 'balls': int(balls), 'used': int(used),
+                            'where': where}
+
     plan = {}
     for number, cells in parse_simple_table(lines, find_section(lines, 'Pin table', path), path, PLAN_COLUMNS):
-        port, ball, pair, bank, direction, standard, options, function = cells
+        port, ball, pair, bank, vccio, direction, standard, drive, slew, pull, termination, function = cells
         where = '%s:%d' % (path, number)
         if port in plan:
             raise CheckError('%s: port %s listed twice' % (where, port))
@@ -122,17 +161,18 @@ def read_plan(path):
         if not bank.isdigit():
             raise CheckError('%s: cannot parse bank "%s"' % (where, bank))
         plan[port] = {
-            'ball': ball, 'pair': pair, 'bank': int(bank), 'dir': direction,
-            'type': standard, 'options': parse_options(options, where),
-            'function': function, 'where': where,
+            'ball': ball, 'pair': pair, 'bank': int(bank), 'vccio': parse_volts(vccio, where),
+            'dir': direction, 'type': standard, 'drive': drive, 'slew': slew, 'pull': pull,
+            'termination': termination, 'function': function, 'where': where,
         }
+
     clocks = {}
     for number, cells in parse_simple_table(lines, find_section(lines, 'Clock inputs', path), path, CLOCK_COLUMNS):
         try:
             clocks[cells[0]] = float(cells[1])
         except ValueError:
             raise CheckError('%s:%d: cannot parse frequency "%s"' % (path, number, cells[1]))
-    return plan, clocks
+    return plan, banks, clocks
 
 
 def read_lpf(path):
@@ -208,7 +248,45 @@ def read_iodb(path):
     return sites
 
 
-def check(plan, clocks, lpf, top, sites):
+def read_enums(iodb_path):
+    # the device folder sits beside the family's tiledata folder
+    tiledata = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(iodb_path))), 'tiledata')
+    legal = {}
+    for attribute, tiles in PIO_TILES.items():
+        values = None
+        for tile in tiles:
+            path = os.path.join(tiledata, tile, 'bits.db')
+            lines = read_text(path)
+            found = set()
+            for i, line in enumerate(lines):
+                if re.fullmatch(r'\.config_enum PIO[A-D]\.%s(?: \S+)?' % attribute, line.strip()):
+                    for option in lines[i + 1:]:
+                        if not option.strip():
+                            break
+                        found.add(option.split()[0])
+            if not found:
+                raise CheckError('%s: no PIO %s enum' % (path, attribute))
+            values = found if values is None else values & found
+        legal[attribute] = values
+    return legal
+
+
+def listing(values):
+    return ', '.join(sorted(values, key=lambda value: (not value.isdigit(), int(value) if value.isdigit() else value)))
+
+
+def expected_attributes(entry):
+    attributes = {'PULLMODE': entry['pull']}
+    if entry['drive'].isdigit():
+        attributes['DRIVE'] = entry['drive']
+    if entry['slew'] != '-':
+        attributes['SLEWRATE'] = entry['slew']
+    if entry['termination'] == ON_CHIP_TERMINATION:
+        attributes['DIFFRESISTOR'] = '100'
+    return attributes
+
+
+def check(plan, banks, clocks, lpf, top, sites, legal):
     locations, buffers, frequencies = lpf
     errors = []
 
@@ -219,18 +297,28 @@ def check(plan, clocks, lpf, top, sites):
         for port in sorted(set(name) - set(plan)):
             errors.append('lpf: %s constrains %s, which is not in the pin plan' % (title, port))
     for port, entry in sorted(plan.items()):
+        where = entry['where']
         if port in locations and locations[port] != entry['ball']:
             errors.append('%s: %s is on %s in the plan and on %s in the lpf'
-                          % (entry['where'], port, entry['ball'], locations[port]))
-        if port in buffers:
-            options = dict(buffers[port])
-            standard = options.pop('IO_TYPE')
-            if standard != entry['type']:
-                errors.append('%s: %s is %s in the plan and %s in the lpf'
-                              % (entry['where'], port, entry['type'], standard))
-            if options != entry['options']:
-                errors.append('%s: %s options %s in the plan and %s in the lpf'
-                              % (entry['where'], port, entry['options'], options))
+                          % (where, port, entry['ball'], locations[port]))
+        if port not in buffers:
+            continue
+        options = dict(buffers[port])
+        standard = options.pop('IO_TYPE')
+        if standard != entry['type']:
+            errors.append('%s: %s is %s in the plan and %s in the lpf' % (where, port, entry['type'], standard))
+        for attribute in sorted(set(options) - LPF_ATTRIBUTES):
+            errors.append('lpf: IOBUF %s sets %s, which the pin plan has no column for' % (port, attribute))
+        expected = expected_attributes(entry)
+        for attribute in sorted((set(options) | set(expected)) & LPF_ATTRIBUTES - {'IO_TYPE'}):
+            planned, constrained = expected.get(attribute, 'unset'), options.get(attribute, 'unset')
+            if planned != constrained:
+                errors.append('%s: %s %s is %s in the plan and %s in the lpf'
+                              % (where, port, attribute, planned, constrained))
+        for attribute, value in sorted(options.items()):
+            if attribute in legal and value not in legal[attribute]:
+                errors.append('lpf: IOBUF %s %s=%s is not one of %s in the device database'
+                              % (port, attribute, value, listing(legal[attribute])))
 
     # clocks
     if clocks != frequencies:
@@ -248,6 +336,30 @@ def check(plan, clocks, lpf, top, sites):
         if DIRECTIONS[plan[port]['dir']] != top[port]:
             errors.append('%s: %s is %s in the plan and %s in plc_top'
                           % (plan[port]['where'], port, plan[port]['dir'], top[port]))
+
+    # bank table against the board and the device database
+    balls_of_bank, used_of_bank = {}, {}
+    for site in sites.values():
+        balls_of_bank[site['bank']] = balls_of_bank.get(site['bank'], 0) + 1
+    for port, entry in plan.items():
+        count = 2 if entry['pair'] != '-' else 1
+        used_of_bank[entry['bank']] = used_of_bank.get(entry['bank'], 0) + count
+    for bank in sorted(set(banks) | set(VCCIO_OF_BANK)):
+        if bank not in banks:
+            errors.append('bank table: bank %d is missing' % bank)
+            continue
+        row = banks[bank]
+        if bank not in VCCIO_OF_BANK:
+            errors.append('%s: bank %d is not a bank of the board' % (row['where'], bank))
+        elif row['vccio'] != VCCIO_OF_BANK[bank]:
+            errors.append('%s: bank %d is at %s V on the board, not %s V'
+                          % (row['where'], bank, VCCIO_OF_BANK[bank], row['vccio']))
+        if row['balls'] != balls_of_bank.get(bank, 0):
+            errors.append('%s: bank %d has %d balls in %s, not %d'
+                          % (row['where'], bank, balls_of_bank.get(bank, 0), PACKAGE, row['balls']))
+        if row['used'] != used_of_bank.get(bank, 0):
+            errors.append('%s: bank %d uses %d balls in the pin table, not %d'
+                          % (row['where'], bank, used_of_bank.get(bank, 0), row['used']))
 
     # plan against the device database
     used = {}
@@ -268,38 +380,70 @@ def check(plan, clocks, lpf, top, sites):
         if site['function'] != entry['function']:
             errors.append('%s: %s has site function %s, not %s'
                           % (where, entry['ball'], site['function'], entry['function']))
-        vccio = VCCIO_OF_BANK.get(site['bank'])
-        if vccio is None:
-            errors.append('%s: %s is in bank %d, which the design does not use' % (where, port, site['bank']))
-        elif entry['type'] not in STANDARDS_OF_VCCIO[vccio]:
-            errors.append('%s: %s cannot be used in bank %d at %s V' % (where, entry['type'], site['bank'], vccio))
-        for pattern, banks in BANK_RULES:
+        for pattern, allowed in BANK_RULES:
             if re.fullmatch(pattern, port):
-                if site['bank'] not in banks:
-                    errors.append('%s: %s must be in bank %s' % (where, port, ' or '.join(map(str, sorted(banks)))))
+                if site['bank'] not in allowed:
+                    errors.append('%s: %s must be in bank %s' % (where, port, ' or '.join(map(str, sorted(allowed)))))
                 break
         else:
             errors.append('%s: %s matches no bank rule' % (where, port))
         for pattern, function in FUNCTION_RULES:
             if re.fullmatch(pattern, port) and not re.fullmatch(function, site['function']):
                 errors.append('%s: %s needs a %s site, %s is %s' % (where, port, function, entry['ball'], site['function']))
+
+        # bank voltage and standard
+        vccio = VCCIO_OF_BANK.get(site['bank'])
+        if vccio is None:
+            errors.append('%s: %s is in bank %d, which is not a bank of the board' % (where, port, site['bank']))
+        elif entry['vccio'] != vccio:
+            errors.append('%s: %s is listed at %s V, bank %d is at %s V' % (where, port, entry['vccio'], site['bank'], vccio))
+        if entry['type'] not in VCCIO_OF_STANDARD:
+            errors.append('%s: %s has unknown I/O standard %s' % (where, port, entry['type']))
+        elif vccio is not None and VCCIO_OF_STANDARD[entry['type']] != vccio:
+            errors.append('%s: %s is %s, which needs VCCIO %s V, and bank %d is at %s V'
+                          % (where, port, entry['type'], VCCIO_OF_STANDARD[entry['type']], site['bank'], vccio))
+
+        # differential pairs
         row, col, pio = site['key']
         if entry['type'] == 'LVDS':
-            if entry['options'].get('DIFFRESISTOR') != '100':
-                errors.append('%s: %s lacks DIFFRESISTOR=100' % (where, port))
+            if entry['dir'] != 'in':
+                errors.append('%s: LVDS %s must be an input' % (where, port))
+            if entry['termination'] != ON_CHIP_TERMINATION:
+                errors.append('%s: LVDS %s needs the %s termination' % (where, port, ON_CHIP_TERMINATION))
+            if entry['pull'] != 'NONE':
+                errors.append('%s: LVDS %s must have no pull' % (where, port))
             if site['bank'] not in DIFFERENTIAL_BANKS:
                 errors.append('%s: %s is a differential input outside banks 2, 3, 6 and 7' % (where, port))
             if pio not in PAIR_SIDE:
                 errors.append('%s: %s is pio %s, a true pair starts on A or C' % (where, entry['ball'], pio))
             elif entry['pair'] not in sites or sites[entry['pair']]['key'] != (row, col, PAIR_SIDE[pio]):
                 errors.append('%s: %s and %s are not one pio pair' % (where, entry['ball'], entry['pair']))
-        elif entry['pair'] != '-':
-            errors.append('%s: single-ended %s lists a pair ball' % (where, port))
-        if entry['dir'] != 'in':
-            if 'SLEWRATE' not in entry['options']:
-                errors.append('%s: output %s has no SLEWRATE' % (where, port))
-            if vccio == '3.3' and 'DRIVE' not in entry['options']:
-                errors.append('%s: 3.3 V output %s has no DRIVE' % (where, port))
+        else:
+            if entry['pair'] != '-':
+                errors.append('%s: single-ended %s lists a pair ball' % (where, port))
+            if entry['termination'] == ON_CHIP_TERMINATION:
+                errors.append('%s: single-ended %s cannot have the on-chip differential termination' % (where, port))
+
+        # drive, slew, pull and termination
+        if entry['pull'] not in legal['PULLMODE']:
+            errors.append('%s: %s pull %s is not one of %s' % (where, port, entry['pull'], listing(legal['PULLMODE'])))
+        if entry['dir'] == 'in':
+            if entry['drive'] != '-' or entry['slew'] != '-':
+                errors.append('%s: input %s lists a drive or slew rate' % (where, port))
+            if entry['type'] != 'LVDS' and entry['termination'] not in INPUT_TERMINATIONS:
+                errors.append('%s: input %s termination must be one of %s' % (where, port, listing(INPUT_TERMINATIONS)))
+        else:
+            if entry['slew'] not in legal['SLEWRATE']:
+                errors.append('%s: output %s has no slew rate' % (where, port))
+            if entry['type'] in DRIVE_STANDARDS:
+                if entry['drive'] not in legal['DRIVE']:
+                    errors.append('%s: output %s has no drive (%s mA)' % (where, port, listing(legal['DRIVE'])))
+            elif entry['drive'] != DEFAULT_DRIVE:
+                errors.append('%s: %s output %s must list the %s drive, nextpnr cannot set another'
+                              % (where, entry['type'], port, DEFAULT_DRIVE))
+            allowed = {'-'} if entry['dir'] == 'out' else INPUT_TERMINATIONS
+            if entry['termination'] not in allowed:
+                errors.append('%s: %s %s termination must be one of %s' % (where, entry['dir'], port, listing(allowed)))
     return errors, len(used)
 
 
@@ -311,8 +455,9 @@ def main():
     parser.add_argument('--iodb', required=True)
     args = parser.parse_args()
     try:
-        plan, clocks = read_plan(args.plan)
-        errors, balls = check(plan, clocks, read_lpf(args.lpf), read_top(args.top), read_iodb(args.iodb))
+        plan, banks, clocks = read_plan(args.plan)
+        errors, balls = check(plan, banks, clocks, read_lpf(args.lpf), read_top(args.top), read_iodb(args.iodb),
+                              read_enums(args.iodb))
     except CheckError as error:
         print('error: %s' % error)
         return 1
