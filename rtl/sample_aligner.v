@@ -56,6 +56,7 @@ module sample_aligner (
     // compare drives two flops only.
     reg               window_open;
     reg               window_early;
+    reg               nearer_next;
     reg signed [23:0] error_late;
     reg signed [23:0] error_phase;
     wire signed [23:0] error_now = window_early ? error_late : error_phase;
@@ -64,11 +65,13 @@ module sample_aligner (
         if (rst) begin
             window_open  <= 1'b0;
             window_early <= 1'b0;
+            nearer_next  <= 1'b0;
             error_late   <= 24'sd0;
             error_phase  <= 24'sd0;
         end else begin
             window_open  <= phase >= early_edge || (pending && phase <= WINDOW);
             window_early <= phase >= early_edge;
+            nearer_next  <= $signed({phase, 1'b0}) >= $signed({period[23], period});
             error_late   <= phase - period;
             error_phase  <= phase;
         end
@@ -367,13 +370,13 @@ module sample_aligner (
                     period <= period_target[23:0];
             end
 
-            // The resync delivery keeps the tick of the window it fell in, or else of the last prediction.
-            // That tick is issued empty if it is still due, because dropping it would put the count a
-            // tick behind the instants.
+            // The resync delivery takes the tick of the nearer prediction, the next one from half a
+            // period on. That tick is issued empty if it is still due, because dropping it would put
+            // the count a tick behind the instants.
             if (resync) begin
                 phase    <= ONE + ONE;
-                pending  <= (pending && !issue) || window_early;
-                settling <= (pending && !issue) || window_early;
+                pending  <= (pending && !issue) || nearer_next;
+                settling <= (pending && !issue) || nearer_next;
             end else if (centre) begin
                 phase   <= phase_centre;
                 pending <= 1'b1;

@@ -81,9 +81,10 @@ cycles. The rules below decide which ADCs are admitted.
 6. Once a tick during acquisition has missed a qualified ADC, the next
    delivery of a qualified ADC whose last interval was 48 to 52 cycles
    re-sets the flywheel. The flywheel takes that delivery as a prediction,
-   sets ``period`` to the ADC's interval sum divided by 64 and admits every
-   qualified ADC. Every other ADC starts its count of rule 3
-   again. On a tie the lower ADC number re-sets the flywheel.
+   numbered as the nearer prediction of the running flywheel (Tick count
+   across a holdover), sets ``period`` to the ADC's interval sum divided by
+   64 and admits every qualified ADC. Every other ADC starts its count of
+   rule 3 again. On a tie the lower ADC number re-sets the flywheel.
 
 Because every ADC that is qualified at acquisition is admitted at the same tick,
 identical inputs give every channel the same valid history after a clk_dsp
@@ -105,30 +106,42 @@ them. The count then stays with the sampling instants exactly, and every
 tick remains 48 to 52 cycles long.
 
 A re-set (rule 6) moves the phase to the re-setting delivery, which takes
-the number of the prediction whose window it fell in. Outside every window it
-takes the number of the latest prediction before it.
+the number of the nearer of the two predictions around it. With ``phase``
+taken in the cycle of the delivery, as for its error, the delivery takes the
+number of the next prediction when 2 ``phase`` >= ``period``, and the number
+of the latest prediction otherwise. The compare is exact at the flywheel's
+resolution of 2^-16 cycle, so a delivery exactly half a period from both
+predictions takes the later one.
 
-* If that tick has not been issued yet, it is issued 13 to 14 cycles after
-  the re-setting delivery. This tick carries no samples, and no ADC loses its
-  admission for it.
-* If that tick has already been issued, the delivery's instant has no tick of
-  its own, and the next tick follows one new period after the delivery.
+* If that tick has not been issued yet, it is issued 14 cycles after the
+  re-setting delivery. This is always the case for the next prediction, and
+  for the latest one when the delivery came at most 12 cycles after it. The
+  tick carries no samples, and no ADC loses its admission for it.
+* If that tick has already been issued, it went out in holdover without
+  samples, and the next tick follows one new period after the delivery.
 
 In both cases the admitted ADCs are valid from the first tick after the one
 that the re-setting delivery took, whose window is centred one period after
-that delivery. The tick that spans a re-set is stretched, except when the
-re-setting delivery came early inside the window of the next prediction. That
-tick is then shortened by at most the 10 cycles of the window. Rule 5 admits
-a group that fits one window without a re-set, so this case needs arrivals
-spread wider than the skew budget or a candidate that missed a single window.
+that delivery.
 
-The count stays with the instants across a re-set when the re-setting
-delivery lies inside the window of its own prediction, or after that
-prediction by less than a period. A re-setting delivery that arrives more
-than 10 cycles before its own prediction is taken for a late one, so the
-count is one tick behind the instants from then on. This needs the grid to
-come back earlier than the flywheel by more than the window less the skew,
-which only a long holdover can cause.
+The count therefore stays with the sampling instants across a re-set when
+the re-setting delivery lies less than half a period from its own
+prediction, or exactly half a period before it. A delivery further off
+cannot be told from one of the neighbouring instant. One that arrives more
+than half a period early takes the tick before its own, so the count is one
+tick behind the instants from then on. One that arrives half a period late or
+more takes the tick after its own, and the count is one tick ahead.
+
+Only a long holdover can move the re-setting delivery that far. Before the
+loss the flywheel follows the mean arrival of the admitted ADCs, and every ADC
+arrives within 9 cycles of it (7 of skew, 1 of synchronizer and 1 of loop
+error, as in the acceptance window). In holdover the flywheel keeps the period trained before
+the loss, while the ADC clock can move anywhere within its drift of +-100
+ppm. The two then differ by at most 200 ppm, or 0.01 cycles per tick, and a
+delivery reaches half the shortest period (24.875 cycles) from its own
+prediction only after (24.875 - 9) / 0.01 = 1,587.5 ticks. A holdover of at
+most 1,587 ticks (0.79 ms), counted from the loss of the last ADC to the
+re-set, always keeps the count with the instants.
 
 Numbers
 -------
@@ -166,9 +179,17 @@ the arrivals of the admitted ADCs.
 
 Within the period limits, with one cycle of quantization and a loop
 correction of at most 30/32 of a cycle, every tick is 48 to 52 cycles after
-the previous one. The tick that spans a re-set lasts at least 49.75 - 10 - 1
-= 39 cycles and at most 2 x 50.25 + 1 = 102 cycles. The overlap scheduler's
-margins use these bounds.
+the previous one. The tick that spans a re-set lasts 25 to 76 cycles. A
+re-setting delivery that takes the next prediction comes at least half the
+shortest period (24.875 cycles) after the latest prediction, whose tick left
+at most 14 cycles after it, and the new tick leaves 14 cycles after the
+delivery. That tick therefore lasts at least 24.875 cycles, which is 25 whole
+cycles. A re-setting delivery that takes an issued tick comes less than
+25.125 cycles after the prediction of that tick, which left more than 13
+cycles after its prediction, and the next tick leaves at most 50.25 + 14
+cycles after the delivery. The tick that spans the re-set then lasts less
+than 12.125 + 64.25 = 76.375 cycles, which is at most 76 whole cycles. The
+overlap scheduler's margins use these bounds.
 
 Rejoin time
 -----------

@@ -31,7 +31,7 @@ Every delivery and every tick is checked.
   toggles ``frame_toggle`` at the third rising edge after the pair holding its
   last bit. No word is delivered while the deserializer is in reset.
 * Tick numbers start at 0 after a clk_dsp reset and rise by one. Ticks are 48
-  to 52 cycles apart, or up to 115 cycles across a flywheel re-set.
+  to 52 cycles apart, or 25 to 76 cycles across a return out of holdover.
 * Every live ADC of a tick carries the instant it delivered 50 to 300 ns
   before the strobe, all live ADCs carry the same instant, and an ADC keeps its
   instant offset for as long as it stays live. A word paired with the wrong
@@ -51,6 +51,21 @@ sampling grid returns at ten offsets from the flywheel's prediction, 5 cycles
 apart, which covers any phase drift of the stop, and the ADC rate changes
 from one end of the drift range to the other at every return. The first
 holdover lasts 20,000 ticks.
+
+``all_lost_return_phases`` keeps the instant numbers across each stop of all
+three clocks and brings the grid back so that every instant arrives a set
+number of cycles from the flywheel's prediction of its own tick, aimed from
+the flywheel's phase and period during the holdover. The phases are 11, 15,
+20, 24, 25, 26 and 30 cycles early and late, and 6 cycles early and late. The
+three ADCs have no skew and one word phase in this test, so the re-setting
+delivery has the aimed phase. The bench reads the flywheel's phase in the
+cycle of the re-setting delivery and requires that delivery within 1.5 cycles
+of the aimed phase. After the return every ADC must carry the instant offset
+it had before the stop when the delivery was less than half a period from its
+own prediction or exactly half a period early, one more when it was further
+early, and one less when it was half a period late or more. The two returns
+inside the window must be admitted without a re-set, and the others with
+exactly one.
 
 Arbiter
 -------
@@ -163,6 +178,8 @@ aligner                               adc_return_every_phase_early, the same for
                                       ADC 0 (earliest)
 aligner                               all_lost, 3,000 ticks of holdover and return     0.6 s   pass
 aligner                               all_lost_long_return, ten returns at any phase   2.5 s   pass
+aligner                               all_lost_return_phases, 16 returns out of        0.5 s   pass
+                                      holdover, each checked against its own tick
 aligner                               adc_reset, each ADC domain reset alone           0.2 s   pass
 aligner                               dsp_reset, clk_dsp reset in mid-traffic          0.1 s   pass
 arbiter  event_arbiter,               eight directed cases above                       0.4 to  pass

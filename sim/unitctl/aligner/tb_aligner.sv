@@ -236,6 +236,8 @@ module tb_aligner;
     longint next_count = 0;
     reg     lost_seen = 1'b0;
     reg     resync_between = 1'b0;
+    real    shortest_span = 1.0e9;
+    real    longest_span = 0.0;
     longint offset [0:2];
     reg     live_before [0:2];
     real    holdover_first = 0.0;
@@ -277,9 +279,13 @@ module tb_aligner;
                 fail($sformatf("tick count %0d, expected %0d", tick_count, next_count));
             next_count = tick_count + 1;
             if (have_tick) begin
-                if (interval < 48.0 * DSP_PERIOD - 0.01 ||
-                    interval > (resync_between ? 115.0 : 52.0) * DSP_PERIOD + 0.01)
+                if (interval < (resync_between ? 25.0 : 48.0) * DSP_PERIOD - 0.01 ||
+                    interval > (resync_between ? 76.0 : 52.0) * DSP_PERIOD + 0.01)
                     fail($sformatf("tick %0d came %.1f ns after the previous one", tick_count, interval));
+                if (resync_between && interval < shortest_span)
+                    shortest_span = interval;
+                if (resync_between && interval > longest_span)
+                    longest_span = interval;
             end
 
             // trained rate in holdover
@@ -374,6 +380,33 @@ module tb_aligner;
             lost_seen = all_lost;
         end
     endtask
+
+    // re-setting delivery, from the flywheel state of its own cycle
+    reg signed [23:0] phase_before = 24'sd0;
+    reg signed [23:0] period_before = 24'sd0;
+    longint           count_before = 0;
+    reg               pending_before = 1'b0;
+    integer           resyncs = 0;
+    integer           resync_adc = 0;
+    longint           resync_instant = 0;
+    longint           resync_phase = 0;
+    longint           resync_period = 0;
+    longint           resync_last = 0;
+
+    always @(negedge clk) begin
+        if (!rst && dut.resync) begin
+            resyncs = resyncs + 1;
+            resync_adc = dut.resync_adc;
+            resync_instant = delivered_word[resync_adc][delivered_head[resync_adc]];
+            resync_phase = phase_before;
+            resync_period = period_before;
+            resync_last = count_before + pending_before;
+        end
+        phase_before = dut.phase;
+        period_before = dut.period;
+        count_before = dut.tick_count;
+        pending_before = dut.pending;
+    end
 
     // scenario steps
     task automatic start_clock(input integer index, input real when);
@@ -534,6 +567,82 @@ module tb_aligner;
         end
     endtask
 
+    // Every ADC stops, and the grid comes back so that each instant arrives `error` cycles
+    // after the flywheel's prediction of its own tick, which stands for the drift of a long stop.
+    task automatic return_at(input integer error);
+        longint stopped;
+        longint own;
+        longint distance;
+        longint aimed;
+        real    word_period;
+        longint rejoined;
+        real    prediction;
+        real    target;
+        real    toggle_lag;
+        real    origin;
+        integer first_resync;
+        integer index;
+        begin
+            wait_ticks(20);
+            for (index = 0; index < 3; index = index + 1)
+                if (!live_before[index] || offset[index] != offset[0])
+                    fail($sformatf("return at %0d: adcs not live on one instant before the stop", error));
+            stopped = offset[0];
+            word_period = tick_period();
+            toggle_lag = delivered_time[0][delivered_head[0]] - adc[0].source.grid_origin -
+                delivered_word[0][delivered_head[0]] * word_period;
+            for (index = 0; index < 3; index = index + 1)
+                stop_clock(index);
+            wait_ticks(30);
+
+            // aim at a later prediction, the grid is uniform from there on
+            do @(negedge clk); while (!tick_strobe);
+            prediction = $realtime - 0.5 * DSP_PERIOD - DSP_PERIOD * dut.phase / 65536.0 +
+                20.0 * DSP_PERIOD * dut.period / 65536.0;
+            target = prediction + DSP_PERIOD * error;
+            target = 0.5 * DSP_PERIOD + DSP_PERIOD * $floor((target - 0.5 * DSP_PERIOD) / DSP_PERIOD + 0.5);
+            aimed = longint'(tick_count) + 20 + stopped;
+            // the delivery register rises on the third clk_dsp edge after the frame toggle
+            origin = target - 2.5 * DSP_PERIOD - toggle_lag - aimed * word_period;
+            first_resync = resyncs;
+            for (index = 0; index < 3; index = index + 1) begin
+                set_grid(index, origin, ppm_start);
+                start_clock(index, edge_after(index, $realtime, 0));
+                mark_return(index, 132);
+            end
+            wait_ticks(250);
+
+            // the count against the instants
+            rejoined = stopped;
+            if (resyncs == first_resync) begin
+                if (error > 10 || error < -10)
+                    fail($sformatf("return at %0d: no re-set", error));
+                $display("return at %0d: admitted without a re-set, offset %0d, stopped %0d", error,
+                    offset[0], stopped);
+            end else begin
+                own = resync_instant - stopped;
+                distance = resync_phase - (own - resync_last) * resync_period;
+                if (2 * distance < -resync_period)
+                    rejoined = stopped + 1;
+                else if (2 * distance >= resync_period)
+                    rejoined = stopped - 1;
+                $display("return at %0d: re-set by adc %0d at %.3f cycles from its own prediction, period %.4f, offset %0d, stopped %0d",
+                    error, resync_adc, distance / 65536.0, resync_period / 65536.0, offset[0], stopped);
+                if (resyncs != first_resync + 1)
+                    fail($sformatf("return at %0d: %0d re-sets", error, resyncs - first_resync));
+                if (error <= 8 && error >= -8)
+                    fail($sformatf("return at %0d: re-set with every adc inside the window", error));
+                if (distance / 65536.0 - error > 1.5 || error - distance / 65536.0 > 1.5)
+                    fail($sformatf("return at %0d: re-setting delivery %.3f cycles from its own prediction",
+                        error, distance / 65536.0));
+            end
+            for (index = 0; index < 3; index = index + 1)
+                if (!live_before[index] || offset[index] != rejoined)
+                    fail($sformatf("return at %0d: adc %0d %s, instant offset %0d, expected %0d", error, index,
+                        live_before[index] ? "live" : "not live", offset[index], rejoined));
+        end
+    endtask
+
     integer index;
     integer phase;
     real    grid;
@@ -562,6 +671,12 @@ module tb_aligner;
         word_phase[2] = 0;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "steady";
+        // one arrival time for every adc, so the re-setting delivery has the aimed phase
+        if (test_name == "all_lost_return_phases") begin
+            skew[1] = 0.0;
+            skew[2] = 0.0;
+            word_phase[1] = 0;
+        end
         ppm_start = test_name == "steady_slow" ? -100.0 : 100.0;
 
         // start-up, the first adc re-sets the flywheel
@@ -637,6 +752,25 @@ module tb_aligner;
                 end
             end
 
+            "all_lost_return_phases": begin
+                return_at(-11);
+                return_at(-15);
+                return_at(-20);
+                return_at(-24);
+                return_at(11);
+                return_at(15);
+                return_at(20);
+                return_at(24);
+                return_at(-25);
+                return_at(25);
+                return_at(-26);
+                return_at(-30);
+                return_at(26);
+                return_at(30);
+                return_at(-6);
+                return_at(6);
+            end
+
             "adc_reset": begin
                 for (index = 0; index < 3; index = index + 1) begin
                     wait_ticks(37);
@@ -685,6 +819,8 @@ module tb_aligner;
             fail($sformatf("only %0d ticks and %0d words seen", ticks_seen, words_seen));
         $display("%s: %0d ticks, %0d words, %0d rejoins, worst %.1f ticks beside a live adc, %.1f after all were lost, %0d errors",
             test_name, ticks_seen, words_seen, rejoins, worst_rejoin, worst_restart, errors);
+        $display("%s: ticks across a return out of holdover %.0f to %.0f cycles", test_name,
+            shortest_span / DSP_PERIOD, longest_span / DSP_PERIOD);
         if (errors == 0)
             $display("PASS %s", test_name);
         else
