@@ -3,8 +3,8 @@ BUILD ?= build
 PYTHON ?= python3
 export PYTHON BUILD
 
-.PHONY: all test ci lint sim synth pack pnr bit stats model vectors release clean
-all: test
+.PHONY: all ci lint sim synth pack pnr bit stats model vectors release clean
+all: ci
 
 include $(sort $(wildcard mk/*.mk))
 

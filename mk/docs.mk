@@ -1,6 +1,6 @@
 # documents rendered, any docutils warning fails
 DOCS_DIR := $(BUILD)/docs
-DOCS := specification interface pin_plan design_review verification
+DOCS := specification interface pin_plan design_review verification user_guide
 
 .PHONY: docs
 

@@ -110,15 +110,9 @@ coverage-report:
 	$(PYTHON) scripts/coverage_report.py $(COV_DIR)/coverage.info --root rtl --min $(COV_MIN) \
 	    --sources $(REL_RTL) --out $(COV_DIR)/coverage.txt
 
-# every full-size result, one after another, each in its own log
-RELEASE_STEPS := pins-check sim-top-long sim-top-icarus coverage sim-netlist pnr-seeds bit stats model
-
+# Every full-size result from committed files. Steps run side by side within the
+# machine's cores, each in its own log, and a failed step never stops the others.
+# The record with the commit and the wall time of each step is written to
+# $(REL_DIR)/record.md.
 release:
-	mkdir -p $(REL_DIR)
-	@status=0; for step in $(RELEASE_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(REL_DIR)/$$step.log 2>&1; then \
-	        echo "release: $$step passed"; \
-	    else \
-	        tail -15 $(REL_DIR)/$$step.log; echo "release: $$step FAILED, see $(REL_DIR)/$$step.log"; status=1; \
-	    fi; \
-	done; exit $$status
+	$(PYTHON) scripts/release.py --build $(BUILD)
