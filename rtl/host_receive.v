@@ -12,7 +12,9 @@ module host_receive (
     input  wire       rst_dsp,
     output wire       rx_valid,
     input  wire       rx_ready,
-    output wire [9:0] rx_data
+    output wire [9:0] rx_data,
+    output wire       dropped_fcs_error,
+    output wire       dropped_discarded
 );
 
     wire       frame_valid;
@@ -53,17 +55,19 @@ module host_receive (
     );
 
     rx_fifo #(.ADDR_WIDTH(12)) command_fifo (
-        .wr_clk    (clk_rx),
-        .wr_rst    (write_reset),
-        .wr_valid  (frame_valid),
-        .wr_data   ({frame_last, frame_data}),
-        .wr_end    (frame_end),
-        .wr_status (frame_status),
-        .rd_clk    (clk_dsp),
-        .rd_rst    (read_reset),
-        .rd_valid  (rx_valid),
-        .rd_ready  (rx_ready),
-        .rd_data   (rx_data)
+        .wr_clk               (clk_rx),
+        .wr_rst               (write_reset),
+        .wr_valid             (frame_valid),
+        .wr_data              ({frame_last, frame_data}),
+        .wr_end               (frame_end),
+        .wr_status            (frame_status),
+        .rd_clk               (clk_dsp),
+        .rd_rst               (read_reset),
+        .rd_valid             (rx_valid),
+        .rd_ready             (rx_ready),
+        .rd_data              (rx_data),
+        .rd_dropped_fcs_error (dropped_fcs_error),
+        .rd_dropped_discarded (dropped_discarded)
     );
 
 endmodule

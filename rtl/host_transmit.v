@@ -26,7 +26,8 @@ module host_transmit (
     output wire [3:0] txd_fall,
     output wire       txctl_rise,
     output wire       txctl_fall,
-    output wire       frame_toggle
+    output wire       frame_toggle,
+    output reg        frames_sent_toggle
 );
 
     // reset copies
@@ -102,24 +103,35 @@ module host_transmit (
         .txctl_fall     (txctl_fall)
     );
 
-    // frame toggle
+    // frame toggles
     // A frame counts as sent when TX_EN falls after a byte without TX_ER, so a frame cut by a
-    // flush or a reset never flips it.
-    reg enable_seen, error_seen, toggle;
+    // flush or a reset never flips either toggle. The detector and frames_sent_toggle take no
+    // reset, so that a frame that ends whole just before a reset is still counted and the
+    // reset itself never looks like a frame. The source is that of the frame until the end of
+    // its gap.
+    reg  enable_seen, error_seen, toggle;
+    wire frame_sent = enable_seen & !txctl_rise & !error_seen;
 
     assign frame_toggle = toggle;
 
+    initial begin
+        enable_seen = 1'b0;
+        error_seen = 1'b0;
+        frames_sent_toggle = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        enable_seen <= txctl_rise;
+        error_seen <= txctl_rise & !txctl_fall;
+        if (frame_sent & (source != CAPTURE))
+            frames_sent_toggle <= ~frames_sent_toggle;
+    end
+
     always @(posedge clk)
-        if (toggle_reset) begin
-            enable_seen <= 1'b0;
-            error_seen <= 1'b0;
+        if (toggle_reset)
             toggle <= 1'b0;
-        end else begin
-            enable_seen <= txctl_rise;
-            error_seen <= txctl_rise & !txctl_fall;
-            if (enable_seen & !txctl_rise & !error_seen)
-                toggle <= ~toggle;
-        end
+        else if (frame_sent)
+            toggle <= ~toggle;
 
 endmodule
 

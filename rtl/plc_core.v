@@ -446,7 +446,7 @@ module plc_core (
     wire       report_tx_ready;
     wire [8:0] report_tx_data;
     wire       report_tx_frame_ready;
-    wire       report_frame_sent;
+    wire       report_released;
 
     async_fifo #(.WIDTH(9), .ADDR_WIDTH(11), .FRAMED(1)) report_fifo (
         .wr_clk            (clk_dsp),
@@ -454,7 +454,7 @@ module plc_core (
         .wr_valid          (report_valid),
         .wr_ready          (report_ready),
         .wr_data           ({report_last, report_data}),
-        .wr_frame_released (report_frame_sent),
+        .wr_frame_released (report_released),
         .rd_clk            (clk_tx),
         .rd_rst            (tx_reset[0]),
         .rd_valid          (report_tx_valid),
@@ -539,19 +539,23 @@ module plc_core (
     wire       rx_valid;
     wire       rx_ready;
     wire [9:0] rx_data;
+    wire       rx_dropped_fcs_error;
+    wire       rx_dropped_discarded;
 
     host_receive receiver (
-        .clk_rx     (clk_rx),
-        .rst_rx     (rx_reset),
-        .rxd_rise   (rgmii_rxd_rise),
-        .rxd_fall   (rgmii_rxd_fall),
-        .rxctl_rise (rgmii_rxctl_rise),
-        .rxctl_fall (rgmii_rxctl_fall),
-        .clk_dsp    (clk_dsp),
-        .rst_dsp    (dsp_reset[27]),
-        .rx_valid   (rx_valid),
-        .rx_ready   (rx_ready),
-        .rx_data    (rx_data)
+        .clk_rx            (clk_rx),
+        .rst_rx            (rx_reset),
+        .rxd_rise          (rgmii_rxd_rise),
+        .rxd_fall          (rgmii_rxd_fall),
+        .rxctl_rise        (rgmii_rxctl_rise),
+        .rxctl_fall        (rgmii_rxctl_fall),
+        .clk_dsp           (clk_dsp),
+        .rst_dsp           (dsp_reset[27]),
+        .rx_valid          (rx_valid),
+        .rx_ready          (rx_ready),
+        .rx_data           (rx_data),
+        .dropped_fcs_error (rx_dropped_fcs_error),
+        .dropped_discarded (rx_dropped_discarded)
     );
 
     // register bridge and register file
@@ -559,7 +563,8 @@ module plc_core (
     wire        response_ready;
     wire [7:0]  response_data;
     wire        response_last;
-    wire        response_frame_sent;
+    wire        response_released;
+    wire        frames_sent_toggle;
     wire        spi_start;
     wire [25:0] spi_command;
     wire        spi_busy;
@@ -583,6 +588,8 @@ module plc_core (
         .rx_valid               (rx_valid),
         .rx_ready               (rx_ready),
         .rx_data                (rx_data),
+        .rx_dropped_fcs_error   (rx_dropped_fcs_error),
+        .rx_dropped_discarded   (rx_dropped_discarded),
         .response_valid         (response_valid),
         .response_ready         (response_ready),
         .response_data          (response_data),
@@ -624,8 +631,7 @@ module plc_core (
         .capture_state_sequence (capture_state_sequence),
         .capture_frames_sent    (capture_frames_sent),
         .detections_dropped     (drop_count),
-        .report_frame_sent      (report_frame_sent),
-        .response_frame_sent    (response_frame_sent),
+        .frames_sent_toggle     (frames_sent_toggle),
         .soft_reset_adc         (soft_reset_adc),
         .soft_reset_sdram       (soft_reset_sdram),
         .soft_reset_tx          (soft_reset_tx),
@@ -654,7 +660,7 @@ module plc_core (
         .wr_valid          (response_valid),
         .wr_ready          (response_ready),
         .wr_data           ({response_last, response_data}),
-        .wr_frame_released (response_frame_sent),
+        .wr_frame_released (response_released),
         .rd_clk            (clk_tx),
         .rd_rst            (tx_reset[2]),
         .rd_valid          (response_tx_valid),
@@ -688,7 +694,8 @@ module plc_core (
         .txd_fall             (rgmii_txd_fall),
         .txctl_rise           (rgmii_txctl_rise),
         .txctl_fall           (rgmii_txctl_fall),
-        .frame_toggle         (frame_toggle)
+        .frame_toggle         (frame_toggle),
+        .frames_sent_toggle   (frames_sent_toggle)
     );
 
     // control ports
@@ -755,7 +762,7 @@ module plc_core (
     assign led = status;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, hop_overrun};
+    wire unused = &{1'b0, hop_overrun, report_released, response_released};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -14,6 +14,8 @@ module register_file (
 
     input  wire        count_fcs_error,
     input  wire        count_discarded,
+    input  wire        rx_dropped_fcs_error,
+    input  wire        rx_dropped_discarded,
     input  wire        count_replayed,
     input  wire        count_stale,
     input  wire [31:0] session,
@@ -44,8 +46,7 @@ module register_file (
     input  wire [15:0] capture_state_sequence,
     input  wire [31:0] capture_frames_sent,
     input  wire [31:0] detections_dropped,
-    input  wire        report_frame_sent,
-    input  wire        response_frame_sent,
+    input  wire        frames_sent_toggle,
 
     output wire  [2:0] soft_reset_adc,
     output wire        soft_reset_sdram,
@@ -307,21 +308,37 @@ module register_file (
     // counters
     reg  [2:0] adc_live_seen;
     reg  [2:0] adc_lost_edge;
-    reg        fcs_error_seen, discarded_seen, replayed_seen, stale_seen;
-    reg  [1:0] frames_sent_step;
+    reg        replayed_seen, stale_seen, frame_sent_seen;
+    reg  [1:0] fcs_error_step, discarded_step;
     reg [31:0] frames_sent, rx_fcs_errors, rx_discarded, requests_replayed, requests_stale;
     reg [31:0] adc_losses [0:2];
     integer a;
+
+    // frames sent, a clk_tx toggle through two flops
+    // The synchronizer takes no reset, so that a reset of either side never looks like a frame.
+    reg sent_meta, sent_sync, sent_last;
+
+    initial begin
+        sent_meta = 1'b0;
+        sent_sync = 1'b0;
+        sent_last = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        sent_meta <= frames_sent_toggle;
+        sent_sync <= sent_meta;
+        sent_last <= sent_sync;
+    end
 
     always @(posedge clk)
         if (rst) begin
             adc_live_seen <= 3'd0;
             adc_lost_edge <= 3'd0;
-            fcs_error_seen <= 1'b0;
-            discarded_seen <= 1'b0;
             replayed_seen <= 1'b0;
             stale_seen <= 1'b0;
-            frames_sent_step <= 2'd0;
+            frame_sent_seen <= 1'b0;
+            fcs_error_step <= 2'd0;
+            discarded_step <= 2'd0;
             frames_sent <= 32'd0;
             rx_fcs_errors <= 32'd0;
             rx_discarded <= 32'd0;
@@ -332,15 +349,15 @@ module register_file (
         end else begin
             adc_live_seen <= adc_live;
             adc_lost_edge <= adc_live_seen & ~adc_live;
-            fcs_error_seen <= count_fcs_error;
-            discarded_seen <= count_discarded;
             replayed_seen <= count_replayed;
             stale_seen <= count_stale;
-            frames_sent_step <= {1'b0, report_frame_sent} + {1'b0, response_frame_sent};
+            frame_sent_seen <= sent_sync ^ sent_last;
+            fcs_error_step <= {1'b0, count_fcs_error} + {1'b0, rx_dropped_fcs_error};
+            discarded_step <= {1'b0, count_discarded} + {1'b0, rx_dropped_discarded};
 
-            frames_sent <= frames_sent + {30'd0, frames_sent_step};
-            rx_fcs_errors <= rx_fcs_errors + {31'd0, fcs_error_seen};
-            rx_discarded <= rx_discarded + {31'd0, discarded_seen};
+            frames_sent <= frames_sent + {31'd0, frame_sent_seen};
+            rx_fcs_errors <= rx_fcs_errors + {30'd0, fcs_error_step};
+            rx_discarded <= rx_discarded + {30'd0, discarded_step};
             requests_replayed <= requests_replayed + {31'd0, replayed_seen};
             requests_stale <= requests_stale + {31'd0, stale_seen};
             for (a = 0; a < 3; a = a + 1)

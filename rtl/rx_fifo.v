@@ -14,7 +14,9 @@ module rx_fifo #(
     input  wire       rd_rst,
     output wire       rd_valid,
     input  wire       rd_ready,
-    output reg  [9:0] rd_data
+    output reg  [9:0] rd_data,
+    output reg        rd_dropped_fcs_error,
+    output reg        rd_dropped_discarded
 );
 
     localparam integer DEPTH = 1 << ADDR_WIDTH;
@@ -140,6 +142,25 @@ module rx_fifo #(
                 overflow <= 1'b1;
         end
 
+    // frames lost without a record
+    // The toggles and their synchronizers take no reset and are never flushed, so that a
+    // reset neither looks like a drop nor loses one already counted. A toggle flips at most
+    // every other clk_rx cycle, which is longer than a clk_dsp cycle, so no edge is missed.
+    reg  fcs_drop_toggle, discard_drop_toggle;
+    wire silent = wr_end & !wr_clear & (dropping | (record & !record_room));
+
+    initial begin
+        fcs_drop_toggle = 1'b0;
+        discard_drop_toggle = 1'b0;
+    end
+
+    always @(posedge wr_clk) begin
+        if (silent & (wr_status == FCS_ERROR))
+            fcs_drop_toggle <= ~fcs_drop_toggle;
+        if (silent & (wr_status != FCS_ERROR))
+            discard_drop_toggle <= ~discard_drop_toggle;
+    end
+
     always @(posedge wr_clk)
         if (wr_clear) begin
             rd_gray_meta <= 0;
@@ -206,6 +227,24 @@ module rx_fifo #(
 
     always @(posedge rd_clk)
         rd_stop <= rd_clear;
+
+    // drop toggles, two flops then an edge
+    reg [1:0] drop_meta, drop_sync, drop_last;
+
+    initial begin
+        drop_meta = 2'd0;
+        drop_sync = 2'd0;
+        drop_last = 2'd0;
+        rd_dropped_fcs_error = 1'b0;
+        rd_dropped_discarded = 1'b0;
+    end
+
+    always @(posedge rd_clk) begin
+        drop_meta <= {fcs_drop_toggle, discard_drop_toggle};
+        drop_sync <= drop_meta;
+        drop_last <= drop_sync;
+        {rd_dropped_fcs_error, rd_dropped_discarded} <= drop_sync ^ drop_last;
+    end
 
     always @(posedge rd_clk)
         if (rd_stop) begin

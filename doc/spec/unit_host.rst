@@ -54,9 +54,14 @@ committed in the same cycle. The write side counts the FIFO full one word
 early, when the work pointer is 4,095 words ahead of the read pointer as seen
 in clk_rx, because the flag is registered. A byte that finds the FIFO full
 marks its frame, which then ends as discarded. A record needs one free word.
-When even that word is missing, the frame is dropped without a record and is
-counted nowhere, so ``RX_FCS_ERRORS`` and ``RX_DISCARDED`` miss frames that
-arrive while the bridge leaves the FIFO full.
+When even that word is missing, the frame is dropped without a record and
+flips one of two toggles in clk_rx, one for frames with the FCS error status
+and one for all others. Each toggle passes two flops into clk_dsp, and each
+of its edges gives a one-cycle pulse (``rd_dropped_fcs_error`` or
+``rd_dropped_discarded``) that the register file adds to ``RX_FCS_ERRORS`` or
+``RX_DISCARDED``. The toggles and their synchronizers take no reset and are
+never flushed, so a reset never looks like a drop, and a drop that has
+flipped its toggle is counted even if either side is reset afterwards.
 
 The committed pointer reaches clk_dsp through a published copy that follows
 it by one word per clk_rx cycle. Its Gray code therefore changes in one bit
@@ -71,7 +76,9 @@ EBR output register.
 Resets follow the four-level handshake of ``async_fifo``. Both sides show
 not-ready while either is in reset, and the whole FIFO is flushed. A frame
 that is arriving when the flush begins, or that starts during it, is dropped
-to its end without a record. A reset of clk_rx also clears ``mac_rx``.
+to its end without a record. When that end comes after the flush, the frame
+flips a drop toggle like a frame that found no room. A reset of clk_rx also
+clears ``mac_rx``.
 
 Register bridge
 ---------------
@@ -166,8 +173,9 @@ running from the cycle after the command write, when ``spi_start`` or
 ``mdio_start`` is asserted, until the unit drops ``busy``. The unit must
 therefore raise ``busy`` in the cycle after ``start``. The event inputs of
 the counters are registered once before they are counted, so a counter
-shows an event two cycles after its pulse. ``FRAMES_SENT`` adds two when a
-report and a response frame are released in the same cycle. The
+shows an event two cycles after its pulse. ``RX_FCS_ERRORS`` and
+``RX_DISCARDED`` add two when a pulse of the bridge and one of the
+received-commands FIFO come in the same cycle. The
 ``ADCn_LOSSES`` counters count every cycle in which ``adc_live`` falls.
 
 ``SOFT_RESET`` bits 0 to 3 drive their reset outputs straight from the
@@ -219,22 +227,30 @@ each frame ahead of a report adds 8 ns to the wait derived in the Interface,
 Transmit order.
 
 ``frame_toggle`` flips when TX_EN falls after a byte without TX_ER, so a
-frame cut by a flush or a reset never flips it. The unit registers ``rst``
+frame cut by a flush or a reset never flips it. ``frames_sent_toggle`` flips
+at the same moment when the frame came from the report or response queue.
+The select still holds that queue then, because it changes only at the end
+of the gap. The detector and ``frames_sent_toggle`` take no reset and start
+from their power-up values, so a frame that ended whole just before a reset
+is still counted and the reset itself never looks like a frame. The register
+file passes the toggle through two flops and counts each edge in
+``FRAMES_SENT``. The unit registers ``rst``
 once more for each of its three consumers (``mac_tx``, the select and the
 toggle), because one copy that reached the transmitter's enables was the
 worst clk_tx path of the device. The transmitter therefore enters and leaves
 reset one cycle after the FIFO read sides. A frame that is on the wire then
 sees its FIFO empty first and ends with TX_ER, as after a flush.
 
-The report and response FIFOs give ``wr_frame_released``, a one-cycle pulse
-in the write clock for every frame whose last word the read side has taken.
-The read side counts those frames in Gray code, the count passes two flops
-into the write clock and is decoded into a register, and the write side
-steps its own copy by one at most every other cycle, because its compare is
+Every ``async_fifo`` gives ``wr_frame_released``, a one-cycle pulse in the
+write clock for every frame whose last word the read side has taken. The
+read side counts those frames in Gray code, the count passes two flops into
+the write clock and is decoded into a register, and the write side steps its
+own copy by one at most every other cycle, because its compare is
 registered. Two frames released within one write cycle still give two
-pulses.
-The pulses count ``FRAMES_SENT``. Frames released while a reset handshake of
-the FIFO runs are not pulsed.
+pulses. A frame is not pulsed when the handshake of a reset starts before
+its count has passed the write side's compare, which takes up to five write
+cycles. The pulses of the report and response FIFOs are not used, because a
+frame whose last word has been taken can still be cut on the wire.
 
 Control ports
 -------------

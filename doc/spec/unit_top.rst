@@ -151,17 +151,20 @@ Register responses                 clk_dsp      clk_tx         asynchronous FIFO
 Received commands                  clk_rx       clk_dsp        FIFO of 4 KB in EBR, frame committed after
                                                                FCS. Committed pointer published one word
                                                                per cycle, Gray through two flops
-Frames released for FRAMES_SENT    clk_tx       clk_dsp        Gray count of frames read from the report
-                                                               and response FIFOs, through two flops
+Received frames dropped            clk_rx       clk_dsp        toggle per frame, one for FCS errors and one
+                                                               for the rest, through two flops
+Frames counted in FRAMES_SENT      clk_tx       clk_dsp        toggle per report or response frame sent
+                                                               whole, through two flops
 FIFO reset handshake               both ways    both ways      request and acknowledge, two flops each
 Frame activity for the lamps       clk_tx       clk_dsp        toggle per frame through two flops
 Domain resets for the lamps        each domain  clk_dsp        levels through two flops
 =================================  ===========  =============  ===============================================
 
 Every asynchronous FIFO passes its Gray-coded pointers through two flops
-into the other clock. ``FRAMES_SENT`` and ``CAPTURE_FRAMES_SENT`` are
-counted from synchronized frame counts of this kind (Host link and register
-bridge, Transmit, and SDRAM ring and capture reader, Crossings).
+into the other clock. ``CAPTURE_FRAMES_SENT`` is counted from a
+synchronized frame count of this kind (SDRAM ring and capture reader,
+Crossings), and ``FRAMES_SENT`` from a toggle at the transmitter (Host link
+and register bridge, Transmit).
 
 No other signal may cross between domains, and no multicycle or false path
 is used. The routed delay of every crossing is read from the "Max delay"

@@ -391,8 +391,13 @@ class Device:
 
     # frames
 
-    def receive(self, frame, fault="none", fault_at=-1):
-        """Handle one frame at the receive pins, return the response frame or None."""
+    def receive(self, frame, fault="none", fault_at=-1, dropped=False):
+        """Handle one frame at the receive pins, return the response frame or None.
+
+        A dropped frame reached the end of the MAC but not the bridge, because the receive
+        FIFO had no room for it or was being flushed when it arrived. It is counted by its
+        FCS like any other lost frame.
+        """
         if fault in ("bad_fcs", "rx_er", "link_drop"):
             cut = fault_at if fault_at >= 0 else len(frame) // 2
             if fault == "link_drop" and cut < 64:
@@ -404,6 +409,9 @@ class Device:
             return None
         if fault != "none":
             raise ValueError("unknown fault " + fault)
+        if dropped:
+            self.count("RX_DISCARDED")
+            return None
         if len(frame) + 4 > 1518 or len(frame) + 4 < 64:
             self.count("RX_DISCARDED")
             return None
@@ -687,7 +695,7 @@ class Scenario:
             response = None
         else:
             before = device.device_mac
-            response = device.receive(frame, fault, fault_at)
+            response = device.receive(frame, fault, fault_at, request.get("dropped", False))
             if response is not None and device.device_mac != before:
                 self.masks = self.masks + [len(self.expected)]
         if response is not None:

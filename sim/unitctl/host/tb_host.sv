@@ -63,6 +63,7 @@ module tb_host;
 
     wire       rx_valid, rx_ready;
     wire [9:0] rx_data;
+    wire       rx_dropped_fcs_error, rx_dropped_discarded;
 
     host_receive receive (
         .clk_rx     (rgmii_rxc),
@@ -75,7 +76,9 @@ module tb_host;
         .rst_dsp    (rst_dsp),
         .rx_valid   (rx_valid),
         .rx_ready   (rx_ready),
-        .rx_data    (rx_data)
+        .rx_data    (rx_data),
+        .dropped_fcs_error (rx_dropped_fcs_error),
+        .dropped_discarded (rx_dropped_discarded)
     );
 
     // status inputs, set by the stimulus
@@ -114,6 +117,7 @@ module tb_host;
     wire [47:0] host_mac, device_mac;
 
     wire        report_frame_sent, response_frame_sent;
+    wire        frames_sent_toggle;
     wire        phy_reset_n;
     wire        spi_start, spi_busy;
     wire [25:0] spi_command;
@@ -129,6 +133,8 @@ module tb_host;
         .rx_valid               (rx_valid),
         .rx_ready               (rx_ready),
         .rx_data                (rx_data),
+        .rx_dropped_fcs_error   (rx_dropped_fcs_error),
+        .rx_dropped_discarded   (rx_dropped_discarded),
         .response_valid         (response_valid),
         .response_ready         (response_ready),
         .response_data          (response_data),
@@ -170,8 +176,7 @@ module tb_host;
         .capture_state_sequence (capture_state_sequence),
         .capture_frames_sent    (capture_frames_sent),
         .detections_dropped     (detections_dropped),
-        .report_frame_sent      (report_frame_sent),
-        .response_frame_sent    (response_frame_sent),
+        .frames_sent_toggle     (frames_sent_toggle),
         .soft_reset_adc         (soft_reset_adc),
         .soft_reset_sdram       (soft_reset_sdram),
         .soft_reset_tx          (soft_reset_tx),
@@ -291,7 +296,8 @@ module tb_host;
         .txd_fall             (txd_fall),
         .txctl_rise           (txctl_rise),
         .txctl_fall           (txctl_fall),
-        .frame_toggle         (frame_toggle)
+        .frame_toggle         (frame_toggle),
+        .frames_sent_toggle   (frames_sent_toggle)
     );
 
     wire       rgmii_tx_ctl;
