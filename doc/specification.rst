@@ -123,6 +123,10 @@ same event. Two transmissions of one mode merge when the second starts within
 span of ``R - 1`` symbols. The second is then reported as part of the first,
 with its channel's time referred to the first one's repeats.
 
+Each detection is tested with the one value of ``MERGE_TOL`` that is in
+force when the arbiter takes it, and a write applies from the next detection
+taken (Event arbiter and zero crossings, Merging).
+
 Every matched detection widens ``lo`` and ``hi`` to include its ``j``,
 whether or not it is kept. Each channel keeps one detection per event, the
 one with the largest metric, and the one kept first on a tie.

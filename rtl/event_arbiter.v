@@ -290,6 +290,8 @@ module event_arbiter (
     reg signed [5:0] entry_frac;
     reg  [31:0] entry_metric;
     reg  [55:0] entry_time;
+    // MERGE_TOL is copied with the entry, so every test of one detection uses one value
+    reg  [11:0] entry_tolerance;
 
     always @(*)
         case (entry_mode)
@@ -368,7 +370,7 @@ module event_arbiter (
     wire [31:0] drop_count_two = drop_count + 32'd2;
 
     // matching tests
-    wire signed [21:0] tolerance = {10'd0, merge_tol};
+    wire signed [21:0] tolerance = {10'd0, entry_tolerance};
     wire signed [4:0] wide_lo = $signed({slot_lo[3], slot_lo});
     wire signed [4:0] wide_hi = $signed({slot_hi[3], slot_hi});
     wire signed [3:0] span_low = (repeat_index < wide_lo) ? repeat_index[3:0] : slot_lo;
@@ -377,7 +379,7 @@ module event_arbiter (
 
     // The SCAN decision and the first repeat test are registered in the third SCAN cycle and
     // used in the fourth. reach is the next repeat's offset plus the tolerance, so one unsigned
-    // compare covers both bounds. MERGE_TOL reaches these tests up to two cycles late.
+    // compare covers both bounds. The bounds settle during TIME_WAIT, long before the first test.
     reg  signed [21:0] enter_start, reach_start;
     reg         [12:0] twice_tolerance;
     reg  signed [21:0] reach;
@@ -395,7 +397,7 @@ module event_arbiter (
     always @(posedge clk) begin
         enter_start <= tolerance + $signed({4'd0, span});
         reach_start <= tolerance + $signed({4'd0, span}) - $signed({5'd0, step});
-        twice_tolerance <= {merge_tol, 1'b0};
+        twice_tolerance <= {entry_tolerance, 1'b0};
         scan_hit <= slot_valid[slot_index] && slot_mode == entry_mode && near;
         scan_repeats <= (-last_repeat >= wide_hi - last_repeat) &&
                         (-last_repeat <= wide_lo + last_repeat);
@@ -536,6 +538,7 @@ module event_arbiter (
             entry_frac <= 6'sd0;
             entry_metric <= 32'd0;
             entry_time <= 56'd0;
+            entry_tolerance <= 12'd0;
             channel_address <= 7'd0;
             channel_index <= 4'd0;
             lo_count <= 4'd0;
@@ -573,6 +576,7 @@ module event_arbiter (
                     if (!queue_empty) begin
                         {entry_mode, entry_channel, entry_window, entry_lag, entry_frac,
                          entry_metric} <= queue_head[92:0];
+                        entry_tolerance <= merge_tol;
                         close_window <= queue_head[86:48];
                         wait_count <= 3'd0;
                         scan_slot <= 4'd0;

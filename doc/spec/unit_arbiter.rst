@@ -49,6 +49,16 @@ free slot with ``A = T``, ``lo = hi = 0`` and ``d = 0``. When all eight slots
 are in use the hit is dropped, ``drop_count`` is incremented and the next
 report carries flag bit 2.
 
+The tolerance of a hit is the value on ``merge_tol`` in the cycle in which
+the hit is taken from the queue (``queue_pop``). The arbiter keeps a copy of
+it, and every slot and repeat tested for that hit uses the copy. A
+``MERGE_TOL`` write stored by the register file in cycle ``n`` is on
+``merge_tol`` from cycle ``n + 1``, so it applies to every hit taken in
+cycle ``n + 1`` or later, and a hit taken in cycle ``n`` or earlier is
+tested with the old value alone. Open events keep no tolerance of their own.
+A hit taken after the write is tested against every open event with the new
+value, including the events opened before it.
+
 Closing
 -------
 
@@ -201,10 +211,11 @@ clock to output.
 The slot decision of ``SCAN`` (valid, mode and ``near``), the test of the
 first repeat and the starting values of ``TRY`` are registered in the third
 ``SCAN`` cycle and used in the fourth. ``TRY`` tests the next repeat on its
-offset plus ``MERGE_TOL``, kept in a register beside ``distance``, so one
-unsigned compare against twice ``MERGE_TOL`` replaces two signed ones. The
-bounds are registered on ``MERGE_TOL``, which therefore reaches the tests up
-to two cycles later than the rest of the unit.
+offset plus the tolerance, kept in a register beside ``distance``, so one
+unsigned compare against twice the tolerance replaces two signed ones. The
+bounds are registered from the hit's copy of ``MERGE_TOL`` and its mode,
+which change only when a hit is taken, so they are settled three cycles
+later, during ``TIME_WAIT``, and six cycles before the first test.
 
 The unit is timed out of context at 133 MHz:
 
@@ -213,4 +224,12 @@ Version (MHz)                                    Seed 1  Seed 2  Seed 3
 ===============================================  ======  ======  ======
 Three ``SCAN`` and two ``CHANNEL_WAIT`` cycles   127.0   129.8   127.8
 Four ``SCAN`` and three ``CHANNEL_WAIT`` cycles  156.3   148.6   141.6
+Registered phase and stamp flags                 122.1   135.6   146.0
+``MERGE_TOL`` copied as a hit is taken           153.8   138.8   127.5
 ===============================================  ======  ======  ======
+
+The last two rows were run with ``flow/ooc.sh`` and ``OOC_SEED`` 1 to 3, on
+commit bcd3e43 and on the working tree on top of it. Each misses 133 MHz on
+one seed. The failing paths are routing of the state decode into the slot
+write data (122.1 MHz) and of the ``TRY`` control into the enables of the
+best match (127.5 MHz), and neither passes through the tolerance.

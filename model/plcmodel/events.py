@@ -116,7 +116,7 @@ class Arbiter:
         self.sequence = 0
         self.reports = []
 
-    def _match(self, det):
+    def _match(self, det, tolerance):
         L = C.MODE_L[det.mode]
         R = C.MODE_R[det.mode]
         for event in self.open:
@@ -127,7 +127,7 @@ class Arbiter:
             best = None
             for cand in (j - 1, j, j + 1):
                 err = abs(offset - 50 * cand * L)
-                if err <= self.regs.merge_tol:
+                if err <= tolerance:
                     key = (abs(cand), cand)
                     if best is None or key < best[0]:
                         best = (key, cand)
@@ -138,8 +138,9 @@ class Arbiter:
                 return event, j
         return None, None
 
+    # MERGE_TOL is read once per detection, like the arbiter's copy as it takes one
     def detect(self, det):
-        event, j = self._match(det)
+        event, j = self._match(det, self.regs.merge_tol)
         if event is None:
             if len(self.open) >= C.EVENT_SLOTS:
                 self.dropped += 1
