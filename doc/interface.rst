@@ -133,7 +133,10 @@ Register request and response
 -----------------------------
 
 A register request carries one to sixteen operations, which are executed in
-order as one unit. No other request is executed between them.
+order as one unit. No other request is executed between them, and a read
+returns the writes of the operations before it. Requests are handled one at
+a time in the order they arrive, and a request that arrives while another is
+handled waits in the receive FIFO.
 
 ======  ====  ==========================================================
 Offset  Size  Field
@@ -269,7 +272,8 @@ Offset  Size  Field
 A capture is accepted only when every requested tick lies in
 ``RING_CONT_TICK`` to ``RING_END_TICK - 1`` and inside the newest 1,398,016
 ticks. Ticks are compared modulo 2^48, so a range may span the wrap of the
-tick count. While clk_sdram is in reset a capture request is refused with
+tick count. Both ring ticks are multiples of 128, because the ring is written
+in blocks of 128 ticks. While clk_sdram is in reset a capture request is refused with
 result 0x11, and both ticks of the response read 0. A refused capture sends no capture data. An accepted capture sends
 capture data frames in tick order.
 
@@ -339,8 +343,11 @@ Every reset value is the constant of the same name in the model's generated
 parameter file, ``THRESH_0`` to ``THRESH_3`` for THRESH0 to THRESH3. A MAC address is stored with its first
 byte in bits 47:40. ``THRESH``, ``MASK_RATIO``, ``ALPHA``, ``EPOCH_HOPS``
 and ``HOLD_HOPS`` are taken with the window header when a window enters the
-transform, so one window is always processed with one set. The other
-registers act from the cycle after the write. Both words of a MAC address must be written in one request, because a frame built between two requests would carry half of each address.
+transform, so one window is always processed with one set. ``MERGE_TOL`` is
+taken when the event arbiter starts on a detection, so a detection already
+under test keeps the old value and the write applies from the next one
+(Event arbiter and zero crossings, Merging). The other registers act from
+the cycle after the write. Both words of a MAC address must be written in one request, because a frame built between two requests would carry half of each address. A report framed during the two writes can still carry bytes of both (Colliding requests).
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -411,10 +418,12 @@ Address  Name                  Meaning
 0x003A   SESSION               the bridge's current session number
 0x0040   DETECTIONS_DROPPED    detections dropped because the event table was full
 0x0041   RING_BLOCKS_DROPPED   ring blocks dropped by the writer
-0x0042   FRAMES_SENT           report and register response frames sent
+0x0042   FRAMES_SENT           report and register response frames sent whole (Frame
+                               counters)
 0x0043   CAPTURE_FRAMES_SENT   capture data frames sent
-0x0044   RX_FCS_ERRORS         received frames with a bad FCS
-0x0045   RX_DISCARDED          received frames discarded for any other reason
+0x0044   RX_FCS_ERRORS         received frames with a bad FCS or RX_ER (Frame counters)
+0x0045   RX_DISCARDED          other received frames that are never answered (Frame
+                               counters)
 0x0046   REQUESTS_REPLAYED     requests answered from the cache
 0x0047   REQUESTS_STALE        requests refused as stale or of an older session
 0x0048   ADC0_LOSSES           times ADC 0 was declared lost
@@ -426,6 +435,57 @@ Address  Name                  Meaning
 ``RING_CONT_TICK`` equals ``RING_END_TICK`` while the ring holds nothing
 continuous, for example after a reset of clk_sdram and until the first block
 is written.
+
+Frame counters
+~~~~~~~~~~~~~~
+
+A received frame is what the MAC takes in from the start delimiter (0xD5) to
+the fall of RX_DV. Activity without a delimiter is not a frame and is not
+counted. Every frame is answered by the bridge (executed, replayed or
+refused), counted in one of two counters, or lost in one of the three ways
+given below.
+
+=================  ============================================================
+Counter            Frames counted
+=================  ============================================================
+``RX_FCS_ERRORS``  a CRC-32 over the frame and its FCS that differs from the
+                   residue, or RX_ER in a byte after the delimiter, whatever
+                   else is wrong with the frame and also when the receive FIFO
+                   drops it
+``RX_DISCARDED``   every other frame that is not answered: it fails a check of
+                   Frame types, has fewer than 64 or more than 1,518 bytes,
+                   finds no room in the receive FIFO, or arrives in part while
+                   that FIFO is being flushed and ends after the flush
+=================  ============================================================
+
+A frame that the bridge reads, whole or as the error record that stands for
+it, is counted before the bridge executes the next request. A frame that the
+receive FIFO drops without a record, for lack of room or because of a flush,
+is counted at most 100 ns after RX_DV falls at its end, so it can be counted
+before requests that arrived ahead of it are executed.
+
+The receive FIFO is flushed from the start of a reset of clk_rx or clk_dsp
+until at most 80 ns after that reset ends. These losses are counted nowhere:
+
+* a frame whose delimiter arrives while clk_rx is in reset, or that a reset
+  of clk_rx cuts, because the MAC is cleared with it,
+* a frame whose end arrives while the receive FIFO is being flushed,
+* the frames and error records still in the receive FIFO when a flush
+  starts.
+
+A frame dropped before a reset of clk_rx starts is counted, whatever the
+reset's timing.
+
+``FRAMES_SENT`` counts the report and register response frames that leave
+the pins whole, with no byte that carries TX_ER. A frame is counted at most
+60 ns after TX_EN falls at its end. Capture data frames are counted only in
+``CAPTURE_FRAMES_SENT``. A reset of clk_tx cuts the frame on the wire when
+clk_tx samples it at or before the edge two cycles ahead of the edge at which
+TX_EN would fall at the pins. The frame then ends with a TX_ER byte, which
+follows its complete FCS when the reset is first sampled at exactly that
+edge, and it is not counted. A reset first sampled later leaves the frame
+whole, and the frame is counted. A frame still queued when the reset flushes
+its FIFO is never sent or counted.
 
 Transmit order
 --------------
@@ -450,31 +510,234 @@ events, all of which can close in one hop. The report latency budget of the
 specification (Sizes and margins, Report latency) counts 27 µs for this
 step.
 
-Concurrent requests
--------------------
+Bring-up
+--------
 
-=============================================  ========================================================
-Case                                           Outcome
-=============================================  ========================================================
-Two operations of one request on one address   executed in order, a read after a write returns the new
-                                               value, the last write stays
-Register write during a capture                the capture keeps the range, mask and addresses it was
-                                               accepted with. A write of SOFT_RESET bit 3 or 4 aborts it
-Capture request while a capture runs           refused with result 0x13, the running capture goes on
-Retried request or capture request             answered from the cache, never executed twice
-Register request while a capture runs          executed at once, its response is sent ahead of the
+Power-up
+~~~~~~~~
+
+The device starts by itself after configuration. The board reset ends once
+PLL A has locked and ``reset_n`` has been high for 64 clk_dsp cycles. The
+tick count then runs from 0 with every ADC lost, the SDRAM controller runs
+its power-up sequence of 100 µs, and ``phy_reset_n`` is held low for 10 ms
+(Ports). The ring blocks of ticks 0 to 255 start during the SDRAM power-up
+and are dropped, so ``RING_BLOCKS_DROPPED`` reads 2 and ``RING_CONT_TICK``
+reads 256 from the first block written. LED 0 lights once every domain has
+left reset, which for clk_rx needs RXC from the PHY, and LED 2 stays lit
+until every ADC is admitted.
+
+The PHY then leaves reset with the settings of its straps and negotiates the
+link. The MAC runs at 1 Gb/s only, so the host reaches the device once the
+link is up at that speed. The straps must turn the PHY's RGMII receive delay
+on and its transmit delay off (pin plan, Interface timing budgets). The
+receive delay cannot be left to MDIO, because MDIO commands arrive as
+requests through the receive path whose timing needs it. A request received
+without the delay normally fails its FCS check and is discarded, never
+executed.
+
+First request
+~~~~~~~~~~~~~
+
+The host takes a session number newer than any it has used, and any
+sequence number (Sessions and sequence numbers). It sends the first request
+to ``DEVICE_MAC`` (02:00:00:00:00:01 after reset) or to the broadcast
+address. No session is open after a reset, so the request is executed and
+opens the session. The request below checks the device, holds the three ADC
+domains in reset for their setup and sets ``HOST_MAC``. ``HOST_MAC`` is best
+set here, before the ADCs deliver, because a report framed while it is
+written can carry bytes of both addresses (Colliding requests).
+
+=========  =======  ====================  ==========================================
+Operation  Address  Data                  Data in the response
+=========  =======  ====================  ==========================================
+read       0x007F   0                     0x504C4301 (``DEVICE_ID``)
+read       0x0030   0                     0x00000170 while no ADC is admitted
+write      0x0020   0x00000007            0x00000007, ADC domains held in reset
+write      0x000D   host address 47:32    the value written
+write      0x000C   host address 31:0     the value written
+=========  =======  ====================  ==========================================
+
+The response carries result 0x00, flags 0x02 (this request opened the
+session), the request's session as the bridge's session, operation count 5
+and status 0 in every operation. Every later request takes the next
+sequence number and is resent unchanged until its response arrives. A
+request in session 0x00000010 with sequence number 0 that reads
+``DEVICE_ID`` alone, and its response, have these payloads (hexadecimal,
+grouped by field)::
+
+    10 01 00000010 0000 01 00  00 00 007F 00000000
+    11 01 00000010 0000 00 02 00000010 01 00  00 00 007F 504C4301
+
+PHY
+~~~
+
+The PHY part is not named, so only the standard registers of clause 22 are
+given here. The PHY address ``p`` and the vendor registers are the board's.
+An MDIO frame runs for 25.6 µs. A second command in the same request is
+ignored with operation status 3, so every transfer needs a separate request,
+and a later request reads ``MDIO_STATUS``, whose bits 15:0 hold the
+data of a read once bit 31 reads 0. The values below are for PHY address 0,
+and ``p x 0x00200000`` is added for another.
+
+====  ===================  ===============================================================
+Step  ``MDIO_COMMAND``     Action
+====  ===================  ===============================================================
+1     0x80020000           read register 2, the first identifier word, which reads 0xFFFF
+                           where no PHY answers
+2     the board's          read the PHY's RGMII delay setting and check that the receive
+                           delay is on and the transmit delay off
+3     0x40040001           write register 4, advertise no 10 or 100 Mb/s ability and no
+                           pause
+4     0x40090200           write register 9, advertise 1000BASE-T full duplex only
+5     0x40001200           write register 0, enable and restart auto-negotiation
+6     0x80010000           read register 1 until bit 2 (link up) and bit 5
+                           (auto-negotiation complete) are set
+====  ===================  ===============================================================
+
+Steps 3 to 5 keep a later negotiation from settling at a speed, or with
+pause frames, that the MAC does not support. Step 5 drops the link while the
+PHY negotiates. Its response normally leaves before the MDIO frame ends,
+and otherwise the retry after the link returns is answered from the cache.
+A PHY reset by ``SOFT_RESET`` bit 6 restores the strap settings, so steps 3
+to 5 are repeated after it.
+
+ADCs
+~~~~
+
+The ADC part is not named either, so its register addresses and values are
+the board's. The lane deserializer needs one lane per channel, 16-bit words
+sent MSB first in two's complement, a 16 MHz bit clock centred in the data
+and a frame lane high for the first 8 bit times of each word
+(specification, ADC lane deserializer). ``ADC_SPI_COMMAND`` is
+``a x 0x01000000`` for ADC ``a``, plus the 16-bit instruction times 0x100,
+plus the data byte. Bit 15 of the instruction (command bit 23) is set for a
+read. A transfer runs for about 2.5 µs, and ``ADC_SPI_STATUS`` bits 7:0 hold
+the data of a read once bit 31 reads 0. As on MDIO, every transfer needs a
+separate request, but one MDIO and one ADC transfer can share a request.
+
+1. For each ADC, write every setting and read it back.
+2. Write ``SOFT_RESET`` (0x0020) with 0x00000000 to release the ADC
+   domains.
+3. Read ``ADC_STATUS`` (0x0030) until it reads 0x00000007 and
+   ``CHANNEL_VALID`` (0x0033) until it reads 0x00000FFF. The ADCs are
+   valid at most 134 ticks after the release (specification, Sample
+   aligner, Rejoin time).
+4. Detection starts about 5 ms after the release, once every channel has
+   collected the 16 windows of valid samples that start its noise average
+   (specification, Noise estimator and tone masker).
+
+While the ADC domains are held in reset their channels are invalid, so no
+word of a format that is being changed updates a noise average.
+
+First capture
+~~~~~~~~~~~~~
+
+1. Read ``TICK_COUNT``, ``RING_CONT_TICK`` and ``RING_END_TICK`` in one
+   request (0x0034 to 0x0039, the lower word of each pair first).
+2. Choose a start tick ``s``, a tick count ``k`` and a channel mask that
+   meet the rule of Capture request and capture data. ``RING_END_TICK`` trails ``TICK_COUNT`` by up to
+   about 150 ticks, a block and its write. A report leaves more than a hop
+   after the end of its preamble, so the preamble is in the ring by the time
+   the report arrives, while the frame after it may still have to be
+   written. On a full ring a start less than about ``0.0125 k + 256``
+   ticks after ``RING_CONT_TICK`` can be overtaken by the writer
+   (specification, SDRAM ring and capture reader, Bandwidth).
+3. Send a capture request with the session, the next sequence number,
+   ``s``, ``k`` and the mask (0x0FFF for every channel).
+4. The response carries result 0x10 and the two ring ticks that the check
+   used. A refused capture sends no data. It is asked again with a new
+   sequence number, because a resend with the same one returns the cached
+   refusal.
+5. The capture data frames follow, numbered from 0. With all twelve channels
+   in the mask a frame carries 61 ticks (1,488 payload bytes), and a capture of 1,000
+   ticks gives 17 frames, the last with 24 ticks and flag bit 0. It is read
+   in about 0.5 ms at the read cap (specification, SDRAM ring and capture
+   reader, Bandwidth).
+6. Once the last frame has been sent, ``CAPTURE_STATE`` reads 2 in bits 2:0
+   and the capture's sequence number in bits 31:16, and
+   ``CAPTURE_FRAMES_SENT`` has grown by the number of frames.
+
+Colliding requests
+------------------
+
+The table gives the outcome wherever two requests meet on one register or
+resource, and the section that holds the rule.
+
+=============================================  ==========================================================  ==============================
+Case                                           Outcome                                                     Rule
+=============================================  ==========================================================  ==============================
+Two operations of one request, one address     executed in order, a read returns the writes of the         Register request and response
+                                               earlier operations, and the last write stays
+Configuration registers in one request         stored one cycle apart, so a window that enters the         Configuration registers
+                                               transform between two writes takes the first new value and
+                                               the second old one
+Configuration write while windows run          every window keeps the values it took, ``MERGE_TOL``        Configuration registers
+                                               applies from the next detection, any other register from
+                                               the next cycle
+MAC address write while a report is framed     each header byte of a report is taken as it is framed, so   Bring-up, First request
+                                               a report framed during the writes can carry bytes of both
+                                               addresses and be lost, which shows as a gap in the report
+                                               sequence number. Responses take ``DEVICE_MAC`` whole
+Retry of a request that set ``DEVICE_MAC``     a copy sent to the old address is discarded and counted in  Frame types
+                                               ``RX_DISCARDED``. A copy sent to the new address or to the
+                                               broadcast address is answered from the cache
+Register write during a capture                the capture keeps the range, mask and addresses it was      Capture request and capture
+                                               accepted with. ``SOFT_RESET`` bit 3 or 4 aborts it, and     data
+                                               bits 0 to 2 make the samples of that ADC read 0x8000
+Capture request while a capture runs           refused with result 0x13 until the last frame of the        Register request and response
+                                               running capture has been sent, and the running capture
+                                               goes on
+Capture request while clk_sdram is in reset    refused with result 0x11 and both ticks 0                   Capture request and capture
+                                                                                                           data
+Capture response and first capture frame       the order is free. The response is normally queued first,   Transmit order
+                                               and both carry the request's session and sequence number
+Register request while a capture runs          executed at once, and its response is sent ahead of the     Transmit order
                                                remaining capture frames
-Two detections at one time                     one event for one mode, two events for two modes
-Two events closing on one tick                 two reports, in the order the events were opened, with
-                                               consecutive report sequence numbers
-Report ready while a capture frame is sent     sent right after that frame, ahead of further capture
+Ring tick registers read during a check        ``RING_CONT_TICK`` and ``RING_END_TICK`` follow the ring    Capture request and capture
+                                               after every block, while the check uses the values of the   data
+                                               ring at that moment, which its response returns
+Retried request or capture request             answered from the cache and never executed twice, a         Sessions and sequence numbers
+                                               refusal included
+Request while another is handled               waits in the receive FIFO. Requests are handled one at a    Register request and response
+                                               time in the order they arrive
+Frame while the receive FIFO is full           dropped whole and never executed, and counted in            Frame counters
+                                               ``RX_FCS_ERRORS`` when its FCS is bad, otherwise in
+                                               ``RX_DISCARDED``
+Counter read while it counts                   the value in the cycle of the read. The operations of one   Status registers and counters
+                                               request read one cycle apart, so two counters are never
+                                               sampled together
+Upper word of a 48-bit value read alone        the copy taken at the last read of the lower word, or 0     Registers
+Command write while its transfer runs          ignored with operation status 3, and the running transfer   Control registers
+                                               goes on. A second command of the same port in one request
+                                               is such a write
+MDIO and ADC transfers together                both run, because the two ports are independent             Control registers
+Status read after its command in one request   bit 31 reads 1, and the data bits still hold the last read  Control registers
+MDIO command while the PHY is in reset         the frame runs without effect, and a read returns 0xFFFF    Control registers
+                                               from the pull-up on ``mdio``
+``SOFT_RESET`` bits written together           they act in the same cycle. With bit 4 the response is      Control registers
+                                               sent after the transmit reset, and with bit 6 it is
+                                               normally lost and the retry is answered from the cache
+``SOFT_RESET`` write while bit 4, 5 or 6 is 1  the running reset goes to its end. Bits 0 to 3 take the     Control registers
+                                               written value, so every write repeats those of them that
+                                               must stay set
+Request during a receive reset                 lost, and its retry after the reset is handled as usual     Resets
+Retry during a transmit reset                  waits in the receive FIFO while the bridge holds the        Resets
+                                               response, then is answered from the cache, so the host
+                                               receives the response twice
+Retry after a clk_dsp reset                    executed again as the first request of a session, with      Sessions and sequence numbers
+                                               flag bit 1 set
+Report, response and capture frame ready       sent in that order, one whole frame at a time               Transmit order
+Report ready while a capture frame is sent     sent right after that frame, ahead of further capture       Transmit order
                                                frames and responses
-Report and response ready together             report first
-Write to ADC_SPI_COMMAND or MDIO_COMMAND       ignored with operation status 3, the running transfer
-while busy                                     goes on
-Capture range being overwritten                the capture is truncated (capture data above)
-Requests from two hosts                        not supported, each new session locks out the older one
-=============================================  ========================================================
+Two events closing on one tick                 two reports in the order the events were opened, with       specification, Events
+                                               consecutive report sequence numbers
+Two detections at one time                     one event for one mode, two events for two modes            specification, Events
+Detection while the event table is full        dropped and counted in ``DETECTIONS_DROPPED``, and the      Report frame
+                                               next report carries flag bit 2
+Capture range being overwritten                the capture is truncated                                    Capture request and capture
+                                                                                                           data
+Requests from two hosts                        not supported, each new session locks out the older one     Sessions and sequence numbers
+=============================================  ==========================================================  ==============================
 
 Resets
 ------
@@ -493,13 +756,38 @@ clk_sdram  a running capture is aborted, the ring restarts empty, and the
            sets ``RING_CONT_TICK``
 clk_tx     a frame on the wire is ended with TX_ER, so the host discards it,
            queued reports, responses and capture frames are lost, and a
-           running capture is aborted. Lost reports show as a gap in the report
-           sequence number. Reports of events closing later are sent normally
-clk_rx     frames arriving during the reset are lost, the host's retry
-           recovers them
+           running capture is aborted. None of them counts in
+           ``FRAMES_SENT``, and every report and response that ended whole
+           before the reset does (Frame counters). Lost reports show as a gap
+           in the report sequence number. Reports of events closing later are
+           sent normally
+clk_rx     frames arriving during the reset and those still in the receive
+           FIFO are lost, the host's retry recovers them. Frame counters gives
+           which of them are counted
 clk_dsp    (board reset or PLL unlock only) every register returns to its
-           reset value, counters restart, and the bridge forgets its session
+           reset value, counters restart, and the bridge forgets its session.
+           A frame that ends during the reset or in the 100 ns after it may or
+           may not be counted
 =========  ==================================================================
 
 A request that resets clk_tx is answered after the reset ends, because the
 bridge waits until the response queue accepts its response again.
+
+A frame is lost when its start delimiter or a later byte arrives while the
+receive side is in reset. One whose first byte reaches the pins after the
+reset has ended is received normally, also when the MAC takes that byte in
+its first cycle after the reset. Nothing is sent while clk_tx is in reset, and
+its queues are empty afterwards, so the first frame after a transmit reset is
+one queued after it and is sent whole.
+
+A board reset acts on every domain at once. At the pins it shows as follows:
+
+* a frame on the transmit wire ends with TX_ER, and every queued report,
+  response and capture frame is lost, so a running capture sends nothing more
+* a request on the receive wire, or one not yet answered, gets no response
+* the tick count restarts at 0, and so do ``TICK_COUNT``, the times in reports,
+  the ticks of the ring and the report sequence number
+* the ADCs are admitted again within 1,024 ticks of the reset's end
+* ``phy_reset_n`` stays low until 10 ms after the reset ends
+* a zero crossing stamped before the first tick after the reset carries tick 0
+  and 49 cycles, so it is up to two ticks late
