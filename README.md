@@ -42,6 +42,7 @@ Other targets, outside CI:
 | `make coverage` | line coverage of the RTL under the top-level testbench |
 | `make sim-netlist` | top-level smoke scenario on the synthesized netlist |
 | `make ring-lap` | the ring at real rates for more than one lap, captures at the read cap throughout |
+| `make rates` | the whole device for 130 hops with ADC 0 lost for a while, windows counted at every stage, rates and duty against 48 MS/s (`runs/rates.md`) |
 | `make ooc` | every unit placed and routed alone against a third over its clock |
 | `make vectors` | the model's vectors of every case in `tests/cases/` |
 
@@ -89,9 +90,11 @@ of 156 multipliers (71%).
   back within one window of its return, but its channels are searched only
   after the rest of those 16 valid windows (up to 4.1 ms), because a shorter
   start of the noise average raises the false detections ten times or more.
-- After every ADC was lost, a return whose first steady delivery comes more
-  than 10 cycles before the flywheel's prediction leaves the tick count one
-  tick behind the instants.
+- After every ADC was lost for more than 1,587 ticks (0.79 ms), a change of
+  the ADC clock within its ±100 ppm can bring the grid back half a period or
+  more from the flywheel's prediction, and the tick count is then one tick off
+  the instants for good. Returns at early phases are run in the aligner
+  testbench (all_lost_return_phases) but in no top-level scenario yet.
 - A frame of our own modems that follows a detected preamble can still hit
   in the windows before the flood test masks its band, one event per 4 ms
   frame in own_frame_hold, down from 12, and a hold shorter than the frame
@@ -118,8 +121,8 @@ of 156 multipliers (71%).
 - Frames dropped when not even a one-word error record fits into the receive
   FIFO are not counted, and `FRAMES_SENT` can miss frames released during a
   FIFO reset handshake.
-- A `MERGE_TOL` write reaches the arbiter's repeat test two cycles after the
-  rest of the unit. No testbench changes it in the middle of a hit.
+- No testbench writes `MERGE_TOL` in the middle of a hit, so the rule that
+  a hit is tested with the value it was taken with is not yet exercised.
 - The netlist smoke test and the Murphi models were not run again after the
   ring and the host link were built. The ring model leaves out the wrap of
   slot numbers.
