@@ -61,12 +61,18 @@ Log                    Contents
                        ADC live
 ``stamps.txt``         every new stamp of ``zero_crossing``: time, phase, tick, cycles
 ``detections.txt``     every ``det_done`` of the correlators, all four modes
-``events.txt``         event records offered to and taken by the framer, and each cycle
-                       in which the report FIFO becomes ready, with ``report_valid``
+``events.txt``         event records offered to and taken by the framer, each cycle in
+                       which the report FIFO becomes ready, with ``report_valid``, and
+                       each cycle in which the response FIFO becomes ready, with
+                       ``response_valid``
 ``frames.txt``         every frame at the pins
 ``info.txt``           reset release, ADC stops, domain resets, board resets, request
-                       frames sent, edges of ``phy_reset_n``, changes of the ADC soft
-                       resets, SDRAM model violations, end of the run
+                       frames handed to the PHY and their first and last byte on the wire,
+                       edges of ``phy_reset_n``, changes of the ADC soft resets, edges of
+                       ``rst_dsp``, ``rst_tx``, ``rst_rx`` and ``rst_sdram``, the first
+                       active edge of the aligner, the crossing unit and the receive MAC
+                       after each reset with what their input registers take there,
+                       placed crossing edges, SDRAM model violations, end of the run
 =====================  ===================================================================
 
 Scenario files
@@ -92,13 +98,22 @@ Key of ``bench``       Meaning
                        ``instant`` and
                        ``us``, or with ``frame``, ``byte`` and ``us`` to start when a frame
                        has that many bytes on the wire
-``board_resets``       ``at_us`` and ``us`` of a pulse on ``reset_n``
+``board_resets``       ``at_us`` and ``us`` of a pulse on ``reset_n``, with ``report`` to
+                       wait from ``at_us`` for that report frame (counted from 0) to be on
+                       the wire, ``toggles_high`` to start the pulse so that the reset takes
+                       hold while the frame toggle of every ADC is high, and ``zc_edge``
+                       (``phase``, ``high_us``) for a rising crossing edge in the crossing
+                       unit's first cycle after the reset
 ``host``               request frames sent at ``at_us``: ``request`` (session, sequence,
                        ``ops`` as read or write, register name and data) or ``capture``
                        (session, sequence, ``start`` tick or ``start_instant``, count,
                        mask, and ``result`` when a refusal is expected), each with
                        ``fault``, ``lost`` for a frame cut at the pins, and ``expect``
-                       (mask and value of a status register read)
+                       (mask and value of a status register read). With ``after`` set to
+                       ``rx_reset`` the frame waits for the next end of the receive reset
+                       and its first byte is taken by the MAC in the MAC's first cycle,
+                       and with ``board_reset`` it is sent as the next board reset pulse
+                       starts
 ``start_tick``         number of the first tick, a multiple of 512 (0 when absent), which
                        the testbench writes into the aligner after the first clk_dsp reset
 =====================  ===================================================================
@@ -109,7 +124,8 @@ symbol in instants and range of the relative time in ticks) and
 ``missing_mains`` (mode and range of the first symbol of a report that must
 carry the missing-mains flag with a relative time of zero), and
 ``report_during_capture`` asks that a report leave between two capture
-frames. A preamble with
+frames. ``resync_early`` gives the range, in clk_dsp cycles, by which every
+return out of holdover must come early. A preamble with
 ``"report": false`` needs no report.
 
 Checks
@@ -119,15 +135,21 @@ Every check counts ticks from the first one, whatever its number, so a
 scenario that runs the count across its wrap is checked like any other. The
 sample offset ``d`` is the instant that the first tick carries, found from the
 first ticks and then required of every tick. Ticks before all three ADCs are
-first admitted take no part in the outage check.
+first admitted take no part in the outage check. A clk_dsp reset after
+power-up, which only the board reset gives, splits the run at that reset. The
+part after it is checked as a run of its own, with ticks numbered from 0, its
+own offset ``d`` and its own model run from the reset on.
 
 =============  ============================================================================
 Check          Rule
 =============  ============================================================================
-ticks          tick numbers start at ``start_tick`` and rise by exactly one, modulo 2^48
+ticks          tick numbers start at ``start_tick`` (at 0 after a clk_dsp reset) and rise
+               by exactly one, modulo 2^48
+dsp-reset      one clk_dsp reset per board reset pulse, no tick while clk_dsp is in
+               reset, and every ADC admitted again within 1,024 ticks of the reset's end
 tick-rate      ticks 45 to 55 clk_dsp cycles apart. The gaps around the first
                admission after reset are free, and those around a later return out of
-               holdover may be 25 to 75 cycles, a phase step of under half a tick
+               holdover may be 25 to 76 cycles, a phase step of at most half a tick
 samples        every live ADC's four samples equal the driven samples of instant
                ``tick + d``, the same ``d`` for every ADC and every tick
 valid          the valid bits of an ADC's channels equal its live bit, and invalid
@@ -138,7 +160,8 @@ outage         an ADC is invalid on every tick whose word it was shifting out wh
 crossings      one stamp per driven rising edge and none for a glitch. The stamp,
                corrected by ``ZC_ADC_LATENCY`` and the deglitch delay as the
                specification states, lies within 50/50 tick of the edge on the
-               sample time base
+               sample time base. An edge stamped before the first tick after a reset
+               reads tick 0 and 49 cycles
 detections     every correlator record equals the model's, for every window the
                model runs
 frames         preamble 7 x 0x55 and SFD 0xD5, ``HOST_MAC``, ``DEVICE_MAC``,
@@ -146,29 +169,53 @@ frames         preamble 7 x 0x55 and SFD 0xD5, ``HOST_MAC``, ``DEVICE_MAC``,
 gap            at least 12 byte times between frames
 reports        payloads equal the model's reports in order, no frame missing and none
                unexpected. A report may be missing only when the framer took it
-               before the end of a transmit reset
+               before the end of a transmit reset, or when a clk_dsp reset began
+               before it was due: within 2 ms of its last sample and, once the framer
+               had taken it, within 30 µs of that (the worst wait at the transmitter,
+               26.8 µs, and the framing)
 latency        the end of each report frame is at most 2 ms after the sampling instant
                of the last sample of its preamble (of its last symbol when no
                preamble of the scenario matches)
-tx-error       a frame cut by a transmit reset ends with TX_ER
-tx-reset       a report offered during a transmit reset waits and is taken in the first
-               cycle the report FIFO is ready, and a report after the reset is checked
+tx-error       a frame cut by a transmit reset (forced, soft or board) ends with TX_ER
+tx-reset       a report offered during a forced transmit reset waits and is taken in the
+               first cycle the report FIFO is ready, and a report after the reset is
+               checked. The response to a request that sets ``SOFT_RESET`` bit 4 is
+               taken in the first cycle the response FIFO is ready after that reset
+               and leaves after it, and no frame starts during the reset
 preambles      every preamble of the scenario has a report in the model
 same-times     (when asked) every report has all twelve channels at one time
 relative       (when asked) relative time or missing-mains flag of the named reports
+resync         (when asked) every return out of holdover re-sets the flywheel early.
+               The earliest ADC's delivery comes before its own prediction by an
+               amount within the range, and the first live tick moves against the
+               holdover's tick grid by an amount within the same range. The
+               delivery's error is taken from the clock law two ticks before the
+               return, with the pipeline delay measured on the ticks before the loss
 response       one response for every request that the model of the bridge answers,
                in order and after its request, with the session, sequence number,
                result, flags, count, operation codes, statuses and addresses of the
                model's response, the data of every configuration register, and the
-               step's expectation for a status register
+               step's expectation for a status register. A request gets none when
+               its start delimiter or a later byte reaches the MAC while the receive
+               side is in reset, the last request before a clk_dsp reset may lose its
+               response, and the model of the bridge is reset with clk_dsp
 capture        every accepted capture sends frames with consecutive indices, the
                first tick of each frame, ``floor(738 / m)`` ticks in every frame but
                the last, one last frame, the whole count unless truncated, and every
                sample equal to the tick stream's (0x8000 for an invalid sample, 0x8001
-               for a valid 0x8000). No frame of a capture that was never accepted
+               for a valid 0x8000), taken between the same two clk_dsp resets. No
+               frame of a capture that was never accepted. A capture may stop without
+               its last frame only at a reset of clk_dsp, clk_tx or clk_sdram, and
+               sends nothing after it
+first-cycle    a request sent on the receive reset has its first byte 17.5 to 18.5 ns
+               ahead of the MAC's first active edge, where the MAC takes RX_DV and
+               0x55. After a board reset placed on the frame toggles, the aligner's
+               first cycle takes a high toggle of every ADC, and a placed crossing edge
+               arrives within the clk_dsp cycle before the crossing unit's first edge
 sdram          no violation reported by the SDRAM model
 phy-reset      ``phy_reset_n`` released 10 ms (within 1 ms) after the reset release and
-               10 ms (within 100 µs) after every later fall
+               10 ms (within 100 µs) after every later clk_dsp reset and every later
+               fall. A start within the 10 ms of the one before restarts them
 run            logs present and parsed, the run reached its end and finished
                enough windows for the warm-up
 =============  ============================================================================
@@ -177,7 +224,9 @@ The model runs on the logged tick stream (samples, valid bits and ADC live
 bits) with the logged crossing stamps as its own stamps before correction,
 so it sees exactly what the design saw. It runs up to the last window whose
 channel 11 record was logged at least 100 µs before the end of the run, so
-every report that it expects has had time to leave. The checker uses the
+every report that it expects has had time to leave. Before a clk_dsp reset it
+runs up to the last window logged before the reset, and the reports rule
+decides which of its reports may be lost. The checker uses the
 model's ``cases.build``, ``BitExactModel.run`` and ``payload`` and needs no
 other entry.
 
@@ -188,8 +237,10 @@ nominal 22 ticks) and the bench's pipeline. The runs stay within 10/50 tick.
 Scenarios
 ---------
 
-Every scenario drifts its oscillator by 35 to 40 ppm, fast or slow, with a
-wander of 10 to 25 ppm, and has different skews on the three ADCs. The skews
+Every scenario but early_return drifts its oscillator by 35 to 40 ppm, fast
+or slow, with a wander of 10 to 25 ppm, and has different skews on the three
+ADCs. early_return has no fixed drift and a wander of 100 ppm, so the rate
+sweeps the whole drift of the specification. The skews
 differ by up to 95 ns between two ADCs, which is more than the worst skew
 assumed in the specification (Sample aligner, Numbers).
 
@@ -231,6 +282,23 @@ host_bridge                register requests with a bad FCS, RX_ER, a runt, an o
                            and 17, busy control ports, SOFT_RESET bits 0, 3, 4, 5 and 6
                            each followed by a request, captures refused across the clk_sdram
                            reset and accepted after it
+dsp_reset_traffic          the count starts at 2^40. A receive soft reset with a request
+                           placed on its end and a transmit soft reset whose response waits
+                           for it, two preambles on all channels, then a board reset of 5 µs
+                           that takes hold while the second report is on the wire, a capture
+                           of 8,000 ticks streams, a request of sixteen writes is on the
+                           receive wire and the frame toggle of every ADC is high. A crossing
+                           edge and a request reach the crossing unit and the MAC in their
+                           first cycle after it. Reads of the registers and counters that
+                           restart, a preamble on all channels after the ADCs are admitted
+                           again, and a request and a capture after ``phy_reset_n`` is
+                           released
+early_return               all three ADCs stopped for 3,250 instants while the drift rises from
+                           -100 to +64 ppm, so the re-setting delivery of ADC 0 comes about
+                           15 cycles before its prediction. A mode 3 preamble on all channels
+                           2,500 instants after the return, with identical times and a
+                           relative time within half a tick of the true 12,500 ticks to a
+                           crossing before the loss, and a crossing stamped after the return
 long_traffic               62 ms, 20 preambles of every mode on one to five channels, two
                            jammer tones, one ADC, then all three, then another stopped
 short_smoke                350 µs for the four-state run
@@ -245,17 +313,22 @@ the same time. The Verilator build takes about 30 s of the ``sim-top`` time.
 ==================  ==============================================================  =========
 Target              Action                                                          Wall time
 ==================  ==============================================================  =========
-``sim-top``         Verilator build, the ten CI scenarios (all but long_traffic     2 min 46 s
-                    and short_smoke) three at a time, then the checker self-test
+``sim-top``         Verilator build, the thirteen CI scenarios (all but             14 min 40 s
+                    long_traffic and short_smoke) three at a time, then the
+                    checker self-test
 ``sim-top-long``    long_traffic                                                    1 min 51 s
 ``sim-top-icarus``  short_smoke in Icarus with the unknown-output monitor, then a   27 s
                     60 µs run with ``led[2]`` forced unknown, which must be seen
 ==================  ==============================================================  =========
 
-``make ci`` runs ``sim-top`` and ``sim-top-icarus``. Each CI scenario
-simulates 20.5 to 27.5 ms in 34 to 46 s (0.45 to 0.65 ms a second with
+``make ci`` runs ``sim-top`` and ``sim-top-icarus``. Each CI scenario but
+early_return (13 ms) simulates 20.5 to 27.5 ms in 34 to 46 s (0.45 to 0.65 ms a second with
 three runs at once), and its check takes 5 to 10 s. The self-test takes
-about 45 s.
+about 45 s. The ``sim-top`` time above is that of the working tree on top of
+commit ef81a0a, with dsp_reset_traffic added, while place-and-route runs and
+other simulations filled the machine. Every scenario then ran at 0.13 to
+0.16 ms a second, dsp_reset_traffic (20.5 ms) in 126 s like the others of
+its length.
 
 The unknown-output monitor (``-DXCHECK``) watches every output of
 ``plc_top`` from the end of its domain's reset: clk_dsp for the ADC control
@@ -304,6 +377,31 @@ nothing waiting        domain_resets        ``report_valid`` cleared in the read
 missing log            all_channels         ``frames.txt`` removed
 unparsed line          all_channels         a line of text appended to ``ticks.txt``
 no end                 all_channels         the end line removed from ``info.txt``
+tick count kept        dsp_reset_traffic    ticks after the reset numbered on from those before (ticks)
+tick in reset          dsp_reset_traffic    a tick line 1 µs into the clk_dsp reset (dsp-reset)
+late readmission       dsp_reset_traffic    every ADC invalid for 1,100 ticks after the reset
+                                            (dsp-reset)
+report dropped early   dsp_reset_traffic    the first report, sent long before the reset, removed
+                                            (reports)
+cut without TX_ER      dsp_reset_traffic    TX_ER removed from the report cut by the board reset
+                                            (tx-error)
+response dropped       dsp_reset_traffic    the first response after the reset removed (response)
+capture after abort    dsp_reset_traffic    a frame of the aborted capture repeated after the reset
+                                            (capture)
+no delivery offered    dsp_reset_traffic    the aligner's first cycle takes a low toggle of ADC 2
+                                            (first-cycle)
+crossing edge early    dsp_reset_traffic    the placed crossing edge 10 ns earlier (first-cycle)
+request late           dsp_reset_traffic    the first byte of the placed request 8 ns earlier, so
+                                            the MAC takes it a cycle late (first-cycle)
+response not waiting   dsp_reset_traffic    ``response_valid`` cleared in the first ready line after
+                                            the transmit soft reset (tx-reset)
+early stamp            dsp_reset_traffic    the stamp taken before the first tick reads 48 cycles
+                                            (crossings)
+phy hold kept          dsp_reset_traffic    ``phy_reset_n`` released 10 ms after power-up, as if the
+                                            board reset had not restarted the hold (phy-reset)
+ordinary return        early_return         ticks from the one before the first live tick after the
+                                            holdover moved 15 cycles later, onto the holdover's grid
+                                            (resync)
 =====================  ===================  ==========================================================
 
 Results
@@ -338,25 +436,64 @@ host_bridge            pass    26 responses equal to the model's, a capture afte
                                after the reset and after the bit-6 request
 short_smoke (Icarus)   pass    no unknown output, and the planted unknown was seen
 self-test              pass    31 of 31 planted faults caught
+dsp_reset_traffic      pass    board reset from 7,586.9 to 7,591.9 µs: the second report cut
+                               with TX_ER, the capture ended by it after 1,281 ticks in 21
+                               frames, the request on the wire lost. Ticks numbered from 0
+                               again, the ADCs admitted at tick 67, the preamble after the
+                               reset at one time on all twelve channels and equal to the model,
+                               13 responses equal to the model's, a capture of 3,000 ticks
+                               after the reset. The request, crossing edge and frame toggles
+                               reached their units in the first cycle
+self-test              pass    44 of 44 planted faults caught, the 13 new ones included
 =====================  ======  ==================================================================
+
+The last two rows come from ``make sim-top`` on the working tree on top of
+commit ef81a0a, in which the other twelve scenarios passed as well. The
+four-state run with the same bench passed on the RTL of commit be85362.
 
 Before the aligner was corrected, all_channels gave two different times
 (ADC 0 was admitted 64 ticks before the other two, so its channels had a
 different history), and all_lost_open_event and long_traffic lost a tick when
 the clocks returned. Both are rows of the design review table.
 
+early_return was added later and run alone (``make
+BUILD=<dir> <dir>/top/early_return/verdict.txt``) on the working tree on top
+of commit be85362, where it passes. ADC 0 came 15.3 cycles before its own
+prediction (ADC 1 10.8 and ADC 2 5.8 cycles), the tick that spans the re-set
+lasted 35 cycles, and the ticks after the return lie 15.0 cycles earlier
+than the holdover's grid. The report gives all twelve channels one time,
+12,500.00 ticks after the crossing, 678 µs after the preamble. With the
+re-setting delivery taking the latest prediction again, as before the
+aligner was corrected, in a copy of the working tree on top of commit
+ef81a0a, the scenario fails four checks: tick-rate (a tick of 85 cycles),
+samples (every live word after the return belongs to the instant after
+``tick + d``), crossings (the phase 1 edge stamped -55/50 tick off) and
+relative (12,499.00 ticks). The resync check passes on that run, because
+the return was still early.
+
 Not covered
 -----------
 
-A reset of clk_dsp alone (the board reset in mid-traffic) is not run at the
-top level, because the model of the checker cannot follow a tick count that
-restarts. The bench has the board reset pulse (``board_resets``) for it.
-After the reset of an ADC domain no sample can be taken in the first cycle,
-because the ADC needs its word alignment and 64 steady ticks, so that case
-checks the readmission within 1,024 ticks instead. A return is placed at a
-slot boundary of the returning ADC (1/16 of an instant), so only sixteen
-phases of the tick period can be reached, and CI runs all of them. Events
-that fill the event table, and detections dropped while it is full, are not
-run. A request in the first cycle after a receive or transmit reset is
-placed exactly only in the host link's unit testbench; the top level sends
-it within about a microsecond of the reset's end.
+The board reset is the only clk_dsp reset that the top level runs, because
+the design has no other (specification, Domain resets). A reset of clk_dsp
+while the other domains run is left to the unit testbenches. A board reset
+also resets the ADC domains, which then need their word alignment, so no
+fresh ADC word can reach the aligner in its first cycle. dsp_reset_traffic
+offers that cycle the frame toggles held through the reset instead, and the
+samples check shows that no word from before the reset reaches the tick
+stream. After the reset of an ADC domain alone no sample can be taken in the
+first cycle either, because the ADC needs its word alignment and 64 steady
+ticks, so that case checks the readmission within 1,024 ticks. Nothing can
+start at the transmit pins in the first clk_tx cycle after a transmit reset,
+because every queue has been flushed, so the first transfer after it is
+checked where the response and report FIFOs take it. The bench's PHY ignores
+``phy_reset_n``, so after the board reset it delivers requests that a PHY
+held in reset would not. A crossing input that is high when a reset ends is
+taken for a rising edge, and no scenario holds one high across a reset. A
+return is placed at a slot boundary of the returning ADC (1/16 of an
+instant), so only sixteen phases of the tick period can be reached, and CI
+runs all of them. Events that fill the event table, and detections dropped
+while it is full, are not run. A return half a period or more from its
+prediction, after which the count is one tick off by the specification's
+rule (Sample aligner, Tick count across a holdover), is not run at the top
+level.

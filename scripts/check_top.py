@@ -40,6 +40,8 @@ HOST_MAC = bytes([0xFF] * 6)
 DEVICE_MAC = bytes([0x02, 0, 0, 0, 0, 0x01])
 CLK_DSP_PS = 10000.0
 PHY_RESET_PS = 10.0e9
+# the worst wait of a report at the transmitter (26.8 us) and 202 bytes into its fifo
+REPORT_SEND_PS = 30.0e6
 
 
 class Clock:
@@ -168,8 +170,13 @@ def prepare(scenario, out):
             lines.append((7, domain, reset["frame"], reset["byte"], 1.0e6 * reset["us"]))
         else:
             lines.append((6, domain, clock.at(reset["instant"]), 1.0e6 * reset["us"], 0))
-    for reset in bench.get("board_resets", []):
-        lines.append((8, 1.0e6 * reset["at_us"], 1.0e6 * reset["us"], 0, 0))
+    for index, reset in enumerate(bench.get("board_resets", [])):
+        report = reset.get("report")
+        lines.append((8, 1.0e6 * reset["at_us"], 1.0e6 * reset["us"],
+                      0 if report is None else report + 1, int(bool(reset.get("toggles_high")))))
+        if "zc_edge" in reset:
+            edge = reset["zc_edge"]
+            lines.append((10, index, edge["phase"], 1.0e6 * edge["high_us"], 0))
     top_host.prepare(scenario, out)
     with open(os.path.join(out, "bench.txt"), "w") as f:
         for line in lines:
@@ -212,7 +219,9 @@ class CheckError(Exception):
 def parse_info(directory):
     info = {"adc_stop": [], "adc_start": [], "reset_start": [], "reset_stop": [],
             "board_reset": [], "board_release": [], "host_frame": [], "phy_reset": [],
-            "soft_reset_adc": []}
+            "soft_reset_adc": [], "rst_dsp": [], "rst_tx": [], "rst_rx": [], "rst_sdram": [],
+            "aligner_active": [], "zc_active": [], "zc_placed": [], "mac_rx_active": [],
+            "host_start": [], "host_end": []}
     for fields in read_lines(os.path.join(directory, "info.txt")):
         key = fields[0]
         try:
@@ -294,7 +303,9 @@ def outages(bench, info, clock):
     return spans
 
 
-def check_ticks(result, scenario, info, clock, driven, ticks):
+# A segment runs from a clk_dsp reset to the next one. Its ticks are numbered from
+# first, and after a reset the ADCs must be admitted again within a window.
+def check_ticks(result, scenario, info, clock, driven, ticks, first=None, window=None):
     time, numbers, samples, valid, live, words = ticks
     bench = scenario.get("bench", {})
     if len(numbers) < 2 * C.N:
@@ -302,7 +313,7 @@ def check_ticks(result, scenario, info, clock, driven, ticks):
         return None
 
     # numbering
-    start = start_tick(scenario)
+    start = start_tick(scenario) if first is None else first
     steps = np.diff(numbers) % TICK_WRAP
     bad = np.flatnonzero(steps != 1)
     if numbers[0] != start:
@@ -318,8 +329,8 @@ def check_ticks(result, scenario, info, clock, driven, ticks):
 
     # tick spacing
     # The first ADC admitted after reset sets the flywheel's phase, so the gaps
-    # around that tick are free. A later return out of holdover may move the phase
-    # by less than half a tick, because the flywheel kept its trained period.
+    # around that tick are free. A later return out of holdover takes the nearer
+    # prediction, so the phase moves by at most half a tick.
     gaps = np.diff(time) / CLK_DSP_PS
     resync = np.flatnonzero((live[1:] != 0) & (live[:-1] == 0))
     low = np.full(len(gaps), float(TICK_GAP_CYCLES[0]))
@@ -399,6 +410,9 @@ def check_ticks(result, scenario, info, clock, driven, ticks):
 
     # outages and rejoins
     spans = outages(bench, info, clock)
+    if window is not None:
+        spans = {adc: [(b, e) for b, e in spans[adc] if window[0] <= b < window[1]]
+                 for adc in spans}
     first_live = {}
     for adc in range(3):
         on = np.flatnonzero(live >> adc & 1)
@@ -407,6 +421,13 @@ def check_ticks(result, scenario, info, clock, driven, ticks):
         result.fail("admit", "an ADC was never admitted: %s" % first_live)
         return offset
     admitted = max(first_live.values())
+    if window is not None and window[0] > 0.0:
+        if tick[admitted] > REJOIN_TICKS:
+            result.fail("dsp-reset", "ADCs admitted at tick %d after the clk_dsp reset at "
+                        "%.1f us (limit %d)" % (tick[admitted], window[0] / 1e6, REJOIN_TICKS))
+        else:
+            result.ok("dsp-reset", "every ADC admitted again at tick %d after the clk_dsp reset "
+                      "at %.1f us" % (tick[admitted], window[0] / 1e6))
     excused = {0: [], 1: [], 2: []}
     problems = []
     rejoins = []
@@ -461,24 +482,39 @@ def parse_stamps(directory):
     return stamps
 
 
-def check_stamps(result, scenario, clock, offset, stamps, first_tick_time, end_time):
+def check_stamps(result, scenario, clock, offset, stamps, first_tick_time, end_time,
+                 first=None, begin=None, placed=()):
+    # After a clk_dsp reset the segment starts at the reset's end (begin), edges placed by
+    # the bench join the scenario's, and a crossing stamped before the first tick reads
+    # tick 0 with the cycle count saturated.
     regs = Registers(**scenario.get("registers", {}))
-    start = start_tick(scenario)
+    start = start_tick(scenario) if first is None else first
     rises = {0: [], 1: [], 2: []}
     zc = scenario.get("bench", {}).get("zc", {})
     for key, values in zc.get("rising", {}).items():
         rises[int(key)] = sorted(clock.at(float(v)) for v in values)
+    for phase, when in placed:
+        rises[phase] = sorted(rises[phase] + [when])
+    lower = first_tick_time + 1.0e6 if begin is None else begin
     worst = 0.0
     count = 0
+    early = 0
     for phase in range(3):
-        driven = [t for t in rises[phase] if first_tick_time + 1.0e6 < t < end_time - 1.0e6]
+        driven = [t for t in rises[phase] if lower < t < end_time - 1.0e6]
         seen = stamps[phase]
         if len(seen) != len(driven):
             result.fail("crossings", "phase %d: %d stamps for %d driven edges (glitches %d)" %
                         (phase, len(seen), len(driven),
                          sum(1 for g in zc.get("glitches", []) if g[0] == phase)))
             continue
-        for edge, (_, tick, cycles) in zip(driven, seen):
+        for edge, (logged, tick, cycles) in zip(driven, seen):
+            if logged < first_tick_time:
+                if (tick, cycles) != (0, 49):
+                    result.fail("crossings", "phase %d edge at %.3f us, stamped before the first "
+                                "tick, reads tick %d and %d cycles, not 0 and 49" %
+                                (phase, edge / 1e6, tick, cycles))
+                early += 1
+                continue
             corrected = 50 * ((tick - start) % TICK_WRAP) + cycles + regs.zc_adc_latency - \
                 (regs.zc_glitch + 3)
             error = corrected + 50 * offset - 50 * clock.instant(edge)
@@ -488,8 +524,9 @@ def check_stamps(result, scenario, clock, offset, stamps, first_tick_time, end_t
                 result.fail("crossings", "phase %d edge at %.3f us stamped %+.1f/50 tick off "
                             "(limit %d)" % (phase, edge / 1e6, error, ZC_TOLERANCE))
     if not any(line.startswith("FAIL  crossings") for line in result.lines):
-        result.ok("crossings", "%d edges stamped within %.1f/50 tick, glitches rejected" %
-                  (count, worst))
+        result.ok("crossings", "%d edges stamped within %.1f/50 tick, glitches rejected%s" %
+                  (count, worst, ", %d before the first tick at tick 0 and 49 cycles" % early
+                   if early else ""))
 
 
 def parse_frames(directory):
@@ -555,17 +592,20 @@ def first_difference(a, b):
 def parse_events(directory):
     events = []
     ready = []
+    response_ready = []
     for n, fields in enumerate(read_lines(os.path.join(directory, "events.txt"))):
         try:
             if fields[0] in ("open", "taken"):
                 events.append((fields[0], float(fields[1]), int(fields[2], 16)))
             elif fields[0] == "ready":
                 ready.append((float(fields[1]), int(fields[2])))
+            elif fields[0] == "response":
+                response_ready.append((float(fields[1]), int(fields[2])))
             else:
                 raise ValueError
         except (ValueError, IndexError):
             raise CheckError("unparsed line %d in events.txt" % (n + 1))
-    return events, ready
+    return events, ready, response_ready
 
 
 def parse_detections(directory):
@@ -589,12 +629,13 @@ def parse_detections(directory):
     return records
 
 
-def run_model(scenario, ticks, stamps, windows):
+def run_model(scenario, ticks, stamps, windows, first=None):
     _, tick, samples, valid, live, _ = ticks
     length = C.HOP * windows + C.HOP
     regs = Registers(**scenario.get("registers", {}))
     pairs = {p: [(t, f) for _, t, f in stamps[p]] for p in range(3)}
-    model = BitExactModel(regs, pairs, start_tick=start_tick(scenario))
+    model = BitExactModel(regs, pairs,
+                          start_tick=start_tick(scenario) if first is None else first)
     model.detections = model.run(samples[:length], valid[:length], live[:length])
     return model
 
@@ -639,13 +680,35 @@ def preamble_span(item, offset):
     return start - offset, last
 
 
-def check_reports(result, scenario, info, clock, offset, model, frames, events, ready):
-    bench = scenario.get("bench", {})
-    start = model.start_tick
-    expected = model.arbiter.reports
-    payloads = [bytes(payload(r)) for r in expected]
+def segment_of_instant(segments, instant):
+    for segment in segments:
+        numbers = (segment.ticks[1] - segment.first) % TICK_WRAP
+        if numbers[0] + segment.offset <= instant <= numbers[-1] + segment.offset:
+            return segment
+    return None
 
-    # transmit resets and the frames they cut
+
+def last_instant(scenario, segment, report):
+    # the sampling instant of the last sample of the report's preamble, or of its last
+    # symbol when no preamble of the scenario matches
+    span = None
+    for item in scenario.get("preambles", []):
+        channels = cases._channels(item)
+        begin, last = preamble_span(item, segment.offset)
+        if item["mode"] == report.mode and report.winner in channels and \
+                begin - C.MODE_L[item["mode"]] / 2 <= stream_time(report.first, segment.first) \
+                <= last - segment.offset:
+            span = last
+    if span is None:
+        return stream_time(report.last, segment.first) + segment.offset + \
+            C.MODE_L[report.mode] - 1, False
+    return span, True
+
+
+def check_reports(result, scenario, info, clock, segments, frames, events, ready):
+    bench = scenario.get("bench", {})
+
+    # transmit resets made by the bench, whose reports must wait for them
     resets = []
     starts = [x for x in info["reset_start"] if x[0] == DOMAINS["tx"]]
     stops = [x for x in info["reset_stop"] if x[0] == DOMAINS["tx"]]
@@ -655,9 +718,11 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
         result.fail("tx-reset", "%d transmit resets applied of %d in the scenario" %
                     (len(resets), sum(1 for r in bench.get("resets", []) if r["domain"] == "tx")))
 
+    # every transmit reset after power-up cuts the frame on the wire: bench, soft and board
+    transmit = top_host.level_spans(info, "rst_tx") or resets
     good = []
     for frame in frames:
-        cut = [r for r in resets if frame["start"] < r[1] + 100000.0 and frame["end"] > r[0]]
+        cut = [r for r in transmit if frame["start"] < r[1] + 100000.0 and frame["end"] > r[0]]
         if cut:
             if frame["errors"] == 0:
                 result.fail("tx-error", "frame %d cut by the clk_tx reset at %.3f us ends "
@@ -694,63 +759,81 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
             result.ok("tx-reset", "report accepted in the first ready cycle, %.3f us" %
                       (after[0][0] / 1e6))
 
-    # payloads in order, reports lost only to a transmit reset
-    taken = {}
-    for kind, when, first in events:
-        if kind == "taken":
-            taken.setdefault(first, when)
+    # Payloads in order within each segment. A report may be missing when the framer took
+    # it before the end of a transmit reset, or when a clk_dsp reset came before it was
+    # due: within the latency limit of its preamble, and once the framer has taken it,
+    # within the transmitter's worst wait and the framing time.
     matched = []
     lost = []
-    position = 0
-    for number, report in enumerate(expected):
-        frame = good[position] if position < len(good) else None
-        if frame is not None and frame["data"][22:210] == payloads[number]:
-            matched.append((report, frame))
-            position += 1
-            continue
-        when = taken.get(report.first)
-        if when is not None and any(when <= end + 1.0e6 for begin, end in resets):
-            lost.append(number)
-            continue
-        if frame is None:
-            result.fail("reports", "report %d (mode %d, first %d) missing at the pins" %
-                        (number, report.mode, report.first))
-        else:
-            result.fail("reports", "report %d differs from frame %d at %s" %
-                        (number, frame["index"], first_difference(frame["data"][22:210],
-                                                                   payloads[number])))
-            position += 1
-    for frame in good[position:]:
-        closing = frame["end"] < float(info["end"]) - 1.0
-        result.fail("reports", "unexpected frame %d at %.3f us (sequence %d)%s" %
-                    (frame["index"], frame["end"] / 1e6,
-                     int.from_bytes(frame["data"][24:26], "big"),
-                     "" if closing else ", after the model's last window"))
+    total = 0
+    for segment in segments:
+        start = segment.first
+        expected = segment.model.arbiter.reports
+        total += len(expected)
+        payloads = [bytes(payload(r)) for r in expected]
+        mine = [f for f in good if segment.begin <= f["start"] < segment.end]
+        taken = {}
+        for kind, when, first in events:
+            if kind == "taken" and segment.begin <= when < segment.end:
+                taken.setdefault(first, when)
+        position = 0
+        for number, report in enumerate(expected):
+            frame = mine[position] if position < len(mine) else None
+            if frame is not None and frame["data"][22:210] == payloads[number]:
+                matched.append((segment, report, frame))
+                position += 1
+                continue
+            when = taken.get(report.first)
+            if when is not None and any(when <= end + 1.0e6 for begin, end in resets):
+                lost.append((segment, number))
+                continue
+            due = clock.at(last_instant(scenario, segment, report)[0]) + LATENCY_LIMIT_PS
+            if when is not None:
+                due = min(due, when + REPORT_SEND_PS)
+            if segment.reset_end and frame is None and due > segment.end:
+                lost.append((segment, number))
+                result.note("reports", "report %d before the clk_dsp reset at %.1f us was not "
+                            "yet due and is lost" % (number, segment.end / 1e6))
+                continue
+            if frame is None:
+                result.fail("reports", "report %d (mode %d, first %d) missing at the pins" %
+                            (number, report.mode, report.first))
+            else:
+                result.fail("reports", "report %d differs from frame %d at %s" %
+                            (number, frame["index"], first_difference(frame["data"][22:210],
+                                                                       payloads[number])))
+                position += 1
+        for frame in mine[position:]:
+            closing = frame["end"] < float(info["end"]) - 1.0
+            result.fail("reports", "unexpected frame %d at %.3f us (sequence %d)%s" %
+                        (frame["index"], frame["end"] / 1e6,
+                         int.from_bytes(frame["data"][24:26], "big"),
+                         "" if closing else ", after the model's last window"))
+        if segment.index > 0:
+            result.note("reports", "%d reports after the clk_dsp reset at %.1f us, against the "
+                        "model run from the reset" %
+                        (sum(1 for s, _, _ in matched if s is segment), segment.begin / 1e6))
+    stray = [f for f in good if not any(s.begin <= f["start"] < s.end for s in segments)]
+    for frame in stray:
+        result.fail("reports", "frame %d at %.3f us left while clk_dsp was in reset" %
+                    (frame["index"], frame["start"] / 1e6))
     if resets:
-        later = [f for _, f in matched if f["start"] > resets[-1][1]]
+        later = [f for _, _, f in matched if f["start"] > resets[-1][1]]
         if not later:
             result.fail("tx-reset", "no report after the clk_tx reset to check")
         elif lost:
             result.ok("tx-reset", "reports %s lost in the reset, %d correct after it" %
-                      (lost, len(later)))
-    if not expected:
+                      ([n for _, n in lost], len(later)))
+    if not total:
         result.fail("reports", "the model expects no report, so the scenario checks nothing")
-    elif len(matched) + len(lost) == len(expected) and not result.failures_in("reports"):
+    elif len(matched) + len(lost) == total and not result.failures_in("reports"):
         result.ok("reports", "%d frames equal to the model's payloads in order" % len(matched))
 
     # latency from the preamble's last sampling instant to the end of the frame
     worst = -LATENCY_LIMIT_PS
-    for report, frame in matched:
-        span = None
-        for item in scenario.get("preambles", []):
-            channels = cases._channels(item)
-            begin, last = preamble_span(item, offset)
-            length = C.MODE_L[item["mode"]]
-            if item["mode"] == report.mode and report.winner in channels and \
-                    begin - length / 2 <= stream_time(report.first, start) <= last - offset:
-                span = last
-        if span is None:
-            span = stream_time(report.last, start) + offset + C.MODE_L[report.mode] - 1
+    for segment, report, frame in matched:
+        span, found = last_instant(scenario, segment, report)
+        if not found:
             result.note("latency", "report %d matches no scenario preamble, measured from its "
                         "last symbol" % report.sequence)
         latency = frame["end"] - clock.at(span)
@@ -764,22 +847,26 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
     # scenario expectations on the report fields
     expect = scenario.get("expect", {})
     if expect.get("same_times"):
-        for report, _ in matched:
+        for _, report, _ in matched:
             if report.mask != (1 << C.CHANNELS) - 1 or len(set(report.times)) != 1:
                 result.fail("same-times", "report %d: mask 0x%03x, %d distinct channel times" %
                             (report.sequence, report.mask, len(set(report.times))))
             else:
                 result.ok("same-times", "report %d: all twelve channels at %d/50 tick" %
                           (report.sequence, report.times[0]))
+
+    def reports_at(item):
+        return [r for s, r, _ in matched if r.mode == item["mode"] and item["first"][0] <=
+                stream_time(r.first, s.first) + s.offset <= item["first"][1]]
+
     for item in expect.get("relative", []):
-        found = [r for r, _ in matched if r.mode == item["mode"] and
-                 item["first"][0] <= stream_time(r.first, start) + offset <= item["first"][1]]
+        found = reports_at(item)
         low, high = item["ticks"]
         for report in found:
             value = report.relative / 50.0
             if not low <= value <= high or report.flags & 1:
                 result.fail("relative", "mode %d report relative time %.2f ticks, flags %d, "
-                            "expected %d to %d" % (item["mode"], value, report.flags, low, high))
+                            "expected %g to %g" % (item["mode"], value, report.flags, low, high))
             else:
                 result.ok("relative", "mode %d report %.2f ticks after its crossing" %
                           (item["mode"], value))
@@ -788,8 +875,7 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
                         (item["mode"], item["first"]))
 
     for item in expect.get("missing_mains", []):
-        found = [r for r, _ in matched if r.mode == item["mode"] and
-                 item["first"][0] <= stream_time(r.first, start) + offset <= item["first"][1]]
+        found = reports_at(item)
         for report in found:
             if report.flags & 1 and report.relative == 0:
                 result.ok("relative", "mode %d report flags missing mains" % item["mode"])
@@ -800,13 +886,19 @@ def check_reports(result, scenario, info, clock, offset, model, frames, events, 
             result.fail("relative", "no mode %d report with its first symbol at instants %s" %
                         (item["mode"], item["first"]))
 
-    # every preamble of the scenario reported
+    # every preamble of the scenario reported by the model of its segment
     for item in scenario.get("preambles", []):
         if not item.get("report", True):
             continue
-        begin, last = preamble_span(item, offset)
-        hit = [r for r in expected if r.mode == item["mode"] and
-               begin - C.MODE_L[item["mode"]] / 2 <= stream_time(r.first, start) <= last - offset]
+        segment = segment_of_instant(segments, float(item["tick"]))
+        if segment is None:
+            result.fail("preambles", "mode %d preamble at instant %s lies in no run between "
+                        "resets" % (item["mode"], item["tick"]))
+            continue
+        begin, last = preamble_span(item, segment.offset)
+        hit = [r for r in segment.model.arbiter.reports if r.mode == item["mode"] and
+               begin - C.MODE_L[item["mode"]] / 2 <= stream_time(r.first, segment.first)
+               <= last - segment.offset]
         if not hit:
             result.fail("preambles", "mode %d preamble at instant %s has no model report" %
                         (item["mode"], item["tick"]))
@@ -823,12 +915,18 @@ def check_sdram(result, info):
 
 
 def check_phy_reset(result, info):
-    # low for the PHY reset time after the device reset and after every request
+    # Low for the PHY reset time after the device reset, after every later clk_dsp reset
+    # and after every request. A start within the time of the one before restarts it.
     edges = sorted((when, level) for level, when in info["phy_reset"])
     rises = [when for when, level in edges if level == 1]
-    falls = [when for when, level in edges if level == 0 and when > info["reset_release"]]
-    starts = [(info["reset_release"], 1.0e6)] + [(fall, 1.0e5) for fall in falls]
-    for start, spread in starts:
+    resets = top_host.level_spans(info, "rst_dsp")
+    falls = [when for when, level in edges if level == 0 and when > info["reset_release"] and
+             not any(begin <= when <= end for begin, end in resets)]
+    starts = sorted([(info["reset_release"], 1.0e6)] + [(end, 1.0e5) for _, end in resets] +
+                    [(fall, 1.0e5) for fall in falls])
+    for number, (start, spread) in enumerate(starts):
+        if number + 1 < len(starts) and starts[number + 1][0] < start + PHY_RESET_PS:
+            continue
         later = [r for r in rises if r > start]
         if not later:
             if info["end"] > start + PHY_RESET_PS + spread:
@@ -844,12 +942,166 @@ def check_phy_reset(result, info):
                   (held / 1e6, start / 1e6))
 
 
-def last_window(records, end_time, first):
+def last_window(records, end_time, first, margin=100.0e6):
     done = {}
     for when, channel, start, _ in records:
-        if channel == C.CHANNELS - 1 and when < end_time - 100.0e6:
+        if channel == C.CHANNELS - 1 and when < end_time - margin:
             done[stream_window(start, first)] = when
     return max(done) + 1 if done else 0
+
+
+class Segment:
+
+    def __init__(self, index, begin, end, reset_end, first, ticks):
+        self.index = index
+        self.begin = begin
+        self.end = end
+        self.reset_end = reset_end
+        self.first = first
+        self.ticks = ticks
+        self.offset = None
+        self.model = None
+
+
+# The aligner takes its reset one cycle after the synchronizer and issues a tick one
+# cycle later, so a tick logged this close to the start of a reset is still legal.
+RESET_TICK_SLACK_PS = 2 * CLK_DSP_PS
+
+
+def split_segments(result, scenario, info, ticks):
+    # runs between clk_dsp resets after power-up, each with its own tick numbering
+    spans = top_host.level_spans(info, "rst_dsp")
+    applied = len(info["board_reset"])
+    if not info["rst_dsp"]:
+        if applied:
+            raise CheckError("no clk_dsp reset level in info.txt, so the board resets cannot "
+                             "be followed")
+        spans = []
+    elif len(spans) != applied:
+        result.fail("dsp-reset", "%d clk_dsp resets after power-up for %d board reset pulses" %
+                    (len(spans), applied))
+    time = ticks[0]
+    for begin, end in spans:
+        inside = np.flatnonzero((time >= begin + RESET_TICK_SLACK_PS) & (time <= end))
+        if inside.size:
+            result.fail("dsp-reset", "%d ticks issued while clk_dsp was in reset from %.3f us, "
+                        "first at %.3f us" % (inside.size, begin / 1e6, time[inside[0]] / 1e6))
+        else:
+            result.ok("dsp-reset", "no tick from %.3f to %.3f us while clk_dsp was in reset" %
+                      (begin / 1e6, end / 1e6))
+    bounds = [0.0] + [end for _, end in spans]
+    ends = [begin + RESET_TICK_SLACK_PS for begin, _ in spans] + [info["end"]]
+    segments = []
+    for index, (begin, end) in enumerate(zip(bounds, ends)):
+        keep = (time >= begin) & (time < end)
+        first = start_tick(scenario) if index == 0 else 0
+        segments.append(Segment(index, begin, end, index < len(spans), first,
+                                tuple(column[keep] for column in ticks)))
+        if spans:
+            result.note("segment", "%d from %.3f to %.3f us, %d ticks" %
+                        (index, begin / 1e6, end / 1e6, int(keep.sum())))
+    return segments
+
+
+def check_first_cycle(result, scenario, info, segments):
+    # what the aligner and the crossing unit took in their first cycle after a board reset
+    pulses = scenario.get("bench", {}).get("board_resets", [])
+    for number, (pulse, segment) in enumerate(zip(pulses, segments[1:])):
+        label = "board reset %d" % number
+        active = [(when, value) for value, when in info["aligner_active"]
+                  if when > segment.begin]
+        if pulse.get("toggles_high"):
+            if not active or active[0][0] > segment.begin + 5 * CLK_DSP_PS:
+                result.fail("first-cycle", "%s: no first aligner cycle logged" % label)
+            elif active[0][1] != 7:
+                result.fail("first-cycle", "%s: the aligner's first cycle took frame toggles "
+                            "%s, a delivery edge of every ADC was planned" %
+                            (label, format(active[0][1], "03b")))
+            else:
+                result.ok("first-cycle", "%s: a delivery edge of every ADC at the aligner in "
+                          "its first cycle, %.3f us" % (label, active[0][0] / 1e6))
+        if "zc_edge" not in pulse:
+            continue
+        phase = pulse["zc_edge"]["phase"]
+        placed = [when for p, when in info["zc_placed"] if p == phase and
+                  segment.begin <= when < segment.end]
+        edges = [(when, value) for value, when in info["zc_active"] if when > segment.begin]
+        if not placed or not edges:
+            result.fail("first-cycle", "%s: no crossing edge placed on phase %d" % (label, phase))
+            continue
+        when, value = edges[0]
+        if not 0.0 < when - placed[0] <= CLK_DSP_PS or not value >> phase & 1:
+            result.fail("first-cycle", "%s: the edge of phase %d at %.3f us reached the crossing "
+                        "unit's first cycle at %.3f us as %s" %
+                        (label, phase, placed[0] / 1e6, when / 1e6, format(value, "03b")))
+        else:
+            result.ok("first-cycle", "%s: crossing edge of phase %d taken in the crossing unit's "
+                      "first cycle, %.3f us" % (label, phase, when / 1e6))
+
+
+# The delivery error comes from the clock law, not from the design's choice of tick, with the
+# pipeline delay taken before the loss, where the flywheel sits on the mean arrival.
+def check_resync(result, scenario, clock, driven, segments):
+    low, high = scenario["expect"]["resync_early"]
+    skews = [1000.0 * s for s in scenario.get("bench", {}).get("skew_ns", [0, 0, 0])]
+    returns = 0
+    for segment in segments:
+        time, numbers, _, _, live, words = segment.ticks
+        instant = (numbers - segment.first) % TICK_WRAP + segment.offset
+        admitted = np.flatnonzero(live == 7)
+        if not admitted.size:
+            continue
+        holdover = np.flatnonzero(live[admitted[0]:] == 0) + admitted[0]
+        ends = [int(n) for n in holdover if n + 1 < len(live) and live[n + 1]]
+        for end in ends:
+            begin = end
+            while begin > 0 and live[begin - 1] == 0:
+                begin -= 1
+            returns += 1
+            label = "return at tick %d" % (instant[end + 1] - segment.offset)
+
+            # pipeline and issue delay before the loss
+            before = np.array([n for n in range(max(begin - 300, 0), begin - 20)
+                               if live[n] == 7])
+            last = end - 2
+            if before.size < 100 or last - begin < 10:
+                result.fail("resync", "%s: %d ticks with every ADC live before the loss and %d in "
+                            "holdover, too few to measure" % (label, before.size, last - begin))
+                continue
+
+            def arrival(n, adc):
+                return clock.time[instant[n] + ADC_LATENCY] + skews[adc]
+
+            delay = np.mean([time[n] - np.mean([arrival(n, a) for a in range(3)])
+                             for n in before])
+            errors = [(arrival(last, a) + delay - time[last]) / CLK_DSP_PS for a in range(3)]
+            adc = int(np.argmin(errors))
+
+            # Instant of the first live tick, from the words of eight ticks, because with the
+            # same noise on every lane a single word repeats within a few thousand instants.
+            first = end + 1
+            carried = [j for j in range(instant[first] - 4, instant[first] + 5)
+                       if j >= 0 and j + 8 <= len(driven) and first + 8 <= len(live) and
+                       all(not live[first + k] >> a & 1 or driven[j + k, a] == words[first + k, a]
+                           for k in range(8) for a in range(3))]
+            if len(carried) != 1:
+                result.fail("resync", "%s: the first live ticks match %d runs of driven words "
+                            "near instant %d" % (label, len(carried), instant[first]))
+                continue
+            carried = carried[0]
+            period = (time[last] - time[begin + 2]) / (last - begin - 2)
+            step = (time[first] - time[last] - (carried - instant[last]) * period) / CLK_DSP_PS
+
+            text = "%s: ADC %d delivered %.1f cycles before its own prediction (ADCs %s), " \
+                "ticks %.1f cycles earlier than the holdover's grid (limits %g to %g)" % \
+                (label, adc, -errors[adc], ", ".join("%.1f" % -e for e in errors), -step, low,
+                 high)
+            if low <= -errors[adc] <= high and low <= -step <= high:
+                result.ok("resync", text)
+            else:
+                result.fail("resync", text)
+    if not returns:
+        result.fail("resync", "no return out of holdover in the ticks")
 
 
 def evaluate(directory):
@@ -863,22 +1115,40 @@ def evaluate(directory):
         samples, _, _, _, _ = cases.build(model_case(scenario))
         driven = adc_words(samples)
         ticks = parse_ticks(directory)
-        offset = check_ticks(result, scenario, info, clock, driven, ticks)
+        segments = split_segments(result, scenario, info, ticks)
+        for segment in segments:
+            segment.offset = check_ticks(result, scenario, info, clock, driven, segment.ticks,
+                                         first=segment.first, window=(segment.begin, segment.end))
+            if len(segment.ticks[1]) and segment.ticks[1][0] != segment.first:
+                raise CheckError("ticks from %.1f us are not numbered from %d, so they cannot be "
+                                 "mapped to the instants" % (segment.begin / 1e6, segment.first))
         stamps = parse_stamps(directory)
         records = parse_detections(directory)
         frames = parse_frames(directory)
-        events, ready = parse_events(directory)
-        if offset is None:
+        events, ready, response_ready = parse_events(directory)
+        if any(segment.offset is None for segment in segments):
             raise CheckError("no sample offset, the remaining checks cannot run")
-        check_stamps(result, scenario, clock, offset, stamps, ticks[0][0], info["end"])
-        windows = last_window(records, info["end"], start_tick(scenario))
-        if windows <= C.WARMUP_HOPS:
-            raise CheckError("only %d windows finished, the warm-up alone takes %d" %
-                             (windows, C.WARMUP_HOPS))
-        model = run_model(scenario, ticks, stamps, windows)
-        check_detections(result, model, records, windows)
-        check_reports(result, scenario, info, clock, offset, model, frames, events, ready)
-        top_host.check_host(result, scenario, info, frames, ticks)
+        if "resync_early" in scenario.get("expect", {}):
+            check_resync(result, scenario, clock, driven, segments)
+        for segment in segments:
+            inside = {p: [x for x in stamps[p] if segment.begin <= x[0] < segment.end]
+                      for p in range(3)}
+            placed = [(p, w) for p, w in info["zc_placed"] if segment.begin <= w < segment.end]
+            check_stamps(result, scenario, clock, segment.offset, inside, segment.ticks[0][0],
+                         segment.end, first=segment.first,
+                         begin=segment.begin if segment.index else None, placed=placed)
+            mine = [r for r in records if segment.begin <= r[0] < segment.end]
+            last = segment is segments[-1]
+            windows = last_window(mine, segment.end, segment.first, 100.0e6 if last else 0.0)
+            if last and windows <= C.WARMUP_HOPS:
+                raise CheckError("only %d windows finished, the warm-up alone takes %d" %
+                                 (windows, C.WARMUP_HOPS))
+            segment.model = run_model(scenario, segment.ticks, inside, windows, segment.first)
+            check_detections(result, segment.model, mine, windows)
+        check_reports(result, scenario, info, clock, segments, frames, events, ready)
+        top_host.check_host(result, scenario, info, frames,
+                            [(s.begin, s.end, s.ticks) for s in segments], response_ready)
+        check_first_cycle(result, scenario, info, segments)
         check_sdram(result, info)
         check_phy_reset(result, info)
     except CheckError as error:
@@ -1069,6 +1339,141 @@ def frame_of_type(kind, change):
     return lambda d: edit_lines(d, "frames.txt", apply)
 
 
+def dsp_reset_span(directory):
+    # the first clk_dsp reset after power-up, from the bench's log
+    with open(os.path.join(directory, "info.txt")) as f:
+        levels = [(int(l.split()[1]), float(l.split()[2])) for l in f if l.startswith("rst_dsp")]
+    begin = [t for level, t in levels if level == 1 and t > 1.0e6][0]
+    end = [t for level, t in levels if level == 0 and t > begin][0]
+    return begin, end
+
+
+def after_reset(directory, change):
+    # change takes the lines and the reset span
+    def apply(lines):
+        return change(lines, dsp_reset_span(directory))
+    return apply
+
+
+def on_file(name, change):
+    return lambda d: edit_lines(d, name, after_reset(d, change))
+
+
+def count_on(lines, span):
+    later = [n for n, l in enumerate(lines) if float(l.split()[0]) > span[1]]
+    last = int(lines[later[0] - 1].split()[1], 16)
+    for k, n in enumerate(later):
+        f = lines[n].split()
+        f[1] = "%012x" % (last + 1 + k)
+        lines[n] = " ".join(f)
+    return lines
+
+
+def tick_in_reset(lines, span):
+    n = max(k for k, l in enumerate(lines) if float(l.split()[0]) < span[0])
+    f = lines[n].split()
+    f[0] = "%.0f" % (span[0] + 1.0e6)
+    return lines[:n + 1] + [" ".join(f)] + lines[n + 1:]
+
+
+def late_readmission(lines, span):
+    later = [n for n, l in enumerate(lines) if float(l.split()[0]) > span[1]]
+    for n in later[:1100]:
+        f = lines[n].split()
+        f[2] = "0" * 48
+        f[3] = "000"
+        f[4] = "0"
+        lines[n] = " ".join(f)
+    return lines
+
+
+def frame_lines(lines, kind, test):
+    found = []
+    for n, line in enumerate(lines):
+        f = line.split()
+        if len(f) > 30 and int(f[30], 16) == kind and test(float(f[3]), float(f[4])):
+            found.append(n)
+    return found
+
+
+def first_report_dropped(lines, span):
+    n = frame_lines(lines, 0x01, lambda start, end: end < span[0])[0]
+    return lines[:n] + lines[n + 1:]
+
+
+def cut_without_error(lines, span):
+    n = frame_lines(lines, 0x01, lambda start, end: start < span[0] < end)[0]
+    f = lines[n].split()
+    f[5] = "0"
+    lines[n] = " ".join(f)
+    return lines
+
+
+def response_dropped(lines, span):
+    n = frame_lines(lines, 0x11, lambda start, end: start > span[1])[0]
+    return lines[:n] + lines[n + 1:]
+
+
+def capture_after_abort(lines, span):
+    n = frame_lines(lines, 0x21, lambda start, end: end < span[0])[-1]
+    f = lines[n].split()
+    shift = span[1] + 20.0e6 - float(f[3])
+    f[3] = "%.0f" % (float(f[3]) + shift)
+    f[4] = "%.0f" % (float(f[4]) + shift)
+    m = [k for k, l in enumerate(lines) if float(l.split()[3]) < float(f[3])][-1]
+    return lines[:m + 1] + [" ".join(f)] + lines[m + 1:]
+
+
+def info_after_reset(key, change):
+    def apply(lines, span):
+        for n, line in enumerate(lines):
+            f = line.split()
+            if f[0] == key and float(f[2]) > span[1]:
+                lines[n] = change(f)
+                return lines
+        raise ValueError("no %s line after the reset" % key)
+    return apply
+
+
+def request_late(lines, span):
+    active = [float(l.split()[2]) for l in lines if l.startswith("mac_rx_active") and
+              float(l.split()[2]) > span[1]][0]
+    for n, line in enumerate(lines):
+        f = line.split()
+        if f[0] == "host_start" and active - 30000.0 < float(f[2]) < active:
+            lines[n] = "host_start %s %.0f" % (f[1], float(f[2]) - 8000.0)
+            return lines
+    raise ValueError("no request placed after the reset")
+
+
+def response_not_waiting(lines):
+    # the first ready line after the soft transmit reset of the scenario at 2.5 ms
+    for n, line in enumerate(lines):
+        f = line.split()
+        if f[0] == "response" and 2.5e9 < float(f[1]) < 2.6e9:
+            lines[n] = "response %s 0" % f[1]
+            return lines
+    raise ValueError("no response readiness after the transmit reset")
+
+
+def early_stamp_moved(lines):
+    for n, line in enumerate(lines):
+        f = line.split()
+        if f[2] == "0" and f[3] == "49":
+            lines[n] = " ".join(f[:3] + ["48"])
+            return lines
+    raise ValueError("no stamp taken before the first tick")
+
+
+def phy_hold_kept(lines):
+    release = [float(l.split()[1]) for l in lines if l.startswith("reset_release")][0]
+    for n, line in enumerate(lines):
+        if line.startswith("phy_reset 1"):
+            lines[n] = "phy_reset 1 %.0f" % (release + PHY_RESET_PS)
+            return lines
+    raise ValueError("no release of phy_reset_n")
+
+
 def early_phy_release(lines):
     for n, line in enumerate(lines):
         f = line.split()
@@ -1076,6 +1481,16 @@ def early_phy_release(lines):
             lines[n] = "phy_reset 1 %.0f" % (float(f[2]) - 1.0e9)
             return lines
     raise ValueError("no release of phy_reset_n")
+
+
+def ordinary_return(lines):
+    # ticks from the one before the first live tick after the holdover moved 15 cycles later,
+    # onto the holdover's grid
+    live = [int(l.split()[4], 16) for l in lines]
+    lost = live.index(0, live.index(7))
+    first = next(n for n in range(lost, len(lines)) if live[n])
+    return lines[:first - 1] + ["%d %s" % (int(l.split()[0]) + 150000, l.split(None, 1)[1])
+                                for l in lines[first - 1:]]
 
 
 FAULTS = [
@@ -1129,6 +1544,32 @@ FAULTS = [
      frame_of_type(0x11, lambda b: b.__setitem__(30, b[30] ^ 0x01))),
     ("response data", "host_bridge", "response",
      frame_of_type(0x11, lambda b: b.__setitem__(52, b[52] ^ 0x01))),
+    ("tick count kept", "dsp_reset_traffic", "ticks", on_file("ticks.txt", count_on)),
+    ("tick in reset", "dsp_reset_traffic", "dsp-reset", on_file("ticks.txt", tick_in_reset)),
+    ("late readmission", "dsp_reset_traffic", "dsp-reset",
+     on_file("ticks.txt", late_readmission)),
+    ("report dropped early", "dsp_reset_traffic", "reports",
+     on_file("frames.txt", first_report_dropped)),
+    ("cut without TX_ER", "dsp_reset_traffic", "tx-error",
+     on_file("frames.txt", cut_without_error)),
+    ("response dropped", "dsp_reset_traffic", "response", on_file("frames.txt",
+                                                                  response_dropped)),
+    ("capture after abort", "dsp_reset_traffic", "capture",
+     on_file("frames.txt", capture_after_abort)),
+    ("no delivery offered", "dsp_reset_traffic", "first-cycle", on_file(
+        "info.txt", info_after_reset("aligner_active", lambda f: "aligner_active 3 " + f[2]))),
+    ("crossing edge early", "dsp_reset_traffic", "first-cycle", on_file(
+        "info.txt", info_after_reset("zc_placed", lambda f: "zc_placed %s %.0f" %
+                                     (f[1], float(f[2]) - 10000.0)))),
+    ("request late", "dsp_reset_traffic", "first-cycle", on_file("info.txt", request_late)),
+    ("response not waiting", "dsp_reset_traffic", "tx-reset",
+     lambda d: edit_lines(d, "events.txt", response_not_waiting)),
+    ("early stamp", "dsp_reset_traffic", "crossings",
+     lambda d: edit_lines(d, "stamps.txt", early_stamp_moved)),
+    ("phy hold kept", "dsp_reset_traffic", "phy-reset",
+     lambda d: edit_lines(d, "info.txt", phy_hold_kept)),
+    ("ordinary return", "early_return", "resync", lambda d: edit_lines(d, "ticks.txt",
+                                                                       ordinary_return)),
     ("missing log", "all_channels", "run", lambda d: os.remove(os.path.join(d, "frames.txt"))),
     ("unparsed line", "all_channels", "run", lambda d: edit_lines(d, "ticks.txt",
                                                                   lambda l: l + ["garbage"])),
@@ -1137,8 +1578,15 @@ FAULTS = [
 ]
 
 
+def failing_checks(origin):
+    if not all(os.path.exists(os.path.join(origin, f)) for f in LOGS):
+        return origin, None
+    result = evaluate(origin)
+    return origin, {line[6:18].strip() for line in result.lines if line.startswith("FAIL")}
+
+
 def run_fault(args):
-    top, name, source, check_name, work = args
+    top, name, source, check_name, work, baseline_failing = args
     import shutil
     origin = os.path.join(top, source)
     if not all(os.path.exists(os.path.join(origin, f)) for f in LOGS):
@@ -1152,17 +1600,24 @@ def run_fault(args):
         fault[3](work)
     except (IndexError, ValueError, KeyError, OSError) as error:
         return name, check_name, "MISSED", "fault not planted: %r" % error
-    caught = evaluate(work).failures_in(check_name)
-    baseline = evaluate(origin).failures_in(check_name) if caught else False
+    try:
+        caught = evaluate(work).failures_in(check_name)
+    except Exception as error:
+        return name, check_name, "MISSED", "the checker crashed: %r" % error
+    baseline = caught and check_name in (baseline_failing or ())
     status = "caught" if caught else "MISSED"
     return name, check_name, status, "the unchanged logs fail it too" if baseline else ""
 
 
 def selftest(top):
     from multiprocessing import Pool
-    jobs = [(top, name, source, check_name, os.path.join(top, "selftest", name.replace(" ", "_")))
-            for name, source, check_name, _ in FAULTS]
+    sources = sorted({source for _, source, _, _ in FAULTS})
     with Pool(3) as pool:
+        failing = dict(pool.map(failing_checks, [os.path.join(top, s) for s in sources]))
+        jobs = [(top, name, source, check_name,
+                 os.path.join(top, "selftest", name.replace(" ", "_")),
+                 failing[os.path.join(top, source)])
+                for name, source, check_name, _ in FAULTS]
         results = pool.map(run_fault, jobs)
     missed = 0
     for name, check_name, status, remark in results:

@@ -9,6 +9,17 @@ TICK_PER_INSTANT_OFFSET = 17
 REPORT_TYPE = 0x01
 TICK_WRAP = 1 << 48
 
+# when a request frame is sent: at its time, in the receive MAC's first cycle after the
+# next receive reset, or as the next board reset pulse starts
+TRIGGERS = {None: 0, "rx_reset": 1, "board_reset": 2}
+
+# from a byte on the pins to the MAC's edge that takes it: the 2 ns the PHY sets data
+# ahead of RXC, the IDDR edge and the IDDR output edge
+MAC_FIRST_BYTE_PS = (17500.0, 18500.0)
+MAC_TAKES_PS = 18000.0
+# the start delimiter is the eighth byte on the wire
+DELIMITER_PS = 7 * 8000.0
+
 # status registers whose values come from the running design, checked only
 # against the expectations a step gives
 DYNAMIC = {address for address in host.STATUS if address != 0x007F}
@@ -45,11 +56,20 @@ def request_frames(scenario):
     return frames
 
 
+def trigger(step):
+    after = step.get("after")
+    if after not in TRIGGERS:
+        raise SystemExit("host step at %s us: unknown trigger %s" % (step["at_us"], after))
+    return TRIGGERS[after]
+
+
 def prepare(scenario, out):
     with open(os.path.join(out, "host.txt"), "w") as f:
-        for time_ps, fault, fault_at, gap, frame in request_frames(scenario):
-            f.write("%.0f %s %d %d %d %s\n" % (time_ps, fault, fault_at, gap, len(frame),
-                                               " ".join("%02x" % b for b in frame)))
+        for step, (time_ps, fault, fault_at, gap, frame) in zip(steps(scenario),
+                                                                request_frames(scenario)):
+            f.write("%.0f %s %d %d %d %d %s\n" % (time_ps, fault, fault_at, gap, trigger(step),
+                                                  len(frame),
+                                                  " ".join("%02x" % b for b in frame)))
 
 
 def body_of(frame):
@@ -57,23 +77,78 @@ def body_of(frame):
     return body[:-4]
 
 
+def level_spans(info, key):
+    # spans in which a logged reset level was high, after the power-up release
+    spans = []
+    begin = None
+    released = False
+    for level, when in sorted(info.get(key, []), key=lambda x: x[1]):
+        if level and released and begin is None:
+            begin = when
+        elif not level:
+            if begin is not None:
+                spans.append((begin, when))
+                begin = None
+            released = True
+    if begin is not None:
+        spans.append((begin, info["end"]))
+    return spans
+
+
 def board_resets(info):
+    # clk_dsp resets by the time the bridge sees them, else by the pin
+    if info.get("rst_dsp"):
+        return [begin for begin, _ in level_spans(info, "rst_dsp")]
     return [when for _, when in info.get("board_reset", [])]
 
 
+def wire_spans(info):
+    starts = dict(info.get("host_start", []))
+    ends = dict(info.get("host_end", []))
+    return {index: (starts[index], ends.get(index, info["end"])) for index in starts}
+
+
+def receive_cut(info, wire):
+    # A receive reset loses a frame when the MAC, in reset from the reset's start to its
+    # first active edge after it, misses the start delimiter or a later byte. Preamble
+    # bytes before the MAC's first edge do no harm.
+    start, end = wire
+    for begin, release in level_spans(info, "rst_rx"):
+        active = [when for _, when in info.get("mac_rx_active", []) if when >= release]
+        first = active[0] if active else release
+        if start + DELIMITER_PS + MAC_TAKES_PS < first and end + MAC_TAKES_PS > begin:
+            return True
+    return False
+
+
+def sent_times(scenario, info):
+    # the time each request frame was handed to the PHY, which a trigger can delay
+    pushed = dict(info.get("host_frame", []))
+    return [pushed.get(index, time_ps) for index, (time_ps, _, _, _, _) in
+            enumerate(request_frames(scenario))]
+
+
 def expected_responses(scenario, info):
-    # the reference bridge sees every request in time order, and a board reset
-    # between two requests restarts it
+    # The reference bridge sees every request in time order, and a clk_dsp reset between
+    # two requests restarts it. A frame cut by a receive reset never reaches the bridge.
+    # The last request before a clk_dsp reset may lose its response in that reset, which
+    # check_host decides from the frames.
     device = host.Device()
     resets = sorted(board_resets(info))
+    wires = wire_spans(info)
     expected = []
-    for step, (time_ps, fault, fault_at, _, frame) in zip(steps(scenario),
-                                                          request_frames(scenario)):
-        while resets and resets[0] < time_ps:
+    for index, (step, sent, (_, fault, fault_at, _, frame)) in enumerate(
+            zip(steps(scenario), sent_times(scenario, info), request_frames(scenario))):
+        while resets and resets[0] < sent:
             device.reset()
+            if expected and expected[-1][3] is None:
+                expected[-1] = expected[-1][:3] + (resets[0],)
             resets.pop(0)
         request = step.get("request") or step.get("capture")
         if request.get("lost"):
+            continue
+        if index in wires and receive_cut(info, wires[index]):
+            expected.append((step, sent, None, "cut"))
             continue
         if "capture" in step:
             device.capture_answer = {"result": step["capture"].get("result",
@@ -81,7 +156,9 @@ def expected_responses(scenario, info):
                                      "cont": 0, "end": 0}
         response = device.receive(frame, fault, fault_at)
         if response is not None:
-            expected.append((step, time_ps, host.parse_response(response)))
+            expected.append((step, sent, host.parse_response(response), None))
+    if resets and expected and expected[-1][3] is None:
+        expected[-1] = expected[-1][:3] + (resets[0],)
     return expected
 
 
@@ -126,7 +203,8 @@ def stored(sample, valid):
     return -0x7FFF if sample == -0x8000 else int(sample)
 
 
-def check_capture(result, label, request, answer, frames, table):
+def check_capture(result, label, request, answer, frames, table, abort=None):
+    # abort is the start of the first reset after the capture was accepted that ends it
     mask = request["mask"]
     channels = [c for c in range(12) if mask >> c & 1]
     per_frame = 738 // len(channels)
@@ -142,12 +220,17 @@ def check_capture(result, label, request, answer, frames, table):
             result.fail("capture", "%s: frame %d starts at tick %d, expected %d" %
                         (label, index, frame["first_tick"], tick))
             return
+        if abort is not None and frame["start"] > abort:
+            result.fail("capture", "%s: frame %d sent at %.1f us, after the reset at %.1f us "
+                        "that ends the capture" % (label, index, frame["start"] / 1e6,
+                                                   abort / 1e6))
+            return
         last = index == len(frames) - 1
-        if frame["last"] != last:
+        if frame["last"] and not last or not frame["last"] and last and abort is None:
             result.fail("capture", "%s: frame %d has last flag %d" % (label, index,
                                                                      frame["last"]))
             return
-        if not last and frame["ticks"] != per_frame:
+        if not frame["last"] and frame["ticks"] != per_frame:
             result.fail("capture", "%s: frame %d carries %d ticks, expected %d" %
                         (label, index, frame["ticks"], per_frame))
             return
@@ -162,10 +245,15 @@ def check_capture(result, label, request, answer, frames, table):
             tick = (tick + 1) % TICK_WRAP
     count = (tick - start) % TICK_WRAP
     truncated = bool(frames) and frames[-1]["truncated"]
+    ended = bool(frames) and frames[-1]["last"]
     if wrong:
         result.fail("capture", "%s: %d samples differ from the tick stream" % (label, wrong))
-    elif not frames:
+    elif not frames and abort is None:
         result.fail("capture", "%s: accepted, but no capture frame was sent" % label)
+    elif not ended and abort is not None:
+        result.ok("capture", "%s: %d ticks of %d channels in %d frames equal to the tick "
+                  "stream, then ended by the reset at %.1f us" %
+                  (label, count, len(channels), len(frames), abort / 1e6))
     elif count != request["count"] and not truncated:
         result.fail("capture", "%s: %d ticks sent of %d, not marked truncated" %
                     (label, count, request["count"]))
@@ -175,9 +263,79 @@ def check_capture(result, label, request, answer, frames, table):
                                 ", truncated" if truncated else ""))
 
 
-def check_host(result, scenario, info, frames, ticks):
+def writes_soft_reset(step, bit):
+    for op in step.get("request", {}).get("ops", []):
+        if op[0] == "w" and op[1] == "SOFT_RESET" and int(op[2]) >> bit & 1:
+            return True
+    return False
+
+
+def check_placed_requests(result, scenario, info):
+    # a request sent on the receive reset must reach the MAC in its first cycle
+    wires = wire_spans(info)
+    for index, step in enumerate(steps(scenario)):
+        if step.get("after") != "rx_reset":
+            continue
+        label = "request at %.1f us" % float(step["at_us"])
+        if index not in wires:
+            result.fail("first-cycle", "%s: the frame never left the PHY" % label)
+            continue
+        first_byte = wires[index][0]
+        edges = [(when, value) for value, when in info.get("mac_rx_active", [])
+                 if first_byte < when < first_byte + 100000.0]
+        if not edges:
+            result.fail("first-cycle", "%s: no receive reset ended just before its first "
+                        "byte at %.3f us" % (label, first_byte / 1e6))
+            continue
+        when, value = edges[0]
+        delay = when - first_byte
+        if not MAC_FIRST_BYTE_PS[0] <= delay <= MAC_FIRST_BYTE_PS[1] or value != 0x155:
+            result.fail("first-cycle", "%s: the MAC's first edge after the receive reset is "
+                        "%.1f ns after the first byte and took 0x%03x" % (label, delay / 1e3,
+                                                                         value))
+        else:
+            result.ok("first-cycle", "%s: first byte taken by the MAC in its first cycle after "
+                      "the receive reset, %.3f us" % (label, when / 1e6))
+
+
+def check_transmit_resets(result, scenario, info, frames, pairs, response_ready):
+    # the response to a request that resets clk_tx waits for the reset and is taken in the
+    # first cycle the response fifo is ready again
+    transmit = level_spans(info, "rst_tx")
+    for step, sent, frame in pairs:
+        if not writes_soft_reset(step, 4):
+            continue
+        label = "request at %.1f us" % float(step["at_us"])
+        spans = [span for span in transmit if span[0] > sent]
+        if not spans:
+            result.fail("tx-reset", "%s: no transmit reset followed it" % label)
+            continue
+        begin, end = spans[0]
+        inside = [f for f in frames if begin < f["start"] < end]
+        ready = [valid for when, valid in response_ready if when > end]
+        if inside:
+            result.fail("tx-reset", "%s: frame %d started at %.3f us inside the transmit "
+                        "reset" % (label, inside[0]["index"], inside[0]["start"] / 1e6))
+        elif frame["start"] < end:
+            result.fail("tx-reset", "%s: its response left at %.3f us, before the transmit "
+                        "reset ended at %.3f us" % (label, frame["start"] / 1e6, end / 1e6))
+        elif not ready or not ready[0]:
+            result.fail("tx-reset", "%s: its response was not waiting in the first cycle the "
+                        "response fifo was ready after the reset at %.3f us" % (label, end / 1e6))
+        else:
+            result.ok("tx-reset", "%s: response taken in the first ready cycle and sent at "
+                      "%.3f us, after the transmit reset" % (label, frame["start"] / 1e6))
+
+
+def check_host(result, scenario, info, frames, segments, response_ready):
+    # segments are (begin, end, ticks) between clk_dsp resets
     if not steps(scenario):
         return
+    check_placed_requests(result, scenario, info)
+
+    def segment_of(when):
+        return max(n for n, (begin, _, _) in enumerate(segments) if begin <= when or n == 0)
+
     responses = []
     captures = {}
     for frame in frames:
@@ -192,26 +350,51 @@ def check_host(result, scenario, info, frames, ticks):
             responses.append((frame, host.parse_response(data)))
         elif kind == host.CAPTURE_DATA:
             parsed = host.parse_capture_data(data)
+            parsed["start"] = frame["start"]
             parsed["end"] = frame["end"]
-            captures.setdefault((parsed["session"], parsed["sequence"]), []).append(parsed)
+            key = (segment_of(frame["start"]), parsed["session"], parsed["sequence"])
+            captures.setdefault(key, []).append(parsed)
         elif kind != REPORT_TYPE:
             result.fail("frames", "frame %d of unknown type %s" % (frame["index"], kind))
 
-    expected = expected_responses(scenario, info)
-    if len(responses) != len(expected):
-        result.fail("response", "%d responses sent, %d expected" % (len(responses),
-                                                                    len(expected)))
+    # responses in order, one that a clk_dsp reset caught in flight may be missing
+    pairs = []
     matched = 0
-    for (frame, seen), (step, sent_ps, wanted) in zip(responses, expected):
+    position = 0
+    for step, sent, wanted, flag in expected_responses(scenario, info):
+        label = "request at %.1f us" % (sent / 1e6)
+        if wanted is None:
+            result.note("response", "%s was on the wire in a receive reset and is lost" % label)
+            continue
+        frame, seen = responses[position] if position < len(responses) else (None, None)
+        answered = seen is not None and (seen["session"], seen["sequence"]) == \
+            (wanted["session"], wanted["sequence"])
+        if flag is not None and not (answered and frame["end"] < flag):
+            result.note("response", "%s was in flight at the clk_dsp reset at %.1f us and is "
+                        "not answered" % (label, flag / 1e6))
+            continue
+        if frame is None:
+            result.fail("response", "%s: no response" % label)
+            continue
+        position += 1
+        pairs.append((step, sent, frame))
         if compare_response(result, step, seen, wanted):
             matched += 1
-        if frame["start"] < sent_ps:
+        if frame["start"] < sent:
             result.fail("response", "response at %.1f us precedes its request" %
                         (frame["start"] / 1e6))
-    if matched == len(expected) == len(responses):
+    for frame, seen in responses[position:]:
+        result.fail("response", "unexpected response at %.1f us (session %d, sequence %d)" %
+                    (frame["start"] / 1e6, seen["session"], seen["sequence"]))
+    if matched == len(pairs) == len(responses) and not result.failures_in("response"):
         result.ok("response", "%d responses equal to the reference bridge" % matched)
+    check_transmit_resets(result, scenario, info, frames, pairs, response_ready)
 
-    table = tick_table(ticks)
+    # captures against the tick stream of their own segment, ended early only by a reset
+    # of clk_dsp, clk_tx or clk_sdram
+    aborts = sorted(begin for key in ("rst_dsp", "rst_tx", "rst_sdram")
+                    for begin, _ in level_spans(info, key))
+    tables = {}
     for frame, seen in responses:
         if seen["result"] != host.CAPTURE_ACCEPTED or seen["count"] != 0:
             continue
@@ -219,11 +402,16 @@ def check_host(result, scenario, info, frames, ticks):
                 and s["capture"]["session"] == seen["session"]
                 and s["capture"]["sequence"] == seen["sequence"]][0]
         label = "capture %d/%d" % (seen["session"], seen["sequence"])
-        key = (seen["session"], seen["sequence"])
-        check_capture(result, label, step["capture"], seen, captures.pop(key, []), table)
+        segment = segment_of(frame["start"])
+        if segment not in tables:
+            tables[segment] = tick_table(segments[segment][2])
+        abort = [when for when in aborts if when > frame["end"]]
+        key = (segment, seen["session"], seen["sequence"])
+        check_capture(result, label, step["capture"], seen, captures.pop(key, []),
+                      tables[segment], abort[0] if abort else None)
     for key, extra in captures.items():
         result.fail("capture", "%d capture frames of %s, which was never accepted" %
-                    (len(extra), key))
+                    (len(extra), key[1:]))
 
     if scenario.get("expect", {}).get("report_during_capture"):
         streaming = [f["start"] for f in frames if frame_type(f) == host.CAPTURE_DATA]

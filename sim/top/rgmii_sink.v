@@ -10,6 +10,7 @@ module rgmii_sink (
 
     integer log_file;
     integer frame_count;
+    integer report_count;
     integer length;
     integer cycle;
     integer start_cycle;
@@ -26,6 +27,7 @@ module rgmii_sink (
 
     initial begin
         frame_count = 0;
+        report_count = 0;
         length = 0;
         cycle = 0;
         start_cycle = 0;
@@ -80,6 +82,8 @@ module rgmii_sink (
         end else if (in_frame) begin
             in_frame = 1'b0;
             frame_count = frame_count + 1;
+            if (length > 22 && frame[22] == 8'h01)
+                report_count = report_count + 1;
 
             // times in ps, the end is the end of the last byte's falling half
             if (log_file != 0) begin

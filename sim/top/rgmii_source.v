@@ -35,6 +35,8 @@ module rgmii_source #(
     integer   queue_tail;
 
     integer   frames_sent;
+    integer   frames_started;
+    real      started_time;
     integer   bytes_sent;
     reg       sending;
 
@@ -48,6 +50,8 @@ module rgmii_source #(
         queue_head = 0;
         queue_tail = 0;
         frames_sent = 0;
+        frames_started = 0;
+        started_time = 0.0;
         bytes_sent = 0;
         sending = 1'b0;
     end
@@ -229,6 +233,8 @@ module rgmii_source #(
                     current_valid = 1'b1;
                     current_error = wire_error[0];
                     position = 1;
+                    started_time = $realtime;
+                    frames_started = frames_started + 1;
                 end else begin
                     current_byte = 8'h00;
                     current_valid = 1'b0;

@@ -183,6 +183,13 @@ module tb_top;
     integer board_reset_count;
     real    board_reset_start [0:EVENTS-1];
     real    board_reset_length [0:EVENTS-1];
+    integer board_reset_report [0:EVENTS-1];
+    integer board_reset_toggle [0:EVENTS-1];
+
+    integer placed_count;
+    integer placed_board [0:EVENTS-1];
+    integer placed_phase [0:EVENTS-1];
+    real    placed_high [0:EVENTS-1];
 
     integer file;
     integer status;
@@ -198,6 +205,7 @@ module tb_top;
             zc_count = 0;
             reset_count = 0;
             board_reset_count = 0;
+            placed_count = 0;
             end_time = 1.0e9;
             release_time = 1.0e6;
             ppm = 0.0;
@@ -264,9 +272,17 @@ module tb_top;
                     8: begin
                         board_reset_start[board_reset_count] = field_1;
                         board_reset_length[board_reset_count] = field_2;
+                        board_reset_report[board_reset_count] = $rtoi(field_3);
+                        board_reset_toggle[board_reset_count] = $rtoi(field_4);
                         board_reset_count = board_reset_count + 1;
                     end
                     9: start_tick = {$rtoi(field_1), 24'd0} | $rtoi(field_2);
+                    10: begin
+                        placed_board[placed_count] = $rtoi(field_1);
+                        placed_phase[placed_count] = $rtoi(field_2);
+                        placed_high[placed_count] = field_3;
+                        placed_count = placed_count + 1;
+                    end
                     default: begin
                         $display("tb_top: unknown kind %0d in %0s", kind, path);
                         $fatal(1);
@@ -275,7 +291,7 @@ module tb_top;
             end
             $fclose(file);
             if (stop_count > PROCESSES || reset_count > PROCESSES || zc_count > EVENTS ||
-                    board_reset_count > PROCESSES) begin
+                    board_reset_count > PROCESSES || placed_count > PROCESSES) begin
                 $display("tb_top: more stops, resets or crossing edges than the bench holds");
                 $fatal(1);
             end
@@ -465,13 +481,63 @@ module tb_top;
     endgenerate
 
     // board reset pulses at the pin
+    // A pulse can wait for a report frame on the wire, and then for the moment at which
+    // the reset takes hold while the frame toggle of every ADC is high. The toggles keep
+    // their level through the reset, so the aligner's synchronizers, which reset low,
+    // are offered a delivery edge in their first cycle.
+    // reset_n to board_reset takes the pin's two synchronizer flops and 64 filter cycles
+    localparam real FILTER_PS = 655000.0;
+    localparam real TOGGLE_MARGIN_PS = 150000.0;
+
+    integer board_resets_applied;
+    real    toggle_rise;
+    real    toggle_period;
+
+    initial begin
+        board_resets_applied = 0;
+        toggle_rise = 0.0;
+        toggle_period = 1.0e6;
+    end
+
+    task automatic wait_toggles_high;
+        real first;
+        real target;
+        integer step;
+        begin
+            target = $realtime + FILTER_PS;
+            first = toggle_rise + TOGGLE_MARGIN_PS;
+            step = 0;
+            while (first + (step + 1) * toggle_period <= target)
+                step = step + 1;
+            if (target > first + step * toggle_period + toggle_period / 2.0 -
+                    2.0 * TOGGLE_MARGIN_PS)
+                target = first + (step + 1) * toggle_period;
+            else if (target < first + step * toggle_period)
+                target = first + step * toggle_period;
+            #(target - FILTER_PS - $realtime);
+        end
+    endtask
+
     generate
         for (a = 0; a < PROCESSES; a = a + 1) begin : board_reset
             initial begin
                 #1;
                 if (a < board_reset_count) begin
                     #(board_reset_start[a] - $realtime);
+                    if (board_reset_report[a] > 0)
+                        while (!(sink.report_count == board_reset_report[a] - 1 && sink.in_frame &&
+                                 sink.length > 22 && sink.frame[22] == 8'h01))
+                            @(sink.length);
+                    if (board_reset_toggle[a] != 0) begin
+`ifdef NETLIST
+                        $display("tb_top: placing a reset on the frame toggles needs the RTL");
+                        $fatal(1);
+`else
+                        wait_toggles_high;
+`endif
+                    end
                     reset_n = 1'b0;
+                    board_resets_applied = board_resets_applied + 1;
                     $fwrite(info_log, "board_reset %0d %0.0f\n", a, $realtime);
                     #(board_reset_length[a]);
                     reset_n = 1'b1;
@@ -481,13 +547,45 @@ module tb_top;
         end
     endgenerate
 
-    // host requests at their times, one a line: time in ps, then a line of the
-    // phy model's frame file
+    // zero-crossing edges in the first cycle of the crossing unit after a board reset
+    generate
+        for (a = 0; a < PROCESSES; a = a + 1) begin : placed_edge
+            initial begin
+                #1;
+                if (a < placed_count) begin
+`ifdef NETLIST
+                    $display("tb_top: placed crossing edges need the RTL");
+                    $fatal(1);
+`else
+                    while (board_resets_applied <= placed_board[a])
+                        @(board_resets_applied);
+                    while (dut.core.crossings.rst !== 1'b1)
+                        @(dut.core.crossings.rst);
+                    @(negedge dut.clk_dsp);
+                    while (dut.core.crossings.rst !== 1'b0)
+                        @(negedge dut.clk_dsp);
+                    zc[placed_phase[a]] = 1'b1;
+                    $fwrite(info_log, "zc_placed %0d %0.0f\n", placed_phase[a], $realtime);
+                    #(placed_high[a]);
+                    zc[placed_phase[a]] = 1'b0;
+`endif
+                end
+            end
+        end
+    endgenerate
+
+    // host requests at their times, one a line: time in ps, the fault, its byte, the gap,
+    // the trigger, then the frame's bytes. Trigger 1 waits for the next end of the receive
+    // reset and sends the frame so that its first byte reaches the MAC in the MAC's first
+    // cycle, two clk_rx edges behind the IDDR. Trigger 2 sends it as the next board reset
+    // pulse starts.
     integer host_file;
     integer host_count;
     integer host_value;
     integer host_fault_at;
     integer host_gap;
+    integer host_trigger;
+    integer host_board;
     integer host_index;
     real    host_time;
     reg [8*24-1:0] host_fault;
@@ -498,14 +596,30 @@ module tb_top;
         $sformat(path, "%0s/host.txt", directory);
         host_file = $fopen(path, "r");
         if (host_file != 0) begin
-            while ($fscanf(host_file, "%f %s %d %d %d", host_time, host_fault, host_fault_at,
-                           host_gap, host_count) == 5) begin
+            while ($fscanf(host_file, "%f %s %d %d %d %d", host_time, host_fault, host_fault_at,
+                           host_gap, host_trigger, host_count) == 6) begin
                 for (host_index = 0; host_index < host_count; host_index = host_index + 1) begin
                     status = $fscanf(host_file, "%h", host_value);
                     phy.push_byte(host_value[7:0]);
                 end
                 if (host_time > $realtime)
                     #(host_time - $realtime);
+                if (host_trigger == 1) begin
+`ifdef NETLIST
+                    $display("tb_top: a request placed on the receive reset needs the RTL");
+                    $fatal(1);
+`else
+                    while (dut.rst_rx !== 1'b1)
+                        @(dut.rst_rx);
+                    while (dut.rst_rx !== 1'b0)
+                        @(dut.rst_rx);
+                    @(negedge rgmii_rxc);
+`endif
+                end else if (host_trigger == 2) begin
+                    host_board = board_resets_applied;
+                    while (board_resets_applied <= host_board)
+                        @(board_resets_applied);
+                end
                 if (phy.fault_code(host_fault) < 0) begin
                     $display("tb_top: unknown fault %0s in host.txt", host_fault);
                     $fatal(1);
@@ -575,6 +689,118 @@ module tb_top;
         end
     end
 
+    // domain resets as the synchronizers give them
+    initial begin
+        #2;
+        $fwrite(info_log, "rst_dsp %0d %0.0f\n", dut.rst_dsp === 1'b1, $realtime);
+        forever begin
+            @(dut.rst_dsp);
+            $fwrite(info_log, "rst_dsp %0d %0.0f\n", dut.rst_dsp === 1'b1, $realtime);
+        end
+    end
+
+    initial begin
+        #2;
+        $fwrite(info_log, "rst_tx %0d %0.0f\n", dut.rst_tx === 1'b1, $realtime);
+        forever begin
+            @(dut.rst_tx);
+            $fwrite(info_log, "rst_tx %0d %0.0f\n", dut.rst_tx === 1'b1, $realtime);
+        end
+    end
+
+    initial begin
+        #2;
+        $fwrite(info_log, "rst_rx %0d %0.0f\n", dut.rst_rx === 1'b1, $realtime);
+        forever begin
+            @(dut.rst_rx);
+            $fwrite(info_log, "rst_rx %0d %0.0f\n", dut.rst_rx === 1'b1, $realtime);
+        end
+    end
+
+    initial begin
+        #2;
+        $fwrite(info_log, "rst_sdram %0d %0.0f\n", dut.rst_sdram === 1'b1, $realtime);
+        forever begin
+            @(dut.rst_sdram);
+            $fwrite(info_log, "rst_sdram %0d %0.0f\n", dut.rst_sdram === 1'b1, $realtime);
+        end
+    end
+
+    // first cycle of a unit after its reset
+    // Each line gives the time of the unit's first active clock edge and what its input
+    // register takes at that edge: the frame toggles at the aligner, the crossing inputs at
+    // the crossing unit, and RX_DV with the byte at the receive MAC. The inputs are read at
+    // the ports, which keeps the bench clear of the units' own flops.
+    real    aligner_active_time;
+    reg [2:0] aligner_active_toggles;
+
+    initial begin
+        #2;
+        forever begin
+            while (dut.core.aligner.rst !== 1'b1)
+                @(dut.core.aligner.rst);
+            @(negedge dut.clk_dsp);
+            while (dut.core.aligner.rst !== 1'b0)
+                @(negedge dut.clk_dsp);
+            @(posedge dut.clk_dsp);
+            aligner_active_time = $realtime;
+            aligner_active_toggles = dut.core.adc_frame_toggle;
+            $fwrite(info_log, "aligner_active %0d %0.0f\n", aligner_active_toggles,
+                    aligner_active_time);
+        end
+    end
+
+    real    zc_active_time;
+    reg [2:0] zc_active_levels;
+
+    initial begin
+        #2;
+        forever begin
+            while (dut.core.crossings.rst !== 1'b1)
+                @(dut.core.crossings.rst);
+            @(negedge dut.clk_dsp);
+            while (dut.core.crossings.rst !== 1'b0)
+                @(negedge dut.clk_dsp);
+            @(posedge dut.clk_dsp);
+            zc_active_time = $realtime;
+            zc_active_levels = zc;
+            $fwrite(info_log, "zc_active %0d %0.0f\n", zc_active_levels, zc_active_time);
+        end
+    end
+
+    // the IDDR outputs change on the rising edge, so they are read at the falling one before
+    reg [8:0] mac_active_input;
+
+    initial begin
+        #2;
+        forever begin
+            while (dut.core.receiver.mac_reset !== 1'b1)
+                @(dut.core.receiver.mac_reset);
+            @(negedge rgmii_rxc);
+            while (dut.core.receiver.mac_reset !== 1'b0)
+                @(negedge rgmii_rxc);
+            mac_active_input = {dut.rgmii_rxctl_rise, dut.rgmii_rxd_fall, dut.rgmii_rxd_rise};
+            @(posedge rgmii_rxc);
+            $fwrite(info_log, "mac_rx_active %0d %0.0f\n", mac_active_input, $realtime);
+        end
+    end
+
+    // frame toggle of adc 0, for placing a board reset
+    always @(posedge dut.core.adc_frame_toggle[0]) begin
+        if (toggle_rise > 0.0)
+            toggle_period = $realtime - toggle_rise;
+        toggle_rise = $realtime;
+    end
+
+    // request frames on the receive wire
+    always @(phy.frames_started)
+        if (phy.frames_started > 0)
+            $fwrite(info_log, "host_start %0d %0.0f\n", phy.frames_started - 1, phy.started_time);
+
+    always @(phy.frames_sent)
+        if (phy.frames_sent > 0)
+            $fwrite(info_log, "host_end %0d %0.0f\n", phy.frames_sent - 1, $realtime);
+
     // tick stream
     always @(posedge dut.clk_dsp) begin
         if (dut.core.tick_strobe)
@@ -624,15 +850,22 @@ module tb_top;
         evt_valid_seen <= dut.core.evt_valid && !dut.core.evt_ready;
     end
 
-    // report fifo readiness, to see a report taken in the first ready cycle
+    // report and response fifo readiness, to see a frame taken in the first ready cycle
     reg report_ready_seen;
+    reg response_ready_seen;
 
-    initial report_ready_seen = 1'b0;
+    initial begin
+        report_ready_seen = 1'b0;
+        response_ready_seen = 1'b0;
+    end
 
     always @(posedge dut.clk_dsp) begin
         if (dut.core.report_ready && !report_ready_seen)
             $fwrite(event_log, "ready %0.0f %0d\n", $realtime, dut.core.report_valid);
         report_ready_seen <= dut.core.report_ready;
+        if (dut.core.response_ready && !response_ready_seen)
+            $fwrite(event_log, "response %0.0f %0d\n", $realtime, dut.core.response_valid);
+        response_ready_seen <= dut.core.response_ready;
     end
 `endif
 
