@@ -7,7 +7,7 @@ UNITCTL_BENCHES := aligner arbiter report fifo
 UNITCTL_TESTS_aligner := steady steady_slow adc_stop_restart adc_return_every_phase \
 	adc_return_every_phase_early all_lost all_lost_long_return all_lost_return_phases adc_reset dsp_reset
 UNITCTL_DIRECTED_arbiter := two_modes_200_ticks repeats_across_channels one_symbol_then_continuous \
-	table_full zc_before_after missing_mains_boundary all_lost_close tick_wrap
+	table_full zc_before_after missing_mains_boundary all_lost_close tick_wrap merge_tol_mid_hit
 UNITCTL_VECTORS_arbiter := two_modes one_symbol_continuous repeats zero_crossing missing_mains \
 	partial_invalid all_channels own_frame_hold jammers
 UNITCTL_TESTS_arbiter := $(UNITCTL_DIRECTED_arbiter) $(UNITCTL_VECTORS_arbiter)

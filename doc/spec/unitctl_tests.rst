@@ -89,6 +89,16 @@ sequence number. The holds must follow the model's hits in order, the drop
 count must match, and every record must leave between the last detection of
 the window that closes it and the first detection of the next window.
 
+A directed case can also change ``merge_tol`` a set number of cycles after a
+given hit leaves the queue. The bench reads ``queue_pop`` 1 ns into every
+cycle, counts the hits taken and drives the new value from the cycle that
+lies that many cycles after the pop, so a delay of 0 puts it on
+``merge_tol`` in the pop cycle itself. The model takes the new value before
+that hit when the delay is 0 and after it otherwise. The check requires
+every change on its cycle and ahead of the pop of the next hit. The
+generator refuses a change whose records would stay the same if it applied
+from one hit later or, when it comes after the pop, from its own hit.
+
 ==========================  =================================================================
 Directed case               Contents
 ==========================  =================================================================
@@ -112,6 +122,14 @@ tick_wrap                   ticks numbered from 4,096 before the wrap, events th
                             close and reach back a repeat across it, relative times to
                             crossings on either side, a missing-mains boundary 50,000 ticks
                             after a crossing before it, and ADCs lost at three hop ticks
+merge_tol_mid_hit           ten mode-3 episodes, each with two events a quarter and a half
+                            symbol off the repeats of a third, so that the third is scanned
+                            last and a hit is tested on it about 60 cycles after its pop.
+                            One hit lies 600 after its repeat 4 and the next 600 before its
+                            repeat 3. ``MERGE_TOL`` changes between 1,000 and 300 at 0, 1, 2,
+                            3, 5, 8, 13, 21, 30 and 40 cycles after the pop of the first, so
+                            that the first merges or opens by the old value and the second
+                            by the new one
 ==========================  =================================================================
 
 Report path
@@ -182,7 +200,7 @@ aligner                               all_lost_return_phases, 16 returns out of 
                                       holdover, each checked against its own tick
 aligner                               adc_reset, each ADC domain reset alone           0.2 s   pass
 aligner                               dsp_reset, clk_dsp reset in mid-traffic          0.1 s   pass
-arbiter  event_arbiter,               eight directed cases above                       0.4 to  pass
+arbiter  event_arbiter,               nine directed cases above                        0.4 to  pass
          zero_crossing                                                                 2.2 s
 arbiter                               model vectors of two_modes,                      1.1 to  pass
                                       one_symbol_continuous, repeats, zero_crossing,   2.3 s
@@ -213,6 +231,10 @@ no tick while no ADC is admitted                                all_lost        
 holdover period set to the nominal 50 cycles                    all_lost                      holdover period 500.0000 against 499.9500
 word end on the odd bit never matched                           steady                        ADC 1 not back in 1,024 ticks
 merge tolerance made exclusive                                  repeats_across_channels       masks and first times differ
+tolerance bounds taken from ``merge_tol`` instead of the copy   merge_tol_mid_hit             records of the nine episodes with a delay
+                                                                                              of 1 or more differ, 40 records for 41
+copy of ``MERGE_TOL`` taken one cycle after the pop             merge_tol_mid_hit             records of the episode with delay 1 differ
+copy taken from ``merge_tol`` registered once more              merge_tol_mid_hit             records of the episode with delay 0 differ
 missing mains after 50,001 ticks                                missing_mains_boundary        flag bit 0 and relative time differ
 arbiter and zero-crossing unit of the previous commit           tick_wrap                     6 records for 8 reports, 84 field errors
 zero-crossing unit that skips tick 0 as the reset crossing      tick_wrap                     flag bit 0 and relative time differ
@@ -231,7 +253,8 @@ Not covered
 The aligner's ADCs keep one frequency for a whole run, with no wander, and
 the bit pairs reach the deserializer one bit-clock cycle after they are
 sampled. The arbiter bench runs the ticks at exactly 50 cycles and does not
-reset clk_dsp. ``ZC_ADC_LATENCY``, ``ZC_GLITCH`` and ``MERGE_TOL`` keep their
-reset values in every case. The report path bench carries report frames
+reset clk_dsp. ``ZC_ADC_LATENCY`` and ``ZC_GLITCH`` keep their reset values
+in every case, and ``MERGE_TOL`` changes only in merge_tol_mid_hit, never
+while a close is running. The report path bench carries report frames
 only. Responses and capture frames through the transmitter are checked by
 the host link's testbench, the ring's testbench and the top level.

@@ -1,3 +1,4 @@
+import copy
 import json
 import os
 import re
@@ -522,6 +523,10 @@ class Device:
 DEFAULT_HOST = 0x02000000AA01
 WAIT_NS = 300000
 DISCARD_NS = 3000
+PREAMBLE_BYTES = 8
+FCS_BYTES = 4
+# the bench's report frames carry 202 bytes ahead of the FCS
+REPORT_BYTES = 202
 
 
 def _operations(items):
@@ -573,6 +578,11 @@ class Scenario:
         self.frames = 0
         self.expected = []
         self.config_dumps = []
+        self.sent = 0
+        self.cut = 0
+        self.lost_reports = []
+        self.tx_resets = []
+        self.probes = []
 
     def emit(self, *words):
         self.lines.append(" ".join(str(word) for word in words))
@@ -606,8 +616,30 @@ class Scenario:
             "soft_reset_rx": events["soft_reset_rx"],
             "phy_reset": events["phy_reset"],
             "config": self.config_dumps,
-            "checks": self.case.get("checks", {}),
+            "checks": self.checks(),
+            "tx_resets": self.tx_resets,
+            "probes": self.probes,
         }
+
+    def checks(self):
+        checks = dict(self.case.get("checks", {}))
+        if self.cut:
+            checks["cut_frames"] = checks.get("cut_frames", 0) + self.cut
+        if self.lost_reports:
+            checks["lost_reports"] = checks.get("lost_reports", []) + self.lost_reports
+        return checks
+
+    # A clk_tx reset first sampled `position` edges before the edge at which TX_EN of the
+    # frame would fall cuts it when the position is 2 or more (Interface, Frame counters).
+    def reset_tx_at(self, wire_bytes, position, ns):
+        self.emit("reset_tx_at", wire_bytes, position, ns)
+        self.emit("wait_reset_end", "tx", WAIT_NS)
+        self.tx_resets.append({"bytes": wire_bytes, "position": position})
+        self.frames += 1
+        cut = position >= 2
+        if cut:
+            self.cut += 1
+        return cut
 
     def config_snapshot(self):
         config = self.device.config
@@ -653,11 +685,27 @@ class Scenario:
             self.emit("wait_rx_bytes", step["wait_rx_bytes"], WAIT_NS)
         elif "wait_tx_bytes" in step:
             self.emit("wait_tx_bytes", step["wait_tx_bytes"], WAIT_NS)
+        elif "report" in step and "tx_reset_at" in step:
+            self.emit("report", step["report"])
+            if self.reset_tx_at(PREAMBLE_BYTES + REPORT_BYTES + FCS_BYTES, step["tx_reset_at"],
+                                step.get("ns", 300)):
+                self.lost_reports.append(step["report"])
+            else:
+                device.frame_sent()
+            self.emit("wait_idle")
+            self.emit("wait_frames", self.frames, WAIT_NS)
         elif "report" in step:
             self.emit("report", step["report"])
             self.frames += 1
             if step.get("sent", True):
                 device.frame_sent()
+        elif "capture_frame" in step and "tx_reset_at" in step:
+            # capture frames never count in FRAMES_SENT, whole or cut
+            self.emit("capture_frame", step["capture_frame"])
+            self.reset_tx_at(PREAMBLE_BYTES + max(step["capture_frame"], MIN_FRAME) + FCS_BYTES,
+                             step["tx_reset_at"], step.get("ns", 300))
+            self.emit("wait_idle")
+            self.emit("wait_frames", self.frames, WAIT_NS)
         elif "capture_frame" in step:
             self.emit("capture_frame", step["capture_frame"])
             self.frames += 1
@@ -665,6 +713,8 @@ class Scenario:
             self.frames += step["sync"].get("extra", 0)
             self.emit("wait_idle")
             self.emit("wait_frames", self.frames, WAIT_NS)
+        elif "settle" in step:
+            self.emit("frames_settle", self.frames, step["settle"])
         elif "mark" in step:
             self.emit("mark", step["mark"])
         elif "ppm" in step:
@@ -691,14 +741,31 @@ class Scenario:
             self.emit("load", path)
         else:
             self.emit("frame", line)
-        if request.get("lost"):
+        index = self.sent
+        self.sent += 1
+        if request.get("probe"):
+            # The outcome of a frame sent across a reset is judged by the checker against the
+            # rules of Frame counters. The device model is left as if it was lost, and the
+            # response it would give is kept for the comparison.
+            shadow = copy.deepcopy(device)
+            answer = shadow.receive(frame, fault, fault_at)
+            self.probes.append({"frame": index, "session": request["session"],
+                                "sequence": request["sequence"], "after": len(self.expected),
+                                "response": wire(answer).hex() if answer is not None else None})
+            response = None
+        elif request.get("lost"):
             response = None
         else:
             before = device.device_mac
             response = device.receive(frame, fault, fault_at, request.get("dropped", False))
             if response is not None and device.device_mac != before:
                 self.masks = self.masks + [len(self.expected)]
-        if response is not None:
+        if response is not None and "tx_reset_at" in request:
+            if not self.reset_tx_at(PREAMBLE_BYTES + len(response) + FCS_BYTES,
+                                    request["tx_reset_at"], request.get("ns", 300)):
+                self.expected.append(wire(response))
+                device.frame_sent()
+        elif response is not None:
             # a response cut on the wire by a reset shows as a frame with TX_ER
             if not request.get("response_cut"):
                 self.expected.append(wire(response))

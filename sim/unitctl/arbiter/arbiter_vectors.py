@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import json
 import os
 import sys
@@ -29,6 +30,7 @@ class Stimulus:
         self.dets = {}
         self.stamps = {}
         self.live = [(0, 7)]
+        self.changes = []
 
     def tick(self, offset):
         return (self.start + offset) % TICK_WRAP
@@ -57,17 +59,30 @@ class Stimulus:
                 value = live
         return value
 
-    # the event half of the model's hop loop
-    def expected(self):
-        arbiter = Arbiter(self.regs)
+    # MERGE_TOL change on merge_tol from `delay` cycles after the given hit leaves the queue
+    def tolerance_change(self, hit, delay, value):
+        self.changes.append((hit, delay, value))
+
+    # The event half of the model's hop loop. A change in the cycle of its hit's pop applies
+    # to that hit, a later one from the next hit on.
+    def expected(self, changes=None):
+        changes = self.changes if changes is None else changes
+        arbiter = Arbiter(copy.copy(self.regs))
         zc = ZeroCrossings(self.numbered_stamps(), self.regs, self.start)
         holds = []
         reports = []
         for window in range(self.windows):
             for det in self.records(window):
                 if det.hit:
+                    taken = len(holds)
+                    for hit, delay, value in changes:
+                        if hit == taken and delay == 0:
+                            arbiter.regs.merge_tol = value
                     holds.append((det.channel, det.mode))
                     arbiter.detect(det)
+                    for hit, delay, value in changes:
+                        if hit == taken and delay > 0:
+                            arbiter.regs.merge_tol = value
             hop = window * C.HOP + C.N - 1
             reports += arbiter.close(self.tick(window * C.HOP) // C.HOP, self.tick(hop), zc,
                                      self.live_at(hop))
@@ -92,6 +107,8 @@ class Stimulus:
                 f.write("Z %d %d %d\n" % (phase, tick, cycles))
             for start, live in self.live:
                 f.write("L %d %d\n" % (start, live))
+            for hit, delay, value in self.changes:
+                f.write("M %d %d %d\n" % (hit, delay, value))
             f.write("X\n")
 
 
@@ -226,6 +243,23 @@ def directed(name):
         hit_at(stim, 1, 2, 50 * 50900, 2000)
         hit_at(stim, 2, 3, 50 * 50950, 2000)
         hit_at(stim, 0, 1, 50 * 51000, 2000)
+    elif name == "merge_tol_mid_hit":
+        # Every episode opens two mode-3 events a quarter and a half symbol off the grid of E,
+        # then E, so that E sits in slot 2 and the test of the first hit on it comes about 60
+        # cycles after its pop. Both hits lie 600 off a repeat of E, which matches at 1,000
+        # and not at 300, and they are 1,200 apart, so they never match each other.
+        stim = Stimulus(44, regs)
+        step = 50 * C.MODE_L[3]
+        tolerances = (1000, 300)
+        for episode, delay in enumerate((0, 1, 2, 3, 5, 8, 13, 21, 30, 40)):
+            window = 2 + 4 * episode
+            anchor = 50 * (C.HOP * window + 100)
+            hit_at(stim, 0, 3, anchor + step // 4, 1500 + episode, window)
+            hit_at(stim, 1, 3, anchor + step // 2, 1600 + episode, window)
+            hit_at(stim, 2, 3, anchor, 2000 + episode, window)
+            hit_at(stim, 5, 3, anchor + 4 * step + 600, 2400 + episode, window + 1)
+            hit_at(stim, 6, 3, anchor + 3 * step - 600, 2200 + episode, window + 1)
+            stim.tolerance_change(5 * episode + 3, delay, tolerances[(episode + 1) % 2])
     else:
         raise SystemExit("unknown directed case %s" % name)
 
@@ -249,9 +283,23 @@ def prepare(args):
     if model_reports is not None and model_reports != payloads:
         raise SystemExit("rerun of the event model differs from report.txt (%d against %d reports)" % (
             len(payloads), len(model_reports)))
+
+    # A change must alter the records when it applies from one hit later, and a change after
+    # the pop also when it applies from its own hit, or the case cannot tell the rule from
+    # either fault.
+    for index, (hit, delay, value) in enumerate(stim.changes):
+        first = hit if delay == 0 else hit + 1
+        for moved in (first + 1, first - 1) if delay > 0 else (first + 1,):
+            changes = stim.changes[:index] + [(moved, 0, value)] + stim.changes[index + 1:]
+            other, _, other_reports = stim.expected(changes)
+            if [payload(r) for r in other_reports] == payloads and other.dropped == arbiter.dropped:
+                raise SystemExit("MERGE_TOL change %d gives the same records from hit %d as from hit %d" % (
+                    index, moved, first))
+
     stim.write(args.out)
     with open(os.path.join(args.out, "expected.json"), "w") as f:
         json.dump({"payloads": payloads, "holds": holds, "dropped": arbiter.dropped,
+                   "changes": stim.changes,
                    "closed": [(r.closed - stim.start) % TICK_WRAP for r in reports], "stamps": {
                        str(p): [[int(t), int(cy)] for t, cy in v]
                        for p, v in stim.numbered_stamps().items()}},
@@ -269,6 +317,7 @@ def check(args):
         expected = json.load(f)
     errors = []
     records, holds, stamps, drops, cycles, dets = [], [], {}, None, [], {}
+    pops, writes = [], []
     done = False
     with open(os.path.join(args.out, "sim.log")) as f:
         for line in f:
@@ -285,6 +334,10 @@ def check(args):
                 stamps.setdefault(int(parts[2]), []).append([int(parts[3]), int(parts[4])])
             elif parts[0] == "W":
                 dets[int(parts[1])] = (int(parts[2]), int(parts[3]))
+            elif parts[0] == "P":
+                pops.append(int(parts[1]))
+            elif parts[0] == "T":
+                writes.append((int(parts[1]), int(parts[2])))
             elif parts[0] == "DROP":
                 drops = int(parts[1])
             elif parts[0] == "END":
@@ -330,6 +383,24 @@ def check(args):
             len(holds), len(expected["holds"]), holds[:4], expected["holds"][:4]))
     if drops != expected["dropped"]:
         errors.append("drop count %s, model %d" % (drops, expected["dropped"]))
+
+    # each MERGE_TOL change on its cycle, and before the next hit leaves the queue
+    changes = expected.get("changes", [])
+    if len(writes) != len(changes):
+        errors.append("%d MERGE_TOL changes driven, %d in the case" % (len(writes), len(changes)))
+    for (hit, delay, value), (cycle, driven) in zip(changes, writes):
+        if hit >= len(pops):
+            errors.append("hit %d never left the queue" % hit)
+            continue
+        if cycle - pops[hit] != delay or driven != value:
+            errors.append("MERGE_TOL %d driven %d cycles after hit %d, expected %d after it" % (
+                driven, cycle - pops[hit], hit, delay))
+        if delay > 0 and hit + 1 < len(pops) and cycle >= pops[hit + 1]:
+            errors.append("MERGE_TOL change after hit %d lands at or after the pop of hit %d" % (
+                hit, hit + 1))
+    if changes and len(pops) != len(expected["holds"]):
+        errors.append("%d hits left the queue, %d were driven" % (len(pops), len(expected["holds"])))
+
     for phase, pairs in expected["stamps"].items():
         if stamps.get(int(phase), []) != pairs:
             errors.append("phase %s stamps %s, driven %s" % (phase, stamps.get(int(phase)), pairs))

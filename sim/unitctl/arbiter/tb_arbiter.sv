@@ -128,6 +128,9 @@ module tb_arbiter;
     integer zc_cycles [$];
     longint live_tick [$];
     integer live_value [$];
+    integer change_hit [$];
+    integer change_delay [$];
+    integer change_value [$];
 
     task automatic read_stimulus(input string path);
         integer file;
@@ -184,6 +187,15 @@ module tb_arbiter;
                     status = $sscanf(line, "L %d %d", metrics[0], values[0]);
                     live_tick.push_back(metrics[0]);
                     live_value.push_back(values[0]);
+                end else if (kind == "M") begin
+                    status = $sscanf(line, "M %d %d %d", values[0], values[1], values[2]);
+                    if (status != 3) begin
+                        $display("FAIL unparsed line %s", line);
+                        $finish;
+                    end
+                    change_hit.push_back(values[0]);
+                    change_delay.push_back(values[1]);
+                    change_value.push_back(values[2]);
                 end else if (kind == "X") begin
                     $display("stimulus: %0d det groups, %0d crossings, %0d live changes", det_window.size(),
                         zc_phase.size(), live_tick.size());
@@ -298,6 +310,35 @@ module tb_arbiter;
         for (index = 0; index < live_tick.size(); index = index + 1) begin
             while (!strobe_cycle.exists(live_tick[index])) @(posedge clk);
             #1 adc_live = live_value[index][2:0];
+        end
+    end
+
+    // MERGE_TOL changes timed from the pop of a hit
+    // The pop is read 1 ns into the cycle, so a change with no delay is on merge_tol in the
+    // pop cycle itself, as a register write of the cycle before would be.
+    initial begin : tolerance_writes
+        integer hits;
+        integer k;
+        longint due [$];
+        hits = 0;
+        wait (!rst);
+        for (k = 0; k < change_hit.size(); k = k + 1)
+            due.push_back(-1);
+        forever begin
+            @(posedge clk);
+            #1;
+            if (dut.queue_pop && !dut.queue_head[93]) begin
+                $fdisplay(log, "P %0d %0d", cycle, hits);
+                for (k = 0; k < change_hit.size(); k = k + 1)
+                    if (change_hit[k] == hits)
+                        due[k] = cycle + change_delay[k];
+                hits = hits + 1;
+            end
+            for (k = 0; k < change_hit.size(); k = k + 1)
+                if (due[k] == cycle) begin
+                    merge_tol = change_value[k][11:0];
+                    $fdisplay(log, "T %0d %0d", cycle, change_value[k]);
+                end
         end
     end
 

@@ -15,6 +15,12 @@ SCLK_NS = 100.0
 MDC_NS = 400.0
 SINGLE_REPORT_WAIT_NS = 12300.0 + 1800.0
 EIGHT_REPORT_WAIT_NS = 26800.0
+# Interface, Frame counters
+RX_DROP_COUNT_NS = 100.0
+FLUSH_TAIL_NS = 80.0
+DSP_RESET_TAIL_NS = 100.0
+FRAMES_SENT_COUNT_NS = 60.0
+RX_DISCARDED_ADDRESS = 0x0045
 
 
 def read_wire(path):
@@ -75,6 +81,54 @@ def good_fcs(frame):
             and host.fcs(data[8:-4]) == data[-4:])
 
 
+def response_key(data):
+    payload = data[8 + 14:]
+    return int.from_bytes(payload[2:6], "big"), int.from_bytes(payload[6:8], "big")
+
+
+def add_discard(data):
+    frame = bytearray(data[8:-4])
+    count = frame[14 + 14]
+    for index in range(count):
+        offset = 14 + 16 + 8 * index
+        if frame[offset] == 0 and frame[offset + 1] == host.DONE and \
+                int.from_bytes(frame[offset + 2:offset + 4], "big") == RX_DISCARDED_ADDRESS:
+            value = (int.from_bytes(frame[offset + 4:offset + 8], "big") + 1) & 0xFFFFFFFF
+            frame[offset + 4:offset + 8] = value.to_bytes(4, "big")
+    return host.wire(bytes(frame))
+
+
+# clk_dsp resets, each from its assertion to its release
+def dsp_resets(events):
+    spans = []
+    for time, w in events:
+        if w[:2] == ["reset", "dsp"]:
+            spans.append([time, None])
+        elif w[:2] == ["release", "dsp"] and spans and spans[-1][1] is None:
+            spans[-1][1] = time
+    return spans
+
+
+# Interface, Resets: a frame that ends during a clk_dsp reset or in the 100 ns after it may or
+# may not be counted
+def near_dsp_reset(spans, begin, end):
+    return any(start <= end and (release is None or release + DSP_RESET_TAIL_NS >= begin)
+               for start, release in spans)
+
+
+# counter steps as (time, name), one per unit, a drop to a lower value being a reset
+def counter_steps(events):
+    steps = []
+    last = {}
+    for time, w in events:
+        if w[0] == "count":
+            name, value = w[1], int(w[2])
+            if name in last and value > last[name]:
+                steps += [(time, name)] * (value - last[name])
+            last[name] = value
+    return steps
+
+
 class Check:
     def __init__(self, directory):
         self.directory = directory
@@ -112,24 +166,37 @@ class Check:
             if w[0] in ("error", "timeout"):
                 self.fail("%.1f ns: %s" % (time, " ".join(w)))
 
-        self.check_frames(frames, checks)
+        self.counts = counter_steps(events)
+        probes = self.check_probes(frames, events)
+        self.check_frames(frames, checks, probes)
         self.check_source(os.path.join(directory, "source.log"),
                           os.path.join(directory, "stimulus.txt"))
         self.check_events(events, checks)
         self.check_phy_reset(events, expected["phy_reset"])
         self.check_transmit_order(frames, events, checks)
+        self.check_tx_resets(frames, events)
+        self.check_rx_drops(events, checks)
+        self.check_frames_sent(frames, events)
 
-    def check_frames(self, frames, checks):
+    def check_frames(self, frames, checks, probes):
         expected = self.expected
         self.expect(all(frame["unknown"] == 0 for frame in frames), "unknown bits in a frame")
         cut = [frame for frame in frames if frame["errors"]]
         allowed = checks.get("cut_frames", 0)
         self.expect(len(cut) == allowed, "%d frames with TX_ER, %d expected" % (len(cut), allowed))
-        total = checks.get("frames", expected["frames"])
+        answered = [probe for probe, outcome in probes if outcome == "executed"]
+        total = checks.get("frames", expected["frames"]) + len(answered)
         self.expect(len(frames) == total, "%d frames on the wire, %d expected" % (len(frames), total))
 
-        responses = [frame for frame in frames if kind_of(frame) == host.RESPONSE and not frame["errors"]]
+        # responses to probes are compared in check_probes, and a probe counted in
+        # RX_DISCARDED raises every later read of that counter by one
+        responses = [frame for frame in frames if kind_of(frame) == host.RESPONSE and not frame["errors"]
+                     and response_key(frame["bytes"]) not in
+                     [(probe["session"], probe["sequence"]) for probe in answered]]
         wanted = [bytes.fromhex(text) for text in expected["responses"]]
+        for probe, outcome in probes:
+            if outcome == "discarded":
+                wanted = wanted[:probe["after"]] + [add_discard(want) for want in wanted[probe["after"]:]]
         self.expect(len(responses) == len(wanted),
                     "%d responses, %d expected" % (len(responses), len(wanted)))
         for index, (frame, want) in enumerate(zip(responses, wanted)):
@@ -318,6 +385,165 @@ class Check:
             self.expect(all(kind == checks["cut_kind"] for kind in cut),
                         "cut frames of type %s" % cut)
 
+    # Frames sent across a receive reset are judged by the rules of Frame counters and
+    # Resets. rx_frame lines give the rxc edges of the first byte, the delimiter and the
+    # first data byte, and the time RX_DV fell. The reset runs from its assertion to the
+    # edge that releases it.
+    def check_probes(self, frames, events):
+        probes = self.expected.get("probes", [])
+        if not probes:
+            return []
+        received = {}
+        for time, w in events:
+            if w[0] == "rx_frame":
+                received[int(w[1])] = [float(value) for value in w[2:6]]
+        resets = []
+        for time, w in events:
+            if w[:2] == ["reset", "rx"]:
+                resets.append([time, None])
+            elif w[:2] == ["release", "rx"] and resets and resets[-1][1] is None:
+                resets[-1][1] = time
+        answers = {response_key(frame["bytes"]): frame for frame in frames
+                   if kind_of(frame) == host.RESPONSE and not frame["errors"]}
+        discards = [time for time, name in self.counts if name == "RX_DISCARDED"]
+
+        outcomes = []
+        for probe in probes:
+            if not self.expect(probe["frame"] in received, "probe frame %d never ended" % probe["frame"]):
+                continue
+            start, sfd, data, end = received[probe["frame"]]
+            before = [reset for reset in resets if reset[0] < end]
+            asserted, released = before[-1] if before else (None, None)
+            if asserted is not None and released is None:
+                released = float("inf")
+            if asserted is None or start > released:
+                allowed = {"executed"}
+            elif asserted < sfd < released or start <= asserted < end:
+                allowed = {"lost"}
+            elif data <= released + FLUSH_TAIL_NS:
+                allowed = {"discarded", "executed"}
+            else:
+                allowed = {"executed"}
+            # the documents do not say on which side of the reset a delimiter taken at the
+            # releasing edge itself falls, so either reading is accepted
+            if asserted is not None and sfd == released:
+                allowed.add("lost")
+
+            key = (probe["session"], probe["sequence"])
+            counted = [time for time in discards if end < time <= end + RX_DROP_COUNT_NS]
+            outcome = "executed" if key in answers else "discarded" if counted else "lost"
+            if key in answers and counted:
+                self.fail("probe frame %d was executed and counted" % probe["frame"])
+            if outcome == "executed" and probe["response"] is not None:
+                self.expect(answers[key]["bytes"] == bytes.fromhex(probe["response"]),
+                            "response to probe frame %d differs" % probe["frame"])
+            where = "delimiter %+.0f ns, first data byte %+.0f ns from the end of the reset" % (
+                sfd - released, data - released) if released is not None else "no receive reset"
+            self.lines.append("probe frame %d %s, %s" % (probe["frame"], outcome, where))
+            self.expect(outcome in allowed, "probe frame %d %s, the rules allow %s (%s)" % (
+                probe["frame"], outcome, " or ".join(sorted(allowed)), where))
+            outcomes.append((probe, outcome))
+        return outcomes
+
+    # each clk_tx reset placed by reset_tx_at: first sampled where intended, and the frame cut
+    # or whole as Frame counters gives
+    def check_tx_resets(self, frames, events):
+        wanted = self.expected.get("tx_resets", [])
+        placed = []
+        for time, w in events:
+            if w[0] == "reset_tx_at":
+                placed.append([int(w[1]), int(w[2]), int(w[3]), None])
+            elif w[0] == "tx_reset_first" and placed and placed[-1][3] is None:
+                placed[-1][3] = int(w[1])
+        falls = [int(w[1]) for time, w in events if w[0] == "tx_en_fall"]
+        if not self.expect(len(placed) == len(wanted),
+                           "%d transmit resets placed, %d in the case" % (len(placed), len(wanted))):
+            return
+        for (index, end_edge, position, first), want in zip(placed, wanted):
+            if not self.expect(position == want["position"] and first == end_edge - position,
+                               "transmit reset for position %d first sampled at %s, %d edges before "
+                               "the end" % (want["position"], first, end_edge - first if first else 0)):
+                continue
+            if not self.expect(index < len(frames) and index < len(falls),
+                               "frame %d of a transmit reset not on the wire" % index):
+                continue
+            frame = frames[index]
+            size = want["bytes"]
+            if position >= 3:
+                ok = frame["errors"] == 1 and frame["length"] <= size and falls[index] <= end_edge
+            elif position == 2:
+                ok = (frame["errors"] == 1 and frame["length"] == size + 1 and falls[index] == end_edge + 1
+                      and host.fcs(frame["bytes"][8:size - 4]) == frame["bytes"][size - 4:size])
+            else:
+                ok = frame["errors"] == 0 and frame["length"] == size and falls[index] == end_edge
+            self.expect(ok, "reset %d edges before the end of frame %d: %d bytes, %d with TX_ER, TX_EN fell "
+                        "at edge %+d" % (position, index, frame["length"], frame["errors"],
+                                          falls[index] - end_edge))
+
+    # every frame dropped without a record is counted within the bound after RX_DV falls
+    def check_rx_drops(self, events, checks):
+        names = {"fcs": "RX_FCS_ERRORS", "discarded": "RX_DISCARDED"}
+        ends = [float(w[5]) for time, w in events if w[0] == "rx_frame"]
+        drops = [(time, names[w[1]]) for time, w in events if w[0] == "rx_drop"]
+        steps = list(self.counts)
+        spans = dsp_resets(events)
+        used = set()
+        worst = 0.0
+        for time, name in drops:
+            step = [t for t, n in steps if n == name and time <= t <= time + 30.0]
+            ended = [end for end in ends if end <= time]
+            if ended and near_dsp_reset(spans, ended[-1], time):
+                continue
+            if not step or not ended:
+                self.fail("drop at %.1f ns not counted, or with no frame before it" % time)
+                continue
+            steps.remove((step[0], name))
+            if ended[-1] in used:
+                self.fail("two drops counted for the frame that ended at %.1f ns" % ended[-1])
+            used.add(ended[-1])
+            worst = max(worst, step[0] - ended[-1])
+            if step[0] - ended[-1] > RX_DROP_COUNT_NS:
+                self.fail("frame ending at %.1f ns counted in %s %.1f ns later" % (
+                    ended[-1], name, step[0] - ended[-1]))
+        if drops:
+            self.lines.append("%d frames dropped without a record, each counted within %.0f ns of RX_DV "
+                              "falling" % (len(drops), worst))
+        least = checks.get("rx_drops_min", 0)
+        self.expect(len(drops) >= least, "%d frames dropped without a record, at least %d expected" % (
+            len(drops), least))
+        if checks.get("rx_conservation"):
+            sent = len(read_wire(os.path.join(self.directory, "source.log")))
+            read = [int(w[1]) for time, w in events if w[0] == "frame_received"]
+            self.expect(read and read[0] + len(drops) == sent,
+                        "%s frames read by the bridge and %d dropped, %d sent" % (
+                            read[0] if read else "no", len(drops), sent))
+
+    # one FRAMES_SENT step for each report and response that left the pins whole, within the
+    # bound after TX_EN fell, and none for any other frame
+    def check_frames_sent(self, frames, events):
+        falls = [float(w[2]) for time, w in events if w[0] == "tx_en_fall"]
+        steps = [time for time, name in self.counts if name == "FRAMES_SENT"]
+        spans = dsp_resets(events)
+        whole = [fall for frame, fall in zip(frames, falls)
+                 if not frame["errors"] and kind_of(frame) in (host.REPORT, host.RESPONSE)]
+        steps = [time for time in steps if not near_dsp_reset(spans, time - FRAMES_SENT_COUNT_NS, time)]
+        whole = [fall for fall in whole if not near_dsp_reset(spans, fall, fall + FRAMES_SENT_COUNT_NS)]
+        self.expect(len(falls) == len(frames), "%d falls of TX_EN for %d frames" % (len(falls), len(frames)))
+        worst = 0.0
+        for fall in whole:
+            step = [time for time in steps if fall < time <= fall + FRAMES_SENT_COUNT_NS]
+            if not step:
+                self.fail("frame ending at %.1f ns not counted in FRAMES_SENT within %.0f ns" % (
+                    fall, FRAMES_SENT_COUNT_NS))
+                continue
+            steps.remove(step[0])
+            worst = max(worst, step[0] - fall)
+        for time in steps:
+            self.fail("FRAMES_SENT counted at %.1f ns with no whole frame before it" % time)
+        if whole:
+            self.lines.append("%d frames counted in FRAMES_SENT, each within %.0f ns of TX_EN falling" % (
+                len(whole), worst))
+
 
 def replace_line(path, test, change):
     with open(path) as f:
@@ -375,6 +601,12 @@ PLANTED = [
                                                 lambda line: line + "0.0 error planted\n")),
     ("bench did not finish", lambda d: replace_line(os.path.join(d, "bench.log"),
                                                     lambda line: " end errors" in line, lambda line: "")),
+    ("FRAMES_SENT counted late", lambda d: replace_line(
+        os.path.join(d, "bench.log"), lambda line: " count FRAMES_SENT 1" in line,
+        lambda line: "%.1f%s" % (float(line.split()[0]) + 100.0, line[line.index(" "):]))),
+    ("dropped frame never counted", lambda d: replace_line(
+        os.path.join(d, "bench.log"), lambda line: " rx_frame 1 " in line,
+        lambda line: line + "%.1f rx_drop discarded\n" % (float(line.split()[0]) + 20.0))),
 ]
 
 

@@ -666,6 +666,9 @@ module tb_host;
     always @(phy_reset_n)
         note($sformatf("phy_reset_n %b", phy_reset_n));
 
+    always @(posedge rst_dsp)
+        note("reset dsp");
+
     always @(negedge rst_dsp)
         note("release dsp");
 
@@ -681,12 +684,96 @@ module tb_host;
     always @(posedge rst_rx)
         note("reset rx");
 
+    // receive pins, one line per frame
+    // The line gives the rxc edges that take its first byte, its delimiter and its first data
+    // byte, and the time RX_DV fell at the pins, the launch of the first half without it.
+    realtime rx_ctl_changed = 0.0;
+    realtime rx_edge = 0.0;
+    realtime rx_first_edge = 0.0, rx_sfd_edge = -1.0, rx_data_edge = -1.0;
+    reg      rx_dv = 1'b0;
+    reg [3:0] rx_low = 4'd0;
+    integer  rx_frames = 0;
+
+    always @(posedge rgmii_rx_ctl or negedge rgmii_rx_ctl)
+        rx_ctl_changed = $realtime;
+
+    always @(posedge rgmii_rxc) begin
+        if (rgmii_rx_ctl === 1'b1 && !rx_dv) begin
+            rx_first_edge = $realtime;
+            rx_sfd_edge = -1.0;
+            rx_data_edge = -1.0;
+        end
+        if (rgmii_rx_ctl !== 1'b1 && rx_dv) begin
+            note($sformatf("rx_frame %0d %0.3f %0.3f %0.3f %0.3f", rx_frames, rx_first_edge, rx_sfd_edge,
+                rx_data_edge, rx_ctl_changed));
+            rx_frames = rx_frames + 1;
+        end
+        rx_dv = (rgmii_rx_ctl === 1'b1);
+        rx_low = rgmii_rxd;
+        rx_edge = $realtime;
+    end
+
+    always @(negedge rgmii_rxc)
+        if (rx_dv) begin
+            if (rx_sfd_edge < 0.0 && {rgmii_rxd, rx_low} == 8'hD5)
+                rx_sfd_edge = rx_edge;
+            else if (rx_sfd_edge >= 0.0 && rx_data_edge < 0.0)
+                rx_data_edge = rx_edge;
+        end
+
+    // frames dropped by the receive FIFO without a record, and the counters they reach
+    always @(posedge clk_dsp) begin
+        if (rx_dropped_fcs_error === 1'b1)
+            note("rx_drop fcs");
+        if (rx_dropped_discarded === 1'b1)
+            note("rx_drop discarded");
+    end
+
+    always @(link.registers.frames_sent)
+        if (!$isunknown(link.registers.frames_sent))
+            note($sformatf("count FRAMES_SENT %0d", link.registers.frames_sent));
+
+    always @(link.registers.rx_fcs_errors)
+        if (!$isunknown(link.registers.rx_fcs_errors))
+            note($sformatf("count RX_FCS_ERRORS %0d", link.registers.rx_fcs_errors));
+
+    always @(link.registers.rx_discarded)
+        if (!$isunknown(link.registers.rx_discarded))
+            note($sformatf("count RX_DISCARDED %0d", link.registers.rx_discarded));
+
+    // transmit pins in clk_tx edges
+    // TX_EN at the pins is the ODDR output of the high phase, read half a nanosecond after the
+    // edge that launched it.
+    integer tx_edges = 0;
+    integer tx_frames_started = 0;
+    integer tx_start_edge = 0;
+    reg     tx_en_seen = 1'b0;
+    reg     tx_reset_seen = 1'b0;
+
+    always @(posedge clk_tx) begin
+        tx_edges = tx_edges + 1;
+        if (rst_tx === 1'b1 && !tx_reset_seen)
+            note($sformatf("tx_reset_first %0d", tx_edges));
+        tx_reset_seen = (rst_tx === 1'b1);
+        #0.5;
+        if (rgmii_tx_ctl === 1'b1 && !tx_en_seen) begin
+            tx_start_edge = tx_edges;
+            tx_frames_started = tx_frames_started + 1;
+            note($sformatf("tx_en_rise %0d %0.3f", tx_edges, $realtime - 0.5));
+        end
+        if (rgmii_tx_ctl !== 1'b1 && tx_en_seen)
+            note($sformatf("tx_en_fall %0d %0.3f", tx_edges, $realtime - 0.5));
+        tx_en_seen = (rgmii_tx_ctl === 1'b1);
+    end
+
     // stimulus
     reg [8*256-1:0] path;
     integer stimulus = 0;
     reg [8*32-1:0] command;
     reg [8*32-1:0] word;
     integer count, value, number, limit, status, index;
+    integer frame_offset = 0;
+    integer end_edge;
     integer fault_at, gap;
     reg [63:0] wide, wide_end;
     real deadline, offset;
@@ -727,10 +814,19 @@ module tb_host;
                 "wait_frames": begin
                     status = $fscanf(stimulus, "%d %d", number, limit);
                     deadline = $realtime + limit;
-                    while (sink.frame_count < number && $realtime < deadline)
+                    while (sink.frame_count - frame_offset < number && $realtime < deadline)
                         @(posedge clk_dsp);
-                    if (sink.frame_count < number)
-                        note($sformatf("timeout wait_frames %0d, %0d seen", number, sink.frame_count));
+                    if (sink.frame_count - frame_offset < number)
+                        note($sformatf("timeout wait_frames %0d, %0d seen", number,
+                            sink.frame_count - frame_offset));
+                end
+                // frames that the stimulus cannot foresee, such as responses to requests sent
+                // across a reset, are left out of later waits
+                "frames_settle": begin
+                    status = $fscanf(stimulus, "%d %d", number, limit);
+                    #(limit * 1.0);
+                    frame_offset = sink.frame_count - number;
+                    note($sformatf("frames_settle %0d", frame_offset));
                 end
                 "wait": begin
                     status = $fscanf(stimulus, "%d", limit);
@@ -793,6 +889,30 @@ module tb_host;
                         end
                         default: fail("unknown reset in the stimulus");
                     endcase
+                end
+                // a clk_tx reset first sampled `value` edges before the edge at which TX_EN of
+                // the next frame, `number` bytes on the wire, would fall at the pins
+                "reset_tx_at": begin
+                    status = $fscanf(stimulus, "%d %d %d", number, value, limit);
+                    deadline = $realtime + 1.0e6;
+                    count = tx_frames_started;
+                    while (tx_frames_started == count && $realtime < deadline) begin
+                        @(posedge clk_tx);
+                        #0.7;
+                    end
+                    wait_until_ns(deadline, "reset_tx_at", timed_out);
+                    end_edge = tx_start_edge + number;
+                    if (tx_edges > end_edge - value - 1)
+                        fail("reset_tx_at placed too late");
+                    while (tx_edges < end_edge - value - 1) begin
+                        @(posedge clk_tx);
+                        #0.7;
+                    end
+                    #0.3 bench_reset_tx = 1'b1;
+                    note($sformatf("reset_tx_at %0d %0d %0d", tx_frames_started - 1, end_edge, value));
+                    #(limit * 1.0);
+                    @(posedge clk_tx);
+                    #1 bench_reset_tx = 1'b0;
                 end
                 "wait_reset_end": begin
                     status = $fscanf(stimulus, "%s %d", word, limit);
