@@ -420,7 +420,7 @@ Address  Name                  Meaning
 0x0041   RING_BLOCKS_DROPPED   ring blocks dropped by the writer
 0x0042   FRAMES_SENT           report and register response frames sent whole (Frame
                                counters)
-0x0043   CAPTURE_FRAMES_SENT   capture data frames sent
+0x0043   CAPTURE_FRAMES_SENT   capture data frames sent whole (Frame counters)
 0x0044   RX_FCS_ERRORS         received frames with a bad FCS or RX_ER (Frame counters)
 0x0045   RX_DISCARDED          other received frames that are never answered (Frame
                                counters)
@@ -479,7 +479,7 @@ reset's timing.
 ``FRAMES_SENT`` counts the report and register response frames that leave
 the pins whole, with no byte that carries TX_ER. A frame is counted at most
 60 ns after TX_EN falls at its end. Capture data frames are counted only in
-``CAPTURE_FRAMES_SENT``. A reset of clk_tx cuts the frame on the wire when
+``CAPTURE_FRAMES_SENT``, by the same rule and with the same delay. A reset of clk_tx cuts the frame on the wire when
 clk_tx samples it at or before the edge two cycles ahead of the edge at which
 TX_EN would fall at the pins. The frame then ends with a TX_ER byte, which
 follows its complete FCS when the reset is first sampled at exactly that

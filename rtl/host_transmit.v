@@ -27,7 +27,8 @@ module host_transmit (
     output wire       txctl_rise,
     output wire       txctl_fall,
     output wire       frame_toggle,
-    output reg        frames_sent_toggle
+    output reg        frames_sent_toggle,
+    output reg        capture_sent_toggle
 );
 
     // reset copies
@@ -105,7 +106,7 @@ module host_transmit (
 
     // frame toggles
     // A frame counts as sent when TX_EN falls after a byte without TX_ER, so a frame cut by a
-    // flush or a reset never flips either toggle. The detector and frames_sent_toggle take no
+    // flush or a reset never flips any toggle. The detector and the two counting toggles take no
     // reset, so that a frame that ends whole just before a reset is still counted and the
     // reset itself never looks like a frame. The source is that of the frame until the end of
     // its gap.
@@ -118,6 +119,7 @@ module host_transmit (
         enable_seen = 1'b0;
         error_seen = 1'b0;
         frames_sent_toggle = 1'b0;
+        capture_sent_toggle = 1'b0;
     end
 
     always @(posedge clk) begin
@@ -125,6 +127,8 @@ module host_transmit (
         error_seen <= txctl_rise & !txctl_fall;
         if (frame_sent & (source != CAPTURE))
             frames_sent_toggle <= ~frames_sent_toggle;
+        if (frame_sent & (source == CAPTURE))
+            capture_sent_toggle <= ~capture_sent_toggle;
     end
 
     always @(posedge clk)

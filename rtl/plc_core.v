@@ -481,7 +481,7 @@ module plc_core (
     wire [31:0] ring_blocks_dropped;
     wire [2:0]  capture_state;
     wire [15:0] capture_state_sequence;
-    wire [31:0] capture_frames_sent;
+    wire [31:0] ring_frames_released;
     wire        capture_tx_valid;
     wire        capture_tx_ready;
     wire [7:0]  capture_tx_data;
@@ -516,7 +516,7 @@ module plc_core (
         .ring_blocks_dropped    (ring_blocks_dropped),
         .capture_state          (capture_state),
         .capture_state_sequence (capture_state_sequence),
-        .capture_frames_sent    (capture_frames_sent),
+        .capture_frames_sent    (ring_frames_released),
         .capture_tx_valid       (capture_tx_valid),
         .capture_tx_ready       (capture_tx_ready),
         .capture_tx_data        (capture_tx_data),
@@ -565,6 +565,36 @@ module plc_core (
     wire        response_last;
     wire        response_released;
     wire        frames_sent_toggle;
+    wire        capture_sent_toggle;
+    reg  [31:0] capture_frames_sent;
+
+    // capture frames sent, a clk_tx toggle through two flops
+    // The ring's own count of released frames also holds frames that a transmit reset cut on
+    // the wire, so the counter follows the transmitter instead. The synchronizer takes no
+    // reset, so a reset of either side never looks like a frame.
+    reg capture_sent_meta, capture_sent_sync, capture_sent_last, capture_sent_seen;
+
+    initial begin
+        capture_sent_meta = 1'b0;
+        capture_sent_sync = 1'b0;
+        capture_sent_last = 1'b0;
+    end
+
+    always @(posedge clk_dsp) begin
+        capture_sent_meta <= capture_sent_toggle;
+        capture_sent_sync <= capture_sent_meta;
+        capture_sent_last <= capture_sent_sync;
+    end
+
+    always @(posedge clk_dsp)
+        if (dsp_reset[0]) begin
+            capture_sent_seen <= 1'b0;
+            capture_frames_sent <= 32'd0;
+        end else begin
+            capture_sent_seen <= capture_sent_sync ^ capture_sent_last;
+            capture_frames_sent <= capture_frames_sent + {31'd0, capture_sent_seen};
+        end
+
     wire        spi_start;
     wire [25:0] spi_command;
     wire        spi_busy;
@@ -695,7 +725,8 @@ module plc_core (
         .txctl_rise           (rgmii_txctl_rise),
         .txctl_fall           (rgmii_txctl_fall),
         .frame_toggle         (frame_toggle),
-        .frames_sent_toggle   (frames_sent_toggle)
+        .frames_sent_toggle   (frames_sent_toggle),
+        .capture_sent_toggle  (capture_sent_toggle)
     );
 
     // control ports
@@ -762,7 +793,7 @@ module plc_core (
     assign led = status;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, hop_overrun, report_released, response_released};
+    wire unused = &{1'b0, hop_overrun, report_released, response_released, ring_frames_released};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

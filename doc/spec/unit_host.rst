@@ -228,13 +228,15 @@ Transmit order.
 
 ``frame_toggle`` flips when TX_EN falls after a byte without TX_ER, so a
 frame cut by a flush or a reset never flips it. ``frames_sent_toggle`` flips
-at the same moment when the frame came from the report or response queue.
-The select still holds that queue then, because it changes only at the end
-of the gap. The detector and ``frames_sent_toggle`` take no reset and start
-from their power-up values, so a frame that ended whole just before a reset
-is still counted and the reset itself never looks like a frame. The register
-file passes the toggle through two flops and counts each edge in
-``FRAMES_SENT``. The unit registers ``rst``
+at the same moment when the frame came from the report or response queue,
+and ``capture_sent_toggle`` when it came from the capture queue. The select
+still holds that queue then, because it changes only at the end of the gap.
+The detector and both counting toggles take no reset and start from their
+power-up values, so a frame that ended whole just before a reset is still
+counted and the reset itself never looks like a frame. The register file
+passes ``frames_sent_toggle`` through two flops and counts each edge in
+``FRAMES_SENT``, and ``plc_core`` does the same with ``capture_sent_toggle``
+for ``CAPTURE_FRAMES_SENT``. The unit registers ``rst``
 once more for each of its three consumers (``mac_tx``, the select and the
 toggle), because one copy that reached the transmitter's enables was the
 worst clk_tx path of the device. The transmitter therefore enters and leaves

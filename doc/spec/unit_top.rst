@@ -155,16 +155,17 @@ Received frames dropped            clk_rx       clk_dsp        toggle per frame,
                                                                for the rest, through two flops
 Frames counted in FRAMES_SENT      clk_tx       clk_dsp        toggle per report or response frame sent
                                                                whole, through two flops
+Frames counted in                  clk_tx       clk_dsp        toggle per capture frame sent whole,
+CAPTURE_FRAMES_SENT                                            through two flops
 FIFO reset handshake               both ways    both ways      request and acknowledge, two flops each
 Frame activity for the lamps       clk_tx       clk_dsp        toggle per frame through two flops
 Domain resets for the lamps        each domain  clk_dsp        levels through two flops
 =================================  ===========  =============  ===============================================
 
 Every asynchronous FIFO passes its Gray-coded pointers through two flops
-into the other clock. ``CAPTURE_FRAMES_SENT`` is counted from a
-synchronized frame count of this kind (SDRAM ring and capture reader,
-Crossings), and ``FRAMES_SENT`` from a toggle at the transmitter (Host link
-and register bridge, Transmit).
+into the other clock. ``FRAMES_SENT`` and ``CAPTURE_FRAMES_SENT`` are
+counted from two toggles at the transmitter (Host link and register bridge,
+Transmit).
 
 No other signal may cross between domains, and no multicycle or false path
 is used. The routed delay of every crossing is read from the "Max delay"
