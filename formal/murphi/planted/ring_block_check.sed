@@ -1,2 +1,2 @@
 # expect: capture returns data of another lap or a dropped block
-s/  if readable(capture_block) then/  if capture_row != 0 | readable(capture_block) then/
+s/  if readable() then/  if row_in_block != 0 | readable() then/

@@ -1,2 +1,2 @@
-# expect: capture returns memory never written
-s/    if isundefined(expected) | n != expected then/    if isundefined(expected) then/
+# expect: capture accepted beyond the ring
+s/  return !isundefined(expected) & n = expected & s = expected_slot;/  return !isundefined(expected);/

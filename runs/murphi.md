@@ -72,3 +72,102 @@ The models do not cover the wrap of serial numbers, requests with several
 operations, the tick restart of a clk_dsp reset, frame assembly and channel
 masks, or any timing. No RTL of the bridge, MAC receive, ring or capture
 reader exists yet, so none of the tests of the test plans has run.
+
+## Later runs
+
+The models were run again after the RTL of the ring and the host link was
+built. The first run used the committed models on the working tree on top of
+ef81a0a, the second the ring model below on the working tree on top of
+968dcdd. Both used `make model`, which runs the models on two threads and the
+planted bugs on one.
+
+    model: bridge passed,  915214 states, 6072167 rules fired in 9s.
+    model: ring passed,  1090996 states, 7294570 rules fired in 13s.
+
+The old ring model left out the wrap of slot numbers. The RTL counts the slot
+of a block on from the previous one and wraps it at 10,922, gives a block
+that does not follow the previous one the slot of its number by division, and
+wraps block numbers at 2^41, where the two rules part. The reader finds the
+slot of its first block by counting back from the newest block's slot with
+14-bit differences, and follows its block as a 15-bit distance above
+`first`. The ring model now does the same with 3 slots, block numbers modulo
+32 and reader fields of 2 and 3 bits, and its numbers start four blocks
+before their wrap. It also restarts the tick count with a reset of clk_dsp,
+and every row carries the serial number of its write, so that an earlier
+write of the same block number is told apart. Refresh was taken out, because
+with no timing it only delays the controller. The planted edits of the old
+model were moved to the new lines with the same faults, and a fourth one
+(`ring_slot_by_number`) maps a block to its slot by its number.
+
+A first version with refresh, two resets of clk_sdram and a restart of the
+tick count to any of the 32 numbers passed 21 million states in 300 s on
+three threads and was stopped. Without refresh, the sizes were tried on one
+thread, the second and third side by side and the others alone:
+
+| Resets of clk_sdram | Restart points | Blocks | States | Time |
+|---|---|---|---|---|
+| 2 | 4 | 8 | 8,209,504 | 287 s |
+| 1 | 7 | 8 | 7,968,857 | 252 s |
+| 1 | 4 | 9 | over 10.5 million | did not finish in 300 s |
+| 1 | 4 | 8 | 4,713,109 | 138 s |
+
+The last row is kept, because the first two come too close to the limit of
+300 s. The ring section of the specification says what the cut leaves out.
+
+    model: bridge passed,  915214 states, 6072167 rules fired in 8s.
+    model: ring passed,  4713109 states, 48362308 rules fired in 92s.
+    model: planted bridge_any_session caught: request of an older session executed after a newer one
+    model: planted bridge_no_session caught: outstanding request answered as stale
+    model: planted ring_block_check caught: capture returns data of another lap or a dropped block
+    model: planted ring_full_test caught: writer overwrites an entry the controller still owns
+    model: planted ring_no_gap_restart caught: capture accepted beyond the ring
+    model: planted ring_slot_by_number caught: capture returns memory never written
+
+| Model or planted bug | ef81a0a, old ring model | 968dcdd, new ring model |
+|---|---|---|
+| bridge | 915,214 states, 9 s | 915,214 states, 8 s |
+| ring | 1,090,996 states, 13 s | 4,713,109 states, 92 s |
+| bridge without the session check | caught | 2,561 states, 9 steps |
+| bridge opening any other session | caught | 182 states, 5 steps |
+| ring without the restart on a gap | caught | 15,597 states, 16 steps |
+| ring checking once per block | caught | 31,953 states, 18 steps |
+| ring writer taking a third entry | caught | 153 states, 6 steps |
+| ring slot from the number | not planted | 11,747 states, 15 steps |
+
+Without the restart on a gap the ring is now caught one step earlier, when
+it accepts a range beyond the blocks written, and no longer when it reads
+one. In a copy of the tree the target failed as it should when a planted
+edit no longer matched the model and when a planted edit changed nothing that
+the model could see.
+
+## Held capture
+
+The ring model passes only under one assumption, that a running capture gets
+a burst before `first` has moved more than 2^14 blocks past the burst's
+block. The reader's 15-bit distance above `first` wraps after that, and its
+readable flag is set again for a slot that a later lap has overwritten.
+Without the assumption the model fails:
+
+    sed 's/& !(capture_running & ring_intact/\& !(false \& ring_intact/' formal/murphi/ring.m > ring_unbounded.m
+    rumur --deadlock-detection stuck --threads 1 --output ring_unbounded.c ring_unbounded.m
+    gcc -O2 -mcx16 -o ring_unbounded ring_unbounded.c -lpthread && ./ring_unbounded
+
+    Assertion failed: capture returns data of another lap or a dropped block
+    4619514 states, 48055964 rules fired in 95s.
+
+In the counterexample of 55 steps a capture of block 28 is accepted at the
+oldest block of a full ring, blocks 31 to 3 start without a burst of it, and
+its read of slot 1 returns block 2. In the RTL the capture must be held for
+16,385 block starts or more (1.05 s), which can only happen while the
+transmitter sends no capture frame. The RTL is unchanged, and no ring
+testbench case holds a capture that long yet.
+
+## Not checked in the later runs
+
+No testbench of the project was run against the new counterexamples. A
+directed Icarus run of `capture_reader` alone, which is not kept, showed the
+held capture in the RTL. With the burst's block one above `first` when the
+capture was held, `read_readable` was clear after 16,384 and 16,385 block
+starts and set again after 16,386, and bursts were granted again. The bridge
+model was not changed, and the size trials of the ring were not repeated on
+two threads.
