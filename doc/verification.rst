@@ -207,6 +207,17 @@ capture        every accepted capture sends frames with consecutive indices, the
                frame of a capture that was never accepted. A capture may stop without
                its last frame only at a reset of clk_dsp, clk_tx or clk_sdram, and
                sends nothing after it
+frame-count    every read of ``FRAMES_SENT`` (reports and responses) and
+               ``CAPTURE_FRAMES_SENT`` (capture data) lies between two counts of the
+               frames of those types at the pins, taken since the last clk_dsp reset
+               before the request. The lower count holds the frames without a TX_ER
+               byte that ended more than 60 ns before the last byte of the request on
+               the wire, and the upper one those that ended before its response
+               started. The bench does not log when the bridge executes the read, so
+               a frame that ends between the two bounds may or may not be counted, as
+               may one that ends during a clk_dsp reset or in the 100 ns after it. A
+               replayed response is held to the bounds of the request's first
+               execution
 first-cycle    a request sent on the receive reset has its first byte 17.5 to 18.5 ns
                ahead of the MAC's first active edge, where the MAC takes RX_DV and
                0x55. After a board reset placed on the frame toggles, the aligner's
@@ -259,7 +270,8 @@ all_lost_open_event        all three ADCs stopped for 800 instants while an even
 zero_crossing              events 41 ticks before and 38 ticks after a crossing of phase 0,
                            relative times from the model and their expected ranges
 domain_resets              clk_tx reset for 300 µs from byte 100 of the first report frame,
-                           ADC 2 domain reset for 20 µs, later reports checked
+                           ADC 2 domain reset for 20 µs, later reports checked, and the frame
+                           counters read at the end
 adc_return_phases          ADC 2 stopped for 150 instants and returned sixteen times, once in
                            every bit slot of the instant, alternately 6 instants after and
                            before a hop boundary, then a preamble on all channels
@@ -273,15 +285,20 @@ tick_wrap                  the count starts 35,328 ticks before its wrap, a mode
 capture_preamble           a capture of 10,000 ticks of all channels at the read cap, which
                            covers a loss of ADC 1, while a preamble on channels 2 and 9 is
                            reported, a second capture refused as busy, then a capture around
-                           the preamble. A request cut by a clk_rx reset and its retry, and
-                           status reads during the loss
+                           the preamble. A request cut by a clk_rx reset and its retry,
+                           status reads during the loss. The frame counters are read before
+                           the captures, by a request that ends 260 ns after a capture frame
+                           and after both captures
 host_bridge                register requests with a bad FCS, RX_ER, a runt, an oversize
                            frame, another destination and EtherType, a duplicate, a lost and a
                            late request, a restarted host and an old session's replay (the
                            bridge model's counterexamples), sixteen operations, counts of 0
                            and 17, busy control ports, SOFT_RESET bits 0, 3, 4, 5 and 6
                            each followed by a request, captures refused across the clk_sdram
-                           reset and accepted after it
+                           reset and accepted after it. The bit 4 request is placed so that its
+                           transmit reset cuts the first frame of a capture of all channels
+                           right after its complete FCS, and the frame counters are read after
+                           that reset and at the end
 dsp_reset_traffic          the count starts at 2^40. A receive soft reset with a request
                            placed on its end and a transmit soft reset whose response waits
                            for it, two preambles on all channels, then a board reset of 5 µs
@@ -292,7 +309,8 @@ dsp_reset_traffic          the count starts at 2^40. A receive soft reset with a
                            first cycle after it. Reads of the registers and counters that
                            restart, a preamble on all channels after the ADCs are admitted
                            again, and a request and a capture after ``phy_reset_n`` is
-                           released
+                           released. The frame counters are also read while the first
+                           capture streams and after the last one
 early_return               all three ADCs stopped for 3,250 instants while the drift rises from
                            -100 to +64 ppm, so the re-setting delivery of ADC 0 comes about
                            15 cycles before its prediction. A mode 3 preamble on all channels
@@ -371,6 +389,12 @@ capture sample         capture_preamble     one sample bit of a capture frame, F
 capture tick           capture_preamble     first tick of a capture frame changed
 response result        host_bridge          result byte of a response changed
 response data          host_bridge          read data of a configuration register changed
+cut frame counted      host_bridge          the ``CAPTURE_FRAMES_SENT`` read after the transmit
+                                            reset one higher, as if the capture frame that it cut
+                                            were counted (frame-count)
+frame counted late     capture_preamble     the ``CAPTURE_FRAMES_SENT`` read whose request ends
+                                            260 ns after a capture frame one lower, as if that
+                                            frame were not yet counted (frame-count)
 unreported preamble    all_channels         a preamble of zero amplitude added to the scenario
 no TX_ER               domain_resets        TX_ER removed from every frame (tx-error)
 nothing waiting        domain_resets        ``report_valid`` cleared in the ready lines
@@ -471,6 +495,45 @@ samples (every live word after the return belongs to the instant after
 relative (12,499.00 ticks). The resync check passes on that run, because
 the return was still early.
 
+The frame counter reads were added later. capture_preamble, host_bridge,
+domain_resets and dsp_reset_traffic were run alone, as above, on the RTL of
+commit 968dcdd with the scenarios and checker of this page, and all four
+pass. all_channels, two_modes, adc_stop_restart, zero_crossing, tick_wrap
+and early_return were checked again on their logs from the same RTL and
+pass, and the self-test caught 47 of 47 faults. The other four CI scenarios
+send no request and were not run.
+
+=================  ===========  ===============  ===================
+Scenario           Request      FRAMES_SENT      CAPTURE_FRAMES_SENT
+=================  ===========  ===============  ===================
+capture_preamble   12,650 µs    3                0
+capture_preamble   17,386.2 µs  6                5
+capture_preamble   23,500 µs    9                167
+host_bridge        4,102 µs     24 (23 to 24)    2
+host_bridge        10,600 µs    26               2
+domain_resets      20,300 µs    2                0
+dsp_reset_traffic  2,600 µs     6                not read
+dsp_reset_traffic  7,000 µs     9                2
+dsp_reset_traffic  7,100 µs     0                0
+dsp_reset_traffic  19,800 µs    4                50
+=================  ===========  ===============  ===================
+
+Every read but one had a single allowed value and read it. At 4,102 µs in
+host_bridge the response to the transmit reset request ended between the
+two bounds, so 23 and 24 both pass. The capture frame that this reset cut
+right after its complete FCS (1,515 bytes, the last with TX_ER) is counted
+in neither register, and neither is the report that domain_resets cuts at
+byte 100.
+
+Two faults were planted in copies of the same RTL. With
+``CAPTURE_FRAMES_SENT`` taken again from the ring's count of frames released
+by the capture FIFO, host_bridge fails frame-count at both reads (3 against
+2), because the FIFO had released the cut frame, while capture_preamble and
+dsp_reset_traffic pass. With the transmitter also counting frames that end
+with TX_ER, host_bridge reads ``FRAMES_SENT`` one too high at both reads (25
+against 23 to 24, and 27 against 26) while its ``CAPTURE_FRAMES_SENT`` stays
+at 2, and domain_resets reads 3 against 2.
+
 Not covered
 -----------
 
@@ -497,3 +560,12 @@ while it is full, are not run. A return half a period or more from its
 prediction, after which the count is one tick off by the specification's
 rule (Sample aligner, Tick count across a holdover), is not run at the top
 level.
+
+The 60 ns counting delay of the frame counters is not measured. A read is
+bounded only by the last byte of its request and the start of its response,
+and the bridge started the transmit reset of host_bridge 0.80 µs after the
+last byte of its request, so a counter that lags TX_EN by less than about a
+microsecond would still pass. The bit 4 request of host_bridge is placed on
+the capture timing of commit 968dcdd. If that timing moves, the reset cuts
+the frame elsewhere or misses it, and the scenario then no longer covers a
+frame cut right after its complete FCS.

@@ -1339,6 +1339,31 @@ def frame_of_type(kind, change):
     return lambda d: edit_lines(d, "frames.txt", apply)
 
 
+def counter_read(address, change, skip=0):
+    # the value of a read of a register in a response, after skip earlier reads of it, with
+    # the FCS recomputed
+    def apply(lines):
+        seen = 0
+        for n, line in enumerate(lines):
+            f = line.split()
+            data = bytearray(int(b, 16) for b in f[8:])
+            if len(data) < 46 or data[22] != 0x11:
+                continue
+            for op in range(data[36]):
+                at = 38 + 8 * op
+                if data[at] or int.from_bytes(data[at + 2:at + 4], "big") != address:
+                    continue
+                seen += 1
+                if seen > skip:
+                    value = change(int.from_bytes(data[at + 4:at + 8], "big")) & 0xFFFFFFFF
+                    data[at + 4:at + 8] = value.to_bytes(4, "big")
+                    data[-4:] = crc32(bytes(data[8:-4])).to_bytes(4, "little")
+                    lines[n] = " ".join(f[:8] + ["%02x" % b for b in data])
+                    return lines
+        raise ValueError("no read of 0x%04x in a response" % address)
+    return lambda d: edit_lines(d, "frames.txt", apply)
+
+
 def dsp_reset_span(directory):
     # the first clk_dsp reset after power-up, from the bench's log
     with open(os.path.join(directory, "info.txt")) as f:
@@ -1544,6 +1569,10 @@ FAULTS = [
      frame_of_type(0x11, lambda b: b.__setitem__(30, b[30] ^ 0x01))),
     ("response data", "host_bridge", "response",
      frame_of_type(0x11, lambda b: b.__setitem__(52, b[52] ^ 0x01))),
+    ("cut frame counted", "host_bridge", "frame-count",
+     counter_read(0x0043, lambda v: v + 1)),
+    ("frame counted late", "capture_preamble", "frame-count",
+     counter_read(0x0043, lambda v: v - 1, skip=1)),
     ("tick count kept", "dsp_reset_traffic", "ticks", on_file("ticks.txt", count_on)),
     ("tick in reset", "dsp_reset_traffic", "dsp-reset", on_file("ticks.txt", tick_in_reset)),
     ("late readmission", "dsp_reset_traffic", "dsp-reset",

@@ -24,9 +24,21 @@ DELIMITER_PS = 7 * 8000.0
 # against the expectations a step gives
 DYNAMIC = {address for address in host.STATUS if address != 0x007F}
 
+# frame counters and the frame types that each one counts
+FRAME_COUNTERS = {host.ADDRESSES["FRAMES_SENT"]: (REPORT_TYPE, host.RESPONSE),
+                  host.ADDRESSES["CAPTURE_FRAMES_SENT"]: (host.CAPTURE_DATA,)}
+# a frame is counted at most this long after TX_EN falls at its end
+COUNT_DELAY_PS = 60000.0
+# a frame that ends during a clk_dsp reset or this long after it may or may not be counted
+RESET_COUNT_PS = 100000.0
+
 
 def steps(scenario):
     return scenario.get("bench", {}).get("host", [])
+
+
+def step_index(scenario, step):
+    return next(n for n, item in enumerate(steps(scenario)) if item is step)
 
 
 def frame_type(frame):
@@ -327,6 +339,60 @@ def check_transmit_resets(result, scenario, info, frames, pairs, response_ready)
                       "%.3f us, after the transmit reset" % (label, frame["start"] / 1e6))
 
 
+def count_bounds(frames, kinds, low, high, resets):
+    # Frames that a counter read must and may include. The read executes after the
+    # request's last byte (low) and before its response starts (high), and the count
+    # restarts with the last clk_dsp reset before it.
+    begin, end = max([span for span in resets if span[0] < low], default=(None, None))
+    least = most = 0
+    for frame in frames:
+        if frame_type(frame) not in kinds or frame["errors"]:
+            continue
+        if begin is not None and frame["end"] < begin:
+            continue
+        if frame["end"] < high:
+            most += 1
+        late = end is not None and frame["end"] <= end + RESET_COUNT_PS
+        if frame["end"] < low - COUNT_DELAY_PS and not late and not frame["unknown"]:
+            least += 1
+    return least, most
+
+
+def check_frame_counters(result, info, frames, reads):
+    # reads are (step index, step, response frame, parsed response) in the order answered
+    wires = wire_spans(info)
+    resets = level_spans(info, "rst_dsp")
+    executed = {}
+    for index, step, frame, seen in reads:
+        label = "request at %.1f us" % float(step["at_us"])
+        key = (seen["session"], seen["sequence"])
+        if index not in wires:
+            result.fail("frame-count", "%s: its last byte on the wire was not logged" % label)
+            continue
+        window = (wires[index][1], frame["start"])
+        if seen["flags"] & host.REPLAYED:
+            # a replay returns the values read when the request was first executed
+            window = executed.get(key)
+        else:
+            executed[key] = window
+        for code, status, address, value in seen["operations"]:
+            if code != 0 or status != host.DONE or address not in FRAME_COUNTERS:
+                continue
+            name = host.STATUS[address]
+            if window is None:
+                result.fail("frame-count", "%s: %s replayed, but its first execution was not "
+                            "seen" % (label, name))
+                continue
+            least, most = count_bounds(frames, FRAME_COUNTERS[address], window[0], window[1],
+                                       resets)
+            text = "%s: %s reads %d, %d to %d frames at the pins" % (label, name, value, least,
+                                                                     most)
+            if least <= value <= most:
+                result.ok("frame-count", text)
+            else:
+                result.fail("frame-count", text)
+
+
 def check_host(result, scenario, info, frames, segments, response_ready):
     # segments are (begin, end, ticks) between clk_dsp resets
     if not steps(scenario):
@@ -359,6 +425,7 @@ def check_host(result, scenario, info, frames, segments, response_ready):
 
     # responses in order, one that a clk_dsp reset caught in flight may be missing
     pairs = []
+    reads = []
     matched = 0
     position = 0
     for step, sent, wanted, flag in expected_responses(scenario, info):
@@ -378,6 +445,7 @@ def check_host(result, scenario, info, frames, segments, response_ready):
             continue
         position += 1
         pairs.append((step, sent, frame))
+        reads.append((step_index(scenario, step), step, frame, seen))
         if compare_response(result, step, seen, wanted):
             matched += 1
         if frame["start"] < sent:
@@ -389,6 +457,7 @@ def check_host(result, scenario, info, frames, segments, response_ready):
     if matched == len(pairs) == len(responses) and not result.failures_in("response"):
         result.ok("response", "%d responses equal to the reference bridge" % matched)
     check_transmit_resets(result, scenario, info, frames, pairs, response_ready)
+    check_frame_counters(result, info, frames, reads)
 
     # captures against the tick stream of their own segment, ended early only by a reset
     # of clk_dsp, clk_tx or clk_sdram
