@@ -21,6 +21,7 @@ module async_fifo #(
 );
 
     localparam integer DEPTH = 1 << ADDR_WIDTH;
+    localparam [ADDR_WIDTH:0] TWO = 2;
 
     function [ADDR_WIDTH:0] to_gray(input [ADDR_WIDTH:0] value);
         to_gray = value ^ (value >> 1);
@@ -65,6 +66,7 @@ module async_fifo #(
     // their next values to keep the write enable and the read flags short.
     reg  wr_held, rd_held;
     wire wr_clear = wr_rst | wr_held;
+    wire wr_held_next = wr_rst | (wr_request & !rd_acknowledge_seen) | (|rd_handshake_meta) | rd_request_seen;
     wire wr_zero = rd_acknowledge_seen | rd_request_seen;
     wire rd_clear = rd_rst | rd_held;
     wire rd_zero = wr_acknowledge_seen | wr_request_seen;
@@ -75,7 +77,7 @@ module async_fifo #(
         else if (rd_acknowledge_seen)
             wr_request <= 1'b0;
         wr_acknowledge <= rd_request_seen;
-        wr_held <= wr_rst | (wr_request & !rd_acknowledge_seen) | (|rd_handshake_meta) | rd_request_seen;
+        wr_held <= wr_held_next;
     end
 
     always @(posedge rd_clk) begin
@@ -97,22 +99,40 @@ module async_fifo #(
     // write side
     // The synchronized read pointers are decoded into registers, and the fill is taken both
     // with and without the write of the cycle, so that the write only selects between two
-    // registered sums. wr_full then lags the read side by a cycle more and can only show the
-    // fifo fuller than it is.
+    // registered sums. The full flag then lags the read side by a cycle more and can only
+    // show the fifo fuller than it is.
     reg  [ADDR_WIDTH:0] rd_gray_meta, rd_gray_sync;
     reg  [ADDR_WIDTH:0] rd_frames_meta, rd_frames_sync;
     reg  [ADDR_WIDTH:0] rd_pointer_seen, rd_frames_seen;
     reg  [ADDR_WIDTH:0] wr_pointer_ahead;
     reg  [ADDR_WIDTH:0] wr_released;
-    reg                 wr_full;
     reg                 frames_unreported;
     wire                write_mark = (FRAMED != 0) & wr_data[WIDTH-1];
     reg                 wr_in_frame, wr_discard;
-    wire                write = wr_valid & wr_ready & !wr_discard;
     wire [ADDR_WIDTH:0] wr_used = wr_pointer - rd_pointer_seen;
     wire [ADDR_WIDTH:0] wr_used_ahead = wr_pointer_ahead - rd_pointer_seen;
 
-    assign wr_ready = !wr_clear & (wr_discard | !wr_full);
+    // The ready and the write are decided by wr_open_ready and wr_open, flops set from the
+    // next values of wr_held, wr_discard and the full flag, so that each is one gate from
+    // flops and neither waits for the clear, which reaches most of the write side.
+    reg  wr_open, wr_open_ready;
+    wire write = wr_valid & !wr_rst & wr_open;
+
+    assign wr_ready = !wr_rst & wr_open_ready;
+
+    // Past the reset term the clear is wr_held alone, which keeps the clear's own net out of
+    // these terms. The full flag may differ from that of a clear only under wr_rst, which
+    // closes both flops anyway.
+    wire wr_discard_next = wr_rst ? 1'b0
+                           : (FRAMED == 0) ? wr_discard
+                           : wr_held ? (wr_discard | wr_in_frame)
+                           : (wr_valid & wr_ready & write_mark) ? 1'b0 : wr_discard;
+    wire wr_full_next = wr_held ? 1'b0 : write ? wr_used_ahead[ADDR_WIDTH] : wr_used[ADDR_WIDTH];
+
+    always @(posedge wr_clk) begin
+        wr_open <= !wr_held_next & !wr_discard_next & !wr_full_next;
+        wr_open_ready <= !wr_held_next & (wr_discard_next | !wr_full_next);
+    end
 
     always @(posedge wr_clk)
         if (write)
@@ -121,19 +141,13 @@ module async_fifo #(
     // a flush in the middle of a frame drops the rest of that frame, so that no
     // tail is ever sent as a frame of its own
     always @(posedge wr_clk)
-        if (wr_rst) begin
+        if (wr_rst)
             wr_in_frame <= 1'b0;
-            wr_discard <= 1'b0;
-        end else if (FRAMED != 0) begin
-            if (wr_clear) begin
-                if (wr_in_frame)
-                    wr_discard <= 1'b1;
-            end else if (wr_valid & wr_ready) begin
-                wr_in_frame <= !write_mark;
-                if (write_mark)
-                    wr_discard <= 1'b0;
-            end
-        end
+        else if ((FRAMED != 0) & !wr_clear & wr_valid & wr_ready)
+            wr_in_frame <= !write_mark;
+
+    always @(posedge wr_clk)
+        wr_discard <= wr_discard_next;
 
     always @(posedge wr_clk)
         if (wr_clear) begin
@@ -143,17 +157,10 @@ module async_fifo #(
             rd_frames_sync <= 0;
             rd_pointer_seen <= 0;
             rd_frames_seen <= 0;
-            wr_full <= 1'b0;
             frames_unreported <= 1'b0;
             wr_frame_released <= 1'b0;
-            if (wr_zero) begin
-                wr_pointer <= 0;
-                wr_pointer_ahead <= 1;
-                wr_gray <= 0;
-                wr_frames <= 0;
-                wr_frames_gray <= 0;
+            if (wr_zero)
                 wr_released <= 0;
-            end
         end else begin
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
@@ -168,8 +175,18 @@ module async_fifo #(
             wr_frame_released <= frames_unreported & !wr_frame_released;
             if (frames_unreported & !wr_frame_released)
                 wr_released <= wr_released + 1'b1;
+        end
 
-            wr_full <= write ? wr_used_ahead[ADDR_WIDTH] : wr_used[ADDR_WIDTH];
+    // A write never falls in a clear, because wr_open is low while wr_held is high, so the
+    // pointers decode the zeroing and the write side by side.
+    always @(posedge wr_clk)
+        if (wr_clear & wr_zero) begin
+            wr_pointer <= 0;
+            wr_pointer_ahead <= 1;
+            wr_gray <= 0;
+            wr_frames <= 0;
+            wr_frames_gray <= 0;
+        end else begin
             if (write) begin
                 wr_pointer <= wr_pointer_ahead;
                 wr_pointer_ahead <= wr_pointer_ahead + 1'b1;
@@ -190,7 +207,8 @@ module async_fifo #(
     reg                 rd_valid_reg;
     reg                 rd_stop;
     reg     [WIDTH-1:0] memory_data;
-    wire                rd_empty = (rd_gray == wr_gray_sync);
+    reg                 rd_empty;
+    reg  [ADDR_WIDTH:0] rd_gray_ahead;
     wire                move = memory_valid & (!rd_valid_reg | rd_ready);
     wire                fetch = !rd_stop & !rd_empty & (!memory_valid | move);
     wire                read_mark = (FRAMED != 0) & rd_data[WIDTH-1];
@@ -211,6 +229,16 @@ module async_fifo #(
     always @(posedge rd_clk)
         rd_stop <= rd_clear;
 
+    // rd_empty is registered from the next read pointer and the synchronized write pointer, so
+    // it sees a write one cycle later than a plain compare and can only show the fifo emptier
+    // than it is. The Gray code of the next pointer is kept ahead, so that a fetch only selects
+    // between two compares.
+    always @(posedge rd_clk)
+        if (rd_stop)
+            rd_empty <= 1'b1;
+        else
+            rd_empty <= fetch ? (rd_gray_ahead == wr_gray_sync) : (rd_gray == wr_gray_sync);
+
     always @(posedge rd_clk)
         if (rd_stop) begin
             wr_gray_meta <= 0;
@@ -222,6 +250,7 @@ module async_fifo #(
             if (rd_zero) begin
                 rd_pointer <= 0;
                 rd_gray <= 0;
+                rd_gray_ahead <= 1;
                 rd_frames <= 0;
                 rd_frames_gray <= 0;
             end
@@ -232,7 +261,8 @@ module async_fifo #(
             frames_gray_sync <= frames_gray_meta;
             if (fetch) begin
                 rd_pointer <= rd_pointer + 1'b1;
-                rd_gray <= to_gray(rd_pointer + 1'b1);
+                rd_gray <= rd_gray_ahead;
+                rd_gray_ahead <= to_gray(rd_pointer + TWO);
             end
             if (rd_valid & rd_ready & read_mark) begin
                 rd_frames <= rd_frames + 1'b1;

@@ -17,8 +17,8 @@ module block_fifo (
     input  wire        rd_rst,
     output wire        rd_stopped,
     output wire        rd_pending,
-    output wire [40:0] rd_block,
-    output wire [13:0] rd_slot,
+    output reg  [40:0] rd_block,
+    output reg  [13:0] rd_slot,
     input  wire [10:0] rd_word,
     output reg  [15:0] rd_data,
     input  wire        rd_release
@@ -122,16 +122,20 @@ module block_fifo (
         end
 
     // read side
-    // the descriptors are read straight from the write side registers, which hold still
-    // while the entry is pending
+    // The descriptor of the read entry is registered in every cycle from the write side
+    // registers. It lags the pointer by a cycle, and an entry is only seen pending two cycles
+    // after its descriptor was written, so a pending entry always shows a settled descriptor.
     reg  [1:0] wr_gray_meta, wr_gray_sync;
     reg        rd_stop;
     wire [1:0] rd_pointer_next = rd_pointer + 2'd1;
 
     assign rd_stopped = rd_clear | rd_stop;
     assign rd_pending = !rd_stopped & (rd_gray != wr_gray_sync);
-    assign rd_block = entry_block[rd_pointer[0]];
-    assign rd_slot = entry_slot[rd_pointer[0]];
+
+    always @(posedge rd_clk) begin
+        rd_block <= entry_block[rd_pointer[0]];
+        rd_slot <= entry_slot[rd_pointer[0]];
+    end
 
     always @(posedge rd_clk)
         rd_data <= memory[{rd_pointer[0], rd_word}];

@@ -45,7 +45,7 @@ module capture_reader (
     localparam [13:0] RING_SLOTS = 14'd10922;
     localparam [14:0] LAST_ROW = 15'd32765;
     localparam [10:0] HEADER_LAST = 11'd37;
-    localparam [10:0] BUFFER_ROOM = 11'd1015;
+    localparam [10:0] BUFFER_ROOM = 11'd1014;
 
     // Read bursts are paced by credits, one every 45 cycles and at most 36 held, so that the
     // bursts held back by a block write and two refreshes can be made up afterwards.
@@ -74,7 +74,11 @@ module capture_reader (
     reg [47:0] source;
 
     // request check, by differences from the oldest readable block
+    reg        command_seen;
+    reg        answer_due;
     reg  [2:0] command_phase;
+    reg        running;
+    reg        bounds_held;
     reg        request_malformed;
     reg [47:0] start_offset;
     reg [14:0] ring_span;
@@ -82,11 +86,18 @@ module capture_reader (
     reg        start_far;
     reg        before_ring;
     reg        after_ring;
-    reg        load_fields;
+    reg  [7:0] verdict;
+    reg        verdict_accepts;
+    reg  [3:0] load_fields;
     reg        meet_ring;
 
     // setup
-    reg  [1:0] setup_step;
+    reg        setup_clear;
+    reg  [2:0] setup_start;
+    reg        setup_row;
+    reg [14:0] first_row;
+    reg        settling;
+    reg        count_is_one;
     reg  [7:0] first_burst;
     reg [13:0] distance;
     reg [13:0] setup_slot;
@@ -111,12 +122,14 @@ module capture_reader (
     reg  [5:0] credit_timer;
     reg  [5:0] credits;
     reg  [2:0] skip;
+    reg        skip_done;
     reg [11:0] channel_ring;
     reg [11:0] mask_ring;
     reg        in_range;
     reg        final_tick;
     reg        frame_full;
     reg        staged_take;
+    reg        staged_count;
     reg        staged_keep;
     reg        staged_last_channel;
     reg        staged_final;
@@ -168,8 +181,18 @@ module capture_reader (
     reg [15:0] buffer_read;
     reg [15:0] buffer_word;
 
+    reg  [10:0] buffer_used;
     reg         buffer_room;
     reg         abort;
+
+    // controller outputs, one flop each on entry
+    reg         grant_seen;
+    reg         refused_seen;
+    reg         advance_seen;
+    reg         restart_seen;
+    reg  [40:0] first_seen;
+    reg  [40:0] end_seen;
+    reg  [13:0] last_slot_seen;
 
     // frame bytes, ahead of the skid buffer
     reg         byte_valid;
@@ -180,8 +203,11 @@ module capture_reader (
     wire        byte_ready = !spare_valid;
     wire        accepted = byte_valid & byte_ready;
 
+    wire load_now = command_seen & !command_done & (command_phase == 3'd0) & !running
+                    & !read_request & !receiving;
+
     wire credit_ending = credit_timer == CREDIT_PERIOD - 6'd1;
-    wire credit_gained = credit_ending & ((credits != CREDIT_LIMIT) | (read_grant & read_request));
+    wire credit_gained = credit_ending & ((credits != CREDIT_LIMIT) | grant_seen);
 
     integer c;
     reg [3:0] mask_channels;
@@ -210,20 +236,46 @@ module capture_reader (
         endcase
     endfunction
 
+    genvar copy;
+
+    // The setup strobe is kept in three flops, one for the burst requests, one for the word
+    // stream and one for the frame counts.
+    generate
+        for (copy = 0; copy < 3; copy = copy + 1) begin : setup_copy
+            (* keep *)
+            always @(posedge clk)
+                setup_start[copy] <= setup_clear & !rst;
+        end
+    endgenerate
+
     // capture fields
-    // The fields are loaded by a flop of their own and with no reset term, because the enable
-    // reaches some 240 flops.
-    always @(posedge clk)
-        if (load_fields) begin
+    // The load is held in four kept flops with no reset term, because it reaches some 240
+    // flops across the reader.
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : load_copy
+            (* keep *)
+            always @(posedge clk)
+                load_fields[copy] <= load_now;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (load_fields[0]) begin
             start <= command_start;
             count <= command_count;
+        end
+        if (load_fields[1]) begin
             mask <= command_mask;
+            channels <= mask_channels;
             session <= command_session;
+        end
+        if (load_fields[2]) begin
             sequence_number <= command_sequence;
             destination <= command_destination;
-            source <= command_source;
-            channels <= mask_channels;
         end
+        if (load_fields[3])
+            source <= command_source;
+    end
 
     // request check terms
     // These run freely, because their inputs hold still from the load of the fields in phase 1
@@ -232,6 +284,7 @@ module capture_reader (
     // only used when it is at most 1,398,016.
     always @(posedge clk) begin
         request_malformed <= (count == 32'd0) | (count > {11'd0, RING_TICKS}) | (mask == 12'd0);
+        count_is_one <= count[20:0] == 21'd1;
         first_burst <= {1'b0, start[6:0]} + {2'd0, start[6:1]};
         last_frame_tick <= frame_last(channels);
         range_bursts <= range_words[24:3];
@@ -239,50 +292,82 @@ module capture_reader (
         start_far <= start_offset[46:22] != 25'd0;
         end_offset <= {1'b0, start_offset[21:0]} + {2'd0, count[20:0]};
         after_ring <= start_far | (end_offset > {1'b0, ring_span, 7'd0});
+        verdict <= request_malformed ? MALFORMED : before_ring ? BEFORE_RING
+                   : after_ring ? AFTER_RING : ACCEPTED;
+        verdict_accepts <= !request_malformed & !before_ring & !after_ring;
     end
+
+    // The ring registers and their pulses are all taken a cycle late, so they stay in step.
+    always @(posedge clk) begin
+        first_seen <= ring_first;
+        end_seen <= ring_written_end;
+        last_slot_seen <= ring_last_slot;
+    end
+
+    always @(posedge clk)
+        if (rst) begin
+            grant_seen <= 1'b0;
+            refused_seen <= 1'b0;
+            advance_seen <= 1'b0;
+            restart_seen <= 1'b0;
+        end else begin
+            grant_seen <= read_grant;
+            refused_seen <= read_refused;
+            advance_seen <= ring_first_advance;
+            restart_seen <= ring_restart;
+        end
 
     // the one cycle in which the range meets the ring
     always @(posedge clk)
         if (meet_ring) begin
-            start_offset <= {start[47:7] - ring_first, start[6:0]};
-            ring_span <= ring_written_end[14:0] - ring_first[14:0];
-            distance <= ring_written_end[13:0] - 14'd1 - start[20:7];
-            setup_slot <= ring_last_slot;
+            start_offset <= {start[47:7] - first_seen, start[6:0]};
+            ring_span <= end_seen[14:0] - first_seen[14:0];
+            distance <= end_seen[13:0] - 14'd1 - start[20:7];
+            setup_slot <= last_slot_seen;
         end
 
-    // The ring bounds of the answer are taken with the check, or in every idle cycle while a
-    // capture runs, because they are only sampled with command_done.
+    // The ring bounds of the answer follow the ring, and are held from the check to the answer.
     always @(posedge clk)
-        if (meet_ring | ((command_phase == 3'd0) & (state == RUNNING))) begin
-            command_first <= ring_first;
-            command_end <= ring_written_end;
+        if (!bounds_held) begin
+            command_first <= first_seen;
+            command_end <= end_seen;
         end
 
     // command check
+    // The crossing's valid is taken through a flop, so it still shows the command in the
+    // cycle of command_done, which is skipped.
     always @(posedge clk)
         if (rst) begin
+            command_seen <= 1'b0;
+            answer_due <= 1'b0;
             command_phase <= 3'd0;
+            running <= 1'b0;
+            bounds_held <= 1'b0;
             command_done <= 1'b0;
-            load_fields <= 1'b0;
             meet_ring <= 1'b0;
             state <= IDLE;
             state_sequence <= 16'd0;
-            setup_step <= 2'd0;
+            setup_clear <= 1'b0;
+            settling <= 1'b0;
         end else begin
             command_done <= 1'b0;
-            setup_step <= (setup_step == 2'd0) ? 2'd0 : setup_step + 2'd1;
+            command_seen <= command_valid & !command_done;
+            answer_due <= (command_phase == 3'd6) & command_seen & !command_done & command_valid;
+            bounds_held <= meet_ring | (bounds_held & !command_done);
+            setup_clear <= 1'b0;
+            settling <= (answer_due & verdict_accepts) | setup_clear | setup_start[0];
 
             meet_ring <= 1'b0;
-            load_fields <= 1'b0;
 
-            if (command_valid & !command_done) begin
+            if (command_seen & !command_done) begin
                 case (command_phase)
+                    // A burst granted before an abort still delivers its words, so a new
+                    // capture waits until they are in.
                     3'd0: begin
-                        if (state == RUNNING) begin
+                        if (running) begin
                             command_done <= 1'b1;
                             command_result <= BUSY;
-                        end else begin
-                            load_fields <= 1'b1;
+                        end else if (load_now) begin
                             command_phase <= 3'd1;
                         end
                     end
@@ -302,32 +387,37 @@ module capture_reader (
                     3'd5: begin
                         command_phase <= 3'd6;
                     end
+                    3'd6: begin
+                        command_phase <= 3'd7;
+                    end
                     default: begin
                         command_done <= 1'b1;
                         command_phase <= 3'd0;
-                        if (request_malformed)
-                            command_result <= MALFORMED;
-                        else if (before_ring)
-                            command_result <= BEFORE_RING;
-                        else if (after_ring)
-                            command_result <= AFTER_RING;
-                        else begin
-                            command_result <= ACCEPTED;
-                            state <= RUNNING;
-                            state_sequence <= sequence_number;
-                            setup_step <= 2'd1;
-                        end
                     end
                 endcase
             end else begin
                 command_phase <= 3'd0;
             end
 
-            if (abort)
+            // the answer of phase 7, decoded a cycle ahead
+            if (answer_due) begin
+                command_result <= verdict;
+                if (verdict_accepts) begin
+                    state <= RUNNING;
+                    running <= 1'b1;
+                    state_sequence <= sequence_number;
+                    setup_clear <= 1'b1;
+                end
+            end
+
+            if (abort) begin
                 state <= ABORTED;
-            else if ((state == RUNNING) & (setup_step == 2'd0) & finishing & !draining & !byte_valid
-                     & (outstanding == 2'd0) & fifo_live)
+                running <= 1'b0;
+            end else if (running & !settling & finishing
+                         & !draining & !byte_valid & (outstanding == 2'd0) & fifo_live) begin
                 state <= truncated ? TRUNCATED : COMPLETE;
+                running <= 1'b0;
+            end
         end
 
     // The words of a burst are registered on entry, because the controller's capture flops sit
@@ -354,46 +444,55 @@ module capture_reader (
             push <= 1'b0;
             push_truncated <= 1'b0;
             staged_take <= 1'b0;
+            staged_count <= 1'b0;
+            setup_row <= 1'b0;
         end else begin
             push <= 1'b0;
             push_truncated <= 1'b0;
             // burst credits
-            if (setup_step == 2'd1) begin
+            if (setup_clear) begin
                 credit_timer <= 6'd0;
                 credits <= 6'd0;
             end else begin
                 credit_timer <= credit_ending ? 6'd0 : credit_timer + 6'd1;
-                credits <= credits + {5'd0, credit_gained} - {5'd0, read_grant & read_request};
+                credits <= credits + {5'd0, credit_gained} - {5'd0, grant_seen};
             end
 
             // first burst of the range
-            if (setup_step == 2'd1) begin
+            if (setup_clear) begin
                 first_slot <= (setup_slot >= distance) ? setup_slot - distance
                                                       : setup_slot + RING_SLOTS - distance;
             end
-            if (setup_step == 2'd2) begin
-                read_row <= {first_slot, 1'b0} + {1'b0, first_slot} + {13'd0, first_burst[7:6]};
-                row_in_block <= first_burst[7:6];
-                read_column <= first_burst[5:0];
-                skip <= {start[0], 2'b00};
-                channel_ring <= 12'd1;
-                mask_ring <= mask;
-                ticks_remaining <= count[20:0];
-                final_tick <= count[20:0] == 21'd1;
-                in_range <= 1'b1;
-                frame_ticks <= 10'd0;
-                frame_words <= 10'd0;
-                frame_words_done <= 10'd0;
-                fill_pointer <= 11'd0;
+            // The first burst's address is loaded a cycle after the other fields. The first
+            // request waits for a credit, 45 cycles.
+            setup_row <= setup_start[0];
+            first_row <= {first_slot, 1'b0} + {1'b0, first_slot} + {13'd0, first_burst[7:6]};
+            if (setup_start[0]) begin
                 bursts_left <= range_bursts;
                 filling <= 1'b1;
             end
+            if (setup_row) begin
+                read_row <= first_row;
+                row_in_block <= first_burst[7:6];
+                read_column <= first_burst[5:0];
+            end
+            if (setup_start[1]) begin
+                skip <= {start[0], 2'b00};
+                skip_done <= !start[0];
+                channel_ring <= 12'd1;
+                mask_ring <= mask;
+                ticks_remaining <= count[20:0];
+                final_tick <= count_is_one;
+                in_range <= 1'b1;
+            end
 
-            if (filling & !read_request & !receiving & !staged_take & !push & (bursts_left != 22'd0)
-                    & (credits != 6'd0) & buffer_room & (queue_count != 2'd2))
+            // The request is held until its answer has come through grant_seen or refused_seen,
+            // even across an abort, so that every grant is matched by one request.
+            if (filling & !abort & !read_request & !receiving & !staged_take & !push
+                    & (bursts_left != 22'd0) & (credits != 6'd0) & buffer_room & (queue_count != 2'd2))
                 read_request <= 1'b1;
 
-            if (read_grant & read_request) begin
+            if (grant_seen) begin
                 read_request <= 1'b0;
                 receiving <= 1'b1;
                 receive_count <= 3'd0;
@@ -406,24 +505,27 @@ module capture_reader (
             end
 
             // the writer overtook the range, so end at the last whole tick
-            if (read_refused & read_request) begin
+            if (refused_seen) begin
                 read_request <= 1'b0;
                 filling <= 1'b0;
-                push <= 1'b1;
-                push_truncated <= 1'b1;
+                push <= filling;
+                push_truncated <= filling;
             end
 
             // word stream, first sorted by tick and channel, then counted into frames
             staged_take <= 1'b0;
+            staged_count <= 1'b0;
             if (word_valid & receiving) begin
                 receive_count <= receive_count + 3'd1;
                 if (receive_count == 3'd7)
                     receiving <= 1'b0;
 
-                if (skip != 3'd0) begin
+                if (!skip_done) begin
                     skip <= skip - 3'd1;
+                    skip_done <= skip == 3'd1;
                 end else if (in_range) begin
                     staged_take <= 1'b1;
+                    staged_count <= running & !abort;
                     staged_keep <= mask_ring[0];
                     staged_last_channel <= channel_ring[11];
                     staged_final <= final_tick;
@@ -440,41 +542,51 @@ module capture_reader (
             if (staged_take & staged_last_channel)
                 ticks_remaining <= ticks_remaining - 21'd1;
 
-            if (staged_take & (state == RUNNING)) begin
-                if (staged_keep)
-                    fill_pointer <= fill_pointer + 11'd1;
-                if (staged_last_channel) begin
-                    if (frame_full | staged_final) begin
-                        push <= 1'b1;
-                        push_entry <= {frame_ticks + 10'd1, frame_words + {9'd0, staged_keep},
-                                       1'b0, staged_final};
-                        frame_ticks <= 10'd0;
-                        frame_words <= 10'd0;
-                        frame_words_done <= 10'd0;
-                        if (staged_final)
-                            filling <= 1'b0;
-                    end else begin
-                        frame_ticks <= frame_ticks + 10'd1;
-                        frame_words <= frame_words + {9'd0, staged_keep};
-                        frame_words_done <= frame_words + {9'd0, staged_keep};
-                    end
-                end else begin
-                    frame_words <= frame_words + {9'd0, staged_keep};
-                end
+            if (staged_count & staged_last_channel & (frame_full | staged_final)) begin
+                push <= 1'b1;
+                if (staged_final)
+                    filling <= 1'b0;
             end
 
-            frame_full <= frame_ticks == last_frame_tick;
-
-            // room for one more burst, a word short to cover the cycle that the flag lags
-            buffer_room <= fill_pointer - drain_pointer <= BUFFER_ROOM;
+            // room for one more burst, two words short to cover the two cycles that the flag lags
+            buffer_used <= fill_pointer - drain_pointer;
+            buffer_room <= buffer_used <= BUFFER_ROOM;
 
             if (abort) begin
                 filling <= 1'b0;
-                receiving <= 1'b0;
-                read_request <= 1'b0;
                 push <= 1'b0;
             end
         end
+
+    // frame counts, of the words staged while the capture runs
+    always @(posedge clk) begin
+        if (setup_start[2]) begin
+            frame_ticks <= 10'd0;
+            frame_words <= 10'd0;
+            frame_words_done <= 10'd0;
+            fill_pointer <= 11'd0;
+        end else if (staged_count) begin
+            if (staged_keep)
+                fill_pointer <= fill_pointer + 11'd1;
+            if (staged_last_channel) begin
+                if (frame_full | staged_final) begin
+                    push_entry <= {frame_ticks + 10'd1, frame_words + {9'd0, staged_keep},
+                                   1'b0, staged_final};
+                    frame_ticks <= 10'd0;
+                    frame_words <= 10'd0;
+                    frame_words_done <= 10'd0;
+                end else begin
+                    frame_ticks <= frame_ticks + 10'd1;
+                    frame_words <= frame_words + {9'd0, staged_keep};
+                    frame_words_done <= frame_words + {9'd0, staged_keep};
+                end
+            end else begin
+                frame_words <= frame_words + {9'd0, staged_keep};
+            end
+        end
+
+        frame_full <= frame_ticks == last_frame_tick;
+    end
 
     always @(posedge clk)
         staged_data <= word_data;
@@ -495,13 +607,13 @@ module capture_reader (
             read_readable <= 1'b0;
             block_advance <= 1'b0;
         end else begin
-            block_advance <= read_grant & read_request & (read_column == 6'd63) & (row_in_block == 2'd2);
+            block_advance <= grant_seen & (read_column == 6'd63) & (row_in_block == 2'd2);
             if (meet_ring) begin
-                block_offset <= start[21:7] - ring_first[14:0];
+                block_offset <= start[21:7] - first_seen[14:0];
                 ring_intact <= 1'b1;
             end else begin
-                block_offset <= block_offset + {14'd0, block_advance} - {14'd0, ring_first_advance};
-                if (ring_restart)
+                block_offset <= block_offset + {14'd0, block_advance} - {14'd0, advance_seen};
+                if (restart_seen)
                     ring_intact <= 1'b0;
             end
             read_readable <= ring_intact & !block_offset[14];
@@ -519,18 +631,18 @@ module capture_reader (
         if (rst)
             abort <= 1'b0;
         else
-            abort <= (state == RUNNING) & !fifo_live & !abort;
+            abort <= running & !fifo_live & !abort;
 
     always @(posedge clk)
         if (rst)
             pop <= 1'b0;
         else
             pop <= !pop & !draining & (queue_count != 2'd0) & (outstanding != 2'd2) & fifo_live
-                   & !terminator_pending & (state == RUNNING) & !byte_valid & !abort;
+                   & !terminator_pending & running & !byte_valid & !abort;
     wire [21:0] queue_head = queue[queue_read];
 
     always @(posedge clk)
-        if (rst | abort | (setup_step == 2'd2)) begin
+        if (rst | abort | setup_start[2]) begin
             queue_write <= 1'b0;
             queue_read <= 1'b0;
             queue_count <= 2'd0;
@@ -593,7 +705,7 @@ module capture_reader (
                 frame_tick <= frame_tick + {38'd0, drain_ticks};
             end
 
-            if (setup_step == 2'd1) begin
+            if (setup_clear) begin
                 drain_pointer <= 11'd0;
                 frame_index <= 16'd0;
                 frame_tick <= start;

@@ -100,8 +100,11 @@ module handshake_crossing #(
                 acknowledge <= 1'b0;
         end
 
+    // The response follows the destination while it is armed and has not answered, so the
+    // acknowledge holds it from the answer on and a reset holds it until the request falls.
+    // The enable then comes from two flops, rather than from the answer, which is late.
     always @(posedge dest_clk)
-        if (dest_valid & dest_done)
+        if (armed & !acknowledge)
             response_held <= dest_response;
 
 endmodule

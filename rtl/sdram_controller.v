@@ -3,6 +3,7 @@
 module sdram_controller (
     input  wire        clk,
     input  wire        rst,
+    input  wire        ring_rst,
 
     input  wire        block_pending,
     input  wire        block_stopped,
@@ -81,15 +82,29 @@ module sdram_controller (
     reg [13:0] block_slot;
     reg [13:0] span;
     reg        continues;
+    reg        block_matches;
+    reg        slot_matches;
     reg [14:0] row_linear;
     reg  [1:0] row_index;
     reg [40:0] expected;
     reg [13:0] expected_slot;
     reg [13:0] slot_after;
     reg        expected_known;
+    reg [40:0] start_first;
+    reg [40:0] start_end;
+    reg [13:0] start_span;
+    reg        start_restart;
+    reg        start_advance;
+    reg [13:0] span_after;
+    reg [40:0] first_after;
 
     // read burst
+    // The reader's request, its readability and the crossing's pending flag are each taken
+    // through a flop, so the choice sees only registers of its own.
     reg        request_seen;
+    reg        readable_seen;
+    reg        pending_seen;
+    reg        answered;
     reg [14:0] burst_row;
     reg  [5:0] burst_column;
     reg  [3:0] since_read;
@@ -107,7 +122,9 @@ module sdram_controller (
     reg row_done;
     reg row_last;
     reg row_release;
+    reg row_expect;
     reg start_apply;
+    reg start_ring;
     reg span_full;
     reg block_entering;
     reg row_entering;
@@ -124,13 +141,55 @@ module sdram_controller (
     always @(posedge clk)
         fetch_word <= row_entering ? {row_index, 9'd0} : fetch_word + 11'd1;
 
-    // The block start compares are made every cycle, because the block number and the ring
-    // registers hold still from the choice of the block to its first row.
+    // The block start compares are made every cycle, on the pending descriptor, which holds
+    // still while the entry is pending, so they are ready one cycle after the choice.
     always @(posedge clk) begin
         block_next <= block_number + 41'd1;
-        continues <= expected_known & (block_number == expected) & (block_slot == expected_slot);
+        block_matches <= pending_block == expected;
+        slot_matches <= pending_slot == expected_slot;
+        continues <= expected_known & block_matches & slot_matches;
         slot_after <= (block_slot == RING_SLOTS - 14'd1) ? 14'd0 : block_slot + 14'd1;
     end
+
+    // Both continuity rules are formed ahead into registers, ready at start_apply three cycles
+    // after the choice, and the pulses to the reader are taken from the same decision.
+    // A block that continues the ring has the number written_end, so the rule that keeps
+    // first above n - 10,921 comes down to dropping the oldest block of a full ring.
+    always @(posedge clk) begin
+        start_first <= !continues ? block_number : span_full ? first_after : first;
+        start_end <= !continues ? block_number : written_end;
+        start_span <= !continues ? 14'd0 : span_full ? RING_SLOTS - 14'd1 : span;
+        start_restart <= !continues;
+        start_advance <= continues & span_full;
+        span_after <= span + 14'd1;
+        first_after <= first + 41'd1;
+    end
+
+    // ring registers, on copies of their own of the reset and of start_apply
+    (* keep *)
+    always @(posedge clk)
+        start_ring <= (job == JOB_BLOCK_START) & (step == 15'd1);
+
+    always @(posedge clk)
+        if (ring_rst) begin
+            first <= 41'd0;
+            written_end <= 41'd0;
+            span <= 14'd0;
+            first_advance <= 1'b0;
+            ring_restart <= 1'b0;
+        end else begin
+            first_advance <= start_ring & start_advance;
+            ring_restart <= start_ring & start_restart;
+            if (start_ring) begin
+                first <= start_first;
+                written_end <= start_end;
+                span <= start_span;
+            end
+            if (row_release) begin
+                written_end <= block_next;
+                span <= span_after;
+            end
+        end
 
     always @(posedge clk) begin
         start_apply <= (job == JOB_BLOCK_START) & (step == 15'd1);
@@ -173,12 +232,22 @@ module sdram_controller (
             refresh_due <= (refresh_timer >= REFRESH_DUE) & (command != REFRESH);
         end
 
-    // The burst address is taken in every choosing cycle, so its enable does not wait for the
-    // choice. It is only used in the burst that the last such cycle grants.
+    // A released entry still shows pending in the cycle of the release.
+    always @(posedge clk) begin
+        readable_seen <= read_readable;
+        pending_seen <= block_pending & !block_release;
+    end
+
+    // The burst address and the pending descriptor are taken in every choosing cycle, so their
+    // enable does not wait for the choice. Each is only used after the cycle that chooses its
+    // job, and a block in progress takes its own descriptor again, because its entry stays
+    // pending until it is released.
     always @(posedge clk)
         if (job == JOB_CHOOSE) begin
             burst_row <= read_row;
             burst_column <= read_column;
+            block_number <= pending_block;
+            block_slot <= pending_slot;
         end
 
     // command sequencer
@@ -200,28 +269,25 @@ module sdram_controller (
             row_entering <= 1'b0;
             burst_entering <= 1'b0;
             expected_known <= 1'b0;
-            first <= 41'd0;
-            written_end <= 41'd0;
-            span <= 14'd0;
-            first_advance <= 1'b0;
-            ring_restart <= 1'b0;
-            last_slot <= 14'd0;
             read_grant <= 1'b0;
             read_refused <= 1'b0;
             request_seen <= 1'b0;
+            answered <= 1'b0;
             since_read <= 4'd0;
         end else begin
             command <= NOP;
             step <= step + 15'd1;
             block_release <= 1'b0;
-            first_advance <= 1'b0;
-            ring_restart <= 1'b0;
             block_entering <= 1'b0;
             row_entering <= 1'b0;
             burst_entering <= 1'b0;
             read_grant <= 1'b0;
             read_refused <= 1'b0;
-            request_seen <= read_request & !read_grant & !read_refused;
+            // The reader drops a request two cycles after its answer, so no further answer is
+            // given until the request has been seen low.
+            request_seen <= read_request;
+            if (!request_seen)
+                answered <= 1'b0;
             sdram_dq_oe <= {16{row_data}};
 
             if (block_stopped)
@@ -263,14 +329,13 @@ module sdram_controller (
                     end else if (block_active) begin
                         job <= JOB_ROW;
                         row_entering <= 1'b1;
-                    end else if (block_pending) begin
+                    end else if (pending_seen) begin
                         job <= JOB_BLOCK_START;
                         block_entering <= 1'b1;
-                        block_number <= pending_block;
-                        block_slot <= pending_slot;
                         block_aborted <= 1'b0;
-                    end else if (read_request & request_seen & !read_refused) begin
-                        if (read_readable) begin
+                    end else if (request_seen & !answered) begin
+                        answered <= 1'b1;
+                        if (readable_seen) begin
                             job <= JOB_BURST;
                             burst_entering <= 1'b1;
                             read_grant <= 1'b1;
@@ -280,24 +345,11 @@ module sdram_controller (
                     end
                 end
 
-                // continuity rules, before the first command of the block
-                // A block that continues the ring has the number written_end, so the rule that
-                // keeps first above n - 10,921 comes down to dropping the oldest block of a
-                // full ring.
+                // continuity rules, applied above before the first command of the block
                 JOB_BLOCK_START: begin
                     if (block_entering)
                         row_linear <= {block_slot, 1'b0} + {1'b0, block_slot};
                     if (start_apply) begin
-                        if (!continues) begin
-                            first <= block_number;
-                            written_end <= block_number;
-                            span <= 14'd0;
-                            ring_restart <= 1'b1;
-                        end else if (span_full) begin
-                            first <= first + 41'd1;
-                            span <= RING_SLOTS - 14'd1;
-                            first_advance <= 1'b1;
-                        end
                         block_active <= 1'b1;
                         row_index <= 2'd0;
                         job <= JOB_CHOOSE;
@@ -361,21 +413,29 @@ module sdram_controller (
                 if (!row_release) begin
                     expected_known <= 1'b0;
                 end else begin
-                    written_end <= block_next;
-                    span <= span + 14'd1;
                     expected_known <= 1'b1;
-                    last_slot <= block_slot;
                     block_release <= 1'b1;
                 end
             end
         end
 
-    // next block expected, valid with expected_known
+    // next block expected, valid with expected_known, from a copy of row_release
+    (* keep *)
     always @(posedge clk)
-        if (row_last & row_release) begin
+        row_expect <= (job == JOB_ROW) & (step == 15'd515) & (row_index == 2'd2)
+                      & !block_aborted & !block_stopped;
+
+    always @(posedge clk)
+        if (row_expect) begin
             expected <= block_next;
             expected_slot <= slot_after;
         end
+
+    always @(posedge clk)
+        if (ring_rst)
+            last_slot <= 14'd0;
+        else if (row_expect)
+            last_slot <= block_slot;
 
     // write data, two cycles behind the fetch address
     always @(posedge clk)

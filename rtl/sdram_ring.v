@@ -55,13 +55,13 @@ module sdram_ring (
     // reset copies
     // Every part takes its own registered copy of its domain's reset, because one flop
     // reached the write side of the capture FIFO and the controller across most of the die.
-    reg [6:0] sdram_reset;
+    reg [7:0] sdram_reset;
     reg [4:0] dsp_reset;
     reg [0:0] tx_reset;
 
     genvar copy;
     generate
-        for (copy = 0; copy < 7; copy = copy + 1) begin : sdram_reset_copy
+        for (copy = 0; copy < 8; copy = copy + 1) begin : sdram_reset_copy
             (* keep *)
             always @(posedge clk_sdram)
                 sdram_reset[copy] <= rst_sdram;
@@ -162,6 +162,7 @@ module sdram_ring (
     sdram_controller controller (
         .clk           (clk_sdram),
         .rst           (sdram_reset[1]),
+        .ring_rst      (sdram_reset[7]),
         .block_pending (block_pending),
         .block_stopped (block_stopped),
         .pending_block (pending_block),
@@ -292,7 +293,11 @@ module sdram_ring (
 
     // status crossing, asked for again as soon as each answer arrives
     // Frames released since the last answer travel with it, so clk_dsp only adds them up.
+    // The count restarts a cycle after the answer, from the release of the answer's own
+    // cycle, so that status_valid, which is formed in the crossing, reaches one flop here.
     reg  [9:0]   frames_released;
+    reg          status_taken;
+    reg          release_taken;
     wire         status_valid;
     wire         status_busy;
     wire         status_done;
@@ -301,10 +306,16 @@ module sdram_ring (
     wire         status_request;
 
     always @(posedge clk_sdram)
-        if (sdram_reset[5])
+        if (sdram_reset[5]) begin
             frames_released <= 10'd0;
-        else
-            frames_released <= (status_valid ? 10'd0 : frames_released) + {9'd0, fifo_frame_released};
+            status_taken <= 1'b0;
+            release_taken <= 1'b0;
+        end else begin
+            status_taken <= status_valid;
+            release_taken <= fifo_frame_released;
+            frames_released <= (status_taken ? {9'd0, release_taken} : frames_released)
+                               + {9'd0, fifo_frame_released};
+        end
 
     handshake_crossing #(.REQUEST_WIDTH(1), .RESPONSE_WIDTH(111)) status_crossing (
         .source_clk      (clk_dsp),

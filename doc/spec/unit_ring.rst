@@ -84,6 +84,15 @@ Every job starts one cycle after the cycle in which it is chosen. The
 commands of each job are issued at fixed cycles from its activate or refresh,
 which is cycle 0.
 
+The choice is made from registers of the controller only. The pending flag
+of the block crossing, the reader's request and its readable flag each reach
+it through one flop, and the crossing registers the descriptor of its read
+entry. A block is therefore chosen at the earliest one cycle after the
+crossing shows it pending, and an entry released in one cycle is not seen
+pending in the next. The descriptor and the burst address are taken in every
+choosing cycle, and the continuity rules are formed from them ahead of the
+cycle in which they are applied.
+
 ===============  ==================================================  ======
 Job              Commands                                            Cycles
 ===============  ==================================================  ======
@@ -185,10 +194,11 @@ Capture reader
 A capture command reaches clk_sdram through the request and acknowledge
 handshake with the start tick, the tick count, the channel mask, and the
 session, sequence number and source address of the request. The reader takes
-``first``, ``written_end`` and the last slot in one cycle and checks over
-the next three that the range lies inside the readable blocks. It
-acknowledges with a result of the result table (Interface, Register request
-and response) and the two ticks. A capture that is refused ends there.
+``first``, ``written_end`` and the last slot in one cycle, through its own
+flops a cycle after the controller, and checks over the next four that the
+range lies inside the readable blocks. It acknowledges with a result of the
+result table (Interface, Register request and response) and the two ticks. A
+capture that is refused ends there.
 
 =======  ===========================================================
 Result   Condition, tested in this order
@@ -208,12 +218,48 @@ starts at or after ``RING_CONT_TICK`` and ends by ``RING_END_TICK`` lies
 inside them (Continuity).
 
 An accepted capture reads its range burst by burst in tick order and keeps
-the words of the masked channels. Before it issues each read burst, in the
-cycle of the read command, the reader checks again that the burst's block
-is readable. When it is not, the writer has overtaken the capture, and the
-capture is truncated at the last tick read. The check is made for every
-burst, not once per block, because the rate-limited bursts of one block are
-spread over more than 60 µs and whole blocks are written between them.
+the words of the masked channels. Every burst is asked for by raising
+``read_request`` with its row and column, and the controller answers in a
+choosing cycle with ``read_grant``, or with ``read_refused`` when the
+reader's readable flag for the burst's block is clear. A refusal means that
+the writer has overtaken the capture, which is then truncated at the last
+tick read. The check is made for every burst, not once per block, because
+the rate-limited bursts of one block are spread over more than 60 µs and
+whole blocks are written between them.
+
+Both sides take the other's signals through one flop, so no path runs from
+the reader's request through the controller and back into the reader in one
+cycle. Counted from the cycle in which ``read_request`` is first high, a
+burst chosen at once runs as follows.
+
+=====  =========================================================================
+Cycle  Event
+=====  =========================================================================
+0      ``read_request`` high, with the row, column and readable flag held
+1      the controller's copy of the request is high, first possible choice
+2      ``read_grant`` or ``read_refused``, for one cycle
+3      the reader's copy of the answer is high, the reader moves to the next
+       column and spends a credit
+4      ``read_request`` low
+11     first word of the burst in the controller's read register
+12     first word at the reader
+19     last word at the reader
+22     next ``read_request``, when the reader asks again at once
+=====  =========================================================================
+
+The controller answers a request once, and answers again only after its
+copy of the request has been low, so the two cycles after an answer in which
+the copy is still high never give a second answer. The reader holds a request until
+its copy of the answer is high, also across an abort, so every grant is met
+by exactly one request and its eight words are always taken. A capture that
+is accepted after an abort waits until the last of those words is in.
+
+The readable flag that the controller sees was formed from ``first`` and
+the restart pulse of up to four cycles before. This is safe because the slot
+of a block is only overwritten by the rows that follow its start, and no
+burst is chosen between the start of a block and its rows. A block that is
+abandoned before its rows, when the crossing is flushed, leaves its slot as
+it was.
 
 The reader keeps the burst's block as its distance above ``first``. The
 distance is taken at the check, falls by one whenever rule 2 moves ``first``
@@ -226,13 +272,16 @@ last whole tick, so a tick of which only some channels were read is not
 sent.
 
 Read bursts are paced by credits. The reader gains one credit every 45
-cycles, holds at most 36 and spends one on every burst granted. Credits
-start at zero when a capture is accepted. The long-run rate is therefore 8 x
-2 bytes x 133.33 MHz / 45 = 47.4 MB/s, and no window of ``T`` cycles holds
-more than ``36 + T / 45`` bursts. The limit of 36 covers the bursts held
-back while the controller writes a block and refreshes twice, (1,561 + 2 x
-8) / 45 = 35.0 rounded up, and the reader makes them up afterwards at one
-burst every 21 cycles. The kept words of a frame are first collected in a
+cycles, holds at most 36 and spends one on every burst granted, in the cycle
+after the grant. Credits start at zero when a capture is accepted. The
+long-run rate is therefore 8 x 2 bytes x 133.33 MHz / 45 = 47.4 MB/s, and no
+window of ``T`` cycles holds more than ``36 + T / 45`` bursts. The limit of
+36 covers the bursts held back while the controller writes a block and
+refreshes twice, (1,561 + 2 x 8) / 45 = 35.0 rounded up. The reader makes
+them up afterwards at one burst every 22 cycles, the burst spacing of the
+table above, while it still gains one credit every 45, so 35 credits are
+spent in 35 / (1 / 22 - 1 / 45) = 1,507 cycles, well inside the 8,533
+cycles of a block. The kept words of a frame are first collected in a
 frame buffer, because the tick count and flags of its header are only known
 when the frame ends or the capture is truncated. A finished frame is then
 written into the capture data FIFO, header first (Interface, Capture request
@@ -301,10 +350,11 @@ ticks of all twelve channels (15,000 bursts) takes 5.06 ms.
 
 The writer drops a block only when an entry is not free 64 µs after the
 previous block was handed over. The worst case before an entry is free is
-a read burst already running (14 cycles), a refresh (8), the block (1,561)
-and two refreshes between its rows (16), 1,599 cycles or 12.0 µs, plus six
-cycles of pointer synchronization. The margin is more than five times, so
-blocks are dropped only around a reset of clk_sdram.
+a read burst already running (14 cycles), a refresh (8), the block (1,561),
+two refreshes between its rows (16) and the flop on the pending flag (1),
+1,600 cycles or 12.0 µs, plus six cycles of pointer synchronization. The
+margin is more than five times, so blocks are dropped only around a reset of
+clk_sdram.
 
 The reader always reads whole ticks of all twelve channels, 1.5 bursts or
 67.5 cycles a tick, whatever the mask. The writer takes 66.67 cycles a tick,
@@ -325,10 +375,16 @@ about every 10 clk_dsp cycles, so a status follows every block and every
 capture command. The status carries ``first``, ``written_end``, the reader's
 state and sequence number, and the number of frames that the capture FIFO
 has released since the previous status, counted in clk_sdram from the FIFO's
-synchronized read side. clk_dsp adds that number to
-``CAPTURE_FRAMES_SENT``. A status request that was in flight when a capture
-was accepted is not used for ``CAPTURE_STATE``, because it may show the
-previous capture.
+synchronized read side. clk_dsp adds that number into the ring's own frame
+count, which the unit testbench reads. The device counts
+``CAPTURE_FRAMES_SENT`` at the transmitter instead (Host link and register
+bridge, Transmit). A status request that was in flight when a capture was
+accepted is not used for ``CAPTURE_STATE``, because it may show the previous
+capture.
+
+The response of each handshake is registered on the clk_sdram side in every
+cycle while that side is armed and has not yet answered, so the answer and
+a reset both hold it until the clk_dsp side has taken it.
 
 The clk_sdram side of both handshakes stays disarmed after its reset until
 it has seen the request low, so a request from before the reset is refused
@@ -344,40 +400,92 @@ Model
 -----
 
 ``formal/murphi/ring.m`` models the writer, the two-entry FIFO with
-pointers that reach the other side after any delay, the controller (refresh,
-block writes row by row, capture read bursts), the continuity registers, the
-capture reader and resets of clk_sdram, one rule per cycle of either domain.
-It uses 3 slots, 3 rows per block, 8 blocks (more than two laps), captures of
-1 to 3 blocks and up to two resets. Every row carries the number of the block
-written into it, so a read of another lap, a dropped block or a never
-written row fails an assertion. Handing over an entry that the controller
-has not yet released also fails one. Timing is not modelled, so the writer and
-controller run at every ratio of speeds, which covers the read cap, drops
-from a full FIFO and overtaking. A liveness property requires that the writer
-can always finish and the FIFO and capture drain.
+pointers that reach the other side after any delay, the controller (block
+start with the continuity rules, block writes row by row, capture read
+bursts), the capture reader, and resets of clk_sdram and clk_dsp. Timing is
+not modelled, so the writer, controller and reader run at every ratio of
+speeds, which covers the read cap, drops from a full FIFO and overtaking.
 
-The model leaves out the tick count restart of a clk_dsp reset (rule 1
-covers it the same way as a drop), the channel mask and frame assembly,
-partial blocks at the ends of a range, the wrap of slot numbers at 10,922,
-and a reset of clk_tx. It checks neither the bandwidth figures nor the
-timing of the SDRAM interface.
+The slot and block numbers are handled as in the RTL, with every width
+scaled down.
 
-``make model`` runs it in 11 s (1,090,996 states) with no error, and plants
-three bugs that it must catch (run record of the protocol models).
+=====================================  ========  =====
+Quantity                               RTL       Model
+=====================================  ========  =====
+Slots                                  10,922    3
+Rows per block                         3         3
+Wrap of the block number               2^41      32
+Reader's distance below the newest     14 bits   2 bits
+Reader's distance above ``first``      15 bits   3 bits
+=====================================  ========  =====
+
+The writer counts the slot on from the previous block, wrapping at 3, and
+gives a block that does not follow the previous one the slot of its number
+modulo 3. The numbers start at 28, so the 8 blocks of a run (2.7 laps of the
+ring) cross the wrap at 32, after which the counted slot and the number
+modulo 3 differ, as they do past 2^41 in the RTL. The controller continues
+the ring only when both the number and the slot of a block are the expected
+ones, and counts ``span`` as the RTL does. The reader tests the range with
+the sign, far and end tests of the RTL on differences of those widths, finds
+the slot of the first block by counting back from the slot of the newest
+block, steps through the linear rows with their wrap, and follows its block
+as a distance above ``first``. A reset of clk_dsp flushes the crossing and
+restarts the tick count at the next block or up to three blocks behind it,
+which gives every remainder of the slot division and the number that the
+ring expects. Captures are 1 to 3 whole blocks, and each domain is reset
+once.
+
+Every row carries the serial number of the write that filled it, and an
+accepted capture keeps the writes of its blocks. A read of a row never
+written, of another lap, of a dropped block or of an earlier write of the
+same block number therefore fails an assertion. So do an accepted range that
+reaches beyond the readable blocks, a slot or row out of range, and a
+handover of an entry that the controller has not yet released. A liveness
+property requires that the writer can always finish and the FIFO and capture
+drain.
+
+The model assumes that a running capture gets a burst before ``first`` has
+moved more than 2^14 blocks (1.05 s) past the burst's block, and the RTL
+relies on it. The reader's 15-bit distance above ``first`` would otherwise
+wrap back to a positive value, and the capture would read a later lap
+without being truncated. Without the assumption the model fails in that way.
+A capture of the oldest block of a full ring waits while five more blocks
+start, and its read then returns the block that a later lap wrote into the
+same slot. A capture can only wait that long while the transmitter sends no
+capture frame.
+
+The model leaves out partial blocks and the tick within a block, the channel
+mask and frame assembly, a reset of clk_tx, and the cycles by which the
+reader's readable flag lags ``first``. Refresh is left out because, with no
+timing, it only delays the controller. A second reset of clk_sdram and
+restarts of the tick count at any other block were cut to keep the run
+short. The model checks neither the bandwidth figures nor the timing of
+the SDRAM interface.
+
+``make model`` runs it in 92 s on two threads (4,713,109 states) with no
+error, and plants four bugs that it must catch (run record of the protocol
+models).
 
 =====================  ==========================================================
 Planted bug            Counterexample
 =====================  ==========================================================
-no restart on a gap    Blocks 0 and 1 fill the FIFO, so block 2 is dropped, and
-                       block 3 is written into slot 0. ``first`` only moves to 1,
-                       and a capture of block 2 reads slot 2, which was never
-                       written (in a longer run it holds the previous lap)
-check once per block   A capture reads the first row of block 0. Block 2 was
-                       dropped, block 3 is then written whole into slot 0, and
-                       the second read returns a row of block 3
+no restart on a gap    Block 28 is written into slot 1. A reset of clk_dsp
+                       restarts the count at block 26, which continues the ring
+                       with both compares gone, although neither its number
+                       nor its slot follows. ``written_end`` falls behind
+                       ``first``, and a capture of block 0, never written, is
+                       accepted
+check once per block   A capture of block 28 reads its first row. A reset of
+                       clk_dsp restarts the count at block 28, which restarts
+                       the ring in the same slot, and the second read returns
+                       a row of the new block 28
 full test off by one   The writer takes a third entry while the pointer it sees
-                       is two behind, and block 2 lands on block 0 before the
+                       is two behind, and block 30 lands on block 28 before the
                        controller has written it
+slot from the number   Blocks 28 to 31 are dropped around a reset of clk_sdram.
+                       Block 0, the first after the wrap of the numbers, is
+                       written into slot 2, counted on from block 31. The reader
+                       maps block 0 to slot 0, which was never written
 =====================  ==========================================================
 
 Test plan

@@ -118,16 +118,98 @@ register and writes the capture FIFO through a skid buffer. The later reset
 copies of the host link and the framer's select copies were not timed alone;
 they were placed and routed in the whole device (`runs/timing.md`).
 
+## The ring without the request loop
+
+The capture reader, the SDRAM controller, the block crossing, the command and
+status handshakes and the dual-clock FIFO were changed so that no path of the
+ring's clk_sdram logic runs from the reader's request through the controller
+and back into the reader's enables, and the ring was then run alone on seeds
+1 to 3 side by side, each in its own build folder:
+
+    OOC_SEED=n make ooc BUILD=<folder n> OOC_UNITS=sdram_ring
+
+"Before" is the same `flow/ooc.sh` call on commit bcd3e43. "After" is the
+working tree on top of 223d17e. Neither commit changes the ring, FIFO or flow
+files of the other. Twenty-one runs of the three seeds came between them,
+each fixing the worst paths of the one before.
+
+| Clock | Target | Before, seeds 1, 2, 3 | After, seeds 1, 2, 3 |
+|---|---|---|---|
+| clk_sdram | 178 | 163.0, 149.8, 158.5 | 186.3, 181.2, 167.9 |
+| clk_tx | 167 | 180.9, 165.2, 172.1 | 181.6, 181.6, 177.2 |
+| clk_dsp | 133 | 158.5, 170.7, 146.7 | 152.5, 151.0, 163.2 |
+
+The ring grew from 3,348 to 3,405 LUT4 and from 3,256 to 3,633 flip-flops,
+most of them registered copies and terms formed a cycle ahead.
+
+Before, the worst clk_sdram paths were the capture FIFO's write enable behind
+its clear (seed 2), the continuity update of `span` behind the job decode
+(seed 3) and `row_release` into `written_end` (seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source capture_fifo.wr_rst_TRELLIS_FF_Q.Q
+Info:    routing  2.51  3.82 Net capture_fifo.frames_unreported_LUT4_D_Z[1] (52,76) -> (54,74)
+Info:    routing  0.94  6.67 Net capture_fifo.write_mark_LUT4_B_Z (51,81) -> (53,81)
+Info:      setup  0.00  6.67 Source capture_fifo.wr_frames_gray_TRELLIS_FF_Q_7.CE
+```
+
+The fixes, in the order the runs called for them:
+
+- The reader acts on its own flop copies of `read_grant` and `read_refused`
+  and of the controller's ring registers and pulses, and the controller
+  chooses from flop copies of the request, the readable flag and the
+  crossing's pending flag. The crossing registers its descriptor.
+- The controller forms the continuity rules ahead into registers, loads the
+  descriptor in every choosing cycle and keeps copies of its reset, of
+  `start_apply` and of `row_release` for the ring registers.
+- The dual-clock FIFO decides its write enable and `wr_ready` from two flops
+  set from the next values of the clear, full and discard flags, decodes
+  the pointer clear beside the write, and registers its empty flag from the
+  next read pointer. The write side is cycle for cycle the same as before,
+  and the empty flag now sees a write one read cycle later.
+- Each handshake registers its response while armed and not yet answered,
+  instead of in the cycle of the answer, which reached 111 flops
+  (`status_valid`, 3.99 to 4.34 ns of routing on two seeds).
+- The reader loads its command fields through four kept flops (one flop
+  reached 240, 5.42 ns of routing) and its setup strobe through three, takes
+  the command valid through a flop, forms the verdict a cycle ahead, keeps a
+  `running` flag and registered room and count compares, and loads the first
+  burst's row a cycle after the other fields.
+
+After, seeds 1 and 2 meet every target. Seed 3 misses clk_sdram on the
+capture FIFO's release count, whose enable still waits for the write side's
+clear:
+
+```
+Info:   clk-to-q  0.40  0.40 Source capture_fifo.wr_rst_TRELLIS_FF_Q.Q
+Info:    routing  2.45  3.93 Net capture_fifo.frames_unreported_LUT4_C_Z[1] (59,42) -> (60,41)
+Info:    routing  0.81  5.95 Net capture_fifo.wr_released_TRELLIS_FF_Q_CE (59,40) -> (59,39)
+Info:      setup  0.00  5.95 Source capture_fifo.wr_released_TRELLIS_FF_Q_9.CE
+```
+
+The results move by far more than these fixes from one netlist to the next.
+The tree of the fifteenth run, without the copy of `row_release`, the later
+load of the first row and a registered `first + 1`, met every target
+(clk_sdram 183.0, 188.8 and 179.5 MHz). Moving one register declaration in
+the reader of that tree, which changes no logic, took seed 1 to 165.1 MHz.
+A kept copy of the FIFO's clear for the release count left that path the
+worst of seed 1 (168.1 MHz) and cost seed 3 of clk_dsp 32 MHz (130.9 MHz,
+on the ring writer's tick compares), so it was taken out again.
+The unit therefore sits inside the spread of placement around its clk_sdram
+target. The whole device was not placed and routed again with these changes,
+so the clk_sdram misses of seeds 2 to 4 in the timing record are not yet
+known to be gone.
+
 ## Not met or not checked
 
 - In the table above event_arbiter stays below 133 MHz; the later run meets
   it. A carry select on the adder and a registered `near` had been tried
   first and made other seeds worse (106 to 116 MHz), so both were taken out.
-- sdram_ring misses its clk_sdram target on every run (at best 165.4, 176.0
-  and 177.1 MHz against 178), and its clk_tx target on seed 3 of the later
-  run (160.5 against 167). The remaining paths are the capture FIFO's write
-  enable through `wr_ready` and the block crossing's pending flag into the
-  controller's choice.
+- sdram_ring missed its clk_sdram target on every run before the request
+  loop was taken out (at best 165.4, 176.0 and 177.1 MHz against 178), and
+  its clk_tx target on seed 3 of the run of 57d801b. It now meets every
+  target on seeds 1 and 2, and misses clk_sdram on seed 3 (167.9 MHz) on
+  the capture FIFO's release count (The ring without the request loop).
 - The noise estimator passes on all three seeds, but with little margin on
   seed 1 (135.2 MHz).
 - The whole device was routed once, on seed 1, with aa4a4e9 and the

@@ -13,13 +13,27 @@ section gives for N = 20,000.
 
     make BUILD=<build folder> ring-lap
 
-The lap was run three times. The first two ran on uncommitted RTL while the
+The lap was run four times. The first two ran on uncommitted RTL while the
 capture reader changed from one read burst every 45 cycles to bursts paced by
-credits. The third, which the table's last column records, ran on the ring
-RTL of commit 57d801b (credit pacing, header shift register, skid buffer) and
-took 7 min 33 s of wall time beside other jobs.
+credits. The third ran on the ring RTL of commit 57d801b (credit pacing,
+header shift register, skid buffer) and took 7 min 33 s of wall time beside
+other jobs. The fourth, which the table's last column records, ran on the
+working tree on top of commit 223d17e, in which the reader and the controller
+take each other's signals through flops and the dual-clock FIFO registers its
+write enable and empty flag. It took 6 min 44 s of wall time beside other
+jobs.
 
 ## Results
+
+Fourth run, working tree on top of 223d17e:
+
+    LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
+    LAP captures 78, read bursts 2340000, model violations 0
+    LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+    LAP command cycles 9.1%, data cycles 35.5%, 2377701 activates, 2412864 write bursts, 201084 refreshes
+    LAP capture of 20000 ticks from 640 ticks after RING_CONT_TICK: complete, 20000 ticks
+    PASS ring_lap
+    cpu 403.20 s, wall 403.75 s, memory 54032 kB
 
 Third run, commit 57d801b:
 
@@ -31,16 +45,16 @@ Third run, commit 57d801b:
     PASS ring_lap
     cpu 383.45 s, wall 383.64 s, memory 53996 kB
 
-| Figure | Specification | First run | Second run | 57d801b |
-|---|---|---|---|---|
-| Blocks dropped after power-up | 0 | 0 | 0 | 0 |
-| SDRAM model violations | 0 | 0 | 0 | 0 |
-| Ring writes | 48.0 MB/s | 48.00 MB/s | 48.00 MB/s | 48.00 MB/s |
-| Capture reads | 47.4 MB/s at most | 37.69 MB/s | 47.30 MB/s | 47.30 MB/s |
-| Captures of 20,000 ticks | | 62 | 78 | 78 |
-| Bus busy | under 70% | 44.5% | 50.8% | 50.8% |
-| Capture from 640 ticks after `RING_CONT_TICK` | not overtaken | truncated after 2,416 ticks | complete | complete |
-| CPU time | | 467 s | 370 s | 383 s |
+| Figure | Specification | First run | Second run | 57d801b | On top of 223d17e |
+|---|---|---|---|---|---|
+| Blocks dropped after power-up | 0 | 0 | 0 | 0 | 0 |
+| SDRAM model violations | 0 | 0 | 0 | 0 | 0 |
+| Ring writes | 48.0 MB/s | 48.00 MB/s | 48.00 MB/s | 48.00 MB/s | 48.00 MB/s |
+| Capture reads | 47.4 MB/s at most | 37.69 MB/s | 47.30 MB/s | 47.30 MB/s | 47.30 MB/s |
+| Captures of 20,000 ticks | | 62 | 78 | 78 | 78 |
+| Bus busy | under 70% | 44.5% | 50.8% | 50.8% | 50.8% |
+| Capture from 640 ticks after `RING_CONT_TICK` | not overtaken | truncated after 2,416 ticks | complete | complete | complete |
+| CPU time | | 467 s | 370 s | 383 s | 403 s |
 
 The bus is counted busy in every SDRAM clock cycle in which a bank is active,
 a bank is within tRP of its precharge, or a refresh is within tRFC, which is
@@ -61,6 +75,12 @@ In the second run the reader saves credits while a block is written and
 spends them afterwards, so reads reached 47.3 MB/s, 0.2% under the cap, and
 the same last capture ran to its end. The bus use rose from 44.5% to 50.8%,
 close to the 51% that the Bandwidth section derives.
+
+The fourth run gives every figure of the third. The registered grant moves
+only the cycle in which the reader acts on a grant. The request still reaches
+the grant in 2 cycles and the first word reaches the reader 10 cycles after
+the grant, so back-to-back bursts stay 22 cycles apart and the pacing by
+credits is unchanged.
 
 ## Not checked
 
