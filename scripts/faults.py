@@ -109,7 +109,32 @@ def find_line(lines, anchor, occurrence):
     return hits[occurrence]
 
 
+def line_range(lines, args):
+    if args.lines:
+        match = re.fullmatch(r"(\d+):(\d+)", args.lines)
+        if not match or not 1 <= int(match.group(1)) <= int(match.group(2)) <= len(lines):
+            sys.exit(f"faults: --lines {args.lines} is not FIRST:LAST within the file's {len(lines)} lines")
+        return int(match.group(1)) - 1, int(match.group(2))
+    first, end = 0, len(lines)
+    if args.from_anchor:
+        hits = [i for i, text in enumerate(lines) if text.strip() == args.from_anchor.strip()]
+        if len(hits) != 1:
+            sys.exit(f"faults: --from-anchor matches {len(hits)} lines, it must match one")
+        first = hits[0] + 1
+    if args.to_anchor:
+        hits = [i for i in range(first, len(lines)) if lines[i].strip() == args.to_anchor.strip()]
+        if not hits:
+            sys.exit("faults: --to-anchor matches no line after the start of the range")
+        end = hits[0]
+    return first, end
+
+
 def draw(args):
+    ranged = args.from_anchor or args.to_anchor or args.lines
+    if ranged and len(args.files) != 1:
+        sys.exit("faults: a line range needs exactly one file")
+    if args.lines and (args.from_anchor or args.to_anchor):
+        sys.exit("faults: --lines and the anchor options exclude each other")
     rows = read_table()
     taken = {(r["file"], r["anchor"], r["occurrence"]) for r in rows}
     checks = dict(pair.split("=", 1) for pair in args.check)
@@ -120,8 +145,11 @@ def draw(args):
         full = os.path.join(ROOT, path)
         lines = open(full).read().split("\n")
         ops = CONSTRAINT_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        first, end = line_range(lines, args)
         candidates = []
         for index, text in enumerate(lines):
+            if not first <= index < end:
+                continue
             anchor = text.strip()
             if not anchor or anchor.startswith("//") or anchor.startswith("#"):
                 continue
@@ -146,6 +174,8 @@ def draw(args):
             next_id += 1
             picked += 1
             added += 1
+        if picked < count:
+            sys.exit(f"faults: {picked} of {count} rows could be drawn from {path}, the table is unchanged")
     write_table(rows)
     print(f"faults: {added} rows drawn, {len(rows)} in the table")
 
@@ -192,8 +222,11 @@ def run_check(check, scratch, timeout):
 def run(args):
     rows = [r for r in read_table() if r["status"] == "active"]
     if args.only:
+        unknown = sorted(set(args.only) - {r["id"] for r in rows})
+        if unknown:
+            sys.exit(f"faults: no active row {' '.join(unknown)}")
         rows = [r for r in rows if r["id"] in args.only]
-    if len(rows) < 3:
+    elif len(rows) < 3:
         sys.exit(f"faults: {len(rows)} active rows, at least 3 are required")
     # every check must pass on a clean copy, or a catch would mean nothing
     for check in sorted({r["check"] for r in rows}):
@@ -236,6 +269,9 @@ def main():
     p_draw.add_argument("--files", nargs="+", required=True)
     p_draw.add_argument("--counts", nargs="+", type=int, required=True)
     p_draw.add_argument("--check", nargs="+", required=True, help="file=command")
+    p_draw.add_argument("--from-anchor", help="draw only below the line that reads exactly this")
+    p_draw.add_argument("--to-anchor", help="and above the next line that reads exactly this")
+    p_draw.add_argument("--lines", help="draw only from lines FIRST:LAST, counted from 1")
     p_run = sub.add_parser("run")
     p_run.add_argument("--workdir", default=os.path.join(ROOT, "build", "faults"))
     p_run.add_argument("--timeout", type=int, default=900)

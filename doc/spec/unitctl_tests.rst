@@ -258,3 +258,149 @@ in every case, and ``MERGE_TOL`` changes only in merge_tol_mid_hit, never
 while a close is running. The report path bench carries report frames
 only. Responses and capture frames through the transmitter are checked by
 the host link's testbench, the ring's testbench and the top level.
+
+SDRAM ring testbench
+--------------------
+
+``sim/unitctl/ring/tb_ring.sv`` runs ``sdram_ring`` under Verilator with the
+SDRAM model of the top-level testbench at its pins and a receiver on clk_tx
+that takes the capture bytes and stalls a set share of cycles at random.
+Ticks come every 50 clk_dsp cycles unless a case sets another spacing. A
+sample is a hash of its tick, its channel and the number of restarts of the
+tick count, with a full-scale sample at a fixed place every 97 ticks.
+``make sim-ring`` runs every case, ``RING_JOBS`` at a time, and a case passes
+only on its own pass line. In every case the bench checks:
+
+* each ring write at the SDRAM pins against the layout and the samples of a
+  recent block, and the continuity rules from the blocks seen written
+* each capture frame byte for byte, the header fields and every sample
+  against the tick stream
+* each capture result against the ring seen at the pins, and
+  ``CAPTURE_STATE`` and ``CAPTURE_FRAMES_SENT`` after each capture
+* the read pacing, at most ``36 + T / 45`` bursts in any ``T`` cycles
+* that no capture byte is offered while clk_tx or clk_sdram is in reset, that
+  no frame is taken before it is whole, and that the SDRAM model reports no
+  violation.
+
+========================  ==================================================================
+Case                      Contents
+========================  ==================================================================
+ring_drop_gap             clk_sdram in reset for three blocks, then captures across the
+                          gap and just after it (refused with 0x11) and wholly after it
+ring_slow_sdram_drop      clk_sdram at 20 MHz until four blocks are dropped and the ring
+                          has restarted three times, then captures before, across and
+                          after the last restart at full speed
+ring_block_overtaken      on a full ring, a capture 20 blocks above the oldest with the
+                          receiver held until the writer passes it, which ends truncated
+ring_overwritten          on a full ring, requests before ``RING_CONT_TICK`` refused and
+                          a capture with mask 0x0F3
+ring_sdram_reset_capture  clk_sdram reset for 2 µs during a capture, which ends aborted,
+                          then the old ticks refused and a capture after the reset
+ring_reset_first_cycle    requests during a clk_sdram reset and in the first cycle after it
+ring_busy                 a second request while a capture runs, refused with 0x13
+ring_invalid_marking      ADC 1 lost for 270 ticks of a capture with mask 0x8B4
+ring_rate                 10,000 ticks of twelve channels at the read cap
+ring_refresh_traffic      captures back to back for 3 ms, a refresh every 7.8 µs
+ring_slot_wrap            captures across the wrap of the slot number at 10,922
+ring_empty_request        counts of 0 and 1,398,017 and an empty mask, then a capture of
+                          one frame
+ring_dsp_reset_capture    clk_dsp reset during a capture, the tick count restarting
+ring_tx_reset_capture     clk_tx resets during two captures, and a request in the first
+                          cycle after the second
+ring_powerup_drop         blocks started during the power-up sequence dropped and
+                          counted, at power-up and after a clk_sdram reset
+ring_tick_wrap            captures across the wrap of the tick count at 2^48
+ring_fast_ticks           ticks 14 cycles apart, the shortest spacing the writer takes
+ring_capture_skid         every order of the reader's skid buffer, below
+========================  ==================================================================
+
+ring_overwritten and ring_block_overtaken share one run of 210 ms with a
+tick every 15 cycles, so that the ring is full.
+
+The capture reader hands its bytes to the capture FIFO through a skid buffer
+of two entries, the port entry (``fifo_valid``) and the spare
+(``spare_valid``). The reader starts a frame in the FIFO only while at most
+one earlier frame is still in it, so the FIFO never fills. Its ready falls
+only while a reset of clk_tx or clk_sdram flushes it, and a running capture
+is aborted two cycles later. The spare therefore fills only in those two
+cycles. ring_capture_skid brings about each order of the two entries and
+counts it by hierarchical reference into the reader.
+
+The case first runs a capture of 900 ticks of all channels while the
+receiver is held for 30 µs out of every 36 µs. It then makes 24 captures of
+600 ticks and resets clk_tx for 64 clk_dsp cycles during each, after its
+first frame has arrived, when the reader drains byte 0, 2, ... 14 of a frame
+or one of the 16 bytes up to its last one. Next, a capture is accepted while
+clk_tx is still in reset, so that it is aborted while the last byte for the
+frame cut before it is still owed. Last, clk_sdram is reset in the cycle in
+which the FIFO's ready falls during a clk_tx flush, and a capture of 700
+ticks closes the case. Every capture after an abort must send its frames
+from index 0, and a frame of one byte fails, so a last byte that is missing
+or extra after a flush is seen.
+
+The case fails when an order of the table was never seen, when the FIFO
+refuses a byte more than 200 clk_sdram cycles after the last reset, or when
+the spare is full while the port entry is empty. The counts are those of the
+run given at the end of this section, and the run on top of commit be85362
+gave the same.
+
+==============================================  ===========================================  =======
+Order                                           Made by                                      Cycles
+==============================================  ===========================================  =======
+port entry alone                                every frame                                  112,008
+port entry alone, FIFO not ready                clk_tx resets with no byte behind it         28
+last byte of a frame alone in the port entry,   clk_tx resets swept over the end of a frame  3
+FIFO not ready
+both entries full                               clk_tx resets while a frame is drained       49
+last byte of a frame in the spare               clk_tx resets swept over the end of a frame  4
+clk_tx abort with both entries full             every clk_tx reset in mid-frame              24
+clk_sdram reset with both entries full          the clk_sdram reset of the case              1
+abort while a last byte is owed                 the capture accepted during a clk_tx reset   1
+two frames waiting in the FIFO                  the held receiver                            146,970
+==============================================  ===========================================  =======
+
+The spare never moves on to the FIFO port while a capture runs, because the
+abort empties both entries first. The case reports that count, which was 0 in
+every run. The spare's data (``spare_data`` and the spare side of the
+``fifo_data`` and ``loaded_open`` selects) therefore never reaches a port, and
+a fault there is equivalent. Tying ``byte_ready`` high is equivalent too,
+because the drain does not wait for it and the byte it would hold back is
+dropped by the abort.
+
+Each change below was made in a copy of the reader and run twice. All 18
+cases ran on commit bcd3e43 with an earlier version of ring_capture_skid,
+which read the FIFO's full flag, and the final ring_capture_skid ran alone on
+the working tree on top of commit 968dcdd. ring_capture_skid failed on the
+same changes in both runs, and in the first every case not named passed.
+
+===============================================  =========================  ==================================
+Planted change in ``capture_reader``             Failing cases              Failure
+===============================================  =========================  ==================================
+``fifo_data`` always from ``byte_data``          none, equivalent
+``spare_data`` loaded in every cycle             none, equivalent
+``spare_valid`` never set                        ring_capture_skid          spare never set, and three more
+                                                                            orders never seen
+``previous_open`` held at 0                      ring_capture_skid,         frame index 1 where 0 was expected
+                                                 ring_tx_reset_capture
+``loaded_open`` always from ``byte_data``        none, equivalent
+``byte_ready`` tied high                         none, equivalent
+``frame_open`` always ``loaded_open``            ring_capture_skid          frame index 1 where 0 was expected
+``loaded_open`` cleared by an abort              ring_capture_skid          frame index 1 where 0 was expected
+spare not emptied by an abort                    ring_capture_skid,         spare full with the port entry
+                                                 ring_tx_reset_capture      empty, a capture frame of 1 byte
+port entry not emptied by an abort               ring_capture_skid          a capture frame of 1 byte
+===============================================  =========================  ==================================
+
+Only the coverage count of ring_capture_skid sees ``spare_valid`` never set,
+because the byte that the spare would hold is dropped by the abort either
+way. That change is row F7 of the planted faults, drawn from the lines of the
+skid buffer alone with ``faults.py draw --seed 11 --from-anchor "// skid
+buffer by the fifo"``. ``faults.py run --only F7`` on the working tree on top
+of commit be85362 found it caught in 265 s, after the clean copy passed.
+
+On the working tree on top of commit 968dcdd, ``make sim-ring
+RING_JOBS=3`` passed all 18 cases in 3 min 45 s, the Verilator build
+included, on a machine that ran other jobs. The shared run of
+ring_overwritten and ring_block_overtaken took 141 s, ring_rate 7.3 s,
+ring_tick_wrap 5.5 s, ring_capture_skid 3.0 s for 6 ms of simulated time with
+59 frames, and every other case 2.6 s or less.

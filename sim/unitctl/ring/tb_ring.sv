@@ -1361,6 +1361,7 @@ module tb_ring;
         "ring_dsp_reset_capture":   test_dsp_reset_capture();
         "ring_tx_reset_capture":    test_tx_reset_capture();
         "ring_powerup_drop":        test_powerup_drop();
+        "ring_capture_skid":        test_capture_skid();
         "ring_lap":                 test_lap();
         "ring_lap_pair": begin
             // both tests need a full ring, so they share one lap and give a verdict each
@@ -1405,6 +1406,200 @@ module tb_ring;
         $display("FAIL %s (%0d errors)", test_name, errors);
         $finish;
     end
+
+    // skid buffer orders at the capture fifo's write port
+    longint skid_single = 0;
+    longint skid_single_held = 0;
+    longint skid_both = 0;
+    longint skid_last_in_spare = 0;
+    longint skid_last_held = 0;
+    longint skid_tx_abort = 0;
+    longint skid_sdram_reset = 0;
+    longint skid_spare_moved = 0;
+    longint skid_terminator_abort = 0;
+    longint skid_two_frames = 0;
+    longint skid_refused = 0;
+    longint skid_spare_alone = 0;
+    integer skid_since_reset = 0;
+
+    always @(posedge clk_sdram) begin
+        if (ring.reader.fifo_valid && !ring.reader.spare_valid) begin
+            skid_single = skid_single + 1;
+            if (!ring.reader.fifo_ready)
+                skid_single_held = skid_single_held + 1;
+            if (!ring.reader.fifo_ready && ring.reader.fifo_data[8])
+                skid_last_held = skid_last_held + 1;
+        end
+        if (ring.reader.spare_valid) begin
+            skid_both = skid_both + 1;
+            if (!ring.reader.fifo_valid)
+                skid_spare_alone = skid_spare_alone + 1;
+            if (ring.reader.spare_data[8])
+                skid_last_in_spare = skid_last_in_spare + 1;
+            if (ring.reader.rst)
+                skid_sdram_reset = skid_sdram_reset + 1;
+            else if (ring.reader.abort)
+                skid_tx_abort = skid_tx_abort + 1;
+            else if (ring.reader.fifo_ready)
+                skid_spare_moved = skid_spare_moved + 1;
+        end
+        if (ring.reader.abort && ring.reader.terminator_pending && !ring.reader.rst)
+            skid_terminator_abort = skid_terminator_abort + 1;
+        if (ring.reader.outstanding == 2'd2)
+            skid_two_frames = skid_two_frames + 1;
+
+        // the fifo has room for two whole frames, so only a flush may refuse a byte
+        skid_since_reset = (rst_sdram || rst_tx) ? 0 : skid_since_reset + 1;
+        if (!ring.reader.fifo_ready && skid_since_reset > 200)
+            skid_refused = skid_refused + 1;
+    end
+
+    // byte of a frame being drained, counted back from its last byte when from_end is set
+    task automatic wait_drain(input integer position, input bit from_end, input real limit);
+        real deadline;
+        bit  found;
+        begin
+            deadline = $realtime + limit;
+            found = 1'b0;
+            while (!found && $realtime < deadline) begin
+                @(posedge clk_sdram);
+                #0.1;
+                found = ring.reader.draining && (from_end ? ring.reader.drain_final_byte - ring.reader.drain_byte
+                                                          : ring.reader.drain_byte) == 11'(position);
+            end
+            if (!found)
+                fail($sformatf("no frame drained through byte %0d%s within %.0f ns", position,
+                    from_end ? " before its end" : "", limit));
+        end
+    endtask
+
+    task automatic wait_aborted(input integer record);
+        real deadline;
+        begin
+            deadline = $realtime + 20000.0;
+            while ((capture_state != 4 || capture_state_sequence != record_sequence[record]) && $realtime < deadline)
+                @(posedge clk_dsp);
+            if (capture_state != 4 || capture_state_sequence != record_sequence[record])
+                fail($sformatf("CAPTURE_STATE %0d sequence %h after the reset, expected aborted", capture_state,
+                    capture_state_sequence));
+        end
+    endtask
+
+    task automatic test_capture_skid;
+        integer record, position, tries;
+        bit     from_end;
+        real    deadline;
+        begin
+            wait_blocks(16, 4.0e6);
+
+            // transmitter busy in long stretches, so that two frames wait in the fifo
+            request(128 * ring_first + 3, 900, 12'hFFF, 8'h10, 0);
+            deadline = $realtime + 4.0e6;
+            while (record_state[last_record] == RUNNING && $realtime < deadline) begin
+                tx_hold = 1'b1;
+                wait_time(30000.0);
+                tx_hold = 1'b0;
+                wait_time(6000.0);
+            end
+            finish_capture(2, 100000.0);
+            $display("- busy transmitter: %0d frames, two frames waiting for %0d cycles", record_frames[last_record],
+                skid_two_frames);
+            if (skid_two_frames == 0)
+                fail("never two frames waiting in the capture fifo");
+
+            // clk_tx resets swept over the start and the end of a frame
+            for (tries = 0; tries < 24; tries = tries + 1) begin
+                from_end = tries % 3 != 0;
+                position = from_end ? tries / 3 * 2 + (tries % 3 - 1) : tries / 3 * 2;
+                request(128 * ring_first + 7 + tries, 600, 12'hFFF, 8'h10, 0);
+                record = last_record;
+                wait_frames(record, 1, 1.0e6);
+                wait_drain(position, from_end, 1.0e6);
+                reset_tx(64);
+                wait_aborted(record);
+                wait_time(5000.0);
+                $display("- clk_tx reset %0d bytes from the %s of frame %0d, spare full %0d, last byte in the spare %0d",
+                    position, from_end ? "end" : "start", record_frames[record], skid_both, skid_last_in_spare);
+            end
+
+            // a capture accepted while clk_tx is still in reset is aborted at once, and the last
+            // byte owed to the frame cut before it must still be written
+            request(128 * ring_first + 13, 600, 12'hFFF, 8'h10, 0);
+            record = last_record;
+            wait_frames(record, 1, 1.0e6);
+            wait_drain(200, 1'b0, 1.0e6);
+            @(posedge clk_tx);
+            rst_tx <= 1'b1;
+            abort_running();
+            wait_aborted(record);
+            request(128 * ring_first + 15, 600, 12'hFFF, 8'h10, 0);
+            record = last_record;
+            abort_running();
+            wait_aborted(record);
+            @(posedge clk_tx);
+            rst_tx <= 1'b0;
+            wait_time(5000.0);
+
+            // clk_sdram reset in the cycle that fills the spare entry of a clk_tx flush
+            request(128 * ring_first + 5, 600, 12'hFFF, 8'h10, 0);
+            record = last_record;
+            wait_frames(record, 1, 1.0e6);
+            wait_drain(300, 1'b0, 1.0e6);
+            @(posedge clk_tx);
+            rst_tx <= 1'b1;
+            abort_running();
+            deadline = $realtime + 2000.0;
+            do begin
+                @(posedge clk_sdram);
+                #0.1;
+            end while (!(!ring.reader.fifo_ready && ring.reader.fifo_valid && ring.reader.byte_valid
+                         && !ring.reader.spare_valid) && $realtime < deadline);
+            rst_sdram <= 1'b1;
+            memory.refresh_gap_allowed = 1'b1;
+            flush_expected = 1'b1;
+            repeat (64) @(posedge clk_dsp);
+            @(posedge clk_tx);
+            rst_tx <= 1'b0;
+            wait_time(2000.0);
+            @(posedge clk_sdram);
+            rst_sdram <= 1'b0;
+            wait_aborted(record);
+            wait_blocks(8, 2.0e6);
+            check_ring_status();
+
+            // a whole capture after the aborts
+            request(128 * ring_first + 9, 700, 12'hFFF, 8'h10, 0);
+            finish_capture(2, 4.0e6);
+
+            // skid_spare_moved is only reported. The spare cannot reach the fifo port while a
+            // capture runs, because the abort that follows any not-ready cycle empties both
+            // entries first.
+            $display("- skid: one entry %0d, one entry held %0d, last byte held %0d, both %0d, last byte in the spare %0d",
+                skid_single, skid_single_held, skid_last_held, skid_both, skid_last_in_spare);
+            $display("- skid: clk_tx abort with both full %0d, clk_sdram reset with both full %0d, abort owing a last byte %0d, spare moved on %0d",
+                skid_tx_abort, skid_sdram_reset, skid_terminator_abort, skid_spare_moved);
+
+            if (skid_single == 0 || skid_single_held == 0)
+                fail("the entry at the fifo port was never held alone");
+            if (skid_last_held == 0)
+                fail("no last byte of a frame held alone at the fifo port");
+            if (skid_terminator_abort == 0)
+                fail("no abort while the last byte of a cut frame was owed");
+            if (skid_both == 0)
+                fail("spare_valid never set");
+            if (skid_last_in_spare == 0)
+                fail("no last byte of a frame in the spare entry");
+            if (skid_tx_abort == 0)
+                fail("no clk_tx abort while both entries were full");
+            if (skid_sdram_reset == 0)
+                fail("no clk_sdram reset while both entries were full");
+            if (skid_spare_alone != 0)
+                fail($sformatf("spare entry full while the entry at the fifo port is empty for %0d cycles",
+                    skid_spare_alone));
+            if (skid_refused != 0)
+                fail($sformatf("capture fifo not ready for %0d cycles away from a reset", skid_refused));
+        end
+    endtask
 
 endmodule
 
