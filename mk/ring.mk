@@ -4,7 +4,8 @@ RING_JOBS ?= 4
 RING_TIMEOUT ?= 600
 RING_LAP_TIMEOUT ?= 7200
 
-RING_TESTS := ring_drop_gap ring_slow_sdram_drop ring_block_overtaken ring_overwritten \
+# ring_held_capture_lap runs for minutes, so it is listed first to start ahead of the short cases
+RING_TESTS := ring_held_capture_lap ring_drop_gap ring_slow_sdram_drop ring_block_overtaken ring_overwritten \
 	ring_sdram_reset_capture ring_reset_first_cycle ring_busy ring_invalid_marking ring_rate \
 	ring_refresh_traffic ring_slot_wrap ring_empty_request ring_dsp_reset_capture ring_tx_reset_capture \
 	ring_powerup_drop ring_tick_wrap ring_fast_ticks ring_capture_skid
@@ -17,6 +18,8 @@ RING_ARGS_ring_slot_wrap := +start_tick=1397248
 RING_ARGS_ring_tick_wrap := +start_tick=281474976675328 +tick_period=20
 RING_ARGS_ring_fast_ticks := +tick_period=14
 RING_ARGS_ring_capture_skid := +tx_stall=20
+RING_ARGS_ring_held_capture_lap := +tick_period=14 +time_limit=650e6
+$(RING_DIR)/ring_held_capture_lap/verdict.txt: RING_TIMEOUT = 1200
 
 # the submodules of sdram_ring are found by name in rtl/
 RING_SOURCES := sim/unitctl/ring/tb_ring.sv sim/models/sdram_model.v rtl/sdram_ring.v

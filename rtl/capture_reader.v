@@ -599,6 +599,8 @@ module capture_reader (
     // The block is tracked as its distance above first, which the controller moves by one block
     // at a time, and a restart of the ring ends it. The distance taken at the check already
     // holds a move signalled in that cycle.
+    // A negative distance clears ring_intact for good. Otherwise a capture held back while 2^14
+    // more blocks start would see the distance wrap to a readable value and read a later lap.
     reg block_advance;
 
     always @(posedge clk)
@@ -613,7 +615,7 @@ module capture_reader (
                 ring_intact <= 1'b1;
             end else begin
                 block_offset <= block_offset + {14'd0, block_advance} - {14'd0, advance_seen};
-                if (restart_seen)
+                if (restart_seen | block_offset[14])
                     ring_intact <= 1'b0;
             end
             read_readable <= ring_intact & !block_offset[14];

@@ -481,7 +481,6 @@ module plc_core (
     wire [31:0] ring_blocks_dropped;
     wire [2:0]  capture_state;
     wire [15:0] capture_state_sequence;
-    wire [31:0] ring_frames_released;
     wire        capture_tx_valid;
     wire        capture_tx_ready;
     wire [7:0]  capture_tx_data;
@@ -516,7 +515,6 @@ module plc_core (
         .ring_blocks_dropped    (ring_blocks_dropped),
         .capture_state          (capture_state),
         .capture_state_sequence (capture_state_sequence),
-        .capture_frames_sent    (ring_frames_released),
         .capture_tx_valid       (capture_tx_valid),
         .capture_tx_ready       (capture_tx_ready),
         .capture_tx_data        (capture_tx_data),
@@ -569,9 +567,9 @@ module plc_core (
     reg  [31:0] capture_frames_sent;
 
     // capture frames sent, a clk_tx toggle through two flops
-    // The ring's own count of released frames also holds frames that a transmit reset cut on
-    // the wire, so the counter follows the transmitter instead. The synchronizer takes no
-    // reset, so a reset of either side never looks like a frame.
+    // The capture FIFO also releases a frame that a transmit reset cuts on the wire, so the
+    // counter follows the transmitter instead. The synchronizer takes no reset, so a reset of
+    // either side never looks like a frame.
     reg capture_sent_meta, capture_sent_sync, capture_sent_last, capture_sent_seen;
 
     initial begin
@@ -793,7 +791,7 @@ module plc_core (
     assign led = status;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, hop_overrun, report_released, response_released, ring_frames_released};
+    wire unused = &{1'b0, hop_overrun, report_released, response_released};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

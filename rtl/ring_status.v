@@ -18,7 +18,6 @@ module ring_status (
     input  wire [40:0] status_end,
     input  wire [2:0]  status_state,
     input  wire [15:0] status_sequence,
-    input  wire [9:0]  status_frames_sent,
 
     output reg         capture_done,
     output reg  [7:0]  capture_result,
@@ -27,8 +26,7 @@ module ring_status (
     output reg  [47:0] ring_cont_tick,
     output reg  [47:0] ring_end_tick,
     output reg  [2:0]  capture_state,
-    output reg  [15:0] capture_state_sequence,
-    output reg  [31:0] capture_frames_sent
+    output reg  [15:0] capture_state_sequence
 );
 
     localparam [2:0] IDLE = 3'd0;
@@ -65,7 +63,6 @@ module ring_status (
             ring_end_tick <= 48'd0;
             capture_state <= IDLE;
             capture_state_sequence <= 16'd0;
-            capture_frames_sent <= 32'd0;
             status_stale <= 1'b0;
         end else begin
             if (status_done & status_refused) begin
@@ -77,7 +74,6 @@ module ring_status (
             end else if (status_done) begin
                 ring_cont_tick <= {status_first, 7'd0};
                 ring_end_tick <= {status_end, 7'd0};
-                capture_frames_sent <= capture_frames_sent + {22'd0, status_frames_sent};
                 status_stale <= 1'b0;
                 if (!status_stale) begin
                     if (status_state != IDLE) begin

@@ -31,7 +31,6 @@ module sdram_ring (
     output wire [31:0]  ring_blocks_dropped,
     output wire [2:0]   capture_state,
     output wire [15:0]  capture_state_sequence,
-    output wire [31:0]  capture_frames_sent,
 
     output wire         capture_tx_valid,
     input  wire         capture_tx_ready,
@@ -55,13 +54,13 @@ module sdram_ring (
     // reset copies
     // Every part takes its own registered copy of its domain's reset, because one flop
     // reached the write side of the capture FIFO and the controller across most of the die.
-    reg [7:0] sdram_reset;
+    reg [6:0] sdram_reset;
     reg [4:0] dsp_reset;
     reg [0:0] tx_reset;
 
     genvar copy;
     generate
-        for (copy = 0; copy < 8; copy = copy + 1) begin : sdram_reset_copy
+        for (copy = 0; copy < 7; copy = copy + 1) begin : sdram_reset_copy
             (* keep *)
             always @(posedge clk_sdram)
                 sdram_reset[copy] <= rst_sdram;
@@ -162,7 +161,7 @@ module sdram_ring (
     sdram_controller controller (
         .clk           (clk_sdram),
         .rst           (sdram_reset[1]),
-        .ring_rst      (sdram_reset[7]),
+        .ring_rst      (sdram_reset[6]),
         .block_pending (block_pending),
         .block_stopped (block_stopped),
         .pending_block (pending_block),
@@ -292,32 +291,14 @@ module sdram_ring (
     assign capture_tx_last = capture_tx_word[8];
 
     // status crossing, asked for again as soon as each answer arrives
-    // Frames released since the last answer travel with it, so clk_dsp only adds them up.
-    // The count restarts a cycle after the answer, from the release of the answer's own
-    // cycle, so that status_valid, which is formed in the crossing, reaches one flop here.
-    reg  [9:0]   frames_released;
-    reg          status_taken;
-    reg          release_taken;
     wire         status_valid;
     wire         status_busy;
     wire         status_done;
     wire         status_refused;
-    wire [110:0] status_answer;
+    wire [100:0] status_answer;
     wire         status_request;
 
-    always @(posedge clk_sdram)
-        if (sdram_reset[5]) begin
-            frames_released <= 10'd0;
-            status_taken <= 1'b0;
-            release_taken <= 1'b0;
-        end else begin
-            status_taken <= status_valid;
-            release_taken <= fifo_frame_released;
-            frames_released <= (status_taken ? {9'd0, release_taken} : frames_released)
-                               + {9'd0, fifo_frame_released};
-        end
-
-    handshake_crossing #(.REQUEST_WIDTH(1), .RESPONSE_WIDTH(111)) status_crossing (
+    handshake_crossing #(.REQUEST_WIDTH(1), .RESPONSE_WIDTH(101)) status_crossing (
         .source_clk      (clk_dsp),
         .source_rst      (dsp_reset[3]),
         .source_valid    (1'b1),
@@ -327,12 +308,11 @@ module sdram_ring (
         .source_refused  (status_refused),
         .source_response (status_answer),
         .dest_clk        (clk_sdram),
-        .dest_rst        (sdram_reset[6]),
+        .dest_rst        (sdram_reset[5]),
         .dest_valid      (status_valid),
         .dest_request    (status_request),
         .dest_done       (status_valid),
-        .dest_response   ({ring_first, ring_written_end, reader_state, reader_sequence,
-                           frames_released})
+        .dest_response   ({ring_first, ring_written_end, reader_state, reader_sequence})
     );
 
     // status, clk_dsp
@@ -348,11 +328,10 @@ module sdram_ring (
         .status_busy            (status_busy),
         .status_done            (status_done),
         .status_refused         (status_refused),
-        .status_first           (status_answer[110:70]),
-        .status_end             (status_answer[69:29]),
-        .status_state           (status_answer[28:26]),
-        .status_sequence        (status_answer[25:10]),
-        .status_frames_sent     (status_answer[9:0]),
+        .status_first           (status_answer[100:60]),
+        .status_end             (status_answer[59:19]),
+        .status_state           (status_answer[18:16]),
+        .status_sequence        (status_answer[15:0]),
         .capture_done           (capture_done),
         .capture_result         (capture_result),
         .capture_cont_tick      (capture_cont_tick),
@@ -360,8 +339,7 @@ module sdram_ring (
         .ring_cont_tick         (ring_cont_tick),
         .ring_end_tick          (ring_end_tick),
         .capture_state          (capture_state),
-        .capture_state_sequence (capture_state_sequence),
-        .capture_frames_sent    (capture_frames_sent)
+        .capture_state_sequence (capture_state_sequence)
     );
 
     /* verilator lint_off UNUSEDSIGNAL */

@@ -267,8 +267,12 @@ and rises by one when the capture moves to its next block. The block is
 readable while the distance is not negative and no restart (rule 1) has
 occurred since the check. This is the same test as ``first <= c <
 written_end``, because ``c`` was below ``written_end`` at the check and
-``written_end`` only falls at a restart. A truncated capture ends at its
-last whole tick, so a tick of which only some channels were read is not
+``written_end`` only falls at a restart. A negative distance also clears the
+reader's intact flag, so the block stays unreadable for the rest of the
+capture. Without this, a capture whose frames cannot leave would see its
+15-bit distance wrap back to a positive value after 2^14 further block
+starts (1.05 s) and read a later lap as its own. A truncated capture ends at
+its last whole tick, so a tick of which only some channels were read is not
 sent.
 
 Read bursts are paced by credits. The reader gains one credit every 45
@@ -372,15 +376,12 @@ The ring writes, the capture commands, the ring and capture status and the
 capture data cross between domains as listed in Clock-domain crossings. The
 clk_dsp side requests a new status as soon as the previous one has arrived,
 about every 10 clk_dsp cycles, so a status follows every block and every
-capture command. The status carries ``first``, ``written_end``, the reader's
-state and sequence number, and the number of frames that the capture FIFO
-has released since the previous status, counted in clk_sdram from the FIFO's
-synchronized read side. clk_dsp adds that number into the ring's own frame
-count, which the unit testbench reads. The device counts
-``CAPTURE_FRAMES_SENT`` at the transmitter instead (Host link and register
-bridge, Transmit). A status request that was in flight when a capture was
-accepted is not used for ``CAPTURE_STATE``, because it may show the previous
-capture.
+capture command. The status carries ``first``, ``written_end``, and the
+reader's state and sequence number. The ring keeps no count of capture
+frames, because ``CAPTURE_FRAMES_SENT`` is counted at the transmitter (Host
+link and register bridge, Transmit). A status request that was in flight
+when a capture was accepted is not used for ``CAPTURE_STATE``, because it
+may show the previous capture.
 
 The response of each handshake is registered on the clk_sdram side in every
 cycle while that side is armed and has not yet answered, so the answer and
@@ -393,8 +394,7 @@ capture request at once with result 0x11 and both ticks zero, reads
 ``RING_CONT_TICK`` and ``RING_END_TICK`` as zero, and turns a running
 capture into aborted. A running capture also turns aborted when a status
 shows the reader idle, which covers a reset too short for clk_dsp to see.
-Frames released in the last status interval before a reset of clk_sdram are
-not counted. A reset of clk_sdram alone is described in Domain resets.
+A reset of clk_sdram alone is described in Domain resets.
 
 Model
 -----
@@ -429,7 +429,8 @@ ones, and counts ``span`` as the RTL does. The reader tests the range with
 the sign, far and end tests of the RTL on differences of those widths, finds
 the slot of the first block by counting back from the slot of the newest
 block, steps through the linear rows with their wrap, and follows its block
-as a distance above ``first``. A reset of clk_dsp flushes the crossing and
+as a distance above ``first``, clearing its intact flag when the distance
+turns negative. A reset of clk_dsp flushes the crossing and
 restarts the tick count at the next block or up to three blocks behind it,
 which gives every remainder of the slot division and the number that the
 ring expects. Captures are 1 to 3 whole blocks, and each domain is reset
@@ -444,15 +445,15 @@ handover of an entry that the controller has not yet released. A liveness
 property requires that the writer can always finish and the FIFO and capture
 drain.
 
-The model assumes that a running capture gets a burst before ``first`` has
-moved more than 2^14 blocks (1.05 s) past the burst's block, and the RTL
-relies on it. The reader's 15-bit distance above ``first`` would otherwise
-wrap back to a positive value, and the capture would read a later lap
-without being truncated. Without the assumption the model fails in that way.
-A capture of the oldest block of a full ring waits while five more blocks
-start, and its read then returns the block that a later lap wrote into the
-same slot. A capture can only wait that long while the transmitter sends no
-capture frame.
+The model puts no bound on how long a running capture waits for its next
+burst. It found that an earlier version of the reader, whose distance above
+``first`` could wrap back to a positive value, reads a later lap. A capture
+of the oldest block of a full ring waits while five more blocks start, and
+its read then returns the block that a later lap wrote into the same slot.
+The reader now keeps the overtaken state (Capture reader). The model clears
+the flag in the step that moves ``first`` and the RTL one cycle later, which
+is equivalent because ``first`` moves at most once per block write (1,561
+cycles).
 
 The model leaves out partial blocks and the tick within a block, the channel
 mask and frame assembly, a reset of clk_tx, and the cycles by which the
@@ -462,8 +463,8 @@ restarts of the tick count at any other block were cut to keep the run
 short. The model checks neither the bandwidth figures nor the timing of
 the SDRAM interface.
 
-``make model`` runs it in 92 s on two threads (4,713,109 states) with no
-error, and plants four bugs that it must catch (run record of the protocol
+``make model`` runs it in 93 s on two threads (4,714,315 states) with no
+error, and plants five bugs that it must catch (run record of the protocol
 models).
 
 =====================  ==========================================================
@@ -486,6 +487,10 @@ slot from the number   Blocks 28 to 31 are dropped around a reset of clk_sdram.
                        Block 0, the first after the wrap of the numbers, is
                        written into slot 2, counted on from block 31. The reader
                        maps block 0 to slot 0, which was never written
+overtaken not kept     A capture of block 28 is accepted at the oldest block of
+                       a full ring. Blocks 31 to 3 start with no burst of it, so
+                       its distance falls to -1 and wraps to 3, and its read of
+                       slot 1 returns block 2
 =====================  ==========================================================
 
 Test plan

@@ -276,7 +276,7 @@ only on its own pass line. In every case the bench checks:
 * each capture frame byte for byte, the header fields and every sample
   against the tick stream
 * each capture result against the ring seen at the pins, and
-  ``CAPTURE_STATE`` and ``CAPTURE_FRAMES_SENT`` after each capture
+  ``CAPTURE_STATE`` after each capture
 * the read pacing, at most ``36 + T / 45`` bursts in any ``T`` cycles
 * that no capture byte is offered while clk_tx or clk_sdram is in reset, that
   no frame is taken before it is whole, and that the SDRAM model reports no
@@ -312,6 +312,9 @@ ring_powerup_drop         blocks started during the power-up sequence dropped an
 ring_tick_wrap            captures across the wrap of the tick count at 2^48
 ring_fast_ticks           ticks 14 cycles apart, the shortest spacing the writer takes
 ring_capture_skid         every order of the reader's skid buffer, below
+ring_held_capture_lap     captures held back by the receiver until the writer is one block
+                          short of their next block, one block past it and 16,500 blocks
+                          past it, below
 ========================  ==================================================================
 
 ring_overwritten and ring_block_overtaken share one run of 210 ms with a
@@ -398,9 +401,58 @@ skid buffer alone with ``faults.py draw --seed 11 --from-anchor "// skid
 buffer by the fifo"``. ``faults.py run --only F7`` on the working tree on top
 of commit be85362 found it caught in 265 s, after the clean copy passed.
 
+A capture whose frames cannot leave waits with its next burst pending while
+the writer goes on. ring_held_capture_lap holds the receiver, so that the
+capture FIFO is not read, and runs the ticks 14 cycles apart. The reader
+then stops with two frames waiting, and the bench finds the block of its next
+burst from the bursts read at the SDRAM pins, 192 to a block, counted from
+the block of the start tick.
+
+The first capture of 20 blocks starts 24 blocks below the newest of a ring
+that is still filling. It is held until its next block is the oldest of the
+ring, a lap less one block after that block was written. It is then released
+with a tick every 1,000 cycles, so that the writer cannot reach the block
+while the reader catches up, and it must send the whole block untruncated.
+It is held again until the writer has passed its new next block by one
+block, and must then end truncated. The second capture of 20 blocks starts
+20 blocks above the oldest of the full ring and is held until the writer has
+passed its next block by 16,500 blocks. This is more than the 2^14 blocks
+that the reader's 15-bit distance above ``first`` can follow (SDRAM ring and
+capture reader, Model), and the capture must end truncated as well. A
+truncated capture must send exactly the whole ticks of the bursts read before
+the hold, and no burst may be read after it. Every sample sent is checked
+against its tick, as in all cases, so a sample of a later lap sent under an
+earlier tick fails.
+
+The case simulates 494 ms, nearly all of it in the lap that fills the ring
+and the 16,500 blocks of the second hold, and took 281 to 293 s on one core.
+It therefore has a time-out of 1,200 s and is started ahead of the other
+cases. Each run below was ``tb_ring +test=ring_held_capture_lap
++tick_period=14 +time_limit=650e6`` with the testbench of the working tree on
+top of commit 31f51bd. The planted changes were made in copies of
+``capture_reader`` of commit 31f51bd.
+
+==============================================  ===============================================
+RTL                                             Result
+==============================================  ===============================================
+commit 31f51bd                                  fail, the second capture reads bursts of a
+                                                later lap and completes untruncated
+working tree on top of commit 31f51bd, with     pass
+``ring_intact`` cleared by a negative distance
+readable flag without the distance test         fail, both captures held past their next
+                                                block read a later lap and complete
+block at distance 0 refused                     fail, the first capture ends truncated while
+                                                its next block is still the oldest, and the
+                                                second fails as on commit 31f51bd
+==============================================  ===============================================
+
 On the working tree on top of commit 968dcdd, ``make sim-ring
 RING_JOBS=3`` passed all 18 cases in 3 min 45 s, the Verilator build
 included, on a machine that ran other jobs. The shared run of
 ring_overwritten and ring_block_overtaken took 141 s, ring_rate 7.3 s,
 ring_tick_wrap 5.5 s, ring_capture_skid 3.0 s for 6 ms of simulated time with
 59 frames, and every other case 2.6 s or less.
+
+With ring_held_capture_lap added, ``make sim-ring RING_JOBS=3`` on the working
+tree on top of commit 31f51bd passed all 19 cases in 6 min 13 s, the
+Verilator build included, and ring_held_capture_lap took 293 s of it.

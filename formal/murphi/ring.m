@@ -247,10 +247,6 @@ end;
 
 rule "controller starts a block"
   !sdram_reset & !block_active & pending()
-  -- Assumed: a held capture gets a burst before first moves more than 2^14 blocks past it (1.05 s).
-  -- Its 15-bit distance above first would otherwise wrap back to a readable value.
-  & !(capture_running & ring_intact & block_offset = OFFSET_WRAP / 2
-      & continues(buffer[read_pointer % 2].number, buffer[read_pointer % 2].slot) & span = SLOTS)
 ==>
 begin
   block := buffer[read_pointer % 2];
@@ -269,8 +265,13 @@ begin
     undefine released[first];
     first := (first + 1) % NUMBERS;
     span := SLOTS - 1;
+    -- A negative distance clears ring_intact for good, so a held capture never reads again
+    -- after its distance wraps. The RTL clears it a cycle later, long before first moves again.
     if capture_running then
       block_offset := (block_offset + OFFSET_WRAP - 1) % OFFSET_WRAP;
+      if block_offset >= OFFSET_WRAP / 2 then
+        ring_intact := false;
+      endif;
     endif;
   endif;
 end;

@@ -59,7 +59,6 @@ module tb_ring;
     wire [31:0]  ring_blocks_dropped;
     wire [2:0]   capture_state;
     wire [15:0]  capture_state_sequence;
-    wire [31:0]  capture_frames_sent;
     wire         capture_tx_valid;
     reg          capture_tx_ready = 1'b0;
     wire [7:0]   capture_tx_data;
@@ -88,7 +87,6 @@ module tb_ring;
         .ring_cont_tick(ring_cont_tick), .ring_end_tick(ring_end_tick),
         .ring_blocks_dropped(ring_blocks_dropped),
         .capture_state(capture_state), .capture_state_sequence(capture_state_sequence),
-        .capture_frames_sent(capture_frames_sent),
         .capture_tx_valid(capture_tx_valid), .capture_tx_ready(capture_tx_ready),
         .capture_tx_data(capture_tx_data), .capture_tx_last(capture_tx_last),
         .capture_tx_frame_ready(capture_tx_frame_ready),
@@ -581,8 +579,6 @@ module tb_ring;
     longint    last_cont_tick, last_end_tick;
     reg [47:0] raw_cont_tick, raw_end_tick;
     integer    last_record;
-    longint    frames_sent_base;
-    reg        aborted_since_request;
 
     function automatic [7:0] expected_result(input longint start, input longint count, input [11:0] mask,
             input bit running, input longint first, input longint written_end);
@@ -638,8 +634,6 @@ module tb_ring;
             last_record = record;
 
             running = capture_running_now();
-            frames_sent_base = capture_frames_sent;
-            aborted_since_request = 1'b0;
             request_first = ring_first;
             request_end = ring_written_end;
             // inputs change 1 ns after an edge and outputs are read there, to stay clear of the edge
@@ -737,13 +731,6 @@ module tb_ring;
             if (capture_state != want_state || capture_state_sequence != record_sequence[last_record])
                 fail($sformatf("CAPTURE_STATE %0d sequence %h, expected %0d sequence %h", capture_state,
                     capture_state_sequence, want_state, record_sequence[last_record]));
-            deadline = $realtime + 20000.0;
-            while (capture_frames_sent - frames_sent_base != record_frames[last_record] && !aborted_since_request
-                    && $realtime < deadline)
-                @(posedge clk_dsp);
-            if (capture_frames_sent - frames_sent_base != record_frames[last_record] && !aborted_since_request)
-                fail($sformatf("CAPTURE_FRAMES_SENT rose by %0d for %0d frames", capture_frames_sent - frames_sent_base,
-                    record_frames[last_record]));
             if (want_state == 3 && !record_truncated[last_record])
                 fail("capture not truncated");
             if (want_state == 2 && record_truncated[last_record])
@@ -835,7 +822,6 @@ module tb_ring;
                 if (record_frames[index] >= 0 && (record_state[index] == RUNNING || record_state[index] == PENDING)) begin
                     record_state[index] = ABORTED;
                     record_abort_time[index] = $realtime + 100.0;
-                    aborted_since_request = 1'b1;
                 end
         end
     endtask
@@ -1020,16 +1006,13 @@ module tb_ring;
 
     task automatic test_busy;
         integer first_record;
-        longint sent_base;
         begin
             wait_blocks(10, 2.0e6);
             request(128 * ring_first + 1, 1000, 12'hFFF, 8'h10, 0);
             first_record = last_record;
             wait_frames(first_record, 1, 1.0e6);
-            sent_base = frames_sent_base;
             request(128 * ring_first + 1, 100, 12'hFFF, 8'h13, 0);
             last_record = first_record;
-            frames_sent_base = sent_base;
             finish_capture(2, 2.0e6);
             request(128 * ring_first + 200, 100, 12'hFFF, 8'h10, 0);
             finish_capture(2, 2.0e6);
@@ -1362,6 +1345,7 @@ module tb_ring;
         "ring_tx_reset_capture":    test_tx_reset_capture();
         "ring_powerup_drop":        test_powerup_drop();
         "ring_capture_skid":        test_capture_skid();
+        "ring_held_capture_lap":    test_held_capture_lap();
         "ring_lap":                 test_lap();
         "ring_lap_pair": begin
             // both tests need a full ring, so they share one lap and give a verdict each
@@ -1598,6 +1582,134 @@ module tb_ring;
                     skid_spare_alone));
             if (skid_refused != 0)
                 fail($sformatf("capture fifo not ready for %0d cycles away from a reset", skid_refused));
+        end
+    endtask
+
+    // captures held back by a busy transmitter
+    longint held_base = 0;
+
+    // bursts are counted from word 0 of the block of the start tick, 192 to a block
+    function automatic longint burst_index(input longint start, input longint bursts);
+        burst_index = (start % 128) * 3 / 2 + bursts;
+    endfunction
+
+    function automatic longint next_block_of(input longint start, input longint bursts);
+        next_block_of = start / 128 + burst_index(start, bursts) / 192;
+    endfunction
+
+    // the reader has stopped once no burst is read for 50 us, longer than a block write and its refreshes
+    task automatic wait_reader_stopped(output longint bursts);
+        longint seen;
+        real    quiet_from, deadline;
+        begin
+            seen = memory.read_bursts;
+            quiet_from = $realtime;
+            deadline = $realtime + 2.0e6;
+            while ($realtime - quiet_from < 50000.0 && $realtime < deadline) begin
+                @(posedge clk_dsp);
+                if (memory.read_bursts != seen) begin
+                    seen = memory.read_bursts;
+                    quiet_from = $realtime;
+                end
+            end
+            if ($realtime - quiet_from < 50000.0)
+                fail("capture reader still reading with the transmitter held");
+            bursts = seen - held_base;
+        end
+    endtask
+
+    task automatic wait_first(input longint block, input real limit);
+        real deadline;
+        begin
+            deadline = $realtime + limit;
+            while (ring_first < block && $realtime < deadline)
+                @(posedge clk_dsp);
+            if (ring_first != block)
+                fail($sformatf("ring continuous from block %0d, waited for block %0d", ring_first, block));
+        end
+    endtask
+
+    // an overtaken capture sends the whole ticks of the bursts read before and reads nothing more
+    task automatic check_held_end(input longint start, input longint count, input longint bursts);
+        longint whole;
+        begin
+            whole = burst_index(start, bursts) * 8 / 12 - start % 128;
+            if (whole > count)
+                whole = count;
+            if (record_ticks[last_record] != whole)
+                fail($sformatf("%0d ticks sent, the %0d bursts read before the hold carry %0d whole ticks",
+                    record_ticks[last_record], bursts, whole));
+            if (memory.read_bursts - held_base != bursts)
+                fail($sformatf("%0d bursts read after the writer passed the next block",
+                    memory.read_bursts - held_base - bursts));
+        end
+    endtask
+
+    task automatic test_held_capture_lap;
+        longint start, count, bursts, next_block, hold_from;
+        integer period;
+        real    deadline;
+        begin
+            period = tick_period;
+            count = 128 * 20;
+
+            // near the newest block, held for a lap less one block
+            wait_blocks(30, 4.0e6);
+            tx_hold = 1'b1;
+            held_base = memory.read_bursts;
+            start = 128 * (ring_written_end - 24) + 37;
+            request(start, count, 12'hFFF, 8'h10, 0);
+            wait_reader_stopped(bursts);
+            next_block = next_block_of(start, bursts);
+            $display("- capture from tick %0d stopped after %0d bursts, next block %0d, ring %0d..%0d", start,
+                bursts, next_block, ring_first, ring_written_end);
+            wait_first(next_block, 300.0e6);
+
+            // Ticks are slowed while the reader catches up, so that the writer does not reach the
+            // next block before it has been read.
+            tick_period = 1000;
+            tx_hold = 1'b0;
+            deadline = $realtime + 2.0e6;
+            while (record_state[last_record] == RUNNING && start + record_ticks[last_record] < 128 * (next_block + 1)
+                    && $realtime < deadline)
+                @(posedge clk_dsp);
+            $display("- released with block %0d the oldest: %0d ticks in %0d frames, ring %0d..%0d", next_block,
+                record_ticks[last_record], record_frames[last_record], ring_first, ring_written_end);
+            if (record_state[last_record] != RUNNING || start + record_ticks[last_record] < 128 * (next_block + 1))
+                fail($sformatf("capture stopped before the end of block %0d, which the writer had not reached",
+                    next_block));
+
+            // held again until the writer has passed the next block by one
+            tx_hold = 1'b1;
+            wait_reader_stopped(bursts);
+            next_block = next_block_of(start, bursts);
+            if (ring_first > next_block)
+                fail($sformatf("block %0d overtaken before the reader stopped", next_block));
+            tick_period = period;
+            wait_first(next_block + 1, 2.0e6);
+            $display("- stopped again after %0d bursts, released with block %0d overtaken", bursts, next_block);
+            tx_hold = 1'b0;
+            finish_capture(3, 2.0e6);
+            check_held_end(start, count, bursts);
+
+            // near the oldest block of a full ring, held while more than 2^14 blocks start
+            tx_hold = 1'b1;
+            hold_from = blocks_started;
+            held_base = memory.read_bursts;
+            start = 128 * (ring_first + 20) + 17;
+            request(start, count, 12'hFFF, 8'h10, 0);
+            wait_reader_stopped(bursts);
+            next_block = next_block_of(start, bursts);
+            $display("- capture from tick %0d stopped after %0d bursts, next block %0d, ring %0d..%0d", start,
+                bursts, next_block, ring_first, ring_written_end);
+            if (ring_first > next_block)
+                fail($sformatf("block %0d overtaken before the reader stopped", next_block));
+            wait_first(next_block + 16500, 400.0e6);
+            $display("- %0d blocks started during the hold, released with block %0d overtaken by %0d blocks",
+                blocks_started - hold_from, next_block, ring_first - next_block);
+            tx_hold = 1'b0;
+            finish_capture(3, 4.0e6);
+            check_held_end(start, count, bursts);
         end
     endtask
 

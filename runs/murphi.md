@@ -142,11 +142,11 @@ the model could see.
 
 ## Held capture
 
-The ring model passes only under one assumption, that a running capture gets
-a burst before `first` has moved more than 2^14 blocks past the burst's
-block. The reader's 15-bit distance above `first` wraps after that, and its
-readable flag is set again for a slot that a later lap has overwritten.
-Without the assumption the model fails:
+The ring model first passed only under one assumption, that a running
+capture gets a burst before `first` has moved more than 2^14 blocks past the
+burst's block. The reader's 15-bit distance above `first` wrapped after that,
+and its readable flag was set again for a slot that a later lap had
+overwritten. Without the assumption the model of ed23d18 failed:
 
     sed 's/& !(capture_running & ring_intact/\& !(false \& ring_intact/' formal/murphi/ring.m > ring_unbounded.m
     rumur --deadlock-detection stuck --threads 1 --output ring_unbounded.c ring_unbounded.m
@@ -159,8 +159,37 @@ In the counterexample of 55 steps a capture of block 28 is accepted at the
 oldest block of a full ring, blocks 31 to 3 start without a burst of it, and
 its read of slot 1 returns block 2. In the RTL the capture must be held for
 16,385 block starts or more (1.05 s), which can only happen while the
-transmitter sends no capture frame. The RTL is unchanged, and no ring
-testbench case holds a capture that long yet.
+transmitter sends no capture frame.
+
+The reader now makes the overtaken state sticky. When its distance above
+`first` is negative it clears `ring_intact`, a cycle later, and only a new
+capture sets it again, so `read_readable` stays clear after the distance
+wraps and the next burst is refused, which ends the capture truncated. The
+model does the same in the step that moves `first`, and the assumption was
+taken out of its block start. The old reader is kept as the planted bug
+`ring_offset_wrap`, which turns the clear off. The run used `make model` on
+the working tree on top of 31f51bd.
+
+    model: bridge passed,  915214 states, 6072167 rules fired in 8s.
+    model: ring passed,  4714315 states, 48365479 rules fired in 93s.
+    model: planted bridge_any_session caught: request of an older session executed after a newer one
+    model: planted bridge_no_session caught: outstanding request answered as stale
+    model: planted ring_block_check caught: capture returns data of another lap or a dropped block
+    model: planted ring_full_test caught: writer overwrites an entry the controller still owns
+    model: planted ring_no_gap_restart caught: capture accepted beyond the ring
+    model: planted ring_offset_wrap caught: capture returns data of another lap or a dropped block
+    model: planted ring_slot_by_number caught: capture returns memory never written
+
+| Ring model | Threads | States | Time | Result |
+|---|---|---|---|---|
+| reader without the clear, with the assumption (968dcdd) | 2 | 4,713,109 | 92 s | no error |
+| reader without the clear, no assumption | 1 | 4,619,514 | 95 s | fails, 55 steps |
+| reader with the clear, no assumption | 2 | 4,714,315 | 93 s | no error, liveness holds |
+| planted `ring_offset_wrap` | 1 | 4,619,514 | 91 s | caught, 55 steps |
+
+The whole `make model` took 215 s. The held capture in the RTL is run by the
+ring testbench case `ring_held_capture_lap` (Unit testbenches of the
+acquisition and reporting control units, SDRAM ring testbench).
 
 ## Not checked in the later runs
 

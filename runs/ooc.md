@@ -200,6 +200,43 @@ target. The whole device was not placed and routed again with these changes,
 so the clk_sdram misses of seeds 2 to 4 in the timing record are not yet
 known to be gone.
 
+## The held capture fix
+
+The capture reader now clears `ring_intact` when its distance above `first`
+is negative, so a capture held back for more than 2^14 block starts stays
+overtaken. The new term is the flop `block_offset[14]`, which joins the one
+LUT4 on the clock enable of `ring_intact`. The ring's count of released
+capture frames, its field in the status handshake and the `frames_released`
+counter were taken out, with one copy of the clk_sdram reset. The ring was
+run alone on seeds 1 to 3 side by side, each in its own build folder:
+
+    OOC_SEED=n make ooc OOC_UNITS=sdram_ring BUILD=<folder n>
+
+"Before" is commit 31f51bd, whose ring files are those of the run above and
+give the same figures. "After" is the working tree on top of 31f51bd.
+
+| Clock | Target | Before, seeds 1, 2, 3 | After, seeds 1, 2, 3 |
+|---|---|---|---|
+| clk_sdram | 178 | 186.3, 181.2, 167.9 | 192.1, 180.5, 186.4 |
+| clk_tx | 167 | 181.6, 181.6, 177.2 | 172.3, 176.8, 176.6 |
+| clk_dsp | 133 | 152.5, 151.0, 163.2 | 161.2, 153.0, 165.0 |
+
+The ring went from 3,405 to 3,348 LUT4 and from 3,633 to 3,568 flip-flops.
+Every seed now meets every target. The worst clk_sdram paths after are a
+block RAM read into the controller's write word (seed 1), the frame buffer
+read into `buffer_word` (seed 2) and the command handshake's response enable
+(seed 3). None passes through `ring_intact` or `read_readable`.
+
+```
+Info:   clk-to-q  4.26  4.26 Source reader.buffer.0.0.DOB9
+Info:    routing  1.28  5.54 Net reader.buffer_read[9] (58,46) -> (59,45)
+Info:      setup  0.00  5.54 Source reader.buffer_word_TRELLIS_FF_Q_9.M
+```
+
+Seed 3 no longer ends on the capture FIFO's release count, which this change
+did not touch. The spread of placement noted above is larger than the
+change, so that path is not known to be fixed.
+
 ## Not met or not checked
 
 - In the table above event_arbiter stays below 133 MHz; the later run meets
@@ -207,9 +244,10 @@ known to be gone.
   first and made other seeds worse (106 to 116 MHz), so both were taken out.
 - sdram_ring missed its clk_sdram target on every run before the request
   loop was taken out (at best 165.4, 176.0 and 177.1 MHz against 178), and
-  its clk_tx target on seed 3 of the run of 57d801b. It now meets every
-  target on seeds 1 and 2, and misses clk_sdram on seed 3 (167.9 MHz) on
-  the capture FIFO's release count (The ring without the request loop).
+  its clk_tx target on seed 3 of the run of 57d801b. After the request loop
+  was taken out it missed clk_sdram on seed 3 (167.9 MHz) on the capture
+  FIFO's release count (The ring without the request loop). After the held
+  capture fix it meets every target on seeds 1 to 3.
 - The noise estimator passes on all three seeds, but with little margin on
   seed 1 (135.2 MHz).
 - The whole device was routed once, on seed 1, with aa4a4e9 and the
