@@ -6,7 +6,8 @@ no part in it, and again after the first version of the specification. Each
 row is a failing case that was shown, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Rows DR-14 to DR-17 were found while the protocol models and the interface
-were written. The
+were written, and rows DR-35 to DR-43 by the timing closure, the ring model
+with the wrap of slot numbers and the tests added with them. The
 results of the others are recorded in Top-level verification, Results, and
 in the results of the unit testbenches and of the protocol models.
 
@@ -287,7 +288,7 @@ in the results of the unit testbenches and of the protocol models.
        overwrote the block number of the block still being committed.
      - minor
      - Ticks must be at least 14 cycles apart. The aligner issues them
-       38 or more apart.
+       25 or more apart.
      - ring_fast_ticks (ring bench)
    * - DR-34
      - The stamp RAM and the phase select of the reference test sat in one
@@ -296,3 +297,77 @@ in the results of the unit testbenches and of the protocol models.
      - minor
      - The test reads registered copies, inside the four wait cycles.
      - arbiter bench, zero_crossing and missing_mains (top level)
+   * - DR-35
+     - After every ADC was lost, a return whose re-setting delivery came
+       more than 10 cycles before the flywheel's prediction was taken for a
+       late delivery of the previous tick, so the count stayed one tick
+       behind the instants and every crossing-relative time was one sample
+       off.
+     - moderate
+     - A re-setting delivery takes the nearer of the two predictions around
+       it. Only a holdover longer than 1,587 ticks can still put a return
+       half a period off.
+     - all_lost_return_phases (aligner bench), early_return (top level)
+   * - DR-36
+     - A reset of clk_dsp alone, and an access in the first cycle after the
+       receive and transmit resets, were not run at the pins.
+     - moderate
+     - The top-level checker follows the restarted tick count, the model
+       restarts with it, and the bench places accesses on the cycle a reset
+       ends.
+     - dsp_reset_traffic and host_bridge (top level)
+   * - DR-37
+     - Received frames dropped with no room even for an error record were
+       counted nowhere, and FRAMES_SENT lost frames released during a FIFO
+       flush and counted frames cut on the wire.
+     - minor
+     - Silent drops and whole frames sent are counted from toggles in their
+       own clock, and the Frame counters section gives every case.
+     - rx_fifo_flood, rx_reset_frame_end and tx_reset_frame_end (host
+       bench), frame-count check (top level)
+   * - DR-38
+     - CAPTURE_FRAMES_SENT counted frames that the capture FIFO released,
+       including one cut on the wire by a transmit reset.
+     - minor
+     - The count follows a toggle at the transmitter, as FRAMES_SENT does.
+     - host_bridge and capture_preamble frame-count check (top level)
+   * - DR-39
+     - A MERGE_TOL write reached the repeat test two cycles after the rest
+       of the arbiter, so one hit could be tested with two tolerances.
+     - minor
+     - A hit is tested with the copy taken when it leaves the queue.
+     - merge_tol_mid_hit (arbiter bench)
+   * - DR-40
+     - The capture reader's skid buffer never filled its second entry in
+       any test. The capture FIFO cannot fill, so the second entry fills
+       only in the two cycles before an abort.
+     - minor
+     - None needed in the RTL. A ring case drives every reachable order,
+       and a planted fault is caught by its order counts.
+     - ring_capture_skid (ring bench), planted fault F7
+   * - DR-41
+     - The reader's request ran through the controller's grant back into
+       the reader's enables in one cycle, across the bottom of the die, and
+       three of four seeds missed clk_sdram.
+     - moderate
+     - The reader acts on a registered copy of the answer, the controller
+       answers once per request, and the controller and reader are kept in
+       a band at the bottom of the die.
+     - ring bench, ring lap, ring out of context and the four seeds of the
+       whole device (runs)
+   * - DR-42
+     - A capture held back while more than 2^14 blocks started wrapped the
+       reader's distance above the continuity tick, became readable again
+       and sent a later lap's samples under its own ticks.
+     - moderate
+     - The overtaken state stays set until the next capture's range check.
+     - ring model (run, planted ring_offset_wrap), ring_held_capture_lap
+       (ring bench)
+   * - DR-43
+     - A zero-crossing input that is high when a reset of clk_dsp ends is
+       taken as a rising edge, because its synchronizer and deglitch reset
+       low, so a board reset can stamp a false crossing.
+     - minor
+     - None yet. The false stamp is replaced by the next real crossing
+       within one mains period.
+     - open, no test

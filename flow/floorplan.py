@@ -64,3 +64,18 @@ if not capture:
 for name, (_, bel) in zip(sorted(capture, key=natural), row):
     capture[name].setAttr('BEL', bel)
 print('floorplan: %d capture FIFO block RAMs placed in row %d' % (len(capture), bottom))
+
+# The controller and the capture reader are kept in a band along the bottom of the die,
+# between the command pins of bank 6 and the data pins of bank 3. Left free, the placer put
+# parts of the reader up to 30 rows above the rest, and its enables then crossed the die.
+RING_BAND = (18, 70, 112, 94)
+RING_UNITS = ('core.ring.controller.', 'core.ring.reader.')
+ctx.createRectangularRegion('ring_band', *RING_BAND)
+banded = 0
+for name, cell in ctx.cells:
+    if cell.type in ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW') and name.startswith(RING_UNITS):
+        ctx.constrainCellToRegion(name, 'ring_band')
+        banded += 1
+if banded == 0:
+    raise RuntimeError('no logic of the ring controller or reader found')
+print('floorplan: %d ring cells kept in x %d to %d, y %d to %d' % ((banded,) + RING_BAND[0::2] + RING_BAND[1::2]))

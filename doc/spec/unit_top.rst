@@ -288,3 +288,25 @@ noise estimator then sit along the top row, and each correlator takes one
 quarter of the middle and lower part of the die. The script stops the run
 when a unit has more multipliers than its stretch or a multiplier belongs to
 no stretch.
+
+Two more constraints keep the SDRAM ring together. The SDRAM pins take the
+lower halves of the left and right edges (commands in bank 6, data in bank
+3), so the ring's clk_sdram logic spans the bottom of the die.
+
+===================  =======================  ==========================================
+Cells                Place                    Reason
+===================  =======================  ==========================================
+capture FIFO block   bottom EBR row, nearest  The FIFO's write side closes a clk_sdram
+RAMs                 three quarters of its    loop with the reader. Placed at the middle
+                     width                    of the row, the router diverged on every
+                                              seed.
+controller and       x 18 to 112, y 70 to 94  Left free, the placer put parts of the
+capture reader                                reader up to 25 rows above the rest, and
+logic                                         its enables crossed the die. The seeds
+                                              that missed clk_sdram did so on such paths.
+===================  =======================  ==========================================
+
+The band holds about 3,800 cells of the ring in a region of about 2,400
+logic tiles, so it leaves room for the arbiter, framer and register file,
+which also gather at the bottom. The writer is left free, because it takes
+its samples in clk_dsp from the aligner.
