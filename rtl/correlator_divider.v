@@ -12,41 +12,49 @@ module correlator_divider #(
     output reg  [NUM_WIDTH-1:0] quotient
 );
 
+    reg [NUM_WIDTH-1:0] dividend;
     reg [DEN_WIDTH-1:0] divisor;
     reg [DEN_WIDTH-1:0] remainder;
+    reg   [DEN_WIDTH:0] trial;
     reg           [7:0] count;
-    reg                 running;
+    reg                 subtract;
+    reg                 update;
 
-    // restoring division, one quotient bit a cycle, done NUM_WIDTH cycles after start
-    wire [DEN_WIDTH:0] shifted = {remainder, quotient[NUM_WIDTH-1]};
-    wire [DEN_WIDTH:0] trial = shifted - {1'b0, divisor};
+    // restoring division, one quotient bit every two cycles, done 2 NUM_WIDTH cycles after start
+    // The difference is registered before its sign selects the remainder. The dividend shifts
+    // in a register of its own, because the quotient's flops are placed near their reader.
+    wire [DEN_WIDTH:0] shifted = {remainder, dividend[NUM_WIDTH-1]};
 
-    // running is count != 0 kept in a flop, because it enables every quotient and remainder bit
     always @(posedge clk)
         if (rst) begin
             count <= 8'd0;
-            running <= 1'b0;
-        end else if (start) begin
-            count <= NUM_WIDTH[7:0];
-            running <= 1'b1;
-        end else if (running) begin
-            count <= count - 8'd1;
-            running <= count != 8'd1;
+            subtract <= 1'b0;
+            update <= 1'b0;
+        end else begin
+            if (start)
+                count <= NUM_WIDTH[7:0];
+            else if (update)
+                count <= count - 8'd1;
+            subtract <= start || (update && count != 8'd1);
+            update <= subtract && !start;
         end
 
     always @(posedge clk)
+        if (subtract)
+            trial <= shifted - {1'b0, divisor};
+
+    always @(posedge clk)
         if (start) begin
-            quotient <= numerator;
+            dividend <= numerator;
             remainder <= {DEN_WIDTH{1'b0}};
             divisor <= denominator;
-        end else if (running) begin
-            if (trial[DEN_WIDTH]) begin
-                remainder <= shifted[DEN_WIDTH-1:0];
-                quotient <= {quotient[NUM_WIDTH-2:0], 1'b0};
-            end else begin
-                remainder <= trial[DEN_WIDTH-1:0];
-                quotient <= {quotient[NUM_WIDTH-2:0], 1'b1};
-            end
+        end else if (update) begin
+            dividend <= {dividend[NUM_WIDTH-2:0], 1'b0};
+            remainder <= trial[DEN_WIDTH] ? shifted[DEN_WIDTH-1:0] : trial[DEN_WIDTH-1:0];
         end
+
+    always @(posedge clk)
+        if (update)
+            quotient <= {quotient[NUM_WIDTH-2:0], !trial[DEN_WIDTH]};
 
 endmodule

@@ -33,7 +33,7 @@ module correlator_refine #(
     localparam integer RIGHT_SHIFT = (METRIC_SHIFT < 0) ? -METRIC_SHIFT : 0;
     localparam integer METRIC_NUM_WIDTH = 37 + LEFT_SHIFT;
     localparam integer LONGEST = (FRAC_NUM_WIDTH > METRIC_NUM_WIDTH) ? FRAC_NUM_WIDTH : METRIC_NUM_WIDTH;
-    localparam integer QUOTIENT = LONGEST + 15;
+    localparam integer QUOTIENT = 2 * LONGEST + 15;
     localparam integer REACH = (25 * DISTANCE + 25) / 50 + 1;
     localparam integer OFFSET_LIMIT = 25 * DISTANCE;
     localparam integer LOWEST = -REACH;
@@ -67,14 +67,19 @@ module correlator_refine #(
     endfunction
 
     reg  [7:0] step;
-    wire [7:0] step_next = rst ? 8'd0 : start ? 8'd1 : (step == LAST_STEP || step == 8'd0) ? 8'd0 : step + 8'd1;
+    wire [7:0] step_next = start ? 8'd1 : (step == LAST_STEP || step == 8'd0) ? 8'd0 : step + 8'd1;
 
     always @(posedge clk)
-        step <= step_next;
+        if (rst)
+            step <= 8'd0;
+        else
+            step <= step_next;
 
     // registered step decodes
     // Each decode is taken from the next step into a flop, because a decode of the step
-    // itself could not reach the dividers' 200 flops within the cycle.
+    // itself could not reach the dividers' load enables within the cycle. Reset clears the
+    // decode flops directly and not through the next step, because the reset copy can be
+    // placed far from the unit.
     reg       difference_step, operand_step, multiply_step, product_step, last_step;
     reg [7:0] result_step;
     (* keep *) reg frac_start;
@@ -82,17 +87,27 @@ module correlator_refine #(
 
     integer k;
 
-    always @(posedge clk) begin
-        difference_step <= step_next == 8'd1;
-        operand_step <= step_next == 8'd2;
-        multiply_step <= step_next > 8'd2 && step_next < PRODUCT_STEP;
-        product_step <= step_next == PRODUCT_STEP;
-        frac_start <= step_next == DIVIDE_STEP;
-        metric_start <= step_next == DIVIDE_STEP;
-        for (k = 0; k < 8; k = k + 1)
-            result_step[k] <= step_next == QUOTIENT_STEP + k[7:0];
-        last_step <= step_next == LAST_STEP;
-    end
+    always @(posedge clk)
+        if (rst) begin
+            difference_step <= 1'b0;
+            operand_step <= 1'b0;
+            multiply_step <= 1'b0;
+            product_step <= 1'b0;
+            frac_start <= 1'b0;
+            metric_start <= 1'b0;
+            result_step <= 8'd0;
+            last_step <= 1'b0;
+        end else begin
+            difference_step <= step_next == 8'd1;
+            operand_step <= step_next == 8'd2;
+            multiply_step <= step_next > 8'd2 && step_next < PRODUCT_STEP;
+            product_step <= step_next == PRODUCT_STEP;
+            frac_start <= step_next == DIVIDE_STEP;
+            metric_start <= step_next == DIVIDE_STEP;
+            for (k = 0; k < 8; k = k + 1)
+                result_step[k] <= step_next == QUOTIENT_STEP + k[7:0];
+            last_step <= step_next == LAST_STEP;
+        end
 
     // window record
     reg        found_held;

@@ -10,6 +10,11 @@ module overlap_buffer (
     output reg  [16:0] rd_data
 );
 
+    // No read that the scheduler uses meets a write on one address, because a window is read
+    // out within 300 ticks of becoming ready and its first sample is overwritten 1,025 ticks
+    // after. Reads between windows are discarded. The attribute stops synthesis from adding
+    // its own collision logic, a delayed write and a bypass in front of rd_data.
+    (* no_rw_check *)
     reg [16:0] ring [0:2047];
 
     always @(posedge clk) begin

@@ -26,11 +26,36 @@ module overlap_scheduler (
     output reg          hop_overrun
 );
 
+    // conditioned stream
+    // The stream is registered on entry and the block end is decoded into a flop of its own,
+    // because the conditioners are placed apart from the scheduler. The count and valid bits
+    // are used two cycles after the strobe, which holds because ticks are at least 25 cycles apart.
+    reg        strobe_in;
+    reg        strobe;
+    reg        block_end;
+    reg [47:0] count;
+    reg [11:0] valid;
+
+    always @(posedge clk) begin
+        count <= cond_count;
+        valid <= cond_valid;
+    end
+
+    always @(posedge clk)
+        if (rst) begin
+            strobe_in <= 1'b0;
+            strobe <= 1'b0;
+            block_end <= 1'b0;
+        end else begin
+            strobe_in <= cond_strobe;
+            strobe <= strobe_in;
+            block_end <= strobe_in && count[8:0] == 9'd511;
+        end
+
     // hop ready when tick 512H + 1023 is written
     // The first block end after reset makes no window, because the half before it was never
     // written. A test of the count instead would lose the window that ends after the wrap.
     reg  started;
-    wire block_end = cond_strobe && cond_count[8:0] == 9'd511;
     wire ready = block_end && started;
 
     always @(posedge clk)
@@ -65,10 +90,10 @@ module overlap_scheduler (
             reg [10:0] window_first;
             reg [10:0] window_end;
 
-            wire       invalid   = !cond_valid[c];
+            wire       invalid   = !valid[c];
             wire       seen_now  = seen || invalid;
-            wire [8:0] first_now = invalid && !seen ? cond_count[8:0] : first;
-            wire [8:0] last_now  = invalid ? cond_count[8:0] : last;
+            wire [8:0] first_now = invalid && !seen ? count[8:0] : first;
+            wire [8:0] last_now  = invalid ? count[8:0] : last;
 
             // The window bounds are taken in the cycle after the accepting tick, from the two
             // half windows as they stand after it, because accept reaches all twelve channels.
@@ -87,7 +112,7 @@ module overlap_scheduler (
                     window_first <= 11'd1024;
                     window_end   <= 11'd0;
                 end else begin
-                    if (cond_strobe) begin
+                    if (strobe) begin
                         if (block_end) begin
                             seen         <= 1'b0;
                             seen_before  <= seen_now;
@@ -147,7 +172,7 @@ module overlap_scheduler (
 
             if (accept) begin
                 pending       <= 1'b1;
-                pending_start <= {cond_count[47:9] - 39'd1, 9'd0};
+                pending_start <= {count[47:9] - 39'd1, 9'd0};
             end
 
             if (slot == 10'd1023) begin

@@ -33,8 +33,8 @@ Step                                                                       Worst
 =========================================================================  ==========
 ADC latency (20 samples, assumed), deframing and alignment                 11 µs
 Later window holding the last symbol, then the next (1,536 - L ticks)      640 µs
-Grid wait and the first eleven windows (1,025 + 6 + 11 x 1,024 cycles)     123 µs
-Last window to its records (1,074 + 74 + 2 + 2,201 cycles)                 34 µs
+Grid wait and the first eleven windows (1,027 + 6 + 11 x 1,024 cycles)     123 µs
+Last window to its records (1,074 + 74 + 2 + 2,268 cycles)                 34 µs
 Its hits, event close and report framing (4 x 163 + 101 + 204 cycles)      10 µs
 Capture frame on the wire, then eight reports (Interface, Transmit order)  27 µs
 Total                                                                      845 µs

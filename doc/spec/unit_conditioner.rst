@@ -40,7 +40,10 @@ The buffer is a 2,048 x 17-bit RAM in two EBRs (2,048 x 9 each). At every
 ``cond_strobe`` it writes ``{cond_valid, cond_sample}`` at
 ``cond_count[10:0]``. Its read port returns the word at ``rd_addr`` one cycle
 later on ``rd_data``. It has no reset, and its contents are undefined until
-written.
+written. No read that the scheduler uses can meet a write on the same
+address (Margins), so the RAM carries the ``no_rw_check`` attribute. Without
+it, synthesis delays every write by a cycle and adds a bypass multiplexer
+between the EBR output and the scheduler's first register.
 
 =============  =====  ====  ==============================================
 Port           Width  Dir   Meaning
@@ -67,6 +70,15 @@ first window after reset. The first block of 512 ticks written after a reset
 makes no window ready, because the half before it holds no samples. A test
 of the tick count instead of this flag would also drop the window that ends
 at tick 511 after the wrap.
+
+The scheduler registers ``cond_strobe``, ``cond_count`` and ``cond_valid``
+as they enter and decodes the block end (``cond_count[8:0]`` = 511) from the
+registered count into a flop of its own, because the conditioners are placed
+apart from it. Every path from a conditioner into the scheduler therefore
+runs from a flop to a flop, and the hop is accepted two cycles after its
+ready tick is written. The registered count and valid bits are used two
+cycles after the strobe, which the tick spacing of at least 25 cycles
+allows.
 
 All twelve buffers get the same read address, ``S[10:0] + n`` for position
 ``n``, and the scheduler selects the channel being streamed. A sample whose
@@ -102,14 +114,14 @@ Margins
 -------
 
 Let the ready tick be written in cycle ``r``. The hop is accepted in cycle
-``r``. Each channel takes its window bounds in cycle ``r + 1`` from copies of
+``r + 2``. Each channel takes its window bounds in cycle ``r + 3`` from copies of
 its half-window state kept at the accepting tick, because one decode cannot
 reach all twelve channels within a cycle. The bounds of the streamed channel
-are selected over two cycles and first read at ``r + 5``. The hop waits at most
+are selected over two cycles and first read at ``r + 7``. The hop waits at most
 1,023 cycles for the grid, so the address of its first read is formed no
-later than ``r + 1,024``. The twelve windows take 12,288 cycles, and the last
-buffer read is no later than ``r + 13,312``. The last windowed sample leaves
-seven cycles after its read, by ``r + 13,318``.
+later than ``r + 1,026``. The twelve windows take 12,288 cycles, and the last
+buffer read is no later than ``r + 13,314``. The last windowed sample leaves
+seven cycles after its read, by ``r + 13,320``.
 
 The aligner spaces ticks 48 to 52 cycles apart (Sample aligner, Numbers),
 and only the tick that spans a flywheel re-set is longer. The first sample of window ``H``, at address
@@ -119,11 +131,11 @@ ticks after the ready tick.
 =============================================  ======================  ======================
 Figure                                         Fastest ticks (48)      Slowest ticks (52)
 =============================================  ======================  ======================
-Last buffer read after ready                   13,312 cycles           13,312 cycles
+Last buffer read after ready                   13,314 cycles           13,314 cycles
 First sample overwritten after ready           49,200 cycles           53,300 cycles
-Margin before overwrite                        35,888 cycles           39,988 cycles
+Margin before overwrite                        35,886 cycles           39,986 cycles
 Hop of 512 ticks                               24,576 cycles           26,624 cycles
-Hop left idle after its twelve windows         11,258 cycles           13,306 cycles
+Hop left idle after its twelve windows         11,256 cycles           13,304 cycles
 =============================================  ======================  ======================
 
 The read time counts cycles and not ticks, so slower ticks only add to the

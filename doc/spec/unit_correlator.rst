@@ -73,12 +73,12 @@ template product   ``correlator_product``  7
 inverse transform  ``ifft_dit_r22``        ``LATENCY`` of that module
 lag power          ``correlator_power``    3
 peak search        ``correlator_peak``     1,027 from lag 0 to the end of the search
-refinement         ``correlator_refine``   ``24 + max(48, 37 + M_SHIFT)``, which is 91
-                                           for ``M_SHIFT`` = 30
+refinement         ``correlator_refine``   ``24 + 2 max(48, 37 + M_SHIFT)``, which is
+                                           158 for ``M_SHIFT`` = 30
 =================  ======================  ============================================
 
 ``det_done`` therefore follows the instance's own ``y_first`` input by
-``LATENCY + 1061 + max(48, 37 + M_SHIFT)`` cycles, which is 2,201 cycles with
+``LATENCY + 1061 + 2 max(48, 37 + M_SHIFT)`` cycles, which is 2,268 cycles with
 the present inverse transform (``LATENCY`` = 1,073) and constants. Counted
 from the noise estimator's ``y_first``, the fan-out adds 2 cycles. The refinement takes
 far less than the 1,024 cycles between windows, so back-to-back windows never
@@ -130,11 +130,18 @@ and no hit, whatever the threshold.
 Refinement
 ----------
 
-Both dividers are restoring dividers that produce one quotient bit a cycle,
-and both start on the same cycle. Every step is decoded a cycle early into
-a flop, and each divider has its own start flop, so no step decode sits in
-front of the divider registers. The metric's saturation test is registered
-and applied one step after its quotient is complete. The constant product ``50 d |a - c|`` is
+Both dividers are restoring dividers that produce one quotient bit every two
+cycles, and both start on the same cycle. In the first cycle of a bit the
+trial difference of the shifted remainder and the divisor is registered. In
+the second its sign selects the new remainder and enters the quotient. The
+dividend is shifted in its own register and the quotient is built in a
+separate output register, which holds its value until the next start. A
+divider of an ``N``-bit dividend therefore finishes ``2 N`` cycles after its
+start, and the refinement reads both quotients once the longer one is
+complete. Every step is decoded a cycle early into a flop, and each divider
+has its own start flop, so no step decode sits in front of the divider
+registers. The metric's saturation test is registered and applied one step
+after its quotient is complete. The constant product ``50 d |a - c|`` is
 formed first by shift and add over ten cycles, so no multiplier is used.
 
 ========  ==========================  =============  ===========================

@@ -103,13 +103,13 @@ The difference is taken modulo 2^39, so the wrap of the window index does not
 end a hold or a guard early.
 
 A detection of window ``H`` must arrive before ``fft_first`` of that channel's
-window ``H + 1``. In the system the correlator's ``det_done`` comes 2,257
+window ``H + 1``. In the system the correlator's ``det_done`` comes 2,344
 cycles after ``fft_first`` of window ``H`` (74 cycles here, 2 in the
-registered fan-out to the correlators and 2,181 in the correlator), and
+registered fan-out to the correlators and 2,268 in the correlator), and
 window ``H + 1`` of the channel starts at least 14,336 cycles after window
 ``H`` (a hop is 25,600 cycles and at most eleven other
 windows of 1,024 cycles come between), so the arbiter's detection queue has
-more than 12,000 cycles. A strobe that arrives 40 cycles or more after that
+11,992 cycles. A strobe that arrives 40 cycles or more after that
 ``fft_first`` applies to the channel's following window instead.
 
 The floors and gain exponents are kept as noise float codes with ``g``, one

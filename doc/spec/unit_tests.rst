@@ -70,7 +70,7 @@ Bench                       Timing
 ``noise``, ``correlator``   channels of a hop in random order, and every fifth hop
                             starts with the channel that ended the previous hop, back
                             to back
-``noise``                   every hit of ``det.txt`` as a ``hold_strobe``, 2,257 cycles
+``noise``                   every hit of ``det.txt`` as a ``hold_strobe``, 2,344 cycles
                             after ``fft_first`` of its window (2 cycles more for each
                             further hit of that window), half of them moved to a random
                             later cycle up to the cycle before the channel's next

@@ -12,7 +12,7 @@ CHANNELS = 12
 MODES = 4
 
 # detection of window H reaches the noise estimator this many cycles after its fft_first
-HOLD_DELAY = 2257
+HOLD_DELAY = 2344
 
 LINE = {
     "tick": r"[0-9a-f]{12} [0-9a-f]{48} [0-9a-f]{3} [0-7]",

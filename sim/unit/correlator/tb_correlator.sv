@@ -6,7 +6,7 @@ module tb_correlator;
 `include "plc_params.vh"
 
     localparam integer MAX_WINDOWS = 4096;
-    localparam integer LATENCY = 2201;
+    localparam integer LATENCY = 2268;
     localparam integer DRAIN = 4096;
 
     reg clk = 1'b0;
