@@ -70,12 +70,27 @@ print('floorplan: %d capture FIFO block RAMs placed in row %d' % (len(capture), 
 # parts of the reader up to 30 rows above the rest, and its enables then crossed the die.
 RING_BAND = (18, 70, 112, 94)
 RING_UNITS = ('core.ring.controller.', 'core.ring.reader.')
+
+# Synthesis merges the sixteen data enable flops into one, which drives every data pad of
+# bank 3 through an inverter. In the band it sat near the command pins, 100 columns from the
+# pads, and the pin path took 7.6 to 8.5 ns of 7.5, so the flop and its inverter are kept by
+# the data pads, half way between the highest and the lowest.
+DATA_ENABLE = (114, 66, 125, 82)
+DATA_ENABLE_CELLS = 'core.ring.controller.sdram_dq_oe'
+
 ctx.createRectangularRegion('ring_band', *RING_BAND)
-banded = 0
+ctx.createRectangularRegion('data_enable', *DATA_ENABLE)
+banded, enables = 0, 0
 for name, cell in ctx.cells:
-    if cell.type in ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW') and name.startswith(RING_UNITS):
+    if cell.type not in ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW'):
+        continue
+    if name.startswith(DATA_ENABLE_CELLS):
+        ctx.constrainCellToRegion(name, 'data_enable')
+        enables += 1
+    elif name.startswith(RING_UNITS):
         ctx.constrainCellToRegion(name, 'ring_band')
         banded += 1
-if banded == 0:
-    raise RuntimeError('no logic of the ring controller or reader found')
+if banded == 0 or enables == 0:
+    raise RuntimeError('no logic of the ring controller, reader or data enable found')
 print('floorplan: %d ring cells kept in x %d to %d, y %d to %d' % ((banded,) + RING_BAND[0::2] + RING_BAND[1::2]))
+print('floorplan: %d data enable cells kept in x %d to %d, y %d to %d' % ((enables,) + DATA_ENABLE[0::2] + DATA_ENABLE[1::2]))

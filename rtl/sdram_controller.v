@@ -38,8 +38,7 @@ module sdram_controller (
     output reg  [12:0] sdram_a,
     output reg  [1:0]  sdram_dqm,
     output reg  [15:0] sdram_dq_o,
-    // one enable flop per data pin, kept apart so that each can sit near its pad
-    (* keep *)
+    // synthesis merges the enables into one flop, which the floorplan keeps by the data pads
     output reg  [15:0] sdram_dq_oe,
     input  wire [15:0] sdram_dq_i
 );

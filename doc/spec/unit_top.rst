@@ -306,7 +306,7 @@ logic                                         its enables crossed the die. The s
                                               that missed clk_sdram did so on such paths.
 ===================  =======================  ==========================================
 
-The band holds about 3,800 cells of the ring in a region of about 2,400
+The band holds about 4,100 cells of the ring in a region of about 2,400
 logic tiles, so it leaves room for the arbiter, framer and register file,
 which also gather at the bottom. The writer is left free, because it takes
 its samples in clk_dsp from the aligner.
