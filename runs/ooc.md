@@ -237,6 +237,119 @@ Seed 3 no longer ends on the capture FIFO's release count, which this change
 did not touch. The spread of placement noted above is larger than the
 change, so that path is not known to be fixed.
 
+## Correlator dividers and the scheduler's inputs
+
+The whole device, placed and routed on seeds 1 to 4 with `make pnr-seeds`,
+met clk_dsp with almost no margin (101.27, 95.20, 101.83 and 102.52 MHz).
+On seeds 1, 3 and 4 the worst path started at the top bit of a metric
+divider's `quotient`, which was both the dividend's shift register and the
+unit's output. The placer put that register next to its reader, and the sign
+of the 49-bit subtraction then selected every remainder and quotient bit in
+the same cycle (seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.mode[2].correlator.refine.metric_divider.quotient_TRELLIS_FF_Q_66.Q
+Info:    routing  5.15  5.55 Net core.mode[2].correlator.refine.metric_quotient[66] (37,83) -> (83,26)
+Info:      setup  0.00  9.88 Source core.mode[2].correlator.refine.metric_divider.remainder_TRELLIS_FF_Q_16.DI
+```
+
+On seed 2 the scheduler decoded the block end from conditioner 0's count
+and strobe and drove the enables of its per-channel state with it (10.50 ns,
+9.57 ns of it routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.channel[0].conditioner.cond_count_TRELLIS_FF_Q_8.Q
+Info:    routing  3.74 10.50 Net core.channel[0].conditioner.cond_strobe_LUT4_C_Z (38,51) -> (44,48)
+Info:      setup  0.00 10.50 Source core.scheduler.channel[3].first_TRELLIS_FF_Q.CE
+```
+
+The fixes:
+
+- Each divider takes two cycles per quotient bit. The trial difference is
+  registered and its sign then selects the remainder. The dividend shifts in
+  its own register and the quotient is built in a separate output register.
+  The refinement waits `2 N` cycles, so a detection record now follows
+  `y_first` by 2,268 cycles instead of 2,201.
+- The refinement's step decodes are cleared by their own reset instead of
+  through the next step. After the divider change the worst path of seeds 1
+  and 3 ran from the correlator's reset copy (4.18 ns of routing) through
+  the next step into `metric_start` (9.03 and 8.62 ns).
+- The scheduler registers `cond_strobe`, `cond_count` and `cond_valid` on
+  entry and decodes the block end into a flop, so it accepts a hop two cycles
+  later.
+- The overlap buffer's RAM carries `no_rw_check`. Without it, yosys delayed
+  every write through 47 flops and put a bypass multiplexer between the EBR
+  output and the scheduler's `data_b` (30 LUT4 a buffer). No read that the
+  scheduler uses can meet a write.
+
+Out of context, each unit was run with `OOC_SEED=n flow/ooc.sh <unit> 133
+<out> <files of mk/ooc.mk>`, seeds 1 to 3 side by side. The conditioners and
+the scheduler are separate units in `make ooc`, so the crossing between them
+was timed with a wrapper of twelve conditioners and buffers and one
+scheduler, wired as in the core. The wrapper was written for this run and is
+not in the repository. "Before" is commit bcd3e43 and "after" is bcd3e43
+with the four RTL files of 8e946cd, which changes nothing else in these
+units.
+
+| Unit | Before, seeds 1, 2, 3 | After, seeds 1, 2, 3 | LUT4, before to after | FF, before to after |
+|---|---|---|---|---|
+| mode_correlator | 158.8, 158.3, 150.3 | 151.8, 155.3, 164.2 | 6,509 to 6,540 | 5,548 to 5,725 |
+| overlap_scheduler | 162.6, 166.2, 166.4 | 152.3, 174.3, 165.1 | 1,405 to 1,406 | 1,530 to 1,593 |
+| channel_conditioner | 243.0, 273.8, 266.0 | not changed | 115 | 122 |
+| conditioners, buffers and scheduler | 156.5, 143.5, 132.7 | 166.0, 155.6, 152.9 | 2,977 to 2,762 | 2,876 to 2,518 |
+
+Before, the worst paths were the fraction quotient into `q` (seed 1), the
+step decode (seed 2) and a twiddle stage of the inverse transform (seed 3) in
+the correlator, the grid into `rd_addr` and the window product into
+`win_sample` in the scheduler, and in the wrapper on seeds 2 and 3 the same
+crossing as in the device:
+
+```
+Info:   clk-to-q  0.40  0.40 Source channel[2].conditioner.cond_count_TRELLIS_FF_Q_24.Q
+Info:      setup  0.00  7.53 Source scheduler.channel[8].last_TRELLIS_FF_Q_3.CE
+Info: 0.94 ns logic, 6.60 ns routing
+```
+
+After, the correlator ends in delay lines of the inverse transform (seeds 1
+and 3) and in the step decode into `result_step` (seed 2, 6.44 ns). The
+scheduler and the wrapper end on the window product into `win_sample`, the
+grid into `rd_addr` and the channel select into `sample_c`. No path crosses
+from a conditioner into the scheduler. Every figure is more than 10% above
+the target, so these paths were left as they are.
+
+The whole device was then placed and routed with `make pnr SEED=n`, seeds
+one after another, on be85362 with the four RTL files of 8e946cd. Round 1
+had every change but the reset of the step decodes, round 2 had all of them.
+"Before" is the run of `make pnr-seeds` quoted above, whose netlist does not
+match the RTL of bcd3e43 or be85362 exactly.
+
+| Seed | Before | Round 1 | Round 2 | Worst clk_dsp path of round 2 |
+|---|---|---|---|---|
+| 1 | 101.27 | 110.77 | 99.11 | peak search, `above_best` into the enables of `best_left` |
+| 2 | 95.20 | 96.41 | 104.91 | arbiter, `pending_hits` into the hit queue |
+| 3 | 101.83 | 115.98 | 107.98 | arbiter, `copy_select` into `fifty_add` |
+| 4 | 102.52 | 105.72 | 116.70 | arbiter, `evt_phase` into `fifty_add_held` |
+
+clk_dsp is met on three of four seeds in both rounds. Neither old path
+returns, and no path of the changed files is the worst of any seed in round
+2. Seed 2 of round 1 fails on the arbiter's `hop_tick`, a decode of the
+aligner's `tick_strobe` and `tick_count` that drives a wide enable (10.37 ns,
+6.45 ns of routing), the pattern removed from the scheduler here. Seed 1 of
+round 2 fails on the peak search's `above_best` (10.09 ns, 6.65 ns of
+routing into one enable). In round 2 clk_tx also fails on seed 1 (121.86
+MHz), and seeds 3 and 4 miss the clk_sdram crossing bound by 0.15 and
+0.01 ns. The whole device was not routed on the later commits, whose
+ring and floorplan changes are not in these runs.
+
+The 21 cases of `make sim-unit` pass bit for bit (the correlator's seven
+again after the reset change), as do the 12 top-level scenarios of `make
+sim-top` and the four-state run, on be85362 with the files of 8e946cd. The
+largest report latency is still 1,543.9 µs (one_symbol_continuous). The
+window starts of the three scheduler cases were compared with those of
+bcd3e43, and all 2,736 are on the same cycle. A hop that becomes ready in the
+last two cycles before a grid boundary would now start one grid slot (1,024
+cycles) later, which no case hit.
+
 ## Not met or not checked
 
 - In the table above event_arbiter stays below 133 MHz; the later run meets
@@ -250,12 +363,11 @@ change, so that path is not known to be fixed.
   capture fix it meets every target on seeds 1 to 3.
 - The noise estimator passes on all three seeds, but with little margin on
   seed 1 (135.2 MHz).
-- The whole device was routed once, on seed 1, with aa4a4e9 and the
-  transform, correlator and scheduler changes but not the later ones. clk_dsp
-  reached 97.35 MHz against 100 MHz. None of the old worst paths remained;
-  the worst was the aligner's flywheel, `phase` through `phase >= centre_edge`
-  into the enables of `phase` and `pending` (10.27 ns). A registered `centre`
-  fixed that path in principle but cost the aligner 119 MHz out of context, so
-  it was taken out. The whole device was not routed with the final RTL.
-- A new `MERGE_TOL` reaches the arbiter's repeat test one cycle later than
-  before. No bench writes `MERGE_TOL` during a match, so this is unchecked.
+- Before the closure work the whole device was routed once, on seed 1, with
+  aa4a4e9 and the transform, correlator and scheduler changes but not the
+  later ones, and clk_dsp reached 97.35 MHz on the aligner's flywheel. The
+  whole device on the final RTL is recorded in the timing record (Closure on
+  two seeds).
+- A `MERGE_TOL` write now applies from the next hit taken from the queue
+  (Event arbiter, Merging), which the arbiter bench checks with
+  merge_tol_mid_hit.

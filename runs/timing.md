@@ -350,3 +350,103 @@ the green region at the bottom and the host link the white one beside it.
 
 `make bit SEED=1` packs seed 1 of round 4 into a compressed bitstream of
 1,321,916 bytes. Not checked: the routed netlist was not simulated.
+
+## Closure on two seeds
+
+The four seeds of commit bcd3e43 were routed again with `make pnr-seeds` and
+gave exactly the figures of round 4 above, so the flow is repeatable. Their
+reports named three causes, each removed at its source.
+
+* clk_sdram on seeds 2 to 4: the reader's request ran through the
+  controller's answer back into the reader's enables in one cycle. The reader
+  now acts on a registered copy of the answer and the controller answers
+  each request once (SDRAM ring and capture reader, Read requests). Out of
+  context the ring's clk_sdram logic went from 163.0, 149.8 and 158.5 MHz to
+  192.1, 180.5 and 186.4 MHz on seeds 1 to 3 (`runs/ooc.md`).
+* clk_dsp on seeds 1, 3 and 4: the correlator's sequential divider fed the
+  sign of a 41-bit subtraction straight into every remainder and quotient
+  bit, and its quotient register doubled as the unit's output, so the placer
+  pulled the dividend's top bit 50 columns away (5.15 ns of routing before
+  the carry chain). The divider now registers the difference and keeps the
+  dividend apart from the quotient it presents.
+* clk_dsp on seed 2: the scheduler decoded its block end from channel 0's
+  conditioner count and gated the conditioner's strobe with it into its own
+  enables (10.50 ns, 9.57 ns of it routing). Every path between the
+  conditioners and the scheduler now starts and ends at a flop.
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.mode[2].correlator.refine.metric_divider.quotient_TRELLIS_FF_Q_66.Q
+Info:    routing  5.15  5.55 Net core.mode[2].correlator.refine.metric_quotient[66] (37,83) -> (83,26)
+Info:    routing  2.83  3.23 Net core.cond_count[0][8] (41,55) -> (39,50)
+Info:    routing  3.74 10.50 Net core.channel[0].conditioner.cond_strobe_LUT4_C_Z (38,51) -> (44,48)
+```
+
+The controller and the capture reader were also kept in a band along the
+bottom of the die (Top level, Floorplan). The first run with all of this
+(run A below, the RTL of commit 8e946cd with the band) met every clock on all
+four seeds with clk_dsp at 103.06 to 112.27 MHz, but failed every seed on one
+pin path, clk_sdram to the SDRAM data pads, at 7.56 to 8.49 ns of 7.5 ns:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.ring.controller.sdram_dq_oe_TRELLIS_FF_Q.Q
+Info:    routing  1.31  1.71 Net sdram_dq_oe[0] (21,86) -> (28,86)
+Info:    routing  6.61  8.49 Net core.ring.controller.sdram_dq_oe_LUT4_D_Z (28,86) -> (126,56)
+```
+
+The sixteen data enable flops of round 4, meant to sit one by each pad, had
+been merged into one by synthesis all along (the `keep` attribute was on the
+register's wire, not on its cells). In the band the placer put that flop
+near the command pins. The floorplan now keeps the flop and its inverter by
+the data pads, half way between the highest and the lowest (run B, commit
+fab266c).
+
+| Seed | Base clk_dsp | Base clk_sdram | Run A clk_dsp | Run A clk_sdram | Run B clk_dsp | Run B clk_sdram | Run B clk_tx | Run B clk_rx | Run B result |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 101.27 | 141.78 | 103.06 | 172.18 | 116.04 | 156.20 | 152.91 | 137.51 | met |
+| 2 | 95.20 | 121.62 | 112.27 | 165.51 | 95.90 | 134.37 | 159.52 | 139.92 | clk_dsp fails |
+| 3 | 101.83 | 125.93 | 106.51 | 156.54 | 93.13 | 150.20 | 140.85 | 149.08 | clk_dsp fails |
+| 4 | 102.52 | 106.10 | 103.40 | 160.64 | 108.42 | 151.61 | 144.84 | 161.03 | met |
+
+Targets are 100, 133.33, 125 and 125 MHz, and the ADC bit clocks reach 100
+MHz or more against 16 MHz on every seed. Run B has no hold violation on
+any seed. `flow/seed_summary.py` passes run B: the committed seed 1 and
+seed 4 meet every clock and every crossing bound. clk_dsp is met on two of
+four seeds in run B against four in run A, which differ only in the data
+enable's place, so the clk_dsp margin still moves by about 15% between
+placements. Seeds 2 and 3 fail on one path, the framer's group select over
+the arbiter's event record into the framer's byte register (10.43 and 10.74
+ns, 9.0 ns of it routing), which the report path registers but reaches
+across the bottom of the die:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.framer.group_select[1]_TRELLIS_FF_Q.Q
+Info:    routing  4.66  5.05 Net core.framer.group_select[1][0] (103,87) -> (102,84)
+Info:      setup  0.00 10.74 Source core.framer.group_data_TRELLIS_FF_Q_89.DI
+```
+
+The next step is a registered copy of the event record inside the framer,
+taken when the framer accepts the record, so that the select reaches only
+local flops. It was not made before the release run.
+
+Crossings of run B, seed 1 (seed 4 in the last column), against the period of
+the faster clock, and pin paths against their one clock:
+
+| From | To | Delay (ns) | Seed 4 (ns) | Bound (ns) |
+|---|---|---|---|---|
+| clk_dsp | clk_sdram | 5.93 | 5.44 | 7.5 |
+| clk_dsp | clk_tx | 2.50 | 2.78 | 8.0 |
+| clk_dsp | clk_rx | 2.28 | 2.55 | 8.0 |
+| clk_dsp | each clk_adcN | 2.21 to 3.28 | 2.38 to 3.48 | 10.0 |
+| clk_sdram | clk_dsp | 2.72 | 2.46 | 7.5 |
+| clk_sdram | clk_tx | 1.36 | 1.80 | 7.5 |
+| clk_tx | clk_dsp | 1.34 | 1.52 | 8.0 |
+| clk_tx | clk_sdram | 1.26 | 2.25 | 7.5 |
+| clk_rx | clk_dsp | 1.39 | 1.61 | 8.0 |
+| each clk_adcN | clk_dsp | 1.58 to 1.62 | 1.42 to 1.92 | 10.0 |
+| pins | clk_dsp, clk_sdram | 5.12, 2.35 | 5.43, 1.98 | 10.0, 7.5 |
+| clk_dsp, clk_sdram | pins | 6.85, 7.09 | 7.04, 7.27 | 10.0, 7.5 |
+
+Utilization of run B, seed 1: 50,357 LUTs of 83,640 (60%), 44,722
+flip-flops (53%), 90 DP16KD (43%), 111 MULT18X18D (71%) and 86 of 365 I/O.
+`placement.png` is seed 1 of run B, with its legend in `placement.txt`. The
+ring (green) now fills the bottom band.
