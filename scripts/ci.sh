@@ -56,7 +56,17 @@ faults_job=$!
 
 step sim-mult make --no-print-directory sim-mult
 step sim-unitctl make --no-print-directory sim-unitctl
-step sim-ring make --no-print-directory sim-ring
+
+# the ring bench is led by one long case, so it runs beside the host and top-level benches
+( step_start=$SECONDS
+  if make --no-print-directory sim-ring > "$log_dir/sim-ring.log" 2>&1; then
+      echo pass > "$log_dir/sim-ring.status"
+  else
+      echo fail > "$log_dir/sim-ring.status"
+  fi
+  echo $((SECONDS - step_start)) > "$log_dir/sim-ring.time" ) &
+ring_job=$!
+
 step sim-host make --no-print-directory sim-host
 step sim-top make --no-print-directory sim-top
 step sim-top-icarus make --no-print-directory sim-top-icarus
@@ -75,6 +85,7 @@ collect() {
     fi
 }
 
+collect sim-ring $ring_job
 collect faults $faults_job
 collect synth_pack $synth_job
 

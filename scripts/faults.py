@@ -8,6 +8,7 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "faults.tsv")
@@ -229,21 +230,32 @@ def run(args):
     elif len(rows) < 3:
         sys.exit(f"faults: {len(rows)} active rows, at least 3 are required")
     # every check must pass on a clean copy, or a catch would mean nothing
-    for check in sorted({r["check"] for r in rows}):
-        scratch = make_copy(args, "clean_" + re.sub(r"\W+", "_", check))
-        code, tail = run_check(check, scratch, args.timeout)
+    checks = sorted({r["check"] for r in rows})
+    scratches = {check: make_copy(args, "clean_" + re.sub(r"\W+", "_", check)) for check in checks}
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        clean = list(pool.map(lambda check: run_check(check, scratches[check], args.timeout), checks))
+    for check, (code, tail) in zip(checks, clean):
         if code != 0:
             print("\n".join(tail))
             sys.exit(f"faults: '{check}' fails on the design without a fault")
         print(f"clean copy passes: {check}")
 
-    missed = []
+    # the planted copies are independent, so they run side by side
+    planted = {}
     for row in rows:
         scratch = make_copy(args, row["id"])
-        planted = plant(row, scratch)
+        planted[row["id"]] = (scratch, plant(row, scratch))
+
+    def timed(row):
         start = time.time()
-        code, tail = run_check(row["check"], scratch, args.timeout)
-        seconds = time.time() - start
+        code, tail = run_check(row["check"], planted[row["id"]][0], args.timeout)
+        return code, tail, time.time() - start
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(timed, rows))
+
+    missed = []
+    for row, (code, tail, seconds) in zip(rows, outcomes):
         if code is None:
             verdict = "ERROR (check timed out)"
             missed.append(row["id"])
@@ -253,7 +265,7 @@ def run(args):
         else:
             verdict = "caught"
         print(f"{row['id']} {row['file']} {row['operator']}: {verdict} in {seconds:.0f} s")
-        print(f"    planted: {planted.strip()}")
+        print(f"    planted: {planted[row['id']][1].strip()}")
         for text in tail:
             print(f"    | {text}")
     if missed:
@@ -275,6 +287,7 @@ def main():
     p_run = sub.add_parser("run")
     p_run.add_argument("--workdir", default=os.path.join(ROOT, "build", "faults"))
     p_run.add_argument("--timeout", type=int, default=900)
+    p_run.add_argument("--jobs", type=int, default=3, help="checks run side by side")
     p_run.add_argument("--only", nargs="*")
     p_run.add_argument("--share", nargs="*",
                        help="build paths that do not depend on the design, linked into every copy")
