@@ -57,14 +57,19 @@ sim-netlist: $(NETLIST_DIR)/obj_dir/tb_top
 	$(MAKE) --no-print-directory netlist-compare
 
 NETLIST_GATE ?= $(NETLIST_DIR)/gate
+# lines of the run record that the bench writes from inside the core, which a netlist
+# run cannot see, and which are therefore left out of the comparison
+NETLIST_RTL_ONLY := ^(soft_reset_adc|rst_dsp|rst_tx|rst_rx|rst_sdram|aligner_active|mac_rx_active|zc_active)[[:space:]]
 
 netlist-compare:
 	rm -rf $(NETLIST_DIR)/joined
 	cp -r $(NETLIST_DIR)/rtl $(NETLIST_DIR)/joined
 	cp $(NETLIST_GATE)/frames.txt $(NETLIST_GATE)/info.txt $(NETLIST_DIR)/joined/
 	$(REL_CHECK) check $(NETLIST_DIR)/joined
-	@cmp $(NETLIST_DIR)/rtl/info.txt $(NETLIST_GATE)/info.txt \
-	    || { echo "sim-netlist: FAIL  run records differ"; diff $(NETLIST_DIR)/rtl/info.txt $(NETLIST_GATE)/info.txt; exit 1; }
+	grep -v -E '$(NETLIST_RTL_ONLY)' $(NETLIST_DIR)/rtl/info.txt > $(NETLIST_DIR)/rtl/info_pins.txt
+	grep -v -E '$(NETLIST_RTL_ONLY)' $(NETLIST_GATE)/info.txt > $(NETLIST_GATE)/info_pins.txt
+	@cmp $(NETLIST_DIR)/rtl/info_pins.txt $(NETLIST_GATE)/info_pins.txt \
+	    || { echo "sim-netlist: FAIL  run records differ"; diff $(NETLIST_DIR)/rtl/info_pins.txt $(NETLIST_GATE)/info_pins.txt; exit 1; }
 	@cmp $(NETLIST_DIR)/rtl/frames.txt $(NETLIST_GATE)/frames.txt \
 	    || { echo "sim-netlist: FAIL  frames differ"; diff $(NETLIST_DIR)/rtl/frames.txt $(NETLIST_GATE)/frames.txt | cut -c1-160 | head -20; exit 1; }
 	@test -s $(NETLIST_GATE)/frames.txt || { echo "sim-netlist: FAIL  no frame at the pins"; exit 1; }
