@@ -325,17 +325,19 @@ short_smoke                350 µs for the four-state run
 Targets and run times
 ---------------------
 
-The times below were taken on 3 cores of a machine that ran other jobs at
-the same time. The Verilator build takes about 30 s of the ``sim-top`` time.
+The times below are those of ``make ci`` on a clean clone of commit d48e9d9
+(``sim-top``) and of the release run of commit fab266c (the other two), both
+on a machine that ran other jobs at the same time. The Verilator build takes
+about 30 s of the ``sim-top`` time.
 
 ==================  ==============================================================  =========
 Target              Action                                                          Wall time
 ==================  ==============================================================  =========
-``sim-top``         Verilator build, the thirteen CI scenarios (all but             14 min 40 s
-                    long_traffic and short_smoke) three at a time, then the
-                    checker self-test
-``sim-top-long``    long_traffic                                                    1 min 51 s
-``sim-top-icarus``  short_smoke in Icarus with the unknown-output monitor, then a   27 s
+``sim-top``         Verilator build, the fourteen CI scenarios (all but             7 min 48 s
+                    long_traffic, short_smoke and rates_full_lost_adc) four at
+                    a time, then the checker self-test
+``sim-top-long``    long_traffic                                                    4 min 42 s
+``sim-top-icarus``  short_smoke in Icarus with the unknown-output monitor, then a   1 min 14 s
                     60 µs run with ``led[2]`` forced unknown, which must be seen
 ==================  ==============================================================  =========
 

@@ -3,7 +3,8 @@ Unit testbenches of the acquisition and reporting control units
 
 Four testbenches in ``sim/unitctl`` check the sample aligner with its
 deserializers, the event arbiter with the zero-crossing unit, the report path
-and the dual-clock FIFO against the specification. ``make sim-unitctl`` runs
+and the dual-clock FIFO against the specification. The SDRAM ring's testbench,
+whose cases are listed at the end, runs with ``make sim-ring``. ``make sim-unitctl`` runs
 every test, ``make sim-unitctl-<bench>`` the tests of one bench, and both
 exit non-zero when a test fails. A test passes only when its simulation ends
 with its own pass line, so a crash, a time-out, a missing input file or an

@@ -15,11 +15,12 @@ Continuous assignments and instances carry no count, so `plc_top.v`,
 the total. In `dsp_mult18.v` the simulation branch is counted, because the
 MULT18X18D branch is compiled only for synthesis.
 
-The run used commit e01be59, all thirteen scenarios passed their checks,
-and the target took 11 min 4 s on four cores while other jobs ran. The event
-arbiter changed after it (one more scan cycle), and the run was not repeated.
+The release run of commit 4dd9a13 (`runs/release.md`) ran all fourteen CI
+scenarios and long_traffic, each passed its check, and the step took 14 min
+24 s beside the other release steps. The commit e01be59 of the earlier run
+gave 97.0% of 3,758 lines.
 
-    coverage: 97.0% of 3758 lines, at least 90.0%
+    coverage: 97.6% of 3965 lines, at least 90.0%
 
 ## Results
 
@@ -27,19 +28,19 @@ arbiter changed after it (one more scan cycle), and the run was not repeated.
 |---|---|---|---|
 | rtl/adc_deserializer.v | 29 | 29 | 100.0 |
 | rtl/adc_spi.v | 50 | 48 | 96.0 |
-| rtl/async_fifo.v | 120 | 119 | 99.2 |
-| rtl/block_fifo.v | 59 | 59 | 100.0 |
-| rtl/capture_reader.v | 327 | 296 | 90.5 |
+| rtl/async_fifo.v | 130 | 130 | 100.0 |
+| rtl/block_fifo.v | 62 | 62 | 100.0 |
+| rtl/capture_reader.v | 399 | 379 | 95.0 |
 | rtl/channel_conditioner.v | 25 | 25 | 100.0 |
 | rtl/clock_reset.v | 17 | 14 | 82.4 |
-| rtl/correlator_divider.v | 22 | 22 | 100.0 |
+| rtl/correlator_divider.v | 26 | 26 | 100.0 |
 | rtl/correlator_peak.v | 55 | 55 | 100.0 |
 | rtl/correlator_power.v | 13 | 13 | 100.0 |
 | rtl/correlator_product.v | 33 | 33 | 100.0 |
-| rtl/correlator_refine.v | 97 | 97 | 100.0 |
+| rtl/correlator_refine.v | 109 | 109 | 100.0 |
 | rtl/crc32.v | 8 | 8 | 100.0 |
 | rtl/dsp_mult18.v | 10 | 10 | 100.0 |
-| rtl/event_arbiter.v | 442 | 430 | 97.3 |
+| rtl/event_arbiter.v | 447 | 439 | 98.2 |
 | rtl/fft_butterfly.v | 50 | 48 | 96.0 |
 | rtl/fft_delay.v | 20 | 20 | 100.0 |
 | rtl/fft_dif_r22.v | 28 | 28 | 100.0 |
@@ -47,7 +48,9 @@ arbiter changed after it (one more scan cycle), and the run was not repeated.
 | rtl/fft_twiddle_rom.v | 8 | 8 | 100.0 |
 | rtl/forward_transform.v | 26 | 26 | 100.0 |
 | rtl/handshake_crossing.v | 39 | 36 | 92.3 |
-| rtl/host_transmit.v | 34 | 34 | 100.0 |
+| rtl/host_link.v | 3 | 3 | 100.0 |
+| rtl/host_receive.v | 6 | 6 | 100.0 |
+| rtl/host_transmit.v | 41 | 41 | 100.0 |
 | rtl/ifft_dit_r22.v | 28 | 28 | 100.0 |
 | rtl/mac_rx.v | 68 | 61 | 89.7 |
 | rtl/mac_tx.v | 73 | 73 | 100.0 |
@@ -57,22 +60,21 @@ arbiter changed after it (one more scan cycle), and the run was not repeated.
 | rtl/noise_ram.v | 4 | 4 | 100.0 |
 | rtl/noise_rom.v | 3 | 3 | 100.0 |
 | rtl/overlap_buffer.v | 4 | 4 | 100.0 |
-| rtl/overlap_scheduler.v | 130 | 130 | 100.0 |
-| rtl/plc_core.v | 52 | 52 | 100.0 |
+| rtl/overlap_scheduler.v | 142 | 142 | 100.0 |
+| rtl/plc_core.v | 67 | 67 | 100.0 |
 | rtl/register_bridge.v | 264 | 263 | 99.6 |
-| rtl/register_file.v | 224 | 212 | 94.6 |
-| rtl/report_framer.v | 40 | 40 | 100.0 |
+| rtl/register_file.v | 232 | 220 | 94.8 |
+| rtl/report_framer.v | 47 | 47 | 100.0 |
 | rtl/reset_sync.v | 5 | 5 | 100.0 |
-| rtl/ring_status.v | 39 | 37 | 94.9 |
+| rtl/ring_status.v | 37 | 35 | 94.6 |
 | rtl/ring_writer.v | 85 | 82 | 96.5 |
-| rtl/rx_fifo.v | 115 | 113 | 98.3 |
-| rtl/sample_aligner.v | 183 | 179 | 97.8 |
-| rtl/sdram_controller.v | 195 | 184 | 94.4 |
-| rtl/sdram_ring.v | 13 | 13 | 100.0 |
+| rtl/rx_fifo.v | 134 | 130 | 97.0 |
+| rtl/sample_aligner.v | 185 | 181 | 97.8 |
+| rtl/sdram_controller.v | 223 | 215 | 96.4 |
+| rtl/sdram_ring.v | 9 | 9 | 100.0 |
 | rtl/sync_bits.v | 7 | 7 | 100.0 |
 | rtl/zero_crossing.v | 50 | 50 | 100.0 |
-| total | 3758 | 3644 | 97.0 |
-
+| total | 3965 | 3868 | 97.6 |
 
 ## Lines not reached
 

@@ -102,6 +102,36 @@ log (`make netlist-compare NETLIST_GATE=<copy>`):
 | one payload bit of the second frame | fails: bad FCS, report missing at the pins | fails |
 | first frame one clock (8 ns) later | passes | fails: frames differ |
 
+## Release runs
+
+The first release run (commit fab266c, with the SDRAM ring, the host link and
+every later change) built the netlist and ran two_modes on it in 35.5 min
+beside the other release steps. The netlist's two frames were equal to the
+RTL run's byte for byte and cycle for cycle, and the checker passed on the
+joined logs, but the step failed on its run records:
+
+```
+sim-netlist: FAIL  run records differ
+< rst_dsp 1 2
+< aligner_active 0 1700000
+< zc_active 0 1700000
+```
+
+The top-level bench had since learned to log the domain resets and the first
+active cycle of three units from inside the core, which a netlist run cannot
+see. The comparison now leaves those lines out of both records (commit
+4dd9a13), and it passed on the same logs. A planted change of one
+`phy_reset` time in a copy of the netlist's record still made it fail. The
+second release run, of commit 4dd9a13, repeated the whole step:
+
+```
+rtl: ok    detections   3744 correlator records equal to the model
+joined: ok    reports      2 frames equal to the model's payloads in order
+sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+```
+
+The step took 33.8 min beside the other release steps.
+
 ## Not checked
 
 - Timing. The netlist runs with zero delays and without the routed netlist,

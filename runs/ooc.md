@@ -350,6 +350,38 @@ bcd3e43, and all 2,736 are on the same cycle. A hop that becomes ready in the
 last two cycles before a grid boundary would now start one grid slot (1,024
 cycles) later, which no case hit.
 
+## Release run
+
+The release run of commit 4dd9a13 (`runs/release.md`) ran `make ooc` on every
+unit with seed 1, and every clock met its target.
+
+| Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| fft_dif_r22 | clk | 133 | 157.8 | 4723 | 3463 | 6 | 16 |
+| ifft_dit_r22 | clk | 133 | 157.9 | 4520 | 3375 | 6 | 16 |
+| mode_correlator | clk | 133 | 151.7 | 6540 | 5725 | 8 | 22 |
+| noise_estimator | clk | 133 | 135.2 | 5263 | 3704 | 13 | 6 |
+| sample_aligner | clk | 133 | 147.8 | 1481 | 943 | 0 | 0 |
+| channel_conditioner | clk | 133 | 243.0 | 115 | 122 | 0 | 0 |
+| overlap_scheduler | clk | 133 | 152.3 | 1406 | 1593 | 1 | 1 |
+| event_arbiter | clk | 133 | 153.8 | 2828 | 3128 | 2 | 0 |
+| zero_crossing | clk | 133 | 195.0 | 254 | 472 | 0 | 0 |
+| report_framer | clk | 133 | 183.4 | 1407 | 196 | 0 | 0 |
+| register_file | clk | 133 | 211.3 | 1100 | 1021 | 0 | 0 |
+| async_fifo | rd_clk | 133 | 189.4 | 160 | 161 | 1 | 0 |
+| async_fifo | wr_clk | 133 | 235.6 | 160 | 161 | 1 | 0 |
+| mac_tx | clk | 167 | 236.9 | 155 | 68 | 0 | 0 |
+| adc_deserializer | clk | 22 | 223.3 | 78 | 163 | 0 | 0 |
+| sdram_ring | clk_dsp | 133 | 146.2 | 3320 | 3568 | 7 | 0 |
+| sdram_ring | clk_sdram | 178 | 189.2 | 3320 | 3568 | 7 | 0 |
+| sdram_ring | clk_tx | 167 | 175.9 | 3320 | 3568 | 7 | 0 |
+| host_receive | clk_dsp | 133 | 187.5 | 433 | 269 | 3 | 0 |
+| host_receive | clk_rx | 167 | 179.0 | 433 | 269 | 3 | 0 |
+| host_transmit | clk | 167 | 201.0 | 195 | 83 | 0 | 0 |
+| host_link | clk | 133 | 180.5 | 2109 | 1960 | 0 | 0 |
+| mdio_master | clk | 133 | 231.5 | 92 | 83 | 0 | 0 |
+| adc_spi | clk | 133 | 255.7 | 66 | 58 | 0 | 0 |
+
 ## Not met or not checked
 
 - In the table above event_arbiter stays below 133 MHz; the later run meets

@@ -82,6 +82,19 @@ the grant in 2 cycles and the first word reaches the reader 10 cycles after
 the grant, so back-to-back bursts stay 22 cycles apart and the pacing by
 credits is unchanged.
 
+## Release run
+
+The release run of commit 4dd9a13 (`runs/release.md`), which holds the
+registered answer and the sticky overtaken state, gave the same figures:
+
+```
+LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
+LAP captures 78, read bursts 2340000, model violations 0
+LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+LAP capture of 20000 ticks from 640 ticks after RING_CONT_TICK: complete, 20000 ticks
+cpu 349.29 s, wall 349.38 s, memory 54188 kB
+```
+
 ## Not checked
 
 The runs cover no reset, drop or transmitter stall, which the unit testbench

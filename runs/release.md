@@ -1,0 +1,105 @@
+# Release run
+
+`make release` runs every full-size step of the release from committed files
+(`scripts/release.py`): the steps that need the netlist start first, the rest
+fill the machine's cores, a failed step never stops the others, and each
+step's log and the record below come from the same run. Both runs started
+from a fresh `git clone` of their commit with an empty build folder, on this
+machine's 15 cores. A `make ci` of a clean clone ran beside the first run for
+its first 16 minutes, and the second ran alone.
+
+## First run, commit fab266c
+
+Twelve of the thirteen steps passed in 39 min. The netlist smoke test failed.
+
+| Step | What it shows | Result | Start (min) | Wall time (min) |
+|---|---|---|---|---|
+| `make synth` | synthesis of the whole device | passed | 0.0 | 3.5 |
+| `make pnr-seeds` | place and route of seeds 1 to 4 | passed | 3.5 | 15.2 |
+| `make sim-netlist` | smoke test on the synthesized netlist | FAILED | 3.5 | 35.5 |
+| `make ooc` | every unit alone, a third over its clock | passed | 18.7 | 2.6 |
+| `make coverage` | line coverage of the RTL, at least 90% | passed | 3.5 | 14.4 |
+| `make stats` | fixed-point model against the floating-point reference | passed | 21.3 | 5.0 |
+| `make rates` | full-length rate run of the whole device | passed | 17.9 | 3.2 |
+| `make sim-top-long` | long top-level scenarios | passed | 18.7 | 4.7 |
+| `make sim-top-icarus` | four-state run, no unknown control output after reset | passed | 0.0 | 1.2 |
+| `make ring-lap` | one lap of the SDRAM ring at real rates | passed | 21.1 | 7.6 |
+| `make model` | Murphi models of the bridge and the ring | passed | 0.0 | 3.5 |
+| `make pins-check` | pin and bank plan against the constraint file | passed | 0.0 | 0.0 |
+| `make bit` | bitstream of the committed seed | passed | 21.1 | 0.1 |
+
+The netlist's two report frames were equal to the RTL run's byte for byte and
+cycle for cycle, and the checker passed on the joined logs. The step failed
+on the comparison of the two run records, because the top-level bench now
+logs the domain resets and the first active cycle of three units from inside
+the core, which a netlist run cannot see:
+
+```
+sim-netlist: FAIL  run records differ
+< rst_dsp 1 2
+< rst_sdram 0 1670000
+< aligner_active 0 1700000
+```
+
+Commit 4dd9a13 leaves those lines out of both records before the comparison.
+It changes nothing else, so the RTL, the flow and the constraints of the
+release are those of fab266c. The comparison passed on the logs of this run,
+and a copy of the netlist's record with one `phy_reset` time changed still
+failed it.
+
+## Second run, commit 4dd9a13
+
+Every step passed, in 37 min. The record gave:
+
+| Step | What it shows | Result | Start (min) | Wall time (min) |
+|---|---|---|---|---|
+| `make synth` | synthesis of the whole device | passed | 0.0 | 3.3 |
+| `make pnr-seeds` | place and route of seeds 1 to 4 | passed | 3.3 | 14.0 |
+| `make sim-netlist` | smoke test on the synthesized netlist | passed | 3.3 | 33.8 |
+| `make ooc` | every unit alone, a third over its clock | passed | 17.3 | 2.7 |
+| `make coverage` | line coverage of the RTL, at least 90% | passed | 10.4 | 14.4 |
+| `make stats` | fixed-point model against the floating-point reference | passed | 20.1 | 5.2 |
+| `make rates` | full-length rate run of the whole device | passed | 20.1 | 3.2 |
+| `make sim-top-long` | long top-level scenarios | passed | 3.4 | 4.6 |
+| `make sim-top-icarus` | four-state run, no unknown control output after reset | passed | 0.0 | 1.2 |
+| `make ring-lap` | one lap of the SDRAM ring at real rates | passed | 3.3 | 7.1 |
+| `make model` | Murphi models of the bridge and the ring | passed | 0.0 | 3.4 |
+| `make pins-check` | pin and bank plan against the constraint file | passed | 0.0 | 0.0 |
+| `make bit` | bitstream of the committed seed | passed | 17.3 | 0.1 |
+
+## Results
+
+The figures of the two runs are equal wherever a step ran in both, as the
+flow and the testbenches are deterministic.
+
+| Step | Figures | Record |
+|---|---|---|
+| `pnr-seeds` | seed 1: clk_dsp 116.04, clk_sdram 156.20, clk_tx 152.91, clk_rx 137.51 MHz; seed 4: 108.42, 151.61, 144.84, 161.03 MHz; both with no hold violation and every crossing within its bound; seeds 2 and 3 miss clk_dsp at 95.90 and 93.13 MHz | `runs/timing.md`, Closure on two seeds (run B) |
+| `bit` | seed 1 packed into 1,317,332 bytes | |
+| `sim-netlist` | two_modes on the netlist: 2 frames equal to the RTL run's bit for bit and cycle for cycle, the checker passed on the joined logs | `runs/netlist_smoke.md` |
+| `ooc` | every unit and clock meets a third over its clock, least room the noise estimator at 135.2 MHz against 133 | `runs/ooc.md` |
+| `coverage` | 97.6% of 3,965 lines, all fifteen scenarios passed their checks, worst report latency 1,543.9 µs (one_symbol_continuous) | `runs/coverage.md` |
+| `stats` | 99.93% agreement with the floating-point reference on 3,000 preambles, two disagreements listed | `runs/algorithm.md` |
+| `rates` | 1,560 windows through the transform and each correlator at 48.0019 MS/s and 48.00% duty, none dropped, a lost ADC leaving the other eight channels whole | `runs/rates.md` |
+| `sim-top-long` | long_traffic passed every check | |
+| `sim-top-icarus` | no unknown control output after reset, the planted unknown seen | |
+| `ring-lap` | 0.8 s, no dropped block, 48.00 MB/s written, 47.30 MB/s read, 50.8% of the bus, no model violation | `runs/ring_lap.md` |
+| `model` | bridge 915,214 states, ring 4,714,315 states, no error, seven planted bugs caught | `runs/murphi.md` |
+| `pins-check` | 86 ports on 104 balls agree with the plan, drive, slew, pull and termination included | `doc/pin_plan.rst` |
+
+```
+sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+coverage: 97.6% of 3965 lines, at least 90.0%
+agreement: 99.93% (2 disagreements), target 99.5%
+rates: passed, 0 checks failed, 0 planted faults missed
+LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+model: ring passed,  4714315 states, 48365479 rules fired in 86s.
+```
+
+## Not checked
+
+- The routed netlist was not simulated, so the smoke test shows only that
+  synthesis kept the function, with zero delays.
+- Every figure of the board (the 25 MHz reference, the ADC latency, the SDRAM
+  and I/O timing figures marked assumed in the pin plan) is assumed.
+- The bitstream was packed but never loaded into a device.
