@@ -28,9 +28,9 @@ the documents, runs the unit testbenches (signal path, control units, SDRAM
 ring, host link) and the top-level testbench (Verilator, and a four-state run
 in Icarus), plants faults in copies of the design and checks that each is
 caught, and synthesizes and packs the whole design. It ends with the line
-`ci: N passed, M failed`. On a clean clone of commit d48e9d9 with an empty
-HOME it gave `ci: 14 passed, 0 failed` in 16 min 8 s here, while the release
-run shared the machine.
+`ci: N passed, M failed`. On a clean clone of commit 496e8e4 with an empty
+HOME it gave `ci: 14 passed, 0 failed` in 15 min 54 s here, with nothing
+else running.
 
 Other targets, outside CI:
 
