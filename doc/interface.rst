@@ -337,13 +337,21 @@ Address  Name               Width   Reset              Meaning
 0x000A   ZC_GLITCH          8       16                 zero-crossing deglitch length, cycles
 0x000C   HOST_MAC           48      all ones           destination address of reports
 0x000E   DEVICE_MAC         48      02:00:00:00:00:01  source address of every frame
+0x0010   BLANK_ENABLE       12      0xFFF              impulse blanker on, bit ``c`` for channel ``c``
+0x0011   BLANK_K            2       model              blanker threshold factor ``2^(BLANK_K + 1)``
+0x0012   BLANK_T_MIN        12      model              blanker threshold floor, 8 LSB units
+0x0013   BLANK_HOLD         6       model              samples blanked after the last one over
+0x0014   BLANK_BUDGET       10      model              blanked samples per channel and hop
 =======  =================  ======  =================  ========================================
 
 Every reset value is the constant of the same name in the model's generated
 parameter file, ``THRESH_0`` to ``THRESH_3`` for THRESH0 to THRESH3. A MAC address is stored with its first
 byte in bits 47:40. ``THRESH``, ``MASK_RATIO``, ``ALPHA``, ``EPOCH_HOPS``
 and ``HOLD_HOPS`` are taken with the window header when a window enters the
-transform, so one window is always processed with one set. ``MERGE_TOL`` is
+transform, so one window is always processed with one set. The five
+``BLANK_`` settings are taken together when a hop's first window starts to be
+read, and all twelve windows of that hop use them (Impulse blanker,
+Settings). ``MERGE_TOL`` is
 taken when the event arbiter starts on a detection, so a detection already
 under test keeps the old value and the write applies from the next one
 (Event arbiter and zero crossings, Merging). The other registers act from
@@ -429,6 +437,8 @@ Address  Name                  Meaning
 0x0048   ADC0_LOSSES           times ADC 0 was declared lost
 0x0049   ADC1_LOSSES           times ADC 1 was declared lost
 0x004A   ADC2_LOSSES           times ADC 2 was declared lost
+0x004B   BLANK_COUNT           samples replaced by zero by the impulse blanker, each sample
+                               once (Impulse blanker, Count)
 0x007F   DEVICE_ID             0x504C4301
 =======  ====================  ===============================================================
 

@@ -6,6 +6,8 @@
 
 .. include:: unit_conditioner.rst
 
+.. include:: unit_blanker.rst
+
 .. include:: unit_transform.rst
 
 .. include:: unit_noise.rst
