@@ -163,7 +163,9 @@ Zero crossings
 
 Each of the three zero-crossing inputs passes a two-flop synchronizer and a
 deglitch filter that accepts a level after it has been stable for
-``ZC_GLITCH`` cycles. A rising edge is stamped with the tick count and the
+``ZC_GLITCH`` cycles. After a reset of clk_dsp the first stable level is
+taken as it is, so an input that is high when the reset ends gives no
+crossing (Zero-crossing unit). A rising edge is stamped with the tick count and the
 number of cycles since that tick (saturated at 49), giving the raw stamp
 ``50 tick + f``. The stamp is then moved onto the sample time base. The ADC
 and deframing latency ``ZC_ADC_LATENCY`` (in 1/50 tick) is added, because a

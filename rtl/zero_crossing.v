@@ -54,20 +54,42 @@ module zero_crossing (
         end else if (cycles_held != 6'd49)
             cycles_held <= cycles_held + 1'b1;
 
+    // the synchronizer holds its reset value for two cycles, then the input's own level
+    reg [1:0] fill;
+
+    always @(posedge clk)
+        if (rst)
+            fill <= 2'd0;
+        else if (fill != 2'd2)
+            fill <= fill + 1'b1;
+
     genvar phase;
     generate
         for (phase = 0; phase < 3; phase = phase + 1) begin : phases
             reg [7:0] stable;
-            reg       level, level_delayed, rising;
+            reg       primed, level, level_delayed, rising;
             reg [15:0] silent;
 
             // deglitch, a zc_glitch of 0 acts as 1
+            // After a reset the first stable level is taken as it is, without an edge, so an
+            // input held high across the reset is not stamped as a crossing.
             always @(posedge clk)
                 if (rst) begin
                     stable <= 8'd0;
+                    primed <= 1'b0;
                     level <= 1'b0;
                     level_delayed <= 1'b0;
                     rising <= 1'b0;
+                end else if (!primed) begin
+                    if (fill != 2'd2 || zc_sync[phase] != level) begin
+                        stable <= 8'd0;
+                        level <= zc_sync[phase];
+                    end else if (stable + 1'b1 >= zc_glitch) begin
+                        stable <= 8'd0;
+                        primed <= 1'b1;
+                    end else
+                        stable <= stable + 1'b1;
+                    level_delayed <= zc_sync[phase];
                 end else begin
                     if (zc_sync[phase] == level)
                         stable <= 8'd0;

@@ -119,6 +119,14 @@ count of cycle ``k + ZC_GLITCH + 3``. The tick is the one whose
 cycle count saturates at 49. A stamp is kept raw, as 48 bits of tick and
 6 bits of cycles, and the previous stamp moves to ``zc_previous``.
 
+After a reset the deglitch counter has no level of its own. The synchronizer
+holds its reset value for the first two cycles, and from cycle 2 after the
+reset the counter takes the input's level, without a stamp, once that level
+has been seen for ``ZC_GLITCH`` consecutive cycles. Only a rising edge after
+that is stamped. An input held high across a reset therefore gives no
+crossing, and neither does an edge in the first ``ZC_GLITCH + 2`` cycles
+after the reset.
+
 ``zc_missing`` of a phase is set from the tick ``t + 50,000`` on, where
 ``t`` is the stamp tick of its last crossing, or the first tick after reset
 when it has had none. The flag comes from a saturating count of the ticks
