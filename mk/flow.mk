@@ -21,6 +21,7 @@ $(FLOW_DIR)/plc_top.json: FORCE
 	    FLOW_OUT=$(FLOW_DIR) FLOW_RTL="$(FLOW_RTL)" yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl && \
 	    $(PYTHON) scripts/stamp.py write $@.sha256 $(FLOW_DEPS); \
 	fi
+	$(PYTHON) flow/cost/cost_summary.py --synth $(FLOW_DIR)/utilization.txt
 
 FORCE:
 

@@ -29,9 +29,28 @@ STEPS = [
 # steps that may run beside synthesis
 EARLY = {"synth", "pins-check", "model", "sim-top-icarus"}
 
-# lines of a step's log worth keeping in the record
-SUMMARY = re.compile(r"(passed|FAIL|failed|coverage|MHz of|no other seed|seed \d|model:|stats|"
-                     r"ooc:|rates:|ring-lap|agree|release)", re.IGNORECASE)
+# result lines of each step's log, kept in the record
+RESULTS = {
+    "synth": r"^synth: ",
+    "pnr-seeds": r"MHz|^seed \d|committed seed|other seed|hold|crossing",
+    "sim-netlist": r"^sim-netlist: ",
+    "ooc": r"^\| |^ooc: ",
+    "coverage": r"^coverage: |: (PASS|FAIL)\b",
+    "stats": r"^(agreement|fixed|float|preambles|blanker|off|on|white|impulse|train|detection|"
+             r"resolution|blanked)",
+    "rates": r"^rates: ",
+    "sim-top-long": r"\b(PASS|FAIL)\b|passed|failed",
+    "sim-top-icarus": r"\b(PASS|FAIL)\b|passed|failed|unknown",
+    "ring-lap": r"^(LAP|ERROR|PASS|FAIL|cpu)",
+    "model": r"^model: ",
+    "pins-check": r"^(pin check|error)",
+    "bit": r"^(seed|committed|bit:)|MHz",
+}
+
+# a make recipe echoed into the log is not a result
+COMMAND = re.compile(r"\|\||\\$|^\s*(python3?|make|timeout|verilator(_coverage)?|cp|rm|cmp|test|mkdir|"
+                     r"cd|iverilog|vvp|yosys|nextpnr-ecp5|ecppack|for|if|fi|do|done|then|else|"
+                     r"status=|FLOW_|OMP_)\b")
 
 
 def git(*args):
@@ -42,13 +61,15 @@ def git(*args):
         return "unknown"
 
 
-def summary(path, limit):
+def summary(name, path, limit):
+    pattern = re.compile(RESULTS[name])
     try:
         with open(path, errors="replace") as handle:
-            lines = [line.rstrip() for line in handle if SUMMARY.search(line)]
+            lines = [line.rstrip() for line in handle
+                     if pattern.search(line) and not COMMAND.search(line)]
     except OSError:
         return ["no log"]
-    return lines[-limit:] if lines else ["no summary line in the log"]
+    return lines[-limit:] if lines else ["no result line in the log"]
 
 
 def main():
@@ -137,7 +158,8 @@ def main():
         if results[name][0] == "not run":
             lines.append(results[name][3])
         else:
-            lines.extend(summary(os.path.join(record_dir, "%s.log" % name), 12))
+            lines.extend(summary(name, os.path.join(record_dir, "%s.log" % name),
+                                  40 if name == "pnr-seeds" else 24))
         lines.append("```")
         lines.append("")
     path = os.path.join(record_dir, "record.md")

@@ -16,11 +16,17 @@ def cells(path):
                 found = True
     if not found:
         raise SystemExit("cost: no cell counts in %s" % path)
-    counts["LUTs"] = counts["LUT4"] + 2 * counts["CCU2C"] + 4 * counts["TRELLIS_DPR16X4"]
+    counts["LUTs"] = counts["LUT4"] + 2 * counts["CCU2C"]
     return counts
 
 
 def main():
+    if sys.argv[1] == "--synth":
+        c = cells(sys.argv[2])
+        print("synth: %d LUTs (%d LUT4, %d CCU2C), %d distributed RAMs, %d flip-flops, %d EBRs, "
+              "%d multipliers" % (c["LUTs"], c["LUT4"], c["CCU2C"], c["TRELLIS_DPR16X4"],
+                                  c["TRELLIS_FF"], c["DP16KD"], c["MULT18X18D"]))
+        return
     directory = sys.argv[1]
     print("| Unit | LUTs | LUT4 | CCU2C | distributed RAM | FFs | EBRs | multipliers |")
     print("|---|---|---|---|---|---|---|---|")
