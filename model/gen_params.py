@@ -40,7 +40,10 @@ def params_text():
              ("HOLD_HOPS", C.HOLD_HOPS), ("GUARD_HOPS", C.GUARD_HOPS), ("HP_SHIFT", C.HP_SHIFT),
              ("WARMUP_HOPS", C.WARMUP_HOPS), ("FLOOD_HOPS", C.FLOOD_HOPS),
              ("FLOOD_EXCESS", C.FLOOD_EXCESS), ("MERGE_TOL", C.MERGE_TOL),
-             ("ZC_ADC_LATENCY", C.ZC_ADC_LATENCY), ("ZC_GLITCH", C.ZC_GLITCH)]
+             ("ZC_ADC_LATENCY", C.ZC_ADC_LATENCY), ("ZC_GLITCH", C.ZC_GLITCH),
+             ("BLANK_ENABLE", C.BLANK_ENABLE), ("BLANK_K", C.BLANK_K),
+             ("BLANK_T_MIN", C.BLANK_T_MIN), ("BLANK_HOLD", C.BLANK_HOLD),
+             ("BLANK_BUDGET", C.BLANK_BUDGET)]
     for name, table in (("MODE_L", C.MODE_L), ("MODE_R", C.MODE_R),
                         ("MODE_KLO", C.MODE_KLO), ("MODE_KHI", C.MODE_KHI),
                         ("INTERP_D", C.INTERP_D)):

@@ -19,6 +19,7 @@ Module             Contents
 ``fixed``          ``RND``, ``SAT``, complex product, forward and inverse
                    transforms, vectorised over channels
 ``bitexact``       conditioner, window, noise estimator, correlators, hop loop
+``blanker``        impulse blanker of both models, settings per window
 ``events``         registers, event arbiter, zero-crossing stamps, payload
 ``floatref``       floating-point reference
 ``siggen``         symbol at fractional positions, noise, tones, impulses
@@ -31,7 +32,7 @@ Module             Contents
 
 The model runs the conditioner over the whole tick stream, then processes one
 hop at a time. In hop ``H`` the windows of channels 0 to 11 pass the
-transform and the noise estimator in channel order, and the four correlators
+impulse blanker, the transform and the noise estimator in channel order, and the four correlators
 then give one record per channel and mode. The arbiter takes the hits in
 channel order and, for each channel, in mode order. A hit sends its hold to
 the noise estimator, which applies it from window ``H + 1``. Events are closed
@@ -44,6 +45,19 @@ Ticks, window indices and times are then numbered and compared as the Wrap
 section of the time base states. The top-level checker and the wrap test use
 this to run across the wrap.
 
+The blanker follows the Impulse blanker section exactly. For every window
+it decides the first half from the channel's snapshot and the second half
+from the state at position 512, and a window without a predecessor in the
+run (window 0) starts from the reset state. The hold is computed for a whole
+half at once, because within a half the threshold is fixed, so a sample is
+wanted when it is over or lies at most ``BLANK_HOLD`` valid samples after
+one, and the first ``BLANK_BUDGET`` wanted samples are blanked.
+``BitExactModel`` takes an optional list ``blank_writes`` of
+``(window, {field: value})``, each change applying from its window on, and
+after ``run`` holds ``blank_count`` (the ``BLANK_COUNT`` register) and
+``blank_counted``, the counted samples of every window and channel. A slow
+per-sample copy of the rule in ``model/tests`` checks the fast one.
+
 Vector files
 ------------
 
@@ -55,23 +69,32 @@ separated by single spaces, with negative values in two's complement and
 complex values real part first. Records of one window follow the hop and
 channel order above.
 
-==============  ==============================================================
-File            Line
-==============  ==============================================================
-``tick.txt``    one tick: count (48), twelve samples packed as
-                ``tick_samples`` (192), valid (12), ADC live (3)
-``cond.txt``    one tick: count (48), twelve conditioned samples packed as
-                above (192), valid (12)
-``win.txt``     one position: first, channel, start, inv_first, inv_end,
-                ``xw`` (16)
-``fft.txt``     one position: first, re, im (18 each)
-``y.txt``       one position: first, re, im (18 each), zero outside the bands
-                and in masked bins
-``norm.txt``    one window: ``D`` of modes 0 to 3 (48 each)
-``det.txt``     one window and mode, channel-major: mode, hit, channel, start,
-                lag (10), frac (6), metric (32)
-``report.txt``  one report: the 188 payload bytes
-==============  ==============================================================
+======================  ==============================================================
+File                    Line
+======================  ==============================================================
+``tick.txt``            one tick: count (48), twelve samples packed as
+                        ``tick_samples`` (192), valid (12), ADC live (3)
+``cond.txt``            one tick: count (48), twelve conditioned samples packed as
+                        above (192), valid (12)
+``win.txt``             one position: first, channel, start, inv_first, inv_end,
+                        ``xw`` (16)
+``fft.txt``             one position: first, re, im (18 each)
+``y.txt``               one position: first, re, im (18 each), zero outside the bands
+                        and in masked bins
+``norm.txt``            one window: ``D`` of modes 0 to 3 (48 each)
+``det.txt``             one window and mode, channel-major: mode, hit, channel, start,
+                        lag (10), frac (6), metric (32)
+``report.txt``          one report: the 188 payload bytes
+``blank.txt``           one window and channel: channel (4), start (48), counted
+                        samples of the window (12), mask of blanked positions (1024)
+                        with position 1,023 in the most significant bit
+``blank_settings.txt``  one window: window number (39, start tick / 512),
+                        ``BLANK_ENABLE`` (12), ``BLANK_K`` (2), ``BLANK_T_MIN``
+                        (12), ``BLANK_HOLD`` (6), ``BLANK_BUDGET`` (10), the
+                        settings that the window was decided with
+======================  ==============================================================
+
+A blanked sample enters ``win.txt`` as 0, like an invalid one.
 
 Cases
 -----
@@ -98,10 +121,25 @@ bursts           band-limited noise in the band of ``mode`` from ``start`` to
                  ``stop``, standing in for the data of a frame
 loss             ``adc``, ``start``, ``stop``: samples zero and invalid, ADC not
                  live
+trains           ``channels``, ``hz``, ``width`` (samples), ``amplitude``,
+                 ``start``, ``stop``: rectangular pulses every ``FS / hz``
+                 ticks from ``start``, of alternating sign so that the train
+                 has no DC
+zeros            ``channels``, ``start``, ``stop``: samples exactly 0 after
+                 quantization and still valid
 zero_crossings   per phase, stamps as ``[tick, cycles]`` before correction
 mains            ``period_ticks`` and ``offset``, a crossing train per phase
 registers        register values other than the reset values
+blank_writes     ``tick`` and ``registers``: blanker settings written during
+                 the run
 ===============  =============================================================
+
+A write at tick ``t`` acts from the first window ``w`` with ``512 w + 1023 >=
+t``, which is the next hop whose first window has not been read. The
+hardware takes the settings when the first window of a hop starts to be
+read, up to about 21 ticks after its ready tick ``512 k + 511``, so a case
+keeps every write at least 32 ticks before and 64 ticks after a ready tick,
+where the model and the RTL cannot differ.
 
 =========================  ===================================================
 Case                       What it shows
@@ -151,9 +189,15 @@ Case                       What it shows
 ``numpy.fft``, metric normalization, the own-frame hold and the events of
 the own frame, the end of the hits after a rise of the background, the
 rejoin of an ADC lost while its channels start, the earlier-repeat merge, the
-zero-crossing sign, the event cases of design review finding DR-1, and a run
+zero-crossing sign, the event cases of design review finding DR-1, a run
 across the tick wrap, which must give the detections and reports of the same
-run from tick 0 with only the numbering changed. They take about a minute.
+run from tick 0 with only the numbering changed, and the blanker: the fast
+rule against the per-sample copy on random streams with impulses, invalid
+stretches, setting changes and full-scale samples, the count of each sample
+once (B-4), the budget under a 125 kHz train (B-1), the follow times of
+Following the background after silence (B-2) and steps of 20 dB, equal
+decisions of the two reads of a half, and the window from which a write
+acts. They take about a minute.
 
 Floating-point reference
 ------------------------
@@ -170,6 +214,14 @@ unmasked band bins with the unscaled template ``P``, and the metric is
 the same neighbours and no rounding, and the time is ``50 (S + n*)`` plus the
 unrounded offset. Both models take the same ADC samples, so ADC quantization and clipping
 are part of the input and not a difference.
+
+The blanker of the reference uses the real magnitude ``|y|`` in LSB, the
+threshold ``max(K m, 8 BLANK_T_MIN)`` when armed and no blanking with
+unclipped sums before, and the mean ``m = sum / 512`` without rounding
+(Impulse blanker, Blanker in the model). The 8 LSB steps of the fixed-point
+magnitude and the rounded-down mean move the fixed-point threshold by up to
+``8 K`` LSB (64 LSB at the defaults) from the reference's, so the two models
+can blank different samples near the threshold.
 
 Constants
 ---------
@@ -244,11 +296,23 @@ impulses            Poisson, mean 3 per channel in 41 ms, damped sine at 50 to
 
 The sum is rounded and clipped to 16 bits.
 
+Three further sets measure the blanker. The impulse set has twelve channels
+of white Gaussian noise per run, with the rms of the background and the
+impulses drawn as above and no preamble. The jammer set adds the jammers
+above to it, with the band of a random mode in place of the preamble's. The
+train set draws every channel as above without jammers and impulses, and
+adds a train of 2-sample pulses of alternating sign at 10 times the mean
+magnitude of the background (``8.0 sigma``), at a frequency log-uniform from
+20 to 200 kHz and a random phase, for the whole run.
+
 Statistics method
 -----------------
 
-``make stats`` runs 250 runs (3,000 preambles) and twelve runs of 1,000 hops
-of white noise on four processes, in about six minutes. A model
+``make stats`` runs every set twice, with the blanker off (``BLANK_ENABLE``
+0) and at its reset values: 250 runs of the standard set (3,000 preambles),
+twelve runs of 1,000 hops of white noise, 40 runs of the impulse set, 40 of
+the jammer set and 50 of the train set (600 preambles). It takes about 9.5
+minutes on five processes and 12 on the four of the make target. A model
 detects a preamble when it has a hit of the preamble's mode, on its channel,
 at a time between half a symbol before the first repeat and half a symbol
 after the start of the last one. The fixed-point decision agrees with the
@@ -256,24 +320,63 @@ reference when both detect or both miss, and when both detect, when they hit
 in a common window and, in the common window where the reference metric is
 largest, their times differ by at most 50 (one sample). The timing error
 against the injected start is taken from each model's strongest hit, reduced
-to the nearest repeat. Hits outside the span count as false alarms. The
-target is 99.5% agreement, and ``make stats`` fails below it.
+to the nearest repeat. Hits outside the span count as false alarms, and
+in the sets without preambles every hit is one. The target is 99.5%
+agreement with the blanker on, and ``make stats`` fails below it.
+
+The blanked fraction is the count of the blanker per sample of a set, and on
+strong preambles per sample of the hops from the one of a preamble's start
+to the one of its end, for preambles above 20 dB. Detection with the blanker
+off and on is measured on the same preambles, so the run states how many
+preambles were lost and gained, the standard error of the paired difference,
+and that of two independent sets of 3,000 (1.3 points), which is the
+resolution against which a drop is judged.
 
 Result
 ------
 
-=====================================================  ===========  ==========
-Figure                                                 Fixed point  Reference
-=====================================================  ===========  ==========
-agreement with the reference                           99.93%
-preambles detected                                     57.6%        57.6%
-timing error within one sample                         45.7%        45.8%
-median timing error, modes 0 to 3, no echo (samples)   1.94 2.47    1.89 2.48
-                                                       0.54 0.65    0.54 0.66
-events per detected preamble                           1.44         1.45
-false alarms, white noise, per window and mode         0.9 to       0.8 to
-                                                       1.5e-4       1.6e-4
-=====================================================  ===========  ==========
+========================================  =======  =========  =======  =========
+Figure                                    Blanker off          Blanker on
+----------------------------------------  ------------------  ------------------
+\                                         Fixed    Reference  Fixed    Reference
+========================================  =======  =========  =======  =========
+agreement with the reference              99.93%              99.77%
+preambles detected                        58.97%   58.93%     58.90%   58.80%
+timing error within one sample            46.01%   45.93%     46.01%   45.75%
+median timing error, modes 0 to 3, no     1.94     1.95       1.98     2.09
+echo (samples)                            2.47     2.47       2.55     2.49
+                                          0.59     0.59       0.61     0.63
+                                          0.64     0.65       0.65     0.65
+events per detected preamble              1.12     1.12       1.12     1.12
+false alarms per window and mode,         1.4e-2   1.4e-2     1.1e-2   1.1e-2
+standard set
+false alarms, white noise                 0.9 to   0.85 to    0.9 to   0.85 to
+                                          1.5e-4   1.4e-4     1.5e-4   1.4e-4
+false alarms, impulse set                 6.4e-3   6.4e-3     1.5e-3   1.6e-3
+false alarms, jammer set                  1.5e-2   1.5e-2     1.4e-2   1.4e-2
+false alarms, jammer set without a        6.6e-3   6.6e-3     4.2e-3   4.2e-3
+jammer switching on
+preambles detected, train set             47.83%   47.67%     44.00%   44.00%
+samples blanked, white noise              0        0          0        0
+samples blanked, impulse set              0        0          1.4e-3   1.4e-3
+samples blanked, train set                0        0          6.3e-2   6.2e-2
+samples blanked, hops of the 201          0        0          2.7e-2   2.7e-2
+preambles above 20 dB
+========================================  =======  =========  =======  =========
+
+With the blanker on, 13 preambles of the standard set were lost and 11
+gained in fixed point, a change of -0.07 points against a standard error of
+0.16 points paired and 1.3 points for independent sets. Under trains 25
+were lost and 2 gained (-3.8 points, standard error 0.85 paired). The five
+disagreements that the blanker adds all follow an impulse that both models
+blanked. Three are mode 1 hits of 878 to 905 against a threshold of 877 on
+backgrounds near 500 LSB rms, where the reference stayed 1% to 8% lower.
+In one the fixed-point blanker stopped a sample later, which moved a mode 3
+metric from 1,207 to 903 and the reference's to 1,231. In one the peak lay
+on the residue of a blanked impulse, and the times differed by 1.4 samples.
+A time-domain
+blanker cannot see an impulse below a strong jammer, which raises the mean,
+so the jammer set gains little (design review finding B-5).
 
 Modes 0 and 1 span only 29 and 23 bins, so their correlation peak is 70 to 90
 lags wide, and their timing error stays near two samples even at high SNR.

@@ -2,6 +2,7 @@ import numpy as np
 
 from . import consts as C
 from . import fixed as F
+from .blanker import Blanker, Schedule
 from .events import TICK_WRAP, WINDOW_WRAP, Arbiter, Detection, ZeroCrossings, window_difference
 
 FLOOR_RESET = (1 << 44) - 1
@@ -217,7 +218,7 @@ def correlate(yre_pos, yim_pos, norms, inv_first, inv_end, thresh):
 
 class BitExactModel:
     # start_tick is the number of the first tick, a multiple of HOP
-    def __init__(self, regs, zero_crossings=None, trace=None, start_tick=0):
+    def __init__(self, regs, zero_crossings=None, trace=None, start_tick=0, blank_writes=None):
         if start_tick % C.HOP:
             raise ValueError("start tick %d is not a multiple of %d" % (start_tick, C.HOP))
         self.regs = regs
@@ -226,6 +227,10 @@ class BitExactModel:
         self.arbiter = Arbiter(regs)
         self.zc = ZeroCrossings(zero_crossings or {}, regs, self.start_tick)
         self.trace = trace
+        self.blank_schedule = Schedule(regs, blank_writes)
+        self.blanker = Blanker(C.CHANNELS)
+        self.blank_count = 0
+        self.blank_counted = []
 
     def run(self, samples, valid, adc_live):
         samples = np.asarray(samples, dtype=np.int64)
@@ -234,7 +239,10 @@ class BitExactModel:
         if self.trace is not None:
             self.trace.ticks(samples, valid, adc_live)
             self.trace.cond(cond, valid)
-        windows = (samples.shape[0] - C.N) // C.HOP + 1
+        return self.run_conditioned(cond, valid, adc_live)
+
+    def run_conditioned(self, cond, valid, adc_live):
+        windows = (cond.shape[0] - C.N) // C.HOP + 1
         detections = []
         for window in range(max(windows, 0)):
             detections.append(self.hop(window, cond, valid, adc_live))
@@ -247,7 +255,11 @@ class BitExactModel:
         window = start // C.HOP
         y = cond[span].T
         v = valid[span].T
-        xw = window_samples(y)
+        settings = self.blank_schedule.at(index)
+        blanked, counted = self.blanker.window(index, y, v, settings, index == 0)
+        self.blank_counted.append(counted)
+        self.blank_count = (self.blank_count + int(counted.sum())) & 0xFFFFFFFF
+        xw = window_samples(np.where(blanked, 0, y))
         heads = [invalid_span(v[c]) for c in range(C.CHANNELS)]
         inv_first = [h[0] for h in heads]
         inv_end = [h[1] for h in heads]
@@ -273,6 +285,7 @@ class BitExactModel:
                 lag, frac, metric, hit = results[c][m]
                 dets.append(Detection(m, hit, c, start, lag, frac, metric))
         if self.trace is not None:
+            self.trace.blank(window, settings, counted, blanked)
             self.trace.window(window, xw, inv_first, inv_end, xre, xim, yre, yim, norms, dets)
 
         for det in dets:

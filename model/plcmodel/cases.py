@@ -70,7 +70,16 @@ def build(case):
             x[:, c] += siggen.impulse(ticks, item["tick"], item["amplitude"],
                                       item.get("hz", 400e3), item.get("decay", 20.0))
 
+    for item in case.get("trains", []):
+        pulses = siggen.train(ticks, item["hz"], item.get("width", 2), item["amplitude"],
+                              item.get("start", 0), item.get("stop"))
+        for c in _channels(item):
+            x[:, c] += pulses
+
     samples = siggen.quantize(x)
+    for item in case.get("zeros", []):
+        for c in _channels(item):
+            samples[item.get("start", 0):item.get("stop", ticks), c] = 0
     valid = np.ones((ticks, C.CHANNELS), dtype=bool)
     adc_live = np.full(ticks, 7, dtype=np.int64)
     for item in case.get("loss", []):
@@ -93,3 +102,12 @@ def build(case):
         stamps.setdefault(int(key), [])
         stamps[int(key)] = sorted(stamps[int(key)] + [tuple(p) for p in pairs])
     return samples, valid, adc_live, regs, stamps
+
+
+# a write at tick t acts from the first window whose ready tick 512 w + 1023 is not before t
+def blank_writes(case):
+    writes = []
+    for item in case.get("blank_writes", []):
+        window = max(0, -(-(int(item["tick"]) - (C.N - 1)) // C.HOP))
+        writes.append((window, dict(item["registers"])))
+    return writes

@@ -40,6 +40,12 @@ DEVICE_MAC = 0x020000000001
 MAINS_MISSING_TICKS = 50000
 EVENT_SLOTS = 8
 
+BLANK_ENABLE = 0xFFF
+BLANK_K = 2
+BLANK_T_MIN = 4
+BLANK_HOLD = 32
+BLANK_BUDGET = 64
+
 
 def floor_half(x):
     return np.floor(np.asarray(x, dtype=np.float64) + 0.5).astype(np.int64)

@@ -44,6 +44,11 @@ class Registers:
         self.merge_tol = C.MERGE_TOL
         self.zc_adc_latency = C.ZC_ADC_LATENCY
         self.zc_glitch = C.ZC_GLITCH
+        self.blank_enable = C.BLANK_ENABLE
+        self.blank_k = C.BLANK_K
+        self.blank_t_min = C.BLANK_T_MIN
+        self.blank_hold = C.BLANK_HOLD
+        self.blank_budget = C.BLANK_BUDGET
         for key, value in overrides.items():
             if not hasattr(self, key):
                 raise KeyError("unknown register %s" % key)

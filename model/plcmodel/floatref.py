@@ -1,6 +1,7 @@
 import numpy as np
 
 from . import consts as C
+from .blanker import Blanker, Schedule
 from .events import Arbiter, Detection, ZeroCrossings
 
 METRIC_SCALE = 2.0 ** (C.M_SHIFT + C.PQ_SHIFT - 2 * C.Z_SHIFT - 2 * sum(C.S_I))
@@ -140,8 +141,12 @@ def correlate(y, norm, inv_first, inv_end, thresh, templates_full):
 
 
 class FloatModel:
-    def __init__(self, regs, zero_crossings=None, channels=C.CHANNELS, arbiter=True):
+    def __init__(self, regs, zero_crossings=None, channels=C.CHANNELS, arbiter=True,
+                 blank_writes=None):
         self.regs = regs
+        self.blank_schedule = Schedule(regs, blank_writes)
+        self.blanker = Blanker(channels, exact=False)
+        self.blank_counted = []
         self.channels = channels
         self.noise = FloatNoise(regs, channels)
         self.arbiter = Arbiter(regs) if arbiter else None
@@ -150,7 +155,9 @@ class FloatModel:
 
     def run(self, samples, valid, adc_live):
         valid = np.asarray(valid, dtype=bool)
-        cond = condition(samples, valid)
+        return self.run_conditioned(condition(samples, valid), valid, adc_live)
+
+    def run_conditioned(self, cond, valid, adc_live):
         windows = (cond.shape[0] - C.N) // C.HOP + 1
         return [self.hop(h, cond, valid, adc_live) for h in range(max(windows, 0))]
 
@@ -166,6 +173,10 @@ class FloatModel:
         any_bad = bad.any(axis=1)
         inv_first = np.where(any_bad, np.argmax(bad, axis=1), C.N)
         inv_end = np.where(any_bad, C.N - np.argmax(bad[:, ::-1], axis=1), 0)
+        blanked, counted = self.blanker.window(window, y, v, self.blank_schedule.at(window),
+                                               window == 0)
+        self.blank_counted.append(counted)
+        y = np.where(blanked, 0.0, y)
         spectrum = np.fft.fft(y * HANN, axis=1) / 2.0 ** sum(C.S_F)
         weighted, norm = self.noise.process(window, spectrum, ~any_bad)
         results = correlate(weighted, norm, inv_first, inv_end, self.regs.thresh, self.templates)

@@ -9,7 +9,8 @@ from .vectors import Trace
 def run_case(case, vectors=None, floating=False):
     samples, valid, adc_live, regs, stamps = cases.build(case)
     trace = Trace(vectors) if vectors else None
-    model = BitExactModel(regs, stamps, trace)
+    writes = cases.blank_writes(case)
+    model = BitExactModel(regs, stamps, trace, blank_writes=writes)
     try:
         model.detections = model.run(samples, valid, adc_live)
     finally:
@@ -17,7 +18,7 @@ def run_case(case, vectors=None, floating=False):
             trace.close()
     reference = None
     if floating:
-        reference = FloatModel(regs, stamps)
+        reference = FloatModel(regs, stamps, blank_writes=writes)
         reference.detections = reference.run(samples, valid, adc_live)
     return model, reference
 

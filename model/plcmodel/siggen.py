@@ -88,5 +88,19 @@ def impulse(ticks, at, amplitude, frequency, decay):
     return np.where(live, x, 0.0)
 
 
+# rectangular pulses of alternating sign, one every FS / frequency ticks
+def train(ticks, frequency, width, amplitude, start=0, stop=None):
+    stop = ticks if stop is None else min(stop, ticks)
+    out = np.zeros(ticks)
+    period = C.FS / frequency
+    count = int(np.ceil((stop - start) / period)) if stop > start else 0
+    for k in range(count):
+        at = int(np.floor(start + k * period + 0.5))
+        if at >= stop:
+            break
+        out[at:min(at + width, stop)] += amplitude if k % 2 == 0 else -amplitude
+    return out
+
+
 def quantize(x):
     return np.clip(np.floor(x + 0.5), -32768, 32767).astype(np.int64)

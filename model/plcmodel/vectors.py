@@ -28,7 +28,8 @@ class Trace:
         self.directory = directory
         os.makedirs(directory, exist_ok=True)
         self.files = {name: open(os.path.join(directory, name + ".txt"), "w")
-                      for name in ("tick", "cond", "win", "fft", "y", "norm", "det", "report")}
+                      for name in ("tick", "cond", "win", "fft", "y", "norm", "det", "report",
+                                   "blank", "blank_settings")}
 
     def close(self):
         for f in self.files.values():
@@ -63,6 +64,20 @@ class Trace:
             line = " ".join(_hex(fields, 4) + _hex([det.start], 48) + _hex([det.lag], 10) +
                             _hex([det.frac], 6) + _hex([det.metric], 32))
             self.files["det"].write(line + "\n")
+
+    def blank(self, window, settings, counted, blanked):
+        start = window * C.HOP
+        fields = zip(settings, (12, 2, 12, 6, 10))
+        line = " ".join(["%010x" % window] + [_hex([v], bits)[0] for v, bits in fields])
+        self.files["blank_settings"].write(line + "\n")
+
+        # position 1023 in the most significant bit
+        nibbles = blanked[:, ::-1].reshape(blanked.shape[0], -1, 4).astype(np.int64)
+        nibbles = nibbles @ np.array([8, 4, 2, 1])
+        digits = np.array(list("0123456789abcdef"))[nibbles]
+        for c in range(blanked.shape[0]):
+            self.files["blank"].write("%x %012x %03x %s\n" % (c, start, int(counted[c]),
+                                                               "".join(digits[c])))
 
     def report(self, report):
         self.files["report"].write(" ".join("%02x" % b for b in payload(report)) + "\n")

@@ -1,3 +1,156 @@
+# Impulse blanker
+
+The bit-exact model and the floating-point reference now blank as the
+Impulse blanker section of the specification states, and the statistics run
+every set twice, with the blanker off (`BLANK_ENABLE` 0) and at its reset
+values. With the chosen defaults (`K` 8, `T_MIN` 4, `H` 32, `B` 64)
+agreement stays at 99.77%, detection on the standard set moves by -0.07
+points against a resolution of 0.16 points, and false detections in white
+noise with impulses fall 4.3 times, short of the tenfold aim.
+
+    make BUILD=<dir> params params-check model-test
+    make BUILD=<dir> stats
+    cd model && OMP_NUM_THREADS=1 python3 -m plcmodel.stats --runs 250 --jobs 5 --out <dir>/stats
+
+The run took 562 s on five processes, and `make stats` (four processes)
+took 709 s and gave the same figures. The standard set keeps its seeds, and
+its blanker-off figures are those of the previous runs (the same two
+disagreements). The new sets were run at full size, since the whole run
+stays under 12 minutes.
+
+| Figure | Off, fixed | Off, reference | On, fixed | On, reference |
+|---|---|---|---|---|
+| agreement with the reference | 99.93% (2) | | 99.77% (7) | |
+| preambles detected, standard set | 58.97% | 58.93% | 58.90% | 58.80% |
+| timing error within one sample | 46.01% | 45.93% | 46.01% | 45.75% |
+| median timing error, modes 0 to 3, no echo | 1.94 2.47 0.59 0.64 | 1.95 2.47 0.59 0.65 | 1.98 2.55 0.61 0.65 | 2.09 2.49 0.63 0.65 |
+| events per detected preamble | 1.12 | 1.12 | 1.12 | 1.12 |
+| false alarms per window and mode, standard set | 1.4e-2 | 1.4e-2 | 1.1e-2 | 1.1e-2 |
+| false alarms, white noise | 0.9 to 1.5e-4 | 0.85 to 1.4e-4 | 0.9 to 1.5e-4 | 0.85 to 1.4e-4 |
+| false alarms, white noise with impulses | 6.4e-3 | 6.4e-3 | 1.5e-3 | 1.6e-3 |
+| false alarms, impulses and jammers | 1.5e-2 | 1.5e-2 | 1.4e-2 | 1.4e-2 |
+| same, channels without a jammer switching on | 6.6e-3 | 6.6e-3 | 4.2e-3 | 4.2e-3 |
+| preambles detected under trains of 20 to 200 kHz | 47.83% | 47.67% | 44.00% | 44.00% |
+| samples blanked, white noise | 0 | 0 | 0 | 0 |
+| samples blanked, white noise with impulses | 0 | 0 | 1.4e-3 | 1.4e-3 |
+| samples blanked, trains | 0 | 0 | 6.3e-2 | 6.2e-2 |
+| samples blanked, hops of the 201 preambles above 20 dB | 0 | 0 | 2.7e-2 | 2.7e-2 |
+
+    resolution, standard set, fixed: detection -0.07 points with the blanker on, 13 lost and 11
+      gained of 3000, standard error of the difference 0.16 points paired, 1.27 points for two
+      independent sets
+    resolution, train set, fixed: detection -3.83 points with the blanker on, 25 lost and 2
+      gained of 600, standard error of the difference 0.85 points paired, 2.88 points for two
+      independent sets
+    agreement: 99.77% with the blanker on (7 disagreements), 99.93% off (2), target 99.5%
+
+The white-noise set has 141,696 windows per mode, the impulse and jammer
+sets 480 channels of 64 windows each, and the train set 600 preambles.
+
+## Defaults
+
+Seven settings were tried on a reduced set (1,200 preambles, 480 channels
+with impulses, 240 with jammers, 360 preambles under trains), each for a
+stated reason, with
+
+    cd model && OMP_NUM_THREADS=1 python3 -m plcmodel.stats --runs 100 --noise-runs 2 \
+        --noise-hops 200 --impulse-runs 40 --jammer-runs 20 --train-runs 30 --jobs 4 \
+        --on k=2,hold=32,budget=64 --out <dir>
+
+The blanker-off figures of that set are 99.92% agreement, 58.83% detected,
+6.4e-3 false alarms with impulses and 46.39% detected under trains.
+
+| `K` | `H` | `B` | Agreement | Detected | False alarms, impulses | Detected under trains | Blanked, white noise | Blanked, strong preambles |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 16 | 64 | 99.42% | 58.67% | 8.9e-4 | 34.72% | 2.8e-2 | 4.4e-2 |
+| 8 | 16 | 64 | 99.75% | 59.00% | 2.1e-3 | 40.00% | 0 | 2.3e-2 |
+| 8 | 32 | 64 | 99.83% | 58.83% | 1.5e-3 | 41.39% | 0 | 2.7e-2 |
+| 8 | 63 | 64 | 99.83% | 58.92% | 1.4e-3 | 40.83% | 0 | 3.5e-2 |
+| 8 | 32 | 128 | 99.83% | 58.83% | 1.3e-3 | 40.00% | 0 | 4.4e-2 |
+| 8 | 63 | 128 | 99.67% | 58.83% | 1.1e-3 | 39.72% | 0 | 5.2e-2 |
+| 8 | 63 | 256 | 99.67% | 58.83% | 1.1e-3 | 39.44% | 0 | 8.0e-2 |
+
+`K` 4 puts the threshold at 3.2 sigma of Gaussian noise, where 0.7 samples
+of a hop are over it, and blanked 2.8% of white noise. It caught more
+impulses, but agreement fell below the target and detection under trains
+fell by 11.7 points. `K` 8 (6.4 sigma) blanked no white-noise sample.
+
+`H` 32 bridges the 20 samples between the peaks of a 50 kHz impulse and
+covers the tail of a decay of up to 17 ticks, and it took the false alarms
+from 2.1e-3 to 1.5e-3. 63, the largest, gained nothing significant at the
+same budget.
+
+`B` 64 keeps a train or a strong onset to 1/8 of a hop. 128 and 256 took
+the false alarms to 1.3e-3 and 1.1e-3 but doubled and tripled the blanked
+share of strong preambles, and lost a little more under trains.
+
+`T_MIN` 4 was set from the rule rather than the run. The threshold rises
+from the floor only if `K (T_MIN - 1) > T_MIN`, because under a loud
+background the mean of magnitudes clipped to the floor rounds down to one
+below it. With `T_MIN` 1 the model held a channel that went from silence to
+500 LSB rms at the floor for good, with 64 samples blanked in every hop
+(1,280 in 20 hops), while 2, 4 and 16 followed in 4, 3 and 2 hops after
+blanking 204, 161 and 140 samples (at `H` 16). 4 rises under every `K`, and
+it binds only below about 15 LSB rms of background. The derivation of the follow
+times is under Following the background in the specification, and
+`test_threshold_follows_a_step_in_the_derived_hops` checks it.
+
+## What missed
+
+False detections in white noise with impulses fell from 6.4e-3 to 1.5e-3,
+4.3 times instead of ten. Of the 188 that remained in fixed point, 109 came
+in windows in which no sample was blanked, after impulses whose peak stood
+4 to 7 sigma over a background of which the threshold is 6.4 sigma, 44 in
+hops that used the whole budget, 22 after an impulse blanked within the
+budget, where the tail after the hold was left, and 13 were noise hits with
+no impulse near. Catching the first group needs a threshold near 3 sigma,
+which is `K` 4 and failed agreement. The figure is listed as a known issue.
+
+Detection under trains fell by 3.8 points (25 preambles lost, 2 gained, of
+600). A train that stands near the threshold is blanked in part of every
+hop, which spreads its lines past the tone masker, and trains of 20 to
+50 kHz lost the most (47% to 40%). No target is set for it. The jammer set
+gained little (1.5e-2 to 1.4e-2), because a strong jammer raises the mean
+and hides the impulses under it, as design review finding B-5 expected.
+
+The blanker adds five disagreements, all after impulses blanked in both
+models: three mode 1 hits of 878 to 905 against a threshold of 877 on
+backgrounds near 500 LSB rms, one mode 3 metric moved from 1,207 to 903 by
+a blanked stretch one sample longer in fixed point (1,231 in the
+reference), and one timing difference of 1.4 samples on the residue of a
+blanked impulse.
+
+    65 4 1 +2.92 35956.125 512 1 0 2 False detection fixed={71: (1835767, 905)} float={}
+    109 10 1 -3.15 35558.206 506 0 0 3 True detection fixed={71: (1835318, 881)} float={}
+    182 1 1 +2.38 35744.839 558 1 0 1 False detection fixed={70: (1806530, 878)} float={}
+    211 7 3 -4.18 34912.663 1588 0 0 1 True detection fixed={} float={69: (1783891.78, 1230.82)}
+    237 0 2 -12.80 36616.342 559 1 0 3 True timing fixed={73: (1892724, 3002)} float={73: (1892793.89, 2705.94)}
+
+## Tests
+
+`make model-test` passed, 72 tests in 77 s. Every new test failed against
+a copy of the model with one fault planted, and passed without it:
+
+| Planted fault | Tests that failed |
+|---|---|
+| hold of `H - 1` samples (`<` for `<=`) | the six random streams and the case against the per-sample copy |
+| both halves counted | the three count tests |
+| no budget | `test_train_blanks_at_most_the_budget_per_hop` |
+| no hold | `test_train_without_budget_blanks_the_channel` |
+| no floor | the follow test after silence |
+| `K` halved | the three follow tests |
+| snapshot after the whole window | `test_two_reads_of_a_half_decide_alike` |
+| a write one tick later | two of the five write-tick tests |
+| a write one window late | `test_setting_change_acts_from_its_window` |
+
+## Not run
+
+The RTL of the blanker is not built yet, so no unit or top-level bench ran
+against the new vectors. `make thresholds` and the pilot run were not
+repeated. The thresholds run the reference with the blanker at its reset
+values, which blanked no sample in white noise here. The train amplitude
+was only tried at 10 times the mean magnitude.
+
 # Noise hold, merge tolerance and crossing latency
 
 The bit-exact model showed three weaknesses of the detection algorithm. Two
