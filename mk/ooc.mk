@@ -4,7 +4,7 @@ OOC_JOBS ?= 6
 FFT_FILES := rtl/fft_butterfly.v rtl/fft_delay.v rtl/fft_twiddle.v rtl/fft_twiddle_rom.v rtl/dsp_mult18.v
 
 OOC_UNITS := fft_dif_r22 ifft_dit_r22 mode_correlator noise_estimator sample_aligner \
-	channel_conditioner overlap_scheduler event_arbiter zero_crossing report_framer \
+	channel_conditioner overlap_scheduler impulse_blanker event_arbiter zero_crossing report_framer \
 	register_file async_fifo mac_tx adc_deserializer sdram_ring host_receive host_transmit host_link \
 	mdio_master adc_spi
 
@@ -23,7 +23,8 @@ OOC_FILES_mode_correlator := rtl/mode_correlator.v $(wildcard rtl/correlator_*.v
 OOC_FILES_noise_estimator := $(wildcard rtl/noise_*.v) rtl/dsp_mult18.v
 OOC_FILES_sample_aligner := rtl/sample_aligner.v rtl/sync_bits.v
 OOC_FILES_channel_conditioner := rtl/channel_conditioner.v
-OOC_FILES_overlap_scheduler := rtl/overlap_scheduler.v rtl/dsp_mult18.v
+OOC_FILES_overlap_scheduler := rtl/overlap_scheduler.v rtl/impulse_blanker.v rtl/dsp_mult18.v
+OOC_FILES_impulse_blanker := rtl/impulse_blanker.v
 OOC_FILES_event_arbiter := rtl/event_arbiter.v
 OOC_FILES_zero_crossing := rtl/zero_crossing.v rtl/sync_bits.v
 OOC_FILES_report_framer := rtl/report_framer.v
@@ -39,7 +40,7 @@ OOC_FILES_host_link := rtl/host_link.v rtl/register_bridge.v rtl/register_file.v
 OOC_FILES_mdio_master := rtl/mdio_master.v
 OOC_FILES_adc_spi := rtl/adc_spi.v
 
-.PHONY: ooc
+.PHONY: ooc ooc-seeds
 
 $(OOC_DIR)/%.report.json: FORCE
 	flow/ooc.sh $* $(or $(OOC_FREQ_$*),133) $(OOC_DIR) $(OOC_FILES_$*)
@@ -49,3 +50,17 @@ ooc:
 	$(MAKE) --no-print-directory -k -j $(OOC_JOBS) $(foreach u,$(OOC_UNITS),$(OOC_DIR)/$(u).report.json); \
 	status=0; $(PYTHON) flow/ooc_summary.py $(OOC_DIR) $(foreach u,$(OOC_UNITS),$(u):$(or $(OOC_FREQ_$(u)),133)) \
 	    > $(OOC_DIR)/summary.md || status=$$?; cat $(OOC_DIR)/summary.md; exit $$status
+
+# one unit on seeds 1 to 3 side by side, for example make ooc-seeds OOC_UNIT=overlap_scheduler
+OOC_UNIT ?= overlap_scheduler
+OOC_SEEDS := 1 2 3
+
+$(OOC_DIR)/seed%/$(OOC_UNIT).report.json: FORCE
+	OOC_SEED=$* flow/ooc.sh $(OOC_UNIT) $(or $(OOC_FREQ_$(OOC_UNIT)),133) $(OOC_DIR)/seed$* $(OOC_FILES_$(OOC_UNIT))
+
+ooc-seeds:
+	rm -f $(foreach s,$(OOC_SEEDS),$(OOC_DIR)/seed$(s)/$(OOC_UNIT).report.json)
+	$(MAKE) --no-print-directory -k -j 3 $(foreach s,$(OOC_SEEDS),$(OOC_DIR)/seed$(s)/$(OOC_UNIT).report.json); \
+	status=0; for seed in $(OOC_SEEDS); do echo "seed $$seed"; \
+	    $(PYTHON) flow/ooc_summary.py $(OOC_DIR)/seed$$seed $(OOC_UNIT):$(or $(OOC_FREQ_$(OOC_UNIT)),133) || status=1; \
+	done; exit $$status

@@ -8,7 +8,9 @@
 `endif
 `endif
 
-module overlap_scheduler (
+module overlap_scheduler #(
+    parameter integer BLANKER = 1
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         cond_strobe,
@@ -23,7 +25,14 @@ module overlap_scheduler (
     output reg  [47:0]  win_start,
     output reg  [10:0]  win_inv_first,
     output reg  [10:0]  win_inv_end,
-    output reg          hop_overrun
+    output reg          hop_overrun,
+    input  wire [11:0]  blank_enable,
+    input  wire [1:0]   blank_k,
+    input  wire [11:0]  blank_t_min,
+    input  wire [5:0]   blank_hold,
+    input  wire [9:0]   blank_budget,
+    output wire         win_blanked,
+    output wire         blank_counted
 );
 
     // conditioned stream
@@ -191,42 +200,33 @@ module overlap_scheduler (
 
     // read stage
     // The buffer is addressed from the next grid state, a cycle ahead of the window
-    // position, so the sample select has a register of its own before the multiplier.
-    reg       valid_a, valid_b, valid_c, valid_d, valid_e;
-    reg       first_a, first_b, first_c, first_d, first_e;
-    reg [3:0] channel_a, channel_b, channel_c, channel_d, channel_e;
-    reg [9:0] position_a;
+    // position, so the sample select has a register of its own.
+    reg       valid_a, first_a, read_valid_b;
+    reg [3:0] channel_a;
+    reg [9:0] position_a, read_position_b;
 
     always @(posedge clk) begin
-        rd_addr    <= hop_start_next[10:0] + {1'b0, slot_next};
-        position_a <= slot;
+        rd_addr         <= hop_start_next[10:0] + {1'b0, slot_next};
+        position_a      <= slot;
+        read_position_b <= position_a;
     end
 
-    // window rom
-    reg [17:0] window_rom [0:1023];
-    reg [17:0] coefficient_b;
-    reg signed [17:0] coefficient_c;
-
-    initial $readmemh(`PLC_WINDOW_HEX, window_rom);
-
     always @(posedge clk)
-        coefficient_b <= window_rom[position_a];
+        if (rst) begin
+            valid_a      <= 1'b0;
+            first_a      <= 1'b0;
+            read_valid_b <= 1'b0;
+        end else begin
+            valid_a      <= busy;
+            first_a      <= busy && slot == 10'd0;
+            channel_a    <= channel_now;
+            read_valid_b <= valid_a;
+        end
 
-    // sample select, multiply, round and saturate
+    // sample select
     // The buffer outputs are registered once before the channel select, because the block RAM clock-to-out takes most of a cycle.
     reg         [203:0] data_b;
     reg  signed  [15:0] sample_c;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        [35:0] window_product;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [33:0] product_e = window_product[33:0];
-
-    // Halves round to even. The limits are tested on the quotient and the round-up bit, so
-    // the increment runs beside the compare.
-    wire signed [16:0] quotient_e = product_e[33:17];
-    wire               round_e = product_e[16] && (product_e[15:0] != 16'd0 || product_e[17]);
-    wire               above_e = !quotient_e[16] && (quotient_e[15] || (round_e && &quotient_e[14:0]));
-    wire               below_e = quotient_e[16] && !quotient_e[15];
     // Each group of sample bits has its own copy of the channel, to keep the select's fan-out short.
     (* keep *) reg [3:0] channel_select [0:3];
     wire        [16:0] selected;
@@ -246,21 +246,110 @@ module overlap_scheduler (
         channel_select[1] <= channel_a;
         channel_select[2] <= channel_a;
         channel_select[3] <= channel_a;
+        data_b            <= rd_data;
+        sample_c          <= selected[16] ? selected[15:0] : 16'd0;
     end
 
-    // the multiplier's operand registers take the place of the stage d registers
-    dsp_mult18 multiply_window (.clk(clk), .enable(1'b1), .a({{2{sample_c[15]}}, sample_c}), .b(coefficient_c),
-                                .product(window_product));
+    // window stream, stage a
+    wire        stream_valid_a;
+    wire        stream_first_a;
+    wire [3:0]  stream_channel_a;
+    wire [9:0]  stream_position_a;
+    wire [15:0] stream_sample_c;
+    wire        stream_blanked_c;
+    wire        stream_counted_c;
+
+    generate
+        if (BLANKER != 0) begin : blanking
+            reg read_valid_c, read_first_half_c;
+
+            always @(posedge clk) begin
+                read_valid_c      <= selected[16] && read_valid_b;
+                read_first_half_c <= read_valid_b && !read_position_b[9];
+            end
+
+            impulse_blanker blanker (
+                .clk             (clk),
+                .rst             (rst),
+                .slot            (slot),
+                .busy            (busy),
+                .channel         (channel_now),
+                .next_hop        (next_hop),
+                .hop_overrun     (hop_overrun),
+                .blank_enable    (blank_enable),
+                .blank_k         (blank_k),
+                .blank_t_min     (blank_t_min),
+                .blank_hold      (blank_hold),
+                .blank_budget    (blank_budget),
+                .read_sample     (sample_c),
+                .read_valid      (read_valid_c),
+                .read_first_half (read_first_half_c),
+                .out_valid       (stream_valid_a),
+                .out_first       (stream_first_a),
+                .out_channel     (stream_channel_a),
+                .out_position    (stream_position_a),
+                .out_sample      (stream_sample_c),
+                .out_blanked     (stream_blanked_c),
+                .out_counted     (stream_counted_c)
+            );
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire read_unused = &{1'b0, first_a, read_position_b[8:0]};
+            /* verilator lint_on UNUSEDSIGNAL */
+        end else begin : direct
+            assign stream_valid_a    = valid_a;
+            assign stream_first_a    = first_a;
+            assign stream_channel_a  = channel_a;
+            assign stream_position_a = position_a;
+            assign stream_sample_c   = sample_c;
+            assign stream_blanked_c  = 1'b0;
+            assign stream_counted_c  = 1'b0;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire blank_unused = &{1'b0, blank_enable, blank_k, blank_t_min, blank_hold, blank_budget,
+                                  read_valid_b, read_position_b};
+            /* verilator lint_on UNUSEDSIGNAL */
+        end
+    endgenerate
+
+    // window rom
+    reg [17:0] window_rom [0:1023];
+    reg [17:0] coefficient_b;
+    reg signed [17:0] coefficient_c;
+
+    initial $readmemh(`PLC_WINDOW_HEX, window_rom);
 
     always @(posedge clk) begin
-        data_b        <= rd_data;
-        sample_c      <= selected[16] ? selected[15:0] : 16'd0;
+        coefficient_b <= window_rom[stream_position_a];
         coefficient_c <= coefficient_b;
     end
+
+    // multiply, round and saturate
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        [35:0] window_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [33:0] product_e = window_product[33:0];
+
+    // Halves round to even. The limits are tested on the quotient and the round-up bit, so
+    // the increment runs beside the compare.
+    wire signed [16:0] quotient_e = product_e[33:17];
+    wire               round_e = product_e[16] && (product_e[15:0] != 16'd0 || product_e[17]);
+    wire               above_e = !quotient_e[16] && (quotient_e[15] || (round_e && &quotient_e[14:0]));
+    wire               below_e = quotient_e[16] && !quotient_e[15];
+
+    // the multiplier's operand registers take the place of the stage d registers
+    dsp_mult18 multiply_window (.clk(clk), .enable(1'b1),
+                                .a({{2{stream_sample_c[15]}}, stream_sample_c}), .b(coefficient_c),
+                                .product(window_product));
 
     // window bounds of the channel, selected in two steps
     // The bounds are read from stage c on. No accept can fall between stage c and the
     // load at stage e, because the grid is busy from the cycle before stage a.
+    reg       valid_b, valid_c, valid_d, valid_e;
+    reg       first_b, first_c, first_d, first_e;
+    reg [3:0] channel_b, channel_c, channel_d, channel_e;
+    reg       blanked_d, blanked_e, counted_d, counted_e;
+    reg       blanked_window, counted_window;
     (* keep *) reg [1:0] bounds_low [0:1];
     (* keep *) reg [1:0] bounds_high [0:1];
     reg [10:0] group_first [0:2];
@@ -288,8 +377,10 @@ module overlap_scheduler (
 
     always @(posedge clk) begin
         if (rst) begin
-            {valid_a, valid_b, valid_c, valid_d, valid_e} <= 5'd0;
-            {first_a, first_b, first_c, first_d, first_e} <= 5'd0;
+            {valid_b, valid_c, valid_d, valid_e} <= 4'd0;
+            {first_b, first_c, first_d, first_e} <= 4'd0;
+            {blanked_d, blanked_e, blanked_window} <= 3'd0;
+            {counted_d, counted_e, counted_window} <= 3'd0;
             win_valid     <= 1'b0;
             win_first     <= 1'b0;
             win_sample    <= 16'd0;
@@ -298,12 +389,9 @@ module overlap_scheduler (
             win_inv_first <= 11'd1024;
             win_inv_end   <= 11'd0;
         end else begin
-            valid_a   <= busy;
-            first_a   <= busy && slot == 10'd0;
-            channel_a <= channel_now;
-            valid_b   <= valid_a;
-            first_b   <= first_a;
-            channel_b <= channel_a;
+            valid_b   <= stream_valid_a;
+            first_b   <= stream_first_a;
+            channel_b <= stream_channel_a;
             valid_c   <= valid_b;
             first_c   <= first_b;
             channel_c <= channel_b;
@@ -313,10 +401,16 @@ module overlap_scheduler (
             valid_e   <= valid_d;
             first_e   <= first_d;
             channel_e <= channel_d;
+            blanked_d <= stream_blanked_c;
+            blanked_e <= blanked_d;
+            counted_d <= stream_counted_c;
+            counted_e <= counted_d;
 
-            win_valid  <= valid_e;
-            win_first  <= first_e;
-            win_sample <= above_e ? 16'h7fff : below_e ? 16'h8000 : quotient_e[15:0] + {15'd0, round_e};
+            win_valid      <= valid_e;
+            win_first      <= first_e;
+            blanked_window <= blanked_e;
+            counted_window <= counted_e;
+            win_sample     <= above_e ? 16'h7fff : below_e ? 16'h8000 : quotient_e[15:0] + {15'd0, round_e};
             if (first_e) begin
                 win_channel   <= channel_e;
                 win_start     <= hop_start;
@@ -325,6 +419,9 @@ module overlap_scheduler (
             end
         end
     end
+
+    assign win_blanked   = blanked_window;
+    assign blank_counted = counted_window;
 
 endmodule
 

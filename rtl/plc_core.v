@@ -73,6 +73,11 @@ module plc_core (
     wire [7:0]  zc_glitch;
     wire [47:0] host_mac;
     wire [47:0] device_mac;
+    wire [11:0] blank_enable;
+    wire [1:0]  blank_k;
+    wire [11:0] blank_t_min;
+    wire [5:0]  blank_hold;
+    wire [9:0]  blank_budget;
 
     // tick stream
     wire         tick_strobe;
@@ -141,6 +146,8 @@ module plc_core (
     wire [10:0] win_inv_first;
     wire [10:0] win_inv_end;
     wire        hop_overrun;
+    wire        win_blanked;
+    wire        blank_counted;
 
     overlap_scheduler scheduler (
         .clk           (clk_dsp),
@@ -157,7 +164,14 @@ module plc_core (
         .win_start     (win_start),
         .win_inv_first (win_inv_first),
         .win_inv_end   (win_inv_end),
-        .hop_overrun   (hop_overrun)
+        .hop_overrun   (hop_overrun),
+        .blank_enable  (blank_enable),
+        .blank_k       (blank_k),
+        .blank_t_min   (blank_t_min),
+        .blank_hold    (blank_hold),
+        .blank_budget  (blank_budget),
+        .win_blanked   (win_blanked),
+        .blank_counted (blank_counted)
     );
 
     // forward transform
@@ -647,6 +661,11 @@ module plc_core (
         .zc_glitch              (zc_glitch),
         .host_mac               (host_mac),
         .device_mac             (device_mac),
+        .blank_enable           (blank_enable),
+        .blank_k                (blank_k),
+        .blank_t_min            (blank_t_min),
+        .blank_hold             (blank_hold),
+        .blank_budget           (blank_budget),
         .adc_live               (tick_adc_live),
         .all_lost               (all_lost),
         .channel_valid          (channel_valid),
@@ -660,6 +679,7 @@ module plc_core (
         .capture_frames_sent    (capture_frames_sent),
         .detections_dropped     (drop_count),
         .frames_sent_toggle     (frames_sent_toggle),
+        .blank_counted          (blank_counted),
         .soft_reset_adc         (soft_reset_adc),
         .soft_reset_sdram       (soft_reset_sdram),
         .soft_reset_tx          (soft_reset_tx),
@@ -791,7 +811,7 @@ module plc_core (
     assign led = status;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, hop_overrun, report_released, response_released};
+    wire unused = &{1'b0, hop_overrun, win_blanked, report_released, response_released};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

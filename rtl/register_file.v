@@ -33,6 +33,11 @@ module register_file (
     output reg   [7:0] zc_glitch,
     output reg  [47:0] host_mac,
     output reg  [47:0] device_mac,
+    output reg  [11:0] blank_enable,
+    output reg   [1:0] blank_k,
+    output reg  [11:0] blank_t_min,
+    output reg   [5:0] blank_hold,
+    output reg   [9:0] blank_budget,
 
     input  wire  [2:0] adc_live,
     input  wire        all_lost,
@@ -47,6 +52,7 @@ module register_file (
     input  wire [31:0] capture_frames_sent,
     input  wire [31:0] detections_dropped,
     input  wire        frames_sent_toggle,
+    input  wire        blank_counted,
 
     output wire  [2:0] soft_reset_adc,
     output wire        soft_reset_sdram,
@@ -74,6 +80,9 @@ module register_file (
                      ADDR_HOST_MAC_HIGH = 7'h0D, ADDR_DEVICE_MAC_LOW = 7'h0E,
                      ADDR_DEVICE_MAC_HIGH = 7'h0F;
 
+    localparam [6:0] ADDR_BLANK_ENABLE = 7'h10, ADDR_BLANK_K = 7'h11, ADDR_BLANK_T_MIN = 7'h12,
+                     ADDR_BLANK_HOLD = 7'h13, ADDR_BLANK_BUDGET = 7'h14;
+
     localparam [6:0] ADDR_SOFT_RESET = 7'h20, ADDR_ADC_SPI_COMMAND = 7'h24,
                      ADDR_ADC_SPI_STATUS = 7'h25, ADDR_MDIO_COMMAND = 7'h26,
                      ADDR_MDIO_STATUS = 7'h27;
@@ -90,7 +99,8 @@ module register_file (
                      ADDR_RX_FCS_ERRORS = 7'h44, ADDR_RX_DISCARDED = 7'h45,
                      ADDR_REQUESTS_REPLAYED = 7'h46, ADDR_REQUESTS_STALE = 7'h47,
                      ADDR_ADC0_LOSSES = 7'h48, ADDR_ADC1_LOSSES = 7'h49,
-                     ADDR_ADC2_LOSSES = 7'h4A, ADDR_DEVICE_ID = 7'h7F;
+                     ADDR_ADC2_LOSSES = 7'h4A, ADDR_BLANK_COUNT = 7'h4B,
+                     ADDR_DEVICE_ID = 7'h7F;
 
     localparam [31:0] DEVICE_ID = 32'h504C4301;
     localparam [1:0] DONE = 2'd0, UNKNOWN = 2'd1, READ_ONLY = 2'd2, BUSY = 2'd3;
@@ -102,7 +112,7 @@ module register_file (
     // compares were built as carry chains in the slowest decode path.
     localparam [15:0] STATUS_RANGE = (16'hFFFF >> (4'd15 - ADDR_SESSION[3:0]))
                                      & (16'hFFFF << ADDR_ADC_STATUS[3:0]);
-    localparam [15:0] COUNTER_RANGE = (16'hFFFF >> (4'd15 - ADDR_ADC2_LOSSES[3:0]))
+    localparam [15:0] COUNTER_RANGE = (16'hFFFF >> (4'd15 - ADDR_BLANK_COUNT[3:0]))
                                       & (16'hFFFF << ADDR_DETECTIONS_DROPPED[3:0]);
 
     reg writable, readable;
@@ -112,7 +122,8 @@ module register_file (
         readable = 1'b0;
         case (address[6:0])
             7'h00, 7'h01, 7'h02, 7'h03, 7'h04, 7'h05, 7'h06, 7'h07, 7'h08, 7'h09, 7'h0A,
-            7'h0C, 7'h0D, 7'h0E, 7'h0F, ADDR_SOFT_RESET, ADDR_ADC_SPI_COMMAND,
+            7'h0C, 7'h0D, 7'h0E, 7'h0F, ADDR_BLANK_ENABLE, ADDR_BLANK_K, ADDR_BLANK_T_MIN,
+            ADDR_BLANK_HOLD, ADDR_BLANK_BUDGET, ADDR_SOFT_RESET, ADDR_ADC_SPI_COMMAND,
             ADDR_MDIO_COMMAND:
                 writable = 1'b1;
             ADDR_ADC_SPI_STATUS, ADDR_MDIO_STATUS, ADDR_DEVICE_ID:
@@ -129,7 +140,7 @@ module register_file (
     reg        request, request_write, in_range, unknown, read_only, storable;
     reg  [6:0] index;
     reg [31:0] request_data;
-    reg [15:0] configuration_select, control_select, status_select, counter_select;
+    reg [15:0] configuration_select, setting_select, control_select, status_select, counter_select;
 
     always @(posedge clk)
         if (rst) begin
@@ -142,6 +153,7 @@ module register_file (
             index <= 7'd0;
             request_data <= 32'd0;
             configuration_select <= 16'd0;
+            setting_select <= 16'd0;
             control_select <= 16'd0;
             status_select <= 16'd0;
             counter_select <= 16'd0;
@@ -155,6 +167,7 @@ module register_file (
             index <= address[6:0];
             request_data <= write_data;
             configuration_select <= (address_in_range && address[6:4] == 3'd0) ? hit : 16'd0;
+            setting_select <= (address_in_range && address[6:4] == 3'd1) ? hit : 16'd0;
             control_select <= (address_in_range && address[6:4] == 3'd2) ? hit : 16'd0;
             status_select <= (address_in_range && address[6:4] == 3'd3) ? hit : 16'd0;
             counter_select <= (address_in_range && address[6:4] == 3'd4) ? hit : 16'd0;
@@ -196,6 +209,11 @@ module register_file (
             zc_glitch <= ZC_GLITCH[7:0];
             host_mac <= HOST_MAC;
             device_mac <= DEVICE_MAC;
+            blank_enable <= BLANK_ENABLE[11:0];
+            blank_k <= BLANK_K[1:0];
+            blank_t_min <= BLANK_T_MIN[11:0];
+            blank_hold <= BLANK_HOLD[5:0];
+            blank_budget <= BLANK_BUDGET[9:0];
         end else if (storable) begin
             if (configuration_select[ADDR_THRESH_0[3:0]])
                 thresh_0 <= request_data;
@@ -227,6 +245,16 @@ module register_file (
                 device_mac[47:32] <= request_data[15:0];
             if (configuration_select[ADDR_DEVICE_MAC_LOW[3:0]])
                 device_mac[31:0] <= request_data;
+            if (setting_select[ADDR_BLANK_ENABLE[3:0]])
+                blank_enable <= request_data[11:0];
+            if (setting_select[ADDR_BLANK_K[3:0]])
+                blank_k <= request_data[1:0];
+            if (setting_select[ADDR_BLANK_T_MIN[3:0]])
+                blank_t_min <= request_data[11:0];
+            if (setting_select[ADDR_BLANK_HOLD[3:0]])
+                blank_hold <= request_data[5:0];
+            if (setting_select[ADDR_BLANK_BUDGET[3:0]])
+                blank_budget <= request_data[9:0];
         end
 
     // command registers
@@ -308,9 +336,10 @@ module register_file (
     // counters
     reg  [2:0] adc_live_seen;
     reg  [2:0] adc_lost_edge;
-    reg        replayed_seen, stale_seen, frame_sent_seen;
+    reg        replayed_seen, stale_seen, frame_sent_seen, blank_seen;
     reg  [1:0] fcs_error_step, discarded_step;
     reg [31:0] frames_sent, rx_fcs_errors, rx_discarded, requests_replayed, requests_stale;
+    reg [31:0] blank_count;
     reg [31:0] adc_losses [0:2];
     integer a;
 
@@ -337,6 +366,7 @@ module register_file (
             replayed_seen <= 1'b0;
             stale_seen <= 1'b0;
             frame_sent_seen <= 1'b0;
+            blank_seen <= 1'b0;
             fcs_error_step <= 2'd0;
             discarded_step <= 2'd0;
             frames_sent <= 32'd0;
@@ -344,6 +374,7 @@ module register_file (
             rx_discarded <= 32'd0;
             requests_replayed <= 32'd0;
             requests_stale <= 32'd0;
+            blank_count <= 32'd0;
             for (a = 0; a < 3; a = a + 1)
                 adc_losses[a] <= 32'd0;
         end else begin
@@ -352,6 +383,7 @@ module register_file (
             replayed_seen <= count_replayed;
             stale_seen <= count_stale;
             frame_sent_seen <= sent_sync ^ sent_last;
+            blank_seen <= blank_counted;
             fcs_error_step <= {1'b0, count_fcs_error} + {1'b0, rx_dropped_fcs_error};
             discarded_step <= {1'b0, count_discarded} + {1'b0, rx_dropped_discarded};
 
@@ -360,6 +392,7 @@ module register_file (
             rx_discarded <= rx_discarded + {30'd0, discarded_step};
             requests_replayed <= requests_replayed + {31'd0, replayed_seen};
             requests_stale <= requests_stale + {31'd0, stale_seen};
+            blank_count <= blank_count + {31'd0, blank_seen};
             for (a = 0; a < 3; a = a + 1)
                 adc_losses[a] <= adc_losses[a] + {31'd0, adc_lost_edge[a]};
         end
@@ -367,12 +400,12 @@ module register_file (
     // read, one cycle behind the access
     // The read sees the write of its own operation and not that of the next, which is stored
     // at the same edge, so a request reads its own writes in order. The value is picked within
-    // four groups and then across them, because one multiplexer over every register missed
+    // five groups and then across them, because one multiplexer over every register missed
     // the clock.
     reg        read_valid, read_write, read_in_range;
     reg  [6:0] read_index;
     reg  [1:0] read_status;
-    reg [15:0] configuration_hit, control_hit, status_hit, counter_hit;
+    reg [15:0] configuration_hit, setting_hit, control_hit, status_hit, counter_hit;
 
     always @(posedge clk)
         if (rst) begin
@@ -382,6 +415,7 @@ module register_file (
             read_index <= 7'd0;
             read_status <= DONE;
             configuration_hit <= 16'd0;
+            setting_hit <= 16'd0;
             control_hit <= 16'd0;
             status_hit <= 16'd0;
             counter_hit <= 16'd0;
@@ -392,13 +426,14 @@ module register_file (
             read_index <= index;
             read_status <= status;
             configuration_hit <= configuration_select;
+            setting_hit <= setting_select;
             control_hit <= control_select;
             status_hit <= status_select;
             counter_hit <= counter_select;
         end
 
     reg [15:0] tick_count_hold, ring_cont_tick_hold, ring_end_tick_hold;
-    reg [31:0] configuration_read, control_read, status_read, counter_read;
+    reg [31:0] configuration_read, setting_read, control_read, status_read, counter_read;
     reg        identity;
     reg  [1:0] group_status;
 
@@ -422,6 +457,13 @@ module register_file (
         | pick(configuration_hit[ADDR_HOST_MAC_HIGH[3:0]], {16'd0, host_mac[47:32]})
         | pick(configuration_hit[ADDR_DEVICE_MAC_LOW[3:0]], device_mac[31:0])
         | pick(configuration_hit[ADDR_DEVICE_MAC_HIGH[3:0]], {16'd0, device_mac[47:32]});
+
+    wire [31:0] setting_value =
+        pick(setting_hit[ADDR_BLANK_ENABLE[3:0]], {20'd0, blank_enable})
+        | pick(setting_hit[ADDR_BLANK_K[3:0]], {30'd0, blank_k})
+        | pick(setting_hit[ADDR_BLANK_T_MIN[3:0]], {20'd0, blank_t_min})
+        | pick(setting_hit[ADDR_BLANK_HOLD[3:0]], {26'd0, blank_hold})
+        | pick(setting_hit[ADDR_BLANK_BUDGET[3:0]], {22'd0, blank_budget});
 
     wire [31:0] control_value =
         pick(control_hit[ADDR_SOFT_RESET[3:0]], {25'd0, soft_reset})
@@ -454,13 +496,15 @@ module register_file (
         | pick(counter_hit[ADDR_REQUESTS_STALE[3:0]], requests_stale)
         | pick(counter_hit[ADDR_ADC0_LOSSES[3:0]], adc_losses[0])
         | pick(counter_hit[ADDR_ADC1_LOSSES[3:0]], adc_losses[1])
-        | pick(counter_hit[ADDR_ADC2_LOSSES[3:0]], adc_losses[2]);
+        | pick(counter_hit[ADDR_ADC2_LOSSES[3:0]], adc_losses[2])
+        | pick(counter_hit[ADDR_BLANK_COUNT[3:0]], blank_count);
 
     wire read_copy = read_valid & !read_write & read_in_range;
 
     always @(posedge clk)
         if (rst) begin
             configuration_read <= 32'd0;
+            setting_read <= 32'd0;
             control_read <= 32'd0;
             status_read <= 32'd0;
             counter_read <= 32'd0;
@@ -471,6 +515,7 @@ module register_file (
             ring_end_tick_hold <= 16'd0;
         end else begin
             configuration_read <= configuration_value;
+            setting_read <= setting_value;
             control_read <= control_value;
             status_read <= status_value;
             counter_read <= counter_value;
@@ -490,7 +535,7 @@ module register_file (
             access_data <= 32'd0;
         end else begin
             access_status <= group_status;
-            access_data <= configuration_read | control_read | status_read | counter_read
+            access_data <= configuration_read | setting_read | control_read | status_read | counter_read
                            | (identity ? DEVICE_ID : 32'd0);
         end
 

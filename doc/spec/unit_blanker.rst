@@ -136,3 +136,251 @@ rule in real arithmetic: ``a = |y|`` in LSB, ``T = armed ? max(K m, 8
 BLANK_T_MIN) : infinity``, ``over = a > T``, ``sum`` of ``min(a, T)`` and
 ``m = sum / 512``, with the same hold, budget, enable and arming rules and no
 rounding or saturation.
+
+Default settings
+----------------
+
+=================  =====  ===================================================
+Register           Reset  Effect
+=================  =====  ===================================================
+``BLANK_ENABLE``   0xFFF  every channel blanked
+``BLANK_K``        2      ``K = 8``, threshold 6.4 sigma in Gaussian noise
+``BLANK_T_MIN``    4      floor of 32 LSB
+``BLANK_HOLD``     32     32 samples blanked after the last one over
+``BLANK_BUDGET``   64     at most 1/8 of a hop blanked
+=================  =====  ===================================================
+
+The values were chosen from the statistics run (Bit-exact model and
+detection statistics, Statistics method) with the blanker off and on, on a
+reduced set of 1,200 preambles, 480 channels of white noise with impulses,
+240 with jammers added and 360 preambles under trains. The figures of every
+candidate are kept with the run record.
+
+In Gaussian noise of rms ``sigma`` the mean magnitude is ``0.80 sigma``, so
+the threshold stands at ``6.4 sigma`` for ``K = 8`` and ``3.2 sigma`` for
+``K = 4``. A sample exceeds ``3.2 sigma`` with probability 1.4e-3, about
+0.7 times a hop, and every such sample starts a hold, so ``K = 4`` blanked
+2.8% of white noise. At ``6.4 sigma`` the probability is 2e-10, and no
+white-noise sample was blanked. ``K = 4`` also catches impulses whose peaks
+lie between the two thresholds, and it cut the false detections in white
+noise with impulses to 8.9e-4 against 2.1e-3 at the same hold and budget.
+Agreement then fell to 99.42%, below the target, and detection under trains
+dropped by 11.7 points instead of 6.4. ``K = 8`` is therefore the default.
+
+The generator's impulses are damped sines of 50 to 500 kHz with a decay
+constant of 5 to 50 ticks. After the last sample over ``6.4 sigma`` the
+envelope takes about 1.9 decay constants to fall to ``sigma``, and the
+ringing of a 50 kHz impulse leaves 20 samples between its peaks. A hold of
+32 bridges those gaps, so that one impulse gives one blanked stretch, and it
+covers the tail of decays up to 17 ticks. A hold of 63 covers 34 ticks but
+gained nothing significant (1.4e-3 against 1.5e-3 false detections),
+because a long impulse then runs into the budget.
+
+The budget bounds what the blanker cannot tell from an impulse. A train
+whose impulses stand near the threshold is blanked in part of every hop,
+which spreads its lines so that the tone masker no longer removes them. The
+onset of a strong preamble is blanked until the mean has followed it
+(Following the background). With a budget of 64, detection under trains
+fell by 5.0 points and 2.7% of the samples in the hops of preambles above
+20 dB were blanked. A budget of 128 cut the false detections only from
+1.5e-3 to 1.3e-3, blanked 4.4% of the strong preambles and lost 6.4 points
+under trains.
+
+The floor keeps a silent channel from a threshold of zero (B-2), and it
+must also let the threshold rise when a background returns. Under a
+background far above the threshold every magnitude is clipped to it, and a
+few samples lie below it, so the mean rounds down to ``T - 1`` and the next
+threshold is ``K (T - 1)``. The threshold therefore rises from the floor only
+if ``K (BLANK_T_MIN - 1) > BLANK_T_MIN``. With ``BLANK_T_MIN = 1`` a channel
+that goes from silence to 500 LSB rms stays at the floor, with the budget
+blanked in every hop for as long as the background lasts, and ``K = 2``
+needs a floor of at least 3. The default of 4 rises under every ``K``, and
+it lies two orders of magnitude below the threshold of the quietest
+background that the constants are set for (392 at 500 LSB rms). It binds
+only below about 15 LSB rms, where the mean rounds down to 0. A floor of 16
+would reach the threshold of 500 LSB rms one hop sooner after silence.
+
+Following the background
+------------------------
+
+For a Gaussian background of rms ``sigma`` LSB the ADC rounds and the
+magnitude folds ``y <= -8 j - 1`` to ``a >= j``, so
+
+``P(a >= j) = Q((8 j - 0.5) / sigma) + Q((8 j + 0.5) / sigma)``
+
+and a hop under the threshold ``T`` gives the mean
+
+``m = floor(P(a >= 1) + ... + P(a >= T))``
+
+up to the spread of a mean of 512 magnitudes, about 3% of ``m``. The next
+hop's threshold is ``max(K m, BLANK_T_MIN)``. A threshold far above the
+background clips nothing, so the mean is the mean magnitude and the
+threshold follows a fall in one hop. A threshold far below it clips nearly
+every sample, so the threshold rises by a factor of about ``K`` per hop.
+The steady threshold solves ``T = K m(T)`` and is ``6.4 sigma / 8`` for
+``K = 8``.
+
+The table iterates the recurrence for the defaults. Hop 0 is the first hop
+wholly at the new level, whose threshold still comes from the old one, and
+the follow time is the number of hops until the threshold is within 10% of
+its steady value. A step inside a hop adds that hop. The silent channel
+holds exact zeros, so its threshold sits at the floor, and the new
+background is chosen so that its steady threshold is about 100 times the
+floor (40 dB).
+
+==========================  ===============  ======================  ======  ======
+Step                        Background,      Thresholds of hops      Steady  Follow
+                            LSB rms          0, 1, 2, 3                      (hops)
+==========================  ===============  ======================  ======  ======
+20 dB up                    300 to 3,000     232, 1,408, 2,384,      2,384   2
+                                             2,384
+20 dB down                  3,000 to 300     2,384, 232, 232, 232    232     1
+40 dB up from silence       0 to 501         4, 24, 160, 392         392     3
+==========================  ===============  ======================  ======  ======
+
+The model gives the same thresholds within 2% (the mean of twelve
+channels of white noise, 233, 1,391, 2,407, then 2,390, 231, then 4, 24,
+159, 393), and every channel follows in the derived number of hops. During
+a rise every hop whose threshold lies below the background is blanked up to
+the budget, and the hold that runs at its end carries into the next hop. The
+20 dB rise blanked 64 and 32 samples per channel in hops 0 and 1, and the
+rise after silence 64 in each of hops 0 to 2 and 15 in hop 3, on average. A
+fall blanks nothing, but impulses between the new and the old threshold
+pass in hop 0.
+
+Hardware
+--------
+
+The blanker is the module ``impulse_blanker`` inside ``overlap_scheduler``.
+It takes the selected sample from the scheduler's stage c register with its
+valid bit and a flag for the first half of a window, and hands it to the
+window multiplier 515 cycles later, replaced by zero where it is blanked.
+The delay lets the rule run in two passes over each window. The sum pass
+sees the stream 256 cycles after the select and accumulates the first half
+under the first-half threshold ``T1``. The decision pass sees it 512 cycles
+after the select, compares every sample with the threshold of its half and
+runs the hold count and the budget. The second-half threshold ``T2`` is
+formed while the decision pass is still in the first half.
+
+Cycles are counted from the buffer read, the cycle in which ``rd_addr``
+presents the position.
+
+=====  ===================================================================
+Cycle  Stage
+=====  ===================================================================
+3      select register, written to the delay line
+261    sum register, compare with ``T1``
+262    excess register
+263    accumulator, the sum through this sample
+517    decision register, compare with ``T1`` or ``T2``, hold and budget
+518    output register, the sample or zero, into the multiplier
+521    ``win_valid``, ``win_sample``, ``win_blanked`` and ``blank_counted``
+=====  ===================================================================
+
+The delay line is 512 words of 18 bits in one EBR (the flag, the valid bit
+and the sample), written every cycle at ``slot[8:0]``. One port reads the
+same address before the write, which gives 512 cycles, and the other reads
+``slot[8:0]`` with bit 8 inverted, which gives 256. Neither read addresses
+the word being written. The window stream's valid bit, first flag,
+position and channel are not stored. They are those of the read stream 512
+cycles earlier, which is half a grid period, so the position is ``slot``
+with bit 9 inverted and the valid bit is ``busy`` of the current or the
+previous half period.
+
+Both passes compare in carry chains of CCU2C cells instantiated for
+synthesis, with behavioral equivalents for simulation. Each compare adds
+``a`` and ``4095 - T`` with the magnitude's sign fold inside the cells, so
+the carry out is ``a > T``. The sum pass keeps the chain's sum bits,
+``a - T - 1`` when ``a <= T``, as the excess, or all ones for a sample over
+``T`` or invalid. The accumulator adds the complement of the excess,
+``T - min(a, T)``, to a start value of ``512 (4095 - T1) + 511`` loaded in
+the cycle before position 0. After position 511 its bits 20 to 9 are
+``4095 - m`` for the new mean ``m``. An invalid sample clears the
+accumulator for the rest of the hop.
+
+The snapshot memory is one EBR with an 18-bit write port and a 1-bit read
+port. It holds per channel one word of 16 lanes. Lane ``q`` holds bit
+``9 - q`` of ``4095 - m`` for ``q`` up to 9, lanes 14 and 15 bits 11 and
+10, and lanes 10 to 13 ones. The word is written two cycles after the sum
+pass has taken position 511 (slot 774 of the grid period in which the
+window is read) when the hop was fully valid, and also when the hop started
+from the reset state, in which case the cleared accumulator writes
+``m = 4095``. No armed bit is stored. The threshold of ``m = 4095`` is 4,095
+under every setting, the same as that of an unarmed channel, and a fully
+valid hop replaces the mean in both cases, so an unarmed channel is kept as
+``m = 4095``.
+
+The hold count of a channel is a 7-bit register holding ``h - 1``, so its
+sign bit says that nothing is held. The counts of the twelve channels sit
+in a ring of registers that rotates at position 512 of every window of the
+decision pass and takes the count after position 511 at its tail. The
+decision pass loads the next channel's count from the head at position
+1,023. The budget is an 11-bit counter holding ``B - u - 1``, loaded with
+``B - 1`` at positions 511 and 1,023 for the half that follows, or with -1
+for a disabled channel, and a sample is blanked only while its sign is
+clear. These counters and the decision compare form a second chain.
+
+A threshold is formed in every block of 16 cycles aligned to
+``slot[3:0]``, from the snapshot of the channel now read, one lane per
+cycle. Four cycles look for a set bit above bit 11 of ``m << (BLANK_K + 1)``,
+which saturates the threshold, and twelve compare the shifted mean with
+``BLANK_T_MIN`` from the top and shift the bits of the larger into a
+register. The
+shift is a delay of ``3 - BLANK_K`` cycles on the lane stream. Blocks with
+``slot[9]`` clear form a first-half threshold, forced to 4,095 in a hop that
+starts from the reset state, and blocks with ``slot[9]`` set form a
+second-half threshold from the word just written. Three blocks are used.
+
+==========================  ==========  ==================================
+Block ends at slot          Threshold   Taken by
+==========================  ==========  ==================================
+255                         ``T1``      sum pass, before position 0
+511                         ``T1``      decision pass, at position 1,023
+                                        of the previous window (slot 516)
+1,023                       ``T2``      decision pass, at position 511
+                                        (slot 4 of the next period)
+==========================  ==========  ==================================
+
+The five settings are registered at ``next_hop``. A hop starts from the
+reset state after the clk_dsp reset and after ``hop_overrun``. Its
+first-half thresholds are then 4,095, the ring of hold counts is cleared,
+and every channel's snapshot is written at the end of its first half.
+
+The design relies on one timing fact of the scheduler. A hop is accepted
+only while the grid is idle and starts at the following grid boundary, so
+``next_hop`` comes at least 1,024 cycles after the last read of the
+previous hop. The decision pass, 517 cycles behind the reads, has then
+finished with that hop before the settings, the reset state and the turn
+of the channels change. Within a hop the windows follow each other without a
+gap, so the decision pass of one window starts in the cycle after that of
+the previous one ends.
+
+The window stream leaves the scheduler 515 cycles later than without the
+blanker. The header is loaded with the delayed ``win_first``, which falls
+in the same grid period as the window's reads, while the grid is still busy.
+
+================  =====  ====  ==============================================
+Port              Width  Dir   Meaning
+================  =====  ====  ==============================================
+clk, rst          1      in    clk_dsp and the scheduler's reset
+slot              10     in    grid position
+busy              1      in    the grid streams a hop
+channel           4      in    channel now read
+next_hop          1      in    a hop's first window starts, settings taken
+hop_overrun       1      in    a ready hop was dropped
+blank_enable      12     in    settings, as the registers
+blank_k           2      in
+blank_t_min       12     in
+blank_hold        6      in
+blank_budget      10     in
+read_sample       16     in    selected sample, zero if invalid
+read_valid        1      in    valid sample of a streamed window
+read_first_half   1      in    position below 512 of a streamed window
+out_valid         1      out   window stream, stage a, 515 cycles late
+out_first         1      out
+out_channel       4      out
+out_position      10     out   window ROM address
+out_sample        16     out   stage c, the sample or zero
+out_blanked       1      out   stage c, the sample was blanked
+out_counted       1      out   stage c, blanked and counted
+================  =====  ====  ==============================================

@@ -82,13 +82,20 @@ allows.
 
 All twelve buffers get the same read address, ``S[10:0] + n`` for position
 ``n``, and the scheduler selects the channel being streamed. A sample whose
-valid bit is clear enters the multiplier as zero. The window ROM (1,024 x 18
-bits, one EBR) is read at ``n`` in step with the buffers, and one MULT18X18D
-forms the product. The windowed sample is ``SAT(RND(y WIN, 17), 16)`` of the
-arithmetic section, with halves rounded to even. The buffer address is formed
-from the next grid state, one cycle ahead of the window position, because the
-selected sample is registered before the multiplier. ``win_valid`` follows
-the read by seven cycles.
+valid bit is clear is registered as zero. The impulse blanker (Impulse
+blanker, Hardware) takes the selected sample from that register and hands
+it to the multiplier 515 cycles later, replaced by zero where it is blanked,
+together with the window stream's valid bit, first flag, channel and
+position. The window ROM (1,024 x 18 bits, one EBR) is read at the delayed
+position ``n``, and one MULT18X18D forms the product. The windowed sample is
+``SAT(RND(y WIN, 17), 16)`` of the arithmetic section, with halves rounded to
+even. ``win_blanked`` is set with ``win_sample`` for a blanked sample, and
+``blank_counted`` for a blanked sample that ``BLANK_COUNT`` counts
+(Impulse blanker, Count). The buffer address is formed from the next grid
+state, one cycle ahead of the window position, because the selected sample
+is registered before the blanker. ``win_valid`` is asserted 521 cycles after
+the cycle in which ``rd_addr`` presents the position, 515 of them in the
+blanker.
 
 The invalid positions are tracked while the samples are written. For every
 channel the scheduler keeps the first and last invalid offset in the current
@@ -117,11 +124,13 @@ Let the ready tick be written in cycle ``r``. The hop is accepted in cycle
 ``r + 2``. Each channel takes its window bounds in cycle ``r + 3`` from copies of
 its half-window state kept at the accepting tick, because one decode cannot
 reach all twelve channels within a cycle. The bounds of the streamed channel
-are selected over two cycles and first read at ``r + 7``. The hop waits at most
-1,023 cycles for the grid, so the address of its first read is formed no
-later than ``r + 1,026``. The twelve windows take 12,288 cycles, and the last
-buffer read is no later than ``r + 13,314``. The last windowed sample leaves
-seven cycles after its read, by ``r + 13,320``.
+are selected over two cycles and first read at ``r + 522``, behind the
+blanker. The hop waits at most 1,023 cycles for the grid, so the address of
+its first read is formed no later than ``r + 1,026``. The twelve windows
+take 12,288 cycles, and the last buffer read is no later than
+``r + 13,314``. The last windowed sample leaves 521 cycles after its read,
+by ``r + 13,835``. The blanker adds no read and moves none, so the read
+figures and the overwrite margin do not depend on it.
 
 The aligner spaces ticks 48 to 52 cycles apart (Sample aligner, Numbers),
 and only the tick that spans a flywheel re-set is longer. The first sample of window ``H``, at address
@@ -132,6 +141,8 @@ ticks after the ready tick.
 Figure                                         Fastest ticks (48)      Slowest ticks (52)
 =============================================  ======================  ======================
 Last buffer read after ready                   13,314 cycles           13,314 cycles
+Last buffer read after ready, in ticks         277 ticks               256 ticks
+Last windowed sample after ready               13,835 cycles           13,835 cycles
 First sample overwritten after ready           49,200 cycles           53,300 cycles
 Margin before overwrite                        35,886 cycles           39,986 cycles
 Hop of 512 ticks                               24,576 cycles           26,624 cycles
@@ -139,9 +150,11 @@ Hop left idle after its twelve windows         11,256 cycles           13,304 cy
 =============================================  ======================  ======================
 
 The read time counts cycles and not ticks, so slower ticks only add to the
-margin before the overwrite. The twelve windows of a hop, with the wait for
-the grid, fit in the shortest hop with more than 11,000 cycles to spare, so a
-hop is always finished before the next one is ready.
+margin before the overwrite. A window is therefore read out within 278
+ticks of its ready tick, well before its first sample is overwritten 1,025
+ticks after it. The twelve windows of a hop, with the wait for the grid, fit
+in the shortest hop with more than 11,000 cycles to spare, so a hop is
+always finished before the next one is ready.
 
 Scheduler ports
 ---------------
@@ -163,4 +176,16 @@ win_start      48     out
 win_inv_first  11     out
 win_inv_end    11     out
 hop_overrun    1      out   a ready hop was dropped
+win_blanked    1      out   with ``win_valid``, the sample was blanked
+blank_counted  1      out   with ``win_valid``, blanked and counted
+blank_enable   12     in    blanker settings from the register file,
+                            taken at a hop's first window
+blank_k        2      in
+blank_t_min    12     in
+blank_hold     6      in
+blank_budget   10     in
 =============  =====  ====  ==============================================
+
+The parameter ``BLANKER`` (1) builds the scheduler with the blanker. The cost
+measurement alone builds it with 0, without the blanker and with the
+latency of six cycles.

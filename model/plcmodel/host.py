@@ -47,7 +47,9 @@ def _parameters():
                 "EPOCH_HOPS": consts.EPOCH_HOPS, "HOLD_HOPS": consts.HOLD_HOPS,
                 "MERGE_TOL": consts.MERGE_TOL, "ZC_ADC_LATENCY": consts.ZC_ADC_LATENCY,
                 "ZC_GLITCH": consts.ZC_GLITCH, "HOST_MAC": consts.HOST_MAC,
-                "DEVICE_MAC": consts.DEVICE_MAC}
+                "DEVICE_MAC": consts.DEVICE_MAC, "BLANK_ENABLE": consts.BLANK_ENABLE,
+                "BLANK_K": consts.BLANK_K, "BLANK_T_MIN": consts.BLANK_T_MIN,
+                "BLANK_HOLD": consts.BLANK_HOLD, "BLANK_BUDGET": consts.BLANK_BUDGET}
     except (ImportError, AttributeError):
         pass
 
@@ -63,7 +65,8 @@ def _parameters():
                 found[name] = int(value, 16) if "48'h" in line else int(value)
     renamed = {"THRESH%d" % m: found["THRESH_%d" % m] for m in range(4)}
     for name in ("MASK_RATIO", "ALPHA", "EPOCH_HOPS", "HOLD_HOPS", "MERGE_TOL",
-                 "ZC_ADC_LATENCY", "ZC_GLITCH", "HOST_MAC", "DEVICE_MAC"):
+                 "ZC_ADC_LATENCY", "ZC_GLITCH", "HOST_MAC", "DEVICE_MAC", "BLANK_ENABLE",
+                 "BLANK_K", "BLANK_T_MIN", "BLANK_HOLD", "BLANK_BUDGET"):
         renamed[name] = found[name]
     return renamed
 
@@ -87,6 +90,11 @@ CONFIG = [
     (0x000D, "HOST_MAC+1", 16, PARAMETERS["HOST_MAC"] >> 32),
     (0x000E, "DEVICE_MAC", 32, PARAMETERS["DEVICE_MAC"] & 0xFFFFFFFF),
     (0x000F, "DEVICE_MAC+1", 16, PARAMETERS["DEVICE_MAC"] >> 32),
+    (0x0010, "BLANK_ENABLE", 12, PARAMETERS["BLANK_ENABLE"]),
+    (0x0011, "BLANK_K", 2, PARAMETERS["BLANK_K"]),
+    (0x0012, "BLANK_T_MIN", 12, PARAMETERS["BLANK_T_MIN"]),
+    (0x0013, "BLANK_HOLD", 6, PARAMETERS["BLANK_HOLD"]),
+    (0x0014, "BLANK_BUDGET", 10, PARAMETERS["BLANK_BUDGET"]),
     (0x0020, "SOFT_RESET", 7, 0),
     (0x0024, "ADC_SPI_COMMAND", 26, 0),
     (0x0026, "MDIO_COMMAND", 32, 0),
@@ -101,7 +109,7 @@ STATUS = {
     0x0041: "RING_BLOCKS_DROPPED", 0x0042: "FRAMES_SENT", 0x0043: "CAPTURE_FRAMES_SENT",
     0x0044: "RX_FCS_ERRORS", 0x0045: "RX_DISCARDED", 0x0046: "REQUESTS_REPLAYED",
     0x0047: "REQUESTS_STALE", 0x0048: "ADC0_LOSSES", 0x0049: "ADC1_LOSSES",
-    0x004A: "ADC2_LOSSES", 0x007F: "DEVICE_ID",
+    0x004A: "ADC2_LOSSES", 0x004B: "BLANK_COUNT", 0x007F: "DEVICE_ID",
 }
 
 WIDE_STATUS = {0x0034: "tick_count", 0x0036: "ring_cont_tick", 0x0038: "ring_end_tick"}
@@ -117,7 +125,7 @@ STATUS_INPUTS = {
 }
 
 COUNTERS = ("FRAMES_SENT", "RX_FCS_ERRORS", "RX_DISCARDED", "REQUESTS_REPLAYED",
-            "REQUESTS_STALE", "ADC0_LOSSES", "ADC1_LOSSES", "ADC2_LOSSES")
+            "REQUESTS_STALE", "ADC0_LOSSES", "ADC1_LOSSES", "ADC2_LOSSES", "BLANK_COUNT")
 
 
 def address_of(name):

@@ -176,6 +176,7 @@ module tb_host;
         .capture_state_sequence (capture_state_sequence),
         .capture_frames_sent    (capture_frames_sent),
         .detections_dropped     (detections_dropped),
+        .blank_counted          (1'b0),
         .frames_sent_toggle     (frames_sent_toggle),
         .soft_reset_adc         (soft_reset_adc),
         .soft_reset_sdram       (soft_reset_sdram),

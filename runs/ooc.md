@@ -382,6 +382,21 @@ unit with seed 1, and every clock met its target.
 | mdio_master | clk | 133 | 231.5 | 92 | 83 | 0 | 0 |
 | adc_spi | clk | 133 | 255.7 | 66 | 58 | 0 | 0 |
 
+## Scheduler with the impulse blanker
+
+The scheduler with the blanker, and the blanker alone as a new unit of `make
+ooc`, run with `make ooc-seeds OOC_UNIT=<unit>` (seeds 1 to 3 side by side)
+on the working tree on 372fc37. "Before" is `flow/ooc.sh` with the same
+seeds on release 1.0's scheduler.
+
+| Unit | Clock | Target | Before, seeds 1, 2, 3 | After, seeds 1, 2, 3 | LUT4 | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| overlap_scheduler | clk | 133 | 152.3, 174.2, 165.1 | 167.0, 168.0, 156.7 | 1406 to 1531 | 1593 to 1970 | 1 to 3 | 1 |
+| impulse_blanker | clk | 133 | none | 187.8, 189.7, 188.6 | 127 | 378 | 2 | 0 |
+
+No worst path passes through the blanker's logic (Impulse blanker cost,
+Timing).
+
 ## Not met or not checked
 
 - In the table above event_arbiter stays below 133 MHz; the later run meets
