@@ -56,7 +56,12 @@ win_channel         4      channel 0 to 11, with win_first
 win_start           48     start tick ``S`` of the window (a multiple of 512)
 win_inv_first       11     first invalid position, 1,024 if none
 win_inv_end         11     one after the last invalid position, 0 if none
+win_blanked         1      the sample was blanked, meaningful with win_valid
+blank_counted       1      the sample was blanked and counted in ``BLANK_COUNT``
 ==================  =====  =======================================================
+
+The forward transform uses only the first seven signals. ``win_blanked`` is a
+status for the testbenches, and ``blank_counted`` goes to the register file.
 
 Spectrum stream (forward transform to noise estimator)
 ------------------------------------------------------
