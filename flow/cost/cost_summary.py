@@ -26,7 +26,17 @@ def row(name, c):
     return "| %s | %s |" % (name, " | ".join("%d" % c[k] for k in COLUMNS))
 
 
+def synthesis_line(path):
+    c = cells(path)
+    print("synth: %d LUTs (%d LUT4, %d CCU2C, %d distributed RAMs of 4 LUTs), %d flip-flops, "
+          "%d EBRs, %d multipliers" % (c["LUTs"], c["LUT4"], c["CCU2C"], c["TRELLIS_DPR16X4"],
+                                       c["TRELLIS_FF"], c["DP16KD"], c["MULT18X18D"]))
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--synth":
+        synthesis_line(sys.argv[2])
+        return
     parser = argparse.ArgumentParser()
     parser.add_argument("directory")
     parser.add_argument("units", nargs="+")
