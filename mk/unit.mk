@@ -7,7 +7,8 @@ UNIT_CASE_DIR ?= tests/cases
 UNIT_SCRIPT := $(PYTHON) sim/unit/unit_vectors.py
 UNIT_BENCHES := conditioner_scheduler transform noise correlator
 
-UNIT_CASES_conditioner_scheduler := partial_invalid jammers long_loss
+UNIT_CASES_conditioner_scheduler := partial_invalid jammers long_loss blank_impulses blank_train blank_steps \
+	blank_settings
 UNIT_CASES_transform := jammers partial_invalid
 UNIT_CASES_noise := own_frame_hold jammers partial_invalid release_short_hold other_registers long_loss \
 	hold_guard warmup_loss own_frame_all
@@ -15,7 +16,7 @@ UNIT_CASES_correlator := two_modes all_channels own_frame_hold partial_invalid r
 	hold_guard
 
 UNIT_RTL_conditioner_scheduler := rtl/channel_conditioner.v rtl/overlap_buffer.v \
-	rtl/overlap_scheduler.v rtl/dsp_mult18.v
+	rtl/overlap_scheduler.v rtl/impulse_blanker.v rtl/dsp_mult18.v
 UNIT_RTL_transform := rtl/forward_transform.v $(sort $(wildcard rtl/fft_*.v)) rtl/dsp_mult18.v
 UNIT_RTL_noise := $(sort $(wildcard rtl/noise_*.v)) rtl/dsp_mult18.v
 UNIT_RTL_correlator := rtl/mode_correlator.v $(sort $(wildcard rtl/correlator_*.v)) \

@@ -11,9 +11,11 @@ each case it needs into ``build/unit/vectors/<case>/`` before the run.
 =========================  ==================================  ============================  ==============================
 Bench                      Unit                                Input boundary                Output boundary compared
 =========================  ==================================  ============================  ==============================
-``conditioner_scheduler``  12 ``channel_conditioner``,         tick stream (``tick.txt``)    conditioned stream
-                           12 ``overlap_buffer``,                                            (``cond.txt``), window stream
-                           ``overlap_scheduler``                                             (``win.txt``)
+``conditioner_scheduler``  12 ``channel_conditioner``,         tick stream (``tick.txt``),   conditioned stream
+                           12 ``overlap_buffer``,              blanker settings per window   (``cond.txt``), window stream
+                           ``overlap_scheduler`` with          (``blank_settings.txt``)      (``win.txt``), blanked
+                           ``impulse_blanker``                                               positions and counts
+                                                                                             (``blank.txt``)
 ``transform``              ``forward_transform``               window stream                 spectrum stream (``fft.txt``)
                                                                                              and window header
 ``noise``                  ``noise_estimator``                 spectrum stream with header,  weighted stream (``y.txt``),
@@ -44,10 +46,23 @@ A case fails on any of the following:
 - a crash, or a run longer than ``UNIT_TIMEOUT`` (600 s), or a bench that
   ends without writing its status file.
 
+The ``conditioner_scheduler`` bench logs ``win_blanked`` at every window
+position and counts ``blank_counted``, and writes one record per window in the
+format of ``blank.txt``. Its case fails also when the total of
+``blank_counted`` differs from the sum of the counts of ``blank.txt``, when
+the settings of ``blank_settings.txt`` are not those that the case gives
+(below), or on a broken rule or expectation of Blanker checks.
+
 ``UNIT_HOPS_<bench>=--hops N`` cuts every case of a bench to its first
 ``N`` hops. It is not used at present, because all cases run whole within
 the time budget. Configuration ports get the reset values of
-``plc_params.vh``, or the case's ``registers`` where it sets them.
+``plc_params.vh``, or the case's ``registers`` where it sets them. The
+blanker settings come from ``blank_settings.txt``, and ``prepare`` first
+compares them with the reset values, the case's ``registers`` and each entry
+of ``blank_writes``, which acts from the first window ``w`` with ``512 w +
+1023`` not before its tick. A write within 32 ticks before or 64 ticks after
+a ready tick fails the case, because a hop's read starts up to 1,026 cycles
+after its ready tick and a write that close could act from either window.
 
 Stimulus
 --------
@@ -62,6 +77,9 @@ Bench                       Timing
 ==========================  ===========================================================
 ``conditioner_scheduler``   ticks 48 to 52 cycles apart, and 1 tick in 500 followed by
                             a gap of 100 to 3,000 cycles
+``conditioner_scheduler``   the settings of window 0 from reset, and those of window
+                            ``w`` with tick ``512 w + 543``, 32 ticks after window
+                            ``w - 1`` is ready, while the read of that hop runs
 ``transform``, ``noise``,   windows of 1,024 consecutive cycles on a grid of 1,024
 ``correlator``              cycles, twelve windows a hop, an idle slot before 3% of
                             the windows inside a hop, and before each hop an idle gap
@@ -96,7 +114,8 @@ every bench                   output windows of exactly 1,024 consecutive valid
                               cycles, ``*_first`` only with valid
 ``conditioner_scheduler``     windows a multiple of 1,024 cycles apart,
                               ``hop_overrun`` never asserted, twelve conditioners in
-                              step
+                              step, ``blank_counted`` only with ``win_valid`` and
+                              ``win_blanked``, a blanked ``win_sample`` zero
 ``transform``                 ``fft_first`` after ``win_first`` at the latency of
                               Transforms, Forward transform wrapper
 ``noise``                     ``y_first`` and ``y_done`` after ``fft_first`` at the
@@ -106,18 +125,63 @@ every bench                   output windows of exactly 1,024 consecutive valid
                               Pipeline
 ============================  =======================================================
 
+Blanker checks
+--------------
+
+The ``conditioner_scheduler`` check holds the model's ``blank.txt`` to the
+rules of the impulse blanker (Decision rule, Two reads of one sample, Count)
+in every case, so that a wrong model cannot be matched bit for bit unnoticed.
+
+===============  ============================================================
+Rule             Broken when
+===============  ============================================================
+budget           a half window holds more than ``BLANK_BUDGET`` blanked
+                 positions
+enable           a channel whose ``BLANK_ENABLE`` bit is clear has a blanked
+                 position
+invalid samples  an invalid position is blanked
+zero             a blanked position of ``win.txt`` is not zero
+count            the count of a window is not its number of blanked positions
+                 512 to 1,023 (and 0 to 511 in window 0)
+two reads        under unchanged settings, the first half of window ``w``
+                 differs from the second half of window ``w - 1``
+===============  ============================================================
+
+A case can state in its ``expect`` key what it must show. Spans are in ticks,
+from ``start`` up to but not including ``stop``, and a sample's reads are
+those of the two windows that hold it.
+
+==============  ===========================================================
+Key             Holds when
+==============  ===========================================================
+``blanked``     every read of every sample of the span is blanked
+``passed``      no read of a sample of the span is blanked
+``budget``      both reads of every hop inside the span blank exactly
+                ``BLANK_BUDGET`` samples
+``detected``    ``det.txt`` has a hit of ``mode`` on ``channel`` in a window
+                that starts inside the span
+``full_scale``  the conditioned samples of the span hold 32,767 and -32,768,
+                and every read of each is blanked
+``follow``      the hop that holds ``tick`` or the next one has blanked
+                samples, and no hop from ``hops`` hops after it up to
+                ``stop`` has any (counted read), with the counts printed
+==============  ===========================================================
+
 Results
 -------
 
 The run times are those of ``make sim-unit-<bench>`` with two jobs, with the
 bench built and the vectors written, on a machine that ran other jobs.
 ``make sim-unit`` from a clean build directory, with the model's vectors of
-eleven cases and four Verilator builds, took 1 min 58 s with two jobs.
+fifteen cases and four Verilator builds, took 3 min 13 s with two jobs. The
+same run of the release before the blanker took 2 min 47 s on the same
+machine, so the blanker and its four cases add 26 s.
 
 =========================  ========================  ====================  ======  ======
 Bench                      Boundary compared         Records compared      Time    Status
 =========================  ========================  ====================  ======  ======
-``conditioner_scheduler``  ``cond``, ``win``         118,272, 2,801,664    8 s     pass
+``conditioner_scheduler``  ``cond``, ``win``,        192,000, 4,521,984,   25 s    pass
+                           ``blank``                 4,416
 ``transform``              ``fft``, header           1,867,776, 1,824      5 s     pass
 ``noise``                  ``y``, ``norm``, header   10,051,584, 9,816,    30 s    pass
                                                      9,816
@@ -129,7 +193,8 @@ The cases of each bench are set in ``mk/unit.mk``.
 =========================  ===================================================================
 Bench                      Cases
 =========================  ===================================================================
-``conditioner_scheduler``  ``partial_invalid``, ``jammers``, ``long_loss``
+``conditioner_scheduler``  ``partial_invalid``, ``jammers``, ``long_loss``, ``blank_impulses``,
+                           ``blank_train``, ``blank_steps``, ``blank_settings``
 ``transform``              ``jammers``, ``partial_invalid``
 ``noise``                  ``own_frame_hold``, ``jammers``, ``partial_invalid``,
                            ``release_short_hold``, ``other_registers``, ``long_loss``,
@@ -145,6 +210,41 @@ hold and in the guard after its release, registers away from
 their reset values, and windows that are partly or wholly invalid. Every case starts with 16 windows in which every
 bin is masked, so their lag powers are all zero and the peak search resolves
 a tie over every valid lag.
+
+The blanker cases are short and run on the ``conditioner_scheduler`` bench
+only. Each case starts from the bench's reset, so its window 0 starts from
+the reset state.
+
+==================  ==========================================================================
+Case                What it checks
+==================  ==========================================================================
+``blank_impulses``  24 hops, damped impulses of 1,000 to 90,000 LSB at 50 to 500 kHz with
+                    decays of 5 to 50 samples over backgrounds of 100 to 3,000 LSB rms. An
+                    impulse in hop 0 passes (unarmed) and one in hop 1 is blanked and counted
+                    in window 0. An impulse across positions 511 and 512 is blanked alike in
+                    both reads. Two impulses of 90,000 LSB give conditioned samples of
+                    32,767 and -32,768, blanked up to the budget, and a 2,000 LSB impulse
+                    under its threshold passes
+``blank_train``     36 hops, ``BLANK_K`` 1, a 125 kHz train of 2-sample pulses at 8,000 LSB
+                    over 1,000 LSB rms on channels 2, 7 and 11, and a mode 2 preamble on them
+                    at tick 11,500. Both reads of every hop of channels 2 and 7 blank exactly
+                    the budget of 64, channel 11 has its ``BLANK_ENABLE`` bit clear, and the
+                    preamble is detected on all three (design review B-1)
+``blank_steps``     52 hops. Channels 0 to 2 hold exact zeros for 10 ms and then step by 40
+                    dB to 500 LSB rms (B-2). Channels 4 to 6 step from 300 to 3,000 LSB rms
+                    and back. Blanking must end within the hop of the rise and the follow
+                    time of Impulse blanker, Following the background (3 hops after
+                    silence, 2 after the 20 dB rise). After the fall an impulse passes in
+                    the first hop and is blanked two hops later
+``blank_settings``  28 hops, impulses on all channels, ``BLANK_ENABLE`` with bits 6 and 10
+                    clear, and four ``blank_writes`` (hold and ``K``, budget, floor and
+                    enable, all disabled, then a budget of 600 and a hold of 63), each
+                    between the two reads of a hop. ADC 1 is lost for 200 ticks inside a
+                    hop, and its channels are blanked against the mean from before the
+                    loss at the return. ADC 2 is lost across a hop boundary while a hold
+                    runs, and the hold ends after the return. The counts are compared
+                    after each change (B-4)
+==================  ==========================================================================
 
 Each bench was seen to fail on a planted change in a scratch copy of the RTL:
 
@@ -166,11 +266,30 @@ Bench                      Planted change                                First m
                            back-to-back window's own write (case         position 4
                            ``own_frame_all``)
 ``correlator``             peak search takes the highest lag on a tie    ``det``, hop 0, channel 8, mode 0
+``conditioner_scheduler``  planted fault F8, the saved hold of channel   ``blank``, hop 0, channel 0, and
+                           0 not cleared after reset                     the count (``win`` unchanged,
+                                                                         because the window is zero at
+                                                                         position 0)
+``conditioner_scheduler``  settings followed during a hop's read         ``win``, hop 7, channel 1,
+                           instead of held from its start (case          position 758
+                           ``blank_settings``)
+``conditioner_scheduler``  budget ignored (case ``blank_train``)         ``win``, hop 0, channel 2,
+                                                                         position 576
+``conditioner_scheduler``  mean replaced after a hop with an invalid     ``win``, hop 10, channel 4,
+                           sample (case ``blank_settings``)              position 883
+``conditioner_scheduler``  blanked samples of both halves counted        ``blank``, hop 1, channel 0, and
+                                                                         the count
 =========================  ============================================  ===================================
 
 Each also failed on a copy of the vectors with one expected record changed,
 and the noise and correlator benches on a malformed line and on a missing
-``norm.txt``. A run cut by ``UNIT_TIMEOUT`` failed.
+``norm.txt``. A run cut by ``UNIT_TIMEOUT`` failed. The
+``conditioner_scheduler`` check failed on a missing, a short and a malformed
+``blank.txt``, a missing ``blank_settings.txt``, a flipped bit of a blanked
+position, a count one too high or missing from the status file, a setting
+that the model applied one window late, a budget lowered in the model's
+settings, and on ``blank_steps`` with ``BLANK_T_MIN`` 1, whose channels stay
+blanked at the budget after the step as in design review B-2.
 
 Not covered
 -----------
@@ -178,4 +297,8 @@ Not covered
 With the present shift schedules no butterfly uses a shift of 2 or more, so
 that path of ``fft_butterfly`` is not exercised. The planted changes above
 were not repeated in the run whose results are given here. A reset in
-mid-traffic is left to the top-level testbench.
+mid-traffic is left to the top-level testbench, so the blanker's count after a
+reset and the start from the reset state after ``hop_overrun`` are not seen
+by the unit bench. The ``SYNTHESIS`` branch of ``impulse_blanker``, which
+builds the compares and counters from ``CCU2C`` cells, is never simulated by
+an RTL bench, and only the netlist smoke test runs it.

@@ -22,10 +22,16 @@ LINE = {
     "y": r"[01] [0-3][0-9a-f]{4} [0-3][0-9a-f]{4}",
     "norm": r"[0-9a-f]{12} [0-9a-f]{12} [0-9a-f]{12} [0-9a-f]{12}",
     "det": r"[0-3] [01] [0-9a-b] [0-9a-f]{12} [0-3][0-9a-f]{2} [0-3][0-9a-f] [0-9a-f]{8}",
+    "blank": r"[0-9a-b] [0-9a-f]{12} [0-9a-f]{3} [0-9a-f]{256}",
+    "blank_settings": r"[0-9a-f]{10} [0-9a-f]{3} [0-3] [0-9a-f]{3} [0-3][0-9a-f] [0-3][0-9a-f]{2}",
 }
 
+BLANK_SETTINGS = ("blank_enable", "blank_k", "blank_t_min", "blank_hold", "blank_budget")
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+PARAMS = os.path.join(ROOT, "rtl", "generated", "plc_params.vh")
+
 BENCH_INPUTS = {
-    "conditioner_scheduler": ("tick", "cond", "win"),
+    "conditioner_scheduler": ("tick", "cond", "win", "blank", "blank_settings"),
     "transform": ("win", "fft"),
     "noise": ("win", "fft", "y", "norm", "det"),
     "correlator": ("win", "y", "norm", "det"),
@@ -67,6 +73,7 @@ class Vectors:
     """The model's records of one case, cut to a whole number of hops."""
 
     def __init__(self, directory, names, hops=None):
+        self.directory = directory
         win = read_lines(directory, "win")
         if len(win) % (WINDOW * CHANNELS):
             raise Failure("win.txt: %d lines is not a whole number of hops" % len(win))
@@ -90,8 +97,9 @@ class Vectors:
             if name == "win":
                 continue
             per = {"tick": None, "cond": None, "fft": WINDOW, "y": WINDOW, "norm": 1,
-                   "det": MODES}[name]
-            limit = HOP * (self.hops + 1) if per is None else per * self.windows
+                   "det": MODES, "blank": 1, "blank_settings": 0}[name]
+            limit = HOP * (self.hops + 1) if per is None else \
+                self.hops if per == 0 else per * self.windows
             lines = read_lines(directory, name, limit)
             if len(lines) != limit:
                 raise Failure("%s.txt: %d records, %d needed for %d hops" %
@@ -101,7 +109,25 @@ class Vectors:
                     firsts = [line[0] for line in lines[index * WINDOW:(index + 1) * WINDOW]]
                     if firsts != ["1"] + ["0"] * (WINDOW - 1):
                         raise Failure("%s.txt: window %d has a broken first flag" % (name, index))
+            if name == "blank":
+                for index, line in enumerate(lines):
+                    if line.split()[:2] != self.heads[index].split()[:2]:
+                        raise Failure("blank.txt:%d: out of hop and channel order" % (index + 1))
+            if name == "blank_settings":
+                for index, line in enumerate(lines):
+                    if int(line.split()[0], 16) != index:
+                        raise Failure("blank_settings.txt:%d: window %s out of order" %
+                                      (index + 1, line.split()[0]))
             self.files[name] = lines
+
+    def settings(self):
+        """Blanker settings of every window, as a dict of the register names."""
+        return [dict(zip(BLANK_SETTINGS, (int(f, 16) for f in line.split()[1:])))
+                for line in self.files["blank_settings"]]
+
+    def masks(self):
+        """Blanked positions of every window as an integer, position n in bit n."""
+        return [int(line.split()[3], 16) for line in self.files["blank"]]
 
     def hits(self):
         result = []
@@ -218,7 +244,19 @@ def prepare(args):
                                   else rng.randint(48, 52)))
         write_memory(os.path.join(out, "tick_data.mem"), data)
         write_memory(os.path.join(out, "tick_gap.mem"), gaps)
+        settings = vectors.settings()
+        if args.case is not None:
+            check_settings(settings, case_settings(args.case, vectors.hops))
+            with open(args.case) as f:
+                expect = json.load(f).get("expect", {})
+            with open(os.path.join(out, "expect.json"), "w") as f:
+                json.dump(expect, f)
+        write_memory(os.path.join(out, "settings.mem"),
+                     ["%011x" % (s["blank_enable"] << 30 | s["blank_k"] << 28 |
+                                 s["blank_t_min"] << 16 | s["blank_hold"] << 10 |
+                                 s["blank_budget"]) for s in settings])
         plusargs.append("+ticks=%d" % len(ticks))
+        plusargs.append("+windows=%d" % vectors.hops)
         write_plusargs(out, plusargs)
         return
 
@@ -260,6 +298,55 @@ def register_plusargs(path):
     if "thresh" in registers:
         plusargs += ["+thresh%d=%d" % (m, int(v)) for m, v in enumerate(registers["thresh"])]
     return plusargs
+
+
+def reset_settings():
+    values = {}
+    with open(PARAMS) as f:
+        for line in f:
+            m = re.match(r"localparam integer (BLANK_\w+) = (\d+);", line.strip())
+            if m:
+                values[m.group(1).lower()] = int(m.group(2))
+    missing = [name for name in BLANK_SETTINGS if name not in values]
+    if missing:
+        raise Failure("%s: no reset value of %s" % (PARAMS, ", ".join(missing)))
+    return values
+
+
+def case_settings(path, hops):
+    """Settings of every window from the case: reset values, registers, then the writes."""
+    with open(path) as f:
+        case = json.load(f)
+    current = reset_settings()
+    current.update({k: int(v) for k, v in case.get("registers", {}).items() if k in BLANK_SETTINGS})
+    writes = []
+    for item in case.get("blank_writes", []):
+        tick = int(item["tick"])
+        # a write too close to a ready tick could land in either window
+        offset = (tick - (HOP - 1)) % HOP
+        if offset < 64 or offset > HOP - 32:
+            raise Failure("%s: blank write at tick %d is within 32 ticks before or 64 after a "
+                          "ready tick" % (path, tick))
+        window = max(0, -(-(tick - (WINDOW - 1)) // HOP))
+        unknown = sorted(set(item["registers"]) - set(BLANK_SETTINGS))
+        if unknown:
+            raise Failure("%s: blank write of %s" % (path, ", ".join(unknown)))
+        writes.append((window, item["registers"]))
+    writes.sort(key=lambda w: w[0])
+    result = []
+    for window in range(hops):
+        for start, registers in writes:
+            if start == window:
+                current.update({k: int(v) for k, v in registers.items()})
+        result.append(dict(current))
+    return result
+
+
+def check_settings(model, case):
+    for window, (seen, wanted) in enumerate(zip(model, case)):
+        if seen != wanted:
+            raise Failure("blank_settings.txt:%d: window %d has %s, the case gives %s" %
+                          (window + 1, window, seen, wanted))
 
 
 def write_plusargs(out, plusargs):
@@ -324,6 +411,22 @@ def check(args):
                         lambda r: "model line %d, tick %d" % (r + 1, r))
         natural = list(range(vectors.windows))
         good &= compare("win", vectors.win, read_output(out, "win"), locate(natural, WINDOW))
+        good &= compare("blank", vectors.files["blank"], read_output(out, "blank"),
+                        locate(natural, 1))
+        total = sum(int(line.split()[2], 16) for line in vectors.files["blank"])
+        if status[2:3] != ["blank_counted"] or len(status) != 4:
+            print("FAIL  count  no count of blank_counted in %s" % status_path)
+            good = False
+        else:
+            seen = int(status[3])
+            verdict = "pass " if seen == total else "FAIL "
+            print("%s count  %9d blank_counted seen, %d expected" % (verdict, seen, total))
+            good &= seen == total
+        good &= blank_rules(vectors)
+        expect_path = os.path.join(out, "expect.json")
+        if os.path.isfile(expect_path):
+            with open(expect_path) as f:
+                good &= blank_expectations(vectors, json.load(f))
         return good
 
     with open(os.path.join(out, "order.txt")) as f:
@@ -348,6 +451,189 @@ def check(args):
     else:
         good &= compare("det", by_order(vectors.files["det"], MODES), read_output(out, "det"),
                         locate(order, MODES))
+    return good
+
+
+# rules of the blanker on the model's records
+
+def ones(value):
+    return bin(value).count("1")
+
+
+def invalid_ticks(vectors):
+    """Per channel, an integer with bit t set where tick t is invalid."""
+    bits = [0] * CHANNELS
+    for tick, line in enumerate(vectors.files["tick"]):
+        valid = int(line.split()[2], 16)
+        if valid != (1 << CHANNELS) - 1:
+            for channel in range(CHANNELS):
+                if not valid >> channel & 1:
+                    bits[channel] |= 1 << tick
+    return bits
+
+
+def blank_rules(vectors):
+    settings = vectors.settings()
+    masks = vectors.masks()
+    invalid = invalid_ticks(vectors)
+    half = (1 << HOP) - 1
+    problems = []
+    blanked = 0
+    for index, mask in enumerate(masks):
+        hop, channel = divmod(index, CHANNELS)
+        where = "hop %d channel %d" % (hop, channel)
+        s = settings[hop]
+        first, second = mask & half, mask >> HOP
+        blanked += ones(mask)
+        counted = int(vectors.files["blank"][index].split()[2], 16)
+        if max(ones(first), ones(second)) > s["blank_budget"]:
+            problems.append("%s: %d and %d blanked in its halves, budget %d" %
+                            (where, ones(first), ones(second), s["blank_budget"]))
+        if mask and not s["blank_enable"] >> channel & 1:
+            problems.append("%s: blanked while disabled" % where)
+        if mask & (invalid[channel] >> (HOP * hop)):
+            problems.append("%s: invalid sample blanked" % where)
+        lines = vectors.win[index * WINDOW:(index + 1) * WINDOW]
+        for position in range(WINDOW):
+            if mask >> position & 1 and lines[position].split()[5] != "0000":
+                problems.append("%s position %d: blanked sample not zero" % (where, position))
+                break
+        wanted = ones(second) + (ones(first) if hop == 0 else 0)
+        if counted != wanted:
+            problems.append("%s: %d counted, %d by the count rule" % (where, counted, wanted))
+        if hop and settings[hop] == settings[hop - 1] and first != masks[index - CHANNELS] >> HOP:
+            problems.append("%s: the first half differs from its read in hop %d" %
+                            (where, hop - 1))
+    print("%s rules  %9d windows, %d positions blanked%s" %
+          ("FAIL " if problems else "pass ", len(masks), blanked,
+           "; %d broken, first: %s" % (len(problems), problems[0]) if problems else ""))
+    return not problems
+
+
+def reads(vectors, tick):
+    """Window index offset and position of each read of a tick, by channel 0."""
+    hop = tick // HOP
+    result = []
+    if hop >= 1 and hop - 1 < vectors.hops:
+        result.append(((hop - 1) * CHANNELS, tick - HOP * (hop - 1)))
+    if hop < vectors.hops:
+        result.append((hop * CHANNELS, tick - HOP * hop))
+    return result
+
+
+def channels_of(item):
+    if "channels" not in item:
+        return [item["channel"]]
+    return list(range(CHANNELS)) if item["channels"] == "all" else item["channels"]
+
+
+def blank_expectations(vectors, expect):
+    masks = vectors.masks()
+    settings = vectors.settings()
+    good = True
+
+    def report(name, problems, text):
+        nonlocal good
+        if problems:
+            good = False
+            print("FAIL  %-6s %s; %d broken, first: %s" % (name, text, len(problems), problems[0]))
+        else:
+            print("pass  %-6s %s" % (name, text))
+
+    def is_blanked(channel, tick):
+        return [masks[base + channel] >> position & 1 for base, position in reads(vectors, tick)]
+
+    # every read of every sample in the span blanked, or none
+    for name, wanted in (("blanked", 1), ("passed", 0)):
+        problems = []
+        samples = 0
+        for item in expect.get(name, []):
+            for channel in channels_of(item):
+                for tick in range(item["start"], item["stop"]):
+                    decisions = is_blanked(channel, tick)
+                    samples += 1
+                    if not decisions or any(d != wanted for d in decisions):
+                        problems.append("channel %d tick %d read %s" % (channel, tick, decisions))
+        if name in expect:
+            report(name, problems, "%d samples, every read %s" %
+                   (samples, "blanked" if wanted else "passed"))
+
+    # whole hops in the span blanked up to the budget in both reads
+    if "budget" in expect:
+        problems = []
+        hops = 0
+        for item in expect["budget"]:
+            for channel in channels_of(item):
+                for hop in range(-(-item["start"] // HOP), item["stop"] // HOP):
+                    for base, position in reads(vectors, HOP * hop):
+                        budget = settings[base // CHANNELS]["blank_budget"]
+                        count = ones(masks[base + channel] >> position & ((1 << HOP) - 1))
+                        hops += 1
+                        if count != budget:
+                            problems.append("channel %d hop %d: %d blanked, budget %d" %
+                                            (channel, hop, count, budget))
+        report("budget", problems, "%d reads of a hop at their budget" % hops)
+
+    if "detected" in expect:
+        det = read_lines(vectors.directory, "det", MODES * vectors.windows)
+        problems = []
+        for item in expect["detected"]:
+            hits = [line for line in det
+                    if line.split()[1] == "1" and int(line.split()[0], 16) == item["mode"] and
+                    int(line.split()[2], 16) == item["channel"] and
+                    item["start"] <= int(line.split()[3], 16) < item["stop"]]
+            if not hits:
+                problems.append("no hit of mode %d on channel %d in windows starting at ticks "
+                                "%d to %d" % (item["mode"], item["channel"], item["start"],
+                                              item["stop"] - 1))
+        report("det", problems, "%d detections wanted" % len(expect["detected"]))
+
+    # full-scale conditioned samples of both signs, each blanked in both reads
+    if "full_scale" in expect:
+        problems = []
+        found = 0
+        for item in expect["full_scale"]:
+            for channel in channels_of(item):
+                signs = set()
+                for tick in range(item["start"], item["stop"]):
+                    value = vectors.files["cond"][tick].split()[1]
+                    sample = value[len(value) - 4 * (channel + 1):len(value) - 4 * channel]
+                    if sample in ("7fff", "8000"):
+                        signs.add(sample)
+                        found += 1
+                        if not all(is_blanked(channel, tick)):
+                            problems.append("channel %d tick %d: %s not blanked" %
+                                            (channel, tick, sample))
+                if signs != {"7fff", "8000"}:
+                    problems.append("channel %d: only %s in ticks %d to %d" %
+                                    (channel, sorted(signs), item["start"], item["stop"] - 1))
+        report("full", problems, "%d full-scale samples" % found)
+
+    # blanked count of each hop in its counted read, from the hop of a step to the stop
+    if "follow" in expect:
+        problems = []
+        for item in expect["follow"]:
+            step = item["tick"] // HOP
+            stop = min(vectors.hops + 1, item.get("stop", HOP * (vectors.hops + 1)) // HOP)
+            for channel in channels_of(item):
+                counts = []
+                for hop in range(step, stop):
+                    base = (hop - 1) * CHANNELS
+                    counts.append(ones(masks[base + channel] >> HOP) if hop else
+                                  ones(masks[channel] & ((1 << HOP) - 1)))
+                print("      follow channel %d, blanked per hop from hop %d: %s" %
+                      (channel, step, " ".join("%d" % c for c in counts[:item["hops"] + 4])))
+                if not any(counts[:2]):
+                    problems.append("channel %d: nothing blanked at the step" % channel)
+                if len(counts) <= item["hops"]:
+                    problems.append("channel %d: the span ends within %d hops of the step" %
+                                    (channel, item["hops"]))
+                late = [hop for hop, count in enumerate(counts, step)
+                        if hop >= step + item["hops"] and count]
+                if late:
+                    problems.append("channel %d: blanked in hop %d, %d hops after the step" %
+                                    (channel, late[0], late[0] - step))
+        report("follow", problems, "%d steps followed within their hops" % len(expect["follow"]))
     return good
 
 

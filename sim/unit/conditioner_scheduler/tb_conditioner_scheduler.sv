@@ -4,6 +4,7 @@
 module tb_conditioner_scheduler;
 
     localparam integer MAX_TICKS = 1 << 17;
+    localparam integer MAX_WINDOWS = MAX_TICKS / 512;
     localparam integer DRAIN = 16384;
 
     reg clk = 1'b0;
@@ -61,6 +62,15 @@ module tb_conditioner_scheduler;
     wire [10:0] win_inv_first;
     wire [10:0] win_inv_end;
     wire        hop_overrun;
+    wire        win_blanked;
+    wire        blank_counted;
+
+    // blanker settings
+    reg  [11:0] blank_enable;
+    reg  [1:0]  blank_k;
+    reg  [11:0] blank_t_min;
+    reg  [5:0]  blank_hold;
+    reg  [9:0]  blank_budget;
 
     overlap_scheduler scheduler (
         .clk           (clk),
@@ -77,27 +87,40 @@ module tb_conditioner_scheduler;
         .win_start     (win_start),
         .win_inv_first (win_inv_first),
         .win_inv_end   (win_inv_end),
-        .hop_overrun   (hop_overrun)
+        .hop_overrun   (hop_overrun),
+        .blank_enable  (blank_enable),
+        .blank_k       (blank_k),
+        .blank_t_min   (blank_t_min),
+        .blank_hold    (blank_hold),
+        .blank_budget  (blank_budget),
+        .win_blanked   (win_blanked),
+        .blank_counted (blank_counted)
     );
 
     // stimulus
     reg [251:0] tick_data [0:MAX_TICKS-1];
     reg [15:0]  tick_gap  [0:MAX_TICKS-1];
+    reg [41:0]  settings  [0:MAX_WINDOWS-1];
     string      directory;
-    integer     ticks, delay, index, errors;
-    integer     cond_file, win_file, status_file;
+    integer     ticks, windows, delay, index, errors;
+    integer     cond_file, win_file, blank_file, status_file;
 
     initial begin
         errors = 0;
         if (!$value$plusargs("dir=%s", directory) || !$value$plusargs("ticks=%d", ticks) ||
-            !$value$plusargs("delay=%d", delay))
-            $fatal(1, "missing +dir, +ticks or +delay");
+            !$value$plusargs("windows=%d", windows) || !$value$plusargs("delay=%d", delay))
+            $fatal(1, "missing +dir, +ticks, +windows or +delay");
         if (ticks < 1 || ticks > MAX_TICKS)
             $fatal(1, "tick count %0d out of range", ticks);
+        if (windows < 1 || windows > MAX_WINDOWS || 512 * windows + 512 > ticks)
+            $fatal(1, "window count %0d out of range", windows);
         $readmemh({directory, "/tick_data.mem"}, tick_data, 0, ticks - 1);
         $readmemh({directory, "/tick_gap.mem"}, tick_gap, 0, ticks - 1);
+        $readmemh({directory, "/settings.mem"}, settings, 0, windows - 1);
         cond_file = $fopen({directory, "/cond.out"}, "w");
         win_file = $fopen({directory, "/win.out"}, "w");
+        blank_file = $fopen({directory, "/blank.out"}, "w");
+        {blank_enable, blank_k, blank_t_min, blank_hold, blank_budget} = settings[0];
 
         repeat (5) @(posedge clk);
         rst <= 1'b0;
@@ -105,6 +128,11 @@ module tb_conditioner_scheduler;
 
         // every input field carries junk between ticks
         for (index = 0; index < ticks; index = index + 1) begin
+            // The settings of window w change 32 ticks after window w - 1 is ready. Its read has
+            // started by then and is still running, so a hop that does not hold its own settings fails.
+            if (index % 512 == 31 && index >= 543 && index / 512 - 1 < windows)
+                {blank_enable, blank_k, blank_t_min, blank_hold, blank_budget} <=
+                    settings[index / 512 - 1];
             tick_strobe  <= 1'b1;
             tick_count   <= tick_data[index][251:204];
             tick_samples <= tick_data[index][203:12];
@@ -127,11 +155,12 @@ module tb_conditioner_scheduler;
         end
         $fclose(cond_file);
         $fclose(win_file);
+        $fclose(blank_file);
         status_file = $fopen({directory, "/status.out"}, "w");
-        $fwrite(status_file, "errors %0d\n", errors);
+        $fwrite(status_file, "errors %0d\nblank_counted %0d\n", errors, counted_total);
         $fclose(status_file);
-        $display("conditioner_scheduler: %0d ticks, %0d windows, %0d protocol errors",
-                 ticks, windows_seen, errors);
+        $display("conditioner_scheduler: %0d ticks, %0d windows, %0d counted blanks, %0d protocol errors",
+                 ticks, windows_seen, counted_total, errors);
         $finish;
     end
 
@@ -143,6 +172,45 @@ module tb_conditioner_scheduler;
             if (win_valid)
                 $fwrite(win_file, "%h %h %h %h %h %h\n", win_first, win_channel, win_start,
                         win_inv_first, win_inv_end, win_sample);
+        end
+
+    // blanked positions and counted samples of every window
+    reg [1023:0] blanked_mask = 0;
+    reg [11:0]   counted_window = 0;
+    integer      position = 0;
+    integer      counted_total = 0;
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (blank_counted)
+                counted_total = counted_total + 1;
+            if (blank_counted && !win_valid) begin
+                $display("ERROR: blank_counted without win_valid at %0t", $time);
+                errors = errors + 1;
+            end
+            if (win_valid && blank_counted && !win_blanked) begin
+                $display("ERROR: blank_counted on a sample that was not blanked at %0t", $time);
+                errors = errors + 1;
+            end
+            if (win_valid && win_blanked && win_sample != 16'd0) begin
+                $display("ERROR: blanked sample %h is not zero at %0t", win_sample, $time);
+                errors = errors + 1;
+            end
+            if (win_valid) begin
+                if (win_first) begin
+                    position = 0;
+                    blanked_mask = 0;
+                    counted_window = 0;
+                end
+                if (position < 1024) begin
+                    blanked_mask[position] = win_blanked;
+                    counted_window = counted_window + {11'd0, blank_counted};
+                end
+                if (position == 1023)
+                    $fwrite(blank_file, "%h %h %h %h\n", win_channel, win_start, counted_window,
+                            blanked_mask);
+                position = position + 1;
+            end
         end
 
     // lockstep of the twelve conditioners
