@@ -8,7 +8,7 @@ UNIT_SCRIPT := $(PYTHON) sim/unit/unit_vectors.py
 UNIT_BENCHES := conditioner_scheduler transform noise correlator
 
 UNIT_CASES_conditioner_scheduler := partial_invalid jammers long_loss blank_impulses blank_train blank_steps \
-	blank_settings
+	blank_settings blank_hop_start
 UNIT_CASES_transform := jammers partial_invalid
 UNIT_CASES_noise := own_frame_hold jammers partial_invalid release_short_hold other_registers long_loss \
 	hold_guard warmup_loss own_frame_all
@@ -70,3 +70,45 @@ sim-unit:
 	rm -f $(foreach b,$(UNIT_BENCHES),$(foreach c,$(UNIT_CASES_$(b)),$(UNIT_DIR)/$(b)/$(c)/verdict.txt))
 	$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) \
 	    $(foreach b,$(UNIT_BENCHES),$(foreach c,$(UNIT_CASES_$(b)),$(UNIT_DIR)/$(b)/$(c)/verdict.txt))
+
+# The scheduler's synthesized netlist on the same bench. It is the only simulation of the
+# blanker's instantiated carry chains, which the RTL models behaviorally.
+UNIT_NETLIST_DIR := $(UNIT_DIR)/netlist
+UNIT_NETLIST_CASES := blank_impulses blank_hop_start
+CELLS_SIM_ECP5 := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_sim.v
+
+.PHONY: sim-unit-netlist
+
+$(UNIT_NETLIST_DIR)/overlap_scheduler.v: rtl/overlap_scheduler.v rtl/impulse_blanker.v rtl/dsp_mult18.v \
+	    rtl/generated/plc_params.vh sim/unit/conditioner_scheduler/netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_OUT=$@ TMPDIR=/tmp yosys -q -l $(@D)/synth.log -c sim/unit/conditioner_scheduler/netlist.tcl \
+	    > /dev/null || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(UNIT_NETLIST_DIR)/obj_dir/tb_conditioner_scheduler: $(UNIT_NETLIST_DIR)/overlap_scheduler.v \
+	    sim/unit/conditioner_scheduler/tb_conditioner_scheduler.sv sim/primitives/ecp5_netlist_sim.v
+	test -f $(CELLS_SIM_ECP5) || { echo "FAIL  no cells_sim.v of Yosys"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    -Wno-INITIALDLY -Irtl/generated -I$(dir $(CELLS_SIM_ECP5)) --top-module tb_conditioner_scheduler \
+	    -Mdir $(@D) -j $(UNIT_JOBS) \
+	    -CFLAGS -O1 -o tb_conditioner_scheduler sim/primitives/ecp5_netlist_sim.v rtl/channel_conditioner.v \
+	    rtl/overlap_buffer.v $< sim/unit/conditioner_scheduler/tb_conditioner_scheduler.sv \
+	    -v $(CELLS_SIM_ECP5) > $(UNIT_NETLIST_DIR)/verilator.log 2>&1 \
+	    || { tail -30 $(UNIT_NETLIST_DIR)/verilator.log; exit 1; }
+
+$(UNIT_NETLIST_DIR)/%/verdict.txt: $(UNIT_DIR)/vectors/%.done $(UNIT_NETLIST_DIR)/obj_dir/tb_conditioner_scheduler \
+	    sim/unit/unit_vectors.py
+	rm -rf $(UNIT_NETLIST_DIR)/$*
+	$(UNIT_SCRIPT) prepare conditioner_scheduler --vectors $(UNIT_DIR)/vectors/$* --out $(UNIT_NETLIST_DIR)/$* \
+	    --case $(UNIT_CASE_DIR)/$*.json --seed $(UNIT_SEED)
+	timeout $(UNIT_TIMEOUT) $(UNIT_NETLIST_DIR)/obj_dir/tb_conditioner_scheduler \
+	    $$(cat $(UNIT_NETLIST_DIR)/$*/plusargs) > $(UNIT_NETLIST_DIR)/$*/sim.log 2>&1 \
+	    || { tail -20 $(UNIT_NETLIST_DIR)/$*/sim.log; echo "FAIL  netlist $*: simulation"; exit 1; }
+	$(UNIT_SCRIPT) check conditioner_scheduler --vectors $(UNIT_DIR)/vectors/$* --out $(UNIT_NETLIST_DIR)/$* \
+	    > $(UNIT_NETLIST_DIR)/$*/check.log || { cat $(UNIT_NETLIST_DIR)/$*/check.log; echo "FAIL  netlist $*"; exit 1; }
+	sed 's/^/netlist /' $(UNIT_NETLIST_DIR)/$*/check.log
+	cp $(UNIT_NETLIST_DIR)/$*/check.log $@
+
+sim-unit-netlist:
+	rm -f $(foreach c,$(UNIT_NETLIST_CASES),$(UNIT_NETLIST_DIR)/$(c)/verdict.txt)
+	$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) $(foreach c,$(UNIT_NETLIST_CASES),$(UNIT_NETLIST_DIR)/$(c)/verdict.txt)

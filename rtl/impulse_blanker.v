@@ -62,9 +62,10 @@ module impulse_blanker (
     end
 
     // delay line
-    // Each word is read 256 cycles after it is written, for the sum, and again 512 cycles
-    // after, for the decision. The two reads never meet the write on one address.
-    (* no_rw_check *)
+    // The decision read addresses the word that the write replaces in the same cycle and
+    // must get the old word. The memory therefore has no no_rw_check, so synthesis has to
+    // keep that order (read before write on the shared port). The sum read, half the line
+    // away, never meets the write.
     reg [17:0] line [0:511];
     reg [17:0] line_sum;
     reg [17:0] line_decision;

@@ -43,6 +43,7 @@ step lint make --no-print-directory lint
 step pins-check make --no-print-directory pins-check
 step docs make --no-print-directory docs
 step sim-unit make --no-print-directory sim-unit
+step sim-unit-netlist make --no-print-directory sim-unit-netlist
 
 # the planted faults share the unit vectors made above and then run beside the other benches
 ( step_start=$SECONDS

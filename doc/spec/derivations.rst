@@ -33,18 +33,18 @@ Step                                                                       Worst
 =========================================================================  ==========
 ADC latency (20 samples, assumed), deframing and alignment                 11 µs
 Later window holding the last symbol, then the next (1,536 - L ticks)      640 µs
-Grid wait and the first eleven windows (1,027 + 6 + 11 x 1,024 cycles)     123 µs
+Grid wait and the first eleven windows (1,027 + 521 + 11 x 1,024 cycles)   128 µs
 Last window to its records (1,074 + 74 + 2 + 2,268 cycles)                 34 µs
 Its hits, event close and report framing (4 x 163 + 101 + 204 cycles)      10 µs
 Capture frame on the wire, then eight reports (Interface, Transmit order)  27 µs
-Total                                                                      845 µs
+Total                                                                      850 µs
 =========================================================================  ==========
 
 The last symbol lies whole in up to two windows, and the later of them can
 hold the event's latest detection, so the event closes when the window after
 that one completes, up to ``1,536 - L`` ticks after the last sample (640 µs
 for mode 3, the shortest symbol). The limit is 2 ms after the preamble's last
-sample reaches the ADC inputs, so the margin is about 1.16 ms for a preamble
+sample reaches the ADC inputs, so the margin is about 1.15 ms for a preamble
 whose last symbol is also the event's latest detection.
 
 An event can stay open longer when later detections of the same mode still
@@ -52,7 +52,7 @@ match it. They must fall within ``R - 1`` symbols of the event's first
 detection, so the longest case is a preamble detected only on its first
 symbol, followed by matching detections up to ``(R - 1) L`` ticks later.
 That adds at most 1,792 ticks (mode 3, ``7 x 256``), or 896 µs, for a worst
-case of about 1.74 ms against the 2 ms limit. The latency measured in the
+case of about 1.75 ms against the 2 ms limit. The latency measured in the
 top-level scenarios is listed in Top-level verification, Results.
 
 SDRAM ring and host link

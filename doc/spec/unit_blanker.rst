@@ -98,7 +98,8 @@ Register           Bits   Reset        Meaning
 =================  =====  ===========  ======================================================
 ``BLANK_ENABLE``   12     0xFFF        bit ``c`` lets channel ``c`` be blanked
 ``BLANK_K``        2      statistics   threshold factor ``K = 2^(BLANK_K + 1)``
-``BLANK_T_MIN``    12     statistics   threshold floor, magnitude units of 8 LSB
+``BLANK_T_MIN``    12     statistics   threshold floor, magnitude units of 8 LSB, 2 to
+                                       4,095 (3 to 4,095 with ``BLANK_K`` 0)
 ``BLANK_HOLD``     6      statistics   ``H``, samples blanked after the last one over
 ``BLANK_BUDGET``   10     statistics   ``B``, blanked samples per channel and hop (512 or
                                        more never limits)
@@ -109,6 +110,20 @@ read, and all twelve windows of the hop use them. A write therefore acts from
 the next hop. Its first halves are decided again under the new settings, so
 the two reads of one half can differ across a write. The model takes a write
 at the same window (Blanker in the model).
+
+The settings are taken at the clock edge that ends the cycle of ``next_hop``,
+which is also the edge that presents the hop's first buffer read address. A
+register stored at that edge is not seen by the hop and acts from the next
+one. The writes of one request are stored a cycle apart, so a hop can take
+its settings between two of them. That hop then runs all twelve windows with
+the values stored before the edge and the old values of the others, and the
+next hop takes the whole set.
+
+A floor below 2, or below 3 with ``BLANK_K`` 0, can hold a channel at the
+floor for good after a silent spell, because the threshold rises from the
+floor only if ``K (BLANK_T_MIN - 1) > BLANK_T_MIN`` (Default settings). Such
+values are accepted and used as written. A clamp in the RTL would cost logic
+in a unit that is close to its bar, and the model would have to follow it.
 
 The reset values come from the constants ``BLANK_ENABLE``, ``BLANK_K``,
 ``BLANK_T_MIN``, ``BLANK_HOLD`` and ``BLANK_BUDGET`` of the model's generated
@@ -159,9 +174,14 @@ candidate are kept with the run record.
 In Gaussian noise of rms ``sigma`` the mean magnitude is ``0.80 sigma``, so
 the threshold stands at ``6.4 sigma`` for ``K = 8`` and ``3.2 sigma`` for
 ``K = 4``. A sample exceeds ``3.2 sigma`` with probability 1.4e-3, about
-0.7 times a hop, and every such sample starts a hold, so ``K = 4`` blanked
-2.8% of white noise. At ``6.4 sigma`` the probability is 2e-10, and no
-white-noise sample was blanked. ``K = 4`` also catches impulses whose peaks
+0.7 times a hop, and every such sample starts a hold of ``H`` more samples.
+The mean is rounded down to whole units of 8 LSB, which brings the threshold
+of ``K = 4`` nearer ``3.15 sigma``. In the reduced run, at ``H = 16`` and in
+white noise of 500 to 3,000 LSB rms, ``K = 4`` blanked 2.8% of the samples.
+At the default hold of 32 the model blanks 4.7% with ``K = 4``, and 7.9% at
+100 LSB rms, where the rounding lowers the threshold further. At
+``6.4 sigma`` the probability is 2e-10, and no white-noise sample was
+blanked. ``K = 4`` also catches impulses whose peaks
 lie between the two thresholds, and it cut the false detections in white
 noise with impulses to 8.9e-4 against 2.1e-3 at the same hold and budget.
 Agreement then fell to 99.42%, below the target, and detection under trains
@@ -263,7 +283,9 @@ runs the hold count and the budget. The second-half threshold ``T2`` is
 formed while the decision pass is still in the first half.
 
 Cycles are counted from the buffer read, the cycle in which ``rd_addr``
-presents the position.
+presents the position. Position ``n`` of a window is presented at slot ``n``
+of a grid period, so cycle ``c`` of the table falls at slot ``n + c``, in the
+next period once that passes 1,023.
 
 =====  ===================================================================
 Cycle  Stage
@@ -278,10 +300,13 @@ Cycle  Stage
 =====  ===================================================================
 
 The delay line is 512 words of 18 bits in one EBR (the flag, the valid bit
-and the sample), written every cycle at ``slot[8:0]``. One port reads the
-same address before the write, which gives 512 cycles, and the other reads
-``slot[8:0]`` with bit 8 inverted, which gives 256. Neither read addresses
-the word being written. The window stream's valid bit, first flag,
+and the sample), written every cycle at ``slot[8:0]``. The decision pass
+reads the address being written and must get the word from before the
+write, 512 cycles old. The memory therefore carries no ``no_rw_check``, so
+synthesis has to keep the read before the write, and it places the read on
+the write port in ``READBEFOREWRITE`` mode. The sum pass reads
+``slot[8:0]`` with bit 8 inverted on the other port, which gives 256 cycles
+and never meets the write. The window stream's valid bit, first flag,
 position and channel are not stored. They are those of the read stream 512
 cycles earlier, which is half a grid period, so the position is ``slot``
 with bit 9 inverted and the valid bit is ``busy`` of the current or the
@@ -312,39 +337,67 @@ valid hop replaces the mean in both cases, so an unarmed channel is kept as
 
 The hold count of a channel is a 7-bit register holding ``h - 1``, so its
 sign bit says that nothing is held. The counts of the twelve channels sit
-in a ring of registers that rotates at position 512 of every window of the
-decision pass and takes the count after position 511 at its tail. The
-decision pass loads the next channel's count from the head at position
-1,023. The budget is an 11-bit counter holding ``B - u - 1``, loaded with
-``B - 1`` at positions 511 and 1,023 for the half that follows, or with -1
-for a disabled channel, and a sample is blanked only while its sign is
-clear. These counters and the decision compare form a second chain.
+in a ring of registers. The ring rotates when the decision pass takes
+position 512 of a window (slot 5 of the period after the window's reads)
+and takes the count after position 511 at its tail. The budget is an 11-bit
+counter holding ``B - u - 1``, loaded with ``B - 1`` for the half that
+follows, or with -1 for a disabled channel, and a sample is blanked only
+while its sign is clear. These counters and the decision compare form a
+second chain.
+
+The decision pass loads the state of a window's first half at slot 516 of
+the grid period in which the window is read, the cycle before it decides
+position 0. The budget, with the channel's enable bit, and ``T1`` are loaded
+at slot 516 of every period, busy or not, and the hold count is loaded from
+the head of the ring only in a period that reads a window. The second half
+is loaded at slot 4 of the next period, the budget and ``T2`` only. A hop's
+first window is read in the period after ``next_hop``, so every load of the
+hop comes after its settings, its reset state and the clearing of the ring.
+The loads of an idle period meet only invalid samples, which are never
+blanked.
 
 A threshold is formed in every block of 16 cycles aligned to
 ``slot[3:0]``, from the snapshot of the channel now read, one lane per
-cycle. Four cycles look for a set bit above bit 11 of ``m << (BLANK_K + 1)``,
-which saturates the threshold, and twelve compare the shifted mean with
-``BLANK_T_MIN`` from the top and shift the bits of the larger into a
-register. The
-shift is a delay of ``3 - BLANK_K`` cycles on the lane stream. Blocks with
-``slot[9]`` clear form a first-half threshold, forced to 4,095 in a hop that
-starts from the reset state, and blocks with ``slot[9]`` set form a
-second-half threshold from the word just written. Three blocks are used.
+cycle. In the cycle of slot ``s`` the memory is read at lane ``s[3:0]`` of
+the word of ``channel`` as it was in the cycle before, and the bit arrives
+one cycle later.
+It then passes one register and a delay of ``3 - BLANK_K`` cycles, so that
+in the cycle with ``slot[3:0] = t`` the lane stream carries bit ``15 - t``
+of ``m << (BLANK_K + 1)``, read ``5 - BLANK_K`` cycles earlier. The first
+lanes of a block are therefore read at the end of the block before it. The
+cycles with ``t`` from 0 to 3 look for a set bit above bit 11, which
+saturates the threshold. The cycles with ``t`` from 4 to 15 compare the
+shifted mean with bit ``15 - t`` of ``BLANK_T_MIN`` from the top and shift
+the complement of the larger bit into a register. The complement of the
+threshold is complete after ``t = 15`` and holds until the register shifts
+again at the end of the cycle with ``t = 4``.
 
-==========================  ==========  ==================================
+Blocks with ``slot[9]`` clear form a first-half threshold, forced to 4,095
+in a hop that starts from the reset state, and blocks with ``slot[9]`` set
+form a second-half threshold from the word written at slot 774. Three blocks
+are used. The others can read a word while it is written, which the
+snapshot memory's ``no_rw_check`` allows, because their results are
+discarded.
+
+==========================  ==========  ==========================================
 Block ends at slot          Threshold   Taken by
-==========================  ==========  ==================================
-255                         ``T1``      sum pass, before position 0
-511                         ``T1``      decision pass, at position 1,023
-                                        of the previous window (slot 516)
-1,023                       ``T2``      decision pass, at position 511
-                                        (slot 4 of the next period)
-==========================  ==========  ==================================
+==========================  ==========  ==========================================
+255                         ``T1``      sum pass, in every cycle in which it holds
+                                        no first-half sample, last at slot 260,
+                                        before it compares position 0 at 261
+511                         ``T1``      decision pass, at slot 516, before it
+                                        decides position 0 at 517
+1,023                       ``T2``      decision pass, at slot 4 of the next
+                                        period, before it decides position 512
+                                        at slot 5
+==========================  ==========  ==========================================
 
-The five settings are registered at ``next_hop``. A hop starts from the
-reset state after the clk_dsp reset and after ``hop_overrun``. Its
-first-half thresholds are then 4,095, the ring of hold counts is cleared,
-and every channel's snapshot is written at the end of its first half.
+The five settings are registered at the edge that ends the cycle of
+``next_hop`` (slot 1,023 of the period before the hop's first window). A hop
+starts from the reset state after the clk_dsp reset and after
+``hop_overrun``. Its first-half thresholds are then 4,095, the ring of hold
+counts is cleared at the same edge as the settings are taken, and every
+channel's snapshot is written at the end of its first half.
 
 The design relies on one timing fact of the scheduler. A hop is accepted
 only while the grid is idle and starts at the following grid boundary, so

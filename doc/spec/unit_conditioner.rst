@@ -102,9 +102,11 @@ channel the scheduler keeps the first and last invalid offset in the current
 half window of 512 ticks and in the previous one. At the ready tick these
 give ``win_inv_first`` (first invalid position, 1,024 if none) and
 ``win_inv_end`` (one after the last, 0 if none) for all twelve windows of the
-hop, and they are held until the next hop becomes ready. The header
-(``win_channel``, ``win_start``, ``win_inv_first``, ``win_inv_end``) is
-loaded with ``win_first`` and stays until the next ``win_first``.
+hop, and they are held until the next hop is accepted. A dropped hop leaves
+them unchanged, so the header of a window still to come in the hop being
+read keeps its bounds. The header (``win_channel``, ``win_start``,
+``win_inv_first``, ``win_inv_end``) is loaded with ``win_first`` and stays
+until the next ``win_first``.
 
 A hop that becomes ready while the previous one is still queued or streaming
 is dropped and ``hop_overrun`` is asserted for one cycle. The margins below
@@ -146,15 +148,25 @@ Last windowed sample after ready               13,835 cycles           13,835 cy
 First sample overwritten after ready           49,200 cycles           53,300 cycles
 Margin before overwrite                        35,886 cycles           39,986 cycles
 Hop of 512 ticks                               24,576 cycles           26,624 cycles
-Hop left idle after its twelve windows         11,256 cycles           13,304 cycles
+Hop left idle after its last windowed sample   10,741 cycles           12,789 cycles
 =============================================  ======================  ======================
 
 The read time counts cycles and not ticks, so slower ticks only add to the
 margin before the overwrite. A window is therefore read out within 278
 ticks of its ready tick, well before its first sample is overwritten 1,025
-ticks after it. The twelve windows of a hop, with the wait for the grid, fit
-in the shortest hop with more than 11,000 cycles to spare, so a hop is
-always finished before the next one is ready.
+ticks after it. The twelve windows of a hop, with the wait for the grid and
+the blanker's delay, leave the scheduler within the shortest hop with more
+than 10,700 cycles to spare, so a hop is always finished before the next
+one is ready.
+
+The conditioner allows ticks 25 cycles apart, and a hop of such ticks
+(12,800 cycles) is shorter than the 13,314 cycles that a hop can take to
+read. A hop that becomes ready while the grid is still busy is then dropped
+with ``hop_overrun``. Its window bounds are never taken, so the windows
+still to come of the hop being read keep theirs, and the next hop that is
+accepted takes the bounds of its own two halves. After a dropped hop the
+blanker starts from the reset state (Impulse blanker, Two reads of one
+sample).
 
 Scheduler ports
 ---------------

@@ -71,7 +71,11 @@ The blanker-off figures of that set are 99.92% agreement, 58.83% detected,
 | 8 | 63 | 256 | 99.67% | 58.83% | 1.1e-3 | 39.44% | 0 | 8.0e-2 |
 
 `K` 4 puts the threshold at 3.2 sigma of Gaussian noise, where 0.7 samples
-of a hop are over it, and blanked 2.8% of white noise. It caught more
+of a hop are over it, and blanked 2.8% of white noise at `H` 16 (the
+white-noise set, 500 to 3,000 LSB rms). The bit-exact conditioner and
+blanker alone, on 200 hops of twelve channels, give 2.7% for the same
+settings and 4.7% at `H` 32, rising to 7.9% at 100 LSB rms, because the mean
+rounded down to whole units lowers the threshold. It caught more
 impulses, but agreement fell below the target and detection under trains
 fell by 11.7 points. `K` 8 (6.4 sigma) blanked no white-noise sample.
 

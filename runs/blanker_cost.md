@@ -67,6 +67,40 @@ into a flag set by an invalid sample, so that its own update and the
 accumulator's clear take the polarity that the flip-flop needs. The next
 build gave 117 LUTs.
 
+## Delay line read order
+
+The decision pass reads the delay line at the address written in the same
+cycle and needs the old word, yet the memory carried `no_rw_check`, which
+leaves that read undefined to synthesis. Yosys had put the read on the write
+port in `READBEFOREWRITE` mode, but nothing required it. The attribute was
+removed from the delay line only. Yosys now keeps the decision read before
+the write, and it finds by itself that the sum read, whose address differs
+in bit 8, never meets the write:
+
+    Checking read port `\line'[0] in module `\impulse_blanker': merging output FF to cell.
+        Write port 0: non-transparent.
+    Checking read port `\line'[1] in module `\impulse_blanker': merging output FF to cell.
+        Write port 0: don't care on collision.
+
+`make cost` gives the same cells as before, and the netlist of the blanker
+alone is identical line for line.
+
+| Unit | LUTs | LUT4 | CCU2C | FFs | EBRs |
+|---|---|---|---|---|---|
+| impulse_blanker, with `no_rw_check` | 117 | 51 | 33 | 378 | 2 |
+| impulse_blanker, without | 117 | 51 | 33 | 378 | 2 |
+
+The scheduler synthesized with the blanker (`synth_ecp5 -nowidelut`,
+`write_verilog -noattr`) ran on the conditioner and scheduler bench with the
+project's DP16KD and MULT18X18D models and the installed cell library, from a
+copy of the bench, since no make target runs it. All
+seven cases passed, every window sample, blanked position and count equal to
+the model's. The same netlist with the delay line's `WRITEMODE_A` set to
+`WRITETHROUGH` failed `blank_impulses`:
+
+    FAIL  win       294912 records compared; 287769 mismatches, first at record 8
+    FAIL  count        941 blank_counted seen, 658 expected
+
 ## Timing
 
 The scheduler with the blanker out of context, `make ooc-seeds` (seeds 1 to
