@@ -195,26 +195,54 @@ def plant(row, scratch):
     return lines[index]
 
 
+def inside_root(path):
+    relative = os.path.relpath(os.path.realpath(path), os.path.realpath(ROOT))
+    return None if relative == ".." or relative.startswith(".." + os.sep) else relative
+
+
 def make_copy(args, name):
     scratch = os.path.join(args.workdir, name)
     shutil.rmtree(scratch, ignore_errors=True)
-    ignore = shutil.ignore_patterns("build", ".git", "__pycache__")
-    shutil.copytree(ROOT, scratch, ignore=ignore, symlinks=True)
+
+    # a build folder or work folder inside the checkout is never copied into its own copy
+    skipped = {"build", ".git", "__pycache__"}
+    for folder in (args.workdir, os.environ.get("BUILD")):
+        relative = inside_root(folder) if folder else None
+        if relative and relative != ".":
+            skipped.add(relative.split(os.sep)[0])
+    shutil.copytree(ROOT, scratch, ignore=shutil.ignore_patterns(*skipped), symlinks=True)
     os.makedirs(os.path.join(scratch, "build"), exist_ok=True)
+
+    # a shared result under the build folder goes to the same place under the copy's own
+    build = os.path.realpath(os.environ.get("BUILD", "build"))
     for shared in args.share or []:
-        source = os.path.join(ROOT, shared)
+        source = os.path.realpath(os.path.join(ROOT, shared))
         if not os.path.exists(source):
             sys.exit(f"faults: shared path {shared} does not exist")
-        link = os.path.join(scratch, shared)
+        if source.startswith(build + os.sep):
+            link = os.path.join(scratch, "build", os.path.relpath(source, build))
+        elif inside_root(source):
+            link = os.path.join(scratch, inside_root(source))
+        else:
+            sys.exit(f"faults: shared path {shared} is outside the checkout and the build folder")
         os.makedirs(os.path.dirname(link), exist_ok=True)
-        os.symlink(os.path.realpath(source), link)
+        os.symlink(source, link)
     return scratch
+
+
+def copy_environment():
+    # the copy builds into its own folder, whatever build folder the calling make was given
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+    environment["BUILD"] = "build"
+    return environment
 
 
 def run_check(check, scratch, timeout):
     try:
         result = subprocess.run(check, shell=True, cwd=scratch, stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, timeout=timeout)
+                                stderr=subprocess.STDOUT, timeout=timeout,
+                                env=copy_environment())
     except subprocess.TimeoutExpired:
         return None, ["time-out"]
     return result.returncode, result.stdout.decode(errors="replace").strip().split("\n")[-3:]
