@@ -339,7 +339,8 @@ Address  Name               Width   Reset              Meaning
 0x000E   DEVICE_MAC         48      02:00:00:00:00:01  source address of every frame
 0x0010   BLANK_ENABLE       12      0xFFF              impulse blanker on, bit ``c`` for channel ``c``
 0x0011   BLANK_K            2       model              blanker threshold factor ``2^(BLANK_K + 1)``
-0x0012   BLANK_T_MIN        12      model              blanker threshold floor, 8 LSB units
+0x0012   BLANK_T_MIN        12      model              blanker threshold floor, 8 LSB units,
+                                                       2 or more (3 or more with ``BLANK_K`` 0)
 0x0013   BLANK_HOLD         6       model              samples blanked after the last one over
 0x0014   BLANK_BUDGET       10      model              blanked samples per channel and hop
 =======  =================  ======  =================  ========================================
@@ -355,7 +356,10 @@ Settings). ``MERGE_TOL`` is
 taken when the event arbiter starts on a detection, so a detection already
 under test keeps the old value and the write applies from the next one
 (Event arbiter and zero crossings, Merging). The other registers act from
-the cycle after the write. Both words of a MAC address must be written in one request, because a frame built between two requests would carry half of each address. A report framed during the two writes can still carry bytes of both (Colliding requests).
+the cycle after the write. A frame carries ``HOST_MAC`` and ``DEVICE_MAC`` as
+they were when its framing started (Colliding requests). Both words of a MAC
+address must be written in one request, because a frame started between two
+requests would carry half of each address.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -681,13 +685,26 @@ Two operations of one request, one address     executed in order, a read returns
 Configuration registers in one request         stored one cycle apart, so a window that enters the         Configuration registers
                                                transform between two writes takes the first new value and
                                                the second old one
+``BLANK_`` registers in one request            stored one cycle apart, so a hop that takes its settings    Configuration registers
+                                               between two of the writes runs all twelve windows with the
+                                               values stored before it and the old values of the rest.
+                                               The next hop takes the whole set
 Configuration write while windows run          every window keeps the values it took, ``MERGE_TOL``        Configuration registers
-                                               applies from the next detection, any other register from
-                                               the next cycle
-MAC address write while a report is framed     each header byte of a report is taken as it is framed, so   Bring-up, First request
-                                               a report framed during the writes can carry bytes of both
-                                               addresses and be lost, which shows as a gap in the report
-                                               sequence number. Responses take ``DEVICE_MAC`` whole
+                                               applies from the next detection, the ``BLANK_`` registers
+                                               from the next hop that takes its settings after the write,
+                                               any other register from the next cycle
+``BLANK_`` write as a hop takes its settings   a value stored at the clock edge that takes the settings,   Configuration registers
+                                               which presents the hop's first buffer read address 521
+                                               cycles before its first windowed sample, is not seen by
+                                               that hop and acts from the next
+MAC address write while a report is framed     the report carries both addresses as they were in the       Configuration registers
+                                               cycle in which its first byte was framed, and the write
+                                               applies from the next report. A report started in the
+                                               cycle between the two word writes of one request carries
+                                               the word written first and the old other word. A report
+                                               sent to an old ``HOST_MAC`` can be lost, which shows as a
+                                               gap in the report sequence number. A response carries the
+                                               ``DEVICE_MAC`` left by its own request
 Retry of a request that set ``DEVICE_MAC``     a copy sent to the old address is discarded and counted in  Frame types
                                                ``RX_DISCARDED``. A copy sent to the new address or to the
                                                broadcast address is answered from the cache

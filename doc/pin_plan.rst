@@ -53,7 +53,31 @@ The clock leaves inverted (an ODDRX1F with D0 low and D1 high), so the SDRAM
 samples commands and write data half a period (3.75 ns) after the FPGA
 launches them. That leaves 2.25 ns of setup margin and 2.95 ns of hold margin
 for commands, which easily covers the skew between an output in bank 6 and
-the clock in bank 3. Reads are tighter. The data valid window at the FPGA
+the clock in bank 3.
+
+These margins hold because every address, bank address, command, clock
+enable, mask and data output, and the tristate control of every data pin,
+leaves from a register in the I/O cell of its own pin. That register is
+clocked by clk_sdram like the ODDRX1F of the clock, so the launch of every
+pin differs from the clock's only by the clock skew between the two banks and
+by the output delays of the pins, and not by any route in the fabric. A
+register left in the fabric adds its routed path to the pin. In release 1.0
+that path took 6.85 to 7.27 ns on seeds 1, 2 and 4, more than the half
+period, so the SDRAM could take such a pin one clock edge later than the
+others.
+
+Each I/O register copies a fabric register of the controller with no logic
+between them, so the pins follow the controller's sequencer by one cycle and
+the route into the I/O cell is an ordinary clk_sdram path, timed by nextpnr
+against 7.5 ns. With the sequencer's own logic in front of the I/O registers,
+the route from the controller to the command pins of bank 6 alone took
+4.2 ns and the path missed clk_sdram. ``sdram_cs_n`` is tied low, since every
+command is issued with CS asserted, and has no register. The floorplan script
+stops the run when an SDRAM output other than the clock or ``sdram_cs_n`` has
+no I/O register, or a data pin's tristate register does not power up
+released.
+
+Reads are tighter. The data valid window at the FPGA
 balls is 7.5 - 5.4 + 3.0 = 5.1 ns wide before board skew, and its position
 moves with the output delay of the SDRAM clock. With the clock in the data
 bank, that output delay and the input delay of the data pins share one edge
@@ -61,7 +85,7 @@ of the die and one VCCIO, so they track over voltage and temperature.
 
 Read data is taken from ``sdram_dq_i`` by a flop on clk_sdram with no logic
 ahead of it. Word ``i`` of a burst is captured ``4 + i`` clk_sdram edges
-after the edge that launches READ. The table places the
+after the edge at which the I/O registers launch READ. The table places the
 data valid window of the first word against that edge, with times counted
 from the launching edge. The clock network delay to the ODDRX1F and to the
 capture flop is taken as equal.
@@ -81,8 +105,11 @@ Hold margin (33.25 - 30.0)                                        3.25
 ================================================================  ==============
 
 The margins are left for the capture flop's own setup and hold and for the
-error in the assumed delays. The capture edge stays correct while the sum of
-the clock output, board and data input delays lies between 0.75 and 5.85 ns.
+error in the assumed delays. The capture flop is a fabric flop, and nextpnr
+routed the data pins to it in 1.66 to 2.08 ns on seed 2, against the 1.0 ns
+assumed in the table, which leaves 0.8 to 1.2 ns of setup margin. The capture
+edge stays correct while the sum of the clock output, board and data input
+delays lies between 0.75 and 5.85 ns.
 Outside that range the capture edge (``CAPTURE_EDGE`` in
 ``sdram_controller``) must move by one cycle.
 

@@ -71,26 +71,58 @@ print('floorplan: %d capture FIFO block RAMs placed in row %d' % (len(capture), 
 RING_BAND = (18, 70, 112, 94)
 RING_UNITS = ('core.ring.controller.', 'core.ring.reader.')
 
-# Synthesis merges the sixteen data enable flops into one, which drives every data pad of
-# bank 3 through an inverter. In the band it sat near the command pins, 100 columns from the
-# pads, and the pin path took 7.6 to 8.5 ns of 7.5, so the flop and its inverter are kept by
-# the data pads, half way between the highest and the lowest.
-DATA_ENABLE = (114, 66, 125, 82)
-DATA_ENABLE_CELLS = 'core.ring.controller.sdram_dq_oe'
-
 ctx.createRectangularRegion('ring_band', *RING_BAND)
-ctx.createRectangularRegion('data_enable', *DATA_ENABLE)
-banded, enables = 0, 0
+banded = 0
 for name, cell in ctx.cells:
-    if cell.type not in ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW'):
-        continue
-    if name.startswith(DATA_ENABLE_CELLS):
-        ctx.constrainCellToRegion(name, 'data_enable')
-        enables += 1
-    elif name.startswith(RING_UNITS):
+    if cell.type in ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW') and name.startswith(RING_UNITS):
         ctx.constrainCellToRegion(name, 'ring_band')
         banded += 1
-if banded == 0 or enables == 0:
-    raise RuntimeError('no logic of the ring controller, reader or data enable found')
+if banded == 0:
+    raise RuntimeError('no logic of the ring controller or reader found')
 print('floorplan: %d ring cells kept in x %d to %d, y %d to %d' % ((banded,) + RING_BAND[0::2] + RING_BAND[1::2]))
-print('floorplan: %d data enable cells kept in x %d to %d, y %d to %d' % ((enables,) + DATA_ENABLE[0::2] + DATA_ENABLE[1::2]))
+
+# Every SDRAM output but the clock must launch from the register of its own I/O cell, and
+# every data pin must also take its tristate from one that powers up released. A pin tied to
+# a constant (sdram_cs_n) needs none. nextpnr stops only on a marked register that it cannot
+# pack, so a pin whose register stayed in the fabric is caught here.
+SDRAM_OUTPUTS = 38
+CONSTANTS = ('$PACKER_GND_NET', '$PACKER_VCC_NET')
+
+
+# the binding's iterators are not themselves iterable, so generator expressions cannot take them
+def parameters(cell):
+    found = {}
+    for item in cell.params:
+        found[str(item.first)] = str(item.second)
+    return found
+
+
+def port_net(cell, port):
+    for item in cell.ports:
+        if str(item.first) == port and item.second.net is not None:
+            return item.second.net.name
+    return None
+
+
+io_logic = {}
+for name, cell in ctx.cells:
+    if cell.type == 'IOLOGIC':
+        io_logic[name] = parameters(cell)
+
+outputs, constant, faults = 0, 0, []
+for name, cell in ctx.cells:
+    if cell.type != 'TRELLIS_IO' or not name.startswith('sdram_') or name.startswith('sdram_clk'):
+        continue
+    outputs += 1
+    pin = parameters(cell)
+    if port_net(cell, 'I') in CONSTANTS:
+        constant += 1
+    elif pin.get('DATAMUX_OREG') != 'IOLDO':
+        faults.append('%s has no output register' % name)
+    if name.startswith('sdram_data['):
+        tristate = io_logic.get(name + '$IOL', {})
+        if pin.get('TRIMUX_TSREG') != 'IOLTO' or tristate.get('TSREG.REGSET') != 'SET':
+            faults.append('%s has no tristate register that powers up released' % name)
+if outputs != SDRAM_OUTPUTS or faults:
+    raise RuntimeError('%d of %d SDRAM outputs found; %s' % (outputs, SDRAM_OUTPUTS, '; '.join(faults) or 'none faulty'))
+print('floorplan: %d SDRAM outputs launch from their I/O registers, %d tied to a constant' % (outputs - constant, constant))

@@ -213,15 +213,36 @@ module plc_top (
         .Q    (sdram_clk)
     );
 
-    wire [15:0] sdram_dq_o;
+    // The last register of every SDRAM output, data and tristate included, is packed into the
+    // I/O cell of its pin, so that it launches on the same clock edge and with the same delay
+    // as the SDRAM clock. nextpnr stops when a marked register cannot be packed.
+    (* syn_useioff *) wire        sdram_cke_register;
+    (* syn_useioff *) wire        sdram_cs_n_register;
+    (* syn_useioff *) wire        sdram_ras_n_register;
+    (* syn_useioff *) wire        sdram_cas_n_register;
+    (* syn_useioff *) wire        sdram_we_n_register;
+    (* syn_useioff *) wire [1:0]  sdram_ba_register;
+    (* syn_useioff *) wire [12:0] sdram_a_register;
+    (* syn_useioff *) wire [1:0]  sdram_dqm_register;
+    (* syn_useioff *) wire [15:0] sdram_dq_o;
     wire [15:0] sdram_dq_oe;
+    (* syn_useioff *) wire [15:0] sdram_dq_tristate = ~sdram_dq_oe;
     wire [15:0] sdram_dq_i;
+
+    assign sdram_cke = sdram_cke_register;
+    assign sdram_cs_n = sdram_cs_n_register;
+    assign sdram_ras_n = sdram_ras_n_register;
+    assign sdram_cas_n = sdram_cas_n_register;
+    assign sdram_we_n = sdram_we_n_register;
+    assign sdram_ba = sdram_ba_register;
+    assign sdram_a = sdram_a_register;
+    assign sdram_dqm = sdram_dqm_register;
 
     generate
         for (i = 0; i < 16; i = i + 1) begin : sdram_data
             BB buffer (
                 .I (sdram_dq_o[i]),
-                .T (~sdram_dq_oe[i]),
+                .T (sdram_dq_tristate[i]),
                 .O (sdram_dq_i[i]),
                 .B (sdram_dq[i])
             );
@@ -267,14 +288,14 @@ module plc_top (
         .mdio_oe          (mdio_oe),
         .mdio_i           (mdio_i),
         .phy_reset_n      (phy_reset_n),
-        .sdram_cke        (sdram_cke),
-        .sdram_cs_n       (sdram_cs_n),
-        .sdram_ras_n      (sdram_ras_n),
-        .sdram_cas_n      (sdram_cas_n),
-        .sdram_we_n       (sdram_we_n),
-        .sdram_ba         (sdram_ba),
-        .sdram_a          (sdram_a),
-        .sdram_dqm        (sdram_dqm),
+        .sdram_cke        (sdram_cke_register),
+        .sdram_cs_n       (sdram_cs_n_register),
+        .sdram_ras_n      (sdram_ras_n_register),
+        .sdram_cas_n      (sdram_cas_n_register),
+        .sdram_we_n       (sdram_we_n_register),
+        .sdram_ba         (sdram_ba_register),
+        .sdram_a          (sdram_a_register),
+        .sdram_dqm        (sdram_dqm_register),
         .sdram_dq_o       (sdram_dq_o),
         .sdram_dq_oe      (sdram_dq_oe),
         .sdram_dq_i       (sdram_dq_i),

@@ -62,30 +62,23 @@ module report_framer (
         metrics_out
     };
 
-    // frame bytes in sending order from bit 0 up, padded to whole groups of 16
-    localparam integer GROUPS = (FRAME_BYTES + 15) / 16;
-
-    reg [8*16*GROUPS-1:0] frame_bytes;
+    // frame bytes in sending order from bit 0 up
+    reg [8*FRAME_BYTES-1:0] frame_bytes;
     integer b;
 
-    always @(*) begin
-        frame_bytes = {8*16*GROUPS{1'b0}};
+    always @(*)
         for (b = 0; b < FRAME_BYTES; b = b + 1)
             frame_bytes[8*b +: 8] = frame[8*(LAST_INDEX - b) +: 8];
-    end
 
-    // The byte multiplexer takes two registered stages, a group of 16 bytes and then one byte
-    // of it, because one stage across the whole record missed clk_dsp. The stages never stall.
-    // A byte is issued only while fewer than four are issued and not yet taken, and the
-    // issued bytes wait in a queue of four, so that neither evt_ready nor the stages depend
+    // A byte is issued only while fewer than four are issued and not yet taken, and the issued
+    // bytes wait in a queue of four, so that neither evt_ready nor the shift register depends
     // on out_ready.
     localparam [2:0] QUEUE = 3'd4;
 
     reg   [2:0] pending;
-    reg         group_valid;
-    reg         group_last;
-    reg   [3:0] group_lane;
-    reg [127:0] group_data;
+    reg         stage_valid;
+    reg         stage_last;
+    reg   [7:0] stage_byte;
     reg         byte_valid;
     reg   [8:0] byte_word;
     reg   [8:0] queue [0:3];
@@ -112,31 +105,63 @@ module report_framer (
                 sequence_number <= sequence_number + 1'b1;
         end
 
-    // Each quarter of the group multiplexer has its own copy of the group number, because
-    // one copy fanned out to all 128 bits across the arbiter's record.
-    reg  [3:0] group_select [0:3];
-    wire [3:0] group_next = byte_index[7:4] + {3'd0, &byte_index[3:0]};
+    // The whole frame is loaded into a shift register in every cycle between frames and is
+    // shifted by a byte after every issue, so the bytes come from local flops with no
+    // multiplexer, because a select over the arbiter's record took about 9 ns of routing. The
+    // load of a quarter and its enable each come from a kept flop of their own.
+    reg  [3:0] record_load;
+    reg  [3:0] shift_enable;
+    reg        shift_due;
+    reg  [8*FRAME_BYTES-1:0] frame_shift;
+    wire [8*FRAME_BYTES-1:0] frame_next = {8'd0, frame_shift[8*FRAME_BYTES-1:8]};
 
     genvar quarter;
     generate
-        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : group_copy
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : load_copy
+            // high from the last byte of a frame to the first byte of the next
             (* keep *)
             always @(posedge clk)
                 if (rst)
-                    group_select[quarter] <= 4'd0;
+                    record_load[quarter] <= 1'b1;
                 else if (issue)
-                    group_select[quarter] <= issue_last ? 4'd0 : group_next;
+                    record_load[quarter] <= issue_last;
 
+            (* keep *)
             always @(posedge clk)
-                group_data[32*quarter +: 32] <= frame_bytes[128*group_select[quarter] + 32*quarter +: 32];
+                shift_enable[quarter] <= rst | issue | record_load[quarter];
         end
     endgenerate
 
-    // group of 16 bytes, then one byte of it
+    genvar position;
+    generate
+        for (position = 0; position < FRAME_BYTES; position = position + 1) begin : shift
+            localparam integer COPY = 4 * position / FRAME_BYTES;
+
+            always @(posedge clk)
+                if (shift_enable[COPY])
+                    frame_shift[8*position +: 8] <= record_load[COPY] ? frame_bytes[8*position +: 8]
+                                                                      : frame_next[8*position +: 8];
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (rst)
+            shift_due <= 1'b0;
+        else
+            shift_due <= issue;
+
+    // The shift for a byte is made at the edge after its issue, so a byte issued in the next
+    // cycle is still one place up. Byte 0 is read from host_mac itself, because it is framed
+    // at the edge that loads the register, and so every address byte of a frame comes from
+    // the cycle of its first byte.
+    wire [7:0] issue_byte = record_load[0] ? host_mac[47:40] :
+                            shift_due ? frame_shift[15:8] : frame_shift[7:0];
+
+    // byte stage, then the queue
     always @(posedge clk) begin
-        group_last <= issue_last;
-        group_lane <= byte_index[3:0];
-        byte_word <= {group_last, group_data[8*group_lane +: 8]};
+        stage_last <= issue_last;
+        stage_byte <= issue_byte;
+        byte_word <= {stage_last, stage_byte};
         if (byte_valid)
             queue[queue_write] <= byte_word;
     end
@@ -144,15 +169,15 @@ module report_framer (
     // queue and count of bytes in flight
     always @(posedge clk)
         if (rst) begin
-            group_valid <= 1'b0;
+            stage_valid <= 1'b0;
             byte_valid <= 1'b0;
             queue_write <= 2'd0;
             queue_read <= 2'd0;
             queued <= 3'd0;
             pending <= 3'd0;
         end else begin
-            group_valid <= issue;
-            byte_valid <= group_valid;
+            stage_valid <= issue;
+            byte_valid <= stage_valid;
             if (byte_valid)
                 queue_write <= queue_write + 1'b1;
             if (take)

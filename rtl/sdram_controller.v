@@ -29,17 +29,19 @@ module sdram_controller (
     output reg         ring_restart,
     output reg         powering_up,
 
-    output reg         sdram_cke,
+    // power-up values, since the pins copy the sequencer a cycle late
+    /* verilator lint_off PROCASSINIT */
+    output reg         sdram_cke = 1'b0,
     output wire        sdram_cs_n,
     output wire        sdram_ras_n,
     output wire        sdram_cas_n,
     output wire        sdram_we_n,
-    output reg  [1:0]  sdram_ba,
-    output reg  [12:0] sdram_a,
-    output reg  [1:0]  sdram_dqm,
-    output reg  [15:0] sdram_dq_o,
-    // synthesis merges the enables into one flop, which the floorplan keeps by the data pads
-    output reg  [15:0] sdram_dq_oe,
+    output reg  [1:0]  sdram_ba = 2'd0,
+    output reg  [12:0] sdram_a = 13'd0,
+    output reg  [1:0]  sdram_dqm = 2'b11,
+    output reg  [15:0] sdram_dq_o = 16'd0,
+    output wire [15:0] sdram_dq_oe,
+    /* verilator lint_on PROCASSINIT */
     input  wire [15:0] sdram_dq_i
 );
 
@@ -50,8 +52,9 @@ module sdram_controller (
     localparam [13:0] RING_SLOTS = 14'd10922;
 
     // Read data is taken by the capture flop at the fourth edge after the edge that launches
-    // READ, from the pad delays assumed in the pin plan. Move this if the board disagrees.
-    localparam [3:0] CAPTURE_EDGE = 4'd4;
+    // READ from the pin, from the pad delays assumed in the pin plan, which is the fifth after
+    // the sequencer chose READ. Move this if the board disagrees.
+    localparam [3:0] CAPTURE_EDGE = 4'd5;
 
     localparam [3:0] NOP = 4'b0111;
     localparam [3:0] ACTIVATE = 4'b0011;
@@ -110,7 +113,19 @@ module sdram_controller (
     reg [15:0] write_word;
     reg [15:0] dq_capture;
 
-    reg  [3:0] command;
+    // The pins copy these flops a cycle later, so the flops and the pin stage power up at
+    // their reset values, and the pins show no command before the first reset takes effect.
+    /* verilator lint_off PROCASSINIT */
+    reg  [3:0] command = NOP;
+    reg        clock_enable = 1'b0;
+    reg  [1:0] bank = 2'd0;
+    reg [12:0] address = 13'd0;
+    reg  [1:0] mask = 2'b11;
+    reg [15:0] write_data = 16'd0;
+    reg        data_release = 1'b1;
+    reg  [3:0] command_pins = NOP;
+    reg [15:0] dq_tristate = 16'hFFFF;
+    /* verilator lint_on PROCASSINIT */
 
     wire [8:0] write_column = step[8:0] - 9'd3;
 
@@ -209,8 +224,6 @@ module sdram_controller (
                        & !block_aborted & !block_stopped;
     end
 
-    assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
-
     // read data capture, nothing ahead of the flop
     always @(posedge clk)
         dq_capture <= sdram_dq_i;
@@ -256,11 +269,11 @@ module sdram_controller (
             powering_up <= 1'b1;
             step <= 15'd0;
             command <= NOP;
-            sdram_cke <= 1'b0;
-            sdram_ba <= 2'd0;
-            sdram_a <= 13'd0;
-            sdram_dqm <= 2'b11;
-            sdram_dq_oe <= 16'd0;
+            clock_enable <= 1'b0;
+            bank <= 2'd0;
+            address <= 13'd0;
+            mask <= 2'b11;
+            data_release <= 1'b1;
             block_active <= 1'b0;
             block_aborted <= 1'b0;
             block_release <= 1'b0;
@@ -287,7 +300,7 @@ module sdram_controller (
             request_seen <= read_request;
             if (!request_seen)
                 answered <= 1'b0;
-            sdram_dq_oe <= {16{row_data}};
+            data_release <= !row_data;
 
             if (block_stopped)
                 block_aborted <= 1'b1;
@@ -297,20 +310,20 @@ module sdram_controller (
 
             case (job)
                 JOB_POWER_UP: begin
-                    sdram_cke <= 1'b1;
+                    clock_enable <= 1'b1;
                     if (power_precharge) begin
                         command <= PRECHARGE;
-                        sdram_a <= 13'h0400;
+                        address <= 13'h0400;
                     end
                     if (power_refresh)
                         command <= REFRESH;
                     if (power_mode) begin
                         command <= LOAD_MODE;
-                        sdram_ba <= 2'd0;
-                        sdram_a <= MODE;
+                        bank <= 2'd0;
+                        address <= MODE;
                     end
                     if (power_done) begin
-                        sdram_dqm <= 2'b00;
+                        mask <= 2'b00;
                         powering_up <= 1'b0;
                         job <= JOB_CHOOSE;
                     end
@@ -359,16 +372,16 @@ module sdram_controller (
                 JOB_ROW: begin
                     if (row_entering) begin
                         command <= ACTIVATE;
-                        sdram_ba <= row_linear[1:0];
-                        sdram_a <= row_linear[14:2];
+                        bank <= row_linear[1:0];
+                        address <= row_linear[14:2];
                     end
                     if (row_write) begin
                         command <= WRITE;
-                        sdram_a <= {4'd0, write_column};
+                        address <= {4'd0, write_column};
                     end
                     if (row_precharge) begin
                         command <= PRECHARGE;
-                        sdram_a <= 13'd0;
+                        address <= 13'd0;
                         row_index <= row_index + 2'd1;
                         row_linear <= row_linear + 15'd1;
                     end
@@ -380,17 +393,17 @@ module sdram_controller (
                 JOB_BURST: begin
                     if (burst_entering) begin
                         command <= ACTIVATE;
-                        sdram_ba <= burst_row[1:0];
-                        sdram_a <= burst_row[14:2];
+                        bank <= burst_row[1:0];
+                        address <= burst_row[14:2];
                     end
                     if (burst_read) begin
                         command <= READ;
-                        sdram_a <= {4'd0, burst_column, 3'd0};
+                        address <= {4'd0, burst_column, 3'd0};
                         since_read <= 4'd1;
                     end
                     if (burst_precharge) begin
                         command <= PRECHARGE;
-                        sdram_a <= 13'd0;
+                        address <= 13'd0;
                     end
                     if (burst_done)
                         job <= JOB_CHOOSE;
@@ -438,7 +451,34 @@ module sdram_controller (
 
     // write data, two cycles behind the fetch address
     always @(posedge clk)
-        sdram_dq_o <= write_word;
+        write_data <= write_word;
+
+    // pin stage
+    // Every output leaves through one more flop, the I/O register of its pin, so the pins follow
+    // the sequencer by a cycle. The flops are kept, and each tristate flop has a process of its
+    // own, because synthesis shares one flop among pins of equal value (the two masks, the
+    // sixteen tristates) and no I/O cell can take a shared flop.
+    (* keep *)
+    always @(posedge clk) begin
+        command_pins <= command;
+        sdram_cke <= clock_enable;
+        sdram_ba <= bank;
+        sdram_a <= address;
+        sdram_dqm <= mask;
+        sdram_dq_o <= write_data;
+    end
+
+    genvar pin;
+    generate
+        for (pin = 0; pin < 16; pin = pin + 1) begin : data_tristate
+            (* keep *)
+            always @(posedge clk)
+                dq_tristate[pin] <= data_release;
+        end
+    endgenerate
+
+    assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command_pins;
+    assign sdram_dq_oe = ~dq_tristate;
 
     always @(posedge clk)
         if (rst)

@@ -10,28 +10,50 @@ clk_dsp cycle. The FIFO (``async_fifo``) carries it into clk_tx, and
 Report framer
 -------------
 
-The framer serializes the record straight from the arbiter's fields, which
-stay stable while ``evt_valid`` is asserted. The byte multiplexer has two
-registered stages. The first takes the group of 16 bytes that holds the byte,
-and the second takes the byte out of that group into ``out_data``. A byte
-therefore leaves two cycles after it is issued, and both stages advance only
-in a cycle in which ``out_valid`` is low or ``out_ready`` is high.
-``evt_ready`` is asserted when the last byte is issued, so the record is
-released while its last two bytes are still in the stages. A record takes
-202 accepted bytes: the destination ``HOST_MAC``, the source ``DEVICE_MAC``,
-the EtherType 0x88B5 and the 188 payload bytes of the report frame. The addresses are read from the register
-file while the frame is written. The report sequence number starts at 0 after
-a clk_dsp reset and is incremented with every record taken.
+The framer sends the frame out of a shift register of 202 bytes that holds
+the whole frame: the destination ``HOST_MAC``, the source ``DEVICE_MAC``,
+the EtherType 0x88B5 and the 188 payload bytes of the report frame. The
+register is loaded from the arbiter's record and the register file in every
+cycle between frames, and from the cycle in which byte 0 of a frame is issued
+it only shifts, by one byte at the edge after each issue. Every byte
+therefore comes from flops of the framer next to the output, with no byte
+multiplexer. Byte 0 is issued in the first cycle in which ``evt_valid`` is
+asserted and fewer than four bytes are in flight, normally the cycle in which
+``evt_valid`` rises. The arbiter holds its fields stable while ``evt_valid``
+is asserted, so the register holds the record that is released with
+``evt_ready``.
 
-=========  =========  =====  ===============================================
-Port       Direction  Width  Meaning
-=========  =========  =====  ===============================================
-evt_*      in                event record of the arbiter
-out_valid  out        1      a frame byte is offered, never during reset
-out_ready  in         1      the byte is taken
-out_data   out        8      frame byte, destination address first
-out_last   out        1      last byte of the frame
-=========  =========  =====  ===============================================
+A frame carries ``HOST_MAC`` and ``DEVICE_MAC`` as they were in the cycle in
+which its byte 0 is issued. Byte 0 is read from ``host_mac`` itself in that
+cycle, because that cycle's edge loads the register, and bytes 1 to 11 come
+from the register.
+
+A byte is issued only while fewer than four bytes are issued and not yet
+taken. It passes two registered stages and then waits in a queue of four
+ahead of ``out_data``, so neither ``evt_ready`` nor the shift register
+depends on ``out_ready``.
+The shift for a byte is made at the edge after its issue, so a byte issued in
+the next cycle is read one place up. ``evt_ready`` is asserted when the last
+byte is issued, so the record is released while its last bytes are still in
+the stages and the queue. The report sequence number starts at 0 after a
+clk_dsp reset and is incremented with every record taken.
+
+The load and the shift enable of each quarter of the register come from kept
+flops of their own. The framer holds about 1,680 flops, 1,616 of them in the
+shift register, and about 1,530 LUTs, most of them the load multiplexer of
+the shift register.
+
+==========  =========  =====  ===============================================
+Port        Direction  Width  Meaning
+==========  =========  =====  ===============================================
+host_mac    in         48     ``HOST_MAC`` of the register file
+device_mac  in         48     ``DEVICE_MAC`` of the register file
+evt_*       in                event record of the arbiter
+out_valid   out        1      a frame byte is offered, never during reset
+out_ready   in         1      the byte is taken
+out_data    out        8      frame byte, destination address first
+out_last    out        1      last byte of the frame
+==========  =========  =====  ===============================================
 
 The byte stream is the point at which other frame sources of clk_dsp can be
 merged. A source must hold its choice from the first byte of a frame to

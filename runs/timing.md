@@ -450,3 +450,106 @@ Utilization of run B, seed 1: 50,357 LUTs of 83,640 (60%), 44,722
 flip-flops (53%), 90 DP16KD (43%), 111 MULT18X18D (71%) and 86 of 365 I/O.
 `placement.png` is seed 1 of run B, with its legend in `placement.txt`. The
 ring (green) now fills the bottom band.
+
+## Framer record copy and SDRAM I/O registers
+
+Release 1.0 left two paths that placement could lose. Seeds 2 and 3 missed
+clk_dsp on the framer's group select over the arbiter's event record, and
+the SDRAM data enable, one merged fabric flop, reached the data pads in 7.09
+ns of 7.5 on seed 1. Both were removed at their source, and seed 2 was
+routed again after each step with the committed flow. The first run is on
+commit 7678e51, the later ones on 0554738, which adds the impulse blanker.
+
+A first framer kept a copy of the record and both MAC addresses, loaded
+between frames, under the same 13-to-1 group multiplexer. On seed 2 clk_dsp
+fell to 93.03 MHz on the same kind of path, because the 1,415 copy flops
+spread the multiplexer over 40 columns:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.framer.group_select[3]_TRELLIS_FF_Q.Q
+Info:    routing  6.74  7.14 Net core.framer.group_select[3][0] (56,84) -> (19,84)
+Info:      setup  0.00 10.75 Source core.framer.group_data_TRELLIS_FF_Q_38.DI
+```
+
+The framer now loads the whole frame into a shift register of 202 bytes in
+every cycle between frames and shifts it by a byte after each issue, so no
+multiplexer remains, and the addresses of a frame are those of the cycle of
+its first byte (Report path and register file, Report framer). Out of context
+at 133 MHz the framer reaches 229.04, 201.73 and 208.46 MHz on seeds 1 to 3,
+against 183.39, 185.12 and 181.46 MHz before, whose record came from
+unconstrained ports, and 148.68, 180.70 and 148.17 MHz for the copy under the
+multiplexer. It holds 1,680 flops and 1,532 LUTs against 196 and 1,407. The
+1,484 flops leave the device at 46,685 (55.8%), and the 125 LUTs add to the
+row of the MAC, framer and register bridge, which the out-of-context figures
+already put above its estimate of 3,500 LUTs.
+
+The SDRAM outputs went into the I/O cells in two steps. With the last
+sequencer flops marked as I/O registers, which kept the pins cycle for cycle,
+the sequencer's command select had to reach the command pins of bank 6 in
+the same cycle, and clk_sdram failed at 113.87 and, with the refresh step and
+write column decoded a cycle ahead, 121.12 MHz:
+
+```
+Info:      logic  0.18  3.97 Source sdram_ras_n_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:    routing  4.18  8.16 Net sdram_ras_n_TRELLIS_FF_Q_DI (60,88) -> (0,56)
+Info:      setup  0.10  8.26 Source sdram_ras_n$tr_io$IOL.TXDATA0
+```
+
+Every output now leaves through one more flop that copies the sequencer's
+flop, packed into the I/O cell of its pin by a `syn_useioff` mark in
+`plc_top`, so the pins follow the sequencer by one cycle and the capture edge
+moved from 4 to 5 (Pin plan, SDRAM clock bank). Synthesis shared one flop
+among equal pins (the 16 tristates, the two masks), which no I/O cell can
+take, so those flops are kept apart. `sdram_cs_n` is constant. The floorplan
+no longer keeps the data enable by the pads, and instead stops the run when
+an SDRAM output has no I/O register. It stopped on a netlist with the mark
+taken off one address flop and one tristate flop:
+
+```
+RuntimeError: 38 of 38 SDRAM outputs found; sdram_a[3]$tr_io has no output register; sdram_data[6].buffer has no tristate register that powers up released
+```
+
+| Seed 2 | Release 1.0 | Copy under multiplexer | Shift register, pins cycle for cycle | Now |
+|---|---|---|---|---|
+| clk_dsp (MHz) | 95.90 | 93.03 | 106.19 | 101.31 |
+| clk_sdram (MHz) | 134.37 | 135.35 | 113.87 | 159.69 |
+| clk_tx (MHz) | 159.52 | 160.08 | 156.59 | 162.39 |
+| clk_rx (MHz) | 139.92 | 157.65 | 161.73 | 165.54 |
+| clk_sdram to SDRAM pins (ns) | 6.85 | none | none | none |
+| SDRAM pins to clk_sdram (ns) | 2.06 | 2.08 | 1.89 | 1.66 |
+| I/O logic cells | 16 | 53 | 53 | 53 |
+| Flip-flops | 44,722 | 46,098 | 46,649 | 46,685 |
+
+The last run meets every clock with no hold violation, and
+`flow/seed_summary.py` passes it. Its worst clk_dsp path no longer touches
+the framer. It is the arbiter's write of a detection into its queue RAM, with
+5 ns of routing in one net, and leaves 0.13 ns:
+
+```
+Info: Max frequency for clock                    '$glbnet$clk_dsp': 101.31 MHz (PASS at 100.00 MHz)
+Info:      logic  0.18  3.36 Source core.arbiter.queue_data_LUT4_Z_46.F
+Info:    routing  5.00  8.36 Net core.arbiter.queue_data[93] (53,75) -> (52,76)
+Info:      setup  0.00  9.87 Source core.arbiter.queue.0.11$DPRAM_COMB3.WD
+```
+
+The worst clk_sdram path is the reader's staging count (6.26 ns). No SDRAM
+output has a pin path left, and the read data reaches its fabric capture flop
+in 1.66 ns.
+
+| Check | Result |
+|---|---|
+| Old and new framer side by side in a scratch bench, 400,000 cycles in each of five settings of stalls, gaps and resets | bytes, `evt_ready` and frame timing equal, and three planted faults caught |
+| The same with MAC writes in three more settings | every frame carries the addresses of its first byte, while the old framer mixed two writes in 416 of 1,382 frames |
+| Old and new controller side by side in a scratch bench, random requests, blocks and resets, 4 million cycles in each of six settings | pins and read port equal to the old ones a cycle later, except a read word cut by a reset of clk_sdram, which the reader drops with it, and a capture edge left at 4 caught |
+| `make sim-unitctl-report` | 3 of 3 |
+| `make sim-ring` | 19 of 19, with the SDRAM model's timing checks |
+| `make sim-top` | 13 of 14 scenarios, 45 of 47 planted faults. `dsp_reset_traffic` fails on the crossing count of phase 0, as it does on 0554738 alone. The planted early stamp is missed with the pins cycle for cycle too. The planted late frame count is new: the read of `CAPTURE_FRAMES_SENT` at 17,386.2 µs in `capture_preamble` now meets a capture frame at the pins, so 4 and 5 are both accepted and the fault, one less, passes |
+| `make lint`, `make pins-check` | clean, 86 ports on 104 balls |
+
+Not checked: seeds 1, 3 and 4. The clk_dsp slack of seed 2 is again small.
+nextpnr does not time the I/O registers to the balls, so the command budget
+rests on equal output delays of the I/O cells (assumed), and the power-up
+state of the tristate registers rests on the packed `TSREG.REGSET` value, not
+on a board. `make synth` fails on 0554738 in its cell summary, because
+`flow/cost/cost_summary.py` no longer takes `--synth`, so the runs above
+called nextpnr with the options of `make pnr`.
