@@ -1,13 +1,20 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements by engineers who had
-no part in it, and again after the first version of the specification. Each
-row is a failing case that was shown, its severity, the fix now in the
+The architecture plan was reviewed before any design work, with the
+requirements and the plan as the only inputs, and again after the first
+version of the specification. Concrete cases were worked through the plan
+step by step (rates, buffer depths, clock crossings, resources and pins), its
+budgets were recomputed, and only faults that could be shown with a failing
+case are listed. Each row gives that case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Rows DR-14 to DR-17 were found while the protocol models and the interface
 were written, and rows DR-35 to DR-43 by the timing closure, the ring model
-with the wrap of slot numbers and the tests added with them. The
+with the wrap of slot numbers and the tests added with them. The impulse
+blanker was reviewed the same way twice, its plan (rows B-1 to B-5) and
+then its specification with the hardware section as written (rows B-6 to
+B-14), each time with only the requirements and the plan or the
+specification as inputs. The
 results of the others are recorded in Top-level verification, Results, and
 in the results of the unit testbenches and of the protocol models.
 
@@ -245,8 +252,8 @@ in the results of the unit testbenches and of the protocol models.
        symbol can carry the latest detection, which gives 1,536 - L
        ticks.
      - minor
-     - The derivation counts 640 µs, 845 µs in total, and 1.74 ms for an
-       event that later detections keep open.
+     - The derivation counts 640 µs, 850 µs in total with the blanker's
+       stages, and 1.75 ms for an event that later detections keep open.
      - one_symbol_continuous (top level, 1,543 µs)
    * - DR-29
      - A frame of our own modems that follows a detected preamble hits
@@ -368,6 +375,166 @@ in the results of the unit testbenches and of the protocol models.
        taken as a rising edge, because its synchronizer and deglitch reset
        low, so a board reset can stamp a false crossing.
      - minor
-     - None yet. The false stamp is replaced by the next real crossing
-       within one mains period.
-     - open, no test
+     - After the reset the deglitch takes the first level that holds for
+       ``ZC_GLITCH`` cycles, from the third cycle on, without a stamp, and
+       only a later rise is stamped (Event arbiter and zero crossings,
+       Zero-crossing unit).
+     - zc_reset_levels (top level, fails on the earlier crossing unit with a
+       stamp on each of two phases and a wrong relative time)
+   * - B-1
+     - A charger switching at 125 kHz puts a 2-sample impulse at ten times
+       the background mean into every 16 samples. With a clipped running
+       mean, K = 4 and H = 16 the mean settles at 1.75 times the background
+       and the threshold at 7 times, each impulse restarts the hold before
+       it has run out, and the channel is zeroed for as long as the charger
+       runs.
+     - serious
+     - No more than ``BLANK_BUDGET`` samples of a channel's hop are blanked,
+       and the rest of the hop passes. Trains of 20 to 200 kHz are in the
+       tests and in the statistics.
+     - blank_train (conditioner_scheduler bench, both reads of every hop at
+       the budget and the preamble under the train detected),
+       test_train_blanks_at_most_the_budget_per_hop and
+       test_train_without_budget_blanks_the_channel (model), trains in the
+       statistics run
+   * - B-2
+     - On a switched-off feeder (samples of 0 and an occasional ±1) the
+       mean falls below a quarter LSB and K m below one LSB, every ±1 is
+       over the threshold and clipped, and the mean reaches exactly 0. From
+       then on every nonzero sample is blanked and the mean never rises.
+     - serious
+     - The threshold is max(K m, ``BLANK_T_MIN``) and the clip uses the same
+       value. The budget of B-1 is a backstop.
+     - blank_steps (conditioner_scheduler bench, 10 ms of exact zeros and a
+       40 dB step, blanked samples per hop against the follow time of the
+       specification), test_threshold_follows_a_step_in_the_derived_hops
+       (model)
+   * - B-3
+     - A tenth of twelve conditioners of 115 LUTs is about 138 LUTs. A
+       running-mean blanker needs about 159 LUTs at its smallest and about
+       225 with LUT RAM snapshots and a counter, and the mean after one
+       sample reaches the compare of the next through three carry chains,
+       8 to 10 ns against 7.5 ns.
+     - serious
+     - The mean is a block mean of the previous hop's clipped magnitudes,
+       so the hop accumulator is the only adder and the threshold is formed
+       once per window and registered. The 12-bit magnitude is folded into
+       the compare's carry chain and the snapshots sit in one EBR (about
+       120 LUTs estimated). The bar stays a tenth of the conditioning row
+       as built.
+     - synthesis of the conditioning row before the blanker and of the
+       blanker alone (run record Impulse blanker cost), the scheduler with
+       the blanker out of context at 133 MHz (run record Out-of-context
+       timing of the units)
+   * - B-4
+     - An impulse with H = 20 blanks 21 samples at positions 612 to 632 of
+       window w - 1 and again at 100 to 120 of window w, so a counter at
+       the gate reads 42. After a reset or a setting change even half of
+       that is wrong.
+     - minor
+     - Only positions 512 to 1,023 are counted, and positions 0 to 511 of a
+       window that starts from the reset state, in the model as well.
+     - blank_impulses and blank_settings (conditioner_scheduler bench, the
+       count of every window and the total against the model, from the
+       first window after reset and across four setting writes),
+       test_count_takes_each_sample_once,
+       test_count_across_a_setting_change and
+       test_count_of_a_first_half_from_reset (model)
+   * - B-5
+     - A jammer 30 dB over the background raises the mean magnitude about
+       20 times, so with K = 4 an impulse at 35 dB is never blanked, and
+       once the tone masker has removed the jammer the impulse dominates
+       the weighted spectrum.
+     - minor
+     - The statistics report false detections in impulsive noise with the
+       standard jammers as well as without them. The specification states
+       that a time-domain blanker cannot see an impulse under a strong
+       jammer.
+     - statistics run, false detections with and without jammers, blanker
+       off and on
+   * - B-6
+     - Read from the hardware section, channel 0's first-half loads
+       (threshold, hold count from the ring head, budget and enable) seemed
+       to be made at position 1,023 of the previous window, which is channel
+       11 of the previous hop, before the next hop takes its settings. A
+       write of ``BLANK_ENABLE`` or ``BLANK_BUDGET`` would then miss channel 0's
+       first half, and after a dropped hop a first half from the reset state
+       could blank.
+     - serious
+     - None in the RTL, which loads the budget, enable and threshold at slot
+       516 of every grid period and the hold count in every period that reads
+       a window, after the hop has taken its settings. The hardware section
+       now gives these slots.
+     - blank_hop_start (conditioner_scheduler bench and scheduler netlist,
+       writes of ``BLANK_ENABLE`` and ``BLANK_BUDGET`` just before a hop with
+       impulses in channel 0's first half)
+   * - B-7
+     - The delay line's decision read addresses the word written in the same
+       cycle, and the memory carried ``no_rw_check``, so synthesis could map it
+       to a block RAM mode that returns the new word. The decision pass would
+       then see the sample just read instead of the one 512 cycles older.
+     - moderate
+     - The attribute is removed from the delay line, so synthesis must keep
+       the old-word read. The cells are unchanged.
+     - sim-unit-netlist (CI, the scheduler's netlist on blank_impulses and
+       blank_hop_start; with the delay line set to write-through,
+       blank_impulses fails on 287,769 window samples)
+   * - B-8
+     - The interface gave no outcome for ``BLANK_`` writes that meet a hop start.
+       A request stores its writes a cycle apart, so one request can straddle
+       the hop start and one hop runs with part of the new set, and the
+       table's general row said configuration writes act from the next cycle.
+     - moderate
+     - Interface, Colliding requests, gives both outcomes and the general row
+       names the exception.
+     - blank_settings_traffic (top level, every hop checked against the
+       values the registers held when it started)
+   * - B-9
+     - The report latency derivation still used the window stream's latency
+       of 6 cycles, while the blanker makes it 521.
+     - minor
+     - The derivation counts 1,027 + 521 + 11 x 1,024 cycles (128 µs), 850 µs
+       in total and 1.75 ms in the worst case.
+     - arithmetic in Sizes and margins, Report latency; largest measured
+       latency in the release run
+   * - B-10
+     - The scheduler's margin row counted 13,320 cycles to the last windowed
+       sample, so the claim of more than 11,000 spare cycles no longer held
+       with the blanker.
+     - minor
+     - Recomputed to the last windowed sample with the blanker, 10,741 and
+       12,789 cycles.
+     - arithmetic in the scheduler's Margins
+   * - B-11
+     - At 25-cycle ticks a dropped hop might replace the window bounds before
+       channel 11 of the current hop loads its header.
+     - minor
+     - None needed. The bounds are taken only when a hop is accepted, and the
+       text now says so.
+     - a run at 25-cycle ticks outside CI (fast_ticks, with a planted fault
+       that takes the bounds on ready failing on seven windows); the aligner
+       never spaces ticks closer than 48 cycles
+   * - B-12
+     - The threshold former's lane address, read latency and take slots were
+       not given, so its bit order could not be checked from the text.
+     - minor
+     - The hardware section gives them.
+     - blank_settings (every ``BLANK_K`` and floors of 4 and 200 against the
+       model)
+   * - B-13
+     - The statistics record said K = 4 blanks 2.8% of white noise, while
+       1.4e-3 exceedances per sample with a hold of 32 give about 4.5%.
+     - minor
+     - The 2.8% was measured with H = 16. The record states its conditions
+       and gives 4.7% for H = 32.
+     - run record Detection statistics, Impulse blanker
+   * - B-14
+     - A ``BLANK_T_MIN`` of 0 or 1, or 2 with K = 2, can hold a channel at the
+       floor for good after a silent spell, because K (T_MIN - 1) is not
+       above T_MIN.
+     - minor
+     - The usable range is stated in the register table and the settings. The
+       RTL does not clamp, because the clamp is not free and the model would
+       have to follow it.
+     - test_threshold_follows_a_step_in_the_derived_hops (model); blank_steps
+       fails with a floor of 1

@@ -27,7 +27,10 @@ Part                   Function
 ``rgmii_source``       the PHY's receive side at ``rgmii_rxc``, ``rgmii_rx_ctl`` and
                        ``rgmii_rxd``: preamble, FCS and gap of every request frame, RXC
                        2 ns after the data, and the faults bad FCS, RX_ER, runt,
-                       oversize, other destination, other EtherType and link drop
+                       oversize, other destination, other EtherType and link drop.
+                       While ``phy_reset_n`` is low (or unknown) RXC runs, RX_DV stays
+                       low, the frame on the wire is cut and every frame that would start
+                       is dropped
 ``sdram_model``        the SDRAM part, which checks every command against the timing
                        table of the specification (SDRAM ring and capture reader)
 ``ecp5_sim.v``         the project's models of the PLLs and I/O cells
@@ -62,12 +65,17 @@ Log                    Contents
 ``stamps.txt``         every new stamp of ``zero_crossing``: time, phase, tick, cycles
 ``detections.txt``     every ``det_done`` of the correlators, all four modes
 ``events.txt``         event records offered to and taken by the framer, each cycle in
-                       which the report FIFO becomes ready, with ``report_valid``, and
-                       each cycle in which the response FIFO becomes ready, with
-                       ``response_valid``
+                       which the report FIFO becomes ready, with ``report_valid``, each
+                       cycle in which the response FIFO becomes ready, with
+                       ``response_valid``, the clk_tx edge at which the core's copies of
+                       ``rst_tx`` rise, every change of ``HOST_MAC`` or ``DEVICE_MAC`` at
+                       the framer's inputs, the five blanker settings that the scheduler
+                       takes at the start of every hop with the start tick of its windows,
+                       and every sample that the blanker counts
 ``frames.txt``         every frame at the pins
 ``info.txt``           reset release, ADC stops, domain resets, board resets, request
-                       frames handed to the PHY and their first and last byte on the wire,
+                       frames handed to the PHY, their first and last byte on the wire and
+                       those that the PHY dropped or cut in reset,
                        edges of ``phy_reset_n``, changes of the ADC soft resets, edges of
                        ``rst_dsp``, ``rst_tx``, ``rst_rx`` and ``rst_sdram``, the first
                        active edge of the aligner, the crossing unit and the receive MAC
@@ -125,8 +133,9 @@ symbol in instants and range of the relative time in ticks) and
 carry the missing-mains flag with a relative time of zero), and
 ``report_during_capture`` asks that a report leave between two capture
 frames. ``resync_early`` gives the range, in clk_dsp cycles, by which every
-return out of holdover must come early. A preamble with
-``"report": false`` needs no report.
+return out of holdover must come early. ``mac_write`` names a report and the
+range of its framing cycles in which the writes of a request that sets both
+MAC addresses must land. A preamble with ``"report": false`` needs no report.
 
 Checks
 ------
@@ -157,15 +166,31 @@ valid          the valid bits of an ADC's channels equal its live bit, and inval
 outage         an ADC is invalid on every tick whose word it was shifting out while
                stopped or in reset, valid again within 1,024 ticks of its return and
                never invalid otherwise
-crossings      one stamp per driven rising edge and none for a glitch. The stamp,
+crossings      one stamp per rising edge at the pin and none for a glitch. The stamp,
                corrected by ``ZC_ADC_LATENCY`` and the deglitch delay as the
                specification states, lies within 50/50 tick of the edge on the
                sample time base. An edge stamped before the first tick after a reset
-               reads tick 0 and 49 cycles
+               reads tick 0 and 49 cycles. After every clk_dsp reset, power-up
+               included, the checker steps the crossing unit's deglitch from its
+               first cycle (``zc_active``) on the driven levels. A rise sampled
+               before the first level has held for ``ZC_GLITCH`` cycles, and an
+               input high when the reset ends, give no stamp
 detections     every correlator record equals the model's, for every window the
-               model runs
-frames         preamble 7 x 0x55 and SFD 0xD5, ``HOST_MAC``, ``DEVICE_MAC``,
-               EtherType 0x88B5, 188-byte payload, FCS, no TX_ER and no unknown value
+               model runs. The model takes the blanker settings of every window from
+               the hop that the design logged for it
+blank-count    the samples that the blanker counts in each channel window equal the
+               model's count of that window. A read of ``BLANK_COUNT`` lies between the
+               model's count of the channel windows that ended before the request's
+               last byte and of those that began before its response, and the count
+               restarts with clk_dsp
+blank-set      every hop runs with the settings that the registers held: the reset
+               values after each clk_dsp reset and every blanker write since. A hop that
+               starts between a write's request and its response may run with either
+               value
+frames         preamble 7 x 0x55 and SFD 0xD5, the ``HOST_MAC`` and ``DEVICE_MAC``
+               that the register file held at the framer's first edge with the
+               record or the edge before or after it, EtherType 0x88B5, 188-byte
+               payload, FCS, no TX_ER and no unknown value
 gap            at least 12 byte times between frames
 reports        payloads equal the model's reports in order, no frame missing and none
                unexpected. A report may be missing only when the framer took it
@@ -176,7 +201,12 @@ reports        payloads equal the model's reports in order, no frame missing and
 latency        the end of each report frame is at most 2 ms after the sampling instant
                of the last sample of its preamble (of its last symbol when no
                preamble of the scenario matches)
-tx-error       a frame cut by a transmit reset (forced, soft or board) ends with TX_ER
+tx-error       a transmit reset (forced, soft or board) first sampled by clk_tx three
+               or more edges before the edge at which TX_EN falls at the pins cuts the
+               frame, which ends with a TX_ER byte three edges after that sample. A
+               reset first sampled at one of the frame's last two edges leaves it
+               whole, and the frame is then checked like any other. No frame starts
+               while clk_tx is in reset
 tx-reset       a report offered during a forced transmit reset waits and is taken in the
                first cycle the report FIFO is ready, and a report after the reset is
                checked. The response to a request that sets ``SOFT_RESET`` bit 4 is
@@ -197,8 +227,11 @@ response       one response for every request that the model of the bridge answe
                model's response, the data of every configuration register, and the
                step's expectation for a status register. A request gets none when
                its start delimiter or a later byte reaches the MAC while the receive
-               side is in reset, the last request before a clk_dsp reset may lose its
-               response, and the model of the bridge is reset with clk_dsp
+               side is in reset, or when the PHY drops or cuts it in reset (a cut
+               after the delimiter counts in ``RX_FCS_ERRORS`` unless the MAC is in
+               reset too). The last request before a clk_dsp reset may lose its
+               response, and the model of the bridge is reset with clk_dsp. A
+               response carries the ``DEVICE_MAC`` that its own request left
 capture        every accepted capture sends frames with consecutive indices, the
                first tick of each frame, ``floor(738 / m)`` ticks in every frame but
                the last, one last frame, the whole count unless truncated, and every
@@ -226,7 +259,14 @@ first-cycle    a request sent on the receive reset has its first byte 17.5 to 18
 sdram          no violation reported by the SDRAM model
 phy-reset      ``phy_reset_n`` released 10 ms (within 1 ms) after the reset release and
                10 ms (within 100 µs) after every later clk_dsp reset and every later
-               fall. A start within the 10 ms of the one before restarts them
+               fall. A start within the 10 ms of the one before restarts them. No
+               request frame starts on the receive wire while ``phy_reset_n`` is low.
+               Frames that the device sends then are noted, because a host does not
+               receive them, and are checked at the pins like the others
+mac-write      (when asked) the address writes land in the named framing cycles of
+               the report, counted from the framer's first edge with the record,
+               that report carries the old addresses whole and the next one the new
+               addresses
 run            logs present and parsed, the run reached its end and finished
                enough windows for the warm-up
 =============  ============================================================================
@@ -254,6 +294,14 @@ ADCs. early_return has no fixed drift and a wander of 100 ppm, so the rate
 sweeps the whole drift of the specification. The skews
 differ by up to 95 ns between two ADCs, which is more than the worst skew
 assumed in the specification (Sample aligner, Numbers).
+
+The bench's PHY sends nothing while ``phy_reset_n`` is low, so a host reaches
+the device only once the PHY reset of 10 ms after the device reset has ended
+(Interface, Bring-up). Every host step therefore starts after 10.0 ms, or 10 ms
+after a board reset or a ``SOFT_RESET`` bit 6 request, and a request that the
+host sends during a PHY reset is resent after it, as the host's retry rule
+requires. Reports and responses that leave while the PHY is in reset are
+still checked at the pins.
 
 =========================  ===================================================================
 Scenario                   Case
@@ -285,8 +333,8 @@ tick_wrap                  the count starts 35,328 ticks before its wrap, a mode
 capture_preamble           a capture of 10,000 ticks of all channels at the read cap, which
                            covers a loss of ADC 1, while a preamble on channels 2 and 9 is
                            reported, a second capture refused as busy, then a capture around
-                           the preamble. A request cut by a clk_rx reset and its retry,
-                           status reads during the loss. The frame counters are read before
+                           the preamble. A request cut by a clk_rx reset at 10.8 ms and its
+                           retry, status reads during the loss. The frame counters are read before
                            the captures, by a request that ends 260 ns after a capture frame
                            and after both captures
 host_bridge                register requests with a bad FCS, RX_ER, a runt, an oversize
@@ -295,21 +343,26 @@ host_bridge                register requests with a bad FCS, RX_ER, a runt, an o
                            bridge model's counterexamples), sixteen operations, counts of 0
                            and 17, busy control ports, SOFT_RESET bits 0, 3, 4, 5 and 6
                            each followed by a request, captures refused across the clk_sdram
-                           reset and accepted after it. The bit 4 request is placed so that its
-                           transmit reset cuts the first frame of a capture of all channels
-                           right after its complete FCS, and the frame counters are read after
-                           that reset and at the end
-dsp_reset_traffic          the count starts at 2^40. A receive soft reset with a request
-                           placed on its end and a transmit soft reset whose response waits
-                           for it, two preambles on all channels, then a board reset of 5 µs
-                           that takes hold while the second report is on the wire, a capture
-                           of 8,000 ticks streams, a request of sixteen writes is on the
-                           receive wire and the frame toggle of every ADC is high. A crossing
-                           edge and a request reach the crossing unit and the MAC in their
-                           first cycle after it. Reads of the registers and counters that
-                           restart, a preamble on all channels after the ADCs are admitted
-                           again, and a request and a capture after ``phy_reset_n`` is
-                           released. The frame counters are also read while the first
+                           reset and accepted after it, all from 10.1 ms on. The bit 4
+                           request is placed so that its transmit reset cuts the first frame
+                           of a capture of all channels in its FCS, and the frame counters
+                           are read after that reset and at the end. The response to the
+                           bit 6 request leaves while the PHY is in reset, and the host's
+                           retry after the PHY reset is answered from the cache
+dsp_reset_traffic          the count starts at 2^40. From 10.05 ms a receive soft reset with a
+                           request placed on its end and a transmit soft reset whose response
+                           waits for it, two preambles on all channels, then a board reset of
+                           5 µs that takes hold while the second report is on the wire, a
+                           capture of 8,000 ticks streams, a request of sixteen writes is on
+                           the receive wire (the PHY cuts it) and the frame toggle of every
+                           ADC is high. A crossing edge reaches the crossing unit in its first
+                           cycle after the reset and is not stamped. ``BLANK_K`` and
+                           ``BLANK_HOLD`` are written before the reset. A read of the
+                           registers and counters that restart (the two blanker settings and
+                           ``BLANK_COUNT`` among them) is lost in the PHY reset and resent
+                           after it, then a preamble on all channels after the ADCs are
+                           admitted again, and a request and a capture after ``phy_reset_n``
+                           is released. The frame counters are also read while the first
                            capture streams and after the last one
 early_return               all three ADCs stopped for 3,250 instants while the drift rises from
                            -100 to +64 ppm, so the re-setting delivery of ADC 0 comes about
@@ -317,6 +370,32 @@ early_return               all three ADCs stopped for 3,250 instants while the d
                            2,500 instants after the return, with identical times and a
                            relative time within half a tick of the true 12,500 ticks to a
                            crossing before the loss, and a crossing stamped after the return
+zc_reset_levels            a board reset at 1.3 ms with phase 0 high across it and phases 1
+                           and 2 low. Phase 1 rises 9 cycles into the crossing unit's first
+                           level (no stamp), phase 2 rises at cycle 26 (a stamp before the
+                           first tick), then real edges on every phase. Reports on phases 0
+                           (missing mains, since no crossing was stamped after the reset), 1
+                           and 2 (relative times)
+tx_reset_frame_end         four reports one hop apart. Forced transmit resets of 300 µs start
+                           when the sink has 211, 212 and 213 bytes of the first three
+                           reports, so clk_tx first samples them three, two and one edges
+                           before TX_EN falls. The first report ends with TX_ER after its
+                           complete FCS, the other two leave whole, and the report offered
+                           during each reset is taken in the first ready cycle after it
+mac_write_report           one request after the PHY reset writes ``HOST_MAC`` and
+                           ``DEVICE_MAC`` so that the writes land in framing cycles 4 to 7 of
+                           the first report, which must carry the old addresses whole, and
+                           the next report the new ones. A request to the new ``DEVICE_MAC``
+                           reads them back
+blank_all_channels         one preamble and one noise record on all twelve channels with eight
+                           impulses of 22,000 to 30,000 LSB on every channel from 4 ms on, the
+                           blanker at its reset settings, identical times required. Without
+                           the blanker the model reports eleven events of the impulses
+blank_settings_traffic     24 impulses on channels 4, 7 and 10 from 8.2 ms on and a preamble on
+                           channel 4. A request placed on the end of a receive soft reset
+                           writes all five settings (channel 8 off, factor 4, floor 40, hold
+                           8, budget 100), a later one turns the blanker off and a last one on
+                           again. ``BLANK_COUNT`` and the settings are read between the writes
 long_traffic               62 ms, 20 preambles of every mode on one to five channels, two
                            jammer tones, one ADC, then all three, then another stopped
 short_smoke                350 µs for the four-state run
@@ -333,7 +412,7 @@ about 30 s of the ``sim-top`` time.
 ==================  ==============================================================  =========
 Target              Action                                                          Wall time
 ==================  ==============================================================  =========
-``sim-top``         Verilator build, the fourteen CI scenarios (all but             7 min 48 s
+``sim-top``         Verilator build, the nineteen CI scenarios (all but             7 min 48 s
                     long_traffic, short_smoke and rates_full_lost_adc) four at
                     a time, then the checker self-test
 ``sim-top-long``    long_traffic                                                    4 min 42 s
@@ -348,7 +427,14 @@ about 45 s. The ``sim-top`` time above is that of the working tree on top of
 commit ef81a0a, with dsp_reset_traffic added, while place-and-route runs and
 other simulations filled the machine. Every scenario then ran at 0.13 to
 0.16 ms a second, dsp_reset_traffic (20.5 ms) in 126 s like the others of
-its length.
+its length. That time was taken with fourteen scenarios. zc_reset_levels
+(8.8 ms), tx_reset_frame_end (7.9 ms), mac_write_report (10.8 ms),
+blank_all_channels (7.2 ms) and blank_settings_traffic (13.2 ms) were added
+later, and host_bridge and dsp_reset_traffic grew to 25.0 and 24.0 ms,
+because their host steps wait for the PHY reset. This adds 54.9 ms to the
+298.6 ms of the set. Alone, the five new scenarios took 40, 41, 46, 80 and
+100 s with their checks, and the whole ``sim-top`` took 11 min 21 s at three
+jobs while other simulations ran.
 
 The unknown-output monitor (``-DXCHECK``) watches every output of
 ``plc_top`` from the end of its domain's reset: clk_dsp for the ADC control
@@ -363,72 +449,92 @@ Checker self-test
 fault in each copy and requires the named check to fail. ``sim-top`` runs it
 after the scenarios, on whatever logs they left.
 
-=====================  ===================  ==========================================================
-Fault                  Logs of              Planted
-=====================  ===================  ==========================================================
-samples                all_channels         one bit of a live ADC word
-skipped tick           all_channels         one tick line removed
-stalled tick           all_channels         3 µs added to every tick from the 20,000th on
-valid bits             all_channels         valid bits that disagree with the live bits
-live ADC dropped       all_channels         ADC 0 invalid for ten ticks while its clock runs
-late rejoin            adc_stop_restart     ADC 1 held invalid for 1,100 more ticks after its return
-stamp moved            all_channels         a stamp two ticks late
-glitch stamped         all_channels         one stamp repeated
-metric                 all_channels         one bit of a correlator metric
-fcs                    all_channels         one payload bit, FCS unchanged
-preamble               all_channels         first preamble byte 0x54
-payload                all_channels         one payload bit, FCS recomputed
-missing report         all_channels         last frame removed
-extra frame            all_channels         last frame repeated
-short gap              two_modes            second frame starts 5 byte times after the first
-late report            all_channels         first frame ends 2 ms later
-times differ           two_modes            ``same_times`` asked of reports that differ
-relative time          zero_crossing        expected range moved to 60 to 80 ticks
-start tick             tick_wrap            ``start_tick`` raised by 512 (ticks)
-sdram violation        capture_preamble     three SDRAM model violations reported
-phy released early     all_channels         first release of ``phy_reset_n`` 1 ms earlier
-capture sample         capture_preamble     one sample bit of a capture frame, FCS recomputed
-capture tick           capture_preamble     first tick of a capture frame changed
-response result        host_bridge          result byte of a response changed
-response data          host_bridge          read data of a configuration register changed
-cut frame counted      host_bridge          the ``CAPTURE_FRAMES_SENT`` read after the transmit
-                                            reset one higher, as if the capture frame that it cut
-                                            were counted (frame-count)
-frame counted late     capture_preamble     the ``CAPTURE_FRAMES_SENT`` read whose request ends
-                                            260 ns after a capture frame one lower, as if that
-                                            frame were not yet counted (frame-count)
-unreported preamble    all_channels         a preamble of zero amplitude added to the scenario
-no TX_ER               domain_resets        TX_ER removed from every frame (tx-error)
-nothing waiting        domain_resets        ``report_valid`` cleared in the ready lines
-missing log            all_channels         ``frames.txt`` removed
-unparsed line          all_channels         a line of text appended to ``ticks.txt``
-no end                 all_channels         the end line removed from ``info.txt``
-tick count kept        dsp_reset_traffic    ticks after the reset numbered on from those before (ticks)
-tick in reset          dsp_reset_traffic    a tick line 1 µs into the clk_dsp reset (dsp-reset)
-late readmission       dsp_reset_traffic    every ADC invalid for 1,100 ticks after the reset
-                                            (dsp-reset)
-report dropped early   dsp_reset_traffic    the first report, sent long before the reset, removed
-                                            (reports)
-cut without TX_ER      dsp_reset_traffic    TX_ER removed from the report cut by the board reset
-                                            (tx-error)
-response dropped       dsp_reset_traffic    the first response after the reset removed (response)
-capture after abort    dsp_reset_traffic    a frame of the aborted capture repeated after the reset
-                                            (capture)
-no delivery offered    dsp_reset_traffic    the aligner's first cycle takes a low toggle of ADC 2
-                                            (first-cycle)
-crossing edge early    dsp_reset_traffic    the placed crossing edge 10 ns earlier (first-cycle)
-request late           dsp_reset_traffic    the first byte of the placed request 8 ns earlier, so
-                                            the MAC takes it a cycle late (first-cycle)
-response not waiting   dsp_reset_traffic    ``response_valid`` cleared in the first ready line after
-                                            the transmit soft reset (tx-reset)
-early stamp            dsp_reset_traffic    the stamp taken before the first tick reads 48 cycles
-                                            (crossings)
-phy hold kept          dsp_reset_traffic    ``phy_reset_n`` released 10 ms after power-up, as if the
-                                            board reset had not restarted the hold (phy-reset)
-ordinary return        early_return         ticks from the one before the first live tick after the
-                                            holdover moved 15 cycles later, onto the holdover's grid
-                                            (resync)
-=====================  ===================  ==========================================================
+=====================  ======================  ==========================================================
+Fault                  Logs of                 Planted
+=====================  ======================  ==========================================================
+samples                all_channels            one bit of a live ADC word
+skipped tick           all_channels            one tick line removed
+stalled tick           all_channels            3 µs added to every tick from the 20,000th on
+valid bits             all_channels            valid bits that disagree with the live bits
+live ADC dropped       all_channels            ADC 0 invalid for ten ticks while its clock runs
+late rejoin            adc_stop_restart        ADC 1 held invalid for 1,100 more ticks after its return
+stamp moved            all_channels            a stamp two ticks late
+glitch stamped         all_channels            one stamp repeated
+metric                 all_channels            one bit of a correlator metric
+fcs                    all_channels            one payload bit, FCS unchanged
+preamble               all_channels            first preamble byte 0x54
+payload                all_channels            one payload bit, FCS recomputed
+missing report         all_channels            last frame removed
+extra frame            all_channels            last frame repeated
+short gap              two_modes               second frame starts 5 byte times after the first
+late report            all_channels            first frame ends 2 ms later
+times differ           two_modes               ``same_times`` asked of reports that differ
+relative time          zero_crossing           expected range moved to 60 to 80 ticks
+start tick             tick_wrap               ``start_tick`` raised by 512 (ticks)
+sdram violation        capture_preamble        three SDRAM model violations reported
+phy released early     all_channels            first release of ``phy_reset_n`` 1 ms earlier
+capture sample         capture_preamble        one sample bit of a capture frame, FCS recomputed
+capture tick           capture_preamble        first tick of a capture frame changed
+response result        host_bridge             result byte of a response changed
+response data          host_bridge             read data of a configuration register changed
+cut frame counted      host_bridge             the ``CAPTURE_FRAMES_SENT`` read after the transmit
+                                               reset one higher, as if the capture frame that it cut
+                                               were counted (frame-count)
+frame counted late     capture_preamble        the ``CAPTURE_FRAMES_SENT`` read whose request ends
+                                               260 ns after a capture frame one lower, as if that
+                                               frame were not yet counted (frame-count)
+unreported preamble    all_channels            a preamble of zero amplitude added to the scenario
+no TX_ER               domain_resets           TX_ER removed from every frame (tx-error)
+nothing waiting        domain_resets           ``report_valid`` cleared in the ready lines
+blanker off            blank_all_channels      ``BLANK_ENABLE`` 0 in every logged hop, as a model without
+                                               the blanker (detections)
+settings a hop late    blank_settings_traffic  every hop given the settings of the hop before it
+                                               (blank-count)
+blank count high       blank_settings_traffic  the ``BLANK_COUNT`` read at 11.5 ms one higher
+                                               (blank-count)
+missing log            all_channels            ``frames.txt`` removed
+unparsed line          all_channels            a line of text appended to ``ticks.txt``
+no end                 all_channels            the end line removed from ``info.txt``
+tick count kept        dsp_reset_traffic       ticks after the reset numbered on from those before (ticks)
+tick in reset          dsp_reset_traffic       a tick line 1 µs into the clk_dsp reset (dsp-reset)
+late readmission       dsp_reset_traffic       every ADC invalid for 1,100 ticks after the reset
+                                               (dsp-reset)
+report dropped early   dsp_reset_traffic       the first report, sent long before the reset, removed
+                                               (reports)
+cut without TX_ER      dsp_reset_traffic       TX_ER removed from the report cut by the board reset
+                                               (tx-error)
+response dropped       dsp_reset_traffic       the first response after the reset removed (response)
+capture after abort    dsp_reset_traffic       a frame of the aborted capture repeated after the reset
+                                               (capture)
+no delivery offered    dsp_reset_traffic       the aligner's first cycle takes a low toggle of ADC 2
+                                               (first-cycle)
+crossing edge early    dsp_reset_traffic       the placed crossing edge 10 ns earlier (first-cycle)
+request late           dsp_reset_traffic       the first byte of the request placed on the receive
+                                               soft reset 8 ns earlier, so the MAC takes it a cycle
+                                               late (first-cycle)
+response not waiting   dsp_reset_traffic       ``response_valid`` cleared in the first ready line after
+                                               the transmit soft reset (tx-reset)
+early stamp            zc_reset_levels         the stamp taken before the first tick reads 48 cycles
+                                               (crossings)
+held level stamped     zc_reset_levels         a stamp of phase 0, which is high across the board
+                                               reset, just before the first stamp after it
+                                               (crossings)
+whole frame cut        tx_reset_frame_end      TX_ER added to the report that a reset first sampled
+                                               two edges before its end leaves whole (tx-error)
+cut frame whole        tx_reset_frame_end      TX_ER removed from the report cut after its complete
+                                               FCS (tx-error)
+mixed address          mac_write_report        the last source byte of the first report set to that
+                                               of the new ``DEVICE_MAC``, FCS recomputed (frames)
+late address write     mac_write_report        every address change 10 µs later, after the first
+                                               report was framed (mac-write)
+request in phy reset   dsp_reset_traffic       a request frame started on the receive wire while
+                                               ``phy_reset_n`` was low (phy-reset)
+phy hold kept          dsp_reset_traffic       ``phy_reset_n`` left high through the board reset, as if
+                                               the reset had not restarted the hold (phy-reset)
+ordinary return        early_return            ticks from the one before the first live tick after the
+                                               holdover moved 15 cycles later, onto the holdover's grid
+                                               (resync)
+=====================  ======================  ==========================================================
 
 Results
 -------
@@ -536,6 +642,82 @@ with TX_ER, host_bridge reads ``FRAMES_SENT`` one too high at both reads (25
 against 23 to 24, and 27 against 26) while its ``CAPTURE_FRAMES_SENT`` stays
 at 2, and domain_resets reads 3 against 2.
 
+The PHY reset at the bench's PHY, the crossing rule after a reset, the
+transmit-reset rule, the address check and the blanker checks came later.
+``make sim-top`` was run with the bench, checker and scenarios of this page on
+the working tree above commit fbaffef, which holds the impulse blanker, the
+framer that takes both addresses when a report's framing starts and the
+SDRAM outputs in I/O registers. All nineteen scenarios pass in 11 min 21 s at
+three jobs while other simulations ran, and the self-test catches 56 of 56
+faults. Before the blanker, the seventeen scenarios of the time were run on
+the RTL and model of commit 372fc37, where all but mac_write_report passed.
+
+======================  ======  ==================================================================
+Scenario                Result  Figures
+======================  ======  ==================================================================
+zc_reset_levels         pass    phase 0 high across the board reset and the phase 1 rise 9
+                                cycles into the first level give no stamp, the phase 2 rise at
+                                cycle 26 is stamped at tick 0 and 49 cycles, relative times
+                                3,700.06 and 10,286.76 ticks, the phase 0 report flags missing
+                                mains
+tx_reset_frame_end      pass    the reset first sampled 3 edges before TX_EN falls cuts report 0
+                                after its complete FCS (215 bytes, the last with TX_ER), those
+                                sampled 2 and 1 edges before leave reports 1 and 2 whole, and
+                                both equal the model's
+mac_write_report        pass    writes at framing cycles 4, 5 and 7 of report 0, which carries
+                                ff:ff:ff:ff:ff:ff and 02:00:00:00:00:01, and report 1 carries
+                                02:00:00:00:aa:01 and 02:00:00:00:00:42
+host_bridge             pass    the bit 4 request cuts the first capture frame in its last FCS
+                                byte (1,514 bytes, the last with TX_ER), the response to the bit 6
+                                request leaves in the PHY reset and its retry is answered from
+                                the cache (``REQUESTS_REPLAYED`` 3)
+dsp_reset_traffic       pass    board reset at 11,946 µs, the second report cut at 159 bytes and
+                                the capture after 1,403 ticks in 23 frames, the read at
+                                21,900 µs dropped by the PHY and its retry at 22,000 µs executed
+                                as the first request of a session, with the blanker settings
+                                back at their reset values and ``BLANK_COUNT`` 0
+blank_all_channels      pass    4,716 samples blanked, each channel window's count equal to the
+                                model's, two reports with all twelve channels at one time
+blank_settings_traffic  pass    the writes are taken from the hop at 10,251.9 µs (window 38),
+                                the blanker is off from 11,531.9 µs and on again from
+                                12,043.9 µs, 1,469 samples blanked as the model counts them,
+                                eight reports equal to the model's, five ``BLANK_COUNT`` reads
+                                within the model's bounds, one of which (849 to 858) was not
+                                exact
+======================  ======  ==================================================================
+
+The three new scenarios fail on the units they were written against. With
+the crossing unit of commit 4dd9a13 built into the bench, zc_reset_levels
+fails three checks: phase 0 is stamped when the reset ends, the phase 1 rise
+inside the first level is stamped, and the phase 0 report is referred to the
+false crossing (9,889.46 ticks) instead of flagging missing mains. On the
+logs of tx_reset_frame_end the checker of commit 372fc37 fails reports 1 and 2
+as frames cut without TX_ER. With the framer of commit 372fc37, which reads
+each header byte as it frames it, and the write placed on that framer's
+timing (request at 10,142.42 µs), report 0 of mac_write_report carries the
+old destination and the source 02:00:00:00:00:42, so the frames, reports and
+mac-write checks fail. The request now starts at 10,147.57 µs, because the
+framer that takes the addresses at the start sees its records 511 cycles
+later. A model with the blanker off fails blank_all_channels on 432
+correlator records and 108 channel counts, and settings taken a hop late fail
+blank_settings_traffic on 130 records and 18 channel counts.
+
+=================  ===========  ===============  ===================
+Scenario           Request      FRAMES_SENT      CAPTURE_FRAMES_SENT
+=================  ===========  ===============  ===================
+capture_preamble   12,650 µs    3                0
+capture_preamble   17,386.2 µs  6                5
+capture_preamble   23,500 µs    9                167
+host_bridge        13,702 µs    24 (23 to 24)    2
+host_bridge        24,650 µs    28               2
+domain_resets      20,300 µs    2                0
+dsp_reset_traffic  11,100 µs    7                not read
+dsp_reset_traffic  11,300 µs    9                2
+dsp_reset_traffic  22,000 µs    1                0
+dsp_reset_traffic  23,900 µs    4                50
+mac_write_report   10,500 µs    3                not read
+=================  ===========  ===============  ===================
+
 Not covered
 -----------
 
@@ -551,10 +733,15 @@ first cycle either, because the ADC needs its word alignment and 64 steady
 ticks, so that case checks the readmission within 1,024 ticks. Nothing can
 start at the transmit pins in the first clk_tx cycle after a transmit reset,
 because every queue has been flushed, so the first transfer after it is
-checked where the response and report FIFOs take it. The bench's PHY ignores
-``phy_reset_n``, so after the board reset it delivers requests that a PHY
-held in reset would not. A crossing input that is high when a reset ends is
-taken for a rising edge, and no scenario holds one high across a reset. A
+checked where the response and report FIFOs take it. No request can reach
+the MAC in its first cycle after a board reset, because the PHY is then held
+in reset for 10 ms, so the receive side's first cycle is run after the
+receive soft reset only. For the same reason no request can read or write a
+blanker register in the first cycle after a clk_dsp reset. dsp_reset_traffic
+writes two blanker settings before its board reset and reads them in the
+first request after the PHY reset, and blank-set checks that every hop after
+the reset runs with the reset values. The bench's PHY delivers again as soon
+as ``phy_reset_n`` rises, without the link negotiation of a real PHY. A
 return is placed at a slot boundary of the returning ADC (1/16 of an
 instant), so only sixteen phases of the tick period can be reached, and CI
 runs all of them. Events that fill the event table, and detections dropped
@@ -568,6 +755,8 @@ bounded only by the last byte of its request and the start of its response,
 and the bridge started the transmit reset of host_bridge 0.80 µs after the
 last byte of its request, so a counter that lags TX_EN by less than about a
 microsecond would still pass. The bit 4 request of host_bridge is placed on
-the capture timing of commit 968dcdd. If that timing moves, the reset cuts
-the frame elsewhere or misses it, and the scenario then no longer covers a
-frame cut right after its complete FCS.
+the capture timing of commit 372fc37. A soft reset moves in steps of 10 ns
+against the 8 ns of clk_tx, so at that phase it reaches the edge four before
+TX_EN falls (a cut in the last FCS byte) or the edge two before it (a whole
+frame), never the edge three before it. tx_reset_frame_end covers that edge
+with a forced reset.

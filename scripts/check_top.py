@@ -221,7 +221,7 @@ def parse_info(directory):
             "board_reset": [], "board_release": [], "host_frame": [], "phy_reset": [],
             "soft_reset_adc": [], "rst_dsp": [], "rst_tx": [], "rst_rx": [], "rst_sdram": [],
             "aligner_active": [], "zc_active": [], "zc_placed": [], "mac_rx_active": [],
-            "host_start": [], "host_end": []}
+            "host_start": [], "host_end": [], "host_dropped": [], "host_cut": []}
     for fields in read_lines(os.path.join(directory, "info.txt")):
         key = fields[0]
         try:
@@ -482,25 +482,96 @@ def parse_stamps(directory):
     return stamps
 
 
+def pin_changes(scenario, clock, info):
+    # every level driven on the crossing inputs: the scenario's edges and glitches, and the
+    # edges placed after a board reset, which fall after their own high time
+    changes = zc_changes(scenario.get("bench", {}), clock)
+    pulses = scenario.get("bench", {}).get("board_resets", [])
+    widths = [1.0e6 * p["zc_edge"]["high_us"] for p in pulses if "zc_edge" in p]
+    placed = sorted(info["zc_placed"], key=lambda x: x[1])
+    for (phase, when), width in zip(placed, widths):
+        changes += [(when, phase, 1), (when + width, phase, 0)]
+    return sorted(changes)
+
+
+# A glitch is at most a few hundred ns, far below the deglitch length, and every real level
+# lasts milliseconds.
+LEVEL_PS = 1.0e6
+
+
+def real_rises(changes):
+    # rises of the pin that follow and precede a level longer than any glitch, so an edge
+    # driven onto an input that is already high is none
+    rises = {0: [], 1: [], 2: []}
+    for phase in range(3):
+        mine = [(when, level) for when, p, level in changes if p == phase]
+        level, since = 0, 0.0
+        for n, (when, value) in enumerate(mine):
+            if value == level:
+                continue
+            until = mine[n + 1][0] if n + 1 < len(mine) else float("inf")
+            if value and when - since >= LEVEL_PS and until - when >= LEVEL_PS:
+                rises[phase].append(when)
+            level, since = value, when
+    return rises
+
+
+def first_stamped_edge(changes, phase, active, glitch):
+    # The crossing unit's first cycle after its reset is edge 0 at active. Its synchronizer
+    # reads its reset value at edges 0 and 1 and the pin of edge k - 2 from edge 2 on. The
+    # first level seen for glitch consecutive edges is taken without a stamp, and only a
+    # rise that reaches the deglitch after that edge can be stamped. Returns the first edge
+    # whose pin sample can still give a stamp.
+    mine = [(when, level) for when, p, level in changes if p == phase]
+
+    def pin(edge):
+        time_ps = active + edge * CLK_DSP_PS
+        level = 0
+        for when, value in mine:
+            if when < time_ps:
+                level = value
+        return level
+
+    level = 0
+    stable = 0
+    for edge in range(2, 2 + 100000):
+        sample = pin(edge - 2)
+        if sample != level:
+            level = sample
+            stable = 0
+        elif stable + 1 >= glitch:
+            return edge - 1
+        else:
+            stable += 1
+    raise CheckError("phase %d never held a level for %d cycles after the reset at %.3f us" %
+                     (phase, glitch, active / 1e6))
+
+
 def check_stamps(result, scenario, clock, offset, stamps, first_tick_time, end_time,
-                 first=None, begin=None, placed=()):
+                 first=None, begin=None, changes=(), active=None):
     # After a clk_dsp reset the segment starts at the reset's end (begin), edges placed by
     # the bench join the scenario's, and a crossing stamped before the first tick reads
-    # tick 0 with the cycle count saturated.
+    # tick 0 with the cycle count saturated. A rise that the crossing unit samples before
+    # it has taken the first stable level of its input after the reset is not stamped.
     regs = Registers(**scenario.get("registers", {}))
     start = start_tick(scenario) if first is None else first
-    rises = {0: [], 1: [], 2: []}
+    rises = real_rises(changes)
     zc = scenario.get("bench", {}).get("zc", {})
-    for key, values in zc.get("rising", {}).items():
-        rises[int(key)] = sorted(clock.at(float(v)) for v in values)
-    for phase, when in placed:
-        rises[phase] = sorted(rises[phase] + [when])
     lower = first_tick_time + 1.0e6 if begin is None else begin
     worst = 0.0
     count = 0
     early = 0
+    unstamped = 0
+    held = []
     for phase in range(3):
         driven = [t for t in rises[phase] if lower < t < end_time - 1.0e6]
+        if active is not None:
+            edge = first_stamped_edge(changes, phase, active, max(regs.zc_glitch, 1))
+            taken = active + (edge - 1) * CLK_DSP_PS
+            unstamped += sum(1 for t in driven if t < taken)
+            driven = [t for t in driven if t >= taken]
+            if level_at(changes, phase, active):
+                held.append(phase)
         seen = stamps[phase]
         if len(seen) != len(driven):
             result.fail("crossings", "phase %d: %d stamps for %d driven edges (glitches %d)" %
@@ -524,9 +595,11 @@ def check_stamps(result, scenario, clock, offset, stamps, first_tick_time, end_t
                 result.fail("crossings", "phase %d edge at %.3f us stamped %+.1f/50 tick off "
                             "(limit %d)" % (phase, edge / 1e6, error, ZC_TOLERANCE))
     if not any(line.startswith("FAIL  crossings") for line in result.lines):
-        result.ok("crossings", "%d edges stamped within %.1f/50 tick, glitches rejected%s" %
+        result.ok("crossings", "%d edges stamped within %.1f/50 tick, glitches rejected%s%s%s" %
                   (count, worst, ", %d before the first tick at tick 0 and 49 cycles" % early
-                   if early else ""))
+                   if early else "", ", %d rises before the first stable level after the "
+                   "reset not stamped" % unstamped if unstamped else "",
+                   ", phases %s high in the first cycle after the reset" % held if held else ""))
 
 
 def parse_frames(directory):
@@ -555,7 +628,7 @@ def crc32(data):
     return crc ^ 0xFFFFFFFF
 
 
-def frame_fault(frame):
+def frame_fault(frame, addresses):
     data = frame["data"]
     if frame["unknown"]:
         return "unknown values on the pins"
@@ -566,8 +639,10 @@ def frame_fault(frame):
     body = data[8:]
     if len(body) != 14 + 188 + 4:
         return "length %d, not 206 bytes after the SFD" % len(body)
-    if body[:6] != HOST_MAC or body[6:12] != DEVICE_MAC:
-        return "bad destination or source address"
+    if body[:12] not in addresses:
+        return "destination %s and source %s, expected %s" % (
+            body[:6].hex(":"), body[6:12].hex(":"),
+            " or ".join("%s and %s" % (a[:6].hex(":"), a[6:].hex(":")) for a in sorted(addresses)))
     if int.from_bytes(body[12:14], "big") != ETHER_TYPE:
         return "EtherType 0x%04x" % int.from_bytes(body[12:14], "big")
     if crc32(body[:-4]) != int.from_bytes(body[-4:], "little"):
@@ -593,6 +668,10 @@ def parse_events(directory):
     events = []
     ready = []
     response_ready = []
+    addresses = []
+    sampled = []
+    hops = []
+    counted = []
     for n, fields in enumerate(read_lines(os.path.join(directory, "events.txt"))):
         try:
             if fields[0] in ("open", "taken"):
@@ -601,11 +680,21 @@ def parse_events(directory):
                 ready.append((float(fields[1]), int(fields[2])))
             elif fields[0] == "response":
                 response_ready.append((float(fields[1]), int(fields[2])))
+            elif fields[0] == "tx_sampled" and len(fields) == 2:
+                sampled.append(float(fields[1]))
+            elif fields[0] == "blank_hop" and len(fields) == 8:
+                hops.append((float(fields[1]), int(fields[2], 16), dict(zip(
+                    BLANK_FIELDS, [int(fields[3], 16)] + [int(f) for f in fields[4:]]))))
+            elif fields[0] == "blank_counted" and len(fields) == 2:
+                counted.append(float(fields[1]))
+            elif fields[0] == "mac" and len(fields) == 4:
+                addresses.append((float(fields[1]), int(fields[2], 16), int(fields[3], 16)))
             else:
                 raise ValueError
         except (ValueError, IndexError):
             raise CheckError("unparsed line %d in events.txt" % (n + 1))
-    return events, ready, response_ready
+    return events, ready, response_ready, {"mac": addresses, "tx_sampled": sampled,
+                                           "blank_hop": hops, "blank_counted": counted}
 
 
 def parse_detections(directory):
@@ -629,15 +718,105 @@ def parse_detections(directory):
     return records
 
 
-def run_model(scenario, ticks, stamps, windows, first=None):
+BLANK_FIELDS = ("blank_enable", "blank_k", "blank_t_min", "blank_hold", "blank_budget")
+
+
+def blank_writes(hops, first):
+    # the blanker settings of every window from the hops that the design started, each set
+    # applying from the first window of its hop
+    return [(stream_window(start, first), fields) for _, start, fields in hops]
+
+
+def run_model(scenario, ticks, stamps, windows, first=None, hops=()):
     _, tick, samples, valid, live, _ = ticks
     length = C.HOP * windows + C.HOP
     regs = Registers(**scenario.get("registers", {}))
     pairs = {p: [(t, f) for _, t, f in stamps[p]] for p in range(3)}
-    model = BitExactModel(regs, pairs,
-                          start_tick=start_tick(scenario) if first is None else first)
+    first = start_tick(scenario) if first is None else first
+    model = BitExactModel(regs, pairs, start_tick=first, blank_writes=blank_writes(hops, first))
     model.detections = model.run(samples[:length], valid[:length], live[:length])
     return model
+
+
+# The twelve windows of a hop are read one channel after another, 1,024 cycles each, from the
+# edge at which the scheduler takes the settings. The blanker decides a sample 512 cycles after
+# it is read, so the counted second half of a channel's window leaves in the 1,024 cycles that
+# follow that window. No counted pulse may lie near the boundary of two such spans.
+BLANK_DELAY_CYCLES = C.N
+BLANK_GUARD_CYCLES = 8
+
+
+def blank_bins(hops, first, windows):
+    # (window, channel, begin, end) of every channel window of the hops the model ran
+    bins = []
+    for when, start, _ in hops:
+        window = stream_window(start, first)
+        if not 0 <= window < windows:
+            continue
+        for channel in range(C.CHANNELS):
+            begin = when + (C.N * channel + BLANK_DELAY_CYCLES) * CLK_DSP_PS
+            bins.append((window, channel, begin, begin + C.N * CLK_DSP_PS))
+    return bins
+
+
+def check_blank_count(result, segment, hops, pulses):
+    # every counted pulse of the design against the model's count of its channel window
+    model = segment.model
+    windows = len(model.blank_counted)
+    bins = blank_bins(hops, segment.first, windows)
+    segment.blank_bins = bins
+    mine = [t for t in pulses if segment.begin <= t < segment.end]
+    if windows and not hops:
+        result.fail("blank-count", "no hop of the blanker logged from %.3f us" %
+                    (segment.begin / 1e6))
+        return
+    if not bins:
+        if mine:
+            result.fail("blank-count", "%d counted samples, but no hop of the blanker logged" %
+                        len(mine))
+        return
+    edges = sorted({b for _, _, b, _ in bins} | {e for _, _, _, e in bins})
+    near = [t for t in mine if any(abs(t - e) < BLANK_GUARD_CYCLES * CLK_DSP_PS for e in edges)]
+    outside = [t for t in mine if not any(b <= t < e for _, _, b, e in bins)]
+    faults = []
+    for window, channel, begin, end in bins:
+        seen = sum(1 for t in mine if begin <= t < end)
+        want = int(model.blank_counted[window][channel])
+        if seen != want:
+            faults.append("window %d channel %d: %d counted, model %d" % (window, channel, seen,
+                                                                          want))
+    if near:
+        result.fail("blank-count", "a counted sample at %.3f us lies within %d cycles of a "
+                    "channel window's boundary" % (near[0] / 1e6, BLANK_GUARD_CYCLES))
+    elif outside and outside[0] < bins[-1][3]:
+        result.fail("blank-count", "a counted sample at %.3f us lies in no channel window of a "
+                    "logged hop" % (outside[0] / 1e6))
+    elif faults:
+        result.fail("blank-count", "%d channel windows differ from the model, first %s" %
+                    (len(faults), faults[0]))
+    else:
+        result.ok("blank-count", "%d blanked samples counted in %d channel windows, equal to the "
+                  "model's count of each" % (sum(int(np.sum(c)) for c in model.blank_counted),
+                                             len(bins)))
+
+
+def blank_bounds(segments):
+    # A read of BLANK_COUNT executes after the request's last byte (low) and before its
+    # response starts (high), so it holds every channel window that the model counted and
+    # that ended before low, and at most those that began before high.
+    def bounds(low, high):
+        mine = [s for s in segments if s.begin <= low < s.end]
+        if not mine or mine[0].model is None:
+            return None
+        segment = mine[0]
+        bins = getattr(segment, "blank_bins", [])
+        if not bins or high > bins[-1][3]:
+            return None
+        counted = segment.model.blank_counted
+        least = sum(int(counted[w][c]) for w, c, b, e in bins if e < low)
+        most = sum(int(counted[w][c]) for w, c, b, e in bins if b < high)
+        return least, most
+    return bounds
 
 
 def check_detections(result, model, records, windows):
@@ -705,7 +884,86 @@ def last_instant(scenario, segment, report):
     return span, True
 
 
-def check_reports(result, scenario, info, clock, segments, frames, events, ready):
+# The TXC cell runs on clk_tx90, 2 ns behind the edges of clk_tx that launch the data, and the
+# sink ends a frame one TXC edge after its last byte. A reset first sampled at least three
+# edges before TX_EN falls cuts the frame, whose TX_ER byte then follows three edges after
+# the sample (one edge into the reset copies of the transmitter, one into the MAC and one out
+# through the I/O register).
+TXC_DELAY_PS = 2000.0
+TX_CYCLE_PS = 8000.0
+TX_CUT_EDGES = 3
+
+
+def transmit_resets(info, sampled, forced):
+    # spans of rst_tx after power-up, each with the clk_tx edge that first sampled it
+    spans = top_host.level_spans(info, "rst_tx") or forced
+    found = []
+    for begin, end in spans:
+        edges = [when for when in sampled if begin <= when <= begin + TX_CYCLE_PS + 1.0]
+        found.append((begin, end, edges[0] if edges else None))
+    return found
+
+
+def address_at(trace, time_ps):
+    host, device = int.from_bytes(HOST_MAC, "big"), int.from_bytes(DEVICE_MAC, "big")
+    for when, h, d in trace:
+        if when < time_ps:
+            host, device = h, d
+    return host.to_bytes(6, "big") + device.to_bytes(6, "big")
+
+
+def report_addresses(frame, events, trace):
+    # The framer takes both addresses at the first edge at which it sees the record, which
+    # the bench logs as the record's open line. The edge before and after are allowed too, so
+    # the rule does not hang on the framer's own stages. A frame framed across a write gets
+    # each word as the register file held it then, never a byte of each.
+    body = frame["data"][8:]
+    if len(body) < 14 + 24 or not trace:
+        return {HOST_MAC + DEVICE_MAC}
+    first = int.from_bytes(body[14 + 16:14 + 24], "big")
+    opened = [when for kind, when, value in events if kind == "open" and value == first and
+              when < frame["start"]]
+    start = opened[-1] if opened else frame["start"]
+    return {address_at(trace, start + k * CLK_DSP_PS) for k in (-1, 0, 1)}
+
+
+def check_mac_write(result, placed, events, trace, matched):
+    # The writes that change an address after its reset value must land in the given framing
+    # cycles of the named report, counted from the framer's first edge with the record. That
+    # report carries the old addresses whole and the next one the new addresses.
+    number = placed["report"]
+    low, high = placed["cycles"]
+    reset = int.from_bytes(HOST_MAC, "big"), int.from_bytes(DEVICE_MAC, "big")
+    start = [n for n, (_, h, d) in enumerate(trace) if (h, d) == reset]
+    changes = [when for when, _, _ in trace[start[0] + 1:]] if start else []
+    if not changes or len(matched) < number + 2:
+        result.fail("mac-write", "%d address changes and %d reports, the write and two reports "
+                    "are needed" % (len(changes), len(matched)))
+        return
+    _, report, frame = matched[number]
+    opened = [when for kind, when, value in events if kind == "open" and value == report.first]
+    if not opened:
+        result.fail("mac-write", "report %d has no open line" % number)
+        return
+    cycles = [int(round((when - opened[-1]) / CLK_DSP_PS)) for when in changes]
+    old = address_at(trace, opened[-1])
+    new = address_at(trace, changes[-1] + 1.0)
+    after = matched[number + 1][2]
+    header = frame["data"][8:20], after["data"][8:20]
+    text = "address writes at framing cycles %s of report %d (placed at %d to %d)" % \
+        (cycles, number, low, high)
+    if not all(low <= c <= high for c in cycles):
+        result.fail("mac-write", text)
+    elif header != (old, new):
+        result.fail("mac-write", "%s: reports %d and %d carry %s and %s, expected %s and %s" %
+                    (text, number, number + 1, header[0].hex(), header[1].hex(), old.hex(),
+                     new.hex()))
+    else:
+        result.ok("mac-write", "%s, which carries the old addresses whole and the next report "
+                  "the new ones" % text)
+
+
+def check_reports(result, scenario, info, clock, segments, frames, events, ready, trace):
     bench = scenario.get("bench", {})
 
     # transmit resets made by the bench, whose reports must wait for them
@@ -718,22 +976,41 @@ def check_reports(result, scenario, info, clock, segments, frames, events, ready
         result.fail("tx-reset", "%d transmit resets applied of %d in the scenario" %
                     (len(resets), sum(1 for r in bench.get("resets", []) if r["domain"] == "tx")))
 
-    # every transmit reset after power-up cuts the frame on the wire: bench, soft and board
-    transmit = top_host.level_spans(info, "rst_tx") or resets
+    # Every transmit reset after power-up (bench, soft or board) cuts the frame on the wire
+    # when clk_tx first samples it early enough, counted in edges back from the edge at which
+    # TX_EN falls at the pins.
+    transmit = transmit_resets(info, trace["tx_sampled"], resets)
     good = []
     for frame in frames:
-        cut = [r for r in transmit if frame["start"] < r[1] + 100000.0 and frame["end"] > r[0]]
-        if cut:
-            if frame["errors"] == 0:
-                result.fail("tx-error", "frame %d cut by the clk_tx reset at %.3f us ends "
-                            "without TX_ER" % (frame["index"], cut[0][0] / 1e6))
+        hit = [r for r in transmit if frame["start"] < r[1] and frame["end"] > r[0]]
+        if hit:
+            begin, end, sampled = hit[0]
+            if sampled is None:
+                raise CheckError("no clk_tx edge logged for the transmit reset at %.3f us" %
+                                 (begin / 1e6))
+            edges = int(round((frame["end"] - TXC_DELAY_PS - sampled) / TX_CYCLE_PS))
+            label = "frame %d, clk_tx reset at %.3f us" % (frame["index"], begin / 1e6)
+            if frame["start"] - TXC_DELAY_PS - 4000.0 > sampled + 2 * TX_CYCLE_PS:
+                result.fail("tx-error", "frame %d started at %.3f us while clk_tx was in reset" %
+                            (frame["index"], frame["start"] / 1e6))
+            elif frame["errors"] and edges != TX_CUT_EDGES + 1:
+                result.fail("tx-error", "%s: TX_EN fell %d edges after the first sample, not "
+                            "right after a TX_ER byte three edges after it" % (label, edges))
+            elif frame["errors"]:
+                result.ok("tx-error", "%s: cut with TX_ER three edges after the first sample, "
+                          "%d bytes" % (label, frame["length"]))
+            elif edges >= TX_CUT_EDGES:
+                result.fail("tx-error", "%s: first sampled %d edges before TX_EN fell, but the "
+                            "frame left whole" % (label, edges))
             else:
-                result.ok("tx-error", "frame %d cut by the reset ends with TX_ER" % frame["index"])
-            frame["cut"] = True
-            continue
+                result.ok("tx-error", "%s: first sampled %d edges before TX_EN fell, frame left "
+                          "whole" % (label, edges))
+            if frame["errors"] or edges >= TX_CUT_EDGES:
+                frame["cut"] = True
+                continue
         if top_host.frame_type(frame) not in (None, top_host.REPORT_TYPE):
             continue
-        fault = frame_fault(frame)
+        fault = frame_fault(frame, report_addresses(frame, events, trace["mac"]))
         if fault:
             result.fail("frames", "frame %d at %.3f us: %s" % (frame["index"], frame["end"] / 1e6,
                                                                fault))
@@ -886,6 +1163,9 @@ def check_reports(result, scenario, info, clock, segments, frames, events, ready
             result.fail("relative", "no mode %d report with its first symbol at instants %s" %
                         (item["mode"], item["first"]))
 
+    if "mac_write" in expect:
+        check_mac_write(result, expect["mac_write"], events, trace["mac"], matched)
+
     # every preamble of the scenario reported by the model of its segment
     for item in scenario.get("preambles", []):
         if not item.get("report", True):
@@ -914,7 +1194,39 @@ def check_sdram(result, info):
         result.ok("sdram", "no SDRAM timing or protocol violation")
 
 
-def check_phy_reset(result, info):
+def phy_held(info):
+    # spans in which phy_reset_n was low, from the start of the run
+    spans = []
+    begin = 0.0
+    for level, when in sorted(info["phy_reset"], key=lambda x: x[1]):
+        if level and begin is not None:
+            spans.append((begin, when))
+            begin = None
+        elif not level and begin is None:
+            begin = when
+    if begin is not None:
+        spans.append((begin, info["end"]))
+    return spans
+
+
+def check_phy_reset(result, info, frames=()):
+    # The bench's PHY sends nothing while it is held in reset. Frames that the device sends
+    # then are checked at the pins like any other, but a host never receives them.
+    held = phy_held(info)
+    inside = [(index, when) for index, when in info["host_start"]
+              if any(begin < when < end for begin, end in held)]
+    if inside:
+        result.fail("phy-reset", "request frame %d started on the receive wire at %.3f us while "
+                    "phy_reset_n was low" % (inside[0][0], inside[0][1] / 1e6))
+    lost = [f["index"] for f in frames if any(begin < f["end"] and f["start"] < end
+                                             for begin, end in held)]
+    if lost:
+        result.note("phy-reset", "%d frames at the pins while phy_reset_n was low, which the "
+                    "host does not receive: %s" % (len(lost), lost[:12]))
+    dropped = len(info["host_dropped"]) + len(info["host_cut"])
+    if dropped:
+        result.note("phy-reset", "%d request frames dropped or cut by the PHY in reset" % dropped)
+
     # Low for the PHY reset time after the device reset, after every later clk_dsp reset
     # and after every request. A start within the time of the one before restarts it.
     edges = sorted((when, level) for level, when in info["phy_reset"])
@@ -1123,9 +1435,10 @@ def evaluate(directory):
                 raise CheckError("ticks from %.1f us are not numbered from %d, so they cannot be "
                                  "mapped to the instants" % (segment.begin / 1e6, segment.first))
         stamps = parse_stamps(directory)
+        changes = pin_changes(scenario, clock, info)
         records = parse_detections(directory)
         frames = parse_frames(directory)
-        events, ready, response_ready = parse_events(directory)
+        events, ready, response_ready, trace = parse_events(directory)
         if any(segment.offset is None for segment in segments):
             raise CheckError("no sample offset, the remaining checks cannot run")
         if "resync_early" in scenario.get("expect", {}):
@@ -1133,24 +1446,32 @@ def evaluate(directory):
         for segment in segments:
             inside = {p: [x for x in stamps[p] if segment.begin <= x[0] < segment.end]
                       for p in range(3)}
-            placed = [(p, w) for p, w in info["zc_placed"] if segment.begin <= w < segment.end]
+            active = [when for _, when in info["zc_active"] if segment.begin <= when < segment.end]
+            if not active and segment.index:
+                raise CheckError("no first cycle of the crossing unit logged after the clk_dsp "
+                                 "reset at %.3f us" % (segment.begin / 1e6))
             check_stamps(result, scenario, clock, segment.offset, inside, segment.ticks[0][0],
                          segment.end, first=segment.first,
-                         begin=segment.begin if segment.index else None, placed=placed)
+                         begin=segment.begin if segment.index else None, changes=changes,
+                         active=active[0] if active else None)
             mine = [r for r in records if segment.begin <= r[0] < segment.end]
             last = segment is segments[-1]
             windows = last_window(mine, segment.end, segment.first, 100.0e6 if last else 0.0)
             if last and windows <= C.WARMUP_HOPS:
                 raise CheckError("only %d windows finished, the warm-up alone takes %d" %
                                  (windows, C.WARMUP_HOPS))
-            segment.model = run_model(scenario, segment.ticks, inside, windows, segment.first)
+            hops = [h for h in trace["blank_hop"] if segment.begin <= h[0] < segment.end]
+            segment.model = run_model(scenario, segment.ticks, inside, windows, segment.first,
+                                      hops)
             check_detections(result, segment.model, mine, windows)
-        check_reports(result, scenario, info, clock, segments, frames, events, ready)
+            check_blank_count(result, segment, hops, trace["blank_counted"])
+        check_reports(result, scenario, info, clock, segments, frames, events, ready, trace)
         top_host.check_host(result, scenario, info, frames,
-                            [(s.begin, s.end, s.ticks) for s in segments], response_ready)
+                            [(s.begin, s.end, s.ticks) for s in segments], response_ready,
+                            blank_bounds(segments), trace["blank_hop"])
         check_first_cycle(result, scenario, info, segments)
         check_sdram(result, info)
-        check_phy_reset(result, info)
+        check_phy_reset(result, info, frames)
     except CheckError as error:
         result.fail("run", str(error))
     return result
@@ -1460,25 +1781,104 @@ def info_after_reset(key, change):
     return apply
 
 
-def request_late(lines, span):
-    active = [float(l.split()[2]) for l in lines if l.startswith("mac_rx_active") and
-              float(l.split()[2]) > span[1]][0]
+def request_late(lines):
+    # the request placed on the end of a receive reset, first byte 8 ns earlier
+    active = [float(l.split()[2]) for l in lines if l.startswith("mac_rx_active")]
     for n, line in enumerate(lines):
         f = line.split()
-        if f[0] == "host_start" and active - 30000.0 < float(f[2]) < active:
+        if f[0] == "host_start" and any(a - 30000.0 < float(f[2]) < a for a in active):
             lines[n] = "host_start %s %.0f" % (f[1], float(f[2]) - 8000.0)
             return lines
-    raise ValueError("no request placed after the reset")
+    raise ValueError("no request placed on the end of a receive reset")
 
 
 def response_not_waiting(lines):
-    # the first ready line after the soft transmit reset of the scenario at 2.5 ms
+    # the first ready line after the soft transmit reset of the scenario at 11.0 ms
     for n, line in enumerate(lines):
         f = line.split()
-        if f[0] == "response" and 2.5e9 < float(f[1]) < 2.6e9:
+        if f[0] == "response" and 11.0e9 < float(f[1]) < 11.1e9:
             lines[n] = "response %s 0" % f[1]
             return lines
     raise ValueError("no response readiness after the transmit reset")
+
+
+def held_level_stamped(lines):
+    # a stamp of phase 0, which is high across the board reset, 200 ns after the reset
+    with_reset = [l for l in lines if l.split()[2:] == ["0", "49"]]
+    if not with_reset:
+        raise ValueError("no stamp taken before the first tick")
+    when = float(with_reset[0].split()[0])
+    return sorted(lines + ["%.0f 0 0 49" % (when - 1000.0)], key=lambda l: float(l.split()[0]))
+
+
+def whole_frame_marked(index, errors):
+    def apply(lines):
+        f = lines[index].split()
+        f[5] = str(errors)
+        lines[index] = " ".join(f)
+        return lines
+    return lambda d: edit_lines(d, "frames.txt", apply)
+
+
+def mixed_source(lines):
+    # the last source byte of the first report set to that of the new DEVICE_MAC
+    for n, line in enumerate(lines):
+        f = line.split()
+        data = bytearray(int(b, 16) for b in f[8:])
+        if len(data) > 40 and data[22] == 0x01:
+            data[19] = 0x42
+            data[-4:] = crc32(bytes(data[8:-4])).to_bytes(4, "little")
+            lines[n] = " ".join(f[:8] + ["%02x" % b for b in data])
+            return lines
+    raise ValueError("no report frame")
+
+
+def late_address_write(lines):
+    # every address change after the reset values 10 us later, past the framing of the report
+    out = []
+    seen = 0
+    for line in lines:
+        f = line.split()
+        if f[0] == "mac":
+            seen += 1
+            if seen > 2:
+                line = "mac %.0f %s %s" % (float(f[1]) + 1.0e7, f[2], f[3])
+        out.append(line)
+    return sorted(out, key=lambda l: float(l.split()[1]))
+
+
+def phy_delivered(lines):
+    # a request frame started on the wire while phy_reset_n was low
+    falls = [float(l.split()[2]) for l in lines if l.startswith("phy_reset 0") and
+             float(l.split()[2]) > 1.0e6]
+    for n, line in enumerate(lines):
+        if line.startswith("host_dropped"):
+            f = line.split()
+            return lines[:n] + ["host_start %s %s" % (f[1], f[2])] + lines[n + 1:]
+    if falls:
+        return lines + ["host_start 99 %.0f" % (falls[0] + 1.0e6)]
+    raise ValueError("no PHY reset after power-up")
+
+
+def blanker_off(lines):
+    # every hop run with BLANK_ENABLE 0, as a model without the blanker
+    return [" ".join(l.split()[:3] + ["000"] + l.split()[4:]) if l.startswith("blank_hop")
+            else l for l in lines]
+
+
+def adoption_late(lines):
+    # each hop given the settings of the hop before it, so every write acts a hop late
+    out = []
+    previous = None
+    for line in lines:
+        f = line.split()
+        if f[0] == "blank_hop":
+            settings = f[3:]
+            if previous is not None:
+                line = " ".join(f[:3] + previous)
+            previous = settings
+        out.append(line)
+    return out
 
 
 def early_stamp_moved(lines):
@@ -1491,12 +1891,14 @@ def early_stamp_moved(lines):
 
 
 def phy_hold_kept(lines):
-    release = [float(l.split()[1]) for l in lines if l.startswith("reset_release")][0]
-    for n, line in enumerate(lines):
-        if line.startswith("phy_reset 1"):
-            lines[n] = "phy_reset 1 %.0f" % (release + PHY_RESET_PS)
-            return lines
-    raise ValueError("no release of phy_reset_n")
+    # phy_reset_n left high through the board reset, as if the reset did not restart the hold
+    board = [float(l.split()[2]) for l in lines if l.startswith("board_reset")]
+    if not board:
+        raise ValueError("no board reset")
+    kept = [l for l in lines if not (l.startswith("phy_reset") and float(l.split()[2]) > board[0])]
+    if len(kept) == len(lines):
+        raise ValueError("no edge of phy_reset_n after the board reset")
+    return kept
 
 
 def early_phy_release(lines):
@@ -1590,15 +1992,32 @@ FAULTS = [
     ("crossing edge early", "dsp_reset_traffic", "first-cycle", on_file(
         "info.txt", info_after_reset("zc_placed", lambda f: "zc_placed %s %.0f" %
                                      (f[1], float(f[2]) - 10000.0)))),
-    ("request late", "dsp_reset_traffic", "first-cycle", on_file("info.txt", request_late)),
+    ("request late", "dsp_reset_traffic", "first-cycle",
+     lambda d: edit_lines(d, "info.txt", request_late)),
     ("response not waiting", "dsp_reset_traffic", "tx-reset",
      lambda d: edit_lines(d, "events.txt", response_not_waiting)),
-    ("early stamp", "dsp_reset_traffic", "crossings",
+    ("early stamp", "zc_reset_levels", "crossings",
      lambda d: edit_lines(d, "stamps.txt", early_stamp_moved)),
+    ("held level stamped", "zc_reset_levels", "crossings",
+     lambda d: edit_lines(d, "stamps.txt", held_level_stamped)),
+    ("whole frame cut", "tx_reset_frame_end", "tx-error", whole_frame_marked(1, 1)),
+    ("cut frame whole", "tx_reset_frame_end", "tx-error", whole_frame_marked(0, 0)),
+    ("mixed address", "mac_write_report", "frames", lambda d: edit_lines(d, "frames.txt",
+                                                                         mixed_source)),
+    ("late address write", "mac_write_report", "mac-write",
+     lambda d: edit_lines(d, "events.txt", late_address_write)),
+    ("request in phy reset", "dsp_reset_traffic", "phy-reset",
+     lambda d: edit_lines(d, "info.txt", phy_delivered)),
     ("phy hold kept", "dsp_reset_traffic", "phy-reset",
      lambda d: edit_lines(d, "info.txt", phy_hold_kept)),
     ("ordinary return", "early_return", "resync", lambda d: edit_lines(d, "ticks.txt",
                                                                        ordinary_return)),
+    ("blanker off", "blank_all_channels", "detections",
+     lambda d: edit_lines(d, "events.txt", blanker_off)),
+    ("settings a hop late", "blank_settings_traffic", "blank-count",
+     lambda d: edit_lines(d, "events.txt", adoption_late)),
+    ("blank count high", "blank_settings_traffic", "blank-count",
+     counter_read(0x004B, lambda v: v + 1, skip=3)),
     ("missing log", "all_channels", "run", lambda d: os.remove(os.path.join(d, "frames.txt"))),
     ("unparsed line", "all_channels", "run", lambda d: edit_lines(d, "ticks.txt",
                                                                   lambda l: l + ["garbage"])),

@@ -40,6 +40,17 @@ module rgmii_source #(
     integer   bytes_sent;
     reg       sending;
 
+    // queue index of the last frame started, ended, dropped or cut
+    integer   started_index;
+    integer   ended_index;
+    integer   frames_dropped;
+    integer   dropped_index;
+    integer   frames_cut;
+    integer   cut_index;
+
+    // set while the PHY is held in reset, which sends nothing and drops what the host sends
+    reg       held;
+
     initial begin
         ppm = 0.0;
         rxc = 1'b0;
@@ -54,10 +65,21 @@ module rgmii_source #(
         started_time = 0.0;
         bytes_sent = 0;
         sending = 1'b0;
+        started_index = -1;
+        ended_index = -1;
+        frames_dropped = 0;
+        dropped_index = -1;
+        frames_cut = 0;
+        cut_index = -1;
+        held = 1'b0;
     end
 
     task set_ppm(input real offset);
         ppm = offset;
+    endtask
+
+    task set_held(input value);
+        held = value;
     endtask
 
     task push_byte(input [7:0] value);
@@ -207,7 +229,25 @@ module rgmii_source #(
 
     task next_byte;
         begin
-            if (sending && position < wire_length) begin
+            // a PHY in reset ends the frame on the wire and loses every frame that would start
+            if (held) begin
+                if (sending) begin
+                    sending = 1'b0;
+                    cut_index = queue_head;
+                    frames_cut = frames_cut + 1;
+                    ended_index = queue_head;
+                    frames_sent = frames_sent + 1;
+                    gap_left = frame_gap[slot] - 1;
+                    queue_head = queue_head + 1;
+                end else if (queue_tail != queue_head) begin
+                    dropped_index = queue_head;
+                    frames_dropped = frames_dropped + 1;
+                    queue_head = queue_head + 1;
+                end
+                current_byte = 8'h00;
+                current_valid = 1'b0;
+                current_error = 1'b0;
+            end else if (sending && position < wire_length) begin
                 current_byte = wire_byte[position];
                 current_valid = 1'b1;
                 current_error = wire_error[position];
@@ -216,6 +256,7 @@ module rgmii_source #(
             end else begin
                 if (sending) begin
                     sending = 1'b0;
+                    ended_index = queue_head;
                     frames_sent = frames_sent + 1;
                     gap_left = frame_gap[slot] - 1;
                     queue_head = queue_head + 1;
@@ -234,6 +275,7 @@ module rgmii_source #(
                     current_error = wire_error[0];
                     position = 1;
                     started_time = $realtime;
+                    started_index = queue_head;
                     frames_started = frames_started + 1;
                 end else begin
                     current_byte = 8'h00;

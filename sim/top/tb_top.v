@@ -326,6 +326,13 @@ module tb_top;
     // the phy clock runs 30 ppm slow against the board reference
     initial phy.set_ppm(-30.0);
 
+    // The PHY keeps RXC running in reset but sends nothing and drops the host's frames. An
+    // unknown phy_reset_n counts as reset, as before the first clk_dsp edge.
+    initial phy.set_held(1'b1);
+
+    always @(phy_reset_n)
+        phy.set_held(phy_reset_n !== 1'b1);
+
     // main sequence
     integer index;
     integer unknown_count;
@@ -792,14 +799,22 @@ module tb_top;
         toggle_rise = $realtime;
     end
 
-    // request frames on the receive wire
+    // request frames on the receive wire, by their index in host.txt
     always @(phy.frames_started)
         if (phy.frames_started > 0)
-            $fwrite(info_log, "host_start %0d %0.0f\n", phy.frames_started - 1, phy.started_time);
+            $fwrite(info_log, "host_start %0d %0.0f\n", phy.started_index, phy.started_time);
 
     always @(phy.frames_sent)
         if (phy.frames_sent > 0)
-            $fwrite(info_log, "host_end %0d %0.0f\n", phy.frames_sent - 1, $realtime);
+            $fwrite(info_log, "host_end %0d %0.0f\n", phy.ended_index, $realtime);
+
+    always @(phy.frames_dropped)
+        if (phy.frames_dropped > 0)
+            $fwrite(info_log, "host_dropped %0d %0.0f\n", phy.dropped_index, $realtime);
+
+    always @(phy.frames_cut)
+        if (phy.frames_cut > 0)
+            $fwrite(info_log, "host_cut %0d %0.0f\n", phy.cut_index, $realtime);
 
     // tick stream
     always @(posedge dut.clk_dsp) begin
@@ -848,6 +863,39 @@ module tb_top;
         if (dut.core.evt_valid && dut.core.evt_ready)
             $fwrite(event_log, "taken %0.0f %h\n", $realtime, dut.core.evt_first);
         evt_valid_seen <= dut.core.evt_valid && !dut.core.evt_ready;
+    end
+
+    // the clk_tx edge that first samples rst_tx, at which its copies in the core rise
+    always @(posedge dut.core.tx_reset[0])
+        $fwrite(event_log, "tx_sampled %0.0f\n", $realtime);
+
+    // the addresses that the framer puts in every report header
+    always @(dut.core.host_mac or dut.core.device_mac)
+        if (^{dut.core.host_mac, dut.core.device_mac} !== 1'bx)
+            $fwrite(event_log, "mac %0.0f %h %h\n", $realtime, dut.core.host_mac,
+                    dut.core.device_mac);
+
+    // blanker settings of every hop, as the scheduler takes them when the hop's first window
+    // starts, with the start tick of the hop's windows, and every counted blanked sample
+    reg        blank_hop_seen;
+    reg [47:0] blank_hop_start;
+    real       blank_hop_time;
+
+    initial blank_hop_seen = 1'b0;
+
+    always @(posedge dut.clk_dsp) begin
+        if (blank_hop_seen)
+            $fwrite(event_log, "blank_hop %0.0f %h %h %0d %0d %0d %0d\n", blank_hop_time,
+                    blank_hop_start, dut.core.scheduler.blanking.blanker.enable_hop,
+                    dut.core.scheduler.blanking.blanker.k_hop,
+                    dut.core.scheduler.blanking.blanker.t_min_hop,
+                    dut.core.scheduler.blanking.blanker.hold_hop,
+                    dut.core.scheduler.blanking.blanker.budget_hop);
+        blank_hop_seen <= dut.core.scheduler.next_hop === 1'b1 && dut.core.scheduler.rst === 1'b0;
+        blank_hop_start <= dut.core.scheduler.pending_start;
+        blank_hop_time <= $realtime;
+        if (dut.core.blank_counted === 1'b1)
+            $fwrite(event_log, "blank_counted %0.0f\n", $realtime);
     end
 
     // report and response fifo readiness, to see a frame taken in the first ready cycle
