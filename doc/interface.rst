@@ -558,8 +558,9 @@ to ``DEVICE_MAC`` (02:00:00:00:00:01 after reset) or to the broadcast
 address. No session is open after a reset, so the request is executed and
 opens the session. The request below checks the device, holds the three ADC
 domains in reset for their setup and sets ``HOST_MAC``. ``HOST_MAC`` is best
-set here, before the ADCs deliver, because a report framed while it is
-written can carry bytes of both addresses (Colliding requests).
+set here, before the ADCs deliver, because a report whose framing starts
+between the two word writes carries one new and one old word (Colliding
+requests).
 
 =========  =======  ====================  ==========================================
 Operation  Address  Data                  Data in the response

@@ -114,11 +114,18 @@ after the mode register is loaded. CKE is low while clk_sdram is in reset.
 
 A refresh falls due 512 cycles after the previous one. A row write already
 chosen can then delay it by 521 cycles at most, so refreshes are at most
-1,033 cycles apart. Every command and address output is a flop.
+1,033 cycles apart.
+
+Every SDRAM output and every DQ output enable leaves from the output or
+tristate register of its I/O cell, which copies a fabric register of the
+sequencer. The pins therefore follow the sequencer's cycles above by one
+cycle, CKE falls one cycle after clk_sdram enters reset, and the read
+capture edge counts from the edge at which READ reaches the pins.
 
 Read data is captured from ``sdram_dq_i`` by a flop with no logic ahead of
-it, at the fourth edge after the edge that launches READ (Pin plan, SDRAM
-clock bank). The words of a burst are then handed to the reader one a cycle.
+it, at the fourth edge after the edge at which the READ command leaves its
+I/O registers, which is the fifth after the sequencer issues it (Pin plan,
+SDRAM clock bank). The words of a burst are then handed to the reader one a cycle.
 
 When the block crossing is flushed while a block is being written, the row
 in progress runs to its end with whatever the entry holds, the entry is not

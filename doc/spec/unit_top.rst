@@ -70,9 +70,11 @@ inverted, and ``rgmii_txc`` leads into the middle of each data bit. The RGMII
 receive path relies on the PHY's internal receive delay of about 2 ns on
 ``rgmii_rxc``. Each data and control pin passes a DELAYG in SCLK_CENTERED
 mode ahead of its IDDRX1F, which offsets the insertion delay of the clock
-(pin plan, Interface timing budgets). Other
-pins pass straight between their buffers and ``plc_core``, which owns any
-I/O register.
+(pin plan, Interface timing budgets). The SDRAM
+outputs and DQ output enables are marked ``syn_useioff`` in ``plc_top`` so
+that their last flops are packed into the I/O cells, and the floorplan script
+stops the run when one of them is not. Other pins pass straight between
+their buffers and ``plc_core``.
 
 Resets
 ------
