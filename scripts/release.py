@@ -77,6 +77,8 @@ def main():
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
     parser.add_argument("--cores", type=int, default=os.cpu_count() or 4)
     parser.add_argument("--only", nargs="*", help="run these steps and the ones they wait for")
+    parser.add_argument("--pins-of", default="4dd9a13",
+                        help="release whose constraint file must be unchanged")
     args = parser.parse_args()
 
     steps = {name: (cores, after, text) for name, cores, after, text in STEPS}
@@ -151,6 +153,18 @@ def main():
         lines.append("| `make %s` | %s | %s | %.1f | %.1f |" % (name, steps[name][2], verdict,
                                                             start / 60.0, wall / 60.0))
     lines.append("")
+    difference = git("diff", "--stat", args.pins_of, "--", "constraints/")
+    if difference == "unknown":
+        verdict = "could not be compared, FAILED"
+        failed_pins = True
+    elif difference:
+        verdict = "differ, FAILED:\n\n```\n%s\n```" % difference
+        failed_pins = True
+    else:
+        verdict = "no difference"
+        failed_pins = False
+    lines.append("Constraint files against %s: %s." % (args.pins_of, verdict))
+    lines.append("")
     for name in wanted:
         lines.append("## %s" % name)
         lines.append("")
@@ -166,7 +180,11 @@ def main():
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     failed = [name for name in wanted if results[name][0] != "passed"]
-    print("release: %d of %d steps passed, record in %s" % (len(wanted) - len(failed), len(wanted), path))
+    if failed_pins:
+        failed.append("constraints against %s" % args.pins_of)
+    print("release: %d of %d steps passed, %s, record in %s" % (
+        len(wanted) - len([name for name in failed if name in wanted]), len(wanted),
+        "constraints changed" if failed_pins else "constraints unchanged", path))
     return 1 if failed else 0
 
 
