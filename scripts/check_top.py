@@ -1974,7 +1974,7 @@ FAULTS = [
     ("cut frame counted", "host_bridge", "frame-count",
      counter_read(0x0043, lambda v: v + 1)),
     ("frame counted late", "capture_preamble", "frame-count",
-     counter_read(0x0043, lambda v: v - 1, skip=1)),
+     counter_read(0x0043, lambda v: v - 1, skip=2)),
     ("tick count kept", "dsp_reset_traffic", "ticks", on_file("ticks.txt", count_on)),
     ("tick in reset", "dsp_reset_traffic", "dsp-reset", on_file("ticks.txt", tick_in_reset)),
     ("late readmission", "dsp_reset_traffic", "dsp-reset",
