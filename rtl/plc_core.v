@@ -8,7 +8,7 @@ module plc_core (
     // Every unit takes its own registered copy of its domain's reset, because one flop that
     // reached every clk_dsp flop spent most of a cycle in routing. Every copy lags by exactly
     // one cycle, so the units still enter and leave reset together.
-    localparam integer DSP_RESETS = 31;
+    localparam integer DSP_RESETS = 34;
     localparam integer TX_RESETS = 4;
 
     reg [DSP_RESETS-1:0] dsp_reset;
@@ -90,6 +90,7 @@ module plc_core (
     sample_aligner aligner (
         .clk                 (clk_dsp),
         .rst                 (dsp_reset[1]),
+        .rst_adc             (dsp_reset[33:31]),
         .adc_samples         (adc_samples),
         .adc_frame_toggle    (adc_frame_toggle),
         .adc_activity_toggle (adc_activity_toggle),

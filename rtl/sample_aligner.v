@@ -3,6 +3,7 @@
 module sample_aligner (
     input  wire         clk,
     input  wire         rst,
+    input  wire [2:0]   rst_adc,
     input  wire [191:0] adc_samples,
     input  wire [2:0]   adc_frame_toggle,
     input  wire [2:0]   adc_activity_toggle,
@@ -145,7 +146,7 @@ module sample_aligner (
 
             sync_bits #(.WIDTH(2)) toggle_sync (
                 .clk (clk),
-                .rst (rst),
+                .rst (rst_adc[a]),
                 .in  ({adc_activity_toggle[a], adc_frame_toggle[a]}),
                 .out (synced)
             );
@@ -158,7 +159,7 @@ module sample_aligner (
             reg delivered_late;
 
             always @(posedge clk) begin
-                if (rst) begin
+                if (rst_adc[a]) begin
                     frame_seen     <= 1'b0;
                     activity_seen  <= 1'b0;
                     delivered      <= 1'b0;
@@ -176,7 +177,7 @@ module sample_aligner (
             reg       is_active;
 
             always @(posedge clk) begin
-                if (rst) begin
+                if (rst_adc[a]) begin
                     quiet     <= ACTIVITY_TIMEOUT;
                     is_active <= 1'b0;
                 end else begin
@@ -200,7 +201,7 @@ module sample_aligner (
             wire [11:0] sum_now = gap_sum + {5'd0, since};
 
             always @(posedge clk) begin
-                if (rst || !is_active) begin
+                if (rst_adc[a] || !is_active) begin
                     since     <= 7'd0;
                     started   <= 1'b0;
                     gaps      <= 6'd0;
@@ -240,7 +241,7 @@ module sample_aligner (
             reg steady_late;
 
             always @(posedge clk) begin
-                if (rst)
+                if (rst_adc[a])
                     steady_late <= 1'b0;
                 else
                     steady_late <= steady[a];
@@ -257,7 +258,7 @@ module sample_aligner (
             wire capture = delivered_late && window_open && is_active;
 
             always @(posedge clk) begin
-                if (rst || issue || resync || resync_late) begin
+                if (rst_adc[a] || issue || resync || resync_late) begin
                     got   <= 1'b0;
                     twice <= 1'b0;
                 end else if (capture) begin
@@ -283,7 +284,7 @@ module sample_aligner (
             reg [6:0] streak;
 
             always @(posedge clk) begin
-                if (rst || !is_active) begin
+                if (rst_adc[a] || !is_active) begin
                     streak      <= 7'd0;
                     admitted[a] <= 1'b0;
                 end else if (resync) begin

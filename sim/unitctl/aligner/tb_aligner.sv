@@ -138,6 +138,7 @@ module tb_aligner;
     sample_aligner dut (
         .clk                 (clk),
         .rst                 (rst),
+        .rst_adc             ({3{rst}}),
         .adc_samples         (adc_samples),
         .adc_frame_toggle    (frame_toggle),
         .adc_activity_toggle (activity_toggle),
