@@ -39,7 +39,7 @@ Building
 --------
 
 ``make ci`` is the test command, and ``.ci/run`` calls it. It runs the
-targets marked ci below as 14 steps, synthesis and packing being one, and
+targets marked ci below as 15 steps, synthesis and packing being one, and
 runs every step even after a failure. It prints a line per step and ends
 with ``ci: N passed, M failed``, and the log of each step is
 ``$(BUILD)/ci/<step>.log``. Synthesis with packing and the planted faults
@@ -89,10 +89,15 @@ Target                 Run by    Action
 ``bit``                release   checks seed ``SEED`` against every clock and crossing, then
                                  packs its bitstream
 ``ooc``                 release   every unit placed and routed alone, a third over its clock
+``ooc-seeds``                    one unit (``OOC_UNIT``) alone on seeds 1 to 3 side by side
+``cost``                         the conditioning row, the blanker and the scheduler with and
+                                 without it synthesized alone, against the blanker's bar
 ``sim-unit``           ci        signal-path units bit for bit against the model,
                                  ``sim-unit-<bench>`` for one testbench
 ``sim-unitctl``        ci        aligner, arbiter, report path and FIFO testbenches,
                                  ``sim-unitctl-<bench>`` for one
+``sim-unit-netlist``   ci        the scheduler's synthesized netlist on two blanker cases of its
+                                 testbench, the only run of the blanker's carry-chain cells
 ``sim-mult``           ci        the multiplier's synthesis branch against its behavioural one
 ``faults``             ci        every planted fault must be caught by its check
 ``sim-ring``           ci        the SDRAM ring with the SDRAM model
@@ -136,6 +141,31 @@ on the board's adapter. A JTAG player that takes SVF can use the file that
 ``ecppack --svf`` writes from the same configuration. The device then starts
 as given in the Interface, Bring-up.
 
+Impulse blanker settings
+------------------------
+
+The blanker is on for all twelve channels after a reset, at the defaults
+that the statistics chose (Impulse blanker, Default settings). A host
+changes them with the five ``BLANK_`` registers (Interface, Registers), and
+the new values act from the next hop of 256 µs. Write them in one request,
+so that no hop runs with half of the set. Typical uses are these:
+
+* A channel is taken out of blanking by clearing its bit of
+  ``BLANK_ENABLE``. Its mean keeps running, so it can be enabled again at
+  any time.
+* ``BLANK_K`` sets the threshold at 2, 4, 8 or 16 times the mean magnitude.
+  A lower factor catches weaker impulses but also blanks peaks of the
+  background and of strong preambles.
+* ``BLANK_HOLD`` covers the ringing after an impulse, and ``BLANK_BUDGET``
+  bounds what a hop can lose to a periodic train of switching impulses.
+* ``BLANK_T_MIN`` must be 2 or more (3 or more with ``BLANK_K`` 0), or a
+  channel that was silent may never leave the floor.
+
+``BLANK_COUNT`` counts the blanked samples of all channels, each sample
+once. A count that grows by close to the budget in every hop shows a
+periodic train on some channel. Samples in the SDRAM ring and in captures
+are never blanked.
+
 Run records
 -----------
 
@@ -159,7 +189,12 @@ Record                           Figures
 ``runs/ring_lap.md``             one ring lap at real rates: dropped blocks, write and read rate
 ``runs/stats.md``                agreement of the fixed-point model with the reference, and
                                  every disagreement
-``runs/algorithm.md``            changes of the detection algorithm and their statistics
+``runs/algorithm.md``            changes of the detection algorithm and their statistics, the
+                                 impulse blanker off and on
+``runs/blanker_cost.md``         the blanker's cells against the conditioning row of release
+                                 1.0, and the scheduler's timing out of context
+``runs/rates.md``                windows and samples per second at every stage of the rate run
+``runs/release.md``              the release runs, each step's result and wall time
 ``runs/murphi.md``               states and times of the protocol models, and their planted bugs
 ``runs/placement.png``           placement of seed 1 of the last closure round in
                                  ``runs/timing.md``, with the colour of every unit in
