@@ -2,7 +2,7 @@
 
 The whole device was simulated from its ADC pins in Verilator for 33.8 ms of clk_dsp time, all twelve channels live, with ADC 0 stopped from instant 40000.3 to 42100.6. The testbench `tb_rates` wraps the top-level testbench and logs every window at the scheduler's output, after the forward transform and the noise estimator and at every stage of the four correlators, together with the event arbiter's window completions. `scripts/check_rates.py` checks these logs, and `scripts/check_top.py` compares the correlator records and report frames of the same run with the model.
 
-The run was made with `make rates` on the commit 4dd9a13. The simulation took 139 s of wall time on one thread. The result was a pass: 0 checks failed, 12 of 12 planted faults caught, and the comparison with the model passed.
+The run was made with `make rates` on the commit 0ef79e3. The simulation took 161 s of wall time on one thread. The result was a pass: 0 checks failed, 12 of 12 planted faults caught, and the comparison with the model passed.
 
 ## Windows
 
@@ -40,7 +40,7 @@ The ADC clocks ran 40 ppm fast with a wander of 15 ppm, so a hop lasted 25,599.0
 | correlator 3 | 12,288 | 48.0019 | 48.00% | 48.00% |
 
 Each refinement took 157 cycles a window, 7.4% of a hop, well inside the 1,024 cycles before the next search ends.
-From a hop becoming ready to the last correlator record of its twelve windows took 14,697 to 14,830 cycles over 130 hops (148.3 µs at most), against the 15,715 cycles derived in Sizes and margins, Report latency.
+From a hop becoming ready to the last correlator record of its twelve windows took 15,212 to 15,345 cycles over 130 hops (153.4 µs at most), against the 16,230 cycles derived in Sizes and margins, Report latency.
 
 No hop overrun, buffer overrun, refinement restart, queue overflow or dropped detection was seen. The least distance of a buffer read from the overwrite of its sample was 796 ticks.
 The framer held off the arbiter's event records for 1,206 cycles in all, which is the normal handshake, and the report FIFO held off the framer for 0 cycles. The SDRAM ring dropped 2 blocks during the controller's power-up sequence, before the first hop, as the specification allows.
@@ -65,14 +65,14 @@ ok    order     131 hops, each one window of every channel in channel order at e
 ok    arbiter   1560 window records taken, 130 hops completed in order
 ok    rate      hops 16 to 128, forward transform 48.0019 MS/s, correlator 0 48.0019 MS/s, correlator 1 48.0019 MS/s, correlator 2 48.0019 MS/s, correlator 3 48.0019 MS/s
 ok    duty      every hop 12288 samples into each unit, 48.00% of 25599.0 cycles (budget 12288 of 25600)
-ok    latency   ready to last record 14697 to 14830 cycles over 130 hops (limit 15715)
+ok    latency   ready to last record 15212 to 15345 cycles over 130 hops (limit 16230)
 ok    search    every window of every correlator searched over exactly its valid lags (577, 641, 705, 769 for an all-valid window)
 ok    lost-adc  channels [0, 1, 2, 3]: 24 windows with invalid samples (8 wholly invalid), none wrote the noise average, every all-valid window did; channels [4, 5, 6, 7, 8, 9, 10, 11] never held an invalid sample after the start
 ok    overflow  no hop overrun, no buffer overrun (least margin 796 ticks in 1598071 reads), no detection dropped, largest queues 2 of 2 and 3 of 4
 ok    outage       stopped ADCs invalid, others live, rejoined after [64] ticks (limit 1024)
 ok    detections   6240 correlator records equal to the model
 ok    reports      6 frames equal to the model's payloads in order
-ok    latency      worst 713.8 us of 2000 us
+ok    latency      worst 718.9 us of 2000 us
 selftest: 12 of 12 planted faults caught
 ```
 

@@ -552,4 +552,70 @@ rests on equal output delays of the I/O cells (assumed), and the power-up
 state of the tristate registers rests on the packed `TSREG.REGSET` value, not
 on a board. `make synth` fails on 0554738 in its cell summary, because
 `flow/cost/cost_summary.py` no longer takes `--synth`, so the runs above
-called nextpnr with the options of `make pnr`.
+called nextpnr with the options of `make pnr`. Both were settled before the
+runs below: the checker's rule changes of the same round make
+`dsp_reset_traffic` pass, the late frame count is now planted on the exact
+last read of `capture_preamble`, and the cell summary takes `--synth` again.
+
+## Four seeds with the blanker
+
+The RTL with the impulse blanker and the framer and SDRAM changes above
+(commit 8d84800) was placed and routed on seeds 1 to 4 with `make
+pnr-seeds`. Seeds 2 and 3 met every clock, seed 1 reached 98.35 MHz and seed
+4 88.14 MHz on clk_dsp. Seed 1's worst path was the aligner's reset copy
+(`dsp_reset[1]`), one flop that reaches the monitors of all three ADCs on
+both sides of the die, with 9.02 ns of routing into an LSR:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.aligner.adc[0].toggle_sync.rst_TRELLIS_FF_Q.Q
+Info:    routing  9.02  9.41 Net core.dsp_reset[1] (52,83) -> (4,47)
+Info:      setup  0.29  10.17 Source core.aligner.adc[0].quiet_TRELLIS_FF_Q_6.LSR
+```
+
+Seed 4's was the tick strobe from the aligner into the arbiter's hop decode
+and on into the enables of its crossing copies (10.59 ns of routing). Each
+ADC's part of the aligner now takes a reset copy of its own, with the same
+one-cycle lag as every other copy, so the three leave reset with the rest
+(`sim-unitctl-aligner`, 10 of 10). The tick strobe path was left as it is,
+because a registered strobe would move the arbiter's copies by a cycle
+against the crossing stamps. The release run of commit 0ef79e3 then met
+every clock on all four seeds, with no hold violation and every crossing
+within its bound (`flow/seed_summary.py`). Figures in MHz after routing:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 109.69 | 169.78 | 166.39 | 151.68 | met |
+| 2 | 107.89 | 145.26 | 160.69 | 163.88 | met |
+| 3 | 111.43 | 158.45 | 158.10 | 168.01 | met |
+| 4 | 109.00 | 144.59 | 136.18 | 171.09 | met |
+| release 1.0, seed 1 | 116.04 | 156.20 | 152.91 | 137.51 | met |
+| release 1.0, seeds 2 to 4 | 95.90, 93.13, 108.42 | | | | seeds 2 and 3 failed |
+
+Routed crossing delays in ns, seeds 1 to 4, against the bound of the faster
+clock's period:
+
+| From | To | Seeds 1 to 4 | Bound |
+|---|---|---|---|
+| clk_dsp | clk_sdram | 4.44, 4.44, 4.68, 4.12 | 7.5 |
+| clk_dsp | clk_tx | 3.39, 4.09, 2.76, 2.69 | 8.0 |
+| clk_dsp | clk_rx | 3.52, 3.12, 3.64, 2.52 | 8.0 |
+| clk_sdram | clk_dsp | 2.50, 2.31, 2.14, 2.05 | 7.5 |
+| clk_sdram | clk_tx | 1.40, 1.61, 1.36, 1.41 | 7.5 |
+| clk_tx | clk_dsp | 1.65, 1.56, 1.60, 1.65 | 8.0 |
+| clk_tx | clk_sdram | 1.36, 1.46, 2.15, 1.54 | 7.5 |
+| clk_rx | clk_dsp | 2.33, 1.47, 1.31, 1.40 | 8.0 |
+| each clk_adcN | clk_dsp | 1.44 to 1.89 | 10.0 |
+| clk_dsp | each clk_adcN (reset synchronizers) | 2.24 to 3.66 | 10.0 |
+| pins | clk_dsp, clk_sdram | 4.62 to 5.28, 1.79 to 2.48 | 10.0, 7.5 |
+| clk_dsp | pins | 6.59, 7.09, 6.90, 7.29 | 10.0 |
+
+No clk_sdram output has a fabric path to its pin any more, since every SDRAM
+output and tristate leaves from its I/O register (53 IOLOGIC cells). The
+read data reaches its capture flop in 1.79 to 2.48 ns.
+
+Utilization of seed 1 before packing: 46,785 LUT4 of 83,640 (55%, 50,357 in
+release 1.0), 46,741 flip-flops (55%, 44,722), 92 DP16KD (44%, 90), 111
+MULT18X18D (71%) and 86 of 365 I/O. The framer's shift register replaced the
+202-byte multiplexer, which is why the LUTs fell while the flip-flops rose.
+`placement.png` is seed 1 of this run, with its legend in `placement.txt`.
+
