@@ -494,11 +494,12 @@ reset's timing.
 the pins whole, with no byte that carries TX_ER. A frame is counted at most
 60 ns after TX_EN falls at its end. Capture data frames are counted only in
 ``CAPTURE_FRAMES_SENT``, by the same rule and with the same delay. A reset of clk_tx cuts the frame on the wire when
-clk_tx samples it at or before the edge two cycles ahead of the edge at which
-TX_EN would fall at the pins. The frame then ends with a TX_ER byte, which
-follows its complete FCS when the reset is first sampled at exactly that
-edge, and it is not counted. A reset first sampled later leaves the frame
-whole, and the frame is counted. A frame still queued when the reset flushes
+clk_tx first samples it three or more edges before the edge at which TX_EN
+would fall at the pins. The frame then ends with a TX_ER byte three edges
+after that sample, which follows its complete FCS when the reset is first
+sampled exactly three edges before, and it is not counted. A reset first
+sampled two edges or one edge before leaves the frame whole, and the frame is
+counted. A frame still queued when the reset flushes
 its FIFO is never sent or counted.
 
 Transmit order
