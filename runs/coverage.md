@@ -15,12 +15,13 @@ Continuous assignments and instances carry no count, so `plc_top.v`,
 the total. In `dsp_mult18.v` the simulation branch is counted, because the
 MULT18X18D branch is compiled only for synthesis.
 
-The release run of commit 4dd9a13 (`runs/release.md`) ran all fourteen CI
-scenarios and long_traffic, each passed its check, and the step took 14 min
-24 s beside the other release steps. The commit e01be59 of the earlier run
-gave 97.0% of 3,758 lines.
+The release run of commit 0ef79e3 (`runs/release.md`, release 1.1) ran the
+nineteen CI scenarios and long_traffic, each passed its check, and the step
+took 16 min 16 s beside the other release steps. Every one of the 136 lines
+of the impulse blanker is reached. Release 1.0 (4dd9a13) gave 97.6% of 3,965
+lines.
 
-    coverage: 97.6% of 3965 lines, at least 90.0%
+    coverage: 97.8% of 4192 lines, at least 90.0%
 
 ## Results
 
@@ -40,7 +41,7 @@ gave 97.0% of 3,758 lines.
 | rtl/correlator_refine.v | 109 | 109 | 100.0 |
 | rtl/crc32.v | 8 | 8 | 100.0 |
 | rtl/dsp_mult18.v | 10 | 10 | 100.0 |
-| rtl/event_arbiter.v | 447 | 439 | 98.2 |
+| rtl/event_arbiter.v | 447 | 440 | 98.4 |
 | rtl/fft_butterfly.v | 50 | 48 | 96.0 |
 | rtl/fft_delay.v | 20 | 20 | 100.0 |
 | rtl/fft_dif_r22.v | 28 | 28 | 100.0 |
@@ -52,6 +53,7 @@ gave 97.0% of 3,758 lines.
 | rtl/host_receive.v | 6 | 6 | 100.0 |
 | rtl/host_transmit.v | 41 | 41 | 100.0 |
 | rtl/ifft_dit_r22.v | 28 | 28 | 100.0 |
+| rtl/impulse_blanker.v | 136 | 136 | 100.0 |
 | rtl/mac_rx.v | 68 | 61 | 89.7 |
 | rtl/mac_tx.v | 73 | 73 | 100.0 |
 | rtl/mdio_master.v | 44 | 42 | 95.5 |
@@ -60,21 +62,113 @@ gave 97.0% of 3,758 lines.
 | rtl/noise_ram.v | 4 | 4 | 100.0 |
 | rtl/noise_rom.v | 3 | 3 | 100.0 |
 | rtl/overlap_buffer.v | 4 | 4 | 100.0 |
-| rtl/overlap_scheduler.v | 142 | 142 | 100.0 |
+| rtl/overlap_scheduler.v | 160 | 160 | 100.0 |
 | rtl/plc_core.v | 67 | 67 | 100.0 |
 | rtl/register_bridge.v | 264 | 263 | 99.6 |
-| rtl/register_file.v | 232 | 220 | 94.8 |
-| rtl/report_framer.v | 47 | 47 | 100.0 |
+| rtl/register_file.v | 257 | 249 | 96.9 |
+| rtl/report_framer.v | 56 | 56 | 100.0 |
 | rtl/reset_sync.v | 5 | 5 | 100.0 |
 | rtl/ring_status.v | 37 | 35 | 94.6 |
 | rtl/ring_writer.v | 85 | 82 | 96.5 |
 | rtl/rx_fifo.v | 134 | 130 | 97.0 |
 | rtl/sample_aligner.v | 185 | 181 | 97.8 |
-| rtl/sdram_controller.v | 223 | 215 | 96.4 |
+| rtl/sdram_controller.v | 247 | 239 | 96.8 |
 | rtl/sdram_ring.v | 9 | 9 | 100.0 |
 | rtl/sync_bits.v | 7 | 7 | 100.0 |
-| rtl/zero_crossing.v | 50 | 50 | 100.0 |
-| total | 3965 | 3868 | 97.6 |
+| rtl/zero_crossing.v | 65 | 65 | 100.0 |
+| total | 4192 | 4100 | 97.8 |
+
+no procedural code, not counted: rtl/plc_top.v
+
+Uncovered lines
+
+rtl/adc_spi.v
+    82        received <= {received[5:0], sdio_sync[1]};
+    88        read_data <= {received[6:0], sdio_sync[1]};
+
+rtl/capture_reader.v
+    224       4'd1: frame_last = 10'd737;
+    226-234   4'd3: frame_last = 10'd245;
+    464       : setup_slot + RING_SLOTS - distance;
+    509-512   read_request <= 1'b0;
+    765-766   byte_valid <= 1'b1;
+    769       terminator_pending <= 1'b0;
+    805-806   end else if (accepted) begin
+
+rtl/clock_reset.v
+    122-124   pin_sync     <= 2'b00;
+
+rtl/event_arbiter.v
+    320-321   if (value[55:49] == 7'h7F)
+    570-571   dropped <= 1'b1;
+    660       state <= IDLE;
+    718-719   lo_count <= lo_count - 1'b1;
+
+rtl/fft_butterfly.v
+    27-28     2'b01:   saturate = 18'sd131071;
+
+rtl/fft_twiddle.v
+    114-115   if (above)
+    117       round_saturate = -18'sd131072;
+
+rtl/handshake_crossing.v
+    66-68     request <= 1'b0;
+
+rtl/mac_rx.v
+    97-100    if (!rx_valid)
+    125-127   default:
+
+rtl/mdio_master.v
+    71        received <= {received[14:0], mdio_sync[1]};
+    83        read_data <= received;
+
+rtl/noise_estimator.v
+    84-85     if (any[10])
+    87        upper = 6'd36 + {3'd0, lengths[29:27]};
+    90-91     if (any[7])
+    108-109   if (any[10:8] != 3'd0)
+    862-863   if (shift_wide < 10'sd0)
+    865       s5_shift <= 6'd63;
+    1171-1172 if (!shifted[35] && (shifted[34:18] != 17'd0 || (round && &shifted[17:1])))
+    1174      round_saturate = 18'h20000;
+
+rtl/register_bridge.v
+    203       bad_code <= 1'b1;
+
+rtl/register_file.v
+    227       mask_ratio <= request_data[11:0];
+    229       alpha <= request_data[2:0];
+    231       epoch_hops <= request_data[7:0];
+    233       hold_hops <= request_data[11:0];
+    237       zc_adc_latency <= request_data[15:0];
+    239       zc_glitch <= request_data[7:0];
+    527       ring_cont_tick_hold <= ring_cont_tick[47:32];
+    529       ring_end_tick_hold <= ring_end_tick[47:32];
+
+rtl/ring_status.v
+    73        capture_state <= ABORTED;
+    83        capture_state <= ABORTED;
+
+rtl/ring_writer.v
+    133-134   end else if (tick_taken & !tick_follows) begin
+    177       data <= 16'h8001;
+
+rtl/rx_fifo.v
+    140       dropping <= 1'b1;
+    142       overflow <= 1'b1;
+    159       fcs_drop_toggle <= ~fcs_drop_toggle;
+    161       discard_drop_toggle <= ~discard_drop_toggle;
+
+rtl/sample_aligner.v
+    267       twice <= 1'b1;
+    366-367   if (period_target < $signed({PERIOD_MIN[23], PERIOD_MIN}))
+    369       period <= PERIOD_MAX;
+
+rtl/sdram_controller.v
+    337-340   end else if (block_active & block_aborted) begin
+    354-355   end else begin
+    419       default: job <= JOB_CHOOSE;
+    426       expected_known <= 1'b0;
 
 ## Lines not reached
 

@@ -418,3 +418,44 @@ Timing).
 - A `MERGE_TOL` write now applies from the next hit taken from the queue
   (Event arbiter, Merging), which the arbiter bench checks with
   merge_tol_mid_hit.
+
+## Release 1.1
+
+The release run of commit 0ef79e3 ran `make ooc` on every unit with seed 1.
+Every unit met its target except two, which were then routed on seeds 2 and
+3 from the same sources with `flow/ooc.sh` and `OOC_SEED`:
+
+| Unit | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Release 1.0, seed 1 |
+|---|---|---|---|---|---|---|
+| sample_aligner | clk | 133 | 127.1 | 151.7 | 153.3 | 147.8 |
+| sdram_ring | clk_sdram | 178 | 177.0 | 188.5 | 188.9 | 177.1 to 189.2 in earlier runs |
+| overlap_scheduler (with the blanker) | clk | 133 | 167.0 | 168.0 | 156.7 | 152.3 |
+| impulse_blanker | clk | 133 | 187.8 | 189.7 | 188.6 | |
+| report_framer | clk | 133 | 229.0 | 201.7 | 208.5 | 183.4 |
+
+The aligner changed only in taking a reset copy per ADC, and its seed 1
+path runs through the flywheel's phase adder with 3.29 ns of routing into
+the first carry cell, so the miss on seed 1 follows the placement. The ring's
+clk_sdram misses by 0.8 MHz on seed 1. Both are listed in the README's known
+issues. The other units of the run, from its log:
+
+| Unit | Clock | Target MHz | Achieved MHz |
+|---|---|---|---|
+| fft_dif_r22 | clk | 133 | 157.8 |
+| ifft_dit_r22 | clk | 133 | 157.9 |
+| mode_correlator | clk | 133 | 151.7 |
+| noise_estimator | clk | 133 | 135.2 |
+| channel_conditioner | clk | 133 | 243.0 |
+| event_arbiter | clk | 133 | 153.8 |
+| zero_crossing | clk | 133 | 188.8 |
+| register_file | clk | 133 | 189.8 |
+| async_fifo | rd_clk, wr_clk | 133 | 189.4, 235.6 |
+| mac_tx | clk | 167 | 236.9 |
+| adc_deserializer | clk | 22 | 223.3 |
+| sdram_ring | clk_dsp, clk_tx | 133, 167 | 150.2, 174.0 |
+| host_receive | clk_dsp, clk_rx | 133, 167 | 187.5, 179.0 |
+| host_transmit | clk | 167 | 201.0 |
+| host_link | clk | 133 | 162.0 |
+| mdio_master | clk | 133 | 231.5 |
+| adc_spi | clk | 133 | 255.7 |
+
