@@ -24,82 +24,138 @@ timestamped against the mains zero crossing of the winning channel's phase.
 
 `make ci` (also run by `.ci/run`) checks the generated ROMs against their
 generator, runs the model's tests, lints the RTL, checks the pins, renders
-the documents, runs the unit testbenches (signal path, control units, SDRAM
-ring, host link) and the top-level testbench (Verilator, and a four-state run
-in Icarus), plants faults in copies of the design and checks that each is
-caught, and synthesizes and packs the whole design. It ends with the line
-`ci: N passed, M failed`. On a clean clone of commit 496e8e4 with an empty
-HOME it gave `ci: 14 passed, 0 failed` in 15 min 54 s here, with nothing
-else running.
+the documents, runs the unit testbenches (signal path with the impulse
+blanker, the scheduler's synthesized netlist on two blanker cases, control
+units, SDRAM ring, host link) and the top-level testbench (19 Verilator
+scenarios with the checker's self-test, and a four-state run in Icarus),
+plants faults in copies of the design and checks that each is caught, and
+synthesizes and packs the whole design. It ends with the line
+`ci: N passed, M failed`. On a clean clone of commit 0ef79e3 with an empty
+HOME it gave `ci: 15 passed, 0 failed` in 16 min 21 s here, while the
+release run of the same commit used 11 of the machine's 15 cores beside it.
 
 Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every full-size result below from committed files, side by side, with a run record of each step's result and time |
+| `make release` | every full-size result below from committed files, side by side, with a run record of each step's result and time and the constraint files against release 1.0 |
 | `make pnr SEED=n`, `make pnr-seeds` | place and route of the whole device, one seed or seeds 1 to 4 side by side |
 | `make bit` | bitstream of a seed that met timing |
-| `make stats` | fixed-point model against the floating-point reference on 3,000 preambles |
+| `make stats` | fixed-point model against the floating-point reference, impulse blanker off and on |
 | `make model` | Murphi models of the register bridge and the sample ring (needs the rumur package) |
 | `make coverage` | line coverage of the RTL under the top-level testbench |
 | `make sim-netlist` | top-level smoke scenario on the synthesized netlist |
 | `make ring-lap` | the ring at real rates for more than one lap, captures at the read cap throughout |
 | `make rates` | the whole device for 130 hops with ADC 0 lost for a while, windows counted at every stage, rates and duty against 48 MS/s (`runs/rates.md`) |
-| `make ooc` | every unit placed and routed alone against a third over its clock |
+| `make ooc`, `make ooc-seeds OOC_UNIT=u` | every unit placed and routed alone against a third over its clock, or one unit on seeds 1 to 3 |
+| `make cost` | the conditioning row, the blanker and the scheduler with and without it synthesized alone, against the blanker's bar |
 | `make vectors` | the model's vectors of every case in `tests/cases/` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 4dd9a13. Its release run (`make release` from a clean
-checkout with an empty build folder) is recorded in `runs/release.md`, which
-gives every step's result and wall time. Every figure below comes from that
-run unless the row names another record. The RTL, flow and constraints are
-those of commit fab266c, whose own release run failed only the netlist
-comparison (`runs/release.md`). Later commits change only records and
-documents.
+Release 1.1 adds the per-channel impulse blanker that the requirements ask
+for after the first release, closed again on the same pins and clocks. It is
+commit 0ef79e3. Its release run (`make release` from a fresh clone with an
+empty build folder) is recorded in `runs/release.md` beside release 1.0, and
+every figure below comes from that run unless the row names another record.
+The constraint files are those of release 1.0 (4dd9a13), which the run
+checks. Later commits change only records and documents.
 
 | Requirement | State |
 |---|---|
 | Whole signal path at full size (12 channels, 1,024 points, 4 modes) | met, from the ADC pins to the RGMII pins |
-| RTL matches the bit-exact model | met at every unit boundary (21 unit cases) and at the report frames (14 top-level CI scenarios and long_traffic) |
-| Fixed-point decisions agree with the floating-point reference on 99.5% of preambles, timing within one sample | met, 99.93% of 3,000, two disagreements listed in the stats log (`runs/algorithm.md`, release run) |
-| Forward transform at 48 MS/s, each correlator at another 48 MS/s | met, 48.0019 MS/s at 48.00% duty through the transform and each correlator, 1,560 windows each, none dropped, a lost ADC leaving the other eight channels' counts whole (`runs/rates.md`) |
-| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met: seed 1 (clk_dsp 116.04, clk_sdram 156.20, clk_tx 152.91, clk_rx 137.51 MHz) and seed 4 (108.42, 151.61, 144.84, 161.03 MHz) meet every clock with no hold violation and every crossing bound; seeds 2 and 3 miss clk_dsp (95.90, 93.13 MHz) (`runs/timing.md`, Closure on two seeds) |
+| Per-channel impulse blanker ahead of the window | met: in the scheduler's read stream, settings and count in the register file, raw samples in the ring and captures never blanked (Specification, Impulse blanker) |
+| Blanker growth under a tenth of the conditioning row, at most two EBRs, no multiplier | met: 117 LUTs against 121.2 (a tenth of the 1,212 LUTs of release 1.0's row, frozen before the blanker was written), 2 EBRs, no multiplier (`runs/blanker_cost.md`, `make cost` on the working tree of 372fc37, cells unchanged since) |
+| RTL matches the bit-exact model | met at every unit boundary (26 unit cases, 5 of them for the blanker and two of those also on the scheduler's netlist) and at the report frames (19 top-level CI scenarios and long_traffic) |
+| Fixed-point decisions agree with the floating-point reference on 99.5% of preambles, timing within one sample | met with the blanker on, 99.77% of 3,000 (7 disagreements listed), 99.93% with it off (`runs/algorithm.md`) |
+| Blanker keeps detection on the standard set | met: -0.07 points (13 lost, 11 gained of 3,000) against a resolution of 0.16 points |
+| Blanker cuts false detections in white noise with impulses tenfold | not met: 6.4e-3 to 1.5e-3 per window and mode, 4.3 times (known issues) |
+| Forward transform at 48 MS/s, each correlator at another 48 MS/s | met with the blanker on, 48.0019 MS/s at 48.00% duty through the transform and each correlator, 1,560 windows each, none dropped, a lost ADC leaving the other eight channels' counts whole (`runs/rates.md`) |
+| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met on all four seeds, with no hold violation and every crossing bound: seed 1 (committed) clk_dsp 109.69, clk_sdram 169.78, clk_tx 166.39, clk_rx 151.68 MHz; seeds 2 to 4 clk_dsp 107.89, 111.43, 109.00 MHz (`runs/timing.md`, Four seeds with the blanker) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met, crossing table in the specification (Top level, Clock-domain crossings) with the routed delays of seed 1 |
-| Every unit a third faster than its clock out of context | met by every unit (the noise estimator with least room, 135.2 MHz against 133) (`runs/ooc.md`, release run) |
-| Report within 2 ms | derived worst case 1.74 ms, largest measured 1,543.9 µs (one_symbol_continuous, checked in the coverage step of the release run) |
+| Every unit a third faster than its clock out of context | met on seeds 2 and 3 by every unit; on seed 1 the aligner reached 127.1 MHz and the ring's clk_sdram 177.0 MHz against 133 and 178 (known issues, `runs/ooc.md`) |
+| Report within 2 ms | derived worst case 1.75 ms with the blanker's 521 cycles, largest measured 1,549.0 µs (one_symbol_continuous, in the coverage step) |
 | Lost ADC never stalls the others, rejoins within one window, and is visible to the host | met in the testbenches and the rate run; rejoin late only after a loss in the first 16 windows (known issues) |
-| Identical timestamps for a preamble on all twelve channels | met (all_channels, early_return and dsp_reset_traffic scenarios) |
-| Every domain reset alone in mid-traffic, and an access in the first cycle after it | met: clk_adcN, clk_sdram, clk_tx and clk_rx in domain_resets and host_bridge, clk_dsp (board reset) in dsp_reset_traffic, each also in its unit testbench |
-| SDRAM raw-sample ring and captures | met: 19 ring testbench cases, captures checked sample by sample at the pins, one lap of 0.8 s with no dropped block, 48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus (`runs/ring_lap.md`, release run) |
-| Host link, register bridge, every register | met: 35 host testbench cases against a Python model of the bridge, host_bridge and dsp_reset_traffic at the pins |
+| Identical timestamps for a preamble on all twelve channels | met, with the blanker on under impulses too (all_channels, blank_all_channels, early_return, dsp_reset_traffic) |
+| Every domain reset alone in mid-traffic, and an access in the first cycle after it | met: clk_adcN, clk_sdram, clk_tx and clk_rx in domain_resets, host_bridge and blank_settings_traffic, the clk_dsp reset in dsp_reset_traffic and zc_reset_levels at the pins, each also in its unit testbench. A register access in the first cycle after the clk_dsp reset cannot reach the pins while the PHY is held in reset, so it is made in the host testbench (first_cycle_after_reset) |
+| SDRAM raw-sample ring and captures | met: 19 ring testbench cases, captures checked sample by sample at the pins, one lap of 0.8 s with no dropped block, 48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus (`runs/ring_lap.md`) |
+| Host link, register bridge, every register | met: 35 host testbench cases against a Python model of the bridge, host_bridge, dsp_reset_traffic and blank_settings_traffic at the pins |
 | Protocol models of the bridge and the ring | met: both run clean (915,214 and 4,714,315 states) and seven planted bugs are caught (`runs/murphi.md`) |
-| Line coverage of 90% | met, 97.6% of 3,965 lines (`runs/coverage.md`) |
+| Line coverage of 90% | met, 97.8% of 4,192 lines, every line of the blanker (136) |
 | Four-state run with no unknown control output after reset | met (sim-top-icarus, with a planted unknown caught) |
-| Smoke test on the synthesized netlist | met: two_modes on the netlist gives frames equal to the RTL run's bit for bit and cycle for cycle (`runs/netlist_smoke.md`) |
-| Every port with its pin, I/O standard, drive and termination | met, `make pins-check` against the pin plan |
-| Bitstream packs | met, 1,317,332 bytes for seed 1 |
-| Impulse blanker ahead of the window | not built (known issues) |
+| Smoke test on the synthesized netlist | met: two_modes on the netlist gives its two frames equal to the RTL run's bit for bit and cycle for cycle, and the scheduler's netlist passes two blanker cases in CI |
+| Every port with its pin, I/O standard, drive and termination | met, `make pins-check` against the pin plan, constraint files unchanged since release 1.0 |
+| Bitstream packs | met, 1,334,092 bytes for seed 1 |
 
-Resources of seed 1: 50,357 LUTs of 83,640 (60%), 44,722 flip-flops (53%),
-90 of 208 EBRs (43%) and 111 of 156 multipliers (71%).
+Resources of seed 1 before packing: 46,785 LUT4 of 83,640 (55%), 46,741
+flip-flops (55%), 92 of 208 EBRs (44%) and 111 of 156 multipliers (71%).
+
+## Release 1.0
+
+Release 1.0 is commit 4dd9a13, without the blanker. Its release run passed
+all thirteen steps (`runs/release.md`). It met every clock on seeds 1 and 4
+only, and seeds 2 and 3 missed clk_dsp on the framer's select over the
+arbiter's record, which release 1.1 removed.
 
 ## Known issues
 
-- clk_dsp is met on two of the four seeds of the release (seeds 1 and 4).
-  Seeds 2 and 3 reach 95.90 and 93.13 MHz on one path, the framer's group
-  select over the arbiter's event record into the framer's byte register
-  (10.43 and 10.74 ns, about 9 ns of it routing). A registered copy of the
-  record inside the framer is the next step. The earlier run A of the same
-  RTL with another place for the SDRAM data enable met clk_dsp on all four
-  seeds, so the margin moves by about 15% between placements, and the
-  impulse blanker will need it (`runs/timing.md`).
-- The sixteen SDRAM data enable flops are merged into one by synthesis, and
-  the floorplan keeps it by the data pads. The pin path is 7.09 ns of 7.5 ns
-  on seed 1.
-- The SDRAM ring uses about 3,320 LUTs against the estimate of 2,500, the
-  noise estimator about 5,260 against 2,500 and each transform about 4,600.
-  The whole design still fits the device with room (60% of the LUTs).
+- False detections in white noise with generated impulses fall from 6.4e-3
+  to 1.5e-3 per window and mode with the blanker on, 4.3 times against the
+  tenfold aim. Of the 188 left, 109 follow impulses whose peaks (4 to 7
+  times the background's rms) stay under the threshold of 8 times the mean
+  magnitude, 44 fall in hops that used the whole budget, 22 are tails after
+  the hold and 13 are plain noise. Three other settings were tried with
+  their reasons: a factor of 4 reached 8.9e-4 but dropped agreement to
+  99.42% and blanks about 4.7% of white noise, and holds of 63 or budgets
+  of 128 and 256 reached only 1.1e-3 to 1.4e-3 while blanking 3.5% to 8% of
+  strong preambles (`runs/algorithm.md`).
+- Under periodic impulse trains of 20 to 200 kHz the blanker costs 3.8
+  points of detection (47.83% to 44.00% of 600 preambles, standard error
+  0.85 points), because each hop loses its budget of samples. Trains were
+  tried at ten times the background's mean magnitude only.
+- Under those trains agreement with the reference falls to 98.83% with the
+  blanker on (99.83% off). The disagreements under trains were not
+  analysed. The 99.5% target is met on the standard set, with jammers and
+  impulsive noise, which the requirements name.
+- A time-domain blanker cannot see an impulse under a strong jammer, so with
+  the standard jammers the false detections fall only from 1.5e-2 to
+  1.4e-2.
+- The blanker is 117 LUTs against the bar of 121, and Yosys moved its count
+  by about two LUT4 between otherwise equal builds.
+- A `BLANK_T_MIN` of 0 or 1 (or 2 with `BLANK_K` 0) can hold a channel at
+  the floor for good after a silent spell. The register is not clamped, and
+  the interface gives the usable range.
+- The blanker's checks of a forced hop overrun, of 25-cycle ticks and of a
+  setting written exactly at the hop start ran in a copy of the unit bench
+  outside CI. The top-level checker bounds one of five reads of
+  `BLANK_COUNT` instead of matching it, and refers to the blanker's internal
+  names.
+- Out of context on seed 1 the aligner reached 127.1 MHz and the ring's
+  clk_sdram 177.0 MHz against 133 and 178. Seeds 2 and 3 met both (151.7 and
+  153.3, 188.5 and 188.9 MHz). The aligner is release 1.0's apart from its reset
+  copies, and met on seed 1 then (147.8 MHz), so the miss follows the
+  placement of its flywheel adder.
+- The tick strobe from the aligner into the arbiter's hop decode spent 10.6
+  ns in routing on one seed of an earlier netlist (`runs/timing.md`). It was
+  left as it is, because a registered strobe would move the arbiter's
+  copies a cycle against the crossing stamps.
+- The SDRAM pins follow the sequencer by one cycle from the I/O registers.
+  nextpnr does not time those registers to the balls, so the command budget
+  rests on equal output delays (assumed), and the tristate registers' state
+  at power-up rests on their packed configuration. Read data reaches its
+  fabric capture flop in 1.8 to 2.5 ns against 1.0 ns assumed in the pin
+  plan.
+- The framer's shift register adds about 1,480 flip-flops. The SDRAM ring
+  uses about 3,360 LUTs against the estimate of 2,500, the noise estimator
+  about 5,260 against 2,500 and each transform about 4,600. The design still
+  fits the device with room (55% of the LUTs).
+- A report whose framing starts between the two word writes of one request
+  to a MAC register, which are stored a cycle apart, carries one new and one
+  old word of that address (mac_write_report covers a write during a
+  frame). The request time of mac_write_report is tuned to the framer's
+  timing and fails loudly if that timing moves.
+- The testbench's PHY drops everything while `phy_reset_n` is low but
+  delivers again as soon as it rises, without link negotiation.
 - An ADC lost within the first 16 windows after a reset gets valid samples
   back within one window of its return, but its channels are searched only
   after the rest of those 16 valid windows (up to 4.1 ms), because a shorter
@@ -109,10 +165,6 @@ Resources of seed 1: 50,357 LUTs of 83,640 (60%), 44,722 flip-flops (53%),
   more from the flywheel's prediction, and the tick count is then one tick
   off the instants for good. Returns up to half a period early or late keep
   the count (all_lost_return_phases, early_return).
-- A zero-crossing input that is high when a reset of clk_dsp ends is taken
-  as a rising edge, because its synchronizer and deglitch reset low, so a
-  board reset can stamp a false crossing until the next real one (DR-43). No
-  test holds an input high across a reset.
 - A frame of our own modems that follows a detected preamble can still hit
   in the windows before the flood test masks its band, one event per 4 ms
   frame in own_frame_hold, down from 12, and a hold shorter than the frame
@@ -123,24 +175,12 @@ Resources of seed 1: 50,357 LUTs of 83,640 (60%), 44,722 flip-flops (53%),
 - After a hold is released, a preamble detected within the 48-window guard
   gets no hold, so a frame that follows it is learned. The cost was not
   measured.
-- Generated impulsive noise gives about 1e-2 false detections per window and
-  mode, against about 1e-4 in Gaussian noise. The impulse blanker that the
-  requirements add later is not built.
 - Below about 400 LSB rms of background, rounding in the transform and the
   average starts to move the metric.
 - The capture FIFO never fills, so the second entry of the reader's skid
   buffer fills only in the two cycles before an abort, and faults in its data
   path cannot be seen by any test. ring_capture_skid checks every order
   that can occur.
-- The report framer reads `HOST_MAC` and `DEVICE_MAC` byte by byte while it
-  frames a report, so a report framed during a MAC write can carry bytes of
-  both addresses (Interface, Colliding requests).
-- The top-level checker treats every frame that overlaps a transmit reset as
-  cut, while the interface lets a reset first sampled in the frame's last
-  two cycles leave it whole. No scenario places a reset there, so the two
-  have not met.
-- The bench's PHY ignores `phy_reset_n`, so requests arrive during the 10 ms
-  PHY reset after a board reset, which a real PHY would not deliver.
 - The 25 MHz reference, the ADC latency of 20 samples, the SDRAM figures, the
   I/O timing figures marked assumed in the pin plan (SDRAM read capture,
   RGMII receive with its DELAYG cells), the board's trace impedance, series

@@ -144,3 +144,15 @@ The step took 33.8 min beside the other release steps.
   other port returns the old data in the model. The hardware result was not
   checked, and the two_modes run does not show whether the design relies on it.
 - The multiplier's CLKn_DIV settings are taken as leaving the clock undivided.
+
+## Release 1.1
+
+The release run of commit 0ef79e3 (`runs/release.md`) ran the smoke test on
+the netlist with the impulse blanker, the framer's shift register and the
+SDRAM I/O registers. The two report frames of two_modes were equal to the
+RTL run's bit for bit and cycle for cycle, in 36 min of wall time:
+
+    sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+
+The blanker's carry-chain cells, which the RTL models behaviorally, are also
+run on the scheduler's own netlist in CI (`make sim-unit-netlist`).

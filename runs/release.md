@@ -3,10 +3,84 @@
 `make release` runs every full-size step of the release from committed files
 (`scripts/release.py`): the steps that need the netlist start first, the rest
 fill the machine's cores, a failed step never stops the others, and each
-step's log and the record below come from the same run. Both runs started
-from a fresh `git clone` of their commit with an empty build folder, on this
-machine's 15 cores. A `make ci` of a clean clone ran beside the first run for
-its first 16 minutes, and the second ran alone.
+step's log and the record below come from the same run. The two runs of
+release 1.0 (first and second run below) started from a fresh `git clone` of
+their commit with an empty build folder, on this machine's 15 cores. A `make
+ci` of a clean clone ran beside the first run for its first 16 minutes, and
+the second ran alone.
+
+## Release 1.1, commit 0ef79e3
+
+The run started from a fresh `git clone` of 0ef79e3 with an empty build
+folder, with `python3 scripts/release.py --cores 11`, while a `make ci` of
+another clean clone used the rest of the machine for its first 16 minutes.
+Twelve of the thirteen steps passed in 58 min. The constraint files equal
+those of release 1.0:
+
+    Constraint files against 4dd9a13: no difference.
+
+| Step | What it shows | Result | Start (min) | Wall time (min) |
+|---|---|---|---|---|
+| `make synth` | synthesis of the whole device | passed | 0.0 | 3.9 |
+| `make pnr-seeds` | place and route of seeds 1 to 4 | passed | 3.9 | 17.4 |
+| `make sim-netlist` | smoke test on the synthesized netlist | passed | 21.3 | 36.3 |
+| `make ooc` | every unit alone, a third over its clock | FAILED | 33.3 | 2.6 |
+| `make coverage` | line coverage of the RTL, at least 90% | passed | 3.9 | 16.3 |
+| `make stats` | fixed-point model against the floating-point reference | passed | 21.3 | 12.0 |
+| `make rates` | full-length rate run of the whole device | passed | 20.2 | 3.5 |
+| `make sim-top-long` | long top-level scenarios | passed | 23.7 | 5.5 |
+| `make sim-top-icarus` | four-state run, no unknown control output after reset | passed | 0.0 | 1.4 |
+| `make ring-lap` | one lap of the SDRAM ring at real rates | passed | 23.7 | 8.1 |
+| `make model` | Murphi models of the bridge and the ring | passed | 0.0 | 3.5 |
+| `make pins-check` | pin and bank plan against the constraint file | passed | 0.0 | 0.0 |
+| `make bit` | bitstream of the committed seed | passed | 29.3 | 0.1 |
+
+`make ooc` failed on seed 1 of two units: the aligner reached 127.1 MHz and
+the ring's clk_sdram 177.0 MHz, against 133 and 178. Both met on seeds 2 and
+3 from the same sources (151.7 and 153.3, 188.5 and 188.9 MHz), and the
+aligner is release 1.0's apart from its reset copies, so the misses follow
+the placement of the aligner's flywheel adder and of the ring's reader
+(Out-of-context timing of the units, Release 1.1). They are listed in the
+known issues.
+
+Result lines of the steps, from the run's record:
+
+```
+synth: 45955 LUTs (26491 LUT4, 8902 CCU2C, 415 distributed RAMs of 4 LUTs), 46741 flip-flops, 92 EBRs, 111 multipliers
+seed 1: met   clk_dsp 109.69, clk_sdram 169.78, clk_tx 166.39, clk_rx 151.68 MHz
+seed 2: met   clk_dsp 107.89, clk_sdram 145.26, clk_tx 160.69, clk_rx 163.88 MHz
+seed 3: met   clk_dsp 111.43, clk_sdram 158.45, clk_tx 158.10, clk_rx 168.01 MHz
+seed 4: met   clk_dsp 109.00, clk_sdram 144.59, clk_tx 136.18, clk_rx 171.09 MHz
+sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+| sample_aligner | clk | 133 | 127.1 | 1481 | 943 | 0 | 0 |
+| overlap_scheduler | clk | 133 | 167.0 | 1531 | 1970 | 3 | 1 |
+| impulse_blanker | clk | 133 | 187.8 | 127 | 378 | 2 | 0 |
+| sdram_ring | clk_sdram | 178 | 177.0 | 3360 | 3622 | 7 | 0 |
+coverage: 97.8% of 4192 lines, at least 90.0%
+agreement: 99.77% with the blanker on (7 disagreements), 99.93% off (2), target 99.5%
+resolution, standard set, fixed: detection -0.07 points with the blanker on, 13 lost and 11 gained of 3000, standard error of the difference 0.16 points paired
+impulses in white noise, 30720 windows of 480 channels: 787 / 782 hits (fixed / float), blanker off
+impulses in white noise, 30720 windows of 480 channels: 188 / 191 hits (fixed / float), blanker on
+train 20 to 200 kHz, detection   47.83% off, 44.00% on (fixed)
+rates: ok    rate      hops 16 to 128, forward transform 48.0019 MS/s, correlator 0 to 3 48.0019 MS/s each
+rates: ok    duty      every hop 12288 samples into each unit, 48.00% of 25599.0 cycles (budget 12288 of 25600)
+rates: ok    latency   ready to last record 15212 to 15345 cycles over 130 hops (limit 16230)
+long_traffic: passed
+icarus: ok    unknown      no output unknown after its domain's reset, 350 us run
+icarus: planted unknown on led[2] reported by the monitor
+LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
+LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+model: bridge passed,  915214 states, 6072167 rules fired in 8s.
+model: ring passed,  4714315 states, 48365479 rules fired in 88s.
+pin check passed: 86 ports on 104 balls
+```
+
+The seed lines are shortened from the record's per-clock lines, and the
+statistics and rate lines joined where they repeat. The report latency,
+derived again with the blanker's 521 cycles, is 850 µs for the usual case and
+1.75 ms at worst (Sizes and margins, Report latency). The largest measured in
+the coverage step's scenarios was 1,549.0 µs (one_symbol_continuous), against
+1,543.9 µs in release 1.0. The bitstream of seed 1 packed to 1,334,092 bytes.
 
 ## First run, commit fab266c
 

@@ -101,3 +101,12 @@ The runs cover no reset, drop or transmitter stall, which the unit testbench
 covers. The first captures of each run start at tick 64, because the ring
 held fewer than 330,000 ticks, so the early reads repeat one range. A lap
 takes 6 to 8 minutes of CPU and is therefore run outside CI.
+
+## Release 1.1
+
+The release run of commit 0ef79e3 (`runs/release.md`) gave the same lap:
+804.4 ms simulated, 12,567 blocks written and none dropped, 78 captures,
+48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus busy and no
+violation of the SDRAM model's timing checks, in 403 s of wall time. The SDRAM
+pins now follow the sequencer by one cycle from the I/O registers, which the
+model's checks see at the pins.
