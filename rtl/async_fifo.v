@@ -97,10 +97,10 @@ module async_fifo #(
     reg  [ADDR_WIDTH:0] wr_frames, wr_frames_gray;
 
     // write side
-    // The synchronized read pointers are decoded into registers, and the fill is taken both
-    // with and without the write of the cycle, so that the write only selects between two
-    // registered sums. The full flag then lags the read side by a cycle more and can only
-    // show the fifo fuller than it is.
+    // The synchronized read pointers are decoded into registers, and the fill's top bit is
+    // registered for the pointer, the pointer ahead and the one after it, so that this
+    // cycle's write and the last one only select between flops. The full flag then lags the
+    // read side by two cycles more and can only show the fifo fuller than it is.
     reg  [ADDR_WIDTH:0] rd_gray_meta, rd_gray_sync;
     reg  [ADDR_WIDTH:0] rd_frames_meta, rd_frames_sync;
     reg  [ADDR_WIDTH:0] rd_pointer_seen, rd_frames_seen;
@@ -111,6 +111,8 @@ module async_fifo #(
     reg                 wr_in_frame, wr_discard;
     wire [ADDR_WIDTH:0] wr_used = wr_pointer - rd_pointer_seen;
     wire [ADDR_WIDTH:0] wr_used_ahead = wr_pointer_ahead - rd_pointer_seen;
+    reg                 wr_full_at_pointer, wr_full_at_ahead, wr_full_after_ahead;
+    reg                 wr_wrote;
 
     // The ready and the write are decided by wr_open_ready and wr_open, flops set from the
     // next values of wr_held, wr_discard and the full flag, so that each is one gate from
@@ -127,11 +129,20 @@ module async_fifo #(
                            : (FRAMED == 0) ? wr_discard
                            : wr_held ? (wr_discard | wr_in_frame)
                            : (wr_valid & wr_ready & write_mark) ? 1'b0 : wr_discard;
-    wire wr_full_next = wr_held ? 1'b0 : write ? wr_used_ahead[ADDR_WIDTH] : wr_used[ADDR_WIDTH];
+    wire wr_full_next = wr_held ? 1'b0
+                        : write ? (wr_wrote ? wr_full_after_ahead : wr_full_at_ahead)
+                        : (wr_wrote ? wr_full_at_ahead : wr_full_at_pointer);
 
     always @(posedge wr_clk) begin
         wr_open <= !wr_held_next & !wr_discard_next & !wr_full_next;
         wr_open_ready <= !wr_held_next & (wr_discard_next | !wr_full_next);
+    end
+
+    always @(posedge wr_clk) begin
+        wr_full_at_pointer  <= wr_used[ADDR_WIDTH];
+        wr_full_at_ahead    <= wr_used_ahead[ADDR_WIDTH];
+        wr_full_after_ahead <= wr_used_ahead[ADDR_WIDTH] | (&wr_used_ahead[ADDR_WIDTH-1:0]);
+        wr_wrote            <= write;
     end
 
     always @(posedge wr_clk)

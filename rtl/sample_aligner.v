@@ -40,7 +40,9 @@ module sample_aligner (
     reg signed [23:0] centre_edge;
     reg signed [23:0] early_edge;
     reg signed [23:0] centre_step;
+    reg signed [23:0] issue_edge;
     reg signed [23:0] issue_step;
+    reg               centre;
     reg               pending;
     reg               settling;
     reg               ticked;
@@ -50,7 +52,6 @@ module sample_aligner (
     // issue is pending && phase > ISSUE_AFTER, taken from a flop that the flywheel loads with
     // that test of its own next state, because issue enables every tick output register
     reg  issue;
-    wire centre = phase >= centre_edge;
 
     // window decode, one cycle behind the phase and matched by a one-cycle delay on every delivery
     // Both candidates of the error are registered and chosen after the flops, so the edge
@@ -332,8 +333,20 @@ module sample_aligner (
     end
 
     // flywheel
+    // The issue tests compare the phase before its step, against issue_edge (ISSUE_AFTER less
+    // centre_step) and ISSUE_AFTER less ONE, so that no adder sits in front of a compare.
     wire signed [23:0] phase_centre = phase + centre_step;
     wire signed [23:0] phase_plus_one   = phase + ONE;
+
+    // centre is the plain step's test of the edge, taken a cycle ahead. A resync, centre or
+    // issue step leaves the phase far below the edge, and the period settles long before the
+    // phase comes near it again, so the edge's extra cycle behind the period never shows.
+    always @(posedge clk) begin
+        if (rst)
+            centre <= 1'b0;
+        else
+            centre <= !resync && !centre && !issue && phase >= centre_edge;
+    end
 
     always @(posedge clk) begin
         if (rst)
@@ -341,25 +354,27 @@ module sample_aligner (
         else if (resync)
             issue <= 1'b0;
         else if (centre)
-            issue <= phase_centre > ISSUE_AFTER;
+            issue <= phase > issue_edge;
         else
-            issue <= !issue && pending && phase_plus_one > ISSUE_AFTER;
+            issue <= !issue && pending && phase > ISSUE_AFTER - ONE;
     end
 
     always @(posedge clk) begin
         if (rst) begin
             phase       <= 24'sd0;
             period      <= PERIOD_NOMINAL;
-            centre_edge <= PERIOD_NOMINAL - ONE;
+            centre_edge <= PERIOD_NOMINAL - ONE - ONE;
             early_edge  <= PERIOD_NOMINAL - WINDOW;
             centre_step <= ONE - PERIOD_NOMINAL;
+            issue_edge  <= ISSUE_AFTER - ONE + PERIOD_NOMINAL;
             issue_step  <= ONE;
             pending     <= 1'b0;
             settling    <= 1'b0;
         end else begin
-            centre_edge <= period - ONE;
+            centre_edge <= period - ONE - ONE;
             early_edge  <= period - WINDOW;
             centre_step <= ONE - period;
+            issue_edge  <= ISSUE_AFTER - ONE + period;
             issue_step  <= ONE - (error_sum >>> PHASE_GAIN_SHIFT);
 
             if (period_load) begin

@@ -39,7 +39,14 @@ prediction, lies between -10 and +10 cycles. The tick of a prediction is
 issued once ``phase`` has passed 13 cycles, three cycles after the window
 closed, so that the last accepted error has reached the loop. The issue test
 is made on the flywheel's next state and kept in a flop, because it enables
-every tick output register. At each tick
+every tick output register. It compares the phase before its step with edges
+formed from ``period`` in registers, so no adder precedes a compare. The
+prediction's test is also taken a cycle ahead, on the phase's plain step of
+one cycle, and kept in a flop, because it selects every bit of the next
+phase. After a re-set, a prediction or a tick the phase lies far below that
+edge, and ``period`` has settled long before the phase comes near it again,
+so the flop always equals the compare. The aligner's testbench checks this in
+every cycle. At each tick
 the errors of the admitted ADCs that delivered are summed into ``E``, and
 
 * ``phase`` is lowered by ``E / 32``, which moves the next prediction later

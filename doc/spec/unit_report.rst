@@ -69,11 +69,11 @@ the write clock and read with a registered read, so an EBR is inferred. The
 read side prefetches through the EBR output register into ``rd_data``, a
 fabric register, so that it delivers one word every cycle and the EBR's
 clock-to-output delay ends at a flop. The write side decodes the
-synchronized read pointer into a register and keeps the fill both with and
-without the write of the cycle, so the write only selects between two
-registered sums for the full flag. The flag is exact at the write side but
-sees the read pointer four write cycles late, so it can only show the FIFO
-fuller than it is. The clear of the write side is registered ahead from the
+synchronized read pointer into a register and registers the top bit of the
+fill at the write pointer, one word ahead and two words ahead, so this
+cycle's write and the last one only select between flops for the full flag.
+The flag is exact at the write side but sees the read pointer five write
+cycles late, so it can only show the FIFO fuller than it is. The clear of the write side is registered ahead from the
 next values of its handshake flops, with only the reset itself added after
 the register, and so are the write enable and ``wr_ready``, from the next
 values of the clear, the full flag and the discard flag. The empty flag of

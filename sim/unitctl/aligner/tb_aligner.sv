@@ -167,6 +167,11 @@ module tb_aligner;
         end
     endtask
 
+    // the registered centre must equal the phase compare it was taken from
+    always @(posedge clk)
+        if (!rst && dut.centre !== ($signed(dut.phase) >= $signed(dut.centre_edge) + 65536))
+            fail("flywheel centre differs from its phase compare");
+
     function automatic real tick_period;
         tick_period = 16.0 * adc[0].source.slot;
     endfunction
