@@ -89,7 +89,10 @@ module async_fifo #(
         rd_held <= rd_rst | (rd_request & !wr_acknowledge_seen) | (|wr_handshake_meta) | wr_request_seen;
     end
 
-    reg [WIDTH-1:0] memory [0:DEPTH-1];
+    // Above 2,048 words the memory is cut into slices as wide as one block ram holds at
+    // the full depth, so that no multiplexer of two rams sits between the ram and rd_data.
+    localparam integer SLICE = ADDR_WIDTH <= 11 ? WIDTH : 16384 >> ADDR_WIDTH;
+    localparam integer SLICES = (WIDTH + SLICE - 1) / SLICE;
 
     reg  [ADDR_WIDTH:0] wr_pointer, wr_gray;
     reg  [ADDR_WIDTH:0] rd_pointer, rd_gray;
@@ -145,9 +148,6 @@ module async_fifo #(
         wr_wrote            <= write;
     end
 
-    always @(posedge wr_clk)
-        if (write)
-            memory[wr_pointer[ADDR_WIDTH-1:0]] <= wr_data;
 
     // a flush in the middle of a frame drops the rest of that frame, so that no
     // tail is ever sent as a frame of its own
@@ -227,9 +227,23 @@ module async_fifo #(
     assign rd_valid = rd_valid_reg & !rd_clear;
     assign rd_frame_ready = !rd_clear & (frames_gray_sync != rd_frames_gray);
 
-    always @(posedge rd_clk)
-        if (fetch)
-            memory_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
+    genvar slice;
+    generate
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : ram
+            localparam integer LOW = slice * SLICE;
+            localparam integer BITS = WIDTH - LOW < SLICE ? WIDTH - LOW : SLICE;
+
+            reg [BITS-1:0] memory [0:DEPTH-1];
+
+            always @(posedge wr_clk)
+                if (write)
+                    memory[wr_pointer[ADDR_WIDTH-1:0]] <= wr_data[LOW +: BITS];
+
+            always @(posedge rd_clk)
+                if (fetch)
+                    memory_data[LOW +: BITS] <= memory[rd_pointer[ADDR_WIDTH-1:0]];
+        end
+    endgenerate
 
     always @(posedge rd_clk)
         if (move)

@@ -24,6 +24,7 @@ module handshake_crossing #(
     reg                      request;
     reg                      acknowledge;
     reg                      armed;
+    reg                      holding;
     reg [RESPONSE_WIDTH-1:0] response_held;
 
     wire acknowledge_seen, armed_seen, request_seen;
@@ -102,9 +103,16 @@ module handshake_crossing #(
 
     // The response follows the destination while it is armed and has not answered, so the
     // acknowledge holds it from the answer on and a reset holds it until the request falls.
-    // The enable then comes from two flops, rather than from the answer, which is late.
+    // The enable is holding, a flop set from the next values of armed and acknowledge, so no
+    // gate sits between a flop and the wide enable.
     always @(posedge dest_clk)
-        if (armed & !acknowledge)
+        if (dest_rst)
+            holding <= 1'b0;
+        else
+            holding <= (armed | !request_seen) & !(dest_valid & dest_done) & !(acknowledge & request_seen);
+
+    always @(posedge dest_clk)
+        if (holding)
             response_held <= dest_response;
 
 endmodule

@@ -150,6 +150,7 @@ module sdram_controller (
     reg power_refresh;
     reg power_mode;
     reg power_done;
+    reg refresh_done;
 
     // The fetch address runs free and is set at the first step of every row.
     always @(posedge clk)
@@ -220,6 +221,7 @@ module sdram_controller (
         power_refresh <= (job == JOB_POWER_UP) & ((step == POWER_UP_WAIT + 15'd2) | (step == POWER_UP_WAIT + 15'd10));
         power_mode <= (job == JOB_POWER_UP) & (step == POWER_UP_WAIT + 15'd18);
         power_done <= (job == JOB_POWER_UP) & (step == POWER_UP_WAIT + 15'd19);
+        refresh_done <= (job == JOB_REFRESH) & (step == 15'd5);
         row_release <= (job == JOB_ROW) & (step == 15'd515) & (row_index == 2'd2)
                        & !block_aborted & !block_stopped;
     end
@@ -412,7 +414,7 @@ module sdram_controller (
                 JOB_REFRESH: begin
                     if (step == 15'd0)
                         command <= REFRESH;
-                    if (step == 15'd6)
+                    if (refresh_done)
                         job <= JOB_CHOOSE;
                 end
 

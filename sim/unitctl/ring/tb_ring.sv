@@ -121,6 +121,16 @@ module tb_ring;
         end
     endtask
 
+    // each crossing's registered response enable must equal armed and not yet answered
+    always @(posedge clk_sdram) begin
+        if (ring.command_crossing.holding !== (ring.command_crossing.armed & !ring.command_crossing.acknowledge)
+                && ring.command_crossing.armed !== 1'bx)
+            fail("command crossing response enable differs from armed and not answered");
+        if (ring.status_crossing.holding !== (ring.status_crossing.armed & !ring.status_crossing.acknowledge)
+                && ring.status_crossing.armed !== 1'bx)
+            fail("status crossing response enable differs from armed and not answered");
+    end
+
     always @(memory.dq_enable or sdram_dq_oe)
         if (memory.dq_enable && sdram_dq_oe != 16'd0)
             fail($sformatf("data bus driven by both sides, output enables %h", sdram_dq_oe));
