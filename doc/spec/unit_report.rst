@@ -68,7 +68,9 @@ each passed through two flops into the other clock. Its memory is written in
 the write clock and read with a registered read, so an EBR is inferred. The
 read side prefetches through the EBR output register into ``rd_data``, a
 fabric register, so that it delivers one word every cycle and the EBR's
-clock-to-output delay ends at a flop. The write side decodes the
+clock-to-output delay ends at a flop. Above 2,048 words the memory is cut
+into slices as wide as one EBR holds at the full depth (4 bits at 4,096
+words), so that no multiplexer of two EBRs comes before that flop. The write side decodes the
 synchronized read pointer into a register and registers the top bit of the
 fill at the write pointer, one word ahead and two words ahead, so this
 cycle's write and the last one only select between flops for the full flag.

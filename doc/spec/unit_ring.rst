@@ -308,12 +308,13 @@ Buffer              Size             EBR    Contents
 Block crossing      2 x 2,048 words  4      two blocks of 1,536 words
 Frame buffer        1,024 words      1      kept samples of up to two frames
 Frame queue         2 entries        none   tick count, word count and flags
-Capture data FIFO   4,096 bytes      2      two frames of up to 1,514 bytes
+Capture data FIFO   4,096 bytes      3      two frames of up to 1,514 bytes
 ==================  ===============  =====  ===================================
 
 Each entry of the block crossing is padded to 2,048 words, so that its four
 block RAMs are 4 bits wide each and their outputs need no multiplexer. The
-ring takes 7 EBRs in all.
+capture data FIFO is cut the same way into slices of 4, 4 and 1 bits at the
+full depth. The ring takes 8 EBRs in all.
 
 A reset of clk_sdram or of clk_tx aborts a running capture. The reader sees
 a reset of clk_tx as the capture FIFO showing not-ready. A frame that was
@@ -392,7 +393,9 @@ may show the previous capture.
 
 The response of each handshake is registered on the clk_sdram side in every
 cycle while that side is armed and has not yet answered, so the answer and
-a reset both hold it until the clk_dsp side has taken it.
+a reset both hold it until the clk_dsp side has taken it. That enable is a
+flop set from the next values of the two flags, because it reaches about a
+hundred flops.
 
 The clk_sdram side of both handshakes stays disarmed after its reset until
 it has seen the request low, so a request from before the reset is refused

@@ -176,26 +176,26 @@ faster of its two clocks (7.5 ns for clk_sdram, 8 ns for clk_tx and clk_rx,
 10 ns for clk_dsp with clk_adcN). A path between a pin and a flop, which the
 log shows as ``<async>``, is bounded by the period of its one clock.
 
-The committed seed of release 1.1 (seed 1, commit 0ef79e3, timing record,
-Four seeds with the blanker) routes the crossings as follows. nextpnr reports
+The committed seed of release 1.1 (seed 1, commit 27b693f, timing record,
+Release 1.1 on the aligner and ring changes) routes the crossings as follows. nextpnr reports
 the worst path of each pair of clocks.
 
 ===============  ===============  ==================  ==========
 From             To               Delay (ns)          Bound (ns)
 ===============  ===============  ==================  ==========
-clk_dsp          clk_sdram        4.44                7.5
-clk_dsp          clk_tx           3.39                8.0
-clk_dsp          clk_rx           3.52                8.0
-clk_dsp          clk_adc0 to 2    2.89, 2.92, 2.64    10.0
-clk_sdram        clk_dsp          2.50                7.5
-clk_sdram        clk_tx           1.40                7.5
-clk_tx           clk_dsp          1.65                8.0
-clk_tx           clk_sdram        1.36                7.5
-clk_rx           clk_dsp          2.33                8.0
-clk_adc0 to 2    clk_dsp          1.64, 1.44, 1.62    10.0
-pins             clk_dsp          4.62                10.0
-pins             clk_sdram        2.02                7.5
-clk_dsp          pins             6.59                10.0
+clk_dsp          clk_sdram        4.21                7.5
+clk_dsp          clk_tx           3.15                8.0
+clk_dsp          clk_rx           3.29                8.0
+clk_dsp          clk_adc0 to 2    3.18, 3.34, 2.46    10.0
+clk_sdram        clk_dsp          2.26                7.5
+clk_sdram        clk_tx           1.43                7.5
+clk_tx           clk_dsp          2.78                8.0
+clk_tx           clk_sdram        1.73                7.5
+clk_rx           clk_dsp          3.05                8.0
+clk_adc0 to 2    clk_dsp          1.59, 1.41, 1.76    10.0
+pins             clk_dsp          4.82                10.0
+pins             clk_sdram        2.45                7.5
+clk_dsp          pins             6.89                10.0
 ===============  ===============  ==================  ==========
 
 Every SDRAM output leaves from its I/O register, so clk_sdram has no fabric

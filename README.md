@@ -55,9 +55,11 @@ Other targets, outside CI:
 
 Release 1.1 adds the per-channel impulse blanker that the requirements ask
 for after the first release, closed again on the same pins and clocks. It is
-commit 0ef79e3. Its release run (`make release` from a fresh clone with an
-empty build folder) is recorded in `runs/release.md` beside release 1.0, and
-every figure below comes from that run unless the row names another record.
+commit 27b693f. Its release run (`make release` from a fresh clone with an
+empty build folder) passed all thirteen steps and is recorded in
+`runs/release.md` beside release 1.0 and the first run of release 1.1
+(0ef79e3, which missed two out-of-context targets on seed 1). Every figure
+below comes from the run of 27b693f unless the row names another record.
 The constraint files are those of release 1.0 (4dd9a13), which the run
 checks. Later commits change only records and documents.
 
@@ -66,14 +68,14 @@ checks. Later commits change only records and documents.
 | Whole signal path at full size (12 channels, 1,024 points, 4 modes) | met, from the ADC pins to the RGMII pins |
 | Per-channel impulse blanker ahead of the window | met: in the scheduler's read stream, settings and count in the register file, raw samples in the ring and captures never blanked (Specification, Impulse blanker) |
 | Blanker growth under a tenth of the conditioning row, at most two EBRs, no multiplier | met: 117 LUTs against 121.2 (a tenth of the 1,212 LUTs of release 1.0's row, frozen before the blanker was written), 2 EBRs, no multiplier (`runs/blanker_cost.md`, `make cost` on the working tree of 372fc37, cells unchanged since) |
-| RTL matches the bit-exact model | met at every unit boundary (26 unit cases, 5 of them for the blanker and two of those also on the scheduler's netlist) and at the report frames (19 top-level CI scenarios and long_traffic) |
+| RTL matches the bit-exact model | met at every unit boundary (26 unit cases, 5 of them for the blanker and two of those also on the scheduler's netlist) and at the report frames (19 top-level CI scenarios and long_traffic, in the coverage step) |
 | Fixed-point decisions agree with the floating-point reference on 99.5% of preambles, timing within one sample | met with the blanker on, 99.77% of 3,000 (7 disagreements listed), 99.93% with it off (`runs/algorithm.md`) |
 | Blanker keeps detection on the standard set | met: -0.07 points (13 lost, 11 gained of 3,000) against a resolution of 0.16 points |
 | Blanker cuts false detections in white noise with impulses tenfold | not met: 6.4e-3 to 1.5e-3 per window and mode, 4.3 times (known issues) |
 | Forward transform at 48 MS/s, each correlator at another 48 MS/s | met with the blanker on, 48.0019 MS/s at 48.00% duty through the transform and each correlator, 1,560 windows each, none dropped, a lost ADC leaving the other eight channels' counts whole (`runs/rates.md`) |
-| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met on all four seeds, with no hold violation and every crossing bound: seed 1 (committed) clk_dsp 109.69, clk_sdram 169.78, clk_tx 166.39, clk_rx 151.68 MHz; seeds 2 to 4 clk_dsp 107.89, 111.43, 109.00 MHz (`runs/timing.md`, Four seeds with the blanker) |
+| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met on all four seeds, with no hold violation and every crossing bound: seed 1 (committed) clk_dsp 103.81, clk_sdram 167.06, clk_tx 148.57, clk_rx 168.72 MHz; seeds 2 to 4 clk_dsp 110.00, 114.04, 112.08 MHz (`runs/timing.md`, Release 1.1 on the aligner and ring changes) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met, crossing table in the specification (Top level, Clock-domain crossings) with the routed delays of seed 1 |
-| Every unit a third faster than its clock out of context | met on seeds 2 and 3 by every unit; on seed 1 the aligner reached 127.1 MHz and the ring's clk_sdram 177.0 MHz against 133 and 178 (known issues, `runs/ooc.md`) |
+| Every unit a third faster than its clock out of context | met by every clock of every unit on seed 1 (`make ooc`); the changed aligner and ring also met on seeds 2 and 3, the aligner at 147.2 to 154.4 MHz against 133 and the ring's clk_sdram at 181.4 to 188.9 MHz against 178 (`runs/ooc.md`) |
 | Report within 2 ms | derived worst case 1.75 ms with the blanker's 521 cycles, largest measured 1,549.0 µs (one_symbol_continuous, in the coverage step) |
 | Lost ADC never stalls the others, rejoins within one window, and is visible to the host | met in the testbenches and the rate run; rejoin late only after a loss in the first 16 windows (known issues) |
 | Identical timestamps for a preamble on all twelve channels | met, with the blanker on under impulses too (all_channels, blank_all_channels, early_return, dsp_reset_traffic) |
@@ -81,14 +83,14 @@ checks. Later commits change only records and documents.
 | SDRAM raw-sample ring and captures | met: 19 ring testbench cases, captures checked sample by sample at the pins, one lap of 0.8 s with no dropped block, 48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus (`runs/ring_lap.md`) |
 | Host link, register bridge, every register | met: 35 host testbench cases against a Python model of the bridge, host_bridge, dsp_reset_traffic and blank_settings_traffic at the pins |
 | Protocol models of the bridge and the ring | met: both run clean (915,214 and 4,714,315 states) and seven planted bugs are caught (`runs/murphi.md`) |
-| Line coverage of 90% | met, 97.8% of 4,192 lines, every line of the blanker (136) |
+| Line coverage of 90% | met, 97.8% of 4,210 lines, every line of the blanker (136) |
 | Four-state run with no unknown control output after reset | met (sim-top-icarus, with a planted unknown caught) |
 | Smoke test on the synthesized netlist | met: two_modes on the netlist gives its two frames equal to the RTL run's bit for bit and cycle for cycle, and the scheduler's netlist passes two blanker cases in CI |
 | Every port with its pin, I/O standard, drive and termination | met, `make pins-check` against the pin plan, constraint files unchanged since release 1.0 |
-| Bitstream packs | met, 1,334,092 bytes for seed 1 |
+| Bitstream packs | met, 1,335,935 bytes for seed 1 |
 
-Resources of seed 1 before packing: 46,785 LUT4 of 83,640 (55%), 46,741
-flip-flops (55%), 92 of 208 EBRs (44%) and 111 of 156 multipliers (71%).
+Resources of seed 1 before packing: 46,822 LUT4 of 83,640 (55%), 46,726
+flip-flops (55%), 93 of 208 EBRs (45%) and 111 of 156 multipliers (71%).
 
 ## Release 1.0
 
@@ -130,11 +132,10 @@ arbiter's record, which release 1.1 removed.
   outside CI. The top-level checker bounds one of five reads of
   `BLANK_COUNT` instead of matching it, and refers to the blanker's internal
   names.
-- Out of context on seed 1 the aligner reached 127.1 MHz and the ring's
-  clk_sdram 177.0 MHz against 133 and 178. Seeds 2 and 3 met both (151.7 and
-  153.3, 188.5 and 188.9 MHz). The aligner is release 1.0's apart from its reset
-  copies, and met on seed 1 then (147.8 MHz), so the miss follows the
-  placement of its flywheel adder.
+- clk_dsp on the committed seed has 3.8% of margin (103.81 MHz), on the
+  scheduler's next-hop decode into `rd_addr` with 7.78 ns of routing. The
+  other seeds reach 110.00 to 114.04 MHz. The margin moves by several percent
+  between netlists that differ only in other units.
 - The tick strobe from the aligner into the arbiter's hop decode spent 10.6
   ns in routing on one seed of an earlier netlist (`runs/timing.md`). It was
   left as it is, because a registered strobe would move the arbiter's
@@ -146,7 +147,7 @@ arbiter's record, which release 1.1 removed.
   fabric capture flop in 1.8 to 2.5 ns against 1.0 ns assumed in the pin
   plan.
 - The framer's shift register adds about 1,480 flip-flops. The SDRAM ring
-  uses about 3,360 LUTs against the estimate of 2,500, the noise estimator
+  uses about 3,320 LUTs against the estimate of 2,500, the noise estimator
   about 5,260 against 2,500 and each transform about 4,600. The design still
   fits the device with room (55% of the LUTs).
 - A report whose framing starts between the two word writes of one request

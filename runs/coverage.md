@@ -15,13 +15,14 @@ Continuous assignments and instances carry no count, so `plc_top.v`,
 the total. In `dsp_mult18.v` the simulation branch is counted, because the
 MULT18X18D branch is compiled only for synthesis.
 
-The release run of commit 0ef79e3 (`runs/release.md`, release 1.1) ran the
+The release run of commit 27b693f (`runs/release.md`, release 1.1) ran the
 nineteen CI scenarios and long_traffic, each passed its check, and the step
-took 16 min 16 s beside the other release steps. Every one of the 136 lines
-of the impulse blanker is reached. Release 1.0 (4dd9a13) gave 97.6% of 3,965
-lines.
+took 22 min 44 s beside the other release steps. Every one of the 136 lines
+of the impulse blanker is reached. The first run of release 1.1 (0ef79e3)
+gave 97.8% of 4,192 lines and release 1.0 (4dd9a13) 97.6% of 3,965 lines.
+The table below is the report of the 27b693f run.
 
-    coverage: 97.8% of 4192 lines, at least 90.0%
+    coverage: 97.8% of 4210 lines, at least 90.0%
 
 ## Results
 
@@ -29,7 +30,7 @@ lines.
 |---|---|---|---|
 | rtl/adc_deserializer.v | 29 | 29 | 100.0 |
 | rtl/adc_spi.v | 50 | 48 | 96.0 |
-| rtl/async_fifo.v | 130 | 130 | 100.0 |
+| rtl/async_fifo.v | 137 | 137 | 100.0 |
 | rtl/block_fifo.v | 62 | 62 | 100.0 |
 | rtl/capture_reader.v | 399 | 379 | 95.0 |
 | rtl/channel_conditioner.v | 25 | 25 | 100.0 |
@@ -48,7 +49,7 @@ lines.
 | rtl/fft_twiddle.v | 46 | 43 | 93.5 |
 | rtl/fft_twiddle_rom.v | 8 | 8 | 100.0 |
 | rtl/forward_transform.v | 26 | 26 | 100.0 |
-| rtl/handshake_crossing.v | 39 | 36 | 92.3 |
+| rtl/handshake_crossing.v | 43 | 40 | 93.0 |
 | rtl/host_link.v | 3 | 3 | 100.0 |
 | rtl/host_receive.v | 6 | 6 | 100.0 |
 | rtl/host_transmit.v | 41 | 41 | 100.0 |
@@ -71,12 +72,12 @@ lines.
 | rtl/ring_status.v | 37 | 35 | 94.6 |
 | rtl/ring_writer.v | 85 | 82 | 96.5 |
 | rtl/rx_fifo.v | 134 | 130 | 97.0 |
-| rtl/sample_aligner.v | 185 | 181 | 97.8 |
-| rtl/sdram_controller.v | 247 | 239 | 96.8 |
+| rtl/sample_aligner.v | 191 | 187 | 97.9 |
+| rtl/sdram_controller.v | 248 | 240 | 96.8 |
 | rtl/sdram_ring.v | 9 | 9 | 100.0 |
 | rtl/sync_bits.v | 7 | 7 | 100.0 |
 | rtl/zero_crossing.v | 65 | 65 | 100.0 |
-| total | 4192 | 4100 | 97.8 |
+| total | 4210 | 4118 | 97.8 |
 
 no procedural code, not counted: rtl/plc_top.v
 
@@ -112,7 +113,7 @@ rtl/fft_twiddle.v
     117       round_saturate = -18'sd131072;
 
 rtl/handshake_crossing.v
-    66-68     request <= 1'b0;
+    67-69     request <= 1'b0;
 
 rtl/mac_rx.v
     97-100    if (!rx_valid)
@@ -160,15 +161,15 @@ rtl/rx_fifo.v
     161       discard_drop_toggle <= ~discard_drop_toggle;
 
 rtl/sample_aligner.v
-    267       twice <= 1'b1;
-    366-367   if (period_target < $signed({PERIOD_MIN[23], PERIOD_MIN}))
-    369       period <= PERIOD_MAX;
+    268       twice <= 1'b1;
+    381-382   if (period_target < $signed({PERIOD_MIN[23], PERIOD_MIN}))
+    384       period <= PERIOD_MAX;
 
 rtl/sdram_controller.v
-    337-340   end else if (block_active & block_aborted) begin
-    354-355   end else begin
-    419       default: job <= JOB_CHOOSE;
-    426       expected_known <= 1'b0;
+    339-342   end else if (block_active & block_aborted) begin
+    356-357   end else begin
+    421       default: job <= JOB_CHOOSE;
+    428       expected_known <= 1'b0;
 
 ## Lines not reached
 

@@ -156,3 +156,7 @@ RTL run's bit for bit and cycle for cycle, in 36 min of wall time:
 
 The blanker's carry-chain cells, which the RTL models behaviorally, are also
 run on the scheduler's own netlist in CI (`make sim-unit-netlist`).
+
+The second release 1.1 run, of commit 27b693f, with the aligner's and the
+ring's changes, again gave both frames equal to the RTL run's bit for bit and
+cycle for cycle, in 45 min of wall time beside the other steps.

@@ -419,7 +419,7 @@ Timing).
   (Event arbiter, Merging), which the arbiter bench checks with
   merge_tol_mid_hit.
 
-## Release 1.1
+## First run of release 1.1
 
 The release run of commit 0ef79e3 ran `make ooc` on every unit with seed 1.
 Every unit met its target except two, which were then routed on seeds 2 and
@@ -436,8 +436,9 @@ Every unit met its target except two, which were then routed on seeds 2 and
 The aligner changed only in taking a reset copy per ADC, and its seed 1
 path runs through the flywheel's phase adder with 3.29 ns of routing into
 the first carry cell, so the miss on seed 1 follows the placement. The ring's
-clk_sdram misses by 0.8 MHz on seed 1. Both are listed in the README's known
-issues. The other units of the run, from its log:
+clk_sdram misses by 0.8 MHz on seed 1. Both paths were then removed (The
+aligner's compares and the ring's enables). The other units of the run, from
+its log:
 
 | Unit | Clock | Target MHz | Achieved MHz |
 |---|---|---|---|
@@ -459,3 +460,130 @@ issues. The other units of the run, from its log:
 | mdio_master | clk | 133 | 231.5 |
 | adc_spi | clk | 133 | 255.7 |
 
+## The aligner's compares and the ring's enables
+
+Both seed-1 misses of the first run were reproduced exactly with `flow/ooc.sh`
+on 0ef79e3 (127.06 and 177.02 MHz), and each fix below follows a reported
+path. Seeds 1 to 3 ran side by side, each in its own build folder.
+
+The aligner's worst path ran from `phase` through the adder of
+`phase + centre_step` and then the compare with `ISSUE_AFTER` into `issue`,
+two carry chains in series behind 3.29 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source phase_TRELLIS_FF_Q_7.Q
+Info:    routing  3.29  3.68 Net phase[10] (67,61) -> (66,59)
+Info:      logic  0.18  7.75 Source issue_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:      setup  0.00  7.87 Source issue_TRELLIS_FF_Q.DI
+Info: 2.42 ns logic, 5.45 ns routing
+```
+
+The issue test now compares the phase before its step with `issue_edge`,
+which is `ISSUE_AFTER` less `centre_step` formed in a register from
+`period`, and the plain step's test with `ISSUE_AFTER` less one cycle. With
+that change alone seed 2 fell to 127.6 MHz on the prediction's compare
+(`phase >= centre_edge`), which selected every bit of the next phase. The
+prediction's test is now also a flop, set a cycle ahead from the phase's
+plain step against an edge one cycle earlier. The aligner bench asserts in
+every cycle that this flop equals the compare it replaces, and that check
+failed at once on a copy with the edge test off by one. The ticks of all ten
+aligner cases, with their times, counts, valid bits and samples, are equal
+to those of 0ef79e3. A first version of the issue test that compared with
+`ISSUE_AFTER` instead of `ISSUE_AFTER` less one cycle moved every tick of
+steady by a cycle from tick 66 on, which that comparison showed.
+
+| sample_aligner, clk, target 133 MHz | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF |
+|---|---|---|---|---|---|
+| 0ef79e3 | 127.1 | 151.7 | 153.3 | 1,481 | 943 |
+| issue test without the adder | 138.4 | 127.6 | 139.7 | | |
+| and the prediction's test from a flop (b0628b8) | 147.2 | 154.4 | 148.7 | 1,540 | 967 |
+
+The ring's seed-1 path was the capture FIFO's full flag, the top bit of a
+subtraction of the synchronized read pointer from the write pointer, into
+the flop behind `wr_ready`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source capture_fifo.wr_pointer_TRELLIS_FF_Q_4.Q
+Info:    routing  2.42  2.81 Net capture_fifo.wr_pointer[4] (51,49) -> (50,45)
+Info:      setup  0.00  5.65 Source capture_fifo.wr_open_ready_TRELLIS_FF_Q.DI
+Info: 1.61 ns logic, 4.04 ns routing
+```
+
+The FIFO now registers the top bit of its fill at the write pointer and one
+and two words ahead, and this cycle's write and the last one select between
+those flops. The flag can only show the FIFO fuller than it is, now one
+cycle longer. That met clk_sdram on all three seeds, but seed 2 missed clk_tx
+(166.69 MHz) on the capture FIFO's read: its 4,096 words filled two block
+RAMs, whose outputs met in a LUT in front of `rd_data`, after 4.26 ns of
+clock-to-output:
+
+```
+Info:   clk-to-q  4.26  4.26 Source capture_fifo.memory.0.0.DOB4
+Info:    routing  1.44  5.70 Net capture_fifo.memory.0.0_DOB4[1] (53,22) -> (58,26)
+Info:      setup  0.00  6.00 Source capture_fifo.rd_data_TRELLIS_FF_Q_4.DI
+```
+
+Above 2,048 words the FIFO now cuts its memory into slices as wide as one
+block RAM holds at the full depth, so the capture FIFO takes three EBRs
+(4,096 by 4, 4 and 1) instead of two and no gate follows them. With that
+alone, clk_tx rose to 189 to 190 MHz, and seeds 1 and 3 missed clk_sdram on
+the controller's job decode (175.0 MHz, four LUTs with a 15-bit step compare
+among their inputs) and on the status crossing's response enable (174.9 MHz,
+`armed` through a LUT into 101 clock enables with 3.98 ns of routing). The
+controller now ends a refresh job on a step decoded a cycle ahead, like its
+other jobs, and each handshake crossing loads its response from `holding`, a
+flop set from the next values of `armed` and `acknowledge`. The ring bench
+asserts in every clk_sdram cycle that `holding` equals armed and not yet
+answered in both crossings, and that check failed at once on a copy that
+left the answer out of the next value. `sim-ring` (19 cases), `sim-unitctl`
+(36), `sim-host` (35) and `sim-top` (19) pass on the final tree.
+
+| sdram_ring, seeds 1, 2, 3 | clk_sdram (178) | clk_tx (167) | clk_dsp (133) | LUT4 | EBR |
+|---|---|---|---|---|---|
+| 0ef79e3 | 177.0, 188.5, 188.9 | 174.0, 178.7, 183.5 | 150.2, 156.9, 186.0 | 3,360 | 7 |
+| full flag from flops (b0628b8) | 187.1, 182.9, 182.7 | 176.6, 166.7, 174.5 | 155.8, 165.5, 152.1 | 3,346 | 7 |
+| and the sliced capture memory | 175.0, 183.7, 174.9 | 190.2, 189.8, 189.1 | 172.0, 165.5, 167.1 | | 8 |
+| and the refresh end and response enables (27b693f) | 188.9, 188.5, 181.4 | 192.0, 199.0, 193.8 | 173.4, 171.0, 177.4 | 3,087 | 8 |
+
+On 27b693f the worst clk_sdram paths of seeds 1 and 2 are a block RAM's
+clock-to-output straight into a flop (5.29 and 5.30 ns), and seed 3 ends on
+the reader's `request_malformed` decode (5.51 ns). The ring went from 3,346
+to 3,087 LUT4. The capture FIFO synthesized alone at its size went from 171
+to 160 LUT4, and the rest of the drop was not traced.
+
+
+## Release 1.1
+
+The release run of commit 27b693f (`runs/release.md`) ran `make ooc` on every
+unit with seed 1, and every clock of every unit met its target.
+
+| Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| fft_dif_r22 | clk | 133 | 157.8 | 4723 | 3463 | 6 | 16 |
+| ifft_dit_r22 | clk | 133 | 157.9 | 4520 | 3375 | 6 | 16 |
+| mode_correlator | clk | 133 | 151.7 | 6540 | 5725 | 8 | 22 |
+| noise_estimator | clk | 133 | 135.2 | 5263 | 3704 | 13 | 6 |
+| sample_aligner | clk | 133 | 147.2 | 1540 | 967 | 0 | 0 |
+| channel_conditioner | clk | 133 | 243.0 | 115 | 122 | 0 | 0 |
+| overlap_scheduler | clk | 133 | 167.0 | 1531 | 1970 | 3 | 1 |
+| impulse_blanker | clk | 133 | 187.8 | 127 | 378 | 2 | 0 |
+| event_arbiter | clk | 133 | 153.8 | 2828 | 3128 | 2 | 0 |
+| zero_crossing | clk | 133 | 188.8 | 292 | 477 | 0 | 0 |
+| report_framer | clk | 133 | 229.0 | 1532 | 1680 | 0 | 0 |
+| register_file | clk | 133 | 189.8 | 1251 | 1120 | 0 | 0 |
+| async_fifo | rd_clk | 133 | 189.9 | 168 | 165 | 1 | 0 |
+| async_fifo | wr_clk | 133 | 225.3 | 168 | 165 | 1 | 0 |
+| mac_tx | clk | 167 | 236.9 | 155 | 68 | 0 | 0 |
+| adc_deserializer | clk | 22 | 223.3 | 78 | 163 | 0 | 0 |
+| sdram_ring | clk_dsp | 133 | 173.4 | 3317 | 3628 | 8 | 0 |
+| sdram_ring | clk_sdram | 178 | 188.9 | 3317 | 3628 | 8 | 0 |
+| sdram_ring | clk_tx | 167 | 192.0 | 3317 | 3628 | 8 | 0 |
+| host_receive | clk_dsp | 133 | 187.5 | 433 | 269 | 3 | 0 |
+| host_receive | clk_rx | 167 | 179.0 | 433 | 269 | 3 | 0 |
+| host_transmit | clk | 167 | 201.0 | 195 | 83 | 0 | 0 |
+| host_link | clk | 133 | 162.0 | 2248 | 2059 | 0 | 0 |
+| mdio_master | clk | 133 | 231.5 | 92 | 83 | 0 | 0 |
+| adc_spi | clk | 133 | 255.7 | 66 | 58 | 0 | 0 |
+
+Only the aligner, the dual-clock FIFO and the ring changed against the first
+run. The seed-1 figures of every other unit equal those of the first run.

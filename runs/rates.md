@@ -4,6 +4,8 @@ The whole device was simulated from its ADC pins in Verilator for 33.8 ms of clk
 
 The run was made with `make rates` on the commit 0ef79e3. The simulation took 161 s of wall time on one thread. The result was a pass: 0 checks failed, 12 of 12 planted faults caught, and the comparison with the model passed.
 
+The release run of commit 27b693f, which changes the aligner's flywheel compares and the ring's FIFO and crossings, ran it again and passed with the same rate, duty, latency and overflow lines and 12 of 12 planted faults caught. The tables below are those of the 0ef79e3 run.
+
 ## Windows
 
 Every hop made one window of every channel, in channel order, at every stage, and every window reached each stage at the fixed distance that the specification gives. Gaps are cycles without a sample inside a window, or for the arbiter cycles in which its full queue held back a window record. The arbiter's output is one completion a hop.

@@ -7,9 +7,84 @@ step's log and the record below come from the same run. The two runs of
 release 1.0 (first and second run below) started from a fresh `git clone` of
 their commit with an empty build folder, on this machine's 15 cores. A `make
 ci` of a clean clone ran beside the first run for its first 16 minutes, and
-the second ran alone.
+the second ran alone. Release 1.1 also took two runs, both from fresh clones.
 
-## Release 1.1, commit 0ef79e3
+## Release 1.1, commit 27b693f
+
+The run started from a fresh `git clone` of 27b693f with an empty build
+folder, with `python3 scripts/release.py --cores 12`, and ran alone on the
+machine apart from three out-of-context runs of the ring in its first five
+minutes. All thirteen steps passed in 53 min. The constraint files equal
+those of release 1.0:
+
+    Constraint files against 4dd9a13: no difference.
+
+| Step | What it shows | Result | Start (min) | Wall time (min) |
+|---|---|---|---|---|
+| `make synth` | synthesis of the whole device | passed | 0.0 | 5.0 |
+| `make pnr-seeds` | place and route of seeds 1 to 4 | passed | 5.0 | 21.6 |
+| `make sim-netlist` | smoke test on the synthesized netlist | passed | 5.0 | 45.0 |
+| `make ooc` | every unit alone, a third over its clock | passed | 26.7 | 3.9 |
+| `make coverage` | line coverage of the RTL, at least 90% | passed | 30.5 | 22.7 |
+| `make stats` | fixed-point model against the floating-point reference | passed | 35.1 | 15.7 |
+| `make rates` | full-length rate run of the whole device | passed | 30.5 | 4.6 |
+| `make sim-top-long` | long top-level scenarios | passed | 26.7 | 6.8 |
+| `make sim-top-icarus` | four-state run, no unknown control output after reset | passed | 0.0 | 2.5 |
+| `make ring-lap` | one lap of the SDRAM ring at real rates | passed | 33.4 | 10.5 |
+| `make model` | Murphi models of the bridge and the ring | passed | 0.0 | 3.8 |
+| `make pins-check` | pin and bank plan against the constraint file | passed | 0.0 | 0.0 |
+| `make bit` | bitstream of the committed seed | passed | 33.4 | 0.1 |
+
+Against the first run, this commit changes the aligner's flywheel compares,
+the dual-clock FIFO's full flag and capture memory, the handshake crossings'
+response enables and the SDRAM controller's refresh end (Out-of-context
+timing of the units, The aligner's compares and the ring's enables). The
+model, the statistics inputs and the constraints are unchanged.
+
+Result lines of the steps, from the run's record:
+
+```
+synth: 45992 LUTs (26490 LUT4, 8921 CCU2C, 415 distributed RAMs of 4 LUTs), 46779 flip-flops, 93 EBRs, 111 multipliers
+seed 1: met   clk_dsp 103.81, clk_sdram 167.06, clk_tx 148.57, clk_rx 168.72 MHz
+seed 2: met   clk_dsp 110.00, clk_sdram 181.16, clk_tx 164.10, clk_rx 165.86 MHz
+seed 3: met   clk_dsp 114.04, clk_sdram 163.16, clk_tx 159.13, clk_rx 178.06 MHz
+seed 4: met   clk_dsp 112.08, clk_sdram 141.88, clk_tx 147.23, clk_rx 164.15 MHz
+sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+| sample_aligner | clk | 133 | 147.2 | 1540 | 967 | 0 | 0 |
+| async_fifo | rd_clk | 133 | 189.9 | 168 | 165 | 1 | 0 |
+| async_fifo | wr_clk | 133 | 225.3 | 168 | 165 | 1 | 0 |
+| sdram_ring | clk_dsp | 133 | 173.4 | 3317 | 3628 | 8 | 0 |
+| sdram_ring | clk_sdram | 178 | 188.9 | 3317 | 3628 | 8 | 0 |
+| sdram_ring | clk_tx | 167 | 192.0 | 3317 | 3628 | 8 | 0 |
+coverage: 97.8% of 4210 lines, at least 90.0%
+agreement: 99.77% with the blanker on (7 disagreements), 99.93% off (2), target 99.5%
+resolution, standard set, fixed: detection -0.07 points with the blanker on, 13 lost and 11 gained of 3000, standard error of the difference 0.16 points paired
+impulses in white noise, 30720 windows of 480 channels: 787 / 782 hits (fixed / float), blanker off
+impulses in white noise, 30720 windows of 480 channels: 188 / 191 hits (fixed / float), blanker on
+train 20 to 200 kHz, detection   47.83% off, 44.00% on (fixed)
+rates: ok    rate      hops 16 to 128, forward transform 48.0019 MS/s, correlator 0 to 3 48.0019 MS/s each
+rates: ok    duty      every hop 12288 samples into each unit, 48.00% of 25599.0 cycles (budget 12288 of 25600)
+rates: ok    latency   ready to last record 15212 to 15345 cycles over 130 hops (limit 16230)
+long_traffic: passed
+icarus: ok    unknown      no output unknown after its domain's reset, 350 us run
+icarus: planted unknown on led[2] reported by the monitor
+LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
+LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+model: bridge passed,  915214 states, 6072167 rules fired in 9s.
+model: ring passed,  4714315 states, 48365479 rules fired in 96s.
+pin check passed: 86 ports on 104 balls
+```
+
+The seed lines join each seed's verdict with its per-clock lines, the out-of-
+context lines are those of the changed units (every unit is in Out-of-context
+timing of the units, Release 1.1), and the statistics and rate lines are
+joined where they repeat. The report latency derived with the blanker's 521
+cycles stays 850 µs for the usual case and 1.75 ms at worst (Sizes and
+margins, Report latency). The largest measured in the coverage step's
+scenarios was again 1,549.0 µs (one_symbol_continuous). The bitstream of
+seed 1 packed to 1,335,935 bytes.
+
+## First run of release 1.1, commit 0ef79e3
 
 The run started from a fresh `git clone` of 0ef79e3 with an empty build
 folder, with `python3 scripts/release.py --cores 11`, while a `make ci` of
@@ -40,8 +115,8 @@ the ring's clk_sdram 177.0 MHz, against 133 and 178. Both met on seeds 2 and
 3 from the same sources (151.7 and 153.3, 188.5 and 188.9 MHz), and the
 aligner is release 1.0's apart from its reset copies, so the misses follow
 the placement of the aligner's flywheel adder and of the ring's reader
-(Out-of-context timing of the units, Release 1.1). They are listed in the
-known issues.
+(Out-of-context timing of the units, First run of release 1.1). Both paths
+were then removed, and the run of 27b693f above replaces this one.
 
 Result lines of the steps, from the run's record:
 

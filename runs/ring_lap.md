@@ -110,3 +110,9 @@ The release run of commit 0ef79e3 (`runs/release.md`) gave the same lap:
 violation of the SDRAM model's timing checks, in 403 s of wall time. The SDRAM
 pins now follow the sequencer by one cycle from the I/O registers, which the
 model's checks see at the pins.
+
+The second release 1.1 run, of commit 27b693f, with the capture FIFO's memory
+in three block RAMs and its full flag from flops, gave the same lap figure
+for figure, with no violation, in 527 s of wall time:
+
+    LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s

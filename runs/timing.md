@@ -619,3 +619,61 @@ MULT18X18D (71%) and 86 of 365 I/O. The framer's shift register replaced the
 202-byte multiplexer, which is why the LUTs fell while the flip-flops rose.
 `placement.png` is seed 1 of this run, with its legend in `placement.txt`.
 
+
+## Release 1.1 on the aligner and ring changes
+
+The aligner's and the ring's changes for the out-of-context targets (Out-of-
+context timing of the units, The aligner's compares and the ring's enables)
+were placed and routed on seeds 1 to 4 by the release run of commit 27b693f
+(`make pnr-seeds` from a fresh clone, `runs/release.md`). Every seed meets
+every clock, with no hold violation and every crossing within its bound
+(`flow/seed_summary.py`). Figures in MHz after routing:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 103.81 | 167.06 | 148.57 | 168.72 | met |
+| 2 | 110.00 | 181.16 | 164.10 | 165.86 | met |
+| 3 | 114.04 | 163.16 | 159.13 | 178.06 | met |
+| 4 | 112.08 | 141.88 | 147.23 | 164.15 | met |
+| 0ef79e3, seeds 1 to 4 | 109.69, 107.89, 111.43, 109.00 | 169.78, 145.26, 158.45, 144.59 | 166.39, 160.69, 158.10, 136.18 | 151.68, 163.88, 168.01, 171.09 | met |
+
+The ADC bit clocks reach 133.4 MHz or more against 16 MHz on every seed.
+No changed unit holds the worst clk_dsp path of any seed. Seed 1 ends in
+the scheduler, from its grid slot through the next-hop decode into
+`rd_addr` with 7.78 ns of routing, seed 2 in the same decode into the
+blanker's snapshot clear, seed 3 in a correlator's metric divider and seed
+4 in the noise estimator's reference select:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.scheduler.slot_TRELLIS_FF_Q_4.Q
+Info:    routing  2.55  2.95 Net core.scheduler.slot[5] (64,45) -> (70,45)
+Info:    routing  1.68  7.30 Net core.scheduler.next_hop (63,57) -> (59,53)
+Info:      setup  0.00  9.63 Source core.scheduler.rd_addr_TRELLIS_FF_Q.DI
+Info: 1.85 ns logic, 7.78 ns routing
+```
+
+Seed 1's clk_dsp margin fell from 9.7% to 3.8% with changes outside that
+path, which is the spread of placement seen before on this design.
+
+Routed crossing delays in ns, seeds 1 to 4, against the bound of the faster
+clock's period:
+
+| From | To | Seeds 1 to 4 | Bound |
+|---|---|---|---|
+| clk_dsp | clk_sdram | 4.21, 5.02, 4.40, 4.48 | 7.5 |
+| clk_dsp | clk_tx | 3.15, 2.84, 2.81, 2.97 | 8.0 |
+| clk_dsp | clk_rx | 3.29, 2.48, 3.45, 2.84 | 8.0 |
+| clk_sdram | clk_dsp | 2.26, 2.32, 2.06, 2.16 | 7.5 |
+| clk_sdram | clk_tx | 1.43, 1.38, 1.37, 1.40 | 7.5 |
+| clk_tx | clk_dsp | 2.78, 2.01, 2.89, 1.83 | 8.0 |
+| clk_tx | clk_sdram | 1.73, 1.57, 1.65, 1.57 | 7.5 |
+| clk_rx | clk_dsp | 3.05, 1.40, 1.96, 1.40 | 8.0 |
+| each clk_adcN | clk_dsp | 1.41 to 2.09 | 10.0 |
+| clk_dsp | each clk_adcN (reset synchronizers) | 2.32 to 3.66 | 10.0 |
+| pins | clk_dsp, clk_sdram | 4.69 to 5.23, 1.80 to 2.45 | 10.0, 7.5 |
+| clk_dsp | pins | 6.89, 7.19, 7.06, 6.71 | 10.0 |
+
+Utilization of seed 1 before packing: 46,822 LUT4 of 83,640 (55%, 46,785 on
+0ef79e3), 46,726 flip-flops (55%), 93 DP16KD (44%, one more for the sliced
+capture memory), 111 MULT18X18D (71%) and 86 of 365 I/O. `placement.png` is
+now seed 1 of this run, with its legend in `placement.txt`.
