@@ -30,9 +30,9 @@ units, SDRAM ring, host link) and the top-level testbench (19 Verilator
 scenarios with the checker's self-test, and a four-state run in Icarus),
 plants faults in copies of the design and checks that each is caught, and
 synthesizes and packs the whole design. It ends with the line
-`ci: N passed, M failed`. On a clean clone of commit 0ef79e3 with an empty
-HOME it gave `ci: 15 passed, 0 failed` in 16 min 21 s here, while the
-release run of the same commit used 11 of the machine's 15 cores beside it.
+`ci: N passed, M failed`. On a clean clone of commit 05768e3 with an empty
+HOME it gave `ci: 15 passed, 0 failed` in 20 min 30 s here, alone on the
+machine's 15 cores, with the planted faults (16 min) as the longest step.
 
 Other targets, outside CI:
 
@@ -136,6 +136,10 @@ arbiter's record, which release 1.1 removed.
   scheduler's next-hop decode into `rd_addr` with 7.78 ns of routing. The
   other seeds reach 110.00 to 114.04 MHz. The margin moves by several percent
   between netlists that differ only in other units.
+- The aligner's prediction test is a flop set a cycle ahead, which equals the
+  phase compare only because the period has settled long before the phase
+  nears the edge. The aligner bench asserts the equality in every cycle of
+  its ten cases, and no proof covers every state.
 - The tick strobe from the aligner into the arbiter's hop decode spent 10.6
   ns in routing on one seed of an earlier netlist (`runs/timing.md`). It was
   left as it is, because a registered strobe would move the arbiter's
