@@ -20,6 +20,12 @@ module correlator_divider #(
     reg                 subtract;
     reg                 update;
 
+    // Each register group shifts on its own copy of update, because the quotient sits near its
+    // reader and one net to every enable spanned the die.
+    (* keep *) reg      update_dividend;
+    (* keep *) reg      update_remainder;
+    (* keep *) reg      update_quotient;
+
     // restoring division, one quotient bit every two cycles, done 2 NUM_WIDTH cycles after start
     // The difference is registered before its sign selects the remainder. The dividend shifts
     // in a register of its own, because the quotient's flops are placed near their reader.
@@ -30,6 +36,9 @@ module correlator_divider #(
             count <= 8'd0;
             subtract <= 1'b0;
             update <= 1'b0;
+            update_dividend <= 1'b0;
+            update_remainder <= 1'b0;
+            update_quotient <= 1'b0;
         end else begin
             if (start)
                 count <= NUM_WIDTH[7:0];
@@ -37,6 +46,9 @@ module correlator_divider #(
                 count <= count - 8'd1;
             subtract <= start || (update && count != 8'd1);
             update <= subtract && !start;
+            update_dividend <= subtract && !start;
+            update_remainder <= subtract && !start;
+            update_quotient <= subtract && !start;
         end
 
     always @(posedge clk)
@@ -48,13 +60,15 @@ module correlator_divider #(
             dividend <= numerator;
             remainder <= {DEN_WIDTH{1'b0}};
             divisor <= denominator;
-        end else if (update) begin
-            dividend <= {dividend[NUM_WIDTH-2:0], 1'b0};
-            remainder <= trial[DEN_WIDTH] ? shifted[DEN_WIDTH-1:0] : trial[DEN_WIDTH-1:0];
+        end else begin
+            if (update_dividend)
+                dividend <= {dividend[NUM_WIDTH-2:0], 1'b0};
+            if (update_remainder)
+                remainder <= trial[DEN_WIDTH] ? shifted[DEN_WIDTH-1:0] : trial[DEN_WIDTH-1:0];
         end
 
     always @(posedge clk)
-        if (update)
+        if (update_quotient)
             quotient <= {quotient[NUM_WIDTH-2:0], !trial[DEN_WIDTH]};
 
 endmodule
