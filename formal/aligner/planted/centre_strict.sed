@@ -1,0 +1,2 @@
+# expect: centre_matches
+s/centre <= !resync && !centre && !issue && phase >= centre_edge;/centre <= !resync \&\& !centre \&\& !issue \&\& phase > centre_edge;/
