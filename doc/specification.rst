@@ -174,6 +174,12 @@ synchronizer and deglitch delay of ``ZC_GLITCH + 3`` cycles is subtracted::
 
     stamp = 50 tick + f + ZC_ADC_LATENCY - (ZC_GLITCH + 3)
 
+The input passes one register more on its way to the deglitch filter, and
+the tick count and cycle count that it is stamped with are registered copies
+that lag the tick stream by the same cycle. A crossing is therefore written
+one clk_dsp cycle later than the synchronizer and filter alone would give,
+with the same raw stamp.
+
 Every phase keeps its last two stamps. At the hop tick ``h`` of every window
 the arbiter takes a copy of them and of the missing flags, and every event
 closed when that window completes uses the copy. A crossing belongs to the

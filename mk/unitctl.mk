@@ -15,7 +15,7 @@ UNITCTL_TESTS_report := frames tx_reset dsp_reset
 UNITCTL_TESTS_fifo := random slow_read slow_write wr_reset rd_reset
 
 UNITCTL_RTL_aligner := rtl/adc_deserializer.v rtl/sample_aligner.v rtl/sync_bits.v
-UNITCTL_RTL_arbiter := rtl/event_arbiter.v rtl/zero_crossing.v rtl/sync_bits.v
+UNITCTL_RTL_arbiter := rtl/event_arbiter.v rtl/zero_crossing.v rtl/tick_register.v rtl/sync_bits.v
 UNITCTL_RTL_report := rtl/report_framer.v rtl/async_fifo.v rtl/mac_tx.v rtl/crc32.v
 UNITCTL_RTL_fifo := rtl/async_fifo.v
 

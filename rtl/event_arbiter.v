@@ -12,7 +12,7 @@ module event_arbiter (
     input  wire  [23:0] det_frac,
     input  wire [127:0] det_metric,
 
-    input  wire         tick_strobe,
+    input  wire         tick_hop,
     input  wire  [47:0] tick_count,
 
     input  wire [161:0] zc_latest,
@@ -68,7 +68,7 @@ module event_arbiter (
     wire [11:0] unused_channel = det_channel[15:4];
     wire [143:0] unused_start = det_start[191:48];
     wire [8:0] unused_offset = det_start[8:0];
-    wire [38:0] unused_tick = tick_count[47:9];
+    wire [46:0] unused_tick = {tick_count[47:10], tick_count[8:0]};
     // verilator lint_on UNUSEDSIGNAL
 
     // window record, drained into the queue in mode order
@@ -167,9 +167,9 @@ module event_arbiter (
         drop_event = !group & (pending_hits != 4'd0) & queue_full;
 
     // zero-crossing copies, indexed by the parity of the window made ready
-    // Tick 511 after reset is taken as a hop tick too, because tick 511 after the wrap is one.
-    // Its copy is never read, since the copy of window 1 replaces it first.
-    wire hop_tick = tick_strobe & (tick_count[8:0] == 9'h1FF);
+    // tick_hop and tick_count come from one registered tick set, so the parity is that of the
+    // hop tick itself. Tick 511 after reset is taken as a hop tick too, because tick 511 after
+    // the wrap is one. Its copy is never read, since the copy of window 1 replaces it first.
     wire copy_index = ~tick_count[9];
     reg   [2:0] copy_missing [0:1];
     reg   [2:0] copy_live [0:1];
@@ -180,7 +180,7 @@ module event_arbiter (
             copy_missing[1] <= 3'd0;
             copy_live[0] <= 3'd0;
             copy_live[1] <= 3'd0;
-        end else if (hop_tick) begin
+        end else if (tick_hop) begin
             copy_live[copy_index] <= adc_live;
             copy_missing[copy_index] <= zc_missing;
         end
@@ -195,7 +195,7 @@ module event_arbiter (
     reg  [54:0] stamp_write_data;
 
     always @(posedge clk)
-        if (hop_tick) begin
+        if (tick_hop) begin
             held_latest <= zc_latest;
             held_previous <= zc_previous;
             held_latest_valid <= zc_latest_valid;
@@ -206,7 +206,7 @@ module event_arbiter (
     always @(posedge clk)
         if (rst)
             copy_step <= 3'd6;
-        else if (hop_tick)
+        else if (tick_hop)
             copy_step <= 3'd0;
         else if (copy_step != 3'd6)
             copy_step <= copy_step + 1'b1;

@@ -156,14 +156,20 @@ module overlap_scheduler #(
     // queue and grid
     // Every window starts on a slot boundary of the free-running counter, so windows are a multiple of 1,024 cycles apart.
     reg  [9:0]  slot;
+    reg         slot_last;
+    reg         next_hop;
     reg  [3:0]  channel_now;
     reg  [47:0] hop_start;
-    wire        next_hop = slot == 10'd1023 && !(busy && channel_now != 4'd11) && pending;
     wire [9:0]  slot_next = rst ? 10'd0 : slot + 10'd1;
     wire [47:0] hop_start_next = rst ? 48'd0 : next_hop ? pending_start : hop_start;
 
+    // The last slot and the hop start are decoded at slot 1022, to keep the slot compare out
+    // of the read address. busy and channel_now move only at slot 1023, and pending can only
+    // be set by an accept in the cycle between.
     always @(posedge clk) begin
         slot      <= slot_next;
+        slot_last <= !rst && slot == 10'd1022;
+        next_hop  <= !rst && slot == 10'd1022 && !(busy && channel_now != 4'd11) && (pending || accept);
         hop_start <= hop_start_next;
     end
 
@@ -184,7 +190,7 @@ module overlap_scheduler #(
                 pending_start <= {count[47:9] - 39'd1, 9'd0};
             end
 
-            if (slot == 10'd1023) begin
+            if (slot_last) begin
                 if (busy && channel_now != 4'd11) begin
                     channel_now <= channel_now + 4'd1;
                 end else if (pending) begin

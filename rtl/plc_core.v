@@ -343,6 +343,25 @@ module plc_core (
         end
     endgenerate
 
+    // registered tick set
+    // The hop decode and the crossing stamps take the tick from here, a cycle after the
+    // conditioners and the ring. It shares the reset copy of the crossings.
+    wire        registered_strobe;
+    wire [47:0] registered_count;
+    wire [5:0]  registered_phase;
+    wire        registered_hop;
+
+    tick_register tick_set (
+        .clk         (clk_dsp),
+        .rst         (dsp_reset[22]),
+        .tick_strobe (tick_strobe),
+        .tick_count  (tick_count),
+        .strobe      (registered_strobe),
+        .count       (registered_count),
+        .phase       (registered_phase),
+        .hop         (registered_hop)
+    );
+
     // zero crossings
     wire [161:0] zc_latest;
     wire [161:0] zc_previous;
@@ -354,8 +373,9 @@ module plc_core (
         .clk               (clk_dsp),
         .rst               (dsp_reset[22]),
         .zc_in             (zc),
-        .tick_strobe       (tick_strobe),
-        .tick_count        (tick_count),
+        .tick_strobe       (registered_strobe),
+        .tick_count        (registered_count),
+        .tick_phase        (registered_phase),
         .zc_glitch         (zc_glitch),
         .zc_latest         (zc_latest),
         .zc_previous       (zc_previous),
@@ -392,8 +412,8 @@ module plc_core (
         .det_lag           (det_lag),
         .det_frac          (det_frac),
         .det_metric        (det_metric),
-        .tick_strobe       (tick_strobe),
-        .tick_count        (tick_count),
+        .tick_hop          (registered_hop),
+        .tick_count        (registered_count),
         .zc_latest         (zc_latest),
         .zc_previous       (zc_previous),
         .zc_latest_valid   (zc_latest_valid),

@@ -6,6 +6,7 @@ module zero_crossing (
     input  wire   [2:0] zc_in,
     input  wire         tick_strobe,
     input  wire  [47:0] tick_count,
+    input  wire   [5:0] tick_phase,
     input  wire   [7:0] zc_glitch,
 
     output reg  [161:0] zc_latest,
@@ -38,29 +39,23 @@ module zero_crossing (
         .out(zc_sync)
     );
 
-    // tick and cycles since its strobe, the strobe cycle being cycle 0
-    reg [47:0] tick_held;
-    reg  [5:0] cycles_held;
-    wire [47:0] stamp_tick = tick_strobe ? tick_count : tick_held;
-    wire  [5:0] stamp_cycles = tick_strobe ? 6'd0 : cycles_held;
+    // The inputs are delayed one cycle behind the synchronizer to match the registered tick
+    // set, so every crossing keeps the stamp it had with the unregistered tick stream.
+    reg [2:0] zc_late;
 
     always @(posedge clk)
-        if (rst) begin
-            tick_held <= 48'd0;
-            cycles_held <= 6'd49;
-        end else if (tick_strobe) begin
-            tick_held <= tick_count;
-            cycles_held <= 6'd1;
-        end else if (cycles_held != 6'd49)
-            cycles_held <= cycles_held + 1'b1;
+        if (rst)
+            zc_late <= 3'd0;
+        else
+            zc_late <= zc_sync;
 
-    // the synchronizer holds its reset value for two cycles, then the input's own level
+    // synchronizer and delay hold their reset value for three cycles
     reg [1:0] fill;
 
     always @(posedge clk)
         if (rst)
             fill <= 2'd0;
-        else if (fill != 2'd2)
+        else if (fill != 2'd3)
             fill <= fill + 1'b1;
 
     genvar phase;
@@ -81,21 +76,21 @@ module zero_crossing (
                     level_delayed <= 1'b0;
                     rising <= 1'b0;
                 end else if (!primed) begin
-                    if (fill != 2'd2 || zc_sync[phase] != level) begin
+                    if (fill != 2'd3 || zc_late[phase] != level) begin
                         stable <= 8'd0;
-                        level <= zc_sync[phase];
+                        level <= zc_late[phase];
                     end else if (stable + 1'b1 >= zc_glitch) begin
                         stable <= 8'd0;
                         primed <= 1'b1;
                     end else
                         stable <= stable + 1'b1;
-                    level_delayed <= zc_sync[phase];
+                    level_delayed <= zc_late[phase];
                 end else begin
-                    if (zc_sync[phase] == level)
+                    if (zc_late[phase] == level)
                         stable <= 8'd0;
                     else if (stable + 1'b1 >= zc_glitch) begin
                         stable <= 8'd0;
-                        level <= zc_sync[phase];
+                        level <= zc_late[phase];
                     end else
                         stable <= stable + 1'b1;
                     level_delayed <= level;
@@ -109,7 +104,7 @@ module zero_crossing (
                     zc_latest_valid[phase] <= 1'b0;
                     zc_previous_valid[phase] <= 1'b0;
                 end else if (rising) begin
-                    zc_latest[54*phase +: 54] <= {stamp_tick, stamp_cycles};
+                    zc_latest[54*phase +: 54] <= {tick_count, tick_phase};
                     zc_previous[54*phase +: 54] <= zc_latest[54*phase +: 54];
                     zc_latest_valid[phase] <= 1'b1;
                     zc_previous_valid[phase] <= zc_latest_valid[phase];

@@ -87,12 +87,35 @@ evt_flags           bit 0 missing mains or no reference crossing, bit 1 no ADC
                     since the last record
 ==================  ============================================================
 
+Registered tick set
+-------------------
+
+``tick_register`` registers the aligner's tick stream once for the arbiter
+and the zero-crossing unit, because the aligner is placed apart from both.
+Its outputs are one set, all taken at the same edge, so the strobe, the count
+and the phase always belong to the same tick. The conditioners and the ring
+keep the unregistered stream.
+
+======  =====  ===============================================================
+Output  Width  Value in cycle ``s + 1 + i`` after a strobe in cycle ``s``
+======  =====  ===============================================================
+strobe  1      1 for ``i = 0``
+count   48     ``tick_count`` of cycle ``s``
+phase   6      ``min(i, 49)``
+hop     1      1 for ``i = 0`` when ``tick_count[8:0] = 0x1FF`` in cycle ``s``
+======  =====  ===============================================================
+
+After a reset count is 0 and phase is 49 until the first strobe.
+
 Crossing copy
 -------------
 
-The hop tick of window ``H`` is recognized as ``tick_count[8:0] = 0x1FF``.
-At that tick the arbiter copies the last two raw stamps of every phase, their
-valid bits, the missing flags and ``adc_live``. Tick 511 after a reset gives a
+The hop tick of window ``H`` is the one with ``tick_count[8:0] = 0x1FF``,
+and the arbiter sees it as ``hop`` of the registered set, one cycle after the
+strobe. At that cycle the arbiter copies the last two raw stamps of every
+phase, their valid bits, the missing flags and ``adc_live``. ``adc_live``
+changes only with a strobe, so the cycle of delay does not change the copy.
+Tick 511 after a reset gives a
 copy too, because tick 511 after the wrap is the hop tick of window
 2^39 - 1. That copy is never read, because the copy of window 1 replaces it
 before any marker that uses it. Two copies are kept, indexed by the parity of
@@ -113,15 +136,19 @@ Zero-crossing unit
 
 Each input passes ``sync_bits`` and a deglitch counter that accepts a new
 level when it has been seen for ``ZC_GLITCH`` consecutive cycles (0 acts as
-1). An input that rises in cycle ``k`` is stamped with the tick and cycle
-count of cycle ``k + ZC_GLITCH + 3``. The tick is the one whose
-``tick_strobe`` was last seen, the strobe cycle counting as cycle 0, and the
+1). The synchronizer is followed by one more register, which delays the
+input by the cycle that the registered tick set lags the tick stream. An
+input that rises in cycle ``k`` is therefore stamped with the tick and cycle
+count that the aligner's stream had in cycle ``k + ZC_GLITCH + 3``, and the
+stamp is written at the end of cycle ``k + ZC_GLITCH + 4``. The tick is the
+one whose strobe was last seen, the strobe cycle counting as cycle 0, and the
 cycle count saturates at 49. A stamp is kept raw, as 48 bits of tick and
 6 bits of cycles, and the previous stamp moves to ``zc_previous``.
 
 After a reset the deglitch counter has no level of its own. The synchronizer
-holds its reset value for the first two cycles, and from cycle 2 after the
-reset the counter takes the input's level, without a stamp, once that level
+and the delay register hold their reset value for the first three cycles.
+From cycle 3 after the reset the counter reads the input as sampled from
+cycle 0 on, and takes its level, without a stamp, once that level
 has been seen for ``ZC_GLITCH`` consecutive cycles. Only a rising edge after
 that is stamped. An input held high across a reset therefore gives no
 crossing, and neither does an edge in the first ``ZC_GLITCH + 2`` cycles
@@ -131,8 +158,9 @@ after the reset.
 ``t`` is the stamp tick of its last crossing, or the first tick after reset
 when it has had none. The flag comes from a saturating count of the ticks
 after ``t``, so it never compares tick numbers and is not disturbed by the
-wrap. The flag already includes the tick being issued, so the copy of window
-``H`` carries exactly the missing flags of the Zero crossings rule.
+wrap. The flag counts the strobe of the registered set and already includes
+the tick being issued, so the copy of window ``H`` carries exactly the
+missing flags of the Zero crossings rule.
 
 Ports
 -----
@@ -142,8 +170,8 @@ Port                Direction  Width  Meaning
 ==================  =========  =====  ================================================
 det_*               in                detection records of modes 0 to 3, mode ``m``
                                       at the ``m``-th field of each bus
-tick_strobe         in         1      tick stream
-tick_count          in         48     tick stream
+tick_hop            in         1      ``hop`` of the registered tick set
+tick_count          in         48     ``count`` of the registered tick set
 zc_latest           in         162    last raw stamp of each phase, 54 bits each
 zc_previous         in         162    the stamp before it
 zc_latest_valid     in         3      per phase

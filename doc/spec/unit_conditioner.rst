@@ -93,7 +93,13 @@ even. ``win_blanked`` is set with ``win_sample`` for a blanked sample, and
 ``blank_counted`` for a blanked sample that ``BLANK_COUNT`` counts
 (Impulse blanker, Count). The buffer address is formed from the next grid
 state, one cycle ahead of the window position, because the selected sample
-is registered before the blanker. ``win_valid`` is asserted 521 cycles after
+is registered before the blanker. The hop start that enters this address
+(``next_hop``) and the end of a grid period are decoded at slot 1,022 into
+flops of their own, so no compare of the grid position lies in front of
+``rd_addr``. The flop equals the decode at slot 1,023, because the busy flag
+and the channel change only at slot 1,023, and a hop can be queued in the
+cycle between only by an accept at slot 1,022, which the flop takes into
+account. ``win_valid`` is asserted 521 cycles after
 the cycle in which ``rd_addr`` presents the position, 515 of them in the
 blanker.
 

@@ -38,12 +38,29 @@ module tb_arbiter;
     wire [2:0]   zc_previous_valid;
     wire [2:0]   zc_missing;
 
+    wire        registered_strobe;
+    wire [47:0] registered_count;
+    wire [5:0]  registered_phase;
+    wire        registered_hop;
+
+    tick_register tick_set (
+        .clk         (clk),
+        .rst         (rst),
+        .tick_strobe (tick_strobe),
+        .tick_count  (tick_count),
+        .strobe      (registered_strobe),
+        .count       (registered_count),
+        .phase       (registered_phase),
+        .hop         (registered_hop)
+    );
+
     zero_crossing crossings (
         .clk               (clk),
         .rst               (rst),
         .zc_in             (zc),
-        .tick_strobe       (tick_strobe),
-        .tick_count        (tick_count),
+        .tick_strobe       (registered_strobe),
+        .tick_count        (registered_count),
+        .tick_phase        (registered_phase),
         .zc_glitch         (zc_glitch),
         .zc_latest         (zc_latest),
         .zc_previous       (zc_previous),
@@ -81,8 +98,8 @@ module tb_arbiter;
         .det_lag           (det_lag),
         .det_frac          (det_frac),
         .det_metric        (det_metric),
-        .tick_strobe       (tick_strobe),
-        .tick_count        (tick_count),
+        .tick_hop          (registered_hop),
+        .tick_count        (registered_count),
         .zc_latest         (zc_latest),
         .zc_previous       (zc_previous),
         .zc_latest_valid   (zc_latest_valid),
