@@ -293,13 +293,15 @@ module event_arbiter (
     // MERGE_TOL is copied with the entry, so every test of one detection uses one value
     reg  [11:0] entry_tolerance;
 
-    always @(*)
-        case (entry_mode)
-            2'd0: begin step = STEP_0[16:0]; span = SPAN_0[17:0]; repeats = MODE_R_0[3:0]; end
-            2'd1: begin step = STEP_1[16:0]; span = SPAN_1[17:0]; repeats = MODE_R_1[3:0]; end
-            2'd2: begin step = STEP_2[16:0]; span = SPAN_2[17:0]; repeats = MODE_R_2[3:0]; end
-            default: begin step = STEP_3[16:0]; span = SPAN_3[17:0]; repeats = MODE_R_3[3:0]; end
+    // The constants are loaded wherever entry_mode is, so the offset adders start at flops.
+    function [38:0] mode_constants(input [1:0] mode);
+        case (mode)
+            2'd0: mode_constants = {STEP_0[16:0], SPAN_0[17:0], MODE_R_0[3:0]};
+            2'd1: mode_constants = {STEP_1[16:0], SPAN_1[17:0], MODE_R_1[3:0]};
+            2'd2: mode_constants = {STEP_2[16:0], SPAN_2[17:0], MODE_R_2[3:0]};
+            default: mode_constants = {STEP_3[16:0], SPAN_3[17:0], MODE_R_3[3:0]};
         endcase
+    endfunction
 
     wire signed [4:0] last_repeat = {1'b0, repeats} - 5'sd1;
 
@@ -365,9 +367,21 @@ module event_arbiter (
 
     // detections lost to a full queue or a full table
     wire table_full_drop = (state == DECIDE) & !best_found & (slot_valid == 8'hFF);
-    // both sums run beside the drop decode, which then only picks one
+    // The count follows the drop decode a cycle later, from flops, because the decode of the
+    // table and the queue reached all 32 enables through logic. No event reads the count.
+    reg         drop_one;
+    reg         drop_two;
     wire [31:0] drop_count_one = drop_count + 32'd1;
     wire [31:0] drop_count_two = drop_count + 32'd2;
+
+    always @(posedge clk)
+        if (rst) begin
+            drop_one <= 1'b0;
+            drop_two <= 1'b0;
+        end else begin
+            drop_one <= drop_event != table_full_drop;
+            drop_two <= drop_event && table_full_drop;
+        end
 
     // matching tests
     wire signed [21:0] tolerance = {10'd0, entry_tolerance};
@@ -532,6 +546,7 @@ module event_arbiter (
             dropped <= 1'b0;
             drop_count <= 32'd0;
             entry_mode <= 2'd0;
+            {step, span, repeats} <= mode_constants(2'd0);
             entry_channel <= 4'd0;
             entry_window <= 39'd0;
             entry_lag <= 10'd0;
@@ -566,16 +581,17 @@ module event_arbiter (
             evt_relative <= 32'd0;
             evt_time <= 56'd0;
         end else begin
-            if (drop_event || table_full_drop) begin
+            if (drop_event || table_full_drop)
                 dropped <= 1'b1;
-                drop_count <= drop_event && table_full_drop ? drop_count_two : drop_count_one;
-            end
+            if (drop_one || drop_two)
+                drop_count <= drop_two ? drop_count_two : drop_count_one;
 
             case (state)
                 IDLE:
                     if (!queue_empty) begin
                         {entry_mode, entry_channel, entry_window, entry_lag, entry_frac,
                          entry_metric} <= queue_head[92:0];
+                        {step, span, repeats} <= mode_constants(queue_head[92:91]);
                         entry_tolerance <= merge_tol;
                         close_window <= queue_head[86:48];
                         wait_count <= 3'd0;
@@ -703,6 +719,7 @@ module event_arbiter (
                     wait_count <= 3'd1;
                 else begin
                     entry_mode <= slot_mode;
+                    {step, span, repeats} <= mode_constants(slot_mode);
                     close_mask <= slot_mask;
                     lo_count <= -slot_lo;
                     hi_count <= slot_hi;
