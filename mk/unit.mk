@@ -8,7 +8,7 @@ UNIT_SCRIPT := $(PYTHON) sim/unit/unit_vectors.py
 UNIT_BENCHES := conditioner_scheduler transform noise correlator
 
 UNIT_CASES_conditioner_scheduler := partial_invalid jammers long_loss blank_impulses blank_train blank_steps \
-	blank_settings blank_hop_start
+	blank_settings blank_hop_start blank_overrun blank_fast_ticks blank_sweep hop_accept_slots
 UNIT_CASES_transform := jammers partial_invalid
 UNIT_CASES_noise := own_frame_hold jammers partial_invalid release_short_hold other_registers long_loss \
 	hold_guard warmup_loss own_frame_all
@@ -25,7 +25,7 @@ UNIT_RTL_correlator := rtl/mode_correlator.v $(sort $(wildcard rtl/correlator_*.
 
 UNIT_MODEL := $(wildcard model/plcmodel/*.py)
 
-.PHONY: sim-unit $(addprefix sim-unit-,$(UNIT_BENCHES))
+.PHONY: sim-unit unit-vectors $(addprefix sim-unit-,$(UNIT_BENCHES))
 
 .PRECIOUS: $(UNIT_DIR)/vectors/%.done
 
@@ -65,6 +65,9 @@ sim-unit-$(1):
 endef
 
 $(foreach b,$(UNIT_BENCHES),$(eval $(call unit_bench,$(b))))
+
+# every unit case's vectors, made before the benches and the faults step share them
+unit-vectors: $(sort $(foreach b,$(UNIT_BENCHES),$(foreach c,$(UNIT_CASES_$(b)),$(UNIT_DIR)/vectors/$(c).done)))
 
 sim-unit:
 	rm -f $(foreach b,$(UNIT_BENCHES),$(foreach c,$(UNIT_CASES_$(b)),$(UNIT_DIR)/$(b)/$(c)/verdict.txt))

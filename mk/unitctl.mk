@@ -7,10 +7,11 @@ UNITCTL_BENCHES := aligner arbiter report fifo
 UNITCTL_TESTS_aligner := steady steady_slow adc_stop_restart adc_return_every_phase \
 	adc_return_every_phase_early all_lost all_lost_long_return all_lost_return_phases adc_reset dsp_reset
 UNITCTL_DIRECTED_arbiter := two_modes_200_ticks repeats_across_channels one_symbol_then_continuous \
-	table_full zc_before_after missing_mains_boundary all_lost_close tick_wrap merge_tol_mid_hit
+	table_full zc_before_after missing_mains_boundary all_lost_close tick_wrap merge_tol_mid_hit zc_hop_step_50
+UNITCTL_FAST_arbiter := zc_hop_step_25
 UNITCTL_VECTORS_arbiter := two_modes one_symbol_continuous repeats zero_crossing missing_mains \
 	partial_invalid all_channels own_frame_hold jammers
-UNITCTL_TESTS_arbiter := $(UNITCTL_DIRECTED_arbiter) $(UNITCTL_VECTORS_arbiter)
+UNITCTL_TESTS_arbiter := $(UNITCTL_DIRECTED_arbiter) $(UNITCTL_VECTORS_arbiter) $(UNITCTL_FAST_arbiter)
 UNITCTL_TESTS_report := frames tx_reset dsp_reset
 UNITCTL_TESTS_fifo := random slow_read slow_write wr_reset rd_reset
 
@@ -40,6 +41,14 @@ $(UNITCTL_DIR)/arbiter/obj_dir/tb_arbiter: sim/unitctl/arbiter/tb_arbiter.sv $(U
 	$(UNITCTL_VERILATOR) --top-module tb_arbiter -Mdir $(@D) -o tb_arbiter $(filter %.v %.sv,$^) \
 	    > $(UNITCTL_DIR)/arbiter/verilator.log 2>&1 \
 	    || { tail -30 $(UNITCTL_DIR)/arbiter/verilator.log; echo "FAIL  unitctl arbiter build"; exit 1; }
+
+# the same bench with 25-cycle ticks
+$(UNITCTL_DIR)/arbiter/obj_dir_25/tb_arbiter: sim/unitctl/arbiter/tb_arbiter.sv $(UNITCTL_RTL_arbiter) \
+	    rtl/generated/plc_params.vh
+	mkdir -p $(@D)
+	$(UNITCTL_VERILATOR) --top-module tb_arbiter -GTICK_CYCLES=25 -Mdir $(@D) -o tb_arbiter $(filter %.v %.sv,$^) \
+	    > $(UNITCTL_DIR)/arbiter/verilator_25.log 2>&1 \
+	    || { tail -30 $(UNITCTL_DIR)/arbiter/verilator_25.log; echo "FAIL  unitctl arbiter build"; exit 1; }
 
 $(UNITCTL_DIR)/report/tb_report.vvp: sim/unitctl/report/tb_report.sv $(UNITCTL_RTL_report)
 	mkdir -p $(@D)
@@ -78,7 +87,7 @@ $(UNITCTL_DIR)/vectors/%.done: tests/cases/%.json $(wildcard model/plcmodel/*.py
 	touch $@
 
 define unitctl_arbiter
-$(UNITCTL_DIR)/arbiter/$(1)/verdict.txt: $(UNITCTL_DIR)/arbiter/obj_dir/tb_arbiter sim/unitctl/arbiter/arbiter_vectors.py $(2)
+$(UNITCTL_DIR)/arbiter/$(1)/verdict.txt: $(UNITCTL_DIR)/arbiter/obj_dir$(4)/tb_arbiter sim/unitctl/arbiter/arbiter_vectors.py $(2)
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	$(UNITCTL_ARBITER) prepare $(1) --out $$(@D) $(3)
 	-timeout $(UNITCTL_TIMEOUT) $$< +stimulus=$$(@D)/stimulus.txt +log=$$(@D)/sim.log > $$(@D)/run.log 2>&1
@@ -90,6 +99,7 @@ endef
 $(foreach c,$(UNITCTL_DIRECTED_arbiter),$(eval $(call unitctl_arbiter,$(c),,)))
 $(foreach c,$(UNITCTL_VECTORS_arbiter),$(eval $(call unitctl_arbiter,$(c),$(UNITCTL_DIR)/vectors/$(c).done,\
 	--case tests/cases/$(c).json --vectors $(UNITCTL_DIR)/vectors/$(c))))
+$(foreach c,$(UNITCTL_FAST_arbiter),$(eval $(call unitctl_arbiter,$(c),,,_25)))
 
 define unitctl_bench
 sim-unitctl-$(1):

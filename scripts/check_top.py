@@ -11,7 +11,7 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from plcmodel import cases, consts as C  # noqa: E402
+from plcmodel import cases, consts as C, host  # noqa: E402
 from plcmodel.bitexact import BitExactModel  # noqa: E402
 from plcmodel.events import (TICK_WRAP, Registers, payload, tick_difference,  # noqa: E402
                              time_difference)
@@ -670,8 +670,6 @@ def parse_events(directory):
     response_ready = []
     addresses = []
     sampled = []
-    hops = []
-    counted = []
     for n, fields in enumerate(read_lines(os.path.join(directory, "events.txt"))):
         try:
             if fields[0] in ("open", "taken"):
@@ -682,19 +680,13 @@ def parse_events(directory):
                 response_ready.append((float(fields[1]), int(fields[2])))
             elif fields[0] == "tx_sampled" and len(fields) == 2:
                 sampled.append(float(fields[1]))
-            elif fields[0] == "blank_hop" and len(fields) == 8:
-                hops.append((float(fields[1]), int(fields[2], 16), dict(zip(
-                    BLANK_FIELDS, [int(fields[3], 16)] + [int(f) for f in fields[4:]]))))
-            elif fields[0] == "blank_counted" and len(fields) == 2:
-                counted.append(float(fields[1]))
             elif fields[0] == "mac" and len(fields) == 4:
                 addresses.append((float(fields[1]), int(fields[2], 16), int(fields[3], 16)))
             else:
                 raise ValueError
         except (ValueError, IndexError):
             raise CheckError("unparsed line %d in events.txt" % (n + 1))
-    return events, ready, response_ready, {"mac": addresses, "tx_sampled": sampled,
-                                           "blank_hop": hops, "blank_counted": counted}
+    return events, ready, response_ready, {"mac": addresses, "tx_sampled": sampled}
 
 
 def parse_detections(directory):
@@ -718,105 +710,236 @@ def parse_detections(directory):
     return records
 
 
-BLANK_FIELDS = ("blank_enable", "blank_k", "blank_t_min", "blank_hold", "blank_budget")
-
-
-def blank_writes(hops, first):
-    # the blanker settings of every window from the hops that the design started, each set
-    # applying from the first window of its hop
-    return [(stream_window(start, first), fields) for _, start, fields in hops]
-
-
-def run_model(scenario, ticks, stamps, windows, first=None, hops=()):
+def run_model(scenario, ticks, stamps, windows, first=None, writes=()):
     _, tick, samples, valid, live, _ = ticks
     length = C.HOP * windows + C.HOP
     regs = Registers(**scenario.get("registers", {}))
     pairs = {p: [(t, f) for _, t, f in stamps[p]] for p in range(3)}
     first = start_tick(scenario) if first is None else first
-    model = BitExactModel(regs, pairs, start_tick=first, blank_writes=blank_writes(hops, first))
+    model = BitExactModel(regs, pairs, start_tick=first, blank_writes=list(writes))
+
+    # counted positions of every window, as BLANK_COUNT counts them
+    model.blank_positions = []
+    decide = model.blanker.window
+
+    def recorded(index, y, valid, settings, restart):
+        blanked, counted = decide(index, y, valid, settings, restart)
+        positions = blanked.copy()
+        if not restart:
+            positions[:, :C.HOP] = False
+        model.blank_positions.append(positions)
+        return blanked, counted
+
+    model.blanker.window = recorded
     model.detections = model.run(samples[:length], valid[:length], live[:length])
     return model
 
 
-# The twelve windows of a hop are read one channel after another, 1,024 cycles each, from the
-# edge at which the scheduler takes the settings. The blanker decides a sample 512 cycles after
-# it is read, so the counted second half of a channel's window leaves in the 1,024 cycles that
-# follow that window. No counted pulse may lie near the boundary of two such spans.
-BLANK_DELAY_CYCLES = C.N
-BLANK_GUARD_CYCLES = 8
+# BLANK_COUNT at the pins
+#
+# A hop is pending two to six cycles after its ready tick (512 H + 1023) is issued, and the
+# scheduler starts it (next_hop) at the next slot 1023 of a grid that runs freely from the
+# clk_dsp reset. Its phase is not seen at the pins, so every phase is tried and one must explain
+# every read of the segment. Position n of channel c is presented 1 + 1,024 c + n cycles after
+# next_hop and leaves the blanker 521 cycles later, and the register file counts it one to three
+# cycles after that.
+BLANK_SETTINGS = ("BLANK_ENABLE", "BLANK_K", "BLANK_T_MIN", "BLANK_HOLD", "BLANK_BUDGET")
+BLANK_COUNT = 0x004B
+GRID = 1024
+PENDING_CYCLES = (2, 6)
+VISIBLE_CYCLES = (1, 3)
+BLANK_OFFSET = 1 + 521
+# A request executes at the earliest when its last byte has passed the MAC (18 ns), the two
+# synchronizer flops and the bridge's four cycles of check and decide. Its response is written
+# into the response fifo, 30 + 8 n bytes at one a cycle, before the transmitter can start it.
+RECEIVE_PS = 18000.0 + 6 * CLK_DSP_PS
+RESPONSE_CYCLES = (30, 8)
+MAX_ALTERNATIVES = 16
 
 
-def blank_bins(hops, first, windows):
-    # (window, channel, begin, end) of every channel window of the hops the model ran
-    bins = []
-    for when, start, _ in hops:
-        window = stream_window(start, first)
-        if not 0 <= window < windows:
+def response_frames(frames):
+    responses = []
+    for frame in frames:
+        if frame.get("cut") or frame["errors"] or frame["unknown"]:
             continue
-        for channel in range(C.CHANNELS):
-            begin = when + (C.N * channel + BLANK_DELAY_CYCLES) * CLK_DSP_PS
-            bins.append((window, channel, begin, begin + C.N * CLK_DSP_PS))
-    return bins
+        if top_host.frame_type(frame) != host.RESPONSE:
+            continue
+        data = top_host.body_of(frame)
+        if host.fcs(data) == frame["data"][-4:]:
+            responses.append((frame, host.parse_response(data)))
+    return responses
 
 
-def check_blank_count(result, segment, hops, pulses):
-    # every counted pulse of the design against the model's count of its channel window
-    model = segment.model
-    windows = len(model.blank_counted)
-    bins = blank_bins(hops, segment.first, windows)
-    segment.blank_bins = bins
-    mine = [t for t in pulses if segment.begin <= t < segment.end]
-    if windows and not hops:
-        result.fail("blank-count", "no hop of the blanker logged from %.3f us" %
-                    (segment.begin / 1e6))
-        return
-    if not bins:
-        if mine:
-            result.fail("blank-count", "%d counted samples, but no hop of the blanker logged" %
-                        len(mine))
-        return
-    edges = sorted({b for _, _, b, _ in bins} | {e for _, _, _, e in bins})
-    near = [t for t in mine if any(abs(t - e) < BLANK_GUARD_CYCLES * CLK_DSP_PS for e in edges)]
-    outside = [t for t in mine if not any(b <= t < e for _, _, b, e in bins)]
-    faults = []
-    for window, channel, begin, end in bins:
-        seen = sum(1 for t in mine if begin <= t < end)
-        want = int(model.blank_counted[window][channel])
-        if seen != want:
-            faults.append("window %d channel %d: %d counted, model %d" % (window, channel, seen,
-                                                                          want))
-    if near:
-        result.fail("blank-count", "a counted sample at %.3f us lies within %d cycles of a "
-                    "channel window's boundary" % (near[0] / 1e6, BLANK_GUARD_CYCLES))
-    elif outside and outside[0] < bins[-1][3]:
-        result.fail("blank-count", "a counted sample at %.3f us lies in no channel window of a "
-                    "logged hop" % (outside[0] / 1e6))
-    elif faults:
-        result.fail("blank-count", "%d channel windows differ from the model, first %s" %
-                    (len(faults), faults[0]))
-    else:
-        result.ok("blank-count", "%d blanked samples counted in %d channel windows, equal to the "
-                  "model's count of each" % (sum(int(np.sum(c)) for c in model.blank_counted),
-                                             len(bins)))
+def host_operations(scenario, info, frames, segments):
+    # Per segment, every register response at the pins with the span in which its request can
+    # have executed: after the last byte of the earliest copy and before the first response of
+    # that session and sequence number, which a replay repeats.
+    wires = top_host.wire_spans(info)
+    copies = {}
+    for index, step in enumerate(top_host.steps(scenario)):
+        request = step.get("request")
+        if request is not None and index in wires:
+            copies.setdefault((request["session"], request["sequence"]), []).append(
+                wires[index][1])
+    spans = [[] for _ in segments]
+    first = {}
+    for frame, seen in response_frames(frames):
+        key = (seen["session"], seen["sequence"])
+        segment = max(n for n, s in enumerate(segments) if s.begin <= frame["start"] or n == 0)
+        begin = segments[segment].begin
+        ends = [end for end in copies.get(key, []) if begin <= end < frame["start"]]
+        label = "response at %.3f us" % (frame["start"] / 1e6)
+        if (segment, key) not in first:
+            first[(segment, key)] = frame["start"] - CLK_DSP_PS * (
+                RESPONSE_CYCLES[0] + RESPONSE_CYCLES[1] * seen["count"])
+        low = min(ends) + RECEIVE_PS if ends else None
+        spans[segment].append((label, low, first[(segment, key)], seen))
+    return spans
 
 
-def blank_bounds(segments):
-    # A read of BLANK_COUNT executes after the request's last byte (low) and before its
-    # response starts (high), so it holds every channel window that the model counted and
-    # that ended before low, and at most those that began before high.
-    def bounds(low, high):
-        mine = [s for s in segments if s.begin <= low < s.end]
-        if not mine or mine[0].model is None:
-            return None
-        segment = mine[0]
-        bins = getattr(segment, "blank_bins", [])
-        if not bins or high > bins[-1][3]:
-            return None
-        counted = segment.model.blank_counted
-        least = sum(int(counted[w][c]) for w, c, b, e in bins if e < low)
-        most = sum(int(counted[w][c]) for w, c, b, e in bins if b < high)
-        return least, most
-    return bounds
+def blank_writes_of(operations):
+    # (low, high, field, value) of every blanker setting written, with the value it was stored as
+    writes = []
+    for label, low, high, seen in operations:
+        for code, status, address, value in seen["operations"]:
+            name = top_host.CONFIG_NAMES.get(address)
+            if code == 1 and status == host.DONE and name in BLANK_SETTINGS:
+                if low is None:
+                    raise CheckError("%s: a blanker write whose request was never seen on the "
+                                     "wire" % label)
+                writes.append((low, high, name.lower(), value))
+    return writes
+
+
+class HopTiming:
+
+    def __init__(self, segment, windows):
+        time, numbers = segment.ticks[0], segment.ticks[1]
+        if not len(time):
+            raise CheckError("no tick from %.3f us, so no hop can be timed" %
+                             (segment.begin / 1e6))
+        self.origin = time[0]
+        phases = np.arange(GRID)
+        early, late = [], []
+        for window in range(windows + 1):
+            ready = np.flatnonzero((numbers - segment.first) % TICK_WRAP ==
+                                   C.HOP * window + C.N - 1)
+            if not ready.size:
+                if window < windows:
+                    raise CheckError("the ready tick of window %d was never issued" % window)
+                break
+            cycle = self.cycle(time[ready[0]])
+            early.append(cycle + PENDING_CYCLES[0] + (phases - cycle - PENDING_CYCLES[0]) % GRID)
+            late.append(cycle + PENDING_CYCLES[1] + (phases - cycle - PENDING_CYCLES[1]) % GRID)
+        # next_hop of every window for every grid phase, earliest and latest, (phases, windows)
+        self.early = np.array(early).T
+        self.late = np.array(late).T
+        self.windows = windows
+
+    def cycle(self, time_ps):
+        return int(round((time_ps - self.origin) / CLK_DSP_PS))
+
+    def window_of(self, low, high):
+        # soonest and latest window whose hop can take a write stored between low and high,
+        # per phase, which differ where the write may fall either side of a hop start
+        first = self.cycle(low)
+        last = self.cycle(high)
+        soonest = np.argmax(np.hstack([self.late >= first, np.ones((GRID, 1), bool)]), axis=1)
+        latest = np.argmax(np.hstack([self.early >= last, np.ones((GRID, 1), bool)]), axis=1)
+        return soonest, latest
+
+
+def blank_alternatives(timing, writes):
+    # the settings of every window, as model writes, for each group of grid phases
+    placements = [timing.window_of(low, high) for low, high, _, _ in writes]
+    groups = {}
+    for phase in range(GRID):
+        choices = [[]]
+        for (soonest, latest), (_, _, field, value) in zip(placements, writes):
+            windows = range(soonest[phase], latest[phase] + 1)
+            choices = [c + [(w, {field: value})] for c in choices for w in windows]
+        for choice in choices:
+            key = tuple((w, tuple(f.items())) for w, f in choice if w < timing.windows)
+            groups.setdefault(key, []).append(phase)
+    if len(groups) > MAX_ALTERNATIVES:
+        raise CheckError("%d placements of %d blanker writes on the hops, more than %d to model" %
+                         (len(groups), len(writes), MAX_ALTERNATIVES))
+    return [([(w, dict(f)) for w, f in key], np.array(phases)) for key, phases in groups.items()]
+
+
+def count_limits(timing, model, phases, low, high):
+    # least and most of BLANK_COUNT for a read between low and high, per grid phase
+    first = int(math.ceil((low - timing.origin) / CLK_DSP_PS))
+    last = int(math.floor((high - timing.origin) / CLK_DSP_PS))
+    least = np.zeros(len(phases), dtype=np.int64)
+    most = np.zeros(len(phases), dtype=np.int64)
+    for window, positions in enumerate(model.blank_positions):
+        channel, position = np.nonzero(positions)
+        offsets = np.sort(BLANK_OFFSET + C.N * channel + position)
+        least += np.searchsorted(offsets, first - VISIBLE_CYCLES[1] -
+                                 timing.late[phases, window], side="right")
+        most += np.searchsorted(offsets, last - VISIBLE_CYCLES[0] -
+                                timing.early[phases, window], side="right")
+    if timing.early.shape[1] > timing.windows:
+        # a read that reaches the counted samples of a window the model did not run
+        unknown = last - VISIBLE_CYCLES[0] - timing.early[phases, timing.windows] >= BLANK_OFFSET
+        most = np.where(unknown, -1, most)
+    return least, most
+
+
+def blank_model(result, scenario, segment, stamps, windows, operations):
+    # The model runs with the settings written at the pins. Where a write can fall on either
+    # side of a hop start it runs once for each placement, and the reads of BLANK_COUNT choose.
+    timing = HopTiming(segment, windows)
+    writes = blank_writes_of(operations)
+    reads = [(label, low, high, value) for label, low, high, seen in operations
+             for code, status, address, value in seen["operations"]
+             if code == 0 and status == host.DONE and address == BLANK_COUNT]
+    chosen = None
+    for placed, phases in blank_alternatives(timing, writes):
+        model = run_model(scenario, segment.ticks, stamps, windows, segment.first, placed)
+        fits = np.ones((len(reads), len(phases)), dtype=bool)
+        limits = []
+        for n, (label, low, high, value) in enumerate(reads):
+            if low is None:
+                raise CheckError("%s: a BLANK_COUNT read whose request was never seen on the "
+                                 "wire" % label)
+            least, most = count_limits(timing, model, phases, low, high)
+            fits[n] = (least <= value) & (value <= most)
+            limits.append((least, most))
+        score = fits.sum(axis=0).max() if len(phases) else -1
+        if chosen is None or score > chosen[0]:
+            chosen = (score, model, limits, fits, phases)
+    _, model, limits, fits, phases = chosen
+    if not reads:
+        return model
+
+    # ranges over the phases that fit every read, or over those that fit the most reads
+    feasible = fits.all(axis=0)
+    shown = feasible if feasible.any() else fits.sum(axis=0) == fits.sum(axis=0).max()
+    misfits = []
+    exact = 0
+    for (label, low, high, value), (least, most), fit in zip(reads, limits, fits):
+        if np.any(most[shown] < 0):
+            result.fail("blank-count", "%s: BLANK_COUNT read after the last window the model "
+                        "ran" % label)
+            continue
+        lowest, highest = int(least[shown].min()), int(most[shown].max())
+        exact += int(np.all(least[shown] == most[shown]))
+        text = "%s: BLANK_COUNT reads %d, the model counts %d%s" % (
+            label, value, lowest, "" if lowest == highest else " to %d" % highest)
+        if feasible.any():
+            result.ok("blank-count", text)
+        elif not fit[shown].any():
+            misfits.append(text)
+    if misfits:
+        result.fail("blank-count", "%d of %d reads from %.3f us fit no grid phase that the "
+                    "others fit, first %s" % (len(misfits), len(reads), segment.begin / 1e6,
+                                              misfits[0]))
+    elif feasible.any():
+        result.note("blank-count", "%d of %d reads exact, %d of %d grid phases fit, %d blanker "
+                    "writes" % (exact, len(reads), int(feasible.sum()), GRID, len(writes)))
+    return model
 
 
 def check_detections(result, model, records, windows):
@@ -1441,6 +1564,7 @@ def evaluate(directory):
         events, ready, response_ready, trace = parse_events(directory)
         if any(segment.offset is None for segment in segments):
             raise CheckError("no sample offset, the remaining checks cannot run")
+        operations = host_operations(scenario, info, frames, segments)
         if "resync_early" in scenario.get("expect", {}):
             check_resync(result, scenario, clock, driven, segments)
         for segment in segments:
@@ -1460,15 +1584,12 @@ def evaluate(directory):
             if last and windows <= C.WARMUP_HOPS:
                 raise CheckError("only %d windows finished, the warm-up alone takes %d" %
                                  (windows, C.WARMUP_HOPS))
-            hops = [h for h in trace["blank_hop"] if segment.begin <= h[0] < segment.end]
-            segment.model = run_model(scenario, segment.ticks, inside, windows, segment.first,
-                                      hops)
+            segment.model = blank_model(result, scenario, segment, inside, windows,
+                                        operations[segment.index])
             check_detections(result, segment.model, mine, windows)
-            check_blank_count(result, segment, hops, trace["blank_counted"])
         check_reports(result, scenario, info, clock, segments, frames, events, ready, trace)
         top_host.check_host(result, scenario, info, frames,
-                            [(s.begin, s.end, s.ticks) for s in segments], response_ready,
-                            blank_bounds(segments), trace["blank_hop"])
+                            [(s.begin, s.end, s.ticks) for s in segments], response_ready)
         check_first_cycle(result, scenario, info, segments)
         check_sdram(result, info)
         check_phy_reset(result, info, frames)
@@ -1860,27 +1981,6 @@ def phy_delivered(lines):
     raise ValueError("no PHY reset after power-up")
 
 
-def blanker_off(lines):
-    # every hop run with BLANK_ENABLE 0, as a model without the blanker
-    return [" ".join(l.split()[:3] + ["000"] + l.split()[4:]) if l.startswith("blank_hop")
-            else l for l in lines]
-
-
-def adoption_late(lines):
-    # each hop given the settings of the hop before it, so every write acts a hop late
-    out = []
-    previous = None
-    for line in lines:
-        f = line.split()
-        if f[0] == "blank_hop":
-            settings = f[3:]
-            if previous is not None:
-                line = " ".join(f[:3] + previous)
-            previous = settings
-        out.append(line)
-    return out
-
-
 def early_stamp_moved(lines):
     for n, line in enumerate(lines):
         f = line.split()
@@ -2013,9 +2113,9 @@ FAULTS = [
     ("ordinary return", "early_return", "resync", lambda d: edit_lines(d, "ticks.txt",
                                                                        ordinary_return)),
     ("blanker off", "blank_all_channels", "detections",
-     lambda d: edit_lines(d, "events.txt", blanker_off)),
-    ("settings a hop late", "blank_settings_traffic", "blank-count",
-     lambda d: edit_lines(d, "events.txt", adoption_late)),
+     edit_scenario(lambda s: s.setdefault("registers", {}).update(blank_enable=0))),
+    ("model hold shorter", "blank_settings_traffic", "blank-count",
+     edit_scenario(lambda s: s.setdefault("registers", {}).update(blank_hold=31))),
     ("blank count high", "blank_settings_traffic", "blank-count",
      counter_read(0x004B, lambda v: v + 1, skip=3)),
     ("missing log", "all_channels", "run", lambda d: os.remove(os.path.join(d, "frames.txt"))),

@@ -414,79 +414,9 @@ def check_frame_counters(result, info, frames, reads):
                 result.fail("frame-count", text)
 
 
-def check_blank_reads(result, info, reads, bounds):
-    # every read of BLANK_COUNT against the model's count of the windows around it
-    wires = wire_spans(info)
-    address = host.ADDRESSES["BLANK_COUNT"]
-    for index, step, frame, seen in reads:
-        if seen["flags"] & host.REPLAYED:
-            continue
-        for code, status, where, value in seen["operations"]:
-            if code != 0 or status != host.DONE or where != address:
-                continue
-            label = "request at %.1f us" % float(step["at_us"])
-            limits = bounds(wires[index][1], frame["start"]) if index in wires else None
-            if limits is None:
-                result.fail("blank-count", "%s: BLANK_COUNT read outside the windows the model "
-                            "ran" % label)
-                continue
-            text = "%s: BLANK_COUNT reads %d, the model counts %d to %d" % (label, value,
-                                                                           *limits)
-            if limits[0] <= value <= limits[1]:
-                result.ok("blank-count", text)
-            else:
-                result.fail("blank-count", text)
-
-
-BLANK_SETTINGS = ("BLANK_ENABLE", "BLANK_K", "BLANK_T_MIN", "BLANK_HOLD", "BLANK_BUDGET")
-CONFIG_NAMES = {address: name for address, name, _, _ in host.CONFIG}
-
-
-def check_blank_settings(result, info, reads, hops):
-    # Every hop must run with the settings that the register file held when the scheduler
-    # took them: the reset values after each clk_dsp reset and every blanker write since. A
-    # write executes between its request's last byte and its response, so a hop started in
-    # between may show the value before or after it.
-    wires = wire_spans(info)
-    resets = [end for _, end in level_spans(info, "rst_dsp")]
-    reset_values = tuple(host.PARAMETERS[name] for name in BLANK_SETTINGS)
-    writes = []
-    for index, step, frame, seen in reads:
-        if seen["flags"] & host.REPLAYED or index not in wires:
-            continue
-        for code, status, address, value in seen["operations"]:
-            name = CONFIG_NAMES.get(address)
-            if code == 1 and status == host.DONE and name in BLANK_SETTINGS:
-                writes.append((wires[index][1], frame["start"], BLANK_SETTINGS.index(name), value))
-    faults = []
-    for when, _, fields in hops:
-        start = max([0.0] + [end for end in resets if end <= when])
-        allowed = [list(reset_values)]
-        for low, high, field, value in sorted(writes):
-            if low < start:
-                continue
-            if high < when:
-                for values in allowed:
-                    values[field] = value
-            elif low < when:
-                allowed += [values[:field] + [value] + values[field + 1:] for values in allowed]
-        logged = [fields[name.lower()] for name in BLANK_SETTINGS]
-        if logged not in allowed:
-            faults.append("hop at %.3f us ran with %s, the registers held %s" %
-                          (when / 1e6, logged, " or ".join(str(a) for a in allowed)))
-    if faults:
-        result.fail("blank-set", "%d hops with other settings than the registers', first %s" %
-                    (len(faults), faults[0]))
-    elif hops:
-        result.ok("blank-set", "%d hops with the settings the registers held, %d blanker writes" %
-                  (len(hops), len(writes)))
-
-
-def check_host(result, scenario, info, frames, segments, response_ready, blank_bounds=None,
-               blank_hops=()):
+def check_host(result, scenario, info, frames, segments, response_ready):
     # segments are (begin, end, ticks) between clk_dsp resets
     if not steps(scenario):
-        check_blank_settings(result, info, [], blank_hops)
         return
     check_placed_requests(result, scenario, info)
 
@@ -552,9 +482,6 @@ def check_host(result, scenario, info, frames, segments, response_ready, blank_b
         result.ok("response", "%d responses equal to the reference bridge" % matched)
     check_transmit_resets(result, scenario, info, frames, pairs, response_ready)
     check_frame_counters(result, info, frames, reads)
-    if blank_bounds is not None:
-        check_blank_reads(result, info, reads, blank_bounds)
-    check_blank_settings(result, info, reads, blank_hops)
 
     # captures against the tick stream of their own segment, ended early only by a reset
     # of clk_dsp, clk_tx or clk_sdram

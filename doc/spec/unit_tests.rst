@@ -167,6 +167,34 @@ Key             Holds when
                 ``stop`` has any (counted read), with the counts printed
 ==============  ===========================================================
 
+Scheduler look-ahead
+--------------------
+
+``overlap_scheduler`` decodes the last slot and the next hop at slot 1,022
+into ``slot_last`` and ``next_hop``, and the bench compares both flops with
+the slot compare and the queue state in every cycle. A hop accepted in
+slot 1,022 has not yet set ``pending`` when the decode is taken, so
+``next_hop`` must follow ``accept`` there as well.
+
+The ``accept_slots`` entry of a case's ``bench`` key maps hops to the grid
+slots in which they must be accepted. The ready tick ``512 h + 1023`` of each
+listed hop is held back until the bench's copy of the slot counter reads the
+wanted slot less 3, because a tick strobed in slot ``s`` passes one register
+in the conditioners and two in the scheduler and is accepted in slot
+``s + 3``. The bench logs the slot of every accept, taken as the cycle before
+``pending`` rises, and the check fails when a listed hop was accepted in
+another slot. Up to 16 hops can be listed, and the entry cannot be combined
+with fast ticks or a forced overrun.
+
+====================  ======================================================================
+Case                  What it checks
+====================  ======================================================================
+``hop_accept_slots``  8 hops, noise of 1,000 LSB rms and three impulses. Hops 2, 3, 4 and 6
+                      are accepted in slots 1,021, 1,022, 1,023 and 1,022. Hops 2, 3 and 6
+                      start at the next slot boundary, and hop 4 waits for the one after.
+                      The model's vectors take 1.0 s and the run with its check 2.7 s
+====================  ======================================================================
+
 Results
 -------
 
@@ -279,6 +307,10 @@ Bench                      Planted change                                First m
                            sample (case ``blank_settings``)              position 883
 ``conditioner_scheduler``  blanked samples of both halves counted        ``blank``, hop 1, channel 0, and
                                                                          the count
+``conditioner_scheduler``  ``accept`` dropped from the ``next_hop``      two protocol errors at slot 1,023
+                           decode (case ``hop_accept_slots``)            (hops 3 and 6), then ``win``,
+                                                                         hop 3, channel 0, position 0 with
+                                                                         ``win_start`` 0x400 for 0x600
 =========================  ============================================  ===================================
 
 Each also failed on a copy of the vectors with one expected record changed,

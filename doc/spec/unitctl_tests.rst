@@ -71,13 +71,27 @@ exactly one.
 Arbiter
 -------
 
-``event_arbiter`` and ``zero_crossing`` are driven with a tick every 50
-cycles, the detection records of the four correlators in lockstep (one
-``det_done`` per window and correlator, channel ``c`` at 2,000 + 1,024 ``c``
-cycles after the hop tick), the zero-crossing pins and the ADC-live level.
-The pins are changed so that each crossing is stamped with its listed tick and
-cycle count, and the bench compares the stamps it sees with that list.
+``event_arbiter`` and ``zero_crossing`` are driven through ``tick_register``
+with a tick every ``TICK_CYCLES`` cycles, the detection records of the four
+correlators in lockstep (one ``det_done`` per window and correlator, channel
+``c`` at 40 ``TICK_CYCLES`` + 1,024 ``c`` cycles after the hop tick), the
+zero-crossing pins and the ADC-live level. ``TICK_CYCLES`` is a parameter of
+the bench. It is 50 in the main build and 25 in a second build that runs
+only the 25-cycle case below. The stimulus states the tick period it was
+written for, and a bench of another period stops with a failure. A pin
+rises in cycle ``k = s + f - ZC_GLITCH - 3``, where ``s`` is the strobe
+cycle of tick ``t``, so that the rule of the zero-crossing unit stamps it
+``(t, f)``. Crossings of the same cycle on several phases rise together.
+The bench compares the stamps it sees with the model's list.
 Records are taken with a random delay of 0 to 220 cycles.
+
+In every case the bench also logs each hop strobe of the tick stream and
+each cycle with ``hop`` of the registered set, together with the stamps,
+valid bits and missing flags that the arbiter copies in that cycle. Every
+hop tick of the stream, tick 511 after reset included, must be decoded
+exactly one cycle after its strobe with its own count, and the corrected
+stamps and flags of the copy must equal those of the model's snapshot for
+that tick.
 
 ``arbiter_vectors.py`` writes the stimulus and the expected records. For a
 case of ``tests/cases`` it reads ``det.txt``, ``tick.txt`` and
@@ -131,6 +145,19 @@ merge_tol_mid_hit           ten mode-3 episodes, each with two events a quarter 
                             3, 5, 8, 13, 21, 30 and 40 cycles after the pop of the first, so
                             that the first merges or opens by the old value and the second
                             by the new one
+zc_hop_step_50              each phase steps its crossing one cycle per hop over the hop tick
+                            ``h`` of windows 2 to 53, from ``(h - 1, 49)`` through ``(h, 0)``
+                            to ``(h, 49)`` and ``(h + 1, 0)``, the three phases 17 steps
+                            apart. An event on each phase in window ``w - 1`` lies between
+                            the crossings of the two hops before ``h``. Only the crossing at
+                            ``(h - 1, 49)`` belongs to the copy, and the event closed with it
+                            carries flag bit 0. Every other event is referred to the crossing
+                            two hops back
+zc_hop_step_25              the same with 25-cycle ticks over windows 2 to 28, the phases 9
+                            steps apart. The cycles field then runs from 0 to 24 and never
+                            reaches its saturation at 49, so the steps are ``(h - 1, 24)``,
+                            ``(h, 0)`` to ``(h, 24)`` and ``(h + 1, 0)``. Times stay in 1/50
+                            tick, so a stamp of cycle 24 is taken as 24/50 of a tick
 ==========================  =================================================================
 
 Report path
@@ -184,6 +211,8 @@ Run times are single-core wall times on a build machine that ran other
 jobs. The model vectors of the nine arbiter cases take 4 to 6 s each, and
 11 s when the machine is loaded. ``make sim-unitctl`` took 56 s with two jobs, 104 s of CPU
 time, including the builds and the vectors.
+With the two hop-step cases and the 25-cycle build,
+``make sim-unitctl-arbiter`` alone took 45 s with three jobs.
 
 =======  ===========================  ===============================================  ======  ======
 Bench    Unit                         Checked                                          Time    Status
@@ -208,6 +237,9 @@ arbiter                               model vectors of two_modes,               
                                       missing_mains, partial_invalid, all_channels
 arbiter                               model vectors of own_frame_hold and jammers      1.1 to  pass
                                                                                                2.8 s
+arbiter                               zc_hop_step_50, 52 hops, 156 records             2.8 s   pass
+arbiter                               zc_hop_step_25 on the 25-cycle build, 27 hops,   1.6 s   pass
+                                      81 records
 report   report_framer, async_fifo,   frames, back to back and with gaps               2.7 s   pass
          mac_tx, crc32
 report                                tx_reset, clk_tx reset on frames on the wire     2.9 s   pass
@@ -239,6 +271,13 @@ copy taken from ``merge_tol`` registered once more              merge_tol_mid_hi
 missing mains after 50,001 ticks                                missing_mains_boundary        flag bit 0 and relative time differ
 arbiter and zero-crossing unit of the previous commit           tick_wrap                     6 records for 8 reports, 84 field errors
 zero-crossing unit that skips tick 0 as the reset crossing      tick_wrap                     flag bit 0 and relative time differ
+crossing input without its delay register                       zc_hop_step_50,               report 3 flag bit 0 set, relative 0 for
+                                                                zc_hop_step_25                0x3677, and a relative time one unit
+                                                                                              high on most other reports
+crossings stamped with the unregistered tick count (bench       zc_hop_step_50                copy at tick 2047 holds 103468 for
+wiring)                                                                                       103418, a tick late
+``hop`` decoded from the registered count, a cycle late         zc_hop_step_25                hop decode of tick 511 two cycles after
+                                                                                              its strobe, and report 3 flag bit 0 set
 live channel mask with the ADC order reversed                   tick_wrap                     live mask of two reports differs
 gap of 9 instead of 12 bytes                                    frames                        gap of 10 bytes
 live channel mask one bit to the left in the frame              frames                        payload differs from its record
@@ -253,8 +292,8 @@ Not covered
 
 The aligner's ADCs keep one frequency for a whole run, with no wander, and
 the bit pairs reach the deserializer one bit-clock cycle after they are
-sampled. The arbiter bench runs the ticks at exactly 50 cycles and does not
-reset clk_dsp. ``ZC_ADC_LATENCY`` and ``ZC_GLITCH`` keep their reset values
+sampled. The arbiter bench runs the ticks at exactly 50 or exactly 25 cycles
+and does not reset clk_dsp. ``ZC_ADC_LATENCY`` and ``ZC_GLITCH`` keep their reset values
 in every case, and ``MERGE_TOL`` changes only in merge_tol_mid_hit, never
 while a close is running. The report path bench carries report frames
 only. Responses and capture frames through the transmitter are checked by

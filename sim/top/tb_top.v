@@ -875,29 +875,6 @@ module tb_top;
             $fwrite(event_log, "mac %0.0f %h %h\n", $realtime, dut.core.host_mac,
                     dut.core.device_mac);
 
-    // blanker settings of every hop, as the scheduler takes them when the hop's first window
-    // starts, with the start tick of the hop's windows, and every counted blanked sample
-    reg        blank_hop_seen;
-    reg [47:0] blank_hop_start;
-    real       blank_hop_time;
-
-    initial blank_hop_seen = 1'b0;
-
-    always @(posedge dut.clk_dsp) begin
-        if (blank_hop_seen)
-            $fwrite(event_log, "blank_hop %0.0f %h %h %0d %0d %0d %0d\n", blank_hop_time,
-                    blank_hop_start, dut.core.scheduler.blanking.blanker.enable_hop,
-                    dut.core.scheduler.blanking.blanker.k_hop,
-                    dut.core.scheduler.blanking.blanker.t_min_hop,
-                    dut.core.scheduler.blanking.blanker.hold_hop,
-                    dut.core.scheduler.blanking.blanker.budget_hop);
-        blank_hop_seen <= dut.core.scheduler.next_hop === 1'b1 && dut.core.scheduler.rst === 1'b0;
-        blank_hop_start <= dut.core.scheduler.pending_start;
-        blank_hop_time <= $realtime;
-        if (dut.core.blank_counted === 1'b1)
-            $fwrite(event_log, "blank_counted %0.0f\n", $realtime);
-    end
-
     // report and response fifo readiness, to see a frame taken in the first ready cycle
     reg report_ready_seen;
     reg response_ready_seen;

@@ -8,6 +8,9 @@ import sys
 
 WINDOW = 1024
 HOP = 512
+# A tick strobed in grid slot s is accepted in slot s + 3, after one register in the
+# conditioners and two in the scheduler.
+ACCEPT_DELAY = 3
 CHANNELS = 12
 MODES = 4
 
@@ -231,6 +234,18 @@ def prepare(args):
     plusargs += register_plusargs(args.case)
 
     if args.bench == "conditioner_scheduler":
+        case = {}
+        if args.case is not None:
+            with open(args.case) as f:
+                case = json.load(f)
+        bench = case.get("bench", {})
+        fast = int(bench.get("tick_cycles", 0))
+        overrun = bench.get("overrun")
+        if fast and not 25 <= fast < 48:
+            raise Failure("%s: tick_cycles %d outside 25 to 47" % (args.case, fast))
+        if overrun is not None and not 2 <= overrun < vectors.hops:
+            raise Failure("%s: overrun of hop %d outside 2 to %d" % (args.case, overrun,
+                                                                    vectors.hops - 1))
         ticks = vectors.files["tick"]
         data = []
         gaps = []
@@ -240,17 +255,39 @@ def prepare(args):
                 raise Failure("tick.txt:%d: tick count %s out of sequence" % (number + 1, count))
             data.append(count + samples + valid)
             # ticks 48 to 52 cycles apart, now and then a long one as at a flywheel re-set
-            gaps.append("%04x" % (rng.randint(100, 3000) if rng.random() < 0.002
-                                  else rng.randint(48, 52)))
+            gap = rng.randint(100, 3000) if rng.random() < 0.002 else rng.randint(48, 52)
+            if fast or overrun is not None and HOP * overrun + 511 <= number < HOP * overrun + 1023:
+                gap = fast or 25
+            gaps.append("%04x" % gap)
         write_memory(os.path.join(out, "tick_data.mem"), data)
         write_memory(os.path.join(out, "tick_gap.mem"), gaps)
         settings = vectors.settings()
+        codes = [0] * vectors.hops
         if args.case is not None:
-            check_settings(settings, case_settings(args.case, vectors.hops))
-            with open(args.case) as f:
-                expect = json.load(f).get("expect", {})
+            wanted, codes = case_settings(args.case, vectors.hops)
+            check_settings(settings, wanted)
+            expect = dict(case.get("expect", {}))
+            if fast or overrun is not None:
+                if any(s != settings[0] for s in settings) or any(codes):
+                    raise Failure("%s: settings change in a run with dropped hops, where a hop "
+                                  "can take the next window's settings" % args.case)
+                expect["drops"] = [overrun] if overrun is not None else "some"
+                plusargs.append("+overruns")
+            if overrun is not None:
+                plusargs.append("+align=%d" % (HOP * overrun + 511))
+            accepts = {int(hop): int(slot) for hop, slot in bench.get("accept_slots", {}).items()}
+            if accepts:
+                if fast or overrun is not None or max(accepts) >= vectors.hops or len(accepts) > 16:
+                    raise Failure("%s: accept slots need every hop run at normal ticks, "
+                                  "at most 16 of them" % args.case)
+                write_memory(os.path.join(out, "align.mem"),
+                             ["%07x" % ((HOP * hop + WINDOW - 1) << 10 | (slot - ACCEPT_DELAY) % WINDOW)
+                              for hop, slot in sorted(accepts.items())])
+                plusargs.append("+aligns=%d" % len(accepts))
+                expect["accept_slots"] = accepts
             with open(os.path.join(out, "expect.json"), "w") as f:
                 json.dump(expect, f)
+        write_memory(os.path.join(out, "hop_write.mem"), ["%x" % c for c in codes])
         write_memory(os.path.join(out, "settings.mem"),
                      ["%011x" % (s["blank_enable"] << 30 | s["blank_k"] << 28 |
                                  s["blank_t_min"] << 16 | s["blank_hold"] << 10 |
@@ -314,20 +351,34 @@ def reset_settings():
 
 
 def case_settings(path, hops):
-    """Settings of every window from the case: reset values, registers, then the writes."""
+    """Settings of every window from the case: reset values, registers, then the writes.
+
+    A write with hop_start -1, 0 or 1 is stored one cycle before, at or one cycle after the
+    edge that takes the settings of its hop, coded 1 to 3 per hop in the second list."""
     with open(path) as f:
         case = json.load(f)
     current = reset_settings()
     current.update({k: int(v) for k, v in case.get("registers", {}).items() if k in BLANK_SETTINGS})
     writes = []
+    codes = [0] * hops
     for item in case.get("blank_writes", []):
         tick = int(item["tick"])
-        # a write too close to a ready tick could land in either window
-        offset = (tick - (HOP - 1)) % HOP
-        if offset < 64 or offset > HOP - 32:
-            raise Failure("%s: blank write at tick %d is within 32 ticks before or 64 after a "
-                          "ready tick" % (path, tick))
         window = max(0, -(-(tick - (WINDOW - 1)) // HOP))
+        if "hop_start" in item:
+            cycle = int(item["hop_start"])
+            hop = window if cycle < 0 else window - 1
+            if cycle not in (-1, 0, 1) or not 1 <= hop < hops - 1:
+                raise Failure("%s: hop_start %d of the write at tick %d" % (path, cycle, tick))
+            if any(codes[max(0, hop - 2):hop + 3]):
+                raise Failure("%s: hop start writes at hop %d and within two hops of it" %
+                              (path, hop))
+            codes[hop] = cycle + 2
+        else:
+            # a write too close to a ready tick could land in either window
+            offset = (tick - (HOP - 1)) % HOP
+            if offset < 64 or offset > HOP - 32:
+                raise Failure("%s: blank write at tick %d is within 32 ticks before or 64 after "
+                              "a ready tick" % (path, tick))
         unknown = sorted(set(item["registers"]) - set(BLANK_SETTINGS))
         if unknown:
             raise Failure("%s: blank write of %s" % (path, ", ".join(unknown)))
@@ -339,7 +390,12 @@ def case_settings(path, hops):
             if start == window:
                 current.update({k: int(v) for k, v in registers.items()})
         result.append(dict(current))
-    return result
+    for hop, code in enumerate(codes):
+        near = [w for w, _ in writes if hop - 1 <= w <= hop + 2]
+        if code and len(near) != 1:
+            raise Failure("%s: %d writes act from windows %d to %d around the hop start write "
+                          "of hop %d" % (path, len(near), hop - 1, hop + 2, hop))
+    return result, codes
 
 
 def check_settings(model, case):
@@ -407,13 +463,22 @@ def check(args):
                                     vectors.hops, vectors.case_hops))
 
     if args.bench == "conditioner_scheduler":
+        expect_path = os.path.join(out, "expect.json")
+        expect = {}
+        if os.path.isfile(expect_path):
+            with open(expect_path) as f:
+                expect = json.load(f)
         good &= compare("cond", vectors.files["cond"], read_output(out, "cond"),
                         lambda r: "model line %d, tick %d" % (r + 1, r))
+        win, blank = vectors.win, vectors.files["blank"]
         natural = list(range(vectors.windows))
-        good &= compare("win", vectors.win, read_output(out, "win"), locate(natural, WINDOW))
-        good &= compare("blank", vectors.files["blank"], read_output(out, "blank"),
-                        locate(natural, 1))
-        total = sum(int(line.split()[2], 16) for line in vectors.files["blank"])
+        if "drops" in expect:
+            hops, win, blank = dropped_hops(vectors, out, expect.pop("drops"))
+            good &= hops is not None
+            natural = [CHANNELS * hop + c for hop in hops or [] for c in range(CHANNELS)]
+        good &= compare("win", win, read_output(out, "win"), locate(natural, WINDOW))
+        good &= compare("blank", blank, read_output(out, "blank"), locate(natural, 1))
+        total = sum(int(line.split()[2], 16) for line in blank)
         if status[2:3] != ["blank_counted"] or len(status) != 4:
             print("FAIL  count  no count of blank_counted in %s" % status_path)
             good = False
@@ -422,11 +487,10 @@ def check(args):
             verdict = "pass " if seen == total else "FAIL "
             print("%s count  %9d blank_counted seen, %d expected" % (verdict, seen, total))
             good &= seen == total
+        good &= hop_writes(out)
+        good &= accept_slots(out, expect.get("accept_slots", {}))
         good &= blank_rules(vectors)
-        expect_path = os.path.join(out, "expect.json")
-        if os.path.isfile(expect_path):
-            with open(expect_path) as f:
-                good &= blank_expectations(vectors, json.load(f))
+        good &= blank_expectations(vectors, expect)
         return good
 
     with open(os.path.join(out, "order.txt")) as f:
@@ -452,6 +516,112 @@ def check(args):
         good &= compare("det", by_order(vectors.files["det"], MODES), read_output(out, "det"),
                         locate(order, MODES))
     return good
+
+
+def accept_slots(out, wanted):
+    """Hops accepted in the grid slots that the case asks for."""
+    if not wanted:
+        return True
+    seen = [int(f[1]) for f in (line.split() for line in read_output(out, "hop")) if f[0] == "accept"]
+    missed = ["hop %s in slot %s, wanted %d" % (hop, seen[int(hop)] if int(hop) < len(seen) else "none", slot)
+              for hop, slot in sorted(wanted.items(), key=lambda item: int(item[0]))
+              if int(hop) >= len(seen) or seen[int(hop)] != slot]
+    print("%s accept %9d hops accepted, %d in their wanted slot%s" %
+          ("FAIL " if missed else "pass ", len(seen), len(wanted) - len(missed),
+           "; " + "; ".join(missed) if missed else ""))
+    return not missed
+
+
+def hop_writes(out):
+    """Every write placed at a hop start, at the edge its code gives."""
+    with open(os.path.join(out, "hop_write.mem")) as f:
+        wanted = [(hop, int(code, 16)) for hop, code in enumerate(f.read().split())
+                  if int(code, 16)]
+    if not wanted:
+        return True
+    seen = [(int(f[1]), int(f[2])) for f in (line.split() for line in read_output(out, "hop"))
+            if f[0] == "write"]
+    good = seen == wanted
+    print("%s hops   %9d settings written at hop starts, %d wanted" %
+          ("pass " if good else "FAIL ", len(seen), len(wanted)))
+    return good
+
+
+# dropped hops
+
+def replay(vectors, hops):
+    """Window and blank records of the hops run, each after a gap from the reset state."""
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    import numpy as np
+    from plcmodel.bitexact import window_samples
+    from plcmodel.blanker import FIELDS, Blanker, Settings
+
+    count = len(vectors.files["cond"])
+    samples = np.zeros((count, CHANNELS), dtype=np.int64)
+    valid = np.zeros((count, CHANNELS), dtype=bool)
+    for tick, line in enumerate(vectors.files["cond"]):
+        _, packed, bits = line.split()
+        for channel in range(CHANNELS):
+            word = int(packed[44 - 4 * channel:48 - 4 * channel], 16)
+            samples[tick, channel] = word - (word >> 15 << 16)
+            valid[tick, channel] = int(bits, 16) >> channel & 1
+    settings = vectors.settings()
+    blanker = Blanker(CHANNELS)
+    win, blank = [], []
+    for hop in hops:
+        span = slice(HOP * hop, HOP * hop + WINDOW)
+        y = samples[span].T
+        restart = hop == hops[0] or hop - 1 not in hops
+        decided, counted = blanker.window(hop, y, valid[span].T,
+                                          Settings([settings[hop][f] for f in FIELDS]), restart)
+        windowed = window_samples(np.where(decided, 0, y))
+        for channel in range(CHANNELS):
+            index = CHANNELS * hop + channel
+            lines = vectors.win[index * WINDOW:(index + 1) * WINDOW]
+            win += [line[:-4] + "%04x" % (int(x) & 0xFFFF) for line, x in
+                    zip(lines, windowed[channel])]
+            mask = sum(1 << n for n in range(WINDOW) if decided[channel, n])
+            blank.append("%x %012x %03x %0256x" % (channel, HOP * hop, int(counted[channel]),
+                                                   mask))
+    return win, blank
+
+
+def dropped_hops(vectors, out, wanted):
+    """Hops the bench ran, with the records the model gives for them, or None."""
+    every = list(range(vectors.hops))
+    if replay(vectors, every) != (vectors.win, vectors.files["blank"]):
+        raise Failure("the replay of the blanker differs from the model's records")
+    seen = read_output(out, "win")
+    hops = []
+    for number in range(0, len(seen) - WINDOW + 1, WINDOW * CHANNELS):
+        hop = int(seen[number].split()[2], 16) // HOP
+        if hop in hops or hop >= vectors.hops:
+            raise Failure("win.out: hop %d repeated or beyond the case" % hop)
+        hops.append(hop)
+    dropped = sorted(set(every) - set(hops))
+    ready, overruns = {}, []
+    for line in read_output(out, "hop"):
+        fields = line.split()
+        if fields[0] == "ready":
+            ready[int(fields[1])] = int(fields[2])
+        elif fields[0] == "overrun":
+            overruns.append(int(fields[1]))
+    # the overrun flag follows the ready block end by two or three edges
+    matched = [hop for hop in dropped if hop in ready and
+               any(0 <= edge - ready[hop] <= 5 for edge in overruns)]
+    problems = []
+    if hops != sorted(hops):
+        problems.append("hops out of order")
+    if matched != dropped or len(overruns) != len(dropped):
+        problems.append("%d overruns for dropped hops %s" % (len(overruns), dropped))
+    if wanted == "some" and not dropped or wanted != "some" and dropped != wanted:
+        problems.append("hops %s dropped, the case wants %s" % (dropped, wanted))
+    print("%s drops  %9d hops run, %s dropped%s" %
+          ("FAIL " if problems else "pass ", len(hops), dropped or "none",
+           "; " + "; ".join(problems) if problems else ""))
+    if problems:
+        return None, [], []
+    return (hops,) + replay(vectors, hops)
 
 
 # rules of the blanker on the model's records

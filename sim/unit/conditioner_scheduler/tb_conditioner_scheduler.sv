@@ -101,8 +101,13 @@ module tb_conditioner_scheduler;
     reg [251:0] tick_data [0:MAX_TICKS-1];
     reg [15:0]  tick_gap  [0:MAX_TICKS-1];
     reg [41:0]  settings  [0:MAX_WINDOWS-1];
+    reg [1:0]   hop_write [0:MAX_WINDOWS-1];
     string      directory;
     integer     ticks, windows, delay, index, errors;
+    integer     align_tick, overruns_allowed, hop_file;
+    integer     aligns, align_next;
+    reg [26:0]  align_list [0:15];
+    reg [9:0]   grid_slot = 10'd0;
     integer     cond_file, win_file, blank_file, status_file;
 
     initial begin
@@ -117,6 +122,18 @@ module tb_conditioner_scheduler;
         $readmemh({directory, "/tick_data.mem"}, tick_data, 0, ticks - 1);
         $readmemh({directory, "/tick_gap.mem"}, tick_gap, 0, ticks - 1);
         $readmemh({directory, "/settings.mem"}, settings, 0, windows - 1);
+        $readmemh({directory, "/hop_write.mem"}, hop_write, 0, windows - 1);
+        if (!$value$plusargs("align=%d", align_tick))
+            align_tick = -1;
+        if (!$value$plusargs("aligns=%d", aligns))
+            aligns = 0;
+        if (aligns < 0 || aligns > 16)
+            $fatal(1, "%0d aligned ticks, at most 16", aligns);
+        if (aligns > 0)
+            $readmemh({directory, "/align.mem"}, align_list, 0, aligns - 1);
+        align_next = 0;
+        overruns_allowed = $test$plusargs("overruns");
+        hop_file = $fopen({directory, "/hop.out"}, "w");
         cond_file = $fopen({directory, "/cond.out"}, "w");
         win_file = $fopen({directory, "/win.out"}, "w");
         blank_file = $fopen({directory, "/blank.out"}, "w");
@@ -130,9 +147,26 @@ module tb_conditioner_scheduler;
         for (index = 0; index < ticks; index = index + 1) begin
             // The settings of window w change 32 ticks after window w - 1 is ready. Its read has
             // started by then and is still running, so a hop that does not hold its own settings fails.
-            if (index % 512 == 31 && index >= 543 && index / 512 - 1 < windows)
+            if (index % 512 == 31 && index >= 543 && index / 512 - 1 < windows &&
+                    hop_write[index / 512 - 1] != 2'd1)
                 {blank_enable, blank_k, blank_t_min, blank_hold, blank_budget} <=
                     settings[index / 512 - 1];
+
+            // Send this tick just after a grid boundary, so that its hop waits most of a grid
+            // period and the next hop, sent at 25-cycle ticks, is ready while it is read.
+            if (index == align_tick)
+                while (grid_slot != 10'd5) begin
+                    tick_strobe <= 1'b0;
+                    @(posedge clk);
+                end
+            // each listed tick waits for its grid slot, which sets the slot of its hop's accept
+            if (align_next < aligns && index == align_list[align_next][26:10]) begin
+                while (grid_slot != align_list[align_next][9:0]) begin
+                    tick_strobe <= 1'b0;
+                    @(posedge clk);
+                end
+                align_next = align_next + 1;
+            end
             tick_strobe  <= 1'b1;
             tick_count   <= tick_data[index][251:204];
             tick_samples <= tick_data[index][203:12];
@@ -156,6 +190,7 @@ module tb_conditioner_scheduler;
         $fclose(cond_file);
         $fclose(win_file);
         $fclose(blank_file);
+        $fclose(hop_file);
         status_file = $fopen({directory, "/status.out"}, "w");
         $fwrite(status_file, "errors %0d\nblank_counted %0d\n", errors, counted_total);
         $fclose(status_file);
@@ -213,6 +248,66 @@ module tb_conditioner_scheduler;
             end
         end
 
+    // hop starts from the ports
+    // A hop starts in the first slot 1023 that is at least two cycles after the scheduler
+    // registers its ready block end. hop_write stores the next settings one cycle before (1),
+    // at (2) or one cycle after (3) the edge that ends that cycle and takes them.
+    reg        block_seen = 1'b0;
+    reg [63:0] edge_index = 0, ready_edge = 0, take_edge = 0;
+    integer    ready_hop = -1, start_hop = -1;
+
+    always @(posedge clk) begin
+        edge_index = edge_index + 1;
+        grid_slot <= rst ? 10'd0 : grid_slot + 10'd1;
+        if (rst) begin
+            block_seen = 1'b0;
+            ready_hop = -1;
+        end else begin
+            if (cond_strobe[0] && cond_count[8:0] == 9'h1ff) begin
+                if (block_seen) begin
+                    ready_hop = cond_count[47:9] - 1;
+                    ready_edge = edge_index;
+                    $fwrite(hop_file, "ready %0d %0d\n", ready_hop, ready_edge);
+                end
+                block_seen = 1'b1;
+            end
+
+            if (ready_hop >= 0 && grid_slot == 10'd1022 && edge_index >= ready_edge + 2) begin
+                start_hop = ready_hop;
+                take_edge = edge_index + 1;
+                ready_hop = -1;
+            end
+
+            if (start_hop >= 0 && start_hop < windows && hop_write[start_hop] != 2'd0) begin
+                if (edge_index + 2 == take_edge + hop_write[start_hop])
+                    {blank_enable, blank_k, blank_t_min, blank_hold, blank_budget} <=
+                        settings[hop_write[start_hop] == 2'd1 ? start_hop : start_hop + 1];
+                if (edge_index == take_edge + 1) begin
+                    if (rd_addr != 11'(512 * start_hop))
+                        begin
+                            $display("ERROR: hop %0d did not present its first address at edge %0d",
+                                     start_hop, take_edge);
+                            errors = errors + 1;
+                        end
+                    else
+                        $fwrite(hop_file, "write %0d %0d %0d\n", start_hop, hop_write[start_hop],
+                                take_edge);
+                end
+            end
+        end
+    end
+
+    // accepted hops, by the slot of the accepting cycle
+    reg       pending_seen = 1'b0;
+    reg [9:0] slot_seen = 10'd0;
+
+    always @(posedge clk) begin
+        if (!rst && scheduler.pending && !pending_seen)
+            $fwrite(hop_file, "accept %0d\n", slot_seen);
+        pending_seen <= !rst && scheduler.pending;
+        slot_seen <= scheduler.slot;
+    end
+
     // lockstep of the twelve conditioners
     integer k;
     always @(posedge clk)
@@ -224,6 +319,18 @@ module tb_conditioner_scheduler;
                     errors = errors + 1;
                 end
 
+    // look-ahead hop decode
+    // The flops are read by name, which the netlist keeps, so this also runs on the netlist.
+    wire slot_end = scheduler.slot == 10'd1023;
+    wire hop_due  = slot_end && !(scheduler.busy && scheduler.channel_now != 4'd11) && scheduler.pending;
+
+    always @(posedge clk)
+        if (!rst && (scheduler.slot_last != slot_end || scheduler.next_hop != hop_due)) begin
+            $display("ERROR: slot_last %b next_hop %b against slot %0d decode %b at %0t", scheduler.slot_last,
+                     scheduler.next_hop, scheduler.slot, hop_due, $time);
+            errors = errors + 1;
+        end
+
     // window length and grid
     integer    window_left = 0;
     integer    windows_seen = 0;
@@ -233,7 +340,9 @@ module tb_conditioner_scheduler;
     always @(posedge clk) begin
         cycle <= cycle + 1;
         if (!rst) begin
-            if (hop_overrun) begin
+            if (hop_overrun && overruns_allowed)
+                $fwrite(hop_file, "overrun %0d\n", edge_index);
+            else if (hop_overrun) begin
                 $display("ERROR: hop_overrun at %0t", $time);
                 errors = errors + 1;
             end

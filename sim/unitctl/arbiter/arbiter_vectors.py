@@ -21,12 +21,14 @@ FIELDS += [("metric%d" % c, 140 + 4 * c, 4) for c in range(12)]
 
 
 # Windows, stamps and live changes are counted from the first tick of the stream,
-# which carries the number start.
+# which carries the number start. Times stay in 1/50 tick whatever the bench's tick period,
+# and only the cycles of a stamp are bounded by it.
 class Stimulus:
-    def __init__(self, windows, regs, start=0):
+    def __init__(self, windows, regs, start=0, tick_cycles=50):
         self.windows = windows
         self.regs = regs
         self.start = start
+        self.tick_cycles = tick_cycles
         self.dets = {}
         self.stamps = {}
         self.live = [(0, 7)]
@@ -88,12 +90,29 @@ class Stimulus:
                                      self.live_at(hop))
         return arbiter, holds, reports
 
+    def last_tick(self):
+        return self.windows * C.HOP + C.N - 1 + 64
+
+    # copy of every hop tick in the stream, tick 511 after reset included
+    def copies(self):
+        zc = ZeroCrossings(self.numbered_stamps(), self.regs, self.start)
+        out = []
+        for offset in range(self.last_tick() + 1):
+            tick = self.tick(offset)
+            if tick % C.HOP == C.HOP - 1:
+                stamps, missing = zc.snapshot(tick)
+                out.append([tick, [int(m) for m in missing], [[int(v) for v in s] for s in stamps]])
+        return out
+
     def write(self, out):
-        last_tick = self.windows * C.HOP + C.N - 1 + 64
+        late = [(p, t, cy) for p, pairs in self.stamps.items() for t, cy in pairs
+                if not 0 <= cy < self.tick_cycles]
+        if late:
+            raise SystemExit("stamp cycles outside a %d-cycle tick: %s" % (self.tick_cycles, late[:4]))
         with open(os.path.join(out, "stimulus.txt"), "w") as f:
-            f.write("R %d %d %d %d %d %d\n" % (self.regs.merge_tol, self.regs.zc_adc_latency,
-                                               self.regs.zc_glitch, self.windows, last_tick,
-                                               self.start))
+            f.write("R %d %d %d %d %d %d %d\n" % (self.regs.merge_tol, self.regs.zc_adc_latency,
+                                                  self.regs.zc_glitch, self.windows, self.last_tick(),
+                                                  self.start, self.tick_cycles))
             for window in range(self.windows):
                 recs = self.records(window)
                 for channel in range(C.CHANNELS):
@@ -169,8 +188,38 @@ def hit_at(stim, channel, mode, time, metric, window=None):
     stim.det(window, channel, mode, lag, frac, metric, True)
 
 
+# Each phase moves its crossing one cycle per hop over the hop tick h of windows 2 on, from
+# the last cycle of h - 1 to the first of h + 1, the phases a third of the steps apart. An
+# event of window w - 1 lies between the crossings of the two hops before h, so its close
+# at h finds a reference only when the crossing at h is left out of the copy.
+def hop_step(tick_cycles):
+    positions = list(range(-1, tick_cycles + 1))
+    steps = len(positions)
+    stim = Stimulus(steps + 2, Registers(), tick_cycles=tick_cycles)
+    stim.stamps = {phase: [] for phase in range(3)}
+    for window in range(steps + 2):
+        hop_tick = window * C.HOP + C.N - 1
+        step = window - 2
+        for phase in range(3):
+            position = tick_cycles // 2
+            if step >= 0:
+                position = positions[(step + phase * steps // 3) % steps]
+                hit_at(stim, phase + 3 * (step % 4), phase,
+                       50 * (window * C.HOP + 300 + 7 * phase) + 11 * phase - 13, 2000 + step, window - 1)
+            stim.stamps[phase].append(divmod(hop_tick * tick_cycles + position, tick_cycles))
+
+    _, _, reports = stim.expected()
+    unreferenced = [r for r in reports if r.flags & 1]
+    if len(reports) != 3 * steps or len(unreferenced) != 3 or any(bin(r.mask).count("1") != 1 for r in reports):
+        raise SystemExit("hop step: %d reports, %d without a reference, expected %d and 3" % (
+            len(reports), len(unreferenced), 3 * steps))
+    return stim
+
+
 def directed(name):
     regs = Registers()
+    if name in ("zc_hop_step_50", "zc_hop_step_25"):
+        return hop_step(int(name.rsplit("_", 1)[1]))
     if name == "two_modes_200_ticks":
         stim = Stimulus(14, regs)
         hit_at(stim, 2, 0, 50 * 5300 + 7, 3000)
@@ -300,7 +349,9 @@ def prepare(args):
     with open(os.path.join(args.out, "expected.json"), "w") as f:
         json.dump({"payloads": payloads, "holds": holds, "dropped": arbiter.dropped,
                    "changes": stim.changes,
-                   "closed": [(r.closed - stim.start) % TICK_WRAP for r in reports], "stamps": {
+                   "closed": [(r.closed - stim.start) % TICK_WRAP for r in reports],
+                   "copies": stim.copies(), "correction": stim.regs.zc_adc_latency - (stim.regs.zc_glitch + 3),
+                   "stamps": {
                        str(p): [[int(t), int(cy)] for t, cy in v]
                        for p, v in stim.numbered_stamps().items()}},
                   f)
@@ -317,7 +368,7 @@ def check(args):
         expected = json.load(f)
     errors = []
     records, holds, stamps, drops, cycles, dets = [], [], {}, None, [], {}
-    pops, writes = [], []
+    pops, writes, hop_strobes, copies = [], [], {}, []
     done = False
     with open(os.path.join(args.out, "sim.log")) as f:
         for line in f:
@@ -338,6 +389,10 @@ def check(args):
                 pops.append(int(parts[1]))
             elif parts[0] == "T":
                 writes.append((int(parts[1]), int(parts[2])))
+            elif parts[0] == "J":
+                hop_strobes[int(parts[2])] = int(parts[1])
+            elif parts[0] == "K":
+                copies.append([int(v) for v in parts[1:]])
             elif parts[0] == "DROP":
                 drops = int(parts[1])
             elif parts[0] == "END":
@@ -400,6 +455,25 @@ def check(args):
                 hit, hit + 1))
     if changes and len(pops) != len(expected["holds"]):
         errors.append("%d hits left the queue, %d were driven" % (len(pops), len(expected["holds"])))
+
+    # every hop tick decoded one cycle after its strobe, with the model's copy
+    if len(copies) != len(expected["copies"]) or len(hop_strobes) != len(copies):
+        errors.append("%d hop decodes and %d hop strobes, the stream has %d hop ticks" % (
+            len(copies), len(hop_strobes), len(expected["copies"])))
+    for (cycle, tick, missing, *fields), (want_tick, want_missing, want_stamps) in zip(copies, expected["copies"]):
+        seen = []
+        for phase in range(3):
+            kept = []
+            for valid, stamp_tick, cycles in (fields[6 * phase:6 * phase + 3], fields[6 * phase + 3:6 * phase + 6]):
+                if valid:
+                    kept.append(50 * stamp_tick + min(cycles, 49) + expected["correction"])
+            seen.append(kept)
+        if tick != want_tick or hop_strobes.get(tick) != cycle - 1:
+            errors.append("hop decode of tick %d at cycle %d, strobe of tick %d at cycle %s" % (
+                tick, cycle, want_tick, hop_strobes.get(want_tick)))
+        elif seen != want_stamps or [missing >> p & 1 for p in range(3)] != want_missing:
+            errors.append("copy at tick %d: stamps %s missing %d, model %s missing %s" % (
+                tick, seen, missing, want_stamps, want_missing))
 
     for phase, pairs in expected["stamps"].items():
         if stamps.get(int(phase), []) != pairs:

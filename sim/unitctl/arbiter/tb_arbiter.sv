@@ -1,10 +1,11 @@
 `timescale 1ns/1ps
 `default_nettype none
 
-module tb_arbiter;
+module tb_arbiter #(
+    parameter integer TICK_CYCLES = 50
+);
 
-    localparam integer TICK_CYCLES = 50;
-    localparam integer DET_DELAY = 2000;
+    localparam integer DET_DELAY = 40 * TICK_CYCLES;
     localparam integer CHANNEL_SPACING = 1024;
 
     reg clk = 1'b0;
@@ -156,7 +157,7 @@ module tb_arbiter;
         string  kind;
         integer values [0:13];
         longint metrics [0:3];
-        integer merge, latency, glitch;
+        integer merge, latency, glitch, tick_cycles;
         integer k;
         begin
             file = $fopen(path, "r");
@@ -170,10 +171,14 @@ module tb_arbiter;
                     break;
                 kind = line.substr(0, 0);
                 if (kind == "R") begin
-                    status = $sscanf(line, "R %d %d %d %d %d %d", merge, latency, glitch, windows, last_tick,
-                        start_tick);
-                    if (status != 6) begin
+                    status = $sscanf(line, "R %d %d %d %d %d %d %d", merge, latency, glitch, windows, last_tick,
+                        start_tick, tick_cycles);
+                    if (status != 7) begin
                         $display("FAIL unparsed line %s", line);
+                        $finish;
+                    end
+                    if (tick_cycles != TICK_CYCLES) begin
+                        $display("FAIL stimulus for %0d-cycle ticks on a bench of %0d", tick_cycles, TICK_CYCLES);
                         $finish;
                     end
                     merge_tol = merge[11:0];
@@ -229,7 +234,7 @@ module tb_arbiter;
         end
     endtask
 
-    // Tick stream, one tick every 50 cycles, numbered from start_tick. Inputs change 1 ns
+    // Tick stream, one tick every TICK_CYCLES cycles, numbered from start_tick. Inputs change 1 ns
     // after the clock edge, because under Verilator a coroutine that assigns on the edge
     // itself races with the design.
     longint strobe_cycle [longint];
@@ -295,28 +300,34 @@ module tb_arbiter;
     end
 
     // zero-crossing pins, changed so that the stamp reads the listed tick and cycles
+    // The edge is read before the counter moves on it, so crossings of one cycle on several
+    // phases rise together and a crossing of the next cycle waits for its own edge.
     initial begin : crossings_in
         integer index;
-        longint target;
+        longint now;
         wait (!rst);
         while (!strobe_cycle.exists(0)) @(posedge clk);
-        for (index = 0; index < zc_phase.size(); index = index + 1) begin
-            target = strobe_cycle[0] + TICK_CYCLES * zc_tick[index] + zc_cycles[index] - zc_glitch - 3;
-            if (cycle > target) begin
+        index = 0;
+        while (index < zc_phase.size()) begin
+            @(posedge clk);
+            now = cycle;
+            if (now > strobe_cycle[0] + TICK_CYCLES * zc_tick[index] + zc_cycles[index] - zc_glitch - 3) begin
                 $display("FAIL crossing %0d cannot be driven in time", index);
                 $finish;
             end
-            while (cycle < target)
-                @(posedge clk);
-            #1 zc[zc_phase[index]] = 1'b1;
-            fork
-                begin : fall
-                    integer phase;
-                    phase = zc_phase[index];
-                    repeat (200) @(posedge clk);
-                    #1 zc[phase] = 1'b0;
-                end
-            join_none
+            #1;
+            while (index < zc_phase.size() &&
+                   now == strobe_cycle[0] + TICK_CYCLES * zc_tick[index] + zc_cycles[index] - zc_glitch - 3) begin
+                automatic integer pin = zc_phase[index];
+                zc[pin] = 1'b1;
+                fork
+                    begin
+                        repeat (200) @(posedge clk);
+                        #1 zc[pin] = 1'b0;
+                    end
+                join_none
+                index = index + 1;
+            end
         end
     end
 
@@ -396,6 +407,18 @@ module tb_arbiter;
                 !latest_valid_seen[phase]))
                 $fdisplay(log, "S %0d %0d %0d %0d", cycle, phase, zc_latest[54*phase + 6 +: 48],
                     zc_latest[54*phase +: 6]);
+
+        // hop ticks of the aligner and the crossing copy at the registered hop
+        if (tick_strobe && tick_count[8:0] == 9'h1FF)
+            $fdisplay(log, "J %0d %0d", cycle, tick_count);
+        if (registered_hop) begin
+            line = $sformatf("K %0d %0d %0d", cycle, registered_count, zc_missing);
+            for (phase = 0; phase < 3; phase = phase + 1)
+                line = {line, $sformatf(" %0d %0d %0d %0d %0d %0d", zc_previous_valid[phase],
+                    zc_previous[54*phase + 6 +: 48], zc_previous[54*phase +: 6], zc_latest_valid[phase],
+                    zc_latest[54*phase + 6 +: 48], zc_latest[54*phase +: 6])};
+            $fdisplay(log, "%s", line);
+        end
         latest_seen <= zc_latest;
         latest_valid_seen <= zc_latest_valid;
     end
