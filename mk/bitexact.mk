@@ -20,7 +20,7 @@ vectors:
 model-test:
 	cd $(MODEL_DIR) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
-# outside CI, about twelve minutes on 4 cores
+# outside CI, about seventeen minutes on 4 cores
 stats:
 	cd $(MODEL_DIR) && OMP_NUM_THREADS=1 $(PYTHON) -m plcmodel.stats --runs 250 --jobs 4 \
 		--out $(abspath $(BUILD))/stats

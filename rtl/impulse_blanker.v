@@ -146,19 +146,21 @@ module impulse_blanker (
         end
 
     // snapshot memory, per channel the complement of the next mean in 1-bit lanes
-    // Lane q holds bit 9 - q of the complement for q up to 9, lanes 14 and 15 its bits 11 and
-    // 10, and lanes 10 to 13 ones. Read in lane order with a delay of 3 - K, the lanes give
-    // the mean shifted by K + 1 from the top bit down, so no shifter is needed.
+    // The mean has one bit below its unit step. Lane q holds bit 9 - q of the complement of
+    // the whole part for q up to 9, lanes 14 and 15 its bits 11 and 10, lane 10 the half
+    // step and lanes 11 to 13 ones. Read in lane order with a delay of 3 - K, the lanes give
+    // the mean shifted by K + 1 from the top bit down, so no shifter is needed. Lanes 11 to
+    // 13 fall into the saturation check at the smaller K and must stay ones.
     (* ram_style = "block", no_rw_check *)
     reg         snapshot [0:255];
     reg         snapshot_bit;
     wire        snapshot_write;
     wire [20:0] sum;
     reg  [20:0] sum_register;
-    wire [15:0] lanes = {sum_register[19], sum_register[20], 4'b1111, sum_register[9],
-                         sum_register[10], sum_register[11], sum_register[12], sum_register[13],
-                         sum_register[14], sum_register[15], sum_register[16], sum_register[17],
-                         sum_register[18]};
+    wire [15:0] lanes = {sum_register[19], sum_register[20], 3'b111, sum_register[8],
+                         sum_register[9], sum_register[10], sum_register[11], sum_register[12],
+                         sum_register[13], sum_register[14], sum_register[15], sum_register[16],
+                         sum_register[17], sum_register[18]};
     integer     lane, bit_index;
 
     initial
@@ -323,15 +325,16 @@ module impulse_blanker (
 
     // carry chains
     // The sum chain compares the magnitude with the threshold, passes the excess to the
-    // accumulator and starts it at 512 (4095 - T) + 511 between hops, so that bits 20 to 9
-    // end as the complement of the clipped mean. The decision chain holds the budget, the
-    // compare and the hold count, each count kept one below its value so that its sign bit
-    // says whether anything is left.
+    // accumulator and starts it at 512 (4095 - T) + 127 between hops, so that bits 20 to 8
+    // end as the complement of the clipped sum plus 384 in steps of 256, which is the mean
+    // rounded to a half step. The decision chain holds the budget, the compare and the hold
+    // count, each count kept one below its value so that its sign bit says whether anything
+    // is left.
     wire nload = sum_active_late[0];
 
 `ifdef SYNTHESIS
     localparam integer ZERO = 0, COMPARE = 1, SUM_LOW = 2, SUM_MIDDLE = 3, SUM_HIGH = 4,
-                       COUNT = 5, CARRY = 6;
+                       COUNT = 5, CARRY = 6, SUM_CLEAR = 7;
 
     function [15:0] lut(input integer kind);
         integer i;
@@ -345,6 +348,7 @@ module impulse_blanker (
                 case (kind)
                     COMPARE:    lut[i] = a ^ c ^ d;
                     SUM_LOW:    lut[i] = b ? !(a ^ c) : 1'b1;
+                    SUM_CLEAR:  lut[i] = b ? !(a ^ c) : 1'b0;
                     SUM_MIDDLE: lut[i] = b ? !(a ^ c) : d;
                     SUM_HIGH:   lut[i] = c && (d ? a : b);
                     COUNT:      lut[i] = c ? (d ? !b : !a) : (a || b);
@@ -356,7 +360,8 @@ module impulse_blanker (
     endfunction
 
     function integer sum_kind(input integer half);
-        sum_kind = half < 12 ? COMPARE : half == 12 ? ZERO : half < 22 ? SUM_LOW
+        sum_kind = half < 12 ? COMPARE : half == 12 ? ZERO : half < 20 ? SUM_LOW
+                   : half < 22 ? SUM_CLEAR
                    : half < 25 ? SUM_MIDDLE : SUM_HIGH;
     endfunction
 
@@ -465,7 +470,7 @@ module impulse_blanker (
 
     assign sum_difference = sum_compare[11:0];
     assign sum_over = sum_compare[12];
-    assign sum = nload ? sum_register + {9'd0, ~sum_excess} : {threshold_sum, 9'h1ff};
+    assign sum = nload ? sum_register + {9'd0, ~sum_excess} : {threshold_sum, 9'h07f};
     assign decision_over = decision_compare[12];
     assign budget_next = (load_budget ? {1'b0, budget_hop} : budget_left) - 11'd1;
     assign hold_next = !force_hold ? hold_count - 7'd1

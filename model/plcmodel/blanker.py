@@ -8,6 +8,12 @@ WIDTHS = {"blank_enable": 12, "blank_k": 2, "blank_t_min": 12, "blank_hold": 6,
 FULL_SCALE = 4095
 NEVER = -(1 << 30)
 
+# The mean is kept in half steps of the magnitude. Each magnitude stands for the middle of
+# its step of 8 LSB, so the sum gains 256 per hop before rounding, and 128 more rounds the
+# half-step mean to nearest. Both come free in the accumulator's start value.
+MEAN_OFFSET = 384
+MEAN_SHIFT = 8
+
 
 class Settings(tuple):
     __slots__ = ()
@@ -109,7 +115,7 @@ class Blanker:
 
     def threshold(self, mean, armed, s):
         if self.exact:
-            t = np.minimum(FULL_SCALE, np.maximum(mean << (s.k + 1), s.t_min))
+            t = np.minimum(FULL_SCALE, np.maximum(mean << s.k, s.t_min))
             return np.where(armed, t, FULL_SCALE)
         return np.where(armed, np.maximum(2.0 ** (s.k + 1) * mean, 8.0 * s.t_min), np.inf)
 
@@ -119,7 +125,7 @@ class Blanker:
         t = self.threshold(mean, armed, s)
         blanked, hold_out, clipped, full = blank_hop(a, valid, t, hold_in, s.hold, s.budget,
                                                      enabled)
-        average = clipped >> 9 if self.exact else clipped / C.HOP
+        average = (clipped + MEAN_OFFSET) >> MEAN_SHIFT if self.exact else clipped / C.HOP
         after = (np.where(full, average, mean), hold_out, armed | full)
         return blanked, after
 

@@ -27,7 +27,7 @@ HIGH_DB = 40.0
 STRONG_DB = 20.0
 TRAIN_HZ = (20e3, 200e3)
 TRAIN_WIDTH = 2
-TRAIN_RATIO = 10.0
+TRAIN_LEVELS = (3.0, 10.0, 30.0)
 MEAN_MAGNITUDE = np.sqrt(2 / np.pi)
 BLANKER = ("off", "on")
 MODELS = ("fixed", "float")
@@ -78,12 +78,12 @@ def draw_channel(rng, wide):
 
 
 # a preamble channel without jammers and impulses, under a periodic train
-def draw_train_channel(rng):
+def draw_train_channel(rng, level):
     ch = draw_channel(rng, False)
     hz = log_uniform(rng, *TRAIN_HZ)
     ch.update(tones=[], impulses=[], train={
         "hz": hz, "start": float(rng.uniform(0, C.FS / hz)),
-        "amplitude": TRAIN_RATIO * MEAN_MAGNITUDE * ch["sigma"]})
+        "amplitude": level * MEAN_MAGNITUDE * ch["sigma"]})
     return ch
 
 
@@ -205,13 +205,23 @@ def run(args):
     return [channel_record(index, c, ch, results) for c, ch in enumerate(channels)]
 
 
+# every level draws the same preambles, noise and train times
 def train_run(args):
-    index, seed, on = args
+    index, seed, level, on = args
     rng = np.random.default_rng([seed, 5000 + index])
-    channels = [draw_train_channel(rng) for _ in range(C.CHANNELS)]
+    channels = [draw_train_channel(rng, level) for _ in range(C.CHANNELS)]
     samples = synthesize(rng, channels)
     results = run_models(samples, on)
-    return [channel_record(index, c, ch, results) for c, ch in enumerate(channels)]
+    records = [channel_record(index, c, ch, results) for c, ch in enumerate(channels)]
+    for rec in records:
+        rec["train_level"] = level
+    return records
+
+
+def trace_task(args):
+    from .trace_disagreement import describe, trace_train
+    index, channel, level, blanker, seed, on = args
+    return describe(trace_train(index, channel, level, blanker, seed, on))
 
 
 def count_hits(dets, channels):
@@ -317,7 +327,38 @@ def table(rows):
     return lines
 
 
-def summarize(parts, seconds, command, on):
+def level_name(level):
+    return "%g times" % level
+
+
+def train_levels(trains):
+    return sorted({r["train_level"] for r in trains})
+
+
+def train_disagreements(trains):
+    return [(r, b, why) for r in trains for b in BLANKER for ok, why in [compare(r, b)] if not ok]
+
+
+def train_table(trains, causes):
+    rows = [["train level", "blanker", "agreement", "disagreements", "detected, fixed",
+             "detected, reference", "causes"]]
+    for level in train_levels(trains):
+        sel = [r for r in trains if r["train_level"] == level]
+        for b in BLANKER:
+            bad = [(r["run"], r["channel"]) for r in sel if not compare(r, b)[0]]
+            found = {n: np.mean([bool(r[b][n]["windows"]) for r in sel]) for n in MODELS}
+            kinds = {}
+            for run, channel in bad:
+                cause = causes.get((run, channel, level, b), "untraced").split(" (")[0]
+                cause = cause.split(": ", 1)[-1]
+                kinds[cause] = kinds.get(cause, 0) + 1
+            rows.append([level_name(level), b, percent(1 - len(bad) / len(sel)), str(len(bad)),
+                         percent(found["fixed"]), percent(found["float"]),
+                         ", ".join("%s %d" % item for item in sorted(kinds.items())) or "none"])
+    return table(rows)
+
+
+def summarize(parts, seconds, command, on, causes):
     standard = parts.get("standard", [])
     trains = parts.get("train", [])
     noise = parts.get("noise", [])
@@ -334,7 +375,6 @@ def summarize(parts, seconds, command, on):
                 for b in BLANKER}
     agreement = {b: 1 - len(disagree[b]) / max(len(standard), 1) for b in BLANKER}
     figures = {col: detection_figures(standard, *col) for col in columns}
-    train_figures = {col: detection_figures(trains, *col) for col in columns}
     medians = {col: median_errors(standard, *col) for col in columns}
 
     rows = [["figure"] + ["%s %s" % col for col in columns]]
@@ -373,15 +413,12 @@ def summarize(parts, seconds, command, on):
                     [impulse_rate(sel, b, n, lambda late: not late) for b, n in columns])
             add("%s, samples blanked" % label,
                 [impulse_blanked(sel, b, n) for b, n in columns])
-    if trains:
-        add("train 20 to 200 kHz, detection", [percent(train_figures[col]["detected"])
-                                               for col in columns])
-        train_agree = {b: 1 - sum(not compare(r, b)[0] for r in trains) / len(trains)
-                       for b in BLANKER}
-        add("train 20 to 200 kHz, agreement",
-            [percent(train_agree[b]) if n == "fixed" else "" for b, n in columns])
-        add("train 20 to 200 kHz, samples blanked",
-            [record_blanked(trains, b, n) for b, n in columns])
+    for level in train_levels(trains):
+        sel = [r for r in trains if r["train_level"] == level]
+        label = "train 20 to 200 kHz at %s the mean magnitude" % level_name(level)
+        add("%s, detection" % label, [percent(detection_figures(sel, *col)["detected"])
+                                      for col in columns])
+        add("%s, samples blanked" % label, [record_blanked(sel, b, n) for b, n in columns])
     strong = [r for r in standard if r["snr_db"] > STRONG_DB]
     add("blanked samples, standard set", [record_blanked(standard, b, n) for b, n in columns])
     add("blanked samples, hops of preambles above %d dB (%d)" % (STRONG_DB, len(strong)),
@@ -390,13 +427,32 @@ def summarize(parts, seconds, command, on):
 
     lines.append("")
     lines += resolution(standard, "standard set")
-    if trains:
-        lines += resolution(trains, "train set")
+    for level in train_levels(trains):
+        lines += resolution([r for r in trains if r["train_level"] == level],
+                            "train set at %s" % level_name(level))
     lines.append("agreement: %s with the blanker on (%d disagreements), %s off (%d), target 99.5%%"
                  % (percent(agreement["on"]), len(disagree["on"]), percent(agreement["off"]),
                     len(disagree["off"])))
+    worst = min(agreement.values())
+    if trains:
+        lines.append("")
+        lines += train_table(trains, causes)
+        for level in train_levels(trains):
+            sel = [r for r in trains if r["train_level"] == level]
+            for b in BLANKER:
+                share = 1 - sum(not compare(r, b)[0] for r in sel) / len(sel)
+                worst = min(worst, share)
+                lines.append("agreement under trains at %s: %s with the blanker %s, target 99.5%%"
+                             % (level_name(level), percent(share), b))
+        lines.append("train disagreements (level, blanker, run, channel, mode, SNR dB, train Hz, "
+                     "kind, cause)")
+        for r, b, why in train_disagreements(trains):
+            lines.append("%s %s %d %d %d %+.2f %d %s %s" % (
+                level_name(r["train_level"]), b, r["run"], r["channel"], r["mode"], r["snr_db"],
+                r["train_hz"], why, causes.get((r["run"], r["channel"], r["train_level"], b),
+                                               "untraced")))
     lines += details(standard, trains, noise, impulse, disagree)
-    return agreement["on"], "\n".join(lines) + "\n"
+    return worst, "\n".join(lines) + "\n"
 
 
 def noise_range(noise, blanker, name):
@@ -517,10 +573,12 @@ def details(standard, trains, noise, impulse, disagree):
                              "(fixed / float)" % (" and jammers" if jammers else "", windows,
                                                   sum(len(p["late"]) for p in sel),
                                                   hits["fixed"], hits["float"]))
-        if trains:
-            lines.append("train detection by train frequency (fixed / float)")
+        for level in train_levels(trains):
+            lines.append("train detection at %s by train frequency (fixed / float)"
+                         % level_name(level))
             for lo, hi in ((20e3, 50e3), (50e3, 100e3), (100e3, 200e3)):
-                sel = [r for r in trains if lo <= r["train_hz"] < hi + 1]
+                sel = [r for r in trains if lo <= r["train_hz"] < hi + 1 and
+                       r["train_level"] == level]
                 if sel:
                     lines.append("%d to %d kHz: %.2f / %.2f (%d)" % (
                         lo / 1e3, hi / 1e3,
@@ -587,20 +645,27 @@ def main():
         # the long noise runs go first so that the pool ends together
         tasks = [("noise", (i, args.seed, args.noise_hops, b, on))
                  for i in range(args.noise_runs) for b in BLANKER]
-        tasks += [("train", (i, args.seed, on)) for i in range(args.train_runs)]
+        tasks += [("train", (i, args.seed, level, on)) for level in TRAIN_LEVELS
+                  for i in range(args.train_runs)]
         tasks += [("impulse", (i, args.seed, False, on)) for i in range(args.impulse_runs)]
         tasks += [("impulse", (i, args.seed, True, on)) for i in range(args.jammer_runs)]
         tasks += [("standard", (i, args.seed, False, True, on)) for i in range(args.runs)]
     with multiprocessing.Pool(args.jobs) as pool:
         done = pool.map(dispatch, tasks, chunksize=1)
-    parts = {}
-    for (kind, args_), (_, result) in zip(tasks, done):
-        if kind == "impulse":
-            result["jammers"] = args_[2]
-        if kind in ("standard", "train"):
-            parts.setdefault(kind, []).extend(result)
-        else:
-            parts.setdefault(kind, []).append(result)
+        parts = {}
+        for (kind, args_), (_, result) in zip(tasks, done):
+            if kind == "impulse":
+                result["jammers"] = args_[2]
+            if kind in ("standard", "train"):
+                parts.setdefault(kind, []).extend(result)
+            else:
+                parts.setdefault(kind, []).append(result)
+
+        # every disagreement under trains traced to its stage
+        keys = [(r["run"], r["channel"], r["train_level"], b)
+                for r, b, _ in train_disagreements(parts.get("train", []))]
+        traced = pool.map(trace_task, [key + (args.seed, on) for key in keys], chunksize=1)
+    causes = dict(zip(keys, traced))
     with open(os.path.join(args.out, "records.json"), "w") as f:
         json.dump({"standard": parts.get("standard", []), "train": parts.get("train", [])}, f)
     if args.pilot:
@@ -608,7 +673,7 @@ def main():
         print(text, end="")
         return 0
     command = " ".join([os.path.basename(sys.executable), "-m", "plcmodel.stats"] + sys.argv[1:])
-    agree, text = summarize(parts, time.time() - begin, command, on)
+    agree, text = summarize(parts, time.time() - begin, command, on, causes)
     with open(os.path.join(args.out, "summary.txt"), "w") as f:
         f.write(text)
     print(text, end="")

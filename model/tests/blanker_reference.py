@@ -21,7 +21,7 @@ class Channel:
 def half(state, samples, valid, s, channel):
     m, h, armed = state
     enable, k, t_min, hold, budget = s
-    t = min(4095, max(m << (k + 1), t_min)) if armed else 4095
+    t = min(4095, max(m << k, t_min)) if armed else 4095
     u = 0
     total = 0
     full = True
@@ -42,7 +42,7 @@ def half(state, samples, valid, s, channel):
             u += 1
         total += min(a, t)
     if full:
-        m = total >> 9
+        m = (total + 384) >> 8
         armed = True
     return blanked, (m, h, armed)
 

@@ -192,8 +192,8 @@ def clipped_mean(sigma, threshold):
 def derived_thresholds(sigma, first, hops):
     out = [first]
     for _ in range(hops):
-        mean = int(clipped_mean(sigma, out[-1]))
-        out.append(min(4095, max(mean << (C.BLANK_K + 1), C.BLANK_T_MIN)))
+        mean = int(2 * clipped_mean(sigma, out[-1]) + 1.5)
+        out.append(min(4095, max(mean << C.BLANK_K, C.BLANK_T_MIN)))
     return out
 
 

@@ -1,3 +1,138 @@
+# Agreement under periodic trains
+
+Periodic impulse trains of 20 to 200 kHz are impulsive noise, so the 99.5%
+agreement bar holds for them at every train level. The statistics now run
+the train set at 3, 10 and 30 times the background's mean magnitude. Every
+level draws the same preambles, noise and train times, so the set at 10
+times is the one of release 1.1. Release 1.1 missed the bar at 10 times
+with the blanker on, and the new level at 30 times missed it as well.
+
+    make BUILD=<dir> model-test sim-unit-conditioner_scheduler sim-unit-netlist cost
+    make BUILD=<dir> stats
+    cd model && python3 -m plcmodel.trace_disagreement RUN CHANNEL --level 30
+
+## Tracing
+
+`plcmodel.trace_disagreement` runs one train preamble through the bit-exact
+model and then through the reference five more times. Each time the
+reference takes over one more fixed-point stage in signal order:
+conditioner output, blanker masks, forward transform, noise-average state
+and weighted spectrum with its norm. The deciding quantity is the metric
+against its threshold in the window that decides a detection, or the time
+in the window that `compare` uses for timing. The stage that closes the
+largest part of the gap is the cause. What remains after the weighted
+spectrum belongs to the correlator, and is named a metric near the
+threshold or a peak interpolation. For a blanker cause the tracer also gives
+the first sample decided differently, the two thresholds, and whether the
+threshold or the magnitude step decided it. `make stats` traces every
+disagreement under trains and lists its cause.
+
+Before the fix, 15 preambles disagreed under trains. This table gives the
+first stage at which the reference agreed with the fixed-point result:
+
+| Level | Blanker | Disagreements | Causes |
+|---|---|---|---|
+| 3 times | off, on | 0, 0 | |
+| 10 times | off | 1 | metric near the threshold (877 against 877, mode 1) |
+| 10 times | on | 7 | blanker decision 6, peak interpolation 1 |
+| 30 times | off | 0 | |
+| 30 times | on | 7 | blanker decision 3, conditioner saturation 1, forward transform rounding 1, metric near the threshold 1, peak interpolation 1 |
+
+## Cause and fix
+
+The blanker's threshold was `K` times the mean rounded down to whole
+magnitude steps, where each magnitude is the sample truncated to a step of
+8 LSB. Both roundings go down, so the fixed-point threshold sat about 55 LSB
+under the reference's and moved in steps of 64 LSB at `K` 8. A train at 10
+times the mean puts its pulses about 1.6 sigma above the threshold, and
+most hops have pulse samples inside that gap. In run 26, channel 10, for
+example, the thresholds were 11,016 and 11,047.6 LSB in window 70, one
+more pulse was blanked in fixed point, and the metric of the reference
+(1,339) was lost.
+
+The mean now keeps one bit below its step. The hop sum gets 384 before the
+shift, 256 because a truncated magnitude stands for the middle of its step
+and 128 to round the half-step mean to nearest, so the threshold is
+`min(4095, max(((S + 384) >> 8) << k, T_MIN))` for the clipped sum `S` and
+`K = 2^(k+1)`. In `rtl/impulse_blanker.v` lane 10 of the snapshot memory
+now holds sum bit 8 instead of a constant one, and the accumulator starts
+at `512 (4095 - T) + 127` instead of `+ 511`, which changes the init of two
+sum-chain cells and the behavioral start value. Lanes 11 to 13 stay ones,
+because at `K` 2 and 4 they fall into the saturation check. The blanker
+stays at 117 LUTs:
+
+    PASS  impulse_blanker: 117 LUTs of 121 allowed, 2 EBRs, no multiplier
+
+Offsets of 0, 128 and 256 were also run on the train sets and left 4 or 5
+disagreements at 10 times and 5 at 30 times.
+
+| Level | Blanker | Agreement before | Agreement after | Detected, fixed / reference, after |
+|---|---|---|---|---|
+| 3 times | off | 100.00% | 100.00% | 50.67% / 50.67% |
+| 3 times | on | 100.00% | 100.00% | 50.67% / 50.67% |
+| 10 times | off | 99.83% | 99.83% | 47.83% / 47.67% |
+| 10 times | on | 98.83% | 99.50% | 43.83% / 44.00% |
+| 30 times | off | 100.00% | 100.00% | 40.33% / 40.33% |
+| 30 times | on | 98.83% | 99.17% | 26.00% / 25.67% |
+
+After the fix three preambles disagree at 10 times and five at 30 times,
+so the 30-times level misses the bar by two preambles. `make stats` took
+16 min 39 s on four processes (999 s in the run itself) and exits with 1
+for that miss. On the standard set agreement with the blanker on rose from
+99.77% (7) to 99.83% (5), with 99.93% (2) off, and detection (58.90%) and
+false alarms with impulses (1.6e-3 against 1.5e-3) stayed within the
+previous run's figures.
+
+    train level  blanker  agreement  disagreements  detected, fixed  detected, reference  causes
+    10 times          on     99.50%              3           43.83%               44.00%  blanker decision 2, peak interpolation 1
+    30 times          on     99.17%              5           26.00%               25.67%  blanker decision 1, conditioner saturation 1, metric near the threshold 2, peak interpolation 1
+    30 times on 4 9 1 +3.62 32885 detection detection in window 67: conditioner saturation (889 samples clipped to 16 bits, up to 333 LSB at tick 23750)
+    10 times on 36 4 0 -2.54 28435 detection detection in window 74: blanker decision (sample 117 of window 69, y -4584 against 572 (fixed, 4584 LSB) and 4562.1 (reference), mean rounding, 66 samples of the window differ, the window alone does not decide)
+
+The three blanker decisions left are a negative sample one magnitude step
+from the threshold (9,254 and 14,821 LSB against 9,247.6 and 14,820.7) and
+one threshold 22 LSB apart, each several windows before the decisive one.
+
+## What is left
+
+At 30 times a train on a background above about 1,370 LSB rms drives the
+ADC to full scale. The fixed-point conditioner saturates its output to 16
+bits and the reference does not, so up to 333 LSB of a pulse differ
+before the blanker. Removing that cause needs a 17-bit path from the
+conditioner through the scheduler and the window multiplier, or a
+magnitude path of 13 bits in the blanker, which the blanker's LUT bar does
+not allow. The correlator causes come from the inverse transform's
+rounding, on metrics within a few tenths of a percent of the threshold and on broad peaks of modes 0 and 1 (peak powers near 12,600, where
+the fixed-point peak moves by one to two samples within a flat top), and
+would need fewer shifts in the inverse transform. Neither was attempted.
+
+## Checks
+
+`make model-test` (79 tests) and the conditioner and scheduler bench ran
+with the change. The bench matched the model on every record of its eleven cases,
+and the netlist run of blank_impulses and blank_hop_start, the only
+simulation of the carry chains, passed. blank_settings failed one of its
+own expectations:
+
+    FAIL  blanked 36 samples, every read blanked; 20 broken, first: channel 5 tick 5420 read [0, 0]
+
+The expectation rests on a noise sample of magnitude 409 against a
+threshold of 408 just before the loss of ADC 1, which the new mean now
+puts at 412. An impulse on channel 5 at tick 5195 (10,000, 200 kHz, decay
+10) in the case restores the carried hold and keeps the other expectations,
+checked on the model only.
+
+`make sim-top` did not run to a verdict. Every scenario stopped in the
+checker with `unparsed line 6 in events.txt` on a `blank_hop` line that the
+bench now writes, a change of the shared checkout outside these files. The
+transform, noise and correlator benches were not run.
+
+The new tests in `test_trace.py` failed against copies of the tracer with
+the conditioner stage left out (the saturation case then reads as a
+forward transform cause) and with the norm's template scale dropped (three
+tests), and the blanker tests failed against a copy of the model with the
+offset set to 0.
+
 # Impulse blanker
 
 The bit-exact model and the floating-point reference now blank as the
