@@ -30,6 +30,7 @@ NumPy              2.4         model
 pytest             9.2         ``model-test``
 docutils           0.19        ``docs``
 rumur              2025.02.02  ``model`` only
+SymbiYosys         0.68        ``formal``, with Yices and Z3
 gcc                12.4        ``model``, which compiles the verifiers
 =================  ==========  ===============================================
 
@@ -115,6 +116,8 @@ Target                 Run by    Action
                                  the RTL run
 ``model``              release   the Murphi models of the bridge and the ring, and their
                                  planted bugs
+``formal``             ci        the aligner's k-induction proof on Yices and Z3, and its
+                                 planted mutants
 ``clean``                        empties the build folder
 =====================  ========  ==============================================================
 

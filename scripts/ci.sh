@@ -11,84 +11,84 @@ mkdir -p "$log_dir"
 passed=0
 failed=0
 failures=""
+pending=""
+
+tally() {
+    local name="$1"
+    local status="$2"
+    local seconds="$3"
+    if [ "$status" = pass ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name FAILED in $seconds s, last lines:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+}
 
 step() {
     local name="$1"
     shift
     local start=$SECONDS
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
+        tally "$name" pass $((SECONDS - start))
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines:"
-        tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+        tally "$name" fail $((SECONDS - start))
     fi
 }
 
-# synthesis and pack run beside the simulations
-( step_start=$SECONDS
-  if make --no-print-directory synth pack > "$log_dir/synth_pack.log" 2>&1; then
-      echo pass > "$log_dir/synth_pack.status"
-  else
-      echo fail > "$log_dir/synth_pack.status"
-  fi
-  echo $((SECONDS - step_start)) > "$log_dir/synth_pack.time" ) &
-synth_job=$!
+background() {
+    local name="$1"
+    shift
+    ( start=$SECONDS
+      if "$@" > "$log_dir/$name.log" 2>&1; then
+          echo pass > "$log_dir/$name.status"
+      else
+          echo fail > "$log_dir/$name.status"
+      fi
+      echo $((SECONDS - start)) > "$log_dir/$name.time" ) &
+    pending="$pending $name:$!"
+}
+
+collect() {
+    local entry name
+    for entry in $pending; do
+        name="${entry%%:*}"
+        wait "${entry##*:}"
+        tally "$name" "$(cat "$log_dir/$name.status" 2>/dev/null || echo fail)" \
+            "$(cat "$log_dir/$name.time" 2>/dev/null || echo '?')"
+    done
+}
+
+# longest chains first
+# The job counts are sized for 15 cores. The ring bench and the faults step's three ring
+# copies each take about eight minutes, most of it one lap case, so they set the length.
+background sim-ring make --no-print-directory sim-ring
+background sim-top make --no-print-directory sim-top TOP_JOBS=6
+background synth_pack make --no-print-directory synth pack
+background sim-top-icarus make --no-print-directory sim-top-icarus
+background model-test make --no-print-directory model-test
+background formal make --no-print-directory formal
+
+# The unit vectors are made here once, before the faults step links them into its copies,
+# so that two makes never write them at the same time. A case that fails here fails again
+# in sim-unit and in the faults step.
+make --no-print-directory -j 6 unit-vectors > "$log_dir/unit-vectors.log" 2>&1
+background faults make --no-print-directory faults
 
 step params-check make --no-print-directory params-check
-step model-test make --no-print-directory model-test
 step lint make --no-print-directory lint
 step pins-check make --no-print-directory pins-check
 step docs make --no-print-directory docs
 step sim-unit make --no-print-directory sim-unit
 step sim-unit-netlist make --no-print-directory sim-unit-netlist
-
-# the planted faults share the unit vectors made above and then run beside the other benches
-( step_start=$SECONDS
-  if make --no-print-directory faults > "$log_dir/faults.log" 2>&1; then
-      echo pass > "$log_dir/faults.status"
-  else
-      echo fail > "$log_dir/faults.status"
-  fi
-  echo $((SECONDS - step_start)) > "$log_dir/faults.time" ) &
-faults_job=$!
-
 step sim-mult make --no-print-directory sim-mult
 step sim-unitctl make --no-print-directory sim-unitctl
-
-# the ring bench is led by one long case, so it runs beside the host and top-level benches
-( step_start=$SECONDS
-  if make --no-print-directory sim-ring > "$log_dir/sim-ring.log" 2>&1; then
-      echo pass > "$log_dir/sim-ring.status"
-  else
-      echo fail > "$log_dir/sim-ring.status"
-  fi
-  echo $((SECONDS - step_start)) > "$log_dir/sim-ring.time" ) &
-ring_job=$!
-
 step sim-host make --no-print-directory sim-host
-step sim-top make --no-print-directory sim-top
-step sim-top-icarus make --no-print-directory sim-top-icarus
-collect() {
-    local name="$1"
-    local job="$2"
-    wait "$job"
-    if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = pass ]; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $(cat "$log_dir/$name.time") s"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "ci: $name FAILED, last lines:"
-        tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
-    fi
-}
 
-collect sim-ring $ring_job
-collect faults $faults_job
-collect synth_pack $synth_job
+collect
 
 [ -n "$failures" ] && echo "ci: failed steps:$failures"
 echo "ci: $passed passed, $failed failed"

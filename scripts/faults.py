@@ -257,34 +257,52 @@ def run(args):
         rows = [r for r in rows if r["id"] in args.only]
     elif len(rows) < 3:
         sys.exit(f"faults: {len(rows)} active rows, at least 3 are required")
-    # every check must pass on a clean copy, or a catch would mean nothing
+
+    # Every check also runs on a clean copy, or a catch would mean nothing. Clean and planted
+    # copies share one pool and are judged together once all have run.
     checks = sorted({r["check"] for r in rows})
-    scratches = {check: make_copy(args, "clean_" + re.sub(r"\W+", "_", check)) for check in checks}
-    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        clean = list(pool.map(lambda check: run_check(check, scratches[check], args.timeout), checks))
-    for check, (code, tail) in zip(checks, clean):
-        if code != 0:
-            print("\n".join(tail))
-            sys.exit(f"faults: '{check}' fails on the design without a fault")
-        print(f"clean copy passes: {check}")
+    jobs = [("clean", check, None) for check in checks] + [("planted", r["check"], r) for r in rows]
+    first = args.first or []
+    jobs.sort(key=lambda job: first.index(job[1]) if job[1] in first else len(first))
 
-    # the planted copies are independent, so they run side by side
-    planted = {}
-    for row in rows:
-        scratch = make_copy(args, row["id"])
-        planted[row["id"]] = (scratch, plant(row, scratch))
-
-    def timed(row):
+    def execute(job):
+        kind, check, row = job
         start = time.time()
-        code, tail = run_check(row["check"], planted[row["id"]][0], args.timeout)
-        return code, tail, time.time() - start
+        try:
+            if kind == "clean":
+                scratch, planted = make_copy(args, "clean_" + re.sub(r"\W+", "_", check)), None
+            else:
+                scratch = make_copy(args, row["id"])
+                planted = plant(row, scratch)
+        except RuntimeError as error:
+            return "error", [str(error)], None, time.time() - start
+        code, tail = run_check(check, scratch, args.timeout)
+        return code, tail, planted, time.time() - start
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = list(pool.map(timed, rows))
+        results = list(pool.map(execute, jobs))
+    outcomes = {(kind, row["id"] if row else check): result
+                for (kind, check, row), result in zip(jobs, results)}
+
+    unproven = []
+    for check in checks:
+        code, tail, _, seconds = outcomes[("clean", check)]
+        if code == 0:
+            print(f"clean copy passes: {check} in {seconds:.0f} s")
+            continue
+        reason = "timed out" if code is None else "fails"
+        print(f"clean copy {reason}: {check} in {seconds:.0f} s")
+        for text in tail:
+            print(f"    | {text}")
+        unproven.append(check)
 
     missed = []
-    for row, (code, tail, seconds) in zip(rows, outcomes):
-        if code is None:
+    for row in rows:
+        code, tail, planted, seconds = outcomes[("planted", row["id"])]
+        if code == "error":
+            verdict = "ERROR (fault not planted)"
+            missed.append(row["id"])
+        elif code is None:
             verdict = "ERROR (check timed out)"
             missed.append(row["id"])
         elif code == 0:
@@ -293,11 +311,17 @@ def run(args):
         else:
             verdict = "caught"
         print(f"{row['id']} {row['file']} {row['operator']}: {verdict} in {seconds:.0f} s")
-        print(f"    planted: {planted[row['id']][1].strip()}")
+        if planted is not None:
+            print(f"    planted: {planted.strip()}")
         for text in tail:
             print(f"    | {text}")
+
+    for check in unproven:
+        print(f"faults: '{check}' fails on the design without a fault")
     if missed:
-        sys.exit(f"faults: not caught: {' '.join(missed)}")
+        print(f"faults: not caught: {' '.join(missed)}")
+    if unproven or missed:
+        sys.exit(1)
     print(f"faults: all {len(rows)} planted faults caught")
 
 
@@ -317,6 +341,7 @@ def main():
     p_run.add_argument("--timeout", type=int, default=900)
     p_run.add_argument("--jobs", type=int, default=3, help="checks run side by side")
     p_run.add_argument("--only", nargs="*")
+    p_run.add_argument("--first", nargs="*", help="checks started ahead of the others, longest first")
     p_run.add_argument("--share", nargs="*",
                        help="build paths that do not depend on the design, linked into every copy")
     args = parser.parse_args()

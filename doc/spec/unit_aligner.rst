@@ -46,7 +46,10 @@ one cycle, and kept in a flop, because it selects every bit of the next
 phase. After a re-set, a prediction or a tick the phase lies far below that
 edge, and ``period`` has settled long before the phase comes near it again,
 so the flop always equals the compare. The aligner's testbench checks this in
-every cycle. At each tick
+every cycle, and ``make formal`` proves it by k-induction in every reachable
+state (``formal/aligner``). The proof assumes only that every reset is asserted
+in the first cycle and holds eight invariants of the flywheel, which are proven
+with it. At each tick
 the errors of the admitted ADCs that delivered are summed into ``E``, and
 
 * ``phase`` is lowered by ``E / 32``, which moves the next prediction later
