@@ -68,10 +68,8 @@ Log                    Contents
                        which the report FIFO becomes ready, with ``report_valid``, each
                        cycle in which the response FIFO becomes ready, with
                        ``response_valid``, the clk_tx edge at which the core's copies of
-                       ``rst_tx`` rise, every change of ``HOST_MAC`` or ``DEVICE_MAC`` at
-                       the framer's inputs, the five blanker settings that the scheduler
-                       takes at the start of every hop with the start tick of its windows,
-                       and every sample that the blanker counts
+                       ``rst_tx`` rise and every change of ``HOST_MAC`` or ``DEVICE_MAC``
+                       at the framer's inputs
 ``frames.txt``         every frame at the pins
 ``info.txt``           reset release, ADC stops, domain resets, board resets, request
                        frames handed to the PHY, their first and last byte on the wire and
@@ -176,17 +174,13 @@ crossings      one stamp per rising edge at the pin and none for a glitch. The s
                before the first level has held for ``ZC_GLITCH`` cycles, and an
                input high when the reset ends, give no stamp
 detections     every correlator record equals the model's, for every window the
-               model runs. The model takes the blanker settings of every window from
-               the hop that the design logged for it
-blank-count    the samples that the blanker counts in each channel window equal the
-               model's count of that window. A read of ``BLANK_COUNT`` lies between the
-               model's count of the channel windows that ended before the request's
-               last byte and of those that began before its response, and the count
-               restarts with clk_dsp
-blank-set      every hop runs with the settings that the registers held: the reset
-               values after each clk_dsp reset and every blanker write since. A hop that
-               starts between a write's request and its response may run with either
-               value
+               model runs. The model runs with the blanker settings written at the
+               pins (below)
+blank-count    every read of ``BLANK_COUNT`` lies between the model's count at the
+               earliest cycle in which the read can execute and its count at the
+               latest, and equals it where the two are the same. One grid phase must
+               fit every read between two clk_dsp resets, and the count restarts with
+               clk_dsp
 frames         preamble 7 x 0x55 and SFD 0xD5, the ``HOST_MAC`` and ``DEVICE_MAC``
                that the register file held at the framer's first edge with the
                record or the edge before or after it, EtherType 0x88B5, 188-byte
@@ -278,8 +272,39 @@ channel 11 record was logged at least 100 µs before the end of the run, so
 every report that it expects has had time to leave. Before a clk_dsp reset it
 runs up to the last window logged before the reset, and the reports rule
 decides which of its reports may be lost. The checker uses the
-model's ``cases.build``, ``BitExactModel.run`` and ``payload`` and needs no
-other entry.
+model's ``cases.build``, ``BitExactModel.run`` and ``payload``, and records
+the counted positions of every window by wrapping the blanker's ``window``.
+
+The blanker is checked from the pins and the register names of the
+Interface. The testbench logs neither the settings that a hop takes nor the
+samples that the blanker counts. After every clk_dsp reset the model starts
+from the reset values, and every ``BLANK_*`` write that a response at the pins
+reports as done is applied with the value that the response returns. A
+request executes no earlier than 18 ns and 6 clk_dsp cycles after its last
+byte on the wire (the MAC, the two synchronizer flops and the bridge's check
+and decision), and no later than 30 + 8 n cycles before its response starts
+at the pins, where n is the number of operations, because the response is
+written into the response FIFO one byte a cycle before it can be sent. A
+replayed response is held to the span of the request's first execution.
+
+=============================  ===========================================================
+Step                           Cycles of clk_dsp
+=============================  ===========================================================
+ready tick of window ``w``     tick ``512 w + 1023`` in the logged tick stream
+hop pending                    2 to 6 after the ready tick
+``next_hop``                   the next slot 1,023 of the grid, which runs freely from the
+                               clk_dsp reset
+position ``n`` of channel      read 1 + 1,024 ``c`` + ``n`` after ``next_hop``, leaves the
+``c``                          blanker 521 later
+counted in ``BLANK_COUNT``     1 to 3 after it leaves the blanker
+=============================  ===========================================================
+
+The grid phase cannot be seen at the pins, so all 1,024 phases are tried,
+and one phase must explain every read between two clk_dsp resets. A write
+whose span allows it to land on either side of a hop start gives one model
+run for each placement. More than 16 placements stop the check as unable to
+run. The tick times still come from the design's tick stream, because the
+ADC pins place a tick only to within the aligner's latency.
 
 The stamp limit of one tick covers the skews (up to 95 ns), the
 synchronizer's cycle and the difference between ``ZC_ADC_LATENCY`` (a
@@ -396,6 +421,10 @@ blank_settings_traffic     24 impulses on channels 4, 7 and 10 from 8.2 ms on an
                            writes all five settings (channel 8 off, factor 4, floor 40, hold
                            8, budget 100), a later one turns the blanker off and a last one on
                            again. ``BLANK_COUNT`` and the settings are read between the writes
+blank_count_reads          nine impulses of 18,000 to 24,000 LSB on all twelve channels, 430
+                           ticks apart from tick 20,150, and 260 requests that each read
+                           ``BLANK_COUNT`` once, 7.5 µs apart from 10.05 ms and through the
+                           hops in which the count rises. It is not in the CI set
 long_traffic               62 ms, 20 preambles of every mode on one to five channels, two
                            jammer tones, one ADC, then all three, then another stopped
 short_smoke                350 µs for the four-state run
@@ -420,7 +449,9 @@ Target              Action                                                      
                     60 µs run with ``led[2]`` forced unknown, which must be seen
 ==================  ==============================================================  =========
 
-``make ci`` runs ``sim-top`` and ``sim-top-icarus``. Each CI scenario but
+``make ci`` runs ``sim-top`` and ``sim-top-icarus``. blank_count_reads is in
+none of the targets and is run alone (``make BUILD=<dir>
+<dir>/top/blank_count_reads/verdict.txt``). Each CI scenario but
 early_return (13 ms) simulates 20.5 to 27.5 ms in 34 to 46 s (0.45 to 0.65 ms a second with
 three runs at once), and its check takes 5 to 10 s. The self-test takes
 about 45 s. The ``sim-top`` time above is that of the working tree on top of
@@ -486,10 +517,10 @@ frame counted late     capture_preamble        the ``CAPTURE_FRAMES_SENT`` read 
 unreported preamble    all_channels            a preamble of zero amplitude added to the scenario
 no TX_ER               domain_resets           TX_ER removed from every frame (tx-error)
 nothing waiting        domain_resets           ``report_valid`` cleared in the ready lines
-blanker off            blank_all_channels      ``BLANK_ENABLE`` 0 in every logged hop, as a model without
-                                               the blanker (detections)
-settings a hop late    blank_settings_traffic  every hop given the settings of the hop before it
-                                               (blank-count)
+blanker off            blank_all_channels      the model's reset ``BLANK_ENABLE`` set to 0, as a model
+                                               without the blanker (detections)
+model hold shorter     blank_settings_traffic  the model's reset ``BLANK_HOLD`` set to 31 against the
+                                               design's 32 (blank-count)
 blank count high       blank_settings_traffic  the ``BLANK_COUNT`` read at 11.5 ms one higher
                                                (blank-count)
 missing log            all_channels            ``frames.txt`` removed
@@ -739,9 +770,11 @@ in reset for 10 ms, so the receive side's first cycle is run after the
 receive soft reset only. For the same reason no request can read or write a
 blanker register in the first cycle after a clk_dsp reset. dsp_reset_traffic
 writes two blanker settings before its board reset and reads them in the
-first request after the PHY reset, and blank-set checks that every hop after
-the reset runs with the reset values. The bench's PHY delivers again as soon
-as ``phy_reset_n`` rises, without the link negotiation of a real PHY. A
+first request after the PHY reset. The model of the part after the reset
+starts from the reset values, so a hop that kept a written setting is seen
+only where it changes a correlator record or the count. The bench's PHY
+delivers again as soon as ``phy_reset_n`` rises, without the link
+negotiation of a real PHY. A
 return is placed at a slot boundary of the returning ADC (1/16 of an
 instant), so only sixteen phases of the tick period can be reached, and CI
 runs all of them. Events that fill the event table, and detections dropped

@@ -414,6 +414,9 @@ def check_frame_counters(result, info, frames, reads):
                 result.fail("frame-count", text)
 
 
+CONFIG_NAMES = {address: name for address, name, _, _ in host.CONFIG}
+
+
 def check_host(result, scenario, info, frames, segments, response_ready):
     # segments are (begin, end, ticks) between clk_dsp resets
     if not steps(scenario):

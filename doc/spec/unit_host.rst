@@ -347,8 +347,9 @@ any other session opens  The host sends (0, 0) and restarts with session 1, whos
 Test plan
 ---------
 
-These run in the top-level testbench with a PHY model at the RGMII pins that
-can drop, repeat and delay frames.
+These run in the host testbench (``make sim-host``, cases in
+``tests/cases/host``) with a PHY model at the RGMII pins that can drop,
+repeat and delay frames.
 
 ==========================  =====================================================================
 Test                        Case and expected result
@@ -381,4 +382,12 @@ host_tx_reset               a transmit reset during a capture frame. That frame 
                             after the reset is sent
 host_fcs_error              a request with a bad FCS is counted in ``RX_FCS_ERRORS`` and not
                             executed
+blank_settings_readback     the five blanker settings and ``BLANK_COUNT`` are read at their reset
+                            values. Three requests then write the settings and read them back:
+                            at the ends of their ranges (``BLANK_ENABLE`` 0, the others at their
+                            largest), with words whose bits above the register width are set,
+                            and with ordinary values read back in reverse order. A last request
+                            reads them all again. ``BLANK_COUNT`` reads 0, because the bench
+                            ties ``blank_counted`` low, and a write to it gets the read-only
+                            status and changes nothing
 ==========================  =====================================================================

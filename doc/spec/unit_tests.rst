@@ -63,6 +63,11 @@ of ``blank_writes``, which acts from the first window ``w`` with ``512 w +
 1023`` not before its tick. A write within 32 ticks before or 64 ticks after
 a ready tick fails the case, because a hop's read starts up to 1,026 cycles
 after its ready tick and a write that close could act from either window.
+An entry with ``hop_start`` (-1, 0 or 1) is exempt, because the bench places
+it on the edge that takes its hop's settings (Hop starts and dropped hops).
+It acts from that hop with -1 and from the next one with 0 and 1. Two such
+entries must be at least three hops apart, and no other write may act from
+the window before the hop up to two windows after it.
 
 Stimulus
 --------
@@ -77,9 +82,13 @@ Bench                       Timing
 ==========================  ===========================================================
 ``conditioner_scheduler``   ticks 48 to 52 cycles apart, and 1 tick in 500 followed by
                             a gap of 100 to 3,000 cycles
+``conditioner_scheduler``   ticks 25 cycles apart in a case whose ``bench`` key sets
+                            ``tick_cycles`` to 25, and those of one block 25 cycles
+                            apart with ``overrun`` (below)
 ``conditioner_scheduler``   the settings of window 0 from reset, and those of window
                             ``w`` with tick ``512 w + 543``, 32 ticks after window
-                            ``w - 1`` is ready, while the read of that hop runs
+                            ``w - 1`` is ready, while the read of that hop runs. A
+                            ``hop_start`` write is stored at its edge instead
 ``transform``, ``noise``,   windows of 1,024 consecutive cycles on a grid of 1,024
 ``correlator``              cycles, twelve windows a hop, an idle slot before 3% of
                             the windows inside a hop, and before each hop an idle gap
@@ -104,6 +113,37 @@ channel, in the order the windows were sent. A channel whose window has a
 hit gets at least three slots before its next window, so that its hold
 arrives in time.
 
+Hop starts and dropped hops
+---------------------------
+
+The ``conditioner_scheduler`` bench predicts every hop start from the
+conditioner ports and its own copy of the grid counter, which runs from the
+reset like the scheduler's. A hop is ready when the conditioners strobe the
+last tick of its block (count bits 8:0 at 511), and it starts in the first
+slot 1,023 that begins at least two cycles after the scheduler has registered
+that tick. A ``hop_start`` write is stored one cycle before (-1), at (0) or
+one cycle after (1) the edge that ends that cycle and takes the settings. In
+the next cycle ``rd_addr`` must hold the hop's first address (512 ``h``),
+which confirms that the hop started on that edge, and the check fails unless
+every such write was made on its edge.
+
+The ``overrun`` entry of the ``bench`` key names a hop ``h`` (2 or more) to
+be dropped. The ready tick of hop ``h - 1`` (``512 h + 511``) is held back
+until the bench's grid reads slot 5, so that hop waits most of a grid period,
+and the ticks of hop ``h``'s block follow 25 cycles apart, so hop ``h`` is
+ready while hop ``h - 1`` is read. With ``tick_cycles`` every tick is that
+many cycles (25 to 47) after the previous one, and hops are dropped wherever
+that happens. Both cases run at the reset settings, because a hop after a
+drop can take the next window's settings. The bench logs the ready ticks
+and every ``hop_overrun``, and the check finds the dropped hops in
+``win.out``. It fails unless each dropped hop has one ``hop_overrun``
+within five cycles of its ready tick (two or three are expected), the hops
+run in order, and the only dropped hop is ``h`` (with ``tick_cycles``, at
+least one hop must be dropped). The expected window and blank records are then rebuilt from
+the model's conditioned stream with the model's blanker, which restarts from
+the reset state in the first hop after each gap. The rebuild of every hop
+without a gap must give the model's own records first.
+
 Protocol checks
 ---------------
 
@@ -113,9 +153,12 @@ Bench                         Check
 every bench                   output windows of exactly 1,024 consecutive valid
                               cycles, ``*_first`` only with valid
 ``conditioner_scheduler``     windows a multiple of 1,024 cycles apart,
-                              ``hop_overrun`` never asserted, twelve conditioners in
-                              step, ``blank_counted`` only with ``win_valid`` and
-                              ``win_blanked``, a blanked ``win_sample`` zero
+                              ``hop_overrun`` never asserted outside the cases with
+                              dropped hops, twelve conditioners in step,
+                              ``blank_counted`` only with ``win_valid`` and
+                              ``win_blanked``, a blanked ``win_sample`` zero,
+                              ``slot_last`` and ``next_hop`` equal to their compares
+                              (Scheduler look-ahead)
 ``transform``                 ``fft_first`` after ``win_first`` at the latency of
                               Transforms, Forward transform wrapper
 ``noise``                     ``y_first`` and ``y_done`` after ``fft_first`` at the
@@ -216,13 +259,24 @@ Bench                      Boundary compared         Records compared      Time 
 ``correlator``             ``det``                   32,352                33 s    pass
 =========================  ========================  ====================  ======  ======
 
+The twelve cases of ``conditioner_scheduler`` were run again with ``make
+sim-unit-conditioner_scheduler`` and three jobs on the working tree above
+commit 5f03de2, from an empty build folder. All pass, with 233,984 ``cond``,
+5,382,144 ``win`` and 5,256 ``blank`` records compared, in 37 s with the
+vectors and the Verilator build. The dropped hops are hop 5 in
+``blank_overrun`` and hops 1, 3, 5, 7, 9 and 11 in ``blank_fast_ticks``, the
+three ``hop_start`` writes of ``blank_hop_start`` were made at their edges,
+and ``hop_accept_slots`` accepted hops 2, 3, 4 and 6 in their slots.
+
 The cases of each bench are set in ``mk/unit.mk``.
 
 =========================  ===================================================================
 Bench                      Cases
 =========================  ===================================================================
 ``conditioner_scheduler``  ``partial_invalid``, ``jammers``, ``long_loss``, ``blank_impulses``,
-                           ``blank_train``, ``blank_steps``, ``blank_settings``
+                           ``blank_train``, ``blank_steps``, ``blank_settings``,
+                           ``blank_hop_start``, ``blank_overrun``, ``blank_fast_ticks``,
+                           ``blank_sweep``, ``hop_accept_slots``
 ``transform``              ``jammers``, ``partial_invalid``
 ``noise``                  ``own_frame_hold``, ``jammers``, ``partial_invalid``,
                            ``release_short_hold``, ``other_registers``, ``long_loss``,
@@ -243,36 +297,59 @@ The blanker cases are short and run on the ``conditioner_scheduler`` bench
 only. Each case starts from the bench's reset, so its window 0 starts from
 the reset state.
 
-==================  ==========================================================================
-Case                What it checks
-==================  ==========================================================================
-``blank_impulses``  24 hops, damped impulses of 1,000 to 90,000 LSB at 50 to 500 kHz with
-                    decays of 5 to 50 samples over backgrounds of 100 to 3,000 LSB rms. An
-                    impulse in hop 0 passes (unarmed) and one in hop 1 is blanked and counted
-                    in window 0. An impulse across positions 511 and 512 is blanked alike in
-                    both reads. Two impulses of 90,000 LSB give conditioned samples of
-                    32,767 and -32,768, blanked up to the budget, and a 2,000 LSB impulse
-                    under its threshold passes
-``blank_train``     36 hops, ``BLANK_K`` 1, a 125 kHz train of 2-sample pulses at 8,000 LSB
-                    over 1,000 LSB rms on channels 2, 7 and 11, and a mode 2 preamble on them
-                    at tick 11,500. Both reads of every hop of channels 2 and 7 blank exactly
-                    the budget of 64, channel 11 has its ``BLANK_ENABLE`` bit clear, and the
-                    preamble is detected on all three (design review B-1)
-``blank_steps``     52 hops. Channels 0 to 2 hold exact zeros for 10 ms and then step by 40
-                    dB to 500 LSB rms (B-2). Channels 4 to 6 step from 300 to 3,000 LSB rms
-                    and back. Blanking must end within the hop of the rise and the follow
-                    time of Impulse blanker, Following the background (3 hops after
-                    silence, 2 after the 20 dB rise). After the fall an impulse passes in
-                    the first hop and is blanked two hops later
-``blank_settings``  28 hops, impulses on all channels, ``BLANK_ENABLE`` with bits 6 and 10
-                    clear, and four ``blank_writes`` (hold and ``K``, budget, floor and
-                    enable, all disabled, then a budget of 600 and a hold of 63), each
-                    between the two reads of a hop. ADC 1 is lost for 200 ticks inside a
-                    hop, and its channels are blanked against the mean from before the
-                    loss at the return. ADC 2 is lost across a hop boundary while a hold
-                    runs, and the hold ends after the return. The counts are compared
-                    after each change (B-4)
-==================  ==========================================================================
+======================  ==========================================================================
+Case                    What it checks
+======================  ==========================================================================
+``blank_impulses``      24 hops, damped impulses of 1,000 to 90,000 LSB at 50 to 500 kHz with
+                        decays of 5 to 50 samples over backgrounds of 100 to 3,000 LSB rms. An
+                        impulse in hop 0 passes (unarmed) and one in hop 1 is blanked and counted
+                        in window 0. An impulse across positions 511 and 512 is blanked alike in
+                        both reads. Two impulses of 90,000 LSB give conditioned samples of
+                        32,767 and -32,768, blanked up to the budget, and a 2,000 LSB impulse
+                        under its threshold passes
+``blank_train``         36 hops, ``BLANK_K`` 1, a 125 kHz train of 2-sample pulses at 8,000 LSB
+                        over 1,000 LSB rms on channels 2, 7 and 11, and a mode 2 preamble on them
+                        at tick 11,500. Both reads of every hop of channels 2 and 7 blank exactly
+                        the budget of 64, channel 11 has its ``BLANK_ENABLE`` bit clear, and the
+                        preamble is detected on all three (design review B-1)
+``blank_steps``         52 hops. Channels 0 to 2 hold exact zeros for 10 ms and then step by 40
+                        dB to 500 LSB rms (B-2). Channels 4 to 6 step from 300 to 3,000 LSB rms
+                        and back. Blanking must end within the hop of the rise and the follow
+                        time of Impulse blanker, Following the background (3 hops after
+                        silence, 2 after the 20 dB rise). After the fall an impulse passes in
+                        the first hop and is blanked two hops later
+``blank_settings``      28 hops, impulses on all channels, ``BLANK_ENABLE`` with bits 6 and 10
+                        clear, and four ``blank_writes`` (hold and ``K``, budget, floor and
+                        enable, all disabled, then a budget of 600 and a hold of 63), each
+                        between the two reads of a hop. ADC 1 is lost for 200 ticks inside a
+                        hop, and its channels are blanked against the mean from before the
+                        loss at the return. ADC 2 is lost across a hop boundary while a hold
+                        runs, and the hold ends after the return. The counts are compared
+                        after each change (B-4)
+``blank_hop_start``     21 hops, impulses on channels 0 to 2. Two ordinary writes (channel 0
+                        off with a budget of 8, then all on with 64) and three ``hop_start``
+                        writes of ``BLANK_BUDGET``: 8 one cycle before the edge of hop 11,
+                        64 at the edge of hop 14 and 8 one cycle after the edge of hop 17.
+                        The first acts from hop 11 and the other two from hops 15 and 18.
+                        Channel 1 is held at its budget of 8 in ticks 3,072 to 3,584, and
+                        channels 0 to 2 in ticks 9,728 to 10,240. Also run on the
+                        scheduler's netlist
+``blank_overrun``       10 hops, six impulses on all channels, ``overrun`` 5. Hop 5 is
+                        dropped, and hop 6 starts from the reset state
+``blank_fast_ticks``    12 hops with ticks 25 cycles apart and impulses on single channels
+                        and on all of them. Every other hop is dropped (1, 3, 5, 7, 9 and 11),
+                        and every hop that runs starts from the reset state
+``blank_sweep``         26 hops, noise of 300 to 3,000 LSB rms by channel and 15 impulses of
+                        up to 60,000 LSB. Twelve writes, two hops apart, take ``BLANK_K``
+                        through 0 to 3, ``BLANK_T_MIN`` through 0, 1, 2, 3, 4, 100, 1,000,
+                        2,047, 4,094 and 4,095, ``BLANK_BUDGET`` from 0 to 1,023,
+                        ``BLANK_HOLD`` from 0 to 63 and ``BLANK_ENABLE`` to 0x5A5 and back.
+                        ADC 0 is lost across a hop boundary (ticks 6,100 to 6,300) and ADC 2
+                        inside a hop (9,500 to 9,560). A budget of 1 is reached on every
+                        channel, nothing is blanked under a budget of 0 or a floor of 4,095,
+                        and channels 0, 2, 3, 4, 7, 8, 10 and 11 reach 32,767 and -32,768,
+                        blanked in every read
+======================  ==========================================================================
 
 Each bench was seen to fail on a planted change in a scratch copy of the RTL:
 
@@ -311,6 +388,11 @@ Bench                      Planted change                                First m
                            decode (case ``hop_accept_slots``)            (hops 3 and 6), then ``win``,
                                                                          hop 3, channel 0, position 0 with
                                                                          ``win_start`` 0x400 for 0x600
+``conditioner_scheduler``  settings taken one edge after ``next_hop``    ``win``, hop 14, channel 0,
+                           (case ``blank_hop_start``)                    position 741, and the count
+``conditioner_scheduler``  ``hop_overrun`` ignored by the blanker's      ``win``, hop 6, channel 0, position
+                           reset state (cases ``blank_overrun`` and      179, and hop 2, channel 1,
+                           ``blank_fast_ticks``)                         position 7
 =========================  ============================================  ===================================
 
 Each also failed on a copy of the vectors with one expected record changed,
@@ -330,7 +412,7 @@ With the present shift schedules no butterfly uses a shift of 2 or more, so
 that path of ``fft_butterfly`` is not exercised. The planted changes above
 were not repeated in the run whose results are given here. A reset in
 mid-traffic is left to the top-level testbench, so the blanker's count after a
-reset and the start from the reset state after ``hop_overrun`` are not seen
-by the unit bench. The ``SYNTHESIS`` branch of ``impulse_blanker``, which
+reset is not seen by the unit bench. Settings do not change in the cases with
+dropped hops, so a write that meets a drop is not run. The ``SYNTHESIS`` branch of ``impulse_blanker``, which
 builds the compares and counters from ``CCU2C`` cells, is never simulated by
 an RTL bench, and only the netlist smoke test runs it.

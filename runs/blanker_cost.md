@@ -159,5 +159,10 @@ five settings and `BLANK_COUNT`. In the four-state host run
 `blank_counted` of `host_link` open and the counter reads as unknown. Tying
 it to 0 in a copy of the bench makes the case pass.
 
+The sweep and the readback stimulus have since been committed as the unit
+case `blank_sweep` and the host case `blank_settings_readback`, the host
+bench ties `blank_counted` to 0, and `make sim-unit-netlist` runs the
+scheduler's netlist on `blank_impulses` and `blank_hop_start`.
+
 Not run with the blanker: the other top-level scenarios, the rate run, the
 netlist smoke test of the whole device and its placement and routing.
