@@ -14,7 +14,8 @@ with the wrap of slot numbers and the tests added with them. The impulse
 blanker was reviewed the same way twice, its plan (rows B-1 to B-5) and
 then its specification with the hardware section as written (rows B-6 to
 B-14), each time with only the requirements and the plan or the
-specification as inputs. The
+specification as inputs. The plan for placement-independent I/O timing and
+clk_dsp margin was reviewed in the same way (rows R-1 to R-4). The
 results of the others are recorded in Top-level verification, Results, and
 in the results of the unit testbenches and of the protocol models.
 
@@ -487,8 +488,10 @@ in the results of the unit testbenches and of the protocol models.
      - moderate
      - Interface, Colliding requests, gives both outcomes and the general row
        names the exception.
-     - blank_settings_traffic (top level, every hop checked against the
-       values the registers held when it started)
+     - blank_hop_start (unit bench, a write one cycle before, at and after
+       the edge that takes the settings), blank_settings_traffic (top level,
+       the model runs every placement of a write that can straddle a hop
+       start, and every read of ``BLANK_COUNT`` is checked)
    * - B-9
      - The report latency derivation still used the window stream's latency
        of 6 cycles, while the blanker makes it 521.
@@ -511,9 +514,8 @@ in the results of the unit testbenches and of the protocol models.
      - minor
      - None needed. The bounds are taken only when a hop is accepted, and the
        text now says so.
-     - a run at 25-cycle ticks outside CI (fast_ticks, with a planted fault
-       that takes the bounds on ready failing on seven windows); the aligner
-       never spaces ticks closer than 48 cycles
+     - blank_fast_ticks (unit bench, 25-cycle ticks with dropped hops);
+       the aligner never spaces ticks closer than 48 cycles
    * - B-12
      - The threshold former's lane address, read latency and take slots were
        not given, so its bit order could not be checked from the text.
@@ -538,3 +540,44 @@ in the results of the unit testbenches and of the protocol models.
        have to follow it.
      - test_threshold_follows_a_step_in_the_derived_hops (model); blank_steps
        fails with a floor of 1
+   * - R-1
+     - With 50-cycle ticks, a strobe registered alone with the crossing path
+       delayed by a cycle stamps a crossing that reaches the arbiter one cycle
+       after the strobe as N + 1 + 49/50, a whole tick late, and the hop
+       decode tests the count of the next tick.
+     - serious
+     - The strobe, the tick count and the cycles since the strobe are
+       registered as one set, which the hop decode and every stamp use, and
+       the crossing inputs pass one more register.
+     - zc_hop_step_50 and zc_hop_step_25 (arbiter bench, every cycle around a
+       hop-ending tick, the hop decode checked one cycle after its strobe),
+       zero_crossing, all_channels, early_return, dsp_reset_traffic and
+       zc_reset_levels (top level)
+   * - R-2
+     - Agreement with the reference under periodic trains was 98.83% (7 of
+       600) with the blanker on, under the bar of 99.5% that holds for every
+       kind of impulsive noise.
+     - serious
+     - TRAINS_FIX
+     - TRAINS_TEST
+   * - R-3
+     - A read of ``BLANK_COUNT`` executes at a cycle that the pins place only
+       within hundreds or thousands of cycles, and a write aimed at one
+       clk_dsp cycle cannot be placed from the pins with drifting clocks, so
+       exact checks of either fail or flake.
+     - serious
+     - Every read is checked against the model's count over the span in
+       which it can execute, and exactly where the count is flat in that
+       span. The hop-start write is exact in the unit bench.
+     - blank_count_reads and blank_settings_traffic (top level, every read),
+       blank_hop_start (unit bench, writes one cycle before, at and after the
+       edge that takes the settings)
+   * - R-4
+     - A 48-bit MAC address committed in clk_dsp would reach a framer in
+       clk_tx bit by bit.
+     - not a fault
+     - None needed. The framer and the register file are both in clk_dsp,
+       reports cross as framed bytes through the report FIFO, and a capture
+       frame's source address travels with its command through the
+       handshake. Any other copy outside clk_dsp must cross as a whole word.
+     - reading of the report and capture paths (Clock-domain crossings)

@@ -340,7 +340,7 @@ Address  Name               Width   Reset              Meaning
 0x0010   BLANK_ENABLE       12      0xFFF              impulse blanker on, bit ``c`` for channel ``c``
 0x0011   BLANK_K            2       model              blanker threshold factor ``2^(BLANK_K + 1)``
 0x0012   BLANK_T_MIN        12      model              blanker threshold floor, 8 LSB units,
-                                                       2 or more (3 or more with ``BLANK_K`` 0)
+                                                       a write below 3 is stored as 3
 0x0013   BLANK_HOLD         6       model              samples blanked after the last one over
 0x0014   BLANK_BUDGET       10      model              blanked samples per channel and hop
 =======  =================  ======  =================  ========================================
@@ -356,10 +356,20 @@ Settings). ``MERGE_TOL`` is
 taken when the event arbiter starts on a detection, so a detection already
 under test keeps the old value and the write applies from the next one
 (Event arbiter and zero crossings, Merging). The other registers act from
-the cycle after the write. A frame carries ``HOST_MAC`` and ``DEVICE_MAC`` as
-they were when its framing started (Colliding requests). Both words of a MAC
-address must be written in one request, because a frame started between two
-requests would carry half of each address.
+the cycle after the write. ``BLANK_T_MIN`` is kept at 3 or more because that
+is the lowest floor from which the threshold rises again under every
+``BLANK_K``. It is not compared with the stored ``BLANK_K``, which can be
+written later.
+
+A MAC address is written as a pair of words, in either order. Each word is
+stored in a shadow, and the address in use takes the whole shadow at the clock
+edge after the one that stores the second word of the pair. A read returns the
+shadow, which differs from the address in use while one word waits for the
+other. A word written alone waits, also across requests, until the other word
+of the same address is written, and a word written again while it waits
+replaces the waiting value. A clk_dsp reset drops a waiting word. Frames carry the
+addresses in use, so a frame carries exactly the old or exactly the new
+address (Colliding requests).
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -559,9 +569,8 @@ to ``DEVICE_MAC`` (02:00:00:00:00:01 after reset) or to the broadcast
 address. No session is open after a reset, so the request is executed and
 opens the session. The request below checks the device, holds the three ADC
 domains in reset for their setup and sets ``HOST_MAC``. ``HOST_MAC`` is best
-set here, before the ADCs deliver, because a report whose framing starts
-between the two word writes carries one new and one old word (Colliding
-requests).
+set here, before the ADCs deliver, so that no report goes to the broadcast
+address of its reset value.
 
 =========  =======  ====================  ==========================================
 Operation  Address  Data                  Data in the response
@@ -699,14 +708,17 @@ Configuration write while windows run          every window keeps the values it 
                                                which presents the hop's first buffer read address 521
                                                cycles before its first windowed sample, is not seen by
                                                that hop and acts from the next
-MAC address write while a report is framed     the report carries both addresses as they were in the       Configuration registers
-                                               cycle in which its first byte was framed, and the write
-                                               applies from the next report. A report started in the
-                                               cycle between the two word writes of one request carries
-                                               the word written first and the old other word. A report
-                                               sent to an old ``HOST_MAC`` can be lost, which shows as a
-                                               gap in the report sequence number. A response carries the
+MAC address write while a report is framed     the report carries both addresses in use in the cycle in    Configuration registers
+                                               which its first byte was framed, so it carries exactly the
+                                               old or exactly the new address, never one word of each.
+                                               The new address is in use from the second cycle after the
+                                               edge that stores the second word. A report sent to an old
+                                               ``HOST_MAC`` can be lost, which shows as a gap in the
+                                               report sequence number. A response carries the
                                                ``DEVICE_MAC`` left by its own request
+One word of a MAC address written alone        read back as written, while frames keep the old address     Configuration registers
+                                               until the other word of the same address is written, in
+                                               the same request or a later one
 Retry of a request that set ``DEVICE_MAC``     a copy sent to the old address is discarded and counted in  Frame types
                                                ``RX_DISCARDED``. A copy sent to the new address or to the
                                                broadcast address is answered from the cache

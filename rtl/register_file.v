@@ -191,6 +191,12 @@ module register_file (
         else
             status = DONE;
 
+    // A floor below 3 is stored as 3, the least from which the threshold can rise again under
+    // every BLANK_K. It is not compared with the stored BLANK_K, which can be written later.
+    localparam [11:0] T_MIN_FLOOR = 12'd3;
+
+    wire t_min_low = request_data[11:2] == 10'd0 && request_data[1:0] != 2'd3;
+
     // configuration
     // The busy term is left to the command writes, because no other select is ever set
     // together with a command register and the term was the slowest input of these enables.
@@ -207,8 +213,6 @@ module register_file (
             merge_tol <= MERGE_TOL[11:0];
             zc_adc_latency <= ZC_ADC_LATENCY[15:0];
             zc_glitch <= ZC_GLITCH[7:0];
-            host_mac <= HOST_MAC;
-            device_mac <= DEVICE_MAC;
             blank_enable <= BLANK_ENABLE[11:0];
             blank_k <= BLANK_K[1:0];
             blank_t_min <= BLANK_T_MIN[11:0];
@@ -237,24 +241,63 @@ module register_file (
                 zc_adc_latency <= request_data[15:0];
             if (configuration_select[ADDR_ZC_GLITCH[3:0]])
                 zc_glitch <= request_data[7:0];
-            if (configuration_select[ADDR_HOST_MAC_HIGH[3:0]])
-                host_mac[47:32] <= request_data[15:0];
-            if (configuration_select[ADDR_HOST_MAC_LOW[3:0]])
-                host_mac[31:0] <= request_data;
-            if (configuration_select[ADDR_DEVICE_MAC_HIGH[3:0]])
-                device_mac[47:32] <= request_data[15:0];
-            if (configuration_select[ADDR_DEVICE_MAC_LOW[3:0]])
-                device_mac[31:0] <= request_data;
             if (setting_select[ADDR_BLANK_ENABLE[3:0]])
                 blank_enable <= request_data[11:0];
             if (setting_select[ADDR_BLANK_K[3:0]])
                 blank_k <= request_data[1:0];
             if (setting_select[ADDR_BLANK_T_MIN[3:0]])
-                blank_t_min <= request_data[11:0];
+                blank_t_min <= t_min_low ? T_MIN_FLOOR : request_data[11:0];
             if (setting_select[ADDR_BLANK_HOLD[3:0]])
                 blank_hold <= request_data[5:0];
             if (setting_select[ADDR_BLANK_BUDGET[3:0]])
                 blank_budget <= request_data[9:0];
+        end
+
+    // mac addresses
+    // Each word is written into a shadow, and the address in use takes the whole shadow at the
+    // edge after the one that stores the second word of a pair, in either order. Copying the
+    // shadow a cycle late leaves no multiplexer before the address flops.
+    reg [47:0] host_mac_shadow, device_mac_shadow;
+    reg  [1:0] host_mac_waiting, device_mac_waiting;
+    reg        host_mac_complete, device_mac_complete;
+
+    wire [1:0] host_mac_write = {2{storable}} & {configuration_select[ADDR_HOST_MAC_HIGH[3:0]],
+                                                 configuration_select[ADDR_HOST_MAC_LOW[3:0]]};
+    wire [1:0] device_mac_write = {2{storable}} & {configuration_select[ADDR_DEVICE_MAC_HIGH[3:0]],
+                                                   configuration_select[ADDR_DEVICE_MAC_LOW[3:0]]};
+    wire host_mac_pair = |(host_mac_write & {host_mac_waiting[0], host_mac_waiting[1]});
+    wire device_mac_pair = |(device_mac_write & {device_mac_waiting[0], device_mac_waiting[1]});
+
+    always @(posedge clk)
+        if (rst) begin
+            host_mac_shadow <= HOST_MAC;
+            device_mac_shadow <= DEVICE_MAC;
+            host_mac <= HOST_MAC;
+            device_mac <= DEVICE_MAC;
+            host_mac_waiting <= 2'd0;
+            device_mac_waiting <= 2'd0;
+            host_mac_complete <= 1'b0;
+            device_mac_complete <= 1'b0;
+        end else begin
+            if (host_mac_write[0])
+                host_mac_shadow[31:0] <= request_data;
+            if (host_mac_write[1])
+                host_mac_shadow[47:32] <= request_data[15:0];
+            if (|host_mac_write)
+                host_mac_waiting <= host_mac_pair ? 2'd0 : host_mac_waiting | host_mac_write;
+            host_mac_complete <= host_mac_pair;
+            if (host_mac_complete)
+                host_mac <= host_mac_shadow;
+
+            if (device_mac_write[0])
+                device_mac_shadow[31:0] <= request_data;
+            if (device_mac_write[1])
+                device_mac_shadow[47:32] <= request_data[15:0];
+            if (|device_mac_write)
+                device_mac_waiting <= device_mac_pair ? 2'd0 : device_mac_waiting | device_mac_write;
+            device_mac_complete <= device_mac_pair;
+            if (device_mac_complete)
+                device_mac <= device_mac_shadow;
         end
 
     // command registers
@@ -453,10 +496,10 @@ module register_file (
         | pick(configuration_hit[ADDR_MERGE_TOL[3:0]], {20'd0, merge_tol})
         | pick(configuration_hit[ADDR_ZC_ADC_LATENCY[3:0]], {16'd0, zc_adc_latency})
         | pick(configuration_hit[ADDR_ZC_GLITCH[3:0]], {24'd0, zc_glitch})
-        | pick(configuration_hit[ADDR_HOST_MAC_LOW[3:0]], host_mac[31:0])
-        | pick(configuration_hit[ADDR_HOST_MAC_HIGH[3:0]], {16'd0, host_mac[47:32]})
-        | pick(configuration_hit[ADDR_DEVICE_MAC_LOW[3:0]], device_mac[31:0])
-        | pick(configuration_hit[ADDR_DEVICE_MAC_HIGH[3:0]], {16'd0, device_mac[47:32]});
+        | pick(configuration_hit[ADDR_HOST_MAC_LOW[3:0]], host_mac_shadow[31:0])
+        | pick(configuration_hit[ADDR_HOST_MAC_HIGH[3:0]], {16'd0, host_mac_shadow[47:32]})
+        | pick(configuration_hit[ADDR_DEVICE_MAC_LOW[3:0]], device_mac_shadow[31:0])
+        | pick(configuration_hit[ADDR_DEVICE_MAC_HIGH[3:0]], {16'd0, device_mac_shadow[47:32]});
 
     wire [31:0] setting_value =
         pick(setting_hit[ADDR_BLANK_ENABLE[3:0]], {20'd0, blank_enable})

@@ -114,6 +114,12 @@ STATUS = {
 
 WIDE_STATUS = {0x0034: "tick_count", 0x0036: "ring_cont_tick", 0x0038: "ring_end_tick"}
 
+# lower word addresses of the two MAC addresses
+MAC_ADDRESSES = (0x000C, 0x000E)
+
+BLANK_T_MIN_ADDRESS = 0x0012
+BLANK_T_MIN_FLOOR = 3
+
 ADDRESSES = {name: address for address, name, _, _ in CONFIG}
 ADDRESSES.update({name: address for address, name in STATUS.items()})
 
@@ -288,6 +294,11 @@ class Device:
     def reset(self):
         self.config = {address: value for address, _, _, value in CONFIG}
         self.widths = {address: width for address, _, width, _ in CONFIG}
+        # config holds the words as written, mac the addresses in use and waiting the words
+        # written since the last complete pair
+        self.mac = {base: self.config[base + 1] << 32 | self.config[base]
+                    for base in MAC_ADDRESSES}
+        self.waiting = {base: set() for base in MAC_ADDRESSES}
         self.counters = {name: 0 for name in COUNTERS}
         self.hold = {}
         self.session = None
@@ -323,8 +334,12 @@ class Device:
         self.counters[name] = (self.counters[name] + 1) & 0xFFFFFFFF
 
     @property
+    def host_mac(self):
+        return self.mac[0x000C]
+
+    @property
     def device_mac(self):
-        return self.config[0x000F] << 32 | self.config[0x000E]
+        return self.mac[0x000E]
 
     # registers
 
@@ -387,7 +402,17 @@ class Device:
             answer = self.responders.mdio(value)
             if answer is not None:
                 self.mdio_data = answer
+        if address == BLANK_T_MIN_ADDRESS:
+            value = max(value, BLANK_T_MIN_FLOOR)
         self.config[address] = value
+        base = address & ~1
+        if base in MAC_ADDRESSES:
+            word = address & 1
+            if 1 - word in self.waiting[base]:
+                self.mac[base] = self.config[base + 1] << 32 | self.config[base]
+                self.waiting[base] = set()
+            else:
+                self.waiting[base].add(word)
         if address == 0x0020:
             self.events["soft_reset_tx"] += value >> 4 & 1
             self.events["soft_reset_rx"] += value >> 5 & 1
@@ -655,8 +680,8 @@ class Scenario:
             "thresh": [config[m] for m in range(4)], "mask_ratio": config[4], "alpha": config[5],
             "epoch_hops": config[6], "hold_hops": config[7], "merge_tol": config[8],
             "zc_adc_latency": config[9], "zc_glitch": config[10],
-            "host_mac": config[0xD] << 32 | config[0xC],
-            "device_mac": config[0xF] << 32 | config[0xE],
+            "host_mac": self.device.host_mac,
+            "device_mac": self.device.device_mac,
             "soft_reset": config[0x20] & 0x0F,
         }
 

@@ -295,3 +295,34 @@ def test_adc_losses_count_falling_live_bits():
     device.set_status("adc_live", 0b111)
     device.set_status("adc_live", 0b010)
     assert [device.counters["ADC%d_LOSSES" % a] for a in range(3)] == [2, 0, 1]
+
+
+# mac address pairs and the threshold floor
+
+def test_mac_address_changes_on_the_second_word():
+    device = Device()
+    old = host.PARAMETERS["HOST_MAC"]
+    answer = send(device, 1, 0, [(1, 0x000D, 0x0200), (0, 0x000D, 0), (0, 0x000C, 0)])
+    assert [item[3] for item in answer["operations"]] == [0x0200, 0x0200, old & 0xFFFFFFFF]
+    assert device.host_mac == old
+    send(device, 1, 1, [(1, 0x000C, 0xAA01)])
+    assert device.host_mac == 0x02000000AA01
+
+
+def test_mac_address_pairs_in_either_order():
+    device = Device()
+    send(device, 1, 0, [(1, 0x000E, 0x0777), (1, 0x000F, 0x0200)])
+    assert device.device_mac == 0x020000000777
+    answer = send(device, 1, 1, [(1, 0x000E, 0x0778), (0, 0x000E, 0)])
+    assert answer["operations"][1][3] == 0x0778
+    assert device.device_mac == 0x020000000777
+    send(device, 1, 2, [(1, 0x000E, 0x0779), (1, 0x000F, 0x0200)])
+    assert device.device_mac == 0x020000000779
+
+
+def test_blank_t_min_floor():
+    device = Device()
+    values = [0, 1, 2, 3, 4, 0x1000 + 1, 0xFFF]
+    answer = send(device, 1, 0, [(1, 0x0012, value) for value in values])
+    assert [item[3] for item in answer["operations"]] == [3, 3, 3, 3, 4, 3, 0xFFF]
+    assert device.config[0x0012] == 0xFFF
