@@ -535,11 +535,12 @@ in the results of the unit testbenches and of the protocol models.
        floor for good after a silent spell, because K (T_MIN - 1) is not
        above T_MIN.
      - minor
-     - The usable range is stated in the register table and the settings. The
-       RTL does not clamp, because the clamp is not free and the model would
-       have to follow it.
-     - test_threshold_follows_a_step_in_the_derived_hops (model); blank_steps
-       fails with a floor of 1
+     - The register file stores a write below 3 as 3, the lowest floor from
+       which the threshold rises again under every ``BLANK_K``, and the
+       register model follows it.
+     - test_threshold_follows_a_step_in_the_derived_hops and
+       test_blank_t_min_floor (model), blank_t_min_clamp (host bench);
+       blank_steps fails with a floor of 1
    * - R-1
      - With 50-cycle ticks, a strobe registered alone with the crossing path
        delayed by a cycle stamps a crossing that reaches the arbiter one cycle

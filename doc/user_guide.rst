@@ -161,8 +161,8 @@ so that no hop runs with half of the set. Typical uses are these:
   background and of strong preambles.
 * ``BLANK_HOLD`` covers the ringing after an impulse, and ``BLANK_BUDGET``
   bounds what a hop can lose to a periodic train of switching impulses.
-* ``BLANK_T_MIN`` must be 2 or more (3 or more with ``BLANK_K`` 0), or a
-  channel that was silent may never leave the floor.
+* ``BLANK_T_MIN`` is stored as 3 when a lower value is written, because a
+  lower floor can keep a channel that was silent at the floor for good.
 
 ``BLANK_COUNT`` counts the blanked samples of all channels, each sample
 once. A count that grows by close to the budget in every hop shows a

@@ -131,9 +131,9 @@ symbol in instants and range of the relative time in ticks) and
 carry the missing-mains flag with a relative time of zero), and
 ``report_during_capture`` asks that a report leave between two capture
 frames. ``resync_early`` gives the range, in clk_dsp cycles, by which every
-return out of holdover must come early. ``mac_write`` names a report and the
-range of its framing cycles in which the writes of a request that sets both
-MAC addresses must land. A preamble with ``"report": false`` needs no report.
+return out of holdover must come early. ``mac_write`` gives, under
+``reports``, the destination and source address that named reports must
+carry. A preamble with ``"report": false`` needs no report.
 
 Checks
 ------
@@ -182,9 +182,10 @@ blank-count    every read of ``BLANK_COUNT`` lies between the model's count at t
                fit every read between two clk_dsp resets, and the count restarts with
                clk_dsp
 frames         preamble 7 x 0x55 and SFD 0xD5, the ``HOST_MAC`` and ``DEVICE_MAC``
-               that the register file held at the framer's first edge with the
-               record or the edge before or after it, EtherType 0x88B5, 188-byte
-               payload, FCS, no TX_ER and no unknown value
+               in use in the cycle that ends at the record's open edge, EtherType
+               0x88B5, 188-byte payload, FCS, no TX_ER and no unknown value. When
+               the framer waited for room in the report FIFO, a pair in use up to
+               201 edges before the edge that took the record is also accepted
 gap            at least 12 byte times between frames
 reports        payloads equal the model's reports in order, no frame missing and none
                unexpected. A report may be missing only when the framer took it
@@ -257,10 +258,10 @@ phy-reset      ``phy_reset_n`` released 10 ms (within 1 ms) after the reset rele
                request frame starts on the receive wire while ``phy_reset_n`` is low.
                Frames that the device sends then are noted, because a host does not
                receive them, and are checked at the pins like the others
-mac-write      (when asked) the address writes land in the named framing cycles of
-               the report, counted from the framer's first edge with the record,
-               that report carries the old addresses whole and the next one the new
-               addresses
+mac-write      (when asked) the addresses in use change only to whole pairs, in the
+               order in which the requests complete them under the rule of the
+               interface (a word waits until the other word of its address is
+               written), and the named reports carry the given addresses
 run            logs present and parsed, the run reached its end and finished
                enough windows for the warm-up
 =============  ============================================================================
@@ -407,11 +408,16 @@ tx_reset_frame_end         four reports one hop apart. Forced transmit resets of
                            before TX_EN falls. The first report ends with TX_ER after its
                            complete FCS, the other two leave whole, and the report offered
                            during each reset is taken in the first ready cycle after it
-mac_write_report           one request after the PHY reset writes ``HOST_MAC`` and
-                           ``DEVICE_MAC`` so that the writes land in framing cycles 4 to 7 of
-                           the first report, which must carry the old addresses whole, and
-                           the next report the new ones. A request to the new ``DEVICE_MAC``
-                           reads them back
+mac_write_report           after the PHY reset a request writes the low word of ``HOST_MAC``
+                           alone and ``DEVICE_MAC`` whole, and a second request replaces the
+                           waiting word. The first report must carry the old ``HOST_MAC``
+                           and the new ``DEVICE_MAC``. A third request between the two
+                           reports writes the high word, so the second report carries
+                           02:00:00:00:aa:01. A last request reads them back. The sweep of a
+                           completing write over a frame start is in the unit testbench
+                           (Unit testbenches of the acquisition and reporting control units,
+                           MAC addresses), because a write cannot be placed at one clk_dsp
+                           cycle from the pins
 blank_all_channels         one preamble and one noise record on all twelve channels with eight
                            impulses of 22,000 to 30,000 LSB on every channel from 4 ms on, the
                            blanker at its reset settings, identical times required. Without
@@ -554,10 +560,12 @@ whole frame cut        tx_reset_frame_end      TX_ER added to the report that a 
                                                two edges before its end leaves whole (tx-error)
 cut frame whole        tx_reset_frame_end      TX_ER removed from the report cut after its complete
                                                FCS (tx-error)
-mixed address          mac_write_report        the last source byte of the first report set to that
-                                               of the new ``DEVICE_MAC``, FCS recomputed (frames)
-late address write     mac_write_report        every address change 10 µs later, after the first
-                                               report was framed (mac-write)
+mixed address          mac_write_report        the low word of the first report's destination set to
+                                               that of the new ``HOST_MAC``, FCS recomputed (frames)
+address word alone     mac_write_report        a change of the low word of ``HOST_MAC`` alone added
+                                               a cycle before the first change (mac-write)
+address a cycle late   mac_write_report        the last address change moved onto the open edge of
+                                               the next report (frames)
 request in phy reset   dsp_reset_traffic       a request frame started on the receive wire while
                                                ``phy_reset_n`` was low (phy-reset)
 phy hold kept          dsp_reset_traffic       ``phy_reset_n`` left high through the board reset, as if
@@ -695,9 +703,10 @@ tx_reset_frame_end      pass    the reset first sampled 3 edges before TX_EN fal
                                 after its complete FCS (215 bytes, the last with TX_ER), those
                                 sampled 2 and 1 edges before leave reports 1 and 2 whole, and
                                 both equal the model's
-mac_write_report        pass    writes at framing cycles 4, 5 and 7 of report 0, which carries
-                                ff:ff:ff:ff:ff:ff and 02:00:00:00:00:01, and report 1 carries
-                                02:00:00:00:aa:01 and 02:00:00:00:00:42
+mac_write_report        pass    two changes of the addresses in use, at 10,021.4 and
+                                10,251.4 µs. Report 0 carries ff:ff:ff:ff:ff:ff and
+                                02:00:00:00:00:42, report 1 02:00:00:00:aa:01 and
+                                02:00:00:00:00:42 (64 s alone with its check)
 host_bridge             pass    the bit 4 request cuts the first capture frame in its last FCS
                                 byte (1,514 bytes, the last with TX_ER), the response to the bit 6
                                 request leaves in the PHY reset and its retry is answered from
@@ -727,9 +736,11 @@ as frames cut without TX_ER. With the framer of commit 372fc37, which reads
 each header byte as it frames it, and the write placed on that framer's
 timing (request at 10,142.42 µs), report 0 of mac_write_report carries the
 old destination and the source 02:00:00:00:00:42, so the frames, reports and
-mac-write checks fail. The request now starts at 10,147.57 µs, because the
-framer that takes the addresses at the start sees its records 511 cycles
-later. A model with the blanker off fails blank_all_channels on 432
+mac-write checks fail. With the shadows removed from a scratch copy of the
+register file, so that each word is in use from the edge that stores it, the
+present case fails mac-write twice. The addresses in use pass through
+ff:ff:00:00:12:34 and ff:ff:00:00:aa:01, and report 0 carries
+ff:ff:00:00:aa:01 instead of the old ``HOST_MAC``. A model with the blanker off fails blank_all_channels on 432
 correlator records and 108 channel counts, and settings taken a hop late fail
 blank_settings_traffic on 130 records and 18 channel counts.
 
@@ -746,7 +757,7 @@ dsp_reset_traffic  11,100 µs    7                not read
 dsp_reset_traffic  11,300 µs    9                2
 dsp_reset_traffic  22,000 µs    1                0
 dsp_reset_traffic  23,900 µs    4                50
-mac_write_report   10,500 µs    3                not read
+mac_write_report   10,500 µs    5                not read
 =================  ===========  ===============  ===================
 
 Not covered

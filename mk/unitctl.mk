@@ -2,7 +2,7 @@
 UNITCTL_DIR := $(BUILD)/unitctl
 UNITCTL_JOBS ?= 3
 UNITCTL_TIMEOUT ?= 300
-UNITCTL_BENCHES := aligner arbiter report fifo
+UNITCTL_BENCHES := aligner arbiter report mac fifo
 
 UNITCTL_TESTS_aligner := steady steady_slow adc_stop_restart adc_return_every_phase \
 	adc_return_every_phase_early all_lost all_lost_long_return all_lost_return_phases adc_reset dsp_reset
@@ -13,11 +13,13 @@ UNITCTL_VECTORS_arbiter := two_modes one_symbol_continuous repeats zero_crossing
 	partial_invalid all_channels own_frame_hold jammers
 UNITCTL_TESTS_arbiter := $(UNITCTL_DIRECTED_arbiter) $(UNITCTL_VECTORS_arbiter) $(UNITCTL_FAST_arbiter)
 UNITCTL_TESTS_report := frames tx_reset dsp_reset
+UNITCTL_TESTS_mac := mac_sweep mac_word_alone
 UNITCTL_TESTS_fifo := random slow_read slow_write wr_reset rd_reset
 
 UNITCTL_RTL_aligner := rtl/adc_deserializer.v rtl/sample_aligner.v rtl/sync_bits.v
 UNITCTL_RTL_arbiter := rtl/event_arbiter.v rtl/zero_crossing.v rtl/tick_register.v rtl/sync_bits.v
 UNITCTL_RTL_report := rtl/report_framer.v rtl/async_fifo.v rtl/mac_tx.v rtl/crc32.v
+UNITCTL_RTL_mac := rtl/register_file.v rtl/report_framer.v
 UNITCTL_RTL_fifo := rtl/async_fifo.v
 
 UNITCTL_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -54,6 +56,11 @@ $(UNITCTL_DIR)/report/tb_report.vvp: sim/unitctl/report/tb_report.sv $(UNITCTL_R
 	mkdir -p $(@D)
 	iverilog -g2012 -o $@ $^ || { echo "FAIL  unitctl report build"; exit 1; }
 
+$(UNITCTL_DIR)/mac/tb_report_mac.vvp: sim/unitctl/report/tb_report_mac.sv $(UNITCTL_RTL_mac) \
+	    rtl/generated/plc_params.vh
+	mkdir -p $(@D)
+	iverilog -g2012 -Irtl/generated -o $@ $(filter %.v %.sv,$^) || { echo "FAIL  unitctl mac build"; exit 1; }
+
 $(UNITCTL_DIR)/fifo/tb_async_fifo.vvp: sim/unitctl/fifo/tb_async_fifo.sv $(UNITCTL_RTL_fifo)
 	mkdir -p $(@D)
 	iverilog -g2012 -o $@ $^ || { echo "FAIL  unitctl fifo build"; exit 1; }
@@ -74,6 +81,11 @@ $(UNITCTL_DIR)/report/%/verdict.txt: $(UNITCTL_DIR)/report/tb_report.vvp
 	rm -rf $(@D) && mkdir -p $(@D)
 	-timeout $(UNITCTL_TIMEOUT) vvp -n $< +$* > $(@D)/sim.log 2>&1
 	$(call unitctl_verdict,$(@D),$*,report)
+
+$(UNITCTL_DIR)/mac/%/verdict.txt: $(UNITCTL_DIR)/mac/tb_report_mac.vvp
+	rm -rf $(@D) && mkdir -p $(@D)
+	-timeout $(UNITCTL_TIMEOUT) vvp -n $< +$* > $(@D)/sim.log 2>&1
+	$(call unitctl_verdict,$(@D),$*,mac)
 
 $(UNITCTL_DIR)/fifo/%/verdict.txt: $(UNITCTL_DIR)/fifo/tb_async_fifo.vvp
 	rm -rf $(@D) && mkdir -p $(@D)

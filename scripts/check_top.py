@@ -1035,55 +1035,101 @@ def address_at(trace, time_ps):
     return host.to_bytes(6, "big") + device.to_bytes(6, "big")
 
 
+REPORT_FRAME_BYTES = 14 + 188
+
+
 def report_addresses(frame, events, trace):
-    # The framer takes both addresses at the first edge at which it sees the record, which
-    # the bench logs as the record's open line. The edge before and after are allowed too, so
-    # the rule does not hang on the framer's own stages. A frame framed across a write gets
-    # each word as the register file held it then, never a byte of each.
+    # The framer takes both addresses in use in the cycle in which it frames byte 0. That is
+    # the cycle ending at the record's open edge, unless the framer waited there for room in
+    # the report fifo, and never later than 201 edges before the edge that takes the record,
+    # because it frames at most a byte a cycle. Every pair in use over that span is allowed,
+    # and the span is that one cycle whenever the framer did not wait.
     body = frame["data"][8:]
     if len(body) < 14 + 24 or not trace:
         return {HOST_MAC + DEVICE_MAC}
     first = int.from_bytes(body[14 + 16:14 + 24], "big")
     opened = [when for kind, when, value in events if kind == "open" and value == first and
               when < frame["start"]]
-    start = opened[-1] if opened else frame["start"]
-    return {address_at(trace, start + k * CLK_DSP_PS) for k in (-1, 0, 1)}
+    if not opened:
+        return {address_at(trace, frame["start"])}
+    start = opened[-1]
+    taken = [when for kind, when, value in events if kind == "taken" and value == first and
+             start <= when < frame["start"]]
+    last = max(start, taken[0] - (REPORT_FRAME_BYTES - 1) * CLK_DSP_PS) if taken else frame["start"]
+    allowed = {address_at(trace, start)}
+    allowed |= {address_at(trace, when + 1.0) for when, _, _ in trace if start <= when < last}
+    return allowed
 
 
-def check_mac_write(result, placed, events, trace, matched):
-    # The writes that change an address after its reset value must land in the given framing
-    # cycles of the named report, counted from the framer's first edge with the record. That
-    # report carries the old addresses whole and the next one the new addresses.
-    number = placed["report"]
-    low, high = placed["cycles"]
+# word addresses of the MAC registers as the interface names them, with the address and word
+MAC_WORDS = {"HOST_MAC": (0, 0), "HOST_MAC+1": (0, 1), "DEVICE_MAC": (1, 0), "DEVICE_MAC+1": (1, 1)}
+
+
+def mac_sequence(requests):
+    # Addresses in use after each completed pair, by the rule of Configuration registers. A
+    # word waits in its shadow until the other word of the same address is written, in the
+    # same request or a later one, and a word written again while it waits replaces it.
+    shadow = [int.from_bytes(HOST_MAC, "big"), int.from_bytes(DEVICE_MAC, "big")]
+    in_use = list(shadow)
+    waiting = [set(), set()]
+    sequence = []
+    for item in sorted(requests, key=lambda r: r["at_us"]):
+        if set(item) - {"at_us", "request"} or set(item["request"]) - {"session", "sequence",
+                                                                       "destination", "ops"}:
+            raise CheckError("mac_write needs plain register requests, %r is not one" % item)
+        for op in item["request"]["ops"]:
+            if op[0] != "w" or op[1] not in MAC_WORDS:
+                continue
+            which, word = MAC_WORDS[op[1]]
+            if word:
+                shadow[which] = (shadow[which] & 0xFFFFFFFF) | (op[2] & 0xFFFF) << 32
+            else:
+                shadow[which] = (shadow[which] & ~0xFFFFFFFF) | (op[2] & 0xFFFFFFFF)
+            if 1 - word in waiting[which]:
+                waiting[which] = set()
+                if in_use[which] != shadow[which]:
+                    in_use[which] = shadow[which]
+                    sequence.append(tuple(in_use))
+            else:
+                waiting[which].add(word)
+    return sequence
+
+
+def mac_text(value):
+    return value.to_bytes(6, "big").hex(":")
+
+
+def check_mac_write(result, expected, requests, trace, matched):
+    # The addresses in use must change only to whole pairs, in the order that the requests
+    # complete them, and the named reports must carry the given pairs. Which pair each report
+    # carries at its framing cycle is checked for every report in frames.
     reset = int.from_bytes(HOST_MAC, "big"), int.from_bytes(DEVICE_MAC, "big")
     start = [n for n, (_, h, d) in enumerate(trace) if (h, d) == reset]
-    changes = [when for when, _, _ in trace[start[0] + 1:]] if start else []
-    if not changes or len(matched) < number + 2:
-        result.fail("mac-write", "%d address changes and %d reports, the write and two reports "
-                    "are needed" % (len(changes), len(matched)))
-        return
-    _, report, frame = matched[number]
-    opened = [when for kind, when, value in events if kind == "open" and value == report.first]
-    if not opened:
-        result.fail("mac-write", "report %d has no open line" % number)
-        return
-    cycles = [int(round((when - opened[-1]) / CLK_DSP_PS)) for when in changes]
-    old = address_at(trace, opened[-1])
-    new = address_at(trace, changes[-1] + 1.0)
-    after = matched[number + 1][2]
-    header = frame["data"][8:20], after["data"][8:20]
-    text = "address writes at framing cycles %s of report %d (placed at %d to %d)" % \
-        (cycles, number, low, high)
-    if not all(low <= c <= high for c in cycles):
-        result.fail("mac-write", text)
-    elif header != (old, new):
-        result.fail("mac-write", "%s: reports %d and %d carry %s and %s, expected %s and %s" %
-                    (text, number, number + 1, header[0].hex(), header[1].hex(), old.hex(),
-                     new.hex()))
+    changes = [(h, d) for _, h, d in trace[start[0] + 1:]] if start else None
+    wanted = mac_sequence(requests)
+    if changes is None:
+        result.fail("mac-write", "the addresses never held their reset values")
+    elif changes != wanted:
+        result.fail("mac-write", "addresses in use %s, the requests complete %s" % (
+            [" ".join(mac_text(a) for a in pair) for pair in changes],
+            [" ".join(mac_text(a) for a in pair) for pair in wanted]))
     else:
-        result.ok("mac-write", "%s, which carries the old addresses whole and the next report "
-                  "the new ones" % text)
+        result.ok("mac-write", "%d changes of the addresses in use, each to a whole pair in the "
+                  "order the requests complete them" % len(changes))
+
+    for number, pair in sorted((int(k), v) for k, v in expected["reports"].items()):
+        if number >= len(matched):
+            result.fail("mac-write", "report %d missing, %d reports" % (number, len(matched)))
+            continue
+        header = matched[number][2]["data"][8:20]
+        want = bytes.fromhex("".join(pair).replace(":", ""))
+        if header != want:
+            result.fail("mac-write", "report %d carries %s and %s, expected %s and %s" % (
+                number, header[:6].hex(":"), header[6:].hex(":"), want[:6].hex(":"),
+                want[6:].hex(":")))
+        else:
+            result.ok("mac-write", "report %d carries %s and %s" % (
+                number, header[:6].hex(":"), header[6:].hex(":")))
 
 
 def check_reports(result, scenario, info, clock, segments, frames, events, ready, trace):
@@ -1287,7 +1333,8 @@ def check_reports(result, scenario, info, clock, segments, frames, events, ready
                         (item["mode"], item["first"]))
 
     if "mac_write" in expect:
-        check_mac_write(result, expect["mac_write"], events, trace["mac"], matched)
+        check_mac_write(result, expect["mac_write"], scenario.get("bench", {}).get("host", []),
+                        trace["mac"], matched)
 
     # every preamble of the scenario reported by the model of its segment
     for item in scenario.get("preambles", []):
@@ -1942,30 +1989,48 @@ def whole_frame_marked(index, errors):
 
 
 def mixed_source(lines):
-    # the last source byte of the first report set to that of the new DEVICE_MAC
+    # the low word of the first report's destination set to that of the new HOST_MAC
     for n, line in enumerate(lines):
         f = line.split()
         data = bytearray(int(b, 16) for b in f[8:])
         if len(data) > 40 and data[22] == 0x01:
-            data[19] = 0x42
+            data[10:14] = bytes([0x00, 0x00, 0xAA, 0x01])
             data[-4:] = crc32(bytes(data[8:-4])).to_bytes(4, "little")
             lines[n] = " ".join(f[:8] + ["%02x" % b for b in data])
             return lines
     raise ValueError("no report frame")
 
 
-def late_address_write(lines):
-    # every address change after the reset values 10 us later, past the framing of the report
+def address_word_alone(lines):
+    # the first word written after the reset values taken into use alone, a cycle before the
+    # first change
     out = []
     seen = 0
     for line in lines:
         f = line.split()
         if f[0] == "mac":
             seen += 1
-            if seen > 2:
-                line = "mac %.0f %s %s" % (float(f[1]) + 1.0e7, f[2], f[3])
+            if seen == 3:
+                out.append("mac %.0f %s%s %s" % (float(f[1]) - CLK_DSP_PS, "ffff", "00001234",
+                                                 "020000000001"))
         out.append(line)
-    return sorted(out, key=lambda l: float(l.split()[1]))
+    if seen < 3:
+        raise ValueError("no address change")
+    return out
+
+
+def address_change_at_framing(lines):
+    # the last address change moved onto the edge that frames the next report, so that report
+    # carries the new address a cycle before it is in use
+    changes = [n for n, line in enumerate(lines) if line.startswith("mac ")]
+    when = float(lines[changes[-1]].split()[1])
+    opened = [float(line.split()[1]) for line in lines if line.startswith("open ") and
+              float(line.split()[1]) > when]
+    if len(changes) < 3 or not opened:
+        raise ValueError("no report framed after the last address change")
+    f = lines[changes[-1]].split()
+    lines[changes[-1]] = "mac %.0f %s %s" % (opened[0], f[2], f[3])
+    return sorted(lines, key=lambda l: float(l.split()[1]))
 
 
 def phy_delivered(lines):
@@ -2104,8 +2169,10 @@ FAULTS = [
     ("cut frame whole", "tx_reset_frame_end", "tx-error", whole_frame_marked(0, 0)),
     ("mixed address", "mac_write_report", "frames", lambda d: edit_lines(d, "frames.txt",
                                                                          mixed_source)),
-    ("late address write", "mac_write_report", "mac-write",
-     lambda d: edit_lines(d, "events.txt", late_address_write)),
+    ("address word alone", "mac_write_report", "mac-write",
+     lambda d: edit_lines(d, "events.txt", address_word_alone)),
+    ("address a cycle late", "mac_write_report", "frames",
+     lambda d: edit_lines(d, "events.txt", address_change_at_framing)),
     ("request in phy reset", "dsp_reset_traffic", "phy-reset",
      lambda d: edit_lines(d, "info.txt", phy_delivered)),
     ("phy hold kept", "dsp_reset_traffic", "phy-reset",

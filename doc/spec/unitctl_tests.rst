@@ -1,16 +1,17 @@
 Unit testbenches of the acquisition and reporting control units
 ===============================================================
 
-Four testbenches in ``sim/unitctl`` check the sample aligner with its
-deserializers, the event arbiter with the zero-crossing unit, the report path
-and the dual-clock FIFO against the specification. The SDRAM ring's testbench,
+Five testbenches in ``sim/unitctl`` check the sample aligner with its
+deserializers, the event arbiter with the zero-crossing unit, the report path,
+the MAC addresses from the register file to the framer and the dual-clock
+FIFO against the specification. The SDRAM ring's testbench,
 whose cases are listed at the end, runs with ``make sim-ring``. ``make sim-unitctl`` runs
 every test, ``make sim-unitctl-<bench>`` the tests of one bench, and both
 exit non-zero when a test fails. A test passes only when its simulation ends
 with its own pass line, so a crash, a time-out, a missing input file or an
 unparsed line fails it. Outputs are written into ``build/unitctl/``. The
-aligner and arbiter benches run under Verilator. The report path and FIFO
-benches run under Icarus, which also checks that the RGMII outputs are never
+aligner and arbiter benches run under Verilator. The report path, MAC address
+and FIFO benches run under Icarus, which also checks that the RGMII outputs are never
 unknown and that the FIFO outputs are known after the first reset.
 
 Aligner
@@ -185,6 +186,42 @@ after the reset ends must be taken within 210 cycles, the 8 cycles in which
 the FIFO's write side accepts again and the record's 202 bytes, and its frame
 must arrive whole. After a clk_dsp reset the sequence numbers restart at 0.
 
+MAC addresses
+-------------
+
+``register_file`` and ``report_framer`` run on one clk_dsp, with the framer's
+addresses taken from the register file and its output always ready. The
+bench drives the register file's access port as the register bridge does, one
+operation a cycle, and offers a record to the idle framer in a chosen cycle,
+so the edge that frames byte 0 is known exactly. It checks that edge against
+the framer itself. Every frame's destination and source are compared with the
+pair that the interface rule gives. A pair that holds one word of the old
+address and one of the new is reported as such.
+
+A write taken at the access port at edge ``A`` is stored at edge ``A + 1``,
+and the address is in use from the second cycle after that edge. A frame whose
+byte 0 is framed at edge ``F`` therefore carries the new address exactly when
+``F - A`` is 3 or more.
+
+================  =========================================================================
+Test              Stimulus and check
+================  =========================================================================
+mac_sweep         22 frames, each with a request of four writes, ``HOST_MAC`` as a pair and
+                  then ``DEVICE_MAC`` as a pair, in alternating word order. The write that
+                  completes ``HOST_MAC`` is taken from 12 edges before to 9 edges after the
+                  framing edge, one edge further each time, and that of ``DEVICE_MAC`` two
+                  edges later. Each address must change from old to new exactly once over
+                  the sweep, at ``F - A`` = 3, and the next frame must carry both new pairs
+mac_word_alone    the low word of ``HOST_MAC`` written alone, with a frame at ``F - A`` = 3
+                  and two later ones, the waiting word read back beside the old high word
+                  and written again while it waits. The high word then completes it, with
+                  a frame at ``F - A`` = 2 that keeps the old address and a later one that
+                  carries the new. The high word of ``DEVICE_MAC`` alone, then its low word
+                  300 cycles later with a frame at ``F - A`` = 3. A low word left waiting
+                  across a clk_dsp reset, then the high word alone, which must wait and
+                  read back beside the reset low word
+================  =========================================================================
+
 FIFO
 ----
 
@@ -244,6 +281,9 @@ report   report_framer, async_fifo,   frames, back to back and with gaps        
          mac_tx, crc32
 report                                tx_reset, clk_tx reset on frames on the wire     2.9 s   pass
 report                                dsp_reset, clk_dsp reset on frames on the wire   2.5 s   pass
+mac      register_file,               mac_sweep, 44 frames, both addresses new from    2.4 s   pass
+         report_framer                ``F - A`` = 3
+mac                                   mac_word_alone, 10 frames and 4 reads            0.9 s   pass
 fifo     async_fifo                   random, slow_read, slow_write                    0.2 to  pass
                                                                                                0.7 s
 fifo                                  wr_reset, rd_reset, 40 resets each               0.5 s   pass
@@ -283,6 +323,11 @@ gap of 9 instead of 12 bytes                                    frames          
 live channel mask one bit to the left in the frame              frames                        payload differs from its record
 FCS sent without inversion                                      frames                        every frame is not a whole report
 no drop of the rest of a flushed frame                          tx_reset                      frame of 191 bytes without TX_ER
+each MAC address word in use from the edge that stores it       mac_sweep                     ``HOST_MAC`` 0a10c0de0011 has one word of
+                                                                                              each pair at ``F - A`` = 1, both
+                                                                                              addresses new from ``F - A`` = 2
+each MAC address word in use from the edge that stores it       mac_word_alone                the waiting low word ffffa1b2c3d4 framed
+                                                                                              3 edges after its write, and 5 more
 Gray code of ``v ^ (v >> 2)``                                   random                        20 words compared, then stuck
 write side not cleared by a read-side request                   rd_reset                      word of an older epoch after the flush
 ==============================================================  ============================  ==========================================
@@ -296,7 +341,8 @@ sampled. The arbiter bench runs the ticks at exactly 50 or exactly 25 cycles
 and does not reset clk_dsp. ``ZC_ADC_LATENCY`` and ``ZC_GLITCH`` keep their reset values
 in every case, and ``MERGE_TOL`` changes only in merge_tol_mid_hit, never
 while a close is running. The report path bench carries report frames
-only. Responses and capture frames through the transmitter are checked by
+only, and the MAC address bench frames only from an idle framer, so a record
+that waits for room in the report FIFO is left to the top level. Responses and capture frames through the transmitter are checked by
 the host link's testbench, the ring's testbench and the top level.
 
 SDRAM ring testbench

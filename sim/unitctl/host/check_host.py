@@ -177,6 +177,7 @@ class Check:
         self.check_tx_resets(frames, events)
         self.check_rx_drops(events, checks)
         self.check_frames_sent(frames, events)
+        self.check_values(frames, checks)
 
     def check_frames(self, frames, checks, probes):
         expected = self.expected
@@ -543,6 +544,26 @@ class Check:
         if whole:
             self.lines.append("%d frames counted in FRAMES_SENT, each within %.0f ns of TX_EN falling" % (
                 len(whole), worst))
+
+
+    # values given by the case for every operation on one address, in the order the responses
+    # leave, so that a rule shared by the model and the design is still checked from the case
+    def check_values(self, frames, checks):
+        for item in checks.get("values", []):
+            address = host.address_of(item["address"])
+            seen = []
+            for frame in frames:
+                data = frame["bytes"]
+                if kind_of(frame) != host.RESPONSE or frame["errors"] or len(data) < 8 + 14 + 16:
+                    continue
+                payload = data[8 + 14:]
+                for index in range(payload[14]):
+                    operation = payload[16 + 8 * index:24 + 8 * index]
+                    if len(operation) == 8 and int.from_bytes(operation[2:4], "big") == address:
+                        seen.append(int.from_bytes(operation[4:8], "big"))
+            if self.expect(seen == item["values"], "%s operations give %s, expected %s" % (
+                    item["address"], seen, item["values"])):
+                self.lines.append("%s operations give %s as expected" % (item["address"], seen))
 
 
 def replace_line(path, test, change):
