@@ -80,8 +80,13 @@ module event_arbiter (
     reg  [23:0] pending_frac;
     reg [127:0] pending_metric;
 
-    wire [1:0] next_mode = pending_hits[0] ? 2'd0 : pending_hits[1] ? 2'd1 :
-                           pending_hits[2] ? 2'd2 : 2'd3;
+    // next_mode is the lowest pending hit, kept in a flop from the next value of the hits so
+    // that the queue's write data starts at flops
+    reg   [1:0] next_mode;
+
+    function [1:0] lowest_hit(input [3:0] hits);
+        lowest_hit = hits[0] ? 2'd0 : hits[1] ? 2'd1 : hits[2] ? 2'd2 : 2'd3;
+    endfunction
 
     // detection queue
     localparam integer ENTRY_WIDTH = 94;
@@ -137,10 +142,12 @@ module event_arbiter (
             hold_strobe <= 1'b0;
             hold_channel <= 4'd0;
             hold_mode <= 2'd0;
+            next_mode <= 2'd3;
         end else begin
             hold_strobe <= 1'b0;
             if (group) begin
                 pending_hits <= det_hit & det_done;
+                next_mode <= lowest_hit(det_hit & det_done);
                 pending_marker <= (det_channel[3:0] == 4'd11);
                 pending_channel <= det_channel[3:0];
                 pending_window <= group_window;
@@ -150,6 +157,7 @@ module event_arbiter (
             end else if (pending_hits != 4'd0) begin
                 // every hit is held, whether or not the queue takes it
                 pending_hits[next_mode] <= 1'b0;
+                next_mode <= lowest_hit(pending_hits & ~(4'd1 << next_mode));
                 hold_strobe <= 1'b1;
                 hold_channel <= pending_channel;
                 hold_mode <= next_mode;
@@ -221,9 +229,22 @@ module event_arbiter (
             default: stamp_write_data = {held_previous_valid[2], held_previous[161:108]};
         endcase
 
+    // The selected word is registered before the write, so copy_step's fan-out into the
+    // selects does not meet the memory's data setup. Each stamp lands a cycle later, still
+    // thousands of cycles before a window of that parity closes an event.
+    reg  [54:0] stamp_write_word;
+    reg   [3:0] stamp_write_address;
+    reg         stamp_write_enable;
+
+    always @(posedge clk) begin
+        stamp_write_word <= stamp_write_data;
+        stamp_write_address <= {held_index, copy_step};
+        stamp_write_enable <= !rst && copy_step != 3'd6;
+    end
+
     always @(posedge clk)
-        if (copy_step != 3'd6)
-            stamp_memory[{held_index, copy_step}] <= stamp_write_data;
+        if (stamp_write_enable)
+            stamp_memory[stamp_write_address] <= stamp_write_word;
 
     // event slots: valid bits in flops, fields in distributed memory
     localparam integer SLOT_WIDTH = 56 + 4 + 4 + 39 + 2 + 8 + 12;
@@ -444,8 +465,15 @@ module event_arbiter (
         phase_missing_seen <= phase_missing;
         stamp_valid_seen <= stamp_entry[54];
     end
-    wire signed [17:0] stamp_correction = $signed({2'b00, zc_adc_latency}) - $signed({10'd0, zc_glitch})
-                                          - 18'sd3 + $signed({12'd0, stamp_raw[5:0]});
+
+    // The settings' part of the correction is kept in a flop, because the two registers sit
+    // in the host link and their difference reached the stamp adder through a carry chain.
+    reg  signed [17:0] setting_correction;
+
+    always @(posedge clk)
+        setting_correction <= $signed({2'b00, zc_adc_latency}) - $signed({10'd0, zc_glitch}) - 18'sd3;
+
+    wire signed [17:0] stamp_correction = setting_correction + $signed({12'd0, stamp_raw[5:0]});
 
     always @(*) begin
         minuend = entry_time[48:0];

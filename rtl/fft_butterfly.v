@@ -176,11 +176,16 @@ module fft_butterfly #(
     .out_data(feedback)
   );
 
-  // the next stage starts its table read from the position one cycle ahead
-  assign next_position = rst ? 10'd0 : position - DELAY[9:0];
+  // The next stage starts its table read from the position one cycle ahead. The reset
+  // stays off that path, because the transform's reset copy spans a whole correlator, and a
+  // table word read in reset meets no valid sample.
+  assign next_position = position - DELAY[9:0];
 
   always @(posedge clk) begin
-    out_position <= next_position;
+    if (rst)
+      out_position <= 10'd0;
+    else
+      out_position <= next_position;
 
     if (second) begin
       out_re <= sum_re;

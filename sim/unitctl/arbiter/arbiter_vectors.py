@@ -395,6 +395,8 @@ def check(args):
                 copies.append([int(v) for v in parts[1:]])
             elif parts[0] == "DROP":
                 drops = int(parts[1])
+            elif parts[0] == "A":
+                errors.append("assertion at cycle %s: %s" % (parts[1], " ".join(parts[2:])))
             elif parts[0] == "END":
                 done = True
     if not done:

@@ -384,6 +384,14 @@ module tb_arbiter #(
             evt_ready <= 1'b0;
     end
 
+    // the arbiter's next_mode flop against the lowest pending hit
+    wire [1:0] lowest_pending = dut.pending_hits[0] ? 2'd0 : dut.pending_hits[1] ? 2'd1 :
+                                dut.pending_hits[2] ? 2'd2 : 2'd3;
+
+    always @(posedge clk)
+        if (!rst && log != 0 && dut.next_mode !== lowest_pending)
+            $fdisplay(log, "A %0d next_mode %0d hits %b", cycle, dut.next_mode, dut.pending_hits);
+
     // log of records, holds and stamps
     reg [161:0] latest_seen = 162'd0;
 
