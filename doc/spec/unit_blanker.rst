@@ -27,7 +27,7 @@ Every channel has a state that is read and written only by its own samples.
 ==========  =====  ==========================================================
 Field       Bits   Meaning
 ==========  =====  ==========================================================
-``m``       12     block mean, in magnitude units
+``m``       13     block mean, in half magnitude units
 ``h``       6      hold count, samples still to be blanked
 ``armed``   1      the channel has had one fully valid hop since the reset
 ``u``       10     samples blanked in the current hop
@@ -38,10 +38,11 @@ Field       Bits   Meaning
 A hop is a half window of 512 positions. At the start of every hop the
 threshold is formed once from the mean and the settings,
 
-``T = armed ? min(4095, max(m << (BLANK_K + 1), BLANK_T_MIN)) : 4095``
+``T = armed ? min(4095, max(m << BLANK_K, BLANK_T_MIN)) : 4095``
 
-so ``K = 2^(BLANK_K + 1)`` is 2, 4, 8 or 16, and ``u``, ``sum`` and ``full``
-are cleared. A threshold of 4,095 is never exceeded. An unarmed channel is
+and ``u``, ``sum`` and ``full`` are cleared. Because ``m`` counts half units,
+the threshold is ``K`` times the mean with ``K = 2^(BLANK_K + 1)``, which is
+2, 4, 8 or 16. A threshold of 4,095 is never exceeded. An unarmed channel is
 therefore never blanked, and its magnitudes are summed unclipped.
 
 Each valid sample of the hop is then taken in order:
@@ -57,11 +58,14 @@ Each valid sample of the hop is then taken in order:
 An invalid sample is already zero. It is neither blanked nor summed, it
 leaves ``h`` and ``u`` unchanged and it clears ``full``.
 
-At the end of a hop, when ``full`` is set, ``m`` becomes ``sum >> 9`` (the
-mean of the 512 clipped magnitudes, rounded down) and ``armed`` is set. When
-the hop held an invalid sample, ``m`` and ``armed`` keep their values, so a
-channel whose ADC returns is blanked again at once against the mean from
-before its loss, within the budget. A disabled channel keeps its state
+At the end of a hop, when ``full`` is set, ``m`` becomes
+``(sum + 384) >> 8`` and ``armed`` is set. This is the mean of the 512
+clipped magnitudes in half units, rounded to nearest. Of the 384, 256
+allow for the truncation of every magnitude, which stands for the middle of
+its 8 LSB step, and 128 round the result. When the hop held an invalid
+sample, ``m`` and ``armed`` keep their values, so a channel whose ADC
+returns is blanked again at once against the mean from before its loss,
+within the budget. A disabled channel keeps its state
 running and only its samples are passed, so enabling it later needs no new
 start.
 
@@ -98,8 +102,8 @@ Register           Bits   Reset        Meaning
 =================  =====  ===========  ======================================================
 ``BLANK_ENABLE``   12     0xFFF        bit ``c`` lets channel ``c`` be blanked
 ``BLANK_K``        2      statistics   threshold factor ``K = 2^(BLANK_K + 1)``
-``BLANK_T_MIN``    12     statistics   threshold floor, magnitude units of 8 LSB, 2 to
-                                       4,095 (3 to 4,095 with ``BLANK_K`` 0)
+``BLANK_T_MIN``    12     statistics   threshold floor, magnitude units of 8 LSB, 0 to
+                                       4,095
 ``BLANK_HOLD``     6      statistics   ``H``, samples blanked after the last one over
 ``BLANK_BUDGET``   10     statistics   ``B``, blanked samples per channel and hop (512 or
                                        more never limits)
@@ -119,11 +123,9 @@ its settings between two of them. That hop then runs all twelve windows with
 the values stored before the edge and the old values of the others, and the
 next hop takes the whole set.
 
-A floor below 2, or below 3 with ``BLANK_K`` 0, can hold a channel at the
-floor for good after a silent spell, because the threshold rises from the
-floor only if ``K (BLANK_T_MIN - 1) > BLANK_T_MIN`` (Default settings). Such
-values are accepted and used as written. A clamp in the RTL would cost logic
-in a unit that is close to its bar, and the model would have to follow it.
+The threshold rises from every floor when a background returns after a
+silent spell, so every value of ``BLANK_T_MIN`` is usable (Default
+settings). The blanker uses the value as written.
 
 The reset values come from the constants ``BLANK_ENABLE``, ``BLANK_K``,
 ``BLANK_T_MIN``, ``BLANK_HOLD`` and ``BLANK_BUDGET`` of the model's generated
@@ -175,14 +177,14 @@ In Gaussian noise of rms ``sigma`` the mean magnitude is ``0.80 sigma``, so
 the threshold stands at ``6.4 sigma`` for ``K = 8`` and ``3.2 sigma`` for
 ``K = 4``. A sample exceeds ``3.2 sigma`` with probability 1.4e-3, about
 0.7 times a hop, and every such sample starts a hold of ``H`` more samples.
-The mean is rounded down to whole units of 8 LSB, which brings the threshold
-of ``K = 4`` nearer ``3.15 sigma``. In the reduced run, at ``H = 16`` and in
-white noise of 500 to 3,000 LSB rms, ``K = 4`` blanked 2.8% of the samples.
-At the default hold of 32 the model blanks 4.7% with ``K = 4``, and 7.9% at
-100 LSB rms, where the rounding lowers the threshold further. At
-``6.4 sigma`` the probability is 2e-10, and no white-noise sample was
-blanked. ``K = 4`` also catches impulses whose peaks
-lie between the two thresholds, and it cut the false detections in white
+When the defaults were chosen the mean was rounded down to whole units of
+8 LSB, which brought the threshold of ``K = 4`` nearer ``3.15 sigma``. In
+the reduced run, at ``H = 16`` and in white noise of 500 to 3,000 LSB rms,
+``K = 4`` blanked 2.8% of the samples. At the default hold of 32 the model
+blanked 4.7% with ``K = 4``, and 7.9% at 100 LSB rms, where the rounding
+lowered the threshold further. At ``6.4 sigma`` the probability is 2e-10,
+and no white-noise sample was blanked. ``K = 4`` also catches impulses
+whose peaks lie between the two thresholds, and it cut the false detections in white
 noise with impulses to 8.9e-4 against 2.1e-3 at the same hold and budget.
 Agreement then fell to 99.42%, below the target, and detection under trains
 dropped by 11.7 points instead of 6.4. ``K = 8`` is therefore the default.
@@ -206,19 +208,25 @@ fell by 5.0 points and 2.7% of the samples in the hops of preambles above
 1.5e-3 to 1.3e-3, blanked 4.4% of the strong preambles and lost 6.4 points
 under trains.
 
-The floor keeps a silent channel from a threshold of zero (B-2), and it
+The floor keeps a quiet channel from a threshold near zero (B-2), and it
 must also let the threshold rise when a background returns. Under a
 background far above the threshold every magnitude is clipped to it, and a
-few samples lie below it, so the mean rounds down to ``T - 1`` and the next
-threshold is ``K (T - 1)``. The threshold therefore rises from the floor only
-if ``K (BLANK_T_MIN - 1) > BLANK_T_MIN``. With ``BLANK_T_MIN = 1`` a channel
-that goes from silence to 500 LSB rms stays at the floor, with the budget
-blanked in every hop for as long as the background lasts, and ``K = 2``
-needs a floor of at least 3. The default of 4 rises under every ``K``, and
-it lies two orders of magnitude below the threshold of the quietest
-background that the constants are set for (392 at 500 LSB rms). It binds
-only below about 15 LSB rms, where the mean rounds down to 0. A floor of 16
-would reach the threshold of 500 LSB rms one hop sooner after silence.
+few samples lie below it. Their shortfall ``d`` against ``512 T`` is small,
+and the mean becomes ``2 T + 1`` half units for ``d`` up to 128 and ``2 T``
+for ``d`` up to 384. The next threshold is then at least ``K T``, which is
+above ``T`` for every ``T`` from 1 and every ``K``. A silent channel sums
+zeros, and the rounding gives it a mean of one half unit and a threshold of
+``2^BLANK_K`` even with a floor of 0. The threshold therefore rises from
+every floor, and the model confirms it for ``BLANK_T_MIN`` 0 to 5 under
+every ``BLANK_K`` after silence and after 5 and 20 LSB rms. With the mean
+rounded down, as first built, ``K (BLANK_T_MIN - 1) > BLANK_T_MIN`` was
+needed, which excluded floors below 2, and below 3 with ``K = 2``.
+
+The default of 4 lies two orders of magnitude below the threshold of the
+quietest background that the constants are set for (400 at 500 LSB rms). It
+equals the threshold of a silent channel at ``BLANK_K`` 2, so it binds only
+at ``BLANK_K`` 0 and 1. A floor of 16 would reach the threshold of
+500 LSB rms one hop sooner after silence.
 
 Following the background
 ------------------------
@@ -230,15 +238,15 @@ magnitude folds ``y <= -8 j - 1`` to ``a >= j``, so
 
 and a hop under the threshold ``T`` gives the mean
 
-``m = floor(P(a >= 1) + ... + P(a >= T))``
+``m = floor(2 (P(a >= 1) + ... + P(a >= T)) + 3/2)``
 
-up to the spread of a mean of 512 magnitudes, about 3% of ``m``. The next
-hop's threshold is ``max(K m, BLANK_T_MIN)``. A threshold far above the
-background clips nothing, so the mean is the mean magnitude and the
-threshold follows a fall in one hop. A threshold far below it clips nearly
-every sample, so the threshold rises by a factor of about ``K`` per hop.
-The steady threshold solves ``T = K m(T)`` and is ``6.4 sigma / 8`` for
-``K = 8``.
+in half units, up to the spread of a mean of 512 magnitudes, about 3% of
+``m``. The next hop's threshold is ``max(K m / 2, BLANK_T_MIN)``. A
+threshold far above the background clips nothing, so the mean is the mean
+magnitude and the threshold follows a fall in one hop. A threshold far below
+it clips nearly every sample, so the threshold rises by a factor of about
+``K`` per hop. The steady threshold solves ``T = K m(T) / 2`` and is
+``6.4 sigma / 8`` for ``K = 8``.
 
 The table iterates the recurrence for the defaults. Hop 0 is the first hop
 wholly at the new level, whose threshold still comes from the old one, and
@@ -252,19 +260,19 @@ floor (40 dB).
 Step                        Background,      Thresholds of hops      Steady  Follow
                             LSB rms          0, 1, 2, 3                      (hops)
 ==========================  ===============  ======================  ======  ======
-20 dB up                    300 to 3,000     232, 1,408, 2,384,      2,384   2
-                                             2,384
-20 dB down                  3,000 to 300     2,384, 232, 232, 232    232     1
-40 dB up from silence       0 to 501         4, 24, 160, 392         392     3
+20 dB up                    300 to 3,000     240, 1,448, 2,392,      2,392   2
+                                             2,392
+20 dB down                  3,000 to 300     2,392, 240, 240, 240    240     1
+40 dB up from silence       0 to 501         4, 36, 224, 400         400     3
 ==========================  ===============  ======================  ======  ======
 
 The model gives the same thresholds within 2% (the mean of twelve
-channels of white noise, 233, 1,391, 2,407, then 2,390, 231, then 4, 24,
-159, 393), and every channel follows in the derived number of hops. During
+channels of white noise, 241, 1,463, 2,387, then 2,426, 237, then 4, 36,
+226, 399), and every channel follows in the derived number of hops. During
 a rise every hop whose threshold lies below the background is blanked up to
 the budget, and the hold that runs at its end carries into the next hop. The
-20 dB rise blanked 64 and 32 samples per channel in hops 0 and 1, and the
-rise after silence 64 in each of hops 0 to 2 and 15 in hop 3, on average. A
+20 dB rise blanked 64 and 31 samples per channel in hops 0 and 1, and the
+rise after silence 64 in each of hops 0 and 1 and 31 in hop 2, on average. A
 fall blanks nothing, but impulses between the new and the old threshold
 pass in hop 0.
 
@@ -318,22 +326,25 @@ synthesis, with behavioral equivalents for simulation. Each compare adds
 the carry out is ``a > T``. The sum pass keeps the chain's sum bits,
 ``a - T - 1`` when ``a <= T``, as the excess, or all ones for a sample over
 ``T`` or invalid. The accumulator adds the complement of the excess,
-``T - min(a, T)``, to a start value of ``512 (4095 - T1) + 511`` loaded in
-the cycle before position 0. After position 511 its bits 20 to 9 are
-``4095 - m`` for the new mean ``m``. An invalid sample clears the
-accumulator for the rest of the hop.
+``T - min(a, T)``, to a start value of ``512 (4095 - T1) + 127`` loaded in
+the cycle before position 0. The start value carries the rounding offset,
+because ``512 x 4095 + 127 + 384 = 256 x 8192 - 1``. After position 511 its
+bits 20 to 8 are ``8191 - m`` for the new mean ``m`` in half units. An
+invalid sample clears the accumulator for the rest of the hop.
 
 The snapshot memory is one EBR with an 18-bit write port and a 1-bit read
 port. It holds per channel one word of 16 lanes. Lane ``q`` holds bit
-``9 - q`` of ``4095 - m`` for ``q`` up to 9, lanes 14 and 15 bits 11 and
-10, and lanes 10 to 13 ones. The word is written two cycles after the sum
-pass has taken position 511 (slot 774 of the grid period in which the
-window is read) when the hop was fully valid, and also when the hop started
-from the reset state, in which case the cleared accumulator writes
-``m = 4095``. No armed bit is stored. The threshold of ``m = 4095`` is 4,095
-under every setting, the same as that of an unarmed channel, and a fully
-valid hop replaces the mean in both cases, so an unarmed channel is kept as
-``m = 4095``.
+``10 - q`` of ``8191 - m`` for ``q`` up to 10, so lane 10 holds the half
+unit, and lanes 14 and 15 hold bits 12 and 11. Lanes 11 to 13 are ones.
+They stand for zero bits of the shifted mean, either above its top bit,
+where they fall into the saturation check, or below its half unit. The
+word is written two cycles after the sum pass has taken position 511
+(slot 774 of the grid period in which the window is read) when the hop was
+fully valid, and also when the hop started from the reset state, in which
+case the cleared accumulator writes ``m = 8191``. No armed bit is stored.
+The threshold of ``m = 8191`` is 4,095 under every setting, the same as that
+of an unarmed channel, and a fully valid hop replaces the mean in both
+cases, so an unarmed channel is kept as ``m = 8191``.
 
 The hold count of a channel is a 7-bit register holding ``h - 1``, so its
 sign bit says that nothing is held. The counts of the twelve channels sit
@@ -363,7 +374,7 @@ the word of ``channel`` as it was in the cycle before, and the bit arrives
 one cycle later.
 It then passes one register and a delay of ``3 - BLANK_K`` cycles, so that
 in the cycle with ``slot[3:0] = t`` the lane stream carries bit ``15 - t``
-of ``m << (BLANK_K + 1)``, read ``5 - BLANK_K`` cycles earlier. The first
+of ``m << BLANK_K``, read ``5 - BLANK_K`` cycles earlier. The first
 lanes of a block are therefore read at the end of the block before it. The
 cycles with ``t`` from 0 to 3 look for a set bit above bit 11, which
 saturates the threshold. The cycles with ``t`` from 4 to 15 compare the

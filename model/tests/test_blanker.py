@@ -261,6 +261,28 @@ def test_threshold_follows_a_step_in_the_derived_hops(name):
         assert not counted[:STEP_HOP].any()
 
 
+# every floor lets the threshold rise when a background returns after silence
+@pytest.mark.parametrize("k", range(4))
+@pytest.mark.parametrize("floor", range(5))
+def test_threshold_leaves_every_low_floor(k, floor):
+    rng = np.random.default_rng(40 + k)
+    silent = 8
+    hops = 20
+    y = np.zeros(((hops + 1) * HOP, 4), dtype=np.int64)
+    y[silent * HOP:] = np.round(rng.standard_normal(((hops + 1 - silent) * HOP, 4)) * 500)
+    valid = np.ones(y.shape, dtype=bool)
+    settings = Schedule(Registers(blank_k=k, blank_t_min=floor, blank_hold=32,
+                                  blank_budget=64)).at(0)
+    blanker = Blanker(4)
+    thresholds = []
+    for w in range(hops):
+        span = slice(w * HOP, w * HOP + C.N)
+        blanker.window(w, y[span].T, valid[span].T, settings, w == 0)
+        thresholds.append(blanker.threshold(blanker.mean, blanker.armed, settings))
+    # a channel held at the floor would stay at 4 or below
+    assert (np.array(thresholds[-4:]) > 40).all(), thresholds[-4:]
+
+
 @pytest.mark.parametrize("tick, window", [(20 * HOP + 1023, 20), (20 * HOP + 1024, 21),
                                           (0, 0), (1023, 0), (1024, 1)])
 def test_write_tick_to_window(tick, window):

@@ -104,7 +104,9 @@ magnitude path of 13 bits in the blanker, which the blanker's LUT bar does
 not allow. The correlator causes come from the inverse transform's
 rounding, on metrics within a few tenths of a percent of the threshold and on broad peaks of modes 0 and 1 (peak powers near 12,600, where
 the fixed-point peak moves by one to two samples within a flat top), and
-would need fewer shifts in the inverse transform. Neither was attempted.
+would need fewer shifts in the inverse transform. The conditioner cause
+was not attempted, and the correlator causes were attempted twice
+(Attempts two and three).
 
 ## Checks
 
@@ -132,6 +134,92 @@ the conditioner stage left out (the saturation case then reads as a
 forward transform cause) and with the norm's template scale dropped (three
 tests), and the blanker tests failed against a copy of the model with the
 offset set to 0.
+
+## Inverse-transform rounding
+
+The correlator's output was compared with the reference's correlation of
+the same weighted spectrum and norm, on 170 peaks of the 30-times set
+(runs 0 to 11, windows 64 to 77, every channel at its own mode, reference
+metric 600 or more). The fixed-point metric was 0.41% rms off, with a bias
+of +0.13%, and the interpolated time moved by more than a sample on 57
+peaks. A weak peak is only 110 to 280 LSB high at the output, and the four
+shifted stages at the end round it there. The bias comes from the flat
+tops of modes 0 and 1, where the largest of several lags equal within the
+rounding is taken. With 40-bit words, no shifts and `Z_SHIFT` 8 the
+transform moved no peak, so the product and stage roundings at 18 bits are
+the whole error. The same number of shifts placed on earlier stages gave a
+larger error (0.43% to 1.29%, against 0.29% and 0.41% with the shifts at
+the end), and so did a coarser product (`Z_SHIFT` 18, 0.47%).
+
+Both attempts take shifts off the last stages, so that the output keeps
+more bits, and lower `M_SHIFT` by two per shift. The sum
+`M_SHIFT + PQ_SHIFT - 2 Z_SHIFT - 2 sum(S_I)` stays 5, so the reference is
+unchanged. They were run on the model only, with the train levels and the
+standard set of `make stats` (same seeds, 50 train runs per level and 250
+standard runs).
+
+| Design | `S_I[0..3]`, `M_SHIFT` | Metric error rms, bias | Peaks moved over a sample |
+|---|---|---|---|
+| attempt one | 1 1 1 1, 30 | 0.41%, +0.13% | 57 of 170 |
+| attempt two | 0 1 1 1, 28 | 0.29%, +0.07% | 52 |
+| attempt three | 0 0 1 1, 26 | 0.22%, +0.02% | 36 |
+
+The range left for strong preambles is small. Twelve channels at +40 dB
+saturated the fixed-point transform after stage pair 2 in one of two draws
+already with attempt one, and its output reached 66,000. With attempt two
+that output reached full scale in the same draw, and with attempt three it
+did so in both.
+
+## Attempts two and three
+
+Attempt two (`S_I[0]` 0, `M_SHIFT` 28) left 30 times at five
+disagreements. It settled run 9 and lost run 43 (mode 0, +7.51 dB, peak
+interpolation), and it lost one preamble at 3 times (run 10, channel 11,
+mode 0, metric near the threshold). Attempt three (`S_I[0]` and `S_I[1]`
+0, `M_SHIFT` 26) brought 30 times to four, but its saturated peaks cost
+the timing of strong mode 2 and 3 preambles at 3 and 10 times and in the
+standard set:
+
+    3 times off 13 10 3 +38.86 22320 timing timing in window 73: peak interpolation
+    3 times off 32 10 2 +39.80 110765 timing timing in window 72: peak interpolation
+
+| Set | Blanker | Attempt one | Attempt two | Attempt three |
+|---|---|---|---|---|
+| 3 times | off | 100.00% | 99.83% (1) | 99.50% (3) |
+| 3 times | on | 100.00% | 99.83% (1) | 99.50% (3) |
+| 10 times | off | 99.83% (1) | 100.00% | 99.83% (1) |
+| 10 times | on | 99.50% (3) | 99.50% (3) | 99.50% (3) |
+| 30 times | off | 100.00% | 100.00% | 100.00% |
+| 30 times | on | 99.17% (5) | 99.17% (5) | 99.33% (4) |
+| standard | off | 99.93% (2) | 99.97% (1) | 99.90% (3) |
+| standard | on | 99.83% (5) | 99.90% (3) | 99.90% (3) |
+
+Detection in the standard set stayed between 58.80% and 58.97% in every
+column, and false alarms at 1.4e-2 off and 1.1e-2 on per window and mode. Neither
+attempt improved 30 times without losing another figure, so neither was
+made in the RTL, and `S_I`, `M_SHIFT` and the generated parameters are as
+they were.
+
+## Result after three attempts
+
+Agreement under trains at 30 times with the blanker on stays under 99.5%
+after three attempts. The design reaches 99.17% (five of 600), and the
+best figure seen was 99.33% (four) with attempt three, which was not kept.
+What is left at 30 times is the conditioner's saturation (run 4), one
+magnitude step of the blanker (run 27, -14,821 LSB against a reference
+threshold of 14,820.7) and two metrics at the threshold. Those two need
+more precision than 18 bits give. Run 17's reference metric is 1,000.24
+against 1,000 and run 40's is 873.64 against 877, while the fixed-point
+metrics are 1,002 and 879. A 40-bit transform with `Z_SHIFT` 12 still
+gave 1,001.79 for run 17, and only the unshifted transform agreed.
+Closing the bar needs a 17-bit path from the conditioner to the window
+multiplier, a finer blanker magnitude, which the blanker's LUT bar does not
+allow, and an inverse transform wider than 18 bits, whose twiddle and power
+products would no longer fit one multiplier each.
+
+The model tests (99) passed with the blanker's floor test added. The RTL
+benches, `cost`, the top-level testbench and the out-of-context seeds were
+not run, because no RTL changed.
 
 # Impulse blanker
 
