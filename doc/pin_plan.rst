@@ -74,8 +74,9 @@ the route from the controller to the command pins of bank 6 alone took
 4.2 ns and the path missed clk_sdram. ``sdram_cs_n`` is tied low, since every
 command is issued with CS asserted, and has no register. The floorplan script
 stops the run when an SDRAM output other than the clock or ``sdram_cs_n`` has
-no I/O register, or a data pin's tristate register does not power up
-released.
+no I/O register, when a data pin's tristate register does not power up
+released, or when a data pin's pad feeds anything other than its own input
+register.
 
 Reads are tighter. The data valid window at the FPGA
 balls is 7.5 - 5.4 + 3.0 = 5.1 ns wide before board skew, and its position
@@ -83,34 +84,65 @@ moves with the output delay of the SDRAM clock. With the clock in the data
 bank, that output delay and the input delay of the data pins share one edge
 of the die and one VCCIO, so they track over voltage and temperature.
 
-Read data is taken from ``sdram_dq_i`` by a flop on clk_sdram with no logic
-ahead of it. Word ``i`` of a burst is captured ``4 + i`` clk_sdram edges
-after the edge at which the I/O registers launch READ. The table places the
-data valid window of the first word against that edge, with times counted
-from the launching edge. The clock network delay to the ODDRX1F and to the
-capture flop is taken as equal.
+Read data is captured by the input register of each data pin's own I/O
+cell, clocked by clk_sdram, and the controller takes the word from it one
+edge later. No routed path lies between a ball and its first flop, so the
+budget below is the same on every seed and netlist. In release 1.1 the
+capture flop sat in the fabric, and nextpnr routed the data pins to it in
+1.66 to 2.5 ns depending on the seed, against 1.0 ns assumed. The route from
+the input register to the controller is an ordinary clk_sdram path that
+nextpnr times against 7.5 ns.
 
-================================================================  ==============
-Item                                                              ns
-================================================================  ==============
-SDRAM edge sampling READ, 3.75 with clock output 2.5 (assumed)    6.25
-Edge before the first word, two periods later (CAS latency 3)     21.25
-Data valid at the SDRAM, tAC 5.4 after that edge (assumed)        26.65
-Data held until tOH 3.0 after the next edge (assumed)             31.75
-Board delay 0.5 and data input delay 1.0 (assumed)                1.5
-Window at the capture flop                                        28.15 to 33.25
-Capture edge, four periods after the launch                       30.0
-Setup margin (30.0 - 28.15)                                       1.85
-Hold margin (33.25 - 30.0)                                        3.25
-================================================================  ==============
+Word ``i`` of a burst is taken at the balls ``4 + i`` clk_sdram edges after
+the edge at which the I/O registers launch READ. The tables place the data
+valid window of the first word against that edge, with times counted from
+the launching edge. Setup is computed with the slowest figures and hold with
+the fastest. The clock network delay to the ODDRX1F of the SDRAM clock and
+to the input registers is taken as equal, because both sit in bank 3 on the
+one global clk_sdram net.
 
-The margins are left for the capture flop's own setup and hold and for the
-error in the assumed delays. The capture flop is a fabric flop, and nextpnr
-routed the data pins to it in 1.66 to 2.08 ns on seed 2, against the 1.0 ns
-assumed in the table, which leaves 0.8 to 1.2 ns of setup margin. The capture
-edge stays correct while the sum of the clock output, board and data input
-delays lies between 0.75 and 5.85 ns.
-Outside that range the capture edge (``CAPTURE_EDGE`` in
+==================================================  =======  =======  ==================================
+Figure (ns)                                         Slowest  Fastest  Source
+==================================================  =======  =======  ==================================
+Clock output, ODDRX1F to the ``sdram_clk`` ball     2.5      2.5      assumed
+Board delay, each way                               0.5      0.5      assumed
+Access time tAC at CAS latency 3                    5.4               assumed, common 133 MHz SDR part
+Output hold time tOH                                         3.0      assumed, common 133 MHz SDR part
+Input register setup at the ball                    0.1               assumed, nextpnr's ECP5 model
+Input register hold at the ball                              0.0      assumed, nextpnr's ECP5 model
+==================================================  =======  =======  ==================================
+
+No data sheet gives a minimum for the clock output or the board, so the
+fastest column repeats the assumed figures, and the range at the end of this
+section shows how far they may fall. nextpnr's ECP5 model gives every
+IOLOGIC register input 0.1 ns of setup and no hold, and it does not time the
+pad to the register at all, so its figures are placeholders rather than
+figures of the part. The data pins use no input delay, since no DELAYF or
+DELAYG is instantiated and the routed I/O logic keeps a delay value of 0.
+The figures to use are the input register setup and hold of the ECP5 and
+ECP5-5G Family Data Sheet (External Switching Characteristics) for speed
+grade 8 with the input delay off. Note that the data sheet gives them
+against a primary clock pin, so its clock insertion delay must be taken out
+before they are used here.
+
+=================================================================  =====  =====
+Item (ns from the launching edge)                                  Setup  Hold
+=================================================================  =====  =====
+SDRAM edge sampling READ, half a period and the clock output       6.25   6.25
+Edge before the first word, two periods later (CAS latency 3)      21.25  21.25
+First word valid at the balls, tAC and the board later             27.15
+First word held at the balls, a period, tOH and the board later           32.25
+Capture edge at the balls, four periods after the launch           30.0   30.0
+Setup margin (30.0 - 27.15 - 0.1)                                  2.75
+Hold margin (32.25 - 30.0 - 0.0)                                          2.25
+=================================================================  =====  =====
+
+The capture edge stays correct while the slowest sum of clock output, board
+delay and tAC is at most 30.0 - 18.75 - 0.1 = 11.15 ns (8.4 ns in the
+table), and the fastest sum of clock output, board delay and tOH is at least
+30.0 + 0.0 - 26.25 = 3.75 ns (6.0 ns in the table). With tAC and tOH as
+above, the clock output and board delay together must lie between 0.75 and
+5.75 ns. Outside that range the capture edge (``CAPTURE_EDGE`` in
 ``sdram_controller``) must move by one cycle.
 
 Differential inputs

@@ -82,10 +82,12 @@ if banded == 0:
 print('floorplan: %d ring cells kept in x %d to %d, y %d to %d' % ((banded,) + RING_BAND[0::2] + RING_BAND[1::2]))
 
 # Every SDRAM output but the clock must launch from the register of its own I/O cell, and
-# every data pin must also take its tristate from one that powers up released. A pin tied to
-# a constant (sdram_cs_n) needs none. nextpnr stops only on a marked register that it cannot
-# pack, so a pin whose register stayed in the fabric is caught here.
+# every data pin must also take its tristate from one that powers up released and capture
+# read data in its input register. A pin tied to a constant (sdram_cs_n) needs none. nextpnr
+# stops only on a marked register that it cannot pack, so a pin whose register stayed in the
+# fabric is caught here.
 SDRAM_OUTPUTS = 38
+SDRAM_DATA_INPUTS = 16
 CONSTANTS = ('$PACKER_GND_NET', '$PACKER_VCC_NET')
 
 
@@ -104,12 +106,23 @@ def port_net(cell, port):
     return None
 
 
+def port_users(cell, port):
+    found = []
+    for item in cell.ports:
+        if str(item.first) == port and item.second.net is not None:
+            for user in item.second.net.users:
+                found.append((str(user.cell.name), str(user.port)))
+    return found
+
+
 io_logic = {}
+io_cells = {}
 for name, cell in ctx.cells:
     if cell.type == 'IOLOGIC':
         io_logic[name] = parameters(cell)
+        io_cells[name] = cell
 
-outputs, constant, faults = 0, 0, []
+outputs, constant, inputs, faults = 0, 0, 0, []
 for name, cell in ctx.cells:
     if cell.type != 'TRELLIS_IO' or not name.startswith('sdram_') or name.startswith('sdram_clk'):
         continue
@@ -120,9 +133,17 @@ for name, cell in ctx.cells:
     elif pin.get('DATAMUX_OREG') != 'IOLDO':
         faults.append('%s has no output register' % name)
     if name.startswith('sdram_data['):
-        tristate = io_logic.get(name + '$IOL', {})
-        if pin.get('TRIMUX_TSREG') != 'IOLTO' or tristate.get('TSREG.REGSET') != 'SET':
+        logic = io_logic.get(name + '$IOL', {})
+        if pin.get('TRIMUX_TSREG') != 'IOLTO' or logic.get('TSREG.REGSET') != 'SET':
             faults.append('%s has no tristate register that powers up released' % name)
-if outputs != SDRAM_OUTPUTS or faults:
-    raise RuntimeError('%d of %d SDRAM outputs found; %s' % (outputs, SDRAM_OUTPUTS, '; '.join(faults) or 'none faulty'))
-print('floorplan: %d SDRAM outputs launch from their I/O registers, %d tied to a constant' % (outputs - constant, constant))
+
+        # the pad must reach nothing but the input register, or a fabric path is back
+        inputs += 1
+        if (logic.get('FF.INREGMODE') != 'FF' or port_users(cell, 'O') != [(name + '$IOL', 'PADDI')]
+                or port_net(io_cells[name + '$IOL'], 'INFF') is None):
+            faults.append('%s has no input register' % name)
+if outputs != SDRAM_OUTPUTS or inputs != SDRAM_DATA_INPUTS or faults:
+    raise RuntimeError('%d of %d SDRAM outputs and %d of %d data inputs found; %s'
+                       % (outputs, SDRAM_OUTPUTS, inputs, SDRAM_DATA_INPUTS, '; '.join(faults) or 'none faulty'))
+print('floorplan: %d SDRAM outputs launch from their I/O registers, %d tied to a constant, '
+      '%d data inputs captured in theirs' % (outputs - constant, constant, inputs))

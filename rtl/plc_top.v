@@ -215,7 +215,9 @@ module plc_top (
 
     // The last register of every SDRAM output, data and tristate included, is packed into the
     // I/O cell of its pin, so that it launches on the same clock edge and with the same delay
-    // as the SDRAM clock. nextpnr stops when a marked register cannot be packed.
+    // as the SDRAM clock. Read data is captured in the input register of the same cell, so no
+    // routed path lies between a data ball and its first flop. nextpnr stops when a marked
+    // register cannot be packed.
     (* syn_useioff *) wire        sdram_cke_register;
     (* syn_useioff *) wire        sdram_cs_n_register;
     (* syn_useioff *) wire        sdram_ras_n_register;
@@ -227,7 +229,8 @@ module plc_top (
     (* syn_useioff *) wire [15:0] sdram_dq_o;
     wire [15:0] sdram_dq_oe;
     (* syn_useioff *) wire [15:0] sdram_dq_tristate = ~sdram_dq_oe;
-    wire [15:0] sdram_dq_i;
+    wire [15:0] sdram_dq_pad;
+    (* syn_useioff *) reg  [15:0] sdram_dq_i;
 
     assign sdram_cke = sdram_cke_register;
     assign sdram_cs_n = sdram_cs_n_register;
@@ -243,11 +246,14 @@ module plc_top (
             BB buffer (
                 .I (sdram_dq_o[i]),
                 .T (sdram_dq_tristate[i]),
-                .O (sdram_dq_i[i]),
+                .O (sdram_dq_pad[i]),
                 .B (sdram_dq[i])
             );
         end
     endgenerate
+
+    always @(posedge clk_sdram)
+        sdram_dq_i <= sdram_dq_pad;
 
     // core
     plc_core core (

@@ -51,10 +51,11 @@ module sdram_controller (
     localparam [12:0] MODE = 13'h033;
     localparam [13:0] RING_SLOTS = 14'd10922;
 
-    // Read data is taken by the capture flop at the fourth edge after the edge that launches
-    // READ from the pin, from the pad delays assumed in the pin plan, which is the fifth after
-    // the sequencer chose READ. Move this if the board disagrees.
-    localparam [3:0] CAPTURE_EDGE = 4'd5;
+    // The input register in the I/O cell of each data pin takes read data at the fourth edge
+    // after the edge that launches READ from the pin, the fifth after the sequencer chose READ,
+    // and the capture flop here takes it at the sixth. Move this if the board's delays leave
+    // the range of the pin plan.
+    localparam [3:0] CAPTURE_EDGE = 4'd6;
 
     localparam [3:0] NOP = 4'b0111;
     localparam [3:0] ACTIVATE = 4'b0011;
@@ -226,7 +227,7 @@ module sdram_controller (
                        & !block_aborted & !block_stopped;
     end
 
-    // read data capture, nothing ahead of the flop
+    // read data capture, a cycle behind the input registers of the pins
     always @(posedge clk)
         dq_capture <= sdram_dq_i;
 

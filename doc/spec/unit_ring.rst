@@ -122,10 +122,12 @@ sequencer. The pins therefore follow the sequencer's cycles above by one
 cycle, CKE falls one cycle after clk_sdram enters reset, and the read
 capture edge counts from the edge at which READ reaches the pins.
 
-Read data is captured from ``sdram_dq_i`` by a flop with no logic ahead of
-it, at the fourth edge after the edge at which the READ command leaves its
-I/O registers, which is the fifth after the sequencer issues it (Pin plan,
-SDRAM clock bank). The words of a burst are then handed to the reader one a cycle.
+Read data is captured by the input register of each DQ pin's I/O cell, at
+the fourth edge after the edge at which the READ command leaves its I/O
+registers, which is the fifth after the sequencer issues it (Pin plan, SDRAM
+clock bank). The controller's capture register takes the word at the sixth
+edge and its read register at the seventh (``CAPTURE_EDGE`` is 6). The words
+of a burst are then handed to the reader one a cycle.
 
 When the block crossing is flushed while a block is being written, the row
 in progress runs to its end with whatever the entry holds, the entry is not
@@ -248,10 +250,11 @@ Cycle  Event
 3      the reader's copy of the answer is high, the reader moves to the next
        column and spends a credit
 4      ``read_request`` low
-11     first word of the burst in the controller's read register
-12     first word at the reader
-19     last word at the reader
-22     next ``read_request``, when the reader asks again at once
+11     first word of the burst in the input registers of the DQ pins
+12     first word in the controller's capture register
+13     first word at the reader
+20     last word at the reader
+23     next ``read_request``, when the reader asks again at once
 =====  =========================================================================
 
 The controller answers a request once, and answers again only after its
@@ -289,9 +292,9 @@ long-run rate is therefore 8 x 2 bytes x 133.33 MHz / 45 = 47.4 MB/s, and no
 window of ``T`` cycles holds more than ``36 + T / 45`` bursts. The limit of
 36 covers the bursts held back while the controller writes a block and
 refreshes twice, (1,561 + 2 x 8) / 45 = 35.0 rounded up. The reader makes
-them up afterwards at one burst every 22 cycles, the burst spacing of the
+them up afterwards at one burst every 23 cycles, the burst spacing of the
 table above, while it still gains one credit every 45, so 35 credits are
-spent in 35 / (1 / 22 - 1 / 45) = 1,507 cycles, well inside the 8,533
+spent in 35 / (1 / 23 - 1 / 45) = 1,647 cycles, well inside the 8,533
 cycles of a block. The kept words of a frame are first collected in a
 frame buffer, because the tick count and flags of its header are only known
 when the frame ends or the capture is truncated. A finished frame is then

@@ -71,6 +71,7 @@ module tb_ring;
     wire [15:0]  sdram_dq_o;
     wire [15:0]  sdram_dq_oe;
     wire [15:0]  sdram_dq;
+    reg  [15:0]  sdram_dq_input;
 
     sdram_ring ring (
         .clk_dsp(clk_dsp), .rst_dsp(rst_dsp),
@@ -93,7 +94,7 @@ module tb_ring;
         .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
         .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
-        .sdram_dq_o(sdram_dq_o), .sdram_dq_oe(sdram_dq_oe), .sdram_dq_i(sdram_dq)
+        .sdram_dq_o(sdram_dq_o), .sdram_dq_oe(sdram_dq_oe), .sdram_dq_i(sdram_dq_input)
     );
 
     genvar bit_index;
@@ -102,6 +103,10 @@ module tb_ring;
             assign sdram_dq[bit_index] = sdram_dq_oe[bit_index] ? sdram_dq_o[bit_index] : 1'bz;
         end
     endgenerate
+
+    // input registers of the data pins, which plc_top places in the I/O cells
+    always @(posedge clk_sdram)
+        sdram_dq_input <= sdram_dq;
 
     sdram_model memory (
         .clk(sdram_clk_pin), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
@@ -1480,7 +1485,7 @@ module tb_ring;
     endtask
 
     task automatic test_capture_skid;
-        integer record, position, tries;
+        integer record, position, tries, drain_cycles;
         bit     from_end;
         real    deadline;
         begin
@@ -1515,6 +1520,32 @@ module tb_ring;
                 $display("- clk_tx reset %0d bytes from the %s of frame %0d, spare full %0d, last byte in the spare %0d",
                     position, from_end ? "end" : "start", record_frames[record], skid_both, skid_last_in_spare);
             end
+
+            // The sweep above times each reset from the transmitter, so whether the fifo's ready
+            // falls while a frame's last byte waits alone at the write port depends on the phase
+            // of the read bursts. These resets are timed from the write side instead, by the drain
+            // length of the first frame, one cycle earlier on each try.
+            for (tries = 0; tries < 24 && skid_last_held == 0; tries = tries + 1) begin
+                request(128 * ring_first + 11 + tries, 600, 12'hFFF, 8'h10, 0);
+                record = last_record;
+                deadline = $realtime + 1.0e6;
+                while (!ring.reader.draining && $realtime < deadline)
+                    @(posedge clk_sdram);
+                drain_cycles = 0;
+                while (!(ring.reader.fifo_valid && ring.reader.fifo_data[8]) && $realtime < deadline) begin
+                    @(posedge clk_sdram);
+                    drain_cycles = drain_cycles + 1;
+                end
+                while (ring.reader.draining && $realtime < deadline)
+                    @(posedge clk_sdram);
+                while (!ring.reader.draining && $realtime < deadline)
+                    @(posedge clk_sdram);
+                repeat (drain_cycles - tries) @(posedge clk_sdram);
+                reset_tx(64);
+                wait_aborted(record);
+                wait_time(5000.0);
+            end
+            $display("- write side resets: %0d tries, last byte held %0d", tries, skid_last_held);
 
             // a capture accepted while clk_tx is still in reset is aborted at once, and the last
             // byte owed to the frame cut before it must still be written
