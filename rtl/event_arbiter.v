@@ -84,9 +84,12 @@ module event_arbiter (
     // that the queue's write data starts at flops
     reg   [1:0] next_mode;
 
-    function [1:0] lowest_hit(input [3:0] hits);
+    function [1:0] lowest_hit(input [2:0] hits);
         lowest_hit = hits[0] ? 2'd0 : hits[1] ? 2'd1 : hits[2] ? 2'd2 : 2'd3;
     endfunction
+
+    wire [2:0] hits_loaded = det_hit[2:0] & det_done[2:0];
+    wire [2:0] hits_left = pending_hits[2:0] & ~(3'd1 << next_mode);
 
     // detection queue
     localparam integer ENTRY_WIDTH = 94;
@@ -147,7 +150,7 @@ module event_arbiter (
             hold_strobe <= 1'b0;
             if (group) begin
                 pending_hits <= det_hit & det_done;
-                next_mode <= lowest_hit(det_hit & det_done);
+                next_mode <= lowest_hit(hits_loaded);
                 pending_marker <= (det_channel[3:0] == 4'd11);
                 pending_channel <= det_channel[3:0];
                 pending_window <= group_window;
@@ -157,7 +160,7 @@ module event_arbiter (
             end else if (pending_hits != 4'd0) begin
                 // every hit is held, whether or not the queue takes it
                 pending_hits[next_mode] <= 1'b0;
-                next_mode <= lowest_hit(pending_hits & ~(4'd1 << next_mode));
+                next_mode <= lowest_hit(hits_left);
                 hold_strobe <= 1'b1;
                 hold_channel <= pending_channel;
                 hold_mode <= next_mode;
