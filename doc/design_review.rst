@@ -405,11 +405,13 @@ in the results of the unit testbenches and of the protocol models.
        then on every nonzero sample is blanked and the mean never rises.
      - serious
      - The threshold is max(K m, ``BLANK_T_MIN``) and the clip uses the same
-       value. The budget of B-1 is a backstop.
+       value. The budget of B-1 is a backstop. The mean is rounded to a half
+       step, (S + 384) >> 8, so it never reaches 0 and a silent channel's
+       threshold stays at ``2^BLANK_K`` or more even with a floor of 0.
      - blank_steps (conditioner_scheduler bench, 10 ms of exact zeros and a
        40 dB step, blanked samples per hop against the follow time of the
-       specification), test_threshold_follows_a_step_in_the_derived_hops
-       (model)
+       specification), test_threshold_follows_a_step_in_the_derived_hops and
+       test_threshold_leaves_every_low_floor (model)
    * - B-3
      - A tenth of twelve conditioners of 115 LUTs is about 138 LUTs. A
        running-mean blanker needs about 159 LUTs at its smallest and about
@@ -531,16 +533,18 @@ in the results of the unit testbenches and of the protocol models.
        and gives 4.7% for H = 32.
      - run record Detection statistics, Impulse blanker
    * - B-14
-     - A ``BLANK_T_MIN`` of 0 or 1, or 2 with K = 2, can hold a channel at the
-       floor for good after a silent spell, because K (T_MIN - 1) is not
-       above T_MIN.
+     - With the mean rounded down, as first built, a ``BLANK_T_MIN`` of 0 or
+       1, or 2 with K = 2, can hold a channel at the floor for good after a
+       silent spell, because K (T_MIN - 1) is not above T_MIN.
      - minor
-     - The register file stores a write below 3 as 3, the lowest floor from
-       which the threshold rises again under every ``BLANK_K``, and the
-       register model follows it.
-     - test_threshold_follows_a_step_in_the_derived_hops and
-       test_blank_t_min_floor (model), blank_t_min_clamp (host bench);
-       blank_steps fails with a floor of 1
+     - The half-step mean of B-2 lets the threshold rise from every floor
+       under every ``BLANK_K``, so every value from 0 to 4,095 is usable.
+       The register file stores the value as written. Its earlier clamp of
+       writes below 3, made for the rounded-down mean, was removed.
+     - test_threshold_leaves_every_low_floor (model, floors 0 to 4 under
+       every ``BLANK_K``, fails on the rounded-down mean),
+       test_blank_t_min_stored_as_written (model), blank_t_min_range (host
+       bench, fails on a register file that clamps)
    * - R-1
      - With 50-cycle ticks, a strobe registered alone with the crossing path
        delayed by a cycle stamps a crossing that reaches the arbiter one cycle

@@ -339,8 +339,7 @@ Address  Name               Width   Reset              Meaning
 0x000E   DEVICE_MAC         48      02:00:00:00:00:01  source address of every frame
 0x0010   BLANK_ENABLE       12      0xFFF              impulse blanker on, bit ``c`` for channel ``c``
 0x0011   BLANK_K            2       model              blanker threshold factor ``2^(BLANK_K + 1)``
-0x0012   BLANK_T_MIN        12      model              blanker threshold floor, 8 LSB units,
-                                                       a write below 3 is stored as 3
+0x0012   BLANK_T_MIN        12      model              blanker threshold floor, 8 LSB units
 0x0013   BLANK_HOLD         6       model              samples blanked after the last one over
 0x0014   BLANK_BUDGET       10      model              blanked samples per channel and hop
 =======  =================  ======  =================  ========================================
@@ -356,10 +355,10 @@ Settings). ``MERGE_TOL`` is
 taken when the event arbiter starts on a detection, so a detection already
 under test keeps the old value and the write applies from the next one
 (Event arbiter and zero crossings, Merging). The other registers act from
-the cycle after the write. ``BLANK_T_MIN`` is kept at 3 or more because that
-is the lowest floor from which the threshold rises again under every
-``BLANK_K``. It is not compared with the stored ``BLANK_K``, which can be
-written later.
+the cycle after the write. Every value of ``BLANK_T_MIN`` is usable and is
+stored as written, because the threshold of a silent channel is
+``2^BLANK_K`` even at a floor of 0 and rises from every floor when a
+background returns (Impulse blanker, Default settings).
 
 A MAC address is written as a pair of words, in either order. Each word is
 stored in a shadow, and the address in use takes the whole shadow at the clock

@@ -161,8 +161,9 @@ so that no hop runs with half of the set. Typical uses are these:
   background and of strong preambles.
 * ``BLANK_HOLD`` covers the ringing after an impulse, and ``BLANK_BUDGET``
   bounds what a hop can lose to a periodic train of switching impulses.
-* ``BLANK_T_MIN`` is stored as 3 when a lower value is written, because a
-  lower floor can keep a channel that was silent at the floor for good.
+* ``BLANK_T_MIN`` sets the least threshold, which binds only on a quiet
+  channel. Every value from 0 to 4,095 is usable and is stored as written,
+  because the threshold rises from any floor when the background returns.
 
 ``BLANK_COUNT`` counts the blanked samples of all channels, each sample
 once. A count that grows by close to the budget in every hop shows a

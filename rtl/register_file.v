@@ -191,12 +191,6 @@ module register_file (
         else
             status = DONE;
 
-    // A floor below 3 is stored as 3, the least from which the threshold can rise again under
-    // every BLANK_K. It is not compared with the stored BLANK_K, which can be written later.
-    localparam [11:0] T_MIN_FLOOR = 12'd3;
-
-    wire t_min_low = request_data[11:2] == 10'd0 && request_data[1:0] != 2'd3;
-
     // configuration
     // The busy term is left to the command writes, because no other select is ever set
     // together with a command register and the term was the slowest input of these enables.
@@ -246,7 +240,7 @@ module register_file (
             if (setting_select[ADDR_BLANK_K[3:0]])
                 blank_k <= request_data[1:0];
             if (setting_select[ADDR_BLANK_T_MIN[3:0]])
-                blank_t_min <= t_min_low ? T_MIN_FLOOR : request_data[11:0];
+                blank_t_min <= request_data[11:0];
             if (setting_select[ADDR_BLANK_HOLD[3:0]])
                 blank_hold <= request_data[5:0];
             if (setting_select[ADDR_BLANK_BUDGET[3:0]])

@@ -390,10 +390,9 @@ blank_settings_readback     the five blanker settings and ``BLANK_COUNT`` are re
                             reads them all again. ``BLANK_COUNT`` reads 0, because the bench
                             ties ``blank_counted`` low, and a write to it gets the read-only
                             status and changes nothing
-blank_t_min_clamp           ``BLANK_T_MIN`` written 0, 1, 2, 3 (the least usable floor), 4,
-                            200, 4,095, 4,096 and 4,099, one or two writes a request, each
-                            read back. Every write and read must give 3 for the first three
-                            and for 4,096 and 4,099, whose bits above the width are ignored,
-                            and the written value otherwise. The case lists these values
-                            itself, so they are checked apart from the model
+blank_t_min_range           ``BLANK_T_MIN`` written 0, 1, 2, 3, 4, 200, 4,095, 4,096 and 4,099,
+                            one or two writes a request, each read back. Every write and read
+                            must give the value written in 12 bits, so 4,096 gives 0 and
+                            4,099 gives 3 because bits above the width are ignored. The case
+                            lists these values itself, so they are checked apart from the model
 ==========================  =====================================================================

@@ -218,10 +218,13 @@ are part of the input and not a difference.
 The blanker of the reference uses the real magnitude ``|y|`` in LSB, the
 threshold ``max(K m, 8 BLANK_T_MIN)`` when armed and no blanking with
 unclipped sums before, and the mean ``m = sum / 512`` without rounding
-(Impulse blanker, Blanker in the model). The 8 LSB steps of the fixed-point
-magnitude and the rounded-down mean move the fixed-point threshold by up to
-``8 K`` LSB (64 LSB at the defaults) from the reference's, so the two models
-can blank different samples near the threshold.
+(Impulse blanker, Blanker in the model). The fixed-point mean counts every
+magnitude as the middle of its 8 LSB step and is rounded to the nearest half
+step, ``(S + 384) >> 8`` with ``S`` the sum of clipped magnitudes. Its
+threshold therefore moves in steps of ``4 K`` LSB (32 LSB at the defaults)
+and stays within about ``2 K`` LSB of the reference's for the same mean, and
+the compare itself works in 8 LSB steps. The two models can blank different
+samples near the threshold.
 
 Constants
 ---------
@@ -233,13 +236,25 @@ noise average and of the transform starts to move the metric.
 
 ``Y_GAIN`` 8 places the noise of a bin at the floor between 128 and 256 LSB
 at ``Y``, depending on the rounding of ``g``. ``Z_SHIFT`` 17 and
-``S_I`` of 1 on the last four stages (``S_I[0..3]``) keep a preamble at
-+40 dB per-bin SNR in range. The largest value seen in 40 trials per mode was
-29,000 at ``Y`` and ``Z`` and 72,000 inside the inverse transform, against
-131,071. The first six inverse stages combine bins 512 to 16 apart, which are
-mostly zero outside a band, so they need no shift. At that scale the noise at
-the correlator output is 24 to 50 LSB rms. ``PQ_SHIFT`` 17 is the smallest
+``S_I`` of 1 on the last four stages (``S_I[0..3]``) set the scale of the
+correlation. The first six inverse stages combine bins 512 to 16 apart, which
+are mostly zero outside a band, and carry no shift. At that scale the noise
+at the correlator output is 24 to 50 LSB rms. ``PQ_SHIFT`` 17 is the smallest
 that keeps ``PQ`` in 18 bits.
+
+A preamble at +40 dB per-bin SNR does not stay in range. The model was run
+on 20 draws of twelve channels at +40 dB, three per mode, with backgrounds,
+corners and echoes drawn as in the statistics run, no jammers or impulses
+and the blanker off. The largest values were 51,663 at ``Y``, 48,419 at
+``Z`` and 69,929 at the inverse transform's output. After stage pair 2 (the
+sixth stage, the last without a shift) the inverse transform saturated at
+-131,072 in 6 of the 20 draws, five on mode 3 and one on mode 2, where
+unsaturated arithmetic reaches 164,113. On the channels concerned the metric
+fell by up to 6.1% and the interpolated time moved by up to 26/50 of a
+sample, both against the same transform without saturation. The metric
+stays about 10^4 times above ``THRESH``, so detection is unchanged, but
+saturation can use half of the one-sample timing agreement with the
+reference on a strong preamble.
 
 With these shifts, ``M = 32 A / E[A]`` when ``D`` is exact. The mean of the
 noise-only peak over the valid lags is 6.1 to 10.1 times ``E[A]``, so

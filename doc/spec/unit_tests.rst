@@ -402,8 +402,14 @@ and the noise and correlator benches on a malformed line and on a missing
 ``blank.txt``, a missing ``blank_settings.txt``, a flipped bit of a blanked
 position, a count one too high or missing from the status file, a setting
 that the model applied one window late, a budget lowered in the model's
-settings, and on ``blank_steps`` with ``BLANK_T_MIN`` 1, whose channels stay
-blanked at the budget after the step as in design review B-2.
+settings, and on ``blank_steps`` with ``BLANK_T_MIN`` 1 and the mean rounded
+down as first built, in ``impulse_blanker`` and in the model's blanker
+alike. Channels 0 to 2 then stay at the floor and are blanked at the budget
+in every hop after the step, as in design review B-2, and the follow check
+fails at hop 45 while the RTL still equals the model. ``BLANK_T_MIN`` 1 on
+its own is no longer caught, because at ``BLANK_K`` 2 the half-step mean
+gives a silent channel a threshold of 4, the default floor, and the case
+blanks exactly the same samples.
 
 Not covered
 -----------

@@ -117,9 +117,6 @@ WIDE_STATUS = {0x0034: "tick_count", 0x0036: "ring_cont_tick", 0x0038: "ring_end
 # lower word addresses of the two MAC addresses
 MAC_ADDRESSES = (0x000C, 0x000E)
 
-BLANK_T_MIN_ADDRESS = 0x0012
-BLANK_T_MIN_FLOOR = 3
-
 ADDRESSES = {name: address for address, name, _, _ in CONFIG}
 ADDRESSES.update({name: address for address, name in STATUS.items()})
 
@@ -402,8 +399,6 @@ class Device:
             answer = self.responders.mdio(value)
             if answer is not None:
                 self.mdio_data = answer
-        if address == BLANK_T_MIN_ADDRESS:
-            value = max(value, BLANK_T_MIN_FLOOR)
         self.config[address] = value
         base = address & ~1
         if base in MAC_ADDRESSES:

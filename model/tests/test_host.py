@@ -320,9 +320,9 @@ def test_mac_address_pairs_in_either_order():
     assert device.device_mac == 0x020000000779
 
 
-def test_blank_t_min_floor():
+def test_blank_t_min_stored_as_written():
     device = Device()
-    values = [0, 1, 2, 3, 4, 0x1000 + 1, 0xFFF]
+    values = [0, 1, 2, 3, 4, 200, 0xFFF, 0x1000, 0x1000 + 3]
     answer = send(device, 1, 0, [(1, 0x0012, value) for value in values])
-    assert [item[3] for item in answer["operations"]] == [3, 3, 3, 3, 4, 3, 0xFFF]
-    assert device.config[0x0012] == 0xFFF
+    assert [item[3] for item in answer["operations"]] == [0, 1, 2, 3, 4, 200, 0xFFF, 0, 3]
+    assert device.config[0x0012] == 3
