@@ -108,10 +108,10 @@ module tb_top;
     );
 
     // board between the sdram pins and the part: every output leaves 2.5 ns after its
-    // edge and crosses 0.5 ns of board, read data takes 0.5 ns back and 1.0 ns through
-    // the input buffer, as the pin plan's read-capture budget assumes
+    // edge and crosses 0.5 ns of board, and read data takes 0.5 ns back to the input
+    // register of its pin, as the pin plan's read budget assumes
     localparam integer SDRAM_OUT_PS = 3000;
-    localparam integer SDRAM_IN_PS = 1500;
+    localparam integer SDRAM_IN_PS = 500;
 
     wire        board_clk;
     wire        board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;

@@ -677,3 +677,46 @@ Utilization of seed 1 before packing: 46,822 LUT4 of 83,640 (55%, 46,785 on
 0ef79e3), 46,726 flip-flops (55%), 93 DP16KD (44%, one more for the sliced
 capture memory), 111 MULT18X18D (71%) and 86 of 365 I/O. `placement.png` is
 now seed 1 of this run, with its legend in `placement.txt`.
+
+## Release 1.2, round one
+
+Commit 5f03de2 carries the registered next-hop decode and the registered tick
+set, with the correlator divider's enable copies and the arbiter's mode
+constants in flops, but neither the SDRAM input registers nor the MAC
+shadows. Its four seeds (`make pnr-seeds` on an export of the commit, beside
+other work on the machine) meet every clock with no hold violation and every
+crossing within its bound:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 107.57 | 157.13 | 149.75 | 167.31 | met |
+| 2 | 110.50 | 167.42 | 165.48 | 167.11 | met |
+| 3 | 115.50 | 182.35 | 157.58 | 150.38 | met |
+| 4 | 115.51 | 175.53 | 162.52 | 168.78 | met |
+| 27b693f (release 1.1) | 103.81, 110.00, 114.04, 112.08 | 167.06, 181.16, 163.16, 141.88 | 148.57, 164.10, 159.13, 147.23 | 168.72, 165.86, 178.06, 164.15 | met |
+
+The scheduler's next-hop decode is no seed's worst path. Seeds 2 to 4 reach
+the aim of 110 MHz and seed 1 misses it by 2.4 MHz. Seed 1 now ends on
+the reset copy of one correlator, which reached the butterfly's next position
+(`rst ? 0 : position - DELAY`) and through it the inverse transform's table
+address:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.mode[0].correlator.inverse.butterfly_0.feedback_delay.genblk1.registers.unused_rst_TRELLIS_FF_Q.Q
+Info:    routing  4.66  5.05 Net core.dsp_reset[18] (55,60) -> (20,33)
+Info:      setup  0.00  9.30 Source core.mode[0].correlator.inverse.twiddle_1.rom_address_TRELLIS_FF_Q_4.DI
+Info: 1.62 ns logic, 7.68 ns routing
+```
+
+Seed 2 ends on `ZC_GLITCH` from the register file through the stamp
+correction into the arbiter's 56-bit time adder (6.78 ns of routing), seed 3
+on the framer's reset through `evt_ready` into the arbiter's scan enables,
+and seed 4 on the noise estimator's reference select, as in release 1.1.
+
+Two causes were removed for the next round (d023785). The butterfly's reset
+now clears only `out_position`, so the reset copy no longer enters the table
+address, and the table word read in reset meets no valid sample. The
+settings' part of the stamp correction (`ZC_ADC_LATENCY - ZC_GLITCH - 3`) is
+kept in a flop, so only the stamp's own cycles are added in the path. The
+transform, correlator and arbiter benches pass unchanged. Seeds 3 and 4 have
+more than 15% of margin, so their paths were left as they are.
