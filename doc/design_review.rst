@@ -563,8 +563,16 @@ in the results of the unit testbenches and of the protocol models.
        600) with the blanker on, under the bar of 99.5% that holds for every
        kind of impulsive noise.
      - serious
-     - TRAINS_FIX
-     - TRAINS_TEST
+     - Every disagreement was traced to its stage. Nine of fifteen came from
+       the blanker's threshold, which its two truncations left about 55 LSB
+       under the reference's, so the mean now keeps a half-step bit and
+       rounds, in the model and the RTL alike. Trains are run at 3, 10 and 30
+       times the background. 30 times stays under the bar after three
+       attempts (99.17%), from conditioner saturation, a blanker magnitude
+       step and metrics at the threshold, and is a listed miss.
+     - ``make stats`` (agreement per train level, blanker off and on, fails
+       under 99.5%), ``plcmodel.trace_disagreement`` and
+       test_threshold_leaves_every_low_floor (model)
    * - R-3
      - A read of ``BLANK_COUNT`` executes at a cycle that the pins place only
        within hundreds or thousands of cycles, and a write aimed at one

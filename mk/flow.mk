@@ -37,7 +37,7 @@ pnr: $(FLOW_DIR)/plc_top.json constraints/plc.lpf flow/floorplan.py
 	rm -f $(FLOW_DIR)/*_seed$(SEED).*
 	$(NEXTPNR) --json $< --placer static --router router2 --seed $(SEED) --threads 2 \
 	    --pre-place flow/floorplan.py \
-	    --report $(FLOW_DIR)/pnr_seed$(SEED).json --write $(FLOW_DIR)/routed_seed$(SEED).json \
+	    --report $(FLOW_DIR)/pnr_seed$(SEED).json --detailed-timing-report --write $(FLOW_DIR)/routed_seed$(SEED).json \
 	    --textcfg $(FLOW_DIR)/plc_top_seed$(SEED).config -l $(FLOW_DIR)/pnr_seed$(SEED).log; \
 	status=$$?; \
 	if [ -f $(FLOW_DIR)/routed_seed$(SEED).json ]; then \

@@ -20,11 +20,9 @@ module correlator_divider #(
     reg                 subtract;
     reg                 update;
 
-    // Each register group shifts on its own copy of update, because the quotient sits near its
-    // reader and one net to every enable spanned the die.
-    (* keep *) reg      update_dividend;
-    (* keep *) reg      update_remainder;
-    (* keep *) reg      update_quotient;
+    reg                 update_dividend;
+    reg                 update_remainder;
+    reg                 update_quotient;
 
     // restoring division, one quotient bit every two cycles, done 2 NUM_WIDTH cycles after start
     // The difference is registered before its sign selects the remainder. The dividend shifts
@@ -36,9 +34,6 @@ module correlator_divider #(
             count <= 8'd0;
             subtract <= 1'b0;
             update <= 1'b0;
-            update_dividend <= 1'b0;
-            update_remainder <= 1'b0;
-            update_quotient <= 1'b0;
         end else begin
             if (start)
                 count <= NUM_WIDTH[7:0];
@@ -46,10 +41,22 @@ module correlator_divider #(
                 count <= count - 8'd1;
             subtract <= start || (update && count != 8'd1);
             update <= subtract && !start;
-            update_dividend <= subtract && !start;
-            update_remainder <= subtract && !start;
-            update_quotient <= subtract && !start;
         end
+
+    // Each register group shifts on its own copy of update, because the quotient sits near its
+    // reader and one net to every enable spanned the die. The attribute on each block keeps
+    // synthesis from merging the copies.
+    (* keep *)
+    always @(posedge clk)
+        update_dividend <= !rst && subtract && !start;
+
+    (* keep *)
+    always @(posedge clk)
+        update_remainder <= !rst && subtract && !start;
+
+    (* keep *)
+    always @(posedge clk)
+        update_quotient <= !rst && subtract && !start;
 
     always @(posedge clk)
         if (subtract)
