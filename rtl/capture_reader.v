@@ -80,6 +80,9 @@ module capture_reader (
     reg        running;
     reg        bounds_held;
     reg        request_malformed;
+    reg        count_zero;
+    reg        count_beyond;
+    reg        mask_empty;
     reg [47:0] start_offset;
     reg [14:0] ring_span;
     reg [22:0] end_offset;
@@ -165,6 +168,7 @@ module capture_reader (
     reg  [1:0] drain_flags;
     reg [15:0] frame_index;
     reg [47:0] frame_tick;
+    reg        frame_tick_carry;
     reg [10:0] drain_pointer;
     reg  [7:0] low_byte;
     reg        finishing;
@@ -283,7 +287,10 @@ module capture_reader (
     // start offset that is negative as a 48-bit number lies before the ring, and the count is
     // only used when it is at most 1,398,016.
     always @(posedge clk) begin
-        request_malformed <= (count == 32'd0) | (count > {11'd0, RING_TICKS}) | (mask == 12'd0);
+        count_zero <= count == 32'd0;
+        count_beyond <= (count[31:21] != 11'd0) | (count[20:0] > RING_TICKS);
+        mask_empty <= mask == 12'd0;
+        request_malformed <= count_zero | count_beyond | mask_empty;
         count_is_one <= count[20:0] == 21'd1;
         first_burst <= {1'b0, start[6:0]} + {2'd0, start[6:1]};
         last_frame_tick <= frame_last(channels);
@@ -682,99 +689,109 @@ module capture_reader (
         buffer_word <= buffer_read;
     end
 
-    always @(posedge clk)
-        if (rst) begin
-            draining <= 1'b0;
-            frame_sent <= 1'b0;
-            byte_valid <= 1'b0;
-            finishing <= 1'b0;
-            terminator_pending <= 1'b0;
-            outstanding <= 2'd0;
-        end else begin
-            if (!fifo_live)
-                outstanding <= 2'd0;
-            else
-                outstanding <= outstanding + {1'b0, accepted & byte_data[8] & !terminator_pending}
-                               - {1'b0, fifo_frame_released};
+    // The frame tick is added in two steps, ten bits and then the carry into the upper 38, so
+    // that no 48-bit carry chain ends on it. The next header is loaded at least three cycles
+    // after frame_sent.
+    always @(posedge clk) begin
+        if (frame_tick_carry)
+            frame_tick[47:10] <= frame_tick[47:10] + 38'd1;
 
-            if (accepted | !byte_valid)
+            if (rst) begin
+                draining <= 1'b0;
+                frame_sent <= 1'b0;
+                frame_tick_carry <= 1'b0;
                 byte_valid <= 1'b0;
-
-            // the next header is selected no sooner than three cycles after a frame ends
-            frame_sent <= draining & (drain_header | drain_samples) & drain_at_last;
-            if (frame_sent) begin
-                frame_index <= frame_index + 16'd1;
-                frame_tick <= frame_tick + {38'd0, drain_ticks};
-            end
-
-            if (setup_clear) begin
-                drain_pointer <= 11'd0;
-                frame_index <= 16'd0;
-                frame_tick <= start;
                 finishing <= 1'b0;
-                truncated <= 1'b0;
-            end
+                terminator_pending <= 1'b0;
+                outstanding <= 2'd0;
+            end else begin
+                if (!fifo_live)
+                    outstanding <= 2'd0;
+                else
+                    outstanding <= outstanding + {1'b0, accepted & byte_data[8] & !terminator_pending}
+                                   - {1'b0, fifo_frame_released};
 
-            if (pop) begin
-                draining <= 1'b1;
-                drain_byte <= 11'h7FF;
-                drain_final_byte <= HEADER_LAST - 11'd1 + {queue_head[11:2], 1'b0};
-                drain_header <= 1'b0;
-                drain_samples <= 1'b0;
-                drain_at_last <= 1'b0;
-                drain_ticks <= queue_head[21:12];
-                drain_flags <= queue_head[1:0];
-            end
+                if (accepted | !byte_valid)
+                    byte_valid <= 1'b0;
 
-            // byte classes for the next drain_byte, so that no compare sits ahead of the outputs
-            if (draining) begin
-                drain_byte <= drain_byte + 11'd1;
-                drain_header <= (drain_byte == 11'h7FF) | (drain_byte < HEADER_LAST);
-                drain_samples <= (drain_byte >= HEADER_LAST - 11'd1) & (drain_byte != 11'h7FF);
-                drain_at_last <= drain_byte == drain_final_byte;
-            end
-
-            if (draining & (drain_header | drain_samples)) begin
-                byte_valid <= 1'b1;
-                byte_data[8] <= drain_at_last;
-                if (drain_header) begin
-                    byte_data[7:0] <= header_data;
-                end else if (!drain_byte[0]) begin
-                    byte_data[7:0] <= buffer_word[15:8];
-                    low_byte <= buffer_word[7:0];
-                end else begin
-                    byte_data[7:0] <= low_byte;
+                // the next header is selected no sooner than three cycles after a frame ends
+                frame_sent <= draining & (drain_header | drain_samples) & drain_at_last;
+                frame_tick_carry <= 1'b0;
+                if (frame_sent) begin
+                    frame_index <= frame_index + 16'd1;
+                    {frame_tick_carry, frame_tick[9:0]} <= {1'b0, frame_tick[9:0]} + {1'b0, drain_ticks};
                 end
 
-                // the buffer read takes two cycles, so the address moves on a word early
-                if (drain_byte[0] & drain_samples & !drain_at_last)
-                    drain_pointer <= drain_pointer + 11'd1;
-                if (drain_at_last) begin
-                    draining <= 1'b0;
-                    if (drain_flags[0]) begin
-                        finishing <= 1'b1;
-                        truncated <= drain_flags[1];
+                if (setup_clear) begin
+                    drain_pointer <= 11'd0;
+                    frame_index <= 16'd0;
+                    frame_tick <= start;
+                    frame_tick_carry <= 1'b0;
+                    finishing <= 1'b0;
+                    truncated <= 1'b0;
+                end
+
+                if (pop) begin
+                    draining <= 1'b1;
+                    drain_byte <= 11'h7FF;
+                    drain_final_byte <= HEADER_LAST - 11'd1 + {queue_head[11:2], 1'b0};
+                    drain_header <= 1'b0;
+                    drain_samples <= 1'b0;
+                    drain_at_last <= 1'b0;
+                    drain_ticks <= queue_head[21:12];
+                    drain_flags <= queue_head[1:0];
+                end
+
+                // byte classes for the next drain_byte, so that no compare sits ahead of the outputs
+                if (draining) begin
+                    drain_byte <= drain_byte + 11'd1;
+                    drain_header <= (drain_byte == 11'h7FF) | (drain_byte < HEADER_LAST);
+                    drain_samples <= (drain_byte >= HEADER_LAST - 11'd1) & (drain_byte != 11'h7FF);
+                    drain_at_last <= drain_byte == drain_final_byte;
+                end
+
+                if (draining & (drain_header | drain_samples)) begin
+                    byte_valid <= 1'b1;
+                    byte_data[8] <= drain_at_last;
+                    if (drain_header) begin
+                        byte_data[7:0] <= header_data;
+                    end else if (!drain_byte[0]) begin
+                        byte_data[7:0] <= buffer_word[15:8];
+                        low_byte <= buffer_word[7:0];
+                    end else begin
+                        byte_data[7:0] <= low_byte;
+                    end
+
+                    // the buffer read takes two cycles, so the address moves on a word early
+                    if (drain_byte[0] & drain_samples & !drain_at_last)
+                        drain_pointer <= drain_pointer + 11'd1;
+                    if (drain_at_last) begin
+                        draining <= 1'b0;
+                        if (drain_flags[0]) begin
+                            finishing <= 1'b1;
+                            truncated <= drain_flags[1];
+                        end
                     end
                 end
-            end
 
-            // A flush in mid-frame leaves the fifo discarding until a last byte, so one is
-            // written after an abort to close the frame that was cut. Whether a frame was cut is
-            // taken at the fifo port, because the skid buffer is emptied by the abort.
-            if (terminator_pending & fifo_live & !byte_valid) begin
-                byte_valid <= 1'b1;
-                byte_data <= 9'h100;
-            end
-            if (terminator_pending & accepted)
-                terminator_pending <= 1'b0;
+                // A flush in mid-frame leaves the fifo discarding until a last byte, so one is
+                // written after an abort to close the frame that was cut. Whether a frame was cut is
+                // taken at the fifo port, because the skid buffer is emptied by the abort.
+                if (terminator_pending & fifo_live & !byte_valid) begin
+                    byte_valid <= 1'b1;
+                    byte_data <= 9'h100;
+                end
+                if (terminator_pending & accepted)
+                    terminator_pending <= 1'b0;
 
-            if (abort) begin
-                draining <= 1'b0;
-                byte_valid <= 1'b0;
-                finishing <= 1'b0;
-                terminator_pending <= frame_open;
+                if (abort) begin
+                    draining <= 1'b0;
+                    byte_valid <= 1'b0;
+                    finishing <= 1'b0;
+                    terminator_pending <= frame_open;
+                end
             end
-        end
+    end
 
     // skid buffer by the fifo
     // The fifo's write enable and discard flag see only these flops, and the reader sees the

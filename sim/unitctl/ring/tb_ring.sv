@@ -136,6 +136,17 @@ module tb_ring;
             fail("status crossing response enable differs from armed and not answered");
     end
 
+    // the reader's staged request decode and split frame tick must have settled where they are used
+    always @(posedge clk_sdram) begin
+        if (ring.reader.answer_due === 1'b1
+                && (ring.reader.verdict == 8'h14) !== ((ring.reader.count == 32'd0)
+                                                       || (ring.reader.count > 32'd1398016)
+                                                       || (ring.reader.mask == 12'd0)))
+            fail("reader answer taken from a malformed decode that differs from count and mask");
+        if (ring.reader.header_load[0] === 1'b1 && ring.reader.frame_tick_carry !== 1'b0)
+            fail("reader frame header loaded before the frame tick carry");
+    end
+
     always @(memory.dq_enable or sdram_dq_oe)
         if (memory.dq_enable && sdram_dq_oe != 16'd0)
             fail($sformatf("data bus driven by both sides, output enables %h", sdram_dq_oe));
