@@ -86,7 +86,8 @@ Target                 Run by    Action
 ``pnr``                          place and route of the whole device on seed ``SEED``
                                  (default 1), with its report and placement picture
 ``pnr-seeds``          release   seeds 1 to 4, then a summary of every clock and crossing per
-                                 seed
+                                 seed, and of the SDRAM pins' I/O registers with the routed
+                                 delay from each data input register into the fabric
 ``bit``                release   checks seed ``SEED`` against every clock and crossing, then
                                  packs its bitstream
 ``ooc``                 release   every unit placed and routed alone, a third over its clock

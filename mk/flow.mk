@@ -53,11 +53,15 @@ bit:
 
 # Seed 1 is the committed seed. Every seed runs before the result is judged,
 # so one failing seed still leaves the reports of the others.
+# Each seed's SDRAM pins must have every register in its I/O cell, and the routed
+# delay from every data input register into the fabric is listed against clk_sdram.
 pnr-seeds: $(FLOW_DIR)/plc_top.json
 	for seed in 1 2 3 4; do \
 	    $(MAKE) --no-print-directory pnr SEED=$$seed > $(FLOW_DIR)/make-seed$$seed.log 2>&1 & \
 	done; wait; \
-	    $(PYTHON) flow/seed_summary.py $(FLOW_DIR) 1 2 3 4
+	    status=0; $(PYTHON) flow/seed_summary.py $(FLOW_DIR) 1 2 3 4 || status=1; \
+	    $(PYTHON) flow/sdram_io_report.py $(FLOW_DIR) 1 2 3 4 || status=1; \
+	    exit $$status
 
 pins-check:
 	$(PYTHON) scripts/check_pins.py --plan doc/pin_plan.rst --lpf constraints/plc.lpf \

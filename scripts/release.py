@@ -22,17 +22,18 @@ STEPS = [
     ("sim-top-icarus", 1, [], "four-state run, no unknown control output after reset"),
     ("ring-lap", 1, [], "one lap of the SDRAM ring at real rates"),
     ("model", 2, [], "Murphi models of the bridge and the ring"),
+    ("formal", 1, [], "k-induction proof of the aligner's prediction flop"),
     ("pins-check", 1, [], "pin and bank plan against the constraint file"),
     ("bit", 1, ["pnr-seeds"], "bitstream of the committed seed"),
 ]
 
 # steps that may run beside synthesis
-EARLY = {"synth", "pins-check", "model", "sim-top-icarus"}
+EARLY = {"synth", "pins-check", "model", "formal", "sim-top-icarus"}
 
 # result lines of each step's log, kept in the record
 RESULTS = {
     "synth": r"^synth: ",
-    "pnr-seeds": r"MHz|^seed \d|committed seed|other seed|hold|crossing",
+    "pnr-seeds": r"MHz|^seed \d|committed seed|other seed|hold|crossing|^\| \d|sdram-io",
     "sim-netlist": r"^sim-netlist: ",
     "ooc": r"^\| |^ooc: ",
     "coverage": r"^coverage: |: (PASS|FAIL)\b",
@@ -43,6 +44,7 @@ RESULTS = {
     "sim-top-icarus": r"\b(PASS|FAIL)\b|passed|failed|unknown",
     "ring-lap": r"^(LAP|ERROR|PASS|FAIL|cpu)",
     "model": r"^model: ",
+    "formal": r"^formal: ",
     "pins-check": r"^(pin check|error)",
     "bit": r"^(seed|committed|bit:)|MHz",
 }

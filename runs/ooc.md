@@ -587,3 +587,74 @@ unit with seed 1, and every clock of every unit met its target.
 
 Only the aligner, the dual-clock FIFO and the ring changed against the first
 run. The seed-1 figures of every other unit equal those of the first run.
+
+## Release 1.2: the reader's frame tick and request check after the I/O capture
+
+Read capture moved into the I/O cells and the capture edge moved from 5 to 6
+(064ef83). After that the ring alone missed clk_sdram on seeds 1 and 2, both
+times in the capture reader (`make ooc-seeds OOC_UNIT=sdram_ring`).
+
+Seed 1 ran through the 48-bit add of `drain_ticks` back into `frame_tick`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source reader.frame_tick_TRELLIS_FF_Q_6.Q
+Info:    routing  2.34  2.73 Net reader.frame_tick[1] (41,64) -> (40,65)
+Info:      setup  0.00  5.65 Source reader.frame_tick_TRELLIS_FF_Q_42.DI
+Info: 2.43 ns logic, 3.22 ns routing
+```
+
+The tick is now added in two steps. The low ten bits are added on
+`frame_sent`, and the carry goes into the upper 38 bits a cycle later from
+the flop `frame_tick_carry`. A header is loaded no sooner than three cycles
+after `frame_sent`, so every header keeps its tick, and the ring bench fails
+any header that is loaded while the carry is still pending.
+
+Seed 2 ran through the 32-bit compare of `count` with 1,398,016 into
+`request_malformed`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source reader.count_TRELLIS_FF_Q_15.Q
+Info:    routing  1.84  2.23 Net reader.count[15] (51,61) -> (51,65)
+Info:      setup  0.00  5.62 Source reader.request_malformed_TRELLIS_FF_Q.DI
+Info: 1.89 ns logic, 3.74 ns routing
+```
+
+The zero count, the count beyond the ring and the empty mask are now flops,
+and `request_malformed` is their OR one cycle later. The fields hold still
+from the request's first phase until the answer, which is taken in phase 6,
+so every answer is unchanged. The bench checks at each answer that the
+verdict is malformed exactly when count and mask make it so. Both checks
+failed once on a planted mistake (the mask term inverted, the carry's clear
+removed).
+
+| sdram_ring, seeds 1, 2, 3 | clk_sdram (178) | clk_tx (167) | clk_dsp (133) | LUT4 | FF |
+|---|---|---|---|---|---|
+| 064ef83 | 177.0, 177.9, 188.9 | 172.8, 191.2, 195.7 | 167.6, 150.1, 160.4 | 3,330 | 3,628 |
+| split tick add, staged malformed check (f810db8) | 182.7, 185.6, 183.4 | 180.3, 187.5, 181.7 | 157.0, 177.6, 175.7 | 3,368 | 3,632 |
+| and strobe copies in the controller (not kept) | 181.6, 137.1, 171.3 | 187.2, 189.3, 203.4 | 160.3, 158.6, 157.1 | 3,380 | 3,636 |
+
+A second step gave `first`, `written_end` and `span` their own copies of
+`start_apply` and `row_release`, for seed 2's next path (`start_ring`
+through one LUT into about 100 clock enables, 4.81 ns of routing). Seed 2
+then fell to 137.1 MHz on the capture FIFO's clear into `wr_frames_gray`,
+3.82 ns on one net, so that step was taken out. After the fix the worst
+clk_sdram paths are the capture FIFO's `rd_pointer_seen` gray decode (seed
+1, 5.47 ns), `start_ring` into the enable of `written_end` (seed 2, 5.39 ns)
+and the frame buffer's block RAM into `buffer_word` (seed 3, 5.30 ns). The
+margins are 2.6% to 4.3%, which a small change of the netlist can take back.
+
+## Release 1.2: the arbiter on three seeds
+
+The registered tick set left the arbiter alone at 128.8, 142.4 and 153.0 MHz
+on seeds 1 to 3 against 133. Seed 1 ran from `entry_mode` through the mode's
+step decode into `offset_value`, and seed 3 from the table and queue drop
+decode into the 32 enables of `drop_count`. The mode constants (step, span
+and repeats) are now flops loaded wherever `entry_mode` is, and the count
+follows two flops of the drop decode a cycle later (52450e5, 133.4, 144.8 and
+145.3 MHz). The next runs ended on the lowest pending hit into the queue's
+write data and on the stamp copy's select into the stamp memory's write data.
+`next_mode` is now a flop loaded from the next value of the pending hits
+(asserted against the lowest pending hit in every cycle of the arbiter bench,
+which fails at once when the flop misses a load), and the stamp copy's word is
+registered before its write (d023785). Seed 2 then ended at 131.7 MHz on the
+repeat tests into the enables of `reach`, which was left as it is.

@@ -720,3 +720,40 @@ settings' part of the stamp correction (`ZC_ADC_LATENCY - ZC_GLITCH - 3`) is
 kept in a flop, so only the stamp's own cycles are added in the path. The
 transform, correlator and arbiter benches pass unchanged. Seeds 3 and 4 have
 more than 15% of margin, so their paths were left as they are.
+
+## Release 1.2, round two
+
+Commit 70bf4fe adds the round-one fixes, the half-step blanker mean and the
+MAC shadows, still without the SDRAM input registers. Three seeds meet every
+clock. Seed 3 misses clk_dsp:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 110.01 | 174.55 | 135.92 | 156.35 | met |
+| 2 | 111.78 | 172.35 | 165.43 | 140.88 | met |
+| 3 | 99.44 | 173.82 | 157.98 | 174.83 | clk_dsp missed |
+| 4 | 115.19 | 170.62 | 165.15 | 146.05 | met |
+
+Seed 1 reaches the aim of 110 MHz with 0.01 MHz to spare. Seeds 1 and 2 now
+end on the register bridge's receive state through `rx_ready` into the read
+side of the host link's command FIFO, which the placer put 70 columns away
+(7.51 ns of routing). Seed 4 ends on the arbiter's slot index into the
+write address of its slot memory (8.22 ns of routing in one net). Seed 3
+fails on the correlator divider:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.mode[2].correlator.refine.metric_divider.update_quotient_TRELLIS_FF_Q.Q
+Info:    routing  5.19  5.59 Net core.mode[2].correlator.refine.metric_divider.update (73,31) -> (34,68)
+Info:    routing  3.99  9.76 Net core.mode[2].correlator.refine.metric_divider.count_LUT4_D_Z[1] (34,68) -> (72,29)
+Info:      setup  0.00  10.06 Source core.mode[2].correlator.refine.metric_divider.subtract_TRELLIS_FF_Q.DI
+Info: 0.75 ns logic, 9.30 ns routing
+```
+
+The three copies of `update` given to the divider in e1d1a7b had been merged
+back into one flop by synthesis, because the keep attribute on a register's
+declaration marks the wire and not the flop. That one flop sat beside the
+quotient's reader, so the divider's own count and subtract steps crossed the
+die twice. In 50fcf8c each copy is written by its own always block carrying
+the attribute, and the divider alone keeps 222 flops instead of 219. The
+bridge's ready is a combinational handshake into the FIFO's read side and
+was left as it is, with seed 1 at the aim.
