@@ -447,7 +447,7 @@ about 30 s of the ``sim-top`` time.
 ==================  ==============================================================  =========
 Target              Action                                                          Wall time
 ==================  ==============================================================  =========
-``sim-top``         Verilator build, the nineteen CI scenarios (all but             7 min 48 s
+``sim-top``         Verilator build, the CI scenarios (all but                      7 min 48 s
                     long_traffic, short_smoke and rates_full_lost_adc) four at
                     a time, then the checker self-test
 ``sim-top-long``    long_traffic                                                    4 min 42 s
@@ -455,9 +455,8 @@ Target              Action                                                      
                     60 µs run with ``led[2]`` forced unknown, which must be seen
 ==================  ==============================================================  =========
 
-``make ci`` runs ``sim-top`` and ``sim-top-icarus``. blank_count_reads is in
-none of the targets and is run alone (``make BUILD=<dir>
-<dir>/top/blank_count_reads/verdict.txt``). Each CI scenario but
+``make ci`` runs ``sim-top``, blank_count_reads among its scenarios, and
+``sim-top-icarus``. Each CI scenario but
 early_return (13 ms) simulates 20.5 to 27.5 ms in 34 to 46 s (0.45 to 0.65 ms a second with
 three runs at once), and its check takes 5 to 10 s. The self-test takes
 about 45 s. The ``sim-top`` time above is that of the working tree on top of
@@ -690,6 +689,11 @@ SDRAM outputs in I/O registers. All nineteen scenarios pass in 11 min 21 s at
 three jobs while other simulations ran, and the self-test catches 56 of 56
 faults. Before the blanker, the seventeen scenarios of the time were run on
 the RTL and model of commit 372fc37, where all but mac_write_report passed.
+
+With the SDRAM input registers, the registered tick set, the MAC shadows and
+the checks of every ``BLANK_COUNT`` read, ``make sim-top`` on commit 189215b
+passes all twenty CI scenarios at six jobs, and the self-test catches 57 of
+57 faults.
 
 ======================  ======  ==================================================================
 Scenario                Result  Figures

@@ -55,6 +55,13 @@ That adds at most 1,792 ticks (mode 3, ``7 x 256``), or 896 µs, for a worst
 case of about 1.75 ms against the 2 ms limit. The latency measured in the
 top-level scenarios is listed in Top-level verification, Results.
 
+The registered tick set delays the arbiter's hop decode and every
+zero-crossing stamp by one clk_dsp cycle (10 ns), which the table's rounding
+absorbs. The clk_sdram cycle that the I/O input registers add to every ring
+read is not on the report path. A capture frame already on the wire when a
+report is framed is sent from the capture FIFO at the link's rate, so its
+row does not change either.
+
 SDRAM ring and host link
 ------------------------
 

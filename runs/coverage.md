@@ -15,14 +15,15 @@ Continuous assignments and instances carry no count, so `plc_top.v`,
 the total. In `dsp_mult18.v` the simulation branch is counted, because the
 MULT18X18D branch is compiled only for synthesis.
 
-The release run of commit 27b693f (`runs/release.md`, release 1.1) ran the
-nineteen CI scenarios and long_traffic, each passed its check, and the step
-took 22 min 44 s beside the other release steps. Every one of the 136 lines
-of the impulse blanker is reached. The first run of release 1.1 (0ef79e3)
-gave 97.8% of 4,192 lines and release 1.0 (4dd9a13) 97.6% of 3,965 lines.
-The table below is the report of the 27b693f run.
+The release run of commit e1bb1ea (`runs/release.md`, release 1.2) ran the
+twenty CI scenarios and long_traffic, each passed its check, and the step
+took 18 min beside the other release steps. Every line of the impulse
+blanker (136) and of the registered tick set (14) is reached. Release 1.1
+(27b693f) gave 97.8% of 4,210 lines, its first run (0ef79e3) 97.8% of 4,192
+and release 1.0 (4dd9a13) 97.6% of 3,965. The table below is the report of
+the e1bb1ea run.
 
-    coverage: 97.8% of 4210 lines, at least 90.0%
+    coverage: 97.8% of 4277 lines, at least 90.0%
 
 ## Results
 
@@ -32,18 +33,18 @@ The table below is the report of the 27b693f run.
 | rtl/adc_spi.v | 50 | 48 | 96.0 |
 | rtl/async_fifo.v | 137 | 137 | 100.0 |
 | rtl/block_fifo.v | 62 | 62 | 100.0 |
-| rtl/capture_reader.v | 399 | 379 | 95.0 |
+| rtl/capture_reader.v | 407 | 387 | 95.1 |
 | rtl/channel_conditioner.v | 25 | 25 | 100.0 |
 | rtl/clock_reset.v | 17 | 14 | 82.4 |
-| rtl/correlator_divider.v | 26 | 26 | 100.0 |
+| rtl/correlator_divider.v | 34 | 34 | 100.0 |
 | rtl/correlator_peak.v | 55 | 55 | 100.0 |
 | rtl/correlator_power.v | 13 | 13 | 100.0 |
 | rtl/correlator_product.v | 33 | 33 | 100.0 |
 | rtl/correlator_refine.v | 109 | 109 | 100.0 |
 | rtl/crc32.v | 8 | 8 | 100.0 |
 | rtl/dsp_mult18.v | 10 | 10 | 100.0 |
-| rtl/event_arbiter.v | 447 | 440 | 98.4 |
-| rtl/fft_butterfly.v | 50 | 48 | 96.0 |
+| rtl/event_arbiter.v | 467 | 460 | 98.5 |
+| rtl/fft_butterfly.v | 51 | 49 | 96.1 |
 | rtl/fft_delay.v | 20 | 20 | 100.0 |
 | rtl/fft_dif_r22.v | 28 | 28 | 100.0 |
 | rtl/fft_twiddle.v | 46 | 43 | 93.5 |
@@ -63,10 +64,11 @@ The table below is the report of the 27b693f run.
 | rtl/noise_ram.v | 4 | 4 | 100.0 |
 | rtl/noise_rom.v | 3 | 3 | 100.0 |
 | rtl/overlap_buffer.v | 4 | 4 | 100.0 |
-| rtl/overlap_scheduler.v | 160 | 160 | 100.0 |
+| rtl/overlap_scheduler.v | 162 | 162 | 100.0 |
 | rtl/plc_core.v | 67 | 67 | 100.0 |
+| rtl/plc_top.v | 2 | 2 | 100.0 |
 | rtl/register_bridge.v | 264 | 263 | 99.6 |
-| rtl/register_file.v | 257 | 249 | 96.9 |
+| rtl/register_file.v | 276 | 268 | 97.1 |
 | rtl/report_framer.v | 56 | 56 | 100.0 |
 | rtl/reset_sync.v | 5 | 5 | 100.0 |
 | rtl/ring_status.v | 37 | 35 | 94.6 |
@@ -76,10 +78,10 @@ The table below is the report of the 27b693f run.
 | rtl/sdram_controller.v | 248 | 240 | 96.8 |
 | rtl/sdram_ring.v | 9 | 9 | 100.0 |
 | rtl/sync_bits.v | 7 | 7 | 100.0 |
-| rtl/zero_crossing.v | 65 | 65 | 100.0 |
-| total | 4210 | 4118 | 97.8 |
+| rtl/tick_register.v | 14 | 14 | 100.0 |
+| rtl/zero_crossing.v | 58 | 58 | 100.0 |
+| total | 4277 | 4185 | 97.8 |
 
-no procedural code, not counted: rtl/plc_top.v
 
 Uncovered lines
 
@@ -88,22 +90,23 @@ rtl/adc_spi.v
     88        read_data <= {received[6:0], sdio_sync[1]};
 
 rtl/capture_reader.v
-    224       4'd1: frame_last = 10'd737;
-    226-234   4'd3: frame_last = 10'd245;
-    464       : setup_slot + RING_SLOTS - distance;
-    509-512   read_request <= 1'b0;
-    765-766   byte_valid <= 1'b1;
-    769       terminator_pending <= 1'b0;
-    805-806   end else if (accepted) begin
+    228       4'd1: frame_last = 10'd737;
+    230-238   4'd3: frame_last = 10'd245;
+    471       : setup_slot + RING_SLOTS - distance;
+    516-519   read_request <= 1'b0;
+    781-782   byte_valid <= 1'b1;
+    785       terminator_pending <= 1'b0;
+    822-823   end else if (accepted) begin
 
 rtl/clock_reset.v
     122-124   pin_sync     <= 2'b00;
 
 rtl/event_arbiter.v
-    320-321   if (value[55:49] == 7'h7F)
-    570-571   dropped <= 1'b1;
-    660       state <= IDLE;
-    718-719   lo_count <= lo_count - 1'b1;
+    346-347   if (value[55:49] == 7'h7F)
+    616       dropped <= 1'b1;
+    618       drop_count <= drop_two ? drop_count_two : drop_count_one;
+    707       state <= IDLE;
+    766-767   lo_count <= lo_count - 1'b1;
 
 rtl/fft_butterfly.v
     27-28     2'b01:   saturate = 18'sd131071;
@@ -137,14 +140,14 @@ rtl/register_bridge.v
     203       bad_code <= 1'b1;
 
 rtl/register_file.v
-    227       mask_ratio <= request_data[11:0];
-    229       alpha <= request_data[2:0];
-    231       epoch_hops <= request_data[7:0];
-    233       hold_hops <= request_data[11:0];
-    237       zc_adc_latency <= request_data[15:0];
-    239       zc_glitch <= request_data[7:0];
-    527       ring_cont_tick_hold <= ring_cont_tick[47:32];
-    529       ring_end_tick_hold <= ring_end_tick[47:32];
+    225       mask_ratio <= request_data[11:0];
+    227       alpha <= request_data[2:0];
+    229       epoch_hops <= request_data[7:0];
+    231       hold_hops <= request_data[11:0];
+    235       zc_adc_latency <= request_data[15:0];
+    237       zc_glitch <= request_data[7:0];
+    564       ring_cont_tick_hold <= ring_cont_tick[47:32];
+    566       ring_end_tick_hold <= ring_end_tick[47:32];
 
 rtl/ring_status.v
     73        capture_state <= ABORTED;
@@ -166,10 +169,10 @@ rtl/sample_aligner.v
     384       period <= PERIOD_MAX;
 
 rtl/sdram_controller.v
-    339-342   end else if (block_active & block_aborted) begin
-    356-357   end else begin
-    421       default: job <= JOB_CHOOSE;
-    428       expected_known <= 1'b0;
+    340-343   end else if (block_active & block_aborted) begin
+    357-358   end else begin
+    422       default: job <= JOB_CHOOSE;
+    429       expected_known <= 1'b0;
 
 ## Lines not reached
 

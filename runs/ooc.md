@@ -658,3 +658,52 @@ write data and on the stamp copy's select into the stamp memory's write data.
 which fails at once when the flop misses a load), and the stamp copy's word is
 registered before its write (d023785). Seed 2 then ended at 131.7 MHz on the
 repeat tests into the enables of `reach`, which was left as it is.
+
+## Release 1.2
+
+The release run of commit e1bb1ea ran `make ooc` on seed 1, and every clock
+of every unit meets its target. The four units that the release changed most
+were also run on seeds 2 and 3 on the same RTL (f810db8, `make ooc-seeds`),
+and all meet:
+
+| Unit | Clock | Target MHz | Seeds 1, 2, 3 |
+|---|---|---|---|
+| overlap_scheduler | clk | 133 | 174.8, 169.0, 158.8 |
+| sample_aligner | clk | 133 | 147.2, 154.4, 148.7 |
+| event_arbiter | clk | 133 | 148.2, 144.8, 140.3 |
+| sdram_ring | clk_sdram | 178 | 182.7, 185.6, 183.4 |
+| sdram_ring | clk_tx | 167 | 180.3, 187.5, 181.7 |
+| sdram_ring | clk_dsp | 133 | 157.0, 177.6, 175.7 |
+
+The arbiter's seed 2, 131.7 MHz after d023785, reaches 144.8 MHz on the final
+RTL, whose lowest-hit load takes three bits. The noise estimator keeps the
+least margin on seed 1 (135.2 MHz), unchanged since release 1.1. Seed 1 of
+the release run:
+
+| Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| fft_dif_r22 | clk | 133 | 165.0 | 4674 | 3460 | 6 | 16 |
+| ifft_dit_r22 | clk | 133 | 158.4 | 4492 | 3375 | 6 | 16 |
+| mode_correlator | clk | 133 | 157.7 | 6486 | 5731 | 8 | 22 |
+| noise_estimator | clk | 133 | 135.2 | 5263 | 3704 | 13 | 6 |
+| sample_aligner | clk | 133 | 147.2 | 1540 | 967 | 0 | 0 |
+| channel_conditioner | clk | 133 | 243.0 | 115 | 122 | 0 | 0 |
+| overlap_scheduler | clk | 133 | 174.8 | 1531 | 1972 | 3 | 1 |
+| impulse_blanker | clk | 133 | 190.2 | 127 | 378 | 2 | 0 |
+| event_arbiter | clk | 133 | 148.2 | 2858 | 3222 | 2 | 0 |
+| zero_crossing | clk | 133 | 196.9 | 219 | 426 | 0 | 0 |
+| report_framer | clk | 133 | 229.0 | 1532 | 1680 | 0 | 0 |
+| register_file | clk | 133 | 213.9 | 1261 | 1222 | 0 | 0 |
+| async_fifo | rd_clk | 133 | 189.9 | 168 | 165 | 1 | 0 |
+| async_fifo | wr_clk | 133 | 225.3 | 168 | 165 | 1 | 0 |
+| mac_tx | clk | 167 | 236.9 | 155 | 68 | 0 | 0 |
+| adc_deserializer | clk | 22 | 223.3 | 78 | 163 | 0 | 0 |
+| sdram_ring | clk_dsp | 133 | 157.0 | 3368 | 3632 | 8 | 0 |
+| sdram_ring | clk_sdram | 178 | 182.7 | 3368 | 3632 | 8 | 0 |
+| sdram_ring | clk_tx | 167 | 180.3 | 3368 | 3632 | 8 | 0 |
+| host_receive | clk_dsp | 133 | 187.5 | 433 | 269 | 3 | 0 |
+| host_receive | clk_rx | 167 | 179.0 | 433 | 269 | 3 | 0 |
+| host_transmit | clk | 167 | 201.0 | 195 | 83 | 0 | 0 |
+| host_link | clk | 133 | 163.4 | 2251 | 2161 | 0 | 0 |
+| mdio_master | clk | 133 | 231.5 | 92 | 83 | 0 | 0 |
+| adc_spi | clk | 133 | 255.7 | 66 | 58 | 0 | 0 |

@@ -116,3 +116,14 @@ in three block RAMs and its full flag from flops, gave the same lap figure
 for figure, with no violation, in 527 s of wall time:
 
     LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+
+## Release 1.2
+
+The release run of commit e1bb1ea captured read data in the input register
+of each data pin's I/O cell, with the controller's capture edge one cycle
+later, so back-to-back bursts are now 23 cycles apart instead of 22 and the
+ring's first block takes 1,647 cycles. The lap gave the same figures, with no
+violation of the SDRAM model's timing checks, in 417 s of wall time:
+
+    LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
+    LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s

@@ -757,3 +757,115 @@ die twice. In 50fcf8c each copy is written by its own always block carrying
 the attribute, and the divider alone keeps 222 flops instead of 219. The
 bridge's ready is a combinational handshake into the FIFO's read side and
 was left as it is, with seed 1 at the aim.
+
+## Release 1.2, round three
+
+Commit 50fcf8c adds the SDRAM input registers, the divider's copies kept
+apart and the BLANK_T_MIN range. Every seed meets every clock with no hold
+violation and every crossing within its bound, and every seed reaches the
+aim of 110 MHz on clk_dsp:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 113.10 | 167.06 | 159.90 | 170.04 | met |
+| 2 | 112.16 | 158.73 | 169.41 | 156.49 | met |
+| 3 | 120.32 | 154.66 | 149.19 | 154.04 | met |
+| 4 | 120.93 | 166.09 | 167.48 | 183.02 | met |
+
+Seed 1 ends in the arbiter, from `repeat_index` through the slot record's
+write data (3.97 ns of routing in the first net), seed 2 in the ring
+writer's tick decode into the enables of its divider, seed 3 on the
+transform's reset copy into the set-reset of the butterflies' position flops
+(7.63 ns of routing in one net, which the position's reset in d023785 made
+a plain reset net) and seed 4 in an inverse-transform butterfly's adder. No
+path repeats between seeds.
+
+The SDRAM pins of every seed carry all their registers in the I/O cells
+(`flow/sdram_io_report.py`), and the routed path from each data input
+register into the controller's capture flop is 1.34 to 2.59 ns against the
+7.5 ns period. The pads now reach only the input registers, so nextpnr no
+longer lists a path from the pins into clk_sdram:
+
+| Seed | Outputs in I/O registers | Tied | Inputs in I/O registers | Input register to fabric, ns | Bound, ns |
+|---|---|---|---|---|---|
+| 1 | 37 | 1 | 16 | 1.34 to 2.33 | 7.50 |
+| 2 | 37 | 1 | 16 | 1.48 to 2.50 | 7.50 |
+| 3 | 37 | 1 | 16 | 1.34 to 2.55 | 7.50 |
+| 4 | 37 | 1 | 16 | 1.48 to 2.59 | 7.50 |
+
+The capture reader's two fixes for the ring's out-of-context targets
+(f810db8) came after this round, so the release run is the round on the
+final design.
+
+## Release 1.2
+
+The release run of commit e1bb1ea (`make release` from a fresh clone,
+`runs/release.md`) placed and routed the final design, which differs from
+round three only in the capture reader. Every seed meets every clock with no
+hold violation and every crossing within its bound:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 107.68 | 154.94 | 165.18 | 153.49 | met |
+| 2 | 116.43 | 164.99 | 161.60 | 164.10 | met |
+| 3 | 109.84 | 168.61 | 153.56 | 169.61 | met |
+| 4 | 114.03 | 159.36 | 161.60 | 152.93 | met |
+
+The aim of 110 MHz on clk_dsp is met by seeds 2 and 4 and missed by the
+committed seed (107.68 MHz, 7.7% of margin against 3.8% in release 1.1) and
+by seed 3 (109.84 MHz). After three rounds the best figures of the four
+seeds are 113.10, 116.43, 120.32 and 120.93 MHz (round three for seeds 1, 3
+and 4). The committed seed now ends on one correlator's reset copy, routed
+across the die into the divider's update copy:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.mode[2].correlator.inverse.butterfly_0.feedback_delay.genblk1.registers.unused_rst_TRELLIS_FF_Q.Q
+Info:    routing  6.90  7.30 Net core.dsp_reset[20] (71,48) -> (16,31)
+Info:      setup  0.00  9.29 Source core.mode[2].correlator.refine.frac_divider.update_quotient_TRELLIS_FF_Q.M
+Info: 0.57 ns logic, 8.71 ns routing
+```
+
+Each correlator has one reset copy for some 6,500 LUTs spread around its
+stretch of a multiplier row, and the placer can put the copy at one end of
+it. Seed 2 ends on the noise estimator's channel into the bank memories'
+write enables, seed 3 on the arbiter's slot index into the enables of
+`best_slot`, and seed 4 on the noise estimator's reference select, the same
+path as seed 4 of release 1.1. Almost all of every path is routing. No further
+round was run, so these paths are left as they are.
+
+Routed crossing delays in ns, seeds 1 to 4, against the bound of the faster
+clock's period:
+
+| From | To | Seeds 1 to 4 | Bound |
+|---|---|---|---|
+| clk_dsp | clk_sdram | 5.18, 4.02, 4.48, 4.71 | 7.5 |
+| clk_dsp | clk_tx | 2.99, 3.17, 3.55, 2.83 | 8.0 |
+| clk_dsp | clk_rx | 3.21, 2.95, 3.97, 3.75 | 8.0 |
+| clk_sdram | clk_dsp | 2.90, 2.41, 2.68, 2.87 | 7.5 |
+| clk_sdram | clk_tx | 1.57, 1.36, 1.41, 1.48 | 7.5 |
+| clk_tx | clk_dsp | 2.97, 1.43, 2.62, 2.24 | 8.0 |
+| clk_tx | clk_sdram | 1.74, 1.39, 1.77, 1.82 | 7.5 |
+| clk_rx | clk_dsp | 1.42, 1.47, 1.98, 1.57 | 8.0 |
+| each clk_adcN | clk_dsp | 1.57 to 2.39 | 10.0 |
+| clk_dsp | each clk_adcN (reset synchronizers) | 2.06 to 3.88 | 10.0 |
+| pins | clk_dsp | 5.13, 5.29, 5.45, 5.64 | 10.0 |
+| clk_dsp | pins | 7.67, 7.99, 8.17, 7.31 | 10.0 |
+
+The SDRAM pins carry every register in their I/O cells on every seed, and
+the routed path from each data input register into the controller's
+capture flop stays well inside the clk_sdram period:
+
+| Seed | Outputs in I/O registers | Tied | Inputs in I/O registers | Input register to fabric, ns | Bound, ns |
+|---|---|---|---|---|---|
+| 1 | 37 | 1 | 16 | 1.35 to 2.36 | 7.50 |
+| 2 | 37 | 1 | 16 | 1.34 to 2.58 | 7.50 |
+| 3 | 37 | 1 | 16 | 1.48 to 2.22 | 7.50 |
+| 4 | 37 | 1 | 16 | 1.35 to 2.56 | 7.50 |
+
+nextpnr does not time a ball against its I/O register, so the pin plan's
+read budget, which now ends at the input register, carries that part.
+
+Utilization of seed 1 before packing: 46,744 LUT4 of 83,640 (55%), 47,023
+flip-flops (56%), 93 DP16KD (44%), 111 MULT18X18D (71%) and 86 of 365 I/O.
+`placement.png` is now seed 1 of this run, with its legend in
+`placement.txt`.
