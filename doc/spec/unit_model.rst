@@ -355,11 +355,11 @@ Figure                                    Blanker off          Blanker on
 ----------------------------------------  ------------------  ------------------
 \                                         Fixed    Reference  Fixed    Reference
 ========================================  =======  =========  =======  =========
-agreement with the reference              99.93%              99.77%
+agreement with the reference              99.93%              99.83%
 preambles detected                        58.97%   58.93%     58.90%   58.80%
-timing error within one sample            46.01%   45.93%     46.01%   45.75%
+timing error within one sample            46.01%   45.93%     45.95%   45.75%
 median timing error, modes 0 to 3, no     1.94     1.95       1.98     2.09
-echo (samples)                            2.47     2.47       2.55     2.49
+echo (samples)                            2.47     2.47       2.62     2.49
                                           0.59     0.59       0.61     0.63
                                           0.64     0.65       0.65     0.65
 events per detected preamble              1.12     1.12       1.12     1.12
@@ -367,29 +367,35 @@ false alarms per window and mode,         1.4e-2   1.4e-2     1.1e-2   1.1e-2
 standard set
 false alarms, white noise                 0.9 to   0.85 to    0.9 to   0.85 to
                                           1.5e-4   1.4e-4     1.5e-4   1.4e-4
-false alarms, impulse set                 6.4e-3   6.4e-3     1.5e-3   1.6e-3
+false alarms, impulse set                 6.4e-3   6.4e-3     1.6e-3   1.6e-3
 false alarms, jammer set                  1.5e-2   1.5e-2     1.4e-2   1.4e-2
 false alarms, jammer set without a        6.6e-3   6.6e-3     4.2e-3   4.2e-3
 jammer switching on
-preambles detected, train set             47.83%   47.67%     44.00%   44.00%
+preambles detected, trains at 3 times     50.67%   50.67%     50.67%   50.67%
+preambles detected, trains at 10 times    47.83%   47.67%     43.83%   44.00%
+preambles detected, trains at 30 times    40.33%   40.33%     26.00%   25.67%
+agreement, trains at 3 times              100%                100%
+agreement, trains at 10 times             99.83%              99.50%
+agreement, trains at 30 times             100%                99.17%
 samples blanked, white noise              0        0          0        0
 samples blanked, impulse set              0        0          1.4e-3   1.4e-3
-samples blanked, train set                0        0          6.3e-2   6.2e-2
+samples blanked, trains at 3 times        0        0          1.8e-4   1.8e-4
+samples blanked, trains at 10 times       0        0          6.1e-2   6.2e-2
+samples blanked, trains at 30 times       0        0          8.8e-2   8.8e-2
 samples blanked, hops of the 201          0        0          2.7e-2   2.7e-2
 preambles above 20 dB
 ========================================  =======  =========  =======  =========
 
 With the blanker on, 13 preambles of the standard set were lost and 11
 gained in fixed point, a change of -0.07 points against a standard error of
-0.16 points paired and 1.3 points for independent sets. Under trains 25
-were lost and 2 gained (-3.8 points, standard error 0.85 paired). The five
-disagreements that the blanker adds all follow an impulse that both models
-blanked. Three are mode 1 hits of 878 to 905 against a threshold of 877 on
-backgrounds near 500 LSB rms, where the reference stayed 1% to 8% lower.
-In one the fixed-point blanker stopped a sample later, which moved a mode 3
-metric from 1,207 to 903 and the reference's to 1,231. In one the peak lay
-on the residue of a blanked impulse, and the times differed by 1.4 samples.
-A time-domain
+0.16 points paired and 1.3 points for independent sets. Under trains at 10
+times the background 25 were lost and 1 gained (-4.00 points, standard error
+0.83 paired), and at 30 times 89 were lost and 3 gained (-14.33 points,
+standard error 1.49). The blanker adds three disagreements on the standard
+set (runs 65, 109 and 237 of the run's list), which were not traced one by
+one. Every disagreement under trains is traced to its stage by
+``plcmodel.trace_disagreement``. The figures are those of the release 1.2
+run, with the blanker's half-step mean. A time-domain
 blanker cannot see an impulse below a strong jammer, which raises the mean,
 so the jammer set gains little (design review finding B-5).
 

@@ -160,3 +160,12 @@ run on the scheduler's own netlist in CI (`make sim-unit-netlist`).
 The second release 1.1 run, of commit 27b693f, with the aligner's and the
 ring's changes, again gave both frames equal to the RTL run's bit for bit and
 cycle for cycle, in 45 min of wall time beside the other steps.
+
+## Release 1.2
+
+The release run of commit e1bb1ea ran the smoke test on the netlist with the
+SDRAM input registers, the registered tick set and the half-step blanker
+mean. The two report frames of two_modes were equal to the RTL run's bit for
+bit and cycle for cycle, in 47 min of wall time beside the other steps:
+
+    sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle

@@ -7,7 +7,102 @@ step's log and the record below come from the same run. The two runs of
 release 1.0 (first and second run below) started from a fresh `git clone` of
 their commit with an empty build folder, on this machine's 15 cores. A `make
 ci` of a clean clone ran beside the first run for its first 16 minutes, and
-the second ran alone. Release 1.1 also took two runs, both from fresh clones.
+the second ran alone. Release 1.1 also took two runs, both from fresh clones,
+and release 1.2 one.
+
+## Release 1.2, commit e1bb1ea
+
+The run started from a fresh `git clone` of e1bb1ea with an empty build
+folder, with `python3 scripts/release.py --cores 11`. Other simulations of
+the project shared the machine in its first 15 minutes, and a `make ci` of a
+clean clone in its last ten. Thirteen of the fourteen steps passed in 65 min.
+`make stats` failed on the one figure that the release misses, agreement
+under trains at 30 times the background with the blanker on (99.17%, known
+issues of the README). The constraint files equal those of release 1.0:
+
+    Constraint files against 4dd9a13: no difference.
+
+| Step | What it shows | Result | Start (min) | Wall time (min) |
+|---|---|---|---|---|
+| `make synth` | synthesis of the whole device | passed | 0.0 | 3.9 |
+| `make pnr-seeds` | place and route of seeds 1 to 4, the SDRAM I/O registers | passed | 3.9 | 14.0 |
+| `make sim-netlist` | smoke test on the synthesized netlist | passed | 18.0 | 46.9 |
+| `make ooc` | every unit alone, a third over its clock | passed | 33.5 | 5.9 |
+| `make coverage` | line coverage of the RTL, at least 90% | passed | 3.9 | 18.0 |
+| `make stats` | fixed-point model against the floating-point reference | failed (30 times trains) | 18.0 | 15.5 |
+| `make rates` | full-length rate run of the whole device | passed | 21.9 | 3.9 |
+| `make sim-top-long` | long top-level scenarios | passed | 25.8 | 5.7 |
+| `make sim-top-icarus` | four-state run, no unknown control output after reset | passed | 0.0 | 1.8 |
+| `make ring-lap` | one lap of the SDRAM ring at real rates | passed | 25.8 | 8.4 |
+| `make model` | Murphi models of the bridge and the ring | passed | 0.0 | 3.5 |
+| `make formal` | k-induction proof of the aligner's prediction flop | passed | 0.0 | 0.3 |
+| `make pins-check` | pin and bank plan against the constraint file | passed | 0.0 | 0.0 |
+| `make bit` | bitstream of the committed seed | passed | 31.5 | 0.1 |
+
+Against release 1.1, this commit captures SDRAM read data in the I/O cells,
+registers the scheduler's next-hop decode and the tick set of the arbiter
+and the crossing stamps, makes MAC addresses change whole, rounds the
+blanker's mean to a half step (model and RTL), and carries the fixes of the
+closure rounds (Timing closure, Release 1.2, rounds one to three) and of the
+units out of context. The constraints are unchanged.
+
+Result lines of the steps, from the run's record:
+
+```
+synth: 45914 LUTs (26424 LUT4, 8915 CCU2C, 415 distributed RAMs of 4 LUTs), 47023 flip-flops, 93 EBRs, 111 multipliers
+seed 1: met   clk_dsp 107.68, clk_sdram 154.94, clk_tx 165.18, clk_rx 153.49 MHz
+seed 2: met   clk_dsp 116.43, clk_sdram 164.99, clk_tx 161.60, clk_rx 164.10 MHz
+seed 3: met   clk_dsp 109.84, clk_sdram 168.61, clk_tx 153.56, clk_rx 169.61 MHz
+seed 4: met   clk_dsp 114.03, clk_sdram 159.36, clk_tx 161.60, clk_rx 152.93 MHz
+| 1 | 37 | 1 | 16 | 1.35 to 2.36 | 7.50 |
+| 2 | 37 | 1 | 16 | 1.34 to 2.58 | 7.50 |
+| 3 | 37 | 1 | 16 | 1.48 to 2.22 | 7.50 |
+| 4 | 37 | 1 | 16 | 1.35 to 2.56 | 7.50 |
+sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+| event_arbiter | clk | 133 | 148.2 | 2858 | 3222 | 2 | 0 |
+| overlap_scheduler | clk | 133 | 174.8 | 1531 | 1972 | 3 | 1 |
+| zero_crossing | clk | 133 | 196.9 | 219 | 426 | 0 | 0 |
+| register_file | clk | 133 | 213.9 | 1261 | 1222 | 0 | 0 |
+| sdram_ring | clk_dsp | 133 | 157.0 | 3368 | 3632 | 8 | 0 |
+| sdram_ring | clk_sdram | 178 | 182.7 | 3368 | 3632 | 8 | 0 |
+| sdram_ring | clk_tx | 167 | 180.3 | 3368 | 3632 | 8 | 0 |
+coverage: 97.8% of 4277 lines, at least 90.0%
+agreement: 99.83% with the blanker on (5 disagreements), 99.93% off (2), target 99.5%
+agreement under trains at 3 times: 100.00% with the blanker off, 100.00% on, target 99.5%
+agreement under trains at 10 times: 99.83% with the blanker off, 99.50% on, target 99.5%
+agreement under trains at 30 times: 100.00% with the blanker off, 99.17% on, target 99.5%
+resolution, standard set, fixed: detection -0.07 points with the blanker on, 13 lost and 11 gained of 3000, standard error of the difference 0.16 points paired
+impulses in white noise, 30720 windows of 480 channels: 787 / 782 hits (fixed / float), blanker off
+impulses in white noise, 30720 windows of 480 channels: 192 / 191 hits (fixed / float), blanker on
+train 20 to 200 kHz, detection at 3, 10 and 30 times   50.67%, 47.83%, 40.33% off, 50.67%, 43.83%, 26.00% on (fixed)
+rates: ok    rate      hops 16 to 128, forward transform 48.0019 MS/s, correlator 0 to 3 48.0019 MS/s each
+rates: ok    duty      every hop 12288 samples into each unit, 48.00% of 25599.0 cycles (budget 12288 of 25600)
+rates: ok    latency   ready to last record 15212 to 15345 cycles over 130 hops (limit 16230)
+long_traffic: passed
+icarus: ok    unknown      no output unknown after its domain's reset, 350 us run
+icarus: planted unknown on led[2] reported by the monitor
+LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
+LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+model: bridge passed,  915214 states, 6072167 rules fired in 7s.
+model: ring passed,  4714315 states, 48365479 rules fired in 85s.
+formal: aligner proof on yices passed, k-induction depth 2 in 1 s
+formal: aligner proof on z3 passed, k-induction depth 2 in 0 s
+pin check passed: 86 ports on 104 balls
+```
+
+The seed lines join each seed's verdict with its per-clock lines, the rows
+under them are `flow/sdram_io_report.py` (SDRAM outputs in their I/O
+registers, outputs tied to a constant, data inputs in their input registers,
+and the routed delay from those registers into the fabric against the
+clk_sdram period), the out-of-context lines are those of the changed units
+(every unit is in Out-of-context timing of the units, Release 1.2), and the
+statistics and rate lines are joined where they repeat. The report latency
+derived again stays 850 µs for the usual case and 1.75 ms at worst (Sizes
+and margins, Report latency). The registered tick set adds one clk_dsp
+cycle at the hop decode, and the clk_sdram cycle that the I/O input
+registers add to every ring read is not on the report path. The largest
+latency measured in the coverage step's scenarios was again 1,549.0 µs
+(one_symbol_continuous). The bitstream of seed 1 packed to 1,336,510 bytes.
 
 ## Release 1.1, commit 27b693f
 

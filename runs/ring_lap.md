@@ -121,8 +121,8 @@ for figure, with no violation, in 527 s of wall time:
 
 The release run of commit e1bb1ea captured read data in the input register
 of each data pin's I/O cell, with the controller's capture edge one cycle
-later, so back-to-back bursts are now 23 cycles apart instead of 22 and the
-ring's first block takes 1,647 cycles. The lap gave the same figures, with no
+later, so back-to-back bursts are now 23 cycles apart instead of 22. The lap
+gave the same figures, with no
 violation of the SDRAM model's timing checks, in 417 s of wall time:
 
     LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
