@@ -24,15 +24,18 @@ timestamped against the mains zero crossing of the winning channel's phase.
 
 `make ci` (also run by `.ci/run`) checks the generated ROMs against their
 generator, runs the model's tests, lints the RTL, checks the pins, renders
-the documents, runs the unit testbenches (signal path with the impulse
-blanker, the scheduler's synthesized netlist on two blanker cases, control
-units, SDRAM ring, host link) and the top-level testbench (19 Verilator
+the documents, proves the aligner's prediction flop by k-induction, runs the
+unit testbenches (signal path with the impulse blanker, the scheduler's
+synthesized netlist on two blanker cases, control units, the MAC address
+sweep, SDRAM ring, host link) and the top-level testbench (20 Verilator
 scenarios with the checker's self-test, and a four-state run in Icarus),
 plants faults in copies of the design and checks that each is caught, and
 synthesizes and packs the whole design. It ends with the line
-`ci: N passed, M failed`. On a clean clone of commit 05768e3 with an empty
-HOME it gave `ci: 15 passed, 0 failed` in 20 min 30 s here, alone on the
-machine's 15 cores, with the planted faults (16 min) as the longest step.
+`ci: N passed, M failed`. On a clean clone of commit 743e91d with an empty
+HOME it gave `ci: 16 passed, 0 failed` in 11 min 29 s here on the machine's
+15 cores, with the release run's netlist smoke test beside it for its first
+ten minutes. The ring bench and the top-level scenarios (about 11 min each)
+were the longest steps. Later commits change only records and documents.
 
 Other targets, outside CI:
 
@@ -41,8 +44,9 @@ Other targets, outside CI:
 | `make release` | every full-size result below from committed files, side by side, with a run record of each step's result and time and the constraint files against release 1.0 |
 | `make pnr SEED=n`, `make pnr-seeds` | place and route of the whole device, one seed or seeds 1 to 4 side by side |
 | `make bit` | bitstream of a seed that met timing |
-| `make stats` | fixed-point model against the floating-point reference, impulse blanker off and on |
+| `make stats` | fixed-point model against the floating-point reference, impulse blanker off and on, trains at 3, 10 and 30 times the background |
 | `make model` | Murphi models of the register bridge and the sample ring (needs the rumur package) |
+| `make formal` | k-induction proof of the aligner's registered prediction test, with two planted mutants (also in CI) |
 | `make coverage` | line coverage of the RTL under the top-level testbench |
 | `make sim-netlist` | top-level smoke scenario on the synthesized netlist |
 | `make ring-lap` | the ring at real rates for more than one lap, captures at the read cap throughout |
@@ -51,46 +55,62 @@ Other targets, outside CI:
 | `make cost` | the conditioning row, the blanker and the scheduler with and without it synthesized alone, against the blanker's bar |
 | `make vectors` | the model's vectors of every case in `tests/cases/` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds the per-channel impulse blanker that the requirements ask
-for after the first release, closed again on the same pins and clocks. It is
-commit 27b693f. Its release run (`make release` from a fresh clone with an
-empty build folder) passed all thirteen steps and is recorded in
-`runs/release.md` beside release 1.0 and the first run of release 1.1
-(0ef79e3, which missed two out-of-context targets on seed 1). Every figure
-below comes from the run of 27b693f unless the row names another record.
-The constraint files are those of release 1.0 (4dd9a13), which the run
-checks. Later commits change only records and documents.
+Release 1.2 removes the places where release 1.1 rested on placement or on
+one tuned case, on the same pins, I/O standards and clocks. SDRAM read data
+is captured in the input register of each data pin's I/O cell, the
+scheduler's next-hop decode and the aligner's tick strobe reach their users
+from flops, MAC addresses change as a whole, the blanker's mean rounds to a
+half step, and the blanker's checks are committed cases. It is commit
+e1bb1ea. Its release run (`make release` from a fresh clone with an empty
+build folder) passed thirteen of its fourteen steps and is recorded in
+`runs/release.md`. `make stats` failed on the one listed miss, agreement
+under trains at 30 times the background with the blanker on. Every figure
+below comes from that run unless the row names another record. The
+constraint files are those of release 1.0 (4dd9a13), which the run checks.
+Later commits change only records and documents.
 
 | Requirement | State |
 |---|---|
 | Whole signal path at full size (12 channels, 1,024 points, 4 modes) | met, from the ADC pins to the RGMII pins |
-| Per-channel impulse blanker ahead of the window | met: in the scheduler's read stream, settings and count in the register file, raw samples in the ring and captures never blanked (Specification, Impulse blanker) |
-| Blanker growth under a tenth of the conditioning row, at most two EBRs, no multiplier | met: 117 LUTs against 121.2 (a tenth of the 1,212 LUTs of release 1.0's row, frozen before the blanker was written), 2 EBRs, no multiplier (`runs/blanker_cost.md`, `make cost` on the working tree of 372fc37, cells unchanged since) |
-| RTL matches the bit-exact model | met at every unit boundary (26 unit cases, 5 of them for the blanker and two of those also on the scheduler's netlist) and at the report frames (19 top-level CI scenarios and long_traffic, in the coverage step) |
-| Fixed-point decisions agree with the floating-point reference on 99.5% of preambles, timing within one sample | met with the blanker on, 99.77% of 3,000 (7 disagreements listed), 99.93% with it off (`runs/algorithm.md`) |
+| Per-channel impulse blanker ahead of the window | met, with the mean rounded to a half step (Specification, Impulse blanker) |
+| Blanker growth under a tenth of the conditioning row, at most two EBRs, no multiplier | met: 117 LUTs against 121.2, 2 EBRs, no multiplier (`make cost`, `runs/blanker_cost.md`) |
+| RTL matches the bit-exact model | met at every unit boundary (30 signal-path unit cases, 8 of them for the blanker and two on the scheduler's netlist) and at the report frames (20 top-level CI scenarios and long_traffic) |
+| Fixed-point decisions agree with the floating-point reference on 99.5% of preambles under jammers and impulsive noise, timing within one sample | met on the standard set (99.83% of 3,000 with the blanker on, 99.93% off) and under trains at 3 and 10 times the background's mean magnitude (100% and 99.50% on, 100% and 99.83% off); not met under trains at 30 times with the blanker on, 99.17% (5 of 600) after three attempts, 100% off (known issues, `runs/algorithm.md`) |
 | Blanker keeps detection on the standard set | met: -0.07 points (13 lost, 11 gained of 3,000) against a resolution of 0.16 points |
-| Blanker cuts false detections in white noise with impulses tenfold | not met: 6.4e-3 to 1.5e-3 per window and mode, 4.3 times (known issues) |
-| Forward transform at 48 MS/s, each correlator at another 48 MS/s | met with the blanker on, 48.0019 MS/s at 48.00% duty through the transform and each correlator, 1,560 windows each, none dropped, a lost ADC leaving the other eight channels' counts whole (`runs/rates.md`) |
-| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met on all four seeds, with no hold violation and every crossing bound: seed 1 (committed) clk_dsp 103.81, clk_sdram 167.06, clk_tx 148.57, clk_rx 168.72 MHz; seeds 2 to 4 clk_dsp 110.00, 114.04, 112.08 MHz (`runs/timing.md`, Release 1.1 on the aligner and ring changes) |
+| Blanker cuts false detections in white noise with impulses tenfold | not met: 6.4e-3 to 1.6e-3 per window and mode, 4.0 times (known issues) |
+| Forward transform at 48 MS/s, each correlator at another 48 MS/s | met with the blanker on, 48.0019 MS/s at 48.00% duty through the transform and each correlator, 1,560 windows each, none dropped (`runs/rates.md`) |
+| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met on all four seeds with no hold violation and every crossing bound: seed 1 (committed) clk_dsp 107.68, clk_sdram 154.94, clk_tx 165.18, clk_rx 153.49 MHz; seeds 2 to 4 clk_dsp 116.43, 109.84, 114.03 MHz (`runs/timing.md`, Release 1.2) |
+| clk_dsp margin of 10% on the committed seed and two others | not met: 7.7% on the committed seed and 9.8% on seed 3, 16.4% and 14.0% on seeds 2 and 4, after three rounds (known issues) |
+| SDRAM read capture independent of placement | met: every data input in its I/O cell's input register on every seed, 1.34 to 2.58 ns from those registers into the fabric against 7.5 ns, read budget 2.75 ns of setup and 2.25 ns of hold at the balls before the cell's own figures (Pin plan, SDRAM read budget) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met, crossing table in the specification (Top level, Clock-domain crossings) with the routed delays of seed 1 |
-| Every unit a third faster than its clock out of context | met by every clock of every unit on seed 1 (`make ooc`); the changed aligner and ring also met on seeds 2 and 3, the aligner at 147.2 to 154.4 MHz against 133 and the ring's clk_sdram at 181.4 to 188.9 MHz against 178 (`runs/ooc.md`) |
-| Report within 2 ms | derived worst case 1.75 ms with the blanker's 521 cycles, largest measured 1,549.0 µs (one_symbol_continuous, in the coverage step) |
+| Every unit a third faster than its clock out of context | met by every clock of every unit on seed 1 (`make ooc` in the release run); the scheduler, the aligner, the arbiter and the ring also on seeds 2 and 3 of the final design: scheduler 174.8, 169.0, 158.8 MHz, aligner 147.2, 154.4, 148.7, arbiter 148.2, 144.8, 140.3 against 133, the ring's clk_sdram 182.7, 185.6, 183.4 against 178 (`runs/ooc.md`) |
+| Report within 2 ms | derived worst case 1.75 ms, unchanged by the registered tick set and the ring's added read cycle, which is not on the report path; largest measured 1,549.0 µs (one_symbol_continuous, in the coverage step) |
 | Lost ADC never stalls the others, rejoins within one window, and is visible to the host | met in the testbenches and the rate run; rejoin late only after a loss in the first 16 windows (known issues) |
-| Identical timestamps for a preamble on all twelve channels | met, with the blanker on under impulses too (all_channels, blank_all_channels, early_return, dsp_reset_traffic) |
-| Every domain reset alone in mid-traffic, and an access in the first cycle after it | met: clk_adcN, clk_sdram, clk_tx and clk_rx in domain_resets, host_bridge and blank_settings_traffic, the clk_dsp reset in dsp_reset_traffic and zc_reset_levels at the pins, each also in its unit testbench. A register access in the first cycle after the clk_dsp reset cannot reach the pins while the PHY is held in reset, so it is made in the host testbench (first_cycle_after_reset) |
-| SDRAM raw-sample ring and captures | met: 19 ring testbench cases, captures checked sample by sample at the pins, one lap of 0.8 s with no dropped block, 48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus (`runs/ring_lap.md`) |
-| Host link, register bridge, every register | met: 35 host testbench cases against a Python model of the bridge, host_bridge, dsp_reset_traffic and blank_settings_traffic at the pins |
+| Identical timestamps for a preamble on all twelve channels | met, with the registered tick set and with the blanker on under impulses (all_channels, blank_all_channels, early_return, dsp_reset_traffic), and every stamp of a crossing stepped through a hop-ending tick equal to the model's at 50- and 25-cycle ticks (zc_hop_step_50, zc_hop_step_25) |
+| Every domain reset alone in mid-traffic, and an access in the first cycle after it | met as in release 1.1 (domain_resets, host_bridge, blank_settings_traffic, dsp_reset_traffic, zc_reset_levels, first_cycle_after_reset) |
+| SDRAM raw-sample ring and captures | met: 19 ring testbench cases with the new capture edge, captures checked sample by sample at the pins, one lap of 0.8 s with no dropped block, 48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus (`runs/ring_lap.md`) |
+| Host link, register bridge, every register | met: 37 host testbench cases, the MAC address write swept over every cycle around a frame start (mac_sweep, mac_word_alone), host_bridge, dsp_reset_traffic, mac_write_report and blank_settings_traffic at the pins |
 | Protocol models of the bridge and the ring | met: both run clean (915,214 and 4,714,315 states) and seven planted bugs are caught (`runs/murphi.md`) |
-| Line coverage of 90% | met, 97.8% of 4,210 lines, every line of the blanker (136) |
+| Line coverage of 90% | met, 97.8% of 4,277 lines |
 | Four-state run with no unknown control output after reset | met (sim-top-icarus, with a planted unknown caught) |
 | Smoke test on the synthesized netlist | met: two_modes on the netlist gives its two frames equal to the RTL run's bit for bit and cycle for cycle, and the scheduler's netlist passes two blanker cases in CI |
 | Every port with its pin, I/O standard, drive and termination | met, `make pins-check` against the pin plan, constraint files unchanged since release 1.0 |
-| Bitstream packs | met, 1,335,935 bytes for seed 1 |
+| Bitstream packs | met, 1,336,510 bytes for seed 1 |
 
-Resources of seed 1 before packing: 46,822 LUT4 of 83,640 (55%), 46,726
-flip-flops (55%), 93 of 208 EBRs (45%) and 111 of 156 multipliers (71%).
+Resources of seed 1 before packing: 46,744 LUT4 of 83,640 (55%), 47,023
+flip-flops (56%), 93 of 208 EBRs (44%) and 111 of 156 multipliers (71%).
+
+## Release 1.1
+
+Release 1.1 added the per-channel impulse blanker that the requirements ask
+for after the first release (117 LUTs against the bar of 121.2, 2 EBRs, no
+multiplier), closed again on the same pins and clocks. It is commit 27b693f,
+and its release run passed all thirteen steps (`runs/release.md`). Every
+seed met every clock with hold, the committed seed at 103.81 MHz on
+clk_dsp, and agreement with the reference was 99.77% with the blanker on.
+Under trains it was 98.83%, a miss that release 1.2 reduced.
 
 ## Release 1.0
 
@@ -101,64 +121,71 @@ arbiter's record, which release 1.1 removed.
 
 ## Known issues
 
+Misses come first, each with its best figure and what limits it.
+
+- Under periodic impulse trains at 30 times the background's mean magnitude,
+  agreement with the reference is 99.17% with the blanker on (5 of 600
+  disagree), under the bar of 99.5%. Three attempts were made: the blanker's
+  mean rounded to a half step (kept, 98.83% to 99.17%), and one or two fewer
+  inverse-transform shifts, tried in the model only (99.17% and 99.33%, the
+  second losing timing on strong preambles). Of the five left, one is a
+  conditioner output clipped to 16 bits where the reference is not, one a
+  blanker decision on a magnitude step, two metrics at the detection
+  threshold and one a peak interpolation. The first needs a wider path from
+  the conditioner to the window multiplier, and the second more blanker LUTs
+  than its bar leaves. `make stats` fails on this figure (`runs/algorithm.md`).
 - False detections in white noise with generated impulses fall from 6.4e-3
-  to 1.5e-3 per window and mode with the blanker on, 4.3 times against the
-  tenfold aim. Of the 188 left, 109 follow impulses whose peaks (4 to 7
-  times the background's rms) stay under the threshold of 8 times the mean
-  magnitude, 44 fall in hops that used the whole budget, 22 are tails after
-  the hold and 13 are plain noise. Three other settings were tried with
-  their reasons: a factor of 4 reached 8.9e-4 but dropped agreement to
-  99.42% and blanks about 4.7% of white noise, and holds of 63 or budgets
-  of 128 and 256 reached only 1.1e-3 to 1.4e-3 while blanking 3.5% to 8% of
-  strong preambles (`runs/algorithm.md`).
-- Under periodic impulse trains of 20 to 200 kHz the blanker costs 3.8
-  points of detection (47.83% to 44.00% of 600 preambles, standard error
-  0.85 points), because each hop loses its budget of samples. Trains were
-  tried at ten times the background's mean magnitude only.
-- Under those trains agreement with the reference falls to 98.83% with the
-  blanker on (99.83% off). The disagreements under trains were not
-  analysed. The 99.5% target is met on the standard set, with jammers and
-  impulsive noise, which the requirements name.
+  to 1.6e-3 per window and mode with the blanker on, 4.0 times against the
+  tenfold aim. In release 1.1 most of what was left followed impulses whose
+  peaks stayed under the threshold of 8 times the mean magnitude, and the
+  rest fell in hops that used the whole budget, in tails after the hold or
+  in plain noise. Those causes were not traced again after the half-step
+  mean. A factor of 4, holds of 63 and budgets of 128 and 256 were tried
+  then and traded agreement or strong preambles for it (`runs/algorithm.md`).
+- clk_dsp has 7.7% of margin on the committed seed (107.68 MHz) and 9.8% on
+  seed 3 (109.84 MHz), against the aim of 10% on the committed seed and two
+  others. Seeds 2 and 4 reach 116.43 and 114.03 MHz. After three rounds the
+  best figures of seeds 1 to 4 are 113.10, 116.43, 120.32 and 120.93 MHz.
+  The committed seed now ends on one correlator's reset copy routed across
+  the die (6.90 ns) into the divider's update copy, and each round's worst
+  paths differed from seed to seed (`runs/timing.md`).
+- Under those trains the blanker costs detection: 4.0 points at 10 times
+  (47.83% to 43.83% of 600 preambles, standard error 0.83 points) and 14.3
+  points at 30 times (40.33% to 26.00%, standard error 1.49 points), because
+  every hop loses its budget of samples. At 3 times nothing is blanked.
 - A time-domain blanker cannot see an impulse under a strong jammer, so with
   the standard jammers the false detections fall only from 1.5e-2 to
   1.4e-2.
+- The inverse transform saturates at -131,072 after its second stage pair on
+  preambles at +40 dB (6 of 20 draws). The metric of such a channel falls by
+  up to 6.1% and its timing moves by up to 26/50 of a sample. Detection is
+  unchanged, because the metric stays about 10^4 times above the threshold.
 - The blanker is 117 LUTs against the bar of 121, and Yosys moved its count
   by about two LUT4 between otherwise equal builds.
-- A `BLANK_T_MIN` of 0 or 1 (or 2 with `BLANK_K` 0) can hold a channel at
-  the floor for good after a silent spell. The register is not clamped, and
-  the interface gives the usable range.
-- The blanker's checks of a forced hop overrun, of 25-cycle ticks and of a
-  setting written exactly at the hop start ran in a copy of the unit bench
-  outside CI. The top-level checker bounds one of five reads of
-  `BLANK_COUNT` instead of matching it, and refers to the blanker's internal
-  names.
-- clk_dsp on the committed seed has 3.8% of margin (103.81 MHz), on the
-  scheduler's next-hop decode into `rd_addr` with 7.78 ns of routing. The
-  other seeds reach 110.00 to 114.04 MHz. The margin moves by several percent
-  between netlists that differ only in other units.
-- The aligner's prediction test is a flop set a cycle ahead, which equals the
-  phase compare only because the period has settled long before the phase
-  nears the edge. The aligner bench asserts the equality in every cycle of
-  its ten cases, and no proof covers every state.
-- The tick strobe from the aligner into the arbiter's hop decode spent 10.6
-  ns in routing on one seed of an earlier netlist (`runs/timing.md`). It was
-  left as it is, because a registered strobe would move the arbiter's
-  copies a cycle against the crossing stamps.
-- The SDRAM pins follow the sequencer by one cycle from the I/O registers.
-  nextpnr does not time those registers to the balls, so the command budget
-  rests on equal output delays (assumed), and the tristate registers' state
-  at power-up rests on their packed configuration. Read data reaches its
-  fabric capture flop in 1.8 to 2.5 ns against 1.0 ns assumed in the pin
-  plan.
+- At the top level a read of `BLANK_COUNT` whose span covers a rising count
+  is bounded, not matched. The checker still takes the tick times from the
+  core's tick stream, because the ADC pins place a tick only within the
+  aligner's latency. blank_fast_ticks requires dropped hops but not their
+  pattern.
+- The capture source address crosses to clk_sdram inside the capture command,
+  held steady by the bridge while the command waits. A clk_dsp reset in that
+  wait returns `DEVICE_MAC` to its reset value in the cycle the request
+  drops, so the reader could load a mix of old and reset bits.
+- The aligner's proof copies the flywheel's constants into its wrapper. A
+  change of those constants makes the proof fail until the copy follows.
+- The SDRAM outputs follow the sequencer by one cycle from their I/O
+  registers, and read data is now captured in the input registers of the
+  data pins. nextpnr does not time those registers against the balls, so
+  the command budget rests on equal output delays, the read budget on the
+  I/O register's setup and hold (both assumed, Pin plan), and the tristate
+  registers' state at power-up on their packed configuration.
+- The out-of-context margins of the ring are 2.6% to 4.3% over its clk_sdram
+  target, and the ring's worst paths moved by up to 40 MHz between small
+  netlist changes (`runs/ooc.md`).
 - The framer's shift register adds about 1,480 flip-flops. The SDRAM ring
-  uses about 3,320 LUTs against the estimate of 2,500, the noise estimator
-  about 5,260 against 2,500 and each transform about 4,600. The design still
-  fits the device with room (55% of the LUTs).
-- A report whose framing starts between the two word writes of one request
-  to a MAC register, which are stored a cycle apart, carries one new and one
-  old word of that address (mac_write_report covers a write during a
-  frame). The request time of mac_write_report is tuned to the framer's
-  timing and fails loudly if that timing moves.
+  uses about 3,370 LUTs against the estimate of 2,500, the noise estimator
+  about 5,260 against 2,500 and each transform about 4,500 to 4,700. The
+  design still fits the device with room (55% of the LUTs).
 - The testbench's PHY drops everything while `phy_reset_n` is low but
   delivers again as soon as it rises, without link negotiation.
 - An ADC lost within the first 16 windows after a reset gets valid samples
@@ -187,7 +214,8 @@ arbiter's record, which release 1.1 removed.
   path cannot be seen by any test. ring_capture_skid checks every order
   that can occur.
 - The 25 MHz reference, the ADC latency of 20 samples, the SDRAM figures, the
-  I/O timing figures marked assumed in the pin plan (SDRAM read capture,
-  RGMII receive with its DELAYG cells), the board's trace impedance, series
-  resistors and MDIO pull-up, and the default drive of the 2.5 V outputs,
-  which the open flow cannot set, are not from the board's parts.
+  I/O timing figures marked assumed in the pin plan (SDRAM read capture with
+  the I/O input register's setup and hold, RGMII receive with its DELAYG
+  cells), the board's trace impedance, series resistors and MDIO pull-up,
+  and the default drive of the 2.5 V outputs, which the open flow cannot
+  set, are not from the board's parts.
