@@ -255,7 +255,7 @@ Offset  Size  Field
 6       2     sequence number
 8       8     start tick (upper 16 bits zero)
 16      4     tick count
-20      2     channel mask, bit ``c`` for channel ``c``
+20      2     channel mask, bit ``c`` for channel ``c``, bits 15:12 ignored
 ======  ====  ==========================================================
 
 The request is answered by a register response with no operations, the
@@ -287,7 +287,7 @@ Offset  Size  Field
 8       2     frame index, from 0
 10      1     flags: bit 0 last frame of the capture, bit 1 truncated
 11      1     zero
-12      2     channel mask of the request
+12      2     channel mask of the request, bits 15:12 zero
 14      2     tick count ``k`` of this frame
 16      8     first tick of this frame
 24      2mk   samples, tick by tick, and in each tick the ``m`` channels of

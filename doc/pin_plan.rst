@@ -270,9 +270,9 @@ current in mA. The output skew in the RGMII transmit budget (assumed) must be
 confirmed for that drive.
 
 The SDRAM pins use 8 mA and the fast slew rate. The fast rate is needed
-because commands have 2.25 ns of setup margin and the read window 1.85 ns
-(SDRAM clock bank), and a slow edge would spend part of either. With one
-load on each line 8 mA is enough, and 12 or 16 mA would only add ringing and
+because commands have 2.25 ns of setup margin and reads 2.75 ns of setup and
+2.25 ns of hold (SDRAM clock bank), and a slow edge would spend part of
+either. With one load on each line 8 mA is enough, and 12 or 16 mA would only add ringing and
 switching noise when the 19 data, mask and clock pins of bank 3 switch
 together. The board is assumed to have 50 ohm traces and a series resistor at
 each driver. The data pins have the pull-down, because neither side drives

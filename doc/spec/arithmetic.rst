@@ -128,9 +128,8 @@ For every bin of a window, in the transform's output order:
    snapshot is ``NS[(E + 1) mod 2]``. If the bin's (channel, mode) is held,
    the reference is the held snapshot instead (hold below).
    ``EPOCH_HOPS = 0`` is read as ``E = 0`` with no refresh, so the reference
-   is ``NS1`` and the snapshots change only at a release. Written before a
-   channel's first refresh, it leaves both snapshots at zero, so every bin
-   of the channel stays masked.
+   is ``NS1`` and the snapshots change only while the channel starts (step 4)
+   and at a release.
 3. Weight. ``R = VAL(reference)``. The bin is masked when the reference
    exceeds ``MASK_RATIO`` times the channel's floor ``F[c][mode]``, tested
    as ``R >= (F * MASK_RATIO) >> 4`` with ``MASK_RATIO`` in 1/16 units, and

@@ -270,7 +270,7 @@ rising edge, 200 ns later. For a read (operation 10) the master releases
 samples each data bit on the rising edge from a two-flop synchronizer, which
 shows the pin about 20 ns before that edge. ``read_data`` is updated when a
 read ends. Bits 29:26 of the command are not sent. Operations other than 10
-are sent as given, with the master driving every bit.
+are sent as a write, with the master driving every bit.
 
 ==========  ======  ============================================================
 Bits        Count   Content
@@ -280,8 +280,8 @@ Bits        Count   Content
 34 to 35    2       operation, command bits 31:30
 36 to 40    5       PHY address, command bits 25:21
 41 to 45    5       register, command bits 20:16
-46 to 47    2       turnaround, 10 on a write, released on a read
-48 to 63    16      data, command bits 15:0 on a write, from the PHY on a read
+46 to 47    2       turnaround, 10, released on a read
+48 to 63    16      data, command bits 15:0, from the PHY on a read
 ==========  ======  ============================================================
 
 ``adc_spi`` sends the 24 bits of ``ADC_SPI_COMMAND`` MSB first at 10 MHz. A
