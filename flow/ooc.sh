@@ -1,6 +1,8 @@
 #!/bin/bash
 # out-of-context timing of one unit: ooc.sh UNIT TARGET OUT_DIR FILE...
-# TARGET is one frequency in MHz for every clock, or clock:MHz pairs separated by commas
+# TARGET is one frequency in MHz for every clock, or clock:MHz pairs separated by commas.
+# OOC_TOP names the module when it differs from UNIT, and OOC_PARAMS sets its parameters
+# as NAME=VALUE words, so that a unit is timed as it is built.
 set -euo pipefail
 unit="$1"
 target="$2"
@@ -8,7 +10,16 @@ out="$3"
 shift 3
 mkdir -p "$out"
 
-yosys -q -l "$out/$unit.synth.log" -p "read_verilog -I rtl -I rtl/generated $*; synth_ecp5 -nowidelut -top $unit -json $out/$unit.json"
+top="${OOC_TOP:-$unit}"
+chparam=""
+for setting in ${OOC_PARAMS:-}; do
+    chparam+=" -set ${setting%%=*} ${setting#*=}"
+done
+if [[ -n "$chparam" ]]; then
+    chparam="chparam$chparam $top;"
+fi
+
+yosys -q -l "$out/$unit.synth.log" -p "read_verilog -I rtl -I rtl/generated $*; $chparam synth_ecp5 -nowidelut -top $top -json $out/$unit.json"
 
 # A clock named in the target gets its own constraint before packing. --freq then
 # covers only the clocks left unnamed, at the highest target given.
