@@ -431,6 +431,12 @@ blank_count_reads          nine impulses of 18,000 to 24,000 LSB on all twelve c
                            ticks apart from tick 20,150, and 260 requests that each read
                            ``BLANK_COUNT`` once, 7.5 µs apart from 10.05 ms and through the
                            hops in which the count rises. It is not in the CI set
+blank_count_reset          impulses of 20,000 LSB every 40 samples over 700 LSB rms on every
+                           channel and a board reset of 2 µs at 5,438.3 µs, while the scheduler
+                           streams hop 19. Silence on every channel for 1,150 ticks after it,
+                           then noise and a mode 1 preamble. One read of ``BLANK_COUNT`` 11 ms
+                           after the reset, placed where the count cannot change, must equal
+                           the model's count from the first hop after the reset exactly
 long_traffic               62 ms, 20 preambles of every mode on one to five channels, two
                            jammer tones, one ADC, then all three, then another stopped
 short_smoke                350 µs for the four-state run

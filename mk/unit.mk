@@ -8,7 +8,7 @@ UNIT_SCRIPT := $(PYTHON) sim/unit/unit_vectors.py
 UNIT_BENCHES := conditioner_scheduler transform noise correlator
 
 UNIT_CASES_conditioner_scheduler := partial_invalid jammers long_loss blank_impulses blank_train blank_steps \
-	blank_settings blank_hop_start blank_overrun blank_fast_ticks blank_sweep hop_accept_slots
+	blank_settings blank_hop_start blank_overrun blank_fast_ticks blank_sweep hop_accept_slots blank_resets
 UNIT_CASES_transform := jammers partial_invalid
 UNIT_CASES_noise := own_frame_hold jammers partial_invalid release_short_hold other_registers long_loss \
 	hold_guard warmup_loss own_frame_all

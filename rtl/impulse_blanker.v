@@ -95,7 +95,9 @@ module impulse_blanker (
     // window stream control, stage a
     // The delay line makes the window stream 512 cycles, half a grid period, later than the
     // reads, so its position is slot with bit 9 inverted and its valid bit is busy of this
-    // or the previous half period. Four flops bring both to stage a.
+    // or the previous half period. Four flops bring both to stage a. The scheduler holds slot
+    // at 0 through a reset, so busy_half is cleared with it, or the first half period after
+    // the reset would replay delay-line words from before it.
     reg        busy_half;
     reg [3:0]  control_valid, control_first, control_half;
     reg [3:0]  control_channel [0:2];
@@ -103,7 +105,9 @@ module impulse_blanker (
     wire       half_start = phase[0] && slot[8:4] == 5'd0;
 
     always @(posedge clk)
-        if (slot[9])
+        if (rst)
+            busy_half <= 1'b0;
+        else if (slot[9])
             busy_half <= busy;
 
     always @(posedge clk)

@@ -359,15 +359,19 @@ def check_ticks(result, scenario, info, clock, driven, ticks, first=None, window
                   (gaps[plain].min(), gaps[plain].max()))
 
     # offset from tick number to sampling instant
+    # A word driven at more than one instant, as in a silent spell, has no vote.
     lookup = [dict() for _ in range(3)]
+    repeated = [set() for _ in range(3)]
     for adc in range(3):
         column = driven[:, adc]
         for instant in range(ADC_LATENCY, len(column)):
+            if int(column[instant]) in lookup[adc]:
+                repeated[adc].add(int(column[instant]))
             lookup[adc].setdefault(int(column[instant]), instant)
     votes = {}
     for n in range(len(tick)):
         for adc in range(3):
-            if live[n] >> adc & 1:
+            if live[n] >> adc & 1 and int(words[n, adc]) not in repeated[adc]:
                 instant = lookup[adc].get(int(words[n, adc]))
                 if instant is not None:
                     votes[instant - tick[n]] = votes.get(instant - tick[n], 0) + 1
@@ -939,6 +943,10 @@ def blank_model(result, scenario, segment, stamps, windows, operations):
     elif feasible.any():
         result.note("blank-count", "%d of %d reads exact, %d of %d grid phases fit, %d blanker "
                     "writes" % (exact, len(reads), int(feasible.sum()), GRID, len(writes)))
+    if scenario.get("expect", {}).get("blank_count_exact") and exact < len(reads):
+        result.fail("blank-count", "%d of %d reads from %.3f us exact, the scenario places "
+                    "every one where the count cannot change" %
+                    (exact, len(reads), segment.begin / 1e6))
     return model
 
 

@@ -53,6 +53,17 @@ format of ``blank.txt``. Its case fails also when the total of
 the settings of ``blank_settings.txt`` are not those that the case gives
 (below), or on a broken rule or expectation of Blanker checks.
 
+A case's ``bench`` key can list up to 16 clk_dsp ``resets``, each with the
+tick at which the run resumes and a place on the grid: a ``channel`` and
+``slot`` while that channel's window is read, or a count of ``idle`` grid
+periods and a ``slot``. The bench asserts ``rst`` for four cycles there
+(a place that never comes ends the run on ``UNIT_TIMEOUT``),
+restarts its count of ``blank_counted`` and marks every log. Each run
+between resets is compared with the model restarted at its first tick, a
+run cut by a reset must be a leading part of the model's records, and a
+window sample that is valid before the first flag after a reset is a
+protocol error.
+
 ``UNIT_HOPS_<bench>=--hops N`` cuts every case of a bench to its first
 ``N`` hops. It is not used at present, because all cases run whole within
 the time budget. Configuration ports get the reset values of
@@ -276,7 +287,7 @@ Bench                      Cases
 ``conditioner_scheduler``  ``partial_invalid``, ``jammers``, ``long_loss``, ``blank_impulses``,
                            ``blank_train``, ``blank_steps``, ``blank_settings``,
                            ``blank_hop_start``, ``blank_overrun``, ``blank_fast_ticks``,
-                           ``blank_sweep``, ``hop_accept_slots``
+                           ``blank_sweep``, ``hop_accept_slots``, ``blank_resets``
 ``transform``              ``jammers``, ``partial_invalid``
 ``noise``                  ``own_frame_hold``, ``jammers``, ``partial_invalid``,
                            ``release_short_hold``, ``other_registers``, ``long_loss``,
@@ -349,6 +360,13 @@ Case                    What it checks
                         channel, nothing is blanked under a budget of 0 or a floor of 4,095,
                         and channels 0, 2, 3, 4, 7, 8, 10 and 11 reach 32,767 and -32,768,
                         blanked in every read
+``blank_resets``        34 hops, a 50 kHz train of 20,000 LSB pulses over 700 LSB rms on every
+                        channel. Eight clk_dsp resets, six while a hop streams (channel 0 slot
+                        300, channel 4 slot 200, channel 7 slot 800, channel 11 slot 1,000,
+                        channel 1 slot 0 and channel 9 slot 512) and two while the grid is
+                        idle. Each run after a reset is compared with the model restarted at
+                        its first tick, and no window sample may be valid before the first
+                        flag after a reset
 ======================  ==========================================================================
 
 Each bench was seen to fail on a planted change in a scratch copy of the RTL:

@@ -275,6 +275,16 @@ def prepare(args):
                 plusargs.append("+overruns")
             if overrun is not None:
                 plusargs.append("+align=%d" % (HOP * overrun + 511))
+            resets = bench.get("resets", [])
+            if resets:
+                if fast or overrun is not None or bench.get("accept_slots") or \
+                        any(s != settings[0] for s in settings) or any(codes):
+                    raise Failure("%s: resets need every hop run at normal ticks with one set "
+                                  "of settings" % args.case)
+                write_memory(os.path.join(out, "reset.mem"), reset_words(args.case, resets,
+                                                                         vectors.hops))
+                plusargs.append("+resets=%d" % len(resets))
+                expect["resets"] = [int(item["tick"]) for item in resets]
             accepts = {int(hop): int(slot) for hop, slot in bench.get("accept_slots", {}).items()}
             if accepts:
                 if fast or overrun is not None or max(accepts) >= vectors.hops or len(accepts) > 16:
@@ -348,6 +358,33 @@ def reset_settings():
     if missing:
         raise Failure("%s: no reset value of %s" % (PARAMS, ", ".join(missing)))
     return values
+
+
+def reset_words(path, resets, hops):
+    """Tick, idle periods, channel and slot of every reset, as the bench reads them.
+
+    A reset is placed before the tick given, which starts a hop, while the hop made by the
+    tick before it streams (channel and slot) or in the given grid period after it has ended
+    (idle and slot)."""
+    words = []
+    previous = 0
+    for item in resets:
+        tick = int(item["tick"])
+        slot = int(item["slot"])
+        idle = int(item.get("idle", 0))
+        channel = int(item.get("channel", 0))
+        if tick % HOP or tick - previous < 4 * HOP or tick > HOP * (hops - 2):
+            raise Failure("%s: a reset at tick %d must start a hop, at least 4 hops after the "
+                          "last start and 2 before the end" % (path, tick))
+        if not 0 <= slot < WINDOW or not 0 <= idle < 16 or not 0 <= channel < CHANNELS or \
+                idle and "channel" in item:
+            raise Failure("%s: the reset at tick %d has channel %d, slot %d and idle %d" %
+                          (path, tick, channel, slot, idle))
+        words.append("%05x%x%x%03x" % (tick, idle, channel, slot))
+        previous = tick
+    if len(words) > 16:
+        raise Failure("%s: %d resets, at most 16" % (path, len(words)))
+    return words
 
 
 def case_settings(path, hops):
@@ -468,25 +505,25 @@ def check(args):
         if os.path.isfile(expect_path):
             with open(expect_path) as f:
                 expect = json.load(f)
-        good &= compare("cond", vectors.files["cond"], read_output(out, "cond"),
-                        lambda r: "model line %d, tick %d" % (r + 1, r))
-        win, blank = vectors.win, vectors.files["blank"]
-        natural = list(range(vectors.windows))
-        if "drops" in expect:
-            hops, win, blank = dropped_hops(vectors, out, expect.pop("drops"))
-            good &= hops is not None
-            natural = [CHANNELS * hop + c for hop in hops or [] for c in range(CHANNELS)]
-        good &= compare("win", win, read_output(out, "win"), locate(natural, WINDOW))
-        good &= compare("blank", blank, read_output(out, "blank"), locate(natural, 1))
-        total = sum(int(line.split()[2], 16) for line in blank)
         if status[2:3] != ["blank_counted"] or len(status) != 4:
             print("FAIL  count  no count of blank_counted in %s" % status_path)
             good = False
+            status = status[:2] + ["blank_counted", "-1"]
+        if "resets" in expect:
+            good &= reset_runs(vectors, out, expect.pop("resets"), int(status[3]))
         else:
-            seen = int(status[3])
-            verdict = "pass " if seen == total else "FAIL "
-            print("%s count  %9d blank_counted seen, %d expected" % (verdict, seen, total))
-            good &= seen == total
+            good &= compare("cond", vectors.files["cond"], read_output(out, "cond"),
+                            lambda r: "model line %d, tick %d" % (r + 1, r))
+            win, blank = vectors.win, vectors.files["blank"]
+            natural = list(range(vectors.windows))
+            if "drops" in expect:
+                hops, win, blank = dropped_hops(vectors, out, expect.pop("drops"))
+                good &= hops is not None
+                natural = [CHANNELS * hop + c for hop in hops or [] for c in range(CHANNELS)]
+            good &= compare("win", win, read_output(out, "win"), locate(natural, WINDOW))
+            good &= compare("blank", blank, read_output(out, "blank"), locate(natural, 1))
+            total = sum(int(line.split()[2], 16) for line in blank)
+            good &= count_verdict("count", int(status[3]), total)
         good &= hop_writes(out)
         good &= accept_slots(out, expect.get("accept_slots", {}))
         good &= blank_rules(vectors)
@@ -622,6 +659,122 @@ def dropped_hops(vectors, out, wanted):
     if problems:
         return None, [], []
     return (hops,) + replay(vectors, hops)
+
+
+# clk_dsp resets
+
+def count_verdict(name, seen, wanted):
+    verdict = "pass " if seen == wanted else "FAIL "
+    print("%s %-6s %9d blank_counted seen, %d expected" % (verdict, name, seen, wanted))
+    return seen == wanted
+
+
+def restart(vectors, tick):
+    """Cond, window and blank records of a run that starts from the reset state at a tick."""
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    import numpy as np
+    from plcmodel.bitexact import condition, invalid_span, window_samples
+    from plcmodel.blanker import FIELDS, Blanker, Settings
+
+    count = len(vectors.files["tick"])
+    samples = np.zeros((count, CHANNELS), dtype=np.int64)
+    valid = np.zeros((count, CHANNELS), dtype=bool)
+    for number, line in enumerate(vectors.files["tick"]):
+        _, packed, bits, _ = line.split()
+        for channel in range(CHANNELS):
+            word = int(packed[44 - 4 * channel:48 - 4 * channel], 16)
+            samples[number, channel] = word - (word >> 15 << 16)
+            valid[number, channel] = int(bits, 16) >> channel & 1
+    cond, _ = condition(samples[tick:], valid[tick:])
+    valid = valid[tick:]
+    cond_lines = ["%012x %s %03x" % (tick + n, "".join("%04x" % (int(x) & 0xFFFF)
+                                                       for x in row[::-1]),
+                                     sum(int(v) << c for c, v in enumerate(bits)))
+                  for n, (row, bits) in enumerate(zip(cond, valid))]
+
+    settings = vectors.settings()
+    blanker = Blanker(CHANNELS)
+    win, blank = [], []
+    for hop in range(tick // HOP, vectors.hops):
+        span = slice(HOP * hop - tick, HOP * hop - tick + WINDOW)
+        y = cond[span].T
+        v = valid[span].T
+        decided, counted = blanker.window(hop, y, v, Settings([settings[hop][f] for f in FIELDS]),
+                                          HOP * hop == tick)
+        windowed = window_samples(np.where(decided, 0, y))
+        for channel in range(CHANNELS):
+            head = "%x %012x %03x %03x" % ((channel, HOP * hop) + invalid_span(v[channel]))
+            win += ["%d %s %04x" % (n == 0, head, int(x) & 0xFFFF)
+                    for n, x in enumerate(windowed[channel])]
+            mask = sum(1 << n for n in range(WINDOW) if decided[channel, n])
+            blank.append("%x %012x %03x %0256x" % (channel, HOP * hop, int(counted[channel]),
+                                                   mask))
+    return cond_lines, win, blank
+
+
+def split_runs(lines):
+    runs = [[]]
+    for line in lines:
+        runs[-1].append(line)
+        if line.startswith("reset"):
+            runs.append([])
+    return runs
+
+
+def reset_runs(vectors, out, starts, counted_last):
+    """Records of the runs between resets, each against the model from its own start.
+
+    A run cut by a reset must have given a leading part of its model's records, and its count
+    must be that of the window positions it gave."""
+    model = restart(vectors, 0)
+    if model != (vectors.files["cond"], vectors.win, vectors.files["blank"]):
+        raise Failure("the restarted model at tick 0 differs from the model's records")
+    win_runs = split_runs(read_output(out, "win"))
+    blank_runs = split_runs(read_output(out, "blank"))
+    placed = [line.split()[1:] for line in read_output(out, "hop") if line.startswith("reset")]
+    if not len(win_runs) == len(blank_runs) == len(placed) + 1 == len(starts) + 1:
+        print("FAIL  resets %d applied, %d in the case" % (len(placed), len(starts)))
+        return False
+
+    good = True
+    cond = []
+    ends = starts + [HOP * (vectors.hops + 1)]
+    for number, (begin, end) in enumerate(zip([0] + starts, ends)):
+        records = model if number == 0 else restart(vectors, begin)
+        cond += records[0][:end - begin]
+        hops = list(range(begin // HOP, end // HOP - 1))
+        windows = CHANNELS * len(hops)
+        win, blank = records[1][:WINDOW * windows], records[2][:windows]
+        natural = [CHANNELS * hop + c for hop in hops for c in range(CHANNELS)]
+        seen_win, seen_blank = win_runs[number], blank_runs[number]
+        last = number == len(starts)
+        text = "      run %d from tick %d, hops %d to %d" % (number, begin, hops[0], hops[-1])
+        if not last:
+            seen_win.pop()
+            counted = int(seen_blank.pop().split()[1])
+            slot, busy, channel = placed[number]
+            text += ", reset in slot %s %s" % (slot, "while channel %s was read" % channel
+                                               if busy == "1" else "of an idle grid")
+            win = win[:max(len(seen_win), 1)]
+            blank = blank[:max(len(seen_blank), 1)]
+        print(text)
+        good &= compare("win", win, seen_win, locate(natural, WINDOW))
+        good &= compare("blank", blank, seen_blank, locate(natural, 1))
+
+        # counted positions of the windows given, the whole of a window that starts the run
+        total = 0
+        for index, line in enumerate(records[2][:windows]):
+            given = min(max(len(seen_win) - WINDOW * index, 0), WINDOW)
+            low = 0 if index < CHANNELS else HOP
+            mask = int(line.split()[3], 16) & ((1 << given) - 1)
+            total += ones(mask >> low)
+        if last:
+            counted = counted_last
+            total = sum(int(line.split()[2], 16) for line in blank)
+        good &= count_verdict("count", counted, total)
+    good &= compare("cond", cond, read_output(out, "cond"),
+                    lambda r: "tick %d" % r)
+    return good
 
 
 # rules of the blanker on the model's records

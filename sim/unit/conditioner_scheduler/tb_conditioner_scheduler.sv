@@ -107,6 +107,8 @@ module tb_conditioner_scheduler;
     integer     align_tick, overruns_allowed, hop_file;
     integer     aligns, align_next;
     reg [26:0]  align_list [0:15];
+    integer     resets, reset_next;
+    reg [39:0]  reset_list [0:15];
     reg [9:0]   grid_slot = 10'd0;
     integer     cond_file, win_file, blank_file, status_file;
 
@@ -132,6 +134,13 @@ module tb_conditioner_scheduler;
         if (aligns > 0)
             $readmemh({directory, "/align.mem"}, align_list, 0, aligns - 1);
         align_next = 0;
+        if (!$value$plusargs("resets=%d", resets))
+            resets = 0;
+        if (resets < 0 || resets > 16)
+            $fatal(1, "%0d resets, at most 16", resets);
+        if (resets > 0)
+            $readmemh({directory, "/reset.mem"}, reset_list, 0, resets - 1);
+        reset_next = 0;
         overruns_allowed = $test$plusargs("overruns");
         hop_file = $fopen({directory, "/hop.out"}, "w");
         cond_file = $fopen({directory, "/cond.out"}, "w");
@@ -167,6 +176,31 @@ module tb_conditioner_scheduler;
                 end
                 align_next = align_next + 1;
             end
+
+            // A listed tick is held back for a clk_dsp reset at a chosen grid position, either
+            // while the last hop streams (channel and slot) or once it has ended (idle periods
+            // and slot). The ticks then resume at this one.
+            if (reset_next < resets && index == reset_list[reset_next][39:20]) begin
+                tick_strobe <= 1'b0;
+                if (reset_list[reset_next][19:16] == 4'd0)
+                    while (!(scheduler.busy && scheduler.channel_now == reset_list[reset_next][15:12] &&
+                             grid_slot == reset_list[reset_next][9:0]))
+                        @(posedge clk);
+                else begin
+                    while (!scheduler.busy)
+                        @(posedge clk);
+                    while (scheduler.busy)
+                        @(posedge clk);
+                    repeat (1024 * (reset_list[reset_next][19:16] - 1))
+                        @(posedge clk);
+                    while (grid_slot != reset_list[reset_next][9:0])
+                        @(posedge clk);
+                end
+                rst <= 1'b1;
+                repeat (4) @(posedge clk);
+                rst <= 1'b0;
+                reset_next = reset_next + 1;
+            end
             tick_strobe  <= 1'b1;
             tick_count   <= tick_data[index][251:204];
             tick_samples <= tick_data[index][203:12];
@@ -194,12 +228,21 @@ module tb_conditioner_scheduler;
         status_file = $fopen({directory, "/status.out"}, "w");
         $fwrite(status_file, "errors %0d\nblank_counted %0d\n", errors, counted_total);
         $fclose(status_file);
-        $display("conditioner_scheduler: %0d ticks, %0d windows, %0d counted blanks, %0d protocol errors",
-                 ticks, windows_seen, counted_total, errors);
+        $display("conditioner_scheduler: %0d ticks, %0d windows, %0d counted blanks, %0d resets, %0d cycles of win_blanked without win_valid, %0d protocol errors",
+                 ticks, windows_total, counted_total, reset_next, blanked_idle, errors);
         $finish;
     end
 
+    // first cycle of a reset after the start
+    reg  rst_last = 1'b1;
+    wire reset_start = rst && !rst_last;
+
+    always @(posedge clk)
+        rst_last <= rst;
+
     // records
+    // A reset after the start puts a line into the window and blank records, so that the
+    // check can split them into runs.
     always @(posedge clk)
         if (!rst) begin
             if (cond_strobe[0])
@@ -207,6 +250,10 @@ module tb_conditioner_scheduler;
             if (win_valid)
                 $fwrite(win_file, "%h %h %h %h %h %h\n", win_first, win_channel, win_start,
                         win_inv_first, win_inv_end, win_sample);
+        end else if (reset_start) begin
+            $fwrite(win_file, "reset\n");
+            $fwrite(hop_file, "reset %0d %0d %0d\n", scheduler.slot, scheduler.busy,
+                    scheduler.channel_now);
         end
 
     // blanked positions and counted samples of every window
@@ -214,11 +261,19 @@ module tb_conditioner_scheduler;
     reg [11:0]   counted_window = 0;
     integer      position = 0;
     integer      counted_total = 0;
+    integer      blanked_idle = 0;
 
+    // the count restarts at every reset, like BLANK_COUNT
     always @(posedge clk)
-        if (!rst) begin
+        if (reset_start) begin
+            $fwrite(blank_file, "reset %0d\n", counted_total);
+            counted_total = 0;
+            position = 1024;
+        end else if (!rst) begin
             if (blank_counted)
                 counted_total = counted_total + 1;
+            if (win_blanked && !win_valid)
+                blanked_idle = blanked_idle + 1;
             if (blank_counted && !win_valid) begin
                 $display("ERROR: blank_counted without win_valid at %0t", $time);
                 errors = errors + 1;
@@ -332,14 +387,29 @@ module tb_conditioner_scheduler;
         end
 
     // window length and grid
+    // The grid restarts with every reset. A window may be cut by a reset, and the first
+    // valid sample after one must carry the first flag.
     integer    window_left = 0;
     integer    windows_seen = 0;
+    integer    windows_total = 0;
+    reg        first_due = 1'b1;
     reg [63:0] cycle = 0;
     reg [63:0] grid_origin = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (!rst) begin
+        if (reset_start) begin
+            window_left = 0;
+            windows_seen = 0;
+            first_due = 1'b1;
+        end else if (!rst) begin
+            if (win_valid && !win_first && first_due) begin
+                $display("ERROR: valid sample before the first window flag after a reset at %0t", $time);
+                errors = errors + 1;
+                first_due = 1'b0;
+            end
+            if (win_valid && win_first)
+                first_due = 1'b0;
             if (hop_overrun && overruns_allowed)
                 $fwrite(hop_file, "overrun %0d\n", edge_index);
             else if (hop_overrun) begin
@@ -362,6 +432,7 @@ module tb_conditioner_scheduler;
                     errors = errors + 1;
                 end
                 windows_seen = windows_seen + 1;
+                windows_total = windows_total + 1;
                 window_left = 1023;
             end else if (win_valid) begin
                 if (window_left == 0) begin
