@@ -347,8 +347,12 @@ Address  Name               Width   Reset              Meaning
 Every reset value is the constant of the same name in the model's generated
 parameter file, ``THRESH_0`` to ``THRESH_3`` for THRESH0 to THRESH3. A MAC address is stored with its first
 byte in bits 47:40. ``THRESH``, ``MASK_RATIO``, ``ALPHA``, ``EPOCH_HOPS``
-and ``HOLD_HOPS`` are taken with the window header when a window enters the
-transform, so one window is always processed with one set. The five
+and ``HOLD_HOPS`` are taken with the window header at the clock edge at which
+the window's first sample enters the transform, and the window carries them
+to the noise estimator and the correlators, so one window is always
+processed with one set. A hold started by a detection in window ``H`` of a
+channel runs for the ``HOLD_HOPS`` taken by the channel's window ``H + 1``, in
+which the hold begins. The five
 ``BLANK_`` settings are taken together when a hop's first window starts to be
 read, and all twelve windows of that hop use them (Impulse blanker,
 Settings). ``MERGE_TOL`` is

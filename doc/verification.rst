@@ -174,8 +174,16 @@ crossings      one stamp per rising edge at the pin and none for a glitch. The s
                before the first level has held for ``ZC_GLITCH`` cycles, and an
                input high when the reset ends, give no stamp
 detections     every correlator record equals the model's, for every window the
-               model runs. The model runs with the blanker settings written at the
-               pins (below)
+               model runs. The model runs with the blanker settings and the window
+               settings written at the pins (below)
+settings       each write of ``THRESH0`` to ``THRESH3``, ``MASK_RATIO``, ``ALPHA``,
+               ``EPOCH_HOPS`` or ``HOLD_HOPS`` is placed before, after or on either
+               side of every window's entry edge, 1 + 521 cycles after its hop's
+               ``next_hop`` plus 1,024 for each channel before it, with one cycle
+               undecided on each side. The records must equal one model run of an
+               allowed placement, and the scenario's expected landing must hold
+report-mask    (when asked) the channel mask of the named report, read from the frame
+               at the pins, is one of the listed values
 blank-count    every read of ``BLANK_COUNT`` lies between the model's count at the
                earliest cycle in which the read can execute and its count at the
                latest, and equals it where the two are the same. One grid phase must
@@ -437,6 +445,15 @@ blank_count_reset          impulses of 20,000 LSB every 40 samples over 700 LSB 
                            then noise and a mode 1 preamble. One read of ``BLANK_COUNT`` 11 ms
                            after the reset, placed where the count cannot change, must equal
                            the model's count from the first hop after the reset exactly
+thresh_write_entry         silence from tick 9,362 on, ``THRESH0`` 858, and one write of
+                           ``THRESH0`` = 0 landing 26.18 to 27.01 µs after the ready tick of
+                           window 39, then 858 again. Channels 0 and 1 have entered the
+                           transform before the write and keep 858, so the mode 0 report of
+                           window 39 has channel mask 0xFFC, or 0xFF8 if channel 2 entered too
+mask_ratio_write_entry     white noise of 600 to 1,200 LSB rms, ``THRESH0`` = 0 from window 38,
+                           and one write of ``MASK_RATIO`` = 0 landing 27.98 to 28.81 µs after
+                           the ready tick of window 39, then 160 again. Channels 0 and 1 keep
+                           160 in window 39
 long_traffic               62 ms, 20 preambles of every mode on one to five channels, two
                            jammer tones, one ADC, then all three, then another stopped
 short_smoke                350 µs for the four-state run
@@ -561,6 +578,10 @@ early stamp            zc_reset_levels         the stamp taken before the first 
 held level stamped     zc_reset_levels         a stamp of phase 0, which is high across the board
                                                reset, just before the first stamp after it
                                                (crossings)
+threshold taken late   thresh_write_entry      the mode 0 records of channels 0 and 1 in window 39 as
+                                               if they had taken the new ``THRESH0`` (settings)
+report mask            thresh_write_entry      the mask of window 39's report set to 0xFFF
+                                               (report-mask)
 whole frame cut        tx_reset_frame_end      TX_ER added to the report that a reset first sampled
                                                two edges before its end leaves whole (tx-error)
 cut frame whole        tx_reset_frame_end      TX_ER removed from the report cut after its complete

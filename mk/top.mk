@@ -11,7 +11,8 @@ TOP_TIMEOUT ?= 900
 TOP_CI := all_channels two_modes one_symbol_continuous adc_stop_restart all_lost_open_event \
 	zero_crossing domain_resets adc_return_phases missing_mains capture_preamble host_bridge \
 	tick_wrap dsp_reset_traffic early_return zc_reset_levels tx_reset_frame_end mac_write_report \
-	blank_all_channels blank_settings_traffic blank_count_reads blank_count_reset
+	blank_all_channels blank_settings_traffic blank_count_reads blank_count_reset thresh_write_entry \
+	mask_ratio_write_entry
 TOP_LONG := long_traffic
 TOP_SHORT := short_smoke
 

@@ -116,6 +116,7 @@ module correlator_refine #(
     reg [47:0] norm_held;
     reg  [3:0] channel_held;
     reg [47:0] start_held;
+    reg [31:0] thresh_held;
 
     always @(posedge clk)
         if (start) begin
@@ -127,6 +128,7 @@ module correlator_refine #(
             norm_held <= norm;
             channel_held <= channel;
             start_held <= window_start;
+            thresh_held <= thresh;
         end
 
     // interpolation operands, the constant product by shift and add
@@ -265,7 +267,7 @@ module correlator_refine #(
         end else begin
             det_done <= last_step;
             if (last_step) begin
-                det_hit <= found_held && metric >= thresh;
+                det_hit <= found_held && metric >= thresh_held;
                 det_channel <= channel_held;
                 det_start <= start_held;
                 det_lag <= found_held ? lag_final : 10'd0;

@@ -12,6 +12,12 @@ module forward_transform (
   input  wire [10:0]        win_inv_first,
   input  wire [10:0]        win_inv_end,
 
+  input  wire [127:0]       thresh,
+  input  wire [2:0]         alpha,
+  input  wire [7:0]         epoch_hops,
+  input  wire [11:0]        mask_ratio,
+  input  wire [11:0]        hold_hops,
+
   output reg                fft_valid,
   output reg                fft_first,
   output reg  signed [17:0] fft_re,
@@ -19,7 +25,12 @@ module forward_transform (
   output reg  [3:0]         fft_channel,
   output reg  [47:0]        fft_start,
   output reg  [10:0]        fft_inv_first,
-  output reg  [10:0]        fft_inv_end
+  output reg  [10:0]        fft_inv_end,
+  output reg  [127:0]       fft_thresh,
+  output reg  [2:0]         fft_alpha,
+  output reg  [7:0]         fft_epoch_hops,
+  output reg  [11:0]        fft_mask_ratio,
+  output reg  [11:0]        fft_hold_hops
 );
 
   wire               spectrum_valid;
@@ -42,15 +53,17 @@ module forward_transform (
 
   // header queue
   // At most two windows are in flight, because they start at least 1,024 cycles
-  // apart and the transform latency is below 2,048 cycles.
-  reg  [73:0] header [0:1];
-  reg         write_slot;
-  reg         read_slot;
-  wire [73:0] header_out = header[read_slot];
+  // apart and the transform latency is below 2,048 cycles. The configuration
+  // registers are queued with the header, so a window keeps the values it entered with.
+  reg  [236:0] header [0:1];
+  reg          write_slot;
+  reg          read_slot;
+  wire [236:0] header_out = header[read_slot];
 
   always @(posedge clk) begin
     if (win_valid && win_first)
-      header[write_slot] <= {win_channel, win_start, win_inv_first, win_inv_end};
+      header[write_slot] <= {win_channel, win_start, win_inv_first, win_inv_end,
+                             thresh, alpha, epoch_hops, mask_ratio, hold_hops};
 
     if (rst) begin
       write_slot <= 1'b0;
@@ -76,11 +89,13 @@ module forward_transform (
       fft_valid <= spectrum_valid;
       fft_first <= spectrum_first;
       if (spectrum_first)
-        {fft_channel, fft_start, fft_inv_first, fft_inv_end} <= header_out;
+        {fft_channel, fft_start, fft_inv_first, fft_inv_end} <= header_out[236:163];
     end
 
     fft_re <= spectrum_re;
     fft_im <= spectrum_im;
+    if (spectrum_first)
+      {fft_thresh, fft_alpha, fft_epoch_hops, fft_mask_ratio, fft_hold_hops} <= header_out[162:0];
   end
 
 endmodule

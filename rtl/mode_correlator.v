@@ -14,12 +14,12 @@ module mode_correlator #(
     input  wire         [47:0] y_start,
     input  wire         [10:0] y_inv_first,
     input  wire         [10:0] y_inv_end,
+    input  wire         [31:0] y_thresh,
     input  wire                y_done,
     /* verilator lint_off UNUSEDSIGNAL */
     // every instance takes the norm of its own mode only
     input  wire [4*48-1:0]     y_norm,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire         [31:0] thresh,
     output wire                det_done,
     output wire                det_hit,
     output wire          [3:0] det_channel,
@@ -43,7 +43,7 @@ module mode_correlator #(
 
     // window headers in flight through the inverse transform
     reg [21:0] bounds_slot [0:3];
-    reg [51:0] record_slot [0:3];
+    reg [83:0] record_slot [0:3];
     reg [47:0] norm_slot [0:3];
     reg  [1:0] header_write, norm_write, bounds_read, record_read;
     reg        window_open;
@@ -57,7 +57,7 @@ module mode_correlator #(
     always @(posedge clk) begin
         if (y_valid && y_first) begin
             bounds_slot[header_write] <= {y_inv_first, y_inv_end};
-            record_slot[header_write] <= {y_channel, y_start};
+            record_slot[header_write] <= {y_thresh, y_channel, y_start};
         end
         if (y_done && window_open)
             norm_slot[norm_write] <= y_norm[48*MODE +: 48];
@@ -161,7 +161,7 @@ module mode_correlator #(
     );
 
     // interpolation and metric
-    wire [51:0] record = record_slot[record_read];
+    wire [83:0] record = record_slot[record_read];
 
     correlator_refine #(
         .METRIC_SHIFT(M_SHIFT),
@@ -178,7 +178,7 @@ module mode_correlator #(
         .norm(norm_slot[record_read]),
         .channel(record[51:48]),
         .window_start(record[47:0]),
-        .thresh(thresh),
+        .thresh(record[83:52]),
         .det_done(det_done),
         .det_hit(det_hit),
         .det_channel(det_channel),

@@ -184,6 +184,11 @@ module plc_core (
     wire [47:0] fft_start;
     wire [10:0] fft_inv_first;
     wire [10:0] fft_inv_end;
+    wire [127:0] fft_thresh;
+    wire [2:0]  fft_alpha;
+    wire [7:0]  fft_epoch_hops;
+    wire [11:0] fft_mask_ratio;
+    wire [11:0] fft_hold_hops;
 
     forward_transform transform (
         .clk           (clk_dsp),
@@ -195,6 +200,11 @@ module plc_core (
         .win_start     (win_start),
         .win_inv_first (win_inv_first),
         .win_inv_end   (win_inv_end),
+        .thresh        ({thresh_3, thresh_2, thresh_1, thresh_0}),
+        .alpha         (alpha),
+        .epoch_hops    (epoch_hops),
+        .mask_ratio    (mask_ratio),
+        .hold_hops     (hold_hops),
         .fft_valid     (fft_valid),
         .fft_first     (fft_first),
         .fft_re        (fft_re),
@@ -202,7 +212,12 @@ module plc_core (
         .fft_channel   (fft_channel),
         .fft_start     (fft_start),
         .fft_inv_first (fft_inv_first),
-        .fft_inv_end   (fft_inv_end)
+        .fft_inv_end   (fft_inv_end),
+        .fft_thresh    (fft_thresh),
+        .fft_alpha     (fft_alpha),
+        .fft_epoch_hops(fft_epoch_hops),
+        .fft_mask_ratio(fft_mask_ratio),
+        .fft_hold_hops (fft_hold_hops)
     );
 
     // noise estimator
@@ -234,10 +249,10 @@ module plc_core (
         .hold_strobe   (hold_strobe),
         .hold_channel  (hold_channel),
         .hold_mode     (hold_mode),
-        .alpha         (alpha),
-        .epoch_hops    (epoch_hops),
-        .mask_ratio    (mask_ratio),
-        .hold_hops     (hold_hops),
+        .alpha         (fft_alpha),
+        .epoch_hops    (fft_epoch_hops),
+        .mask_ratio    (fft_mask_ratio),
+        .hold_hops     (fft_hold_hops),
         .y_valid       (y_valid),
         .y_first       (y_first),
         .y_re          (y_re),
@@ -258,12 +273,14 @@ module plc_core (
     reg  [7:0]   branch_channel;
     reg  [139:0] branch_header;
     reg  [191:0] branch_norm;
+    reg  [127:0] branch_thresh;
 
     reg  [3:0]   leaf_valid, leaf_first, leaf_done;
     reg  [143:0] leaf_data;
     reg  [15:0]  leaf_channel;
     reg  [279:0] leaf_header;
     reg  [191:0] leaf_norm;
+    reg  [127:0] leaf_thresh;
 
     genvar b;
     generate
@@ -282,6 +299,10 @@ module plc_core (
                 branch_channel[4*b +: 4] <= y_channel;
                 branch_header[70*b +: 70] <= {y_start, y_inv_first, y_inv_end};
                 branch_norm[96*b +: 96] <= y_norm[96*b +: 96];
+
+                // The thresholds go round the noise estimator. The transform holds them from
+                // fft_first to the next one, which covers y_first 74 cycles later.
+                branch_thresh[64*b +: 64] <= fft_thresh[64*b +: 64];
             end
         end
     endgenerate
@@ -294,7 +315,6 @@ module plc_core (
     wire [39:0]  det_lag;
     wire [23:0]  det_frac;
     wire [127:0] det_metric;
-    wire [127:0] thresholds = {thresh_3, thresh_2, thresh_1, thresh_0};
 
     genvar m;
     generate
@@ -313,6 +333,7 @@ module plc_core (
                 leaf_channel[4*m +: 4] <= branch_channel[4*(m/2) +: 4];
                 leaf_header[70*m +: 70] <= branch_header[70*(m/2) +: 70];
                 leaf_norm[48*m +: 48] <= branch_norm[48*m +: 48];
+                leaf_thresh[32*m +: 32] <= branch_thresh[32*m +: 32];
             end
 
             // every correlator reads only its own mode's norm
@@ -329,9 +350,9 @@ module plc_core (
                 .y_start     (leaf_header[70*m+22 +: 48]),
                 .y_inv_first (leaf_header[70*m+11 +: 11]),
                 .y_inv_end   (leaf_header[70*m +: 11]),
+                .y_thresh    (leaf_thresh[32*m +: 32]),
                 .y_done      (leaf_done[m]),
                 .y_norm      (norm_slot),
-                .thresh      (thresholds[32*m +: 32]),
                 .det_done    (det_done[m]),
                 .det_hit     (det_hit[m]),
                 .det_channel (det_channel[4*m +: 4]),

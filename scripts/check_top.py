@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import itertools
 import json
 import math
 import os
@@ -12,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from plcmodel import cases, consts as C, host  # noqa: E402
-from plcmodel.bitexact import BitExactModel  # noqa: E402
+from plcmodel.bitexact import SETTINGS, BitExactModel, WindowSettings  # noqa: E402
 from plcmodel.events import (TICK_WRAP, Registers, payload, tick_difference,  # noqa: E402
                              time_difference)
 
@@ -714,13 +715,14 @@ def parse_detections(directory):
     return records
 
 
-def run_model(scenario, ticks, stamps, windows, first=None, writes=()):
+def run_model(scenario, ticks, stamps, windows, first=None, writes=(), settings=()):
     _, tick, samples, valid, live, _ = ticks
     length = C.HOP * windows + C.HOP
     regs = Registers(**scenario.get("registers", {}))
     pairs = {p: [(t, f) for _, t, f in stamps[p]] for p in range(3)}
     first = start_tick(scenario) if first is None else first
-    model = BitExactModel(regs, pairs, start_tick=first, blank_writes=list(writes))
+    model = BitExactModel(regs, pairs, start_tick=first, blank_writes=list(writes),
+                          settings_writes=list(settings))
 
     # counted positions of every window, as BLANK_COUNT counts them
     model.blank_positions = []
@@ -759,6 +761,20 @@ BLANK_OFFSET = 1 + 521
 RECEIVE_PS = 18000.0 + 6 * CLK_DSP_PS
 RESPONSE_CYCLES = (30, 8)
 MAX_ALTERNATIVES = 16
+
+# Settings taken with the window header
+#
+# The edge that takes a window's header into the forward transform also takes these settings.
+# It ends the cycle in which win_valid first shows position 0 of the window, 1 + 521 cycles
+# after next_hop for channel 0 and 1,024 cycles later for each channel after it. A value stored
+# before that edge is taken by the window, and one stored at it or later is not. Writes stored
+# within ENTRY_GUARD cycles of the edge are left undecided, for the rounding of pin times to
+# cycles.
+WINDOW_SETTINGS = ("THRESH0", "THRESH1", "THRESH2", "THRESH3", "MASK_RATIO", "ALPHA",
+                   "EPOCH_HOPS", "HOLD_HOPS")
+ENTRY_CYCLES = 1 + 521
+ENTRY_GUARD = 1
+MAX_PLACEMENTS = 4096
 
 
 def response_frames(frames):
@@ -815,6 +831,28 @@ def blank_writes_of(operations):
     return writes
 
 
+def settings_writes_of(operations):
+    # the writes of window settings, one list a request in the order they are stored, and a
+    # replayed response only once, because the bridge never executes a request twice
+    requests = []
+    answered = set()
+    for label, low, high, seen in operations:
+        if (seen["session"], seen["sequence"]) in answered:
+            continue
+        answered.add((seen["session"], seen["sequence"]))
+        writes = []
+        for code, status, address, value in seen["operations"]:
+            name = top_host.CONFIG_NAMES.get(address)
+            if code == 1 and status == host.DONE and name in WINDOW_SETTINGS:
+                if low is None:
+                    raise CheckError("%s: a write of %s whose request was never seen on the "
+                                     "wire" % (label, name))
+                writes.append((low, high, name.lower(), value))
+        if writes:
+            requests.append(writes)
+    return requests
+
+
 class HopTiming:
 
     def __init__(self, segment, windows):
@@ -852,23 +890,90 @@ class HopTiming:
         latest = np.argmax(np.hstack([self.early >= last, np.ones((GRID, 1), bool)]), axis=1)
         return soonest, latest
 
+    def entries(self):
+        # entry edges of every window and channel, numbered 12 w + c, earliest and latest,
+        # (phases, entries)
+        channels = C.N * np.arange(C.CHANNELS) + ENTRY_CYCLES
+        early = self.early[:, :self.windows, None] + channels
+        late = self.late[:, :self.windows, None] + channels
+        return early.reshape(GRID, -1), late.reshape(GRID, -1)
 
-def blank_alternatives(timing, writes):
-    # the settings of every window, as model writes, for each group of grid phases
-    placements = [timing.window_of(low, high) for low, high, _, _ in writes]
+    def entry_of(self, low, high):
+        # the soonest and the latest entry that can take a write stored between low and high,
+        # per phase, with 12 w for windows the model does not run
+        first = self.cycle(low)
+        last = self.cycle(high)
+        early, late = self.entries()
+        never = np.ones((GRID, 1), bool)
+        soonest = np.argmax(np.hstack([late + ENTRY_GUARD >= first, never]), axis=1)
+        latest = np.argmax(np.hstack([early - ENTRY_GUARD > last, never]), axis=1)
+        return soonest, latest
+
+
+def settings_key(placed, base):
+    # The settings after every entry that changes them. An entry sees only the last value of a
+    # field stored before it, so placements that leave the same settings give one model.
+    state = dict(base)
+    key = []
+    for entry, group in itertools.groupby(sorted(placed, key=lambda p: p[:2]), lambda p: p[0]):
+        before = dict(state)
+        for _, _, field, value in group:
+            state[field] = value
+        if state != before:
+            key.append((entry, tuple(sorted(state.items()))))
+    return tuple(key)
+
+
+def settings_placements(key, base, request, index, soonest, latest, limit):
+    # every way the entries can fall between the writes of one request, which are stored in
+    # their order, added to the placements of the requests before it
+    first, last = min(soonest, limit), min(latest, limit)
+    if math.comb(last - first + len(request), len(request)) > MAX_PLACEMENTS:
+        raise CheckError("the %d window setting writes of one request can fall on %d window "
+                         "entries, too many to model" % (len(request), last - first))
+    earlier = [(entry, (-1, 0), field, value) for entry, state in key for field, value in state]
+    keys = set()
+    for entries in itertools.combinations_with_replacement(range(first, last + 1), len(request)):
+        placed = [(entry, (index, n), field, value) for n, (entry, (_, _, field, value))
+                  in enumerate(zip(entries, request)) if entry < limit]
+        keys.add(settings_key(earlier + placed, base))
+    return keys
+
+
+def alternatives(timing, writes, requests, base):
+    # The blanker settings of every hop and the window settings of every entry, as model
+    # writes, for each group of grid phases. Each blanker write is placed on a hop and each
+    # request with window settings between two entries, on either side of every hop start
+    # and entry edge that the pins cannot order against the write.
+    hops = [timing.window_of(low, high) for low, high, _, _ in writes]
+    entries = [timing.entry_of(request[0][0], request[0][1]) for request in requests]
+    limit = C.CHANNELS * timing.windows
     groups = {}
+    cache = {}
     for phase in range(GRID):
         choices = [[]]
-        for (soonest, latest), (_, _, field, value) in zip(placements, writes):
+        for (soonest, latest), (_, _, field, value) in zip(hops, writes):
             windows = range(soonest[phase], latest[phase] + 1)
             choices = [c + [(w, {field: value})] for c in choices for w in windows]
+        spans = tuple((int(soonest[phase]), int(latest[phase])) for soonest, latest in entries)
+        if spans not in cache:
+            keys = {()}
+            for index, (request, (soonest, latest)) in enumerate(zip(requests, spans)):
+                keys = {new for key in keys for new in
+                        settings_placements(key, base, request, index, soonest, latest, limit)}
+            cache[spans] = keys
         for choice in choices:
-            key = tuple((w, tuple(f.items())) for w, f in choice if w < timing.windows)
-            groups.setdefault(key, []).append(phase)
+            blank = tuple((w, tuple(f.items())) for w, f in choice if w < timing.windows)
+            for key in cache[spans]:
+                groups.setdefault((blank, key), []).append(phase)
     if len(groups) > MAX_ALTERNATIVES:
-        raise CheckError("%d placements of %d blanker writes on the hops, more than %d to model" %
-                         (len(groups), len(writes), MAX_ALTERNATIVES))
-    return [([(w, dict(f)) for w, f in key], np.array(phases)) for key, phases in groups.items()]
+        raise CheckError("%d placements of %d blanker writes on the hops and %d window setting "
+                         "writes on the window entries, more than %d to model" %
+                         (len(groups), len(writes), sum(len(r) for r in requests),
+                          MAX_ALTERNATIVES))
+    return [([(w, dict(f)) for w, f in blank],
+             [(entry // C.CHANNELS, entry % C.CHANNELS, dict(state)) for entry, state in key],
+             key, np.array(phases)) for (blank, key), phases in groups.items()]
 
 
 def count_limits(timing, model, phases, low, high):
@@ -891,17 +996,83 @@ def count_limits(timing, model, phases, low, high):
     return least, most
 
 
-def blank_model(result, scenario, segment, stamps, windows, operations):
+def values_text(request):
+    return ", ".join("%s = %d" % (field.upper(), value) for _, _, field, value in request)
+
+
+def entry_text(entry, limit):
+    if entry >= limit:
+        return "after the last window run"
+    return "window %d channel %d" % divmod(entry, C.CHANNELS)
+
+
+def ready_time(segment, window):
+    time, numbers = segment.ticks[0], segment.ticks[1]
+    ready = np.flatnonzero((numbers - segment.first) % TICK_WRAP == C.HOP * window + C.N - 1)
+    if not ready.size:
+        raise CheckError("the ready tick of window %d was never issued" % window)
+    return time[ready[0]]
+
+
+def check_settings(result, segment, timing, requests, chosen, records, windows, base):
+    # where each write of a window setting can fall, and whether one placement gives the records
+    limit = C.CHANNELS * timing.windows
+    _, model, _, _, phases, key, count = chosen
+    for request in requests:
+        low, high = request[0][:2]
+        soonest, latest = timing.entry_of(low, high)
+        first, last = int(soonest.min()), int(latest.max())
+        window = max([w for w in range(timing.windows) if ready_time(segment, w) <= low],
+                     default=0)
+        ready = ready_time(segment, window)
+        if first == last:
+            taken = entry_text(first, limit)
+        elif first // C.CHANNELS == last // C.CHANNELS:
+            taken = "window %d channel %d to %d" % (first // C.CHANNELS, first % C.CHANNELS,
+                                                   last % C.CHANNELS)
+        else:
+            taken = "%s to %s" % (entry_text(first, limit), entry_text(last, limit))
+        result.note("settings", "%s stored %.2f to %.2f us after the ready tick of window %d, "
+                    "first taken by %s" % (values_text(request), (low - ready) / 1e6,
+                                           (high - ready) / 1e6, window, taken))
+    faults, _ = detection_faults(model, records, windows)
+    taken = "; ".join("%s %s" % (entry_text(entry, limit), ", ".join(
+        "%s %d" % (field.upper(), value) for field, value in state if value != base[field]) or
+        "reset values") for entry, state in key)
+    if not faults:
+        result.ok("settings", "the records fit the settings taken from %s, one of %d placements "
+                  "(%d grid phases)" % (taken or "reset values", count, len(phases)))
+        return
+    window, channel = faults[0][0]
+    entry = C.CHANNELS * window + channel
+    sides = []
+    for request in requests:
+        soonest, latest = timing.entry_of(request[0][0], request[0][1])
+        side = "before" if latest.max() <= entry else "after" if soonest.min() > entry else \
+            "on either side of"
+        sides.append("%s stored %s" % (values_text(request), side))
+    result.fail("settings", "none of %d placements of the writes on the window entries gives "
+                "the records, %d differ from the nearest, first %s (%s that entry)" %
+                (count, len(faults), faults[0][1], ", ".join(sides)))
+
+
+def window_model(result, scenario, segment, stamps, windows, operations, records):
     # The model runs with the settings written at the pins. Where a write can fall on either
-    # side of a hop start it runs once for each placement, and the reads of BLANK_COUNT choose.
+    # side of a hop start or a window entry it runs once for each placement, the reads of
+    # BLANK_COUNT choose among the blanker's and the correlator records among the others.
     timing = HopTiming(segment, windows)
     writes = blank_writes_of(operations)
+    requests = settings_writes_of(operations)
+    regs = Registers(**scenario.get("registers", {}))
+    base = dict(zip(SETTINGS, WindowSettings.of(regs)))
     reads = [(label, low, high, value) for label, low, high, seen in operations
              for code, status, address, value in seen["operations"]
              if code == 0 and status == host.DONE and address == BLANK_COUNT]
     chosen = None
-    for placed, phases in blank_alternatives(timing, writes):
-        model = run_model(scenario, segment.ticks, stamps, windows, segment.first, placed)
+    placed_all = alternatives(timing, writes, requests, base)
+    for placed, settings, key, phases in placed_all:
+        model = run_model(scenario, segment.ticks, stamps, windows, segment.first, placed,
+                          settings)
         fits = np.ones((len(reads), len(phases)), dtype=bool)
         limits = []
         for n, (label, low, high, value) in enumerate(reads):
@@ -911,10 +1082,14 @@ def blank_model(result, scenario, segment, stamps, windows, operations):
             least, most = count_limits(timing, model, phases, low, high)
             fits[n] = (least <= value) & (value <= most)
             limits.append((least, most))
-        score = fits.sum(axis=0).max() if len(phases) else -1
+        score = (fits.sum(axis=0).max() if len(phases) else -1,
+                 -len(detection_faults(model, records, windows)[0]))
         if chosen is None or score > chosen[0]:
-            chosen = (score, model, limits, fits, phases)
-    _, model, limits, fits, phases = chosen
+            chosen = (score, model, limits, fits, phases, key, len(placed_all))
+    if requests:
+        check_settings(result, segment, timing, requests, chosen, records, windows, base)
+    segment.requests = requests
+    _, model, limits, fits, phases, _, _ = chosen
     if not reads:
         return model
 
@@ -950,14 +1125,14 @@ def blank_model(result, scenario, segment, stamps, windows, operations):
     return model
 
 
-def check_detections(result, model, records, windows):
+def detection_faults(model, records, windows):
     faults = []
     compared = 0
     for _, channel, start, modes in records:
         window = stream_window(start, model.start_tick)
         if window < 0:
-            faults.append("channel %d: a window starts at tick %d, before the first tick" %
-                          (channel, start))
+            faults.append(((window, channel), "channel %d: a window starts at tick %d, before "
+                           "the first tick" % (channel, start)))
             continue
         if window >= windows:
             continue
@@ -967,18 +1142,45 @@ def check_detections(result, model, records, windows):
             compared += 1
             if (bool(hit), lag, frac, metric) != (bool(want.hit), want.lag, want.frac,
                                                  want.metric):
-                faults.append("window %d channel %d mode %d: RTL hit %d lag %d frac %d M %d, "
-                              "model hit %d lag %d frac %d M %d" %
-                              (window, channel, m, hit, lag, frac, metric, want.hit, want.lag,
-                               want.frac, want.metric))
+                faults.append(((window, channel),
+                               "window %d channel %d mode %d: RTL hit %d lag %d frac %d M %d, "
+                               "model hit %d lag %d frac %d M %d" %
+                               (window, channel, m, hit, lag, frac, metric, want.hit, want.lag,
+                                want.frac, want.metric)))
+    return faults, compared
+
+
+def check_detections(result, model, records, windows):
+    faults, compared = detection_faults(model, records, windows)
     if compared < 12 * 4 * windows:
         result.fail("detections", "%d of %d records of windows 0 to %d logged" %
                     (compared, 48 * windows, windows - 1))
     if faults:
         result.fail("detections", "%d records differ from the model, first %s" %
-                    (len(faults), faults[0]))
+                    (len(faults), faults[0][1]))
     elif compared:
         result.ok("detections", "%d correlator records equal to the model" % compared)
+
+
+def check_landing(result, scenario, segments):
+    # a write that the scenario places relative to a ready tick must execute in its span there
+    for item in scenario.get("expect", {}).get("settings_writes", []):
+        field = item["register"].lower()
+        label = "%s = %d" % (item["register"], item["value"])
+        spans = [(segment, low, high) for segment in segments for request in segment.requests
+                 for low, high, name, value in request if (name, value) == (field, item["value"])]
+        if not spans:
+            result.fail("settings", "%s never written" % label)
+            continue
+        segment, low, high = spans[0]
+        ready = ready_time(segment, item["window"])
+        low, high = (low - ready) / 1e6, (high - ready) / 1e6
+        text = "%s executes %.2f to %.2f us after the ready tick of window %d (bounds %g to %g)" % (
+            label, low, high, item["window"], item["after_us"][0], item["after_us"][1])
+        if item["after_us"][0] <= low and high <= item["after_us"][1]:
+            result.ok("settings", text)
+        else:
+            result.fail("settings", text)
 
 
 def preamble_span(item, offset):
@@ -1328,6 +1530,31 @@ def check_reports(result, scenario, info, clock, segments, frames, events, ready
             result.fail("relative", "no mode %d report with its first symbol at instants %s" %
                         (item["mode"], item["first"]))
 
+    # report masks at the pins, for a scenario whose outcome the rule leaves open
+    for item in expect.get("report_masks", []):
+        low, high = item["first_tick"]
+        found = []
+        for frame in good:
+            data = frame["data"][22:210]
+            if top_host.frame_type(frame) != top_host.REPORT_TYPE or len(data) < 24:
+                continue
+            segment = [s for s in segments if s.begin <= frame["start"] < s.end]
+            first = int.from_bytes(data[16:24], "big")
+            if segment and data[4] == item["mode"] and \
+                    low <= stream_time(first, segment[0].first) <= high:
+                found.append(int.from_bytes(data[6:8], "big"))
+        allowed = " or ".join("0x%03x" % m for m in item["masks"])
+        if not found:
+            result.fail("report-mask", "no mode %d report with its first symbol at ticks %d to %d"
+                        % (item["mode"], low, high))
+        for mask in found:
+            text = "mode %d report at tick %d to %d: channel mask 0x%03x, expected %s" % (
+                item["mode"], low, high, mask, allowed)
+            if mask in item["masks"]:
+                result.ok("report-mask", text)
+            else:
+                result.fail("report-mask", text)
+
     for item in expect.get("missing_mains", []):
         found = reports_at(item)
         for report in found:
@@ -1451,6 +1678,7 @@ class Segment:
         self.ticks = ticks
         self.offset = None
         self.model = None
+        self.requests = []
 
 
 # The aligner takes its reset one cycle after the synchronizer and issues a tick one
@@ -1639,9 +1867,10 @@ def evaluate(directory):
             if last and windows <= C.WARMUP_HOPS:
                 raise CheckError("only %d windows finished, the warm-up alone takes %d" %
                                  (windows, C.WARMUP_HOPS))
-            segment.model = blank_model(result, scenario, segment, inside, windows,
-                                        operations[segment.index])
+            segment.model = window_model(result, scenario, segment, inside, windows,
+                                         operations[segment.index], mine)
             check_detections(result, segment.model, mine, windows)
+        check_landing(result, scenario, segments)
         check_reports(result, scenario, info, clock, segments, frames, events, ready, trace)
         top_host.check_host(result, scenario, info, frames,
                             [(s.begin, s.end, s.ticks) for s in segments], response_ready)
@@ -2054,6 +2283,31 @@ def phy_delivered(lines):
     raise ValueError("no PHY reset after power-up")
 
 
+def threshold_taken_late(lines):
+    # mode 0 of channel 0 in window 39 detecting, as if it took the THRESH0 written after its
+    # entry
+    for n, line in enumerate(lines):
+        f = line.split()
+        if int(f[3], 16) & 15 == 0 and int(f[4], 16) & (TICK_WRAP - 1) == C.HOP * 39:
+            f[2] = "%x" % (int(f[2], 16) | 1)
+            lines[n] = " ".join(f)
+            return lines
+    raise ValueError("no record of channel 0 in window 39")
+
+
+def report_mask_all(lines):
+    # the channel mask of the first report set to all twelve channels, FCS recomputed
+    for n, line in enumerate(lines):
+        f = line.split()
+        data = bytearray(int(b, 16) for b in f[8:])
+        if len(data) > 40 and data[22] == 0x01:
+            data[28:30] = bytes([0x0F, 0xFF])
+            data[-4:] = crc32(bytes(data[8:-4])).to_bytes(4, "little")
+            lines[n] = " ".join(f[:8] + ["%02x" % b for b in data])
+            return lines
+    raise ValueError("no report frame")
+
+
 def early_stamp_moved(lines):
     for n, line in enumerate(lines):
         f = line.split()
@@ -2193,6 +2447,10 @@ FAULTS = [
      edit_scenario(lambda s: s.setdefault("registers", {}).update(blank_hold=31))),
     ("blank count high", "blank_settings_traffic", "blank-count",
      counter_read(0x004B, lambda v: v + 1, skip=3)),
+    ("threshold taken late", "thresh_write_entry", "settings",
+     lambda d: edit_lines(d, "detections.txt", threshold_taken_late)),
+    ("report mask", "thresh_write_entry", "report-mask",
+     lambda d: edit_lines(d, "frames.txt", report_mask_all)),
     ("missing log", "all_channels", "run", lambda d: os.remove(os.path.join(d, "frames.txt"))),
     ("unparsed line", "all_channels", "run", lambda d: edit_lines(d, "ticks.txt",
                                                                   lambda l: l + ["garbage"])),

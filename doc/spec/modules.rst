@@ -69,7 +69,11 @@ Spectrum stream (forward transform to noise estimator)
 ``fft_valid``, ``fft_first``, ``fft_re[17:0]``, ``fft_im[17:0]`` in position
 order (position ``t`` is bin ``bitrev(t)``), one window in 1,024 consecutive
 cycles, and the window header (channel, start, inv_first, inv_end) with
-``fft_first``.
+``fft_first``. The header also carries the configuration settings that the
+window took as it entered the transform (``fft_thresh[127:0]``,
+``fft_alpha``, ``fft_epoch_hops``, ``fft_mask_ratio``, ``fft_hold_hops``).
+The noise estimator takes the last four, and the thresholds pass it by in
+``plc_core`` to reach the correlators with ``y_first`` (Mode correlator).
 
 Weighted stream (noise estimator to correlators)
 ------------------------------------------------

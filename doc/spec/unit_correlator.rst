@@ -12,9 +12,13 @@ window gives exactly one ``det_done`` at a fixed distance from its
 
 The stream reaches the instances through a registered fan-out of two levels
 in ``plc_core``, one register per pair of instances and then one per
-instance, which delays it by 2 cycles. Its registers are marked to be kept,
-because synthesis would otherwise merge the instances' identical input
-registers into one flop that drives all four.
+instance, which delays it by 2 cycles. The thresholds enter the fan-out
+from the forward transform's ``fft_thresh``, which holds the window's values
+from its ``fft_first`` to the next one and so covers the noise estimator's
+``y_first`` 74 cycles later. A pair register carries the thresholds of its
+two instances and an instance register only its own. The registers are
+marked to be kept, because synthesis would otherwise merge the instances'
+identical input registers into one flop that drives all four.
 
 Parameters
 ----------
@@ -29,9 +33,10 @@ TEMPLATE_DIR  ``rtl/generated``  directory of ``pm<MODE>.hex``, relative to the
 
 The symbol length ``MODE_L_<MODE>``, the neighbour distance
 ``INTERP_D_<MODE>`` (``d`` below), ``Z_SHIFT`` and ``M_SHIFT`` come from
-``plc_params.vh``, which is included inside the module. The threshold is
-taken from the ``thresh`` port, not from ``THRESH_<MODE>``, because the
-register file owns it.
+``plc_params.vh``, which is included inside the module. The threshold comes
+with the window header on ``y_thresh``, not from ``THRESH_<MODE>``, because
+the register file owns it and the forward transform takes it when the
+window's first sample enters the transform.
 
 Ports
 -----
@@ -47,12 +52,14 @@ y_channel       in         4      header: channel
 y_start         in         48     header: window start tick ``S``
 y_inv_first     in         11     header: first invalid position, 1,024 if none
 y_inv_end       in         11     header: one after the last invalid position, 0 if none
+y_thresh        in         32     header: ``THRESH[MODE]`` taken when the window entered
+                                  the forward transform
 y_done          in         1      the cycle after position 1,023
 y_norm          in         192    ``D`` of every mode with ``y_done``, mode ``m`` at
                                   bits ``48 m + 47 : 48 m``
-thresh          in         32     ``THRESH[MODE]``, sampled when the record is issued
 det_done        out        1      the window is finished, once per window
-det_hit         out        1      ``M >= thresh`` and at least one lag is valid
+det_hit         out        1      ``M >= y_thresh`` of the window and at least one lag is
+                                  valid
 det_channel     out        4      channel of the window
 det_start       out        48     ``S``
 det_lag         out        10     refined lag ``lag``
@@ -99,8 +106,8 @@ Window queue
 The header of a window is written into a four-entry queue at ``y_first`` and
 its ``D`` at the following ``y_done``. The peak search reads the invalid-range
 bounds when lag 0 of the same window reaches it, and the refinement reads
-channel, start and ``D`` when the search ends. A window holds its entry for
-``LATENCY + 1037`` cycles, so four entries suffice while ``LATENCY`` stays
+channel, start, threshold and ``D`` when the search ends. A window holds its
+entry for ``LATENCY + 1037`` cycles, so four entries suffice while ``LATENCY`` stays
 below 3,060 cycles. A ``y_done`` that does not follow a ``y_first`` (for
 example the tail of a window cut by reset) is ignored, so the header and
 ``D`` queues cannot slip against each other.

@@ -57,6 +57,12 @@ one, and the first ``BLANK_BUDGET`` wanted samples are blanked.
 after ``run`` holds ``blank_count`` (the ``BLANK_COUNT`` register) and
 ``blank_counted``, the counted samples of every window and channel. A slow
 per-sample copy of the rule in ``model/tests`` checks the fast one.
+``BitExactModel`` also takes an optional list ``settings_writes`` of
+``(window, channel, {field: value})`` with the fields ``thresh0`` to
+``thresh3``, ``mask_ratio``, ``alpha``, ``epoch_hops`` and ``hold_hops``.
+Each change is taken by that channel's window and by every window that
+enters the transform after it, and a hold started by a detection in window
+``H`` takes the ``hold_hops`` of the channel's window ``H + 1``.
 
 Vector files
 ------------
@@ -132,6 +138,8 @@ mains            ``period_ticks`` and ``offset``, a crossing train per phase
 registers        register values other than the reset values
 blank_writes     ``tick`` and ``registers``: blanker settings written during
                  the run
+settings_writes  ``window``, ``channel`` (0 if absent) and ``registers``: window
+                 settings taken from that channel's window on
 ===============  =============================================================
 
 A write at tick ``t`` acts from the first window ``w`` with ``512 w + 1023 >=

@@ -26,10 +26,10 @@ fft_inv_end         in   11     with ``fft_first``, passed through
 hold_strobe         in   1      a detection, one cycle
 hold_channel        in   4      its channel
 hold_mode           in   2      its mode
-alpha               in   3      ``ALPHA``
-epoch_hops          in   8      ``EPOCH_HOPS``
-mask_ratio          in   12     ``MASK_RATIO``
-hold_hops           in   12     ``HOLD_HOPS``
+alpha               in   3      with ``fft_first``, ``ALPHA`` of the window
+epoch_hops          in   8      with ``fft_first``, ``EPOCH_HOPS`` of the window
+mask_ratio          in   12     with ``fft_first``, ``MASK_RATIO`` of the window
+hold_hops           in   12     with ``fft_first``, ``HOLD_HOPS`` of the window
 y_valid, y_first    out  1      weighted stream, same order as the input
 y_re, y_im          out  18     ``Y``, zero outside the bands and for masked bins
 y_channel           out  4      header with ``y_first``
@@ -40,9 +40,13 @@ y_done              out  1      the cycle after position 1,023
 y_norm              out  192    ``D`` of mode ``m`` at bits ``[48m+47:48m]``, with ``y_done``
 ==================  ===  =====  ==========================================================
 
-The four configuration inputs are sampled at ``fft_first`` and hold for that
-whole window. A hold takes the ``hold_hops`` value sampled at the channel's
-next window.
+The four configuration inputs are part of the window header. In the core
+they come from the forward transform's ``fft_alpha``, ``fft_epoch_hops``,
+``fft_mask_ratio`` and ``fft_hold_hops``, which carry the registers as the
+window took them when its first sample entered the transform, and never from
+the register file directly. The estimator captures them at ``fft_first`` and
+uses them for that whole window. A hold takes ``hold_hops`` of the channel's
+next window, the window in which it begins.
 
 Timing
 ------

@@ -66,8 +66,12 @@ protocol error.
 
 ``UNIT_HOPS_<bench>=--hops N`` cuts every case of a bench to its first
 ``N`` hops. It is not used at present, because all cases run whole within
-the time budget. Configuration ports get the reset values of
-``plc_params.vh``, or the case's ``registers`` where it sets them. The
+the time budget. The configuration settings get the reset values of
+``plc_params.vh``, or the case's ``registers`` where it sets them, and the
+``transform``, ``noise`` and ``correlator`` benches drive them on the header
+ports with the window's first cycle only. The ``transform`` bench logs the
+settings that leave with the header, and ``check`` compares them with the
+same values. The
 blanker settings come from ``blank_settings.txt``, and ``prepare`` first
 compares them with the reset values, the case's ``registers`` and each entry
 of ``blank_writes``, which acts from the first window ``w`` with ``512 w +
@@ -411,6 +415,15 @@ Bench                      Planted change                                First m
 ``conditioner_scheduler``  ``hop_overrun`` ignored by the blanker's      ``win``, hop 6, channel 0, position
                            reset state (cases ``blank_overrun`` and      179, and hop 2, channel 1,
                            ``blank_fast_ticks``)                         position 7
+``transform``              settings outputs loaded from the register     header, hop 0, channel 0 (case
+                           inputs at ``out_first`` instead of from the   ``partial_invalid``)
+                           queue
+``noise``                  ``MASK_RATIO`` taken from the input when      ``y``, hop 16, channel 7,
+                           position 0 leaves the delay line instead of   position 4 (case
+                           at ``fft_first``                              ``other_registers``)
+``correlator``             the record compared with the ``y_thresh``     ``det``, hop 67, channel 2, mode 0
+                           input when it is issued instead of the        (case ``two_modes``)
+                           threshold queued with the window
 =========================  ============================================  ===================================
 
 Each also failed on a copy of the vectors with one expected record changed,
@@ -437,6 +450,9 @@ that path of ``fft_butterfly`` is not exercised. The planted changes above
 were not repeated in the run whose results are given here. A reset in
 mid-traffic is left to the top-level testbench, so the blanker's count after a
 reset is not seen by the unit bench. Settings do not change in the cases with
-dropped hops, so a write that meets a drop is not run. The ``SYNTHESIS`` branch of ``impulse_blanker``, which
+dropped hops, so a write that meets a drop is not run. The ``transform``,
+``noise`` and ``correlator`` benches hold the configuration settings fixed
+through a case, so a window that takes other values than the one before it
+is left to the top-level testbench. The ``SYNTHESIS`` branch of ``impulse_blanker``, which
 builds the compares and counters from ``CCU2C`` cells, is never simulated by
 an RTL bench, and only the netlist smoke test runs it.

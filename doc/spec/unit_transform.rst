@@ -214,7 +214,7 @@ Module                 Seed 1     Seed 2     Seed 3
 =====================  =========  =========  =========
 ``fft_dif_r22``        158.6 MHz  157.8 MHz  160.7 MHz
 ``ifft_dit_r22``       158.3 MHz  160.9 MHz  158.8 MHz
-``forward_transform``  160.4 MHz
+``forward_transform``  167.4 MHz
 =====================  =========  =========  =========
 
 The worst paths run through a butterfly's adders, from its input register
@@ -227,15 +227,21 @@ Forward transform wrapper
 into the real input of ``fft_dif_r22`` with a zero imaginary part, and gives
 the spectrum stream of the unit boundaries section. Its ports are the
 signals of the window stream (``win_*``) and of the spectrum stream
-(``fft_*``) with ``clk`` and ``rst``.
+(``fft_*``) with ``clk`` and ``rst``, and five inputs from the register file:
+``thresh`` (``THRESH0`` to ``THRESH3``, mode ``m`` at bits ``[32m+31:32m]``),
+``alpha``, ``epoch_hops``, ``mask_ratio`` and ``hold_hops``.
 
 The window header (channel, start, inv_first, inv_end) is written into a
 two-entry queue at ``win_first`` and read at the transform's ``out_first``.
-Two entries suffice because windows start at least 1,024 cycles apart and
-``LATENCY`` is below 2,048 cycles. Every output is registered once more, so
-``fft_first`` follows ``win_first`` by 1,074 cycles. The header outputs are
-loaded with ``fft_first`` and hold until the next one. Reset clears the
-queue pointers, ``fft_valid``, ``fft_first`` and the header outputs.
+The five register inputs are written into the same entry at the same edge,
+which is where a window takes its configuration settings, and leave on
+``fft_thresh``, ``fft_alpha``, ``fft_epoch_hops``, ``fft_mask_ratio`` and
+``fft_hold_hops``. Two entries suffice because windows start at least 1,024
+cycles apart and ``LATENCY`` is below 2,048 cycles. Every output is
+registered once more, so ``fft_first`` follows ``win_first`` by 1,074
+cycles. The header outputs are loaded with ``fft_first`` and hold until the
+next one. Reset clears the queue pointers, ``fft_valid``, ``fft_first`` and
+the header outputs other than the settings.
 
 Verification
 ------------

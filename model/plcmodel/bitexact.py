@@ -9,6 +9,56 @@ FLOOR_RESET = (1 << 44) - 1
 NEVER = -(1 << 40)
 MANT_BITS = 13
 
+SETTINGS = ("thresh0", "thresh1", "thresh2", "thresh3", "mask_ratio", "alpha", "epoch_hops",
+            "hold_hops")
+SETTING_WIDTHS = (32, 32, 32, 32, 12, 3, 8, 12)
+
+
+class WindowSettings(tuple):
+    __slots__ = ()
+
+    thresh = property(lambda self: self[0:4])
+    mask_ratio = property(lambda self: self[4])
+    alpha = property(lambda self: self[5])
+    epoch_hops = property(lambda self: self[6])
+    hold_hops = property(lambda self: self[7])
+
+    @classmethod
+    def of(cls, regs):
+        return cls(list(regs.thresh) + [regs.mask_ratio, regs.alpha, regs.epoch_hops,
+                                        regs.hold_hops])
+
+    def changed(self, fields):
+        values = list(self)
+        for name, value in fields.items():
+            if name not in SETTINGS:
+                raise KeyError("%s is not a setting taken with the window" % name)
+            width = SETTING_WIDTHS[SETTINGS.index(name)]
+            if not 0 <= int(value) < 1 << width:
+                raise ValueError("%s = %d does not fit %d bits" % (name, value, width))
+            values[SETTINGS.index(name)] = int(value)
+        return WindowSettings(values)
+
+
+# settings_writes is [(window index, channel, {field: value}), ...], each taken by that
+# channel's window and by every window that enters the transform after it
+class SettingsSchedule:
+    def __init__(self, regs, settings_writes=None):
+        self.base = WindowSettings.of(regs)
+        self.writes = sorted(settings_writes or [], key=lambda w: (w[0], w[1]))
+        for _, channel, fields in self.writes:
+            if not 0 <= channel < C.CHANNELS:
+                raise ValueError("channel %d of a settings write" % channel)
+            self.base.changed(fields)
+
+    def at(self, window, channel):
+        current = self.base
+        for start, first, fields in self.writes:
+            if (start, first) > (window, channel):
+                break
+            current = current.changed(fields)
+        return current
+
 
 def bitlength(v):
     v = np.asarray(v, dtype=np.int64)
@@ -76,20 +126,21 @@ class NoiseEstimator:
         self.band_bins = [np.flatnonzero(C.band_mask(m)) for m in range(C.MODES)]
 
     # a hold never restarts, and none starts within GUARD_HOPS of a release
-    def hold(self, channel, mode, window):
-        if self.regs.hold_hops == 0 or self.holding[channel, mode]:
+    def hold(self, channel, mode, window, hold_hops=None):
+        hold_hops = self.regs.hold_hops if hold_hops is None else hold_hops
+        if hold_hops == 0 or self.holding[channel, mode]:
             return
         released = self.released[channel, mode]
         if released != NEVER and window_difference(window, released) <= C.GUARD_HOPS:
             return
         self.held_index[channel, mode] = self.ref_index[channel, mode]
         self.holding[channel, mode] = True
-        self.hold_end[channel, mode] = (window + self.regs.hold_hops) % WINDOW_WRAP
+        self.hold_end[channel, mode] = (window + hold_hops) % WINDOW_WRAP
 
-    def process(self, channel, window, xre, xim, all_valid):
+    def process(self, channel, window, xre, xim, all_valid, settings=None):
         # spectrum and weighted output in bin order
         roms = C.roms()
-        regs = self.regs
+        regs = WindowSettings.of(self.regs) if settings is None else settings
         c = channel
         epoch = window // regs.epoch_hops if regs.epoch_hops else 0
         older = (epoch + 1) % 2
@@ -177,6 +228,7 @@ class NoiseEstimator:
         return yre, yim, norm
 
 
+# thresh holds the four thresholds of every channel
 def correlate(yre_pos, yim_pos, norms, inv_first, inv_end, thresh):
     roms = C.roms()
     channels = yre_pos.shape[0]
@@ -211,14 +263,15 @@ def correlate(yre_pos, yim_pos, norms, inv_first, inv_end, thresh):
             lag = min(max(n + (offset + 25) // 50, 0), C.N - 1)
             frac = min(max(offset - 50 * (lag - n), -25), 25)
             metric = min((b << C.M_SHIFT) // max(norms[c][m], 1), (1 << 32) - 1)
-            row.append((lag, frac, metric, metric >= thresh[m]))
+            row.append((lag, frac, metric, metric >= thresh[c][m]))
         results.append(row)
     return results
 
 
 class BitExactModel:
     # start_tick is the number of the first tick, a multiple of HOP
-    def __init__(self, regs, zero_crossings=None, trace=None, start_tick=0, blank_writes=None):
+    def __init__(self, regs, zero_crossings=None, trace=None, start_tick=0, blank_writes=None,
+                 settings_writes=None):
         if start_tick % C.HOP:
             raise ValueError("start tick %d is not a multiple of %d" % (start_tick, C.HOP))
         self.regs = regs
@@ -228,6 +281,7 @@ class BitExactModel:
         self.zc = ZeroCrossings(zero_crossings or {}, regs, self.start_tick)
         self.trace = trace
         self.blank_schedule = Schedule(regs, blank_writes)
+        self.settings_schedule = SettingsSchedule(regs, settings_writes)
         self.blanker = Blanker(C.CHANNELS)
         self.blank_count = 0
         self.blank_counted = []
@@ -255,8 +309,8 @@ class BitExactModel:
         window = start // C.HOP
         y = cond[span].T
         v = valid[span].T
-        settings = self.blank_schedule.at(index)
-        blanked, counted = self.blanker.window(index, y, v, settings, index == 0)
+        blank_settings = self.blank_schedule.at(index)
+        blanked, counted = self.blanker.window(index, y, v, blank_settings, index == 0)
         self.blank_counted.append(counted)
         self.blank_count = (self.blank_count + int(counted.sum())) & 0xFFFFFFFF
         xw = window_samples(np.where(blanked, 0, y))
@@ -265,6 +319,7 @@ class BitExactModel:
         inv_end = [h[1] for h in heads]
         xre, xim = F.fft_fwd(xw, np.zeros_like(xw))
 
+        taken = [self.settings_schedule.at(index, c) for c in range(C.CHANNELS)]
         yre = np.zeros_like(xre)
         yim = np.zeros_like(xim)
         norms = []
@@ -273,24 +328,27 @@ class BitExactModel:
             bim = np.empty(C.N, dtype=np.int64)
             bre[C.BITREV] = xre[c]
             bim[C.BITREV] = xim[c]
-            kre, kim, norm = self.noise.process(c, window, bre, bim, inv_first[c] == C.N)
+            kre, kim, norm = self.noise.process(c, window, bre, bim, inv_first[c] == C.N,
+                                                taken[c])
             yre[c] = kre[C.BITREV]
             yim[c] = kim[C.BITREV]
             norms.append(norm)
 
-        results = correlate(yre, yim, norms, inv_first, inv_end, self.regs.thresh)
+        results = correlate(yre, yim, norms, inv_first, inv_end, [s.thresh for s in taken])
         dets = []
         for c in range(C.CHANNELS):
             for m in range(C.MODES):
                 lag, frac, metric, hit = results[c][m]
                 dets.append(Detection(m, hit, c, start, lag, frac, metric))
         if self.trace is not None:
-            self.trace.blank(window, settings, counted, blanked)
+            self.trace.blank(window, blank_settings, counted, blanked)
             self.trace.window(window, xw, inv_first, inv_end, xre, xim, yre, yim, norms, dets)
 
+        # a hold takes HOLD_HOPS from the channel's next window
         for det in dets:
             if det.hit:
-                self.noise.hold(det.channel, det.mode, window)
+                later = self.settings_schedule.at(index + 1, det.channel)
+                self.noise.hold(det.channel, det.mode, window, later.hold_hops)
                 self.arbiter.detect(det)
         hop_tick = (start + C.N - 1) % TICK_WRAP
         live = int(adc_live[first + C.N - 1]) if adc_live is not None else 7

@@ -111,3 +111,9 @@ def blank_writes(case):
         window = max(0, -(-(int(item["tick"]) - (C.N - 1)) // C.HOP))
         writes.append((window, dict(item["registers"])))
     return writes
+
+
+# a write taken from the named window of the named channel on, channel 0 unless given
+def settings_writes(case):
+    return [(int(item["window"]), int(item.get("channel", 0)), dict(item["registers"]))
+            for item in case.get("settings_writes", [])]

@@ -7,10 +7,14 @@ from .vectors import Trace
 
 
 def run_case(case, vectors=None, floating=False):
+    if floating and case.get("settings_writes"):
+        raise ValueError("%s: the floating-point reference takes no settings writes" %
+                         case.get("name", "case"))
     samples, valid, adc_live, regs, stamps = cases.build(case)
     trace = Trace(vectors) if vectors else None
     writes = cases.blank_writes(case)
-    model = BitExactModel(regs, stamps, trace, blank_writes=writes)
+    model = BitExactModel(regs, stamps, trace, blank_writes=writes,
+                          settings_writes=cases.settings_writes(case))
     try:
         model.detections = model.run(samples, valid, adc_live)
     finally:

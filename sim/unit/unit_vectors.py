@@ -329,6 +329,8 @@ def prepare(args):
     if args.bench == "correlator":
         write_memory(os.path.join(out, "norm.mem"),
                      ["".join(reversed(line.split())) for line in vectors.files["norm"]])
+    if args.bench == "transform":
+        write_memory(os.path.join(out, "header_settings.txt"), [header_settings(args.case)])
     write_plusargs(out, plusargs)
 
 
@@ -345,6 +347,27 @@ def register_plusargs(path):
     if "thresh" in registers:
         plusargs += ["+thresh%d=%d" % (m, int(v)) for m, v in enumerate(registers["thresh"])]
     return plusargs
+
+
+def header_settings(path):
+    """Configuration registers that every window header carries out of the transform."""
+    values = {}
+    with open(PARAMS) as f:
+        for line in f:
+            m = re.match(r"localparam integer (THRESH_[0-3]|ALPHA|EPOCH_HOPS|MASK_RATIO|HOLD_HOPS) = (\d+);",
+                         line.strip())
+            if m:
+                values[m.group(1).lower()] = int(m.group(2))
+    if len(values) != 8:
+        raise Failure("%s: reset values of the configuration registers incomplete" % PARAMS)
+    thresh = [values["thresh_%d" % m] for m in range(MODES)]
+    if path is not None:
+        with open(path) as f:
+            registers = json.load(f).get("registers", {})
+        values.update({k: int(v) for k, v in registers.items() if k in values})
+        thresh = [int(v) for v in registers.get("thresh", thresh)]
+    return "%032x %x %02x %03x %03x" % (sum(v << 32 * m for m, v in enumerate(thresh)), values["alpha"],
+                                         values["epoch_hops"], values["mask_ratio"], values["hold_hops"])
 
 
 def reset_settings():
@@ -540,6 +563,9 @@ def check(args):
 
     heads = by_order(vectors.heads, 1)
     if args.bench == "transform":
+        with open(os.path.join(out, "header_settings.txt")) as f:
+            carried = f.read().strip()
+        heads = [head + " " + carried for head in heads]
         good &= compare("fft", by_order(vectors.files["fft"], WINDOW), read_output(out, "fft"),
                         locate(order, WINDOW))
         good &= compare("header", heads, read_output(out, "head"), locate(order, 1))

@@ -21,10 +21,11 @@ module tb_correlator;
     reg  [47:0]  y_start = 48'd0;
     reg  [10:0]  y_inv_first = 11'd0;
     reg  [10:0]  y_inv_end = 11'd0;
+    reg  [127:0] y_thresh = 128'd0;
     reg          y_done = 1'b0;
     reg  [191:0] y_norm = 192'd0;
 
-    // reset values unless the case sets its own
+    // reset values unless the case sets its own, driven only with y_first
     reg  [127:0] thresholds = {THRESH_3[31:0], THRESH_2[31:0], THRESH_1[31:0], THRESH_0[31:0]};
     integer      value;
 
@@ -56,9 +57,9 @@ module tb_correlator;
                 .y_start     (y_start),
                 .y_inv_first (y_inv_first),
                 .y_inv_end   (y_inv_end),
+                .y_thresh    (y_thresh[32*m +: 32]),
                 .y_done      (y_done),
                 .y_norm      (y_norm),
-                .thresh      (thresholds[32*m +: 32]),
                 .det_done    (det_done[m]),
                 .det_hit     (det_hit[m]),
                 .det_channel (det_channel[4*m +: 4]),
@@ -112,16 +113,20 @@ module tb_correlator;
                 y_first <= position == 0;
                 {y_re, y_im} <= {bin_mem[index * 1024 + position][37:20],
                                  bin_mem[index * 1024 + position][17:0]};
-                if (position == 0)
+                if (position == 0) begin
                     {y_channel, y_start, y_inv_first, y_inv_end} <=
                         {head_mem[index][75:24], head_mem[index][22:12], head_mem[index][10:0]};
-                else
+                    y_thresh <= thresholds;
+                end else begin
                     {y_channel, y_start, y_inv_first, y_inv_end} <= {$urandom, $urandom, $urandom};
+                    y_thresh <= {4{$urandom}};
+                end
             end else begin
                 y_valid <= 1'b0;
                 y_first <= 1'b0;
                 {y_re, y_im} <= {$urandom, $urandom};
                 {y_channel, y_start, y_inv_first, y_inv_end} <= {$urandom, $urandom, $urandom};
+                y_thresh <= {4{$urandom}};
             end
             y_done <= done_next;
             y_norm <= done_next ? norm_mem[last_index] : {6{$urandom}};

@@ -23,11 +23,15 @@ module tb_noise;
     reg  [47:0] fft_start = 48'd0;
     reg  [10:0] fft_inv_first = 11'd0;
     reg  [10:0] fft_inv_end = 11'd0;
+    reg  [2:0]  fft_alpha = 3'd0;
+    reg  [7:0]  fft_epoch_hops = 8'd0;
+    reg  [11:0] fft_mask_ratio = 12'd0;
+    reg  [11:0] fft_hold_hops = 12'd0;
     reg         hold_strobe = 1'b0;
     reg  [3:0]  hold_channel = 4'd0;
     reg  [1:0]  hold_mode = 2'd0;
 
-    // reset values unless the case sets its own
+    // settings of the case, reset values unless it sets its own, driven only with fft_first
     reg  [2:0]  alpha = ALPHA[2:0];
     reg  [7:0]  epoch_hops = EPOCH_HOPS[7:0];
     reg  [11:0] mask_ratio = MASK_RATIO[11:0];
@@ -66,10 +70,10 @@ module tb_noise;
         .hold_strobe   (hold_strobe),
         .hold_channel  (hold_channel),
         .hold_mode     (hold_mode),
-        .alpha         (alpha),
-        .epoch_hops    (epoch_hops),
-        .mask_ratio    (mask_ratio),
-        .hold_hops     (hold_hops),
+        .alpha         (fft_alpha),
+        .epoch_hops    (fft_epoch_hops),
+        .mask_ratio    (fft_mask_ratio),
+        .hold_hops     (fft_hold_hops),
         .y_valid       (y_valid),
         .y_first       (y_first),
         .y_re          (y_re),
@@ -125,11 +129,15 @@ module tb_noise;
                 fft_first <= position == 0;
                 {fft_re, fft_im} <= {bin_mem[index * 1024 + position][37:20],
                                      bin_mem[index * 1024 + position][17:0]};
-                if (position == 0)
+                if (position == 0) begin
                     {fft_channel, fft_start, fft_inv_first, fft_inv_end} <=
                         {head_mem[index][75:24], head_mem[index][22:12], head_mem[index][10:0]};
-                else
+                    {fft_alpha, fft_epoch_hops, fft_mask_ratio, fft_hold_hops} <=
+                        {alpha, epoch_hops, mask_ratio, hold_hops};
+                end else begin
                     {fft_channel, fft_start, fft_inv_first, fft_inv_end} <= {$urandom, $urandom, $urandom};
+                    {fft_alpha, fft_epoch_hops, fft_mask_ratio, fft_hold_hops} <= $urandom;
+                end
                 if (position == 1023)
                     sent = sent + 1;
             end else begin
@@ -137,6 +145,7 @@ module tb_noise;
                 fft_first <= 1'b0;
                 {fft_re, fft_im} <= {$urandom, $urandom};
                 {fft_channel, fft_start, fft_inv_first, fft_inv_end} <= {$urandom, $urandom, $urandom};
+                {fft_alpha, fft_epoch_hops, fft_mask_ratio, fft_hold_hops} <= $urandom;
             end
             if (held < holds && elapsed == {32'd0, hold_mem[held][39:8]}) begin
                 hold_strobe  <= 1'b1;

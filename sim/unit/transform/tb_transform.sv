@@ -3,6 +3,8 @@
 
 module tb_transform;
 
+`include "plc_params.vh"
+
     localparam integer MAX_WINDOWS = 4096;
     localparam integer LATENCY = 1074;
     localparam integer DRAIN = 3072;
@@ -18,6 +20,27 @@ module tb_transform;
     reg  [47:0] win_start = 48'd0;
     reg  [10:0] win_inv_first = 11'd0;
     reg  [10:0] win_inv_end = 11'd0;
+    reg  [127:0] thresh = 128'd0;
+    reg  [2:0]  alpha = 3'd0;
+    reg  [7:0]  epoch_hops = 8'd0;
+    reg  [11:0] mask_ratio = 12'd0;
+    reg  [11:0] hold_hops = 12'd0;
+
+    // settings of the case, driven only with the first sample of a window
+    reg  [162:0] settings = {THRESH_3[31:0], THRESH_2[31:0], THRESH_1[31:0], THRESH_0[31:0],
+                             ALPHA[2:0], EPOCH_HOPS[7:0], MASK_RATIO[11:0], HOLD_HOPS[11:0]};
+    integer      value;
+
+    initial begin
+        if ($value$plusargs("thresh0=%d", value)) settings[66:35] = value;
+        if ($value$plusargs("thresh1=%d", value)) settings[98:67] = value;
+        if ($value$plusargs("thresh2=%d", value)) settings[130:99] = value;
+        if ($value$plusargs("thresh3=%d", value)) settings[162:131] = value;
+        if ($value$plusargs("alpha=%d", value)) settings[34:32] = value;
+        if ($value$plusargs("epoch_hops=%d", value)) settings[31:24] = value;
+        if ($value$plusargs("mask_ratio=%d", value)) settings[23:12] = value;
+        if ($value$plusargs("hold_hops=%d", value)) settings[11:0] = value;
+    end
 
     wire        fft_valid;
     wire        fft_first;
@@ -27,6 +50,11 @@ module tb_transform;
     wire [47:0] fft_start;
     wire [10:0] fft_inv_first;
     wire [10:0] fft_inv_end;
+    wire [127:0] fft_thresh;
+    wire [2:0]  fft_alpha;
+    wire [7:0]  fft_epoch_hops;
+    wire [11:0] fft_mask_ratio;
+    wire [11:0] fft_hold_hops;
 
     forward_transform dut (
         .clk           (clk),
@@ -38,6 +66,11 @@ module tb_transform;
         .win_start     (win_start),
         .win_inv_first (win_inv_first),
         .win_inv_end   (win_inv_end),
+        .thresh        (thresh),
+        .alpha         (alpha),
+        .epoch_hops    (epoch_hops),
+        .mask_ratio    (mask_ratio),
+        .hold_hops     (hold_hops),
         .fft_valid     (fft_valid),
         .fft_first     (fft_first),
         .fft_re        (fft_re),
@@ -45,7 +78,12 @@ module tb_transform;
         .fft_channel   (fft_channel),
         .fft_start     (fft_start),
         .fft_inv_first (fft_inv_first),
-        .fft_inv_end   (fft_inv_end)
+        .fft_inv_end   (fft_inv_end),
+        .fft_thresh    (fft_thresh),
+        .fft_alpha     (fft_alpha),
+        .fft_epoch_hops(fft_epoch_hops),
+        .fft_mask_ratio(fft_mask_ratio),
+        .fft_hold_hops (fft_hold_hops)
     );
 
     // stimulus
@@ -84,6 +122,7 @@ module tb_transform;
                     win_sample  <= $urandom;
                     win_channel <= $urandom;
                     win_start   <= {$urandom, $urandom};
+                    {thresh, alpha, epoch_hops, mask_ratio, hold_hops} <= {6{$urandom}};
                     @(posedge clk);
                 end
                 slot = slot + 1;
@@ -93,11 +132,14 @@ module tb_transform;
                 win_valid  <= 1'b1;
                 win_first  <= position == 0;
                 win_sample <= sample_mem[index * 1024 + position];
-                if (position == 0)
+                if (position == 0) begin
                     {win_channel, win_start, win_inv_first, win_inv_end} <=
                         {head_mem[index][75:24], head_mem[index][22:12], head_mem[index][10:0]};
-                else
+                    {thresh, alpha, epoch_hops, mask_ratio, hold_hops} <= settings;
+                end else begin
                     {win_channel, win_start, win_inv_first, win_inv_end} <= {$urandom, $urandom, $urandom};
+                    {thresh, alpha, epoch_hops, mask_ratio, hold_hops} <= {6{$urandom}};
+                end
                 @(posedge clk);
             end
             slot = slot + 1;
@@ -126,7 +168,8 @@ module tb_transform;
             if (fft_valid)
                 $fwrite(fft_file, "%h %h %h\n", fft_first, fft_re, fft_im);
             if (fft_valid && fft_first)
-                $fwrite(head_file, "%h %h %h %h\n", fft_channel, fft_start, fft_inv_first, fft_inv_end);
+                $fwrite(head_file, "%h %h %h %h %h %h %h %h %h\n", fft_channel, fft_start, fft_inv_first,
+                        fft_inv_end, fft_thresh, fft_alpha, fft_epoch_hops, fft_mask_ratio, fft_hold_hops);
         end
 
     // fixed latency and 1,024 consecutive cycles per window
