@@ -48,8 +48,9 @@ zc                     in     3      zero-crossing detectors, a rising edge of `
 led                    out    4      status, lit when high (below)
 =====================  =====  =====  ==========================================================
 
-``phy_reset_n`` is held low for 10 ms after the device reset ends and after
-every PHY reset request (10 ms is an assumed PHY figure), then released.
+``phy_reset_n`` is low from configuration and is held low for 10 ms after
+the device reset ends and after every PHY reset request (10 ms is an assumed
+PHY figure), then released.
 
 ===  ==============================================================
 LED  Lit when
@@ -507,13 +508,13 @@ reset's timing.
 the pins whole, with no byte that carries TX_ER. A frame is counted at most
 60 ns after TX_EN falls at its end. Capture data frames are counted only in
 ``CAPTURE_FRAMES_SENT``, by the same rule and with the same delay. A reset of clk_tx cuts the frame on the wire when
-clk_tx first samples it three or more edges before the edge at which TX_EN
-would fall at the pins. The frame then ends with a TX_ER byte three edges
+clk_tx first samples it one or more edges before the edge at which TX_EN
+would fall at the pins. The frame then ends with a TX_ER byte one edge
 after that sample, which follows its complete FCS when the reset is first
-sampled exactly three edges before, and it is not counted. A reset first
-sampled two edges or one edge before leaves the frame whole, and the frame is
-counted. A frame still queued when the reset flushes
-its FIFO is never sent or counted.
+sampled exactly one edge before, and it is not counted. A reset first
+sampled at the edge at which TX_EN falls leaves the frame whole, and the
+frame is counted. A frame still queued when the reset flushes its FIFO is
+never sent or counted.
 
 Transmit order
 --------------

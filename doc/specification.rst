@@ -199,8 +199,11 @@ Domain resets
 Every domain has its own reset, and the top level (Top level, clocks and
 resets) states what asserts it. Every crossing shows not-ready on both of its
 sides while either side is in reset and is flushed whole, so no port accepts
-a transfer while the logic behind it is in reset. The table gives what a
-reset of one domain alone does.
+a transfer while the logic behind it is in reset. A side whose clock can stop
+alone (the write side of the received commands on RXC, the read sides of the
+FIFOs on clk_tx) raises its handshake request as soon as its reset is
+asserted, so the other side also stops while that clock is stopped. The
+table gives what a reset of one domain alone does.
 
 ===========  ==================================================================
 Domain       What a reset of this domain alone does

@@ -184,6 +184,12 @@ settings       each write of ``THRESH0`` to ``THRESH3``, ``MASK_RATIO``, ``ALPHA
                allowed placement, and the scenario's expected landing must hold
 report-mask    (when asked) the channel mask of the named report, read from the frame
                at the pins, is one of the listed values
+random-init    (when asked) the run started from random initial state, with the seed
+               that the scenario gives
+rxc-stop       every RXC stop had its clk_rx reset asserted while RXC was stopped,
+               and a request cut by the stop is counted nowhere and never executed
+tx-stop        a frame on the wire when clk_tx stopped never leaves whole with a good
+               FCS, and the report that it carried may be lost
 blank-count    every read of ``BLANK_COUNT`` lies between the model's count at the
                earliest cycle in which the read can execute and its count at the
                latest, and equals it where the two are the same. One grid phase must
@@ -204,12 +210,12 @@ reports        payloads equal the model's reports in order, no frame missing and
 latency        the end of each report frame is at most 2 ms after the sampling instant
                of the last sample of its preamble (of its last symbol when no
                preamble of the scenario matches)
-tx-error       a transmit reset (forced, soft or board) first sampled by clk_tx three
-               or more edges before the edge at which TX_EN falls at the pins cuts the
-               frame, which ends with a TX_ER byte three edges after that sample. A
-               reset first sampled at one of the frame's last two edges leaves it
-               whole, and the frame is then checked like any other. No frame starts
-               while clk_tx is in reset
+tx-error       a transmit reset (forced, soft or board) first sampled by clk_tx one or
+               more edges before the edge at which TX_EN falls at the pins cuts the
+               frame, which ends with a TX_ER byte one edge after that sample. A reset
+               first sampled at the edge at which TX_EN falls leaves the frame whole,
+               and the frame is then checked like any other. No frame starts while
+               clk_tx is in reset
 tx-reset       a report offered during a forced transmit reset waits and is taken in the
                first cycle the report FIFO is ready, and a report after the reset is
                checked. The response to a request that sets ``SOFT_RESET`` bit 4 is
@@ -411,11 +417,12 @@ zc_reset_levels            a board reset at 1.3 ms with phase 0 high across it a
                            (missing mains, since no crossing was stamped after the reset), 1
                            and 2 (relative times)
 tx_reset_frame_end         four reports one hop apart. Forced transmit resets of 300 µs start
-                           when the sink has 211, 212 and 213 bytes of the first three
-                           reports, so clk_tx first samples them three, two and one edges
-                           before TX_EN falls. The first report ends with TX_ER after its
-                           complete FCS, the other two leave whole, and the report offered
-                           during each reset is taken in the first ready cycle after it
+                           when the sink has 212, 213 and 214 bytes of the first three
+                           reports, so clk_tx first samples them two edges, one edge and
+                           no edge before TX_EN falls. The first report is cut inside its
+                           FCS, the second ends with TX_ER after its complete FCS, the third
+                           leaves whole, and the report offered during each reset is taken
+                           in the first ready cycle after it
 mac_write_report           after the PHY reset a request writes the low word of ``HOST_MAC``
                            alone and ``DEVICE_MAC`` whole, and a second request replaces the
                            waiting word. The first report must carry the old ``HOST_MAC``
@@ -454,6 +461,18 @@ mask_ratio_write_entry     white noise of 600 to 1,200 LSB rms, ``THRESH0`` = 0 
                            and one write of ``MASK_RATIO`` = 0 landing 27.98 to 28.81 µs after
                            the ready tick of window 39, then 160 again. Channels 0 and 1 keep
                            160 in window 39
+rx_stopped_power_up        random initial state (seed 92), RXC stopped while ``phy_reset_n`` is
+                           low, a board reset of 2 µs at 5.5 ms before RXC has run, no frame on
+                           the receive pins, and RXC starting when ``phy_reset_n`` rises. The
+                           first request must read 0 in ``RX_FCS_ERRORS`` and ``RX_DISCARDED``
+rx_stop_mid_frame          RXC stops for 5 µs at byte 76 of a request, after its FCS with RX_DV
+                           high, while a receive soft reset is asserted. The cut request is
+                           counted nowhere and never executed, and its retry is answered
+                           normally. It also passed on the design before the stopped-clock
+                           resets were asserted asynchronously
+tx_stop_mid_frame          PLL B stops for 3 µs at byte 212 of report 1, with the board's
+                           clk_tx reset asserted through its unlock. The report does not leave
+                           whole, and the next frames leave whole
 long_traffic               62 ms, 20 preambles of every mode on one to five channels, two
                            jammer tones, one ADC, then all three, then another stopped
 short_smoke                350 µs for the four-state run
@@ -583,7 +602,7 @@ threshold taken late   thresh_write_entry      the mode 0 records of channels 0 
 report mask            thresh_write_entry      the mask of window 39's report set to 0xFFF
                                                (report-mask)
 whole frame cut        tx_reset_frame_end      TX_ER added to the report that a reset first sampled
-                                               two edges before its end leaves whole (tx-error)
+                                               at its end leaves whole (tx-error)
 cut frame whole        tx_reset_frame_end      TX_ER removed from the report cut after its complete
                                                FCS (tx-error)
 mixed address          mac_write_report        the low word of the first report's destination set to

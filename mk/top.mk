@@ -12,7 +12,7 @@ TOP_CI := all_channels two_modes one_symbol_continuous adc_stop_restart all_lost
 	zero_crossing domain_resets adc_return_phases missing_mains capture_preamble host_bridge \
 	tick_wrap dsp_reset_traffic early_return zc_reset_levels tx_reset_frame_end mac_write_report \
 	blank_all_channels blank_settings_traffic blank_count_reads blank_count_reset thresh_write_entry \
-	mask_ratio_write_entry
+	mask_ratio_write_entry rx_stopped_power_up rx_stop_mid_frame tx_stop_mid_frame
 TOP_LONG := long_traffic
 TOP_SHORT := short_smoke
 
@@ -32,7 +32,7 @@ $(TOP_DIR)/%/verdict.txt: tests/cases/top/%.json $(TOP_DIR)/obj_dir/tb_top scrip
 	rm -rf $(TOP_DIR)/$*
 	$(TOP_CHECK) prepare $< --out $(TOP_DIR)/$*
 	timeout $(TOP_TIMEOUT) $(TOP_DIR)/obj_dir/tb_top +scenario=$(TOP_DIR)/$* \
-	    > $(TOP_DIR)/$*/sim.log 2>&1 \
+	    $$(cat $(TOP_DIR)/$*/plusargs.txt) > $(TOP_DIR)/$*/sim.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/$*/sim.log; exit 1; }
 	$(TOP_CHECK) check $(TOP_DIR)/$*
 

@@ -43,7 +43,10 @@ module async_fifo #(
     // is known to be stopped, so that no running side sees a pointer jump back. The
     // synchronizers take no reset, so that one side's reset never cuts the other's handshake.
     reg       wr_request, wr_acknowledge;
-    reg       rd_request, rd_acknowledge;
+    /* verilator lint_off PROCASSINIT */
+    reg       rd_request = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+    reg       rd_acknowledge;
     reg [1:0] rd_handshake_meta, rd_handshake_seen;
     reg [1:0] wr_handshake_meta, wr_handshake_seen;
 
@@ -64,7 +67,10 @@ module async_fifo #(
 
     // Every term of each clear but the reset is a flop, so their sum is registered ahead from
     // their next values to keep the write enable and the read flags short.
-    reg  wr_held, rd_held;
+    reg  wr_held;
+    /* verilator lint_off PROCASSINIT */
+    reg  rd_held = 1'b1;
+    /* verilator lint_on PROCASSINIT */
     wire wr_clear = wr_rst | wr_held;
     wire wr_held_next = wr_rst | (wr_request & !rd_acknowledge_seen) | (|rd_handshake_meta) | rd_request_seen;
     wire wr_zero = rd_acknowledge_seen | rd_request_seen;
@@ -80,14 +86,20 @@ module async_fifo #(
         wr_held <= wr_held_next;
     end
 
-    always @(posedge rd_clk) begin
-        if (rd_rst)
+    // The read side's reset sets its flops at once, so a stopped read clock that returns
+    // under reset starts from a clear at its first edge. They power up set.
+    always @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst) begin
             rd_request <= 1'b1;
-        else if (wr_acknowledge_seen)
-            rd_request <= 1'b0;
+            rd_held <= 1'b1;
+        end else begin
+            if (wr_acknowledge_seen)
+                rd_request <= 1'b0;
+            rd_held <= (rd_request & !wr_acknowledge_seen) | (|wr_handshake_meta) | wr_request_seen;
+        end
+
+    always @(posedge rd_clk)
         rd_acknowledge <= wr_request_seen;
-        rd_held <= rd_rst | (rd_request & !wr_acknowledge_seen) | (|wr_handshake_meta) | wr_request_seen;
-    end
 
     // Above 2,048 words the memory is cut into slices as wide as one block ram holds at
     // the full depth, so that no multiplexer of two rams sits between the ram and rd_data.
@@ -216,7 +228,9 @@ module async_fifo #(
     reg  [ADDR_WIDTH:0] frames_gray_meta, frames_gray_sync;
     reg                 memory_valid;
     reg                 rd_valid_reg;
-    reg                 rd_stop;
+    /* verilator lint_off PROCASSINIT */
+    reg                 rd_stop = 1'b1;
+    /* verilator lint_on PROCASSINIT */
     reg     [WIDTH-1:0] memory_data;
     reg                 rd_empty;
     reg  [ADDR_WIDTH:0] rd_gray_ahead;
@@ -251,8 +265,11 @@ module async_fifo #(
 
     // The pointer logic takes the clear a cycle late, so that the reset reaches only the
     // outputs in the tighter clock. A word fetched in that cycle is flushed with the rest.
-    always @(posedge rd_clk)
-        rd_stop <= rd_clear;
+    always @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst)
+            rd_stop <= 1'b1;
+        else
+            rd_stop <= rd_clear;
 
     // rd_empty is registered from the next read pointer and the synchronized write pointer, so
     // it sees a write one cycle later than a plain compare and can only show the fifo emptier

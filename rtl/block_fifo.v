@@ -34,7 +34,10 @@ module block_fifo (
 
     // reset handshake, as in async_fifo
     reg       wr_request, wr_acknowledge;
-    reg       rd_request, rd_acknowledge;
+    /* verilator lint_off PROCASSINIT */
+    reg       rd_request = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+    reg       rd_acknowledge;
     reg [1:0] rd_handshake_meta, rd_handshake_seen;
     reg [1:0] wr_handshake_meta, wr_handshake_seen;
 
@@ -66,13 +69,15 @@ module block_fifo (
         wr_acknowledge <= rd_request_seen;
     end
 
-    always @(posedge rd_clk) begin
+    // the read side's reset sets its flops at once, as in async_fifo
+    always @(posedge rd_clk or posedge rd_rst)
         if (rd_rst)
             rd_request <= 1'b1;
         else if (wr_acknowledge_seen)
             rd_request <= 1'b0;
+
+    always @(posedge rd_clk)
         rd_acknowledge <= wr_request_seen;
-    end
 
     // entries and descriptors
     // Each entry takes 2,048 words although a block has 1,536, so that the four block rams
@@ -126,7 +131,9 @@ module block_fifo (
     // registers. It lags the pointer by a cycle, and an entry is only seen pending two cycles
     // after its descriptor was written, so a pending entry always shows a settled descriptor.
     reg  [1:0] wr_gray_meta, wr_gray_sync;
-    reg        rd_stop;
+    /* verilator lint_off PROCASSINIT */
+    reg        rd_stop = 1'b1;
+    /* verilator lint_on PROCASSINIT */
     wire [1:0] rd_pointer_next = rd_pointer + 2'd1;
 
     assign rd_stopped = rd_clear | rd_stop;
@@ -140,8 +147,11 @@ module block_fifo (
     always @(posedge rd_clk)
         rd_data <= memory[{rd_pointer[0], rd_word}];
 
-    always @(posedge rd_clk)
-        rd_stop <= rd_clear;
+    always @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst)
+            rd_stop <= 1'b1;
+        else
+            rd_stop <= rd_clear;
 
     always @(posedge rd_clk)
         if (rd_stop) begin

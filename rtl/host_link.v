@@ -92,15 +92,21 @@ module host_link (
 
     // reset copies
     // The bridge and the register file each take their own registered copy, because one
-    // copy reached both across the die and sat in the bridge's enables.
-    reg [1:0] reset_copy;
+    // copy reached both across the die and sat in the bridge's enables. Each is set at once
+    // by the reset and cleared at an edge, as in plc_core.
+    /* verilator lint_off PROCASSINIT */
+    reg [1:0] reset_copy = 2'b11;
+    /* verilator lint_on PROCASSINIT */
 
     genvar copy;
     generate
         for (copy = 0; copy < 2; copy = copy + 1) begin : reset_copies
             (* keep *)
-            always @(posedge clk)
-                reset_copy[copy] <= rst;
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    reset_copy[copy] <= 1'b1;
+                else
+                    reset_copy[copy] <= 1'b0;
         end
     endgenerate
 

@@ -24,21 +24,33 @@ module host_receive (
     wire [1:0] frame_status;
 
     // reset copies, one per part and clock, as the reset sat in the FIFO's commit path
-    reg       mac_reset;
-    reg       write_reset;
-    reg       read_reset;
+    // set at once by the reset and cleared at an edge, as in plc_core
+    /* verilator lint_off PROCASSINIT */
+    reg       mac_reset = 1'b1;
+    reg       write_reset = 1'b1;
+    reg       read_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     (* keep *)
-    always @(posedge clk_rx)
-        mac_reset <= rst_rx;
+    always @(posedge clk_rx or posedge rst_rx)
+        if (rst_rx)
+            mac_reset <= 1'b1;
+        else
+            mac_reset <= 1'b0;
 
     (* keep *)
-    always @(posedge clk_rx)
-        write_reset <= rst_rx;
+    always @(posedge clk_rx or posedge rst_rx)
+        if (rst_rx)
+            write_reset <= 1'b1;
+        else
+            write_reset <= 1'b0;
 
     (* keep *)
-    always @(posedge clk_dsp)
-        read_reset <= rst_dsp;
+    always @(posedge clk_dsp or posedge rst_dsp)
+        if (rst_dsp)
+            read_reset <= 1'b1;
+        else
+            read_reset <= 1'b0;
 
     mac_rx receiver (
         .clk        (clk_rx),

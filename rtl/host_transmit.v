@@ -33,20 +33,32 @@ module host_transmit (
 
     // reset copies
     // Each consumer takes its own copy, because the single copy that reached the transmitter's
-    // enables was the worst clk_tx path of the device.
-    reg mac_reset, select_reset, toggle_reset;
+    // enables was the worst clk_tx path of the device. Each is set at once by the reset and
+    // cleared at an edge, as in plc_core.
+    /* verilator lint_off PROCASSINIT */
+    reg mac_reset = 1'b1, select_reset = 1'b1, toggle_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     (* keep *)
-    always @(posedge clk)
-        mac_reset <= rst;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            mac_reset <= 1'b1;
+        else
+            mac_reset <= 1'b0;
 
     (* keep *)
-    always @(posedge clk)
-        select_reset <= rst;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            select_reset <= 1'b1;
+        else
+            select_reset <= 1'b0;
 
     (* keep *)
-    always @(posedge clk)
-        toggle_reset <= rst;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            toggle_reset <= 1'b1;
+        else
+            toggle_reset <= 1'b0;
 
     // source select
     // The queue flags are registered before the choice, because the FIFO clears reached the

@@ -6,34 +6,47 @@ module plc_core (
 
     // reset copies
     // Every unit takes its own registered copy of its domain's reset, because one flop that
-    // reached every clk_dsp flop spent most of a cycle in routing. Every copy lags by exactly
-    // one cycle, so the units still enter and leave reset together.
+    // reached every clk_dsp flop spent most of a cycle in routing. A copy is set
+    // asynchronously by the reset and cleared at an edge, so a unit whose clock has stopped
+    // still sees its reset at the first edge after the clock returns. The copies power up
+    // set, as the synchronizers do, and the lint warning on that is waived.
     localparam integer DSP_RESETS = 34;
     localparam integer TX_RESETS = 4;
 
-    reg [DSP_RESETS-1:0] dsp_reset;
-    reg [TX_RESETS-1:0]  tx_reset;
-    reg                  rx_reset;
+    /* verilator lint_off PROCASSINIT */
+    reg [DSP_RESETS-1:0] dsp_reset = {DSP_RESETS{1'b1}};
+    reg [TX_RESETS-1:0]  tx_reset = {TX_RESETS{1'b1}};
+    reg                  rx_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     genvar r;
     generate
         for (r = 0; r < DSP_RESETS; r = r + 1) begin : reset_copy
             (* keep *)
-            always @(posedge clk_dsp)
-                dsp_reset[r] <= rst_dsp;
+            always @(posedge clk_dsp or posedge rst_dsp)
+                if (rst_dsp)
+                    dsp_reset[r] <= 1'b1;
+                else
+                    dsp_reset[r] <= 1'b0;
         end
     endgenerate
 
     generate
         for (r = 0; r < TX_RESETS; r = r + 1) begin : tx_reset_copy
             (* keep *)
-            always @(posedge clk_tx)
-                tx_reset[r] <= rst_tx;
+            always @(posedge clk_tx or posedge rst_tx)
+                if (rst_tx)
+                    tx_reset[r] <= 1'b1;
+                else
+                    tx_reset[r] <= 1'b0;
         end
     endgenerate
 
-    always @(posedge clk_rx)
-        rx_reset <= rst_rx;
+    always @(posedge clk_rx or posedge rst_rx)
+        if (rst_rx)
+            rx_reset <= 1'b1;
+        else
+            rx_reset <= 1'b0;
 
     // adc capture, one per bit clock
     wire [191:0] adc_samples;

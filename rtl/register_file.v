@@ -58,7 +58,10 @@ module register_file (
     output wire        soft_reset_sdram,
     output wire        soft_reset_tx,
     output wire        soft_reset_rx,
-    output reg         phy_reset_n,
+    // the power-up value equals the reset value, so the PHY is held from configuration
+    /* verilator lint_off PROCASSINIT */
+    output reg         phy_reset_n = 1'b0,
+    /* verilator lint_on PROCASSINIT */
     output reg         spi_start,
     output reg  [25:0] spi_command,
     input  wire        spi_busy,

@@ -4,7 +4,10 @@ module rx_fifo #(
     parameter integer ADDR_WIDTH = 12
 ) (
     input  wire       wr_clk,
+    // the handshake takes wr_rst asynchronously and the frame logic synchronously
+    /* verilator lint_off SYNCASYNCNET */
     input  wire       wr_rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire       wr_valid,
     input  wire [8:0] wr_data,
     input  wire       wr_end,
@@ -37,8 +40,11 @@ module rx_fifo #(
     endfunction
 
     // reset handshake, as in async_fifo
-    reg       wr_request, wr_acknowledge;
-    reg       rd_request, rd_acknowledge;
+    /* verilator lint_off PROCASSINIT */
+    reg       wr_request = 1'b1;
+    reg       rd_request = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+    reg       wr_acknowledge, rd_acknowledge;
     reg [1:0] rd_handshake_meta, rd_handshake_seen;
     reg [1:0] wr_handshake_meta, wr_handshake_seen;
 
@@ -59,29 +65,43 @@ module rx_fifo #(
 
     // Every term of each clear but the reset is a flop, so their sum is registered ahead from
     // their next values. The clears then reach the enables through one gate.
-    reg  wr_held, rd_held;
+    /* verilator lint_off PROCASSINIT */
+    reg  wr_held = 1'b1;
+    reg  rd_held = 1'b1;
+    /* verilator lint_on PROCASSINIT */
     wire wr_clear = wr_rst | wr_held;
     wire wr_zero = rd_acknowledge_seen | rd_request_seen;
     wire rd_clear = rd_rst | rd_held;
     wire rd_zero = wr_acknowledge_seen | wr_request_seen;
 
-    always @(posedge wr_clk) begin
-        if (wr_rst)
+    // Both sides are set at once by their resets. RXC can stop while clk_rx is in reset, and
+    // the read side must still see the request and stop, so that the crossing is not ready
+    // on either side while the write side is in reset.
+    always @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst) begin
             wr_request <= 1'b1;
-        else if (rd_acknowledge_seen)
-            wr_request <= 1'b0;
-        wr_acknowledge <= rd_request_seen;
-        wr_held <= wr_rst | (wr_request & !rd_acknowledge_seen) | (|rd_handshake_meta) | rd_request_seen;
-    end
+            wr_held <= 1'b1;
+        end else begin
+            if (rd_acknowledge_seen)
+                wr_request <= 1'b0;
+            wr_held <= (wr_request & !rd_acknowledge_seen) | (|rd_handshake_meta) | rd_request_seen;
+        end
 
-    always @(posedge rd_clk) begin
-        if (rd_rst)
+    always @(posedge wr_clk)
+        wr_acknowledge <= rd_request_seen;
+
+    always @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst) begin
             rd_request <= 1'b1;
-        else if (wr_acknowledge_seen)
-            rd_request <= 1'b0;
+            rd_held <= 1'b1;
+        end else begin
+            if (wr_acknowledge_seen)
+                rd_request <= 1'b0;
+            rd_held <= (rd_request & !wr_acknowledge_seen) | (|wr_handshake_meta) | wr_request_seen;
+        end
+
+    always @(posedge rd_clk)
         rd_acknowledge <= wr_request_seen;
-        rd_held <= rd_rst | (rd_request & !wr_acknowledge_seen) | (|wr_handshake_meta) | wr_request_seen;
-    end
 
     reg [9:0] memory [0:DEPTH-1];
 
@@ -209,7 +229,9 @@ module rx_fifo #(
     reg  [ADDR_WIDTH:0] wr_gray_meta, wr_gray_sync;
     reg                 memory_valid;
     reg                 rd_valid_reg;
-    reg                 rd_stop;
+    /* verilator lint_off PROCASSINIT */
+    reg                 rd_stop = 1'b1;
+    /* verilator lint_on PROCASSINIT */
     reg           [9:0] memory_data;
     wire                rd_empty = (rd_gray == wr_gray_sync);
     wire                move = memory_valid & (!rd_valid_reg | rd_ready);
@@ -225,8 +247,11 @@ module rx_fifo #(
         if (move)
             rd_data <= memory_data;
 
-    always @(posedge rd_clk)
-        rd_stop <= rd_clear;
+    always @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst)
+            rd_stop <= 1'b1;
+        else
+            rd_stop <= rd_clear;
 
     // drop toggles, two flops then an edge
     reg [1:0] drop_meta, drop_sync, drop_last;

@@ -54,26 +54,38 @@ module sdram_ring (
     // reset copies
     // Every part takes its own registered copy of its domain's reset, because one flop
     // reached the write side of the capture FIFO and the controller across most of the die.
-    reg [6:0] sdram_reset;
-    reg [4:0] dsp_reset;
-    reg [0:0] tx_reset;
+    // Each is set at once by the reset and cleared at an edge, as in plc_core.
+    /* verilator lint_off PROCASSINIT */
+    reg [6:0] sdram_reset = 7'h7F;
+    reg [4:0] dsp_reset = 5'h1F;
+    reg [0:0] tx_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     genvar copy;
     generate
         for (copy = 0; copy < 7; copy = copy + 1) begin : sdram_reset_copy
             (* keep *)
-            always @(posedge clk_sdram)
-                sdram_reset[copy] <= rst_sdram;
+            always @(posedge clk_sdram or posedge rst_sdram)
+                if (rst_sdram)
+                    sdram_reset[copy] <= 1'b1;
+                else
+                    sdram_reset[copy] <= 1'b0;
         end
         for (copy = 0; copy < 5; copy = copy + 1) begin : dsp_reset_copy
             (* keep *)
-            always @(posedge clk_dsp)
-                dsp_reset[copy] <= rst_dsp;
+            always @(posedge clk_dsp or posedge rst_dsp)
+                if (rst_dsp)
+                    dsp_reset[copy] <= 1'b1;
+                else
+                    dsp_reset[copy] <= 1'b0;
         end
         for (copy = 0; copy < 1; copy = copy + 1) begin : tx_reset_copy
             (* keep *)
-            always @(posedge clk_tx)
-                tx_reset[copy] <= rst_tx;
+            always @(posedge clk_tx or posedge rst_tx)
+                if (rst_tx)
+                    tx_reset[copy] <= 1'b1;
+                else
+                    tx_reset[copy] <= 1'b0;
         end
     endgenerate
 

@@ -178,7 +178,17 @@ def prepare(scenario, out):
         if "zc_edge" in reset:
             edge = reset["zc_edge"]
             lines.append((10, index, edge["phase"], 1.0e6 * edge["high_us"], 0))
+    if bench.get("rxc_stopped_in_reset"):
+        lines.append((11, 1, 0, 0, 0))
+    for stop in bench.get("rxc_stops", []):
+        lines.append((12, stop["frame"], stop["byte"], 1.0e6 * stop["us"], 0))
+    for stop in bench.get("pll_b_stops", []):
+        lines.append((13, stop["frame"], stop["byte"], 1.0e6 * stop["us"], 0))
     top_host.prepare(scenario, out)
+    # a scenario can start from random flop values instead of Verilator's zeros
+    with open(os.path.join(out, "plusargs.txt"), "w") as f:
+        if "random_seed" in bench:
+            f.write("+verilator+rand+reset+2 +verilator+seed+%d\n" % int(bench["random_seed"]))
     with open(os.path.join(out, "bench.txt"), "w") as f:
         for line in lines:
             f.write("%d %.3f %.3f %.3f %.3f\n" % line)
@@ -222,14 +232,15 @@ def parse_info(directory):
             "board_reset": [], "board_release": [], "host_frame": [], "phy_reset": [],
             "soft_reset_adc": [], "rst_dsp": [], "rst_tx": [], "rst_rx": [], "rst_sdram": [],
             "aligner_active": [], "zc_active": [], "zc_placed": [], "mac_rx_active": [],
-            "host_start": [], "host_end": [], "host_dropped": [], "host_cut": []}
+            "host_start": [], "host_end": [], "host_dropped": [], "host_cut": [],
+            "rxc_stop": [], "rxc_start": [], "pll_b_stop": [], "pll_b_start": []}
     for fields in read_lines(os.path.join(directory, "info.txt")):
         key = fields[0]
         try:
             if key in info:
                 info[key].append((int(fields[1]), float(fields[2])))
             elif key in ("reset_release", "end", "frames", "unknown_outputs",
-                         "sdram_violations"):
+                         "sdram_violations", "random_init"):
                 info[key] = float(fields[1])
             else:
                 raise ValueError
@@ -1218,22 +1229,30 @@ def last_instant(scenario, segment, report):
 
 
 # The TXC cell runs on clk_tx90, 2 ns behind the edges of clk_tx that launch the data, and the
-# sink ends a frame one TXC edge after its last byte. A reset first sampled at least three
-# edges before TX_EN falls cuts the frame, whose TX_ER byte then follows three edges after
-# the sample (one edge into the reset copies of the transmitter, one into the MAC and one out
-# through the I/O register).
+# sink ends a frame one TXC edge after its last byte. A reset first sampled at least one
+# edge before TX_EN falls cuts the frame, whose TX_ER byte then follows one edge after the
+# sample, out through the I/O register, because the reset copies of the transmitter are set
+# at once.
 TXC_DELAY_PS = 2000.0
 TX_CYCLE_PS = 8000.0
-TX_CUT_EDGES = 3
+TX_CUT_EDGES = 1
+
+
+def pll_b_stops(info):
+    starts = dict(info["pll_b_start"])
+    return [(when, starts.get(number, info["end"])) for number, when in info["pll_b_stop"]]
 
 
 def transmit_resets(info, sampled, forced):
-    # spans of rst_tx after power-up, each with the clk_tx edge that first sampled it
+    # spans of rst_tx after power-up, each with the clk_tx edge that first sampled it and
+    # whether clk_tx was stopped as it began, when that edge is the first after the return
     spans = top_host.level_spans(info, "rst_tx") or forced
     found = []
     for begin, end in spans:
-        edges = [when for when in sampled if begin <= when <= begin + TX_CYCLE_PS + 1.0]
-        found.append((begin, end, edges[0] if edges else None))
+        stopped = any(stop <= begin < start for stop, start in pll_b_stops(info))
+        limit = end if stopped else begin + TX_CYCLE_PS + 1.0
+        edges = [when for when in sampled if begin <= when <= limit]
+        found.append((begin, end, edges[0] if edges else None, stopped))
     return found
 
 
@@ -1359,24 +1378,42 @@ def check_reports(result, scenario, info, clock, segments, frames, events, ready
     # when clk_tx first samples it early enough, counted in edges back from the edge at which
     # TX_EN falls at the pins.
     transmit = transmit_resets(info, trace["tx_sampled"], resets)
+    stop_losses = [(begin, end) for begin, end, _, stopped in transmit if stopped]
     good = []
     for frame in frames:
         hit = [r for r in transmit if frame["start"] < r[1] and frame["end"] > r[0]]
         if hit:
-            begin, end, sampled = hit[0]
+            begin, end, sampled, stopped = hit[0]
             if sampled is None:
                 raise CheckError("no clk_tx edge logged for the transmit reset at %.3f us" %
                                  (begin / 1e6))
             edges = int(round((frame["end"] - TXC_DELAY_PS - sampled) / TX_CYCLE_PS))
             label = "frame %d, clk_tx reset at %.3f us" % (frame["index"], begin / 1e6)
-            if frame["start"] - TXC_DELAY_PS - 4000.0 > sampled + 2 * TX_CYCLE_PS:
+            # A frame whose last byte reached the pins before the stop is only missing the
+            # fall of TX_EN, and is judged like any other.
+            if stopped and frame["end"] - 4000.0 > begin:
+                # Every clk_tx flop is cleared at the first edge after the return, so the
+                # frame never ends whole with its FCS, and the report it carried is lost.
+                body = frame["data"][8:]
+                whole = not frame["errors"] and not frame["unknown"] and len(body) > 4 and \
+                    crc32(body[:-4]) == int.from_bytes(body[-4:], "little")
+                if whole:
+                    result.fail("tx-stop", "%s: on the wire when clk_tx stopped, yet it left "
+                                "whole with a good FCS, %d bytes, TX_EN falling %d edges after "
+                                "the first sample" % (label, frame["length"], edges))
+                else:
+                    result.ok("tx-stop", "%s: on the wire when clk_tx stopped, cut to %d bytes "
+                              "(%d with TX_ER)" % (label, frame["length"], frame["errors"]))
+                    frame["cut"] = True
+                    continue
+            elif frame["start"] - TXC_DELAY_PS - 4000.0 > sampled + 2 * TX_CYCLE_PS:
                 result.fail("tx-error", "frame %d started at %.3f us while clk_tx was in reset" %
                             (frame["index"], frame["start"] / 1e6))
             elif frame["errors"] and edges != TX_CUT_EDGES + 1:
                 result.fail("tx-error", "%s: TX_EN fell %d edges after the first sample, not "
-                            "right after a TX_ER byte three edges after it" % (label, edges))
+                            "right after a TX_ER byte one edge after it" % (label, edges))
             elif frame["errors"]:
-                result.ok("tx-error", "%s: cut with TX_ER three edges after the first sample, "
+                result.ok("tx-error", "%s: cut with TX_ER one edge after the first sample, "
                           "%d bytes" % (label, frame["length"]))
             elif edges >= TX_CUT_EDGES:
                 result.fail("tx-error", "%s: first sampled %d edges before TX_EN fell, but the "
@@ -1440,7 +1477,8 @@ def check_reports(result, scenario, info, clock, segments, frames, events, ready
                 position += 1
                 continue
             when = taken.get(report.first)
-            if when is not None and any(when <= end + 1.0e6 for begin, end in resets):
+            if when is not None and any(when <= end + 1.0e6 for begin, end in
+                                        resets + stop_losses):
                 lost.append((segment, number))
                 continue
             due = clock.at(last_instant(scenario, segment, report)[0]) + LATENCY_LIMIT_PS
@@ -1659,6 +1697,57 @@ def check_phy_reset(result, info, frames=()):
                   (held / 1e6, start / 1e6))
 
 
+def check_clock_stops(result, scenario, info, frames):
+    # the bench did what the scenario asks: random flop values, and the clock stops with a
+    # reset asserted while the clock was stopped
+    bench = scenario.get("bench", {})
+    if "random_seed" in bench:
+        if info.get("random_init") != int(bench["random_seed"]):
+            result.fail("random-init", "the run did not start from random flop values of seed "
+                        "%d" % int(bench["random_seed"]))
+        else:
+            result.ok("random-init", "random flop values at power-up, seed %d" %
+                      int(bench["random_seed"]))
+
+    if bench.get("rxc_stopped_in_reset"):
+        released = [when for level, when in info["rst_rx"] if not level]
+        before = [(when, level) for level, when in info["phy_reset"]
+                  if released and when <= released[0]]
+        if not before or not max(before)[1] or max(before)[0] <= info["reset_release"]:
+            result.fail("rxc-stop", "clk_rx left reset before phy_reset_n rose after the reset")
+        else:
+            result.ok("rxc-stop", "RXC absent until phy_reset_n rose at %.3f us, clk_rx out of "
+                      "reset at %.3f us" % (max(before)[0] / 1e6, released[0] / 1e6))
+
+    receive = top_host.level_spans(info, "rst_rx")
+    starts = dict(info["rxc_start"])
+    if len(info["rxc_stop"]) != len(bench.get("rxc_stops", [])):
+        result.fail("rxc-stop", "%d receive clock stops of %d in the scenario" %
+                    (len(info["rxc_stop"]), len(bench.get("rxc_stops", []))))
+    for number, stop in info["rxc_stop"]:
+        start = starts.get(number, info["end"])
+        inside = [begin for begin, _ in receive if stop < begin < start]
+        text = "RXC stopped from %.3f to %.3f us" % (stop / 1e6, start / 1e6)
+        if inside:
+            result.ok("rxc-stop", "%s, clk_rx reset asserted at %.3f us" % (text, inside[0] / 1e6))
+        else:
+            result.fail("rxc-stop", "%s, but no clk_rx reset began while it was stopped" % text)
+
+    if len(info["pll_b_stop"]) != len(bench.get("pll_b_stops", [])):
+        result.fail("tx-stop", "%d PLL B stops of %d in the scenario" %
+                    (len(info["pll_b_stop"]), len(bench.get("pll_b_stops", []))))
+    transmit = top_host.level_spans(info, "rst_tx")
+    for stop, start in pll_b_stops(info):
+        text = "PLL B stopped from %.3f to %.3f us" % (stop / 1e6, start / 1e6)
+        wire = [f["index"] for f in frames if f["start"] < stop < f["end"]]
+        if not any(begin == stop for begin, _ in transmit) or not wire:
+            result.fail("tx-stop", "%s, with rst_tx %s and frames %s on the wire" %
+                        (text, [round(b / 1e6, 3) for b, _ in transmit], wire))
+        else:
+            result.ok("tx-stop", "%s, rst_tx asserted with it, frame %d on the wire" %
+                      (text, wire[0]))
+
+
 def last_window(records, end_time, first, margin=100.0e6):
     done = {}
     for when, channel, start, _ in records:
@@ -1845,6 +1934,7 @@ def evaluate(directory):
         records = parse_detections(directory)
         frames = parse_frames(directory)
         events, ready, response_ready, trace = parse_events(directory)
+        check_clock_stops(result, scenario, info, frames)
         if any(segment.offset is None for segment in segments):
             raise CheckError("no sample offset, the remaining checks cannot run")
         operations = host_operations(scenario, info, frames, segments)
@@ -2427,8 +2517,8 @@ FAULTS = [
      lambda d: edit_lines(d, "stamps.txt", early_stamp_moved)),
     ("held level stamped", "zc_reset_levels", "crossings",
      lambda d: edit_lines(d, "stamps.txt", held_level_stamped)),
-    ("whole frame cut", "tx_reset_frame_end", "tx-error", whole_frame_marked(1, 1)),
-    ("cut frame whole", "tx_reset_frame_end", "tx-error", whole_frame_marked(0, 0)),
+    ("whole frame cut", "tx_reset_frame_end", "tx-error", whole_frame_marked(2, 1)),
+    ("cut frame whole", "tx_reset_frame_end", "tx-error", whole_frame_marked(1, 0)),
     ("mixed address", "mac_write_report", "frames", lambda d: edit_lines(d, "frames.txt",
                                                                          mixed_source)),
     ("address word alone", "mac_write_report", "mac-write",

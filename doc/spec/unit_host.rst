@@ -74,7 +74,10 @@ of ``async_fifo``, first-word-fall-through with a fabric register after the
 EBR output register.
 
 Resets follow the four-level handshake of ``async_fifo``. Both sides show
-not-ready while either is in reset, and the whole FIFO is flushed. A frame
+not-ready while either is in reset, and the whole FIFO is flushed. The
+request, ``wr_held`` and ``rd_held`` of both sides and ``rd_stop`` are set
+asynchronously by their side's reset and power up set, so the clk_dsp side
+stops while clk_rx is in reset also when RXC is absent. A frame
 that is arriving when the flush begins, or that starts during it, is dropped
 to its end without a record. When that end comes after the flush, the frame
 flips a drop toggle like a frame that found no room. A reset of clk_rx also
@@ -236,12 +239,15 @@ power-up values, so a frame that ended whole just before a reset is still
 counted and the reset itself never looks like a frame. The register file
 passes ``frames_sent_toggle`` through two flops and counts each edge in
 ``FRAMES_SENT``, and ``plc_core`` does the same with ``capture_sent_toggle``
-for ``CAPTURE_FRAMES_SENT``. The unit registers ``rst``
+for ``CAPTURE_FRAMES_SENT``. The unit copies ``rst``
 once more for each of its three consumers (``mac_tx``, the select and the
 toggle), because one copy that reached the transmitter's enables was the
-worst clk_tx path of the device. The transmitter therefore enters and leaves
-reset one cycle after the FIFO read sides. A frame that is on the wire then
-sees its FIFO empty first and ends with TX_ER, as after a flush.
+worst clk_tx path of the device. The transmitter therefore enters reset
+with the FIFO read sides and leaves it one cycle after them. A frame that is
+on the wire ends with the TX_ER byte that ``mac_tx`` sends at its first edge
+in reset. At that edge the detector still takes the byte before it, so a
+frame cut by a reset, also one whose clock stopped and returns under the
+reset, never flips a toggle.
 
 Every ``async_fifo`` gives ``wr_frame_released``, a one-cycle pulse in the
 write clock for every frame whose last word the read side has taken. The

@@ -91,8 +91,10 @@ ADDR_WIDTH   11       log2 of the depth
 FRAMED       0        when 1, the top bit of a word marks the last word of a frame
 ===========  =======  ==========================================================
 
-Each side uses only its own reset, which must be synchronous to its own
-clock. A reset of either side flushes the whole FIFO through a handshake of
+Each side uses only its own reset, which must be released synchronously to
+its own clock. The read side's request, ``rd_held`` and ``rd_stop`` are set
+asynchronously by ``rd_rst`` and power up set, so a read clock that returns
+while its reset is held fetches nothing at its first edge. A reset of either side flushes the whole FIFO through a handshake of
 four levels, each passed through two flops into the other clock.
 
 ==============  ======  ====================================================

@@ -108,21 +108,52 @@ when its reset is asserted, and leaves it on the second edge after its clock
 returns. What a reset of each domain does is given in Domain resets.
 
 Every unit takes its domain's reset synchronously, as a clear at the clock
-edge, and no unit flop has an asynchronous reset. Only ``reset_sync`` and the
-board reset filter use asynchronous set or reset, so every other reset is
-timed inside its own domain like any data path. A flop whose clock stops is
-cleared on the first edge after its clock returns, while its reset is still
-held.
+edge. The ADC deserializers take ``rst_adc`` itself, and every other unit
+takes a registered copy (table below). A copy is set asynchronously by the
+reset or copy that it copies and is cleared at a clock edge. Each user
+therefore sees its reset asserted at the first edge of its clock after the
+reset is asserted, also when that clock was stopped, and released at an
+edge like any data path in its domain. A flop whose clock stops is cleared
+on the first edge after its clock returns, while its reset is still held.
 
-``plc_core`` registers ``rst_dsp`` once for every unit (31 copies),
-``rst_tx`` once for each of the four transmit-side parts and ``rst_rx`` once
-for the receiver, and each unit takes its own copy. One flop that reached
-every clk_dsp flop spent most of a cycle in routing. ``sdram_ring`` takes the
-raw ``rst_sdram`` and makes a copy for each of its parts in every one of its
-three clocks, for the same reason. The copies of one domain lag its reset by
-the same number of cycles inside a unit, so the parts of a unit enter and
-leave reset together, and the units of a domain are at most one cycle
-apart.
+The synchronizer stages, the board reset filter, the copies, the read-side
+handshake flops of the FIFOs (Report path and register file, Dual-clock
+FIFO) and the write-side ones of the received-commands FIFO (Host link) are
+the only flops with an asynchronous set or reset. Each
+powers up at the value that its set or reset gives, so every domain is in
+reset before the first edge of its clock. Because assertion does not wait
+for an edge, the flops of one unit can take the reset one edge apart, which
+does no harm because the reset lasts at least two edges.
+
+================================  =================  ============================================
+Copy                              Made in            Users
+================================  =================  ============================================
+``dsp_reset[33:0]``               ``plc_core``       one per clk_dsp unit or part
+``tx_reset[3:0]``                 ``plc_core``       read sides of the report and response
+                                                     FIFOs, ``sdram_ring``, ``host_transmit``
+``rx_reset``                      ``plc_core``       ``host_receive``
+``sdram_reset[6:0]``              ``sdram_ring``     controller (two), block FIFO read side,
+                                                     capture reader, capture FIFO write side,
+                                                     destination sides of both handshakes
+``dsp_reset[4:0]``                ``sdram_ring``     writer, block FIFO write side, source
+                                                     sides of both handshakes, ring status
+``tx_reset[0]``                   ``sdram_ring``     capture FIFO read side
+``reset_copy[1:0]``               ``host_link``      bridge, register file
+``mac_reset``                     ``host_receive``   ``mac_rx``
+``write_reset``                   ``host_receive``   received-commands FIFO write side
+``read_reset``                    ``host_receive``   received-commands FIFO read side
+``mac_reset``                     ``host_transmit``  ``mac_tx``
+``select_reset``                  ``host_transmit``  source select
+``toggle_reset``                  ``host_transmit``  frame toggle
+================================  =================  ============================================
+
+``sdram_ring`` copies the raw ``rst_sdram`` and the ``plc_core`` copies of
+``rst_dsp`` and ``rst_tx``. ``host_link``, ``host_receive`` and
+``host_transmit`` copy their ``plc_core`` copy. One flop that reached every
+clk_dsp flop spent most of a cycle in routing, and the extra level in the
+host units and the ring keeps the reset out of their enables. Every copy is
+released one edge after the signal that it copies, so the parts of a unit
+leave reset together and the units of a domain at most one cycle apart.
 
 Clock-domain crossings
 ----------------------

@@ -658,13 +658,13 @@ class Scenario:
         return checks
 
     # A clk_tx reset first sampled `position` edges before the edge at which TX_EN of the
-    # frame would fall cuts it when the position is 2 or more (Interface, Frame counters).
+    # frame would fall cuts it when the position is 1 or more (Interface, Frame counters).
     def reset_tx_at(self, wire_bytes, position, ns):
         self.emit("reset_tx_at", wire_bytes, position, ns)
         self.emit("wait_reset_end", "tx", WAIT_NS)
         self.tx_resets.append({"bytes": wire_bytes, "position": position})
         self.frames += 1
-        cut = position >= 2
+        cut = position >= 1
         if cut:
             self.cut += 1
         return cut

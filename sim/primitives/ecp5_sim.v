@@ -78,15 +78,21 @@ module EHXPLLL #(
     integer  edges;
     reg      running;
 
+    // a testbench can set halt to lose lock: LOCK falls at once, the outputs stop
+    // low without another rising edge, and lock is regained as after RST
+    reg      halt;
+    wire     stop = RST | halt;
+
     initial begin
         last_edge  = 0.0;
         vco_period = 0.0;
         edges      = 0;
         running    = 1'b0;
+        halt       = 1'b0;
     end
 
-    always @(posedge CLKI or posedge RST) begin
-        if (RST) begin
+    always @(posedge CLKI or posedge stop) begin
+        if (stop) begin
             edges   <= 0;
             running <= 1'b0;
         end else begin

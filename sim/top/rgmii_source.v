@@ -51,6 +51,11 @@ module rgmii_source #(
     // set while the PHY is held in reset, which sends nothing and drops what the host sends
     reg       held;
 
+    // RXC rests low while stopped, and while held when the PHY stops it in reset. The frame
+    // on the wire is lost at the stop and ended as the clock returns.
+    reg       stopped;
+    reg       stop_in_reset;
+
     initial begin
         ppm = 0.0;
         rxc = 1'b0;
@@ -72,6 +77,8 @@ module rgmii_source #(
         frames_cut = 0;
         cut_index = -1;
         held = 1'b0;
+        stopped = 1'b0;
+        stop_in_reset = 1'b0;
     end
 
     task set_ppm(input real offset);
@@ -227,18 +234,24 @@ module rgmii_source #(
         wire_length = 0;
     end
 
+    task cut_frame;
+        begin
+            sending = 1'b0;
+            cut_index = queue_head;
+            frames_cut = frames_cut + 1;
+            ended_index = queue_head;
+            frames_sent = frames_sent + 1;
+            gap_left = frame_gap[slot] - 1;
+            queue_head = queue_head + 1;
+        end
+    endtask
+
     task next_byte;
         begin
             // a PHY in reset ends the frame on the wire and loses every frame that would start
             if (held) begin
                 if (sending) begin
-                    sending = 1'b0;
-                    cut_index = queue_head;
-                    frames_cut = frames_cut + 1;
-                    ended_index = queue_head;
-                    frames_sent = frames_sent + 1;
-                    gap_left = frame_gap[slot] - 1;
-                    queue_head = queue_head + 1;
+                    cut_frame;
                 end else if (queue_tail != queue_head) begin
                     dropped_index = queue_head;
                     frames_dropped = frames_dropped + 1;
@@ -293,6 +306,12 @@ module rgmii_source #(
         next_edge = 1000.0;
         #1000;
         forever begin
+            if (stopped || (stop_in_reset && held)) begin
+                wait (!(stopped || (stop_in_reset && held)));
+                if (sending)
+                    cut_frame;
+                next_edge = $realtime;
+            end
             half_period = 4000.0 / (1.0 + ppm * 1.0e-6);
             next_byte();
             rxd = current_byte[3:0];

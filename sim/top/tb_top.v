@@ -191,6 +191,17 @@ module tb_top;
     integer placed_phase [0:EVENTS-1];
     real    placed_high [0:EVENTS-1];
 
+    reg     rxc_stop_in_reset;
+    integer rxc_stop_count;
+    integer rxc_stop_frame [0:EVENTS-1];
+    integer rxc_stop_byte [0:EVENTS-1];
+    real    rxc_stop_length [0:EVENTS-1];
+
+    integer pll_stop_count;
+    integer pll_stop_frame [0:EVENTS-1];
+    integer pll_stop_byte [0:EVENTS-1];
+    real    pll_stop_length [0:EVENTS-1];
+
     integer file;
     integer status;
     integer kind;
@@ -206,6 +217,9 @@ module tb_top;
             reset_count = 0;
             board_reset_count = 0;
             placed_count = 0;
+            rxc_stop_in_reset = 1'b0;
+            rxc_stop_count = 0;
+            pll_stop_count = 0;
             end_time = 1.0e9;
             release_time = 1.0e6;
             ppm = 0.0;
@@ -283,6 +297,19 @@ module tb_top;
                         placed_high[placed_count] = field_3;
                         placed_count = placed_count + 1;
                     end
+                    11: rxc_stop_in_reset = 1'b1;
+                    12: begin
+                        rxc_stop_frame[rxc_stop_count] = $rtoi(field_1);
+                        rxc_stop_byte[rxc_stop_count] = $rtoi(field_2);
+                        rxc_stop_length[rxc_stop_count] = field_3;
+                        rxc_stop_count = rxc_stop_count + 1;
+                    end
+                    13: begin
+                        pll_stop_frame[pll_stop_count] = $rtoi(field_1);
+                        pll_stop_byte[pll_stop_count] = $rtoi(field_2);
+                        pll_stop_length[pll_stop_count] = field_3;
+                        pll_stop_count = pll_stop_count + 1;
+                    end
                     default: begin
                         $display("tb_top: unknown kind %0d in %0s", kind, path);
                         $fatal(1);
@@ -291,7 +318,8 @@ module tb_top;
             end
             $fclose(file);
             if (stop_count > PROCESSES || reset_count > PROCESSES || zc_count > EVENTS ||
-                    board_reset_count > PROCESSES || placed_count > PROCESSES) begin
+                    board_reset_count > PROCESSES || placed_count > PROCESSES ||
+                    rxc_stop_count > PROCESSES || pll_stop_count > PROCESSES) begin
                 $display("tb_top: more stops, resets or crossing edges than the bench holds");
                 $fatal(1);
             end
@@ -335,6 +363,7 @@ module tb_top;
 
     // main sequence
     integer index;
+    integer random_seed;
     integer unknown_count;
 
     initial begin
@@ -363,12 +392,16 @@ module tb_top;
         det_log   = open_write("detections.txt");
         event_log = open_write("events.txt");
         info_log  = open_write("info.txt");
+        if ($test$plusargs("verilator+rand+reset+2") &&
+                $value$plusargs("verilator+seed+%d", random_seed))
+            $fwrite(info_log, "random_init %0d\n", random_seed);
         path = 0;
         $sformat(path, "%0s/frames.txt", directory);
         sink.open_log(path);
 
         // the sources set their defaults at time 0, so the scenario goes in after them
         #1;
+        phy.stop_in_reset = rxc_stop_in_reset;
         adc[0].source.ppm = ppm;
         adc[1].source.ppm = ppm;
         adc[2].source.ppm = ppm;
@@ -421,6 +454,47 @@ module tb_top;
                     #(stop_on[a] - $realtime);
                     adc_enable[stop_adc[a]] = 1'b1;
                     $fwrite(info_log, "adc_start %0d %0.0f\n", stop_adc[a], $realtime);
+                end
+            end
+        end
+    endgenerate
+
+    // receive clock stops, placed on a byte of a request frame on the wire
+    generate
+        for (a = 0; a < PROCESSES; a = a + 1) begin : rxc_stop
+            initial begin
+                #1;
+                if (a < rxc_stop_count) begin
+                    wait (phy.sending && phy.started_index == rxc_stop_frame[a] &&
+                          phy.position >= rxc_stop_byte[a]);
+                    phy.stopped = 1'b1;
+                    $fwrite(info_log, "rxc_stop %0d %0.0f\n", a, $realtime);
+                    #(rxc_stop_length[a]);
+                    phy.stopped = 1'b0;
+                    $fwrite(info_log, "rxc_start %0d %0.0f\n", a, $realtime);
+                end
+            end
+        end
+    endgenerate
+
+    // PLL B stops its outputs and drops LOCK, placed on a byte of a frame at the sink
+    generate
+        for (a = 0; a < PROCESSES; a = a + 1) begin : pll_stop
+            initial begin
+                #1;
+                if (a < pll_stop_count) begin
+`ifdef NETLIST
+                    $display("tb_top: a PLL B stop needs the bench's PLL model by name");
+                    $fatal(1);
+`else
+                    wait (sink.frame_count == pll_stop_frame[a] &&
+                          sink.length >= pll_stop_byte[a]);
+                    dut.clocks.pll_b.halt = 1'b1;
+                    $fwrite(info_log, "pll_b_stop %0d %0.0f\n", a, $realtime);
+                    #(pll_stop_length[a]);
+                    dut.clocks.pll_b.halt = 1'b0;
+                    $fwrite(info_log, "pll_b_start %0d %0.0f\n", a, $realtime);
+`endif
                 end
             end
         end
@@ -816,9 +890,18 @@ module tb_top;
         if (phy.frames_cut > 0)
             $fwrite(info_log, "host_cut %0d %0.0f\n", phy.cut_index, $realtime);
 
+    // The logs below start at the second clk_dsp edge. At the first one every unit output
+    // still shows its power-up value, which no document defines.
+    integer dsp_edges;
+
+    initial dsp_edges = 0;
+
+    always @(posedge dut.clk_dsp)
+        dsp_edges <= dsp_edges + 1;
+
     // tick stream
     always @(posedge dut.clk_dsp) begin
-        if (dut.core.tick_strobe)
+        if (dut.core.tick_strobe && dsp_edges > 0)
             $fwrite(tick_log, "%0.0f %h %h %h %h\n", $realtime, dut.core.tick_count,
                     dut.core.tick_samples, dut.core.tick_valid, dut.core.tick_adc_live);
     end
@@ -835,7 +918,7 @@ module tb_top;
 
     always @(posedge dut.clk_dsp) begin
         for (phase = 0; phase < 3; phase = phase + 1)
-            if (dut.core.zc_latest_valid[phase] &&
+            if (dut.core.zc_latest_valid[phase] && dsp_edges > 0 &&
                     (!zc_valid_seen[phase] ||
                      dut.core.zc_latest[54*phase +: 54] != zc_latest_seen[54*phase +: 54]))
                 $fwrite(zc_log, "%0.0f %0d %0d %0d\n", $realtime, phase,
@@ -846,7 +929,7 @@ module tb_top;
 
     // detection records of every window, modes 0 to 3
     always @(posedge dut.clk_dsp) begin
-        if (dut.core.det_done[0])
+        if (dut.core.det_done[0] && dsp_edges > 0)
             $fwrite(det_log, "%0.0f %h %h %h %h %h %h %h\n", $realtime, dut.core.det_done,
                     dut.core.det_hit, dut.core.det_channel, dut.core.det_start,
                     dut.core.det_lag, dut.core.det_frac, dut.core.det_metric);
@@ -858,16 +941,23 @@ module tb_top;
     initial evt_valid_seen = 1'b0;
 
     always @(posedge dut.clk_dsp) begin
-        if (dut.core.evt_valid && !evt_valid_seen)
-            $fwrite(event_log, "open %0.0f %h\n", $realtime, dut.core.evt_first);
-        if (dut.core.evt_valid && dut.core.evt_ready)
-            $fwrite(event_log, "taken %0.0f %h\n", $realtime, dut.core.evt_first);
-        evt_valid_seen <= dut.core.evt_valid && !dut.core.evt_ready;
+        if (dsp_edges > 0) begin
+            if (dut.core.evt_valid && !evt_valid_seen)
+                $fwrite(event_log, "open %0.0f %h\n", $realtime, dut.core.evt_first);
+            if (dut.core.evt_valid && dut.core.evt_ready)
+                $fwrite(event_log, "taken %0.0f %h\n", $realtime, dut.core.evt_first);
+            evt_valid_seen <= dut.core.evt_valid && !dut.core.evt_ready;
+        end
     end
 
-    // the clk_tx edge that first samples rst_tx, at which its copies in the core rise
-    always @(posedge dut.core.tx_reset[0])
-        $fwrite(event_log, "tx_sampled %0.0f\n", $realtime);
+    // the clk_tx edge that first samples rst_tx, the first with its copies in the core set
+    reg tx_reset_sampled = 1'b0;
+
+    always @(posedge dut.clk_tx) begin
+        if (dut.core.tx_reset[0] === 1'b1 && !tx_reset_sampled)
+            $fwrite(event_log, "tx_sampled %0.0f\n", $realtime);
+        tx_reset_sampled <= (dut.core.tx_reset[0] === 1'b1);
+    end
 
     // the addresses that the framer puts in every report header
     always @(dut.core.host_mac or dut.core.device_mac)
@@ -885,10 +975,10 @@ module tb_top;
     end
 
     always @(posedge dut.clk_dsp) begin
-        if (dut.core.report_ready && !report_ready_seen)
+        if (dut.core.report_ready && !report_ready_seen && dsp_edges > 0)
             $fwrite(event_log, "ready %0.0f %0d\n", $realtime, dut.core.report_valid);
         report_ready_seen <= dut.core.report_ready;
-        if (dut.core.response_ready && !response_ready_seen)
+        if (dut.core.response_ready && !response_ready_seen && dsp_edges > 0)
             $fwrite(event_log, "response %0.0f %0d\n", $realtime, dut.core.response_valid);
         response_ready_seen <= dut.core.response_ready;
     end

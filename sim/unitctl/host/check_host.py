@@ -470,9 +470,9 @@ class Check:
                 continue
             frame = frames[index]
             size = want["bytes"]
-            if position >= 3:
+            if position >= 2:
                 ok = frame["errors"] == 1 and frame["length"] <= size and falls[index] <= end_edge
-            elif position == 2:
+            elif position == 1:
                 ok = (frame["errors"] == 1 and frame["length"] == size + 1 and falls[index] == end_edge + 1
                       and host.fcs(frame["bytes"][8:size - 4]) == frame["bytes"][size - 4:size])
             else:

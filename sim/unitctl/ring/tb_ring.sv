@@ -1590,6 +1590,11 @@ module tb_ring;
                 #0.1;
             end while (!(!ring.reader.fifo_ready && ring.reader.fifo_valid && ring.reader.byte_valid
                          && !ring.reader.spare_valid) && $realtime < deadline);
+
+            // the reader's reset copy follows rst_sdram at once, so the reset waits for the
+            // edge that fills the spare
+            @(posedge clk_sdram);
+            #0.1;
             rst_sdram <= 1'b1;
             memory.refresh_gap_allowed = 1'b1;
             flush_expected = 1'b1;
