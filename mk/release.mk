@@ -93,7 +93,8 @@ $(COV_DIR)/%/verdict.txt: tests/cases/top/%.json $(COV_DIR)/obj_dir/tb_top scrip
 	rm -rf $(COV_DIR)/$*
 	$(REL_CHECK) prepare $< --out $(COV_DIR)/$*
 	timeout $(REL_TIMEOUT) $(COV_DIR)/obj_dir/tb_top +scenario=$(COV_DIR)/$* \
-	    +verilator+coverage+file+$(COV_DIR)/$*/coverage.dat > $(COV_DIR)/$*/sim.log 2>&1 \
+	    +verilator+coverage+file+$(COV_DIR)/$*/coverage.dat $$(cat $(COV_DIR)/$*/plusargs.txt) \
+	    > $(COV_DIR)/$*/sim.log 2>&1 \
 	    || { tail -20 $(COV_DIR)/$*/sim.log; exit 1; }
 	$(REL_CHECK) check $(COV_DIR)/$* > $(COV_DIR)/$*/check.log \
 	    || { cat $(COV_DIR)/$*/check.log; exit 1; }
