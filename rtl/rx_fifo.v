@@ -65,8 +65,8 @@ module rx_fifo #(
 
     // Every term of each clear but the reset is a flop, so their sum is registered ahead from
     // their next values. The clears then reach the enables through one gate.
-    reg  wr_held;
     /* verilator lint_off PROCASSINIT */
+    reg  wr_held = 1'b1;
     reg  rd_held = 1'b1;
     /* verilator lint_on PROCASSINIT */
     wire wr_clear = wr_rst | wr_held;
@@ -74,19 +74,21 @@ module rx_fifo #(
     wire rd_clear = rd_rst | rd_held;
     wire rd_zero = wr_acknowledge_seen | wr_request_seen;
 
-    // The write side's request is set at once by its reset. RXC can stop while clk_rx is in
-    // reset, and the read side must still see the request and stop, so that the crossing is
-    // not ready on either side while the write side is in reset.
+    // Both sides are set at once by their resets. RXC can stop while clk_rx is in reset, and
+    // the read side must still see the request and stop, so that the crossing is not ready
+    // on either side while the write side is in reset.
     always @(posedge wr_clk or posedge wr_rst)
-        if (wr_rst)
+        if (wr_rst) begin
             wr_request <= 1'b1;
-        else if (rd_acknowledge_seen)
-            wr_request <= 1'b0;
+            wr_held <= 1'b1;
+        end else begin
+            if (rd_acknowledge_seen)
+                wr_request <= 1'b0;
+            wr_held <= (wr_request & !rd_acknowledge_seen) | (|rd_handshake_meta) | rd_request_seen;
+        end
 
-    always @(posedge wr_clk) begin
+    always @(posedge wr_clk)
         wr_acknowledge <= rd_request_seen;
-        wr_held <= wr_rst | (wr_request & !rd_acknowledge_seen) | (|rd_handshake_meta) | rd_request_seen;
-    end
 
     always @(posedge rd_clk or posedge rd_rst)
         if (rd_rst) begin

@@ -75,8 +75,8 @@ EBR output register.
 
 Resets follow the four-level handshake of ``async_fifo``. Both sides show
 not-ready while either is in reset, and the whole FIFO is flushed. The
-requests of both sides, ``rd_held`` and ``rd_stop`` are set asynchronously
-by their side's reset and power up set, so the clk_dsp side
+request, ``wr_held`` and ``rd_held`` of both sides and ``rd_stop`` are set
+asynchronously by their side's reset and power up set, so the clk_dsp side
 stops while clk_rx is in reset also when RXC is absent. A frame
 that is arriving when the flush begins, or that starts during it, is dropped
 to its end without a record. When that end comes after the flush, the frame

@@ -118,7 +118,7 @@ on the first edge after its clock returns, while its reset is still held.
 
 The synchronizer stages, the board reset filter, the copies, the read-side
 handshake flops of the FIFOs (Report path and register file, Dual-clock
-FIFO) and the write-side request of the received-commands FIFO (Host link) are
+FIFO) and the write-side ones of the received-commands FIFO (Host link) are
 the only flops with an asynchronous set or reset. Each
 powers up at the value that its set or reset gives, so every domain is in
 reset before the first edge of its clock. Because assertion does not wait
