@@ -207,8 +207,8 @@ faster of its two clocks (7.5 ns for clk_sdram, 8 ns for clk_tx and clk_rx,
 10 ns for clk_dsp with clk_adcN). A path between a pin and a flop, which the
 log shows as ``<async>``, is bounded by the period of its one clock.
 
-The committed seed of release 1.2 (seed 1, commit e1bb1ea, timing record,
-Release 1.2) routes the crossings as follows. nextpnr reports the worst path
+The committed seed of release 1.3 (seed 1, commit e8c9a3e, timing record,
+Release 1.3) routes the crossings as follows. nextpnr reports the worst path
 of each pair of clocks. The SDRAM data balls reach only the input registers
 of their I/O cells, which nextpnr does not time, so the last row gives the
 routed path from those registers into the controller's capture flops
@@ -217,19 +217,19 @@ routed path from those registers into the controller's capture flops
 ===============  ===============  ==================  ==========
 From             To               Delay (ns)          Bound (ns)
 ===============  ===============  ==================  ==========
-clk_dsp          clk_sdram        5.18                7.5
-clk_dsp          clk_tx           2.99                8.0
-clk_dsp          clk_rx           3.21                8.0
-clk_dsp          clk_adc0 to 2    3.88, 3.59, 3.30    10.0
-clk_sdram        clk_dsp          2.90                7.5
-clk_sdram        clk_tx           1.57                7.5
-clk_tx           clk_dsp          2.97                8.0
-clk_tx           clk_sdram        1.74                7.5
-clk_rx           clk_dsp          1.42                8.0
-clk_adc0 to 2    clk_dsp          1.69, 1.57, 1.85    10.0
-pins             clk_dsp          5.13                10.0
-clk_dsp          pins             7.67                10.0
-sdram_dq inputs  clk_sdram        1.35 to 2.36        7.5
+clk_dsp          clk_sdram        4.74                7.5
+clk_dsp          clk_tx           2.94                8.0
+clk_dsp          clk_rx           3.04                8.0
+clk_dsp          clk_adc0 to 2    3.20, 2.01, 2.50    10.0
+clk_sdram        clk_dsp          1.84                7.5
+clk_sdram        clk_tx           1.55                7.5
+clk_tx           clk_dsp          2.13                8.0
+clk_tx           clk_sdram        1.73                7.5
+clk_rx           clk_dsp          2.27                8.0
+clk_adc0 to 2    clk_dsp          1.76, 1.37, 1.97    10.0
+pins             clk_dsp          5.27                10.0
+clk_dsp          pins             7.43                10.0
+sdram_dq inputs  clk_sdram        1.34 to 2.28        7.5
 ===============  ===============  ==================  ==========
 
 Every SDRAM output leaves from its I/O register, so clk_sdram has no fabric

@@ -166,3 +166,22 @@ scheduler's netlist on `blank_impulses` and `blank_hop_start`.
 
 Not run with the blanker: the other top-level scenarios, the rate run, the
 netlist smoke test of the whole device and its placement and routing.
+
+## Release 1.3: busy_half cleared by the reset
+
+Commit d0e9d9b clears the blanker's `busy_half` with the clk_dsp reset, so
+that no delay-line word from before a reset is decided or counted. `make
+cost` on that commit:
+
+| Unit | LUTs | LUT4 | CCU2C | distributed RAM | FFs | EBRs | multipliers |
+|---|---|---|---|---|---|---|---|
+| conditioning_row | 1212 | 204 | 504 | 0 | 925 | 24 | 0 |
+| impulse_blanker | 116 | 50 | 33 | 0 | 377 | 2 | 0 |
+| overlap_scheduler less overlap_scheduler_direct | 114 | 48 | 33 | 0 | 376 | 2 | 0 |
+
+    PASS  impulse_blanker: 116 LUTs of 121 allowed, 2 EBRs, no multiplier
+    PASS  overlap_scheduler less overlap_scheduler_direct: 114 LUTs of 121 allowed, 2 EBRs, no multiplier
+
+The reset shares the flop's set-reset input with no LUT of its own, and the
+count fell by one LUT4, within the two LUT4 by which Yosys moved the count
+between equal builds.

@@ -707,3 +707,102 @@ the release run:
 | host_link | clk | 133 | 163.4 | 2251 | 2161 | 0 | 0 |
 | mdio_master | clk | 133 | 231.5 | 92 | 83 | 0 | 0 |
 | adc_spi | clk | 133 | 255.7 | 66 | 58 | 0 | 0 |
+
+## Release 1.3: the FIFOs as built, and host_receive
+
+`flow/ooc.sh` now takes a module name and parameters for a unit (`OOC_TOP`,
+`OOC_PARAMS`, `chparam` before synthesis), and the dual-clock FIFO is timed
+as `plc_core` builds it: `async_fifo_report` (ADDR_WIDTH 11) and
+`async_fifo_response` (ADDR_WIDTH 10), both FRAMED 1, with wr_clk at 133
+and rd_clk at 167 MHz. The unframed FIFO that was timed before had 132 LUT4
+against 271, so the frame pointers, their Gray crossing and the
+`rd_frame_ready` compare were never placed alone. With rd_clk set to 250 MHz
+the summary fails (1 clock below target). On the RTL of release 1.3:
+
+| Unit | Clock | Target MHz | Seeds 1, 2, 3 |
+|---|---|---|---|
+| async_fifo_report | rd_clk | 167 | 186.6, 189.4, 192.2 |
+| async_fifo_report | wr_clk | 133 | 222.7, 251.6, 244.4 |
+| async_fifo_response | rd_clk | 167 | 188.6, 188.9, 188.8 |
+| async_fifo_response | wr_clk | 133 | 218.0, 237.1, 236.8 |
+
+The reset copies set asynchronously reached host_receive, host_transmit and
+the ring. The received-commands FIFO also sets its write side's request and
+`wr_held` at once, so that the clk_dsp side stops while RXC is absent. With
+that, host_receive misses its clk_rx target on two of three seeds:
+
+| host_receive, seeds 1, 2, 3 | clk_rx (167) | clk_dsp (133) | LUT4 |
+|---|---|---|---|
+| release 1.2 | 179.0 on seed 1 | 187.5 on seed 1 | 433 |
+| copies set asynchronously, FIFO write side synchronous | 170.8, 181.3, 189.0 | 185.4, 192.1, 166.7 | 442 |
+| and the write side's request and `wr_held` set asynchronously (f353c11, e8c9a3e) | 153.1, 168.2, 152.6 | 151.1, 161.1, 164.1 | 449 |
+| only the request set asynchronously (748e41d, reverted) | 178.2, 170.6, 192.2 | 176.1, 153.1, 165.6 | 438 |
+
+Seed 1 of f353c11 runs from the receiver's frame end through the FIFO's
+record and overflow terms into the enable of a drop toggle, five LUTs deep:
+
+```
+clk-to-q  0.40  0.40 Source receiver.out_last_TRELLIS_FF_Q.Q
+routing  1.46  1.86 Net frame_end (61,43) -> (60,43)
+routing  1.33  4.32 Net command_fifo.overflow_LUT4_C_Z[1] (62,44) -> (59,43)
+setup  0.00  6.53 Source command_fifo.fcs_drop_toggle_TRELLIS_FF_Q.CE
+1.29 ns logic, 5.24 ns routing
+```
+
+Setting only the request asynchronously (748e41d) met the unit on all three
+seeds, but the whole device then missed clk_dsp on seeds 1 and 4 (Timing
+closure, Release 1.3, second run), and the release went back to the RTL of
+f353c11. The miss stays listed. The drop toggles count frames in
+`RX_FCS_ERRORS` and `RX_DISCARDED` through two flops, so registering their
+enable a cycle later would cut the path without changing a count, but that
+was not tried.
+
+The other units that release 1.3 changed, seeds 1 to 3 on its RTL (`make
+ooc-seeds`):
+
+| Unit | Clock | Target MHz | Seeds 1, 2, 3 |
+|---|---|---|---|
+| mode_correlator | clk | 133 | 153.0, 142.6, 156.5 |
+| overlap_scheduler | clk | 133 | 174.8, 162.7, 174.2 |
+| impulse_blanker | clk | 133 | 182.6, 189.8, 191.5 |
+| host_transmit | clk | 167 | 205.9, 204.0, 202.9 |
+| sdram_ring | clk_sdram | 178 | 183.6, 188.6, 188.8 |
+| sdram_ring | clk_tx | 167 | 185.9, 188.7, 186.2 |
+| sdram_ring | clk_dsp | 133 | 162.3, 163.8, 165.3 |
+
+The noise estimator is unchanged inside (135.2, 141.6 and 145.4 MHz), but a
+version whose settings inputs were only renamed gave 140.1, 133.0 and 120.8
+MHz, so its margin rests on the netlist's names as much as on its logic.
+
+Seed 1 of the release run of e8c9a3e (`make ooc`), which failed on
+host_receive's clk_rx alone:
+
+| Unit | Clock | Target MHz | Achieved MHz | LUT4 | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| fft_dif_r22 | clk | 133 | 165.0 | 4674 | 3460 | 6 | 16 |
+| ifft_dit_r22 | clk | 133 | 158.4 | 4492 | 3375 | 6 | 16 |
+| mode_correlator | clk | 133 | 153.0 | 6557 | 5763 | 8 | 22 |
+| noise_estimator | clk | 133 | 135.2 | 5263 | 3704 | 13 | 6 |
+| sample_aligner | clk | 133 | 147.2 | 1540 | 967 | 0 | 0 |
+| channel_conditioner | clk | 133 | 243.0 | 115 | 122 | 0 | 0 |
+| overlap_scheduler | clk | 133 | 174.8 | 1528 | 1971 | 3 | 1 |
+| impulse_blanker | clk | 133 | 182.6 | 126 | 377 | 2 | 0 |
+| event_arbiter | clk | 133 | 148.2 | 2858 | 3222 | 2 | 0 |
+| zero_crossing | clk | 133 | 196.9 | 219 | 426 | 0 | 0 |
+| report_framer | clk | 133 | 229.0 | 1532 | 1680 | 0 | 0 |
+| register_file | clk | 133 | 213.9 | 1261 | 1222 | 0 | 0 |
+| async_fifo_report | rd_clk | 167 | 186.6 | 271 | 286 | 1 | 0 |
+| async_fifo_report | wr_clk | 133 | 222.7 | 271 | 286 | 1 | 0 |
+| async_fifo_response | rd_clk | 167 | 188.6 | 269 | 265 | 1 | 0 |
+| async_fifo_response | wr_clk | 133 | 218.0 | 269 | 265 | 1 | 0 |
+| mac_tx | clk | 167 | 236.9 | 155 | 68 | 0 | 0 |
+| adc_deserializer | clk | 22 | 223.3 | 78 | 163 | 0 | 0 |
+| sdram_ring | clk_dsp | 133 | 162.3 | 3357 | 3632 | 8 | 0 |
+| sdram_ring | clk_sdram | 178 | 183.6 | 3357 | 3632 | 8 | 0 |
+| sdram_ring | clk_tx | 167 | 185.9 | 3357 | 3632 | 8 | 0 |
+| host_receive | clk_dsp | 133 | 151.1 | 449 | 269 | 3 | 0 |
+| host_receive | clk_rx | 167 | 153.1 | 449 | 269 | 3 | 0 |
+| host_transmit | clk | 167 | 205.9 | 196 | 83 | 0 | 0 |
+| host_link | clk | 133 | 191.2 | 2233 | 2161 | 0 | 0 |
+| mdio_master | clk | 133 | 231.5 | 92 | 83 | 0 | 0 |
+| adc_spi | clk | 133 | 255.7 | 66 | 58 | 0 | 0 |

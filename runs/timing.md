@@ -869,3 +869,153 @@ Utilization of seed 1 before packing: 46,744 LUT4 of 83,640 (55%), 47,023
 flip-flops (56%), 93 DP16KD (44%), 111 MULT18X18D (71%) and 86 of 365 I/O.
 `placement.png` is now seed 1 of this run, with its legend in
 `placement.txt`.
+
+## Release 1.3, first run
+
+The release run of commit f353c11 (window settings with the header, reset
+copies set asynchronously, the blanker's `busy_half` cleared by the reset)
+met every clock with no hold violation and every crossing within its bound
+on all four seeds, and reached 110 MHz on clk_dsp on seeds 1, 2 and 4:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 115.50 | 139.12 | 165.81 | 170.01 | met |
+| 2 | 120.51 | 148.24 | 152.28 | 171.73 | met |
+| 3 | 102.11 | 167.45 | 161.00 | 158.05 | met |
+| 4 | 118.46 | 151.61 | 146.09 | 163.85 | met |
+
+Its out-of-context step failed on host_receive's clk_rx (Out-of-context
+timing of the units, Release 1.3), and commit 748e41d changed the
+received-commands FIFO, so this layout was not kept.
+
+## Release 1.3, second run
+
+Commit 748e41d sets only the FIFO's write-side request asynchronously, 7
+LUTs fewer in host_receive. Its release run missed clk_dsp on the committed
+seed and on seed 4, with no hold violation:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 96.30 | 145.37 | 173.70 | 154.32 | clk_dsp missed |
+| 2 | 105.30 | 162.47 | 163.16 | 164.23 | met |
+| 3 | 109.51 | 160.72 | 163.56 | 176.96 | met |
+| 4 | 79.54 | 177.49 | 149.70 | 163.67 | clk_dsp missed |
+
+Neither path is in a unit that the commit changed. Both are single flops
+that fan out to about a thousand flops in the bottom left corner of the die,
+where the arbiter and the framer sit, and almost all of each path is
+routing. Seed 1 ends on the arbiter's `channel_kept`, which selected between
+a channel's time and metric and zero in all twelve channel fields of the
+record (1,056 flops):
+
+```
+clk-to-q  0.40  0.40 Source core.arbiter.channel_kept_TRELLIS_FF_Q.Q
+routing  4.31  4.70 Net core.arbiter.channel_kept (27,90) -> (14,83)
+routing  1.70  6.58 Net core.arbiter.channel_kept_LUT4_D_Z_LUT4_Z_44_D[2] (14,83) -> (7,84)
+routing  3.63  10.38 Net core.arbiter.channel_kept_LUT4_D_Z[50] (7,84) -> (5,90)
+setup  0.00  10.38 Source core.arbiter.evt_times_TRELLIS_FF_Q_61.M
+0.75 ns logic, 9.63 ns routing
+```
+
+Seed 4 ends on one of the framer's four shift enables, each of which loads
+or shifts a quarter of the 1,616-flop frame register:
+
+```
+clk-to-q  0.40  0.40 Source core.framer.shift_enable_TRELLIS_FF_Q_1.Q
+routing  9.48  9.87 Net core.framer.shift_enable[2] (28,87) -> (11,81)
+routing  2.23  12.29 Net core.framer.frame_shift_TRELLIS_FF_Q_19_LSR (11,81) -> (2,68)
+setup  0.29  12.57 Source core.framer.frame_shift_TRELLIS_FF_Q_449.LSR
+0.86 ns logic, 11.71 ns routing
+```
+
+## Release 1.3, third try
+
+A working tree on 748e41d then zeroed the arbiter's channel time and metric
+as they are registered (`wrap_time` keeps 0), so that the select reaches 88
+flops and `channel_kept` is gone, and gave the framer eight load and shift
+enables instead of four. `make pnr-seeds` on an export of that tree met
+every clock with hold and every crossing bound on all four seeds:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 119.62 | 158.05 | 155.40 | 187.02 | met |
+| 2 | 106.34 | 153.94 | 163.99 | 167.20 | met |
+| 3 | 106.68 | 156.37 | 164.02 | 166.03 | met |
+| 4 | 102.11 | 159.85 | 173.64 | 170.97 | met |
+
+Out of context the arbiter then reached only 130.9 MHz on seed 1 (134.3
+and 140.9 on seeds 2 and 3, against 148.2, 144.8 and 140.3 in release 1.2),
+from one channel's `channel_load` into the enables of its 88 record flops
+(7.24 ns of routing). The tree would also have met the 10% aim on the
+committed seed alone. It was not committed, and commit e8c9a3e returned to
+the RTL of f353c11, whose layout is the release's.
+
+## Release 1.3
+
+Release 1.3 is commit e8c9a3e, whose RTL, constraints and flow settings
+equal those of f353c11, so its release run (`runs/release.md`) gave the
+layout of the first run above, figure for figure. Every seed meets every
+clock with no hold violation and every crossing within its bound, and the
+aim of 110 MHz on clk_dsp is met by the committed seed (15.5% of margin)
+and by seeds 2 and 4:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 115.50 | 139.12 | 165.81 | 170.01 | met |
+| 2 | 120.51 | 148.24 | 152.28 | 171.73 | met |
+| 3 | 102.11 | 167.45 | 161.00 | 158.05 | met |
+| 4 | 118.46 | 151.61 | 146.09 | 163.85 | met |
+| e1bb1ea (release 1.2) | 107.68, 116.43, 109.84, 114.03 | 154.94, 164.99, 168.61, 159.36 | 165.18, 161.60, 153.56, 161.60 | 153.49, 164.10, 169.61, 152.93 | met |
+
+Seed 3 meets 100 MHz with 2.1% and ends on the blanker's reset copy, routed
+across the die into the scheduler's next hop start and from there into the
+buffer read address:
+
+```
+clk-to-q  0.40  0.40 Source core.scheduler.blanking.blanker.rst_TRELLIS_FF_Q.Q
+routing  5.70  6.09 Net core.dsp_reset[14] (89,52) -> (54,62)
+routing  2.72  8.99 Net core.scheduler.hop_start_next[9] (54,62) -> (81,44)
+setup  0.00  9.79 Source core.scheduler.rd_addr_TRELLIS_FF_Q_5.DI
+1.26 ns logic, 8.53 ns routing
+```
+
+Seed 1 ends on the ring writer's reset copy into the set-reset of its
+divider (7.62 ns of routing in two nets), seed 2 on the arbiter's channel
+metric through its compare chain into the channel record (7.18 ns of
+routing), and seed 4 on the scheduler's channel select into the set-reset
+of its sample register. Two of the four worst paths start at a reset copy.
+A copy that is set asynchronously still releases at an edge and is timed
+like any data path, and the placer put these two at one end of their users.
+
+Routed crossing delays in ns, seeds 1 to 4, against the bound of the faster
+clock's period:
+
+| From | To | Seeds 1 to 4 | Bound |
+|---|---|---|---|
+| clk_dsp | clk_sdram | 4.74, 5.49, 4.46, 5.07 | 7.5 |
+| clk_dsp | clk_tx | 2.94, 2.96, 2.77, 3.66 | 8.0 |
+| clk_dsp | clk_rx | 3.04, 3.07, 4.25, 3.28 | 8.0 |
+| clk_sdram | clk_dsp | 1.84, 1.85, 1.79, 2.56 | 7.5 |
+| clk_sdram | clk_tx | 1.55, 1.55, 1.37, 1.61 | 7.5 |
+| clk_tx | clk_dsp | 2.13, 1.58, 1.61, 1.95 | 8.0 |
+| clk_tx | clk_sdram | 1.73, 1.37, 1.68, 1.84 | 7.5 |
+| clk_rx | clk_dsp | 2.27, 2.17, 1.57, 1.59 | 8.0 |
+| each clk_adcN | clk_dsp | 1.37 to 2.31 | 10.0 |
+| clk_dsp | each clk_adcN (reset synchronizers) | 2.01 to 4.09 | 10.0 |
+| pins | clk_dsp | 5.27, 5.18, 5.60, 5.23 | 10.0 |
+| clk_dsp | pins | 7.43, 7.38, 7.26, 6.94 | 10.0 |
+
+The SDRAM pins carry every register in their I/O cells on every seed:
+
+| Seed | Outputs in I/O registers | Tied | Inputs in I/O registers | Input register to fabric, ns | Bound, ns |
+|---|---|---|---|---|---|
+| 1 | 37 | 1 | 16 | 1.34 to 2.28 | 7.50 |
+| 2 | 37 | 1 | 16 | 1.38 to 2.66 | 7.50 |
+| 3 | 37 | 1 | 16 | 1.48 to 2.54 | 7.50 |
+| 4 | 37 | 1 | 16 | 1.35 to 2.74 | 7.50 |
+
+Utilization of seed 1 before packing: 47,153 LUT4 of 83,640 (56%), 47,774
+flip-flops (57%), 93 DP16KD (44%), 111 MULT18X18D (71%) and 86 of 365 I/O.
+`placement.png` is now seed 1 of this run, with its legend in
+`placement.txt`. No ECO or patch of a routed design was made in this or
+any earlier release.
