@@ -27,15 +27,15 @@ generator, runs the model's tests, lints the RTL, checks the pins, renders
 the documents, proves the aligner's prediction flop by k-induction, runs the
 unit testbenches (signal path with the impulse blanker, the scheduler's
 synthesized netlist on two blanker cases, control units, the MAC address
-sweep, SDRAM ring, host link) and the top-level testbench (20 Verilator
+sweep, SDRAM ring, host link) and the top-level testbench (26 Verilator
 scenarios with the checker's self-test, and a four-state run in Icarus),
 plants faults in copies of the design and checks that each is caught, and
 synthesizes and packs the whole design. It ends with the line
-`ci: N passed, M failed`. On a clean clone of commit 743e91d with an empty
-HOME it gave `ci: 16 passed, 0 failed` in 11 min 29 s here on the machine's
-15 cores, with the release run's netlist smoke test beside it for its first
-ten minutes. The ring bench and the top-level scenarios (about 11 min each)
-were the longest steps. Later commits change only records and documents.
+`ci: N passed, M failed`. On a clean clone of commit f353c11, whose tests
+and RTL are those of release 1.3, with an empty HOME it gave `ci: 16 passed,
+0 failed` in 17 min 20 s here on the machine's 15 cores, with the first
+release run of f353c11 beside it. The top-level scenarios (17 min) and the
+faults step (17 min) were the longest steps.
 
 Other targets, outside CI:
 
@@ -55,52 +55,70 @@ Other targets, outside CI:
 | `make cost` | the conditioning row, the blanker and the scheduler with and without it synthesized alone, against the blanker's bar |
 | `make vectors` | the model's vectors of every case in `tests/cases/` |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 removes the places where release 1.1 rested on placement or on
-one tuned case, on the same pins, I/O standards and clocks. SDRAM read data
-is captured in the input register of each data pin's I/O cell, the
-scheduler's next-hop decode and the aligner's tick strobe reach their users
-from flops, MAC addresses change as a whole, the blanker's mean rounds to a
-half step, and the blanker's checks are committed cases. It is commit
-e1bb1ea. Its release run (`make release` from a fresh clone with an empty
-build folder) passed thirteen of its fourteen steps and is recorded in
-`runs/release.md`. `make stats` failed on the one listed miss, agreement
-under trains at 30 times the background with the blanker on. Every figure
-below comes from that run unless the row names another record. The
-constraint files are those of release 1.0 (4dd9a13), which the run checks.
-Later commits change only records and documents.
+Release 1.3 mends four defects of release 1.2 on the same pins, I/O
+standards and clocks, in one new layout. The impulse blanker clears its
+half-period valid flag with the clk_dsp reset, so `BLANK_COUNT` counts
+nothing from before a reset. `THRESH`, `MASK_RATIO`, `ALPHA`, `EPOCH_HOPS`
+and `HOLD_HOPS` are taken with the window header as the window enters the
+transform and travel with it. Every registered copy of a domain reset is
+set asynchronously, so logic whose clock stops (RXC absent, PLL B unlocked)
+is in reset at the first edge after its clock returns. The report and
+response FIFOs are timed out of context as they are built. It is commit
+e8c9a3e, whose RTL is that of f353c11. Its release run (`make release` from
+a fresh clone with an empty build folder) passed twelve of its fourteen
+steps and is recorded in `runs/release.md`, with the two earlier runs of
+this release. `make stats` failed on the listed miss of agreement under
+trains at 30 times the background with the blanker on, and `make ooc` on
+host_receive's clk_rx out of context (known issues). Every figure below
+comes from that run unless the row names another record. The constraint
+files are those of release 1.0 (4dd9a13), which the run checks. No ECO or
+patch of a routed design exists. Later commits change only records and
+documents.
 
 | Requirement | State |
 |---|---|
 | Whole signal path at full size (12 channels, 1,024 points, 4 modes) | met, from the ADC pins to the RGMII pins |
 | Per-channel impulse blanker ahead of the window | met, with the mean rounded to a half step (Specification, Impulse blanker) |
-| Blanker growth under a tenth of the conditioning row, at most two EBRs, no multiplier | met: 117 LUTs against 121.2, 2 EBRs, no multiplier (`make cost`, `runs/blanker_cost.md`) |
-| RTL matches the bit-exact model | met at every unit boundary (30 signal-path unit cases, 8 of them for the blanker and two on the scheduler's netlist) and at the report frames (20 top-level CI scenarios and long_traffic) |
+| Blanker growth under a tenth of the conditioning row, at most two EBRs, no multiplier | met: 116 LUTs against 121.2, 2 EBRs, no multiplier (`make cost` on d0e9d9b, `runs/blanker_cost.md`) |
+| Blanker count cleared by the clk_dsp reset, nothing blanked before the first hop after it | met: blank_resets (eight resets, six while a hop streams) equal to the model restarted at every reset, blank_count_reset reads `BLANK_COUNT` exactly |
+| THRESH, MASK_RATIO, ALPHA, EPOCH_HOPS and HOLD_HOPS taken with the window header | met: thresh_write_entry (mask 0xFFC) and mask_ratio_write_entry equal to the model with the settings that each window took, and the unit benches check the settings through the transform's header queue |
+| RTL matches the bit-exact model | met at every unit boundary (31 signal-path unit cases, 9 of them for the blanker and two on the scheduler's netlist) and at the report frames (26 top-level CI scenarios and long_traffic) |
 | Fixed-point decisions agree with the floating-point reference on 99.5% of preambles under jammers and impulsive noise, timing within one sample | met on the standard set (99.83% of 3,000 with the blanker on, 99.93% off) and under trains at 3 and 10 times the background's mean magnitude (100% and 99.50% on, 100% and 99.83% off); not met under trains at 30 times with the blanker on, 99.17% (5 of 600) after three attempts, 100% off (known issues, `runs/algorithm.md`) |
 | Blanker keeps detection on the standard set | met: -0.07 points (13 lost, 11 gained of 3,000) against a resolution of 0.16 points |
 | Blanker cuts false detections in white noise with impulses tenfold | not met: 6.4e-3 to 1.6e-3 per window and mode, 4.0 times (known issues) |
 | Forward transform at 48 MS/s, each correlator at another 48 MS/s | met with the blanker on, 48.0019 MS/s at 48.00% duty through the transform and each correlator, 1,560 windows each, none dropped (`runs/rates.md`) |
-| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met on all four seeds with no hold violation and every crossing bound: seed 1 (committed) clk_dsp 107.68, clk_sdram 154.94, clk_tx 165.18, clk_rx 153.49 MHz; seeds 2 to 4 clk_dsp 116.43, 109.84, 114.03 MHz (`runs/timing.md`, Release 1.2) |
-| clk_dsp margin of 10% on the committed seed and two others | not met: 7.7% on the committed seed and 9.8% on seed 3, 16.4% and 14.0% on seeds 2 and 4, after three rounds (known issues) |
-| SDRAM read capture independent of placement | met: every data input in its I/O cell's input register on every seed, 1.34 to 2.58 ns from those registers into the fabric against 7.5 ns, read budget 2.75 ns of setup and 2.25 ns of hold at the balls before the cell's own figures (Pin plan, SDRAM read budget) |
+| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met on all four seeds with no hold violation and every crossing bound: seed 1 (committed) clk_dsp 115.50, clk_sdram 139.12, clk_tx 165.81, clk_rx 170.01 MHz; seeds 2 to 4 clk_dsp 120.51, 102.11, 118.46 MHz (`runs/timing.md`, Release 1.3) |
+| clk_dsp margin of 10% on the committed seed and two others | met: 15.5% on the committed seed, 20.5% and 18.5% on seeds 2 and 4; seed 3 has 2.1% |
+| SDRAM read capture independent of placement | met: every data input in its I/O cell's input register on every seed, 1.34 to 2.74 ns from those registers into the fabric against 7.5 ns, read budget 2.75 ns of setup and 2.25 ns of hold at the balls before the cell's own figures (Pin plan, SDRAM read budget) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met, crossing table in the specification (Top level, Clock-domain crossings) with the routed delays of seed 1 |
-| Every unit a third faster than its clock out of context | met by every clock of every unit on seed 1 (`make ooc` in the release run); the scheduler, the aligner, the arbiter and the ring also on seeds 2 and 3 of the final design: scheduler 174.8, 169.0, 158.8 MHz, aligner 147.2, 154.4, 148.7, arbiter 148.2, 144.8, 140.3 against 133, the ring's clk_sdram 182.7, 185.6, 183.4 against 178 (`runs/ooc.md`) |
-| Report within 2 ms | derived worst case 1.75 ms, unchanged by the registered tick set and the ring's added read cycle, which is not on the report path; largest measured 1,549.0 µs (one_symbol_continuous, in the coverage step) |
+| Every unit a third faster than its clock out of context | not met by host_receive's clk_rx: 153.1, 168.2 and 152.6 MHz on seeds 1 to 3 against 167 (known issues). Every other clock of every unit meets on seed 1 (`make ooc` in the release run), the report and response FIFOs as built on both clocks (rd_clk 186.6 and 188.6 MHz against 167), and the units that the release changed also on seeds 2 and 3 (`runs/ooc.md`, Release 1.3) |
+| Report within 2 ms | derived worst case 1.75 ms, unchanged, because the settings travel with the window and add no cycle to its path; largest measured 1,549.0 µs (one_symbol_continuous, in the coverage step) |
 | Lost ADC never stalls the others, rejoins within one window, and is visible to the host | met in the testbenches and the rate run; rejoin late only after a loss in the first 16 windows (known issues) |
 | Identical timestamps for a preamble on all twelve channels | met, with the registered tick set and with the blanker on under impulses (all_channels, blank_all_channels, early_return, dsp_reset_traffic), and every stamp of a crossing stepped through a hop-ending tick equal to the model's at 50- and 25-cycle ticks (zc_hop_step_50, zc_hop_step_25) |
 | Every domain reset alone in mid-traffic, and an access in the first cycle after it | met as in release 1.1 (domain_resets, host_bridge, blank_settings_traffic, dsp_reset_traffic, zc_reset_levels, first_cycle_after_reset) |
+| A flop whose clock stops cleared on the first edge after it returns, while its reset is held | met for clk_rx and clk_tx from random initial state and after stops: rx_stopped_power_up (RXC absent at power-up, `RX_FCS_ERRORS` and `RX_DISCARDED` read 0), tx_stop_mid_frame (PLL B stopped in a report, which is cut), rx_stop_mid_frame |
 | SDRAM raw-sample ring and captures | met: 19 ring testbench cases with the new capture edge, captures checked sample by sample at the pins, one lap of 0.8 s with no dropped block, 48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus (`runs/ring_lap.md`) |
-| Host link, register bridge, every register | met: 37 host testbench cases, the MAC address write swept over every cycle around a frame start (mac_sweep, mac_word_alone), host_bridge, dsp_reset_traffic, mac_write_report and blank_settings_traffic at the pins |
+| Host link, register bridge, every register | met: 37 host testbench cases, a clk_tx reset cutting a frame from one edge before TX_EN falls (tx_reset_frame_end), the MAC address write swept over every cycle around a frame start (mac_sweep, mac_word_alone), host_bridge, dsp_reset_traffic, mac_write_report and blank_settings_traffic at the pins |
 | Protocol models of the bridge and the ring | met: both run clean (915,214 and 4,714,315 states) and seven planted bugs are caught (`runs/murphi.md`) |
-| Line coverage of 90% | met, 97.8% of 4,277 lines |
+| Line coverage of 90% | met, 98.3% of 4,349 lines |
 | Four-state run with no unknown control output after reset | met (sim-top-icarus, with a planted unknown caught) |
 | Smoke test on the synthesized netlist | met: two_modes on the netlist gives its two frames equal to the RTL run's bit for bit and cycle for cycle, and the scheduler's netlist passes two blanker cases in CI |
 | Every port with its pin, I/O standard, drive and termination | met, `make pins-check` against the pin plan, constraint files unchanged since release 1.0 |
-| Bitstream packs | met, 1,336,510 bytes for seed 1 |
+| Bitstream packs | met, 1,345,005 bytes for seed 1 |
 
-Resources of seed 1 before packing: 46,744 LUT4 of 83,640 (55%), 47,023
-flip-flops (56%), 93 of 208 EBRs (44%) and 111 of 156 multipliers (71%).
+Resources of seed 1 before packing: 47,153 LUT4 of 83,640 (56%), 47,774
+flip-flops (57%), 93 of 208 EBRs (44%) and 111 of 156 multipliers (71%).
+
+## Release 1.2
+
+Release 1.2 captured SDRAM read data in the I/O cells, registered the
+scheduler's next-hop decode and the tick set, made MAC addresses change
+whole and rounded the blanker's mean to a half step. It is commit e1bb1ea,
+and its release run passed thirteen of fourteen steps, `make stats` failing
+on the 30 times trains (`runs/release.md`). Every seed met every clock with
+hold, the committed seed at 107.68 MHz on clk_dsp.
 
 ## Release 1.1
 
@@ -142,15 +160,19 @@ Misses come first, each with its best figure and what limits it.
   in plain noise. Those causes were not traced again after the half-step
   mean. A factor of 4, holds of 63 and budgets of 128 and 256 were tried
   then and traded agreement or strong preambles for it (`runs/algorithm.md`).
-- clk_dsp has 7.7% of margin on the committed seed (107.68 MHz) and 9.8% on
-  seed 3 (109.84 MHz), against the aim of 10% on the committed seed and two
-  others. Seeds 2 and 4 reach 116.43 and 114.03 MHz. After three rounds the
-  best figures of seeds 1 to 4 are 113.10, 116.43, 120.32 and 120.93 MHz.
-  The committed seed now ends on one correlator's reset copy routed across
-  the die (6.90 ns) into the divider's update copy, and each round's worst
-  paths differed from seed to seed (`runs/timing.md`).
-- Under those trains the blanker costs detection: 4.0 points at 10 times
-  (47.83% to 43.83% of 600 preambles, standard error 0.83 points) and 14.3
+- host_receive misses its clk_rx target out of context: 153.1, 168.2 and
+  152.6 MHz on seeds 1 to 3 against 167 (the whole device routes clk_rx at
+  158.05 to 171.73 MHz against 125). The path runs from the receiver's frame
+  end through the received-commands FIFO's record and overflow terms into
+  the enable of a drop toggle, five LUTs deep with 5.24 ns of routing. It
+  appeared when the FIFO's write side took its reset asynchronously. One
+  attempt, setting only the request asynchronously (748e41d), met the unit
+  on all three seeds but moved the whole device's placement so that the
+  committed seed missed clk_dsp (96.30 MHz), and was reverted
+  (`runs/ooc.md`, `runs/timing.md`). Registering the toggle's enable a cycle
+  later was not tried.
+- Under the periodic impulse trains the blanker costs detection: 4.0 points
+  at 10 times (47.83% to 43.83% of 600 preambles, standard error 0.83 points) and 14.3
   points at 30 times (40.33% to 26.00%, standard error 1.49 points), because
   every hop loses its budget of samples. At 3 times nothing is blanked.
 - A time-domain blanker cannot see an impulse under a strong jammer, so with
@@ -160,8 +182,11 @@ Misses come first, each with its best figure and what limits it.
   preambles at +40 dB (6 of 20 draws). The metric of such a channel falls by
   up to 6.1% and its timing moves by up to 26/50 of a sample. Detection is
   unchanged, because the metric stays about 10^4 times above the threshold.
-- The blanker is 117 LUTs against the bar of 121, and Yosys moved its count
+- The blanker is 116 LUTs against the bar of 121, and Yosys moved its count
   by about two LUT4 between otherwise equal builds.
+- blank_resets places each reset by waiting for a grid position in the
+  bench. A position that never comes ends the case on the bench's timeout
+  of 600 s, not with a message that names it.
 - At the top level a read of `BLANK_COUNT` whose span covers a rising count
   is bounded, not matched. The checker still takes the tick times from the
   core's tick stream, because the ADC pins place a tick only within the
@@ -171,6 +196,24 @@ Misses come first, each with its best figure and what limits it.
   held steady by the bridge while the command waits. A clk_dsp reset in that
   wait returns `DEVICE_MAC` to its reset value in the cycle the request
   drops, so the reader could load a mix of old and reset bits.
+- A PHY reset requested alone (`SOFT_RESET` bit 6) holds the PHY but not
+  clk_rx. When the PHY stops RXC in a frame, `mac_rx` resumes that frame
+  when RXC returns and counts it in `RX_FCS_ERRORS`. A clk_rx reset while
+  RXC is stopped is covered (rx_stopped_power_up).
+- rx_stop_mid_frame, which stops RXC inside a request while a receive reset
+  is asserted, passed also on the design before the reset copies were set
+  asynchronously. With state from the run, the two stale edges could only
+  commit or record the cut frame, which the flush then discards, so no test
+  shows a drop toggle flipped by such a stop.
+- After PLL A relocks, the registered enables that several clk_dsp and
+  clk_sdram units build from `!rst` act once at the first edge. They write
+  only RAM entries and data registers that are written again before use.
+  This was read from the RTL, not tested.
+- The unit benches of the transform, the noise estimator and the
+  correlator keep the window settings constant within a case, so a mix-up
+  of the settings alone between two entries of the transform's header queue
+  would be seen only at the top level (thresh_write_entry,
+  mask_ratio_write_entry).
 - The aligner's proof copies the flywheel's constants into its wrapper. A
   change of those constants makes the proof fail until the copy follows.
 - The SDRAM outputs follow the sequencer by one cycle from their I/O
@@ -179,9 +222,16 @@ Misses come first, each with its best figure and what limits it.
   the command budget rests on equal output delays, the read budget on the
   I/O register's setup and hold (both assumed, Pin plan), and the tristate
   registers' state at power-up on their packed configuration.
-- The out-of-context margins of the ring are 2.6% to 4.3% over its clk_sdram
+- The out-of-context margins of the ring are 3.1% to 6.1% over its clk_sdram
   target, and the ring's worst paths moved by up to 40 MHz between small
-  netlist changes (`runs/ooc.md`).
+  netlist changes (`runs/ooc.md`). The noise estimator meets 133 MHz out of
+  context with 1.7% on seed 1, and a copy whose settings inputs were only
+  renamed gave 120.8 MHz on seed 3.
+- The whole device's clk_dsp on the committed seed moved from 115.50 to
+  96.30 MHz when host_receive lost seven LUTs (748e41d). The worst paths of
+  that run were high-fanout nets in the arbiter and the framer, units the
+  change did not touch, so the margin rests on placement more than on any
+  one path. Seed 3 of the release has 2.1%.
 - The framer's shift register adds about 1,480 flip-flops. The SDRAM ring
   uses about 3,370 LUTs against the estimate of 2,500, the noise estimator
   about 5,260 against 2,500 and each transform about 4,500 to 4,700. The

@@ -169,3 +169,13 @@ mean. The two report frames of two_modes were equal to the RTL run's bit for
 bit and cycle for cycle, in 47 min of wall time beside the other steps:
 
     sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+
+## Release 1.3
+
+The release run of commit e8c9a3e ran the smoke test on the netlist with
+the window settings in the transform's header queue and the reset copies
+set asynchronously. The two report frames of two_modes were equal to the RTL
+run's bit for bit and cycle for cycle, in 41 min of wall time beside the
+other steps:
+
+    sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle

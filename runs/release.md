@@ -8,7 +8,156 @@ release 1.0 (first and second run below) started from a fresh `git clone` of
 their commit with an empty build folder, on this machine's 15 cores. A `make
 ci` of a clean clone ran beside the first run for its first 16 minutes, and
 the second ran alone. Release 1.1 also took two runs, both from fresh clones,
-and release 1.2 one.
+release 1.2 one and release 1.3 three.
+
+## Release 1.3, commit e8c9a3e
+
+The run started from a fresh `git clone` of e8c9a3e with an empty build
+folder, with `python3 scripts/release.py --cores 12`. Four place-and-route
+runs of another tree shared the machine in its first five minutes, and a
+`make ci` of a clean clone in its last five. Twelve of the fourteen steps
+passed in 54 min. `make stats` failed on the listed agreement under trains
+at 30 times the background with the blanker on (99.17%), and `make ooc` on
+host_receive's clk_rx (153.1 MHz against 167), both known issues of the
+README. The constraint files equal those of release 1.0:
+
+    Constraint files against 4dd9a13: no difference.
+
+| Step | What it shows | Result | Start (min) | Wall time (min) |
+|---|---|---|---|---|
+| `make synth` | synthesis of the whole device | passed | 0.0 | 4.6 |
+| `make pnr-seeds` | place and route of seeds 1 to 4, the SDRAM I/O registers | passed | 4.6 | 19.9 |
+| `make sim-netlist` | smoke test on the synthesized netlist | passed | 4.6 | 40.9 |
+| `make ooc` | every unit alone, a third over its clock | failed (host_receive clk_rx) | 24.6 | 3.0 |
+| `make coverage` | line coverage of the RTL, at least 90% | passed | 27.6 | 26.4 |
+| `make stats` | fixed-point model against the floating-point reference | failed (30 times trains) | 32.2 | 13.7 |
+| `make rates` | full-length rate run of the whole device | passed | 27.6 | 4.6 |
+| `make sim-top-long` | long top-level scenarios | passed | 24.6 | 7.2 |
+| `make sim-top-icarus` | four-state run, no unknown control output after reset | passed | 0.0 | 2.3 |
+| `make ring-lap` | one lap of the SDRAM ring at real rates | passed | 31.7 | 8.2 |
+| `make model` | Murphi models of the bridge and the ring | passed | 0.0 | 3.9 |
+| `make formal` | k-induction proof of the aligner's prediction flop | passed | 0.0 | 0.4 |
+| `make pins-check` | pin and bank plan against the constraint file | passed | 0.0 | 0.0 |
+| `make bit` | bitstream of the committed seed | passed | 31.7 | 0.1 |
+
+Against release 1.2, this commit clears the blanker's `busy_half` with the
+clk_dsp reset, takes the window settings with the header as the window
+enters the transform, sets every registered reset copy asynchronously, and
+times the report and response FIFOs as built. Its RTL is that of f353c11,
+whose run below gave the same seeds, crossings and out-of-context figures.
+
+Result lines of the steps, from the run's record:
+
+```
+synth: 46177 LUTs (26381 LUT4, 8922 CCU2C, 488 distributed RAMs of 4 LUTs), 47774 flip-flops, 93 EBRs, 111 multipliers
+seed 1: met   clk_dsp 115.50, clk_sdram 139.12, clk_tx 165.81, clk_rx 170.01 MHz
+seed 2: met   clk_dsp 120.51, clk_sdram 148.24, clk_tx 152.28, clk_rx 171.73 MHz
+seed 3: met   clk_dsp 102.11, clk_sdram 167.45, clk_tx 161.00, clk_rx 158.05 MHz
+seed 4: met   clk_dsp 118.46, clk_sdram 151.61, clk_tx 146.09, clk_rx 163.85 MHz
+| 1 | 37 | 1 | 16 | 1.34 to 2.28 | 7.50 |
+| 2 | 37 | 1 | 16 | 1.38 to 2.66 | 7.50 |
+| 3 | 37 | 1 | 16 | 1.48 to 2.54 | 7.50 |
+| 4 | 37 | 1 | 16 | 1.35 to 2.74 | 7.50 |
+sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+| mode_correlator | clk | 133 | 153.0 | 6557 | 5763 | 8 | 22 |
+| impulse_blanker | clk | 133 | 182.6 | 126 | 377 | 2 | 0 |
+| async_fifo_report | rd_clk | 167 | 186.6 | 271 | 286 | 1 | 0 |
+| async_fifo_report | wr_clk | 133 | 222.7 | 271 | 286 | 1 | 0 |
+| async_fifo_response | rd_clk | 167 | 188.6 | 269 | 265 | 1 | 0 |
+| async_fifo_response | wr_clk | 133 | 218.0 | 269 | 265 | 1 | 0 |
+| sdram_ring | clk_sdram | 178 | 183.6 | 3357 | 3632 | 8 | 0 |
+| host_receive | clk_dsp | 133 | 151.1 | 449 | 269 | 3 | 0 |
+| host_receive | clk_rx | 167 | 153.1 | 449 | 269 | 3 | 0 |
+| host_transmit | clk | 167 | 205.9 | 196 | 83 | 0 | 0 |
+ooc: 1 clocks below target, without a target or without a report
+coverage: 98.3% of 4349 lines, at least 90.0%
+agreement: 99.83% with the blanker on (5 disagreements), 99.93% off (2), target 99.5%
+agreement under trains at 3 times: 100.00% with the blanker off, 100.00% on, target 99.5%
+agreement under trains at 10 times: 99.83% with the blanker off, 99.50% on, target 99.5%
+agreement under trains at 30 times: 100.00% with the blanker off, 99.17% on, target 99.5%
+impulses in white noise, 30720 windows of 480 channels: 787 / 782 hits (fixed / float), blanker off
+impulses in white noise, 30720 windows of 480 channels: 192 / 191 hits (fixed / float), blanker on
+rates: ok    rate      hops 16 to 128, forward transform 48.0019 MS/s, correlator 0 to 3 48.0019 MS/s each
+rates: ok    duty      every hop 12288 samples into each unit, 48.00% of 25599.0 cycles (budget 12288 of 25600)
+rates: ok    latency   ready to last record 15212 to 15345 cycles over 130 hops (limit 16230)
+long_traffic: passed
+icarus: ok    unknown      no output unknown after its domain's reset, 350 us run
+icarus: planted unknown on led[2] reported by the monitor
+LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
+LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+model: bridge passed,  915214 states, 6072167 rules fired in 8s.
+model: ring passed,  4714315 states, 48365479 rules fired in 99s.
+formal: aligner proof on yices passed, k-induction depth 2 in 0 s
+formal: aligner proof on z3 passed, k-induction depth 2 in 1 s
+pin check passed: 86 ports on 104 balls
+```
+
+The seed lines join each seed's verdict with its per-clock lines, the rows
+under them are `flow/sdram_io_report.py`, the out-of-context lines are
+those of the changed units (every unit is in Out-of-context timing of the
+units, Release 1.3), and the statistics and rate lines are joined where
+they repeat. The report latency derived again stays 850 µs for the usual
+case and 1.75 ms at worst (Sizes and margins, Report latency), because the
+settings travel with the window and add no cycle to its path. The coverage
+step ran all 26 CI scenarios and long_traffic, rx_stopped_power_up from its
+random initial state, and the largest latency measured was again 1,549.0 µs
+(one_symbol_continuous). The bitstream of seed 1 packed to 1,345,005 bytes.
+
+## First run of release 1.3, commit f353c11
+
+The run started from a fresh `git clone` of f353c11 with an empty build
+folder, with `python3 scripts/release.py --cores 11`, while a `make ci` of
+another clean clone used the rest of the machine for its first 17 minutes.
+Two steps failed besides the listed statistics miss, and the run was
+stopped during the netlist smoke test, 61 minutes in, once both causes were
+known:
+
+| Step | What it shows | Result | Wall time (min) |
+|---|---|---|---|
+| `make synth` | synthesis of the whole device | passed | 9.3 |
+| `make pnr-seeds` | place and route of seeds 1 to 4, the SDRAM I/O registers | passed | 24.7 |
+| `make sim-netlist` | smoke test on the synthesized netlist | stopped | |
+| `make ooc` | every unit alone, a third over its clock | FAILED (host_receive) | 3.3 |
+| `make coverage` | line coverage of the RTL, at least 90% | FAILED (one scenario) | 32.9 |
+| `make stats` | fixed-point model against the floating-point reference | failed (30 times trains) | 16.9 |
+| `make rates` | full-length rate run of the whole device | passed | 5.4 |
+| `make sim-top-long` | long top-level scenarios | passed | 7.9 |
+| `make sim-top-icarus` | four-state run, no unknown control output after reset | passed | 5.7 |
+| `make ring-lap` | one lap of the SDRAM ring at real rates | passed | 10.2 |
+| `make model` | Murphi models of the bridge and the ring | passed | 6.6 |
+| `make formal` | k-induction proof of the aligner's prediction flop | passed | 0.5 |
+| `make pins-check` | pin and bank plan against the constraint file | passed | 0.0 |
+| `make bit` | bitstream of the committed seed | passed | 0.1 |
+
+`make ooc` failed on host_receive's clk_rx, 153.1 MHz against 167 on seed 1,
+from the receiver's frame end through the FIFO's record and overflow terms
+into the enable of a drop toggle (Out-of-context timing of the units,
+Release 1.3). The received-commands FIFO's `wr_held` had been given an
+asynchronous set beside its request. Commit 748e41d set only the request
+asynchronously, which met host_receive on seeds 1 to 3 but moved the whole
+device's placement (second run below). Commit e8c9a3e reverted it, so the
+miss stays listed in the README's known issues.
+
+`make coverage` failed on rx_stopped_power_up alone. Its rule did not pass
+the scenario's plusargs, so the run started from zero flop values and the
+checker's random-init check failed it ("the run did not start from random
+flop values of seed 92"). Every other scenario passed, and the report gave
+97.9% of 4,349 lines. Commit d558241 passes the plusargs as `sim-top` does.
+
+The seeds met every clock with hold and every crossing bound: clk_dsp
+115.50, 120.51, 102.11 and 118.46 MHz. Commit e8c9a3e has this RTL, and
+its release run above gave the same figures.
+
+## Second run of release 1.3, commit 748e41d
+
+The run started from a fresh `git clone` of 748e41d with an empty build
+folder, with `python3 scripts/release.py --cores 11`, while a `make ci` of
+another clean clone (16 passed, 0 failed) ran beside it. `make pnr-seeds`
+failed after 21.8 min: the committed seed missed clk_dsp at 96.30 MHz and
+seed 4 at 79.54 MHz, while seeds 2 and 3 met every clock (Timing closure,
+Release 1.3, second run). synth, formal, model, pins-check and
+sim-top-icarus had passed. The run was stopped once the seeds were read,
+and commit e8c9a3e returned to the RTL of f353c11.
 
 ## Release 1.2, commit e1bb1ea
 

@@ -127,3 +127,10 @@ violation of the SDRAM model's timing checks, in 417 s of wall time:
 
     LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
     LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+
+The release run of commit e8c9a3e (release 1.3), with the ring's reset
+copies set asynchronously, gave the same figures with no violation of the
+SDRAM model's timing checks, in 490 s of wall time beside the other steps:
+
+    LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
+    LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
