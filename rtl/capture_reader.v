@@ -117,6 +117,7 @@ module capture_reader (
 
     // fill
     reg [21:0] bursts_left;
+    reg        bursts_remain;
     reg [14:0] block_offset;
     reg        ring_intact;
     reg        filling;
@@ -476,6 +477,7 @@ module capture_reader (
             first_row <= {first_slot, 1'b0} + {1'b0, first_slot} + {13'd0, first_burst[7:6]};
             if (setup_start[0]) begin
                 bursts_left <= range_bursts;
+                bursts_remain <= range_bursts != 22'd0;
                 filling <= 1'b1;
             end
             if (setup_row) begin
@@ -494,9 +496,10 @@ module capture_reader (
             end
 
             // The request is held until its answer has come through grant_seen or refused_seen,
-            // even across an abort, so that every grant is matched by one request.
+            // even across an abort, so that every grant is matched by one request. The burst count
+            // is tested through a flag kept with it.
             if (filling & !abort & !read_request & !receiving & !staged_take & !push
-                    & (bursts_left != 22'd0) & (credits != 6'd0) & buffer_room & (queue_count != 2'd2))
+                    & bursts_remain & (credits != 6'd0) & buffer_room & (queue_count != 2'd2))
                 read_request <= 1'b1;
 
             if (grant_seen) begin
@@ -504,6 +507,7 @@ module capture_reader (
                 receiving <= 1'b1;
                 receive_count <= 3'd0;
                 bursts_left <= bursts_left - 22'd1;
+                bursts_remain <= bursts_left != 22'd1;
                 read_column <= read_column + 6'd1;
                 if (read_column == 6'd63) begin
                     read_row <= (read_row == LAST_ROW) ? 15'd0 : read_row + 15'd1;

@@ -33,6 +33,18 @@ module forward_transform (
   output reg  [11:0]        fft_hold_hops
 );
 
+  // reset copy of the header queue and the outputs, released with those of the transform
+  /* verilator lint_off PROCASSINIT */
+  reg header_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *)
+  always @(posedge clk or posedge rst)
+    if (rst)
+      header_reset <= 1'b1;
+    else
+      header_reset <= 1'b0;
+
   wire               spectrum_valid;
   wire               spectrum_first;
   wire signed [17:0] spectrum_re;
@@ -65,7 +77,7 @@ module forward_transform (
       header[write_slot] <= {win_channel, win_start, win_inv_first, win_inv_end,
                              thresh, alpha, epoch_hops, mask_ratio, hold_hops};
 
-    if (rst) begin
+    if (header_reset) begin
       write_slot <= 1'b0;
       read_slot <= 1'b0;
     end else begin
@@ -78,7 +90,7 @@ module forward_transform (
 
   // spectrum and header out
   always @(posedge clk) begin
-    if (rst) begin
+    if (header_reset) begin
       fft_valid <= 1'b0;
       fft_first <= 1'b0;
       fft_channel <= 4'd0;

@@ -108,34 +108,35 @@ module report_framer (
     // The whole frame is loaded into a shift register in every cycle between frames and is
     // shifted by a byte after every issue, so the bytes come from local flops with no
     // multiplexer, because a select over the arbiter's record took about 9 ns of routing. The
-    // load of a quarter and its enable each come from a kept flop of their own.
-    reg  [3:0] record_load;
-    reg  [3:0] shift_enable;
+    // load of an eighth and its enable each come from a kept flop of their own, so that no
+    // enable reaches more than about 200 flops.
+    reg  [7:0] record_load;
+    reg  [7:0] shift_enable;
     reg        shift_due;
     reg  [8*FRAME_BYTES-1:0] frame_shift;
     wire [8*FRAME_BYTES-1:0] frame_next = {8'd0, frame_shift[8*FRAME_BYTES-1:8]};
 
-    genvar quarter;
+    genvar part;
     generate
-        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : load_copy
+        for (part = 0; part < 8; part = part + 1) begin : load_copy
             // high from the last byte of a frame to the first byte of the next
             (* keep *)
             always @(posedge clk)
                 if (rst)
-                    record_load[quarter] <= 1'b1;
+                    record_load[part] <= 1'b1;
                 else if (issue)
-                    record_load[quarter] <= issue_last;
+                    record_load[part] <= issue_last;
 
             (* keep *)
             always @(posedge clk)
-                shift_enable[quarter] <= rst | issue | record_load[quarter];
+                shift_enable[part] <= rst | issue | record_load[part];
         end
     endgenerate
 
     genvar position;
     generate
         for (position = 0; position < FRAME_BYTES; position = position + 1) begin : shift
-            localparam integer COPY = 4 * position / FRAME_BYTES;
+            localparam integer COPY = 8 * position / FRAME_BYTES;
 
             always @(posedge clk)
                 if (shift_enable[COPY])

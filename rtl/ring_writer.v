@@ -38,9 +38,12 @@ module ring_writer (
     reg         block_known;
     reg  [40:0] divide_bits;
     reg   [5:0] divide_steps;
+    reg         dividing;
     reg         tick_taken;
-    reg  [47:0] tick_number;
+    reg  [40:0] tick_block;
     reg         tick_follows;
+    reg         block_start;
+    reg         block_end;
     reg         block_follows;
     reg         picked_write;
     reg         picked_commit;
@@ -48,8 +51,6 @@ module ring_writer (
     reg  [15:0] picked_sample;
     reg         picked_valid;
 
-    wire block_start = tick_number[6:0] == 7'd0;
-    wire block_end = tick_number[6:0] == 7'd127;
     wire last_channel = channel == 4'd11;
 
     // A commit still on its way to the crossing is not yet counted there, so while one is,
@@ -64,16 +65,19 @@ module ring_writer (
     wire [14:0] reduced = remainder - RING_SLOTS;
 
     // tick in
-    // The tick is acted on a cycle after its strobe, with the two sequence compares already
-    // registered. Ticks must be 14 cycles apart, so that the samples held from the strobe
-    // are sent out and a block is committed before the next block start changes its number.
+    // The tick is acted on a cycle after its strobe, with the sequence compares and the
+    // block position already registered. Ticks must be 14 cycles apart, so that the samples
+    // held from the strobe are sent out and a block is committed before the next block start
+    // changes its number.
     always @(posedge clk)
         if (tick_strobe) begin
             held_samples <= tick_samples;
             held_valid <= tick_valid;
-            tick_number <= tick_count;
+            tick_block <= tick_count[47:7];
             tick_follows <= tick_known & (tick_count == next_tick);
-            block_follows <= block_known & (divide_steps == 6'd0) & (tick_count[47:7] == next_block);
+            block_follows <= block_known & !dividing & (tick_count[47:7] == next_block);
+            block_start <= tick_count[6:0] == 7'd0;
+            block_end <= tick_count[6:0] == 7'd127;
         end
 
     always @(posedge clk)
@@ -89,11 +93,11 @@ module ring_writer (
             filling <= 1'b0;
             sending <= 1'b0;
             closing <= 1'b0;
-            channel <= 4'd0;
             next_word <= 11'd0;
             tick_known <= 1'b0;
             block_known <= 1'b0;
             divide_steps <= 6'd0;
+            dividing <= 1'b0;
             block <= 41'd0;
             slot <= 14'd0;
             blocks_dropped <= 32'd0;
@@ -108,24 +112,24 @@ module ring_writer (
             // long before the block is committed. Consecutive blocks count on from the slot before,
             // so that the slots stay in sequence when the block number wraps at 2^41.
             if (tick_taken & block_start) begin
-                next_block <= tick_number[47:7] + 41'd1;
+                next_block <= tick_block + 41'd1;
                 block_known <= 1'b1;
                 if (block_follows) begin
                     slot <= (slot == LAST_SLOT) ? 14'd0 : slot + 14'd1;
                 end else begin
                     slot <= 14'd0;
-                    divide_bits <= tick_number[47:7];
                     divide_steps <= 6'd41;
+                    dividing <= 1'b1;
                 end
-            end else if (divide_steps != 6'd0) begin
+            end else if (dividing) begin
                 slot <= reduced[14] ? remainder[13:0] : reduced[13:0];
-                divide_bits <= {divide_bits[39:0], 1'b0};
                 divide_steps <= divide_steps - 6'd1;
+                dividing <= divide_steps != 6'd1;
             end
 
             // a tick out of sequence leaves the block unfinished, so it is given up uncounted
             if (tick_taken & block_start) begin
-                block <= tick_number[47:7];
+                block <= tick_block;
                 next_word <= 11'd0;
                 filling <= entry_claimable;
                 if (!entry_claimable)
@@ -142,14 +146,30 @@ module ring_writer (
             if (tick_taken & (block_start ? entry_claimable : filling & tick_follows & !crossing_stopped)) begin
                 sending <= 1'b1;
                 closing <= block_end;
-                channel <= 4'd0;
             end else if (sending) begin
-                channel <= channel + 4'd1;
                 next_word <= next_word + 11'd1;
                 if (last_channel)
                     sending <= 1'b0;
             end
         end
+
+    // The dividend takes no reset and turns round rather than filling with zeros, because
+    // only its top bit is read and only while dividing, so its enable comes from flops alone.
+    always @(posedge clk)
+        if (tick_taken & block_start) begin
+            if (!block_follows)
+                divide_bits <= tick_block;
+        end else if (dividing) begin
+            divide_bits <= {divide_bits[39:0], divide_bits[40]};
+        end
+
+    // The channel count rests at zero between ticks, so a tick start reaches it only through
+    // sending. A tick never starts while one is sent, as ticks are at least 14 cycles apart.
+    always @(posedge clk)
+        if (!sending)
+            channel <= 4'd0;
+        else
+            channel <= channel + 4'd1;
 
     // words out, picked in one cycle and marked in the next
 

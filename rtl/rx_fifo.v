@@ -63,15 +63,16 @@ module rx_fifo #(
     wire wr_request_seen = wr_handshake_seen[1];
     wire wr_acknowledge_seen = wr_handshake_seen[0];
 
-    // Every term of each clear but the reset is a flop, so their sum is registered ahead from
-    // their next values. The clears then reach the enables through one gate.
+    // Each held flop is registered ahead from the next values of every term of its side's
+    // clear, and its reset sets it at once, so the clear is the held flop alone and reaches
+    // the enables straight from a flop.
     /* verilator lint_off PROCASSINIT */
     reg  wr_held = 1'b1;
     reg  rd_held = 1'b1;
     /* verilator lint_on PROCASSINIT */
-    wire wr_clear = wr_rst | wr_held;
+    wire wr_clear = wr_held;
     wire wr_zero = rd_acknowledge_seen | rd_request_seen;
-    wire rd_clear = rd_rst | rd_held;
+    wire rd_clear = rd_held;
     wire rd_zero = wr_acknowledge_seen | wr_request_seen;
 
     // Both sides are set at once by their resets. RXC can stop while clk_rx is in reset, and

@@ -77,7 +77,8 @@ Resets follow the four-level handshake of ``async_fifo``. Both sides show
 not-ready while either is in reset, and the whole FIFO is flushed. The
 request, ``wr_held`` and ``rd_held`` of both sides and ``rd_stop`` are set
 asynchronously by their side's reset and power up set, so the clk_dsp side
-stops while clk_rx is in reset also when RXC is absent. A frame
+stops while clk_rx is in reset also when RXC is absent. Because the reset
+sets the held flop at once, each side's clear is that flop alone. A frame
 that is arriving when the flush begins, or that starts during it, is dropped
 to its end without a record. When that end comes after the flush, the frame
 flips a drop toggle like a frame that found no room. A reset of clk_rx also
@@ -355,7 +356,9 @@ Test plan
 
 These run in the host testbench (``make sim-host``, cases in
 ``tests/cases/host``) with a PHY model at the RGMII pins that can drop,
-repeat and delay frames.
+repeat and delay frames. In every case the bench also fails when
+``wr_held`` or ``rd_held`` of the received-commands FIFO is low at an edge
+of its clock while that side's reset copy is set.
 
 ==========================  =====================================================================
 Test                        Case and expected result

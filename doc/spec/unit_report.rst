@@ -38,7 +38,7 @@ byte is issued, so the record is released while its last bytes are still in
 the stages and the queue. The report sequence number starts at 0 after a
 clk_dsp reset and is incremented with every record taken.
 
-The load and the shift enable of each quarter of the register come from kept
+The load and the shift enable of each eighth of the register come from kept
 flops of their own. The framer holds about 1,680 flops, 1,616 of them in the
 shift register, and about 1,530 LUTs, most of them the load multiplexer of
 the shift register.

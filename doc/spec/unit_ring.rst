@@ -54,7 +54,8 @@ which ends 41 cycles after the first tick and long before the block is
 committed.
 
 A tick is acted on one cycle after its strobe, when its compares with the
-previous tick and block are already in registers. Its samples are held and
+previous tick and block and its place in the block are already in
+registers. Its samples are held and
 written one channel a cycle, and the last word of a block is committed two
 cycles after it is picked. Ticks must therefore be at least 14 clk_dsp
 cycles apart, or the next block start changes the block number and slot

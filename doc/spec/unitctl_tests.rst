@@ -366,7 +366,11 @@ only on its own pass line. In every case the bench checks:
 * the read pacing, at most ``36 + T / 45`` bursts in any ``T`` cycles
 * that no capture byte is offered while clk_tx or clk_sdram is in reset, that
   no frame is taken before it is whole, and that the SDRAM model reports no
-  violation.
+  violation
+* that every registered decode equals the terms it stands for in every cycle:
+  the crossings' response enables, the reader's request decode and frame tick
+  carry, and the writer's block position and divider flag
+* that the writer never takes a tick while it still sends the one before.
 
 ========================  ==================================================================
 Case                      Contents

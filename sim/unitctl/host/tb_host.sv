@@ -647,6 +647,16 @@ module tb_host;
         end
     end
 
+    // The received-commands FIFO clears each side with its held flop alone, which is right only
+    // while the side's reset copy sets that flop at once.
+    always @(posedge rgmii_rxc)
+        if (receive.write_reset === 1'b1 && receive.command_fifo.wr_held !== 1'b1)
+            fail("wr_held low while the FIFO's clk_rx reset is set");
+
+    always @(posedge clk_dsp)
+        if (receive.read_reset === 1'b1 && receive.command_fifo.rd_held !== 1'b1)
+            fail("rd_held low while the FIFO's clk_dsp reset is set");
+
     // The outputs of the cycle in which the reset arrives come from before it, and host_transmit
     // takes its reset through registered copies, so the pins may run two cycles into the reset
     // before the TX_ER byte.

@@ -136,7 +136,33 @@ module tb_ring;
             fail("status crossing response enable differs from armed and not answered");
     end
 
-    // the reader's staged request decode and split frame tick must have settled where they are used
+    // the writer's block position and divider flag are registered and must equal their decodes
+    // from its first strobe and its first reset on, and its channel count rests between ticks
+    reg       writer_strobed = 1'b0;
+    reg       writer_reset = 1'b0;
+    reg [6:0] writer_position;
+
+    always @(posedge clk_dsp) begin
+        if (writer_strobed
+                && (ring.writer.block_start !== (writer_position == 7'd0)
+                    || ring.writer.block_end !== (writer_position == 7'd127)))
+            fail("writer block position differs from its tick number");
+        if (writer_reset && ring.writer.dividing !== (ring.writer.divide_steps != 6'd0))
+            fail("writer divider flag differs from its step count");
+        if (ring.writer.tick_taken === 1'b1 && ring.writer.sending === 1'b1)
+            fail("writer takes a tick while the one before is still sent");
+        if (ring.writer.tick_strobe === 1'b1) begin
+            writer_strobed <= 1'b1;
+            writer_position <= ring.writer.tick_count[6:0];
+        end
+        if (ring.writer.rst === 1'b1)
+            writer_reset <= 1'b1;
+    end
+
+    // the reader's staged request decode and split frame tick must have settled where they are used,
+    // and its burst flag must equal its count from its first range on
+    reg reader_loaded = 1'b0;
+
     always @(posedge clk_sdram) begin
         if (ring.reader.answer_due === 1'b1
                 && (ring.reader.verdict == 8'h14) !== ((ring.reader.count == 32'd0)
@@ -145,6 +171,10 @@ module tb_ring;
             fail("reader answer taken from a malformed decode that differs from count and mask");
         if (ring.reader.header_load[0] === 1'b1 && ring.reader.frame_tick_carry !== 1'b0)
             fail("reader frame header loaded before the frame tick carry");
+        if (reader_loaded && ring.reader.bursts_remain !== (ring.reader.bursts_left != 22'd0))
+            fail("reader burst flag differs from its burst count");
+        if (ring.reader.setup_start[0] === 1'b1)
+            reader_loaded <= 1'b1;
     end
 
     always @(memory.dq_enable or sdram_dq_oe)
