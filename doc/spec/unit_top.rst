@@ -125,33 +125,40 @@ reset before the first edge of its clock. Because assertion does not wait
 for an edge, the flops of one unit can take the reset one edge apart, which
 does no harm because the reset lasts at least two edges.
 
-================================  =================  ============================================
-Copy                              Made in            Users
-================================  =================  ============================================
-``dsp_reset[33:0]``               ``plc_core``       one per clk_dsp unit or part
-``tx_reset[3:0]``                 ``plc_core``       read sides of the report and response
-                                                     FIFOs, ``sdram_ring``, ``host_transmit``
-``rx_reset``                      ``plc_core``       ``host_receive``
-``sdram_reset[6:0]``              ``sdram_ring``     controller (two), block FIFO read side,
-                                                     capture reader, capture FIFO write side,
-                                                     destination sides of both handshakes
-``dsp_reset[4:0]``                ``sdram_ring``     writer, block FIFO write side, source
-                                                     sides of both handshakes, ring status
-``tx_reset[0]``                   ``sdram_ring``     capture FIFO read side
-``reset_copy[1:0]``               ``host_link``      bridge, register file
-``mac_reset``                     ``host_receive``   ``mac_rx``
-``write_reset``                   ``host_receive``   received-commands FIFO write side
-``read_reset``                    ``host_receive``   received-commands FIFO read side
-``mac_reset``                     ``host_transmit``  ``mac_tx``
-``select_reset``                  ``host_transmit``  source select
-``toggle_reset``                  ``host_transmit``  frame toggle
-================================  =================  ============================================
+================================  =======================  ============================================
+Copy                              Made in                  Users
+================================  =======================  ============================================
+``dsp_reset[33:0]``               ``plc_core``             one per clk_dsp unit or part
+``tx_reset[3:0]``                 ``plc_core``             read sides of the report and response
+                                                           FIFOs, ``sdram_ring``, ``host_transmit``
+``rx_reset``                      ``plc_core``             ``host_receive``
+``sdram_reset[6:0]``              ``sdram_ring``           controller (two), block FIFO read side,
+                                                           capture reader, capture FIFO write side,
+                                                           destination sides of both handshakes
+``dsp_reset[4:0]``                ``sdram_ring``           writer, block FIFO write side, source
+                                                           sides of both handshakes, ring status
+``tx_reset[0]``                   ``sdram_ring``           capture FIFO read side
+``reset_copy[1:0]``               ``host_link``            bridge, register file
+``header_reset``                  ``forward_transform``    header queue and outputs
+``front_reset``                   ``fft_dif_r22``          input register, butterflies 0 to 4,
+                                                           twiddles 0 and 1
+``back_reset``                    ``fft_dif_r22``          butterflies 5 to 9, twiddles 2 and 3,
+                                                           output register
+``mac_reset``                     ``host_receive``         ``mac_rx``
+``write_reset``                   ``host_receive``         received-commands FIFO write side
+``read_reset``                    ``host_receive``         received-commands FIFO read side
+``mac_reset``                     ``host_transmit``        ``mac_tx``
+``select_reset``                  ``host_transmit``        source select
+``toggle_reset``                  ``host_transmit``        frame toggle
+================================  =======================  ============================================
 
 ``sdram_ring`` copies the raw ``rst_sdram`` and the ``plc_core`` copies of
-``rst_dsp`` and ``rst_tx``. ``host_link``, ``host_receive`` and
-``host_transmit`` copy their ``plc_core`` copy. One flop that reached every
-clk_dsp flop spent most of a cycle in routing, and the extra level in the
-host units and the ring keeps the reset out of their enables. Every copy is
+``rst_dsp`` and ``rst_tx``. ``host_link``, ``host_receive``,
+``host_transmit`` and the forward transform copy their ``plc_core`` copy.
+One flop that reached every clk_dsp flop spent most of a cycle in routing,
+the extra level in the host units and the ring keeps the reset out of their
+enables, and the transform's pipeline spans the top of the die and the
+header queue sits beside the noise estimator. Every copy is
 released one edge after the signal that it copies, so the parts of a unit
 leave reset together and the units of a domain at most one cycle apart.
 
@@ -207,8 +214,8 @@ faster of its two clocks (7.5 ns for clk_sdram, 8 ns for clk_tx and clk_rx,
 10 ns for clk_dsp with clk_adcN). A path between a pin and a flop, which the
 log shows as ``<async>``, is bounded by the period of its one clock.
 
-The committed seed of release 1.3 (seed 1, commit e8c9a3e, timing record,
-Release 1.3) routes the crossings as follows. nextpnr reports the worst path
+The committed seed of release 1.4 (seed 1, commit b2f92a8, timing record,
+Release 1.4) routes the crossings as follows. nextpnr reports the worst path
 of each pair of clocks. The SDRAM data balls reach only the input registers
 of their I/O cells, which nextpnr does not time, so the last row gives the
 routed path from those registers into the controller's capture flops
@@ -217,19 +224,19 @@ routed path from those registers into the controller's capture flops
 ===============  ===============  ==================  ==========
 From             To               Delay (ns)          Bound (ns)
 ===============  ===============  ==================  ==========
-clk_dsp          clk_sdram        4.74                7.5
-clk_dsp          clk_tx           2.94                8.0
-clk_dsp          clk_rx           3.04                8.0
-clk_dsp          clk_adc0 to 2    3.20, 2.01, 2.50    10.0
-clk_sdram        clk_dsp          1.84                7.5
-clk_sdram        clk_tx           1.55                7.5
-clk_tx           clk_dsp          2.13                8.0
-clk_tx           clk_sdram        1.73                7.5
-clk_rx           clk_dsp          2.27                8.0
-clk_adc0 to 2    clk_dsp          1.76, 1.37, 1.97    10.0
-pins             clk_dsp          5.27                10.0
-clk_dsp          pins             7.43                10.0
-sdram_dq inputs  clk_sdram        1.34 to 2.28        7.5
+clk_dsp          clk_sdram        4.97                7.5
+clk_dsp          clk_tx           3.18                8.0
+clk_dsp          clk_rx           2.73                8.0
+clk_dsp          clk_adc0 to 2    2.94, 3.26, 2.78    10.0
+clk_sdram        clk_dsp          2.18                7.5
+clk_sdram        clk_tx           1.59                7.5
+clk_tx           clk_dsp          1.98                8.0
+clk_tx           clk_sdram        1.97                7.5
+clk_rx           clk_dsp          1.38                8.0
+clk_adc0 to 2    clk_dsp          1.45, 1.82, 1.92    10.0
+pins             clk_dsp          5.13                10.0
+clk_dsp          pins             7.66                10.0
+sdram_dq inputs  clk_sdram        1.35 to 2.41        7.5
 ===============  ===============  ==================  ==========
 
 Every SDRAM output leaves from its I/O register, so clk_sdram has no fabric

@@ -55,33 +55,27 @@ Other targets, outside CI:
 | `make cost` | the conditioning row, the blanker and the scheduler with and without it synthesized alone, against the blanker's bar |
 | `make vectors` | the model's vectors of every case in `tests/cases/` |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 mends four defects of release 1.2 on the same pins, I/O
-standards and clocks, in one new layout. The impulse blanker clears its
-half-period valid flag with the clk_dsp reset, so `BLANK_COUNT` counts
-nothing from before a reset. `THRESH`, `MASK_RATIO`, `ALPHA`, `EPOCH_HOPS`
-and `HOLD_HOPS` are taken with the window header as the window enters the
-transform and travel with it. Every registered copy of a domain reset is
-set asynchronously, so logic whose clock stops (RXC absent, PLL B unlocked)
-is in reset at the first edge after its clock returns. The report and
-response FIFOs are timed out of context as they are built. It is commit
-e8c9a3e, whose RTL is that of f353c11. Its release run (`make release` from
-a fresh clone with an empty build folder) passed twelve of its fourteen
-steps and is recorded in `runs/release.md`, with the two earlier runs of
-this release. `make stats` failed on the listed miss of agreement under
-trains at 30 times the background with the blanker on, and `make ooc` on
-host_receive's clk_rx out of context (known issues). Every figure below
-comes from that run unless the row names another record. The constraint
-files are those of release 1.0 (4dd9a13), which the run checks. No ECO or
-patch of a routed design exists. Later commits change only records and
-documents.
+Release 1.4 clears each side of the received-commands FIFO with its held
+flop alone, which its reset already sets at once, so host_receive meets its
+out-of-context target again, and it mends the paths of the ring writer, the
+report framer, the capture reader and the forward transform's reset that
+the new layout exposed, on the same pins, I/O standards and clocks. It is
+commit b2f92a8. Its release run (`make release` from a fresh clone with an
+empty build folder) passed thirteen of its fourteen steps and is recorded
+in `runs/release.md`. `make stats` failed on the listed miss of agreement
+under trains at 30 times the background with the blanker on (known issues).
+Every figure below comes from that run unless the row names another
+record. The constraint files are those of release 1.0 (4dd9a13), which the
+run checks. No ECO or patch of a routed design exists. Later commits change
+only records and documents.
 
 | Requirement | State |
 |---|---|
 | Whole signal path at full size (12 channels, 1,024 points, 4 modes) | met, from the ADC pins to the RGMII pins |
 | Per-channel impulse blanker ahead of the window | met, with the mean rounded to a half step (Specification, Impulse blanker) |
-| Blanker growth under a tenth of the conditioning row, at most two EBRs, no multiplier | met: 116 LUTs against 121.2, 2 EBRs, no multiplier (`make cost` on d0e9d9b, `runs/blanker_cost.md`) |
+| Blanker growth under a tenth of the conditioning row, at most two EBRs, no multiplier | met: 116 LUTs against 121.2, 2 EBRs, no multiplier (`make cost` on b2f92a8, `runs/blanker_cost.md`) |
 | Blanker count cleared by the clk_dsp reset, nothing blanked before the first hop after it | met: blank_resets (eight resets, six while a hop streams) equal to the model restarted at every reset, blank_count_reset reads `BLANK_COUNT` exactly |
 | THRESH, MASK_RATIO, ALPHA, EPOCH_HOPS and HOLD_HOPS taken with the window header | met: thresh_write_entry (mask 0xFFC) and mask_ratio_write_entry equal to the model with the settings that each window took, and the unit benches check the settings through the transform's header queue |
 | RTL matches the bit-exact model | met at every unit boundary (31 signal-path unit cases, 9 of them for the blanker and two on the scheduler's netlist) and at the report frames (26 top-level CI scenarios and long_traffic) |
@@ -89,27 +83,38 @@ documents.
 | Blanker keeps detection on the standard set | met: -0.07 points (13 lost, 11 gained of 3,000) against a resolution of 0.16 points |
 | Blanker cuts false detections in white noise with impulses tenfold | not met: 6.4e-3 to 1.6e-3 per window and mode, 4.0 times (known issues) |
 | Forward transform at 48 MS/s, each correlator at another 48 MS/s | met with the blanker on, 48.0019 MS/s at 48.00% duty through the transform and each correlator, 1,560 windows each, none dropped (`runs/rates.md`) |
-| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met on all four seeds with no hold violation and every crossing bound: seed 1 (committed) clk_dsp 115.50, clk_sdram 139.12, clk_tx 165.81, clk_rx 170.01 MHz; seeds 2 to 4 clk_dsp 120.51, 102.11, 118.46 MHz (`runs/timing.md`, Release 1.3) |
-| clk_dsp margin of 10% on the committed seed and two others | met: 15.5% on the committed seed, 20.5% and 18.5% on seeds 2 and 4; seed 3 has 2.1% |
-| SDRAM read capture independent of placement | met: every data input in its I/O cell's input register on every seed, 1.34 to 2.74 ns from those registers into the fabric against 7.5 ns, read budget 2.75 ns of setup and 2.25 ns of hold at the balls before the cell's own figures (Pin plan, SDRAM read budget) |
+| 100 MHz clk_dsp, 133.33 MHz clk_sdram, 125 MHz clk_tx and clk_rx, hold too, on the committed seed and one of three others | met on all four seeds with no hold violation and every crossing bound: seed 1 (committed) clk_dsp 111.33, clk_sdram 161.58, clk_tx 155.67, clk_rx 155.26 MHz; seeds 2 to 4 clk_dsp 110.68, 114.00, 107.43 MHz (`runs/timing.md`, Release 1.4) |
+| clk_dsp margin of 10% on the committed seed and two others | met: 11.3% on the committed seed, 10.7% and 14.0% on seeds 2 and 3; seed 4 has 7.4% |
+| SDRAM read capture independent of placement | met: every data input in its I/O cell's input register on every seed, 1.34 to 2.66 ns from those registers into the fabric against 7.5 ns, read budget 2.75 ns of setup and 2.25 ns of hold at the balls before the cell's own figures (Pin plan, SDRAM read budget) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met, crossing table in the specification (Top level, Clock-domain crossings) with the routed delays of seed 1 |
-| Every unit a third faster than its clock out of context | not met by host_receive's clk_rx: 153.1, 168.2 and 152.6 MHz on seeds 1 to 3 against 167 (known issues). Every other clock of every unit meets on seed 1 (`make ooc` in the release run), the report and response FIFOs as built on both clocks (rd_clk 186.6 and 188.6 MHz against 167), and the units that the release changed also on seeds 2 and 3 (`runs/ooc.md`, Release 1.3) |
-| Report within 2 ms | derived worst case 1.75 ms, unchanged, because the settings travel with the window and add no cycle to its path; largest measured 1,549.0 µs (one_symbol_continuous, in the coverage step) |
+| Every unit a third faster than its clock out of context | met: every clock of every unit on seed 1 (`make ooc` in the release run), host_receive's clk_rx at 184.9, 170.8 and 174.4 MHz on seeds 1 to 3 against 167, and the other units that the release changed (ring, framer, forward transform) also on seeds 2 and 3 (`runs/ooc.md`, Release 1.4) |
+| Report within 2 ms | derived worst case 1.75 ms, unchanged, because no change of this release adds a cycle to the report path; largest measured 1,549.0 µs (one_symbol_continuous, in the coverage step) |
 | Lost ADC never stalls the others, rejoins within one window, and is visible to the host | met in the testbenches and the rate run; rejoin late only after a loss in the first 16 windows (known issues) |
 | Identical timestamps for a preamble on all twelve channels | met, with the registered tick set and with the blanker on under impulses (all_channels, blank_all_channels, early_return, dsp_reset_traffic), and every stamp of a crossing stepped through a hop-ending tick equal to the model's at 50- and 25-cycle ticks (zc_hop_step_50, zc_hop_step_25) |
 | Every domain reset alone in mid-traffic, and an access in the first cycle after it | met as in release 1.1 (domain_resets, host_bridge, blank_settings_traffic, dsp_reset_traffic, zc_reset_levels, first_cycle_after_reset) |
 | A flop whose clock stops cleared on the first edge after it returns, while its reset is held | met for clk_rx and clk_tx from random initial state and after stops: rx_stopped_power_up (RXC absent at power-up, `RX_FCS_ERRORS` and `RX_DISCARDED` read 0), tx_stop_mid_frame (PLL B stopped in a report, which is cut), rx_stop_mid_frame |
-| SDRAM raw-sample ring and captures | met: 19 ring testbench cases with the new capture edge, captures checked sample by sample at the pins, one lap of 0.8 s with no dropped block, 48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus (`runs/ring_lap.md`) |
-| Host link, register bridge, every register | met: 37 host testbench cases, a clk_tx reset cutting a frame from one edge before TX_EN falls (tx_reset_frame_end), the MAC address write swept over every cycle around a frame start (mac_sweep, mac_word_alone), host_bridge, dsp_reset_traffic, mac_write_report and blank_settings_traffic at the pins |
+| SDRAM raw-sample ring and captures | met: 19 ring testbench cases, which also assert the writer's and reader's registered decodes, captures checked sample by sample at the pins, one lap of 0.8 s with no dropped block, 48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus (`runs/ring_lap.md`) |
+| Host link, register bridge, every register | met: 37 host testbench cases, which also check that the received-commands FIFO's held flops are set while their resets are, a clk_tx reset cutting a frame from one edge before TX_EN falls (tx_reset_frame_end), the MAC address write swept over every cycle around a frame start (mac_sweep, mac_word_alone), host_bridge, dsp_reset_traffic, mac_write_report and blank_settings_traffic at the pins |
 | Protocol models of the bridge and the ring | met: both run clean (915,214 and 4,714,315 states) and seven planted bugs are caught (`runs/murphi.md`) |
-| Line coverage of 90% | met, 98.3% of 4,349 lines |
+| Line coverage of 90% | met, 98.3% of 4,376 lines |
 | Four-state run with no unknown control output after reset | met (sim-top-icarus, with a planted unknown caught) |
 | Smoke test on the synthesized netlist | met: two_modes on the netlist gives its two frames equal to the RTL run's bit for bit and cycle for cycle, and the scheduler's netlist passes two blanker cases in CI |
 | Every port with its pin, I/O standard, drive and termination | met, `make pins-check` against the pin plan, constraint files unchanged since release 1.0 |
-| Bitstream packs | met, 1,345,005 bytes for seed 1 |
+| Bitstream packs | met, 1,344,785 bytes for seed 1 |
 
-Resources of seed 1 before packing: 47,153 LUT4 of 83,640 (56%), 47,774
+Resources of seed 1 before packing: 47,203 LUT4 of 83,640 (56%), 47,782
 flip-flops (57%), 93 of 208 EBRs (44%) and 111 of 156 multipliers (71%).
+
+## Release 1.3
+
+Release 1.3 cleared the blanker's half-period flag with the clk_dsp reset,
+took the window settings with the header as the window enters the
+transform, set every registered reset copy asynchronously and timed the
+report and response FIFOs as built. It is commit e8c9a3e (RTL of f353c11),
+and its release run passed twelve of fourteen steps, `make stats` failing on
+the 30 times trains and `make ooc` on host_receive's clk_rx at 153.1 MHz
+(`runs/release.md`). Every seed met every clock with hold, the committed
+seed at 115.50 MHz on clk_dsp.
 
 ## Release 1.2
 
@@ -160,17 +165,6 @@ Misses come first, each with its best figure and what limits it.
   in plain noise. Those causes were not traced again after the half-step
   mean. A factor of 4, holds of 63 and budgets of 128 and 256 were tried
   then and traded agreement or strong preambles for it (`runs/algorithm.md`).
-- host_receive misses its clk_rx target out of context: 153.1, 168.2 and
-  152.6 MHz on seeds 1 to 3 against 167 (the whole device routes clk_rx at
-  158.05 to 171.73 MHz against 125). The path runs from the receiver's frame
-  end through the received-commands FIFO's record and overflow terms into
-  the enable of a drop toggle, five LUTs deep with 5.24 ns of routing. It
-  appeared when the FIFO's write side took its reset asynchronously. One
-  attempt, setting only the request asynchronously (748e41d), met the unit
-  on all three seeds but moved the whole device's placement so that the
-  committed seed missed clk_dsp (96.30 MHz), and was reverted
-  (`runs/ooc.md`, `runs/timing.md`). Registering the toggle's enable a cycle
-  later was not tried.
 - Under the periodic impulse trains the blanker costs detection: 4.0 points
   at 10 times (47.83% to 43.83% of 600 preambles, standard error 0.83 points) and 14.3
   points at 30 times (40.33% to 26.00%, standard error 1.49 points), because
@@ -222,16 +216,32 @@ Misses come first, each with its best figure and what limits it.
   the command budget rests on equal output delays, the read budget on the
   I/O register's setup and hold (both assumed, Pin plan), and the tristate
   registers' state at power-up on their packed configuration.
-- The out-of-context margins of the ring are 3.1% to 6.1% over its clk_sdram
-  target, and the ring's worst paths moved by up to 40 MHz between small
-  netlist changes (`runs/ooc.md`). The noise estimator meets 133 MHz out of
-  context with 1.7% on seed 1, and a copy whose settings inputs were only
-  renamed gave 120.8 MHz on seed 3.
-- The whole device's clk_dsp on the committed seed moved from 115.50 to
-  96.30 MHz when host_receive lost seven LUTs (748e41d). The worst paths of
-  that run were high-fanout nets in the arbiter and the framer, units the
-  change did not touch, so the margin rests on placement more than on any
-  one path. Seed 3 of the release has 2.1%.
+- The out-of-context margins of the ring are 4.8% to 6.3% over its
+  clk_sdram target, and the ring's worst paths move by tens of MHz between
+  small netlist changes: the writer's changes of release 1.4 alone took its
+  seed 2 to 162.0 MHz until the reader's burst flag was added (`runs/ooc.md`).
+  The noise estimator meets 133 MHz out of context with 1.7% on seed 1, and
+  a copy whose settings inputs were only renamed gave 120.8 MHz on seed 3.
+- Each netlist change gives the whole device a new layout. The first three
+  rounds of release 1.4 missed clk_dsp on one seed each (97.48, 92.14 and
+  96.35 MHz), on paths in the ring writer, the framer and the transform's
+  reset, which the change before had not touched (`runs/timing.md`,
+  Release 1.4, four rounds). In the release's layout the worst path of
+  every seed is in the noise estimator, and seed 4 has 7.4% of margin.
+- The register bridge's ready reaches the received-commands FIFO's fetch
+  and pointers through about seven LUTs and the route from the bridge to
+  the FIFO, which limited three seeds of round C at 9.1 to 9.3 ns. A spare
+  register behind the FIFO's output, which would end that path at the
+  output pair, passed the host cases and was not kept.
+- The received-commands FIFO's clear is its held flop, which the reset
+  copy sets asynchronously. A reset that arrives within the set-to-output
+  delay before a clk_rx edge can reach the frame logic at that edge before
+  the clear does, so a frame ending there can flip a drop toggle and count
+  in `RX_FCS_ERRORS` or `RX_DISCARDED`; on the read side `rd_valid` stays
+  high for that delay. The reset is asynchronous to the clock, so which
+  edge first sees it was a race before as well. A two-clock model of the
+  FIFO shows the case; nextpnr does not time the set arc, and no test
+  covers it.
 - The framer's shift register adds about 1,480 flip-flops. The SDRAM ring
   uses about 3,370 LUTs against the estimate of 2,500, the noise estimator
   about 5,260 against 2,500 and each transform about 4,500 to 4,700. The

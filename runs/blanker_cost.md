@@ -185,3 +185,9 @@ cost` on that commit:
 The reset shares the flop's set-reset input with no LUT of its own, and the
 count fell by one LUT4, within the two LUT4 by which Yosys moved the count
 between equal builds.
+
+Release 1.4 (b2f92a8) leaves the conditioning row, the blanker and the
+scheduler unchanged, and `make cost` on that commit gives the same rows:
+
+    PASS  impulse_blanker: 116 LUTs of 121 allowed, 2 EBRs, no multiplier
+    PASS  overlap_scheduler less overlap_scheduler_direct: 114 LUTs of 121 allowed, 2 EBRs, no multiplier

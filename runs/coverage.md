@@ -14,16 +14,16 @@ Continuous assignments and instances carry no count, so a file with
 nothing else is left out of the total. In `dsp_mult18.v` the simulation branch is counted, because the
 MULT18X18D branch is compiled only for synthesis.
 
-The release run of commit e8c9a3e (`runs/release.md`, release 1.3) ran the
+The release run of commit b2f92a8 (`runs/release.md`, release 1.4) ran the
 26 CI scenarios and long_traffic, rx_stopped_power_up from random initial
-state, each passed its check, and the step took 26 min beside the other
-release steps. Release 1.2 (e1bb1ea) gave 97.8% of 4,277 lines, release 1.1
-(27b693f) 97.8% of 4,210 and release 1.0 (4dd9a13) 97.6% of 3,965. The
-first run of release 1.3 (f353c11) failed rx_stopped_power_up, which did not
-get its plusargs, and gave 97.9% of 4,349. The table below is the report of
-the e8c9a3e run.
+state, each passed its check, and the step took 21 min beside the other
+release steps. Release 1.3 (e8c9a3e) gave 98.3% of 4,349 lines, release 1.2
+(e1bb1ea) 97.8% of 4,277, release 1.1 (27b693f) 97.8% of 4,210 and release
+1.0 (4dd9a13) 97.6% of 3,965. The first run of release 1.3 (f353c11) failed
+rx_stopped_power_up, which did not get its plusargs, and gave 97.9% of
+4,349. The table below is the report of the b2f92a8 run.
 
-    coverage: 98.3% of 4349 lines, at least 90.0%
+    coverage: 98.3% of 4376 lines, at least 90.0%
 
 ## Results
 
@@ -33,7 +33,7 @@ the e8c9a3e run.
 | rtl/adc_spi.v | 50 | 48 | 96.0 |
 | rtl/async_fifo.v | 145 | 145 | 100.0 |
 | rtl/block_fifo.v | 67 | 67 | 100.0 |
-| rtl/capture_reader.v | 407 | 388 | 95.3 |
+| rtl/capture_reader.v | 409 | 390 | 95.4 |
 | rtl/channel_conditioner.v | 25 | 25 | 100.0 |
 | rtl/clock_reset.v | 17 | 14 | 82.4 |
 | rtl/correlator_divider.v | 34 | 34 | 100.0 |
@@ -46,10 +46,10 @@ the e8c9a3e run.
 | rtl/event_arbiter.v | 467 | 463 | 99.1 |
 | rtl/fft_butterfly.v | 51 | 51 | 100.0 |
 | rtl/fft_delay.v | 20 | 20 | 100.0 |
-| rtl/fft_dif_r22.v | 28 | 28 | 100.0 |
+| rtl/fft_dif_r22.v | 38 | 38 | 100.0 |
 | rtl/fft_twiddle.v | 46 | 46 | 100.0 |
 | rtl/fft_twiddle_rom.v | 8 | 8 | 100.0 |
-| rtl/forward_transform.v | 29 | 29 | 100.0 |
+| rtl/forward_transform.v | 34 | 34 | 100.0 |
 | rtl/handshake_crossing.v | 43 | 40 | 93.0 |
 | rtl/host_link.v | 6 | 6 | 100.0 |
 | rtl/host_receive.v | 15 | 15 | 100.0 |
@@ -72,7 +72,7 @@ the e8c9a3e run.
 | rtl/report_framer.v | 56 | 56 | 100.0 |
 | rtl/reset_sync.v | 5 | 5 | 100.0 |
 | rtl/ring_status.v | 37 | 35 | 94.6 |
-| rtl/ring_writer.v | 85 | 82 | 96.5 |
+| rtl/ring_writer.v | 95 | 92 | 96.8 |
 | rtl/rx_fifo.v | 147 | 143 | 97.3 |
 | rtl/sample_aligner.v | 191 | 187 | 97.9 |
 | rtl/sdram_controller.v | 248 | 240 | 96.8 |
@@ -80,7 +80,7 @@ the e8c9a3e run.
 | rtl/sync_bits.v | 7 | 7 | 100.0 |
 | rtl/tick_register.v | 14 | 14 | 100.0 |
 | rtl/zero_crossing.v | 58 | 58 | 100.0 |
-| total | 4349 | 4276 | 98.3 |
+| total | 4376 | 4303 | 98.3 |
 
 
 Uncovered lines
@@ -90,14 +90,14 @@ rtl/adc_spi.v
     88        read_data <= {received[6:0], sdio_sync[1]};
 
 rtl/capture_reader.v
-    228       4'd1: frame_last = 10'd737;
-    230-234   4'd3: frame_last = 10'd245;
-    236-238   4'd9: frame_last = 10'd81;
-    471       : setup_slot + RING_SLOTS - distance;
-    516-519   read_request <= 1'b0;
-    781-782   byte_valid <= 1'b1;
-    785       terminator_pending <= 1'b0;
-    822-823   end else if (accepted) begin
+    229       4'd1: frame_last = 10'd737;
+    231-235   4'd3: frame_last = 10'd245;
+    237-239   4'd9: frame_last = 10'd81;
+    472       : setup_slot + RING_SLOTS - distance;
+    520-523   read_request <= 1'b0;
+    785-786   byte_valid <= 1'b1;
+    789       terminator_pending <= 1'b0;
+    826-827   end else if (accepted) begin
 
 rtl/clock_reset.v
     122-124   pin_sync     <= 2'b00;
@@ -140,14 +140,14 @@ rtl/ring_status.v
     83        capture_state <= ABORTED;
 
 rtl/ring_writer.v
-    133-134   end else if (tick_taken & !tick_follows) begin
-    177       data <= 16'h8001;
+    137-138   end else if (tick_taken & !tick_follows) begin
+    197       data <= 16'h8001;
 
 rtl/rx_fifo.v
-    160       dropping <= 1'b1;
-    162       overflow <= 1'b1;
-    179       fcs_drop_toggle <= ~fcs_drop_toggle;
-    181       discard_drop_toggle <= ~discard_drop_toggle;
+    161       dropping <= 1'b1;
+    163       overflow <= 1'b1;
+    180       fcs_drop_toggle <= ~fcs_drop_toggle;
+    182       discard_drop_toggle <= ~discard_drop_toggle;
 
 rtl/sample_aligner.v
     268       twice <= 1'b1;
@@ -160,12 +160,3 @@ rtl/sdram_controller.v
     422       default: job <= JOB_CHOOSE;
     429       expected_known <= 1'b0;
 
-## Lines not reached
-
-Most uncovered lines are error and corner paths that only the unit
-testbenches reach: the capture reader's malformed-request, abort and
-drain-after-flush paths, frame lengths for five to eleven channels, the
-receive MAC's oversize and no-room records, the FIFO discard after a flush in
-mid-frame, and the ADC control port's read-back shift (the top level has no
-ADC that answers). The board reset filter's unlock branch is not reached,
-because the PLL model never loses lock.

@@ -806,3 +806,52 @@ host_receive's clk_rx alone:
 | host_link | clk | 133 | 191.2 | 2233 | 2161 | 0 | 0 |
 | mdio_master | clk | 133 | 231.5 | 92 | 83 | 0 | 0 |
 | adc_spi | clk | 133 | 255.7 | 66 | 58 | 0 | 0 |
+
+## Release 1.4: host_receive, and the units of the new layout
+
+The received-commands FIFO cleared each side with its reset or its held
+flop (`wr_rst | wr_held`, `rd_rst | rd_held`). Since release 1.3 the held
+flop is set at once by that reset, so the reset term adds nothing to the
+clear but one gate between two asynchronous flops and about 110 enables,
+among them every frame-end term of the write side. The clears are now the
+held flops alone. `make ooc-seeds OOC_UNIT=host_receive`, seeds 1 to 3:
+
+| host_receive | clk_rx (167) | clk_dsp (133) | LUT4 |
+|---|---|---|---|
+| release 1.2 (e1bb1ea) | 179.0, 180.7, 174.4 | 187.5, 168.9, 175.2 | 433 |
+| release 1.3 (e8c9a3e) | 153.1, 168.2, 152.6 | 151.1, 161.1, 164.1 | 449 |
+| clears from the held flops | 184.9, 170.8, 174.4 | 168.8, 164.4, 168.3 | 442 |
+
+Seed 2 now ends where release 1.2 did, on the frame end's record decision
+into the write address of the EBR:
+
+```
+clk-to-q  0.40  0.40 Source receiver.out_status_TRELLIS_FF_Q.Q
+routing  2.02  4.14 Net command_fifo.overflow_LUT4_B_Z[3] (59,44) -> (63,45)
+routing  1.34  5.65 Net command_fifo.write_address[6] (63,45) -> (62,46)
+setup  0.20  5.86 Source command_fifo.memory.0.1.ADA8
+1.14 ns logic, 4.72 ns routing
+```
+
+The drop toggles' enables were left as they are. The host bench fails when
+`wr_held` or `rd_held` is low at an edge while its side's reset copy is set,
+and it did so in 7 and 3 of the 37 cases on copies of the FIFO in which
+`wr_held` or `rd_held` was a plain flop.
+
+The layout rounds (Timing closure, Release 1.4, four rounds) changed four
+more units. Seeds 1 to 3 of each on the release's RTL:
+
+| Unit | Clock | Target MHz | Seeds 1, 2, 3 |
+|---|---|---|---|
+| sdram_ring | clk_sdram | 178 | 186.6, 188.8, 189.2 |
+| sdram_ring | clk_tx | 167 | 197.0, 197.1, 198.6 |
+| sdram_ring | clk_dsp | 133 | 195.7, 154.8, 174.6 |
+| report_framer | clk | 133 | 225.6, 248.9, 229.4 |
+| fft_dif_r22 | clk | 133 | 152.0, 163.9, 165.7 |
+
+With the writer's changes alone the ring's seed 2 gave 162.0 MHz on
+clk_sdram, in the capture reader's request enable after a zero test of the
+22-bit burst count five LUTs deep. A flag kept with the count removed it. A
+second flag for the credit count made it worse (163.9 and 170.6 MHz on
+seeds 1 and 3), because its next value came through the credit timer's
+compare and an adder, and it was not kept.

@@ -4,7 +4,7 @@ The whole device was simulated from its ADC pins in Verilator for 33.8 ms of clk
 
 The run was made with `make rates` on the commit 0ef79e3. The simulation took 161 s of wall time on one thread. The result was a pass: 0 checks failed, 12 of 12 planted faults caught, and the comparison with the model passed.
 
-The release run of commit 27b693f, which changes the aligner's flywheel compares and the ring's FIFO and crossings, ran it again and passed with the same rate, duty, latency and overflow lines and 12 of 12 planted faults caught. The release run of commit e1bb1ea (release 1.2), with the registered next-hop decode and tick set and the half-step blanker mean, passed again in 232 s with the same rate (48.0019 MS/s through the transform and each correlator), duty (48.00%), ready-to-last-record latency (15,212 to 15,345 cycles) and overflow lines. The release run of commit e8c9a3e (release 1.3), with the window settings carried in the transform's header queue, passed again in 276 s with the same rate, duty, latency and overflow lines and 12 of 12 planted faults caught. The tables below are those of the 0ef79e3 run.
+The release run of commit 27b693f, which changes the aligner's flywheel compares and the ring's FIFO and crossings, ran it again and passed with the same rate, duty, latency and overflow lines and 12 of 12 planted faults caught. The release run of commit e1bb1ea (release 1.2), with the registered next-hop decode and tick set and the half-step blanker mean, passed again in 232 s with the same rate (48.0019 MS/s through the transform and each correlator), duty (48.00%), ready-to-last-record latency (15,212 to 15,345 cycles) and overflow lines. The release run of commit e8c9a3e (release 1.3), with the window settings carried in the transform's header queue, passed again in 276 s with the same rate, duty, latency and overflow lines and 12 of 12 planted faults caught. The release run of commit b2f92a8 (release 1.4), with the transform's own reset copies and the ring writer's registered block position, passed again in 212 s with the same rate, duty, latency and overflow lines and 12 of 12 planted faults caught. The tables below are those of the 0ef79e3 run.
 
 ## Windows
 

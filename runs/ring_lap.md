@@ -134,3 +134,11 @@ SDRAM model's timing checks, in 490 s of wall time beside the other steps:
 
     LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
     LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+
+The release run of commit b2f92a8 (release 1.4), with the writer's block
+position, divider flag and channel count registered or resting and the
+reader's burst flag, gave the same figures with no violation of the SDRAM
+model's timing checks, in 406 s of wall time beside the other steps:
+
+    LAP simulated 804.4 ms, blocks written 12567, blocks dropped 0, ring first block 1647
+    LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s

@@ -1019,3 +1019,144 @@ flip-flops (57%), 93 DP16KD (44%), 111 MULT18X18D (71%) and 86 of 365 I/O.
 `placement.png` is now seed 1 of this run, with its legend in
 `placement.txt`. No ECO or patch of a routed design was made in this or
 any earlier release.
+
+## Release 1.4, four rounds
+
+Release 1.4 takes the reset term out of the received-commands FIFO's
+clears, so that host_receive meets its out-of-context target again (Out-of-
+context timing of the units, Release 1.4). Each change of the netlist gives
+a new layout, and the first three rounds of four seeds each showed paths
+that no earlier layout had limited on. Every round was `make pnr-seeds` or
+the same nextpnr command with a read-only script after routing that wrote
+the routed delay of every arc.
+
+| Round | Change | clk_dsp, seeds 1 to 4 | Other clocks |
+|---|---|---|---|
+| A | FIFO clears from the held flops | 97.48, 110.84, 116.05, 113.37 | met |
+| B | and the writer's block position and divider flag registered | 104.61, 92.14, 111.74, 108.87 | met |
+| C | and the writer's channel count and dividend, eight framer enables | 96.35, 109.99, 108.53, 108.14 | met |
+| D | and the reader's burst flag, three reset copies in the transform | 111.33, 110.68, 114.00, 107.43 | met |
+
+Round A missed on the committed seed in the ring writer, whose block start
+was decoded from the tick number and then reached its divider and channel
+count through four more LUTs. The writer's samples sit in the middle of the
+die beside the aligner and its control at the bottom, so the channel count
+was 30 rows from the decision that cleared it:
+
+```
+clk-to-q  0.40  0.40 Source core.ring.writer.tick_number_TRELLIS_FF_Q.Q
+routing  1.46  4.43 Net core.ring.writer.filling_LUT4_C_Z[0] (60,85) -> (64,89)
+routing  1.63  8.59 Net core.ring.writer.tick_taken_LUT4_C_D_LUT4_B_Z[2] (64,86) -> (58,71)
+setup  0.29  10.26 Source core.ring.writer.channel_TRELLIS_FF_Q_2.LSR
+1.76 ns logic, 8.50 ns routing
+```
+
+Round B registered the block position at the strobe and kept a flag beside
+the divider's step count. Seeds 1 and 2 then ended on the framer's record
+loads, one flop for a quarter of the 1,616-flop frame register (7.11 ns of
+routing on seed 2), and seeds 3 and 4 still on the writer, on the divider's
+set-reset and on the crossing's stop into the channel count. Round C gave
+the framer eight load and enable copies, cleared the writer's channel count
+whenever nothing is sent and kept its dividend out of the reset. Seed 1 then
+ended on the transform's one reset copy, placed beside the header queue 41
+rows below the last butterflies:
+
+```
+clk-to-q  0.40  0.40 Source core.transform.rst_TRELLIS_FF_Q.Q
+routing  9.70  10.09 Net core.dsp_reset[15] (82,53) -> (81,12)
+setup  0.29  10.38 Source core.transform.transform.butterfly_9.second_TRELLIS_FF_Q.LSR
+0.68 ns logic, 9.70 ns routing
+```
+
+and seeds 2 to 4 on the register bridge's ready into the received-commands
+FIFO's fetch, 9.1 to 9.3 ns. Round D gave the header queue and each half of
+the transform pipeline a copy of their own and moved the capture reader's
+burst count test into a flag (its out-of-context seed 2 had dropped to 162.0
+MHz on clk_sdram in the request enable). Every seed then met every clock,
+and seeds 1, 2 and 3 reached 110 MHz on clk_dsp. All four worst paths of
+round D are in the noise estimator, for example on seed 4 a single net
+across the die from the slot sequencer into the current bin's start:
+
+```
+clk-to-q  0.40  0.40 Source core.noise.lead_count_TRELLIS_FF_Q_3.Q
+routing  6.03  9.31 Net core.noise.cur_load (67,11) -> (49,60)
+setup  0.00  9.31 Source core.noise.cur_start_TRELLIS_FF_Q_9.CE
+0.94 ns logic, 8.37 ns routing
+```
+
+A spare register behind the received-commands FIFO's output, which takes
+the bridge's ready out of the fetch, passed the 37 host cases but was left
+out, because round D no longer limits on that path.
+
+The FIFO's clears, the writer's changes and the framer's eight copies were
+compared with the RTL before them in miters under SymbiYosys, by hand and
+not kept in the tree. The framer and the FIFO (two clocks, ADDR_WIDTH 3)
+proved equal in every flop by k-induction with smtbmc and z3. The writer,
+with a reset at the start and strobes at least 14 cycles apart, proved
+equal at every port by abc pdr, with `data` compared only while `write` is
+high. With `write` low the new `data` differs, because the old channel
+count rested at 12, beyond the twelve held samples. A planted difference in
+each was caught. The reader's burst flag and the transform's reset copies
+were not compared formally; the ring bench asserts the flag, and the
+transform's unit cases pass.
+
+## Release 1.4
+
+Release 1.4 is commit b2f92a8, the RTL of round D. Its release run
+(`runs/release.md`) gave the layout of round D figure for figure. Every seed
+meets every clock with no hold violation and every crossing within its
+bound, and the aim of 110 MHz on clk_dsp is met by the committed seed
+(11.3% of margin) and by seeds 2 and 3:
+
+| Seed | clk_dsp | clk_sdram | clk_tx | clk_rx | Result |
+|---|---|---|---|---|---|
+| 1 (committed) | 111.33 | 161.58 | 155.67 | 155.26 | met |
+| 2 | 110.68 | 162.65 | 160.44 | 162.15 | met |
+| 3 | 114.00 | 155.01 | 144.05 | 135.21 | met |
+| 4 | 107.43 | 153.99 | 161.00 | 144.32 | met |
+| e8c9a3e (release 1.3) | 115.50, 120.51, 102.11, 118.46 | 139.12, 148.24, 167.45, 151.61 | 165.81, 152.28, 161.00, 146.09 | 170.01, 171.73, 158.05, 163.85 | met |
+
+The worst clk_dsp path of every seed is in the noise estimator (round D
+above). Seed 1 runs from the stage-2 mode flop through the reference index
+into the snapshot data, 7.69 ns of it routing:
+
+```
+clk-to-q  0.40  0.40 Source core.noise.s2_mode_TRELLIS_FF_Q.Q
+routing  2.55  5.70 Net core.noise.cur_refidx_LUT4_C_Z_LUT4_D_Z[3] (73,40) -> (92,20)
+routing  2.46  8.34 Net core.noise.cur_refidx_LUT4_C_Z_LUT4_D_Z_LUT4_D_Z[2] (92,20) -> (91,21)
+setup  0.00  8.98 Source core.noise.s3_snap_data_TRELLIS_FF_Q_8.DI
+1.29 ns logic, 7.69 ns routing
+```
+
+Routed crossing delays in ns, seeds 1 to 4, against the bound of the faster
+clock's period:
+
+| From | To | Seeds 1 to 4 | Bound |
+|---|---|---|---|
+| clk_dsp | clk_sdram | 4.97, 4.76, 5.00, 4.60 | 7.5 |
+| clk_dsp | clk_tx | 3.18, 3.33, 2.75, 2.76 | 8.0 |
+| clk_dsp | clk_rx | 2.73, 2.97, 3.38, 2.71 | 8.0 |
+| clk_sdram | clk_dsp | 2.18, 1.66, 2.43, 1.63 | 7.5 |
+| clk_sdram | clk_tx | 1.59, 1.35, 1.35, 1.54 | 7.5 |
+| clk_tx | clk_dsp | 1.98, 1.65, 1.55, 1.85 | 8.0 |
+| clk_tx | clk_sdram | 1.97, 1.46, 1.73, 1.57 | 7.5 |
+| clk_rx | clk_dsp | 1.38, 2.79, 1.42, 1.44 | 8.0 |
+| each clk_adcN | clk_dsp | 1.45 to 2.18 | 10.0 |
+| clk_dsp | each clk_adcN (reset synchronizers) | 2.40 to 3.40 | 10.0 |
+| pins | clk_dsp | 5.13, 5.22, 5.42, 5.05 | 10.0 |
+| clk_dsp | pins | 7.66, 7.37, 7.68, 7.96 | 10.0 |
+
+The SDRAM pins carry every register in their I/O cells on every seed:
+
+| Seed | Outputs in I/O registers | Tied | Inputs in I/O registers | Input register to fabric, ns | Bound, ns |
+|---|---|---|---|---|---|
+| 1 | 37 | 1 | 16 | 1.35 to 2.41 | 7.50 |
+| 2 | 37 | 1 | 16 | 1.34 to 2.48 | 7.50 |
+| 3 | 37 | 1 | 16 | 1.35 to 2.57 | 7.50 |
+| 4 | 37 | 1 | 16 | 1.48 to 2.66 | 7.50 |
+
+Utilization of seed 1 before packing: 47,203 LUT4 of 83,640 (56%), 47,782
+flip-flops (57%), 93 DP16KD (44%), 111 MULT18X18D (71%) and 86 of 365 I/O.
+`placement.png` is now seed 1 of this run, with its legend in
+`placement.txt`. No ECO or patch of a routed design was made in this or
+any earlier release.
