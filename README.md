@@ -31,11 +31,11 @@ sweep, SDRAM ring, host link) and the top-level testbench (26 Verilator
 scenarios with the checker's self-test, and a four-state run in Icarus),
 plants faults in copies of the design and checks that each is caught, and
 synthesizes and packs the whole design. It ends with the line
-`ci: N passed, M failed`. On a clean clone of commit 4010858 with an empty
-HOME it gave `ci: 16 passed, 0 failed` in 14 min 35 s here on the machine's
-15 cores, with the last five minutes of the release run of e8c9a3e beside
-it. The faults step (14 min) and the top-level scenarios (11 min) were the longest
-steps.
+`ci: N passed, M failed`. On a clean clone of commit 2daeb65 with an empty
+HOME it gave `ci: 16 passed, 0 failed` in 14 min 30 s here on the machine's
+15 cores, with the netlist smoke test of the release run of b2f92a8 beside
+it. The faults step (14 min) and the top-level scenarios (10 min) were the
+longest steps.
 
 Other targets, outside CI:
 

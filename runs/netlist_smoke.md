@@ -179,3 +179,14 @@ run's bit for bit and cycle for cycle, in 41 min of wall time beside the
 other steps:
 
     sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+
+## Release 1.4
+
+The release run of commit b2f92a8 ran the smoke test on the netlist with
+the transform's own reset copies, the writer's and reader's registered
+decodes, the framer's eight enables and the received-commands FIFO's
+clears from its held flops. The two report frames of two_modes were equal
+to the RTL run's bit for bit and cycle for cycle, in 35 min of wall time
+beside the other steps:
+
+    sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle

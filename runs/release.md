@@ -8,7 +8,68 @@ release 1.0 (first and second run below) started from a fresh `git clone` of
 their commit with an empty build folder, on this machine's 15 cores. A `make
 ci` of a clean clone ran beside the first run for its first 16 minutes, and
 the second ran alone. Release 1.1 also took two runs, both from fresh clones,
-release 1.2 one and release 1.3 three.
+release 1.2 one, release 1.3 three and release 1.4 one.
+
+## Release 1.4, commit b2f92a8
+
+The run started from a fresh `git clone` of b2f92a8 with an empty build
+folder and an empty HOME, with `python3 scripts/release.py --cores 13`.
+Equivalence runs of SymbiYosys on three cores, `make cost` and a ring bench
+case shared the machine in its first 25 minutes, and a `make ci` of a clean
+clone of 2daeb65 its last 15. Thirteen of the fourteen steps passed
+in 49 min. `make stats` failed on the listed agreement under trains at 30
+times the background with the blanker on (99.17%), a known issue of the
+README. The constraint files equal those of release 1.0:
+
+    Constraint files against 4dd9a13: no difference.
+
+| Step | What it shows | Result | Start (min) | Wall time (min) |
+|---|---|---|---|---|
+| `make synth` | synthesis of the whole device | passed | 0.0 | 2.7 |
+| `make pnr-seeds` | place and route of seeds 1 to 4, the SDRAM I/O registers | passed | 2.7 | 11.2 |
+| `make sim-netlist` | smoke test on the synthesized netlist | passed | 13.8 | 35.1 |
+| `make ooc` | every unit alone, a third over its clock | passed | 25.2 | 1.8 |
+| `make coverage` | line coverage of the RTL, at least 90% | passed | 2.7 | 21.0 |
+| `make stats` | fixed-point model against the floating-point reference | failed (30 times trains) | 13.8 | 11.4 |
+| `make rates` | full-length rate run of the whole device | passed | 23.6 | 3.5 |
+| `make sim-top-long` | long top-level scenarios | passed | 3.0 | 5.7 |
+| `make sim-top-icarus` | four-state run, no unknown control output after reset | passed | 0.0 | 1.2 |
+| `make ring-lap` | one lap of the SDRAM ring at real rates | passed | 8.7 | 6.8 |
+| `make model` | Murphi models of the bridge and the ring | passed | 0.0 | 3.0 |
+| `make formal` | k-induction proof of the aligner's prediction flop | passed | 0.0 | 0.2 |
+| `make pins-check` | pin and bank plan against the constraint file | passed | 0.0 | 0.0 |
+| `make bit` | bitstream of the committed seed | passed | 13.8 | 0.1 |
+
+Against release 1.3, this commit clears the received-commands FIFO from its
+held flops, registers the ring writer's block position and divider flag,
+rests its channel count between ticks, keeps the capture reader's burst
+test in a flag, gives the framer eight load and enable copies and gives the
+forward transform three reset copies of its own. Its layout is that of
+round D (Timing closure, Release 1.4, four rounds), figure for figure.
+
+Result lines of the steps, from the run's record:
+
+```
+synth: 46227 LUTs (26433 LUT4, 8921 CCU2C, 488 distributed RAMs of 4 LUTs), 47782 flip-flops, 93 EBRs, 111 multipliers
+seed 1: met   clk_dsp 111.33, clk_sdram 161.58, clk_tx 155.67, clk_rx 155.26 MHz
+seed 2: met   clk_dsp 110.68, clk_sdram 162.65, clk_tx 160.44, clk_rx 162.15 MHz
+seed 3: met   clk_dsp 114.00, clk_sdram 155.01, clk_tx 144.05, clk_rx 135.21 MHz
+seed 4: met   clk_dsp 107.43, clk_sdram 153.99, clk_tx 161.00, clk_rx 144.32 MHz
+| 1 | 37 | 1 | 16 | 1.35 to 2.41 | 7.50 |
+| 2 | 37 | 1 | 16 | 1.34 to 2.48 | 7.50 |
+| 3 | 37 | 1 | 16 | 1.35 to 2.57 | 7.50 |
+| 4 | 37 | 1 | 16 | 1.48 to 2.66 | 7.50 |
+sim-netlist: two_modes passed, 2 frames equal to the RTL run's bit for bit and cycle for cycle
+| host_receive | clk_dsp | 133 | 168.8 | 442 | 269 | 3 | 0 |
+| host_receive | clk_rx | 167 | 184.9 | 442 | 269 | 3 | 0 |
+coverage: 98.3% of 4376 lines, at least 90.0%
+agreement: 99.83% with the blanker on (5 disagreements), 99.93% off (2), target 99.5%
+agreement under trains at 30 times: 99.17% with the blanker on, target 99.5%
+rates: ok    rate      hops 16 to 128, forward transform 48.0019 MS/s, correlator 0 48.0019 MS/s, correlator 1 48.0019 MS/s, correlator 2 48.0019 MS/s, correlator 3 48.0019 MS/s
+LAP write 48.00 MB/s, read 47.30 MB/s, bus busy 50.8% of cycles (135.4 MB/s of 266.7), usable 186.7 MB/s
+model: bridge passed,  915214 states, 6072167 rules fired in 6s.
+model: ring passed,  4714315 states, 48365479 rules fired in 78s.
+```
 
 ## Release 1.3, commit e8c9a3e
 
