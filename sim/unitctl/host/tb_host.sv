@@ -1009,6 +1009,9 @@ module tb_host;
             $display("FAIL cannot open the stimulus");
             $finish;
         end
+        // The power-up level is written here as well, because a four-state simulator starts
+        // phy_reset_n at its initial value without an event that the monitor below could see.
+        note($sformatf("phy_reset_n %b", phy_reset_n));
 
         while ($fscanf(stimulus, "%s", command) == 1 && command != "end")
             run_command();
