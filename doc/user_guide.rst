@@ -105,7 +105,7 @@ Target                 Run by    Action
 ``sim-ring``           ci        the SDRAM ring with the SDRAM model
 ``ring-lap``            release   the ring for more than one lap at real rates
 ``sim-host``           ci        the host link against the model of the register bridge
-``sim-host-icarus``              the host link cases in four states
+``sim-host-icarus``    ci        the host link cases in four states
 ``sim-top``            ci        the CI scenarios of the top-level testbench, and its
                                  checker's self-test
 ``sim-top-long``       release   the long top-level scenario

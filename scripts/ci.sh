@@ -87,6 +87,7 @@ step sim-unit-netlist make --no-print-directory sim-unit-netlist
 step sim-mult make --no-print-directory sim-mult
 step sim-unitctl make --no-print-directory sim-unitctl
 step sim-host make --no-print-directory sim-host
+step sim-host-icarus make --no-print-directory sim-host-icarus HOST_JOBS=4
 
 collect
 

@@ -58,6 +58,13 @@ def op_stuck_zero(line):
     return m.group(1) + "0;" + line[m.end():]
 
 
+def op_drop_statement(line):
+    m = re.match(r"(\s*)[\w\[\]:]+\s*<=\s*[^;]+;\s*$", line)
+    if not m:
+        return None
+    return m.group(1) + ";"
+
+
 def op_move_pin(line):
     m = re.match(r'(\s*LOCATE\s+COMP\s+"[^"]+"\s+SITE\s+")([A-Z]+)(\d+)(".*)', line)
     if not m:
@@ -77,10 +84,11 @@ OPERATORS = {
     "const_plus_one": op_const_plus_one,
     "plus_minus": op_plus_minus,
     "stuck_zero": op_stuck_zero,
+    "drop_statement": op_drop_statement,
     "move_pin": op_move_pin,
     "drop_frequency": op_drop_frequency,
 }
-RTL_OPERATORS = ["eq_ne", "invert_if", "const_plus_one", "plus_minus", "stuck_zero"]
+RTL_OPERATORS = ["eq_ne", "invert_if", "const_plus_one", "plus_minus", "stuck_zero", "drop_statement"]
 CONSTRAINT_OPERATORS = ["move_pin", "drop_frequency"]
 
 

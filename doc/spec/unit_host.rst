@@ -358,7 +358,10 @@ These run in the host testbench (``make sim-host``, cases in
 ``tests/cases/host``) with a PHY model at the RGMII pins that can drop,
 repeat and delay frames. In every case the bench also fails when
 ``wr_held`` or ``rd_held`` of the received-commands FIFO is low at an edge
-of its clock while that side's reset copy is set.
+of its clock while that side's reset copy is set. ``make sim-host-icarus``
+runs every case but phy_reset again in Icarus, where each flop without an
+initial value starts unknown, so a flop that its reset leaves alone shows
+as unknown bits in a response.
 
 ==========================  =====================================================================
 Test                        Case and expected result
@@ -391,6 +394,12 @@ host_tx_reset               a transmit reset during a capture frame. That frame 
                             after the reset is sent
 host_fcs_error              a request with a bad FCS is counted in ``RX_FCS_ERRORS`` and not
                             executed
+adc_loss_before_reset       each ADC's live bit falls and a board reset follows 0, 1 or 2
+                            clk_dsp edges later. After the reset the three ``ADCn_LOSSES``
+                            read 0, and a second fall then reads 1. With 1 edge the register
+                            file first samples its reset in the cycle in which it has taken
+                            the fall in but not counted it, and the bench fails if the reset
+                            is not yet seen there
 blank_settings_readback     the five blanker settings and ``BLANK_COUNT`` are read at their reset
                             values. Three requests then write the settings and read them back:
                             at the ends of their ranges (``BLANK_ENABLE`` 0, the others at their

@@ -688,6 +688,16 @@ class Scenario:
             for name, value in step["status"].items():
                 device.set_status(name, value)
                 self.emit("status", name, "%x" % device.status[name])
+        elif "status_then_reset" in step:
+            # one input, then a board reset `edges` clk_dsp edges later
+            inputs = step["status_then_reset"]
+            if len(inputs) != 1:
+                raise ValueError("status_then_reset takes one input, not %r" % inputs)
+            (name, value), = inputs.items()
+            device.set_status(name, value)
+            self.emit("status_then_reset", name, "%x" % device.status[name], step.get("edges", 0),
+                      step.get("ns", 500))
+            device.reset()
         elif "capture_answer" in step:
             answer = step["capture_answer"]
             device.capture_answer = {"result": answer.get("result", CAPTURE_ACCEPTED),

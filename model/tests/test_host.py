@@ -297,6 +297,18 @@ def test_adc_losses_count_falling_live_bits():
     assert [device.counters["ADC%d_LOSSES" % a] for a in range(3)] == [2, 0, 1]
 
 
+def test_loss_before_a_board_reset_is_cleared():
+    scenario = host.Scenario({"steps": []})
+    scenario.step({"status_then_reset": {"adc_live": 0b110}, "edges": 1, "ns": 100})
+    assert scenario.lines == ["status_then_reset adc_live 6 1 100"]
+    assert scenario.device.counters["ADC0_LOSSES"] == 0
+    scenario.step({"status": {"adc_live": 0b111}})
+    scenario.step({"status": {"adc_live": 0b110}})
+    assert scenario.device.counters["ADC0_LOSSES"] == 1
+    with pytest.raises(ValueError):
+        scenario.step({"status_then_reset": {"adc_live": 7, "all_lost": 0}})
+
+
 # mac address pairs and the threshold floor
 
 def test_mac_address_changes_on_the_second_word():

@@ -23,6 +23,13 @@ FRAMES_SENT_COUNT_NS = 60.0
 RX_DISCARDED_ADDRESS = 0x0045
 
 
+def wire_bytes(words, path, index):
+    try:
+        return bytes(int(word, 16) for word in words)
+    except ValueError:
+        raise ValueError("frame %s of %s carries unknown bits" % (index, os.path.basename(path))) from None
+
+
 def read_wire(path):
     frames = []
     if not os.path.exists(path):
@@ -36,7 +43,7 @@ def read_wire(path):
                 "index": int(words[0]), "start": float(words[3]) / 1000.0,
                 "end": float(words[4]) / 1000.0, "errors": int(words[5]),
                 "unknown": int(words[6]), "length": int(words[7]),
-                "bytes": bytes(int(word, 16) for word in words[8:]),
+                "bytes": wire_bytes(words[8:], path, words[0]),
             })
     return frames
 

@@ -797,6 +797,24 @@ module tb_host;
         end
     endtask
 
+    task automatic set_status(input reg [8*32-1:0] name, input reg [63:0] level);
+        case (name)
+            "adc_live": adc_live = level[2:0];
+            "all_lost": all_lost = level[0];
+            "channel_valid": channel_valid = level[11:0];
+            "zc_missing": zc_missing = level[2:0];
+            "tick_count": tick_count = level[47:0];
+            "ring_cont_tick": ring_cont_tick = level[47:0];
+            "ring_end_tick": ring_end_tick = level[47:0];
+            "ring_blocks_dropped": ring_blocks_dropped = level[31:0];
+            "capture_state": capture_state = level[2:0];
+            "capture_state_sequence": capture_state_sequence = level[15:0];
+            "capture_frames_sent": capture_frames_sent = level[31:0];
+            "detections_dropped": detections_dropped = level[31:0];
+            default: fail("unknown status input in the stimulus");
+        endcase
+    endtask
+
     task automatic run_command;
         bit timed_out;
         begin
@@ -847,22 +865,28 @@ module tb_host;
                     status = $fscanf(stimulus, "%s %h", word, wide);
                     @(posedge clk_dsp);
                     #1;
-                    case (word)
-                        "adc_live": adc_live = wide[2:0];
-                        "all_lost": all_lost = wide[0];
-                        "channel_valid": channel_valid = wide[11:0];
-                        "zc_missing": zc_missing = wide[2:0];
-                        "tick_count": tick_count = wide[47:0];
-                        "ring_cont_tick": ring_cont_tick = wide[47:0];
-                        "ring_end_tick": ring_end_tick = wide[47:0];
-                        "ring_blocks_dropped": ring_blocks_dropped = wide[31:0];
-                        "capture_state": capture_state = wide[2:0];
-                        "capture_state_sequence": capture_state_sequence = wide[15:0];
-                        "capture_frames_sent": capture_frames_sent = wide[31:0];
-                        "detections_dropped": detections_dropped = wide[31:0];
-                        default: fail("unknown status input in the stimulus");
-                    endcase
+                    set_status(word, wide);
                     repeat (4) @(posedge clk_dsp);
+                end
+                // The register file takes its reset through copies that are set at once, so it
+                // first samples the reset `number` + 1 clk_dsp edges after the input changed.
+                "status_then_reset": begin
+                    status = $fscanf(stimulus, "%s %h %d %d", word, wide, number, limit);
+                    @(posedge clk_dsp);
+                    #1;
+                    set_status(word, wide);
+                    if (number > 0) begin
+                        repeat (number) @(posedge clk_dsp);
+                        #1;
+                    end
+                    board_reset = 1'b1;
+                    note($sformatf("status_then_reset %0s %0h %0d", word, wide, number));
+                    #0.5;
+                    if (link.registers.rst !== 1'b1)
+                        fail("status_then_reset, the register file is not in reset before the next edge");
+                    #(limit * 1.0);
+                    @(posedge clk_dsp);
+                    #1 board_reset = 1'b0;
                 end
                 "capture_answer": begin
                     status = $fscanf(stimulus, "%h %d %h %h", value, number, wide, wide_end);
