@@ -114,8 +114,10 @@ Key of ``bench``       Meaning
                        ``ops`` as read or write, register name and data) or ``capture``
                        (session, sequence, ``start`` tick or ``start_instant``, count,
                        mask, and ``result`` when a refusal is expected), each with
-                       ``fault``, ``lost`` for a frame cut at the pins, and ``expect``
-                       (mask and value of a status register read). With ``after`` set to
+                       ``fault``, ``lost`` for a frame cut at the pins, ``expect``
+                       (mask and value of a status register read) and
+                       ``dropped_in_phy_reset`` for a request that the PHY must drop or
+                       cut. With ``after`` set to
                        ``rx_reset`` the frame waits for the next end of the receive reset
                        and its first byte is taken by the MAC in the MAC's first cycle,
                        and with ``board_reset`` it is sent as the next board reset pulse
@@ -240,7 +242,10 @@ response       one response for every request that the model of the bridge answe
                after the delimiter counts in ``RX_FCS_ERRORS`` unless the MAC is in
                reset too). The last request before a clk_dsp reset may lose its
                response, and the model of the bridge is reset with clk_dsp. A
-               response carries the ``DEVICE_MAC`` that its own request left
+               request with ``expect`` that gets no response fails, unless its step
+               has ``dropped_in_phy_reset``, which fails when the request is not
+               dropped. A response carries the ``DEVICE_MAC`` that its own request
+               left
 capture        every accepted capture sends frames with consecutive indices, the
                first tick of each frame, ``floor(738 / m)`` ticks in every frame but
                the last, one last frame, the whole count unless truncated, and every
@@ -445,7 +450,7 @@ blank_settings_traffic     24 impulses on channels 4, 7 and 10 from 8.2 ms on an
 blank_count_reads          nine impulses of 18,000 to 24,000 LSB on all twelve channels, 430
                            ticks apart from tick 20,150, and 260 requests that each read
                            ``BLANK_COUNT`` once, 7.5 µs apart from 10.05 ms and through the
-                           hops in which the count rises. It is not in the CI set
+                           hops in which the count rises
 blank_count_reset          impulses of 20,000 LSB every 40 samples over 700 LSB rms on every
                            channel and a board reset of 2 µs at 5,438.3 µs, while the scheduler
                            streams hop 19. Silence on every channel for 1,150 ticks after it,
@@ -473,6 +478,12 @@ rx_stop_mid_frame          RXC stops for 5 µs at byte 76 of a request, after it
 tx_stop_mid_frame          PLL B stops for 3 µs at byte 212 of report 1, with the board's
                            clk_tx reset asserted through its unlock. The report does not leave
                            whole, and the next frames leave whole
+counters_power_up          random initial state (seed 2), no board reset, ADC stop or other
+                           disturbance, and a mode 0 preamble on channel 3 at tick 12,000. The
+                           first request after the PHY reset reads the twelve counters 0x0040
+                           to 0x004B. ``RING_BLOCKS_DROPPED`` must read 2 (Interface,
+                           Bring-up), ``FRAMES_SENT`` 1 for the report, ``BLANK_COUNT`` the
+                           model's count and every other counter 0
 long_traffic               62 ms, 20 preambles of every mode on one to five channels, two
                            jammer tones, one ADC, then all three, then another stopped
 short_smoke                350 µs for the four-state run
@@ -809,6 +820,42 @@ dsp_reset_traffic  22,000 µs    1                0
 dsp_reset_traffic  23,900 µs    4                50
 mac_write_report   10,500 µs    5                not read
 =================  ===========  ===============  ===================
+
+counters_power_up was run alone (``make BUILD=<dir>
+<dir>/top/counters_power_up/verdict.txt``) on the RTL of commit bc3273a and
+passed. Every counter read its expected value, and ``BLANK_COUNT`` read 0 as
+the model counts. The run simulates 10.28 ms, so that the model has run
+window 37, whose hop starts before the read, and took 123 s with its check.
+The request leaves 8.3 µs after ``phy_reset_n`` rises. A request whose step
+gives ``expect`` fails the check when it is not answered, whether the PHY
+dropped it or a reset caught it.
+
+The seed was chosen on a copy of the same RTL whose clk_dsp reset leaves
+``adc_lost_edge`` of the register file alone, so each ADC's loss counter
+adds the power-up value of its edge flop once. Seeds 1 to 8 pass on the RTL.
+The counts on the copy below were decoded from its response frames, because
+the check stops at the first counter that differs.
+
+====  ====  ==========  ===========  ===========  ===========
+Seed  RTL   Copy        ADC0_LOSSES  ADC1_LOSSES  ADC2_LOSSES
+====  ====  ==========  ===========  ===========  ===========
+1     pass  fail        0            0            1
+2     pass  fail        1            1            1
+3     pass  fail        0            0            1
+4     pass  fail        1            0            1
+5     pass  fail        1            0            0
+6     pass  pass        0            0            0
+7     pass  fail        1            0            0
+8     pass  fail        1            1            1
+====  ====  ==========  ===========  ===========  ===========
+
+Seed 2 sets the edge flop of every ADC, and the copy fails with
+``request at 10010.0 us: ADC0_LOSSES reads 0x1, expected 0x0 under mask
+0xffffffff``. Verilator draws each power-up value from the seed and a hash
+of the variable's scope and name, so seed 2 keeps these values while
+``adc_lost_edge`` keeps its name and place in the hierarchy. The host
+testbench covers the same flop without a random seed (adc_loss_before_reset,
+and every case in four states).
 
 Not covered
 -----------

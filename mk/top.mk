@@ -12,7 +12,8 @@ TOP_CI := all_channels two_modes one_symbol_continuous adc_stop_restart all_lost
 	zero_crossing domain_resets adc_return_phases missing_mains capture_preamble host_bridge \
 	tick_wrap dsp_reset_traffic early_return zc_reset_levels tx_reset_frame_end mac_write_report \
 	blank_all_channels blank_settings_traffic blank_count_reads blank_count_reset thresh_write_entry \
-	mask_ratio_write_entry rx_stopped_power_up rx_stop_mid_frame tx_stop_mid_frame
+	mask_ratio_write_entry rx_stopped_power_up rx_stop_mid_frame tx_stop_mid_frame \
+	counters_power_up
 TOP_LONG := long_traffic
 TOP_SHORT := short_smoke
 

@@ -454,18 +454,25 @@ def check_host(result, scenario, info, frames, segments, response_ready):
     position = 0
     for step, sent, wanted, flag in expected_responses(scenario, info):
         label = "request at %.1f us" % (sent / 1e6)
+        # A request whose reads the scenario checks must be answered, or nothing is checked,
+        # unless the step says that the PHY drops it in its reset.
+        dropped = step.get("dropped_in_phy_reset", False)
+        unanswered = result.fail if step.get("expect") and not dropped else result.note
         if wanted is None and flag == "phy":
-            result.note("response", "%s was dropped or cut by the PHY in reset" % label)
+            unanswered("response", "%s was dropped or cut by the PHY in reset" % label)
             continue
+        if dropped:
+            result.fail("response", "%s reached the device, the step has it dropped by the PHY "
+                        "in reset" % label)
         if wanted is None:
-            result.note("response", "%s was on the wire in a receive reset and is lost" % label)
+            unanswered("response", "%s was on the wire in a receive reset and is lost" % label)
             continue
         frame, seen = responses[position] if position < len(responses) else (None, None)
         answered = seen is not None and (seen["session"], seen["sequence"]) == \
             (wanted["session"], wanted["sequence"])
         if flag is not None and not (answered and frame["end"] < flag):
-            result.note("response", "%s was in flight at the clk_dsp reset at %.1f us and is "
-                        "not answered" % (label, flag / 1e6))
+            unanswered("response", "%s was in flight at the clk_dsp reset at %.1f us and is "
+                       "not answered" % (label, flag / 1e6))
             continue
         if frame is None:
             result.fail("response", "%s: no response" % label)
