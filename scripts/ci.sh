@@ -63,10 +63,10 @@ collect() {
 }
 
 # longest chains first
-# The job counts are sized for 15 cores. The ring bench and the faults step's three ring
-# copies each take about eight minutes, most of it one lap case, so they set the length.
+# The job counts are sized for 15 cores. The top-level scenarios set the length, and the
+# ring bench comes next, most of it one lap case.
+background sim-top make --no-print-directory sim-top TOP_JOBS=8
 background sim-ring make --no-print-directory sim-ring
-background sim-top make --no-print-directory sim-top TOP_JOBS=6
 background synth_pack make --no-print-directory synth pack
 background sim-top-icarus make --no-print-directory sim-top-icarus
 background model-test make --no-print-directory model-test
