@@ -361,7 +361,13 @@ repeat and delay frames. In every case the bench also fails when
 of its clock while that side's reset copy is set. ``make sim-host-icarus``
 runs every case but phy_reset again in Icarus, where each flop without an
 initial value starts unknown, so a flop that its reset leaves alone shows
-as unknown bits in a response.
+as unknown bits in a response. Each of the counters' eight event flops
+(``adc_live_seen``, ``adc_lost_edge``, ``replayed_seen``, ``stale_seen``,
+``frame_sent_seen``, ``blank_seen``, ``fcs_error_step`` and
+``discarded_step``) was left out of the clk_dsp reset in turn on the tree of
+commit 7e3f69f. ``make sim-host-icarus`` failed on every one (1 to 34 of its
+36 tests), and ``make sim-host`` only on ``adc_live_seen`` and
+``adc_lost_edge``, both in adc_loss_before_reset.
 
 ==========================  =====================================================================
 Test                        Case and expected result

@@ -490,6 +490,8 @@ way. That change is row F7 of the planted faults, drawn from the lines of the
 skid buffer alone with ``faults.py draw --seed 11 --from-anchor "// skid
 buffer by the fifo"``. ``faults.py run --only F7`` on the working tree on top
 of commit be85362 found it caught in 265 s, after the clean copy passed.
+Rows F5 and F7 are now checked by ring_capture_skid alone, which caught
+them in 153 s and 130 s with the RTL and table of commit 7e3f69f.
 
 A capture whose frames cannot leave waits with its next burst pending while
 the writer goes on. ring_held_capture_lap holds the receiver, so that the

@@ -27,15 +27,17 @@ generator, runs the model's tests, lints the RTL, checks the pins, renders
 the documents, proves the aligner's prediction flop by k-induction, runs the
 unit testbenches (signal path with the impulse blanker, the scheduler's
 synthesized netlist on two blanker cases, control units, the MAC address
-sweep, SDRAM ring, host link) and the top-level testbench (26 Verilator
-scenarios with the checker's self-test, and a four-state run in Icarus),
+sweep, SDRAM ring, host link in Verilator and again in four states in
+Icarus) and the top-level testbench (27 Verilator scenarios with the
+checker's self-test, and a four-state run in Icarus),
 plants faults in copies of the design and checks that each is caught, and
 synthesizes and packs the whole design. It ends with the line
-`ci: N passed, M failed`. On a clean clone of commit 2daeb65 with an empty
-HOME it gave `ci: 16 passed, 0 failed` in 14 min 30 s here on the machine's
+`ci: N passed, M failed`. On a clean clone of commit 7e3f69f with an empty
+HOME it gave `ci: 17 passed, 0 failed` in 18 min 37 s here on the machine's
 15 cores, with the netlist smoke test of the release run of b2f92a8 beside
-it. The faults step (14 min) and the top-level scenarios (10 min) were the
-longest steps.
+it. The top-level scenarios (18 min 35 s) and the ring bench (14 min 42 s)
+were the longest steps. The same run of commit 3ee3de4, whose faults step
+still ran the whole ring bench in three copies, took 25 min 49 s.
 
 Other targets, outside CI:
 
@@ -69,7 +71,7 @@ under trains at 30 times the background with the blanker on (known issues).
 Every figure below comes from that run unless the row names another
 record. The constraint files are those of release 1.0 (4dd9a13), which the
 run checks. No ECO or patch of a routed design exists. Later commits change
-only records and documents.
+only tests, CI, records and documents.
 
 | Requirement | State |
 |---|---|
@@ -78,7 +80,7 @@ only records and documents.
 | Blanker growth under a tenth of the conditioning row, at most two EBRs, no multiplier | met: 116 LUTs against 121.2, 2 EBRs, no multiplier (`make cost` on b2f92a8, `runs/blanker_cost.md`) |
 | Blanker count cleared by the clk_dsp reset, nothing blanked before the first hop after it | met: blank_resets (eight resets, six while a hop streams) equal to the model restarted at every reset, blank_count_reset reads `BLANK_COUNT` exactly |
 | THRESH, MASK_RATIO, ALPHA, EPOCH_HOPS and HOLD_HOPS taken with the window header | met: thresh_write_entry (mask 0xFFC) and mask_ratio_write_entry equal to the model with the settings that each window took, and the unit benches check the settings through the transform's header queue |
-| RTL matches the bit-exact model | met at every unit boundary (31 signal-path unit cases, 9 of them for the blanker and two on the scheduler's netlist) and at the report frames (26 top-level CI scenarios and long_traffic) |
+| RTL matches the bit-exact model | met at every unit boundary (31 signal-path unit cases, 9 of them for the blanker and two on the scheduler's netlist) and at the report frames (27 top-level CI scenarios and long_traffic) |
 | Fixed-point decisions agree with the floating-point reference on 99.5% of preambles under jammers and impulsive noise, timing within one sample | met on the standard set (99.83% of 3,000 with the blanker on, 99.93% off) and under trains at 3 and 10 times the background's mean magnitude (100% and 99.50% on, 100% and 99.83% off); not met under trains at 30 times with the blanker on, 99.17% (5 of 600) after three attempts, 100% off (known issues, `runs/algorithm.md`) |
 | Blanker keeps detection on the standard set | met: -0.07 points (13 lost, 11 gained of 3,000) against a resolution of 0.16 points |
 | Blanker cuts false detections in white noise with impulses tenfold | not met: 6.4e-3 to 1.6e-3 per window and mode, 4.0 times (known issues) |
@@ -92,12 +94,13 @@ only records and documents.
 | Lost ADC never stalls the others, rejoins within one window, and is visible to the host | met in the testbenches and the rate run; rejoin late only after a loss in the first 16 windows (known issues) |
 | Identical timestamps for a preamble on all twelve channels | met, with the registered tick set and with the blanker on under impulses (all_channels, blank_all_channels, early_return, dsp_reset_traffic), and every stamp of a crossing stepped through a hop-ending tick equal to the model's at 50- and 25-cycle ticks (zc_hop_step_50, zc_hop_step_25) |
 | Every domain reset alone in mid-traffic, and an access in the first cycle after it | met as in release 1.1 (domain_resets, host_bridge, blank_settings_traffic, dsp_reset_traffic, zc_reset_levels, first_cycle_after_reset) |
+| Counters from zero after a clk_dsp reset | met in CI: adc_loss_before_reset (host testbench, a board reset 0, 1 and 2 cycles after each ADC's loss, every `ADCn_LOSSES` 0 after it), counters_power_up (all twelve counters read at the pins after power-up from random flop values) and the host cases in four states; a reset that left `adc_lost_edge` set is caught by each (faults F9 and F10, seed table in the verification plan) |
 | A flop whose clock stops cleared on the first edge after it returns, while its reset is held | met for clk_rx and clk_tx from random initial state and after stops: rx_stopped_power_up (RXC absent at power-up, `RX_FCS_ERRORS` and `RX_DISCARDED` read 0), tx_stop_mid_frame (PLL B stopped in a report, which is cut), rx_stop_mid_frame |
 | SDRAM raw-sample ring and captures | met: 19 ring testbench cases, which also assert the writer's and reader's registered decodes, captures checked sample by sample at the pins, one lap of 0.8 s with no dropped block, 48.00 MB/s written and 47.30 MB/s read, 50.8% of the bus (`runs/ring_lap.md`) |
-| Host link, register bridge, every register | met: 37 host testbench cases, which also check that the received-commands FIFO's held flops are set while their resets are, a clk_tx reset cutting a frame from one edge before TX_EN falls (tx_reset_frame_end), the MAC address write swept over every cycle around a frame start (mac_sweep, mac_word_alone), host_bridge, dsp_reset_traffic, mac_write_report and blank_settings_traffic at the pins |
+| Host link, register bridge, every register | met: 38 host testbench cases, which also check that the received-commands FIFO's held flops are set while their resets are, a clk_tx reset cutting a frame from one edge before TX_EN falls (tx_reset_frame_end), the MAC address write swept over every cycle around a frame start (mac_sweep, mac_word_alone), host_bridge, dsp_reset_traffic, mac_write_report and blank_settings_traffic at the pins |
 | Protocol models of the bridge and the ring | met: both run clean (915,214 and 4,714,315 states) and seven planted bugs are caught (`runs/murphi.md`) |
 | Line coverage of 90% | met, 98.3% of 4,376 lines |
-| Four-state run with no unknown control output after reset | met (sim-top-icarus, with a planted unknown caught) |
+| Four-state run with no unknown control output after reset | met (sim-top-icarus, with a planted unknown caught), and every host testbench case but phy_reset in four states (sim-host-icarus) |
 | Smoke test on the synthesized netlist | met: two_modes on the netlist gives its two frames equal to the RTL run's bit for bit and cycle for cycle, and the scheduler's netlist passes two blanker cases in CI |
 | Every port with its pin, I/O standard, drive and termination | met, `make pins-check` against the pin plan, constraint files unchanged since release 1.0 |
 | Bitstream packs | met, 1,344,785 bytes for seed 1 |
@@ -246,6 +249,18 @@ Misses come first, each with its best figure and what limits it.
   uses about 3,370 LUTs against the estimate of 2,500, the noise estimator
   about 5,260 against 2,500 and each transform about 4,500 to 4,700. The
   design still fits the device with room (55% of the LUTs).
+- counters_power_up shows a counter flop left out of the clk_dsp reset
+  only when its random power-up value is set. Seed 2 sets `adc_lost_edge`
+  of all three ADCs, and seed 6 of 1 to 8 would miss it. A board reset in
+  the cycle after an ADC loss is placed only in the host testbench,
+  because the pins cannot time a reset to the aligner's loss decision
+  within one cycle. The other event flops of the counters
+  (`adc_live_seen`, `replayed_seen`, `stale_seen`, `frame_sent_seen`,
+  `blank_seen` and the two FCS and discard steps), each left out of the
+  reset in turn on the tree of 7e3f69f, each fail the four-state host
+  cases, and only `adc_live_seen` also fails a Verilator case
+  (adc_loss_before_reset). No test places a reset in the cycle after the
+  other events, and none of these seven is a row of the planted faults.
 - The testbench's PHY drops everything while `phy_reset_n` is low but
   delivers again as soon as it rises, without link negotiation.
 - An ADC lost within the first 16 windows after a reset gets valid samples
